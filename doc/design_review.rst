@@ -1,0 +1,102 @@
+.. ============================================================================
+.. design_review.rst : review findings and their coverage
+.. ============================================================================
+
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who received only the requirements and the plan. They worked concrete cases through it by hand and reported the faults that they could show. A second review of the plan reported four further cases (S1 to S4). The table below keeps each finding, its severity, the fix now in the specification, and the test or run that covers it. Runs of the testbench are named by their plusargs (``+test=NAME``).
+
+1. Findings
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A rate 3/4 codeword ends with a layer of row weight 15, and a rate 1/2 codeword of first-layer weight 7 starts at once. For 17 cycles two write-backs need the one write port, and the first codeword's drain reads columns not yet written back.
+     - High
+     - The next codeword waits max(0, 3 (d_last - d_first) - 7) cycles, at most 17. Drain starts after the last write-back. An assertion checks that at most one write-back is in progress.
+     - ``+test=mixed``; the decoder's write-back assertion in every run
+   * - R2
+     - Eight symbol-aligned 16-QAM channels: codewords complete 300 cycles apart, the decoder takes three, and holds of the rest delay every later FFT pass 1 past its deadline, so input buffers are overwritten without a count. TREADY held low does the same.
+     - Critical
+     - Completed codewords wait in the deinterleaver's block pool (S1), so the equalizer never holds the FFT. A codeword is dropped only when the pool is full, at once, and counted per channel. A late pass 1 is counted.
+     - ``+test=aligned``, ``+test=backpressure``
+   * - R3
+     - The throughput figure as first defined includes the decoder's idle time between arrivals, so it is at least 2,974 cycles and fails the 2,900 limit although the decoder meets it.
+     - High
+     - The figure counts only back-to-back codewords with early stop disabled (register DEC_CYCLES).
+     - ``+test=workload`` (``FIGURE codeword_cycles``), goal ``bench_codeword_cycles``
+   * - R4
+     - Every layer's checks hold on the posteriors as read, then a later layer's update flips hard decisions of variables that earlier layers checked. Early stop delivers a word that fails those checks.
+     - High
+     - An iteration is satisfied only if every layer's checks hold and no hard decision changes at write-back. At the limit without a satisfied iteration, the final syndrome is computed during the drain.
+     - Decoder model self-test and unit testbench case; final status compared with the model
+   * - R5
+     - A tone-by-tone writer needs about 408 accesses of the single-port LLR memory per 16-QAM symbol, and the FFT then misses its drain deadline.
+     - Medium
+     - The equalizer visits data tones by interleaver column group and writes bit-masked words, about 40 accesses per symbol.
+     - The equalizer's access-count assertion in every run; ``+test=aligned``
+   * - R6
+     - Pass 1 read four samples a cycle on both ports of both input buffers, so a sample of another channel arriving during pass 1 had no port.
+     - Medium
+     - Pass 1 reads n with n + 64 and then n + 32 with n + 96 on one port of each buffer. The other port takes arriving samples.
+     - ``+test=workload`` with unaligned channels
+   * - R7
+     - The first floorplan placed the posterior pair (1,446 um) in an eastern third of 828 um, and the macro groups took 2,893 um of a 2,483 um core.
+     - Critical
+     - Macros in bands: front-end column west, estimate and LLR memories in a north band, decoder group south-east around a court open to the east edge.
+     - Floorplan check script in CI; placed layout
+   * - R8
+     - A spare flop clocked from the decoder's gated clock never clocks the B1 status bit while the decoder is idle, and no metal-only change can repair it.
+     - High
+     - Spare flops are connected to the ungated clk before clock tree synthesis and stay on the scan chains.
+     - Spare check script (clock source of every spare flop); B1 testbench case of a clear while the decoder is idle
+   * - R9
+     - A staggered 60 um spare grid forces about 85% local density in the decoder court, where B1 must route without moving cells.
+     - Medium-high
+     - Hexagonal grid, 66 um spacing, rows 57 um apart (covering radius 38.1 um in straight-line distance), about 68% local density.
+     - Spare coverage script; routed congestion of the court
+   * - R10
+     - The crossing bound equal to one clk period (8.51 ns) exceeds the limit of 8.5 ns.
+     - Minor
+     - Crossings are bounded at 8.5 ns or less in both modes.
+     - Early sign-off run in CI
+   * - R11
+     - 17 chains balanced within 10% is impossible with about 100 pclk flops and about 556 per clk chain.
+     - Minor
+     - Only the 16 clk chains are balanced within 10%.
+     - Scan check script
+   * - S1
+     - Eight 16-QAM channels evenly staggered (symbol ends 1,762 cycles apart, frames started in one symbol period) each complete a codeword in both symbol 6 and symbol 7. With one fixed LLR region per channel at least two of the 16 completions are dropped, although the average load is within the decoder's throughput.
+     - High
+     - The LLR memory is a pool of blocks with a free list. Completed codewords wait there for a decoder slot.
+     - ``+test=workload`` (staggered case, no drop allowed)
+   * - S2
+     - One AXI4-Stream packet per codeword ends a rate 1/2 codeword in mid-byte with 28 unused bits and no TKEEP, so a MAC frame of more than one codeword fails its check.
+     - High
+     - A packet carries all codewords of a frame, packed without gaps, with TLAST after the last one.
+     - Every run's scoreboard
+   * - S3
+     - presetn asserted just before the clk edge that performs a captured APB write clears the captured address and data at slightly different times, and the clk domain writes a mixture to any register.
+     - High
+     - The captured address, data and direction, and the returned read data, are held in flops without reset and reloaded only after the previous handshake has cleared in both domains.
+     - ``+test=resets``; register unit testbench
+   * - S4
+     - The sample port rule allowed eight samples in eight consecutive cycles, while a synchronizer built for one sample every 11 cycles has no room for a burst.
+     - Medium
+     - The specification allows bursts of eight consecutive samples within 88 cycles, and an eight-entry FIFO takes them.
+     - ``+test=workload`` (bursts) and the synchronizer unit testbench
+
+2. Figures checked without a fault
+==================================
+
+The reviewers recomputed and found right the macro area (1,287,871 um2), the first core estimate (4.11 mm2, 2,483 x 1,655 um), the edge pin counts (28, 38, 84 and 38), the SRAM clock-to-output times and the 512x32 read path, the east-edge budget, the FFT drain window (2,464 cycles), the codeword arrival interval (2,974 cycles), the Q register depth (53 words), the memory fills and the spare area. A layer costs 3 d_c + 7 cycles when the next read is issued exactly with the first write-back; the specification budgets 3 d_c + 8. A 66 um hexagonal grid covers every point within 38.1 um in straight-line distance but only within 45 um in Manhattan distance, so the coverage script states its metric.
