@@ -1,0 +1,260 @@
+.. ============================================================================
+.. decoder.rst : LDPC decoder unit u_dec
+.. ============================================================================
+
+============
+LDPC decoder
+============
+
+1. Design
+=========
+
+The decoder ``u_dec`` (module ``jiuhua_dec``) decodes the 648-bit quasi-cyclic LDPC code of IEEE Std 802.11-2020, Annex F, at rates 1/2 and 3/4 with subblock size Z = 27, by layered offset min-sum. It takes codewords of 6-bit LLRs from the deinterleaver on the load stream and returns their information bits to the output unit on the drain stream, in the order in which they were loaded.
+
+One block row of the base matrix is one layer. A layer reads the posteriors of its circulant columns nine at a time, one third of a circulant per cycle, and writes them back in the same order once the check-node units have seen the whole layer. Three codeword slots rotate between loading, decoding and draining, so that one codeword is decoded while the next is loaded and the previous one drains.
+
+The unit runs on the decoder's gated clock, clk, and is reset by rst_n. It contains four SRAM macros, a 48-word delay line for the Q values, 27 check-node units with two rotators between them and the memories, the read and write-back sequencers, the final-syndrome unit and the load and drain control. The generated ROM ``jiuhua_dec_schedule`` holds the read order.
+
+2. Ports
+========
+
+The ports of ``jiuhua_dec`` are given in the table below. All of them belong to clk.
+
+=====================  ===  =====  ========================================================================
+Port                   Dir  Width  Description
+=====================  ===  =====  ========================================================================
+clk                    in   1      Decoder clock
+rst_n                  in   1      Reset, active low, asynchronous assertion, already synchronized
+cfg_max_iter           in   4      Iteration limit 1 to 8. 0 and values above 8 mean 8
+cfg_offset             in   2      Min-sum offset 0 to 3
+cfg_early_stop         in   1      Stop a codeword after a satisfied iteration
+ld_valid               in   1      Load beat valid
+ld_ready               out  1      Load beat accepted when ld_valid and ld_ready are both high
+ld_data                in   54     Nine LLRs. Bits 6i+5:6i hold the LLR of codeword bit 9b+i of beat b
+ld_first               in   1      First beat of a codeword (beat 0)
+ld_last                in   1      Last beat of a codeword (beat 71)
+ld_chan                in   3      Channel of the codeword
+ld_rate                in   1      Code rate, 0 for 1/2 and 1 for 3/4
+ld_pkt_last            in   1      Last codeword of its packet
+ld_drop                in   1      Dropped-codeword marker, a single beat with ld_first and ld_last high
+dr_valid               out  1      Drain beat valid
+dr_ready               in   1      Drain beat taken when dr_valid and dr_ready are both high
+dr_bits                out  9      Information bits. Bit i is information bit 9b+i of beat b
+dr_first               out  1      First beat of a codeword
+dr_last                out  1      Last beat of a codeword
+dr_chan                out  3      Channel of the codeword
+dr_pkt_last            out  1      Last codeword of its packet
+dr_drop                out  1      Marker beat of a dropped codeword
+ev_cw_done             out  1      One-cycle pulse when the status of a decoded codeword is final
+ev_cw_limit            out  1      With ev_cw_done, the codeword ended without a satisfied iteration
+ev_cw_fail             out  1      With ev_cw_done, ev_cw_limit and a nonzero final syndrome
+cw_iters               out  4      With ev_cw_done, iterations run (1 to 8)
+cw_chan                out  3      With ev_cw_done, channel of the codeword
+dec_busy               out  1      A codeword is being loaded, is held, decoded or drained
+dec_cycles_max         out  16     Longest back-to-back interval between first reads (section 7.5)
+dec_cycles_clear       in   1      One-cycle pulse that clears dec_cycles_max
+=====================  ===  =====  ========================================================================
+
+LLRs are two's complement and saturated to plus or minus 31 by the deinterleaver. A positive LLR means that bit 0 is the more likely value. ld_chan, ld_rate and ld_pkt_last are constant over the beats of a codeword. cw_iters, cw_chan, ev_cw_limit and ev_cw_fail hold their values until the next ev_cw_done.
+
+3. Code and memories
+====================
+
+3.1 Code
+--------
+
+The parity-check matrix is the expansion of the base matrix of the chosen rate. A base entry s at block row l and block column j places, for every r from 0 to 26, a 1 at check row 27l + r and codeword bit 27j + (r + s) mod 27. The code parameters are given in the table below.
+
+=====  ======  ===========  ==========  ==========  ===================  ==========
+Rate   Layers  Circulants   Row weight  Info bits   Information beats    Check words
+=====  ======  ===========  ==========  ==========  ===================  ==========
+1/2    12      88           7 or 8      324         36                   264
+3/4    6       88           14 or 15    486         54                   264
+=====  ======  ===========  ==========  ==========  ===================  ==========
+
+The encoder of the transmitter is systematic. The information bits are codeword bits 0 to k - 1 and the parity bits follow them. The model ``model/ldpc.py`` holds both base matrices, typed in from the standard, and checks them against these counts and against its encoder.
+
+3.2 Posterior memory
+--------------------
+
+u_post0 and u_post1 (sram_2p_256x32) are used side by side as one 64-bit word. Word w of slot s is at address 72s + w, for slots 0 to 2 and words 0 to 71. It holds the posteriors of codeword bits 9w to 9w + 8, bits 7i+6:7i holding bit 9w + i as a 7-bit two's complement value. u_post0 holds bits 31:0 and u_post1 bits 63:32, and bit 63 is written as 0. Word w is the third w mod 3 of block column w / 3. Port A of each macro only reads and port B only writes.
+
+3.3 Check-message memory
+------------------------
+
+u_chk0 and u_chk1 (sram_2p_512x32) hold the check-to-variable messages of the codeword in decoding, one word per third of a circulant. The word of read n of an iteration (n = 3c + t for circulant c of the read order and third t) is at address n, so 264 words are used at both rates. Bits 6i+5:6i hold the message to codeword bit 27j + 9t + i as a 6-bit two's complement value, where j is the block column of circulant c. u_chk0 holds bits 31:0 and u_chk1 bits 53:32. Port A only reads and port B only writes. The memory is never cleared. A codeword's first iteration uses zero in place of every message read.
+
+4. Arithmetic
+=============
+
+4.1 Formats
+-----------
+
+All values are two's complement integers in units of the input LLR. Their ranges are given in the table below.
+
+==================  =====  ================  ===================================================
+Value               Bits   Range             Saturation
+==================  =====  ================  ===================================================
+Input LLR           6      -31 to 31         By the deinterleaver
+Posterior P         7      -63 to 63         At write-back, to plus or minus SAT
+Q value             7      -63 to 63         Q = P - R_old, limited to plus or minus 63
+Magnitude |Q|       6      0 to 63           None
+Check message R     6      -23 to 23         Magnitude limited to 23
+Offset              2      0 to 3            None
+SAT                 6      63 in A0          From the tie constant u_sat_level
+==================  =====  ================  ===================================================
+
+Messages are limited to 23 rather than 31. A saturated posterior has lost the excess of its sum, so with 31 two message sign changes can turn its Q value, after which the decoder can settle on a wrong codeword even at high SNR.
+
+4.2 Layer update
+----------------
+
+Loading writes P = LLR, sign-extended to 7 bits. For each edge of layer l, between check row 27l + r and bit v, the decoder reads P(v) and the old message R_old, which is zero in the codeword's first iteration, and forms:
+
+* Q = P(v) - R_old, limited to the range -63 to 63.
+* The hard decision as read, h = 1 when P(v) < 0.
+
+Each check row of the layer keeps, over its edges, the smallest magnitude m1, the second smallest m2, the position of the edge that gave m1, the exclusive OR of the signs of its Q values (a sign is 1 when Q < 0) and the exclusive OR of its hard decisions as read. A new magnitude replaces m1 only when it is strictly smaller, so equal magnitudes leave m1 equal to m2.
+
+Once every edge of the layer has been seen, the new message of each edge is:
+
+* magnitude M = min(max(m - offset, 0), 23), where m is m2 for the edge that gave m1 and m1 for every other edge,
+* sign equal to the row's sign parity exclusive-ORed with the edge's own Q sign, so R_new = -M when that bit is 1 and M otherwise.
+
+The posterior written back is T = Q + R_new when -63 <= T <= 63, +SAT when T > 63 and -SAT when T < -63. R_new is written to the check-message memory. A hard decision changes at write-back when (T < 0 after saturation) differs from h. The layer's checks hold as read when every row's hard-decision parity is 0.
+
+The decoder uses exactly this arithmetic, in every lane and every layer. The order of the edges within a layer does not change any result.
+
+5. Schedule and timing
+======================
+
+5.1 Read order
+--------------
+
+Layers are decoded in the order of the base matrix, 0 to 11 at rate 1/2 and 0 to 5 at rate 3/4. Within a layer the circulants are read in the order given by ``model/schedule.py``. Each layer's columns are sorted by their membership in the following layers, the next layer first and wrapping into the next iteration, so that a layer reads first the columns it shares with the next layer, in the next layer's order. The three thirds of a circulant are read in consecutive cycles, third 0 first. The script writes ``rtl/jiuhua_dec_schedule.sv``, a ROM of 88 entries per rate giving block column, shift, row weight and a last-in-layer flag for each circulant.
+
+5.2 Pipeline
+------------
+
+A read is issued in the cycle in which its address register drives the macros. A write is issued in the cycle in which the write register drives them. The stages of one word are given in the table below, with r the cycle of its read and c the cycle of the last read of its layer. Word k of a layer is the k-th read of that layer (k = 0 to 3d - 1).
+
+=================  ==========================================================================
+Cycle              Stage
+=================  ==========================================================================
+r                  Posterior and message addresses at the macros
+r + 1              Macro access
+r + 2              Capture flops, write-data bypass, Q value and hard decision
+r + 3              Q register, forward rotation to check-row order, Q enters the delay line
+r + 4              Check-node update
+c + 5              Check-node results of the layer loaded into the output set
+c + 5 + k          Message magnitude and sign selected for each check row
+c + 6 + k          Backward rotation to bit order
+c + 7 + k          Posterior and message update, saturation, hard-decision compare
+c + 8 + k          Write of word k issued
+=================  ==========================================================================
+
+The first write-back of a layer is therefore issued 8 cycles after its last read. The Q value and the nine hard decisions as read of word k wait in a delay line of 72-bit words, tapped at 3d + 3 cycles for row weight d (24, 27, 45 or 48).
+
+5.3 Hazards and bypass
+----------------------
+
+The next layer's first read is issued 8 cycles after the previous layer's last read, in the same cycle as that layer's first write-back. Because of the read order, every word that the next layer reads is then either already written or written in the cycle of its read. In the second case the read data is replaced by the write data through the bypass. The schedule script checks this for both rates and for codewords of mixed rates back to back, and an assertion in the RTL checks that no posterior word is read while its write-back is pending, other than through the bypass.
+
+Layers follow one another without any other wait, except where the next layer has a lower row weight than the previous one by more than two, which only happens between codewords. The next first read is then issued max(8, 3 (d_prev - d_next) + 1) cycles after the last read, so that two write-backs never share the write port. After a rate 3/4 codeword (last layer d = 15) a rate 1/2 codeword (first layer d = 7) therefore waits 17 extra cycles. An assertion checks that at most one write-back is in progress.
+
+5.4 Cycle budget
+----------------
+
+A layer of row weight d costs 3d reads and 7 idle read cycles, 3d + 7 in all. The budget for codewords decoded back to back is given in the table below.
+
+=====  =======================  ===============  ======================  ==================
+Rate   Layer costs (cycles)     Iteration        Eight iterations        Idle read cycles
+=====  =======================  ===============  ======================  ==================
+1/2    28 or 31                 348              2,784                   672
+3/4    49 or 52                 306              2,448                   336
+=====  =======================  ===============  ======================  ==================
+
+The interval between the first reads of two codewords is the sum of the first codeword's layer costs, plus 17 for a rate 3/4 codeword followed by a rate 1/2 one. It meets the specification's limit of 2,900 cycles at both rates. The idle read cycles are free for the drain and the final syndrome of the previous codeword. The write port is free in the same number of cycles, which loading uses.
+
+6. Convergence and status
+=========================
+
+6.1 Satisfied iteration
+-----------------------
+
+An iteration is satisfied when every one of its layers held as read and no hard decision changed at any of its write-backs. A satisfied iteration leaves a word of zero syndrome. The second condition catches the case in which every check holds as read but a later layer's update flips bits that earlier layers had checked, which the first condition alone would deliver as a good word.
+
+6.2 Early stop and iteration limit
+----------------------------------
+
+cfg_max_iter, cfg_offset and cfg_early_stop are sampled at the first read of each codeword and apply to all of it. A codeword runs iterations until one of the following holds:
+
+* early stop is enabled and the iteration just run was satisfied,
+* the iteration limit has been run.
+
+cw_iters gives the number of iterations run. ev_cw_limit is set when the last iteration run was not satisfied. With early stop disabled a codeword always runs the limit, and ev_cw_limit then reports its last iteration.
+
+Whether an iteration is satisfied is known only after its last write-back, 3d + 8 cycles after its last read. When early stop is enabled, the limit is not yet reached and every layer so far has held as read with no change, the decoder does not start the next iteration 8 cycles after the last read. It waits until the iteration's last write-back has been issued and issues the next read 3d + 8 cycles after the last read, either for the next iteration or for the next codeword. Otherwise the next iteration starts at once, since it cannot be satisfied.
+
+6.3 Final syndrome
+------------------
+
+A codeword with ev_cw_limit set gets the syndrome of its final hard decisions before it drains. The final-syndrome unit reads the codeword's 216 posterior words in read order, three words per circulant (264 reads), gathers the 27 hard decisions of the circulant, rotates them to check-row order by its shift with one 27-bit rotator and accumulates the parity of each row of the layer. ev_cw_fail is set when any layer ends with a nonzero row parity. The reads use the read port's free cycles.
+
+7. Load, drain and order
+========================
+
+7.1 Load stream
+---------------
+
+A codeword is 72 beats, ld_first on beat 0 and ld_last on beat 71. Beat b is written to word b of the codeword's slot in the cycle after it is accepted. Slots are taken in turn (0, 1, 2, 0 and so on). The decoder keeps an order queue of four entries, one for each codeword or dropped marker that has been accepted and not yet drained.
+
+ld_ready is high when no write-back is issued in the next cycle and either a codeword is being loaded or, at a codeword boundary, a slot and a queue entry are free. A dropped marker is accepted under the same condition as a first beat, but takes no slot. ld_ready is low while rst_n is asserted and in the first cycle after its release. ld_ready does not depend on any load input in the same cycle.
+
+A codeword is loaded once its last beat has been written. Loaded codewords are decoded in load order, one at a time, and a codeword starts at the first cycle allowed by section 5.3 once the previous codeword has issued its last read and the next one is loaded.
+
+7.2 Drain stream
+----------------
+
+Queue entries drain in load order. The drain of a codeword starts after its last write-back. If its status needs the final syndrome, that is computed first. ev_cw_done is then pulsed with the codeword's status, and the drain reads its information words 0 to 35 (rate 1/2) or 0 to 53 (rate 3/4) in the read port's free cycles. Each read becomes one beat, with dr_bits[i] the sign bit of posterior i of the word. The beats pass through a four-beat buffer, so dr_ready may be low for any time without loss. dr_first marks beat 0 and dr_last the last beat, and dr_chan and dr_pkt_last are those of the load. The slot is freed when its last drain read has been issued.
+
+7.3 Dropped codewords
+---------------------
+
+A dropped marker (ld_drop with ld_first and ld_last high) carries no data. It takes a queue entry and no slot, is skipped by the decoder and leaves as a single beat with dr_drop, dr_first and dr_last high, dr_bits zero and the marker's dr_chan and dr_pkt_last, when it reaches the head of the queue. It raises no ev_cw_done.
+
+7.4 Status events
+-----------------
+
+ev_cw_done is pulsed once for each decoded codeword, in drain order, when its status is final and before its first drain beat. Its fields are given in the table below.
+
+=============  =====================================================================
+Field          Meaning
+=============  =====================================================================
+cw_iters       Iterations run, 1 to 8
+cw_chan        Channel of the codeword
+ev_cw_limit    The last iteration run was not satisfied
+ev_cw_fail     ev_cw_limit and the final syndrome is nonzero
+=============  =====================================================================
+
+7.5 Throughput counter
+----------------------
+
+A 16-bit counter runs from the first read of each codeword. At the first read of each iteration the decoder notes whether the next codeword is already loaded. When the next codeword issues its first read, the counter value is the interval between the two first reads. dec_cycles_max takes that interval when it is larger and the note made at the first codeword's last iteration was set. The counter and dec_cycles_max saturate at 65,535. dec_cycles_clear sets dec_cycles_max to zero. An interval recorded in the cycle of the clear is kept. With early stop disabled, the interval is 2,784 at rate 1/2 and 2,448 at rate 3/4 (2,465 when a rate 1/2 codeword follows).
+
+7.6 Busy and reset
+------------------
+
+dec_busy is high while a codeword is being loaded, while the queue holds an entry and while the drain buffer holds a beat. rst_n empties the queue, the slots and the drain buffer, stops the sequencers and clears dec_cycles_max and the status outputs. It does not clear the memories.
+
+8. Revision B1 hook
+===================
+
+SAT, the value written by a saturating write-back in all nine lanes, comes from one 6-bit constant driven by kept tie cells, the instance ``u_sat_level`` of ``tie_const`` inside ``u_dec``. A0 ties it to 63. B1 rewires the ties to 48, so that a saturating posterior is written as plus or minus 48, three quarters of full scale. The saturation test itself stays at plus or minus 63, and the write-back logic takes any value of SAT from 1 to 63. ev_cw_limit and ev_cw_fail are the signals from which the B1 sticky status bit is set. The model takes SAT as a parameter (``sat_level``).
+
+9. Verification
+===============
+
+``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and whether a hard decision changed. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3 and prints the cycle budget.
+
+The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, a dropped marker, early stop on and off, iteration limits 1 and 8, back-pressure on the drain and the flip case above, and prints the back-to-back first-read interval.
