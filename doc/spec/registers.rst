@@ -1,0 +1,214 @@
+.. ============================================================================
+.. registers.rst : register unit, APB bridge and interrupt
+.. ============================================================================
+
+=============
+Register unit
+=============
+
+The register unit ``u_regs`` (module ``jiuhua_regs``) connects the APB3 port to the register file of the block. A small front end in the ``pclk`` domain captures each transfer and passes it to the ``clk`` domain through a four-phase request and acknowledge handshake. The register file, the counters and the interrupt logic run on the ungated ``clk``, so software can read and clear them while CTRL.ENABLE holds the datapath clocks off. The register map and the behaviour at the port are those of the interface specification, sections 1.2, 2.3, 2.4 and 3. This section covers the internals.
+
+1. Ports
+========
+
+The ports of ``jiuhua_regs`` are listed below. The unit takes the parameter CHANNELS (6 to 8, default 8).
+
+====================  =====  ======  ========  =====================================================
+Port                  Dir    Width   Clock     Description
+====================  =====  ======  ========  =====================================================
+clk                   in     1       --        Ungated datapath clock
+clk_rst_n             in     1       --        clk domain reset, asserted asynchronously, released
+                                               by the top's reset synchronizer
+pclk                  in     1       --        APB clock
+pclk_rst_n            in     1       --        pclk domain reset, as clk_rst_n
+paddr                 in     12      pclk      APB address, bits 1:0 unused
+psel, penable         in     1       pclk      APB select and enable
+pwrite                in     1       pclk      APB direction
+pwdata                in     32      pclk      APB write data
+prdata                out    32      pclk      APB read data
+pready, pslverr       out    1       pclk      APB completion and error
+irq                   out    1       pclk      Interrupt
+unit_clk_en           out    1       clk       CTRL.ENABLE, to the six unit clock gates
+cfg_ch_enable         out    8       clk       CH_CFG[c].EN in bit c
+cfg_ch_frame          out    88      clk       CH_CFG[c] bits 11:1 in bits 11c+10 to 11c
+cfg_sync              out    32      clk       SYNC_CFG
+cfg_eq                out    32      clk       EQ_CFG
+cfg_max_iter          out    4       clk       Effective iteration limit, 1 to 8
+cfg_offset            out    2       clk       CTRL.OFFSET
+cfg_early_stop        out    1       clk       CTRL.EARLY_STOP
+ev_smp_overflow       in     1       clk       Sample dropped
+ev_frame              in     1       clk       Frame detected
+sync_status           in     128     clk       CH_STATUS[c] in bits 16c+15 to 16c
+ev_fft_late           in     1       clk       Late FFT start
+ev_cw_drop            in     1       clk       Codeword dropped
+ev_drop_chan          in     3       clk       Channel of the dropped codeword
+ev_cw_done            in     1       clk       Codeword decoded
+ev_cw_limit           in     1       clk       The codeword reached the iteration limit
+ev_cw_fail            in     1       clk       The codeword ended with a nonzero syndrome
+cw_iters              in     4       clk       Iterations run on the codeword
+cw_chan               in     3       clk       Channel of the codeword
+dec_busy              in     1       clk       The decoder holds a codeword
+dec_cycles_max        in     16      clk       Longest back-to-back codeword interval
+dec_cycles_clear      out    1       clk       Clears dec_cycles_max
+====================  =====  ======  ========  =====================================================
+
+The event inputs are one-cycle pulses in the clock of the unit that drives them. ev_cw_limit is valid in the cycle of ev_cw_done, together with cw_iters and cw_chan. ev_cw_fail can arrive in the same cycle as ev_cw_done or in a later cycle before the next ev_cw_done, because the final syndrome is computed while the codeword drains. ev_drop_chan is valid with ev_cw_drop.
+
+The datapath units run on gated clocks, so an event pulse that was high when CTRL.ENABLE was cleared would stay high. CTRL.ENABLE must therefore be cleared only while the block is idle, as the interface specification requires.
+
+2. APB bridge
+=============
+
+2.1 Front end
+-------------
+
+The front end in the ``pclk`` domain has three states. It is idle when neither the request flop nor the PREADY flop is set. A transfer is taken when PSEL is high in the idle state and the synchronized acknowledge is low. This can be in the setup cycle or in any later access cycle of the transfer. At that edge the front end either starts the request or, while the ``clk`` domain is not ready, completes the transfer at once with an error.
+
+The table below gives the decisions of the front end at a rising edge of ``pclk``.
+
+============================  ========================================================
+Condition at the edge         Action
+============================  ========================================================
+Idle, PSEL, ack low, ready    Capture PADDR[11:2], PWRITE and PWDATA, set the request
+Idle, PSEL, ack low,          Set PREADY and PSLVERR, load PRDATA with zero
+not ready
+Request, ack high             Clear the request, set PREADY, load PRDATA and PSLVERR
+                              from the clk domain's read data and error flag
+Request, ack low, not ready   Clear the request, set PREADY and PSLVERR, load PRDATA
+                              with zero
+PREADY                        Clear PREADY and PSLVERR
+============================  ========================================================
+
+In this table "ack" is the acknowledge and "ready" the core-ready flag, both as seen through their two-flop synchronizers in the ``pclk`` domain. PRDATA, PREADY and PSLVERR are driven directly by flops. PRDATA is defined only in the cycle in which PREADY is high.
+
+The captured address, direction and write data are held in flops without reset. They are loaded only at the edge that takes a transfer, which requires the request to be low and the acknowledge to be seen low, so the ``clk`` domain has finished with the previous transfer. Those flops therefore never change while the ``clk`` domain may sample them.
+
+2.2 Register access
+-------------------
+
+The ``clk`` side holds the acknowledge flop, the core-ready flag and the read data. It sees the request through a two-flop synchronizer whose reset value is 1, so that after its own reset it waits for a real low request before it becomes ready. The table below gives its flops and their next values.
+
+====================  =======  ============================================================
+Flop                  Reset    Next value
+====================  =======  ============================================================
+core_ready            0        Set when the synchronized request is low, then held
+ack                   0        core_ready AND synchronized request
+rdata, rerr           none     Read value and unmapped-address flag, loaded at the access
+reg_write             0        1 for one cycle after an access that writes a mapped address
+reg_addr, reg_wdata   none     Word address bits 7:2 and write data, loaded at the access
+====================  =======  ============================================================
+
+The access is the edge at which core_ready and the synchronized request are high and ack is low. At that edge the read multiplexer, driven by the captured address, is loaded into rdata and the address check into rerr. The captured address, direction and data are copied into reg_addr, reg_write and reg_wdata, and the write takes effect at the next edge from these flops. Every register write, including the write-one-to-clear strobes, therefore comes from ``clk`` flops. The read of a transfer sees every earlier write, because the next transfer cannot reach the ``clk`` domain within one cycle.
+
+Every crossing is one of the following: the request, the acknowledge, the core-ready flag and the interrupt through a sync_2ff instance, the captured address, direction and data sampled by ``clk`` flops only at the access, and rdata and rerr sampled by ``pclk`` flops only while the acknowledge is seen high. The captured values are stable for at least two ``clk`` cycles before the access, and rdata for at least one ``pclk`` cycle before it is sampled, so a path bound of one ``clk`` period covers them.
+
+2.3 Transfer timing
+-------------------
+
+The request rises at the edge that takes a transfer. The ``clk`` synchronizer passes it at the second or third ``clk`` edge, and the access follows one edge later, which is 17.0 to 34.0 ns after the request (two to four periods of 8.51 ns, the upper end when the first stage resolves late). The acknowledge then passes the ``pclk`` synchronizer at the second or third ``pclk`` edge after it rises, and the front end sets PREADY at the next edge. The table below gives the resulting transfer lengths, counted in ``pclk`` cycles from the setup cycle to the cycle in which PREADY is high.
+
+====================================================  ========
+Case                                                  Cycles
+====================================================  ========
+Front end idle at the setup cycle                     5 to 7
+Transfer directly after the completion of another     6 to 10
+First transfer after presetn, set up during reset     up to 12
+Transfer while the clk domain is not ready            2
+====================================================  ========
+
+The second line follows from the return of the handshake to idle. The request falls at the edge that sets PREADY, and the acknowledge is seen low in the ``pclk`` domain two to four edges later, so a transfer that follows directly is taken one to three edges after its setup cycle. After presetn the front end waits for its acknowledge synchronizer to refill (section 3.2).
+
+3. Resets
+=========
+
+3.1 The faults that are avoided
+-------------------------------
+
+Two faults of a bridge with reset flops in the crossing are excluded by construction.
+
+If the captured address, data and direction were reset flops, an assertion of presetn just before the ``clk`` edge of the access would clear them at slightly different times. That edge could sample a mixture and write a wrong value, possibly to another register, and since the ``clk`` domain is not reset the error would remain. The captured values are therefore flops without reset, and a transfer cut by presetn takes either full effect with its own address and data or no effect.
+
+If rdata and rerr were reset flops, an assertion of rst_n alone as the acknowledge arrives in the ``pclk`` domain could let PRDATA sample a mixture of old and cleared bits. They are flops without reset, so such a read returns the value read at the access.
+
+3.2 Each reset alone
+--------------------
+
+presetn clears the request, PREADY, PSLVERR, PRDATA and the ``pclk`` synchronizers. The acknowledge synchronizer resets to 1, so after the release of pclk_rst_n the front end waits two edges until it has sampled the true acknowledge before it takes a transfer. A transfer cut by presetn is finished on the ``clk`` side within four ``clk`` periods (34.0 ns) after the request falls, well inside the 100 ns minimum, so the acknowledge is low again before the front end leaves reset. The first transfer can be taken at the fifth or sixth ``pclk`` edge after presetn rises.
+
+rst_n clears core_ready together with the register file. The front end sees core_ready low two or three ``pclk`` edges later. From then on a waiting transfer completes with PSLVERR and without effect, and a new transfer completes with PSLVERR in its setup cycle. A transfer that reached the access before the reset completes normally if the front end saw its acknowledge, otherwise with PSLVERR. Its write is then lost in the reset in either case, and its read data is intact.
+
+After the release of clk_rst_n the request synchronizer shows 1 until it has sampled the real request. core_ready is set only when the request is seen low, so a request left high from before the reset is never executed: the front end ends it with PSLVERR when it sees core_ready low, and only then does core_ready rise. The release of rst_n at time t gives the following bounds. clk_rst_n rises within 3 periods, the request is seen low within 5 periods and core_ready rises within 6 periods (51.1 ns). core_ready is seen by the front end at most three ``pclk`` edges after that. A transfer whose setup cycle ends at one of the first two ``pclk`` edges after t completes with PSLVERR, and one whose setup cycle ends at the seventh edge or later completes normally. Between them either outcome is possible.
+
+3.3 Both resets
+---------------
+
+The two resets can overlap in any order. Both front-end synchronizers and the ``clk`` flags start from their reset values, and the front end takes no transfer until it sees the acknowledge low. If core_ready is still low at that point, the transfer completes with PSLVERR, as in section 3.2. No combination of the two resets executes a request twice or executes a request that was abandoned.
+
+3.4 Minimum length
+------------------
+
+The interface specification gives each reset a minimum length of 100 ns, four ``pclk`` cycles. The bridge needs less. After presetn the ``clk`` side must finish a cut transfer before the front end samples the acknowledge again, which takes at most 34.0 ns (section 3.2). rst_n places no bound of its own on the bridge, because a request left high across a reset of any length ends with PSLVERR and core_ready stays low until it does.
+
+4. Register file
+================
+
+4.1 Storage and outputs
+-----------------------
+
+The register map, access types and reset values are those of the interface specification, section 3. SYNC_CFG and EQ_CFG reset to jiuhua_pkg::SYNC_CFG_RESET and jiuhua_pkg::EQ_CFG_RESET, and all 32 bits of each are stored until the synchronizer and equalizer sections define their fields. The table below gives how the stored fields reach the other units.
+
+================  ==========================================================================
+Output            Source
+================  ==========================================================================
+unit_clk_en       CTRL.ENABLE
+cfg_early_stop    CTRL.EARLY_STOP
+cfg_offset        CTRL.OFFSET
+cfg_max_iter      CTRL.MAX_ITER when it is 1 to 8, otherwise 8. CTRL reads back the value written
+cfg_ch_enable     CH_CFG[c].EN in bit c, 0 for c at or above CHANNELS
+cfg_ch_frame      CH_CFG[c] bits 11:1 ({CW_PER_PKT, RATE, MOD}, jiuhua_pkg::FRAME_CFG_WIDTH bits)
+                  in bits 11c+10 to 11c, 0 for c at or above CHANNELS
+cfg_sync          SYNC_CFG
+cfg_eq            EQ_CFG
+================  ==========================================================================
+
+The mapped addresses are 0x000 to 0x034, 0x040 to 0x05C, 0x080 to 0x09C and 0x0C0 to 0x0DC. Every other address is unmapped and completes with PSLVERR. The per-channel addresses of channels at or above CHANNELS are mapped, read zero and ignore writes, because they have no registers.
+
+4.2 Counters and sticky bits
+----------------------------
+
+The counters are CW_DECODED (ev_cw_done), CW_LIMIT (ev_cw_limit), FFT_LATE (ev_fft_late), SMP_OVERFLOW (ev_smp_overflow), FRAMES (ev_frame) and CW_DROPPED[c] (ev_cw_drop with ev_drop_chan equal to c). Each is 16 bits wide and stops at 65,535. A write to a counter sets it to 0, or to 1 when its event occurs in the same cycle as the write takes effect.
+
+The INT_STATUS bits and DEC_STATUS.LIMIT_SEEN are set by their events and cleared by a write with a 1 in their position. The event has priority, so a bit whose event occurs in the cycle of the clearing write stays set.
+
+4.3 Decoder status
+------------------
+
+At ev_cw_done, LAST_ITERS, LAST_CHAN and LAST_LIMIT are loaded from cw_iters, cw_chan and ev_cw_limit, and LAST_FAIL from ev_cw_fail. ev_cw_fail in any other cycle sets LAST_FAIL. DEC_STATUS bit 0 reads the output of a kept tie cell (section 6).
+
+A write to DEC_CYCLES sets dec_cycles_clear. It stays high until a cycle in which unit_clk_en is high has passed, so the decoder sees it for exactly one cycle of its own clock even when a write reaches DEC_CYCLES while CTRL.ENABLE is clear.
+
+5. Interrupt
+============
+
+A ``clk`` flop holds the OR of the enabled INT_STATUS bits, one cycle after the register state. Its output passes a sync_2ff instance in the ``pclk`` domain whose second stage drives irq. irq therefore follows the register state within one ``clk`` period and three ``pclk`` edges, 83.5 ns at most.
+
+6. Revision B1 status bit
+=========================
+
+In revision A0 DEC_STATUS bit 0 (UNCORRECTED) reads 0. Its read path is driven by the one-bit tie_const instance ``u_b1_status_tie``, whose tie cell and output net are kept in synthesis. The nets that B1 needs all exist in A0 in the ``clk`` domain on the ungated clock. They are listed below.
+
+===================  ============================================================
+Net                  Meaning
+===================  ============================================================
+dec_status_clear     Write strobe of DEC_STATUS, high for one cycle per write
+reg_wdata[0]         Bit 0 of the write data, valid with dec_status_clear
+ev_cw_fail           Input, codeword ended at the limit with a nonzero syndrome
+clk_rst_n            Reset of the clk domain
+===================  ============================================================
+
+B1 adds a sticky bit built from one spare flop on the ungated ``clk`` and four spare gates. The flop is reset by clk_rst_n, and its next value is ev_cw_fail OR (its output AND NOT (dec_status_clear AND reg_wdata[0])). In spare cells this is a NAND2 of dec_status_clear and reg_wdata[0], a NAND2 of that result and the flop output, an inverter on ev_cw_fail and a NAND2 of the last two. The flop output is connected in place of the tie output, so the read multiplexer and every other cell stay where A0 has them. The event has priority over the clear, as for the other sticky bits. The B1 RTL replaces the tie instance by the same flop and expression.
+
+7. Verification
+===============
+
+The unit testbench in tests/unit/regs checks the register map, access types, reset values, counters with saturation and clearing, the priority of events over clears, the interrupt, the transfer lengths of section 2.3 and the reset behaviour of section 3. The reset cases are run at the minimum length of 100 ns, for each reset alone and for both together, and with the reset asserted at every ``clk`` period offset across a write and a read transfer. After every case the testbench reads all registers and checks that a cut write took full effect or none and touched no other register. The run starts from random values in every flop.
