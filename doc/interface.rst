@@ -36,9 +36,11 @@ Reset    Minimum    Effect when asserted alone
 rst_n    100 ns     The clk domain returns to its reset state: every unit, every register
                     to its reset value, every counter to zero, every frame, symbol and
                     codeword in progress is discarded. Samples are ignored. m_axis_tvalid
-                    is low. An APB transfer made while the clk domain is in reset, or
-                    within three pclk cycles after its release, completes with PSLVERR
-                    high and has no effect (a read returns zero).
+                    is low. An APB transfer made while the clk domain is in reset
+                    completes with PSLVERR high and has no effect (a read returns
+                    zero). After the release, a transfer whose setup cycle ends at one
+                    of the first two pclk edges does the same, and one whose setup
+                    cycle ends at the seventh pclk edge or later completes normally.
 presetn  100 ns     The APB front end and the irq flop return to their reset state. PREADY
                     is low while the front end is in reset, so a transfer started then
                     waits and completes normally after the release. The registers of the
@@ -107,7 +109,7 @@ A codeword that is decoded without success (it reaches the iteration limit with 
 2.3 APB3 port
 -------------
 
-The port is an APB3 slave with wait states. Every transfer is carried into the clk domain and acknowledged from it, so it takes between 5 and 8 pclk cycles. Reads of unmapped addresses return zero and writes to them have no effect, and both complete with PSLVERR high. Writes to read-only registers have no effect and complete without error. While the clk domain is in reset, every transfer completes with PSLVERR high and no effect (section 1.2).
+The port is an APB3 slave with wait states. Every transfer is carried into the clk domain and acknowledged from it, so it takes 5 to 7 pclk cycles, counted from its setup cycle to the cycle with PREADY high. The handshake then needs up to three more pclk cycles to return to idle, so a transfer that directly follows another takes up to 10 cycles. Reads of unmapped addresses return zero and writes to them have no effect, and both complete with PSLVERR high. Writes to read-only registers have no effect and complete without error. While the clk domain is in reset, every transfer completes with PSLVERR high and no effect (section 1.2).
 
 2.4 Interrupt
 -------------
