@@ -1,0 +1,247 @@
+.. ============================================================================
+.. fft.rst : FFT unit u_fft (jiuhua_fft)
+.. ============================================================================
+
+FFT unit
+========
+
+1 Design
+--------
+
+The FFT unit ``u_fft`` (module ``jiuhua_fft``) transforms every 128-sample symbol that the synchronizer has collected into 128 frequency bins and writes the 106 bins that hold the active tones into the staging area of the equalizer. It is a 128-point radix-2 decimation-in-frequency FFT computed in place in three passes of two, two and three stages. Passes 1 and 2 share one radix-4 butterfly and two complex multipliers. Pass 3 runs two serial eight-point lanes that use the same multipliers for their 45-degree twiddles.
+
+The unit holds the three SRAMs listed in the table below. Each is reached only through its wrapper.
+
+==========  ===============  ==================================================
+Instance    Wrapper          Contents
+==========  ===============  ==================================================
+``u_in0``   sram_2p_512x32   Samples 0 to 63 of every channel, word {chan, n}
+``u_in1``   sram_2p_512x32   Samples 64 to 127 of every channel, word {chan, n - 64}
+``u_work``  sram_2p_256x32   Two frames of 128 words, word {frame, index}
+==========  ===============  ==================================================
+
+Port B of each input buffer belongs to the synchronizer, which may write in every cycle. Only port A is read, so a sample that arrives during a pass is always stored. The working memory holds two frames, so passes 1 and 2 of one symbol can run while the previous symbol waits in the other frame for the staging area.
+
+2 Ports
+-------
+
+The ports are fixed by the top level and are listed in the table below. All are synchronous to ``clk``, which is the unit's gated clock.
+
+===============  ====  =====  ==========================================================
+Port             Dir   Width  Function
+===============  ====  =====  ==========================================================
+clk              in    1      Unit clock (gated in the top level)
+rst_n            in    1      Asynchronous reset, active low, released synchronously
+ib_we            in    1      Sample write to an input buffer
+ib_bank          in    1      0 selects ``u_in0``, 1 selects ``u_in1``
+ib_addr          in    9      Word address {chan, n mod 64}
+ib_data          in    32     Sample {Q[15:0], I[15:0]}
+sym_valid        in    1      A channel's 128 samples are complete (one-cycle pulse)
+sym_chan         in    3      Channel of the symbol
+sym_kind         in    1      Symbol kind (0 LTF, 1 data)
+sym_last         in    1      Last symbol of the frame
+sym_cfg          in    11     Frame settings of the channel
+st_we            out   1      Staging write
+st_addr          out   6      Staging word, 0 to 52
+st_data          out   64     Two bins, bin 2m in [31:0], bin 2m + 1 in [63:32]
+st_done          out   1      Symbol complete in the staging area (one-cycle pulse)
+st_chan          out   3      Copy of sym_chan, valid with st_done
+st_kind          out   1      Copy of sym_kind, valid with st_done
+st_last          out   1      Copy of sym_last, valid with st_done
+st_cfg           out   11     Copy of sym_cfg, valid with st_done
+st_free          in    1      Staging area may be written
+ev_fft_late      out   1      Late pass 1 or lost symbol (one-cycle pulse)
+===============  ====  =====  ==========================================================
+
+The ``ib_*`` inputs drive port B of the input buffers in the same cycle, through one gate for the bank select, so they must come from flops. Every output is driven by a flop.
+
+3 Data formats
+--------------
+
+3.1 Samples and bins
+~~~~~~~~~~~~~~~~~~~~
+
+A sample and a bin are both one complex value in a 32-bit word, with I in bits 15:0 and Q in bits 31:16, each a two's complement integer from -32768 to 32767. Sample n (0 to 127) is the n-th sample of the symbol after cyclic-prefix removal. Bin b (0 to 127) is X(b) / 128, where X is the DFT with the kernel exp(-j 2 pi b n / 128), so bin b carries tone b for b < 64 and tone b - 128 otherwise.
+
+3.2 Staging area
+~~~~~~~~~~~~~~~~
+
+Staging word j (0 to 52) holds the bin pair 2m and 2m + 1, where m is given in the table below. Bins 54 to 75 are not written, and bins 0 and 53 hold no tone.
+
+=========  ========  ==============  ===========================
+Word j     m         Bins            Tones
+=========  ========  ==============  ===========================
+0 to 26    j         0 to 53         0 to 53
+27 to 52   j + 11    76 to 127       -52 to -1
+=========  ========  ==============  ===========================
+
+4 Arithmetic
+------------
+
+4.1 Algorithm
+~~~~~~~~~~~~~
+
+Let W(e) = exp(-j 2 pi e / 128). Each pass works in place on the 128 words of one frame, which hold the samples in natural order before pass 1. After pass 3, word p holds bin r(p), where r reverses the seven bits of p.
+
+Passes 1 and 2 apply the radix-4 step below to groups of four words x0, x1, x2 and x3 at indices i, i + s, i + 2s and i + 3s, and write y0 to y3 back to the same indices.
+
+* a0 = x0 + x2, d0 = x0 - x2, a1 = x1 + x3, d1 = x1 - x3
+* u0 = a0 + a1, u1 = a0 - a1, u2 = d0 - j d1, u3 = d0 + j d1
+* yk = M(R2(uk), ek), with e0 = 0, e1 = 2t, e2 = t and e3 = 3t
+
+The operators R2 and M are defined in section 4.3. The groups of each pass are given in the table below, in the order in which they are processed.
+
+======  ==================================  ======  ======
+Pass    Group index i                       s       t
+======  ==================================  ======  ======
+1       n, for n = 0 to 31                  32      n
+2       32 q + n, for q = 0 to 3, n = 0..7  8       4 n
+======  ==================================  ======  ======
+
+Pass 3 transforms each block of eight words v0 to v7 at indices 8 b to 8 b + 7 (b = 0 to 15) in three radix-2 steps:
+
+* first step: gk = R1(vk + vk+4) and g(k+4) = M(R1(vk - vk+4), 16 k), for k = 0 to 3
+* second step, on each half (h0, h1, h2, h3) of g: c0 = R1(h0 + h2), c1 = R1(h1 + h3), c2 = R1(h0 - h2), c3 = R1(-j (h1 - h3))
+* third step, on each half of c: the results are R1(c0 + c1), R1(c0 - c1), R1(c2 + c3) and R1(c2 - c3), in this order
+
+Note that -j is applied before the rounding in the second step. The three passes scale the transform by 1/4, 1/4 and 1/8, which is the 1/128 of section 3.1.
+
+4.2 Twiddles
+~~~~~~~~~~~~
+
+A twiddle W(e) is held as wr + j wi with wr = round(4096 cos(2 pi e / 128)) and wi = round(-4096 sin(2 pi e / 128)), rounded to the nearest integer. No value falls halfway between two integers. The unit stores entries 0 to 16 and forms the rest by symmetry, W(32 - r) from W(r) with cosine and sine exchanged, and W(e + 32) = -j W(e). Exponents 0 to 93 are used.
+
+4.3 Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rounding point rounds half up and saturates, on I and Q separately:
+
+* Rk(v) = sat(floor((v + 2^(k-1)) / 2^k)), for k = 1 and 2
+* M(v, e) = (sat(floor((Re(v) wr - Im(v) wi + 2048) / 4096)), sat(floor((Re(v) wi + Im(v) wr + 2048) / 4096)))
+* sat(x) limits x to the range -32768 to 32767
+
+The products inside M are exact. M(v, 0) and M(v, 32) equal v and -j v except for saturation, so the trivial twiddles pass through the multipliers unchanged.
+
+4.4 Range and precision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No value saturates while the modulus of every input sample is 32,000 or less. Each radix-2 stage halves the sum of two values, so it keeps the bound on the modulus, and each of the eight rounding points on the path of an output adds at most 0.71 to it. The expected input, 16-bit samples of up to about 12,000 in magnitude, therefore never saturates. Inputs near the corners of the 16-bit range can saturate, and the result is still defined by section 4.3.
+
+The quantization noise of the unit, measured on random 16-QAM symbols on the 104 active tones against an exact DFT of the same integer samples, is given in the table below.
+
+==================  =====================
+Input RMS (LSB)     Signal to noise (dB)
+==================  =====================
+500                 34.6 or more
+4,000               52.4 or more
+==================  =====================
+
+The noise floor is about 0.65 LSB RMS per component at the output, so every halving of the input level costs 6 dB.
+
+5 Memory access
+---------------
+
+5.1 Read timing
+~~~~~~~~~~~~~~~
+
+Every macro input is driven by a flop, and every read is captured in a flop fed by the macro output alone. A read whose address flop is loaded at the end of cycle c is sampled by the macro at the end of cycle c + 1 and captured at the end of cycle c + 2, so its data is used in cycle c + 3. In this section the cycle of an access is the cycle at whose end its address flop is loaded.
+
+5.2 Access pattern of each pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accesses of each pass are given in the table below. Cycles are counted from the first read of the pass, group g is in processing order, and a write of a group's y0 and y1 is followed by the write of y2 and y3 in the next cycle.
+
+======  ==========================================  ============================================
+Pass    Reads                                       Writes (port A, port B)
+======  ==========================================  ============================================
+1       Cycle 2g: x0 from ``u_in0``, x2 from        Cycle 2g + 7: y0, y1. Cycle 2g + 8: y2, y3
+        ``u_in1``. Cycle 2g + 1: x1, x3 likewise
+2       Cycle 4g: x0 (port A), x2 (port B).         Cycle 4g + 9: y0, y1. Cycle 4g + 10: y2, y3
+        Cycle 4g + 3: x1, x3
+3       Cycle k (0 to 63): word k (port A) and      None (the staging area is written)
+        word 64 + k (port B)
+======  ==========================================  ============================================
+
+Pass 1 takes 64 cycles and pass 2 takes 128. In pass 2 the reads fall in cycles 0 and 3 modulo 4 and the writes in cycles 1 and 2, so a port never reads and writes in one cycle. Pass 3 feeds block b to lane 0 and block b + 8 to lane 1, so that the two lanes produce bins 2m and 2m + 1 of one staging word in the same cycle.
+
+5.3 Hazards
+~~~~~~~~~~~
+
+A pass that reads the working memory starts only after the last write of the pass before it, because the next pass needs every word of the frame and both ports are busy until then. Pass 2 and pass 3 therefore start no earlier than 8 cycles after the last read of the pass before. Pass 1 of the next symbol can start in the cycle after the last read of pass 2, because it writes the other frame and its butterfly slots follow those of pass 2 without overlap. After pass 3 the next pass 1 waits 3 cycles, so that its butterfly outputs reach the multipliers only after the last output of the lanes.
+
+A sample written on port B to the word that port A reads in the same cycle is stored, but the read returns an undefined value. This can only happen to a symbol whose pass 1 is later than the limit of section 6.2.
+
+6 Scheduling
+------------
+
+6.1 Symbol queue
+~~~~~~~~~~~~~~~~
+
+A sym_valid pulse appends the symbol (channel, kind, last, settings and the cycle of arrival) to a queue of eight entries. Symbols are transformed in the order of arrival. A symbol that arrives while the queue is full, and no entry leaves in the same cycle, is discarded, and ev_fft_late pulses. This can only happen if the staging area has been held for more than one symbol period, because each channel completes one symbol in every 14,080 cycles.
+
+6.2 Deadline
+~~~~~~~~~~~~
+
+Pass 1 of a symbol must issue its first read no more than 2,400 cycles after the cycle of its sym_valid, because the synchronizer then starts to overwrite the channel's samples. A pass 1 that starts later still runs, and ev_fft_late pulses in the cycle before its first read. The registers count these pulses. The unit checks only the oldest queued symbol that is not yet known to be late, which suffices because deadlines expire in order of arrival.
+
+6.3 Pass order
+~~~~~~~~~~~~~~
+
+Passes 1 and 2 of a symbol run back to back into one frame, and the frames are used alternately. A frame is released after the last read of its pass 3. Whenever no pass runs, the unit chooses the next pass by the rules below, in this order.
+
+#. Pass 3 of the older completed frame, if st_free is high, the previous st_done was at least two cycles ago and the frame's last write is done.
+#. No pass, if pass 3 is allowed except that the frame's last writes are still in flight. The unit waits for them rather than start a pass 1.
+#. Pass 1 of the oldest queued symbol, if a frame is free and the lanes have drained far enough (section 5.3).
+
+The decision is taken in the cycle before the first read of the pass. A symbol therefore reaches the staging area after every symbol that arrived before it.
+
+6.4 Staging handshake
+~~~~~~~~~~~~~~~~~~~~~
+
+Pass 3 writes the 53 staging words, one per cycle, with st_we in 53 of the 64 cycles from the 15th to the 78th cycle after its first read. The order of the words is not part of the interface. In the cycle after the last write, st_done pulses with st_chan, st_kind, st_last and st_cfg, which hold their value until the next pass 3 starts. The equalizer drops st_free in the cycle after st_done and raises it when it has read the symbol, and it must keep st_free high from the start of a pass 3 until st_done.
+
+7 Cycle budget
+--------------
+
+The events of one symbol on an idle unit are given in the table below, in cycles after its sym_valid. The staging area is assumed free.
+
+==============================================  =========
+Event                                           Cycle
+==============================================  =========
+Decision and ev_fft_late, if late               1
+Pass 1 reads                                    2 to 65
+Pass 2 reads                                    73 to 200
+Pass 3 reads                                    208 to 271
+Staging writes                                  222 to 285
+st_done                                         286
+Earliest first read of the next pass 1          274
+==============================================  =========
+
+A symbol thus occupies the engine for 272 cycles from the first read of its pass 1 to the first read of the next pass 1, against a limit of 300. When eight channels complete their symbols in eight consecutive cycles, the eighth starts its pass 1 1,899 cycles after its own sym_valid, or about 2,170 if another symbol had just started, which leaves about 230 cycles of margin to the limit of 2,400. This holds as long as the equalizer raises st_free within 192 cycles of st_done, while the next symbol runs passes 1 and 2. If it takes longer, passes 1 and 2 of the next symbol still run into the free frame, and the queue waits after that.
+
+8 Reset
+-------
+
+While rst_n is low the queue is empty, both frames are free, no pass runs and every output is low, except st_data, which is not reset. The memories keep their contents. A symbol announced before or during reset is lost, and a pass in progress is abandoned without writing the staging area. The unit accepts sym_valid in the first cycle after reset.
+
+9 Corner cases
+--------------
+
+The behaviour in the cases that ordinary operation does not show is given in the table below.
+
+========================================  ==========================================================
+Case                                      Behaviour
+========================================  ==========================================================
+sym_valid while the queue is full         Symbol discarded, ev_fft_late pulses
+sym_valid and a pass 1 start together     Both take effect, the queue keeps eight entries
+Pass 1 later than 2,400 cycles            Symbol processed, ev_fft_late pulses once
+st_free low for a long time               Passes 1 and 2 of one more symbol run, then the queue waits
+st_free low during a pass 3               Not allowed (assertion)
+Inputs with modulus above 32,000          Results may saturate as defined in section 4.3
+Two symbols of one channel queued         Both processed in order, the older one reads overwritten data
+========================================  ==========================================================
+
+10 Assertions
+-------------
+
+The RTL asserts that no port of the working memory reads and writes in one cycle, that the radix-4 path and the lanes never load the multipliers in one cycle, that the staging area is written only while st_free is high, and that pass 3 never starts within two cycles of st_done.
