@@ -1,0 +1,369 @@
+.. ============================================================================
+.. sync.rst : synchronizer unit u_sync
+.. ============================================================================
+
+Synchronizer (u_sync)
+=====================
+
+The synchronizer ``u_sync`` (module ``jiuhua_sync``) finds the start of every
+frame on each channel, estimates its carrier frequency offset (CFO), removes
+the offset from every later sample of the frame and writes the windowed
+samples of the second LTF symbol and of each data symbol into the FFT input
+buffers. One datapath is shared by all channels. It processes one sample in a
+fixed slot of 10 cycles, and a channel's state lives in registers of its own
+between its samples. A two-port 256x32 SRAM (``u_hist``) holds the last 32
+samples of every channel for the lag-32 correlation.
+
+A frame is found by delay-and-correlate over the short training field (STF):
+the average of x(n) x*(n-32) is compared with the average power. The end of
+the STF correlation plateau fixes the timing of the LTF, and the angle of the
+correlation over the plateau gives the CFO. A single folded CORDIC measures
+that angle while the channel searches and derotates the samples while it is
+in a frame. The air interface is given in the frame section of this
+specification.
+
+1. Ports
+--------
+
+The ports are listed in the table below. All are in the ``clk`` domain, which
+is the unit's gated clock. ``CHANNELS`` (default 8, 6 to 8) is the number of
+channels served.
+
+=====================  ====  =====  ===================================================
+Port                   Dir   Width  Function
+=====================  ====  =====  ===================================================
+``clk``                in    1      Unit clock, 117.5 MHz
+``rst_n``              in    1      Asynchronous reset, active low, released in step with ``clk``
+``smp_valid``          in    1      A sample is on ``smp_chan``, ``smp_i``, ``smp_q``
+``smp_chan``           in    3      Channel of the sample
+``smp_i``, ``smp_q``   in    12     In-phase and quadrature parts, two's complement
+``cfg_ch_enable``      in    8      Bit c enables channel c
+``cfg_ch_frame``       in    88     Frame settings of channel c in bits 11c+10 to 11c
+``cfg_sync``           in    32     Detection and timing settings (section 5)
+``ib_we``              out   1      Write of one window sample to an FFT input buffer
+``ib_bank``            out   1      0 for window samples 0 to 63, 1 for 64 to 127
+``ib_addr``            out   9      {channel, window sample index mod 64}
+``ib_data``            out   32     {Q, I}, 16 bits each, two's complement
+``sym_valid``          out   1      The 128th sample of a window is written in this cycle
+``sym_chan``           out   3      Channel of the window
+``sym_kind``           out   1      0 for the LTF, 1 for a data symbol
+``sym_last``           out   1      Last data symbol of the frame
+``sym_cfg``            out   11     Frame settings latched when the frame was detected
+``ev_smp_overflow``    out   1      One-cycle pulse per sample dropped at a full FIFO
+``ev_frame``           out   1      One-cycle pulse per detected frame
+``sync_status``        out   128    Status of channel c in bits 16c+15 to 16c (section 6)
+=====================  ====  =====  ===================================================
+
+Every output is driven from a flop. ``sym_valid`` is asserted in the same
+cycle as the ``ib_we`` of window sample 127 and its other fields are valid
+only in that cycle.
+
+2. Sample input
+---------------
+
+2.1 Port rule
+~~~~~~~~~~~~~
+
+The channelizer delivers each channel at an average of one sample per 88
+cycles (1.335 MHz, a sample period of 0.749 us) and never more than eight
+samples of any channels in any 88 consecutive cycles. Within that rule the
+pattern is free: eight samples in eight consecutive cycles, one every 11
+cycles, or any other. There is no back-pressure.
+
+2.2 Input register, filter and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample port is registered at the west edge. In the next cycle a sample is
+ignored if ``smp_chan`` is ``CHANNELS`` or more, or if its bit of
+``cfg_ch_enable`` is 0. Any other sample is pushed into an eight-entry FIFO.
+A sample that finds eight samples in the FIFO is dropped and
+``ev_smp_overflow`` pulses once for it one cycle later.
+
+The datapath pops the FIFO when it is idle or in the last cycle of a slot, so
+a slot starts at most every 10 cycles. Under the port rule the FIFO never
+fills. A sample popped in cycle t starts its slot in cycle t + 1. Consider a
+busy period that starts with sample k. Sample j = k + 8m + r (r < 8) then
+starts no later than push(k) + 1 + 80m + 10r, while the port rule gives
+push(j) >= push(k) + 88m. Every sample therefore waits at most 1 + 70 = 71
+cycles, and the samples still waiting when a new one is pushed arrived within
+the 71 cycles before it, which are at most seven.
+
+3. Processing of a sample
+-------------------------
+
+Each channel c is in one of four states, given in the table below.
+
+=====  ========  ==============================================================
+Code   State     Work per sample
+=====  ========  ==============================================================
+0      SEARCH    Correlation, power and plateau detection
+1      WAIT      Counts down to the first sample of the LTF window
+2      LTF       Derotates and writes the second LTF symbol
+3      DATA      Derotates and writes the data symbols, then returns to SEARCH
+=====  ========  ==============================================================
+
+In every state a sample x = (I, Q) is written into ``u_hist`` at word
+{c, k}, where k is the channel's sample count mod 32, after the word's old
+content h = (I\ :sub:`h`, Q\ :sub:`h`) has been read. The channel is primed
+once 32 samples have been written since reset or since it was last enabled.
+Until then h is taken as zero.
+
+3.1 Correlation and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From each sample of a primed channel the products below are formed exactly.
+
+* c\ :sub:`re` = I I\ :sub:`h` + Q Q\ :sub:`h`
+* c\ :sub:`im` = Q I\ :sub:`h` - I Q\ :sub:`h`
+* p = I\ :sup:`2` + Q\ :sup:`2`
+
+Each of them updates a leaky average A of its own (C\ :sub:`re`,
+C\ :sub:`im` and P) as A' = A - floor((A + 8) / 16) + floor((v + 32) / 64),
+where v is the product. C\ :sub:`re` and C\ :sub:`im` are 23-bit signed and
+P is 22-bit unsigned. Their magnitudes stay below 2\ :sup:`21` + 16, so no
+saturation is needed. P is updated in every state. C is updated only in
+SEARCH, cleared when a frame is detected and cleared again when the channel
+returns to SEARCH. While a channel is not primed, C and P are held at zero.
+
+3.2 CORDIC
+~~~~~~~~~~
+
+The CORDIC works on 24-bit signed x and y and a 16-bit angle z in units of
+2\ :sup:`-16` turn, with 14 steps i = 0 to 13. Step i uses the angle a(i)
+from the table below, which is atan(2\ :sup:`-i`) rounded to the nearest
+unit.
+
+=========  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+i          0     1     2     3     4    5    6    7   8   9   10  11  12  13
+a(i)       8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1
+=========  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+
+A step with direction d (+1 or -1) computes x' = x - d (y >> i),
+y' = y + d (x >> i) and z' = z - d a(i), where >> is an arithmetic shift
+right. Angles wrap modulo one turn. The gain G of the 14 steps is 1.64676.
+
+*Vectoring* takes (C\ :sub:`re`, C\ :sub:`im`) with z = 0. If x < 0 the
+vector is first turned by a quarter: to (y, -x) with z = 16384 when y >= 0,
+otherwise to (-y, x) with z = -16384. Each step uses d = +1 if y < 0, else
+-1. The results are the magnitude M = x (about G times the length) and the
+angle theta = z.
+
+*Rotation* takes (I 2\ :sup:`10`, Q 2\ :sup:`10`) and the angle z. If z is
+16384 or more, the vector is first turned to (-y, x) and z reduced by 16384.
+If z is below -16384, it is turned to (y, -x) and z increased by 16384. Each
+step uses d = +1 if z >= 0, else -1. The output sample is
+(floor((x + 128) / 256), floor((y + 128) / 256)), which is the input rotated
+by z and scaled by 4G (6.587). Its parts never exceed 19,078 in magnitude, so
+they fit 16 bits without saturation.
+
+3.3 Frame detection (SEARCH)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample in SEARCH is judged on C and P as they stood before the sample's
+own update, so the decision trails the averages by one sample. The CORDIC
+vectors C to give M and theta. With the settings of section 5, two tests are
+made:
+
+* pass: the channel is primed, P >= 2\ :sup:`POWER_MIN` and
+  32 M >= THRESHOLD x P
+* hold: P >= 2\ :sup:`POWER_MIN` and 32 M >= END_THRESHOLD x P
+
+Passing means that \|C\| / P is at least THRESHOLD / (32 G), which is 0.57 at
+the reset value, and holding that it is at least END_THRESHOLD / (32 G), 0.46
+at reset. A run counter R (8 bits, saturating at 255) counts passing
+samples, and a run is confirmed when R is nonzero and at least 4 x PLATEAU.
+The table below gives the outcome of each sample.
+
+==========================  =================================================
+Case                        Outcome
+==========================  =================================================
+pass                        R = R + 1 and the angle average is updated
+not pass, confirmed, hold   Nothing changes (the plateau is kept)
+not pass, confirmed, not    End of the plateau: the frame is detected
+hold
+not pass, not confirmed     R = 0
+==========================  =================================================
+
+The angle average Theta is 22 bits in units of 2\ :sup:`-22` turn. The first
+passing sample of a run sets Theta = 64 theta. Each later one adds
+floor(D / 64), where D is 64 theta - Theta taken modulo 2\ :sup:`22` as a
+signed number. Theta is the angle of the correlation over 32 samples, so the
+CFO is 41.72 kHz times Theta / 2\ :sup:`22`. The range of plus or minus half
+a turn covers plus or minus 20.9 kHz.
+
+3.4 Frame timing (WAIT)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample n\ :sub:`e` that ends the plateau detects the frame. In that
+sample ``ev_frame`` pulses, the channel's ``cfg_ch_frame`` field is latched,
+the number of data symbols N\ :sub:`sym` is computed, the phase psi is
+cleared and the channel enters WAIT with its counter set to
+191 - END_LAG - ADVANCE.
+
+With noise-free frames the plateau ends END_LAG samples after the first
+sample of the LTF (2 at the reset value). The second LTF symbol starts 192
+samples after that first sample, so the first window sample is
+n\ :sub:`e` + 192 - END_LAG - ADVANCE, which places the FFT window ADVANCE
+samples early, inside the cyclic prefix. In WAIT each sample decrements the
+counter, and the sample that finds it at 1 moves the channel to LTF with the
+counter (now the window position) at 0.
+
+N\ :sub:`sym` is ceil(27 N\ :sub:`cw` / 2\ :sup:`s`), with s = 2 for BPSK,
+3 for QPSK and 4 for 16-QAM and for the unused modulation code 3, and
+N\ :sub:`cw` the codewords per packet (0 counts as 1). It follows from
+648 N\ :sub:`cw` / (96 N\ :sub:`bpsc`) and lies between 1 and 1,722.
+
+3.5 Derotation and windows (LTF, DATA)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In WAIT, LTF and DATA every sample first updates the phase
+psi' = psi - floor(Theta / 64), kept as 21 bits modulo one turn in units of
+2\ :sup:`-21` turn. This removes Theta / 32 per sample, counted from
+n\ :sub:`e`. The constant phase that remains is taken out by the
+equalizer's LTF channel estimate.
+
+In LTF and DATA the counter is the position k in a 160-sample symbol period.
+A sample with k below 128 is rotated by z = floor(psi' / 32) and written with
+``ib_bank`` = k[6] and ``ib_addr`` = {c, k[5:0]}. The sample with k = 127
+also pulses ``sym_valid``. The counter then steps to k + 1, or to 0 after
+159. The LTF window is followed by DATA windows at the same pitch, since
+each data symbol's FFT part starts 160 samples after that of the one
+before. After the N\ :sub:`sym`-th data window, whose ``sym_last`` is 1,
+the channel returns to SEARCH in the same sample with R = 0 and C cleared.
+
+The windows of a channel are therefore 160 of its samples apart, and after
+the 128th write of a window the next write to the same channel's window
+comes 32 samples later. At 88 cycles per sample that is 2,816 cycles, against
+the 2,400 that the FFT unit needs. The last ADVANCE samples of the frame are
+searched like any other input.
+
+4. Slot schedule
+----------------
+
+A slot takes 10 cycles, numbered 0 to 9. The table below gives the work of
+each cycle. The popped sample is in the sample register in cycle 0.
+
+=====  ========================================================================
+Cycle  Work
+=====  ========================================================================
+0      Read the channel's state into the context registers. Load the history
+       address {c, k} into the address flop. Advance k and the primed flag.
+1      The history read is at the ``u_hist`` pins. Issue I I and Q Q to the
+       two multipliers. Load the CORDIC with its operands and the quarter
+       turn.
+2      Write the sample into ``u_hist`` on the other port. Issue
+       P[21:11] x THRESHOLD and P[10:0] x THRESHOLD. CORDIC steps 0 and 1.
+3      h is in its capture flop. Issue I I\ :sub:`h` and Q Q\ :sub:`h`. Sum
+       p. CORDIC steps 2 and 3.
+4      Issue Q I\ :sub:`h` and I Q\ :sub:`h`. Sum the threshold product.
+       Update P. CORDIC steps 4 and 5.
+5      Sum c\ :sub:`re`. CORDIC steps 6 and 7.
+6      Sum c\ :sub:`im`. Update C\ :sub:`re`. CORDIC steps 8 and 9.
+7      Update C\ :sub:`im`. CORDIC steps 10 and 11.
+8      CORDIC steps 12 and 13.
+9      Decide, compute the channel's next state and write it back. Register
+       the ``ib`` and ``sym`` outputs and ``ev_frame``.
+=====  ========================================================================
+
+A channel's state is read only in cycle 0 and written only in cycle 9, and
+the next slot's cycle 0 comes at least one cycle after that write, so two
+samples of one channel in consecutive slots need no forwarding. The history
+is read at the end of cycle 1 and written at the end of cycle 2, never in the
+same cycle on one word. Each multiplier is 12 x 12 bits signed with two
+register stages. The CORDIC does two steps per cycle.
+
+The latency from a sample at the port to its ``ib`` write is 13 cycles plus
+its wait in the FIFO (at most 71 cycles, section 2.2).
+
+5. Settings (cfg_sync)
+----------------------
+
+The fields of ``cfg_sync`` (register SYNC_CFG) are listed below. They are
+read in every slot and can be changed at any time. A change applies from
+the next slot on.
+
+=======  ==============  ======  =============================================
+Bits     Field           Reset   Function
+=======  ==============  ======  =============================================
+5:0      THRESHOLD       30      Plateau test, \|C\| / P >= THRESHOLD / (32 G)
+11:6     END_THRESHOLD   24      Plateau end test, below END_THRESHOLD / (32 G)
+15:12    POWER_MIN       6       P must be at least 2\ :sup:`POWER_MIN`
+21:16    PLATEAU         16      Confirmed run, at least 4 x PLATEAU samples
+24:22    ADVANCE         2       FFT window advance, samples; 5 to 7 act as 4
+28:25    END_LAG         2       Plateau end after the first LTF sample, samples
+31:29    reserved        0       Ignored
+=======  ==============  ======  =============================================
+
+The reset value is 0x0490_661E. In steady state P is a quarter of the mean
+of I\ :sup:`2` + Q\ :sup:`2`, so POWER_MIN = 6 accepts a mean power of 256
+(an RMS level of 16). That is half the lowest STF level of 32, since the STF
+carries a quarter of the data field's power and the data field's RMS level
+is at least 64. END_THRESHOLD below THRESHOLD gives the plateau hysteresis,
+so that a single noisy sample does not end it.
+
+6. Status (sync_status)
+-----------------------
+
+Each channel reports 16 bits, which software reads in register CH_STATUS.
+The fields are given below.
+
+=======  ========  ======================================================
+Bits     Field     Meaning
+=======  ========  ======================================================
+1:0      STATE     0 SEARCH, 1 WAIT, 2 LTF, 3 DATA
+2        RUN       SEARCH with a run counter R that is not zero
+3        PRIMED    32 samples are in the history
+15:4     CFO       Theta[21:10], signed, 10.19 Hz per unit
+=======  ========  ======================================================
+
+CFO holds the estimate of the current frame from detection to the end of
+its last window, and the running average while the channel searches.
+
+7. Reset, enable and corner cases
+---------------------------------
+
+``rst_n`` clears the FIFO, the slot and every channel to SEARCH with an
+empty history, R = 0, zero averages and Theta = 0. ``u_hist`` is not
+cleared, which the primed flag covers. One cycle of reset is enough, as
+every flop is cleared asynchronously. Samples at the port while ``rst_n`` is
+low are lost, and no output is asserted.
+
+When ``cfg_ch_enable[c]`` is 0, channel c is held in reset: SEARCH, not
+primed, k = 0 and R = 0. A slot of c that is under way when its enable
+falls writes nothing back and asserts no output, so a symbol cut short is
+never signaled. Samples of c that were accepted before then are processed
+the same way. Settings and ``cfg_ch_frame`` may change at any time, since a
+frame uses the copy latched at its detection.
+
+A second frame that starts before the first has ended is not seen, because
+its channel is not searching. Frames may follow back to back, because the
+channel searches again from the sample after its last window. A frame whose
+plateau is shorter than 4 x PLATEAU samples, for instance one cut short by
+noise, is missed and produces no output. If the plateau ends early through
+noise, the windows are misplaced and the frame yields wrong data for its
+full length. Channels at or above ``CHANNELS`` have no state and their
+samples never enter the FIFO.
+
+8. Performance
+--------------
+
+The reference model's self-test runs eight channels with CFOs between -15 and
++15 kHz, data-field RMS levels between 64 and 512 and a 30 dB SNR at the
+reset settings. Every frame is found, the CFO error is below 300 Hz, and the
+LTF window shows the programmed advance within 1.5 samples.
+
+The model was also run on 40 single frames per SNR at the reset settings,
+with random CFO and level. The results are given in the table below. The lag
+is the plateau end after the first LTF sample, which END_LAG = 2 and
+ADVANCE = 2 cover from 0 to 4. An early end falls inside the STF and
+misplaces the windows. The losses at 8 dB follow from the STF having a
+quarter of the data field's power.
+
+==========  ======  =====  =========  ==============
+SNR (dB)    Missed  Early  Lag        CFO error, RMS
+==========  ======  =====  =========  ==============
+20          0       0      2 to 3     54 Hz
+12          0       0      2 to 5     151 Hz
+10          0       2      1 to 9     192 Hz
+8           11      21     0 to 8     400 Hz
+==========  ======  =====  =========  ==============
