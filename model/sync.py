@@ -1,0 +1,396 @@
+# ============================================================================
+# sync.py : bit-accurate model of the synchronizer unit
+# ============================================================================
+"""Frame detection, CFO correction and symbol windowing of u_sync, as the
+RTL computes them, sample for sample."""
+
+import math
+
+import numpy as np
+
+CHANNELS = 8
+
+# ============================================================================
+# Settings
+# ============================================================================
+ADVANCE_MAX = 4
+
+# CORDIC angle steps atan(2^-i) in units of 2^-16 turn
+ATAN_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
+CORDIC_STEPS = len(ATAN_TABLE)
+QUARTER_TURN = 16384
+
+MODE_SEARCH = 0
+MODE_WAIT = 1
+MODE_LTF = 2
+MODE_DATA = 3
+
+SYMBOL_SAMPLES = 160
+WINDOW_SAMPLES = 128
+HISTORY = 32
+# Start of the second LTF symbol after the first LTF sample
+STF_TO_WINDOW = 192
+
+
+def decode_cfg(cfg_sync):
+    return {
+        "threshold": cfg_sync & 0x3F,
+        "end_threshold": (cfg_sync >> 6) & 0x3F,
+        "power_min": (cfg_sync >> 12) & 0xF,
+        "plateau": (cfg_sync >> 16) & 0x3F,
+        "advance": min((cfg_sync >> 22) & 0x7, ADVANCE_MAX),
+        "end_lag": (cfg_sync >> 25) & 0xF,
+    }
+
+
+def encode_cfg(threshold, end_threshold, power_min, plateau, advance, end_lag):
+    return (threshold | (end_threshold << 6) | (power_min << 12) | (plateau << 16)
+            | (advance << 22) | (end_lag << 25))
+
+
+SYNC_CFG_RESET = encode_cfg(threshold=30, end_threshold=24, power_min=6, plateau=16,
+                            advance=2, end_lag=2)
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def symbol_count(frame_cfg):
+    modulation = frame_cfg & 0x3
+    codewords = (frame_cfg >> 3) & 0xFF
+    if codewords == 0:
+        codewords = 1
+    shift = {0: 2, 1: 3}.get(modulation, 4)
+    return (27 * codewords + (1 << shift) - 1) >> shift
+
+
+# ============================================================================
+# CORDIC
+# ============================================================================
+def cordic_vector(x, y):
+    """Return (magnitude times the CORDIC gain, angle in 2^-16 turn)."""
+    z = 0
+    if x < 0:
+        if y >= 0:
+            x, y, z = y, -x, QUARTER_TURN
+        else:
+            x, y, z = -y, x, -QUARTER_TURN
+    for step, angle in enumerate(ATAN_TABLE):
+        if y < 0:
+            x, y, z = x - (y >> step), y + (x >> step), z - angle
+        else:
+            x, y, z = x + (y >> step), y - (x >> step), z + angle
+    return x, wrap(z, 16)
+
+
+def cordic_rotate(x, y, z):
+    """Rotate (x, y) by z (signed 16-bit, 2^-16 turn), with the CORDIC gain."""
+    top = (z >> 14) & 0x3
+    if top == 1:
+        x, y, z = -y, x, z - QUARTER_TURN
+    elif top == 2:
+        x, y, z = y, -x, z + QUARTER_TURN
+    for step, angle in enumerate(ATAN_TABLE):
+        if z >= 0:
+            x, y, z = x - (y >> step), y + (x >> step), z - angle
+        else:
+            x, y, z = x + (y >> step), y - (x >> step), z + angle
+    return x, y
+
+
+# ============================================================================
+# Channel
+# ============================================================================
+class Channel:
+    def __init__(self):
+        self.mode = MODE_SEARCH
+        self.primed = False
+        self.index = 0
+        self.count = 0
+        self.theta = 0
+        self.corr_re = 0
+        self.corr_im = 0
+        self.power = 0
+        self.phase = 0
+        self.remaining = 0
+        self.frame_cfg = 0
+        self.window = []
+
+    def status(self):
+        run = self.mode == MODE_SEARCH and self.count != 0
+        return (self.mode | (run << 2) | (self.primed << 3)
+                | (((self.theta >> 10) & 0xFFF) << 4))
+
+
+def _leak(state, sample_term):
+    return state - ((state + 8) >> 4) + ((sample_term + 32) >> 6)
+
+
+def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
+    """Advance one channel by one sample. Returns (symbol or None, frame)."""
+    slot = chan * HISTORY + channel.index
+    older = history[slot] if channel.primed else (0, 0)
+    history[slot] = (i, q)
+    was_primed = channel.primed
+    if channel.index == HISTORY - 1:
+        channel.primed = True
+    channel.index = (channel.index + 1) % HISTORY
+
+    # Power and lag-32 correlation of this sample
+    if was_primed:
+        power = _leak(channel.power, i * i + q * q)
+        corr_re = _leak(channel.corr_re, i * older[0] + q * older[1])
+        corr_im = _leak(channel.corr_im, q * older[0] - i * older[1])
+    else:
+        power = corr_re = corr_im = 0
+    assert 0 <= power < (1 << 22)
+    assert -(1 << 22) <= corr_re < (1 << 22) and -(1 << 22) <= corr_im < (1 << 22)
+
+    symbol = None
+    frame = False
+
+    if channel.mode == MODE_SEARCH:
+        # Decision on the averages up to the previous sample
+        magnitude, angle = cordic_vector(channel.corr_re, channel.corr_im)
+        metric_ok = 32 * magnitude >= cfg["threshold"] * channel.power
+        power_ok = channel.power >= (1 << cfg["power_min"])
+        passed = was_primed and metric_ok and power_ok
+        held = power_ok and 32 * magnitude >= cfg["end_threshold"] * channel.power
+        confirmed = channel.count != 0 and channel.count >= 4 * cfg["plateau"]
+        channel.power = power
+        if confirmed and not passed and not held:
+            channel.mode = MODE_WAIT
+            channel.count = STF_TO_WINDOW - 1 - cfg["end_lag"] - cfg["advance"]
+            channel.phase = 0
+            channel.frame_cfg = frame_cfg
+            channel.remaining = symbol_count(frame_cfg)
+            channel.corr_re = channel.corr_im = 0
+            frame = True
+        else:
+            channel.corr_re = corr_re
+            channel.corr_im = corr_im
+            if passed:
+                if channel.count == 0:
+                    channel.theta = (angle << 6) & 0x3FFFFF
+                else:
+                    step = wrap((angle << 6) - channel.theta, 22) >> 6
+                    channel.theta = (channel.theta + step) & 0x3FFFFF
+                channel.count = min(channel.count + 1, 255)
+            elif not confirmed:
+                channel.count = 0
+        return symbol, frame
+
+    channel.power = power
+    omega = wrap(channel.theta, 22) >> 6
+    channel.phase = wrap(channel.phase - omega, 21)
+
+    if channel.mode == MODE_WAIT:
+        if channel.count == 1:
+            channel.mode = MODE_LTF
+            channel.count = 0
+        else:
+            channel.count -= 1
+        return symbol, frame
+
+    position = channel.count
+    if position < WINDOW_SAMPLES:
+        x, y = cordic_rotate(i << 10, q << 10, wrap(channel.phase >> 5, 16))
+        channel.window.append(((x + 128) >> 8, (y + 128) >> 8))
+    channel.count = 0 if position == SYMBOL_SAMPLES - 1 else position + 1
+    if position == WINDOW_SAMPLES - 1:
+        data = channel.mode == MODE_DATA
+        last = data and channel.remaining == 1
+        symbol = {
+            "chan": chan,
+            "kind": "data" if data else "ltf",
+            "last": last,
+            "cfg": channel.frame_cfg,
+            "samples": channel.window,
+        }
+        channel.window = []
+        if not data:
+            channel.mode = MODE_DATA
+        else:
+            channel.remaining -= 1
+            if last:
+                channel.mode = MODE_SEARCH
+                channel.count = 0
+    return symbol, frame
+
+
+def run_sync(samples, cfg_sync=SYNC_CFG_RESET, ch_frame_cfg=None, ch_enable=0xFF,
+             channels=CHANNELS, trace=None):
+    """Run the unit on (chan, i, q) samples in arrival order and return the
+    symbols in the order the RTL signals them."""
+    cfg = decode_cfg(cfg_sync)
+    if ch_frame_cfg is None:
+        ch_frame_cfg = [0] * CHANNELS
+    if not isinstance(ch_enable, int):
+        ch_enable = sum(1 << c for c, on in enumerate(ch_enable) if on)
+    state = [Channel() for _ in range(CHANNELS)]
+    history = [(0, 0)] * (CHANNELS * HISTORY)
+    symbols = []
+    for number, (chan, i, q) in enumerate(samples):
+        if chan >= channels or not (ch_enable >> chan) & 1:
+            continue
+        symbol, frame = process_sample(state[chan], history, chan, int(i), int(q),
+                                       cfg, ch_frame_cfg[chan])
+        if trace is not None and frame:
+            trace.append(("frame", number, chan, wrap(state[chan].theta, 22),
+                          state[chan].status()))
+        if symbol is not None:
+            symbols.append(symbol)
+    return symbols
+
+
+# ============================================================================
+# Test frames
+# ============================================================================
+def training_signs(count):
+    bits = [1] * 7
+    for _ in range(count):
+        bits.append(bits[-7] ^ bits[-4])
+    return np.array([1 - 2 * b for b in bits[7:]])
+
+
+ACTIVE_TONES = np.array(list(range(-52, 0)) + list(range(1, 53)))
+PILOT_TONES = np.array([-49, -35, -21, -7, 7, 21, 35, 49])
+DATA_TONES = np.array([k for k in ACTIVE_TONES if k not in PILOT_TONES])
+STF_TONES = np.array([k for k in range(-52, 53, 4) if k != 0])
+
+
+def _symbol(tones, values):
+    spectrum = np.zeros(128, dtype=complex)
+    spectrum[tones % 128] = values
+    return np.fft.ifft(spectrum) * 128
+
+
+def ltf_tones():
+    return training_signs(104).astype(complex)
+
+
+def build_frame(rng, data_symbols, modulation=1):
+    """Time-domain frame at unit data-field RMS, with random data."""
+    signs = training_signs(130)
+    stf_values = math.sqrt(2) * (1 + 1j) * signs[104:130] / 2
+    stf = np.tile(_symbol(STF_TONES, stf_values)[:32], 20)
+    lts = _symbol(ACTIVE_TONES, ltf_tones())
+    parts = [stf, lts[64:], lts, lts]
+    levels = {0: [1.0], 1: [1 / math.sqrt(2)], 2: [-3 / math.sqrt(10), -1 / math.sqrt(10),
+                                                   1 / math.sqrt(10), 3 / math.sqrt(10)]}
+    for _ in range(data_symbols):
+        values = np.ones(128, dtype=complex)
+        chosen = rng.choice(levels[modulation], size=(2, 96))
+        if modulation == 0:
+            chosen[1] = 0
+        tones = np.zeros(104, dtype=complex)
+        data = chosen[0] + 1j * chosen[1]
+        tones_k = dict(zip(DATA_TONES, data))
+        values = np.array([tones_k.get(k, 1.0) for k in ACTIVE_TONES])
+        body = _symbol(ACTIVE_TONES, values)
+        parts += [body[96:], body]
+    frame = np.concatenate(parts)
+    return frame / math.sqrt(104)
+
+
+def channel_stream(rng, length, starts, data_symbols, rms, cfo_hz, snr_db, modulation=1):
+    """Quantized 12-bit samples of one channel holding frames at the given starts."""
+    period = 88 / 117.5e6
+    signal = np.zeros(length, dtype=complex)
+    for start in starts:
+        frame = build_frame(rng, data_symbols, modulation)
+        end = min(length, start + len(frame))
+        signal[start:end] += frame[:end - start]
+    signal *= rms
+    signal *= np.exp(2j * math.pi * cfo_hz * period * np.arange(length))
+    noise_rms = rms * 10 ** (-snr_db / 20)
+    signal += noise_rms / math.sqrt(2) * (rng.standard_normal(length)
+                                          + 1j * rng.standard_normal(length))
+    i = np.clip(np.round(signal.real), -2048, 2047).astype(int)
+    q = np.clip(np.round(signal.imag), -2048, 2047).astype(int)
+    return list(zip(i.tolist(), q.tolist()))
+
+
+def interleave(streams):
+    """Round-robin arrival order of equal-length channel streams."""
+    samples = []
+    for n in range(len(streams[0])):
+        for chan, stream in enumerate(streams):
+            samples.append((chan, stream[n][0], stream[n][1]))
+    return samples
+
+
+# ============================================================================
+# Self-test
+# ============================================================================
+def _check_table():
+    for step, angle in enumerate(ATAN_TABLE):
+        assert angle == round(math.atan(2.0 ** -step) / (2 * math.pi) * 65536), step
+
+
+def _check_cordic(rng):
+    gain = math.prod(math.sqrt(1 + 4.0 ** -step) for step in range(CORDIC_STEPS))
+    for _ in range(2000):
+        x, y = (int(v) for v in rng.integers(-(1 << 21), 1 << 21, 2))
+        magnitude, angle = cordic_vector(x, y)
+        if abs(x) + abs(y) > 4096:
+            assert abs(magnitude - gain * math.hypot(x, y)) < 40
+            expected = math.atan2(y, x) / (2 * math.pi) * 65536
+            assert abs(wrap(int(round(expected)) - angle, 16)) <= 8
+        i, q = (int(v) for v in rng.integers(-2048, 2048, 2))
+        z = int(rng.integers(-32768, 32768))
+        rx, ry = cordic_rotate(i << 10, q << 10, z)
+        turn = z / 65536 * 2 * math.pi
+        ex = gain * (i * math.cos(turn) - q * math.sin(turn)) * 1024
+        ey = gain * (i * math.sin(turn) + q * math.cos(turn)) * 1024
+        assert abs(rx - ex) < 2048 and abs(ry - ey) < 2048
+
+
+def _check_frames(rng):
+    cfos = [15e3, -15e3, 7.3e3, -2.1e3, 0.0, 11e3, -9e3, 3e3]
+    rms = [64, 512, 128, 256, 100, 300, 64, 200]
+    frame_cfg = [(1 << 3) | 1, (2 << 3) | 2, (1 << 3) | 0, (1 << 3) | 2,
+                 (3 << 3) | 2, (1 << 3) | 1, (1 << 3) | 1, (0 << 3) | 1]
+    sym = [symbol_count(c) for c in frame_cfg]
+    streams = []
+    starts = []
+    for chan in range(CHANNELS):
+        start = 200 + 37 * chan
+        starts.append(start)
+        length = start + 960 + 160 * sym[chan] + 300
+        streams.append(channel_stream(rng, length, [start], sym[chan], rms[chan], cfos[chan],
+                                      30, modulation=frame_cfg[chan] & 3))
+    longest = max(len(s) for s in streams)
+    for chan in range(CHANNELS):
+        tail = channel_stream(rng, longest - len(streams[chan]), [], 0, rms[chan], 0, 30)
+        streams[chan] = streams[chan] + tail
+    trace = []
+    symbols = run_sync(interleave(streams), SYNC_CFG_RESET, frame_cfg, 0xFF, trace=trace)
+    lts = ltf_tones()
+    cfg = decode_cfg(SYNC_CFG_RESET)
+    for chan in range(CHANNELS):
+        mine = [s for s in symbols if s["chan"] == chan]
+        assert len(mine) == 1 + sym[chan], (chan, len(mine))
+        assert mine[0]["kind"] == "ltf" and all(s["kind"] == "data" for s in mine[1:])
+        assert mine[-1]["last"] and not any(s["last"] for s in mine[:-1])
+        assert all(s["cfg"] == frame_cfg[chan] for s in mine)
+        event = [t for t in trace if t[2] == chan][0]
+        estimate = event[3] / 2 ** 22 / (32 * 88 / 117.5e6)
+        assert abs(estimate - cfos[chan]) < 300, (chan, estimate)
+        # The LTF window must show the long training tones with the advance's slope
+        window = np.array([complex(*v) for v in mine[0]["samples"]])
+        tones = np.fft.fft(window)[ACTIVE_TONES % 128] / lts
+        slope = np.angle(tones[1:] / tones[:-1])
+        slope = slope[np.abs(np.diff(ACTIVE_TONES)) == 1]
+        offset = -np.median(slope) * 128 / (2 * math.pi)
+        assert abs(offset - cfg["advance"]) < 1.5, (chan, offset)
+
+
+if __name__ == "__main__":
+    generator = np.random.default_rng(1)
+    _check_table()
+    _check_cordic(generator)
+    _check_frames(generator)
+    print("sync model self-test passed")
