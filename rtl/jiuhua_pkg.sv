@@ -23,7 +23,7 @@ package jiuhua_pkg;
   localparam int FRAME_CFG_WIDTH = 11;
 
   // Register reset values
-  localparam logic [31:0] SYNC_CFG_RESET = 32'h0002_30B3;
+  localparam logic [31:0] SYNC_CFG_RESET = 32'h0490_661E;
   localparam logic [31:0] EQ_CFG_RESET   = 32'h0000_0000;
 
 endpackage
