@@ -110,16 +110,16 @@ The equalizer reads a staged symbol while the FFT runs passes 1 and 2 of the nex
 5.3 Decoder
 -----------
 
-A layer of row weight d_c reads 3 d_c words, one per cycle, and issues its first write-back at most 8 cycles after its last read. The next layer's first read is issued no later than that write-back, so a layer costs at most 3 d_c + 8 cycles. The table below derives the decoder's figures from the two base matrices.
+A layer of row weight d_c reads 3 d_c words, one per cycle, and issues its first write-back 8 cycles after its last read. The next layer's first read is issued in the same cycle as that write-back, so a layer costs 3 d_c + 7 cycles, one less than the plan's budget of 3 d_c + 8. The table below derives the decoder's figures from the two base matrices of IEEE Std 802.11-2020, Annex F, for n = 648. The rate 3/4 matrix has 88 circulants, not the 89 that the plan assumed, so its check memory needs 264 words.
 
-=====  ======  ==========  =================  ====================  ====================
-Rate   Layers  Circulants  Row weights        Cycles per iteration  Eight iterations
-=====  ======  ==========  =================  ====================  ====================
-1/2    12      88          8 of 7, 4 of 8     3 x 88 + 12 x 8 = 360  2,880
-3/4    6       89          1 of 14, 5 of 15   3 x 89 + 6 x 8 = 315   2,520
-=====  ======  ==========  =================  ====================  ====================
+=====  ======  ==========  =================  ======================  ================
+Rate   Layers  Circulants  Row weights        Cycles per iteration    Eight iterations
+=====  ======  ==========  =================  ======================  ================
+1/2    12      88          8 of 7, 4 of 8     3 x 88 + 12 x 7 = 348   2,784
+3/4    6       88          2 of 14, 4 of 15   3 x 88 + 6 x 7 = 306    2,448
+=====  ======  ==========  =================  ======================  ================
 
-The specification's limit is 2,900 cycles per codeword. Eight channels at 16-QAM and rate 1/2 deliver 8 x 384 coded bits per symbol period of 160 x 88 = 14,080 cycles, so one codeword every 2,970 cycles.
+The specification's limit is 2,900 cycles per codeword. A rate 1/2 codeword that follows a rate 3/4 one waits 17 more cycles, so that two write-backs never share the write port. Eight channels at 16-QAM and rate 1/2 deliver 8 x 384 coded bits per symbol period of 160 x 88 = 14,080 cycles, so one codeword every 2,970 cycles.
 
 6. Port budgets
 ===============
