@@ -240,4 +240,4 @@ A counter counts its event once per occurrence. A write that clears a counter in
 4. Throughput and limits
 ========================
 
-The decoder takes at most 2,880 cycles for a rate 1/2 codeword at eight iterations and 2,520 at rate 3/4, which is shorter than the 2,974 cycles between codewords of eight channels at 16-QAM and rate 1/2. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, only when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
+The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, only when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
