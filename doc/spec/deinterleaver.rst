@@ -1,0 +1,154 @@
+.. ============================================================================
+.. deinterleaver.rst : deinterleaver and codeword store u_deint
+.. ============================================================================
+
+================================
+Deinterleaver and codeword store
+================================
+
+1. Design
+=========
+
+The deinterleaver ``u_deint`` (module ``jiuhua_deint``) collects the LLRs that the equalizer delivers in coded-bit order into 648-LLR codewords, one assembling codeword per channel, and hands completed codewords to the decoder in completion order across channels. The bit interleaver itself is undone by the equalizer, which visits the tones of one interleaver column group at a time, so each group arrives as a run of consecutive coded bits.
+
+The codewords live in the single-port memory ``u_llr`` (``sram_1p_512x64``), managed as a pool of 128 blocks of four words. A channel's assembling codeword holds only the blocks it has filled, and a completed codeword holds its blocks until the decoder has loaded them, so that a burst of completions can wait in the memory. One port serves the group writes, which have priority, and the load reads. The unit runs on its gated clock ``clk`` and is reset by ``rst_n``.
+
+2. Ports
+========
+
+The ports of ``jiuhua_deint`` are listed in the table below. All belong to ``clk``. The ``grp_*`` and ``frm_*`` ports come from ``u_eq`` and are described in the equalizer section.
+
+===============  ====  =====  ================================================================
+Port             Dir   Width  Function
+===============  ====  =====  ================================================================
+clk              in    1      Unit clock, gated in the top level
+rst_n            in    1      Reset, active low, asynchronous assertion, already synchronized
+grp_valid        in    1      A column group of LLRs (one-cycle pulse)
+grp_chan         in    3      Channel of the group or of the frame start
+grp_cfg          in    11     Frame settings: [1:0] modulation, [2] rate, [10:3] codewords
+grp_last         in    1      Last group of the frame
+grp_llr          in    288    LLR r in bits 6r+5:6r, 12 N_bpsc LLRs
+frm_start        in    1      LTF of channel grp_chan (one-cycle pulse)
+ld_valid         out   1      Load beat valid
+ld_ready         in    1      Beat accepted when ld_valid and ld_ready are both high
+ld_data          out   54     LLR i of the beat in bits 6i+5:6i, codeword bit 9b + i of beat b
+ld_first         out   1      Beat 0 of a codeword, or a drop marker
+ld_last          out   1      Beat 71 of a codeword, or a drop marker
+ld_chan          out   3      Channel of the codeword
+ld_rate          out   1      Code rate, 0 for 1/2 and 1 for 3/4
+ld_pkt_last      out   1      Last codeword of its packet
+ld_drop          out   1      Drop marker, a single beat with ld_first and ld_last high
+ev_cw_drop       out   1      A codeword was dropped (one-cycle pulse)
+ev_drop_chan     out   3      Channel of the dropped codeword, valid with ev_cw_drop
+===============  ====  =====  ================================================================
+
+Every output is driven by a flop. ld_data, ld_first, ld_last, ld_chan, ld_rate, ld_pkt_last and ld_drop hold their value while ld_valid is high and ld_ready is low.
+
+3. Codeword store
+=================
+
+3.1 Blocks
+----------
+
+Block b (0 to 127) is the four words 4b to 4b + 3 of ``u_llr``. LLR n (0 to 647) of a codeword occupies bits 6n to 6n + 5 of the codeword's bit stream, whose word v (0 to 60) holds stream bits 64v to 64v + 63. Word v is placed in word v mod 4 of the codeword's block number v / 4 (integer division), counted along the codeword's block chain. A codeword therefore uses 3,888 bits in 16 blocks, the last of which holds one word (48 bits).
+
+3.2 Free blocks and chains
+--------------------------
+
+The table below lists the state that manages the pool.
+
+================  ===========  ===============================================================
+State             Size         Content
+================  ===========  ===============================================================
+Free map          128 bits     1 for a free block
+Next table        128 x 7      Next block of the chain for every block
+Free finder       8 bits       Lowest free block and a flag that one exists, registered
+Pending chain     7 + 8 bits   First block and length of the dropped blocks not yet freed
+================  ===========  ===============================================================
+
+A new block is the one named by the free finder, which is recomputed from the free map in every cycle. A block freed at the end of cycle t can therefore be taken in cycle t + 2. The writer never takes blocks in two consecutive cycles. Blocks of a dropped codeword are added to the pending chain in one cycle (its last block is linked to the old first pending block) and are then freed one per cycle by the walker, which reads the next table when the load does not.
+
+4. Writer
+=========
+
+4.1 Segments
+------------
+
+The writer takes a group in the cycle after grp_valid. The group's 12 N_bpsc LLRs are split at the codeword boundary of the channel into at most two segments, because a group is shorter than a codeword. Each segment is handled by the rules below.
+
+#. If the channel is closed or has completed all N_cw codewords of its frame, the LLRs are discarded (zero padding of the last symbol).
+#. If the channel's current codeword is being discarded after a drop, the LLRs are discarded.
+#. Otherwise every word of the codeword's stream that the segment touches is written once, with a bit mask that covers exactly the segment's bits, in increasing order, one word per cycle. A word whose block is not yet in the chain first takes a new block. If the free finder shows no free block, the codeword is dropped (section 6) and the rest of the segment is discarded.
+
+The channel's fill count advances by the segment's length in every case. When it reaches 648, the codeword is complete: if it was not discarded it is appended to the completed queue with its first block, channel, rate and pkt_last, where pkt_last is 1 for codeword N_cw - 1 of the frame. The channel then starts its next codeword with an empty chain.
+
+Between the two segments of a group the writer spends one cycle. A 16-QAM group thus takes at most 6 word cycles, or 8 when it is split, well within the 18 cycles between groups. A symbol writes at most 48 words (about 44 at 16-QAM, 26 at QPSK and 14 at BPSK).
+
+4.2 Frames
+----------
+
+N_cw is grp_cfg bits 10:3, with 0 counted as 1. A channel opens with frm_start, which resets its codeword index and fill count. A frame closes after its group with grp_last, or at the next frm_start of the channel. A frame that closes before all N_cw codewords were completed or dropped ends as a drop (section 6) with pkt_last = 1, so that the packet ends. After reset every channel is closed, and groups of a closed channel are discarded.
+
+5. Load
+=======
+
+5.1 Completed queue
+-------------------
+
+The completed queue holds 24 entries of 13 bits: first block, channel, rate, pkt_last and a drop flag. Entries leave in the order in which they were appended. A codeword entry holds all 16 of its blocks, so at most 8 of them can wait, and the merge rule of section 6 keeps at most one drop marker per channel between two of its codewords, so the queue never holds more than 24 entries.
+
+5.2 Load engine
+---------------
+
+When the engine is idle and the queue is not empty, it takes the head entry. A drop marker becomes one beat with ld_drop, ld_first and ld_last high, ld_data zero and the marker's ld_chan, ld_rate and ld_pkt_last. A codeword becomes 72 beats. The engine reads stream words 0 to 60 along the chain, collects them in a 128-bit shift register and emits a beat whenever 54 bits are present and the output flop is free or being taken. A read is issued in a cycle in which the writer does not use the port, and only if the bits held plus 64 bits for each read in flight and for the new read fit in 128 bits. The engine follows the chain through the next table as it reaches the end of a block, and frees each block in the cycle in which it issues the read of the block's last word (the single word of block 15 after word 60).
+
+The loads use every port cycle the writer leaves, at least 10 of every 18 cycles while a 16-QAM symbol is written and all of them otherwise. With the decoder idle a codeword loads in about 100 cycles. The decoder takes beats only in its idle write-back cycles while it decodes, and the load then takes about 270 cycles at rate 1/2.
+
+6. Drops
+========
+
+A codeword is dropped when it needs a block and none is free, or when its frame closes early. Its chain is moved to the pending chain, its remaining LLRs up to the codeword boundary are discarded, and ev_cw_drop pulses with ev_drop_chan. A drop marker is appended to the completed queue with the codeword's channel, rate and pkt_last. If the channel's newest entry in the queue is a marker that the load engine has not taken yet, the new marker is merged into it instead (its pkt_last becomes the OR of both), so that a long stall of the decoder cannot overflow the queue. The equalizer is never held, since the writer always keeps up with the groups.
+
+7. Pool sizing
+==============
+
+The pool was checked with a cycle-level queue calculation, ``tests/unit/eqdeint/pool_load.py``, for eight 16-QAM channels at rate 1/2 whose frames of 16 codewords (27 symbols) start in the same symbol period. It uses the FFT schedule (st_done 286 cycles after the symbol, 272 cycles per symbol), the group times of the equalizer and a decoder with three slots, 2,880 cycles per codeword, loads at 8 beats per 30 cycles while it decodes and a drain of 300 cycles. Its results are given in the table below.
+
+=================================================  ===========  =====================
+Case                                               Peak blocks  Codewords dropped
+=================================================  ===========  =====================
+Staggered, symbol ends 1,760 cycles apart          122 of 128   0 of 128
+Symbol-aligned                                     128 of 128   9 of 128
+Symbol-aligned, pool of 152 blocks (reference)     152          0
+=================================================  ===========  =====================
+
+In the staggered case each channel completes a codeword in both symbol 6 and symbol 7, so 16 completions arrive 1,760 cycles apart against 2,880 cycles per decode. Fixed regions of one codeword per channel lose at least two of them. The pool keeps them all, because the assembling codewords hold at most 15 blocks each (624 LLRs after symbol 5) and the backlog frees its blocks as it loads.
+
+The remaining limit is the symbol-aligned case. Eight completions in one symbol round need five codewords to wait while all eight channels start their next codewords, which takes 152 blocks (608 words), more than the 512 words of the macro. With the pool, about 7% of the codewords of eight aligned 16-QAM rate 1/2 channels are dropped, against five of every eight completions of a burst with fixed regions. Every drop is counted and leaves a marker, so every packet still ends.
+
+8. Reset and corner cases
+=========================
+
+While rst_n is low every block is free, the queue and the pending chain are empty, every channel is closed, ld_valid and ev_cw_drop are low and groups are ignored. The memory keeps its contents. The unit accepts a group and frm_start in the first cycle after reset. The behaviour in the remaining cases is given in the table below.
+
+============================================  ==================================================
+Case                                          Behaviour
+============================================  ==================================================
+Group of a closed channel                     Discarded
+LLRs after codeword N_cw - 1                  Discarded as padding
+grp_last before N_cw codewords                Frame closes early, drop with pkt_last = 1
+frm_start of an open, unfinished frame        As grp_last before N_cw codewords, then reopens
+No free block                                 Drop of the assembling codeword
+Drop while the channel's marker still waits   Merged into that marker
+ld_ready low for any time                     Beat held, groups still written
+============================================  ==================================================
+
+9. Assertions
+=============
+
+The RTL asserts that the completed queue never overflows, that a group never arrives while the writer is busy, that no group writes more than 8 words and no symbol more than 48, and that a block is never taken while it is in use.
+
+10. Model and testbench
+=======================
+
+``model/deint.py`` (class ``DeintModel``) assembles codewords from the equalizer's per-symbol LLR lists and the frame settings and returns completed codewords with channel, rate, pkt_last and their 648 LLRs, without drops. The unit testbench in ``tests/unit/eqdeint`` drives the equalizer and the deinterleaver together from staged symbols, takes the load stream with a random ld_ready and compares every beat with the model.

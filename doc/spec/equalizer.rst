@@ -1,0 +1,217 @@
+.. ============================================================================
+.. equalizer.rst : equalizer unit u_eq
+.. ============================================================================
+
+=========
+Equalizer
+=========
+
+1. Design
+=========
+
+The equalizer ``u_eq`` (module ``jiuhua_eq``) turns each symbol that the FFT unit leaves in the staging area into 6-bit LLRs. An LTF symbol gives the channel estimate of every active tone of its channel. A data symbol is corrected for the common phase error measured on its eight pilots and demapped by max-log into BPSK, QPSK or 16-QAM LLRs. The LLRs leave in coded-bit order, one interleaver column group at a time, towards the deinterleaver ``u_deint``.
+
+The unit owns the single-port estimate memory ``u_est`` (``sram_1p_512x64``), which also holds the staging area that the FFT unit writes. It runs on its gated clock ``clk`` and is reset by ``rst_n``. One complex multiplier path serves both the pilots and the data tones at up to one tone per cycle.
+
+2. Ports
+========
+
+The ports of ``jiuhua_eq`` are listed in the table below. All belong to ``clk``, and every output is driven by a flop. The ``grp_*`` and ``frm_*`` ports connect only to ``u_deint``.
+
+===============  ====  =====  ================================================================
+Port             Dir   Width  Function
+===============  ====  =====  ================================================================
+clk              in    1      Unit clock, gated in the top level
+rst_n            in    1      Reset, active low, asynchronous assertion, already synchronized
+cfg_eq           in    32     Register EQ_CFG (section 6)
+st_we            in    1      Staging write from the FFT unit
+st_addr          in    6      Staging word 0 to 52
+st_data          in    64     Bin 2m in bits 31:0, bin 2m + 1 in bits 63:32
+st_done          in    1      A symbol is complete in the staging area (one-cycle pulse)
+st_chan          in    3      Channel of the staged symbol
+st_kind          in    1      0 for an LTF symbol, 1 for a data symbol
+st_last          in    1      Last symbol of the frame
+st_cfg           in    11     Frame settings: [1:0] modulation, [2] rate, [10:3] codewords
+st_free          out   1      The staging area may be written
+grp_valid        out   1      One column group of LLRs is complete (one-cycle pulse)
+grp_chan         out   3      Channel of the group, or of the frame start
+grp_cfg          out   11     st_cfg of the symbol the group belongs to
+grp_last         out   1      Last group of the frame's last symbol
+grp_llr          out   288    LLR r of the group in bits 6r+5:6r, unused bits zero
+frm_start        out   1      An LTF symbol of channel grp_chan was processed (one-cycle pulse)
+===============  ====  =====  ================================================================
+
+3. Estimate memory
+==================
+
+3.1 Layout
+----------
+
+The memory holds 52 estimate words per channel at addresses 52c to 52c + 51 and the 53-word staging area at addresses 416 to 468. Addresses 469 to 511 are not used. The staging words are those of the FFT unit. Staging word j holds bins 2m and 2m + 1 with m = j for j up to 26 and m = j + 11 above, and each bin is {Q[15:0], I[15:0]}. Tone k (k from -52 to 52, not 0) is therefore found in staging word j = (k + 106) / 2 for k < 0 and k / 2 for k > 0 (integer division), in the upper half when k is odd.
+
+Each estimate word holds two tones, the first in bits 31:0 and the second in bits 63:32, each as {H_Q[15:0], H_I[15:0]}. The tones of estimate word w are given in the table below, where d is the data tone index of the air interface and p the pilot index.
+
+===========  ======================  =====================
+Word w       Bits 31:0               Bits 63:32
+===========  ======================  =====================
+6g + i       data tone d = g + 16i   data tone d + 8
+48 + q       pilot p = 2q            pilot p = 2q + 1
+===========  ======================  =====================
+
+Here g = 0 to 7 is the interleaver column group, i = 0 to 5 and q = 0 to 3. Words 6g to 6g + 5 thus hold the 12 tones of group g in the order d = g, g + 8, ..., g + 88. The pilot words hold tones -49 and -35, -21 and -7, 7 and 21, 35 and 49.
+
+3.2 Access rules
+----------------
+
+The FFT unit writes the staging area only while st_free is high, and the equalizer accesses the memory only while st_free is low. The unit drives every macro input from a flop, so an FFT write reaches the macro one cycle after it appears on st_we. A read issued in cycle t (its address flop loaded at the end of t) is captured at the end of cycle t + 2 in a flop fed only by the macro, and its data is used in cycle t + 3.
+
+4. LTF symbol
+=============
+
+The channel estimate of active tone k is H = s(a) Y, where Y is the received bin, a = 0 to 103 counts the active tones in increasing k and s(a) is the long training value of the air interface. The negation saturates, so -(-32768) gives 32767. H is written to the channel's estimate words as listed in section 3.1.
+
+The unit also forms the channel's exponent e, which scales every later symbol of the channel to a common level. With S the sum of abs(H_I) + abs(H_Q) over the 104 tones and L the position of the leading one of S (L = 0 when S is 0), e = L - 15, limited to the range -8 to 7. The exponent resets to 0.
+
+The 52 estimate words are processed in increasing w. Word w costs a read of the staging word of its first tone, a read of that of its second tone and, one word later, the write of the estimate word. The accesses of an LTF symbol are given in the table below, in cycles after the st_done pulse.
+
+===================================  ==========================
+Access                               Cycle
+===================================  ==========================
+Staging read, first tone of word w   1 + 3w
+Staging read, second tone of word w  2 + 3w
+Estimate write of word w             6 + 3w
+===================================  ==========================
+
+The last write is in cycle 159, st_free rises in cycle 160 and frm_start pulses in cycle 161, when the new exponent is in place.
+
+5. Data symbol
+==============
+
+5.1 Normalization
+-----------------
+
+Every bin Y and estimate H of the symbol is first brought to 12 bits with the channel's exponent. For a value x, shift(x) = floor((x + 2^(e-1)) / 2^e) when e > 0 and x 2^(-e) otherwise, and sat12 limits the result to the range -2047 to 2047. Each of Y_I, Y_Q, H_I and H_Q gives Yn = sat12(shift(Y)) and Hn = sat12(shift(H)).
+
+The exponent places the mean of abs(Hn_I) + abs(Hn_Q) between 315 and 630, so that a tone 15 dB above the mean still fits in 12 bits. For the levels of the air interface, which give bins of about 40 to 330, e is between -3 and 0.
+
+5.2 Tone arithmetic
+-------------------
+
+Each tone passes the steps below, with a rotation vector w = w_I + j w_Q. Products and sums are exact, and floor is the only rounding.
+
+* Yr_I = floor((Yn_I w_I - Yn_Q w_Q + 1024) / 2048) and Yr_Q = floor((Yn_I w_Q + Yn_Q w_I + 1024) / 2048)
+* z_I = Yr_I Hn_I + Yr_Q Hn_Q and z_Q = Yr_Q Hn_I - Yr_I Hn_Q
+* G = Hn_I^2 + Hn_Q^2 and T = floor(G (4 + m) 133 / 1024)
+
+Here m is the mantissa of the modulation's scale (section 6). The ranges that follow from sat12 and from the bound on w (abs(w) below 2,952) are given in the table below.
+
+=====  ===============  ===========
+Value  Magnitude below  Bits
+=====  ===============  ===========
+Yr     4,173            14, signed
+z      2^24             25, signed
+G      2^23             24
+T      2^23             23
+=====  ===============  ===========
+
+5.3 Common phase error
+----------------------
+
+The pilots are processed first, with w = 2048 (no rotation), and c = sum of z over the eight pilots, each pilot carrying +1. The rotation vector for the data tones comes from c by a 12-step CORDIC that turns c onto the real axis and applies the same steps to a start vector of length (4 + m) 2^10:
+
+#. If c_I >= 0, set x = c_I, y = c_Q and u = (4 + m) 2^10. Otherwise set x = -c_I, y = -c_Q and u = -(4 + m) 2^10. Set v = 0.
+#. For i = 0 to 11: if y >= 0, x' = x + (y >> i), y' = y - (x >> i), u' = u + (v >> i) and v' = v - (u >> i). Otherwise x' = x - (y >> i), y' = y + (x >> i), u' = u - (v >> i) and v' = v + (u >> i). Here >> is an arithmetic shift right.
+#. w_I = floor((u + 2) / 4) and w_Q = floor((v + 2) / 4).
+
+w is then about 1.6468 (4 + m) 2^8 times exp(-j phi), where phi is the angle of c, so it removes the common phase and applies the gain (4 + m) / 4 with the fixed CORDIC gain. The x and y registers are 29 bits wide and u and v 15 bits. If c is zero, w turns every tone by about -99.9 degrees, and the symbol's LLRs carry no information.
+
+5.4 Demapping
+-------------
+
+The soft values of a data tone follow from z and T as given in the table below. A positive value means that the bit is more likely 0. For 16-QAM the function f(x) is -x when abs(x) <= T, -(2x - T) when x > T and -(2x + T) when x < -T. Modulation code 3 is demapped as 16-QAM.
+
+==========  ===============  ===============  ===============  ===============
+Modulation  b0               b1               b2               b3
+==========  ===============  ===============  ===============  ===============
+BPSK        z_I
+QPSK        z_I              z_Q
+16-QAM      f(z_I)           abs(z_I) - T     f(z_Q)           abs(z_Q) - T
+==========  ===============  ===============  ===============  ===============
+
+These are the max-log LLRs of the Gray mapping of the air interface, in units of 4 A / sigma^2 for the normalization A of the modulation and a noise variance sigma^2 at the scale of z. Each soft value v gives the LLR sat31(floor((v + 2^(k-1)) / 2^k)), or sat31(v) when k = 0, where k is the shift of the modulation (section 6) and sat31 limits to the range -31 to 31.
+
+5.5 Column groups
+-----------------
+
+Group g (0 to 7) holds the 12 N_bpsc consecutive coded bits 12 N_bpsc g to 12 N_bpsc (g + 1) - 1 of the symbol, carried by the tones d = g + 8t for t = 0 to 11. The LLR of bit b of tone t goes to position r = t + 12 c of the group, where c is given in the table below. The group's coded bit is 12 N_bpsc g + r.
+
+==========  ==========================================
+Modulation  c for bits b0, b1, b2, b3 of tone t
+==========  ==========================================
+BPSK        0
+QPSK        0, 1
+16-QAM      0, 1, 2, 3 for even t and 1, 0, 3, 2 for odd t
+==========  ==========================================
+
+5.6 Schedule
+------------
+
+A data symbol reads the memory in triplets: an estimate word, then the staging word of its first tone, then that of its second tone. The four pilot triplets (words 48 to 51) come first, and the 48 data triplets follow in the order w = 0 to 47, which is group by group. The cycles after the st_done pulse are given in the table below.
+
+=======================================  ============================
+Event                                    Cycle
+=======================================  ============================
+Pilot triplet q (estimate read)          1 + 3q
+Sum c complete                           21
+CORDIC steps                             22 to 33
+Data triplet n (estimate read)           30 + 3n
+Last staging read                        173
+st_free rises                            174
+grp_valid of group g                     57 + 18g
+=======================================  ============================
+
+The tones reach the rotation step from cycle 35, when w is in place. A symbol holds the staging area for 173 cycles, within the 192 cycles that the FFT unit needs for passes 1 and 2 of the next symbol. The unit is idle again after the grp_valid of group 7 in cycle 183 and can take the next st_done from cycle 184. grp_last is high with the grp_valid of group 7 of a symbol whose st_last was high.
+
+6. Scale register
+=================
+
+cfg_eq (register EQ_CFG) holds a shift k and a mantissa m for each modulation, as given in the table below. A change takes effect at the next st_done.
+
+=======  ============  ===========  ===============================
+Bits     Field         Reset value  Use
+=======  ============  ===========  ===============================
+4:0      BPSK_SHIFT    14           k for BPSK
+6:5      BPSK_MANT     0            m for BPSK
+11:7     QPSK_SHIFT    14           k for QPSK
+13:12    QPSK_MANT     0            m for QPSK
+18:14    QAM16_SHIFT   13           k for 16-QAM and code 3
+20:19    QAM16_MANT    0            m for 16-QAM and code 3
+31:21    (none)        0            Ignored
+=======  ============  ===========  ===============================
+
+The reset value is 0x0003_470E. An LLR step of 1 stands for about 1/2 nat, as the decoder expects, when 2^k is close to 0.82 (4 + m) / 4 x G_mean A^2 / (2 SNR), with G_mean about 2^17 after normalization, A^2 = 1, 1/2 and 1/10 for the three modulations and SNR the tone signal-to-noise ratio at the operating point. The reset values follow from SNRs of -0.5, 2.5 and 8.5 dB. Each unit of k halves the LLRs and each unit of m raises them by about 2 dB.
+
+7. Reset and corner cases
+=========================
+
+While rst_n is low, st_free is high, no symbol is processed, grp_valid and frm_start are low and every exponent is 0. The memory keeps its contents. The unit accepts st_done in the first cycle after reset. The behaviour in the remaining cases is given in the table below.
+
+=========================================  ====================================================
+Case                                       Behaviour
+=========================================  ====================================================
+Data symbol of a channel without an LTF    Uses the channel's old estimates and exponent
+st_done while a symbol is processed        Not allowed (assertion), the pulse is ignored
+Pilot sum c equal to zero                  w as in section 5.3, LLRs without information
+Bins beyond the 12-bit range after shift   Saturated by sat12
+Second LTF symbol of a channel             Replaces the estimates and the exponent
+=========================================  ====================================================
+
+8. Assertions
+=============
+
+The RTL asserts that st_done never arrives while a symbol is processed, that no FFT write arrives while st_free is low, and that a data symbol makes exactly 156 and an LTF symbol exactly 156 memory accesses.
+
+9. Model and testbench
+======================
+
+``model/eq.py`` is the bit-accurate model of sections 4 and 5 (class ``EqualizerModel``, methods ``ltf`` and ``data``). Its self-test runs noisy frames of every modulation through a multipath channel with a common phase error and checks that the hard decisions of the LLRs match the coded bits. The unit testbench in ``tests/unit/eqdeint`` compares every group of LLRs with the model.
