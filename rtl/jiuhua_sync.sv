@@ -1,0 +1,563 @@
+// ============================================================================
+// jiuhua_sync.sv : frame detection, CFO correction and symbol windowing
+// ============================================================================
+module jiuhua_sync
+  import jiuhua_pkg::*;
+#(
+  parameter int CHANNELS = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // channelizer samples
+  input  logic                         smp_valid,
+  input  logic [2:0]                   smp_chan,
+  input  logic [11:0]                  smp_i,
+  input  logic [11:0]                  smp_q,
+
+  // settings
+  input  logic [7:0]                   cfg_ch_enable,
+  input  logic [8*FRAME_CFG_WIDTH-1:0] cfg_ch_frame,
+  input  logic [31:0]                  cfg_sync,
+
+  // FFT input buffers
+  output logic                         ib_we,
+  output logic                         ib_bank,
+  output logic [8:0]                   ib_addr,
+  output logic [31:0]                  ib_data,
+  output logic                         sym_valid,
+  output logic [2:0]                   sym_chan,
+  output logic                         sym_kind,
+  output logic                         sym_last,
+  output logic [FRAME_CFG_WIDTH-1:0]   sym_cfg,
+
+  // events and status
+  output logic                         ev_smp_overflow,
+  output logic                         ev_frame,
+  output logic [8*16-1:0]              sync_status
+);
+
+  localparam logic [1:0] MODE_SEARCH = 2'd0;
+  localparam logic [1:0] MODE_WAIT   = 2'd1;
+  localparam logic [1:0] MODE_LTF    = 2'd2;
+  localparam logic [1:0] MODE_DATA   = 2'd3;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  logic [5:0] threshold;
+  logic [5:0] end_threshold;
+  logic [3:0] power_min;
+  logic [5:0] plateau;
+  logic [2:0] advance;
+  logic [3:0] end_lag;
+
+  assign threshold     = cfg_sync[5:0];
+  assign end_threshold = cfg_sync[11:6];
+  assign power_min     = cfg_sync[15:12];
+  assign plateau       = cfg_sync[21:16];
+  assign advance       = (cfg_sync[24:22] > 3'd4) ? 3'd4 : cfg_sync[24:22];
+  assign end_lag       = cfg_sync[28:25];
+
+  // ==========================================================================
+  // West-edge register and channel filter
+  // ==========================================================================
+  logic        in_valid;
+  logic [2:0]  in_chan;
+  logic [11:0] in_i;
+  logic [11:0] in_q;
+  logic        in_accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_chan  <= 3'd0;
+      in_i     <= 12'd0;
+      in_q     <= 12'd0;
+    end else begin
+      in_valid <= smp_valid;
+      in_chan  <= smp_chan;
+      in_i     <= smp_i;
+      in_q     <= smp_q;
+    end
+  end
+
+  assign in_accept = in_valid && ({1'b0, in_chan} < 4'(CHANNELS)) && cfg_ch_enable[in_chan];
+
+  // ==========================================================================
+  // Sample FIFO and slot sequencer
+  // ==========================================================================
+  logic        fifo_empty;
+  logic        fifo_full;
+  logic [26:0] fifo_head;
+  logic        pop;
+  logic [9:0]  step;
+
+  jiuhua_sync_fifo #(.WIDTH(27)) u_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (in_accept),
+    .push_data ({in_chan, in_q, in_i}),
+    .pop       (pop),
+    .head      (fifo_head),
+    .empty     (fifo_empty),
+    .full      (fifo_full)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_smp_overflow <= 1'b0;
+    end else begin
+      ev_smp_overflow <= in_accept && fifo_full;
+    end
+  end
+
+  // Slot cycles, one-hot. A new slot can start right after cycle 9.
+  assign pop = !fifo_empty && (step[8:0] == 9'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 10'd0;
+    end else begin
+      step <= {step[8:0], pop};
+    end
+  end
+
+  // Exactly one slot at a time, so a channel's state is never read in
+  // cycle 0 while an earlier slot still has to write it back
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((step & (step - 10'd1)) == 10'd0);
+    end
+  end
+
+  logic        [2:0]  chan;
+  logic signed [11:0] sample_i;
+  logic signed [11:0] sample_q;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      {chan, sample_q, sample_i} <= fifo_head;
+    end
+  end
+
+  // ==========================================================================
+  // Channel state
+  // ==========================================================================
+  logic [4:0]  ch_index   [8];
+  logic        ch_primed  [8];
+  logic [1:0]  ch_mode    [8];
+  logic [7:0]  ch_count   [8];
+  logic [21:0] ch_theta   [8];
+  logic [22:0] ch_corr_re [8];
+  logic [22:0] ch_corr_im [8];
+  logic [21:0] ch_power   [8];
+
+  logic [1:0]  mode_next;
+  logic [7:0]  count_next;
+  logic [21:0] theta_next;
+  logic [22:0] corr_re_next;
+  logic [22:0] corr_im_next;
+  logic [21:0] power_next;
+
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    if (c < CHANNELS) begin : g_used
+      jiuhua_sync_chan u_chan (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .enable       (cfg_ch_enable[c]),
+        .advance      (step[0] && (chan == 3'(c))),
+        .write        (step[9] && (chan == 3'(c))),
+        .mode_next    (mode_next),
+        .count_next   (count_next),
+        .theta_next   (theta_next),
+        .corr_re_next (corr_re_next),
+        .corr_im_next (corr_im_next),
+        .power_next   (power_next),
+        .index        (ch_index[c]),
+        .primed       (ch_primed[c]),
+        .mode         (ch_mode[c]),
+        .count        (ch_count[c]),
+        .theta        (ch_theta[c]),
+        .corr_re      (ch_corr_re[c]),
+        .corr_im      (ch_corr_im[c]),
+        .power        (ch_power[c])
+      );
+
+      assign sync_status[16*c +: 16] = {ch_theta[c][21:10], ch_primed[c],
+                                        (ch_mode[c] == MODE_SEARCH) && (ch_count[c] != 8'd0),
+                                        ch_mode[c]};
+    end else begin : g_absent
+      assign ch_index[c]   = 5'd0;
+      assign ch_primed[c]  = 1'b0;
+      assign ch_mode[c]    = MODE_SEARCH;
+      assign ch_count[c]   = 8'd0;
+      assign ch_theta[c]   = 22'd0;
+      assign ch_corr_re[c] = 23'd0;
+      assign ch_corr_im[c] = 23'd0;
+      assign ch_power[c]   = 22'd0;
+
+      assign sync_status[16*c +: 16] = 16'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Cycle 0: context read and history address
+  // ==========================================================================
+  logic                ctx_primed;
+  logic [1:0]          ctx_mode;
+  logic [7:0]          ctx_count;
+  logic signed [21:0]  ctx_theta;
+  logic signed [22:0]  ctx_corr_re;
+  logic signed [22:0]  ctx_corr_im;
+  logic [21:0]         ctx_power;
+  logic [7:0]          hist_addr;
+
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      ctx_primed  <= ch_primed[chan];
+      ctx_mode    <= ch_mode[chan];
+      ctx_count   <= ch_count[chan];
+      ctx_theta   <= ch_theta[chan];
+      ctx_corr_re <= ch_corr_re[chan];
+      ctx_corr_im <= ch_corr_im[chan];
+      ctx_power   <= ch_power[chan];
+      hist_addr   <= {chan, ch_index[chan]};
+    end
+  end
+
+  // ==========================================================================
+  // History memory
+  // ==========================================================================
+  logic [31:0]        hist_rdata;
+  logic [23:0]        hist_word;
+  logic signed [11:0] older_i;
+  logic signed [11:0] older_q;
+
+  sram_2p_256x32 u_hist (
+    .clk     (clk),
+    .a_ren   (step[1]),
+    .a_wen   (1'b0),
+    .a_addr  (hist_addr),
+    .a_wdata (32'd0),
+    .a_mask  (32'd0),
+    .a_rdata (hist_rdata),
+    .b_ren   (1'b0),
+    .b_wen   (step[2]),
+    .b_addr  (hist_addr),
+    .b_wdata ({8'd0, sample_q, sample_i}),
+    .b_mask  (32'h00FF_FFFF),
+    .b_rdata ()
+  );
+
+  // Capture flop at the macro pins
+  always_ff @(posedge clk) begin
+    hist_word <= hist_rdata[23:0];
+  end
+
+  // An unprimed channel reads words it never wrote
+  assign older_i = ctx_primed ? $signed(hist_word[11:0]) : 12'sd0;
+  assign older_q = ctx_primed ? $signed(hist_word[23:12]) : 12'sd0;
+
+  // ==========================================================================
+  // Multipliers
+  // ==========================================================================
+  logic signed [11:0] mult_a_x;
+  logic signed [11:0] mult_a_y;
+  logic signed [11:0] mult_b_x;
+  logic signed [11:0] mult_b_y;
+  logic signed [23:0] product_a;
+  logic signed [23:0] product_b;
+  logic signed [11:0] power_high;
+  logic signed [11:0] power_low;
+
+  assign power_high = $signed({1'b0, ctx_power[21:11]});
+  assign power_low  = $signed({1'b0, ctx_power[10:0]});
+
+  always_comb begin
+    mult_a_x = sample_i;
+    mult_a_y = sample_i;
+    mult_b_x = sample_q;
+    mult_b_y = sample_q;
+    if (step[2]) begin
+      mult_a_x = power_high;
+      mult_a_y = $signed({6'd0, threshold});
+      mult_b_x = power_low;
+      mult_b_y = $signed({6'd0, threshold});
+    end else if (step[3]) begin
+      mult_a_y = older_i;
+      mult_b_y = older_q;
+    end else if (step[4]) begin
+      mult_a_x = sample_q;
+      mult_a_y = older_i;
+      mult_b_x = sample_i;
+      mult_b_y = older_q;
+    end else if (step[5]) begin
+      mult_a_x = power_high;
+      mult_a_y = $signed({6'd0, end_threshold});
+      mult_b_x = power_low;
+      mult_b_y = $signed({6'd0, end_threshold});
+    end
+  end
+
+  jiuhua_sync_mult u_mult_a (.clk(clk), .a(mult_a_x), .b(mult_a_y), .product(product_a));
+  jiuhua_sync_mult u_mult_b (.clk(clk), .a(mult_b_x), .b(mult_b_y), .product(product_b));
+
+  // ==========================================================================
+  // Cycles 3 to 7: power and correlation averages
+  // ==========================================================================
+  logic [17:0]        power_term;
+  logic signed [18:0] corr_re_term;
+  logic signed [18:0] corr_im_term;
+  logic [27:0]        pass_level;
+  logic [27:0]        hold_level;
+  logic [21:0]        power_new;
+  logic signed [22:0] corr_re_new;
+  logic signed [22:0] corr_im_new;
+  logic signed [24:0] power_sum;
+  logic signed [24:0] corr_re_sum;
+  logic signed [24:0] corr_im_sum;
+
+  assign power_sum   = 25'(product_a) + 25'(product_b) + 25'sd32;
+  assign corr_re_sum = 25'(product_a) + 25'(product_b) + 25'sd32;
+  assign corr_im_sum = 25'(product_a) - 25'(product_b) + 25'sd32;
+
+  always_ff @(posedge clk) begin
+    if (step[3]) begin
+      power_term <= power_sum[23:6];
+    end
+    if (step[4]) begin
+      pass_level <= (28'(product_a[16:0]) << 11) + 28'(product_b[16:0]);
+      power_new  <= ctx_primed ? ctx_power - ((ctx_power + 22'd8) >> 4) + 22'(power_term) : 22'd0;
+    end
+    if (step[5]) begin
+      corr_re_term <= corr_re_sum[24:6];
+    end
+    if (step[6]) begin
+      corr_im_term <= corr_im_sum[24:6];
+      corr_re_new  <= ctx_primed ? ctx_corr_re - ((ctx_corr_re + 23'sd8) >>> 4) + 23'(corr_re_term)
+                                 : 23'sd0;
+    end
+    if (step[7]) begin
+      hold_level  <= (28'(product_a[16:0]) << 11) + 28'(product_b[16:0]);
+      corr_im_new <= ctx_primed ? ctx_corr_im - ((ctx_corr_im + 23'sd8) >>> 4) + 23'(corr_im_term)
+                                : 23'sd0;
+    end
+  end
+
+  // ==========================================================================
+  // Cycles 1 to 8: CORDIC
+  // ==========================================================================
+  logic signed [20:0] phase;
+  logic signed [20:0] phase_advanced;
+  logic signed [20:0] phase_next;
+  logic signed [20:0] phase_step;
+  logic               vector;
+  logic signed [23:0] cordic_x_in;
+  logic signed [23:0] cordic_y_in;
+  logic signed [15:0] cordic_z_in;
+  logic signed [23:0] cordic_x;
+  logic signed [23:0] cordic_y;
+  logic signed [15:0] cordic_z;
+
+  // Frame modes keep minus the accumulated phase in the correlation register
+  assign phase          = ctx_corr_re[20:0];
+  assign phase_step     = 21'($signed(ctx_theta[21:6]));
+  assign phase_advanced = phase - phase_step;
+  assign vector         = (ctx_mode == MODE_SEARCH);
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      phase_next <= phase_advanced;
+    end
+  end
+
+  always_comb begin
+    if (vector) begin
+      cordic_x_in = 24'(ctx_corr_re);
+      cordic_y_in = 24'(ctx_corr_im);
+      cordic_z_in = 16'sd0;
+    end else begin
+      cordic_x_in = 24'($signed({sample_i, 10'd0}));
+      cordic_y_in = 24'($signed({sample_q, 10'd0}));
+      cordic_z_in = phase_advanced[20:5];
+    end
+  end
+
+  jiuhua_sync_cordic u_cordic (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .load   (step[1]),
+    .vector (vector),
+    .x_in   (cordic_x_in),
+    .y_in   (cordic_y_in),
+    .z_in   (cordic_z_in),
+    .x_out  (cordic_x),
+    .y_out  (cordic_y),
+    .z_out  (cordic_z)
+  );
+
+  // ==========================================================================
+  // Cycle 9: decision and next state
+  // ==========================================================================
+  logic [27:0]        magnitude_scaled;
+  logic               power_ok;
+  logic               pass;
+  logic               hold;
+  logic               confirmed;
+  logic               frame_start;
+  logic signed [21:0] angle_scaled;
+  logic signed [21:0] theta_step;
+  logic [7:0]         position;
+  logic               in_window;
+  logic               window_end;
+  logic [10:0]        remaining;
+  logic               last_symbol;
+  logic [FRAME_CFG_WIDTH-1:0] frame_cfg;
+  logic [7:0]         codewords;
+  logic [12:0]        coded_units;
+  logic [10:0]        symbols;
+  logic [15:0]        rotated_i;
+  logic [15:0]        rotated_q;
+  logic signed [23:0] rounded_i;
+  logic signed [23:0] rounded_q;
+
+  assign magnitude_scaled = {cordic_x[22:0], 5'd0};
+
+  always_comb begin
+    power_ok = 1'b0;
+    for (int b = 0; b < 22; b++) begin
+      if ((b >= int'(power_min)) && ctx_power[b]) begin
+        power_ok = 1'b1;
+      end
+    end
+  end
+
+  assign pass        = ctx_primed && power_ok && (magnitude_scaled >= pass_level);
+  assign hold        = power_ok && (magnitude_scaled >= hold_level);
+  assign confirmed   = (ctx_count != 8'd0) && (ctx_count >= {plateau, 2'b00});
+  assign frame_start = (ctx_mode == MODE_SEARCH) && confirmed && !pass && !hold;
+
+  // Angle average
+  assign angle_scaled = {cordic_z, 6'd0};
+  assign theta_step   = (angle_scaled - ctx_theta) >>> 6;
+
+  // Symbols of the frame: ceil(27 N_cw / 2^s)
+  assign frame_cfg   = cfg_ch_frame[FRAME_CFG_WIDTH*chan +: FRAME_CFG_WIDTH];
+  assign codewords   = (frame_cfg[10:3] == 8'd0) ? 8'd1 : frame_cfg[10:3];
+  assign coded_units = (13'(codewords) << 4) + (13'(codewords) << 3) + (13'(codewords) << 1)
+                       + 13'(codewords);
+
+  always_comb begin
+    case (frame_cfg[1:0])
+      MOD_BPSK: symbols = 11'((coded_units + 13'd3) >> 2);
+      MOD_QPSK: symbols = 11'((coded_units + 13'd7) >> 3);
+      default:  symbols = 11'((coded_units + 13'd15) >> 4);
+    endcase
+  end
+
+  // Window position in frame modes
+  assign position    = ctx_count;
+  assign in_window   = !position[7];
+  assign window_end  = (position == 8'd127);
+  assign remaining   = ctx_corr_im[21:11];
+  assign last_symbol = (ctx_mode == MODE_DATA) && (remaining == 11'd1);
+
+  always_comb begin
+    mode_next    = ctx_mode;
+    count_next   = ctx_count;
+    theta_next   = ctx_theta;
+    corr_re_next = corr_re_new;
+    corr_im_next = corr_im_new;
+    power_next   = power_new;
+
+    case (ctx_mode)
+      MODE_SEARCH: begin
+        if (frame_start) begin
+          mode_next    = MODE_WAIT;
+          count_next   = 8'd191 - 8'(end_lag) - 8'(advance);
+          corr_re_next = 23'd0;
+          corr_im_next = {1'b0, symbols, frame_cfg};
+        end else if (pass) begin
+          count_next = (ctx_count == 8'd255) ? ctx_count : ctx_count + 8'd1;
+          theta_next = (ctx_count == 8'd0) ? angle_scaled : ctx_theta + theta_step;
+        end else if (!confirmed) begin
+          count_next = 8'd0;
+        end
+      end
+
+      MODE_WAIT: begin
+        corr_re_next = 23'(unsigned'(phase_next));
+        corr_im_next = ctx_corr_im;
+        if (ctx_count == 8'd1) begin
+          mode_next  = MODE_LTF;
+          count_next = 8'd0;
+        end else begin
+          count_next = ctx_count - 8'd1;
+        end
+      end
+
+      default: begin
+        corr_re_next = 23'(unsigned'(phase_next));
+        corr_im_next = ctx_corr_im;
+        count_next   = (position == 8'd159) ? 8'd0 : position + 8'd1;
+        if (window_end) begin
+          if (ctx_mode == MODE_LTF) begin
+            mode_next = MODE_DATA;
+          end else if (last_symbol) begin
+            mode_next    = MODE_SEARCH;
+            count_next   = 8'd0;
+            corr_re_next = 23'd0;
+            corr_im_next = 23'd0;
+          end else begin
+            corr_im_next = {1'b0, remaining - 11'd1, ctx_corr_im[10:0]};
+          end
+        end
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Cycle 9: outputs
+  // ==========================================================================
+  logic slot_end;
+  logic writing;
+
+  assign slot_end  = step[9] && cfg_ch_enable[chan];
+  assign writing   = slot_end && ctx_mode[1] && in_window;
+  assign rounded_i = cordic_x + 24'sd128;
+  assign rounded_q = cordic_y + 24'sd128;
+  assign rotated_i = rounded_i[23:8];
+  assign rotated_q = rounded_q[23:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ib_we     <= 1'b0;
+      ib_bank   <= 1'b0;
+      ib_addr   <= 9'd0;
+      ib_data   <= 32'd0;
+      sym_valid <= 1'b0;
+      sym_chan  <= 3'd0;
+      sym_kind  <= SYM_LTF;
+      sym_last  <= 1'b0;
+      sym_cfg   <= '0;
+      ev_frame  <= 1'b0;
+    end else begin
+      ib_we     <= writing;
+      sym_valid <= writing && window_end;
+      ev_frame  <= slot_end && frame_start;
+      if (writing) begin
+        ib_bank <= position[6];
+        ib_addr <= {chan, position[5:0]};
+        ib_data <= {rotated_q, rotated_i};
+      end
+      if (writing && window_end) begin
+        sym_chan <= chan;
+        sym_kind <= (ctx_mode == MODE_DATA) ? SYM_DATA : SYM_LTF;
+        sym_last <= last_symbol;
+        sym_cfg  <= ctx_corr_im[10:0];
+      end
+    end
+  end
+
+endmodule

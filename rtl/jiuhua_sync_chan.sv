@@ -1,0 +1,72 @@
+// ============================================================================
+// jiuhua_sync_chan.sv : state registers of one synchronizer channel
+// ============================================================================
+module jiuhua_sync_chan (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        advance,
+  input  logic        write,
+  input  logic [1:0]  mode_next,
+  input  logic [7:0]  count_next,
+  input  logic [21:0] theta_next,
+  input  logic [22:0] corr_re_next,
+  input  logic [22:0] corr_im_next,
+  input  logic [21:0] power_next,
+  output logic [4:0]  index,
+  output logic        primed,
+  output logic [1:0]  mode,
+  output logic [7:0]  count,
+  output logic [21:0] theta,
+  output logic [22:0] corr_re,
+  output logic [22:0] corr_im,
+  output logic [21:0] power
+);
+
+  // History position, advanced in cycle 0 of every slot of the channel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index  <= 5'd0;
+      primed <= 1'b0;
+    end else if (!enable) begin
+      index  <= 5'd0;
+      primed <= 1'b0;
+    end else if (advance) begin
+      index <= index + 5'd1;
+      if (index == 5'd31) begin
+        primed <= 1'b1;
+      end
+    end
+  end
+
+  // Search and frame state, written in cycle 9
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode  <= 2'd0;
+      count <= 8'd0;
+    end else if (!enable) begin
+      mode  <= 2'd0;
+      count <= 8'd0;
+    end else if (write) begin
+      mode  <= mode_next;
+      count <= count_next;
+    end
+  end
+
+  // A disabled channel keeps its averages, which restart from zero once it
+  // is enabled again because an unprimed channel writes zeros.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta   <= 22'd0;
+      corr_re <= 23'd0;
+      corr_im <= 23'd0;
+      power   <= 22'd0;
+    end else if (enable && write) begin
+      theta   <= theta_next;
+      corr_re <= corr_re_next;
+      corr_im <= corr_im_next;
+      power   <= power_next;
+    end
+  end
+
+endmodule
