@@ -54,7 +54,7 @@ Port                   Dir   Width  Function
 ``sync_status``        out   128    Status of channel c in bits 16c+15 to 16c (section 6)
 =====================  ====  =====  ===================================================
 
-Every output is driven from a flop. ``sym_valid`` is asserted in the same
+Every output except ``sync_status`` is driven from a flop. ``sym_valid`` is asserted in the same
 cycle as the ``ib_we`` of window sample 127 and its other fields are valid
 only in that cycle.
 
@@ -233,8 +233,9 @@ the channel returns to SEARCH in the same sample with R = 0 and C cleared.
 
 The windows of a channel are therefore 160 of its samples apart, and after
 the 128th write of a window the next write to the same channel's window
-comes 32 samples later. At 88 cycles per sample that is 2,816 cycles, against
-the 2,400 that the FFT unit needs. The last ADVANCE samples of the frame are
+comes with its 33rd sample. At 88 cycles per sample that is 2,904 cycles,
+against the 2,400 that the FFT unit needs. The window advance does not
+shorten this gap, because it shifts every window of the frame alike. The last ADVANCE samples of the frame are
 searched like any other input.
 
 4. Slot schedule
@@ -367,3 +368,30 @@ SNR (dB)    Missed  Early  Lag        CFO error, RMS
 10          0       2      1 to 9     192 Hz
 8           11      21     0 to 8     400 Hz
 ==========  ======  =====  =========  ==============
+
+9. Unit testbench
+-----------------
+
+The unit testbench (``tests/unit/sync``) drives samples that its generator
+builds with the model's frame builder at a 25 dB SNR, and compares every
+window with the model bit for bit, together with ``sym_kind``, ``sym_last``,
+``sym_cfg``, the order of ``ev_frame`` and the channel's status at each
+frame. It also checks that the gap between windows is at least 2,400 cycles,
+that no sample overflows under the port rule, and that 20 samples in 20
+cycles into an idle unit give exactly 10 overflow events (the FIFO fills
+while the first two slots start). The runs are listed in the table below.
+
+======  ========  =======  =====================================================
+Case    Channels  Pattern  Content
+======  ========  =======  =====================================================
+main    8         burst    Eight channels of their own level, CFO and settings,
+                           two frames back to back on channel 3, channel 5
+                           disabled
+main    8         even     As above, one sample every 11 cycles
+main    8         random   As above, random arrival within the port rule
+reset   8         even     As main, with ``rst_n`` asserted in mid-frame after
+                           1,000 samples per channel and a sample in the first
+                           cycle after its release
+six     6         burst    ``CHANNELS`` = 6 with samples of channels 6 and 7,
+                           non-default advance, end lag and plateau
+======  ========  =======  =====================================================

@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_vectors.py : synchronizer unit test vectors from the model
+# ============================================================================
+"""Writes, for each case, the samples, settings, expected symbols and
+expected frame events that tb_sync.sv reads with $readmemh."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+
+import sync  # noqa: E402
+
+MODULATION = {"bpsk": 0, "qpsk": 1, "qam16": 2}
+
+
+def frame_cfg(modulation, codewords, rate=0):
+    return MODULATION[modulation] | (rate << 2) | (codewords << 3)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+def case_main(rng):
+    """Eight channels with their own level, CFO and settings. Channel 3
+    carries two frames back to back and channel 5 is disabled."""
+    cfos = [15e3, -15e3, 7.3e3, -2.1e3, 0.0, 11e3, -9e3, 13.5e3]
+    levels = [64, 512, 128, 256, 100, 300, 80, 200]
+    settings = [frame_cfg("qpsk", 1), frame_cfg("qam16", 2), frame_cfg("bpsk", 1),
+                frame_cfg("qam16", 1), frame_cfg("qam16", 0), frame_cfg("qpsk", 1),
+                frame_cfg("qam16", 3, rate=1), frame_cfg("bpsk", 0)]
+    enable = 0xFF & ~(1 << 5)
+    streams = []
+    for chan in range(sync.CHANNELS):
+        symbols = sync.symbol_count(settings[chan])
+        frame_length = 960 + 160 * symbols
+        start = 150 + 53 * chan
+        starts = [start]
+        if chan == 3:
+            starts.append(start + frame_length)
+        length = starts[-1] + frame_length + 200
+        streams.append(sync.channel_stream(rng, length, starts, symbols, levels[chan],
+                                           cfos[chan], 25, modulation=settings[chan] & 3))
+    return streams, settings, enable, sync.SYNC_CFG_RESET
+
+
+def case_six(rng):
+    """Six channels served, samples of channels 6 and 7 still arrive, and the
+    settings differ from reset (advance 4, end lag 3, plateau 48)."""
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams = []
+    for chan in range(sync.CHANNELS):
+        start = 120 + 71 * chan
+        length = start + 960 + 320 + 150
+        streams.append(sync.channel_stream(rng, length, [start], 2, 150 + 40 * chan,
+                                           -14e3 + 4e3 * chan, 25, modulation=2))
+    cfg = sync.encode_cfg(threshold=30, end_threshold=24, power_min=6, plateau=12,
+                          advance=4, end_lag=3)
+    return streams, settings, 0xFF, cfg
+
+
+def case_reset(rng):
+    """The main case with rst_n asserted after 1,000 samples of each channel,
+    inside the LTF of most channels."""
+    return case_main(rng)
+
+
+CASES = {"main": (case_main, 8, 0), "six": (case_six, 6, 0), "reset": (case_reset, 8, 8000)}
+
+
+# ============================================================================
+# Files
+# ============================================================================
+def equalize(rng, streams):
+    longest = max(len(stream) for stream in streams)
+    padded = []
+    for stream in streams:
+        tail = sync.channel_stream(rng, longest - len(stream), [], 0, 100, 0.0, 25)
+        padded.append(list(stream) + tail)
+    return padded
+
+
+def write_case(name, directory, seed):
+    builder, channels, reset_at = CASES[name]
+    rng = np.random.default_rng(seed)
+    streams, settings, enable, cfg = builder(rng)
+    samples = sync.interleave(equalize(rng, streams))
+
+    # A reset clears every channel, so the samples after it start afresh
+    symbols = []
+    trace = []
+    for part in (samples[:reset_at], samples[reset_at:]) if reset_at else (samples,):
+        symbols += sync.run_sync(part, cfg, settings, enable, channels=channels, trace=trace)
+    frames = [entry for entry in trace if entry[0] == "frame"]
+
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "samples.hex"), "w") as out:
+        for chan, i, q in samples:
+            out.write(f"{(chan << 24) | ((q & 0xFFF) << 12) | (i & 0xFFF):07x}\n")
+    with open(os.path.join(directory, "symbols.hex"), "w") as out:
+        for symbol in symbols:
+            kind = 1 if symbol["kind"] == "data" else 0
+            header = (symbol["chan"] << 13) | (kind << 12) | (int(symbol["last"]) << 11)
+            out.write(f"{header | symbol['cfg']:08x}\n")
+            for i, q in symbol["samples"]:
+                out.write(f"{((q & 0xFFFF) << 16) | (i & 0xFFFF):08x}\n")
+    with open(os.path.join(directory, "frames.hex"), "w") as out:
+        for _, _, chan, _, status in frames:
+            out.write(f"{(chan << 16) | status:05x}\n")
+    with open(os.path.join(directory, "setup.hex"), "w") as out:
+        words = [cfg, enable] + list(settings) + [len(samples), len(symbols), len(frames),
+                                                  channels, reset_at]
+        for word in words:
+            out.write(f"{word:08x}\n")
+    per_channel = [sum(1 for s in symbols if s["chan"] == c) for c in range(sync.CHANNELS)]
+    print(f"{name}: {len(samples)} samples, {len(frames)} frames, "
+          f"symbols per channel {per_channel}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(HERE, "..", "..", "..", "build", "sync",
+                                                      "vectors"))
+    parser.add_argument("--seed", type=int, default=2)
+    args = parser.parse_args()
+    for number, name in enumerate(CASES):
+        write_case(name, os.path.join(args.out, name), args.seed + number)
+
+
+if __name__ == "__main__":
+    main()

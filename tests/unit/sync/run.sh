@@ -1,0 +1,25 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : build and run the synchronizer unit testbench in Verilator
+# ============================================================================
+# Usage: tests/unit/sync/run.sh, from the repository root
+set -e
+
+build=build/sync
+python3 tests/unit/sync/gen_vectors.py --out $build/vectors
+
+for channels in 8 6; do
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_sync -GCHANNELS=$channels \
+    --Mdir $build/obj_$channels -o tb_sync -f tests/unit/sync/sync.f > $build/build_$channels.log 2>&1
+done
+
+status=0
+for run in "8 main burst" "8 main even" "8 main random" "8 reset even" "6 six burst"; do
+  set -- $run
+  if ! $build/obj_$1/tb_sync +vectors=$build/vectors/$2 +pattern=$3 > $build/run_$2_$3.log 2>&1; then
+    status=1
+  fi
+  grep -E "RESULT|ERROR|passed" $build/run_$2_$3.log
+done
+exit $status
