@@ -1,0 +1,14 @@
+// ============================================================================
+// tie_cells.sv : behavioural tie cells for the unit bench
+// ============================================================================
+module sg13g2_tiehi (
+  output logic L_HI
+);
+  assign L_HI = 1'b1;
+endmodule
+
+module sg13g2_tielo (
+  output logic L_LO
+);
+  assign L_LO = 1'b0;
+endmodule
