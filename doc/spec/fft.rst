@@ -109,7 +109,7 @@ Note that -j is applied before the rounding in the second step. The three passes
 4.2 Twiddles
 ~~~~~~~~~~~~
 
-A twiddle W(e) is held as wr + j wi with wr = round(4096 cos(2 pi e / 128)) and wi = round(-4096 sin(2 pi e / 128)), rounded to the nearest integer. No value falls halfway between two integers. The unit stores entries 0 to 16 and forms the rest by symmetry, W(32 - r) from W(r) with cosine and sine exchanged, and W(e + 32) = -j W(e). Exponents 0 to 93 are used.
+A twiddle W(e) is held as wr + j wi with wr = round(1024 cos(2 pi e / 128)) and wi = round(-1024 sin(2 pi e / 128)), rounded to the nearest integer. No value falls halfway between two integers. With ten fractional bits the figures of section 4.4 are within 0.2 dB of those with twelve, and the multipliers are about 13% smaller. The unit stores entries 0 to 16 and forms the rest by symmetry, W(32 - r) from W(r) with cosine and sine exchanged, and W(e + 32) = -j W(e). Exponents 0 to 93 are used.
 
 4.3 Rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,7 +117,7 @@ A twiddle W(e) is held as wr + j wi with wr = round(4096 cos(2 pi e / 128)) and 
 Every rounding point rounds half up and saturates, on I and Q separately:
 
 * Rk(v) = sat(floor((v + 2^(k-1)) / 2^k)), for k = 1 and 2
-* M(v, e) = (sat(floor((Re(v) wr - Im(v) wi + 2048) / 4096)), sat(floor((Re(v) wi + Im(v) wr + 2048) / 4096)))
+* M(v, e) = (sat(floor((Re(v) wr - Im(v) wi + 512) / 1024)), sat(floor((Re(v) wi + Im(v) wr + 512) / 1024)))
 * sat(x) limits x to the range -32768 to 32767
 
 The products inside M are exact. M(v, 0) and M(v, 32) equal v and -j v except for saturation, so the trivial twiddles pass through the multipliers unchanged.
@@ -125,15 +125,15 @@ The products inside M are exact. M(v, 0) and M(v, 32) equal v and -j v except fo
 4.4 Range and precision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-No value saturates while the modulus of every input sample is 32,000 or less. Each radix-2 stage halves the sum of two values, so it keeps the bound on the modulus, and each of the eight rounding points on the path of an output adds at most 0.71 to it. The expected input, 16-bit samples of up to about 12,000 in magnitude, therefore never saturates. Inputs near the corners of the 16-bit range can saturate, and the result is still defined by section 4.3.
+No value saturates while the modulus of every input sample is 32,000 or less. Each radix-2 stage halves the sum of two values, so it keeps the bound on the modulus. Each of the eight rounding points on the path of an output adds at most 0.71 to it, and the three twiddles on that path raise it by at most 0.21%, which gives at most 32,073. The expected input, 16-bit samples of up to about 12,000 in magnitude, therefore never saturates. Inputs near the corners of the 16-bit range can saturate, and the result is still defined by section 4.3.
 
 The quantization noise of the unit, measured on random 16-QAM symbols on the 104 active tones against an exact DFT of the same integer samples, is given in the table below.
 
 ==================  =====================
 Input RMS (LSB)     Signal to noise (dB)
 ==================  =====================
-500                 34.6 or more
-4,000               52.4 or more
+500                 34.4 or more
+4,000               52.6 or more
 ==================  =====================
 
 The noise floor is about 0.65 LSB RMS per component at the output, so every halving of the input level costs 6 dB.
@@ -198,7 +198,7 @@ The decision is taken in the cycle before the first read of the pass. A symbol t
 6.4 Staging handshake
 ~~~~~~~~~~~~~~~~~~~~~
 
-Pass 3 writes the 53 staging words, one per cycle, with st_we in 53 of the 64 cycles from the 15th to the 78th cycle after its first read. The order of the words is not part of the interface. In the cycle after the last write, st_done pulses with st_chan, st_kind, st_last and st_cfg, which hold their value until the next pass 3 starts. The equalizer drops st_free in the cycle after st_done and raises it when it has read the symbol, and it must keep st_free high from the start of a pass 3 until st_done.
+Pass 3 writes the 53 staging words, one per cycle, with st_we in 53 of the 64 cycles from 14 to 77 cycles after its first read. The order of the words is not part of the interface. In the cycle after the last write, st_done pulses with st_chan, st_kind, st_last and st_cfg, which hold their value until the next pass 3 starts. The equalizer drops st_free in the cycle after st_done and raises it when it has read the symbol, and it must keep st_free high from the start of a pass 3 until st_done.
 
 7 Cycle budget
 --------------
