@@ -12,7 +12,7 @@ import math
 import numpy as np
 
 POINTS = 128
-TWIDDLE_BITS = 12
+TWIDDLE_BITS = 10
 STAGING_WORDS = 53
 LOW_WORDS = 27
 SKIPPED_PAIRS = 11
@@ -20,17 +20,18 @@ SKIPPED_PAIRS = 11
 # ============================================================================
 # Twiddle table
 # ============================================================================
-# Entry r holds round(4096 cos(2 pi r / 128)) and round(4096 sin(2 pi r / 128))
+# Entry r holds round(1024 cos(2 pi r / 128)) and round(1024 sin(2 pi r / 128))
 # for r = 0 to 16; every other exponent is formed from it by symmetry.
+TWIDDLE_SCALE = 1 << TWIDDLE_BITS
 TWIDDLE_TABLE = [
-    (int(round(4096 * math.cos(2 * math.pi * r / POINTS))),
-     int(round(4096 * math.sin(2 * math.pi * r / POINTS))))
+    (int(round(TWIDDLE_SCALE * math.cos(2 * math.pi * r / POINTS))),
+     int(round(TWIDDLE_SCALE * math.sin(2 * math.pi * r / POINTS))))
     for r in range(17)
 ]
 
 
 def twiddle(exponent):
-    """W^e = exp(-j 2 pi e / 128) as (wr, wi), scaled by 4096."""
+    """W^e = exp(-j 2 pi e / 128) as (wr, wi), scaled by 1024."""
     quadrant = (exponent >> 5) & 3
     residue = exponent & 31
     if residue <= 16:
@@ -182,8 +183,8 @@ if __name__ == "__main__":
         assert (wr, wi) == (TWIDDLE_TABLE[r][0], -TWIDDLE_TABLE[r][1])
     for e in range(POINTS):
         wr, wi = twiddle(e)
-        assert wr == round(4096 * math.cos(2 * math.pi * e / POINTS)), e
-        assert wi == round(-4096 * math.sin(2 * math.pi * e / POINTS)), e
+        assert wr == round(TWIDDLE_SCALE * math.cos(2 * math.pi * e / POINTS)), e
+        assert wi == round(-TWIDDLE_SCALE * math.sin(2 * math.pi * e / POINTS)), e
     print("twiddles match cos and sin for all 128 exponents")
 
     generator = np.random.default_rng(7)
