@@ -217,8 +217,8 @@ module jiuhua_fft
     logic signed [15:0] head_im;
     logic signed [15:0] mul_in_re;
     logic signed [15:0] mul_in_im;
-    logic signed [13:0] tw_re;
-    logic signed [13:0] tw_im;
+    logic signed [11:0] tw_re;
+    logic signed [11:0] tw_im;
     logic signed [15:0] middle_re;
     logic signed [15:0] middle_im;
     logic signed [15:0] tail_re;

@@ -5,8 +5,8 @@ module jiuhua_fft_cmul (
   input  logic               clk,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
-  input  logic signed [13:0] tw_re,
-  input  logic signed [13:0] tw_im,
+  input  logic signed [11:0] tw_re,
+  input  logic signed [11:0] tw_im,
   output logic signed [15:0] out_re,
   output logic signed [15:0] out_im
 );
@@ -17,9 +17,9 @@ module jiuhua_fft_cmul (
   // Three products: k1 = wr (a + b), k2 = a (wi - wr), k3 = b (wr + wi)
   logic signed [15:0] a;
   logic signed [15:0] b;
-  logic signed [13:0] w_real;
-  logic signed [13:0] w_diff;
-  logic signed [13:0] w_sum;
+  logic signed [11:0] w_real;
+  logic signed [11:0] w_diff;
+  logic signed [11:0] w_sum;
 
   always_ff @(posedge clk) begin
     a      <= in_re;
@@ -33,24 +33,24 @@ module jiuhua_fft_cmul (
   // Partial products
   // ==========================================================================
   // Each twiddle factor is split into a signed upper and an unsigned lower
-  // seven bits, so that a stage holds only a 17 x 7 multiplication.
+  // six bits, so that a stage holds only a 17 x 6 multiplication.
   logic signed [16:0] a_plus_b;
-  logic signed [23:0] k1_high;
-  logic signed [24:0] k1_low;
-  logic signed [22:0] k2_high;
-  logic signed [23:0] k2_low;
-  logic signed [22:0] k3_high;
-  logic signed [23:0] k3_low;
+  logic signed [22:0] k1_high;
+  logic signed [23:0] k1_low;
+  logic signed [21:0] k2_high;
+  logic signed [22:0] k2_low;
+  logic signed [21:0] k3_high;
+  logic signed [22:0] k3_low;
 
   assign a_plus_b = a + b;
 
   always_ff @(posedge clk) begin
-    k1_high <= a_plus_b * $signed(w_real[13:7]);
-    k1_low  <= a_plus_b * $signed({1'b0, w_real[6:0]});
-    k2_high <= a * $signed(w_diff[13:7]);
-    k2_low  <= a * $signed({1'b0, w_diff[6:0]});
-    k3_high <= b * $signed(w_sum[13:7]);
-    k3_low  <= b * $signed({1'b0, w_sum[6:0]});
+    k1_high <= a_plus_b * $signed(w_real[11:6]);
+    k1_low  <= a_plus_b * $signed({1'b0, w_real[5:0]});
+    k2_high <= a * $signed(w_diff[11:6]);
+    k2_low  <= a * $signed({1'b0, w_diff[5:0]});
+    k3_high <= b * $signed(w_sum[11:6]);
+    k3_low  <= b * $signed({1'b0, w_sum[5:0]});
   end
 
   // ==========================================================================
@@ -58,7 +58,7 @@ module jiuhua_fft_cmul (
   // ==========================================================================
   function automatic logic signed [15:0] round_product(input logic signed [31:0] value);
     logic signed [31:0] shifted;
-    shifted = (value + 32'sd2048) >>> 12;
+    shifted = (value + 32'sd512) >>> 10;
     if (shifted > 32'sd32767) begin
       round_product = 16'sh7fff;
     end else if (shifted < -32'sd32768) begin
@@ -72,9 +72,9 @@ module jiuhua_fft_cmul (
   logic signed [31:0] k2;
   logic signed [31:0] k3;
 
-  assign k1 = (32'(k1_high) <<< 7) + 32'(k1_low);
-  assign k2 = (32'(k2_high) <<< 7) + 32'(k2_low);
-  assign k3 = (32'(k3_high) <<< 7) + 32'(k3_low);
+  assign k1 = (32'(k1_high) <<< 6) + 32'(k1_low);
+  assign k2 = (32'(k2_high) <<< 6) + 32'(k2_low);
+  assign k3 = (32'(k3_high) <<< 6) + 32'(k3_low);
 
   always_ff @(posedge clk) begin
     out_re <= round_product(k1 - k3);

@@ -4,32 +4,32 @@
 module jiuhua_fft_twiddle (
   input  logic               clk,
   input  logic [6:0]         exponent,
-  output logic signed [13:0] tw_re,
-  output logic signed [13:0] tw_im
+  output logic signed [11:0] tw_re,
+  output logic signed [11:0] tw_im
 );
 
   // ==========================================================================
-  // Octant table: 4096 cos and 4096 sin of 2 pi r / 128
+  // Octant table: 1024 cos and 1024 sin of 2 pi r / 128
   // ==========================================================================
-  function automatic logic [25:0] octant(input logic [4:0] index);
+  function automatic logic [21:0] octant(input logic [4:0] index);
     case (index)
-      5'd0:    octant = {13'd4096, 13'd0};
-      5'd1:    octant = {13'd4091, 13'd201};
-      5'd2:    octant = {13'd4076, 13'd401};
-      5'd3:    octant = {13'd4052, 13'd601};
-      5'd4:    octant = {13'd4017, 13'd799};
-      5'd5:    octant = {13'd3973, 13'd995};
-      5'd6:    octant = {13'd3920, 13'd1189};
-      5'd7:    octant = {13'd3857, 13'd1380};
-      5'd8:    octant = {13'd3784, 13'd1567};
-      5'd9:    octant = {13'd3703, 13'd1751};
-      5'd10:   octant = {13'd3612, 13'd1931};
-      5'd11:   octant = {13'd3513, 13'd2106};
-      5'd12:   octant = {13'd3406, 13'd2276};
-      5'd13:   octant = {13'd3290, 13'd2440};
-      5'd14:   octant = {13'd3166, 13'd2598};
-      5'd15:   octant = {13'd3035, 13'd2751};
-      default: octant = {13'd2896, 13'd2896};
+      5'd0:    octant = {11'd1024, 11'd0};
+      5'd1:    octant = {11'd1023, 11'd50};
+      5'd2:    octant = {11'd1019, 11'd100};
+      5'd3:    octant = {11'd1013, 11'd150};
+      5'd4:    octant = {11'd1004, 11'd200};
+      5'd5:    octant = {11'd993, 11'd249};
+      5'd6:    octant = {11'd980, 11'd297};
+      5'd7:    octant = {11'd964, 11'd345};
+      5'd8:    octant = {11'd946, 11'd392};
+      5'd9:    octant = {11'd926, 11'd438};
+      5'd10:   octant = {11'd903, 11'd483};
+      5'd11:   octant = {11'd878, 11'd526};
+      5'd12:   octant = {11'd851, 11'd569};
+      5'd13:   octant = {11'd822, 11'd610};
+      5'd14:   octant = {11'd792, 11'd650};
+      5'd15:   octant = {11'd759, 11'd688};
+      default: octant = {11'd724, 11'd724};
     endcase
   endfunction
 
@@ -38,17 +38,17 @@ module jiuhua_fft_twiddle (
   // ==========================================================================
   logic [4:0]         residue;
   logic               upper_octant;
-  logic [25:0]        entry;
-  logic [12:0]        cos_value;
-  logic [12:0]        sin_value;
-  logic signed [13:0] base_re;
-  logic signed [13:0] base_im;
+  logic [21:0]        entry;
+  logic [10:0]        cos_value;
+  logic [10:0]        sin_value;
+  logic signed [11:0] base_re;
+  logic signed [11:0] base_im;
 
   assign residue      = exponent[4:0];
   assign upper_octant = residue > 5'd16;
   assign entry        = octant(upper_octant ? 5'd0 - residue : residue);
-  assign cos_value    = upper_octant ? entry[12:0] : entry[25:13];
-  assign sin_value    = upper_octant ? entry[25:13] : entry[12:0];
+  assign cos_value    = upper_octant ? entry[10:0] : entry[21:11];
+  assign sin_value    = upper_octant ? entry[21:11] : entry[10:0];
   assign base_re      = $signed({1'b0, cos_value});
   assign base_im      = -$signed({1'b0, sin_value});
 
