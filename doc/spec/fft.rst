@@ -167,7 +167,7 @@ Pass 1 takes 64 cycles and pass 2 takes 128. In pass 2 the reads fall in cycles 
 5.3 Hazards
 ~~~~~~~~~~~
 
-A pass that reads the working memory starts only after the last write of the pass before it, because the next pass needs every word of the frame and both ports are busy until then. Pass 2 and pass 3 therefore start no earlier than 8 cycles after the last read of the pass before. Pass 1 of the next symbol can start in the cycle after the last read of pass 2, because it writes the other frame and its butterfly slots follow those of pass 2 without overlap. After pass 3 the next pass 1 waits 3 cycles, so that its butterfly outputs reach the multipliers only after the last output of the lanes.
+A pass that reads the working memory starts only after the last write of the pass before it, because the next pass needs every word of the frame and both ports are busy until then. Pass 2 and pass 3 therefore start no earlier than 8 cycles after the last read of the pass before. Pass 1 of the next symbol can issue its first read 2 cycles after the last read of pass 2, because it writes the other frame and its butterfly slots follow those of pass 2 without overlap. After pass 3 the first read of the next pass 1 comes 3 cycles after the last read of the lanes, so that its butterfly outputs reach the multipliers only after the last output of the lanes.
 
 A sample written on port B to the word that port A reads in the same cycle is stored, but the read returns an undefined value. This can only happen to a symbol whose pass 1 is later than the limit of section 6.2.
 
@@ -182,7 +182,7 @@ A sym_valid pulse appends the symbol (channel, kind, last, settings and the cycl
 6.2 Deadline
 ~~~~~~~~~~~~
 
-Pass 1 of a symbol must issue its first read no more than 2,400 cycles after the cycle of its sym_valid, because the synchronizer then starts to overwrite the channel's samples. A pass 1 that starts later still runs, and ev_fft_late pulses in the cycle before its first read. The registers count these pulses. The unit checks only the oldest queued symbol that is not yet known to be late, which suffices because deadlines expire in order of arrival.
+Pass 1 of a symbol must issue its first read no more than 2,400 cycles after the cycle of its sym_valid, because the synchronizer then starts to overwrite the channel's samples. A pass 1 that starts later still runs, and ev_fft_late pulses in the cycle of its first read. The registers count these pulses. The unit checks only the oldest queued symbol that is not yet known to be late, which suffices because deadlines expire in order of arrival.
 
 6.3 Pass order
 ~~~~~~~~~~~~~~
@@ -208,7 +208,7 @@ The events of one symbol on an idle unit are given in the table below, in cycles
 ==============================================  =========
 Event                                           Cycle
 ==============================================  =========
-Decision and ev_fft_late, if late               1
+Decision                                        1
 Pass 1 reads                                    2 to 65
 Pass 2 reads                                    73 to 200
 Pass 3 reads                                    208 to 271
