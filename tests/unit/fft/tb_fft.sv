@@ -118,6 +118,8 @@ module tb_fft;
   int          period_max;
   int          last_decision;
   logic        measure;
+  int          latency;
+  logic        latency_armed;
 
   // ==========================================================================
   // Synchronizer, queue mirror and equalizer
@@ -130,6 +132,11 @@ module tb_fft;
     cycle = cycle + 1;
     ib_we     <= 1'b0;
     sym_valid <= 1'b0;
+
+    if (cycle > 2 && $isunknown({st_we, st_addr, st_done, st_chan, st_kind, st_last, st_cfg, ev_fft_late})) begin
+      $error("cycle %0d: control output unknown", cycle);
+      errors++;
+    end
 
     if (rst_n) begin
       // Late and lost symbols, one cycle after the decision
@@ -231,7 +238,11 @@ module tb_fft;
         $error("cycle %0d: st_done with no symbol outstanding", cycle);
         errors++;
       end else begin
-        record = outputs.pop_front();
+        record  = outputs.pop_front();
+        if (latency_armed) begin
+          latency       = cycle - 1 - record.valid_cycle;
+          latency_armed = 1'b0;
+        end
         if (written != '1) begin
           $error("cycle %0d: staging words missing, mask %h", cycle, written);
           errors++;
@@ -302,6 +313,7 @@ module tb_fft;
     late_allowed    = 1'b0;
     last_decision   = -1;
     measure         = 1'b0;
+    latency_armed   = 1'b0;
     for (int ch = 0; ch < 8; ch++) begin
       remaining[ch] = 0;
       content[ch]   = 0;
@@ -370,12 +382,18 @@ module tb_fft;
     written       = '0;
     late_expected = 1'b0;
     eq_reading    = 1'b0;
+    latency_armed = 1'b1;
     rst_n         = 1'b1;
     announce.push_back(5);
     repeat (20) @(negedge clk);
     announce.push_back(2);
     wait_idle();
     $display("reset in mid-traffic: %0d symbols checked", symbols_checked);
+    $display("FIGURE fft_latency %0d", latency);
+    if (latency != 286) begin
+      $error("sym_valid to st_done took %0d cycles on an idle unit, expected 286", latency);
+      errors++;
+    end
 
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
