@@ -51,6 +51,18 @@ module jiuhua_fft_ctrl
 
   localparam int META_WIDTH = FRAME_CFG_WIDTH + 5;
 
+  // Lane windows in cycles from the first pass-3 read, each 64 long
+  localparam int LANE_A_FIRST   = 3;
+  localparam int LANE_MUL_FIRST = LANE_A_FIRST + 4;
+  localparam int LANE_B_FIRST   = LANE_MUL_FIRST + 3;
+  localparam int LANE_C_FIRST   = LANE_B_FIRST + 2;
+  localparam int LANE_OUT_FIRST = LANE_C_FIRST + 1;
+  localparam int LANE_LAST      = LANE_OUT_FIRST + 65;
+
+  // The radix-4 path loads the multipliers 5 cycles after its first read,
+  // which follows the decision by one cycle.
+  localparam int PASS1_AFTER_LANES = LANE_MUL_FIRST + 64 - 6;
+
   typedef enum logic [2:0] {
     IDLE,
     PASS1,
@@ -113,20 +125,20 @@ module jiuhua_fft_ctrl
   assign staging_blocked = lanes_active || done_delayed;
   assign pass3_allowed   = state == IDLE && frame_state[read_frame] == FRAME_READY && st_free && !staging_blocked;
   assign pass3_go        = pass3_allowed && write_wait <= 3'd1;
-  assign pass1_go        = state == IDLE && !pass3_allowed && queue_not_empty && frame_state[write_frame] == FRAME_FREE && !(lanes_active && lanes_count < 7'd65);
+  assign pass1_go        = state == IDLE && !pass3_allowed && queue_not_empty && frame_state[write_frame] == FRAME_FREE && !(lanes_active && lanes_count < 7'(PASS1_AFTER_LANES));
   assign queue_pop       = pass1_go;
 
   // ==========================================================================
   // Pass sequencer
   // ==========================================================================
-  logic issue_ph0;
-  logic issue_ph1;
+  logic issue_first;
+  logic issue_second;
   logic issue_pass2;
   logic last_read;
 
   assign issue_pass2 = state == PASS2 && (count[1:0] == 2'd0 || count[1:0] == 2'd3);
-  assign issue_ph0   = (state == PASS1 && !count[0]) || (state == PASS2 && count[1:0] == 2'd0);
-  assign issue_ph1   = (state == PASS1 && count[0]) || (state == PASS2 && count[1:0] == 2'd3);
+  assign issue_first   = (state == PASS1 && !count[0]) || (state == PASS2 && count[1:0] == 2'd0);
+  assign issue_second   = (state == PASS1 && count[0]) || (state == PASS2 && count[1:0] == 2'd3);
   assign last_read   = (state == PASS1 && count == 7'd63) || (state == PASS2 && count == 7'd127) || (state == PASS3 && count == 7'd63);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,7 +154,7 @@ module jiuhua_fft_ctrl
     end else begin
       count <= count + 7'd1;
 
-      if (issue_ph1) begin
+      if (issue_second) begin
         write_wait <= 3'd7;
       end else if (write_wait != 3'd0) begin
         write_wait <= write_wait - 3'd1;
@@ -231,7 +243,7 @@ module jiuhua_fft_ctrl
   // A tag follows the second read of every group to its writes: bit 7 valid,
   // bit 6 pass 2, bit 5 frame, bits 4:0 group.
   logic [7:0] tag [1:7];
-  logic [3:0] ph0_delay;
+  logic [3:0] first_delay;
   logic [3:1] work_delay;
   logic [4:0] group;
 
@@ -242,20 +254,20 @@ module jiuhua_fft_ctrl
       for (int i = 1; i <= 7; i++) begin
         tag[i] <= '0;
       end
-      ph0_delay  <= '0;
+      first_delay  <= '0;
       work_delay <= '0;
     end else begin
-      tag[1] <= {issue_ph1, state == PASS2, pass_frame, group};
+      tag[1] <= {issue_second, state == PASS2, pass_frame, group};
       for (int i = 2; i <= 7; i++) begin
         tag[i] <= tag[i-1];
       end
-      ph0_delay  <= {ph0_delay[2:0], issue_ph0};
+      first_delay  <= {first_delay[2:0], issue_first};
       work_delay <= {work_delay[2:1], issue_pass2};
     end
   end
 
   assign from_work    = work_delay[3];
-  assign first_ready  = ph0_delay[3];
+  assign first_ready  = first_delay[3];
   assign second_ready = tag[4][7];
   assign phase_b      = tag[5][7];
 
@@ -320,8 +332,8 @@ module jiuhua_fft_ctrl
 
   assign step_base     = tag[3][7] ? tag[3][4:0] : tag[4][4:0];
   assign step          = (tag[3][7] ? tag[3][6] : tag[4][6]) ? {2'b00, step_base[2:0], 2'b00} : {2'b00, step_base};
-  assign lanes_offset  = lanes_count - 7'd2;
-  assign lanes_twiddle = lanes_active && lanes_count >= 7'd6 && lanes_count < 7'd70;
+  assign lanes_offset  = lanes_count + 7'd1 - 7'(LANE_A_FIRST);
+  assign lanes_twiddle = lanes_active && lanes_count >= 7'(LANE_MUL_FIRST - 1) && lanes_count < 7'(LANE_MUL_FIRST + 63);
 
   always_comb begin
     if (lanes_twiddle) begin
@@ -341,19 +353,21 @@ module jiuhua_fft_ctrl
   // ==========================================================================
   logic [6:0] stage_a_index;
   logic [6:0] stage_b_index;
+  logic [6:0] stage_c_index;
   logic [6:0] output_index;
   logic [5:0] pair;
   logic       output_valid;
 
-  assign stage_a_index    = lanes_count - 7'd3;
-  assign stage_b_index    = lanes_count - 7'd2;
-  assign output_index     = lanes_count - 7'd13;
-  assign lane_a_butterfly = lanes_active && lanes_count >= 7'd3 && lanes_count < 7'd67 && stage_a_index[2];
-  assign lane_to_mul      = lanes_active && lanes_count >= 7'd7 && lanes_count < 7'd71;
-  assign lane_b_butterfly = lanes_active && lanes_count >= 7'd10 && lanes_count < 7'd74 && stage_b_index[1];
+  assign stage_a_index    = lanes_count - 7'(LANE_A_FIRST);
+  assign stage_b_index    = lanes_count - 7'(LANE_B_FIRST);
+  assign stage_c_index    = lanes_count - 7'(LANE_C_FIRST);
+  assign output_index     = lanes_count - 7'(LANE_OUT_FIRST);
+  assign lane_a_butterfly = lanes_active && lanes_count >= 7'(LANE_A_FIRST) && lanes_count < 7'(LANE_A_FIRST + 64) && stage_a_index[2];
+  assign lane_to_mul      = lanes_active && lanes_count >= 7'(LANE_MUL_FIRST) && lanes_count < 7'(LANE_MUL_FIRST + 64);
+  assign lane_b_butterfly = lanes_active && lanes_count >= 7'(LANE_B_FIRST) && lanes_count < 7'(LANE_B_FIRST + 64) && stage_b_index[1];
   assign lane_b_rotate    = stage_b_index[0];
-  assign lane_c_butterfly = lanes_active && lanes_count >= 7'd12 && lanes_count < 7'd76 && lanes_count[0];
-  assign output_valid     = lanes_active && lanes_count >= 7'd13 && lanes_count < 7'd77;
+  assign lane_c_butterfly = lanes_active && lanes_count >= 7'(LANE_C_FIRST) && lanes_count < 7'(LANE_C_FIRST + 64) && stage_c_index[0];
+  assign output_valid     = lanes_active && lanes_count >= 7'(LANE_OUT_FIRST) && lanes_count < 7'(LANE_OUT_FIRST + 64);
 
   // Output position p of block b holds bins 16 r(p) + r(b) and the next one
   assign pair = {output_index[0], output_index[1], output_index[2], output_index[3], output_index[4], output_index[5]};
@@ -380,13 +394,13 @@ module jiuhua_fft_ctrl
         st_cfg       <= frame_meta[read_frame][META_WIDTH-1:5];
       end else if (lanes_active) begin
         lanes_count <= lanes_count + 7'd1;
-        if (lanes_count == 7'd78) begin
+        if (lanes_count == 7'(LANE_LAST)) begin
           lanes_active <= 1'b0;
         end
       end
       st_we        <= output_valid && (pair <= 6'd26 || pair >= 6'd38);
       st_addr      <= pair <= 6'd26 ? pair : pair - 6'd11;
-      st_done      <= lanes_active && lanes_count == 7'd77;
+      st_done      <= lanes_active && lanes_count == 7'(LANE_LAST - 1);
       done_delayed <= st_done;
     end
   end
