@@ -221,18 +221,40 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
 
 
 def run_sync(samples, cfg_sync=SYNC_CFG_RESET, ch_frame_cfg=None, ch_enable=0xFF,
-             channels=CHANNELS, trace=None):
+             channels=CHANNELS, trace=None, events=(), status_log=None):
     """Run the unit on (chan, i, q) samples in arrival order and return the
-    symbols in the order the RTL signals them."""
+    symbols in the order the RTL signals them.
+
+    events lists (sample number, action) pairs taken while the unit is idle
+    before that sample: "reset" for rst_n, or a new cfg_ch_enable mask.
+    status_log, if given, receives the eight channels' status after each."""
     cfg = decode_cfg(cfg_sync)
     if ch_frame_cfg is None:
         ch_frame_cfg = [0] * CHANNELS
     if not isinstance(ch_enable, int):
         ch_enable = sum(1 << c for c, on in enumerate(ch_enable) if on)
+    pending = sorted(events, key=lambda event: event[0])
     state = [Channel() for _ in range(CHANNELS)]
     history = [(0, 0)] * (CHANNELS * HISTORY)
     symbols = []
     for number, (chan, i, q) in enumerate(samples):
+        taken = False
+        while pending and pending[0][0] == number:
+            action = pending.pop(0)[1]
+            taken = True
+            if action == "reset":
+                state = [Channel() for _ in range(CHANNELS)]
+            else:
+                ch_enable = action
+        # A disabled channel is held in reset but keeps its CFO estimate
+        for other in range(CHANNELS):
+            if not (ch_enable >> other) & 1:
+                theta = state[other].theta
+                state[other] = Channel()
+                state[other].theta = theta
+        if taken and status_log is not None:
+            status_log.append([state[c].status() if c < channels else 0
+                               for c in range(CHANNELS)])
         if chan >= channels or not (ch_enable >> chan) & 1:
             continue
         symbol, frame = process_sample(state[chan], history, chan, int(i), int(q),

@@ -330,7 +330,9 @@ every flop is cleared asynchronously. Samples at the port while ``rst_n`` is
 low are lost, and no output is asserted.
 
 When ``cfg_ch_enable[c]`` is 0, channel c is held in reset: SEARCH, not
-primed, k = 0 and R = 0. A slot of c that is under way when its enable
+primed, k = 0 and R = 0. Theta is kept, so its CFO field still shows the
+last estimate, and the averages are cleared by the first sample after the
+channel is enabled again. A slot of c that is under way when its enable
 falls writes nothing back and asserts no output, so a symbol cut short is
 never signaled. Samples of c that were accepted before then are processed
 the same way. Settings and ``cfg_ch_frame`` may change at any time, since a
@@ -376,7 +378,9 @@ The unit testbench (``tests/unit/sync``) drives samples that its generator
 builds with the model's frame builder at a 25 dB SNR, and compares every
 window with the model bit for bit, together with ``sym_kind``, ``sym_last``,
 ``sym_cfg``, the order of ``ev_frame`` and the channel's status at each
-frame. It also checks that the gap between windows is at least 2,400 cycles,
+frame. After every reset or change of ``cfg_ch_enable``, which it applies with the
+unit idle, it compares ``sync_status`` with the model. It also checks that
+the gap between windows is at least 2,400 cycles,
 that no sample overflows under the port rule, and that 20 samples in 20
 cycles into an idle unit give exactly 10 overflow events (the FIFO fills
 while the first two slots start). The runs are listed in the table below.
@@ -392,6 +396,8 @@ main    8         random   As above, random arrival within the port rule
 reset   8         even     As main, with ``rst_n`` asserted in mid-frame after
                            1,000 samples per channel and a sample in the first
                            cycle after its release
+enable  8         random   As main, with channel 2 disabled inside its first
+                           frame and enabled again before its second
 six     6         burst    ``CHANNELS`` = 6 with samples of channels 6 and 7,
                            non-default advance, end lag and plateau
 ======  ========  =======  =====================================================

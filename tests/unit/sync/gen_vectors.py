@@ -26,27 +26,26 @@ def frame_cfg(modulation, codewords, rate=0):
 # ============================================================================
 # Cases
 # ============================================================================
-def case_main(rng):
-    """Eight channels with their own level, CFO and settings. Channel 3
-    carries two frames back to back and channel 5 is disabled."""
+def case_main(rng, second_frame=3):
+    """Eight channels with their own level, CFO and settings. One channel
+    carries a second frame and channel 5 is disabled."""
     cfos = [15e3, -15e3, 7.3e3, -2.1e3, 0.0, 11e3, -9e3, 13.5e3]
     levels = [64, 512, 128, 256, 100, 300, 80, 200]
     settings = [frame_cfg("qpsk", 1), frame_cfg("qam16", 2), frame_cfg("bpsk", 1),
                 frame_cfg("qam16", 1), frame_cfg("qam16", 0), frame_cfg("qpsk", 1),
                 frame_cfg("qam16", 3, rate=1), frame_cfg("bpsk", 0)]
-    enable = 0xFF & ~(1 << 5)
     streams = []
     for chan in range(sync.CHANNELS):
         symbols = sync.symbol_count(settings[chan])
         frame_length = 960 + 160 * symbols
         start = 150 + 53 * chan
         starts = [start]
-        if chan == 3:
-            starts.append(start + frame_length)
+        if chan == second_frame:
+            starts.append(start + frame_length + (0 if chan == 3 else 300))
         length = starts[-1] + frame_length + 200
         streams.append(sync.channel_stream(rng, length, starts, symbols, levels[chan],
                                            cfos[chan], 25, modulation=settings[chan] & 3))
-    return streams, settings, enable, sync.SYNC_CFG_RESET
+    return streams, settings, 0xFF & ~(1 << 5), sync.SYNC_CFG_RESET, []
 
 
 def case_six(rng):
@@ -61,16 +60,25 @@ def case_six(rng):
                                            -14e3 + 4e3 * chan, 25, modulation=2))
     cfg = sync.encode_cfg(threshold=30, end_threshold=24, power_min=6, plateau=12,
                           advance=4, end_lag=3)
-    return streams, settings, 0xFF, cfg
+    return streams, settings, 0xFF, cfg, []
 
 
 def case_reset(rng):
     """The main case with rst_n asserted after 1,000 samples of each channel,
     inside the LTF of most channels."""
-    return case_main(rng)
+    streams, settings, enable, cfg, _ = case_main(rng)
+    return streams, settings, enable, cfg, [(8000, "reset")]
 
 
-CASES = {"main": (case_main, 8, 0), "six": (case_six, 6, 0), "reset": (case_reset, 8, 8000)}
+def case_enable(rng):
+    """Channel 2 is disabled inside its first frame and enabled again before
+    its second one."""
+    streams, settings, enable, cfg, _ = case_main(rng, second_frame=2)
+    return streams, settings, enable, cfg, [(4800, enable & ~(1 << 2)), (17600, enable)]
+
+
+CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
+         "enable": (case_enable, 8)}
 
 
 # ============================================================================
@@ -86,16 +94,14 @@ def equalize(rng, streams):
 
 
 def write_case(name, directory, seed):
-    builder, channels, reset_at = CASES[name]
+    builder, channels = CASES[name]
     rng = np.random.default_rng(seed)
-    streams, settings, enable, cfg = builder(rng)
+    streams, settings, enable, cfg, events = builder(rng)
     samples = sync.interleave(equalize(rng, streams))
-
-    # A reset clears every channel, so the samples after it start afresh
-    symbols = []
     trace = []
-    for part in (samples[:reset_at], samples[reset_at:]) if reset_at else (samples,):
-        symbols += sync.run_sync(part, cfg, settings, enable, channels=channels, trace=trace)
+    statuses = []
+    symbols = sync.run_sync(samples, cfg, settings, enable, channels=channels, trace=trace,
+                            events=events, status_log=statuses)
     frames = [entry for entry in trace if entry[0] == "frame"]
 
     os.makedirs(directory, exist_ok=True)
@@ -112,9 +118,16 @@ def write_case(name, directory, seed):
     with open(os.path.join(directory, "frames.hex"), "w") as out:
         for _, _, chan, _, status in frames:
             out.write(f"{(chan << 16) | status:05x}\n")
+    with open(os.path.join(directory, "events.hex"), "w") as out:
+        for number, action in events:
+            kind, mask = (1, 0) if action == "reset" else (2, action)
+            out.write(f"{(number << 12) | (kind << 8) | mask:08x}\n")
+    with open(os.path.join(directory, "status.hex"), "w") as out:
+        for status in statuses:
+            out.write("".join(f"{word:04x}" for word in reversed(status)) + "\n")
     with open(os.path.join(directory, "setup.hex"), "w") as out:
         words = [cfg, enable] + list(settings) + [len(samples), len(symbols), len(frames),
-                                                  channels, reset_at]
+                                                  channels, len(events)]
         for word in words:
             out.write(f"{word:08x}\n")
     per_channel = [sum(1 for s in symbols if s["chan"] == c) for c in range(sync.CHANNELS)]

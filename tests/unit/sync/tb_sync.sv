@@ -49,13 +49,15 @@ module tb_sync;
   logic [31:0] symbols [MAX_WORDS];
   logic [19:0] frames  [256];
   logic [31:0] setup   [16];
+  logic [31:0]  events [16];
+  logic [127:0] status [16];
 
   string directory;
   string pattern;
   int    sample_count;
   int    symbol_count;
   int    frame_count;
-  int    reset_at;
+  int    event_count;
   int    queue [8][$];
 
   initial begin
@@ -69,6 +71,8 @@ module tb_sync;
     $readmemh({directory, "/samples.hex"}, samples);
     $readmemh({directory, "/symbols.hex"}, symbols);
     $readmemh({directory, "/frames.hex"}, frames);
+    $readmemh({directory, "/events.hex"}, events);
+    $readmemh({directory, "/status.hex"}, status);
     cfg_sync      = setup[0];
     cfg_ch_enable = setup[1][7:0];
     for (int c = 0; c < 8; c++) begin
@@ -77,7 +81,7 @@ module tb_sync;
     sample_count = setup[10];
     symbol_count = setup[11];
     frame_count  = setup[12];
-    reset_at     = setup[14];
+    event_count  = setup[14];
     if (setup[13] != CHANNELS) begin
       $fatal(1, "vectors are for %0d channels, the unit has %0d", setup[13], CHANNELS);
     end
@@ -235,22 +239,43 @@ module tb_sync;
     idle(4);
     rst_n = 1'b1;
 
-    if (reset_at > 0) begin
-      // Reset in mid-traffic with the unit idle, and a sample in the first
-      // cycle after the release
-      drive(0, reset_at, 0, 0);
-      idle(300);
-      rst_n = 1'b0;
-      idle(2);
-      for (int c = 0; c < 8; c++) begin
-        written[c] = '0;
-        last_window_end[c] = -1;
+    // Each event is taken with the unit idle. After a reset the next sample
+    // comes in the first cycle after the release.
+    begin
+      int first = 0;
+      bit now = 0;
+      for (int e = 0; e < event_count; e++) begin
+        automatic int number = events[e][31:12];
+        drive(first, number, first == 0 ? 0 : arrival[first], now);
+        idle(300);
+        now = 0;
+        if (events[e][11:8] == 4'd1) begin
+          rst_n = 1'b0;
+          idle(2);
+          for (int c = 0; c < 8; c++) begin
+            written[c] = '0;
+            last_window_end[c] = -1;
+          end
+          @(negedge clk);
+          rst_n = 1'b1;
+          now = 1;
+        end else begin
+          cfg_ch_enable = events[e][7:0];
+          for (int c = 0; c < 8; c++) begin
+            if (!cfg_ch_enable[c]) begin
+              written[c] = '0;
+              last_window_end[c] = -1;
+            end
+          end
+          idle(20);
+        end
+        if (sync_status !== status[e]) begin
+          fail($sformatf("status after event %0d is %032x, expected %032x", e, sync_status,
+                         status[e]));
+        end
+        first = number;
       end
-      @(negedge clk);
-      rst_n = 1'b1;
-      drive(reset_at, sample_count, arrival[reset_at], 1);
-    end else begin
-      drive(0, sample_count, 0, 0);
+      drive(first, sample_count, first == 0 ? 0 : arrival[first], now);
     end
     idle(400);
 
