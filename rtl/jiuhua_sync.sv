@@ -304,8 +304,11 @@ module jiuhua_sync
   jiuhua_sync_mult u_mult_b (.clk(clk), .a(mult_b_x), .b(mult_b_y), .product(product_b));
 
   // ==========================================================================
-  // Cycles 3 to 7: power and correlation averages
+  // Cycles 1 to 7: power and correlation averages
   // ==========================================================================
+  logic [21:0]        power_decayed;
+  logic signed [22:0] corr_re_decayed;
+  logic signed [22:0] corr_im_decayed;
   logic [17:0]        power_term;
   logic signed [18:0] corr_re_term;
   logic signed [18:0] corr_im_term;
@@ -322,26 +325,31 @@ module jiuhua_sync
   assign corr_re_sum = 25'(product_a) + 25'(product_b) + 25'sd32;
   assign corr_im_sum = 25'(product_a) - 25'(product_b) + 25'sd32;
 
+  // The leak of each average is taken in cycle 1, so that the later update
+  // is a single addition
   always_ff @(posedge clk) begin
+    if (step[1]) begin
+      power_decayed   <= ctx_power - ((ctx_power + 22'd8) >> 4);
+      corr_re_decayed <= ctx_corr_re - ((ctx_corr_re + 23'sd8) >>> 4);
+      corr_im_decayed <= ctx_corr_im - ((ctx_corr_im + 23'sd8) >>> 4);
+    end
     if (step[3]) begin
       power_term <= power_sum[23:6];
     end
     if (step[4]) begin
       pass_level <= (28'(product_a[16:0]) << 11) + 28'(product_b[16:0]);
-      power_new  <= ctx_primed ? ctx_power - ((ctx_power + 22'd8) >> 4) + 22'(power_term) : 22'd0;
+      power_new  <= ctx_primed ? power_decayed + 22'(power_term) : 22'd0;
     end
     if (step[5]) begin
       corr_re_term <= corr_re_sum[24:6];
     end
     if (step[6]) begin
       corr_im_term <= corr_im_sum[24:6];
-      corr_re_new  <= ctx_primed ? ctx_corr_re - ((ctx_corr_re + 23'sd8) >>> 4) + 23'(corr_re_term)
-                                 : 23'sd0;
+      corr_re_new  <= ctx_primed ? corr_re_decayed + 23'(corr_re_term) : 23'sd0;
     end
     if (step[7]) begin
       hold_level  <= (28'(product_a[16:0]) << 11) + 28'(product_b[16:0]);
-      corr_im_new <= ctx_primed ? ctx_corr_im - ((ctx_corr_im + 23'sd8) >>> 4) + 23'(corr_im_term)
-                                : 23'sd0;
+      corr_im_new <= ctx_primed ? corr_im_decayed + 23'(corr_im_term) : 23'sd0;
     end
   end
 
@@ -442,18 +450,23 @@ module jiuhua_sync
   assign angle_scaled = {cordic_z, 6'd0};
   assign theta_step   = (angle_scaled - ctx_theta) >>> 6;
 
-  // Symbols of the frame: ceil(27 N_cw / 2^s)
-  assign frame_cfg   = cfg_ch_frame[FRAME_CFG_WIDTH*chan +: FRAME_CFG_WIDTH];
+  // Frame settings in cycle 1, symbols of the frame ceil(27 N_cw / 2^s) in
+  // cycle 2
   assign codewords   = (frame_cfg[10:3] == 8'd0) ? 8'd1 : frame_cfg[10:3];
   assign coded_units = (13'(codewords) << 4) + (13'(codewords) << 3) + (13'(codewords) << 1)
                        + 13'(codewords);
 
-  always_comb begin
-    case (frame_cfg[1:0])
-      MOD_BPSK: symbols = 11'((coded_units + 13'd3) >> 2);
-      MOD_QPSK: symbols = 11'((coded_units + 13'd7) >> 3);
-      default:  symbols = 11'((coded_units + 13'd15) >> 4);
-    endcase
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      frame_cfg <= cfg_ch_frame[FRAME_CFG_WIDTH*chan +: FRAME_CFG_WIDTH];
+    end
+    if (step[2]) begin
+      case (frame_cfg[1:0])
+        MOD_BPSK: symbols <= 11'((coded_units + 13'd3) >> 2);
+        MOD_QPSK: symbols <= 11'((coded_units + 13'd7) >> 3);
+        default:  symbols <= 11'((coded_units + 13'd15) >> 4);
+      endcase
+    end
   end
 
   // Window position in frame modes
