@@ -8,7 +8,7 @@ FFT unit
 1 Design
 --------
 
-The FFT unit ``u_fft`` (module ``jiuhua_fft``) transforms every 128-sample symbol that the synchronizer has collected into 128 frequency bins and writes the 106 bins that hold the active tones into the staging area of the equalizer. It is a 128-point radix-2 decimation-in-frequency FFT computed in place in three passes of two, two and three stages. Passes 1 and 2 share one radix-4 butterfly and two complex multipliers. Pass 3 runs two serial eight-point lanes that use the same multipliers for their 45-degree twiddles.
+The FFT unit ``u_fft`` (module ``jiuhua_fft``) transforms every 128-sample symbol that the synchronizer has collected into 128 frequency bins and writes 106 of them, which include the 104 active tones, into the staging area of the equalizer. It is a 128-point radix-2 decimation-in-frequency FFT computed in place in three passes of two, two and three stages. Passes 1 and 2 share one radix-4 butterfly and two complex multipliers. Pass 3 runs two serial eight-point lanes that use the same multipliers for their 45-degree twiddles.
 
 The unit holds the three SRAMs listed in the table below. Each is reached only through its wrapper.
 
@@ -91,12 +91,12 @@ Passes 1 and 2 apply the radix-4 step below to groups of four words x0, x1, x2 a
 
 The operators R2 and M are defined in section 4.3. The groups of each pass are given in the table below, in the order in which they are processed.
 
-======  ==================================  ======  ======
-Pass    Group index i                       s       t
-======  ==================================  ======  ======
-1       n, for n = 0 to 31                  32      n
-2       32 q + n, for q = 0 to 3, n = 0..7  8       4 n
-======  ==================================  ======  ======
+======  =======================================  ======  ======
+Pass    Group index i                            s       t
+======  =======================================  ======  ======
+1       n, for n = 0 to 31                       32      n
+2       32 q + n, for q = 0 to 3 and n = 0 to 7  8       4 n
+======  =======================================  ======  ======
 
 Pass 3 transforms each block of eight words v0 to v7 at indices 8 b to 8 b + 7 (b = 0 to 15) in three radix-2 steps:
 
