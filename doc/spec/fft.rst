@@ -36,7 +36,7 @@ ib_we            in    1      Sample write to an input buffer
 ib_bank          in    1      0 selects ``u_in0``, 1 selects ``u_in1``
 ib_addr          in    9      Word address {chan, n mod 64}
 ib_data          in    32     Sample {Q[15:0], I[15:0]}
-sym_valid        in    1      A channel's 128 samples are complete (one-cycle pulse)
+sym_valid        in    1      Sample 127 of a channel is written in this cycle (pulse)
 sym_chan         in    3      Channel of the symbol
 sym_kind         in    1      Symbol kind (0 LTF, 1 data)
 sym_last         in    1      Last symbol of the frame
@@ -125,7 +125,7 @@ The products inside M are exact. M(v, 0) and M(v, 32) equal v and -j v except fo
 4.4 Range and precision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-No value saturates while the modulus of every input sample is 32,000 or less. Each radix-2 stage halves the sum of two values, so it keeps the bound on the modulus. Each of the eight rounding points on the path of an output adds at most 0.71 to it, and the three twiddles on that path raise it by at most 0.21%, which gives at most 32,073. The expected input, 16-bit samples of up to about 12,000 in magnitude, therefore never saturates. Inputs near the corners of the 16-bit range can saturate, and the result is still defined by section 4.3.
+No value saturates while the modulus of every input sample is 32,000 or less. Each radix-2 stage halves the sum of two values, so it keeps the bound on the modulus. Each of the eight rounding points on the path of an output adds at most 0.71 to it, and the three twiddles on that path raise it by at most 0.21%, which gives at most 32,073. Samples from the synchronizer stay inside this bound, so they never saturate. Inputs near the corners of the 16-bit range can saturate, and the result is still defined by section 4.3.
 
 The quantization noise of the unit, measured on random 16-QAM symbols on the 104 active tones against an exact DFT of the same integer samples, is given in the table below.
 
