@@ -193,7 +193,7 @@ module tb_fft;
           ib_addr <= {3'(ch), 6'(n)};
           ib_data <= samples[content[ch]*128+n];
         end
-        if (offset == 127 * SPACING + 1) begin
+        if (offset == 127 * SPACING) begin
           announce.push_back(ch);
           remaining[ch]--;
           first_write[ch] += PERIOD;
