@@ -1,0 +1,185 @@
+// ============================================================================
+// jiuhua_out.sv : decoded bits to AXI4-Stream packets
+// ============================================================================
+module jiuhua_out #(
+  parameter int CHANNELS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        dr_valid,
+  output logic        dr_ready,
+  input  logic [8:0]  dr_bits,
+  input  logic        dr_first,
+  input  logic        dr_last,
+  input  logic [2:0]  dr_chan,
+  input  logic        dr_pkt_last,
+  input  logic        dr_drop,
+
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic [31:0] m_axis_tdata,
+  output logic [2:0]  m_axis_tuser,
+  output logic        m_axis_tlast
+);
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+  logic       in_valid;
+  logic [8:0] in_bits;
+  logic       in_first;
+  logic       in_last;
+  logic [2:0] in_chan;
+  logic       in_pkt_last;
+  logic       in_drop;
+
+  logic       take;
+  logic       flush;
+  logic       buffer_full;
+
+  assign take     = in_valid & ~flush & ~buffer_full;
+  assign dr_ready = ~in_valid | take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid    <= 1'b0;
+      in_bits     <= '0;
+      in_first    <= 1'b0;
+      in_last     <= 1'b0;
+      in_chan     <= '0;
+      in_pkt_last <= 1'b0;
+      in_drop     <= 1'b0;
+    end else if (dr_ready) begin
+      in_valid    <= dr_valid;
+      in_bits     <= dr_bits;
+      in_first    <= dr_first;
+      in_last     <= dr_last;
+      in_chan     <= dr_chan;
+      in_pkt_last <= dr_pkt_last;
+      in_drop     <= dr_drop;
+    end
+  end
+
+  // ==========================================================================
+  // Channel bit stores
+  // ==========================================================================
+  // A store keeps up to one full beat back, so that a packet whose last
+  // codeword is dropped can still end with TLAST on its last delivered beat.
+  logic [31:0] store_bits  [8];
+  logic [5:0]  store_count [8];
+
+  logic [31:0] work_bits;
+  logic [5:0]  work_count;
+  logic [2:0]  work_chan;
+
+  logic [31:0] rest_bits;
+  logic [5:0]  rest_count;
+
+  for (genvar chan = 0; chan < 8; chan++) begin : g_store
+    if (chan < CHANNELS) begin : g_used
+      logic        load;
+      logic [31:0] bits_q;
+      logic [5:0]  count_q;
+
+      assign load = take & in_last & (in_chan == chan);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bits_q  <= '0;
+          count_q <= '0;
+        end else if (load) begin
+          bits_q  <= in_pkt_last ? '0 : rest_bits;
+          count_q <= in_pkt_last ? '0 : rest_count;
+        end
+      end
+
+      assign store_bits[chan]  = bits_q;
+      assign store_count[chan] = count_q;
+    end else begin : g_unused
+      assign store_bits[chan]  = '0;
+      assign store_count[chan] = '0;
+    end
+  end
+
+  // ==========================================================================
+  // Packing
+  // ==========================================================================
+  logic [31:0] base_bits;
+  logic [5:0]  base_count;
+  logic [8:0]  new_bits;
+  logic [5:0]  joined_count;
+  logic [40:0] joined_bits;
+  logic        spill;
+
+  assign base_bits    = in_first ? store_bits[in_chan] : work_bits;
+  assign base_count   = in_first ? store_count[in_chan] : work_count;
+  assign new_bits     = in_drop ? 9'd0 : in_bits;
+  assign joined_count = base_count + (in_drop ? 6'd0 : 6'd9);
+  assign joined_bits  = {9'd0, base_bits} | ({32'd0, new_bits} << base_count);
+  assign spill        = joined_count > 6'd32;
+  assign rest_bits    = spill ? {23'd0, joined_bits[40:32]} : joined_bits[31:0];
+  assign rest_count   = spill ? joined_count - 6'd32 : joined_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_bits  <= '0;
+      work_count <= '0;
+      work_chan  <= '0;
+    end else if (take) begin
+      work_bits  <= rest_bits;
+      work_count <= rest_count;
+      work_chan  <= in_chan;
+    end
+  end
+
+  // Packet end, sent in the cycle after its last drain beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else if (flush) begin
+      flush <= buffer_full;
+    end else begin
+      flush <= take & in_last & in_pkt_last & (rest_count != 6'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Output buffer
+  // ==========================================================================
+  logic        push;
+  logic [31:0] push_data;
+  logic [2:0]  push_user;
+
+  assign push      = (take & spill) | (flush & ~buffer_full);
+  assign push_data = flush ? work_bits : joined_bits[31:0];
+  assign push_user = flush ? work_chan : in_chan;
+
+  jiuhua_out_buffer u_buffer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (push),
+    .push_data     (push_data),
+    .push_user     (push_user),
+    .push_last     (flush),
+    .full          (buffer_full),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast)
+  );
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      // Beats of one codeword are contiguous
+      assert (!take || in_first || in_chan == work_chan);
+
+      assert (!in_valid || int'(in_chan) < CHANNELS);
+    end
+  end
+
+endmodule
