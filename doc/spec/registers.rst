@@ -43,16 +43,16 @@ ev_fft_late           in     1       clk       Late FFT start
 ev_cw_drop            in     1       clk       Codeword dropped
 ev_drop_chan          in     3       clk       Channel of the dropped codeword
 ev_cw_done            in     1       clk       Codeword decoded
-ev_cw_limit           in     1       clk       The codeword reached the iteration limit
-ev_cw_fail            in     1       clk       The codeword ended with a nonzero syndrome
-cw_iters              in     4       clk       Iterations run on the codeword
-cw_chan               in     3       clk       Channel of the codeword
+ev_cw_limit           in     1       clk       Last codeword reached the iteration limit
+ev_cw_fail            in     1       clk       Last codeword failed its final syndrome
+cw_iters              in     4       clk       Iterations run on the last codeword
+cw_chan               in     3       clk       Channel of the last codeword
 dec_busy              in     1       clk       The decoder holds a codeword
 dec_cycles_max        in     16      clk       Longest back-to-back codeword interval
 dec_cycles_clear      out    1       clk       Clears dec_cycles_max
 ====================  =====  ======  ========  =====================================================
 
-The event inputs are one-cycle pulses in the clock of the unit that drives them. ev_cw_limit is valid in the cycle of ev_cw_done, together with cw_iters and cw_chan. ev_cw_fail can arrive in the same cycle as ev_cw_done or in a later cycle before the next ev_cw_done, because the final syndrome is computed while the codeword drains. ev_drop_chan is valid with ev_cw_drop.
+ev_smp_overflow, ev_frame, ev_fft_late, ev_cw_drop and ev_cw_done are one-cycle pulses in the clock of the unit that drives them, and ev_drop_chan is valid with ev_cw_drop. The decoder sets cw_iters, cw_chan, ev_cw_limit and ev_cw_fail with ev_cw_done and holds them until the next ev_cw_done, so the register unit reads them directly as the LAST fields of DEC_STATUS and treats ev_cw_limit as an event only in the cycle of ev_cw_done.
 
 The datapath units run on gated clocks, so an event pulse that was high when CTRL.ENABLE was cleared would stay high. CTRL.ENABLE must therefore be cleared only while the block is idle, as the interface specification requires.
 
@@ -96,6 +96,7 @@ ack                   0        core_ready AND synchronized request
 rdata, rerr           none     Read value and unmapped-address flag, loaded at the access
 reg_write             0        1 for one cycle after an access that writes a mapped address
 reg_addr, reg_wdata   none     Word address bits 7:2 and write data, loaded at the access
+dec_status_clear      0        1 for one cycle after an access that writes DEC_STATUS
 ====================  =======  ============================================================
 
 The access is the edge at which core_ready and the synchronized request are high and ack is low. At that edge the read multiplexer, driven by the captured address, is loaded into rdata and the address check into rerr. The captured address, direction and data are copied into reg_addr, reg_write and reg_wdata, and the write takes effect at the next edge from these flops. Every register write, including the write-one-to-clear strobes, therefore comes from ``clk`` flops. The read of a transfer sees every earlier write, because the next transfer cannot reach the ``clk`` domain within one cycle.
@@ -147,7 +148,12 @@ The two resets can overlap in any order. Both front-end synchronizers and the ``
 3.4 Minimum length
 ------------------
 
-The interface specification gives each reset a minimum length of 100 ns, four ``pclk`` cycles. The bridge needs less. After presetn the ``clk`` side must finish a cut transfer before the front end samples the acknowledge again, which takes at most 34.0 ns (section 3.2). rst_n places no bound of its own on the bridge, because a request left high across a reset of any length ends with PSLVERR and core_ready stays low until it does.
+The interface specification gives each reset a minimum length of 100 ns, four ``pclk`` cycles. The bridge needs less, with the two bounds below.
+
+* presetn must outlast the 34.0 ns in which the ``clk`` side finishes a cut transfer, so that the acknowledge is low again when the front end first samples it (section 3.2).
+* rst_n must last long enough for the front end to see core_ready low before the ``clk`` side can be ready again. Otherwise the front end can take a transfer on a stale view of core_ready, and then end it with PSLVERR on the delayed low although the ``clk`` side executes it. core_ready low reaches the front end within three ``pclk`` edges (75 ns) of the assertion, and the ``clk`` side reads the request at the earliest one ``clk`` period after the release (two, less one for a late first stage). rst_n must therefore last more than 75 - 8.5 = 66.5 ns.
+
+The unit testbench also runs rst_n at lengths from 70 to 100 ns.
 
 4. Register file
 ================
@@ -155,7 +161,7 @@ The interface specification gives each reset a minimum length of 100 ns, four ``
 4.1 Storage and outputs
 -----------------------
 
-The register map, access types and reset values are those of the interface specification, section 3. SYNC_CFG and EQ_CFG reset to jiuhua_pkg::SYNC_CFG_RESET and jiuhua_pkg::EQ_CFG_RESET, and all 32 bits of each are stored until the synchronizer and equalizer sections define their fields. The table below gives how the stored fields reach the other units.
+The register map, access types and reset values are those of the interface specification, section 3. SYNC_CFG and EQ_CFG reset to jiuhua_pkg::SYNC_CFG_RESET and jiuhua_pkg::EQ_CFG_RESET. SYNC_CFG stores bits 28:0, the fields of the synchronizer section, and its bits 31:29 read zero. EQ_CFG stores all 32 bits until the equalizer section defines its fields. The stored bits of each are set by one mask constant in the RTL. The table below gives how the stored fields reach the other units.
 
 ================  ==========================================================================
 Output            Source
@@ -176,14 +182,14 @@ The mapped addresses are 0x000 to 0x034, 0x040 to 0x05C, 0x080 to 0x09C and 0x0C
 4.2 Counters and sticky bits
 ----------------------------
 
-The counters are CW_DECODED (ev_cw_done), CW_LIMIT (ev_cw_limit), FFT_LATE (ev_fft_late), SMP_OVERFLOW (ev_smp_overflow), FRAMES (ev_frame) and CW_DROPPED[c] (ev_cw_drop with ev_drop_chan equal to c). Each is 16 bits wide and stops at 65,535. A write to a counter sets it to 0, or to 1 when its event occurs in the same cycle as the write takes effect.
+The counters are CW_DECODED (ev_cw_done), CW_LIMIT (ev_cw_done with ev_cw_limit), FFT_LATE (ev_fft_late), SMP_OVERFLOW (ev_smp_overflow), FRAMES (ev_frame) and CW_DROPPED[c] (ev_cw_drop with ev_drop_chan equal to c). Each is 16 bits wide and stops at 65,535. A write to a counter sets it to 0, or to 1 when its event occurs in the same cycle as the write takes effect.
 
-The INT_STATUS bits and DEC_STATUS.LIMIT_SEEN are set by their events and cleared by a write with a 1 in their position. The event has priority, so a bit whose event occurs in the cycle of the clearing write stays set.
+The INT_STATUS bits and DEC_STATUS.LIMIT_SEEN are set by their events and cleared by a write with a 1 in their position. The CW_LIMIT bit of INT_STATUS and LIMIT_SEEN are set by ev_cw_done with ev_cw_limit. The event has priority, so a bit whose event occurs in the cycle of the clearing write stays set.
 
 4.3 Decoder status
 ------------------
 
-At ev_cw_done, LAST_ITERS, LAST_CHAN and LAST_LIMIT are loaded from cw_iters, cw_chan and ev_cw_limit, and LAST_FAIL from ev_cw_fail. ev_cw_fail in any other cycle sets LAST_FAIL. DEC_STATUS bit 0 reads the output of a kept tie cell (section 6).
+LAST_ITERS, LAST_CHAN, LAST_LIMIT and LAST_FAIL read cw_iters, cw_chan, ev_cw_limit and ev_cw_fail, which the decoder holds and clears in its own reset. DEC_STATUS bit 0 reads the output of a kept tie cell (section 6).
 
 A write to DEC_CYCLES sets dec_cycles_clear. It stays high until a cycle in which unit_clk_en is high has passed, so the decoder sees it for exactly one cycle of its own clock even when a write reaches DEC_CYCLES while CTRL.ENABLE is clear.
 
@@ -202,11 +208,12 @@ Net                  Meaning
 ===================  ============================================================
 dec_status_clear     Write strobe of DEC_STATUS, high for one cycle per write
 reg_wdata[0]         Bit 0 of the write data, valid with dec_status_clear
-ev_cw_fail           Input, codeword ended at the limit with a nonzero syndrome
+ev_cw_done           Input, pulse when a codeword's status is final
+ev_cw_fail           Input, held status of that codeword, read as LAST_FAIL
 clk_rst_n            Reset of the clk domain
 ===================  ============================================================
 
-B1 adds a sticky bit built from one spare flop on the ungated ``clk`` and four spare gates. The flop is reset by clk_rst_n, and its next value is ev_cw_fail OR (its output AND NOT (dec_status_clear AND reg_wdata[0])). In spare cells this is a NAND2 of dec_status_clear and reg_wdata[0], a NAND2 of that result and the flop output, an inverter on ev_cw_fail and a NAND2 of the last two. The flop output is connected in place of the tie output, so the read multiplexer and every other cell stay where A0 has them. The event has priority over the clear, as for the other sticky bits. The B1 RTL replaces the tie instance by the same flop and expression.
+B1 adds a sticky bit built from one spare flop on the ungated ``clk`` and four spare gates. The flop is reset by clk_rst_n, and its next value is (ev_cw_done AND ev_cw_fail) OR (its output AND NOT (dec_status_clear AND reg_wdata[0])). In spare cells this is four NAND2 gates: one of ev_cw_done and ev_cw_fail, one of dec_status_clear and reg_wdata[0], one of that result and the flop output, and one of the first and third results. ev_cw_fail must be qualified by ev_cw_done because the decoder holds it. The flop output is connected in place of the tie output, so the read multiplexer and every other cell stay where A0 has them. The event has priority over the clear, as for the other sticky bits. The B1 RTL replaces the tie instance by the same flop and expression.
 
 7. Verification
 ===============

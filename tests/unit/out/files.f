@@ -1,0 +1,3 @@
+rtl/jiuhua_out_buffer.sv
+rtl/jiuhua_out.sv
+tests/unit/out/tb_out.sv

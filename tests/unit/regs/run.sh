@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : register unit testbench in Verilator
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+
+seed=${1:-1}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+build=build/regsout/regs
+mkdir -p $build
+
+for channels in 8 6; do
+  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-assign unique --x-initial unique \
+    -GCHANNELS=$channels -f tests/unit/regs/files.f \
+    -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v \
+    --top-module tb_regs -Mdir $build/obj_$channels -o tb_regs > $build/build_$channels.log
+  $build/obj_$channels/tb_regs +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed
+done
