@@ -325,13 +325,13 @@ module jiuhua_sync
   assign corr_re_sum = 25'(product_a) + 25'(product_b) + 25'sd32;
   assign corr_im_sum = 25'(product_a) - 25'(product_b) + 25'sd32;
 
-  // The leak of each average is taken in cycle 1, so that the later update
-  // is a single addition
+  // The leak A - floor((A + 8) / 16) is taken in cycle 1 as one addition,
+  // A + ~(A >> 4) + !A[3], so that the later update is one addition too
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      power_decayed   <= ctx_power - ((ctx_power + 22'd8) >> 4);
-      corr_re_decayed <= ctx_corr_re - ((ctx_corr_re + 23'sd8) >>> 4);
-      corr_im_decayed <= ctx_corr_im - ((ctx_corr_im + 23'sd8) >>> 4);
+      power_decayed   <= ctx_power + ~(ctx_power >> 4) + 22'(!ctx_power[3]);
+      corr_re_decayed <= ctx_corr_re + ~(ctx_corr_re >>> 4) + $signed(23'(!ctx_corr_re[3]));
+      corr_im_decayed <= ctx_corr_im + ~(ctx_corr_im >>> 4) + $signed(23'(!ctx_corr_im[3]));
     end
     if (step[3]) begin
       power_term <= power_sum[23:6];
@@ -354,12 +354,8 @@ module jiuhua_sync
   end
 
   // ==========================================================================
-  // Cycles 1 to 8: CORDIC
+  // Cycles 0 to 7: CORDIC
   // ==========================================================================
-  logic signed [20:0] phase;
-  logic signed [20:0] phase_advanced;
-  logic signed [20:0] phase_next;
-  logic signed [20:0] phase_step;
   logic               vector;
   logic signed [23:0] cordic_x_in;
   logic signed [23:0] cordic_y_in;
@@ -367,35 +363,31 @@ module jiuhua_sync
   logic signed [23:0] cordic_x;
   logic signed [23:0] cordic_y;
   logic signed [15:0] cordic_z;
+  logic signed [20:0] phase_step;
+  logic signed [20:0] phase_next;
 
-  // Frame modes keep minus the accumulated phase in the correlation register
-  assign phase          = ctx_corr_re[20:0];
-  assign phase_step     = 21'($signed(ctx_theta[21:6]));
-  assign phase_advanced = phase - phase_step;
-  assign vector         = (ctx_mode == MODE_SEARCH);
-
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      phase_next <= phase_advanced;
-    end
-  end
+  // The CORDIC is loaded straight from the channel registers, which no slot
+  // writes before cycle 9. In frame modes the correlation register holds
+  // minus the phase of the channel's next sample, so the rotation angle
+  // needs no addition here.
+  assign vector = (ch_mode[chan] == MODE_SEARCH);
 
   always_comb begin
     if (vector) begin
-      cordic_x_in = 24'(ctx_corr_re);
-      cordic_y_in = 24'(ctx_corr_im);
+      cordic_x_in = 24'($signed(ch_corr_re[chan]));
+      cordic_y_in = 24'($signed(ch_corr_im[chan]));
       cordic_z_in = 16'sd0;
     end else begin
       cordic_x_in = 24'($signed({sample_i, 10'd0}));
       cordic_y_in = 24'($signed({sample_q, 10'd0}));
-      cordic_z_in = phase_advanced[20:5];
+      cordic_z_in = $signed(ch_corr_re[chan][20:5]);
     end
   end
 
   jiuhua_sync_cordic u_cordic (
     .clk    (clk),
     .rst_n  (rst_n),
-    .load   (step[1]),
+    .load   (step[0]),
     .vector (vector),
     .x_in   (cordic_x_in),
     .y_in   (cordic_y_in),
@@ -405,17 +397,54 @@ module jiuhua_sync
     .z_out  (cordic_z)
   );
 
+  // Phase of the sample after this one; a frame starts from zero
+  assign phase_step = 21'($signed(ctx_theta[21:6]));
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      phase_next <= ((ctx_mode == MODE_SEARCH) ? 21'sd0 : $signed(ctx_corr_re[20:0])) - phase_step;
+    end
+  end
+
   // ==========================================================================
-  // Cycle 9: decision and next state
+  // Cycles 1 and 8: plateau tests and angle average
   // ==========================================================================
   logic [27:0]        magnitude_scaled;
   logic               power_ok;
+  logic               confirmed;
+  logic               metric_pass;
+  logic               metric_hold;
+  logic signed [15:0] theta_base;
+  logic signed [15:0] theta_step;
+
+  assign magnitude_scaled = {cordic_x[22:0], 5'd0};
+
+  // Theta + floor((64 angle - Theta) / 64) is Theta + (angle - theta_base)
+  // taken to 16 bits, with theta_base = Theta[21:6] + (Theta[5:0] != 0)
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      power_ok <= 1'b0;
+      for (int b = 0; b < 22; b++) begin
+        if ((b >= int'(power_min)) && ctx_power[b]) begin
+          power_ok <= 1'b1;
+        end
+      end
+      confirmed  <= (ctx_count != 8'd0) && (ctx_count >= {plateau, 2'b00});
+      theta_base <= $signed(ctx_theta[21:6]) + 16'(ctx_theta[5:0] != 6'd0);
+    end
+    if (step[8]) begin
+      metric_pass <= (magnitude_scaled >= pass_level);
+      metric_hold <= (magnitude_scaled >= hold_level);
+      theta_step  <= cordic_z - theta_base;
+    end
+  end
+
+  // ==========================================================================
+  // Cycle 9: decision and next state
+  // ==========================================================================
   logic               pass;
   logic               hold;
-  logic               confirmed;
   logic               frame_start;
-  logic signed [21:0] angle_scaled;
-  logic signed [21:0] theta_step;
   logic [7:0]         position;
   logic               in_window;
   logic               window_end;
@@ -425,30 +454,10 @@ module jiuhua_sync
   logic [7:0]         codewords;
   logic [12:0]        coded_units;
   logic [10:0]        symbols;
-  logic [15:0]        rotated_i;
-  logic [15:0]        rotated_q;
-  logic signed [23:0] rounded_i;
-  logic signed [23:0] rounded_q;
 
-  assign magnitude_scaled = {cordic_x[22:0], 5'd0};
-
-  always_comb begin
-    power_ok = 1'b0;
-    for (int b = 0; b < 22; b++) begin
-      if ((b >= int'(power_min)) && ctx_power[b]) begin
-        power_ok = 1'b1;
-      end
-    end
-  end
-
-  assign pass        = ctx_primed && power_ok && (magnitude_scaled >= pass_level);
-  assign hold        = power_ok && (magnitude_scaled >= hold_level);
-  assign confirmed   = (ctx_count != 8'd0) && (ctx_count >= {plateau, 2'b00});
+  assign pass        = ctx_primed && power_ok && metric_pass;
+  assign hold        = power_ok && metric_hold;
   assign frame_start = (ctx_mode == MODE_SEARCH) && confirmed && !pass && !hold;
-
-  // Angle average
-  assign angle_scaled = {cordic_z, 6'd0};
-  assign theta_step   = (angle_scaled - ctx_theta) >>> 6;
 
   // Frame settings in cycle 1, symbols of the frame ceil(27 N_cw / 2^s) in
   // cycle 2
@@ -480,28 +489,28 @@ module jiuhua_sync
     mode_next    = ctx_mode;
     count_next   = ctx_count;
     theta_next   = ctx_theta;
-    corr_re_next = corr_re_new;
-    corr_im_next = corr_im_new;
+    corr_re_next = 23'(unsigned'(phase_next));
+    corr_im_next = ctx_corr_im;
     power_next   = power_new;
 
     case (ctx_mode)
       MODE_SEARCH: begin
+        corr_re_next = corr_re_new;
+        corr_im_next = corr_im_new;
         if (frame_start) begin
           mode_next    = MODE_WAIT;
           count_next   = 8'd191 - 8'(end_lag) - 8'(advance);
-          corr_re_next = 23'd0;
+          corr_re_next = 23'(unsigned'(phase_next));
           corr_im_next = {1'b0, symbols, frame_cfg};
         end else if (pass) begin
           count_next = (ctx_count == 8'd255) ? ctx_count : ctx_count + 8'd1;
-          theta_next = (ctx_count == 8'd0) ? angle_scaled : ctx_theta + theta_step;
+          theta_next = (ctx_count == 8'd0) ? {cordic_z, 6'd0} : ctx_theta + 22'(theta_step);
         end else if (!confirmed) begin
           count_next = 8'd0;
         end
       end
 
       MODE_WAIT: begin
-        corr_re_next = 23'(unsigned'(phase_next));
-        corr_im_next = ctx_corr_im;
         if (ctx_count == 8'd1) begin
           mode_next  = MODE_LTF;
           count_next = 8'd0;
@@ -511,9 +520,7 @@ module jiuhua_sync
       end
 
       default: begin
-        corr_re_next = 23'(unsigned'(phase_next));
-        corr_im_next = ctx_corr_im;
-        count_next   = (position == 8'd159) ? 8'd0 : position + 8'd1;
+        count_next = (position == 8'd159) ? 8'd0 : position + 8'd1;
         if (window_end) begin
           if (ctx_mode == MODE_LTF) begin
             mode_next = MODE_DATA;
@@ -530,18 +537,25 @@ module jiuhua_sync
     endcase
   end
 
+  // Rounded rotation output, registered in cycle 8
+  logic [15:0] rotated_i;
+  logic [15:0] rotated_q;
+
+  always_ff @(posedge clk) begin
+    if (step[8]) begin
+      rotated_i <= 16'((cordic_x + 24'sd128) >>> 8);
+      rotated_q <= 16'((cordic_y + 24'sd128) >>> 8);
+    end
+  end
+
   // ==========================================================================
   // Cycle 9: outputs
   // ==========================================================================
   logic slot_end;
   logic writing;
 
-  assign slot_end  = step[9] && cfg_ch_enable[chan];
-  assign writing   = slot_end && ctx_mode[1] && in_window;
-  assign rounded_i = cordic_x + 24'sd128;
-  assign rounded_q = cordic_y + 24'sd128;
-  assign rotated_i = rounded_i[23:8];
-  assign rotated_q = rounded_q[23:8];
+  assign slot_end = step[9] && cfg_ch_enable[chan];
+  assign writing  = slot_end && ctx_mode[1] && in_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

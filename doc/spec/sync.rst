@@ -249,29 +249,36 @@ Cycle  Work
 =====  ========================================================================
 0      Read the channel's state into the context registers. Load the history
        address {c, k} into the address flop. Advance k and the primed flag.
+       Load the CORDIC from the channel's registers, with its quarter turn.
 1      The history read is at the ``u_hist`` pins. Issue I I and Q Q to the
-       two multipliers. Load the CORDIC with its operands and the quarter
-       turn.
+       two multipliers. Take the leak of C and P, the power and run tests,
+       the next phase and the frame settings. CORDIC steps 0 and 1.
 2      Write the sample into ``u_hist`` on the other port. Issue
-       P[21:11] x THRESHOLD and P[10:0] x THRESHOLD. CORDIC steps 0 and 1.
+       P[21:11] x THRESHOLD and P[10:0] x THRESHOLD. Compute
+       N\ :sub:`sym`. CORDIC steps 2 and 3.
 3      h is in its capture flop. Issue I I\ :sub:`h` and Q Q\ :sub:`h`. Sum
-       p. CORDIC steps 2 and 3.
-4      Issue Q I\ :sub:`h` and I Q\ :sub:`h`. Sum the threshold product.
-       Update P. CORDIC steps 4 and 5.
-5      Sum c\ :sub:`re`. CORDIC steps 6 and 7.
-6      Sum c\ :sub:`im`. Update C\ :sub:`re`. CORDIC steps 8 and 9.
-7      Update C\ :sub:`im`. CORDIC steps 10 and 11.
-8      CORDIC steps 12 and 13.
+       p. CORDIC steps 4 and 5.
+4      Issue Q I\ :sub:`h` and I Q\ :sub:`h`. Sum the pass level. Update P.
+       CORDIC steps 6 and 7.
+5      Sum c\ :sub:`re`. Issue P[21:11] x END_THRESHOLD and
+       P[10:0] x END_THRESHOLD. CORDIC steps 8 and 9.
+6      Sum c\ :sub:`im`. Update C\ :sub:`re`. CORDIC steps 10 and 11.
+7      Update C\ :sub:`im`. Sum the hold level. CORDIC steps 12 and 13.
+8      Compare 32 M with both levels. Form the angle step of Theta. Round the
+       rotated sample.
 9      Decide, compute the channel's next state and write it back. Register
        the ``ib`` and ``sym`` outputs and ``ev_frame``.
 =====  ========================================================================
 
-A channel's state is read only in cycle 0 and written only in cycle 9, and
+A channel's state is written only in cycle 9 and read from cycle 0 on, and
 the next slot's cycle 0 comes at least one cycle after that write, so two
-samples of one channel in consecutive slots need no forwarding. The history
-is read at the end of cycle 1 and written at the end of cycle 2, never in the
-same cycle on one word. Each multiplier is 12 x 12 bits signed with two
-register stages. The CORDIC does two steps per cycle.
+samples of one channel in consecutive slots need no forwarding. In the frame
+states the register that holds C\ :sub:`re` while searching holds minus the
+phase of the channel's next sample, so the CORDIC can be loaded in cycle 0
+without an addition. The history is read at the end of cycle 1 and written
+at the end of cycle 2, never in the same cycle on one word. Each multiplier
+is 12 x 12 bits signed with two register stages. The CORDIC does two steps
+per cycle.
 
 The latency from a sample at the port to its ``ib`` write is 13 cycles plus
 its wait in the FIFO (at most 71 cycles, section 2.2).
@@ -336,7 +343,8 @@ channel is enabled again. A slot of c that is under way when its enable
 falls writes nothing back and asserts no output, so a symbol cut short is
 never signaled. Samples of c that were accepted before then are processed
 the same way. Settings and ``cfg_ch_frame`` may change at any time, since a
-frame uses the copy latched at its detection.
+frame uses the copy latched at its detection, which is read in cycle 1 of
+the detecting slot.
 
 A second frame that starts before the first has ended is not seen, because
 its channel is not searching. Frames may follow back to back, because the
