@@ -409,3 +409,29 @@ enable  8         random   As main, with channel 2 disabled inside its first
 six     6         burst    ``CHANNELS`` = 6 with samples of channels 6 and 7,
                            non-default advance, end lag and plateau
 ======  ========  =======  =====================================================
+
+10. Trial synthesis
+-------------------
+
+The unit alone was synthesized at the slow corner (1.08 V, 125 C) against
+the 8.51 ns clock, with 0.26 ns of setup uncertainty and 5% OCV, samples
+arriving 3.8 ns and the other inputs 1.0 ns after the clock, and outputs due
+1.0 ns before it. No layout was run. The results are given in the table
+below. The area includes ``u_hist`` (96,267 um\ :sup:`2`). The layout
+estimate counts wires, the clock tree and port buffers, while the ideal
+slack counts wires by fan-out alone, before any repair.
+
+==========================  ======  =========  ==========  ====================  ===========
+Build                       Cells   Registers  Area (um2)  Layout estimate       Ideal slack
+==========================  ======  =========  ==========  ====================  ===========
+Balanced                    11,514  1,881      278,576     met, 0.05 ns spare    -0.59 ns
+Balanced, 294 clock gates   8,544   1,881      258,510     met, 0.11 ns spare    -0.40 ns
+inferred
+For speed                   13,774  1,881      301,640     period of 5.69 ns     +1.35 ns
+==========================  ======  =========  ==========  ====================  ===========
+
+The balanced builds spend the spare time on area, which leaves the CORDIC's
+two steps per cycle and the first multiplier stage as the latest paths. The
+build for speed fits every path in 5.69 ns, led by the read of ``u_hist``,
+so the pipeline itself leaves about 2.8 ns of the period free. Each channel's
+registers take about 360 cells of the balanced build.

@@ -73,6 +73,9 @@ module tb_sync;
     $readmemh({directory, "/frames.hex"}, frames);
     $readmemh({directory, "/events.hex"}, events);
     $readmemh({directory, "/status.hex"}, status);
+    if ($isunknown(setup[10]) || setup[10] == 0 || setup[11] == 0) begin
+      $fatal(1, "no vectors in %s", directory);
+    end
     cfg_sync      = setup[0];
     cfg_ch_enable = setup[1][7:0];
     for (int c = 0; c < 8; c++) begin
