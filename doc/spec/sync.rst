@@ -54,9 +54,9 @@ Port                   Dir   Width  Function
 ``sync_status``        out   128    Status of channel c in bits 16c+15 to 16c (section 6)
 =====================  ====  =====  ===================================================
 
-Every output except ``sync_status`` is driven from a flop. ``sym_valid`` is asserted in the same
-cycle as the ``ib_we`` of window sample 127 and its other fields are valid
-only in that cycle.
+Every output except ``sync_status`` is driven from a flop. ``sym_valid`` is
+asserted in the same cycle as the ``ib_we`` of window sample 127, and its
+other fields are valid only in that cycle.
 
 2. Sample input
 ---------------
@@ -174,15 +174,14 @@ at reset. A run counter R (8 bits, saturating at 255) counts passing
 samples, and a run is confirmed when R is nonzero and at least 4 x PLATEAU.
 The table below gives the outcome of each sample.
 
-==========================  =================================================
-Case                        Outcome
-==========================  =================================================
-pass                        R = R + 1 and the angle average is updated
-not pass, confirmed, hold   Nothing changes (the plateau is kept)
-not pass, confirmed, not    End of the plateau: the frame is detected
-hold
-not pass, not confirmed     R = 0
-==========================  =================================================
+===============================  ============================================
+Case                             Outcome
+===============================  ============================================
+pass                             R = R + 1 and the angle average is updated
+not pass, confirmed, hold        Nothing changes, the plateau is kept
+not pass, confirmed, not hold    End of the plateau, the frame is detected
+not pass, not confirmed          R = 0
+===============================  ============================================
 
 The angle average Theta is 22 bits in units of 2\ :sup:`-22` turn. The first
 passing sample of a run sets Theta = 64 theta. Each later one adds
@@ -235,8 +234,8 @@ The windows of a channel are therefore 160 of its samples apart, and after
 the 128th write of a window the next write to the same channel's window
 comes with its 33rd sample. At 88 cycles per sample that is 2,904 cycles,
 against the 2,400 that the FFT unit needs. The window advance does not
-shorten this gap, because it shifts every window of the frame alike. The last ADVANCE samples of the frame are
-searched like any other input.
+shorten this gap, because it shifts every window of the frame alike. The
+last ADVANCE samples of the frame are searched like any other input.
 
 4. Slot schedule
 ----------------
@@ -287,8 +286,9 @@ its wait in the FIFO (at most 71 cycles, section 2.2).
 ----------------------
 
 The fields of ``cfg_sync`` (register SYNC_CFG) are listed below. They are
-read in every slot and can be changed at any time. A change applies from
-the next slot on.
+read in every slot and can be changed at any time. A change during a slot
+can affect part of that slot's tests, and it applies in full from the next
+slot on.
 
 =======  ==============  ======  =============================================
 Bits     Field           Reset   Function
@@ -297,7 +297,7 @@ Bits     Field           Reset   Function
 11:6     END_THRESHOLD   24      Plateau end test, below END_THRESHOLD / (32 G)
 15:12    POWER_MIN       6       P must be at least 2\ :sup:`POWER_MIN`
 21:16    PLATEAU         16      Confirmed run, at least 4 x PLATEAU samples
-24:22    ADVANCE         2       FFT window advance, samples; 5 to 7 act as 4
+24:22    ADVANCE         2       FFT window advance in samples, 5 to 7 act as 4
 28:25    END_LAG         2       Plateau end after the first LTF sample, samples
 31:29    reserved        0       Ignored
 =======  ==============  ======  =============================================
@@ -332,9 +332,12 @@ its last window, and the running average while the channel searches.
 
 ``rst_n`` clears the FIFO, the slot and every channel to SEARCH with an
 empty history, R = 0, zero averages and Theta = 0. ``u_hist`` is not
-cleared, which the primed flag covers. One cycle of reset is enough, as
-every flop is cleared asynchronously. Samples at the port while ``rst_n`` is
-low are lost, and no output is asserted.
+cleared, which the primed flag covers. One cycle of reset is enough,
+because every control flop, channel register and output is cleared
+asynchronously, and the datapath registers that have no reset are loaded in
+each slot before they are used. Samples at the port while ``rst_n`` is low
+are lost, and no output is asserted. A sample in the first cycle after the
+release is taken.
 
 When ``cfg_ch_enable[c]`` is 0, channel c is held in reset: SEARCH, not
 primed, k = 0 and R = 0. Theta is kept, so its CFO field still shows the
