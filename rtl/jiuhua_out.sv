@@ -66,15 +66,26 @@ module jiuhua_out #(
   // ==========================================================================
   // A store keeps up to one full beat back, so that a packet whose last
   // codeword is dropped can still end with TLAST on its last delivered beat.
+  // It is written from the working register in the cycle after a codeword's
+  // last beat, which keeps the packing logic off its 38 enables.
   logic [31:0] store_bits  [8];
   logic [5:0]  store_count [8];
 
   logic [31:0] work_bits;
   logic [5:0]  work_count;
   logic [2:0]  work_chan;
+  logic        store_pending;
+  logic        store_clear;
 
-  logic [31:0] rest_bits;
-  logic [5:0]  rest_count;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_pending <= 1'b0;
+      store_clear   <= 1'b0;
+    end else begin
+      store_pending <= take & in_last;
+      store_clear   <= in_pkt_last;
+    end
+  end
 
   for (genvar chan = 0; chan < 8; chan++) begin : g_store
     if (chan < CHANNELS) begin : g_used
@@ -82,15 +93,15 @@ module jiuhua_out #(
       logic [31:0] bits_q;
       logic [5:0]  count_q;
 
-      assign load = take & in_last & (in_chan == chan);
+      assign load = store_pending & (work_chan == chan);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           bits_q  <= '0;
           count_q <= '0;
         end else if (load) begin
-          bits_q  <= in_pkt_last ? '0 : rest_bits;
-          count_q <= in_pkt_last ? '0 : rest_count;
+          bits_q  <= store_clear ? '0 : work_bits;
+          count_q <= store_clear ? '0 : work_count;
         end
       end
 
@@ -103,17 +114,60 @@ module jiuhua_out #(
   end
 
   // ==========================================================================
+  // Store read ahead
+  // ==========================================================================
+  // The store of the arriving beat's channel is read as the beat enters the
+  // input register, to keep the 8:1 multiplexer out of the packing path.
+  // Writes still on their way are taken from the working register: the end
+  // of a codeword taken now leaves its remainder there, and a store write
+  // pending now takes its value from there.
+  logic [31:0] fetch_bits;
+  logic [5:0]  fetch_count;
+  logic        fetch_from_work;
+  logic        same_channel_end;
+  logic        same_channel_pending;
+
+  assign same_channel_end     = take & in_last & (dr_chan == in_chan);
+  assign same_channel_pending = store_pending & (dr_chan == work_chan);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_bits      <= '0;
+      fetch_count     <= '0;
+      fetch_from_work <= 1'b0;
+    end else if (dr_ready) begin
+      if (same_channel_end) begin
+        fetch_bits      <= '0;
+        fetch_count     <= '0;
+        fetch_from_work <= ~in_pkt_last;
+      end else if (same_channel_pending) begin
+        fetch_bits      <= store_clear ? '0 : work_bits;
+        fetch_count     <= store_clear ? '0 : work_count;
+        fetch_from_work <= 1'b0;
+      end else begin
+        fetch_bits      <= store_bits[dr_chan];
+        fetch_count     <= store_count[dr_chan];
+        fetch_from_work <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Packing
   // ==========================================================================
+  logic        use_fetch;
   logic [31:0] base_bits;
   logic [5:0]  base_count;
   logic [8:0]  new_bits;
   logic [5:0]  joined_count;
   logic [40:0] joined_bits;
   logic        spill;
+  logic [31:0] rest_bits;
+  logic [5:0]  rest_count;
 
-  assign base_bits    = in_first ? store_bits[in_chan] : work_bits;
-  assign base_count   = in_first ? store_count[in_chan] : work_count;
+  assign use_fetch    = in_first & ~fetch_from_work;
+  assign base_bits    = use_fetch ? fetch_bits : work_bits;
+  assign base_count   = use_fetch ? fetch_count : work_count;
   assign new_bits     = in_drop ? 9'd0 : in_bits;
   assign joined_count = base_count + (in_drop ? 6'd0 : 6'd9);
   assign joined_bits  = {9'd0, base_bits} | ({32'd0, new_bits} << base_count);

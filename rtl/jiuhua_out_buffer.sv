@@ -49,12 +49,14 @@ module jiuhua_out_buffer (
   // ==========================================================================
   // Spare register
   // ==========================================================================
+  // Loaded in every cycle in which it is free, so that push only steers the
+  // two valid flags.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_data <= '0;
       spare_user <= '0;
       spare_last <= 1'b0;
-    end else if (push) begin
+    end else if (!spare_valid) begin
       spare_data <= push_data;
       spare_user <= push_user;
       spare_last <= push_last;

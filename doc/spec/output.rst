@@ -63,6 +63,8 @@ A working register with its own count and channel holds the store of the codewor
 #. On the last beat of a codeword without dr_pkt_last they are also written to the channel's store.
 #. On the last beat of a codeword with dr_pkt_last the channel's store is cleared. If the remaining count is above 0, the next cycle sends the remaining bits, zero above the count, as a beat with m_axis_tlast high. While that beat is pending no drain beat is processed.
 
+Steps 4 and 5 write the store in the cycle after the last beat, from the working register, and the store of a beat's channel is read when the beat enters the input register, one cycle before it is processed. Both keep the eight-way store multiplexer and the store enables out of the packing path. A read that meets a store write still on its way takes the value from the working register, which holds the remainder of that codeword.
+
 A marker adds no bits and sends no full beat. A marker with dr_pkt_last ends the packet with the bits already held, and if the count is 0 (every codeword of the packet dropped) nothing is sent. Every beat carries its channel in m_axis_tuser.
 
 The model function ``pack`` in model/out.py gives the beats of a sequence of codewords in the order in which the unit sends them.
@@ -99,7 +101,7 @@ Buffer full, m_axis_tready           Spare beat into the output register
 Output full, m_axis_tready, no push  Output empty
 ===================================  ====================================================
 
-The packer pushes only while the spare register is empty, which is a flop, so m_axis_tready reaches nothing but the load enables of the output register and the two valid flags. This keeps the path from the port through the block short enough for the 5.5 ns input delay of m_axis_tready, and every output leaves on a flop for the 5.5 ns output delay. The buffer never changes a valid beat until m_axis_tready is high.
+The packer pushes only while the spare register is empty, which is a flop. The spare register loads the packer's beat in every cycle in which it is empty, so push only sets the valid flags, and m_axis_tready reaches nothing but the load enable of the output register and the two valid flags. This keeps the path from the port through the block short enough for the 5.5 ns input delay of m_axis_tready, and every output leaves on a flop for the 5.5 ns output delay. The buffer never changes a valid beat until m_axis_tready is high.
 
 5. Timing
 =========
