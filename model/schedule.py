@@ -146,17 +146,17 @@ def rom_text():
         "module jiuhua_dec_schedule (",
         "  input  logic                  rate,",
         f"  input  logic [{index_bits - 1}:0]            index,",
-        "  output logic [4:0]            column,",
+        "  output logic [6:0]            word,",
         "  output logic [4:0]            shift,",
         "  output logic [3:0]            weight,",
         "  output logic                  layer_last",
         ");",
         "",
         f"  logic [{index_bits}:0] address;",
-        "  logic [14:0] entry;",
+        "  logic [16:0] entry;",
         "",
         "  assign address    = {rate, index};",
-        "  assign column     = entry[14:10];",
+        "  assign word       = entry[16:10];",
         "  assign shift      = entry[9:5];",
         "  assign weight     = entry[4:1];",
         "  assign layer_last = entry[0];",
@@ -165,12 +165,12 @@ def rom_text():
         "    case (address)",
     ]
     for rate_bit, rate in enumerate(ldpc.RATES):
-        lines.append(f"      // rate {rate}: layer, column, shift, weight, last")
+        lines.append(f"      // rate {rate}: layer, column, shift, weight, last; the word is 3 x column")
         for index, (layer, column, shift, weight, last) in enumerate(entries[rate]):
-            code = (column << 10) | (shift << 5) | (weight << 1) | int(last)
+            code = (THIRDS * column << 10) | (shift << 5) | (weight << 1) | int(last)
             address = (rate_bit << index_bits) | index
             comment = f"L{layer:<2} c{column:<2} s{shift:<2} d{weight:<2}{' last' if last else ''}"
-            lines.append(f"      {index_bits + 1}'d{address:<3}: entry = 15'h{code:04x};  // {comment.rstrip()}")
+            lines.append(f"      {index_bits + 1}'d{address:<3}: entry = 17'h{code:05x};  // {comment.rstrip()}")
     lines += [
         "      default: entry = '0;",
         "    endcase",

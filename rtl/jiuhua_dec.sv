@@ -52,9 +52,6 @@ module jiuhua_dec (
     endcase
   endfunction
 
-  function automatic logic [6:0] column_word(input logic [4:0] column, input logic [1:0] third);
-    return {column, 1'b0} + 7'(column) + 7'(third);
-  endfunction
 
   // Rotation from bit order to check-row order for one third of a circulant
   function automatic logic [4:0] lane_shift(input logic [4:0] shift, input logic [1:0] third);
@@ -67,8 +64,15 @@ module jiuhua_dec (
     return (value >= 6'd27) ? 5'(value - 6'd27) : value[4:0];
   endfunction
 
-  function automatic logic [4:0] inverse_shift(input logic [4:0] amount);
-    return (amount == 5'd0) ? 5'd0 : 5'd27 - amount;
+  // Rotation back from check-row order to bit order, (9 x third - shift) mod 27
+  function automatic logic [4:0] back_shift(input logic [4:0] shift, input logic [1:0] third);
+    logic [5:0] value;
+    case (third)
+      2'd0:    value = 6'd27 - 6'(shift);
+      2'd1:    value = 6'd36 - 6'(shift);
+      default: value = 6'd45 - 6'(shift);
+    endcase
+    return (value >= 6'd27) ? 5'(value - 6'd27) : value[4:0];
   endfunction
 
   // ==========================================================================
@@ -328,14 +332,32 @@ module jiuhua_dec (
   logic [5:0]  read_since;
   logic [3:0]  read_last_weight;
 
-  logic        rom_rate;
-  logic [4:0]  rom_column;
+  logic [6:0]  rom_word;
   logic [4:0]  rom_shift;
   logic [3:0]  rom_weight;
   logic        rom_layer_last;
+  logic [6:0]  start_word;
+  logic [4:0]  start_shift;
+  logic [3:0]  start_weight;
+  logic        start_layer_last;
+  logic [6:0]  read_ahead;
+  logic [6:0]  lookup_word;
+  logic [4:0]  lookup_shift;
+  logic [3:0]  lookup_weight;
+  logic        lookup_layer_last;
+  logic [6:0]  ahead_word;
+  logic [4:0]  ahead_shift;
+  logic [3:0]  ahead_weight;
+  logic        ahead_layer_last;
+  logic [6:0]  entry_word;
+  logic [4:0]  entry_shift;
+  logic [3:0]  entry_weight;
+  logic        entry_layer_last;
 
   logic        candidate;
+  logic        candidate_held;
   logic [5:0]  weight_wait;
+  logic [5:0]  wait_required;
   logic        gap_ok;
   logic        possibly_satisfied;
   logic        iteration_event;
@@ -353,20 +375,65 @@ module jiuhua_dec (
 
   assign candidate = queue_valid[queue_decode] && !queue_drop[queue_decode]
                   && queue_loaded[queue_decode] && !queue_started[queue_decode];
-  assign rom_rate  = (read_state == RS_IDLE) ? queue_rate[queue_decode] : read_rate;
-
-  jiuhua_dec_schedule u_read_rom (
-    .rate       (rom_rate),
-    .index      (read_circulant),
-    .column     (rom_column),
-    .shift      (rom_shift),
-    .weight     (rom_weight),
-    .layer_last (rom_layer_last)
+  // The ROM entry of the current circulant is held in flops. The entry of the following
+  // one is looked up from a registered index into flops of its own, because a circulant
+  // lasts at least three cycles. This keeps the ROM out of the read-issue path.
+  jiuhua_dec_schedule u_start_rom (
+    .rate       (queue_rate[queue_decode]),
+    .index      (7'd0),
+    .word       (start_word),
+    .shift      (start_shift),
+    .weight     (start_weight),
+    .layer_last (start_layer_last)
   );
 
-  // Next layer may start 8 cycles after the last read, later after a heavier layer
+  jiuhua_dec_schedule u_read_rom (
+    .rate       (read_rate),
+    .index      (read_ahead),
+    .word       (lookup_word),
+    .shift      (lookup_shift),
+    .weight     (lookup_weight),
+    .layer_last (lookup_layer_last)
+  );
+
+  assign rom_word       = (read_state == RS_IDLE) ? start_word : entry_word;
+  assign rom_shift      = (read_state == RS_IDLE) ? start_shift : entry_shift;
+  assign rom_weight     = (read_state == RS_IDLE) ? start_weight : entry_weight;
+  assign rom_layer_last = (read_state == RS_IDLE) ? start_layer_last : entry_layer_last;
+
+  always_ff @(posedge clk) begin
+    ahead_word       <= lookup_word;
+    ahead_shift      <= lookup_shift;
+    ahead_weight     <= lookup_weight;
+    ahead_layer_last <= lookup_layer_last;
+    if (codeword_start) begin
+      entry_word       <= start_word;
+      entry_shift      <= start_shift;
+      entry_weight     <= start_weight;
+      entry_layer_last <= start_layer_last;
+    end else if (decoder_issue && read_third == 2'd2) begin
+      entry_word       <= ahead_word;
+      entry_shift      <= ahead_shift;
+      entry_weight     <= ahead_weight;
+      entry_layer_last <= ahead_layer_last;
+    end
+  end
+
+  // Next layer may start 8 cycles after the last read, later after a heavier layer.
+  // The bound is registered to keep the weight arithmetic out of the issue path, and a
+  // codeword starts only once it has been a candidate for a cycle, so the bound is its own.
   assign weight_wait = (read_last_weight > rom_weight) ? 6'(read_last_weight - rom_weight) * 6'd3 : 6'd0;
-  assign gap_ok      = (read_since >= 6'd7) && (read_since >= weight_wait);
+  assign gap_ok      = (read_since >= wait_required);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_required  <= 6'd7;
+      candidate_held <= 1'b0;
+    end else begin
+      wait_required  <= (weight_wait > 6'd7) ? weight_wait : 6'd7;
+      candidate_held <= candidate;
+    end
+  end
 
   assign possibly_satisfied = accumulated_ok && !accumulated_changed && cnu_layer_ok;
 
@@ -374,7 +441,7 @@ module jiuhua_dec (
     decoder_issue = 1'b0;
     new_iteration = 1'b0;
     case (read_state)
-      RS_IDLE:   decoder_issue = candidate && gap_ok;
+      RS_IDLE:   decoder_issue = candidate && candidate_held && gap_ok;
       RS_LAYER:  decoder_issue = 1'b1;
       RS_GAP: begin
         decoder_issue = gap_ok;
@@ -409,6 +476,7 @@ module jiuhua_dec (
       read_early       <= 1'b0;
       read_iteration   <= '0;
       read_circulant   <= '0;
+      read_ahead       <= 7'd1;
       read_third       <= '0;
       read_position    <= '0;
       read_since       <= 6'd63;
@@ -432,7 +500,8 @@ module jiuhua_dec (
         read_iteration <= issue_iteration;
         if (read_third == 2'd2) begin
           read_third     <= 2'd0;
-          read_circulant <= issue_iteration_last ? 7'd0 : read_circulant + 7'd1;
+          read_circulant <= read_ahead;
+          read_ahead     <= (read_ahead == LAST_CIRCULANT) ? 7'd0 : read_ahead + 7'd1;
           read_position  <= issue_last ? 4'd0 : read_position + 4'd1;
         end else begin
           read_third <= read_third + 2'd1;
@@ -467,24 +536,35 @@ module jiuhua_dec (
   logic [7:0]  context_base;
   logic        context_rate;
   logic [6:0]  context_first;
+  logic [6:0]  context_first_word;
+  logic [4:0]  context_first_shift;
   logic [3:0]  context_weight;
   logic        context_iteration_end;
   logic [3:0]  context_iteration;
   logic        context_limit;
   logic        context_early;
   logic [1:0]  context_entry;
+  logic [1:0]  context_offset;
 
   always_ff @(posedge clk) begin
     if (decoder_issue && issue_last) begin
       context_base          <= issue_base;
-      context_rate          <= rom_rate;
-      context_first         <= read_circulant - 7'(rom_weight) + 7'd1;
+      context_rate          <= read_rate;
       context_weight        <= rom_weight;
       context_iteration_end <= issue_iteration_last;
       context_iteration     <= issue_iteration;
       context_limit         <= (issue_iteration == read_limit);
       context_early         <= read_early;
       context_entry         <= read_entry;
+      context_offset        <= read_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decoder_issue && read_position == 4'd0 && read_third == 2'd0) begin
+      context_first       <= read_circulant;
+      context_first_word  <= rom_word;
+      context_first_shift <= rom_shift;
     end
   end
 
@@ -504,9 +584,17 @@ module jiuhua_dec (
   logic [6:0]   syndrome_circulant;
   logic [1:0]   syndrome_third;
 
-  logic [4:0]   syndrome_column;
+  logic [6:0]   syndrome_ahead;
+  logic [6:0]   syndrome_lookup_word;
+  logic [4:0]   syndrome_lookup_shift;
+  logic         syndrome_lookup_last;
+  logic [6:0]   syndrome_ahead_word;
+  logic [4:0]   syndrome_ahead_shift;
+  logic         syndrome_ahead_last;
+  logic [6:0]   syndrome_word;
   logic [4:0]   syndrome_shift;
   logic         syndrome_layer_last;
+  logic [1:0]   drain_idle_cycles;
   logic         syndrome_done;
   logic         syndrome_nonzero;
   logic         syndrome_clear;
@@ -526,14 +614,27 @@ module jiuhua_dec (
   logic         drain_valid_b;
   logic         drain_valid_c;
 
+  // Entries are looked up one circulant ahead, as on the read side. While idle the lookup
+  // points at circulant 0 of the head codeword, which is ready after two idle cycles.
   jiuhua_dec_schedule u_syndrome_rom (
     .rate       (queue_rate[queue_head]),
-    .index      (syndrome_circulant),
-    .column     (syndrome_column),
-    .shift      (syndrome_shift),
+    .index      (syndrome_ahead),
+    .word       (syndrome_lookup_word),
+    .shift      (syndrome_lookup_shift),
     .weight     (),
-    .layer_last (syndrome_layer_last)
+    .layer_last (syndrome_lookup_last)
   );
+
+  always_ff @(posedge clk) begin
+    syndrome_ahead_word  <= syndrome_lookup_word;
+    syndrome_ahead_shift <= syndrome_lookup_shift;
+    syndrome_ahead_last  <= syndrome_lookup_last;
+    if (drain_state == DR_IDLE || (syndrome_issue && syndrome_third == 2'd2)) begin
+      syndrome_word       <= syndrome_ahead_word;
+      syndrome_shift      <= syndrome_ahead_shift;
+      syndrome_layer_last <= syndrome_ahead_last;
+    end
+  end
 
   assign head_base       = slot_base(queue_slot[queue_head]);
   assign drain_words     = queue_rate[queue_head] ? 7'd54 : 7'd36;
@@ -553,7 +654,9 @@ module jiuhua_dec (
     if (!rst_n) begin
       drain_state        <= DR_IDLE;
       drain_word         <= '0;
+      drain_idle_cycles  <= '0;
       syndrome_circulant <= '0;
+      syndrome_ahead     <= '0;
       syndrome_third     <= '0;
       ev_cw_done         <= 1'b0;
       ev_cw_limit        <= 1'b0;
@@ -562,20 +665,26 @@ module jiuhua_dec (
       cw_chan            <= '0;
     end else begin
       ev_cw_done <= 1'b0;
+      drain_idle_cycles <= (drain_state != DR_IDLE) ? 2'd0
+                         : (drain_idle_cycles == 2'd3) ? 2'd3 : drain_idle_cycles + 2'd1;
       case (drain_state)
         DR_IDLE: begin
           drain_word         <= '0;
           syndrome_circulant <= '0;
+          syndrome_ahead     <= '0;
           syndrome_third     <= '0;
-          if (queue_valid[queue_head] && queue_decoded[queue_head] && !queue_drop[queue_head]) begin
-            drain_state <= queue_limit[queue_head] ? DR_SYNDROME : DR_EVENT;
+          if (queue_valid[queue_head] && queue_decoded[queue_head] && !queue_drop[queue_head]
+              && drain_idle_cycles == 2'd3) begin
+            drain_state    <= queue_limit[queue_head] ? DR_SYNDROME : DR_EVENT;
+            syndrome_ahead <= 7'd1;
           end
         end
         DR_SYNDROME: begin
           if (syndrome_issue) begin
             if (syndrome_third == 2'd2) begin
               syndrome_third     <= 2'd0;
-              syndrome_circulant <= syndrome_circulant + 7'd1;
+              syndrome_circulant <= syndrome_ahead;
+              syndrome_ahead     <= syndrome_ahead + 7'd1;
               if (syndrome_circulant == LAST_CIRCULANT) begin
                 drain_state <= DR_SYNDROME_WAIT;
               end
@@ -647,9 +756,9 @@ module jiuhua_dec (
 
   always_ff @(posedge clk) begin
     if (decoder_issue) begin
-      post_raddr <= issue_base + 8'(column_word(rom_column, read_third));
+      post_raddr <= issue_base + 8'(rom_word) + 8'(read_third);
     end else if (syndrome_issue) begin
-      post_raddr <= head_base + 8'(column_word(syndrome_column, syndrome_third));
+      post_raddr <= head_base + 8'(syndrome_word) + 8'(syndrome_third);
     end else begin
       post_raddr <= head_base + 8'(drain_word);
     end
@@ -790,36 +899,27 @@ module jiuhua_dec (
   logic [62:0] read_posteriors;
   logic [53:0] read_messages;
   logic [8:0]  read_hard;
-  logic [62:0] read_q;
+  logic [71:0] read_difference;
 
   assign read_posteriors = bypass_c ? bypass_data_c : post_capture;
   assign read_messages   = dec_first_iteration_c ? 54'd0 : chk_capture;
 
-  for (genvar lane = 0; lane < 9; lane++) begin : g_q_lane
+  for (genvar lane = 0; lane < 9; lane++) begin : g_difference_lane
     logic [6:0] posterior;
     logic [5:0] message;
-    logic [7:0] difference;
 
-    assign posterior  = read_posteriors[lane*7 +: 7];
-    assign message    = read_messages[lane*6 +: 6];
-    assign difference = {posterior[6], posterior} - {{2{message[5]}}, message};
-
-    always_comb begin
-      if (!difference[7] && difference[6]) begin
-        read_q[lane*7 +: 7] = 7'd63;
-      end else if (difference[7] && (difference[6:0] <= 7'h40)) begin
-        read_q[lane*7 +: 7] = 7'h41;
-      end else begin
-        read_q[lane*7 +: 7] = difference[6:0];
-      end
-    end
-
-    assign read_hard[lane] = posterior[6];
+    assign posterior                    = read_posteriors[lane*7 +: 7];
+    assign message                      = read_messages[lane*6 +: 6];
+    assign read_difference[lane*8 +: 8] = {posterior[6], posterior} - {{2{message[5]}}, message};
+    assign read_hard[lane]              = posterior[6];
   end
 
   // ==========================================================================
-  // Stage D, Q register and forward rotation
+  // Stage D, Q saturation and forward rotation
   // ==========================================================================
+  logic [71:0]   difference_d;
+  logic [8:0]    hard_d;
+  logic [62:0]   q_d;
   logic [71:0]   q_word_d;
   logic          dec_valid_d;
   logic          dec_first_d;
@@ -837,13 +937,33 @@ module jiuhua_dec (
     end
   end
 
+  // The difference is saturated after the register, to keep stage C to the bypass and subtraction
   always_ff @(posedge clk) begin
-    q_word_d       <= {read_hard, read_q};
+    difference_d   <= read_difference;
+    hard_d         <= read_hard;
     dec_first_d    <= dec_first_c;
     dec_last_d     <= dec_last_c;
     dec_position_d <= dec_position_c;
     dec_shift_d    <= dec_shift_c;
   end
+
+  for (genvar lane = 0; lane < 9; lane++) begin : g_q_lane
+    logic [7:0] difference;
+
+    assign difference = difference_d[lane*8 +: 8];
+
+    always_comb begin
+      if (!difference[7] && difference[6]) begin
+        q_d[lane*7 +: 7] = 7'd63;
+      end else if (difference[7] && (difference[6:0] <= 7'h40)) begin
+        q_d[lane*7 +: 7] = 7'h41;
+      end else begin
+        q_d[lane*7 +: 7] = difference[6:0];
+      end
+    end
+  end
+
+  assign q_word_d = {hard_d, q_d};
 
   for (genvar lane = 0; lane < 27; lane++) begin : g_rotate_lane
     if (lane < 9) begin : g_present
@@ -860,12 +980,12 @@ module jiuhua_dec (
   );
 
   logic [71:0] q_word_tap;
-  logic [3:0]  wb3_weight;
+  logic [3:0]  wb2_weight;
 
   jiuhua_dec_delay u_delay (
     .clk      (clk),
     .data_in  (q_word_d),
-    .weight   (wb3_weight),
+    .weight   (wb2_weight),
     .data_out (q_word_tap)
   );
 
@@ -894,6 +1014,7 @@ module jiuhua_dec (
   end
 
   logic [3:0]      wb1_position;
+  logic [1:0]      wb1_offset;
   logic [27*6-1:0] select_rows;
 
   jiuhua_dec_cnu u_cnu (
@@ -903,9 +1024,9 @@ module jiuhua_dec (
     .in_last         (dec_last_e),
     .in_position     (dec_position_e),
     .in_rows         (rows_e),
-    .offset          (read_offset),
     .layer_ok        (cnu_layer_ok),
     .select_position (wb1_position),
+    .select_offset   (wb1_offset),
     .select_rows     (select_rows)
   );
 
@@ -923,19 +1044,30 @@ module jiuhua_dec (
   logic        wb1_limit;
   logic        wb1_early;
   logic [1:0]  wb1_entry;
-  logic [4:0]  wb1_column;
+  logic [6:0]  wb1_word;
   logic [4:0]  wb1_shift;
+  logic [6:0]  wb1_ahead;
+  logic [6:0]  wb_lookup_word;
+  logic [4:0]  wb_lookup_shift;
+  logic [6:0]  wb_ahead_word;
+  logic [4:0]  wb_ahead_shift;
   logic        wb1_last;
   logic        wb_start;
 
+  // Entries are looked up one circulant ahead, as on the read side
   jiuhua_dec_schedule u_write_rom (
     .rate       (wb1_rate),
-    .index      (wb1_circulant),
-    .column     (wb1_column),
-    .shift      (wb1_shift),
+    .index      (wb1_ahead),
+    .word       (wb_lookup_word),
+    .shift      (wb_lookup_shift),
     .weight     (),
     .layer_last ()
   );
+
+  always_ff @(posedge clk) begin
+    wb_ahead_word  <= wb_lookup_word;
+    wb_ahead_shift <= wb_lookup_shift;
+  end
 
   assign wb_start = dec_valid_e && dec_last_e;
   assign wb1_last = wb1_active && (wb1_position == wb1_weight - 4'd1) && (wb1_third == 2'd2);
@@ -953,6 +1085,9 @@ module jiuhua_dec (
   always_ff @(posedge clk) begin
     if (wb_start) begin
       wb1_circulant     <= context_first;
+      wb1_ahead         <= context_first + 7'd1;
+      wb1_word          <= context_first_word;
+      wb1_shift         <= context_first_shift;
       wb1_third         <= 2'd0;
       wb1_position      <= 4'd0;
       wb1_base          <= context_base;
@@ -963,10 +1098,14 @@ module jiuhua_dec (
       wb1_limit         <= context_limit;
       wb1_early         <= context_early;
       wb1_entry         <= context_entry;
+      wb1_offset        <= context_offset;
     end else if (wb1_active) begin
       if (wb1_third == 2'd2) begin
         wb1_third     <= 2'd0;
-        wb1_circulant <= wb1_circulant + 7'd1;
+        wb1_circulant <= wb1_ahead;
+        wb1_ahead     <= wb1_ahead + 7'd1;
+        wb1_word      <= wb_ahead_word;
+        wb1_shift     <= wb_ahead_shift;
         wb1_position  <= wb1_position + 4'd1;
       end else begin
         wb1_third <= wb1_third + 2'd1;
@@ -989,7 +1128,6 @@ module jiuhua_dec (
   logic            wb2_limit;
   logic            wb2_early;
   logic [1:0]      wb2_entry;
-  logic [3:0]      wb2_weight;
   logic [27*6-1:0] back_rows;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1002,8 +1140,8 @@ module jiuhua_dec (
 
   always_ff @(posedge clk) begin
     wb2_rows            <= select_rows;
-    wb2_amount          <= inverse_shift(lane_shift(wb1_shift, wb1_third));
-    wb2_address         <= wb1_base + 8'(column_word(wb1_column, wb1_third));
+    wb2_amount          <= back_shift(wb1_shift, wb1_third);
+    wb2_address         <= wb1_base + 8'(wb1_word) + 8'(wb1_third);
     wb2_message_address <= {wb1_circulant, 1'b0} + 9'(wb1_circulant) + 9'(wb1_third);
     wb2_first           <= (wb1_position == 4'd0) && (wb1_third == 2'd0);
     wb2_layer_ok        <= cnu_layer_ok;
@@ -1059,7 +1197,6 @@ module jiuhua_dec (
     wb3_limit           <= wb2_limit;
     wb3_early           <= wb2_early;
     wb3_entry           <= wb2_entry;
-    wb3_weight          <= wb2_weight;
   end
 
   jiuhua_dec_update u_update (
@@ -1202,7 +1339,6 @@ module jiuhua_dec (
   logic        interval_armed;
   logic        next_loaded_note;
   logic        next_loaded;
-  logic [15:0] interval;
   logic        interval_record;
 
   always_comb begin
@@ -1215,7 +1351,7 @@ module jiuhua_dec (
     end
   end
 
-  assign interval        = (interval_count == 16'hffff) ? 16'hffff : interval_count + 16'd1;
+  // interval_count already holds the interval to a first read issued in the next cycle
   assign interval_record = codeword_start && interval_armed && next_loaded_note;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1225,18 +1361,20 @@ module jiuhua_dec (
       next_loaded_note <= 1'b0;
       dec_cycles_max   <= '0;
     end else begin
-      interval_count <= codeword_start ? 16'd0 : interval;
       if (codeword_start) begin
+        interval_count <= 16'd1;
         interval_armed <= 1'b1;
+      end else if (interval_count != 16'hffff) begin
+        interval_count <= interval_count + 16'd1;
       end
       if (decoder_issue && (codeword_start || new_iteration) && read_circulant == 7'd0 && read_third == 2'd0) begin
         next_loaded_note <= next_loaded;
       end
 
       if (dec_cycles_clear) begin
-        dec_cycles_max <= interval_record ? interval : 16'd0;
-      end else if (interval_record && interval > dec_cycles_max) begin
-        dec_cycles_max <= interval;
+        dec_cycles_max <= interval_record ? interval_count : 16'd0;
+      end else if (interval_record && interval_count > dec_cycles_max) begin
+        dec_cycles_max <= interval_count;
       end
     end
   end

@@ -10,11 +10,11 @@ module jiuhua_dec_cnu (
   input  logic          in_last,
   input  logic [3:0]    in_position,
   input  logic [27*9-1:0] in_rows,
-  input  logic [1:0]    offset,
 
   // layer result
   output logic          layer_ok,
   input  logic [3:0]    select_position,
+  input  logic [1:0]    select_offset,
   output logic [27*6-1:0] select_rows
 );
 
@@ -91,23 +91,24 @@ module jiuhua_dec_cnu (
       end
     end
 
-    // Output set, offset applied once per layer
-    logic [4:0] message1;
-    logic [4:0] message2;
+    // Output set
+    logic [5:0] message1;
+    logic [5:0] message2;
     logic [3:0] message_index;
     logic       message_sign;
 
     always_ff @(posedge clk) begin
       if (in_valid && in_last) begin
-        message1      <= offset_message(min1_next, offset);
-        message2      <= offset_message(min2_next, offset);
+        message1      <= min1_next;
+        message2      <= min2_next;
         message_index <= index_next;
         message_sign  <= sign_next;
       end
     end
 
-    // Message of the edge at select_position
-    assign select_rows[row*6 +: 5] = (message_index == select_position) ? message2 : message1;
+    // Message of the edge at select_position, offset applied after the selection
+    assign select_rows[row*6 +: 5] = offset_message((message_index == select_position) ? message2 : message1,
+                                                    select_offset);
     assign select_rows[row*6 + 5]  = message_sign;
 
   end

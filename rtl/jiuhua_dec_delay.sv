@@ -8,8 +8,9 @@ module jiuhua_dec_delay (
   output logic [71:0] data_out
 );
 
-  // A word leaves 3d + 3 cycles after it enters, for d = 7, 8, 14 and 15
-  localparam int DEPTH = 48;
+  // A word leaves 3d + 3 cycles after it enters, for d = 7, 8, 14 and 15. The tap is
+  // registered, so weight selects the word that leaves in the next cycle.
+  localparam int DEPTH = 47;
 
   logic [71:0] line [0:DEPTH-1];
 
@@ -20,12 +21,12 @@ module jiuhua_dec_delay (
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (weight)
-      4'd7:    data_out = line[23];
-      4'd8:    data_out = line[26];
-      4'd14:   data_out = line[44];
-      default: data_out = line[47];
+      4'd7:    data_out <= line[22];
+      4'd8:    data_out <= line[25];
+      4'd14:   data_out <= line[43];
+      default: data_out <= line[46];
     endcase
   end
 

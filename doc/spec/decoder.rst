@@ -143,17 +143,19 @@ Cycle              Stage
 =================  ==========================================================================
 r                  Posterior and message addresses at the macros
 r + 1              Macro access
-r + 2              Capture flops, write-data bypass, Q value and hard decision
-r + 3              Q register, forward rotation to check-row order, Q enters the delay line
+r + 2              Capture flops, write-data bypass, P - R_old and hard decision
+r + 3              Saturation of Q, forward rotation to check-row order, Q enters the delay line
 r + 4              Check-node update
 c + 5              Check-node results of the layer loaded into the output set
-c + 5 + k          Message magnitude and sign selected for each check row
+c + 5 + k          Message magnitude (offset applied) and sign selected for each check row
 c + 6 + k          Backward rotation to bit order
 c + 7 + k          Posterior and message update, saturation, hard-decision compare
 c + 8 + k          Write of word k issued
 =================  ==========================================================================
 
-The first write-back of a layer is therefore issued 8 cycles after its last read. The Q value and the nine hard decisions as read of word k wait in a delay line of 72-bit words, tapped at 3d + 3 cycles for row weight d (24, 27, 45 or 48).
+The first write-back of a layer is therefore issued 8 cycles after its last read. The Q value and the nine hard decisions as read of word k wait in a delay line of 48 words of 72 bits, which delivers them 3d + 3 cycles after stage r + 3 for row weight d (24, 27, 45 or 48 cycles).
+
+The read and write-back sequencers and the final-syndrome unit each hold the ROM entry of their current circulant in flops and look up the next one from a registered index, so that no ROM lies in a read-issue path. A codeword starts one cycle after it becomes the next candidate at the earliest.
 
 5.3 Hazards and bypass
 ----------------------
