@@ -208,37 +208,43 @@ module jiuhua_rx
   );
 
   // --- equalizer to deinterleaver: begin ---
-  logic        llr_we;
-  logic [8:0]  llr_addr;
-  logic [63:0] llr_data;
-  logic [63:0] llr_mask;
+  logic                       grp_valid;
+  logic [2:0]                 grp_chan;
+  logic [FRAME_CFG_WIDTH-1:0] grp_cfg;
+  logic                       grp_last;
+  logic [287:0]               grp_llr;
+  logic                       frm_start;
 
-  jiuhua_eq u_eq (
-    .clk      (clk_eq),
-    .rst_n    (clk_rst_n),
-    .cfg_eq   (cfg_eq),
-    .st_we    (st_we),
-    .st_addr  (st_addr),
-    .st_data  (st_data),
-    .st_done  (st_done),
-    .st_chan  (st_chan),
-    .st_kind  (st_kind),
-    .st_last  (st_last),
-    .st_cfg   (st_cfg),
-    .st_free  (st_free),
-    .llr_we   (llr_we),
-    .llr_addr (llr_addr),
-    .llr_data (llr_data),
-    .llr_mask (llr_mask)
+  jiuhua_eq #(.CHANNELS(CHANNELS)) u_eq (
+    .clk       (clk_eq),
+    .rst_n     (clk_rst_n),
+    .cfg_eq    (cfg_eq),
+    .st_we     (st_we),
+    .st_addr   (st_addr),
+    .st_data   (st_data),
+    .st_done   (st_done),
+    .st_chan   (st_chan),
+    .st_kind   (st_kind),
+    .st_last   (st_last),
+    .st_cfg    (st_cfg),
+    .st_free   (st_free),
+    .grp_valid (grp_valid),
+    .grp_chan  (grp_chan),
+    .grp_cfg   (grp_cfg),
+    .grp_last  (grp_last),
+    .grp_llr   (grp_llr),
+    .frm_start (frm_start)
   );
 
-  jiuhua_deint u_deint (
+  jiuhua_deint #(.CHANNELS(CHANNELS)) u_deint (
     .clk          (clk_deint),
     .rst_n        (clk_rst_n),
-    .llr_we       (llr_we),
-    .llr_addr     (llr_addr),
-    .llr_data     (llr_data),
-    .llr_mask     (llr_mask),
+    .grp_valid    (grp_valid),
+    .grp_chan     (grp_chan),
+    .grp_cfg      (grp_cfg),
+    .grp_last     (grp_last),
+    .grp_llr      (grp_llr),
+    .frm_start    (frm_start),
     .ld_valid     (ld_valid),
     .ld_ready     (ld_ready),
     .ld_data      (ld_data),

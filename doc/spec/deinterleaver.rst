@@ -100,9 +100,9 @@ The completed queue holds 24 entries of 13 bits: first block, channel, rate, pkt
 5.2 Load engine
 ---------------
 
-When the engine is idle and the queue is not empty, it takes the head entry. A drop marker becomes one beat with ld_drop, ld_first and ld_last high, ld_data zero and the marker's ld_chan, ld_rate and ld_pkt_last. A codeword becomes 72 beats. The engine reads stream words 0 to 60 along the chain, collects them in a 128-bit shift register and emits a beat whenever 54 bits are present and the output flop is free or being taken. A read is issued in a cycle in which the writer does not use the port, and only if the bits held plus 64 bits for each read in flight and for the new read fit in 128 bits. The engine follows the chain through the next table as it reaches the end of a block, and frees each block in the cycle in which it issues the read of the block's last word (the single word of block 15 after word 60).
+When the engine is idle and the queue is not empty, it takes the head entry. A drop marker becomes one beat with ld_drop, ld_first and ld_last high, ld_data zero and the marker's ld_chan, ld_rate and ld_pkt_last. A codeword becomes 72 beats. The engine reads stream words 0 to 60 along the chain in the cycles that the writer leaves free, as long as fewer than three of its reads are in flight or waiting in its three-word buffer. A word leaves the buffer for a 128-bit register when the register holds at most 64 bits after this cycle's beat, and a beat is emitted whenever the register holds 54 bits and the output flop is free or being taken. The engine follows the chain through the next table as it reaches the end of a block, and frees each block in the cycle in which it issues the read of the block's last word (the single word of block 15 after word 60).
 
-The loads use every port cycle the writer leaves, at least 10 of every 18 cycles while a 16-QAM symbol is written and all of them otherwise. With the decoder idle a codeword loads in about 100 cycles. The decoder takes beats only in its idle write-back cycles while it decodes, and the load then takes about 270 cycles at rate 1/2.
+The loads use every port cycle the writer leaves, at least 10 of every 18 cycles while a 16-QAM symbol is written and all of them otherwise. With the decoder idle a codeword loads in 72 to about 115 cycles. The decoder takes beats only in its idle write-back cycles while it decodes, and the load then takes about 270 cycles at rate 1/2.
 
 6. Drops
 ========
@@ -112,7 +112,7 @@ A codeword is dropped when it needs a block and none is free, or when its frame 
 7. Pool sizing
 ==============
 
-The pool was checked with a cycle-level queue calculation, ``tests/unit/eqdeint/pool_load.py``, for eight 16-QAM channels at rate 1/2 whose frames of 16 codewords (27 symbols) start in the same symbol period. It uses the FFT schedule (st_done 286 cycles after the symbol, 272 cycles per symbol), the group times of the equalizer and a decoder with three slots, 2,880 cycles per codeword, loads at 8 beats per 30 cycles while it decodes and a drain of 300 cycles. Its results are given in the table below.
+The pool was checked with a cycle-level queue calculation, ``tests/unit/eqdeint/pool_load.py``, for eight 16-QAM channels at rate 1/2 whose frames of 16 codewords (27 symbols) start in the same symbol period. It uses the FFT schedule (st_done 286 cycles after the symbol, 272 cycles per symbol), the group times of the equalizer and a decoder with three slots, 2,880 cycles per codeword, loads at 8 beats per 30 cycles while it decodes and 0.6 beats per cycle while it is idle, and a drain of 300 cycles. Its results are given in the table below.
 
 =================================================  ===========  =====================
 Case                                               Peak blocks  Codewords dropped

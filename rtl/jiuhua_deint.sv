@@ -1,0 +1,548 @@
+// ============================================================================
+// jiuhua_deint.sv : codeword assembly in a pool of LLR blocks
+// ============================================================================
+module jiuhua_deint
+  import jiuhua_pkg::*;
+#(
+  parameter int CHANNELS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // column groups from the equalizer
+  input  logic                       grp_valid,
+  input  logic [2:0]                 grp_chan,
+  input  logic [FRAME_CFG_WIDTH-1:0] grp_cfg,
+  input  logic                       grp_last,
+  input  logic [287:0]               grp_llr,
+  input  logic                       frm_start,
+
+  // load stream to the decoder
+  output logic                       ld_valid,
+  input  logic                       ld_ready,
+  output logic [53:0]                ld_data,
+  output logic                       ld_first,
+  output logic                       ld_last,
+  output logic [2:0]                 ld_chan,
+  output logic                       ld_rate,
+  output logic                       ld_pkt_last,
+  output logic                       ld_drop,
+
+  // drop event
+  output logic                       ev_cw_drop,
+  output logic [2:0]                 ev_drop_chan
+);
+
+  localparam int         BLOCKS         = 128;
+  localparam logic [9:0] CODEWORD_LLRS  = 10'd648;
+  localparam int         GROUP_WORDS    = 8;
+  localparam int         SYMBOL_WORDS   = 48;
+
+  typedef enum logic [2:0] {
+    W_IDLE,
+    W_SETUP,
+    W_ALIGN,
+    W_WRITE,
+    W_SEGEND,
+    W_CLOSE
+  } writer_state_t;
+
+  // ==========================================================================
+  // Channel state
+  // ==========================================================================
+  logic       chan_open    [CHANNELS];
+  logic       chan_discard [CHANNELS];
+  logic [7:0] chan_index   [CHANNELS];
+  logic [9:0] chan_fill    [CHANNELS];
+  logic [4:0] chan_held    [CHANNELS];
+  logic [6:0] chan_head    [CHANNELS];
+  logic [6:0] chan_tail    [CHANNELS];
+  logic [7:0] chan_total   [CHANNELS];
+  logic       chan_rate    [CHANNELS];
+
+  // ==========================================================================
+  // Pool
+  // ==========================================================================
+  logic [BLOCKS-1:0] free_map;
+  logic [6:0]        next_table [BLOCKS];
+  logic [6:0]        first_free;
+  logic              any_free;
+  logic [6:0]        pending_head;
+  logic [7:0]        pending_count;
+
+  // Lowest free block, registered, so a block freed at the end of cycle t is
+  // seen from cycle t + 2
+  logic [6:0] lowest_free;
+
+  always_comb begin
+    lowest_free = '0;
+    for (int b = BLOCKS - 1; b >= 0; b--) begin
+      if (free_map[b]) begin
+        lowest_free = 7'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_free <= '0;
+      any_free   <= 1'b0;
+    end else begin
+      first_free <= lowest_free;
+      any_free   <= |free_map;
+    end
+  end
+
+  // ==========================================================================
+  // Writer registers
+  // ==========================================================================
+  writer_state_t              wstate;
+  logic [319:0]               group_bits;
+  logic [63:0]                previous;
+  logic [2:0]                 shifted;
+  logic [2:0]                 chan;
+  logic [FRAME_CFG_WIDTH-1:0] cfg;
+  logic                       close_after;
+  logic                       reopen;
+  logic [5:0]                 left;
+  logic [5:0]                 position;
+  logic [5:0]                 seg_len;
+  logic                       seg_write;
+  logic                       seg_dropped;
+  logic [5:0]                 word;
+  logic [5:0]                 first_word;
+  logic [5:0]                 last_word;
+  logic [5:0]                 first_bit;
+  logic [5:0]                 end_bit;
+  logic [5:0]                 funnel_shift;
+  logic [2:0]                 aligned_at;
+  logic [3:0]                 group_writes;
+  logic [5:0]                 symbol_writes;
+  logic [2:0]                 group_count;
+
+  // ==========================================================================
+  // Segment set-up
+  // ==========================================================================
+  logic [7:0]  total;
+  logic [9:0]  room;
+  logic [5:0]  length;
+  logic [11:0] start_bit;
+  logic [11:0] stop_bit;
+  logic [8:0]  group_bit;
+  logic        writable;
+
+  assign total     = (cfg[10:3] == 8'd0) ? 8'd1 : cfg[10:3];
+  assign room      = CODEWORD_LLRS - chan_fill[chan];
+  assign length    = (10'(left) < room) ? left : 6'(room);
+  assign start_bit = 12'(chan_fill[chan]) * 12'd6;
+  assign stop_bit  = (12'(chan_fill[chan]) + 12'(length)) * 12'd6 - 12'd1;
+  assign group_bit = 9'(position) * 9'd6;
+  assign writable  = chan_open[chan] && chan_index[chan] < total && !chan_discard[chan];
+
+  // ==========================================================================
+  // Word write
+  // ==========================================================================
+  logic [3:0]   block_index;
+  logic         need_block;
+  logic         drop_now;
+  logic         write_word;
+  logic [6:0]   write_block;
+  logic [127:0] window;
+  logic [63:0]  write_data;
+  logic [5:0]   mask_low;
+  logic [5:0]   mask_high;
+  logic [63:0]  write_mask;
+  logic         pkt_last_now;
+
+  assign block_index  = word[5:2];
+  assign need_block   = 5'(block_index) == chan_held[chan];
+  assign drop_now     = wstate == W_WRITE && need_block && !any_free;
+  assign write_word   = wstate == W_WRITE && !drop_now;
+  assign write_block  = need_block ? first_free : chan_tail[chan];
+  assign window       = {group_bits[63:0], previous};
+  assign write_data   = (funnel_shift == 6'd0) ? group_bits[63:0] : 64'(window >> (7'd64 - 7'(funnel_shift)));
+  assign mask_low     = (word == first_word) ? first_bit : 6'd0;
+  assign mask_high    = (word == last_word) ? end_bit : 6'd63;
+  assign write_mask   = ({64{1'b1}} << mask_low) & ({64{1'b1}} >> (6'd63 - mask_high));
+  assign pkt_last_now = chan_index[chan] == total - 8'd1;
+
+  // ==========================================================================
+  // Frame close
+  // ==========================================================================
+  logic close_drop;
+
+  assign close_drop = chan_open[chan] && chan_index[chan] < chan_total[chan]
+                      && !(chan_discard[chan] && chan_index[chan] == chan_total[chan] - 8'd1);
+
+  // ==========================================================================
+  // Queue
+  // ==========================================================================
+  logic       push;
+  logic       push_drop;
+  logic       push_pkt_last;
+  logic       push_rate;
+  logic       head_valid;
+  logic       head_drop;
+  logic       head_pkt_last;
+  logic       head_rate;
+  logic [2:0] head_chan;
+  logic [6:0] head_block;
+  logic       pop;
+  logic       complete;
+
+  assign complete      = wstate == W_SEGEND && seg_write && !seg_dropped && 10'(chan_fill[chan]) + 10'(seg_len) == CODEWORD_LLRS;
+  assign push          = complete || drop_now || (wstate == W_CLOSE && close_drop);
+  assign push_drop     = !complete;
+  assign push_pkt_last = (wstate == W_CLOSE) ? 1'b1 : pkt_last_now;
+  assign push_rate     = (wstate == W_CLOSE) ? chan_rate[chan] : cfg[2];
+
+  jiuhua_deint_queue #(.DEPTH(24), .CHANNELS(CHANNELS)) u_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (push),
+    .push_drop     (push_drop),
+    .push_pkt_last (push_pkt_last),
+    .push_rate     (push_rate),
+    .push_chan     (chan),
+    .push_head     (chan_head[chan]),
+    .head_valid    (head_valid),
+    .head_drop     (head_drop),
+    .head_pkt_last (head_pkt_last),
+    .head_rate     (head_rate),
+    .head_chan     (head_chan),
+    .head_block    (head_block),
+    .pop           (pop)
+  );
+
+  // ==========================================================================
+  // Load engine
+  // ==========================================================================
+  logic        read_issue;
+  logic [8:0]  read_addr;
+  logic [6:0]  chain_next;
+  logic [2:0]  read_pending;
+  logic [63:0] read_word;
+  logic [6:0]  chain_block;
+  logic        load_free;
+
+  jiuhua_deint_load u_load (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .entry_valid    (head_valid),
+    .entry_drop     (head_drop),
+    .entry_pkt_last (head_pkt_last),
+    .entry_rate     (head_rate),
+    .entry_chan     (head_chan),
+    .entry_head     (head_block),
+    .entry_take     (pop),
+    .port_free      (!write_word),
+    .read_issue     (read_issue),
+    .read_addr      (read_addr),
+    .read_valid     (read_pending[2]),
+    .read_word      (read_word),
+    .chain_block    (chain_block),
+    .chain_next     (chain_next),
+    .block_free     (load_free),
+    .ld_valid       (ld_valid),
+    .ld_ready       (ld_ready),
+    .ld_data        (ld_data),
+    .ld_first       (ld_first),
+    .ld_last        (ld_last),
+    .ld_chan        (ld_chan),
+    .ld_rate        (ld_rate),
+    .ld_pkt_last    (ld_pkt_last),
+    .ld_drop        (ld_drop)
+  );
+
+  // ==========================================================================
+  // LLR memory
+  // ==========================================================================
+  logic        mem_ren;
+  logic        mem_wen;
+  logic [8:0]  mem_addr;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_mask;
+  logic [63:0] mem_rdata;
+
+  sram_1p_512x64 u_llr (
+    .clk   (clk),
+    .ren   (mem_ren),
+    .wen   (mem_wen),
+    .addr  (mem_addr),
+    .wdata (mem_wdata),
+    .mask  (mem_mask),
+    .rdata (mem_rdata)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_ren      <= 1'b0;
+      mem_wen      <= 1'b0;
+      read_pending <= '0;
+    end else begin
+      mem_ren      <= read_issue;
+      mem_wen      <= write_word;
+      read_pending <= {read_pending[1:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_word <= mem_rdata;
+    if (write_word) begin
+      mem_addr  <= {write_block, word[1:0]};
+      mem_wdata <= write_data;
+      mem_mask  <= write_mask;
+    end else if (read_issue) begin
+      mem_addr <= read_addr;
+    end
+  end
+
+  // ==========================================================================
+  // Pool update: allocation, splicing and the walker
+  // ==========================================================================
+  logic       allocate;
+  logic       splice;
+  logic       walk;
+  logic [6:0] walk_next;
+  logic       load_chain;
+  logic [6:0] chain_addr;
+
+  assign allocate   = write_word && need_block;
+  assign splice     = (drop_now || (wstate == W_CLOSE && close_drop)) && chan_held[chan] != 5'd0;
+  assign load_chain = read_issue && read_addr[1:0] == 2'd3;
+  assign walk       = pending_count != 8'd0 && !splice && !load_chain;
+  assign chain_addr = load_chain ? chain_block : pending_head;
+  assign chain_next = next_table[chain_addr];
+  assign walk_next  = chain_next;
+
+  always_ff @(posedge clk) begin
+    if (allocate && chan_held[chan] != 5'd0) begin
+      next_table[chan_tail[chan]] <= first_free;
+    end
+    if (splice) begin
+      next_table[chan_tail[chan]] <= pending_head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map      <= '1;
+      pending_head  <= '0;
+      pending_count <= '0;
+    end else begin
+      if (allocate) begin
+        free_map[first_free] <= 1'b0;
+      end
+      if (load_free) begin
+        free_map[chain_block] <= 1'b1;
+      end
+      if (walk) begin
+        free_map[pending_head] <= 1'b1;
+        pending_head           <= walk_next;
+        pending_count          <= pending_count - 8'd1;
+      end
+      if (splice) begin
+        pending_head  <= chan_head[chan];
+        pending_count <= pending_count + 8'(chan_held[chan]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Writer
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wstate        <= W_IDLE;
+      group_bits    <= '0;
+      previous      <= '0;
+      shifted       <= '0;
+      chan          <= '0;
+      cfg           <= '0;
+      close_after   <= 1'b0;
+      reopen        <= 1'b0;
+      left          <= '0;
+      position      <= '0;
+      seg_len       <= '0;
+      seg_write     <= 1'b0;
+      seg_dropped   <= 1'b0;
+      word          <= '0;
+      first_word    <= '0;
+      last_word     <= '0;
+      first_bit     <= '0;
+      end_bit       <= '0;
+      funnel_shift  <= '0;
+      aligned_at    <= '0;
+      ev_cw_drop    <= 1'b0;
+      ev_drop_chan  <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        chan_open[c]    <= 1'b0;
+        chan_discard[c] <= 1'b0;
+        chan_index[c]   <= '0;
+        chan_fill[c]    <= '0;
+        chan_held[c]    <= '0;
+        chan_head[c]    <= '0;
+        chan_tail[c]    <= '0;
+        chan_total[c]   <= 8'd1;
+        chan_rate[c]    <= 1'b0;
+      end
+    end else begin
+      ev_cw_drop <= drop_now || (wstate == W_CLOSE && close_drop);
+      if (drop_now || wstate == W_CLOSE) begin
+        ev_drop_chan <= chan;
+      end
+
+      case (wstate)
+        W_IDLE: begin
+          if (grp_valid && int'(grp_chan) < CHANNELS) begin
+            wstate      <= W_SETUP;
+            chan        <= grp_chan;
+            cfg         <= grp_cfg;
+            close_after <= grp_last;
+            reopen      <= 1'b0;
+            group_bits  <= {32'd0, grp_llr};
+            previous    <= '0;
+            shifted     <= '0;
+            position    <= '0;
+            left        <= grp_cfg[1] ? 6'd48 : (grp_cfg[0] ? 6'd24 : 6'd12);
+          end else if (frm_start && int'(grp_chan) < CHANNELS) begin
+            wstate <= W_CLOSE;
+            chan   <= grp_chan;
+            reopen <= 1'b1;
+          end
+        end
+
+        W_SETUP: begin
+          chan_total[chan] <= total;
+          chan_rate[chan]  <= cfg[2];
+          seg_len          <= length;
+          seg_write        <= writable;
+          seg_dropped      <= 1'b0;
+          word             <= start_bit[11:6];
+          first_word       <= start_bit[11:6];
+          last_word        <= stop_bit[11:6];
+          first_bit        <= start_bit[5:0];
+          end_bit          <= stop_bit[5:0];
+          funnel_shift     <= start_bit[5:0] - group_bit[5:0];
+          aligned_at       <= group_bit[8:6] + 3'(group_bit[5:0] > start_bit[5:0]);
+          if (!writable) begin
+            wstate <= W_SEGEND;
+          end else if (shifted == group_bit[8:6] + 3'(group_bit[5:0] > start_bit[5:0])) begin
+            wstate <= W_WRITE;
+          end else begin
+            wstate <= W_ALIGN;
+          end
+        end
+
+        W_ALIGN: begin
+          previous   <= group_bits[63:0];
+          group_bits <= group_bits >> 64;
+          shifted    <= shifted + 3'd1;
+          if (shifted + 3'd1 == aligned_at) begin
+            wstate <= W_WRITE;
+          end
+        end
+
+        W_WRITE: begin
+          if (drop_now) begin
+            chan_discard[chan] <= 1'b1;
+            chan_held[chan]    <= '0;
+            seg_dropped        <= 1'b1;
+            wstate             <= W_SEGEND;
+          end else begin
+            if (need_block) begin
+              chan_held[chan] <= chan_held[chan] + 5'd1;
+              chan_tail[chan] <= first_free;
+              if (chan_held[chan] == 5'd0) begin
+                chan_head[chan] <= first_free;
+              end
+            end
+            if (word == last_word) begin
+              wstate <= W_SEGEND;
+            end else begin
+              word       <= word + 6'd1;
+              previous   <= group_bits[63:0];
+              group_bits <= group_bits >> 64;
+              shifted    <= shifted + 3'd1;
+            end
+          end
+        end
+
+        W_SEGEND: begin
+          left     <= left - seg_len;
+          position <= position + seg_len;
+          if (chan_open[chan] && chan_index[chan] < total) begin
+            if (10'(chan_fill[chan]) + 10'(seg_len) == CODEWORD_LLRS) begin
+              chan_fill[chan]    <= '0;
+              chan_held[chan]    <= '0;
+              chan_discard[chan] <= 1'b0;
+              chan_index[chan]   <= chan_index[chan] + 8'd1;
+            end else begin
+              chan_fill[chan] <= chan_fill[chan] + 10'(seg_len);
+            end
+          end
+          if (left != seg_len) begin
+            wstate <= W_SETUP;
+          end else if (close_after) begin
+            wstate <= W_CLOSE;
+          end else begin
+            wstate <= W_IDLE;
+          end
+        end
+
+        W_CLOSE: begin
+          chan_open[chan]    <= reopen;
+          chan_discard[chan] <= 1'b0;
+          chan_index[chan]   <= '0;
+          chan_fill[chan]    <= '0;
+          chan_held[chan]    <= '0;
+          wstate             <= W_IDLE;
+        end
+
+        default: begin
+          wstate <= W_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  logic group_taken;
+
+  assign group_taken = wstate == W_IDLE && grp_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_writes  <= '0;
+      symbol_writes <= '0;
+      group_count   <= '0;
+    end else begin
+      if (group_taken) begin
+        group_count <= group_count + 3'd1;
+      end
+      if (group_taken) begin
+        group_writes <= '0;
+      end else if (write_word) begin
+        group_writes <= group_writes + 4'd1;
+      end
+      if (group_taken && group_count == 3'd0) begin
+        symbol_writes <= '0;
+      end else if (write_word) begin
+        symbol_writes <= symbol_writes + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(grp_valid || frm_start) || wstate == W_IDLE);
+      assert (!allocate || free_map[first_free]);
+      assert (group_writes <= 4'(GROUP_WORDS));
+      assert (symbol_writes <= 6'(SYMBOL_WORDS));
+      assert (!(wstate == W_SETUP) || shifted <= group_bit[8:6] + 3'(group_bit[5:0] > start_bit[5:0]));
+    end
+  end
+
+endmodule

@@ -1,0 +1,114 @@
+// ============================================================================
+// jiuhua_deint_queue.sv : completed codeword queue with marker merging
+// ============================================================================
+module jiuhua_deint_queue #(
+  parameter int DEPTH    = 24,
+  parameter int CHANNELS = 8
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // append from the writer
+  input  logic       push,
+  input  logic       push_drop,
+  input  logic       push_pkt_last,
+  input  logic       push_rate,
+  input  logic [2:0] push_chan,
+  input  logic [6:0] push_head,
+
+  // head to the load engine
+  output logic       head_valid,
+  output logic       head_drop,
+  output logic       head_pkt_last,
+  output logic       head_rate,
+  output logic [2:0] head_chan,
+  output logic [6:0] head_block,
+  input  logic       pop
+);
+
+  typedef struct packed {
+    logic       drop;
+    logic       pkt_last;
+    logic       rate;
+    logic [2:0] chan;
+    logic [6:0] head;
+  } entry_t;
+
+  entry_t     entries [DEPTH];
+  logic [4:0] read_ptr;
+  logic [4:0] write_ptr;
+  logic [4:0] count;
+
+  // Newest entry of each channel while it is a marker not yet taken
+  logic       marker_open [CHANNELS];
+  logic [4:0] marker_ptr [CHANNELS];
+
+  function automatic logic [4:0] advance(input logic [4:0] ptr);
+    return (ptr == 5'(DEPTH - 1)) ? 5'd0 : ptr + 5'd1;
+  endfunction
+
+  logic   merge;
+  logic   append;
+  logic   chan_ok;
+  entry_t head;
+
+  assign chan_ok = int'(push_chan) < CHANNELS;
+  assign merge   = push && push_drop && chan_ok && marker_open[push_chan] && !(pop && marker_ptr[push_chan] == read_ptr);
+  assign append  = push && !merge;
+
+  assign head          = entries[read_ptr];
+  assign head_valid    = count != 5'd0;
+  assign head_drop     = head.drop;
+  assign head_pkt_last = head.pkt_last;
+  assign head_rate     = head.rate;
+  assign head_chan     = head.chan;
+  assign head_block    = head.head;
+
+  always_ff @(posedge clk) begin
+    if (append) begin
+      entries[write_ptr] <= '{drop: push_drop, pkt_last: push_pkt_last, rate: push_rate, chan: push_chan, head: push_head};
+    end
+    if (merge && push_pkt_last) begin
+      entries[marker_ptr[push_chan]].pkt_last <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr  <= '0;
+      write_ptr <= '0;
+      count     <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        marker_open[c] <= 1'b0;
+        marker_ptr[c]  <= '0;
+      end
+    end else begin
+      if (append) begin
+        write_ptr <= advance(write_ptr);
+      end
+      if (pop) begin
+        read_ptr <= advance(read_ptr);
+      end
+      count <= count + 5'(append) - 5'(pop);
+
+      // Popping a channel's open marker closes it before a new one opens
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (pop && marker_open[c] && marker_ptr[c] == read_ptr) begin
+          marker_open[c] <= 1'b0;
+        end
+      end
+      if (append && chan_ok) begin
+        marker_open[push_chan] <= push_drop;
+        marker_ptr[push_chan]  <= write_ptr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!append || count != 5'(DEPTH) || pop);
+      assert (!pop || count != 5'd0);
+    end
+  end
+
+endmodule

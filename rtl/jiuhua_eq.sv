@@ -1,0 +1,572 @@
+// ============================================================================
+// jiuhua_eq.sv : channel estimate, phase tracking and LLR demapping
+// ============================================================================
+module jiuhua_eq
+  import jiuhua_pkg::*;
+#(
+  parameter int CHANNELS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [31:0]                cfg_eq,
+
+  // staging area from the FFT unit
+  input  logic                       st_we,
+  input  logic [5:0]                 st_addr,
+  input  logic [63:0]                st_data,
+  input  logic                       st_done,
+  input  logic [2:0]                 st_chan,
+  input  logic                       st_kind,
+  input  logic                       st_last,
+  input  logic [FRAME_CFG_WIDTH-1:0] st_cfg,
+  output logic                       st_free,
+
+  // column groups to the deinterleaver
+  output logic                       grp_valid,
+  output logic [2:0]                 grp_chan,
+  output logic [FRAME_CFG_WIDTH-1:0] grp_cfg,
+  output logic                       grp_last,
+  output logic [287:0]               grp_llr,
+  output logic                       frm_start
+);
+
+  // Bit a is set where the long training value of active tone a is -1
+  localparam logic [103:0] LTF_NEGATIVE = 104'h5f_542d_e72b_306d_7464_4093_4f70;
+
+  localparam logic [8:0] STAGING_BASE = 9'd416;
+  localparam int         ACCESSES     = 156;
+  localparam int         WAIT_CYCLES  = 16;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LTF,
+    LTF_END,
+    PILOT,
+    WAIT,
+    DATA
+  } state_t;
+
+  // ==========================================================================
+  // Tone tables
+  // ==========================================================================
+  function automatic logic signed [7:0] data_tone(input logic [6:0] index);
+    logic signed [7:0] d;
+    d = signed'({1'b0, index});
+    if (index < 7'd3) begin
+      return d - 8'sd52;
+    end else if (index < 7'd16) begin
+      return d - 8'sd51;
+    end else if (index < 7'd29) begin
+      return d - 8'sd50;
+    end else if (index < 7'd42) begin
+      return d - 8'sd49;
+    end else if (index < 7'd48) begin
+      return d - 8'sd48;
+    end else if (index < 7'd54) begin
+      return d - 8'sd47;
+    end else if (index < 7'd67) begin
+      return d - 8'sd46;
+    end else if (index < 7'd80) begin
+      return d - 8'sd45;
+    end else if (index < 7'd93) begin
+      return d - 8'sd44;
+    end else begin
+      return d - 8'sd43;
+    end
+  endfunction
+
+  function automatic logic signed [7:0] pilot_tone(input logic [2:0] index);
+    case (index)
+      3'd0:    return -8'sd49;
+      3'd1:    return -8'sd35;
+      3'd2:    return -8'sd21;
+      3'd3:    return -8'sd7;
+      3'd4:    return 8'sd7;
+      3'd5:    return 8'sd21;
+      3'd6:    return 8'sd35;
+      default: return 8'sd49;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] negate(input logic [15:0] value);
+    return (value == 16'h8000) ? 16'h7FFF : 16'(-value);
+  endfunction
+
+  function automatic logic [15:0] magnitude(input logic [15:0] value);
+    return value[15] ? 16'(-value) : value;
+  endfunction
+
+  // ==========================================================================
+  // Symbol settings
+  // ==========================================================================
+  state_t                     state;
+  logic [5:0]                 word;
+  logic [1:0]                 phase;
+  logic [2:0]                 group;
+  logic [2:0]                 pair;
+  logic [4:0]                 wait_count;
+  logic [2:0]                 chan;
+  logic                       last;
+  logic [FRAME_CFG_WIDTH-1:0] frame_cfg;
+  logic [8:0]                 est_base;
+  logic signed [3:0]          shift_h;
+  logic signed [3:0]          shift_y;
+  logic [4:0]                 llr_shift;
+  logic [1:0]                 mantissa;
+
+  logic signed [3:0]          chan_shift_h [CHANNELS];
+  logic signed [3:0]          chan_shift_y [CHANNELS];
+
+  logic [6:0]                 scale_field;
+  logic [2:0]                 chan_index;
+
+  assign scale_field = (st_cfg[1:0] == 2'd0) ? cfg_eq[6:0] : (st_cfg[1:0] == 2'd1) ? cfg_eq[13:7] : cfg_eq[20:14];
+  assign chan_index  = (int'(st_chan) < CHANNELS) ? st_chan : 3'd0;
+
+  // ==========================================================================
+  // Access of this cycle
+  // ==========================================================================
+  logic              tone_half;
+  logic signed [7:0] tone;
+  logic [6:0]        active_index;
+  logic [5:0]        staging_word;
+  logic              read_estimate;
+  logic              read_staging;
+  logic              write_estimate;
+
+  always_comb begin
+    tone_half = (state == LTF) ? (phase == 2'd1) : (phase == 2'd2);
+
+    if (word >= 6'd48) begin
+      tone = pilot_tone({word[1:0], tone_half});
+    end else begin
+      tone = data_tone(7'(group) + {pair, 4'd0} + 7'({tone_half, 3'd0}));
+    end
+
+    if (tone < 0) begin
+      active_index = 7'(tone + 8'sd52);
+      staging_word = 6'((tone + 8'sd106) >>> 1);
+    end else begin
+      active_index = 7'(tone + 8'sd51);
+      staging_word = 6'(tone >>> 1);
+    end
+
+    read_estimate  = (state == PILOT || state == DATA) && phase == 2'd0;
+    read_staging   = ((state == PILOT || state == DATA) && phase != 2'd0) || (state == LTF && phase != 2'd2 && word < 6'd52);
+    write_estimate = state == LTF && phase == 2'd2 && word != 6'd0;
+  end
+
+  // ==========================================================================
+  // Estimate memory
+  // ==========================================================================
+  logic        mem_ren;
+  logic        mem_wen;
+  logic [8:0]  mem_addr;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_rdata;
+  logic [63:0] read_word;
+  logic [63:0] est_hold;
+  logic [63:0] est_word;
+
+  sram_1p_512x64 u_est (
+    .clk   (clk),
+    .ren   (mem_ren),
+    .wen   (mem_wen),
+    .addr  (mem_addr),
+    .wdata (mem_wdata),
+    .mask  ({64{1'b1}}),
+    .rdata (mem_rdata)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_ren <= 1'b0;
+      mem_wen <= 1'b0;
+    end else begin
+      mem_ren <= read_estimate || read_staging;
+      mem_wen <= st_we || write_estimate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_word <= mem_rdata;
+
+    if (st_we) begin
+      mem_addr  <= STAGING_BASE + 9'(st_addr);
+      mem_wdata <= st_data;
+    end else if (write_estimate) begin
+      mem_addr  <= est_base + 9'(word) - 9'd1;
+      mem_wdata <= est_word;
+    end else if (read_estimate) begin
+      mem_addr <= est_base + 9'(word);
+    end else if (read_staging) begin
+      mem_addr <= STAGING_BASE + 9'(staging_word);
+    end
+  end
+
+  // ==========================================================================
+  // Read tags, aligned with the captured word three cycles later
+  // ==========================================================================
+  typedef struct packed {
+    logic estimate;
+    logic staging;
+    logic ltf;
+    logic high;
+    logic upper_bin;
+    logic negative;
+    logic pilot;
+    logic last_pilot;
+    logic group_end;
+    logic last_group;
+  } read_tag_t;
+
+  read_tag_t issue_tag;
+  read_tag_t read_tag [3];
+
+  always_comb begin
+    issue_tag.estimate   = read_estimate;
+    issue_tag.staging    = read_staging;
+    issue_tag.ltf        = state == LTF;
+    issue_tag.high       = tone_half;
+    issue_tag.upper_bin  = tone[0];
+    issue_tag.negative   = LTF_NEGATIVE[active_index];
+    issue_tag.pilot      = word >= 6'd48;
+    issue_tag.last_pilot = word == 6'd51 && tone_half;
+    issue_tag.group_end  = pair == 3'd5 && tone_half;
+    issue_tag.last_group = group == 3'd7;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        read_tag[s] <= '0;
+      end
+    end else begin
+      read_tag[0] <= issue_tag;
+      read_tag[1] <= read_tag[0];
+      read_tag[2] <= read_tag[1];
+    end
+  end
+
+  // ==========================================================================
+  // Captured words
+  // ==========================================================================
+  read_tag_t   captured;
+  logic [31:0] bin;
+  logic [31:0] estimate;
+  logic [31:0] ltf_estimate;
+  logic [22:0] ltf_sum;
+
+  assign captured     = read_tag[2];
+  assign bin          = captured.upper_bin ? read_word[63:32] : read_word[31:0];
+  assign estimate     = captured.high ? est_hold[63:32] : est_hold[31:0];
+  assign ltf_estimate = captured.negative ? {negate(bin[31:16]), negate(bin[15:0])} : bin;
+
+  always_ff @(posedge clk) begin
+    if (captured.estimate) begin
+      est_hold <= read_word;
+    end
+    if (captured.staging && captured.ltf) begin
+      if (captured.high) begin
+        est_word[63:32] <= ltf_estimate;
+      end else begin
+        est_word[31:0] <= ltf_estimate;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // LTF shifts
+  // ==========================================================================
+  logic [4:0]        leading;
+  logic              below;
+  logic signed [6:0] level;
+  logic signed [6:0] level_limited;
+  logic signed [3:0] new_shift_h;
+  logic signed [3:0] new_shift_y;
+
+  always_comb begin
+    leading = '0;
+    for (int b = 0; b < 23; b++) begin
+      if (ltf_sum[b]) begin
+        leading = 5'(b);
+      end
+    end
+    below = (leading == 5'd0) ? 1'b0 : ltf_sum[leading - 5'd1];
+    level = signed'(7'({leading, 1'b0})) + signed'(7'(below)) - 7'sd30;
+
+    if (level > 7'sd14) begin
+      level_limited = 7'sd14;
+    end else if (level < -7'sd16) begin
+      level_limited = -7'sd16;
+    end else begin
+      level_limited = level;
+    end
+    new_shift_h = 4'(level_limited >>> 1);
+    new_shift_y = 4'(level_limited - (level_limited >>> 1));
+  end
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+  logic cordic_start;
+  logic accumulate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      word       <= '0;
+      phase      <= '0;
+      group      <= '0;
+      pair       <= '0;
+      wait_count <= '0;
+      chan       <= '0;
+      last       <= 1'b0;
+      frame_cfg  <= '0;
+      est_base   <= '0;
+      shift_h    <= '0;
+      shift_y    <= '0;
+      llr_shift  <= '0;
+      mantissa   <= '0;
+      st_free    <= 1'b1;
+      frm_start  <= 1'b0;
+      ltf_sum    <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        chan_shift_h[c] <= '0;
+        chan_shift_y[c] <= '0;
+      end
+    end else begin
+      frm_start <= 1'b0;
+
+      if (captured.staging && captured.ltf) begin
+        ltf_sum <= ltf_sum + 23'(magnitude(ltf_estimate[15:0])) + 23'(magnitude(ltf_estimate[31:16]));
+      end
+
+      // Triplet and word counters
+      if (state == LTF || state == PILOT || state == DATA) begin
+        phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+        if (phase == 2'd2) begin
+          word <= word + 6'd1;
+          pair <= (pair == 3'd5) ? 3'd0 : pair + 3'd1;
+          if (pair == 3'd5) begin
+            group <= group + 3'd1;
+          end
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (st_done) begin
+            st_free   <= 1'b0;
+            chan      <= st_chan;
+            last      <= st_last;
+            frame_cfg <= st_cfg;
+            est_base  <= 9'(st_chan) * 9'd52;
+            shift_h   <= chan_shift_h[chan_index];
+            shift_y   <= chan_shift_y[chan_index];
+            llr_shift <= scale_field[4:0];
+            mantissa  <= scale_field[6:5];
+            phase     <= '0;
+            group     <= '0;
+            pair      <= '0;
+            ltf_sum   <= '0;
+            if (st_kind == SYM_LTF) begin
+              state <= LTF;
+              word  <= '0;
+            end else begin
+              state <= PILOT;
+              word  <= 6'd48;
+            end
+          end
+        end
+
+        LTF: begin
+          if (word == 6'd52 && phase == 2'd2) begin
+            state   <= LTF_END;
+            st_free <= 1'b1;
+          end
+        end
+
+        LTF_END: begin
+          state     <= IDLE;
+          frm_start <= 1'b1;
+          if (int'(chan) < CHANNELS) begin
+            chan_shift_h[chan] <= new_shift_h;
+            chan_shift_y[chan] <= new_shift_y;
+          end
+        end
+
+        PILOT: begin
+          if (word == 6'd51 && phase == 2'd2) begin
+            state      <= WAIT;
+            wait_count <= 5'(WAIT_CYCLES);
+          end
+        end
+
+        WAIT: begin
+          wait_count <= wait_count - 5'd1;
+          if (wait_count == 5'd0) begin
+            state <= DATA;
+            word  <= '0;
+            phase <= '0;
+            group <= '0;
+            pair  <= '0;
+          end
+        end
+
+        DATA: begin
+          if (word == 6'd47 && phase == 2'd2) begin
+            state   <= IDLE;
+            st_free <= 1'b1;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Tone arithmetic and pilot phase
+  // ==========================================================================
+  localparam int TAG_WIDTH = 4;
+
+  logic                   z_valid;
+  logic [TAG_WIDTH-1:0]   z_tag;
+  logic signed [25:0]     z_i;
+  logic signed [25:0]     z_q;
+  logic                   llr_valid;
+  logic [TAG_WIDTH-1:0]   llr_tag;
+  logic [23:0]            llr;
+  logic signed [26:0]     pilot_sum_i;
+  logic signed [26:0]     pilot_sum_q;
+  logic signed [12:0]     rot_i;
+  logic signed [12:0]     rot_q;
+
+  jiuhua_eq_tone #(.TAG_WIDTH(TAG_WIDTH)) u_tone (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .shift_h    (shift_h),
+    .shift_y    (shift_y),
+    .rot_i      (rot_i),
+    .rot_q      (rot_q),
+    .mantissa   (mantissa),
+    .modulation (frame_cfg[1:0]),
+    .llr_shift  (llr_shift),
+    .in_valid   (captured.staging && !captured.ltf),
+    .in_pilot   (captured.pilot),
+    .in_tag     ({captured.last_pilot, captured.last_group, captured.group_end, captured.high}),
+    .in_bin     (bin),
+    .in_est     (estimate),
+    .z_valid    (z_valid),
+    .z_tag      (z_tag),
+    .z_i        (z_i),
+    .z_q        (z_q),
+    .llr_valid  (llr_valid),
+    .llr_tag    (llr_tag),
+    .llr        (llr)
+  );
+
+  assign accumulate = z_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_sum_i  <= '0;
+      pilot_sum_q  <= '0;
+      cordic_start <= 1'b0;
+    end else begin
+      cordic_start <= accumulate && z_tag[3];
+      if (state == IDLE && st_done) begin
+        pilot_sum_i <= '0;
+        pilot_sum_q <= '0;
+      end else if (accumulate) begin
+        pilot_sum_i <= pilot_sum_i + 27'(z_i);
+        pilot_sum_q <= pilot_sum_q + 27'(z_q);
+      end
+    end
+  end
+
+  jiuhua_eq_cordic u_cordic (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (cordic_start),
+    .sum_i    (pilot_sum_i),
+    .sum_q    (pilot_sum_q),
+    .mantissa (mantissa),
+    .rot_i    (rot_i),
+    .rot_q    (rot_q)
+  );
+
+  // ==========================================================================
+  // Column group assembly
+  // ==========================================================================
+  logic [5:0]  llr_bit [4];
+  logic [5:0]  chain_in [4];
+  logic [71:0] chain [4];
+  logic        quad;
+  logic        odd_tone;
+
+  assign quad     = frame_cfg[1];
+  assign odd_tone = llr_tag[0];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      llr_bit[b] = llr[6*b +: 6];
+    end
+    chain_in[0] = (quad && odd_tone) ? llr_bit[1] : llr_bit[0];
+    chain_in[1] = (frame_cfg[1:0] == 2'd0) ? 6'd0 : (quad && odd_tone) ? llr_bit[0] : llr_bit[1];
+    chain_in[2] = !quad ? 6'd0 : odd_tone ? llr_bit[3] : llr_bit[2];
+    chain_in[3] = !quad ? 6'd0 : odd_tone ? llr_bit[2] : llr_bit[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (llr_valid) begin
+      for (int c = 0; c < 4; c++) begin
+        chain[c] <= {chain_in[c], chain[c][71:6]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grp_valid <= 1'b0;
+      grp_last  <= 1'b0;
+    end else begin
+      grp_valid <= llr_valid && llr_tag[1];
+      grp_last  <= llr_valid && llr_tag[1] && llr_tag[2] && last;
+    end
+  end
+
+  assign grp_llr  = {chain[3], chain[2], chain[1], chain[0]};
+  assign grp_chan = chan;
+  assign grp_cfg  = frame_cfg;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  logic [7:0] access_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_count <= '0;
+    end else if (state == IDLE && st_done) begin
+      access_count <= '0;
+    end else if (read_estimate || read_staging || write_estimate) begin
+      access_count <= access_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!st_done || state == IDLE);
+      assert (!st_we || st_free);
+      assert (!(st_we && (read_estimate || read_staging || write_estimate)));
+      assert (!(state == IDLE && (read_estimate || read_staging || write_estimate)));
+      assert (!(state == LTF_END) || access_count == 8'(ACCESSES));
+      assert (!(state == DATA && word == 6'd47 && phase == 2'd2) || access_count == 8'(ACCESSES - 1));
+    end
+  end
+
+endmodule

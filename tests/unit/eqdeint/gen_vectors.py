@@ -1,0 +1,148 @@
+# ============================================================================
+# gen_vectors.py : staged symbols and expected LLRs for the eqdeint bench
+# ============================================================================
+"""Writes into OUT_DIR the staging words of a sequence of symbols on several
+channels, the column groups that model/eq.py expects for every data symbol
+and the load beats that model/deint.py expects, as hex files for the
+testbench. Usage: gen_vectors.py OUT_DIR [SEED]
+"""
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
+
+import deint  # noqa: E402
+import eq  # noqa: E402
+import fft  # noqa: E402
+import transmitter  # noqa: E402
+
+# Scale fields with every mantissa in use: BPSK k 13 m 1, QPSK k 12 m 2,
+# 16-QAM k 11 m 3
+CFG_EQ = (13 | 1 << 5) | (12 | 2 << 5) << 7 | (11 | 3 << 5) << 14
+
+# Frames: (channel, modulation, rate, codewords in cfg, data symbols sent,
+# st_last on the last one sent, level, SNR in dB); a short count leaves the
+# frame unfinished, closed early by st_last or by the next LTF
+FRAMES = [
+    (0, 2, 0, 2, None, True, 1265.0, 25.0),
+    (3, 1, 1, 3, None, True, 420.0, 22.0),
+    (5, 0, 0, 1, None, True, 3370.0, 15.0),
+    (7, 2, 1, 0, None, True, 800.0, 28.0),
+    (2, 1, 0, 3, 4, True, 1265.0, 25.0),
+    (6, 2, 0, 2, 1, False, 1265.0, 25.0),
+    (6, 3, 0, 2, None, True, 2000.0, 30.0),
+    (0, 0, 1, 2, None, True, 600.0, 12.0),
+    (2, 1, 1, 2, None, True, 900.0, 20.0),
+]
+
+
+def symbol_bins(tones, channel, phase, level, snr_db, generator):
+    body = np.fft.ifft(tones) * 128 / np.sqrt(104)
+    signal = np.fft.ifft(np.fft.fft(body) * channel) * np.exp(1j * phase) * level
+    sigma = level / np.sqrt(2) / 10 ** (snr_db / 20)
+    signal = signal + sigma * (generator.standard_normal(128) + 1j * generator.standard_normal(128))
+    samples = [(int(np.clip(np.rint(v.real), -32768, 32767)),
+                int(np.clip(np.rint(v.imag), -32768, 32767))) for v in signal]
+    return fft.fft_symbol(samples)
+
+
+def frame_symbols(frame, generator):
+    """(chan, kind, last, cfg, bins) of one frame, LTF first."""
+    chan, modulation, rate, n_cw, sent, ends, level, snr_db = frame
+    bits = eq.BITS_PER_TONE[modulation]
+    cfg = (n_cw << 3) | (rate << 2) | modulation
+    n_sym = -(-648 * max(n_cw, 1) // (96 * bits))
+    count = n_sym if sent is None else sent
+
+    taps = generator.standard_normal(3) + 1j * generator.standard_normal(3)
+    taps *= np.array([1.0, 0.4, 0.2]) / np.sqrt(np.sum(np.abs(taps) ** 2))
+    channel = np.fft.fft(taps, 128)
+    channel /= np.sqrt(np.mean(np.abs(channel) ** 2))
+    phase = generator.uniform(-np.pi, np.pi)
+
+    symbols = [(chan, 0, 0, cfg, symbol_bins(transmitter.ltf_tones(), channel, phase, level, snr_db + 6, generator))]
+    for s in range(count):
+        coded = generator.integers(0, 2, 96 * bits, dtype=np.uint8)
+        positioned = np.zeros_like(coded)
+        positioned[transmitter.interleaver(min(bits, 4))] = coded
+        tones = np.zeros(128, dtype=complex)
+        for k, value in zip(eq.DATA_TONES, transmitter.map_tones(positioned, bits)):
+            tones[k % 128] = value
+        for k in eq.PILOT_TONES:
+            tones[k % 128] = 1.0
+        phase += generator.uniform(-0.3, 0.3)
+        bins = symbol_bins(tones, channel, phase, level, snr_db, generator)
+        symbols.append((chan, 1, int(s == count - 1 and ends), cfg, bins))
+    return symbols
+
+
+def interleave(frames):
+    """Round robin over the frames, keeping each channel's frames in order."""
+    queues = {}
+    for frame_list in frames:
+        queues.setdefault(frame_list[0][0], []).extend(frame_list)
+    order = []
+    while any(queues.values()):
+        for chan in sorted(queues):
+            if queues[chan]:
+                order.append(queues[chan].pop(0))
+    return order
+
+
+def main():
+    out = sys.argv[1]
+    generator = np.random.default_rng(int(sys.argv[2]) if len(sys.argv) > 2 else 1)
+    os.makedirs(out, exist_ok=True)
+
+    symbols = interleave([frame_symbols(frame, generator) for frame in FRAMES])
+    equalizer = eq.EqualizerModel(cfg_eq=CFG_EQ)
+    assembler = deint.DeintModel()
+
+    info = []
+    words = []
+    groups = []
+    codewords = []
+    for chan, kind, last, cfg, bins in symbols:
+        info.append((chan << 13) | (kind << 12) | (last << 11) | cfg)
+        words += fft.staging_words(bins)
+        if kind == 0:
+            equalizer.ltf(chan, bins)
+            codewords += assembler.frame_start(chan)
+            continue
+        symbol_groups = equalizer.groups(chan, bins, cfg)
+        for g, group in enumerate(symbol_groups):
+            value = 0
+            for r, llr in enumerate(group):
+                value |= (llr & 0x3F) << (6 * r)
+            groups.append((int(last and g == 7) << 291) | (chan << 288) | value)
+        flat = [llr for group in symbol_groups for llr in group]
+        codewords += assembler.symbol(chan, flat, cfg, bool(last))
+
+    beats = []
+    for word in codewords:
+        values = deint.beats(word)
+        for b, value in enumerate(values):
+            first = int(b == 0)
+            final = int(b == len(values) - 1)
+            beats.append((int(word["drop"]) << 62) | (word["pkt_last"] << 61) | (word["rate"] << 60)
+                         | (word["chan"] << 57) | (first << 56) | (final << 55) | value)
+
+    def write(name, values, digits):
+        with open(os.path.join(out, name), "w") as handle:
+            for value in values:
+                handle.write(f"{value:0{digits}x}\n")
+
+    write("info.hex", info, 4)
+    write("words.hex", words, 16)
+    write("groups.hex", groups, 73)
+    write("beats.hex", beats, 16)
+    write("counts.hex", [len(info), len(groups), len(beats), CFG_EQ], 8)
+    print(f"{len(info)} symbols, {len(groups)} groups, {len(codewords)} codewords "
+          f"({sum(w['drop'] for w in codewords)} markers), {len(beats)} beats in {out}")
+
+
+if __name__ == "__main__":
+    main()

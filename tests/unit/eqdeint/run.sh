@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : equalizer and deinterleaver bench in Verilator
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")"
+
+seed=${1:-1}
+build=../../../build/eqdeint
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p $build
+
+python3 gen_vectors.py $build $seed
+
+verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
+  -Wno-fatal --x-assign unique --x-initial unique \
+  -f files.f $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  --top-module tb_eqdeint -Mdir $build/obj -o tb_eqdeint > $build/build.log 2>&1
+$build/obj/tb_eqdeint +seed=$seed +vectors=$build +ready=${READY:-75} +verilator+rand+reset+2 +verilator+seed+$seed
