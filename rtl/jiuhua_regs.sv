@@ -71,7 +71,7 @@ module jiuhua_regs
 
   // Defined bits of SYNC_CFG and EQ_CFG, the others read zero
   localparam logic [31:0] SYNC_CFG_BITS = 32'h1FFF_FFFF;
-  localparam logic [31:0] EQ_CFG_BITS   = 32'hFFFF_FFFF;
+  localparam logic [31:0] EQ_CFG_BITS   = 32'h001F_FFFF;
 
   // ==========================================================================
   // APB front end (pclk)

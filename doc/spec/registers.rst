@@ -161,7 +161,7 @@ The unit testbench also runs rst_n at lengths from 70 to 100 ns.
 4.1 Storage and outputs
 -----------------------
 
-The register map, access types and reset values are those of the interface specification, section 3. SYNC_CFG and EQ_CFG reset to jiuhua_pkg::SYNC_CFG_RESET and jiuhua_pkg::EQ_CFG_RESET. SYNC_CFG stores bits 28:0, the fields of the synchronizer section, and its bits 31:29 read zero. EQ_CFG stores all 32 bits until the equalizer section defines its fields. The stored bits of each are set by one mask constant in the RTL. The table below gives how the stored fields reach the other units.
+The register map, access types and reset values are those of the interface specification, section 3. SYNC_CFG and EQ_CFG reset to jiuhua_pkg::SYNC_CFG_RESET and jiuhua_pkg::EQ_CFG_RESET. Only the bits that the synchronizer and equalizer sections define are stored, bits 28:0 of SYNC_CFG and bits 20:0 of EQ_CFG. The others read zero. The stored bits of each register are set by one mask constant in the RTL. The table below gives how the stored fields reach the other units.
 
 ================  ==========================================================================
 Output            Source

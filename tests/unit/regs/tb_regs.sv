@@ -139,7 +139,7 @@ module tb_regs;
     case (word)
       W_CTRL:       return 32'h0000_03F3;
       W_SYNC_CFG:   return 32'h1FFF_FFFF;
-      W_EQ_CFG:     return 32'hFFFF_FFFF;
+      W_EQ_CFG:     return 32'h001F_FFFF;
       W_INT_ENABLE: return 32'h0000_003F;
       default:      return (word >= W_CH_CFG && word < W_CH_CFG + CHANNELS) ? 32'h0000_0FFF : 32'h0;
     endcase
@@ -150,7 +150,7 @@ module tb_regs;
       W_ID:       return 32'h4A52_5801;
       W_CTRL:     return 32'h0000_0182;
       W_SYNC_CFG: return SYNC_CFG_RESET & 32'h1FFF_FFFF;
-      W_EQ_CFG:   return EQ_CFG_RESET;
+      W_EQ_CFG:   return EQ_CFG_RESET & 32'h001F_FFFF;
       default:    return (word >= W_CH_CFG && word < W_CH_CFG + CHANNELS) ? 32'h0000_0010 : 32'h0;
     endcase
   endfunction
