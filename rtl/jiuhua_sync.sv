@@ -202,8 +202,11 @@ module jiuhua_sync
   end
 
   // ==========================================================================
-  // Cycle 0: context read and history address
+  // Cycle 0: history address
   // ==========================================================================
+  // No slot writes a channel's registers before its cycle 9, so the slot's
+  // channel is read straight from them. Only the primed flag, which moves in
+  // cycle 0, is copied.
   logic                ctx_primed;
   logic [1:0]          ctx_mode;
   logic [7:0]          ctx_count;
@@ -213,16 +216,17 @@ module jiuhua_sync
   logic [21:0]         ctx_power;
   logic [7:0]          hist_addr;
 
+  assign ctx_mode    = ch_mode[chan];
+  assign ctx_count   = ch_count[chan];
+  assign ctx_theta   = ch_theta[chan];
+  assign ctx_corr_re = ch_corr_re[chan];
+  assign ctx_corr_im = ch_corr_im[chan];
+  assign ctx_power   = ch_power[chan];
+
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      ctx_primed  <= ch_primed[chan];
-      ctx_mode    <= ch_mode[chan];
-      ctx_count   <= ch_count[chan];
-      ctx_theta   <= ch_theta[chan];
-      ctx_corr_re <= ch_corr_re[chan];
-      ctx_corr_im <= ch_corr_im[chan];
-      ctx_power   <= ch_power[chan];
-      hist_addr   <= {chan, ch_index[chan]};
+      ctx_primed <= ch_primed[chan];
+      hist_addr  <= {chan, ch_index[chan]};
     end
   end
 
@@ -304,14 +308,10 @@ module jiuhua_sync
   jiuhua_sync_mult u_mult_b (.clk(clk), .a(mult_b_x), .b(mult_b_y), .product(product_b));
 
   // ==========================================================================
-  // Cycles 1 to 7: power and correlation averages
+  // Cycles 3 to 7: power and correlation averages
   // ==========================================================================
-  logic [21:0]        power_decayed;
-  logic signed [22:0] corr_re_decayed;
-  logic signed [22:0] corr_im_decayed;
   logic [17:0]        power_term;
-  logic signed [18:0] corr_re_term;
-  logic signed [18:0] corr_im_term;
+  logic signed [18:0] corr_term;
   logic [27:0]        pass_level;
   logic [27:0]        hold_level;
   logic [21:0]        power_new;
@@ -325,31 +325,32 @@ module jiuhua_sync
   assign corr_re_sum = 25'(product_a) + 25'(product_b) + 25'sd32;
   assign corr_im_sum = 25'(product_a) - 25'(product_b) + 25'sd32;
 
-  // The leak A - floor((A + 8) / 16) is taken in cycle 1 as one addition,
-  // A + ~(A >> 4) + !A[3], so that the later update is one addition too
+  // The leak A - floor((A + 8) / 16) is written A + ~(A >> 4) + !A[3], so
+  // that an update is one sum of three terms
   always_ff @(posedge clk) begin
-    if (step[1]) begin
-      power_decayed   <= ctx_power + ~(ctx_power >> 4) + 22'(!ctx_power[3]);
-      corr_re_decayed <= ctx_corr_re + ~(ctx_corr_re >>> 4) + $signed(23'(!ctx_corr_re[3]));
-      corr_im_decayed <= ctx_corr_im + ~(ctx_corr_im >>> 4) + $signed(23'(!ctx_corr_im[3]));
-    end
     if (step[3]) begin
       power_term <= power_sum[23:6];
     end
     if (step[4]) begin
       pass_level <= (28'(product_a[16:0]) << 11) + 28'(product_b[16:0]);
-      power_new  <= ctx_primed ? power_decayed + 22'(power_term) : 22'd0;
+      power_new  <= ctx_primed ? ctx_power + ~(ctx_power >> 4) + 22'(power_term)
+                                 + 22'(!ctx_power[3])
+                               : 22'd0;
     end
     if (step[5]) begin
-      corr_re_term <= corr_re_sum[24:6];
+      corr_term <= corr_re_sum[24:6];
     end
     if (step[6]) begin
-      corr_im_term <= corr_im_sum[24:6];
-      corr_re_new  <= ctx_primed ? corr_re_decayed + 23'(corr_re_term) : 23'sd0;
+      corr_term   <= corr_im_sum[24:6];
+      corr_re_new <= ctx_primed ? ctx_corr_re + ~(ctx_corr_re >>> 4) + 23'(corr_term)
+                                  + $signed(23'(!ctx_corr_re[3]))
+                                : 23'sd0;
     end
     if (step[7]) begin
       hold_level  <= (28'(product_a[16:0]) << 11) + 28'(product_b[16:0]);
-      corr_im_new <= ctx_primed ? corr_im_decayed + 23'(corr_im_term) : 23'sd0;
+      corr_im_new <= ctx_primed ? ctx_corr_im + ~(ctx_corr_im >>> 4) + 23'(corr_term)
+                                  + $signed(23'(!ctx_corr_im[3]))
+                                : 23'sd0;
     end
   end
 
@@ -366,21 +367,19 @@ module jiuhua_sync
   logic signed [20:0] phase_step;
   logic signed [20:0] phase_next;
 
-  // The CORDIC is loaded straight from the channel registers, which no slot
-  // writes before cycle 9. In frame modes the correlation register holds
-  // minus the phase of the channel's next sample, so the rotation angle
-  // needs no addition here.
-  assign vector = (ch_mode[chan] == MODE_SEARCH);
+  // In frame modes the correlation register holds minus the phase of the
+  // channel's next sample, so the rotation angle needs no addition here.
+  assign vector = (ctx_mode == MODE_SEARCH);
 
   always_comb begin
     if (vector) begin
-      cordic_x_in = 24'($signed(ch_corr_re[chan]));
-      cordic_y_in = 24'($signed(ch_corr_im[chan]));
+      cordic_x_in = 24'(ctx_corr_re);
+      cordic_y_in = 24'(ctx_corr_im);
       cordic_z_in = 16'sd0;
     end else begin
       cordic_x_in = 24'($signed({sample_i, 10'd0}));
       cordic_y_in = 24'($signed({sample_q, 10'd0}));
-      cordic_z_in = $signed(ch_corr_re[chan][20:5]);
+      cordic_z_in = ctx_corr_re[20:5];
     end
   end
 

@@ -246,12 +246,12 @@ each cycle. The popped sample is in the sample register in cycle 0.
 =====  ========================================================================
 Cycle  Work
 =====  ========================================================================
-0      Read the channel's state into the context registers. Load the history
-       address {c, k} into the address flop. Advance k and the primed flag.
-       Load the CORDIC from the channel's registers, with its quarter turn.
+0      Copy the primed flag and load the history address {c, k} into the
+       address flop. Advance k and the primed flag. Load the CORDIC from
+       the channel's registers, with its quarter turn.
 1      The history read is at the ``u_hist`` pins. Issue I I and Q Q to the
-       two multipliers. Take the leak of C and P, the power and run tests,
-       the next phase and the frame settings. CORDIC steps 0 and 1.
+       two multipliers. Take the power and run tests, the next phase and the
+       frame settings. CORDIC steps 0 and 1.
 2      Write the sample into ``u_hist`` on the other port. Issue
        P[21:11] x THRESHOLD and P[10:0] x THRESHOLD. Compute
        N\ :sub:`sym`. CORDIC steps 2 and 3.
@@ -269,9 +269,10 @@ Cycle  Work
        the ``ib`` and ``sym`` outputs and ``ev_frame``.
 =====  ========================================================================
 
-A channel's state is written only in cycle 9 and read from cycle 0 on, and
-the next slot's cycle 0 comes at least one cycle after that write, so two
-samples of one channel in consecutive slots need no forwarding. In the frame
+A channel's state is written only in cycle 9, so the slot reads it straight
+from the channel's registers in any cycle, and the next slot's cycle 0 comes
+at least one cycle after that write. Two samples of one channel in
+consecutive slots therefore need no forwarding. In the frame
 states the register that holds C\ :sub:`re` while searching holds minus the
 phase of the channel's next sample, so the CORDIC can be loaded in cycle 0
 without an addition. The history is read at the end of cycle 1 and written
@@ -427,14 +428,14 @@ slack counts wires by fan-out alone, before any repair.
 ==========================  ======  =========  ==========  ====================  ===========
 Build                       Cells   Registers  Area (um2)  Layout estimate       Ideal slack
 ==========================  ======  =========  ==========  ====================  ===========
-Balanced                    11,514  1,881      278,576     met, 0.05 ns spare    -0.59 ns
-Balanced, 294 clock gates   8,544   1,881      258,510     met, 0.11 ns spare    -0.40 ns
+Balanced                    11,247  1,694      269,477     met, 0.08 ns spare    -0.41 ns
+Balanced, 271 clock gates   8,523   1,694      250,209     met, 0.11 ns spare    -0.56 ns
 inferred
-For speed                   13,774  1,881      301,640     period of 5.69 ns     +1.35 ns
+For speed                   13,531  1,694      292,077     period of 5.69 ns     +1.79 ns
 ==========================  ======  =========  ==========  ====================  ===========
 
-The balanced builds spend the spare time on area, which leaves the CORDIC's
-two steps per cycle and the first multiplier stage as the latest paths. The
-build for speed fits every path in 5.69 ns, led by the read of ``u_hist``,
+The balanced builds spend the spare time on area. Their latest paths are
+the CORDIC's two steps per cycle and the reads of the channel registers into
+the next phase and the power update. The build for speed fits every path in 5.69 ns, led by the read of ``u_hist``,
 so the pipeline itself leaves about 2.8 ns of the period free. Each channel's
 registers take about 360 cells of the balanced build.
