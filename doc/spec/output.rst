@@ -40,7 +40,7 @@ A beat passes when dr_valid and dr_ready are both high. The beats of one codewor
 
 A codeword that the block dropped reaches the unit as a single marker beat with dr_first, dr_last and dr_drop high. Its dr_bits carry nothing. The marker keeps dr_pkt_last, so that the packet of a dropped last codeword is still ended. Every packet must end with a codeword or marker that has dr_pkt_last high, also when its frame is cut short, because the unit has no other way to see the end of a packet.
 
-dr_ready is driven from flops through two gates. It is low while the input register holds a beat that the packer cannot take, which is when the output buffer is full or a packet end is being written.
+dr_ready depends on three flops only. It is low while the input register holds a beat that the packer cannot take, which is when the output buffer is full or a packet end is being written.
 
 3. Packing
 ==========
@@ -106,7 +106,7 @@ The packer pushes only while the spare register is empty, which is a flop. The s
 5. Timing
 =========
 
-A drain beat is registered at the input, processed in the next cycle and, when it completes a beat, placed in the output register one cycle later. The first bit of a drain beat can therefore reach the port two cycles after the beat passed. The unit takes one drain beat per cycle while m_axis_tready is high, and stalls for one cycle at the end of each packet that has bits. It sends at most one beat for every 3.5 drain beats, so it never limits the drain while the MAC takes every beat. When m_axis_tready is held low, the buffer fills after two beats and dr_ready then stays low.
+A drain beat is registered at the input and processed in the next cycle. A beat that it completes is in the output register at the end of that cycle, so its bits reach the port one cycle after the drain beat passed. The unit takes one drain beat per cycle while m_axis_tready is high, and stalls for one cycle at the end of each packet that has bits. It sends at most one beat for every 3.5 drain beats, so it never limits the drain while the MAC takes every beat. When m_axis_tready is held low, the buffer fills after two beats and dr_ready then stays low.
 
 6. Reset
 ========
@@ -116,4 +116,4 @@ rst_n empties the input register and the buffer and clears every store, count an
 7. Verification
 ===============
 
-The unit testbench in tests/unit/out drives drain beats written by a generator from the model and compares every beat at the port with the model, bit for bit. The stream mixes channels, both rates, packets of 1 to 12 codewords, dropped codewords (including last codewords and whole packets), random gaps in dr_valid and random or long stretches of m_axis_tready low. The testbench also checks that a valid beat does not change while m_axis_tready is low.
+The unit testbench in tests/unit/out drives drain beats written by a generator from the model and compares every beat at the port with the model, bit for bit. The stream mixes channels, both rates, packets of 1 to 17 codewords, dropped codewords (including last codewords and whole packets), random gaps in dr_valid and random or long stretches of m_axis_tready low. The testbench also checks that a valid beat does not change while m_axis_tready is low. tests/unit/out/run.sh writes the vectors into the build folder and runs the testbench. It is run with CHANNELS at its default of 8 only.

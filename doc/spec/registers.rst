@@ -88,20 +88,20 @@ The captured address, direction and write data are held in flops without reset. 
 
 The ``clk`` side holds the acknowledge flop, the core-ready flag and the read data. It sees the request through a two-flop synchronizer whose reset value is 1, so that after its own reset it waits for a real low request before it becomes ready. The table below gives its flops and their next values.
 
-====================  =======  ============================================================
-Flop                  Reset    Next value
-====================  =======  ============================================================
-core_ready            0        Set when the synchronized request is low, then held
-ack                   0        core_ready AND synchronized request
-rdata, rerr           none     Read value and unmapped-address flag, loaded at the access
-reg_write             0        1 for one cycle after an access that writes a mapped address
-reg_addr, reg_wdata   none     Word address bits 7:2 and write data, loaded at the access
-dec_status_clear      0        1 for one cycle after an access that writes DEC_STATUS
-====================  =======  ============================================================
+======================  =======  ============================================================
+Flop                    Reset    Next value
+======================  =======  ============================================================
+core_ready              0        Set when the synchronized request is low, then held
+ack                     0        core_ready AND synchronized request
+read_data, read_error   none     Read value and unmapped-address flag, loaded at the access
+reg_write               0        1 for one cycle after an access that writes a mapped address
+reg_addr, reg_wdata     none     Word address bits 7:2 and write data, loaded at the access
+dec_status_clear        0        1 for one cycle after an access that writes DEC_STATUS
+======================  =======  ============================================================
 
-The access is the edge at which core_ready and the synchronized request are high and ack is low. At that edge the read multiplexer, driven by the captured address, is loaded into rdata and the address check into rerr. The captured address, direction and data are copied into reg_addr, reg_write and reg_wdata, and the write takes effect at the next edge from these flops. Every register write, including the write-one-to-clear strobes, therefore comes from ``clk`` flops. The read of a transfer sees every earlier write, because the next transfer cannot reach the ``clk`` domain within one cycle.
+The access is the edge at which core_ready and the synchronized request are high and ack is low. At that edge the read multiplexer, driven by the captured address, is loaded into read_data and the address check into read_error. The captured address, direction and data are copied into reg_addr, reg_write and reg_wdata, and the write takes effect at the next edge from these flops. Every register write, including the write-one-to-clear strobes, therefore comes from ``clk`` flops. The read of a transfer sees every earlier write, because the next transfer cannot reach the ``clk`` domain within one cycle.
 
-Every crossing is one of the following: the request, the acknowledge, the core-ready flag and the interrupt through a sync_2ff instance, the captured address, direction and data sampled by ``clk`` flops only at the access, and rdata and rerr sampled by ``pclk`` flops only while the acknowledge is seen high. The captured values are stable for at least two ``clk`` cycles before the access, and rdata for at least one ``pclk`` cycle before it is sampled, so a path bound of one ``clk`` period covers them.
+Every crossing is one of the following: the request, the acknowledge, the core-ready flag and the interrupt through a sync_2ff instance, the captured address, direction and data sampled by ``clk`` flops only at the access, and read_data and read_error sampled by ``pclk`` flops only while the acknowledge is seen high. The captured values are stable for at least two ``clk`` cycles before the access, and read_data for at least one ``pclk`` cycle before it is sampled, so a path bound of one ``clk`` period covers them.
 
 2.3 Transfer timing
 -------------------
@@ -129,7 +129,7 @@ Two faults of a bridge with reset flops in the crossing are excluded by construc
 
 If the captured address, data and direction were reset flops, an assertion of presetn just before the ``clk`` edge of the access would clear them at slightly different times. That edge could sample a mixture and write a wrong value, possibly to another register, and since the ``clk`` domain is not reset the error would remain. The captured values are therefore flops without reset, and a transfer cut by presetn takes either full effect with its own address and data or no effect.
 
-If rdata and rerr were reset flops, an assertion of rst_n alone as the acknowledge arrives in the ``pclk`` domain could let PRDATA sample a mixture of old and cleared bits. They are flops without reset, so such a read returns the value read at the access.
+If read_data and read_error were reset flops, an assertion of rst_n alone as the acknowledge arrives in the ``pclk`` domain could let PRDATA sample a mixture of old and cleared bits. They are flops without reset, so such a read returns the value read at the access.
 
 3.2 Each reset alone
 --------------------
@@ -151,7 +151,7 @@ The two resets can overlap in any order. Both front-end synchronizers and the ``
 The interface specification gives each reset a minimum length of 100 ns, four ``pclk`` cycles. The bridge needs less, with the two bounds below.
 
 * presetn must outlast the 34.0 ns in which the ``clk`` side finishes a cut transfer, so that the acknowledge is low again when the front end first samples it (section 3.2).
-* rst_n must last long enough for the front end to see core_ready low before the ``clk`` side can be ready again. Otherwise the front end can take a transfer on a stale view of core_ready, and then end it with PSLVERR on the delayed low although the ``clk`` side executes it. core_ready low reaches the front end within three ``pclk`` edges (75 ns) of the assertion, and the ``clk`` side reads the request at the earliest one ``clk`` period after the release (two, less one for a late first stage). rst_n must therefore last more than 75 - 8.5 = 66.5 ns.
+* rst_n must last long enough for the front end to see core_ready low before the ``clk`` side can be ready again. Otherwise the front end can take a transfer on a stale view of core_ready, and then end it with PSLVERR on the delayed low although the ``clk`` side executes it. The front end stops taking transfers on the stale view within three ``pclk`` edges (75 ns) of the assertion. The ``clk`` side sees a request high, and never executes it, if it was raised up to one ``clk`` period after the release (two periods, less one for a late first stage). rst_n must therefore last more than 75 - 8.5 = 66.5 ns.
 
 The unit testbench also runs rst_n at lengths from 70 to 100 ns.
 
@@ -218,4 +218,6 @@ B1 adds a sticky bit built from one spare flop on the ungated ``clk`` and four s
 7. Verification
 ===============
 
-The unit testbench in tests/unit/regs checks the register map, access types, reset values, counters with saturation and clearing, the priority of events over clears, the interrupt, the transfer lengths of section 2.3 and the reset behaviour of section 3. The reset cases are run at the minimum length of 100 ns, for each reset alone and for both together, and with the reset asserted at every ``clk`` period offset across a write and a read transfer. After every case the testbench reads all registers and checks that a cut write took full effect or none and touched no other register. The run starts from random values in every flop.
+The unit testbench in tests/unit/regs checks the register map, access types, reset values, counters with saturation and clearing, the priority of events over clears, the interrupt, the transfer lengths of section 2.3 and the reset behaviour of section 3. The reset cases are run at the minimum length of 100 ns, for each reset alone and for both together, and with the reset asserted at every ``clk`` period offset across a write and a read transfer. After every case the testbench reads all registers and checks that a cut write took full effect or none and touched no other register. The run starts from random values in every flop and is made with CHANNELS set to 8 and to 6 (tests/unit/regs/run.sh).
+
+An RTL simulation clears every flop of one reset at the same instant, so it cannot show the mixture of old and cleared bits of section 3.1. That fault is excluded by the structure, not by the testbench.
