@@ -1,0 +1,120 @@
+# ============================================================================
+# Makefile : synthesis, layout and sign-off of jiuhua_rx
+# ============================================================================
+
+include tools/tools.mk
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+PROJECT_DIR := $(CURDIR)
+BUILD       := build/flow
+THREADS     ?= 4
+RTL         ?= rtl/jiuhua_pkg.sv $(filter-out rtl/jiuhua_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+NETLIST     := $(BUILD)/synth/jiuhua_rx.v
+WORK        := $(BUILD)/orfs
+RESULTS     := $(WORK)/results/ihp-sg13g2/jiuhua_rx/base
+stage_def    = RESULTS=$(RESULTS) STAGE=$(1) $(PNR_EXE) -exit -no_init flow/write_def.tcl
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  WORK_HOME=$(PROJECT_DIR)/$(WORK) \
+  PROJECT_DIR=$(PROJECT_DIR) \
+  NETLIST=$(PROJECT_DIR)/$(NETLIST) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(THREADS) \
+  -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.v \
+  -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place global-place cts route final gds views picture \
+        ci-flow flow-checks check-floorplan equiv early signoff clean-flow
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	$(SYNTH_CMD) $(BUILD)/synth constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# A stage is redone when its own scripts change, and with it every later one.
+FLOORPLAN_TCL = flow/config.mk flow/modes.tcl flow/outline.tcl flow/tracks.tcl flow/plan.tcl \
+                flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+PLACE_TCL     = flow/pins.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
+CTS_TCL       = flow/cts.tcl
+ROUTE_TCL     = flow/route.tcl
+
+floorplan:    $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place:        $(RESULTS)/3_place.odb
+cts:          $(RESULTS)/4_cts.odb
+route:        $(RESULTS)/5_route.odb
+final:        $(RESULTS)/6_final.odb
+gds:          $(RESULTS)/6_final.gds
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOORPLAN_TCL)
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
+	$(ORFS) floorplan
+	$(call stage_def,2_floorplan)
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_TCL)
+	rm -f $(RESULTS)/[3-6]_*
+	$(ORFS) $(PROJECT_DIR)/$@
+	$(call stage_def,3_3_place_gp)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) place
+	$(call stage_def,3_place)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
+	rm -f $(RESULTS)/[4-6]_*
+	$(ORFS) cts
+	$(call stage_def,4_cts)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_TCL)
+	rm -f $(RESULTS)/[5-6]_*
+	$(ORFS) route
+	$(call stage_def,5_route)
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) finish
+
+views: $(RESULTS)/6_final.odb
+	RESULTS=$(RESULTS) $(PNR_EXE) -exit -no_init flow/views.tcl
+
+picture: $(RESULTS)/6_final.odb
+	DEF=$(RESULTS)/6_final.def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# ============================================================================
+# Checks
+# ============================================================================
+check-floorplan: $(RESULTS)/3_place.odb
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_SELFTEST=1 \
+	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
+
+equiv: $(RESULTS)/3_place.odb
+	$(EQUIV_CMD) $(RESULTS) $(BUILD)/synth/stages $(RTL)
+
+flow-checks: $(RESULTS)/3_place.odb
+	DB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc $(PNR_EXE) -exit -no_init flow/ci_checks.tcl
+	DB=$(RESULTS)/3_place.odb SDC=constraints/shift.sdc $(PNR_EXE) -exit -no_init flow/ci_checks.tcl
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/jiuhua_rx.toml --early $(RESULTS)/3_place.def --out build/signoff/early
+
+ci-flow: place flow-checks check-floorplan equiv early
+
+signoff: final
+	signoff run signoff/jiuhua_rx.toml --out build/signoff/full
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(WORK)

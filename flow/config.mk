@@ -1,0 +1,77 @@
+# ============================================================================
+# config.mk : layout settings of jiuhua_rx
+# ============================================================================
+# PROJECT_DIR and NETLIST come from the Makefile.
+
+export DESIGN_NAME     = jiuhua_rx
+export DESIGN_NICKNAME = jiuhua_rx
+export PLATFORM        = ihp-sg13g2
+export FLOW_VARIANT    = base
+
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_DIR            = $(PROJECT_DIR)/flow
+
+# ============================================================================
+# Libraries and macros
+# ============================================================================
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_2P_256x32_c2_bm_bist \
+             RM_IHPSG13_2P_512x32_c2_bm_bist \
+             RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS       = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+
+export CORNERS = slow fast
+
+# ============================================================================
+# Synthesis hand-off
+# ============================================================================
+export POST_SYNTH_TCL = $(FLOW_DIR)/modes.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 40 40
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export TNS_END_PERCENT       = 100
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# ============================================================================
+# Finishing
+# ============================================================================
+# Decap cells break Metal1 spacing here, so the rows get plain fill only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

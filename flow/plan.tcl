@@ -1,0 +1,157 @@
+# ============================================================================
+# plan.tcl : macro bands and unit regions from the core outline
+# ============================================================================
+# Sourced by the macro, pin, region and spare steps and by the floorplan
+# check. Every figure is in microns and lands in the global array plan.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+set core [$block getCoreArea]
+set ::plan(x0) [expr {[$core xMin] / $dbu}]
+set ::plan(y0) [expr {[$core yMin] / $dbu}]
+set ::plan(x1) [expr {[$core xMax] / $dbu}]
+set ::plan(y1) [expr {[$core yMax] / $dbu}]
+set ::plan(halo) 40.0
+
+# Macro sizes
+foreach {key cell} {
+  2p256 RM_IHPSG13_2P_256x32_c2_bm_bist
+  2p512 RM_IHPSG13_2P_512x32_c2_bm_bist
+  1p512 RM_IHPSG13_1P_512x64_c2_bm_bist
+} {
+  set master [$db findMaster $cell]
+  set ::plan(w,$key) [expr {[$master getWidth] / $dbu}]
+  set ::plan(h,$key) [expr {[$master getHeight] / $dbu}]
+}
+
+# Cell area of each unit, flops at their scan size
+foreach unit {u_sync u_fft u_eq u_deint u_dec u_out u_regs} {
+  set ::plan(area,$unit) 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(u_[a-z]+)\.} [$inst getName] -> unit]} continue
+  if {![info exists ::plan(area,$unit)]} continue
+  if {[regexp {^sg13g2_(dfrbpq?_[12])$} [$master getName] -> flop]} {
+    set master [$db findMaster sg13g2_s$flop]
+  }
+  set ::plan(area,$unit) [expr {$::plan(area,$unit) + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Snap to the manufacturing grid, in whole sites and rows from the core corner
+proc plan_snap_x {x} { expr {$::plan(x0) + 0.48 * round(($x - $::plan(x0)) / 0.48)} }
+proc plan_snap_y {y} { expr {$::plan(y0) + 3.78 * round(($y - $::plan(y0)) / 3.78)} }
+
+set halo     $::plan(halo)
+set density  0.62
+
+# ============================================================================
+# West column: u_fft.u_work, u_fft.u_in1, u_fft.u_in0, u_sync.u_hist
+# ============================================================================
+# The pairs face each other across the FFT and sync channels, and the APB
+# logic takes the top of the column. What height the macros leave is shared
+# by the channels in proportion to their units' area.
+set column_width $::plan(w,2p256)
+set free [expr {$::plan(y1) - $::plan(y0) - 2 * $::plan(h,2p256) - 2 * $::plan(h,2p512) - $halo}]
+set shares [expr {$::plan(area,u_fft) + $::plan(area,u_sync) + $::plan(area,u_regs)}]
+set fft_channel  [expr {$free * $::plan(area,u_fft) / $shares}]
+set sync_channel [expr {$free * $::plan(area,u_sync) / $shares}]
+
+set ::plan(u_fft.u_work)  [list $::plan(x0) $::plan(y0) MX]
+set y [plan_snap_y [expr {$::plan(y0) + $::plan(h,2p256) + $fft_channel}]]
+set ::plan(u_fft.u_in1)   [list $::plan(x0) $y R0]
+set y [plan_snap_y [expr {$y + $::plan(h,2p512) + $halo}]]
+set ::plan(u_fft.u_in0)   [list $::plan(x0) $y MX]
+set y [plan_snap_y [expr {$y + $::plan(h,2p512) + $sync_channel}]]
+set ::plan(u_sync.u_hist) [list $::plan(x0) $y R0]
+
+# ============================================================================
+# North band: u_eq.u_est and u_deint.u_llr, pins south
+# ============================================================================
+set y [expr {$::plan(y1) - $::plan(h,1p512)}]
+set x [expr {$::plan(x1) - $::plan(w,1p512)}]
+set ::plan(u_deint.u_llr) [list $x $y R0]
+set x [plan_snap_x [expr {$x - $halo - $::plan(w,1p512)}]]
+set ::plan(u_eq.u_est)    [list $x $y R0]
+
+# ============================================================================
+# South-east decoder group
+# ============================================================================
+# Check memories on the south edge with pins up, posteriors above the court
+# with pins down. The court is sized for the decoder at the placement
+# density, and opens to the east edge.
+set x [expr {$::plan(x1) - $::plan(w,2p512)}]
+set ::plan(u_dec.u_chk1)  [list $x $::plan(y0) MX]
+set x [plan_snap_x [expr {$x - $halo - $::plan(w,2p512)}]]
+set ::plan(u_dec.u_chk0)  [list $x $::plan(y0) MX]
+
+set court_width  [expr {2 * $::plan(w,2p256) + $halo}]
+set court_height [expr {$::plan(area,u_dec) / ($court_width * $density) + 2 * $halo}]
+set y [plan_snap_y [expr {$::plan(y0) + $::plan(h,2p512) + $court_height}]]
+set x [expr {$::plan(x1) - $::plan(w,2p256)}]
+set ::plan(u_dec.u_post1) [list $x $y R0]
+set x [plan_snap_x [expr {$x - $halo - $::plan(w,2p256)}]]
+set ::plan(u_dec.u_post0) [list $x $y R0]
+
+# ============================================================================
+# Unit regions
+# ============================================================================
+# Boxes as {x0 y0 x1 y1}. Each keeps its unit beside the macro pins that it
+# drives, and the decoder and equalizer compact for the spare grid.
+set ::plan(macros) {u_fft.u_work u_fft.u_in1 u_fft.u_in0 u_sync.u_hist
+                    u_eq.u_est u_deint.u_llr u_dec.u_chk0 u_dec.u_chk1 u_dec.u_post0 u_dec.u_post1}
+
+proc plan_box {name} {
+  lassign $::plan($name) x y orient
+  set key [expr {[string match *u_in* $name] || [string match *u_chk* $name] ? "2p512" :
+                 ([string match *u_est $name] || [string match *u_llr $name] ? "1p512" : "2p256")}]
+  list $x $y [expr {$x + $::plan(w,$key)}] [expr {$y + $::plan(h,$key)}]
+}
+foreach name $::plan(macros) {
+  set ::plan(box,$name) [plan_box $name]
+}
+
+lassign $::plan(box,u_fft.u_work)  - - column_x1 work_y1
+lassign $::plan(box,u_fft.u_in1)   - in1_y0 - in1_y1
+lassign $::plan(box,u_fft.u_in0)   - in0_y0 - in0_y1
+lassign $::plan(box,u_sync.u_hist) - hist_y0 - hist_y1
+lassign $::plan(box,u_dec.u_chk0)  chk_x0 - - chk_y1
+lassign $::plan(box,u_dec.u_post0) post_x0 post_y0 - post_y1
+lassign $::plan(box,u_eq.u_est)    est_x0 est_y0 - -
+
+# Regions stop at the halos, which are hard blockages
+set halo $::plan(halo)
+
+# FFT: its channel, reaching east past the column for the butterflies
+set ::plan(region,u_fft)  [list $::plan(x0) [expr {$work_y1 + $halo}] [expr {$column_x1 + 2 * $halo}] [expr {$in1_y0 - $halo}]]
+# Sync: the channel between the input buffers and the history memory
+set ::plan(region,u_sync) [list $::plan(x0) [expr {$in0_y1 + $halo}] [expr {$column_x1 + 2 * $halo}] [expr {$hist_y0 - $halo}]]
+# Registers: above the column, under the APB pins
+set ::plan(region,u_regs) [list $::plan(x0) [expr {$hist_y1 + $halo}] [expr {$column_x1 + 2 * $halo}] $::plan(y1)]
+# Decoder: the court between the check and posterior rows
+set ::plan(region,u_dec)  [list [expr {min($chk_x0, $post_x0)}] [expr {$chk_y1 + $halo}] $::plan(x1) [expr {$post_y0 - $halo}]]
+
+# Equalizer and deinterleaver: under the north band, sized like the court
+set eq_area [expr {$::plan(area,u_eq) + $::plan(area,u_deint)}]
+set eq_height [expr {$eq_area / (($::plan(x1) - $est_x0) * $density)}]
+set ::plan(region,u_eq) [list $est_x0 [plan_snap_y [expr {$est_y0 - $halo - $eq_height}]] $::plan(x1) [expr {$est_y0 - $halo}]]
+
+# ============================================================================
+# Fit
+# ============================================================================
+set ::plan(fits) 1
+lassign $::plan(region,u_eq) - eq_y0
+if {$eq_y0 < $post_y1 + $halo} {
+  puts "plan: the equalizer region ($eq_y0) runs into the posterior row ($post_y1 + halo)"
+  set ::plan(fits) 0
+}
+if {$est_x0 < $column_x1 + $halo} {
+  puts "plan: the north band ($est_x0) runs into the west column ($column_x1 + halo)"
+  set ::plan(fits) 0
+}
+if {$chk_x0 < $column_x1 + $halo || $post_x0 < $column_x1 + $halo} {
+  puts "plan: the decoder group runs into the west column"
+  set ::plan(fits) 0
+}

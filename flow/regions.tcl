@@ -1,0 +1,42 @@
+# ============================================================================
+# regions.tcl : unit placement regions
+# ============================================================================
+source $::env(FLOW_DIR)/plan.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Halos: hard blockages 40 um round each macro, so that neither cells nor
+# repair buffers land in the channels that the macro pins need. They replace
+# the macro placer's soft ones, which also close the strip between the
+# history memory and the north edge where the register unit belongs.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
+foreach name $::plan(macros) {
+  lassign $::plan(box,$name) x0 y0 x1 y1
+  set halo $::plan(halo)
+  odb::dbBlockage_create $block [expr {round(($x0 - $halo) * $dbu)}] [expr {round(($y0 - $halo) * $dbu)}] \
+    [expr {round(($x1 + $halo) * $dbu)}] [expr {round(($y1 + $halo) * $dbu)}]
+}
+
+foreach unit {u_fft u_sync u_regs u_dec u_eq} {
+  set region [odb::dbRegion_create $block $unit]
+  lassign $::plan(region,$unit) x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group($unit) [odb::dbGroup_create $region $unit]
+}
+
+# The deinterleaver shares the equalizer's region under the north band
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {![regexp {^(u_[a-z]+)\.} [$inst getName] -> unit]} continue
+  if {$unit eq "u_deint"} { set unit u_eq }
+  if {[info exists group($unit)]} { $group($unit) addInst $inst }
+}
+
+foreach unit [array names group] {
+  puts "regions: $unit [llength [$group($unit) getInsts]] cells in $::plan(region,$unit)"
+}

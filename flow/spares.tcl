@@ -1,0 +1,194 @@
+# ============================================================================
+# spares.tcl : spare cell clusters over the decoder and equalizer
+# ============================================================================
+# One inverter, NAND2, NOR2 and scan flop a cluster, with a tie cell of each
+# level for their inputs. Clusters sit on a hexagonal grid, 66 um apart in
+# rows 15 cell rows (56.7 um) apart, so that each cell type forms a lattice
+# of covering radius 38 um. The grid spans both regions plus one ring.
+# Clusters are fixed where they land, and the flops hang on the ungated clk
+# so that a metal-only change can clock them whatever the unit gates do.
+
+source $::env(FLOW_DIR)/plan.tcl
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set dbu     [$block getDbUnitsPerMicron]
+set clk     [$block findNet clk]
+set scan_en [$block findNet scan_en]
+
+set spacing   66.0
+set row_pitch [expr {15 * 3.78}]
+set cluster_cells {sg13g2_tielo sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_tiehi sg13g2_sdfrbpq_1}
+
+set cluster_width 0.0
+foreach cell $cluster_cells {
+  set cluster_width [expr {$cluster_width + [[$db findMaster $cell] getWidth] / double($dbu)}]
+}
+
+# Keep-outs: every macro with its halo
+set keepouts {}
+foreach name $::plan(macros) {
+  lassign $::plan(box,$name) x0 y0 x1 y1
+  lappend keepouts [list [expr {$x0 - $::plan(halo)}] [expr {$y0 - $::plan(halo)}] \
+                         [expr {$x1 + $::plan(halo)}] [expr {$y1 + $::plan(halo)}]]
+}
+
+# ============================================================================
+# Grid points
+# ============================================================================
+set points {}
+foreach unit {u_dec u_eq} {
+  lassign $::plan(region,$unit) rx0 ry0 rx1 ry1
+  set y [plan_snap_y [expr {$ry0 - $row_pitch}]]
+  for {set row 0} {$y <= $ry1 + $row_pitch} {incr row} {
+    set x [expr {$rx0 - $spacing + ($row % 2) * $spacing / 2}]
+    for {} {$x <= $rx1 + $spacing} {set x [expr {$x + $spacing}]} {
+      set cx0 [plan_snap_x [expr {$x - $cluster_width / 2}]]
+      set cy0 $y
+
+      # Points of the ring beyond the core edge come in to it
+      set cx0 [expr {max($cx0, $::plan(x0))}]
+      set cx0 [expr {min($cx0, $::plan(x1) - 0.48 * ceil($cluster_width / 0.48))}]
+      set cy0 [expr {max($cy0, $::plan(y0))}]
+      set cy0 [expr {min($cy0, $::plan(y1) - 3.78)}]
+
+      # A point in a keep-out moves to the nearer free edge above or below
+      foreach box $keepouts {
+        lassign $box kx0 ky0 kx1 ky1
+        if {$cx0 + $cluster_width <= $kx0 || $cx0 >= $kx1 || $cy0 + 3.78 <= $ky0 || $cy0 >= $ky1} continue
+        set below [plan_snap_y [expr {floor(($ky0 - 3.78 - $::plan(y0)) / 3.78) * 3.78 + $::plan(y0)}]]
+        set above [plan_snap_y [expr {ceil(($ky1 - $::plan(y0)) / 3.78) * 3.78 + $::plan(y0)}]]
+        set cy0 [expr {abs($below - $cy0) < abs($above - $cy0) ? $below : $above}]
+      }
+
+      set clear [expr {$cx0 >= $::plan(x0) && $cx0 + $cluster_width <= $::plan(x1) &&
+                       $cy0 >= $::plan(y0) && $cy0 + 3.78 <= $::plan(y1)}]
+      foreach box $keepouts {
+        lassign $box kx0 ky0 kx1 ky1
+        if {!($cx0 + $cluster_width <= $kx0 || $cx0 >= $kx1 || $cy0 + 3.78 <= $ky0 || $cy0 >= $ky1)} {
+          set clear 0
+        }
+      }
+      foreach point $points {
+        lassign $point px py
+        if {hypot($px - $cx0, $py - $cy0) < $spacing / 2} { set clear 0 }
+      }
+      if {$clear} { lappend points [list $cx0 $cy0 $unit] }
+    }
+    set y [plan_snap_y [expr {$y + $row_pitch}]]
+  }
+}
+
+# ============================================================================
+# Gaps
+# ============================================================================
+# Moved and clamped points leave gaps next to halos and edges. A unit cell
+# that lies over 38.5 um from some spare type, as placed now, gets a cluster
+# of its own. The 1.5 um left to the limit is for legalization.
+proc cluster_blocked {x y width keepouts} {
+  foreach box $keepouts {
+    lassign $box kx0 ky0 kx1 ky1
+    if {!($x + $width <= $kx0 || $x >= $kx1 || $y + 3.78 <= $ky0 || $y >= $ky1)} { return 1 }
+  }
+  expr {$x < $::plan(x0) || $x + $width > $::plan(x1) || $y < $::plan(y0) || $y + 3.78 > $::plan(y1)}
+}
+
+set offsets {}
+set offset 0.0
+foreach cell $cluster_cells {
+  set width [expr {[[$db findMaster $cell] getWidth] / double($dbu)}]
+  if {![string match *tie* $cell]} { lappend offsets [expr {$offset + $width / 2}] }
+  set offset [expr {$offset + $width}]
+}
+
+set reach 38.5
+array set bins {}
+foreach point $points {
+  lassign $point px py
+  lappend bins([expr {int($px / $spacing)}],[expr {int($py / $spacing)}]) $point
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(dec|eq)\.} [$inst getName] -> unit] || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu) + 1.89}]
+  set worst 0.0
+  foreach offset $offsets {
+    set nearest 1e9
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {int($x / $spacing) + $dx}],[expr {int($y / $spacing) + $dy}]
+        if {![info exists bins($key)]} continue
+        foreach point $bins($key) {
+          lassign $point px py
+          set nearest [expr {min($nearest, hypot($px + $offset - $x, $py + 1.89 - $y))}]
+        }
+      }
+    }
+    set worst [expr {max($worst, $nearest)}]
+  }
+  if {$worst <= $reach} continue
+
+  # Nearest free row to the cell, searching up and down
+  set cx0 [plan_snap_x [expr {$x - $cluster_width / 2}]]
+  set cx0 [expr {min(max($cx0, $::plan(x0)), $::plan(x1) - 0.48 * ceil($cluster_width / 0.48))}]
+  set base [plan_snap_y [expr {$y - 1.89}]]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set cy0 [expr {$base + $step * 3.78}]
+    if {[cluster_blocked $cx0 $cy0 $cluster_width $keepouts]} continue
+    set overlap 0
+    foreach point $points {
+      lassign $point px py
+      if {abs($px - $cx0) < $cluster_width + 0.48 && abs($py - $cy0) < 3.78} { set overlap 1 }
+    }
+    if {$overlap} continue
+    set point [list $cx0 $cy0 $unit]
+    lappend points $point
+    lappend bins([expr {int($cx0 / $spacing)}],[expr {int($cy0 / $spacing)}]) $point
+    incr added
+    break
+  }
+}
+puts "spares: $added clusters added in gaps"
+
+# ============================================================================
+# Clusters
+# ============================================================================
+set index 0
+foreach point $points {
+  lassign $point x y unit
+  set row_index [expr {round(($y - $::plan(y0)) / 3.78)}]
+  set orient [expr {$row_index % 2 ? "MX" : "R0"}]
+  set low  [odb::dbNet_create $block spare_${index}_low]
+  set high [odb::dbNet_create $block spare_${index}_high]
+
+  foreach cell $cluster_cells {
+    set name [regsub {^sg13g2_} $cell {}]
+    set inst [odb::dbInst_create $block [$db findMaster $cell] spare_${index}_$name]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+
+    switch -glob $cell {
+      *tielo      { [$inst findITerm L_LO] connect $low }
+      *tiehi      { [$inst findITerm L_HI] connect $high }
+      *sdfrbpq_1  {
+        [$inst findITerm D] connect $low
+        [$inst findITerm RESET_B] connect $high
+        [$inst findITerm CLK] connect $clk
+        [$inst findITerm SCE] connect $scan_en
+      }
+      default {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} { $iterm connect $low }
+        }
+      }
+    }
+    if {![string match *sdfrbpq* $cell]} { $inst setDoNotTouch 1 }
+  }
+  incr index
+}
+
+puts "spares: $index clusters of [llength $cluster_cells] cells"
