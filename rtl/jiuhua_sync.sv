@@ -202,7 +202,7 @@ module jiuhua_sync
   end
 
   // ==========================================================================
-  // Cycle 0: history address
+  // Channel context and history address
   // ==========================================================================
   // No slot writes a channel's registers before its cycle 9, so the slot's
   // channel is read straight from them. Only the primed flag, which moves in
@@ -214,6 +214,7 @@ module jiuhua_sync
   logic signed [22:0]  ctx_corr_re;
   logic signed [22:0]  ctx_corr_im;
   logic [21:0]         ctx_power;
+  logic [2:0]          head_chan;
   logic [7:0]          hist_addr;
 
   assign ctx_mode    = ch_mode[chan];
@@ -222,11 +223,14 @@ module jiuhua_sync
   assign ctx_corr_re = ch_corr_re[chan];
   assign ctx_corr_im = ch_corr_im[chan];
   assign ctx_power   = ch_power[chan];
+  assign head_chan   = fifo_head[26:24];
 
   always_ff @(posedge clk) begin
+    if (pop) begin
+      hist_addr <= {head_chan, ch_index[head_chan]};
+    end
     if (step[0]) begin
       ctx_primed <= ch_primed[chan];
-      hist_addr  <= {chan, ch_index[chan]};
     end
   end
 
@@ -240,14 +244,14 @@ module jiuhua_sync
 
   sram_2p_256x32 u_hist (
     .clk     (clk),
-    .a_ren   (step[1]),
+    .a_ren   (step[0]),
     .a_wen   (1'b0),
     .a_addr  (hist_addr),
     .a_wdata (32'd0),
     .a_mask  (32'd0),
     .a_rdata (hist_rdata),
     .b_ren   (1'b0),
-    .b_wen   (step[2]),
+    .b_wen   (step[1]),
     .b_addr  (hist_addr),
     .b_wdata ({8'd0, sample_q, sample_i}),
     .b_mask  (32'h00FF_FFFF),
@@ -264,93 +268,97 @@ module jiuhua_sync
   assign older_q = ctx_primed ? $signed(hist_word[23:12]) : 12'sd0;
 
   // ==========================================================================
-  // Multipliers
+  // Cycles 0 to 8: products and averages
   // ==========================================================================
-  logic signed [11:0] mult_a_x;
-  logic signed [11:0] mult_a_y;
-  logic signed [11:0] mult_b_x;
-  logic signed [11:0] mult_b_y;
-  logic signed [23:0] product_a;
-  logic signed [23:0] product_b;
-  logic signed [11:0] power_high;
-  logic signed [11:0] power_low;
-
-  assign power_high = $signed({1'b0, ctx_power[21:11]});
-  assign power_low  = $signed({1'b0, ctx_power[10:0]});
-
-  always_comb begin
-    mult_a_x = sample_i;
-    mult_a_y = sample_i;
-    mult_b_x = sample_q;
-    mult_b_y = sample_q;
-    if (step[2]) begin
-      mult_a_x = power_high;
-      mult_a_y = $signed({6'd0, threshold});
-      mult_b_x = power_low;
-      mult_b_y = $signed({6'd0, threshold});
-    end else if (step[3]) begin
-      mult_a_y = older_i;
-      mult_b_y = older_q;
-    end else if (step[4]) begin
-      mult_a_x = sample_q;
-      mult_a_y = older_i;
-      mult_b_x = sample_i;
-      mult_b_y = older_q;
-    end else if (step[5]) begin
-      mult_a_x = power_high;
-      mult_a_y = $signed({6'd0, end_threshold});
-      mult_b_x = power_low;
-      mult_b_y = $signed({6'd0, end_threshold});
-    end
-  end
-
-  jiuhua_sync_mult u_mult_a (.clk(clk), .a(mult_a_x), .b(mult_a_y), .product(product_a));
-  jiuhua_sync_mult u_mult_b (.clk(clk), .a(mult_b_x), .b(mult_b_y), .product(product_b));
-
-  // ==========================================================================
-  // Cycles 3 to 7: power and correlation averages
-  // ==========================================================================
+  logic signed [11:0] mult_x;
+  logic signed [11:0] mult_y;
+  logic signed [23:0] product;
+  logic signed [23:0] product_held;
+  logic signed [24:0] product_sum;
   logic [17:0]        power_term;
   logic signed [18:0] corr_term;
-  logic [27:0]        pass_level;
-  logic [27:0]        hold_level;
   logic [21:0]        power_new;
   logic signed [22:0] corr_re_new;
   logic signed [22:0] corr_im_new;
-  logic signed [24:0] power_sum;
-  logic signed [24:0] corr_re_sum;
-  logic signed [24:0] corr_im_sum;
 
-  assign power_sum   = 25'(product_a) + 25'(product_b) + 25'sd32;
-  assign corr_re_sum = 25'(product_a) + 25'(product_b) + 25'sd32;
-  assign corr_im_sum = 25'(product_a) - 25'(product_b) + 25'sd32;
+  // I I, Q Q, I Ih, Q Qh, Q Ih and I Qh in cycles 0 to 5
+  assign mult_x = (step[1] || step[3] || step[4]) ? sample_q : sample_i;
+
+  always_comb begin
+    if (step[0]) begin
+      mult_y = sample_i;
+    end else if (step[1]) begin
+      mult_y = sample_q;
+    end else if (step[2] || step[4]) begin
+      mult_y = older_i;
+    end else begin
+      mult_y = older_q;
+    end
+  end
+
+  jiuhua_sync_mult u_mult (.clk(clk), .a(mult_x), .b(mult_y), .product(product));
+
+  // Pairs of products meet in cycles 3, 5 and 7
+  assign product_sum = step[7] ? 25'(product_held) - 25'(product) + 25'sd32
+                               : 25'(product_held) + 25'(product) + 25'sd32;
 
   // The leak A - floor((A + 8) / 16) is written A + ~(A >> 4) + !A[3], so
   // that an update is one sum of three terms
   always_ff @(posedge clk) begin
+    if (step[2] || step[4] || step[6]) begin
+      product_held <= product;
+    end
     if (step[3]) begin
-      power_term <= power_sum[23:6];
+      power_term <= product_sum[23:6];
     end
     if (step[4]) begin
-      pass_level <= (28'(product_a[16:0]) << 11) + 28'(product_b[16:0]);
-      power_new  <= ctx_primed ? ctx_power + ~(ctx_power >> 4) + 22'(power_term)
-                                 + 22'(!ctx_power[3])
-                               : 22'd0;
+      power_new <= ctx_primed ? ctx_power + ~(ctx_power >> 4) + 22'(power_term)
+                                + 22'(!ctx_power[3])
+                              : 22'd0;
     end
-    if (step[5]) begin
-      corr_term <= corr_re_sum[24:6];
+    if (step[5] || step[7]) begin
+      corr_term <= product_sum[24:6];
     end
     if (step[6]) begin
-      corr_term   <= corr_im_sum[24:6];
       corr_re_new <= ctx_primed ? ctx_corr_re + ~(ctx_corr_re >>> 4) + 23'(corr_term)
                                   + $signed(23'(!ctx_corr_re[3]))
                                 : 23'sd0;
     end
-    if (step[7]) begin
-      hold_level  <= (28'(product_a[16:0]) << 11) + 28'(product_b[16:0]);
+    if (step[8]) begin
       corr_im_new <= ctx_primed ? ctx_corr_im + ~(ctx_corr_im >>> 4) + 23'(corr_term)
                                   + $signed(23'(!ctx_corr_im[3]))
                                 : 23'sd0;
+    end
+  end
+
+  // ==========================================================================
+  // Cycles 1 to 6: threshold levels
+  // ==========================================================================
+  // THRESHOLD x P and END_THRESHOLD x P by shift and add, one bit of the
+  // setting per cycle from the top
+  logic [27:0] pass_level;
+  logic [27:0] hold_level;
+  logic        pass_bit;
+  logic        hold_bit;
+
+  always_comb begin
+    pass_bit = 1'b0;
+    hold_bit = 1'b0;
+    for (int k = 1; k <= 6; k++) begin
+      if (step[k]) begin
+        pass_bit = threshold[6 - k];
+        hold_bit = end_threshold[6 - k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      pass_level <= pass_bit ? 28'(ctx_power) : 28'd0;
+      hold_level <= hold_bit ? 28'(ctx_power) : 28'd0;
+    end else if (step[2] || step[3] || step[4] || step[5] || step[6]) begin
+      pass_level <= (pass_level << 1) + (pass_bit ? 28'(ctx_power) : 28'd0);
+      hold_level <= (hold_level << 1) + (hold_bit ? 28'(ctx_power) : 28'd0);
     end
   end
 

@@ -241,30 +241,30 @@ last ADVANCE samples of the frame are searched like any other input.
 ----------------
 
 A slot takes 10 cycles, numbered 0 to 9. The table below gives the work of
-each cycle. The popped sample is in the sample register in cycle 0.
+each cycle, with the pop in the cycle before (-1). The popped sample is in
+the sample register in cycle 0.
 
 =====  ========================================================================
 Cycle  Work
 =====  ========================================================================
-0      Copy the primed flag and load the history address {c, k} into the
-       address flop. Advance k and the primed flag. Load the CORDIC from
-       the channel's registers, with its quarter turn.
-1      The history read is at the ``u_hist`` pins. Issue I I and Q Q to the
-       two multipliers. Take the power and run tests, the next phase and the
-       frame settings. CORDIC steps 0 and 1.
-2      Write the sample into ``u_hist`` on the other port. Issue
-       P[21:11] x THRESHOLD and P[10:0] x THRESHOLD. Compute
+-1     Pop the FIFO and load the history address {c, k} into the address
+       flop.
+0      The history read is at the ``u_hist`` pins. Copy the primed flag and
+       advance k and the primed flag. Load the CORDIC from the channel's
+       registers, with its quarter turn. Issue I I.
+1      Write the sample into ``u_hist`` on the other port. Issue Q Q. Take
+       the power and run tests, the next phase and the frame settings. Start
+       the threshold levels. CORDIC steps 0 and 1.
+2      h is in its capture flop. Issue I I\ :sub:`h`. Compute
        N\ :sub:`sym`. CORDIC steps 2 and 3.
-3      h is in its capture flop. Issue I I\ :sub:`h` and Q Q\ :sub:`h`. Sum
-       p. CORDIC steps 4 and 5.
-4      Issue Q I\ :sub:`h` and I Q\ :sub:`h`. Sum the pass level. Update P.
-       CORDIC steps 6 and 7.
-5      Sum c\ :sub:`re`. Issue P[21:11] x END_THRESHOLD and
-       P[10:0] x END_THRESHOLD. CORDIC steps 8 and 9.
-6      Sum c\ :sub:`im`. Update C\ :sub:`re`. CORDIC steps 10 and 11.
-7      Update C\ :sub:`im`. Sum the hold level. CORDIC steps 12 and 13.
-8      Compare 32 M with both levels. Form the angle step of Theta. Round the
-       rotated sample.
+3      Issue Q Q\ :sub:`h`. Sum p. CORDIC steps 4 and 5.
+4      Issue Q I\ :sub:`h`. Update P. CORDIC steps 6 and 7.
+5      Issue I Q\ :sub:`h`. Sum c\ :sub:`re`. CORDIC steps 8 and 9.
+6      Update C\ :sub:`re`. The threshold levels are complete. CORDIC steps
+       10 and 11.
+7      Sum c\ :sub:`im`. CORDIC steps 12 and 13.
+8      Update C\ :sub:`im`. Compare 32 M with both levels. Form the angle
+       step of Theta. Round the rotated sample.
 9      Decide, compute the channel's next state and write it back. Register
        the ``ib`` and ``sym`` outputs and ``ev_frame``.
 =====  ========================================================================
@@ -272,13 +272,18 @@ Cycle  Work
 A channel's state is written only in cycle 9, so the slot reads it straight
 from the channel's registers in any cycle, and the next slot's cycle 0 comes
 at least one cycle after that write. Two samples of one channel in
-consecutive slots therefore need no forwarding. In the frame
-states the register that holds C\ :sub:`re` while searching holds minus the
-phase of the channel's next sample, so the CORDIC can be loaded in cycle 0
-without an addition. The history is read at the end of cycle 1 and written
-at the end of cycle 2, never in the same cycle on one word. Each multiplier
-is 12 x 12 bits signed with two register stages. The CORDIC does two steps
-per cycle.
+consecutive slots therefore need no forwarding. The pop of the next slot
+may fall in cycle 9, but it reads only k, which moves in cycle 0. In the
+frame states the register that holds C\ :sub:`re` while searching holds
+minus the phase of the channel's next sample, so the CORDIC can be loaded
+in cycle 0 without an addition. The history is read at the end of cycle 0
+and written at the end of cycle 1, never in the same cycle on one word.
+
+One 12 x 12 bit signed multiplier with two register stages takes the six
+products in cycles 0 to 5, and each pair meets in one adder two cycles
+after its second product is issued. The levels THRESHOLD x P and
+END_THRESHOLD x P are formed by shift and add, one bit of the setting per
+cycle from the top, in cycles 1 to 6. The CORDIC does two steps per cycle.
 
 The latency from a sample at the port to its ``ib`` write is 13 cycles plus
 its wait in the FIFO (at most 71 cycles, section 2.2).
@@ -428,14 +433,14 @@ slack counts wires by fan-out alone, before any repair.
 ==========================  ======  =========  ==========  ====================  ===========
 Build                       Cells   Registers  Area (um2)  Layout estimate       Ideal slack
 ==========================  ======  =========  ==========  ====================  ===========
-Balanced                    11,247  1,694      269,477     met, 0.08 ns spare    -0.41 ns
-Balanced, 271 clock gates   8,523   1,694      250,209     met, 0.11 ns spare    -0.56 ns
+Balanced                    10,763  1,655      262,380     met, 0.04 ns spare    -0.39 ns
+Balanced, 274 clock gates   7,967   1,655      244,033     met, 0.06 ns spare    -0.69 ns
 inferred
-For speed                   13,531  1,694      292,077     period of 5.69 ns     +1.79 ns
+For speed                   12,871  1,655      283,141     period of 5.69 ns     +1.80 ns
 ==========================  ======  =========  ==========  ====================  ===========
 
 The balanced builds spend the spare time on area. Their latest paths are
 the CORDIC's two steps per cycle and the reads of the channel registers into
-the next phase and the power update. The build for speed fits every path in 5.69 ns, led by the read of ``u_hist``,
+the average updates and Theta. The build for speed fits every path in 5.69 ns, led by the read of ``u_hist``,
 so the pipeline itself leaves about 2.8 ns of the period free. Each channel's
 registers take about 360 cells of the balanced build.
