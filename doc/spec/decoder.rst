@@ -196,7 +196,7 @@ cfg_max_iter, cfg_offset and cfg_early_stop are sampled at the first read of eac
 
 cw_iters gives the number of iterations run. ev_cw_limit is set when the last iteration run was not satisfied. With early stop disabled a codeword always runs the limit, and ev_cw_limit then reports its last iteration.
 
-Whether an iteration is satisfied is known only after its last write-back, 3d + 8 cycles after its last read. When early stop is enabled, the limit is not yet reached and every layer so far has held as read with no change, the decoder does not start the next iteration 8 cycles after the last read. It waits until the iteration's last write-back has been issued and issues the next read 3d + 8 cycles after the last read, either for the next iteration or for the next codeword. Otherwise the next iteration starts at once, since it cannot be satisfied.
+Whether an iteration is satisfied is known only after its last write-back, 3d + 8 cycles after its last read. When early stop is enabled, the limit is not yet reached and every layer so far has held as read with no change, the decoder does not start the next iteration 8 cycles after the last read. It waits until the iteration's last write-back has been issued. An iteration that was not satisfied is then followed by the next one, whose first read is issued 3d + 8 cycles after the last read. After a satisfied iteration the next codeword can start one cycle later. Otherwise the next iteration starts at once, since it cannot be satisfied.
 
 6.3 Final syndrome
 ------------------
@@ -259,4 +259,4 @@ SAT, the value written by a saturating write-back in all nine lanes, comes from 
 
 ``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and whether a hard decision changed. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3 and prints the cycle budget.
 
-The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, a dropped marker, early stop on and off, iteration limits 1 and 8, back-pressure on the drain and the flip case above, and prints the back-to-back first-read interval.
+The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. It checks the back-to-back first-read intervals of section 7.5 and, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it.

@@ -26,8 +26,9 @@ class Writer:
         self.markers = 0
         self.flips = 0
 
-    def phase(self, name, max_iter, offset, early_stop, ready_mode, load_gaps, interval=0):
-        self.handle.write(f"P {max_iter} {offset} {int(early_stop)} {ready_mode} {int(load_gaps)} {interval} {name}\n")
+    def phase(self, name, max_iter, offset, early_stop, ready_mode, load_gaps, interval=0, reset_after=0):
+        self.handle.write(f"P {max_iter} {offset} {int(early_stop)} {ready_mode} {int(load_gaps)} {interval} "
+                          f"{reset_after} {name}\n")
         self.settings = (max_iter, offset, early_stop)
 
     def codeword(self, llr, rate, chan, packet_last):
@@ -129,6 +130,16 @@ def main():
     writer.phase("write_back_flip", 8, 1, True, READY_ALWAYS, False)
     result = writer.codeword(found[1], "1/2", 6, True)
     assert any(held and changed for held, changed, _ in result.history)
+
+    # Reset while one codeword drains, one decodes and one loads, then traffic again
+    writer.phase("reset_mid_traffic", 8, 1, False, READY_RANDOM, False, reset_after=3400)
+    for index in range(4):
+        writer.codeword(noisy(generator, "1/2", 3.5), "1/2", index, True)
+
+    writer.phase("after_reset", 8, 1, True, READY_ALWAYS, False)
+    writer.codeword(noisy(generator, "3/4", 3.5), "3/4", 5, True)
+    writer.marker(2, False)
+    writer.codeword(noisy(generator, "1/2", 2.5), "1/2", 6, True)
 
     # Drain held off for long periods
     writer.phase("drain_stalls", 8, 1, True, READY_STALL, False)

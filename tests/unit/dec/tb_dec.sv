@@ -10,7 +10,7 @@ module tb_dec;
   // Clock, reset and device
   // ==========================================================================
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #4.255 clk = ~clk;
 
@@ -88,6 +88,7 @@ module tb_dec;
   int          phase_ready [MAX_PHASES];
   int          phase_gaps [MAX_PHASES];
   int          phase_interval [MAX_PHASES];
+  int          phase_reset [MAX_PHASES];
   string       phase_name [MAX_PHASES];
 
   int          codeword_count;
@@ -106,7 +107,7 @@ module tb_dec;
     int    count;
     string kind;
     string name;
-    int    values [7];
+    int    values [8];
     bit [53:0] beat;
     bit [8:0]  bits;
 
@@ -122,8 +123,8 @@ module tb_dec;
         break;
       end
       if (kind == "P") begin
-        count = $fscanf(handle, "%d %d %d %d %d %d %s", values[0], values[1], values[2], values[3], values[4],
-                        values[5], name);
+        count = $fscanf(handle, "%d %d %d %d %d %d %d %s", values[0], values[1], values[2], values[3], values[4],
+                        values[5], values[6], name);
         if (phase_count > 0) begin
           phase_end[phase_count-1] = codeword_count;
         end
@@ -134,6 +135,7 @@ module tb_dec;
         phase_ready[phase_count]    = values[3];
         phase_gaps[phase_count]     = values[4];
         phase_interval[phase_count] = values[5];
+        phase_reset[phase_count]    = values[6];
         phase_name[phase_count]     = name;
         phase_count++;
       end else if (kind == "D") begin
@@ -241,9 +243,30 @@ module tb_dec;
       end
     end
 
-    // Nothing is accepted in reset
-    if (!rst_n && ld_ready) begin
-      report(1'b0, "ld_ready high in reset");
+    // Nothing is accepted in reset, and no control output is unknown out of it
+    if (!rst_n && ld_ready !== 1'b0) begin
+      report(1'b0, "ld_ready not low in reset");
+    end
+    if (rst_n && $isunknown({ld_ready, dr_valid, ev_cw_done, dec_busy, dec_cycles_max,
+                             dr_valid ? {dr_bits, dr_first, dr_last, dr_chan, dr_pkt_last, dr_drop} : 16'd0,
+                             ev_cw_done ? {ev_cw_limit, ev_cw_fail, cw_iters, cw_chan} : 9'd0})) begin
+      report(1'b0, $sformatf("unknown control output at cycle %0d", cycle));
+    end
+  end
+
+  // ==========================================================================
+  // Reset in mid-traffic
+  // ==========================================================================
+  longint reset_cycle = -1;
+  bit     reset_seen = 1'b0;
+
+  always @(negedge clk) begin
+    if (cycle == reset_cycle) begin
+      rst_n       = 1'b0;
+      reset_seen  = 1'b1;
+      ld_valid    = 1'b0;
+    end else if (cycle == reset_cycle + 12) begin
+      rst_n = 1'b1;
     end
   end
 
@@ -280,7 +303,7 @@ module tb_dec;
     forever begin
       accepted = ld_ready;
       @(negedge clk);
-      if (accepted) begin
+      if (accepted || reset_seen) begin
         break;
       end
     end
@@ -312,6 +335,7 @@ module tb_dec;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "vectors.txt";
     end
+    #1 rst_n = 1'b0;
     read_vectors(path);
     $display("read %0d phases, %0d codewords", phase_count, codeword_count);
 
@@ -328,14 +352,31 @@ module tb_dec;
       @(negedge clk);
       dec_cycles_clear = 1'b0;
 
-      for (int index = phase_first[phase]; index < phase_end[phase]; index++) begin
+      reset_seen  = 1'b0;
+      reset_cycle = (phase_reset[phase] != 0) ? cycle + phase_reset[phase] : -1;
+
+      for (int index = phase_first[phase]; index < phase_end[phase] && !reset_seen; index++) begin
         if (cw_drop[index]) begin
           send_beat('0, 1'b1, 1'b1, 1'b1, index, phase_gaps[phase][0]);
         end else begin
-          for (int beat = 0; beat < 72; beat++) begin
+          for (int beat = 0; beat < 72 && !reset_seen; beat++) begin
             send_beat(cw_beats[index*72 + beat], beat == 0, beat == 71, 1'b0, index, phase_gaps[phase][0]);
           end
         end
+      end
+
+      // A reset discards what the phase had not yet delivered
+      if (phase_reset[phase] != 0) begin
+        while (!reset_seen || !rst_n) begin
+          @(negedge clk);
+        end
+        report(!dec_busy && !dr_valid, $sformatf("phase %s idle after reset", phase_name[phase]));
+        $display("phase %s: reset at cycle %0d with %0d of %0d codewords drained", phase_name[phase],
+                 reset_cycle, drain_index - phase_first[phase], phase_end[phase] - phase_first[phase]);
+        drain_index  = phase_end[phase];
+        drain_beat   = 0;
+        drain_errors = 0;
+        event_index  = phase_end[phase];
       end
 
       wait_idle();
