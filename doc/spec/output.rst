@@ -116,4 +116,4 @@ rst_n empties the input register and the buffer and clears every store, count an
 7. Verification
 ===============
 
-The unit testbench in tests/unit/out drives drain beats written by a generator from the model and compares every beat at the port with the model, bit for bit. The stream mixes channels, both rates, packets of 1 to 17 codewords, dropped codewords (including last codewords and whole packets), random gaps in dr_valid and random or long stretches of m_axis_tready low. The testbench also checks that a valid beat does not change while m_axis_tready is low. tests/unit/out/run.sh writes the vectors into the build folder and runs the testbench. It is run with CHANNELS at its default of 8 only.
+The unit testbench in tests/unit/out drives drain beats written by a generator from the model and compares every beat at the port with the model, bit for bit. The stream mixes channels, both rates, packets of 1 to 17 codewords, dropped codewords (including last codewords and whole packets), random gaps in dr_valid and random or long stretches of m_axis_tready low. The testbench also checks that a valid beat does not change while m_axis_tready is low. tests/unit/out/run.sh writes the vectors into the build folder and runs the testbench. It is run with CHANNELS set to 8 and to 6.

@@ -29,9 +29,10 @@ def codeword(rng, chan, bits, pkt_last, drop):
     return {"chan": chan, "bits": values, "pkt_last": pkt_last, "drop": drop}
 
 
-def fixed_cases(rng):
+def fixed_cases(rng, channels):
     """Packets that exercise the held-back beat and empty packets."""
     stream = []
+    last = channels - 1
 
     # Eight codewords fill whole beats, then the dropped ninth ends the packet
     for index in range(8):
@@ -40,23 +41,23 @@ def fixed_cases(rng):
 
     # A packet of dropped codewords only, interleaved with another channel
     stream.append(codeword(rng, 4, 0, False, True))
-    stream.append(codeword(rng, 6, 486, True, False))
+    stream.append(codeword(rng, last - 1, 486, True, False))
     stream.append(codeword(rng, 4, 0, True, True))
 
     # Single-codeword packets at both rates
     stream.append(codeword(rng, 0, 324, True, False))
-    stream.append(codeword(rng, 7, 486, True, False))
+    stream.append(codeword(rng, last, 486, True, False))
     return stream
 
 
-def random_stream(rng, count):
-    """Codewords of interleaved packets on eight channels."""
+def random_stream(rng, count, channels):
+    """Codewords of interleaved packets on every channel."""
     open_packets = {}
     stream = []
 
     while len(stream) < count or open_packets:
         if len(stream) < count:
-            chan = int(rng.integers(0, 8))
+            chan = int(rng.integers(0, channels))
         else:
             chan = next(iter(open_packets))
 
@@ -91,18 +92,19 @@ def encode_axis(beat):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=str(ROOT / "build" / "regsout" / "out"))
+    parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--codewords", type=int, default=600)
+    parser.add_argument("--channels", type=int, default=8, choices=range(6, 9))
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
-    stream = fixed_cases(rng) + random_stream(rng, args.codewords)
+    stream = fixed_cases(rng, args.channels) + random_stream(rng, args.codewords, args.channels)
 
     drain = [beat for item in stream for beat in out.drain_beats(item)]
     expected = out.pack(stream)
 
-    folder = pathlib.Path(args.out)
+    folder = pathlib.Path(args.out or ROOT / "build" / "regsout" / "out" / f"vectors_{args.channels}")
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "drain.hex").write_text("".join(f"{encode_drain(beat):04x}\n" for beat in drain))
     (folder / "expect.hex").write_text("".join(f"{encode_axis(beat):09x}\n" for beat in expected))

@@ -9,9 +9,12 @@ seed=${1:-1}
 build=build/regsout/out
 mkdir -p $build
 
-python3 tests/unit/out/gen_vectors.py --out $build --seed $seed
+for channels in 8 6; do
+  python3 tests/unit/out/gen_vectors.py --out $build/vectors_$channels --seed $seed --channels $channels
 
-verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
-  -Wno-fatal -Wno-ZERODLY --x-assign unique --x-initial unique \
-  -f tests/unit/out/files.f --top-module tb_out -Mdir $build/obj -o tb_out > $build/build.log
-$build/obj/tb_out +seed=$seed +vectors=$build +verilator+rand+reset+2 +verilator+seed+$seed
+  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-ZERODLY --x-assign unique --x-initial unique \
+    -GCHANNELS=$channels -f tests/unit/out/files.f \
+    --top-module tb_out -Mdir $build/obj_$channels -o tb_out > $build/build_$channels.log
+  $build/obj_$channels/tb_out +seed=$seed +vectors=$build/vectors_$channels +verilator+rand+reset+2 +verilator+seed+$seed
+done

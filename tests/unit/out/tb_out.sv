@@ -3,6 +3,8 @@
 // ============================================================================
 module tb_out;
 
+  parameter int CHANNELS = 8;
+
   localparam realtime CLK_PERIOD = 8.51ns;
   localparam int      DEPTH      = 1 << 17;
 
@@ -20,7 +22,7 @@ module tb_out;
   int          drain_count;
   int          expect_count;
   int unsigned seed = 1;
-  string       folder = "build/regsout/out";
+  string       folder = "build/regsout/out/vectors_8";
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -50,7 +52,7 @@ module tb_out;
   logic [2:0]  m_axis_tuser;
   logic        m_axis_tlast;
 
-  jiuhua_out dut (.*);
+  jiuhua_out #(.CHANNELS(CHANNELS)) dut (.*);
 
   // ==========================================================================
   // Checking
