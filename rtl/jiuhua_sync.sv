@@ -404,7 +404,7 @@ module jiuhua_sync
     .z_out  (cordic_z)
   );
 
-  // Phase of the sample after this one; a frame starts from zero
+  // Phase of the sample after this one. A frame starts from zero.
   assign phase_step = 21'($signed(ctx_theta[21:6]));
 
   always_ff @(posedge clk) begin

@@ -185,8 +185,8 @@ module tb_sync;
   // ==========================================================================
   longint arrival [MAX_SAMPLES];
 
-  // burst: eight in eight cycles every 88; even: one every 11; random: any
-  // pattern that keeps eight or fewer in every 88 cycles
+  // Arrival cycles: eight in eight cycles every 88 (burst), one every 11
+  // (even), or a random pattern with at most eight in any 88 cycles
   task automatic plan_arrivals();
     for (int n = 0; n < sample_count; n++) begin
       if (pattern == "burst") begin
