@@ -95,12 +95,12 @@ Every output of the port is driven directly by a flop, and m_axis_tready reaches
 
 A packet carries the information bits of the N_cw codewords of one frame of one channel (CH_CFG field CW_PER_PKT), in order and without gaps: the first information bit of a codeword follows the last one of the previous codeword of the same packet. Bit 0 of m_axis_tdata is the earliest bit of a beat. The last beat of a packet has m_axis_tlast high, and its bits beyond the end of the packet are zero. m_axis_tuser gives the channel of every beat. The table below gives the packet lengths of a full packet.
 
-=========  ================  =======================================
-Rate       Bits per codeword Beats for N_cw codewords
-=========  ================  =======================================
-1/2        324               ceil(324 N_cw / 32)
-3/4        486               ceil(486 N_cw / 32)
-=========  ================  =======================================
+=========  ==================  =======================================
+Rate       Bits per codeword   Beats for N_cw codewords
+=========  ==================  =======================================
+1/2        324                 ceil(324 N_cw / 32)
+3/4        486                 ceil(486 N_cw / 32)
+=========  ==================  =======================================
 
 Codewords of different channels are decoded in the order in which they complete, so beats of different channels can interleave. A beat holds bits of one channel only. Between the beats of one codeword of a channel, no beat of another channel is sent; a beat of another channel can come between two codewords of the same packet. The MAC separates packets by m_axis_tuser.
 

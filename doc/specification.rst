@@ -57,18 +57,18 @@ Every clock crossing is inside the register unit: a request and acknowledge pair
 
 The units are listed below in data-flow order with their instance names. The cell figures are the plan's estimates. The synthesized figures are recorded in the run table.
 
-=========  =============  ============================================================================  ==========
-Instance   Unit           Function                                                                      Est. cells
-=========  =============  ============================================================================  ==========
-u_sync     Synchronizer   Sample FIFO, STF detection, LTF timing, CFO estimate and correction by one    4,500
+=========  =============  =============================================================================  ==========
+Instance   Unit           Function                                                                       Est. cells
+=========  =============  =============================================================================  ==========
+u_sync     Synchronizer   Sample FIFO, STF detection, LTF timing, CFO estimate and correction by one     4,500
                           pipelined CORDIC, cyclic prefix removal
-u_fft      FFT            128-point in-place radix-2 DIF in passes of 2, 2 and 3 stages                 5,500
-u_eq       Equalizer      Channel estimate per tone, pilot phase tracking, max-log LLRs up to 16-QAM    5,000
-u_deint    Deinterleaver  Codeword store as a block pool, load of completed codewords to the decoder    1,500
-u_dec      Decoder        Layered offset min-sum, nine posteriors per cycle, at most eight iterations   11,500
-u_out      Output         Packing of information bits into AXI4-Stream packets                         500
-u_regs     Registers      APB3 bridge, register file in the clk domain, interrupt                      2,500
-=========  =============  ============================================================================  ==========
+u_fft      FFT            128-point in-place radix-2 DIF in passes of 2, 2 and 3 stages                  5,500
+u_eq       Equalizer      Channel estimate per tone, pilot phase tracking, max-log LLRs up to 16-QAM     5,000
+u_deint    Deinterleaver  Codeword store as a block pool, load of completed codewords to the decoder     1,500
+u_dec      Decoder        Layered offset min-sum, nine posteriors per cycle, at most eight iterations    11,500
+u_out      Output         Packing of information bits into AXI4-Stream packets                           500
+u_regs     Registers      APB3 bridge, register file in the clk domain, interrupt                        2,500
+=========  =============  =============================================================================  ==========
 
 The sizing parameter CHANNELS is 8. Every memory keeps its size whatever its value.
 

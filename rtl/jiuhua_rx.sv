@@ -292,7 +292,7 @@ module jiuhua_rx
     .dec_cycles_clear (dec_cycles_clear)
   );
 
-  jiuhua_out u_out (
+  jiuhua_out #(.CHANNELS(CHANNELS)) u_out (
     .clk           (clk_out),
     .rst_n         (clk_rst_n),
     .dr_valid      (dr_valid),

@@ -72,9 +72,9 @@ The bits of one data tone, b0 first, are mapped with the Gray mapping of IEEE St
 ==========  ==================================================  ================
 Modulation  Mapping                                             Normalization
 ==========  ==================================================  ================
-BPSK        b0 gives I (0: +1, 1: -1), Q = 0                   1
-QPSK        b0 gives I, b1 gives Q (0: +1, 1: -1)              1 / sqrt(2)
-16-QAM      b0 b1 give I, b2 b3 give Q (00: -3, 01: -1,        1 / sqrt(10)
+BPSK        b0 gives I (0: +1, 1: -1), Q = 0                    1
+QPSK        b0 gives I, b1 gives Q (0: +1, 1: -1)               1 / sqrt(2)
+16-QAM      b0 b1 give I, b2 b3 give Q (00: -3, 01: -1,         1 / sqrt(10)
             11: +1, 10: +3)
 ==========  ==================================================  ================
 
