@@ -259,4 +259,4 @@ SAT, the value written by a saturating write-back in all nine lanes, comes from 
 
 ``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and whether a hard decision changed. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3 and prints the cycle budget.
 
-The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. It checks the back-to-back first-read intervals of section 7.5 and, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it.
+The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. It checks the back-to-back first-read intervals of section 7.5 and, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it, also on a copy of the RTL with the B1 level against the model at 48.

@@ -20,8 +20,9 @@ READY_STALL = 2
 
 
 class Writer:
-    def __init__(self, path):
+    def __init__(self, path, sat_level):
         self.handle = open(path, "w")
+        self.sat_level = sat_level
         self.codewords = 0
         self.markers = 0
         self.flips = 0
@@ -33,7 +34,8 @@ class Writer:
 
     def codeword(self, llr, rate, chan, packet_last):
         max_iter, offset, early_stop = self.settings
-        result = decoder.decode(llr, rate, max_iter=max_iter, offset=offset, early_stop=early_stop)
+        result = decoder.decode(llr, rate, max_iter=max_iter, offset=offset, early_stop=early_stop,
+                                sat_level=self.sat_level)
         self.handle.write(f"C {RATE_CODE[rate]} {chan} {int(packet_last)} {result.iterations} "
                           f"{int(result.limit)} {int(result.fail)}\n")
         for beat in range(72):
@@ -69,10 +71,11 @@ def main():
     parser = argparse.ArgumentParser(description="decoder unit-bench vectors")
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--sat-level", type=int, default=decoder.SAT_LEVEL_A0)
     arguments = parser.parse_args()
 
     generator = np.random.default_rng(arguments.seed)
-    writer = Writer(arguments.output)
+    writer = Writer(arguments.output, arguments.sat_level)
 
     # Both rates, early stop, several SNRs
     writer.phase("rate_half", 8, 1, True, READY_ALWAYS, False)

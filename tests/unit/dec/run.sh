@@ -3,6 +3,8 @@
 # run.sh : build and run the decoder unit bench
 # ============================================================================
 # Usage: run.sh [seed]
+# RTL_DIR selects another copy of rtl/, and SAT_LEVEL the model's saturation level
+# (48 for revision B1).
 # When FOUR_STATE_SIM holds a four-state simulator command that takes -f, --top
 # and plusargs, the bench also runs there.
 set -euo pipefail
@@ -11,13 +13,15 @@ here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 build="$root/build/dec/unit"
 seed="${1:-1}"
+rtl="${RTL_DIR:-$root/rtl}"
+sat_level="${SAT_LEVEL:-63}"
 sram="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
 mkdir -p "$build"
 
 # Stimulus and expected results
 python3 "$root/model/schedule.py" --check > "$build/schedule.log"
-python3 "$here/gen_vectors.py" "$build/vectors.txt" --seed "$seed"
+python3 "$here/gen_vectors.py" "$build/vectors.txt" --seed "$seed" --sat-level "$sat_level"
 
 cat > "$build/files.f" <<FILES
 +define+FUNCTIONAL
@@ -25,16 +29,16 @@ $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 $here/tie_cells.sv
-$root/rtl/tie_const.sv
-$root/rtl/sram_2p_256x32.sv
-$root/rtl/sram_2p_512x32.sv
-$root/rtl/jiuhua_dec_schedule.sv
-$root/rtl/jiuhua_dec_rotator.sv
-$root/rtl/jiuhua_dec_delay.sv
-$root/rtl/jiuhua_dec_cnu.sv
-$root/rtl/jiuhua_dec_update.sv
-$root/rtl/jiuhua_dec_syndrome.sv
-$root/rtl/jiuhua_dec.sv
+$rtl/tie_const.sv
+$rtl/sram_2p_256x32.sv
+$rtl/sram_2p_512x32.sv
+$rtl/jiuhua_dec_schedule.sv
+$rtl/jiuhua_dec_rotator.sv
+$rtl/jiuhua_dec_delay.sv
+$rtl/jiuhua_dec_cnu.sv
+$rtl/jiuhua_dec_update.sv
+$rtl/jiuhua_dec_syndrome.sv
+$rtl/jiuhua_dec.sv
 $here/tb_dec.sv
 FILES
 
