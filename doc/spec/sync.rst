@@ -364,6 +364,13 @@ noise, the windows are misplaced and the frame yields wrong data for its
 full length. Channels at or above ``CHANNELS`` have no state and their
 samples never enter the FIFO.
 
+With END_THRESHOLD at or above THRESHOLD, a sample that fails the pass test
+also fails the hold test, so a plateau ends at its first failing sample. A
+THRESHOLD of 0 passes every primed sample with enough power, and an
+END_THRESHOLD of 0 holds every such sample, so that no frame is found while
+the power stays up. PLATEAU = 0 confirms a run after a single passing
+sample.
+
 8. Performance
 --------------
 
@@ -395,8 +402,10 @@ The unit testbench (``tests/unit/sync``) drives samples that its generator
 builds with the model's frame builder at a 25 dB SNR, and compares every
 window with the model bit for bit, together with ``sym_kind``, ``sym_last``,
 ``sym_cfg``, the order of ``ev_frame`` and the channel's status at each
-frame. After every reset or change of ``cfg_ch_enable``, which it applies with the
-unit idle, it compares ``sync_status`` with the model. It also checks that
+frame. After every reset or change of ``cfg_ch_enable`` that it applies with the
+unit idle, it compares ``sync_status`` with the model. An enable change in
+mid-traffic is made just before the filter sees a given sample, which the
+model then treats as the first sample under the new setting. It also checks that
 the gap between windows is at least 2,400 cycles,
 that no sample overflows under the port rule, and that 20 samples in 20
 cycles into an idle unit give exactly 10 overflow events (the FIFO fills
@@ -415,6 +424,9 @@ reset   8         even     As main, with ``rst_n`` asserted in mid-frame after
                            cycle after its release
 enable  8         random   As main, with channel 2 disabled inside its first
                            frame and enabled again before its second
+toggle  8         burst,   As enable, with the changes made in mid-traffic,
+                  random   and channel 6 disabled and enabled again inside
+                           its LTF window
 six     6         burst    ``CHANNELS`` = 6 with samples of channels 6 and 7,
                            non-default advance, end lag and plateau
 ======  ========  =======  =====================================================

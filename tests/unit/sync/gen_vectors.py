@@ -77,8 +77,19 @@ def case_enable(rng):
     return streams, settings, enable, cfg, [(4800, enable & ~(1 << 2)), (17600, enable)]
 
 
+def case_toggle(rng):
+    """Enable changes in mid-traffic: channel 2 as in the enable case, and
+    channel 6 off and on again inside its first window."""
+    streams, settings, enable, cfg, _ = case_main(rng, second_frame=2)
+    events = [(4803, ("now", enable & ~(1 << 2))),
+              (8 * 1350 + 6, ("now", enable & ~(1 << 2) & ~(1 << 6))),
+              (8 * 1420 + 1, ("now", enable & ~(1 << 2))),
+              (17605, ("now", enable))]
+    return streams, settings, enable, cfg, events
+
+
 CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
-         "enable": (case_enable, 8)}
+         "enable": (case_enable, 8), "toggle": (case_toggle, 8)}
 
 
 # ============================================================================
@@ -100,8 +111,10 @@ def write_case(name, directory, seed):
     samples = sync.interleave(equalize(rng, streams))
     trace = []
     statuses = []
+    model_events = [(number, action[1] if isinstance(action, tuple) else action)
+                    for number, action in events]
     symbols = sync.run_sync(samples, cfg, settings, enable, channels=channels, trace=trace,
-                            events=events, status_log=statuses)
+                            events=model_events, status_log=statuses)
     frames = [entry for entry in trace if entry[0] == "frame"]
 
     os.makedirs(directory, exist_ok=True)
@@ -119,8 +132,15 @@ def write_case(name, directory, seed):
         for _, _, chan, _, status in frames:
             out.write(f"{(chan << 16) | status:05x}\n")
     with open(os.path.join(directory, "events.hex"), "w") as out:
+        # Kind 1 is a reset and kind 2 an enable change, both with the unit
+        # idle; kind 3 is an enable change in mid-traffic
         for number, action in events:
-            kind, mask = (1, 0) if action == "reset" else (2, action)
+            if action == "reset":
+                kind, mask = 1, 0
+            elif isinstance(action, tuple):
+                kind, mask = 3, action[1]
+            else:
+                kind, mask = 2, action
             out.write(f"{(number << 12) | (kind << 8) | mask:08x}\n")
     with open(os.path.join(directory, "status.hex"), "w") as out:
         for status in statuses:

@@ -209,13 +209,30 @@ module tb_sync;
     end
   endtask
 
+  // An enable change in mid-traffic is made at the falling edge after its
+  // sample is captured, which is before that sample is filtered.
+  task automatic take_change(inout int next, input int n);
+    if (next < event_count && events[next][11:8] == 4'd3 && events[next][31:12] == n) begin
+      cfg_ch_enable = events[next][7:0];
+      for (int c = 0; c < 8; c++) begin
+        if (!cfg_ch_enable[c]) begin
+          written[c] = '0;
+          last_window_end[c] = -1;
+        end
+      end
+      next++;
+    end
+  endtask
+
   // A sample is held for one cycle. With now set, the first one is driven
   // at once, without waiting for the next falling edge.
-  task automatic drive(input int first, input int last, input longint offset, input bit now);
+  task automatic drive(input int first, input int last, input longint offset, input bit now,
+                       inout int next);
     longint start = cycle;
     for (int n = first; n < last; n++) begin
       if (!(now && n == first)) begin
         @(negedge clk);
+        take_change(next, n - 1);
       end
       while (cycle - start < arrival[n] - offset) begin
         smp_valid = 1'b0;
@@ -225,6 +242,7 @@ module tb_sync;
       {smp_chan, smp_q, smp_i} = samples[n];
     end
     @(negedge clk);
+    take_change(next, last - 1);
     smp_valid = 1'b0;
   endtask
 
@@ -242,14 +260,20 @@ module tb_sync;
     idle(4);
     rst_n = 1'b1;
 
-    // Each event is taken with the unit idle. After a reset the next sample
-    // comes in the first cycle after the release.
+    // Resets and enable changes of kinds 1 and 2 are taken with the unit
+    // idle. After a reset the next sample comes in the first cycle after the
+    // release. Changes of kind 3 are made in mid-traffic by drive.
     begin
       int first = 0;
+      int next = 0;
       bit now = 0;
       for (int e = 0; e < event_count; e++) begin
         automatic int number = events[e][31:12];
-        drive(first, number, first == 0 ? 0 : arrival[first], now);
+        if (events[e][11:8] == 4'd3) begin
+          continue;
+        end
+        drive(first, number, first == 0 ? 0 : arrival[first], now, next);
+        next = e + 1;
         idle(300);
         now = 0;
         if (events[e][11:8] == 4'd1) begin
@@ -278,7 +302,7 @@ module tb_sync;
         end
         first = number;
       end
-      drive(first, sample_count, first == 0 ? 0 : arrival[first], now);
+      drive(first, sample_count, first == 0 ? 0 : arrival[first], now, next);
     end
     idle(400);
 
@@ -303,7 +327,10 @@ module tb_sync;
         arrival[n] = n;
         samples[n][26:24] = 3'd0;
       end
-      drive(0, 20, 0, 0);
+      begin
+        int none = event_count;
+        drive(0, 20, 0, 0, none);
+      end
       idle(300);
     end
     if (overflows != expected_overflows) begin
