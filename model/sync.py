@@ -293,36 +293,38 @@ def ltf_tones():
     return training_signs(104).astype(complex)
 
 
-def build_frame(rng, data_symbols, modulation=1):
-    """Time-domain frame at unit data-field RMS, with random data."""
+LEVELS = {0: [1.0], 1: [1 / math.sqrt(2)],
+          2: [-3 / math.sqrt(10), -1 / math.sqrt(10), 1 / math.sqrt(10), 3 / math.sqrt(10)]}
+
+
+def build_frame(rng, data_symbols, modulation=1, sent=None):
+    """Time-domain frame at unit data-field RMS, with random data. The data
+    tones of each symbol are appended to sent if it is given."""
     signs = training_signs(130)
     stf_values = math.sqrt(2) * (1 + 1j) * signs[104:130] / 2
     stf = np.tile(_symbol(STF_TONES, stf_values)[:32], 20)
     lts = _symbol(ACTIVE_TONES, ltf_tones())
     parts = [stf, lts[64:], lts, lts]
-    levels = {0: [1.0], 1: [1 / math.sqrt(2)], 2: [-3 / math.sqrt(10), -1 / math.sqrt(10),
-                                                   1 / math.sqrt(10), 3 / math.sqrt(10)]}
     for _ in range(data_symbols):
-        values = np.ones(128, dtype=complex)
-        chosen = rng.choice(levels[modulation], size=(2, 96))
+        chosen = rng.choice(LEVELS[modulation], size=(2, 96))
         if modulation == 0:
             chosen[1] = 0
-        tones = np.zeros(104, dtype=complex)
         data = chosen[0] + 1j * chosen[1]
-        tones_k = dict(zip(DATA_TONES, data))
-        values = np.array([tones_k.get(k, 1.0) for k in ACTIVE_TONES])
-        body = _symbol(ACTIVE_TONES, values)
+        if sent is not None:
+            sent.append(data)
+        tones = dict(zip(DATA_TONES, data))
+        body = _symbol(ACTIVE_TONES, np.array([tones.get(k, 1.0) for k in ACTIVE_TONES]))
         parts += [body[96:], body]
-    frame = np.concatenate(parts)
-    return frame / math.sqrt(104)
+    return np.concatenate(parts) / math.sqrt(104)
 
 
-def channel_stream(rng, length, starts, data_symbols, rms, cfo_hz, snr_db, modulation=1):
+def channel_stream(rng, length, starts, data_symbols, rms, cfo_hz, snr_db, modulation=1,
+                   sent=None):
     """Quantized 12-bit samples of one channel holding frames at the given starts."""
     period = 88 / 117.5e6
     signal = np.zeros(length, dtype=complex)
     for start in starts:
-        frame = build_frame(rng, data_symbols, modulation)
+        frame = build_frame(rng, data_symbols, modulation, sent)
         end = min(length, start + len(frame))
         signal[start:end] += frame[:end - start]
     signal *= rms
@@ -370,20 +372,28 @@ def _check_cordic(rng):
         assert abs(rx - ex) < 2048 and abs(ry - ey) < 2048
 
 
+def _decide(values, modulation):
+    levels = np.array(LEVELS[modulation])
+    real = levels[np.argmin(np.abs(values.real[:, None] - levels[None, :]), axis=1)]
+    if modulation == 0:
+        return real.astype(complex)
+    imag = levels[np.argmin(np.abs(values.imag[:, None] - levels[None, :]), axis=1)]
+    return real + 1j * imag
+
+
 def _check_frames(rng):
     cfos = [15e3, -15e3, 7.3e3, -2.1e3, 0.0, 11e3, -9e3, 3e3]
-    rms = [64, 512, 128, 256, 100, 300, 64, 200]
+    rms = [64, 400, 128, 256, 100, 300, 64, 200]
     frame_cfg = [(1 << 3) | 1, (2 << 3) | 2, (1 << 3) | 0, (1 << 3) | 2,
                  (3 << 3) | 2, (1 << 3) | 1, (1 << 3) | 1, (0 << 3) | 1]
     sym = [symbol_count(c) for c in frame_cfg]
     streams = []
-    starts = []
+    sent = [[] for _ in range(CHANNELS)]
     for chan in range(CHANNELS):
         start = 200 + 37 * chan
-        starts.append(start)
         length = start + 960 + 160 * sym[chan] + 300
         streams.append(channel_stream(rng, length, [start], sym[chan], rms[chan], cfos[chan],
-                                      30, modulation=frame_cfg[chan] & 3))
+                                      30, modulation=frame_cfg[chan] & 3, sent=sent[chan]))
     longest = max(len(s) for s in streams)
     for chan in range(CHANNELS):
         tail = channel_stream(rng, longest - len(streams[chan]), [], 0, rms[chan], 0, 30)
@@ -401,13 +411,25 @@ def _check_frames(rng):
         event = [t for t in trace if t[2] == chan][0]
         estimate = event[3] / 2 ** 22 / (32 * 88 / 117.5e6)
         assert abs(estimate - cfos[chan]) < 300, (chan, estimate)
+
         # The LTF window must show the long training tones with the advance's slope
         window = np.array([complex(*v) for v in mine[0]["samples"]])
-        tones = np.fft.fft(window)[ACTIVE_TONES % 128] / lts
-        slope = np.angle(tones[1:] / tones[:-1])
+        channel = np.fft.fft(window)[ACTIVE_TONES % 128] / lts
+        slope = np.angle(channel[1:] / channel[:-1])
         slope = slope[np.abs(np.diff(ACTIVE_TONES)) == 1]
         offset = -np.median(slope) * 128 / (2 * math.pi)
         assert abs(offset - cfg["advance"]) < 1.5, (chan, offset)
+
+        # Every data tone must be recovered with the LTF estimate and the
+        # pilots' common phase
+        estimate_by_tone = dict(zip(ACTIVE_TONES, channel))
+        for number, symbol in enumerate(mine[1:]):
+            spectrum = np.fft.fft(np.array([complex(*v) for v in symbol["samples"]]))
+            equalized = {k: spectrum[k % 128] / estimate_by_tone[k] for k in ACTIVE_TONES}
+            common = np.angle(sum(equalized[k] for k in PILOT_TONES))
+            data = np.array([equalized[k] for k in DATA_TONES]) * np.exp(-1j * common)
+            decided = _decide(data, frame_cfg[chan] & 3)
+            assert np.allclose(decided, sent[chan][number]), (chan, number)
 
 
 if __name__ == "__main__":

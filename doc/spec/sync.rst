@@ -375,9 +375,13 @@ sample.
 --------------
 
 The reference model's self-test runs eight channels with CFOs between -15 and
-+15 kHz, data-field RMS levels between 64 and 512 and a 30 dB SNR at the
++15 kHz, data-field RMS levels between 64 and 400 and a 30 dB SNR at the
 reset settings. Every frame is found, the CFO error is below 300 Hz, and the
-LTF window shows the programmed advance within 1.5 samples.
+LTF window shows the programmed advance within 1.5 samples. Every data tone
+of every symbol is recovered exactly from the windows with the LTF window as
+channel estimate and the pilots' common phase. The level stays below 512
+because a 16-QAM field at that level has peaks beyond full scale, which the
+12-bit input clips.
 
 The model was also run on 40 single frames per SNR at the reset settings,
 with random CFO and level. The results are given in the table below. The lag
