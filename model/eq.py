@@ -14,11 +14,11 @@ PILOT_TONES = [-49, -35, -21, -7, 7, 21, 35, 49]
 DATA_TONES = [k for k in ACTIVE_TONES if k not in PILOT_TONES]
 BITS_PER_TONE = {0: 1, 1: 2, 2: 4, 3: 4}
 
-EQ_CFG_RESET = 0x0003_068E
-VALUE_LIMIT = 2047
+EQ_CFG_RESET = 0x0002_048A
+VALUE_LIMIT = 511
 LLR_LIMIT = 31
 CORDIC_STEPS = 12
-UNROTATED = (2048, 0)
+UNROTATED = (512, 0)
 THRESHOLD_FACTOR = 133
 
 # Bit position c in the group of bits b0 to b3 of tone t (even t, odd t)
@@ -54,7 +54,7 @@ def exponents(total):
     """Shifts (e_H, e_Y) of the estimates and the bins from the LTF sum."""
     leading = total.bit_length() - 1 if total > 0 else 0
     half = (total >> (leading - 1)) & 1 if leading > 0 else 0
-    e_sum = max(-16, min(14, 2 * leading + half - 30))
+    e_sum = max(-16, min(14, 2 * leading + half - 26))
     return e_sum >> 1, e_sum - (e_sum >> 1)
 
 
@@ -79,11 +79,12 @@ def scale_fields(cfg_eq, modulation):
 
 def cordic(c, mantissa):
     """Rotation vector w from the pilot sum c (section 5.3)."""
-    start = (4 + mantissa) << 10
-    if c[0] >= 0:
-        x, y, u = c[0], c[1], start
+    start = (4 + mantissa) << 8
+    x, y = c[0] >> 6, c[1] >> 6
+    if x >= 0:
+        u = start
     else:
-        x, y, u = -c[0], -c[1], -start
+        x, y, u = -x, -y, -start
     v = 0
     for i in range(CORDIC_STEPS):
         if y >= 0:
@@ -95,8 +96,8 @@ def cordic(c, mantissa):
 
 def tone_product(y, h, w):
     """z = rotate(y, w) conj(h) and G = |h|^2 on normalized values."""
-    yr_i = (y[0] * w[0] - y[1] * w[1] + 1024) >> 11
-    yr_q = (y[0] * w[1] + y[1] * w[0] + 1024) >> 11
+    yr_i = (y[0] * w[0] - y[1] * w[1] + 256) >> 9
+    yr_q = (y[0] * w[1] + y[1] * w[0] + 256) >> 9
     z = (yr_i * h[0] + yr_q * h[1], yr_q * h[0] - yr_i * h[1])
     return z, h[0] * h[0] + h[1] * h[1]
 
@@ -195,8 +196,8 @@ def _received_bins(fft, tones, channel, phase, level, snr_db, generator):
     return fft.fft_symbol(samples)
 
 
-# Shift 8 for every modulation, so that only deeply faded tones round to 0
-DECISION_CFG = 8 | 8 << 7 | 8 << 14
+# Shift 4 for every modulation, so that only deeply faded tones round to 0
+DECISION_CFG = 4 | 4 << 7 | 4 << 14
 
 
 def _self_test():
@@ -214,12 +215,12 @@ def _self_test():
     print("column-group positions match the interleaver")
 
     w = cordic((1 << 20, 0), 0)
-    assert abs(w[0] - 1686) <= 2 and abs(w[1]) <= 2, w
+    assert abs(w[0] - 422) <= 1 and abs(w[1]) <= 1, w
     w = cordic((0, 1 << 20), 0)
-    assert abs(w[0]) <= 2 and abs(w[1] + 1686) <= 2, w
+    assert abs(w[0]) <= 1 and abs(w[1] + 422) <= 1, w
     w = cordic((-(1 << 22), -(1 << 22)), 3)
-    assert abs(w[0] + 2087) <= 3 and abs(w[1] - 2087) <= 3, w
-    print("CORDIC gives 1.6468 (4 + m) 2^8 at the negated angle of c")
+    assert abs(w[0] + 522) <= 2 and abs(w[1] - 522) <= 2, w
+    print("CORDIC gives 1.6468 (4 + m) 2^6 at the negated angle of c")
 
     generator = np.random.default_rng(11)
     for modulation, bits in ((0, 1), (1, 2), (2, 4)):

@@ -41,6 +41,7 @@ module jiuhua_deint
   typedef enum logic [2:0] {
     W_IDLE,
     W_SETUP,
+    W_PLAN,
     W_ALIGN,
     W_WRITE,
     W_SEGEND,
@@ -112,6 +113,7 @@ module jiuhua_deint
   logic [5:0]                 word;
   logic [5:0]                 first_word;
   logic [5:0]                 last_word;
+  logic [11:0]                seg_start;
   logic [5:0]                 first_bit;
   logic [5:0]                 end_bit;
   logic [5:0]                 funnel_shift;
@@ -135,7 +137,7 @@ module jiuhua_deint
   assign room      = CODEWORD_LLRS - chan_fill[chan];
   assign length    = (10'(left) < room) ? left : 6'(room);
   assign start_bit = 12'(chan_fill[chan]) * 12'd6;
-  assign stop_bit  = (12'(chan_fill[chan]) + 12'(length)) * 12'd6 - 12'd1;
+  assign stop_bit  = seg_start + 12'(seg_len) * 12'd6 - 12'd1;
   assign group_bit = 9'(position) * 9'd6;
   assign writable  = chan_open[chan] && chan_index[chan] < total && !chan_discard[chan];
 
@@ -235,7 +237,7 @@ module jiuhua_deint
     .entry_chan     (head_chan),
     .entry_head     (head_block),
     .entry_take     (pop),
-    .port_free      (!write_word),
+    .port_free      (wstate != W_WRITE),
     .read_issue     (read_issue),
     .read_addr      (read_addr),
     .read_valid     (read_pending[2]),
@@ -366,6 +368,7 @@ module jiuhua_deint
       seg_len       <= '0;
       seg_write     <= 1'b0;
       seg_dropped   <= 1'b0;
+      seg_start     <= '0;
       word          <= '0;
       first_word    <= '0;
       last_word     <= '0;
@@ -418,16 +421,21 @@ module jiuhua_deint
           seg_len          <= length;
           seg_write        <= writable;
           seg_dropped      <= 1'b0;
-          word             <= start_bit[11:6];
-          first_word       <= start_bit[11:6];
-          last_word        <= stop_bit[11:6];
-          first_bit        <= start_bit[5:0];
-          end_bit          <= stop_bit[5:0];
-          funnel_shift     <= start_bit[5:0] - group_bit[5:0];
-          aligned_at       <= group_bit[8:6] + 3'(group_bit[5:0] > start_bit[5:0]);
-          if (!writable) begin
+          seg_start        <= start_bit;
+          wstate           <= W_PLAN;
+        end
+
+        W_PLAN: begin
+          word         <= seg_start[11:6];
+          first_word   <= seg_start[11:6];
+          last_word    <= stop_bit[11:6];
+          first_bit    <= seg_start[5:0];
+          end_bit      <= stop_bit[5:0];
+          funnel_shift <= seg_start[5:0] - group_bit[5:0];
+          aligned_at   <= group_bit[8:6] + 3'(group_bit[5:0] > seg_start[5:0]);
+          if (!seg_write) begin
             wstate <= W_SEGEND;
-          end else if (shifted == group_bit[8:6] + 3'(group_bit[5:0] > start_bit[5:0])) begin
+          end else if (shifted == group_bit[8:6] + 3'(group_bit[5:0] > seg_start[5:0])) begin
             wstate <= W_WRITE;
           end else begin
             wstate <= W_ALIGN;
@@ -541,7 +549,7 @@ module jiuhua_deint
       assert (!allocate || free_map[first_free]);
       assert (group_writes <= 4'(GROUP_WORDS));
       assert (symbol_writes <= 6'(SYMBOL_WORDS));
-      assert (!(wstate == W_SETUP) || shifted <= group_bit[8:6] + 3'(group_bit[5:0] > start_bit[5:0]));
+      assert (!(wstate == W_PLAN) || shifted <= group_bit[8:6] + 3'(group_bit[5:0] > seg_start[5:0]));
     end
   end
 

@@ -85,7 +85,7 @@ module jiuhua_deint_load (
 
   assign kept_count = emit ? bit_count - 8'd54 : bit_count;
   assign kept       = emit ? (bits >> 54) : bits;
-  assign take       = loading && fifo_count != 2'd0 && kept_count <= 8'd64;
+  assign take       = loading && fifo_count != 2'd0 && bit_count <= 8'd64;
   assign word_bits  = (taken == LAST_WORD) ? 8'd48 : 8'd64;
   assign inserted   = kept | (128'(fifo[0]) << kept_count);
 

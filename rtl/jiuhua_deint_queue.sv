@@ -47,14 +47,30 @@ module jiuhua_deint_queue #(
     return (ptr == 5'(DEPTH - 1)) ? 5'd0 : ptr + 5'd1;
   endfunction
 
+  // Appends are registered first, which keeps the writer's channel muxes
+  // off the entry write path
+  logic   pushed;
+  entry_t incoming;
   logic   merge;
   logic   append;
   logic   chan_ok;
   entry_t head;
 
-  assign chan_ok = int'(push_chan) < CHANNELS;
-  assign merge   = push && push_drop && chan_ok && marker_open[push_chan] && !(pop && marker_ptr[push_chan] == read_ptr);
-  assign append  = push && !merge;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed <= 1'b0;
+    end else begin
+      pushed <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    incoming <= '{drop: push_drop, pkt_last: push_pkt_last, rate: push_rate, chan: push_chan, head: push_head};
+  end
+
+  assign chan_ok = int'(incoming.chan) < CHANNELS;
+  assign merge   = pushed && incoming.drop && chan_ok && marker_open[incoming.chan] && !(pop && marker_ptr[incoming.chan] == read_ptr);
+  assign append  = pushed && !merge;
 
   assign head          = entries[read_ptr];
   assign head_valid    = count != 5'd0;
@@ -66,10 +82,10 @@ module jiuhua_deint_queue #(
 
   always_ff @(posedge clk) begin
     if (append) begin
-      entries[write_ptr] <= '{drop: push_drop, pkt_last: push_pkt_last, rate: push_rate, chan: push_chan, head: push_head};
+      entries[write_ptr] <= incoming;
     end
-    if (merge && push_pkt_last) begin
-      entries[marker_ptr[push_chan]].pkt_last <= 1'b1;
+    if (merge && incoming.pkt_last) begin
+      entries[marker_ptr[incoming.chan]].pkt_last <= 1'b1;
     end
   end
 
@@ -98,8 +114,8 @@ module jiuhua_deint_queue #(
         end
       end
       if (append && chan_ok) begin
-        marker_open[push_chan] <= push_drop;
-        marker_ptr[push_chan]  <= write_ptr;
+        marker_open[incoming.chan] <= incoming.drop;
+        marker_ptr[incoming.chan]  <= write_ptr;
       end
     end
   end

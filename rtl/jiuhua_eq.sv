@@ -31,7 +31,7 @@ module jiuhua_eq
 );
 
   // Bit a is set where the long training value of active tone a is -1
-  localparam logic [103:0] LTF_NEGATIVE = 104'h5f_542d_e72b_306d_7464_4093_4f70;
+  localparam logic [127:0] LTF_NEGATIVE = 128'h5f_542d_e72b_306d_7464_4093_4f70;
 
   localparam logic [8:0] STAGING_BASE = 9'd416;
   localparam int         ACCESSES     = 156;
@@ -162,7 +162,6 @@ module jiuhua_eq
   logic        mem_ren;
   logic        mem_wen;
   logic [8:0]  mem_addr;
-  logic [63:0] mem_wdata;
   logic [63:0] mem_rdata;
   logic [63:0] read_word;
   logic [63:0] est_hold;
@@ -173,7 +172,7 @@ module jiuhua_eq
     .ren   (mem_ren),
     .wen   (mem_wen),
     .addr  (mem_addr),
-    .wdata (mem_wdata),
+    .wdata (est_word),
     .mask  ({64{1'b1}}),
     .rdata (mem_rdata)
   );
@@ -192,11 +191,9 @@ module jiuhua_eq
     read_word <= mem_rdata;
 
     if (st_we) begin
-      mem_addr  <= STAGING_BASE + 9'(st_addr);
-      mem_wdata <= st_data;
+      mem_addr <= STAGING_BASE + 9'(st_addr);
     end else if (write_estimate) begin
-      mem_addr  <= est_base + 9'(word) - 9'd1;
-      mem_wdata <= est_word;
+      mem_addr <= est_base + 9'(word) - 9'd1;
     end else if (read_estimate) begin
       mem_addr <= est_base + 9'(word);
     end else if (read_staging) begin
@@ -262,11 +259,15 @@ module jiuhua_eq
   assign estimate     = captured.high ? est_hold[63:32] : est_hold[31:0];
   assign ltf_estimate = captured.negative ? {negate(bin[31:16]), negate(bin[15:0])} : bin;
 
+  // The LTF estimate word also holds the FFT's staging writes, which never
+  // fall in an LTF symbol
   always_ff @(posedge clk) begin
     if (captured.estimate) begin
       est_hold <= read_word;
     end
-    if (captured.staging && captured.ltf) begin
+    if (st_we) begin
+      est_word <= st_data;
+    end else if (captured.staging && captured.ltf) begin
       if (captured.high) begin
         est_word[63:32] <= ltf_estimate;
       end else begin
@@ -280,6 +281,9 @@ module jiuhua_eq
   // ==========================================================================
   logic [4:0]        leading;
   logic              below;
+  logic [31:0]       sum_bits;
+
+  assign sum_bits = 32'(ltf_sum);
   logic signed [6:0] level;
   logic signed [6:0] level_limited;
   logic signed [3:0] new_shift_h;
@@ -292,8 +296,8 @@ module jiuhua_eq
         leading = 5'(b);
       end
     end
-    below = (leading == 5'd0) ? 1'b0 : ltf_sum[leading - 5'd1];
-    level = signed'(7'({leading, 1'b0})) + signed'(7'(below)) - 7'sd30;
+    below = (leading == 5'd0) ? 1'b0 : sum_bits[leading - 5'd1];
+    level = signed'(7'({leading, 1'b0})) + signed'(7'(below)) - 7'sd26;
 
     if (level > 7'sd14) begin
       level_limited = 7'sd14;
@@ -435,15 +439,17 @@ module jiuhua_eq
 
   logic                   z_valid;
   logic [TAG_WIDTH-1:0]   z_tag;
-  logic signed [25:0]     z_i;
-  logic signed [25:0]     z_q;
+  logic signed [20:0]     z_i;
+  logic signed [20:0]     z_q;
   logic                   llr_valid;
   logic [TAG_WIDTH-1:0]   llr_tag;
   logic [23:0]            llr;
-  logic signed [26:0]     pilot_sum_i;
-  logic signed [26:0]     pilot_sum_q;
-  logic signed [12:0]     rot_i;
-  logic signed [12:0]     rot_q;
+  logic signed [22:0]     pilot_sum_i;
+  logic signed [22:0]     pilot_sum_q;
+  logic signed [10:0]     rot_i;
+  logic signed [10:0]     rot_q;
+  logic signed [11:0]     rot_sum;
+  logic signed [11:0]     rot_diff;
 
   jiuhua_eq_tone #(.TAG_WIDTH(TAG_WIDTH)) u_tone (
     .clk        (clk),
@@ -451,7 +457,8 @@ module jiuhua_eq
     .shift_h    (shift_h),
     .shift_y    (shift_y),
     .rot_i      (rot_i),
-    .rot_q      (rot_q),
+    .rot_sum    (rot_sum),
+    .rot_diff   (rot_diff),
     .mantissa   (mantissa),
     .modulation (frame_cfg[1:0]),
     .llr_shift  (llr_shift),
@@ -482,8 +489,8 @@ module jiuhua_eq
         pilot_sum_i <= '0;
         pilot_sum_q <= '0;
       end else if (accumulate) begin
-        pilot_sum_i <= pilot_sum_i + 27'(z_i);
-        pilot_sum_q <= pilot_sum_q + 27'(z_q);
+        pilot_sum_i <= pilot_sum_i + 23'(z_i);
+        pilot_sum_q <= pilot_sum_q + 23'(z_q);
       end
     end
   end
@@ -496,7 +503,9 @@ module jiuhua_eq
     .sum_q    (pilot_sum_q),
     .mantissa (mantissa),
     .rot_i    (rot_i),
-    .rot_q    (rot_q)
+    .rot_q    (rot_q),
+    .rot_sum  (rot_sum),
+    .rot_diff (rot_diff)
   );
 
   // ==========================================================================

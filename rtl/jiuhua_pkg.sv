@@ -24,6 +24,6 @@ package jiuhua_pkg;
 
   // Register reset values
   localparam logic [31:0] SYNC_CFG_RESET = 32'h0490_661E;
-  localparam logic [31:0] EQ_CFG_RESET   = 32'h0003_068E;
+  localparam logic [31:0] EQ_CFG_RESET   = 32'h0002_048A;
 
 endpackage

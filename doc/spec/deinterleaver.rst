@@ -82,7 +82,7 @@ The writer takes a group in the cycle after grp_valid. The group's 12 N_bpsc LLR
 
 The channel's fill count advances by the segment's length in every case. When it reaches 648, the codeword is complete: if it was not discarded it is appended to the completed queue with its first block, channel, rate and pkt_last, where pkt_last is 1 for codeword N_cw - 1 of the frame. The channel then starts its next codeword with an empty chain.
 
-Between the two segments of a group the writer spends one cycle. A 16-QAM group thus takes at most 6 word cycles, or 8 when it is split, well within the 18 cycles between groups. A symbol writes at most 48 words (about 44 at 16-QAM, 26 at QPSK and 14 at BPSK).
+Each segment starts with two cycles of set-up and ends with one of bookkeeping, so a group takes at most 15 cycles, within the 18 cycles between groups. A symbol writes at most 48 words (about 44 at 16-QAM, 26 at QPSK and 14 at BPSK).
 
 4.2 Frames
 ----------
@@ -100,7 +100,7 @@ The completed queue holds 24 entries of 13 bits: first block, channel, rate, pkt
 5.2 Load engine
 ---------------
 
-When the engine is idle and the queue is not empty, it takes the head entry. A drop marker becomes one beat with ld_drop, ld_first and ld_last high, ld_data zero and the marker's ld_chan, ld_rate and ld_pkt_last. A codeword becomes 72 beats. The engine reads stream words 0 to 60 along the chain in the cycles that the writer leaves free, as long as fewer than three of its reads are in flight or waiting in its three-word buffer. A word leaves the buffer for a 128-bit register when the register holds at most 64 bits after this cycle's beat, and a beat is emitted whenever the register holds 54 bits and the output flop is free or being taken. The engine follows the chain through the next table as it reaches the end of a block, and frees each block in the cycle in which it issues the read of the block's last word (the single word of block 15 after word 60).
+When the engine is idle and the queue is not empty, it takes the head entry. A drop marker becomes one beat with ld_drop, ld_first and ld_last high, ld_data zero and the marker's ld_chan, ld_rate and ld_pkt_last. A codeword becomes 72 beats. The engine reads stream words 0 to 60 along the chain in the cycles in which the writer is not in its word-write state, as long as fewer than three of its reads are in flight or waiting in its three-word buffer. A word leaves the buffer for a 128-bit register when the register holds at most 64 bits, and a beat is emitted whenever the register holds 54 bits and the output flop is free or being taken. The engine follows the chain through the next table as it reaches the end of a block, and frees each block in the cycle in which it issues the read of the block's last word (the single word of block 15 after word 60).
 
 The loads use every port cycle the writer leaves, at least 10 of every 18 cycles while a 16-QAM symbol is written and all of them otherwise. With the decoder idle a codeword loads in 72 to about 115 cycles. The decoder takes beats only in its idle write-back cycles while it decodes, and the load then takes about 270 cycles at rate 1/2.
 

@@ -70,7 +70,7 @@ The FFT unit writes the staging area only while st_free is high, and the equaliz
 
 The channel estimate of active tone k is H = s(a) Y, where Y is the received bin, a = 0 to 103 counts the active tones in increasing k and s(a) is the long training value of the air interface. The negation saturates, so -(-32768) gives 32767. H is written to the channel's estimate words as listed in section 3.1.
 
-The unit also forms the channel's two shifts, which scale every later symbol of the channel to a common level. With S the sum of abs(H_I) + abs(H_Q) over the 104 tones, L the position of the leading one of S and h the bit below it (L = h = 0 when S is 0 or 1), the level index is n = 2L + h - 30, limited to the range -16 to 14. The estimate shift is e_H = floor(n / 2) and the bin shift e_Y = n - e_H, both from -8 to 7. Both reset to 0.
+The unit also forms the channel's two shifts, which scale every later symbol of the channel to a common level. With S the sum of abs(H_I) + abs(H_Q) over the 104 tones, L the position of the leading one of S and h the bit below it (L = h = 0 when S is 0 or 1), the level index is n = 2L + h - 26, limited to the range -16 to 14. The estimate shift is e_H = floor(n / 2) and the bin shift e_Y = n - e_H, both from -8 to 7. Both reset to 0.
 
 The 52 estimate words are processed in increasing w. Word w costs a read of the staging word of its first tone, a read of that of its second tone and, one word later, the write of the estimate word. The accesses of an LTF symbol are given in the table below, in cycles after the st_done pulse.
 
@@ -90,40 +90,40 @@ The last write is in cycle 159, st_free rises in cycle 160 and frm_start pulses 
 5.1 Normalization
 -----------------
 
-Every bin Y and estimate H of the symbol is first brought to 12 bits with the channel's shifts. For a value x and a shift e, shift(x, e) = floor((x + 2^(e-1)) / 2^e) when e > 0 and x 2^(-e) otherwise, and sat12 limits the result to the range -2047 to 2047. Each component gives Yn = sat12(shift(Y, e_Y)) and Hn = sat12(shift(H, e_H)).
+Every bin Y and estimate H of the symbol is first brought to 10 bits with the channel's shifts. For a value x and a shift e, shift(x, e) = floor((x + 2^(e-1)) / 2^e) when e > 0 and x 2^(-e) otherwise, and sat10 limits the result to the range -511 to 511. Each component gives Yn = sat10(shift(Y, e_Y)) and Hn = sat10(shift(H, e_H)).
 
-The estimate shift places the mean of abs(Hn_I) + abs(Hn_Q) between 315 and 630, so that a tone 15 dB above the mean still fits in 12 bits. The extra half step of e_Y keeps the scale of z within a factor of 2.25 for any signal level. For the levels of the air interface, which give bins of about 40 to 330, both shifts lie between -3 and 0.
+The estimate shift places the mean of abs(Hn_I) + abs(Hn_Q) between 79 and 158, so that a tone 15 dB above the mean still fits in 10 bits, and the quantization noise stays more than 40 dB below a tone of mean power. The extra half step of e_Y keeps the scale of z within a factor of 2.25 for any signal level. For the levels of the air interface, which give bins of about 40 to 330, both shifts lie between -1 and 2.
 
 5.2 Tone arithmetic
 -------------------
 
 Each tone passes the steps below, with a rotation vector w = w_I + j w_Q. Products and sums are exact, and floor is the only rounding.
 
-* Yr_I = floor((Yn_I w_I - Yn_Q w_Q + 1024) / 2048) and Yr_Q = floor((Yn_I w_Q + Yn_Q w_I + 1024) / 2048)
+* Yr_I = floor((Yn_I w_I - Yn_Q w_Q + 256) / 512) and Yr_Q = floor((Yn_I w_Q + Yn_Q w_I + 256) / 512)
 * z_I = Yr_I Hn_I + Yr_Q Hn_Q and z_Q = Yr_Q Hn_I - Yr_I Hn_Q
 * G = Hn_I^2 + Hn_Q^2 and T = floor(G (4 + m) 133 / 2^(10 + e_Y - e_H))
 
-Here m is the mantissa of the modulation's scale (section 6). The factor 133 / 1024 stands for 2 / sqrt(10) times the CORDIC gain divided by 8, and the extra halving when e_Y = e_H + 1 matches the scale of z. The ranges that follow from sat12 and from the bound on w (abs(w) below 2,952) are given in the table below.
+Here m is the mantissa of the modulation's scale (section 6). The factor 133 / 1024 stands for 2 / sqrt(10) times the CORDIC gain divided by 8, and the extra halving when e_Y = e_H + 1 matches the scale of z. The ranges that follow from sat10 and from the bound on w (abs(w) below 740) are given in the table below.
 
 =====  ===============  ===========
 Value  Magnitude below  Bits
 =====  ===============  ===========
-Yr     4,173            14, signed
-z      2^24             25, signed
-G      2^23             24
-T      2^23             23
+Yr     1,046            12, signed
+z      2^20             21, signed
+G      2^19             19
+T      2^19             19
 =====  ===============  ===========
 
 5.3 Common phase error
 ----------------------
 
-The pilots are processed first, with w = 2048 (no rotation), and c = sum of z over the eight pilots, each pilot carrying +1. The rotation vector for the data tones comes from c by a 12-step CORDIC that turns c onto the real axis and applies the same steps to a start vector of length (4 + m) 2^10:
+The pilots are processed first, with w = 512 (no rotation), and c = sum of z over the eight pilots, each pilot carrying +1. The rotation vector for the data tones comes from c by a 12-step CORDIC that turns c onto the real axis and applies the same steps to a start vector of length (4 + m) 2^8:
 
-#. If c_I >= 0, set x = c_I, y = c_Q and u = (4 + m) 2^10. Otherwise set x = -c_I, y = -c_Q and u = -(4 + m) 2^10. Set v = 0.
+#. Set x = floor(c_I / 64) and y = floor(c_Q / 64). If x >= 0, set u = (4 + m) 2^8. Otherwise negate x and y and set u = -(4 + m) 2^8. Set v = 0.
 #. For i = 0 to 11: if y >= 0, x' = x + (y >> i), y' = y - (x >> i), u' = u + (v >> i) and v' = v - (u >> i). Otherwise x' = x - (y >> i), y' = y + (x >> i), u' = u - (v >> i) and v' = v + (u >> i). Here >> is an arithmetic shift right.
 #. w_I = floor((u + 2) / 4) and w_Q = floor((v + 2) / 4).
 
-w is then about 1.6468 (4 + m) 2^8 times exp(-j phi), where phi is the angle of c, so it removes the common phase and applies the gain (4 + m) / 4 with the fixed CORDIC gain. The x and y registers are 29 bits wide and u and v 15 bits. If c is zero, w turns every tone by about -99.9 degrees, and the symbol's LLRs carry no information.
+w is then about 1.6468 (4 + m) 2^6 times exp(-j phi), where phi is the angle of c, so it removes the common phase and applies the gain (4 + m) / 4 with the fixed CORDIC gain. The x and y registers are 18 bits wide and u and v 13 bits. If both parts of c lie between 0 and 63, w turns every tone by about -99.9 degrees, and the symbol's LLRs carry no information.
 
 5.4 Demapping
 -------------
@@ -180,16 +180,16 @@ cfg_eq (register EQ_CFG) holds a shift k and a mantissa m for each modulation, a
 =======  ============  ===========  ===============================
 Bits     Field         Reset value  Use
 =======  ============  ===========  ===============================
-4:0      BPSK_SHIFT    14           k for BPSK
+4:0      BPSK_SHIFT    10           k for BPSK
 6:5      BPSK_MANT     0            m for BPSK
-11:7     QPSK_SHIFT    13           k for QPSK
+11:7     QPSK_SHIFT    9            k for QPSK
 13:12    QPSK_MANT     0            m for QPSK
-18:14    QAM16_SHIFT   12           k for 16-QAM and code 3
+18:14    QAM16_SHIFT   8            k for 16-QAM and code 3
 20:19    QAM16_MANT    0            m for 16-QAM and code 3
 31:21    (none)        0            Ignored
 =======  ============  ===========  ===============================
 
-The reset value is 0x0003_068E. After normalization a noiseless tone of mean channel power and amplitude 1 gives z_I of about Z = 2^16.4 (4 + m) / 4, within a factor of 1.5 either way. An LLR step then stands for about half a nat, as the decoder expects, when 2^k is near Z / (8 A SNR), with A = 1, 1/sqrt(2) and 1/sqrt(10) for the three modulations and SNR the tone signal-to-noise ratio at the operating point. The reset values follow from SNRs of -0.5, 2.5 and 8.5 dB. Each unit of k halves the LLRs and each unit of m raises them by about 2 dB.
+The reset value is 0x0002_048A. After normalization a noiseless tone of mean channel power and amplitude 1 gives z_I of about Z = 2^12.4 (4 + m) / 4, within a factor of 1.5 either way. An LLR step then stands for about half a nat, as the decoder expects, when 2^k is near Z / (8 A SNR), with A = 1, 1/sqrt(2) and 1/sqrt(10) for the three modulations and SNR the tone signal-to-noise ratio at the operating point. The reset values follow from SNRs of -0.5, 2.5 and 8.5 dB. Each unit of k halves the LLRs and each unit of m raises them by about 2 dB.
 
 7. Reset and corner cases
 =========================
@@ -201,8 +201,8 @@ Case                                       Behaviour
 =========================================  ====================================================
 Data symbol of a channel without an LTF    Uses the channel's old estimates and shifts
 st_done while a symbol is processed        Not allowed (assertion), the pulse is ignored
-Pilot sum c equal to zero                  w as in section 5.3, LLRs without information
-Bins beyond the 12-bit range after shift   Saturated by sat12
+Pilot sum c below 64 in both parts         w as in section 5.3, LLRs without information
+Bins beyond the 10-bit range after shift   Saturated by sat10
 Second LTF symbol of a channel             Replaces the estimates and the shifts
 =========================================  ====================================================
 

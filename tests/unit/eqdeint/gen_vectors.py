@@ -19,9 +19,9 @@ import eq  # noqa: E402
 import fft  # noqa: E402
 import transmitter  # noqa: E402
 
-# Scale fields with every mantissa in use: BPSK k 13 m 1, QPSK k 12 m 2,
-# 16-QAM k 11 m 3
-CFG_EQ = (13 | 1 << 5) | (12 | 2 << 5) << 7 | (11 | 3 << 5) << 14
+# Scale fields with every mantissa in use: BPSK k 9 m 1, QPSK k 8 m 2,
+# 16-QAM k 7 m 3
+CFG_EQ = (9 | 1 << 5) | (8 | 2 << 5) << 7 | (7 | 3 << 5) << 14
 
 # Frames: (channel, modulation, rate, codewords in cfg, data symbols sent,
 # st_last on the last one sent, level, SNR in dB); a short count leaves the

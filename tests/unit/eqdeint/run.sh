@@ -15,5 +15,5 @@ python3 gen_vectors.py $build $seed
 verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
   -Wno-fatal --x-assign unique --x-initial unique \
   -f files.f $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  --top-module tb_eqdeint -Mdir $build/obj -o tb_eqdeint > $build/build.log 2>&1
+  --top-module tb_eqdeint -Mdir $build/obj -o tb_eqdeint > $build/build.log 2>&1 || { tail -20 $build/build.log; exit 1; }
 $build/obj/tb_eqdeint +seed=$seed +vectors=$build +ready=${READY:-75} +verilator+rand+reset+2 +verilator+seed+$seed
