@@ -214,4 +214,4 @@ The RTL asserts that st_done never arrives while a symbol is processed, that no 
 9. Model and testbench
 ======================
 
-``model/eq.py`` is the bit-accurate model of sections 4 and 5 (class ``EqualizerModel``, methods ``ltf`` and ``data``). Its self-test runs noisy frames of every modulation through a multipath channel with a common phase error and checks that the hard decisions of the LLRs match the coded bits. The unit testbench in ``tests/unit/eqdeint`` compares every group of LLRs with the model.
+``model/eq.py`` is the bit-accurate model of sections 4 and 5 (class ``EqualizerModel``, methods ``ltf`` and ``data``). Its self-test checks the group positions against the interleaver and the CORDIC gain, and runs symbols of every modulation at three signal levels through a multipath channel with a common phase error, where no LLR may have the wrong sign. The unit testbench in ``tests/unit/eqdeint`` compares every group of LLRs with the model and checks the st_free, grp_valid and frm_start cycles of sections 4 and 5.6.

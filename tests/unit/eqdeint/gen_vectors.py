@@ -4,7 +4,8 @@
 """Writes into OUT_DIR the staging words of a sequence of symbols on several
 channels, the column groups that model/eq.py expects for every data symbol
 and the load beats that model/deint.py expects, as hex files for the
-testbench. Usage: gen_vectors.py OUT_DIR [SEED]
+testbench. Usage: gen_vectors.py OUT_DIR [SEED] [stall]; the stall set runs
+eight 16-QAM channels side by side for the bench's drop run.
 """
 
 import os
@@ -37,6 +38,11 @@ FRAMES = [
     (0, 0, 1, 2, None, True, 600.0, 12.0),
     (2, 1, 1, 2, None, True, 900.0, 20.0),
 ]
+
+# Eight 16-QAM rate 1/2 channels of five codewords, then a second frame on
+# half of them
+STALL_FRAMES = [(c, 2, 0, 5, None, True, 1265.0, 25.0) for c in range(8)] + \
+               [(c, 2, 0, 2, None, True, 1265.0, 25.0) for c in range(0, 8, 2)]
 
 
 def symbol_bins(tones, channel, phase, level, snr_db, generator):
@@ -97,7 +103,8 @@ def main():
     generator = np.random.default_rng(int(sys.argv[2]) if len(sys.argv) > 2 else 1)
     os.makedirs(out, exist_ok=True)
 
-    symbols = interleave([frame_symbols(frame, generator) for frame in FRAMES])
+    frames = STALL_FRAMES if len(sys.argv) > 3 and sys.argv[3] == "stall" else FRAMES
+    symbols = interleave([frame_symbols(frame, generator) for frame in frames])
     equalizer = eq.EqualizerModel(cfg_eq=CFG_EQ)
     assembler = deint.DeintModel()
 

@@ -17,3 +17,11 @@ verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
   -f files.f $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   --top-module tb_eqdeint -Mdir $build/obj -o tb_eqdeint > $build/build.log 2>&1 || { tail -20 $build/build.log; exit 1; }
 $build/obj/tb_eqdeint +seed=$seed +vectors=$build +ready=${READY:-75} +verilator+rand+reset+2 +verilator+seed+$seed
+
+# Drop run: eight 16-QAM channels with ld_ready held low for the first
+# 20,000 cycles
+stall=$build/stall
+mkdir -p $stall
+python3 gen_vectors.py $stall $seed stall
+$build/obj/tb_eqdeint +seed=$seed +vectors=$stall +stall=20000 +verilator+rand+reset+2 +verilator+seed+$seed | tee $stall/run.log
+python3 check_stall.py $stall "$(sed -n 's/^DROPS //p' $stall/run.log)"

@@ -108,6 +108,8 @@ module tb_eqdeint;
   int           ltf_count;
   int           seed;
   int           ready_percent;
+  int           stall;
+  int           received;
   string        path;
 
   initial begin
@@ -119,6 +121,15 @@ module tb_eqdeint;
     end
     if (!$value$plusargs("ready=%d", ready_percent)) begin
       ready_percent = 75;
+    end
+
+    // With a stall, ld_ready stays low for so many cycles and the beats are
+    // written out for the drop checker instead of compared here
+    if (!$value$plusargs("stall=%d", stall)) begin
+      stall = 0;
+    end
+    if (stall != 0) begin
+      received = $fopen({path, "/received.hex"}, "w");
     end
     $readmemh({path, "/info.hex"}, info);
     $readmemh({path, "/words.hex"}, words);
@@ -240,19 +251,24 @@ module tb_eqdeint;
   int load_cycles_max = 0;
 
   always @(posedge clk) begin
-    ld_ready <= ($urandom % 100) < ready_percent;
+    ld_ready <= cycle >= stall && ($urandom % 100) < ready_percent;
   end
 
   assign got = {ld_drop, ld_pkt_last, ld_rate, ld_chan, ld_first, ld_last, 1'b0, ld_data};
 
   always @(posedge clk) begin
-    if (rst_n && ld_valid && ld_ready) begin
+    if (rst_n && ld_valid && ld_ready && stall != 0) begin
+      $fdisplay(received, "%h", got);
+    end
+    if (rst_n && ld_valid && ld_ready && stall == 0) begin
       if (beats_seen < beat_count) begin
         check(got == beats[beats_seen][62:0],
               $sformatf("beat %0d is %h, expected %h", beats_seen, got, beats[beats_seen][62:0]));
       end else begin
         check(1'b0, "beat beyond the expected ones");
       end
+    end
+    if (rst_n && ld_valid && ld_ready) begin
       beats_seen++;
       if (ld_first) begin
         first_beat_cycle = cycle;
@@ -272,14 +288,19 @@ module tb_eqdeint;
   initial begin
     void'($urandom(seed));
     wait (symbols_sent == symbol_count && symbol_count > 0);
-    while ((beats_seen < beat_count || groups_seen < group_count) && cycle < TIMEOUT) begin
+    while (((beats_seen < beat_count && stall == 0) || groups_seen < group_count || cycle < stall) && cycle < TIMEOUT) begin
       @(posedge clk);
     end
-    repeat (400) @(posedge clk);
+    repeat (stall != 0 ? 20000 : 400) @(posedge clk);
     check(groups_seen == group_count, $sformatf("%0d of %0d groups", groups_seen, group_count));
-    check(beats_seen == beat_count, $sformatf("%0d of %0d beats", beats_seen, beat_count));
     check(frames_seen == ltf_count, $sformatf("%0d frame starts for %0d LTF symbols", frames_seen, ltf_count));
-    check(drops_seen == marker_count, $sformatf("%0d drop events for %0d markers", drops_seen, marker_count));
+    if (stall == 0) begin
+      check(beats_seen == beat_count, $sformatf("%0d of %0d beats", beats_seen, beat_count));
+      check(drops_seen == marker_count, $sformatf("%0d drop events for %0d markers", drops_seen, marker_count));
+    end else begin
+      $fclose(received);
+      $display("DROPS %0d", drops_seen);
+    end
     $display("%0d symbols, %0d groups, %0d beats, %0d markers in %0d cycles", symbol_count, groups_seen,
              beats_seen, marker_count, cycle);
     $display("longest codeword load %0d cycles at ld_ready %0d%%", load_cycles_max, ready_percent);
