@@ -131,7 +131,7 @@ The decoder uses exactly this arithmetic, in every lane and every layer. The ord
 5.1 Read order
 --------------
 
-Layers are decoded in the order of the base matrix, 0 to 11 at rate 1/2 and 0 to 5 at rate 3/4. Within a layer the circulants are read in the order given by ``model/schedule.py``. Each layer's columns are sorted by their membership in the following layers, the next layer first and wrapping into the next iteration, so that a layer reads first the columns it shares with the next layer, in the next layer's order. The three thirds of a circulant are read in consecutive cycles, third 0 first. The script writes ``rtl/jiuhua_dec_schedule.sv``, a ROM of 88 entries per rate giving block column, shift, row weight and a last-in-layer flag for each circulant.
+Layers are decoded in the order of the base matrix, 0 to 11 at rate 1/2 and 0 to 5 at rate 3/4. Within a layer the circulants are read in the order given by ``model/schedule.py``. Each layer's columns are sorted by their membership in the following layers, the next layer first and wrapping into the next iteration, so that a layer reads first the columns it shares with the next layer, in the next layer's order. The three thirds of a circulant are read in consecutive cycles, third 0 first. The script writes ``rtl/jiuhua_dec_schedule.sv``, a ROM of 88 entries per rate giving, for each circulant, the first posterior word of its block column (three times the column), its shift, the row weight of its layer and a last-in-layer flag.
 
 5.2 Pipeline
 ------------
@@ -196,12 +196,12 @@ cfg_max_iter, cfg_offset and cfg_early_stop are sampled at the first read of eac
 
 cw_iters gives the number of iterations run. ev_cw_limit is set when the last iteration run was not satisfied. With early stop disabled a codeword always runs the limit, and ev_cw_limit then reports its last iteration.
 
-Whether an iteration is satisfied is known only after its last write-back, 3d + 8 cycles after its last read. When early stop is enabled, the limit is not yet reached and every layer so far has held as read with no change, the decoder does not start the next iteration 8 cycles after the last read. It waits until the iteration's last write-back has been issued. An iteration that was not satisfied is then followed by the next one, whose first read is issued 3d + 8 cycles after the last read. After a satisfied iteration the next codeword can start one cycle later. Otherwise the next iteration starts at once, since it cannot be satisfied.
+Whether an iteration is satisfied is known only once its last write-back is issued, 3d + 7 cycles after its last read. When early stop is enabled, the limit is not yet reached and every layer so far has held as read with no change, the decoder does not start the next iteration 8 cycles after the last read. It waits until the iteration's last write-back has been issued. An iteration that was not satisfied is then followed by the next one, whose first read is issued 3d + 8 cycles after the last read. After a satisfied iteration the next codeword can start one cycle later. In every other case the next iteration starts 8 cycles after the last read, since the iteration cannot be satisfied or early stop is disabled.
 
 6.3 Final syndrome
 ------------------
 
-A codeword with ev_cw_limit set gets the syndrome of its final hard decisions before it drains. The final-syndrome unit reads the codeword's 216 posterior words in read order, three words per circulant (264 reads), gathers the 27 hard decisions of the circulant, rotates them to check-row order by its shift with one 27-bit rotator and accumulates the parity of each row of the layer. ev_cw_fail is set when any layer ends with a nonzero row parity. The reads use the read port's free cycles.
+A codeword with ev_cw_limit set gets the syndrome of its final hard decisions before it drains. The final-syndrome unit reads the codeword's 72 posterior words in read order, three per circulant (264 reads), gathers the 27 hard decisions of the circulant, rotates them to check-row order by its shift with one 27-bit rotator and accumulates the parity of each row of the layer. ev_cw_fail is set when any layer ends with a nonzero row parity. The reads use the read port's free cycles.
 
 7. Load, drain and order
 ========================
@@ -259,4 +259,4 @@ SAT, the value written by a saturating write-back in all nine lanes, comes from 
 
 ``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and whether a hard decision changed. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3 and prints the cycle budget.
 
-The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. It checks the back-to-back first-read intervals of section 7.5 and, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it, also on a copy of the RTL with the B1 level against the model at 48.
+The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. It checks the back-to-back first-read intervals of section 7.5 and, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it. Given another RTL folder and the model level 48, it checks a B1 copy of the RTL.
