@@ -98,7 +98,7 @@ Value               Bits   Range             Saturation
 Input LLR           6      -31 to 31         By the deinterleaver
 Posterior P         7      -63 to 63         At write-back, to plus or minus SAT
 Q value             7      -63 to 63         Q = P - R_old, limited to plus or minus 63
-Magnitude |Q|       6      0 to 63           None
+Magnitude of Q      6      0 to 63           None
 Check message R     6      -23 to 23         Magnitude limited to 23
 Offset              2      0 to 3            None
 SAT                 6      63 in A0          From the tie constant u_sat_level
