@@ -314,7 +314,6 @@ module jiuhua_eq
   // Sequencer
   // ==========================================================================
   logic cordic_start;
-  logic accumulate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -476,19 +475,17 @@ module jiuhua_eq
     .llr        (llr)
   );
 
-  assign accumulate = z_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_sum_i  <= '0;
       pilot_sum_q  <= '0;
       cordic_start <= 1'b0;
     end else begin
-      cordic_start <= accumulate && z_tag[3];
+      cordic_start <= z_valid && z_tag[3];
       if (state == IDLE && st_done) begin
         pilot_sum_i <= '0;
         pilot_sum_q <= '0;
-      end else if (accumulate) begin
+      end else if (z_valid) begin
         pilot_sum_i <= pilot_sum_i + 23'(z_i);
         pilot_sum_q <= pilot_sum_q + 23'(z_q);
       end
@@ -555,7 +552,20 @@ module jiuhua_eq
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // The last tone of a data symbol leaves the pipeline ten cycles after
+  // its read
   logic [7:0] access_count;
+  logic [3:0] draining;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining <= '0;
+    end else if (state == DATA && word == 6'd47 && phase == 2'd2) begin
+      draining <= 4'd10;
+    end else if (draining != 4'd0) begin
+      draining <= draining - 4'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -569,7 +579,7 @@ module jiuhua_eq
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!st_done || state == IDLE);
+      assert (!st_done || (state == IDLE && draining == 4'd0));
       assert (!st_we || st_free);
       assert (!(st_we && (read_estimate || read_staging || write_estimate)));
       assert (!(state == IDLE && (read_estimate || read_staging || write_estimate)));

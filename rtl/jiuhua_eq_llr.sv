@@ -1,5 +1,5 @@
 // ============================================================================
-// jiuhua_eq_llr.sv : value value to saturated 6-bit LLR
+// jiuhua_eq_llr.sv : soft value to saturated 6-bit LLR
 // ============================================================================
 module jiuhua_eq_llr (
   input  logic signed [21:0] value,
