@@ -160,7 +160,7 @@ The read and write-back sequencers and the final-syndrome unit each hold the ROM
 5.3 Hazards and bypass
 ----------------------
 
-The next layer's first read is issued 8 cycles after the previous layer's last read, in the same cycle as that layer's first write-back. Because of the read order, every word that the next layer reads is then either already written or written in the cycle of its read. In the second case the read data is replaced by the write data through the bypass. The schedule script checks this for both rates and for codewords of mixed rates back to back, and an assertion in the RTL checks that no posterior word is read while its write-back is pending, other than through the bypass.
+The next layer's first read is issued 8 cycles after the previous layer's last read, in the same cycle as that layer's first write-back. Because of the read order, every word that the next layer reads is then either already written or written in the cycle of its read. In the second case the read data is replaced by the write data through the bypass, because the macros do not resolve a read and a write of one address in the same cycle, and the read data of that access is never used. The schedule script checks this for both rates and for codewords of mixed rates back to back, and an assertion in the RTL checks that no posterior word is read while its write-back is pending, other than through the bypass.
 
 Layers follow one another without any other wait, except where the next layer has a lower row weight than the previous one by more than two, which only happens between codewords. The next first read is then issued max(8, 3 (d_prev - d_next) + 1) cycles after the last read, so that two write-backs never share the write port. After a rate 3/4 codeword (last layer d = 15) a rate 1/2 codeword (first layer d = 7) therefore waits 17 extra cycles. An assertion checks that at most one write-back is in progress.
 
