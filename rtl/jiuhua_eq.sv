@@ -35,7 +35,8 @@ module jiuhua_eq
 
   localparam logic [8:0] STAGING_BASE = 9'd416;
   localparam int         ACCESSES     = 156;
-  localparam int         WAIT_CYCLES  = 16;
+  localparam int         WAIT_CYCLES  = 18;
+  localparam int         TONE_LATENCY = 15;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -88,6 +89,33 @@ module jiuhua_eq
     endcase
   endfunction
 
+  // Staging address, upper-half flag and LTF sign of the first (half 0) and
+  // second (half 1) tone of every estimate word, indexed by {word, half}
+  function automatic logic [2047:0] tone_table();
+    logic [2047:0]     entries;
+    logic signed [7:0] tone;
+    int                word;
+    int                half;
+    int                active;
+    int                staging;
+    entries = '0;
+    for (int index = 0; index < 104; index++) begin
+      word = index / 2;
+      half = index % 2;
+      if (word >= 48) begin
+        tone = pilot_tone(3'((word - 48) * 2 + half));
+      end else begin
+        tone = data_tone(7'(word / 6 + 16 * (word % 6) + 8 * half));
+      end
+      active  = (tone < 0) ? int'(tone) + 52 : int'(tone) + 51;
+      staging = (tone < 0) ? (int'(tone) + 106) / 2 : int'(tone) / 2;
+      entries[16*index +: 16] = {5'd0, LTF_NEGATIVE[active], tone[0], STAGING_BASE + 9'(staging)};
+    end
+    return entries;
+  endfunction
+
+  localparam logic [2047:0] TONE_TABLE = tone_table();
+
   function automatic logic [15:0] negate(input logic [15:0] value);
     return (value == 16'h8000) ? 16'h7FFF : 16'(-value);
   endfunction
@@ -112,7 +140,9 @@ module jiuhua_eq
   logic signed [3:0]          shift_h;
   logic signed [3:0]          shift_y;
   logic [4:0]                 llr_shift;
+  logic signed [22:0]         llr_half;
   logic [1:0]                 mantissa;
+  logic                       pilot_clear;
 
   logic signed [3:0]          chan_shift_h [CHANNELS];
   logic signed [3:0]          chan_shift_y [CHANNELS];
@@ -127,29 +157,14 @@ module jiuhua_eq
   // Access of this cycle
   // ==========================================================================
   logic              tone_half;
-  logic signed [7:0] tone;
-  logic [6:0]        active_index;
-  logic [5:0]        staging_word;
+  logic [15:0]       tone_entry;
   logic              read_estimate;
   logic              read_staging;
   logic              write_estimate;
 
   always_comb begin
-    tone_half = (state == LTF) ? (phase == 2'd1) : (phase == 2'd2);
-
-    if (word >= 6'd48) begin
-      tone = pilot_tone({word[1:0], tone_half});
-    end else begin
-      tone = data_tone(7'(group) + {pair, 4'd0} + 7'({tone_half, 3'd0}));
-    end
-
-    if (tone < 0) begin
-      active_index = 7'(tone + 8'sd52);
-      staging_word = 6'((tone + 8'sd106) >>> 1);
-    end else begin
-      active_index = 7'(tone + 8'sd51);
-      staging_word = 6'(tone >>> 1);
-    end
+    tone_half  = (state == LTF) ? (phase == 2'd1) : (phase == 2'd2);
+    tone_entry = TONE_TABLE[16*{word, tone_half} +: 16];
 
     read_estimate  = (state == PILOT || state == DATA) && phase == 2'd0;
     read_staging   = ((state == PILOT || state == DATA) && phase != 2'd0) || (state == LTF && phase != 2'd2 && word < 6'd52);
@@ -197,7 +212,7 @@ module jiuhua_eq
     end else if (read_estimate) begin
       mem_addr <= est_base + 9'(word);
     end else if (read_staging) begin
-      mem_addr <= STAGING_BASE + 9'(staging_word);
+      mem_addr <= tone_entry[8:0];
     end
   end
 
@@ -225,8 +240,8 @@ module jiuhua_eq
     issue_tag.staging    = read_staging;
     issue_tag.ltf        = state == LTF;
     issue_tag.high       = tone_half;
-    issue_tag.upper_bin  = tone[0];
-    issue_tag.negative   = LTF_NEGATIVE[active_index];
+    issue_tag.upper_bin  = tone_entry[9];
+    issue_tag.negative   = tone_entry[10];
     issue_tag.pilot      = word >= 6'd48;
     issue_tag.last_pilot = word == 6'd51 && tone_half;
     issue_tag.group_end  = pair == 3'd5 && tone_half;
@@ -317,29 +332,32 @@ module jiuhua_eq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      word       <= '0;
-      phase      <= '0;
-      group      <= '0;
-      pair       <= '0;
-      wait_count <= '0;
-      chan       <= '0;
-      last       <= 1'b0;
-      frame_cfg  <= '0;
-      est_base   <= '0;
-      shift_h    <= '0;
-      shift_y    <= '0;
-      llr_shift  <= '0;
-      mantissa   <= '0;
-      st_free    <= 1'b1;
-      frm_start  <= 1'b0;
-      ltf_sum    <= '0;
+      state       <= IDLE;
+      word        <= '0;
+      phase       <= '0;
+      group       <= '0;
+      pair        <= '0;
+      wait_count  <= '0;
+      chan        <= '0;
+      last        <= 1'b0;
+      frame_cfg   <= '0;
+      est_base    <= '0;
+      shift_h     <= '0;
+      shift_y     <= '0;
+      llr_shift   <= '0;
+      llr_half    <= '0;
+      mantissa    <= '0;
+      pilot_clear <= 1'b0;
+      st_free     <= 1'b1;
+      frm_start   <= 1'b0;
+      ltf_sum     <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         chan_shift_h[c] <= '0;
         chan_shift_y[c] <= '0;
       end
     end else begin
-      frm_start <= 1'b0;
+      frm_start   <= 1'b0;
+      pilot_clear <= 1'b0;
 
       if (captured.staging && captured.ltf) begin
         ltf_sum <= ltf_sum + 23'(magnitude(ltf_estimate[15:0])) + 23'(magnitude(ltf_estimate[31:16]));
@@ -360,19 +378,21 @@ module jiuhua_eq
       case (state)
         IDLE: begin
           if (st_done) begin
-            st_free   <= 1'b0;
-            chan      <= st_chan;
-            last      <= st_last;
-            frame_cfg <= st_cfg;
-            est_base  <= 9'(st_chan) * 9'd52;
-            shift_h   <= chan_shift_h[chan_index];
-            shift_y   <= chan_shift_y[chan_index];
-            llr_shift <= scale_field[4:0];
-            mantissa  <= scale_field[6:5];
-            phase     <= '0;
-            group     <= '0;
-            pair      <= '0;
-            ltf_sum   <= '0;
+            st_free     <= 1'b0;
+            chan        <= st_chan;
+            last        <= st_last;
+            frame_cfg   <= st_cfg;
+            est_base    <= 9'(st_chan) * 9'd52;
+            shift_h     <= chan_shift_h[chan_index];
+            shift_y     <= chan_shift_y[chan_index];
+            llr_shift   <= scale_field[4:0];
+            llr_half    <= (scale_field[4:0] == 5'd0 || scale_field[4:0] >= 5'd23) ? 23'sd0 : (23'sd1 <<< (scale_field[4:0] - 5'd1));
+            mantissa    <= scale_field[6:5];
+            pilot_clear <= 1'b1;
+            phase       <= '0;
+            group       <= '0;
+            pair        <= '0;
+            ltf_sum     <= '0;
             if (st_kind == SYM_LTF) begin
               state <= LTF;
               word  <= '0;
@@ -461,6 +481,7 @@ module jiuhua_eq
     .mantissa   (mantissa),
     .modulation (frame_cfg[1:0]),
     .llr_shift  (llr_shift),
+    .llr_half   (llr_half),
     .in_valid   (captured.staging && !captured.ltf),
     .in_pilot   (captured.pilot),
     .in_tag     ({captured.last_pilot, captured.last_group, captured.group_end, captured.high}),
@@ -482,7 +503,7 @@ module jiuhua_eq
       cordic_start <= 1'b0;
     end else begin
       cordic_start <= z_valid && z_tag[3];
-      if (state == IDLE && st_done) begin
+      if (pilot_clear) begin
         pilot_sum_i <= '0;
         pilot_sum_q <= '0;
       end else if (z_valid) begin
@@ -552,8 +573,8 @@ module jiuhua_eq
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // The last tone of a data symbol leaves the pipeline ten cycles after
-  // its read
+  // The last tone of a data symbol leaves the pipeline 15 cycles after its
+  // read
   logic [7:0] access_count;
   logic [3:0] draining;
 
@@ -561,7 +582,7 @@ module jiuhua_eq
     if (!rst_n) begin
       draining <= '0;
     end else if (state == DATA && word == 6'd47 && phase == 2'd2) begin
-      draining <= 4'd10;
+      draining <= 4'(TONE_LATENCY);
     end else if (draining != 4'd0) begin
       draining <= draining - 4'd1;
     end

@@ -20,25 +20,36 @@ module jiuhua_eq_cordic (
   logic signed [17:0] y;
   logic signed [12:0] u;
   logic signed [12:0] v;
-  logic [3:0]         step;
-  logic               running;
+  logic [STEPS-1:0]   step;
   logic               finish;
 
   // Start vector
   logic signed [12:0] start_length;
   assign start_length = signed'({3'b001, mantissa, 8'd0});
 
-  // One micro-rotation, direction from the sign of y
+  // One micro-rotation: the shift is selected by the one-hot step, and both
+  // directions are formed before the sign of y picks one
   logic signed [17:0] x_shift;
   logic signed [17:0] y_shift;
   logic signed [12:0] u_shift;
   logic signed [12:0] v_shift;
   logic               clockwise;
 
-  assign x_shift   = x >>> step;
-  assign y_shift   = y >>> step;
-  assign u_shift   = u >>> step;
-  assign v_shift   = v >>> step;
+  always_comb begin
+    x_shift = '0;
+    y_shift = '0;
+    u_shift = '0;
+    v_shift = '0;
+    for (int i = 0; i < STEPS; i++) begin
+      if (step[i]) begin
+        x_shift = x_shift | (x >>> i);
+        y_shift = y_shift | (y >>> i);
+        u_shift = u_shift | (u >>> i);
+        v_shift = v_shift | (v >>> i);
+      end
+    end
+  end
+
   assign clockwise = !y[17];
 
   // Rounded result
@@ -50,24 +61,22 @@ module jiuhua_eq_cordic (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x       <= '0;
-      y       <= '0;
-      u       <= '0;
-      v       <= '0;
-      step    <= '0;
-      running <= 1'b0;
-      finish  <= 1'b0;
+      x        <= '0;
+      y        <= '0;
+      u        <= '0;
+      v        <= '0;
+      step     <= '0;
+      finish   <= 1'b0;
       rot_i    <= 11'sd512;
       rot_q    <= '0;
       rot_sum  <= 12'sd512;
       rot_diff <= -12'sd512;
     end else begin
-      finish <= running && step == 4'(STEPS - 1);
+      finish <= step[STEPS-1];
 
       if (start) begin
-        running <= 1'b1;
-        step    <= '0;
-        v       <= '0;
+        step <= STEPS'(1);
+        v    <= '0;
         if (!sum_i[22]) begin
           x <= 18'(sum_i >>> 6);
           y <= 18'(sum_q >>> 6);
@@ -77,22 +86,12 @@ module jiuhua_eq_cordic (
           y <= -18'(sum_q >>> 6);
           u <= -start_length;
         end
-      end else if (running) begin
-        step <= step + 4'd1;
-        if (step == 4'(STEPS - 1)) begin
-          running <= 1'b0;
-        end
-        if (clockwise) begin
-          x <= x + y_shift;
-          y <= y - x_shift;
-          u <= u + v_shift;
-          v <= v - u_shift;
-        end else begin
-          x <= x - y_shift;
-          y <= y + x_shift;
-          u <= u - v_shift;
-          v <= v + u_shift;
-        end
+      end else if (step != '0) begin
+        step <= step << 1;
+        x    <= clockwise ? x + y_shift : x - y_shift;
+        y    <= clockwise ? y - x_shift : y + x_shift;
+        u    <= clockwise ? u + v_shift : u - v_shift;
+        v    <= clockwise ? v - u_shift : v + u_shift;
       end
 
       if (finish) begin

@@ -2,21 +2,15 @@
 // jiuhua_eq_llr.sv : soft value to saturated 6-bit LLR
 // ============================================================================
 module jiuhua_eq_llr (
-  input  logic signed [21:0] value,
+  input  logic signed [22:0] rounded,
   input  logic [4:0]         shift,
   output logic signed [5:0]  llr
 );
 
   // Shifts of 23 and more leave only the rounding, which gives 0
-  logic               beyond;
-  logic signed [22:0] half;
-  logic signed [22:0] rounded;
   logic signed [22:0] scaled;
 
-  assign beyond   = shift >= 5'd23;
-  assign half    = (shift == 5'd0 || beyond) ? 23'sd0 : (23'sd1 <<< (shift - 5'd1));
-  assign rounded = 23'(value) + half;
-  assign scaled  = beyond ? 23'sd0 : (rounded >>> shift);
+  assign scaled = (shift >= 5'd23) ? 23'sd0 : (rounded >>> shift);
 
   always_comb begin
     if (scaled > 23'sd31) begin

@@ -16,6 +16,7 @@ module jiuhua_eq_tone #(
   input  logic [1:0]                  mantissa,
   input  logic [1:0]                  modulation,
   input  logic [4:0]                  llr_shift,
+  input  logic signed [22:0]          llr_half,
 
   // tone in
   input  logic                        in_valid,
@@ -36,7 +37,7 @@ module jiuhua_eq_tone #(
   output logic [23:0]                 llr
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 11;
 
   function automatic logic signed [9:0] normalize(input logic signed [15:0] value,
                                                   input logic signed [3:0] shift);
@@ -62,124 +63,153 @@ module jiuhua_eq_tone #(
   logic [TAG_WIDTH-1:0] tag [STAGES];
 
   // ==========================================================================
-  // Rotation vector terms, pilots pass unrotated (w = 512)
+  // Stage 0: the tone's bin and estimate as read
+  // ==========================================================================
+  logic [31:0] bin;
+  logic [31:0] est;
+
+  // ==========================================================================
+  // Stage 1: 10-bit normalization
+  // ==========================================================================
+  logic signed [9:0]  yn_i [2];
+  logic signed [9:0]  yn_q [2];
+  logic signed [10:0] yn_sum;
+  logic signed [9:0]  hn_i [5];
+  logic signed [9:0]  hn_q [2];
+  logic signed [9:0]  yn_i_next;
+  logic signed [9:0]  yn_q_next;
+
+  assign yn_i_next = normalize(signed'(bin[15:0]), shift_y);
+  assign yn_q_next = normalize(signed'(bin[31:16]), shift_y);
+
+  // ==========================================================================
+  // Stage 1b: sum for the three-product rotation
+  // ==========================================================================
+
+  // ==========================================================================
+  // Stages 2a and 2b: rotation products, three per complex product, each
+  // split at bit 5 or 6 of the tone operand; pilots pass unrotated (w = 512)
   // ==========================================================================
   logic signed [10:0] w_re;
   logic signed [11:0] w_sum;
   logic signed [11:0] w_diff;
 
-  assign w_re   = pilot[0] ? 11'sd512 : rot_i;
-  assign w_sum  = pilot[0] ? 12'sd512 : rot_sum;
-  assign w_diff = pilot[0] ? -12'sd512 : rot_diff;
+  assign w_re   = pilot[2] ? 11'sd512 : rot_i;
+  assign w_sum  = pilot[2] ? 12'sd512 : rot_sum;
+  assign w_diff = pilot[2] ? -12'sd512 : rot_diff;
 
-  // ==========================================================================
-  // Stage 1: 10-bit normalization
-  // ==========================================================================
-  logic signed [9:0]  yn_i;
-  logic signed [9:0]  yn_q;
-  logic signed [10:0] yn_sum;
-  logic signed [9:0]  hn_i [3];
-  logic signed [9:0]  hn_q [3];
-  logic signed [9:0]  yn_i_next;
-  logic signed [9:0]  yn_q_next;
+  logic signed [15:0] rot_k1_high;
+  logic signed [17:0] rot_k1_low;
+  logic signed [16:0] rot_k2_high;
+  logic signed [17:0] rot_k2_low;
+  logic signed [16:0] rot_k3_high;
+  logic signed [17:0] rot_k3_low;
+  logic [18:0]        square_i;
+  logic [18:0]        square_q;
+  logic signed [10:0] hn_sum [3];
+  logic signed [10:0] hn_diff [3];
 
-  assign yn_i_next = normalize(signed'(in_bin[15:0]), shift_y);
-  assign yn_q_next = normalize(signed'(in_bin[31:16]), shift_y);
-
-  // ==========================================================================
-  // Stage 2: rotation products, three per complex product
-  // ==========================================================================
   logic signed [21:0] rot_k1;
   logic signed [21:0] rot_k2;
   logic signed [21:0] rot_k3;
-  logic [18:0]        square_i;
-  logic [18:0]        square_q;
-  logic signed [10:0] hn_sum;
-  logic signed [10:0] hn_diff;
+  logic [19:0]        gain;
 
   // ==========================================================================
-  // Stage 3: rotated bin and channel gain
+  // Stage 3: rotated bin and scaled channel gain
   // ==========================================================================
   logic signed [22:0] rotated_i;
   logic signed [22:0] rotated_q;
   logic signed [11:0] yr_i;
   logic signed [11:0] yr_q;
   logic signed [12:0] yr_sum;
-  logic [19:0]        gain;
-  logic signed [10:0] hn_sum_3;
-  logic signed [10:0] hn_diff_3;
+  logic [22:0]        gain_scaled;
+  logic [22:0]        gain_scaled_next;
 
-  assign rotated_i = (23'(rot_k1) - 23'(rot_k3) + 23'sd256) >>> 9;
-  assign rotated_q = (23'(rot_k1) + 23'(rot_k2) + 23'sd256) >>> 9;
+  assign rotated_i        = (23'(rot_k1) - 23'(rot_k3) + 23'sd256) >>> 9;
+  assign rotated_q        = (23'(rot_k1) + 23'(rot_k2) + 23'sd256) >>> 9;
+  assign gain_scaled_next = {1'b0, gain, 2'b00} + (mantissa[0] ? 23'(gain) : 23'd0) + (mantissa[1] ? {2'b00, gain, 1'b0} : 23'd0);
 
   // ==========================================================================
-  // Stage 4: equalizer products with the conjugate estimate
+  // Stages 4a and 4b: equalizer products with the conjugate estimate,
+  // split at bit 5 of the estimate operand, and the threshold product
   // ==========================================================================
+  logic signed [17:0] eq_k1_high;
+  logic signed [18:0] eq_k1_low;
+  logic signed [17:0] eq_k2_high;
+  logic signed [18:0] eq_k2_low;
+  logic signed [17:0] eq_k3_high;
+  logic signed [18:0] eq_k3_low;
+  logic [30:0]        threshold_product;
+
   logic signed [22:0] eq_k1;
   logic signed [22:0] eq_k2;
   logic signed [22:0] eq_k3;
-  logic [22:0]        gain_scaled;
+  logic [18:0]        threshold_early;
 
   // ==========================================================================
   // Stage 5: z and the 16-QAM threshold
   // ==========================================================================
-  logic [29:0] threshold_wide;
-  logic [18:0] threshold;
-
-  assign threshold_wide = (30'(gain_scaled) * 30'd133) >> (shift_y != shift_h ? 11 : 10);
+  logic signed [21:0] threshold_positive;
+  logic signed [21:0] threshold_negative;
 
   // ==========================================================================
-  // Stage 6: soft values
+  // Stage 6: every candidate soft value, formed side by side
   // ==========================================================================
-  logic signed [21:0] soft_value_next [4];
+  logic signed [21:0] component [2];
+  logic signed [21:0] above [2];
+  logic signed [21:0] below [2];
+  logic signed [21:0] negated [2];
+  logic signed [21:0] excess_plus [2];
+  logic signed [21:0] excess_minus [2];
+  logic               over [2];
+  logic               under [2];
+  logic               negative [2];
+  logic signed [21:0] component_held [2];
+
+  assign component[0] = 22'(z_i);
+  assign component[1] = 22'(z_q);
+
+  // ==========================================================================
+  // Stage 7: choice of the soft value and rounding, then the shift and
+  // saturation into the LLR
+  // ==========================================================================
   logic signed [21:0] soft_value [4];
 
-  // b1 = |x| - T, and b0 = -x less the excess of |x| over T again
-  logic signed [21:0] excess [2];
-  logic signed [21:0] component [2];
-
   always_comb begin
-    component[0] = 22'(z_i);
-    component[1] = 22'(z_q);
-    for (int c = 0; c < 2; c++) begin
-      excess[c] = (component[c] < 0 ? -component[c] : component[c]) - 22'(signed'({1'b0, threshold}));
-    end
-
-    soft_value_next[0] = component[0];
-    soft_value_next[1] = component[1];
-    soft_value_next[2] = '0;
-    soft_value_next[3] = '0;
+    soft_value[0] = component_held[0];
+    soft_value[1] = component_held[1];
+    soft_value[2] = '0;
+    soft_value[3] = '0;
     if (modulation == 2'd0) begin
-      soft_value_next[1] = '0;
+      soft_value[1] = '0;
     end else if (modulation[1]) begin
       for (int c = 0; c < 2; c++) begin
-        if (excess[c] <= 0) begin
-          soft_value_next[2*c] = -component[c];
-        end else if (component[c] < 0) begin
-          soft_value_next[2*c] = excess[c] - component[c];
+        if (over[c]) begin
+          soft_value[2*c] = above[c];
+        end else if (under[c]) begin
+          soft_value[2*c] = below[c];
         end else begin
-          soft_value_next[2*c] = -component[c] - excess[c];
+          soft_value[2*c] = negated[c];
         end
-        soft_value_next[2*c+1] = excess[c];
+        soft_value[2*c+1] = negative[c] ? excess_minus[c] : excess_plus[c];
       end
     end
   end
 
-  // ==========================================================================
-  // LLR rounding
-  // ==========================================================================
+  logic signed [22:0] rounded [4];
+
   for (genvar b = 0; b < 4; b++) begin : g_llr
     jiuhua_eq_llr u_llr (
-      .value (soft_value[b]),
-      .shift (llr_shift),
-      .llr   (llr[6*b +: 6])
+      .rounded (rounded[b]),
+      .shift   (llr_shift),
+      .llr     (llr[6*b +: 6])
     );
   end
 
-  assign llr_valid = valid[5] && !pilot[5];
-  assign llr_tag   = tag[5];
-  assign z_valid   = valid[4] && pilot[4];
-  assign z_tag     = tag[4];
+  assign llr_valid = valid[10] && !pilot[10];
+  assign llr_tag   = tag[10];
+  assign z_valid   = valid[8] && pilot[8];
+  assign z_tag     = tag[8];
 
   // ==========================================================================
   // Pipeline
@@ -200,41 +230,92 @@ module jiuhua_eq_tone #(
       tag[s] <= tag[s-1];
     end
 
-    yn_i    <= yn_i_next;
-    yn_q    <= yn_q_next;
-    yn_sum  <= 11'(yn_i_next) + 11'(yn_q_next);
-    hn_i[0] <= normalize(signed'(in_est[15:0]), shift_h);
-    hn_q[0] <= normalize(signed'(in_est[31:16]), shift_h);
-    for (int s = 1; s < 3; s++) begin
-      hn_i[s] <= hn_i[s-1];
-      hn_q[s] <= hn_q[s-1];
+    // stage 0
+    bin <= in_bin;
+    est <= in_est;
+
+    // stage 1
+    yn_i[0] <= yn_i_next;
+    yn_q[0] <= yn_q_next;
+    hn_i[0] <= normalize(signed'(est[15:0]), shift_h);
+    hn_q[0] <= normalize(signed'(est[31:16]), shift_h);
+
+    // stage 1b
+    yn_sum  <= 11'(yn_i[0]) + 11'(yn_q[0]);
+    yn_i[1] <= yn_i[0];
+    yn_q[1] <= yn_q[0];
+    hn_i[1] <= hn_i[0];
+    hn_q[1] <= hn_q[0];
+
+    // stage 2a
+    rot_k1_high <= signed'(yn_sum[10:6]) * w_re;
+    rot_k1_low  <= signed'({1'b0, yn_sum[5:0]}) * w_re;
+    rot_k2_high <= signed'(yn_i[1][9:5]) * w_diff;
+    rot_k2_low  <= signed'({1'b0, yn_i[1][4:0]}) * w_diff;
+    rot_k3_high <= signed'(yn_q[1][9:5]) * w_sum;
+    rot_k3_low  <= signed'({1'b0, yn_q[1][4:0]}) * w_sum;
+    square_i    <= 19'(hn_i[1] * hn_i[1]);
+    square_q    <= 19'(hn_q[1] * hn_q[1]);
+    hn_sum[0]   <= 11'(hn_i[1]) + 11'(hn_q[1]);
+    hn_diff[0]  <= 11'(hn_i[1]) - 11'(hn_q[1]);
+    hn_i[2]     <= hn_i[1];
+
+    // stage 2b
+    rot_k1     <= (22'(rot_k1_high) <<< 6) + 22'(rot_k1_low);
+    rot_k2     <= (22'(rot_k2_high) <<< 5) + 22'(rot_k2_low);
+    rot_k3     <= (22'(rot_k3_high) <<< 5) + 22'(rot_k3_low);
+    gain       <= 20'(square_i) + 20'(square_q);
+    hn_sum[1]  <= hn_sum[0];
+    hn_diff[1] <= hn_diff[0];
+    hn_i[3]    <= hn_i[2];
+
+    // stage 3
+    yr_i        <= 12'(rotated_i);
+    yr_q        <= 12'(rotated_q);
+    yr_sum      <= 13'(rotated_i) + 13'(rotated_q);
+    gain_scaled <= gain_scaled_next;
+    hn_i[4]     <= hn_i[3];
+    hn_sum[2]   <= hn_sum[1];
+    hn_diff[2]  <= hn_diff[1];
+
+    // stage 4a
+    eq_k1_high        <= signed'(hn_i[4][9:5]) * yr_sum;
+    eq_k1_low         <= signed'({1'b0, hn_i[4][4:0]}) * yr_sum;
+    eq_k2_high        <= signed'(hn_sum[2][10:5]) * yr_i;
+    eq_k2_low         <= signed'({1'b0, hn_sum[2][4:0]}) * yr_i;
+    eq_k3_high        <= signed'(hn_diff[2][10:5]) * yr_q;
+    eq_k3_low         <= signed'({1'b0, hn_diff[2][4:0]}) * yr_q;
+    threshold_product <= {1'b0, gain_scaled, 7'd0} + {6'd0, gain_scaled, 2'd0} + {8'd0, gain_scaled};
+
+    // stage 4b
+    eq_k1           <= (23'(eq_k1_high) <<< 5) + 23'(eq_k1_low);
+    eq_k2           <= (23'(eq_k2_high) <<< 5) + 23'(eq_k2_low);
+    eq_k3           <= (23'(eq_k3_high) <<< 5) + 23'(eq_k3_low);
+    threshold_early <= 19'(threshold_product >> ((shift_y != shift_h) ? 11 : 10));
+
+    // stage 5
+    z_i                <= 21'(eq_k1 - eq_k3);
+    z_q                <= 21'(eq_k1 - eq_k2);
+    threshold_positive <= 22'(signed'({1'b0, threshold_early}));
+    threshold_negative <= -22'(signed'({1'b0, threshold_early}));
+
+    // stage 6
+    for (int c = 0; c < 2; c++) begin
+      above[c]          <= threshold_positive - (component[c] <<< 1);
+      below[c]          <= threshold_negative - (component[c] <<< 1);
+      negated[c]        <= -component[c];
+      excess_plus[c]    <= component[c] + threshold_negative;
+      excess_minus[c]   <= threshold_negative - component[c];
+      over[c]           <= component[c] > threshold_positive;
+      under[c]          <= component[c] < threshold_negative;
+      negative[c]       <= component[c] < 0;
+      component_held[c] <= component[c];
     end
 
-    rot_k1   <= yn_sum * w_re;
-    rot_k2   <= yn_i * w_diff;
-    rot_k3   <= yn_q * w_sum;
-    square_i <= 19'(hn_i[0] * hn_i[0]);
-    square_q <= 19'(hn_q[0] * hn_q[0]);
-    hn_sum   <= 11'(hn_i[0]) + 11'(hn_q[0]);
-    hn_diff  <= 11'(hn_i[0]) - 11'(hn_q[0]);
-
-    yr_i      <= 12'(rotated_i);
-    yr_q      <= 12'(rotated_q);
-    yr_sum    <= 13'(rotated_i) + 13'(rotated_q);
-    gain      <= 20'(square_i) + 20'(square_q);
-    hn_sum_3  <= hn_sum;
-    hn_diff_3 <= hn_diff;
-
-    eq_k1       <= hn_i[2] * yr_sum;
-    eq_k2       <= yr_i * hn_sum_3;
-    eq_k3       <= yr_q * hn_diff_3;
-    gain_scaled <= 23'(gain) * 23'({3'b001, mantissa});
-
-    z_i       <= 21'(eq_k1 - eq_k3);
-    z_q       <= 21'(eq_k1 - eq_k2);
-    threshold <= 19'(threshold_wide);
-
-    soft_value <= soft_value_next;
+    // stage 7
+    for (int b = 0; b < 4; b++) begin
+      rounded[b] <= 23'(soft_value[b]) + llr_half;
+    end
   end
 
 endmodule

@@ -162,15 +162,15 @@ A data symbol reads the memory in triplets: an estimate word, then the staging w
 Event                                    Cycle
 =======================================  ============================
 Pilot triplet q (estimate read)          1 + 3q
-Sum c complete                           21
-CORDIC steps                             22 to 33
-Data triplet n (estimate read)           30 + 3n
-Last staging read                        173
-st_free rises                            174
-grp_valid of group g                     57 + 18g
+Sum c complete                           25
+CORDIC steps                             26 to 37
+Data triplet n (estimate read)           32 + 3n
+Last staging read                        175
+st_free rises                            176
+grp_valid of group g                     64 + 18g
 =======================================  ============================
 
-The tones reach the rotation step from cycle 35, when w is in place. A symbol holds the staging area for 173 cycles, within the 192 cycles that the FFT unit needs for passes 1 and 2 of the next symbol. The unit is idle again after the grp_valid of group 7 in cycle 183 and can take the next st_done from cycle 184. grp_last is high with the grp_valid of group 7 of a symbol whose st_last was high.
+The tones reach the rotation step from cycle 39, when w is in place. A symbol holds the staging area for 175 cycles, within the 192 cycles that the FFT unit needs for passes 1 and 2 of the next symbol. The unit is idle again after the grp_valid of group 7 in cycle 190 and can take the next st_done from cycle 191. grp_last is high with the grp_valid of group 7 of a symbol whose st_last was high.
 
 6. Scale register
 =================

@@ -9,9 +9,9 @@ module tb_eqdeint;
   localparam int MAX_BEATS   = 8192;
   localparam int WORDS       = 53;
   localparam int LTF_FREE    = 160;
-  localparam int DATA_FREE   = 174;
+  localparam int DATA_FREE   = 176;
   localparam int LTF_START   = 161;
-  localparam int GROUP_FIRST = 57;
+  localparam int GROUP_FIRST = 64;
   localparam int GROUP_STEP  = 18;
   localparam int TIMEOUT     = 2000000;
 
