@@ -153,4 +153,4 @@ The RTL asserts that the completed queue never overflows, that a group never arr
 
 ``model/deint.py`` (class ``DeintModel``) assembles codewords from the equalizer's per-symbol LLR lists and the frame settings and returns completed codewords with channel, rate, pkt_last and their 648 LLRs, without drops. Its self-test checks frames of one to five codewords, the padding and an early frame end.
 
-The unit testbench in ``tests/unit/eqdeint`` (``run.sh``) drives the equalizer and the deinterleaver together from staged symbols and has two runs. The first stages 63 symbols of nine frames on six channels, among them frames that end early by st_last and by a new LTF, takes the load stream with a random ld_ready and compares every group, every beat, the access timing and the drop events with the models. The second runs eight 16-QAM channels side by side with ld_ready held low for the first 20,000 cycles, so that the pool runs out. ``check_stall.py`` then checks that every codeword that arrives is intact and in order, that each missing codeword gave one drop event, that markers stand where codewords are missing and that every channel's last packet ends.
+The unit testbench in ``tests/unit/eqdeint`` (``run.sh``) drives the equalizer and the deinterleaver together from staged symbols and has two runs. The first stages 63 symbols of nine frames on six channels, among them frames that end early by st_last and by a new LTF, takes the load stream with a random ld_ready and compares every group, every beat, the access timing and the drop events with the models. Both runs end with every block back in the pool and the completed queue empty. The second runs eight 16-QAM channels side by side with ld_ready held low for the first 12,000 to 22,000 cycles, chosen by the seed, so that the pool runs out. ``check_stall.py`` then checks that every codeword that arrives is intact and in order, that each missing codeword gave one drop event, that markers stand where codewords are missing and that every channel's last packet ends.

@@ -19,9 +19,10 @@ verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
 $build/obj/tb_eqdeint +seed=$seed +vectors=$build +ready=${READY:-75} +verilator+rand+reset+2 +verilator+seed+$seed
 
 # Drop run: eight 16-QAM channels with ld_ready held low for the first
-# 20,000 cycles
+# 12,000 to 22,000 cycles, by seed
 stall=$build/stall
+stall_cycles=$((12000 + 2000 * (seed % 6)))
 mkdir -p $stall
 python3 gen_vectors.py $stall $seed stall
-$build/obj/tb_eqdeint +seed=$seed +vectors=$stall +stall=20000 +verilator+rand+reset+2 +verilator+seed+$seed | tee $stall/run.log
+$build/obj/tb_eqdeint +seed=$seed +vectors=$stall +stall=$stall_cycles +verilator+rand+reset+2 +verilator+seed+$seed | tee $stall/run.log
 python3 check_stall.py $stall "$(sed -n 's/^DROPS //p' $stall/run.log)"

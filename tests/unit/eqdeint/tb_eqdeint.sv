@@ -293,6 +293,8 @@ module tb_eqdeint;
     end
     repeat (stall != 0 ? 20000 : 400) @(posedge clk);
     check(groups_seen == group_count, $sformatf("%0d of %0d groups", groups_seen, group_count));
+    check(&u_deint.free_map && u_deint.pending_count == 8'd0, "every block back in the pool");
+    check(!ld_valid && u_deint.u_queue.count == 5'd0, "load stream and completed queue empty");
     check(frames_seen == ltf_count, $sformatf("%0d frame starts for %0d LTF symbols", frames_seen, ltf_count));
     if (stall == 0) begin
       check(beats_seen == beat_count, $sformatf("%0d of %0d beats", beats_seen, beat_count));
