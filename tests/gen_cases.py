@@ -271,6 +271,13 @@ def unaligned():
         settings.append(ch_cfg_value(modulation, rate, n_cw))
     case.setup(ctrl(early_stop=0, max_iter=3, offset=2), CW_DROP | FFT_LATE | SMP_OVERFLOW,
                settings)
+
+    # CH_STATUS.CFO is read in each frame's second data symbol, 10.19 Hz a unit
+    checks = [case.cycle(chan, case.frames[chan][0]["start"] + tx.PREAMBLE_SAMPLES + 300)
+              for chan in range(tx.CHANNELS)]
+    units = [int(round(offsets[chan] / (41.72e3 / 4096))) & 0xFFFFFFFF
+             for chan in range(tx.CHANNELS)]
+    case.marks = checks + units
     return case
 
 
