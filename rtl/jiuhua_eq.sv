@@ -36,7 +36,7 @@ module jiuhua_eq
   localparam logic [8:0] STAGING_BASE = 9'd416;
   localparam int         ACCESSES     = 156;
   localparam int         WAIT_CYCLES  = 18;
-  localparam int         TONE_LATENCY = 15;
+  localparam int         TONE_LATENCY = 16;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -139,6 +139,10 @@ module jiuhua_eq
   logic [8:0]                 est_base;
   logic signed [3:0]          shift_h;
   logic signed [3:0]          shift_y;
+  logic [2:0]                 right_h;
+  logic [3:0]                 left_h;
+  logic [2:0]                 right_y;
+  logic [3:0]                 left_y;
   logic [4:0]                 llr_shift;
   logic signed [22:0]         llr_half;
   logic [1:0]                 mantissa;
@@ -268,6 +272,10 @@ module jiuhua_eq
   logic [31:0] estimate;
   logic [31:0] ltf_estimate;
   logic [22:0] ltf_sum;
+  logic [31:0] ltf_word;
+  logic        ltf_word_valid;
+  logic [16:0] ltf_magnitude;
+  logic        ltf_magnitude_valid;
 
   assign captured     = read_tag[2];
   assign bin          = captured.upper_bin ? read_word[63:32] : read_word[31:0];
@@ -279,6 +287,9 @@ module jiuhua_eq
   always_ff @(posedge clk) begin
     if (captured.estimate) begin
       est_hold <= read_word;
+    end
+    if (captured.staging && captured.ltf) begin
+      ltf_word <= ltf_estimate;
     end
     if (st_we) begin
       est_word <= st_data;
@@ -332,25 +343,28 @@ module jiuhua_eq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      word        <= '0;
-      phase       <= '0;
-      group       <= '0;
-      pair        <= '0;
-      wait_count  <= '0;
-      chan        <= '0;
-      last        <= 1'b0;
-      frame_cfg   <= '0;
-      est_base    <= '0;
-      shift_h     <= '0;
-      shift_y     <= '0;
-      llr_shift   <= '0;
-      llr_half    <= '0;
-      mantissa    <= '0;
-      pilot_clear <= 1'b0;
-      st_free     <= 1'b1;
-      frm_start   <= 1'b0;
-      ltf_sum     <= '0;
+      state               <= IDLE;
+      word                <= '0;
+      phase               <= '0;
+      group               <= '0;
+      pair                <= '0;
+      wait_count          <= '0;
+      chan                <= '0;
+      last                <= 1'b0;
+      frame_cfg           <= '0;
+      est_base            <= '0;
+      shift_h             <= '0;
+      shift_y             <= '0;
+      llr_shift           <= '0;
+      llr_half            <= '0;
+      mantissa            <= '0;
+      pilot_clear         <= 1'b0;
+      st_free             <= 1'b1;
+      frm_start           <= 1'b0;
+      ltf_sum             <= '0;
+      ltf_word_valid      <= 1'b0;
+      ltf_magnitude_valid <= 1'b0;
+      ltf_magnitude       <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         chan_shift_h[c] <= '0;
         chan_shift_y[c] <= '0;
@@ -359,8 +373,14 @@ module jiuhua_eq
       frm_start   <= 1'b0;
       pilot_clear <= 1'b0;
 
-      if (captured.staging && captured.ltf) begin
-        ltf_sum <= ltf_sum + 23'(magnitude(ltf_estimate[15:0])) + 23'(magnitude(ltf_estimate[31:16]));
+      // LTF magnitude sum, two stages behind the captured word
+      ltf_word_valid      <= captured.staging && captured.ltf;
+      ltf_magnitude_valid <= ltf_word_valid;
+      if (ltf_word_valid) begin
+        ltf_magnitude <= 17'(magnitude(ltf_word[15:0])) + 17'(magnitude(ltf_word[31:16]));
+      end
+      if (ltf_magnitude_valid) begin
+        ltf_sum <= ltf_sum + 23'(ltf_magnitude);
       end
 
       // Triplet and word counters
@@ -405,17 +425,22 @@ module jiuhua_eq
 
         LTF: begin
           if (word == 6'd52 && phase == 2'd2) begin
-            state   <= LTF_END;
-            st_free <= 1'b1;
+            state      <= LTF_END;
+            st_free    <= 1'b1;
+            wait_count <= 5'd1;
           end
         end
 
+        // The sum lags the last read, so the shifts are taken a cycle later
         LTF_END: begin
-          state     <= IDLE;
-          frm_start <= 1'b1;
-          if (int'(chan) < CHANNELS) begin
-            chan_shift_h[chan] <= new_shift_h;
-            chan_shift_y[chan] <= new_shift_y;
+          wait_count <= wait_count - 5'd1;
+          if (wait_count == 5'd0) begin
+            state     <= IDLE;
+            frm_start <= 1'b1;
+            if (int'(chan) < CHANNELS) begin
+              chan_shift_h[chan] <= new_shift_h;
+              chan_shift_y[chan] <= new_shift_y;
+            end
           end
         end
 
@@ -454,6 +479,22 @@ module jiuhua_eq
   // ==========================================================================
   // Tone arithmetic and pilot phase
   // ==========================================================================
+
+  // Right and left parts of the shifts, loaded a cycle after the shifts
+  // themselves and long before the first tone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right_h <= '0;
+      left_h  <= '0;
+      right_y <= '0;
+      left_y  <= '0;
+    end else begin
+      right_h <= shift_h[3] ? 3'd0 : shift_h[2:0];
+      left_h  <= shift_h[3] ? 4'(-shift_h) : 4'd0;
+      right_y <= shift_y[3] ? 3'd0 : shift_y[2:0];
+      left_y  <= shift_y[3] ? 4'(-shift_y) : 4'd0;
+    end
+  end
   localparam int TAG_WIDTH = 4;
 
   logic                   z_valid;
@@ -475,6 +516,10 @@ module jiuhua_eq
     .rst_n      (rst_n),
     .shift_h    (shift_h),
     .shift_y    (shift_y),
+    .right_h    (right_h),
+    .left_h     (left_h),
+    .right_y    (right_y),
+    .left_y     (left_y),
     .rot_i      (rot_i),
     .rot_sum    (rot_sum),
     .rot_diff   (rot_diff),
@@ -496,6 +541,30 @@ module jiuhua_eq
     .llr        (llr)
   );
 
+  // Pilot sums by carry select, since the plain 23-bit sum was built as a
+  // ripple adder that missed the clock in the netlist timing
+  logic [12:0]        low_sum_i;
+  logic [12:0]        low_sum_q;
+  logic               low_carry_i;
+  logic               low_carry_q;
+  logic signed [10:0] high_zero_i;
+  logic signed [10:0] high_zero_q;
+  logic signed [10:0] high_one_i;
+  logic signed [10:0] high_one_q;
+  logic signed [22:0] z_wide_i;
+  logic signed [22:0] z_wide_q;
+
+  assign z_wide_i    = 23'(z_i);
+  assign z_wide_q    = 23'(z_q);
+  assign low_sum_i   = {1'b0, pilot_sum_i[11:0]} + {1'b0, z_wide_i[11:0]};
+  assign low_sum_q   = {1'b0, pilot_sum_q[11:0]} + {1'b0, z_wide_q[11:0]};
+  assign low_carry_i = low_sum_i[12];
+  assign low_carry_q = low_sum_q[12];
+  assign high_zero_i = pilot_sum_i[22:12] + z_wide_i[22:12];
+  assign high_zero_q = pilot_sum_q[22:12] + z_wide_q[22:12];
+  assign high_one_i  = pilot_sum_i[22:12] + z_wide_i[22:12] + 11'sd1;
+  assign high_one_q  = pilot_sum_q[22:12] + z_wide_q[22:12] + 11'sd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_sum_i  <= '0;
@@ -507,8 +576,8 @@ module jiuhua_eq
         pilot_sum_i <= '0;
         pilot_sum_q <= '0;
       end else if (z_valid) begin
-        pilot_sum_i <= pilot_sum_i + 23'(z_i);
-        pilot_sum_q <= pilot_sum_q + 23'(z_q);
+        pilot_sum_i <= {low_carry_i ? high_one_i : high_zero_i, low_sum_i[11:0]};
+        pilot_sum_q <= {low_carry_q ? high_one_q : high_zero_q, low_sum_q[11:0]};
       end
     end
   end
@@ -573,7 +642,7 @@ module jiuhua_eq
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // The last tone of a data symbol leaves the pipeline 15 cycles after its
+  // The last tone of a data symbol leaves the pipeline 16 cycles after its
   // read
   logic [7:0] access_count;
   logic [3:0] draining;

@@ -12,13 +12,18 @@ module jiuhua_eq_llr (
 
   assign scaled = (shift >= 5'd23) ? 23'sd0 : (rounded >>> shift);
 
+  // In range when every bit above bit 5 equals the sign; -32 becomes -31
+  logic in_range;
+
+  assign in_range = (scaled[22:5] == '0) || (scaled[22:5] == '1);
+
   always_comb begin
-    if (scaled > 23'sd31) begin
-      llr = 6'sd31;
-    end else if (scaled < -23'sd31) begin
+    if (!in_range) begin
+      llr = scaled[22] ? -6'sd31 : 6'sd31;
+    end else if (scaled[5:0] == 6'b100000) begin
       llr = -6'sd31;
     end else begin
-      llr = 6'(scaled);
+      llr = scaled[5:0];
     end
   end
 

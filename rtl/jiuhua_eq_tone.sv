@@ -10,6 +10,10 @@ module jiuhua_eq_tone #(
   // settings, constant over a symbol
   input  logic signed [3:0]           shift_h,
   input  logic signed [3:0]           shift_y,
+  input  logic [2:0]                  right_h,
+  input  logic [3:0]                  left_h,
+  input  logic [2:0]                  right_y,
+  input  logic [3:0]                  left_y,
   input  logic signed [10:0]          rot_i,
   input  logic signed [11:0]          rot_sum,
   input  logic signed [11:0]          rot_diff,
@@ -37,21 +41,36 @@ module jiuhua_eq_tone #(
   output logic [23:0]                 llr
 );
 
-  localparam int STAGES = 11;
+  localparam int STAGES = 12;
 
-  function automatic logic signed [9:0] normalize(input logic signed [15:0] value,
-                                                  input logic signed [3:0] shift);
-    logic signed [24:0] wide;
+  // Normalization in two steps: the shift and its rounding bit, then the
+  // rounding and the saturation to 10 bits
+  // Values beyond 10 bits saturate anyway, so the shifted value is held in
+  // 12 bits
+  function automatic logic signed [11:0] shift_part(input logic signed [15:0] value,
+                                                    input logic [2:0] right,
+                                                    input logic [3:0] left);
     logic signed [24:0] moved;
-    wide = 25'(value);
-    if (shift > 4'sd0) begin
-      moved = (wide + (25'sd1 <<< (shift - 4'sd1))) >>> shift;
+    moved = (25'(value) <<< left) >>> right;
+    if (moved[24:11] == '0 || moved[24:11] == '1) begin
+      return moved[11:0];
     end else begin
-      moved = wide <<< (-shift);
+      return moved[24] ? -12'sd2047 : 12'sd2047;
     end
-    if (moved > 25'sd511) begin
+  endfunction
+
+  function automatic logic round_part(input logic signed [15:0] value,
+                                      input logic [2:0] right);
+    return (right == 3'd0) ? 1'b0 : value[4'(right) - 4'd1];
+  endfunction
+
+  function automatic logic signed [9:0] saturate(input logic signed [11:0] shifted,
+                                                 input logic round);
+    logic signed [12:0] moved;
+    moved = 13'(shifted) + 13'(round);
+    if (moved > 13'sd511) begin
       return 10'sd511;
-    end else if (moved < -25'sd511) begin
+    end else if (moved < -13'sd511) begin
       return -10'sd511;
     end else begin
       return 10'(moved);
@@ -63,10 +82,12 @@ module jiuhua_eq_tone #(
   logic [TAG_WIDTH-1:0] tag [STAGES];
 
   // ==========================================================================
-  // Stage 0: the tone's bin and estimate as read
+  // Stage 0: the tone's bin and estimate shifted to their scale
   // ==========================================================================
-  logic [31:0] bin;
-  logic [31:0] est;
+  logic signed [11:0] y_shifted [2];
+  logic signed [11:0] h_shifted [2];
+  logic               y_round [2];
+  logic               h_round [2];
 
   // ==========================================================================
   // Stage 1: 10-bit normalization
@@ -79,8 +100,8 @@ module jiuhua_eq_tone #(
   logic signed [9:0]  yn_i_next;
   logic signed [9:0]  yn_q_next;
 
-  assign yn_i_next = normalize(signed'(bin[15:0]), shift_y);
-  assign yn_q_next = normalize(signed'(bin[31:16]), shift_y);
+  assign yn_i_next = saturate(y_shifted[0], y_round[0]);
+  assign yn_q_next = saturate(y_shifted[1], y_round[1]);
 
   // ==========================================================================
   // Stage 1b: sum for the three-product rotation
@@ -170,28 +191,29 @@ module jiuhua_eq_tone #(
   assign component[1] = 22'(z_q);
 
   // ==========================================================================
-  // Stage 7: choice of the soft value and rounding, then the shift and
-  // saturation into the LLR
+  // Stage 7: choice of the soft value, then stage 8 adds the rounding
+  // before the shift and saturation into the LLR
   // ==========================================================================
+  logic signed [21:0] soft_value_next [4];
   logic signed [21:0] soft_value [4];
 
   always_comb begin
-    soft_value[0] = component_held[0];
-    soft_value[1] = component_held[1];
-    soft_value[2] = '0;
-    soft_value[3] = '0;
+    soft_value_next[0] = component_held[0];
+    soft_value_next[1] = component_held[1];
+    soft_value_next[2] = '0;
+    soft_value_next[3] = '0;
     if (modulation == 2'd0) begin
-      soft_value[1] = '0;
+      soft_value_next[1] = '0;
     end else if (modulation[1]) begin
       for (int c = 0; c < 2; c++) begin
         if (over[c]) begin
-          soft_value[2*c] = above[c];
+          soft_value_next[2*c] = above[c];
         end else if (under[c]) begin
-          soft_value[2*c] = below[c];
+          soft_value_next[2*c] = below[c];
         end else begin
-          soft_value[2*c] = negated[c];
+          soft_value_next[2*c] = negated[c];
         end
-        soft_value[2*c+1] = negative[c] ? excess_minus[c] : excess_plus[c];
+        soft_value_next[2*c+1] = negative[c] ? excess_minus[c] : excess_plus[c];
       end
     end
   end
@@ -206,8 +228,8 @@ module jiuhua_eq_tone #(
     );
   end
 
-  assign llr_valid = valid[10] && !pilot[10];
-  assign llr_tag   = tag[10];
+  assign llr_valid = valid[11] && !pilot[11];
+  assign llr_tag   = tag[11];
   assign z_valid   = valid[8] && pilot[8];
   assign z_tag     = tag[8];
 
@@ -231,14 +253,20 @@ module jiuhua_eq_tone #(
     end
 
     // stage 0
-    bin <= in_bin;
-    est <= in_est;
+    y_shifted[0] <= shift_part(signed'(in_bin[15:0]), right_y, left_y);
+    y_shifted[1] <= shift_part(signed'(in_bin[31:16]), right_y, left_y);
+    h_shifted[0] <= shift_part(signed'(in_est[15:0]), right_h, left_h);
+    h_shifted[1] <= shift_part(signed'(in_est[31:16]), right_h, left_h);
+    y_round[0]   <= round_part(signed'(in_bin[15:0]), right_y);
+    y_round[1]   <= round_part(signed'(in_bin[31:16]), right_y);
+    h_round[0]   <= round_part(signed'(in_est[15:0]), right_h);
+    h_round[1]   <= round_part(signed'(in_est[31:16]), right_h);
 
     // stage 1
     yn_i[0] <= yn_i_next;
     yn_q[0] <= yn_q_next;
-    hn_i[0] <= normalize(signed'(est[15:0]), shift_h);
-    hn_q[0] <= normalize(signed'(est[31:16]), shift_h);
+    hn_i[0] <= saturate(h_shifted[0], h_round[0]);
+    hn_q[0] <= saturate(h_shifted[1], h_round[1]);
 
     // stage 1b
     yn_sum  <= 11'(yn_i[0]) + 11'(yn_q[0]);
@@ -313,6 +341,9 @@ module jiuhua_eq_tone #(
     end
 
     // stage 7
+    soft_value <= soft_value_next;
+
+    // stage 8
     for (int b = 0; b < 4; b++) begin
       rounded[b] <= 23'(soft_value[b]) + llr_half;
     end

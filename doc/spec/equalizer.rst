@@ -82,7 +82,7 @@ Staging read, second tone of word w  2 + 3w
 Estimate write of word w             6 + 3w
 ===================================  ==========================
 
-The last write is in cycle 159, st_free rises in cycle 160 and frm_start pulses in cycle 161, when the new shifts are in place.
+The last write is in cycle 159 and st_free rises in cycle 160. frm_start pulses in cycle 162, when the new shifts are in place.
 
 5. Data symbol
 ==============
@@ -167,10 +167,10 @@ CORDIC steps                             26 to 37
 Data triplet n (estimate read)           32 + 3n
 Last staging read                        175
 st_free rises                            176
-grp_valid of group g                     64 + 18g
+grp_valid of group g                     65 + 18g
 =======================================  ============================
 
-The tones reach the rotation step from cycle 39, when w is in place. A symbol holds the staging area for 175 cycles, within the 192 cycles that the FFT unit needs for passes 1 and 2 of the next symbol. The unit is idle again after the grp_valid of group 7 in cycle 190 and can take the next st_done from cycle 191. grp_last is high with the grp_valid of group 7 of a symbol whose st_last was high.
+The tones reach the rotation step from cycle 39, when w is in place. A symbol holds the staging area for 175 cycles, within the 192 cycles that the FFT unit needs for passes 1 and 2 of the next symbol. The unit is idle again after the grp_valid of group 7 in cycle 191 and can take the next st_done from cycle 192. grp_last is high with the grp_valid of group 7 of a symbol whose st_last was high.
 
 6. Scale register
 =================

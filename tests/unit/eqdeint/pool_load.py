@@ -19,8 +19,8 @@ BLOCKS = 128
 FFT_LATENCY = 286
 FFT_SPACING = 272
 
-# Equalizer: grp_valid of group g at 64 + 18 g after st_done
-GROUP_FIRST = 64
+# Equalizer: grp_valid of group g at 65 + 18 g after st_done
+GROUP_FIRST = 65
 GROUP_SPACING = 18
 
 # Decoder: three slots, 2,880 cycles per codeword, loads only in the idle

@@ -10,8 +10,8 @@ module tb_eqdeint;
   localparam int WORDS       = 53;
   localparam int LTF_FREE    = 160;
   localparam int DATA_FREE   = 176;
-  localparam int LTF_START   = 161;
-  localparam int GROUP_FIRST = 64;
+  localparam int LTF_START   = 162;
+  localparam int GROUP_FIRST = 65;
   localparam int GROUP_STEP  = 18;
   localparam int TIMEOUT     = 2000000;
 
