@@ -82,7 +82,7 @@ The writer takes a group in the cycle after grp_valid. The group's 12 N_bpsc LLR
 
 The channel's fill count advances by the segment's length in every case. When it reaches 648, the codeword is complete: if it was not discarded it is appended to the completed queue with its first block, channel, rate and pkt_last, where pkt_last is 1 for codeword N_cw - 1 of the frame. The channel then starts its next codeword with an empty chain.
 
-Each segment starts with two cycles of set-up and ends with one of bookkeeping, so a group takes at most 15 cycles, within the 18 cycles between groups. A symbol writes at most 48 words (about 44 at 16-QAM, 26 at QPSK and 14 at BPSK).
+Each segment starts with two cycles of set-up and ends with one of bookkeeping, so a group takes at most 15 cycles, within the 18 cycles between groups. A symbol writes at most 48 words: 40 to 44 at 16-QAM, 24 at QPSK and 16 at BPSK.
 
 4.2 Frames
 ----------
@@ -122,9 +122,9 @@ Symbol-aligned                                     128 of 128   9 of 128
 Symbol-aligned, pool of 152 blocks (reference)     152          0
 =================================================  ===========  =====================
 
-In the staggered case each channel completes a codeword in both symbol 6 and symbol 7, so 16 completions arrive 1,760 cycles apart against 2,880 cycles per decode. Fixed regions of one codeword per channel lose at least two of them. The pool keeps them all, because the assembling codewords hold at most 15 blocks each (624 LLRs after symbol 5) and the backlog frees its blocks as it loads.
+In the staggered case each channel completes a codeword in both symbol 6 and symbol 7, so 16 completions arrive 1,760 cycles apart against 2,880 cycles per decode. The pool keeps them all, because the assembling codewords hold at most 15 blocks each (624 LLRs after symbol 5) and the backlog frees its blocks as it loads.
 
-The remaining limit is the symbol-aligned case. Eight completions in one symbol round need five codewords to wait while all eight channels start their next codewords, which takes 152 blocks (608 words), more than the 512 words of the macro. With the pool, about 7% of the codewords of eight aligned 16-QAM rate 1/2 channels are dropped, against five of every eight completions of a burst with fixed regions. Every drop is counted and leaves a marker, so every packet still ends.
+The remaining limit is the symbol-aligned case. Eight completions in one symbol round need five codewords to wait while all eight channels start their next codewords, which takes 152 blocks (608 words), more than the 512 words of the macro. With the pool, about 7% of the codewords of eight aligned 16-QAM rate 1/2 channels are dropped. Every drop is counted and leaves a marker, so every packet still ends.
 
 8. Reset and corner cases
 =========================
@@ -153,4 +153,4 @@ The RTL asserts that the completed queue never overflows, that a group never arr
 
 ``model/deint.py`` (class ``DeintModel``) assembles codewords from the equalizer's per-symbol LLR lists and the frame settings and returns completed codewords with channel, rate, pkt_last and their 648 LLRs, without drops. Its self-test checks frames of one to five codewords, the padding and an early frame end.
 
-The unit testbench in ``tests/unit/eqdeint`` (``run.sh``) drives the equalizer and the deinterleaver together from staged symbols and has two runs. The first stages 63 symbols of nine frames on six channels, among them frames that end early by st_last and by a new LTF, takes the load stream with a random ld_ready and compares every group, every beat, the access timing and the drop events with the models. Both runs end with every block back in the pool and the completed queue empty. The second runs eight 16-QAM channels side by side with ld_ready held low for the first 12,000 to 22,000 cycles, chosen by the seed, so that the pool runs out. ``check_stall.py`` then checks that every codeword that arrives is intact and in order, that each missing codeword gave one drop event, that markers stand where codewords are missing and that every channel's last packet ends.
+The unit testbench in ``tests/unit/eqdeint`` (``run.sh``) drives the equalizer and the deinterleaver together from staged symbols and has two runs. The first stages 63 symbols of nine frames on six channels, among them frames that end early by st_last and by a new LTF, takes the load stream with a random ld_ready and compares every group, every beat, the access timing and the drop events with the models. The second runs eight 16-QAM channels side by side with ld_ready held low for the first 12,000 to 22,000 cycles, chosen by the seed, so that the pool runs out. ``check_stall.py`` then checks that every codeword that arrives is intact and in order, that each missing codeword gave one drop event, that markers stand where codewords are missing and that every channel's last packet ends. Both runs end with every block back in the pool and the completed queue empty.
