@@ -48,7 +48,9 @@ presetn  100 ns     The APB front end and the irq flop return to their reset sta
                     full effect or none, and never writes another register or value.
 =======  =========  ======================================================================
 
-The minimum length of 100 ns is four pclk cycles and eleven clk cycles. It covers the synchronizer of the asserting domain and the other domain's view of it through its own two-flop synchronizer. Both resets may be asserted together, in any order and with any overlap. After the release of rst_n the first sample accepted is the one that arrives in the third clk cycle after the release, and an AXI4-Stream transfer cannot occur before the first frame has been decoded.
+The minimum length of 100 ns is four pclk cycles and eleven clk cycles. It covers the synchronizer of the asserting domain and the other domain's view of it through its own two-flop synchronizer. Both resets may be asserted together, in any order and with any overlap. After the release of rst_n the first sample accepted is the one that arrives in the third or the fourth clk cycle after the release, depending on how the synchronizer resolves a release close to a clock edge. A sample in the fourth cycle is always accepted. An AXI4-Stream transfer cannot occur before the first frame has been decoded.
+
+rst_n asserted in the middle of a packet ends the packet without m_axis_tlast. The MAC's stream input must therefore be reset together with rst_n, or discard an open packet at that reset.
 
 2. Ports
 ========
@@ -240,4 +242,4 @@ A counter counts its event once per occurrence. A write that clears a counter in
 4. Throughput and limits
 ========================
 
-The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, only when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
+The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read but whose write-back changed a hard decision waits for its last write-back before the next iteration starts, which adds 3 d_c cycles for the last layer's row weight d_c (21 or 24 at rate 1/2). Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, only when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
