@@ -209,7 +209,7 @@ Second LTF symbol of a channel             Replaces the estimates and the shifts
 8. Assertions
 =============
 
-The RTL asserts that st_done never arrives while a symbol is processed, that no FFT write arrives while st_free is low, and that a data symbol makes exactly 156 and an LTF symbol exactly 156 memory accesses.
+The RTL asserts that st_done never arrives while a symbol is processed, that no FFT write arrives while st_free is low, and that every symbol, LTF or data, makes exactly 156 memory accesses.
 
 9. Model and testbench
 ======================
