@@ -96,7 +96,64 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The specification allows bursts of eight consecutive samples within 88 cycles, and an eight-entry FIFO takes them.
      - ``+test=workload`` (bursts) and the synchronizer unit testbench
 
-2. Figures checked without a fault
+2. Review of the specification
+==============================
+
+The specification changed the plan in several places (the block pool of the LLR memory, the decoder's schedule and message range, the packet format, the APB bridge, the sample FIFO). It was reviewed again in the same way, from the requirements, the plan and the specification only. The findings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Channel 2 (16-QAM, rate 1/2, 16 codewords per packet) is disabled after data symbol 5. No last symbol ever reaches the deinterleaver, so the MAC's packet never ends and the 15 blocks of the assembling codeword stay taken.
+     - High
+     - A falling CH_CFG.EN closes the channel's frame in the deinterleaver early: a drop marker with the packet's end, blocks freed, later groups of that channel discarded.
+     - Open: deinterleaver unit testbench case
+   * - F2
+     - With TREADY low, software clears CTRL.ENABLE while the output buffer holds the last beats of a packet. The port's clock stops with TVALID high, and the MAC takes the same beat in every cycle of TREADY. A unit whose clock stops during an event pulse has its event counted in every cycle.
+     - High
+     - The output unit runs on the ungated clock and takes a drain beat only in a cycle in which the decoder's clock ticks. Event inputs of the register file are qualified the same way.
+     - Output and register unit testbench cases
+   * - F3
+     - Codewords A and B of one channel with one codeword per packet drain back to back. B's first beat reads the bit store in the cycle before A's end-of-packet clear is written and starts from A's 4 leftover bits.
+     - Medium
+     - A read that meets the pending end-of-packet clear takes an empty store.
+     - Output unit testbench case
+   * - F4
+     - SYNC_CFG is written between cycles 1 and 2 of a slot. The thresholds, built one bit per cycle, mix old and new bits, and a frame is declared in the middle of the STF.
+     - Medium
+     - The settings used in a slot are captured at its first cycle.
+     - Synchronizer unit testbench case
+   * - F5
+     - rst_n released just before a clk edge can make its synchronizer take one more cycle, so the first accepted sample is in the fourth cycle, not the third.
+     - Minor
+     - The interface document states the third or fourth cycle.
+     - Documentation
+   * - F6
+     - With early stop enabled, an iteration that held as read but changed a hard decision waits 3 d_c cycles for its last write-back, so the decoder's stated maximum is exceeded.
+     - Minor
+     - The interface document states the figures for early stop disabled and the extra wait.
+     - Documentation
+   * - F7
+     - The unit estimates and the floorplan figures of the plan are below the synthesized sizes.
+     - Minor
+     - The run table records the synthesized figures, and the outline is derived from them.
+     - Run table
+   * - F8
+     - rst_n asserted in mid-packet ends the packet without TLAST, and the MAC appends the channel's next packet to it.
+     - Minor
+     - The interface document and the integration notes require the MAC's stream input to be reset with rst_n.
+     - Documentation
+
+The review also confirmed that both B1 changes fit in the spare budget with the nets that A0 provides: the sticky bit needs one spare flop and four NAND2 gates, and the saturation change reconnects tie outputs. The saturation constant of A0 (63) is built from tie-high cells only, so the value 48 takes its four low bits from an existing tie-low net or one spare inverter.
+
+3. Figures checked without a fault
 ==================================
 
 The reviewers recomputed and found right the macro area (1,287,871 um2), the first core estimate (4.11 mm2, 2,483 x 1,655 um), the edge pin counts (28, 38, 84 and 38), the SRAM clock-to-output times and the 512x32 read path, the east-edge budget, the FFT drain window (2,464 cycles), the codeword arrival interval (2,974 cycles), the Q register depth (53 words), the memory fills and the spare area. A layer costs 3 d_c + 7 cycles when the next read is issued exactly with the first write-back; the specification budgets 3 d_c + 8. A 66 um hexagonal grid covers every point within 38.1 um in straight-line distance but only within 45 um in Manhattan distance, so the coverage script states its metric.
