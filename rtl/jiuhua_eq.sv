@@ -146,7 +146,7 @@ module jiuhua_eq
   logic [4:0]                 llr_shift;
   logic signed [22:0]         llr_half;
   logic [1:0]                 mantissa;
-  logic                       pilot_clear;
+  logic                       sums_clear;
 
   logic signed [3:0]          chan_shift_h [CHANNELS];
   logic signed [3:0]          chan_shift_y [CHANNELS];
@@ -358,7 +358,7 @@ module jiuhua_eq
       llr_shift           <= '0;
       llr_half            <= '0;
       mantissa            <= '0;
-      pilot_clear         <= 1'b0;
+      sums_clear          <= 1'b0;
       st_free             <= 1'b1;
       frm_start           <= 1'b0;
       ltf_sum             <= '0;
@@ -370,8 +370,8 @@ module jiuhua_eq
         chan_shift_y[c] <= '0;
       end
     end else begin
-      frm_start   <= 1'b0;
-      pilot_clear <= 1'b0;
+      frm_start  <= 1'b0;
+      sums_clear <= 1'b0;
 
       // LTF magnitude sum, two stages behind the captured word
       ltf_word_valid      <= captured.staging && captured.ltf;
@@ -379,7 +379,9 @@ module jiuhua_eq
       if (ltf_word_valid) begin
         ltf_magnitude <= 17'(magnitude(ltf_word[15:0])) + 17'(magnitude(ltf_word[31:16]));
       end
-      if (ltf_magnitude_valid) begin
+      if (sums_clear) begin
+        ltf_sum <= '0;
+      end else if (ltf_magnitude_valid) begin
         ltf_sum <= ltf_sum + 23'(ltf_magnitude);
       end
 
@@ -398,21 +400,20 @@ module jiuhua_eq
       case (state)
         IDLE: begin
           if (st_done) begin
-            st_free     <= 1'b0;
-            chan        <= st_chan;
-            last        <= st_last;
-            frame_cfg   <= st_cfg;
-            est_base    <= 9'(st_chan) * 9'd52;
-            shift_h     <= chan_shift_h[chan_index];
-            shift_y     <= chan_shift_y[chan_index];
-            llr_shift   <= scale_field[4:0];
-            llr_half    <= (scale_field[4:0] == 5'd0 || scale_field[4:0] >= 5'd23) ? 23'sd0 : (23'sd1 <<< (scale_field[4:0] - 5'd1));
-            mantissa    <= scale_field[6:5];
-            pilot_clear <= 1'b1;
-            phase       <= '0;
-            group       <= '0;
-            pair        <= '0;
-            ltf_sum     <= '0;
+            st_free    <= 1'b0;
+            chan       <= st_chan;
+            last       <= st_last;
+            frame_cfg  <= st_cfg;
+            est_base   <= 9'(st_chan) * 9'd52;
+            shift_h    <= chan_shift_h[chan_index];
+            shift_y    <= chan_shift_y[chan_index];
+            llr_shift  <= scale_field[4:0];
+            llr_half   <= (scale_field[4:0] == 5'd0 || scale_field[4:0] >= 5'd23) ? 23'sd0 : (23'sd1 <<< (scale_field[4:0] - 5'd1));
+            mantissa   <= scale_field[6:5];
+            sums_clear <= 1'b1;
+            phase      <= '0;
+            group      <= '0;
+            pair       <= '0;
             if (st_kind == SYM_LTF) begin
               state <= LTF;
               word  <= '0;
@@ -572,7 +573,7 @@ module jiuhua_eq
       cordic_start <= 1'b0;
     end else begin
       cordic_start <= z_valid && z_tag[3];
-      if (pilot_clear) begin
+      if (sums_clear) begin
         pilot_sum_i <= '0;
         pilot_sum_q <= '0;
       end else if (z_valid) begin
