@@ -5,6 +5,7 @@ module jiuhua_out #(
   parameter int CHANNELS = 8
 ) (
   input  logic        clk,
+  input  logic        clk_en,
   input  logic        rst_n,
 
   input  logic        dr_valid,
@@ -41,6 +42,9 @@ module jiuhua_out #(
   assign take     = in_valid & ~flush & ~buffer_full;
   assign dr_ready = ~in_valid | take;
 
+  // The unit runs on the free clock and the decoder on a gated one, so a beat
+  // is taken only at an edge at which clk_en was high before it. The
+  // decoder's clock gate ticks at exactly those edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid    <= 1'b0;
@@ -51,7 +55,7 @@ module jiuhua_out #(
       in_pkt_last <= 1'b0;
       in_drop     <= 1'b0;
     end else if (dr_ready) begin
-      in_valid    <= dr_valid;
+      in_valid    <= dr_valid & clk_en;
       in_bits     <= dr_bits;
       in_first    <= dr_first;
       in_last     <= dr_last;

@@ -251,17 +251,44 @@ module jiuhua_regs
   assign cfg_max_iter   = (ctrl_max_iter == 4'd0 || ctrl_max_iter > 4'd8) ? 4'd8 : ctrl_max_iter;
 
   // ==========================================================================
+  // Event qualification
+  // ==========================================================================
+  // A unit whose clock stops holds its event output, so an event counts only
+  // in the cycle after an edge at which the unit clocks ticked. A latch clock
+  // gate ticks exactly where its enable was high before the edge, which this
+  // copy of CTRL.ENABLE shows one cycle later.
+  logic units_ticked;
+  logic done_event;
+  logic drop_event;
+  logic late_event;
+  logic overflow_event;
+  logic frame_event;
+  logic limit_event;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      units_ticked <= 1'b0;
+    end else begin
+      units_ticked <= ctrl_enable;
+    end
+  end
+
+  assign done_event     = ev_cw_done & units_ticked;
+  assign drop_event     = ev_cw_drop & units_ticked;
+  assign late_event     = ev_fft_late & units_ticked;
+  assign overflow_event = ev_smp_overflow & units_ticked;
+  assign frame_event    = ev_frame & units_ticked;
+  assign limit_event    = done_event & ev_cw_limit;
+
+  // ==========================================================================
   // Interrupt status and enable
   // ==========================================================================
   logic [5:0] int_status;
   logic [5:0] int_enable;
   logic [5:0] int_event;
   logic [5:0] int_clear;
-  logic       limit_event;
 
-  assign limit_event = ev_cw_done & ev_cw_limit;
-
-  assign int_event = {ev_frame, ev_smp_overflow, ev_fft_late, limit_event, ev_cw_drop, ev_cw_done};
+  assign int_event = {frame_event, overflow_event, late_event, limit_event, drop_event, done_event};
   assign int_clear = write_int_status ? reg_wdata[5:0] : 6'd0;
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
@@ -331,7 +358,7 @@ module jiuhua_regs
   jiuhua_regs_counter u_cnt_decoded (
     .clk      (clk),
     .rst_n    (clk_rst_n),
-    .event_in (ev_cw_done),
+    .event_in (done_event),
     .clear    (reg_write & (reg_addr == ADDR_CW_DECODED)),
     .value    (count_decoded)
   );
@@ -347,7 +374,7 @@ module jiuhua_regs
   jiuhua_regs_counter u_cnt_fft_late (
     .clk      (clk),
     .rst_n    (clk_rst_n),
-    .event_in (ev_fft_late),
+    .event_in (late_event),
     .clear    (reg_write & (reg_addr == ADDR_FFT_LATE)),
     .value    (count_fft_late)
   );
@@ -355,7 +382,7 @@ module jiuhua_regs
   jiuhua_regs_counter u_cnt_overflow (
     .clk      (clk),
     .rst_n    (clk_rst_n),
-    .event_in (ev_smp_overflow),
+    .event_in (overflow_event),
     .clear    (reg_write & (reg_addr == ADDR_SMP_OVERFLOW)),
     .value    (count_overflow)
   );
@@ -363,7 +390,7 @@ module jiuhua_regs
   jiuhua_regs_counter u_cnt_frames (
     .clk      (clk),
     .rst_n    (clk_rst_n),
-    .event_in (ev_frame),
+    .event_in (frame_event),
     .clear    (reg_write & (reg_addr == ADDR_FRAMES)),
     .value    (count_frames)
   );
@@ -382,7 +409,7 @@ module jiuhua_regs
       jiuhua_regs_counter u_cnt_dropped (
         .clk      (clk),
         .rst_n    (clk_rst_n),
-        .event_in (ev_cw_drop & (ev_drop_chan == chan)),
+        .event_in (drop_event & (ev_drop_chan == chan)),
         .clear    (reg_write & (reg_addr == {PAGE_CW_DROPPED, 3'(chan)})),
         .value    (count_dropped[chan])
       );

@@ -67,14 +67,12 @@ module jiuhua_rx
   logic clk_eq;
   logic clk_deint;
   logic clk_dec;
-  logic clk_out;
 
   clock_gate u_cg_sync  (.clk(clk), .enable(unit_clk_en), .scan_en(scan_en), .gclk(clk_sync));
   clock_gate u_cg_fft   (.clk(clk), .enable(unit_clk_en), .scan_en(scan_en), .gclk(clk_fft));
   clock_gate u_cg_eq    (.clk(clk), .enable(unit_clk_en), .scan_en(scan_en), .gclk(clk_eq));
   clock_gate u_cg_deint (.clk(clk), .enable(unit_clk_en), .scan_en(scan_en), .gclk(clk_deint));
   clock_gate u_cg_dec   (.clk(clk), .enable(unit_clk_en), .scan_en(scan_en), .gclk(clk_dec));
-  clock_gate u_cg_out   (.clk(clk), .enable(unit_clk_en), .scan_en(scan_en), .gclk(clk_out));
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -292,8 +290,11 @@ module jiuhua_rx
     .dec_cycles_clear (dec_cycles_clear)
   );
 
+  // The output unit runs on the free clock, so that the AXI4-Stream port
+  // finishes the beats it holds while CTRL.ENABLE is clear
   jiuhua_out #(.CHANNELS(CHANNELS)) u_out (
-    .clk           (clk_out),
+    .clk           (clk),
+    .clk_en        (unit_clk_en),
     .rst_n         (clk_rst_n),
     .dr_valid      (dr_valid),
     .dr_ready      (dr_ready),

@@ -11,12 +11,13 @@ The output unit ``u_out`` (module ``jiuhua_out``) takes the information bits of 
 1. Ports
 ========
 
-The ports of ``jiuhua_out`` are listed below. All are in the domain of ``clk``, which is the unit's gated clock. The unit takes the parameter CHANNELS (6 to 8, default 8), which sets how many channels have bit stores.
+The ports of ``jiuhua_out`` are listed below. All are in the domain of ``clk``, which is the block's free-running clock, because the unit has no clock gate of its own. The unit takes the parameter CHANNELS (6 to 8, default 8), which sets how many channels have bit stores.
 
 ===============  =====  =====  ==============================================================
 Port             Dir    Width  Description
 ===============  =====  =====  ==============================================================
-clk              in     1      Unit clock
+clk              in     1      Free-running clock
+clk_en           in     1      CTRL.ENABLE, which also gates the decoder's clock
 rst_n            in     1      clk domain reset, asserted asynchronously
 dr_valid         in     1      The decoder offers a drain beat
 dr_ready         out    1      The unit takes the beat in this cycle
@@ -36,7 +37,7 @@ m_axis_tlast     out    1      Last beat of the packet
 2. Drain stream
 ===============
 
-A beat passes when dr_valid and dr_ready are both high. The beats of one codeword are contiguous, with dr_first on the first and dr_last on the last, and codewords arrive one at a time. dr_chan and dr_pkt_last hold the same value on every beat of a codeword. A codeword at rate 1/2 has 36 beats (324 bits) and at rate 3/4 54 beats (486 bits), and every bit of every beat is an information bit.
+A beat passes at an edge before which dr_valid, dr_ready and clk_en are all high. The decoder runs on a latch clock gate enabled by CTRL.ENABLE, which ticks exactly at those edges at which clk_en was high in the cycle before, so the two sides agree on every beat. The beats of one codeword are contiguous, with dr_first on the first and dr_last on the last, and codewords arrive one at a time. dr_chan and dr_pkt_last hold the same value on every beat of a codeword. A codeword at rate 1/2 has 36 beats (324 bits) and at rate 3/4 54 beats (486 bits), and every bit of every beat is an information bit.
 
 A codeword that the block dropped reaches the unit as a single marker beat with dr_first, dr_last and dr_drop high. Its dr_bits carry nothing. The marker keeps dr_pkt_last, so that the packet of a dropped last codeword is still ended. Every packet must end with a codeword or marker that has dr_pkt_last high, also when its frame is cut short, because the unit has no other way to see the end of a packet.
 
@@ -111,9 +112,14 @@ A drain beat is registered at the input and processed in the next cycle. A beat 
 6. Reset
 ========
 
-rst_n empties the input register and the buffer and clears every store, count and the working register. m_axis_tvalid is low during reset and until the first packed beat after it. The bits of packets in progress are discarded, as are the rest of the block's codewords. The unit runs on its gated clock, so while CTRL.ENABLE is clear it holds its state and m_axis_tvalid keeps its value.
+rst_n empties the input register and the buffer and clears every store, count and the working register. m_axis_tvalid is low during reset and until the first packed beat after it. The bits of packets in progress are discarded, as are the rest of the block's codewords.
 
-7. Verification
+7. CTRL.ENABLE
+==============
+
+While CTRL.ENABLE is clear the decoder's clock is stopped and the unit takes no drain beat. The unit itself keeps running. It processes a beat already in its input register, sends a pending packet end and delivers the buffered beats whenever m_axis_tready is high, following the AXI4-Stream rules. A codeword whose drain was stopped by the clear goes on when CTRL.ENABLE is set again, so its packet stays open until then. The port never repeats or drops a beat across a change of CTRL.ENABLE.
+
+8. Verification
 ===============
 
-The unit testbench in tests/unit/out drives drain beats written by a generator from the model and compares every beat at the port with the model, bit for bit. The stream mixes channels, both rates, packets of 1 to 17 codewords, dropped codewords (including last codewords and whole packets), random gaps in dr_valid and random or long stretches of m_axis_tready low. The testbench also checks that a valid beat does not change while m_axis_tready is low. tests/unit/out/run.sh writes the vectors into the build folder and runs the testbench. It is run with CHANNELS set to 8 and to 6.
+The unit testbench in tests/unit/out drives drain beats written by a generator from the model and compares every beat at the port with the model, bit for bit. The stream mixes channels, both rates, packets of 1 to 17 codewords, dropped codewords (including last codewords and whole packets), random gaps in dr_valid and random or long stretches of m_axis_tready low. In the second half of the run CTRL.ENABLE is cleared at random for 1 to 40 cycles, and the drain stream then changes and passes beats only at the edges at which the decoder's gated clock ticks. The testbench also checks that a valid beat does not change while m_axis_tready is low. tests/unit/out/run.sh writes the vectors into the build folder and runs the testbench. It is run with CHANNELS set to 8 and to 6.

@@ -28,7 +28,7 @@ pwdata                in     32      pclk      APB write data
 prdata                out    32      pclk      APB read data
 pready, pslverr       out    1       pclk      APB completion and error
 irq                   out    1       pclk      Interrupt
-unit_clk_en           out    1       clk       CTRL.ENABLE, to the six unit clock gates
+unit_clk_en           out    1       clk       CTRL.ENABLE, to five unit clock gates and u_out
 cfg_ch_enable         out    8       clk       CH_CFG[c].EN in bit c
 cfg_ch_frame          out    88      clk       CH_CFG[c] bits 11:1 in bits 11c+10 to 11c
 cfg_sync              out    32      clk       SYNC_CFG
@@ -52,9 +52,9 @@ dec_cycles_max        in     16      clk       Longest back-to-back codeword int
 dec_cycles_clear      out    1       clk       Clears dec_cycles_max
 ====================  =====  ======  ========  =====================================================
 
-ev_smp_overflow, ev_frame, ev_fft_late, ev_cw_drop and ev_cw_done are one-cycle pulses in the clock of the unit that drives them, and ev_drop_chan is valid with ev_cw_drop. The decoder sets cw_iters, cw_chan, ev_cw_limit and ev_cw_fail with ev_cw_done and holds them until the next ev_cw_done, so the register unit reads them directly as the LAST fields of DEC_STATUS and treats ev_cw_limit as an event only in the cycle of ev_cw_done.
+ev_smp_overflow, ev_frame, ev_fft_late, ev_cw_drop and ev_cw_done are one-cycle pulses in the clock of the unit that drives them, and ev_drop_chan is valid with ev_cw_drop. The decoder sets cw_iters, cw_chan, ev_cw_limit and ev_cw_fail with ev_cw_done and holds them until the next ev_cw_done, so the register unit reads them directly as the LAST fields of DEC_STATUS and treats ev_cw_limit as an event only together with done_event (section 4.4).
 
-The datapath units run on gated clocks, so an event pulse that was high when CTRL.ENABLE was cleared would stay high. CTRL.ENABLE must therefore be cleared only while the block is idle, as the interface specification requires.
+The units that drive the events run on gated clocks, and a unit whose clock stops holds its event outputs. Each event is therefore counted only when it was produced at the edge before, as section 4.4 describes.
 
 2. APB bridge
 =============
@@ -182,9 +182,9 @@ The mapped addresses are 0x000 to 0x034, 0x040 to 0x05C, 0x080 to 0x09C and 0x0C
 4.2 Counters and sticky bits
 ----------------------------
 
-The counters are CW_DECODED (ev_cw_done), CW_LIMIT (ev_cw_done with ev_cw_limit), FFT_LATE (ev_fft_late), SMP_OVERFLOW (ev_smp_overflow), FRAMES (ev_frame) and CW_DROPPED[c] (ev_cw_drop with ev_drop_chan equal to c). Each is 16 bits wide and stops at 65,535. A write to a counter sets it to 0, or to 1 when its event occurs in the same cycle as the write takes effect.
+The counters are CW_DECODED (done_event), CW_LIMIT (limit_event), FFT_LATE (late_event), SMP_OVERFLOW (overflow_event), FRAMES (frame_event) and CW_DROPPED[c] (drop_event with ev_drop_chan equal to c), with the qualified events of section 4.4. Each is 16 bits wide and stops at 65,535. A write to a counter sets it to 0, or to 1 when its event occurs in the same cycle as the write takes effect.
 
-The INT_STATUS bits and DEC_STATUS.LIMIT_SEEN are set by their events and cleared by a write with a 1 in their position. The CW_LIMIT bit of INT_STATUS and LIMIT_SEEN are set by ev_cw_done with ev_cw_limit. The event has priority, so a bit whose event occurs in the cycle of the clearing write stays set.
+The INT_STATUS bits and DEC_STATUS.LIMIT_SEEN are set by their events and cleared by a write with a 1 in their position. The CW_LIMIT bit of INT_STATUS and LIMIT_SEEN are set by limit_event. The event has priority, so a bit whose event occurs in the cycle of the clearing write stays set.
 
 4.3 Decoder status
 ------------------
@@ -192,6 +192,26 @@ The INT_STATUS bits and DEC_STATUS.LIMIT_SEEN are set by their events and cleare
 LAST_ITERS, LAST_CHAN, LAST_LIMIT and LAST_FAIL read cw_iters, cw_chan, ev_cw_limit and ev_cw_fail, which the decoder holds and clears in its own reset. DEC_STATUS bit 0 reads the output of a kept tie cell (section 6).
 
 A write to DEC_CYCLES sets dec_cycles_clear. It stays high until a cycle in which unit_clk_en is high has passed, so the decoder sees it for exactly one cycle of its own clock even when a write reaches DEC_CYCLES while CTRL.ENABLE is clear.
+
+4.4 CTRL.ENABLE
+---------------
+
+CTRL.ENABLE (reset 0) drives the latch clock gates of ``u_sync``, ``u_fft``, ``u_eq``, ``u_deint`` and ``u_dec``. Such a gate ticks at a ``clk`` edge exactly when its enable was high in the cycle before that edge. Clearing the bit stops those units in their present state, and setting it again lets them go on from there. The register file, the counters, the interrupt and the output unit run on the free ``clk``. The output unit finishes the beats it holds, and its drain handshake with the decoder takes a beat only at an edge at which the decoder's clock ticks (output unit section 7).
+
+A stopped unit can hold an event input high for any number of cycles. The flop units_ticked (reset 0) therefore takes the value of CTRL.ENABLE at every edge, so in each cycle it shows whether the unit clocks ticked at the edge that began the cycle. Every event input is ANDed with units_ticked before it reaches a counter, an INT_STATUS bit or LIMIT_SEEN. An event that is high when CTRL.ENABLE is cleared is then counted once, in the cycle after the last tick, and cannot set a status bit again after software has cleared it. The table below gives the qualified events.
+
+==============  ==========================================
+Net             Source
+==============  ==========================================
+done_event      ev_cw_done AND units_ticked
+drop_event      ev_cw_drop AND units_ticked
+late_event      ev_fft_late AND units_ticked
+overflow_event  ev_smp_overflow AND units_ticked
+frame_event     ev_frame AND units_ticked
+limit_event     done_event AND ev_cw_limit
+==============  ==========================================
+
+The held status fields (cw_iters, cw_chan, ev_cw_limit, ev_cw_fail) and the levels (sync_status, dec_busy, dec_cycles_max) are read as they are. In the scan shift mode every gate ticks whatever CTRL.ENABLE holds, and the qualification does not matter there.
 
 5. Interrupt
 ============
@@ -208,16 +228,16 @@ Net                  Meaning
 ===================  ============================================================
 dec_status_clear     Write strobe of DEC_STATUS, high for one cycle per write
 reg_wdata[0]         Bit 0 of the write data, valid with dec_status_clear
-ev_cw_done           Input, pulse when a codeword's status is final
+done_event           ev_cw_done qualified by units_ticked (section 4.4)
 ev_cw_fail           Input, held status of that codeword, read as LAST_FAIL
 clk_rst_n            Reset of the clk domain
 ===================  ============================================================
 
-B1 adds a sticky bit built from one spare flop on the ungated ``clk`` and four spare gates. The flop is reset by clk_rst_n, and its next value is (ev_cw_done AND ev_cw_fail) OR (its output AND NOT (dec_status_clear AND reg_wdata[0])). In spare cells this is four NAND2 gates: one of ev_cw_done and ev_cw_fail, one of dec_status_clear and reg_wdata[0], one of that result and the flop output, and one of the first and third results. ev_cw_fail must be qualified by ev_cw_done because the decoder holds it. The flop output is connected in place of the tie output, so the read multiplexer and every other cell stay where A0 has them. The event has priority over the clear, as for the other sticky bits. The B1 RTL replaces the tie instance by the same flop and expression.
+B1 adds a sticky bit built from one spare flop on the ungated ``clk`` and four spare gates. The flop is reset by clk_rst_n, and its next value is (done_event AND ev_cw_fail) OR (its output AND NOT (dec_status_clear AND reg_wdata[0])). In spare cells this is four NAND2 gates: one of done_event and ev_cw_fail, one of dec_status_clear and reg_wdata[0], one of that result and the flop output, and one of the first and third results. ev_cw_fail must be qualified by done_event because the decoder holds it, and done_event rather than ev_cw_done is used so that a status held by a stopped decoder clock cannot set the bit again after a clear. The flop output is connected in place of the tie output, so the read multiplexer and every other cell stay where A0 has them. The event has priority over the clear, as for the other sticky bits. The B1 RTL replaces the tie instance by the same flop and expression.
 
 7. Verification
 ===============
 
-The unit testbench in tests/unit/regs checks the register map, access types, reset values, counters with saturation and clearing, the priority of events over clears, the interrupt, the transfer lengths of section 2.3 and the reset behaviour of section 3. The reset cases are run at the minimum length of 100 ns, for each reset alone and for both together, and with the reset asserted at every ``clk`` period offset across a write and a read transfer. After every case the testbench reads all registers and checks that a cut write took full effect or none and touched no other register. The run starts from random values in every flop and is made with CHANNELS set to 8 and to 6 (tests/unit/regs/run.sh).
+The unit testbench in tests/unit/regs checks the register map, access types, reset values, counters with saturation and clearing, the priority of events over clears, the interrupt, an event held high by a unit clock that CTRL.ENABLE stopped (a gated flop behind the clock_gate wrapper fires in every cycle until the clear, and each counter must read the number of pulses it produced, before and after the clock runs again, and INT_STATUS must stay clear), the transfer lengths of section 2.3 and the reset behaviour of section 3. The reset cases are run at the minimum length of 100 ns, for each reset alone and for both together, and with the reset asserted at every ``clk`` period offset across a write and a read transfer. After every case the testbench reads all registers and checks that a cut write took full effect or none and touched no other register. The run starts from random values in every flop and is made with CHANNELS set to 8 and to 6 (tests/unit/regs/run.sh).
 
 An RTL simulation clears every flop of one reset at the same instant, so it cannot show the mixture of old and cleared bits of section 3.1. That fault is excluded by the structure, not by the testbench.

@@ -6,7 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 seed=${1:-1}
-build=build/regsout/out
+build=${BUILD:-build/regsout/out}
 mkdir -p $build
 
 for channels in 8 6; do

@@ -52,7 +52,10 @@ module tb_out;
   logic [2:0]  m_axis_tuser;
   logic        m_axis_tlast;
 
-  jiuhua_out #(.CHANNELS(CHANNELS)) dut (.*);
+  // CTRL.ENABLE, which also gates the decoder's clock
+  logic unit_enable = 1'b1;
+
+  jiuhua_out #(.CHANNELS(CHANNELS)) dut (.clk_en(unit_enable), .*);
 
   // ==========================================================================
   // Checking
@@ -76,9 +79,14 @@ module tb_out;
   // ==========================================================================
   // Both sides drive and sample at the falling edge, where every unit output
   // is steady, and a handshake seen there happens at the next rising edge.
+  // The decoder's outputs change, and a beat passes, only at an edge at which
+  // its gated clock ticks, which is where unit_enable was high before it.
   int drain_index = 0;
   int gap_percent = 30;
+  int enable_percent = 100;
+  int disabled_cycles = 0;
   bit drain_taken = 1'b0;
+  bit decoder_ticked = 1'b1;
 
   task automatic present(input int index);
     logic [15:0] word;
@@ -97,13 +105,26 @@ module tb_out;
     end
     if (!rst_n) begin
       dr_valid = 1'b0;
-    end else if (!dr_valid || drain_taken) begin
+    end else if (decoder_ticked && (!dr_valid || drain_taken)) begin
       dr_valid = drain_index < drain_count && $urandom_range(0, 99) >= gap_percent;
       if (dr_valid) begin
         present(drain_index);
       end
     end
-    drain_taken = dr_valid && dr_ready && rst_n;
+
+    // CTRL.ENABLE cleared for 1 to 40 cycles at random
+    if (disabled_cycles > 0) begin
+      disabled_cycles--;
+      unit_enable = 1'b0;
+    end else if (drain_index < drain_count && $urandom_range(0, 99) >= enable_percent) begin
+      disabled_cycles = $urandom_range(0, 39);
+      unit_enable = 1'b0;
+    end else begin
+      unit_enable = 1'b1;
+    end
+
+    decoder_ticked = unit_enable;
+    drain_taken = dr_valid && dr_ready && rst_n && unit_enable;
   end
 
   // ==========================================================================
@@ -161,11 +182,22 @@ module tb_out;
     #(100ns + real'($urandom_range(0, 2000)) * 0.01ns);
     rst_n = 1'b1;
 
-    // Phases: random ready, ready always high, sparse ready
-    wait (drain_index >= drain_count / 3);
+    // Phases: random ready, ready always high, sparse ready, then each
+    // with CTRL.ENABLE cleared at random
+    wait (drain_index >= drain_count / 6);
     ready_percent = 100;
     gap_percent = 0;
-    wait (drain_index >= 2 * drain_count / 3);
+    wait (drain_index >= 2 * drain_count / 6);
+    ready_percent = 20;
+    gap_percent = 50;
+    wait (drain_index >= 3 * drain_count / 6);
+    ready_percent = 70;
+    gap_percent = 30;
+    enable_percent = 97;
+    wait (drain_index >= 4 * drain_count / 6);
+    ready_percent = 100;
+    gap_percent = 0;
+    wait (drain_index >= 5 * drain_count / 6);
     ready_percent = 20;
     gap_percent = 50;
 

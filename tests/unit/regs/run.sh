@@ -7,11 +7,13 @@ cd "$(dirname "$0")/../../.."
 
 seed=${1:-1}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-build=build/regsout/regs
+build=${BUILD:-build/regsout/regs}
 mkdir -p $build
 
+# Functions are kept whole because Verilator 5.046 otherwise splits the
+# bench's sequence so that one fork loses its sync variable (six channels).
 for channels in 8 6; do
-  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
+  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps --output-split-cfuncs 0 \
     -Wno-fatal -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-assign unique --x-initial unique \
     -GCHANNELS=$channels -f tests/unit/regs/files.f \
     -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v \

@@ -91,7 +91,34 @@ module tb_regs;
   logic [15:0]                  dec_cycles_max = '0;
   logic                         dec_cycles_clear;
 
-  jiuhua_regs #(.CHANNELS(CHANNELS)) dut (.*);
+  // A datapath unit on its gated clock. Its event flop fires in every cycle
+  // of that clock while fire is set, and holds while the clock is stopped.
+  logic gated_clk;
+  logic fire = 1'b0;
+  logic gated_event;
+  int   fired = 0;
+
+  clock_gate u_cg_unit (.clk(clk), .enable(unit_clk_en), .scan_en(1'b0), .gclk(gated_clk));
+
+  always @(posedge gated_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      gated_event <= 1'b0;
+    end else begin
+      gated_event <= fire;
+      if (fire) begin
+        fired++;
+      end
+    end
+  end
+
+  jiuhua_regs #(.CHANNELS(CHANNELS)) dut (
+    .ev_smp_overflow (ev_smp_overflow | gated_event),
+    .ev_frame        (ev_frame | gated_event),
+    .ev_fft_late     (ev_fft_late | gated_event),
+    .ev_cw_drop      (ev_cw_drop | gated_event),
+    .ev_cw_done      (ev_cw_done | gated_event),
+    .*
+  );
 
   // ==========================================================================
   // Checking
@@ -412,6 +439,9 @@ module tb_regs;
 
     words = '{W_CW_DECODED, W_CW_DROPPED, W_FFT_LATE, W_SMP_OVERFL, W_FRAMES};
 
+    // Events count only while the unit clocks run
+    write_ok(W_CTRL, 32'h0000_0183);
+
     for (int index = 0; index < 5; index++) begin
       expected[index] = 0;
     end
@@ -637,6 +667,50 @@ module tb_regs;
     read_word(W_INT_STATUS, data, error);
     check(!error && data == 32'h20, $sformatf("INT_STATUS after clear with event: %h", data));
     write_ok(W_INT_STATUS, 32'h3F);
+  endtask
+
+  // An event held high by a stopped unit clock counts once
+  task automatic test_frozen_events();
+    int words [6];
+
+    words = '{W_CW_DECODED, W_CW_LIMIT, W_FFT_LATE, W_SMP_OVERFL, W_FRAMES, W_CW_DROPPED + 3};
+
+    write_ok(W_CTRL, 32'h0000_0183);
+    foreach (words[index]) begin
+      write_ok(words[index], 0);
+    end
+    write_ok(W_INT_STATUS, 32'h3F);
+    write_ok(W_INT_ENABLE, 0);
+    ev_drop_chan = 3'd3;
+    ev_cw_limit  = 1'b1;
+
+    // Events in every unit cycle until CTRL.ENABLE stops the clock
+    @(negedge clk);
+    fired = 0;
+    fire = 1'b1;
+    idle_pclk(2);
+    write_ok(W_CTRL, 32'h0000_0182);
+    @(negedge clk);
+    fire = 1'b0;
+    check(gated_event === 1'b1, "event held by the stopped unit clock");
+
+    idle_pclk(10);
+    foreach (words[index]) begin
+      expect_read(words[index], fired, "held event counted once");
+    end
+    write_ok(W_INT_STATUS, 32'h3F);
+    expect_read(W_INT_STATUS, 0, "INT_STATUS cleared while an event is held");
+
+    // The clock runs again and ends the held pulse
+    write_ok(W_CTRL, 32'h0000_0183);
+    idle_pclk(4);
+    check(gated_event === 1'b0, "held event ended by the unit clock");
+    foreach (words[index]) begin
+      expect_read(words[index], fired, "held event after the clock runs again");
+    end
+    expect_read(W_INT_STATUS, 0, "INT_STATUS after the clock runs again");
+    $display("regs: %0d events from the gated unit", fired);
+    ev_cw_limit = 1'b0;
   endtask
 
   // ==========================================================================
@@ -906,6 +980,8 @@ module tb_regs;
     test_cycles_clear();
     $display("regs: %0.1f us %s", $realtime / 1us, "test_interrupt");
     test_interrupt();
+    $display("regs: %0.1f us %s", $realtime / 1us, "test_frozen_events");
+    test_frozen_events();
     $display("regs: %0.1f us %s", $realtime / 1us, "test_lengths");
     test_lengths();
     $display("regs: transfer lengths %0d to %0d cycles, %0d when following another", single_min, single_max, follow_max);
