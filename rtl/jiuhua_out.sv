@@ -122,9 +122,9 @@ module jiuhua_out #(
   // ==========================================================================
   // The store of the arriving beat's channel is read as the beat enters the
   // input register, to keep the 8:1 multiplexer out of the packing path.
-  // Writes still on their way are taken from the working register: the end
-  // of a codeword taken now leaves its remainder there, and a store write
-  // pending now takes its value from there.
+  // A store write still on its way is forwarded. It leaves the remainder in
+  // the working register, or an empty store after a packet end, because the
+  // working register then holds the TLAST bits still to be sent.
   logic [31:0] fetch_bits;
   logic [5:0]  fetch_count;
   logic        fetch_from_work;

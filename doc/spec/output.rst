@@ -64,7 +64,9 @@ A working register with its own count and channel holds the store of the codewor
 #. On the last beat of a codeword without dr_pkt_last they are also written to the channel's store.
 #. On the last beat of a codeword with dr_pkt_last the channel's store is cleared. If the remaining count is above 0, the next cycle sends the remaining bits, zero above the count, as a beat with m_axis_tlast high. While that beat is pending no drain beat is processed.
 
-Steps 4 and 5 write the store in the cycle after the last beat, from the working register, and the store of a beat's channel is read when the beat enters the input register, one cycle before it is processed. Both keep the eight-way store multiplexer and the store enables out of the packing path. A read that meets a store write still on its way takes the value from the working register, which holds the remainder of that codeword.
+Steps 4 and 5 write the store in the cycle after the last beat, from the working register, and the store of a beat's channel is read when the beat enters the input register, one cycle before it is processed. Both keep the eight-way store multiplexer and the store enables out of the packing path.
+
+A read that meets a store write still on its way takes the value that the write will leave. This happens when the first beat of a channel's next codeword enters the input register in the cycle in which the last beat of the previous codeword is processed, or in the cycle after it. After a codeword without dr_pkt_last the read takes the remainder in the working register. After a codeword with dr_pkt_last it takes an empty store with a count of 0, because the working register then holds the bits of the TLAST beat still to be sent. For example, with channel 3 at rate 1/2 and one codeword per packet, codeword A leaves 4 bits for its TLAST beat. Codeword B of channel 3 that follows at once must start from count 0, and a marker of channel 3 with dr_pkt_last that follows at once sends nothing.
 
 A marker adds no bits and sends no full beat. A marker with dr_pkt_last ends the packet with the bits already held, and if the count is 0 (every codeword of the packet dropped) nothing is sent. Every beat carries its channel in m_axis_tuser.
 
@@ -122,4 +124,4 @@ While CTRL.ENABLE is clear the decoder's clock is stopped and the unit takes no 
 8. Verification
 ===============
 
-The unit testbench in tests/unit/out drives drain beats written by a generator from the model and compares every beat at the port with the model, bit for bit. The stream mixes channels, both rates, packets of 1 to 17 codewords, dropped codewords (including last codewords and whole packets), random gaps in dr_valid and random or long stretches of m_axis_tready low. In the second half of the run CTRL.ENABLE is cleared at random for 1 to 40 cycles, and the drain stream then changes and passes beats only at the edges at which the decoder's gated clock ticks. The testbench also checks that a valid beat does not change while m_axis_tready is low. tests/unit/out/run.sh writes the vectors into the build folder and runs the testbench. It is run with CHANNELS set to 8 and to 6.
+The unit testbench in tests/unit/out drives drain beats written by a generator from the model and compares every beat at the port with the model, bit for bit. The stream mixes channels, both rates, packets of 1 to 17 codewords, dropped codewords (including last codewords and whole packets), one-codeword packets of one channel back to back with markers between them, random gaps in dr_valid and random or long stretches of m_axis_tready low. In the second half of the run CTRL.ENABLE is cleared at random for 1 to 40 cycles, and the drain stream then changes and passes beats only at the edges at which the decoder's gated clock ticks. The testbench also checks that a valid beat does not change while m_axis_tready is low, and it fails unless both kinds of store read that meet a packet end (in the cycle of its last beat and in the cycle after) occurred. tests/unit/out/run.sh writes the vectors into the build folder and runs the testbench. It is run with CHANNELS set to 8 and to 6.

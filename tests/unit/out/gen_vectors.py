@@ -47,6 +47,14 @@ def fixed_cases(rng, channels):
     # Single-codeword packets at both rates
     stream.append(codeword(rng, 0, 324, True, False))
     stream.append(codeword(rng, last, 486, True, False))
+
+    # One-codeword packets of channel 3 back to back. At rate 1/2 each ends
+    # with a 4-bit TLAST beat while the next one reads the channel's store,
+    # and a marker right after such a packet must send nothing.
+    for index in range(12):
+        stream.append(codeword(rng, 3, 324, True, False))
+        if index % 3 == 2:
+            stream.append(codeword(rng, 3, 0, True, True))
     return stream
 
 

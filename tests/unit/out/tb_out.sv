@@ -173,6 +173,26 @@ module tb_out;
   end
 
   // ==========================================================================
+  // Store reads that meet a packet end
+  // ==========================================================================
+  // A codeword's first beat reads its channel's store in the cycle in which
+  // the previous packet's last beat is taken, or in the cycle after, while
+  // the store clear is still pending. Both must see an empty store.
+  int reads_at_end = 0;
+  int reads_at_clear = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && dr_valid && dr_first && drain_taken) begin
+      if (dut.take && dut.in_last && dut.in_pkt_last && dut.in_chan == dr_chan) begin
+        reads_at_end++;
+      end
+      if (dut.store_pending && dut.store_clear && dut.work_chan == dr_chan) begin
+        reads_at_clear++;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -205,7 +225,10 @@ module tb_out;
     repeat (100) @(posedge clk);
     check(expect_index == expect_count, $sformatf("%0d beats sent, model %0d", expect_index, expect_count));
     check(dr_valid == 1'b0 && m_axis_tvalid == 1'b0, "unit idle at the end");
+    check(reads_at_end > 0 && reads_at_clear > 0,
+          $sformatf("store reads at a packet end %0d, during its clear %0d", reads_at_end, reads_at_clear));
     $display("out: %0d drain beats, %0d AXI4-Stream beats compared", drain_count, expect_count);
+    $display("out: store reads at a packet end %0d, during its clear %0d", reads_at_end, reads_at_clear);
     $display("out: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "output unit testbench failed");
