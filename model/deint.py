@@ -3,7 +3,9 @@
 # ============================================================================
 """Codewords of jiuhua_deint from the equalizer's per-symbol LLR lists, in
 completion order, without the drops that depend on timing. A frame that
-closes before all its codewords yields a drop marker, as in the RTL.
+closes before all its codewords yields a drop marker, as in the RTL. A frame
+cut by clearing the channel's enable yields a marker flagged as a cut, for
+which the RTL gives no drop event.
 """
 
 CODEWORD_LLRS = 648
@@ -23,22 +25,34 @@ class DeintModel:
         self.index = [0] * channels
         self.llrs = [[] for _ in range(channels)]
         self.cfg = [0] * channels
+        self.enabled = [True] * channels
 
-    def _marker(self, chan, pkt_last):
+    def _marker(self, chan, pkt_last, cut=False):
         return {"chan": chan, "rate": (self.cfg[chan] >> 2) & 1, "pkt_last": pkt_last,
-                "drop": True, "llr": []}
+                "drop": True, "cut": cut, "llr": []}
 
-    def _close(self, chan):
+    def _close(self, chan, cut=False):
         done = []
         if self.open[chan] and self.index[chan] < codewords_per_packet(self.cfg[chan]):
-            done.append(self._marker(chan, 1))
+            done.append(self._marker(chan, 1, cut))
         self.open[chan] = False
         self.index[chan] = 0
         self.llrs[chan] = []
         return done
 
+    def set_enable(self, chan, on):
+        """CH_CFG.EN of a channel: clearing it cuts an open frame at once."""
+        done = []
+        if self.enabled[chan] and not on:
+            done = self._close(chan, cut=True)
+        self.enabled[chan] = on
+        return done
+
     def frame_start(self, chan):
-        """LTF of a channel: an unfinished frame ends with a marker."""
+        """LTF of a channel: an unfinished frame ends with a marker. The LTF
+        of a disabled channel is ignored."""
+        if not self.enabled[chan]:
+            return []
         done = self._close(chan)
         self.open[chan] = True
         return done
@@ -56,7 +70,7 @@ class DeintModel:
                 if len(self.llrs[chan]) == CODEWORD_LLRS:
                     done.append({"chan": chan, "rate": (cfg >> 2) & 1,
                                  "pkt_last": int(self.index[chan] == total - 1),
-                                 "drop": False, "llr": self.llrs[chan]})
+                                 "drop": False, "cut": False, "llr": self.llrs[chan]})
                     self.llrs[chan] = []
                     self.index[chan] += 1
         if last:
@@ -108,6 +122,21 @@ def _self_test():
     assert [w["drop"] for w in words] == [False, True] and words[1]["pkt_last"] == 1
     assert model.symbol(3, [1] * 384, cfg) == []
     print("early frame end gives a marker, closed channels discard")
+
+    # EN cleared after data symbol 5 of a 16-codeword 16-QAM frame: codewords
+    # 0 and 1 are out, codeword 2 holds 624 LLRs and is cut
+    cfg = (16 << 3) | 2
+    model.frame_start(2)
+    words = []
+    for s in range(5):
+        words += model.symbol(2, [s] * 384, cfg)
+    assert len(words) == 2 and len(model.llrs[2]) == 624
+    cut = model.set_enable(2, False)
+    assert len(cut) == 1 and cut[0]["drop"] and cut[0]["cut"] and cut[0]["pkt_last"] == 1
+    assert model.symbol(2, [1] * 384, cfg) == [] and model.frame_start(2) == []
+    assert model.set_enable(2, True) == [] and model.frame_start(2) == []
+    assert len(model.symbol(2, [1] * 768, cfg)) == 1
+    print("cleared enable cuts the frame with one marker, later symbols discarded")
     print("deint self-test passed")
 
 

@@ -17,6 +17,9 @@ module jiuhua_deint
   input  logic [287:0]               grp_llr,
   input  logic                       frm_start,
 
+  // channel enables from CH_CFG
+  input  logic [7:0]                 cfg_ch_enable,
+
   // load stream to the decoder
   output logic                       ld_valid,
   input  logic                       ld_ready,
@@ -62,6 +65,22 @@ module jiuhua_deint
   logic       chan_rate    [CHANNELS];
 
   // ==========================================================================
+  // Channel enables and cuts
+  // ==========================================================================
+  logic [7:0] enabled;
+  logic [7:0] cut_request;
+  logic [2:0] cut_chan;
+
+  always_comb begin
+    cut_chan = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (cut_request[c]) begin
+        cut_chan = 3'(c);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Pool
   // ==========================================================================
   logic [BLOCKS-1:0] free_map;
@@ -105,6 +124,7 @@ module jiuhua_deint
   logic [FRAME_CFG_WIDTH-1:0] cfg;
   logic                       close_after;
   logic                       reopen;
+  logic                       cut;
   logic [5:0]                 left;
   logic [5:0]                 position;
   logic [5:0]                 seg_len;
@@ -121,6 +141,19 @@ module jiuhua_deint
   logic [3:0]                 group_writes;
   logic [5:0]                 symbol_writes;
   logic [2:0]                 group_count;
+
+  // ==========================================================================
+  // Group, frame start and cut intake
+  // ==========================================================================
+  logic intake;
+  logic take_group;
+  logic take_start;
+  logic take_cut;
+
+  assign intake     = wstate == W_IDLE || wstate == W_CLOSE;
+  assign take_group = intake && grp_valid && int'(grp_chan) < CHANNELS && cfg_ch_enable[grp_chan];
+  assign take_start = intake && frm_start && int'(grp_chan) < CHANNELS && cfg_ch_enable[grp_chan];
+  assign take_cut   = intake && !grp_valid && !frm_start && cut_request != '0;
 
   // ==========================================================================
   // Segment set-up
@@ -363,6 +396,9 @@ module jiuhua_deint
       cfg           <= '0;
       close_after   <= 1'b0;
       reopen        <= 1'b0;
+      cut           <= 1'b0;
+      enabled       <= '0;
+      cut_request   <= '0;
       left          <= '0;
       position      <= '0;
       seg_len       <= '0;
@@ -390,31 +426,12 @@ module jiuhua_deint
         chan_rate[c]    <= 1'b0;
       end
     end else begin
-      ev_cw_drop <= drop_now || (wstate == W_CLOSE && close_drop);
+      ev_cw_drop <= drop_now || (wstate == W_CLOSE && close_drop && !cut);
       if (drop_now || wstate == W_CLOSE) begin
         ev_drop_chan <= chan;
       end
 
       case (wstate)
-        W_IDLE: begin
-          if (grp_valid && int'(grp_chan) < CHANNELS) begin
-            wstate      <= W_SETUP;
-            chan        <= grp_chan;
-            cfg         <= grp_cfg;
-            close_after <= grp_last;
-            reopen      <= 1'b0;
-            group_bits  <= {32'd0, grp_llr};
-            previous    <= '0;
-            shifted     <= '0;
-            position    <= '0;
-            left        <= grp_cfg[1] ? 6'd48 : (grp_cfg[0] ? 6'd24 : 6'd12);
-          end else if (frm_start && int'(grp_chan) < CHANNELS) begin
-            wstate <= W_CLOSE;
-            chan   <= grp_chan;
-            reopen <= 1'b1;
-          end
-        end
-
         W_SETUP: begin
           chan_total[chan] <= total;
           chan_rate[chan]  <= cfg[2];
@@ -511,6 +528,44 @@ module jiuhua_deint
           wstate <= W_IDLE;
         end
       endcase
+
+      // Intake, also in W_CLOSE, because a cut can start in the cycle before
+      // a group and must not delay it
+      if (take_group) begin
+        wstate      <= W_SETUP;
+        chan        <= grp_chan;
+        cfg         <= grp_cfg;
+        close_after <= grp_last;
+        reopen      <= 1'b0;
+        cut         <= 1'b0;
+        group_bits  <= {32'd0, grp_llr};
+        previous    <= '0;
+        shifted     <= '0;
+        position    <= '0;
+        left        <= grp_cfg[1] ? 6'd48 : (grp_cfg[0] ? 6'd24 : 6'd12);
+      end else if (take_start) begin
+        wstate <= W_CLOSE;
+        chan   <= grp_chan;
+        reopen <= 1'b1;
+        cut    <= 1'b0;
+      end else if (take_cut) begin
+        wstate <= W_CLOSE;
+        chan   <= cut_chan;
+        reopen <= 1'b0;
+        cut    <= 1'b1;
+      end
+
+      // A falling enable cuts the channel's frame at the next intake. Groups
+      // and frame starts of a disabled channel are ignored meanwhile.
+      enabled <= cfg_ch_enable & 8'((1 << CHANNELS) - 1);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (take_cut && cut_chan == 3'(c)) begin
+          cut_request[c] <= 1'b0;
+        end
+        if (enabled[c] && !cfg_ch_enable[c]) begin
+          cut_request[c] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -519,7 +574,7 @@ module jiuhua_deint
   // ==========================================================================
   logic group_taken;
 
-  assign group_taken = wstate == W_IDLE && grp_valid;
+  assign group_taken = intake && grp_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -545,7 +600,7 @@ module jiuhua_deint
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(grp_valid || frm_start) || wstate == W_IDLE);
+      assert (!(grp_valid || frm_start) || intake);
       assert (!allocate || free_map[first_free]);
       assert (group_writes <= 4'(GROUP_WORDS));
       assert (symbol_writes <= 6'(SYMBOL_WORDS));

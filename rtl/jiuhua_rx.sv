@@ -235,25 +235,26 @@ module jiuhua_rx
   );
 
   jiuhua_deint #(.CHANNELS(CHANNELS)) u_deint (
-    .clk          (clk_deint),
-    .rst_n        (clk_rst_n),
-    .grp_valid    (grp_valid),
-    .grp_chan     (grp_chan),
-    .grp_cfg      (grp_cfg),
-    .grp_last     (grp_last),
-    .grp_llr      (grp_llr),
-    .frm_start    (frm_start),
-    .ld_valid     (ld_valid),
-    .ld_ready     (ld_ready),
-    .ld_data      (ld_data),
-    .ld_first     (ld_first),
-    .ld_last      (ld_last),
-    .ld_chan      (ld_chan),
-    .ld_rate      (ld_rate),
-    .ld_pkt_last  (ld_pkt_last),
-    .ld_drop      (ld_drop),
-    .ev_cw_drop   (ev_cw_drop),
-    .ev_drop_chan (ev_drop_chan)
+    .clk           (clk_deint),
+    .rst_n         (clk_rst_n),
+    .grp_valid     (grp_valid),
+    .grp_chan      (grp_chan),
+    .grp_cfg       (grp_cfg),
+    .grp_last      (grp_last),
+    .grp_llr       (grp_llr),
+    .frm_start     (frm_start),
+    .cfg_ch_enable (cfg_ch_enable),
+    .ld_valid      (ld_valid),
+    .ld_ready      (ld_ready),
+    .ld_data       (ld_data),
+    .ld_first      (ld_first),
+    .ld_last       (ld_last),
+    .ld_chan       (ld_chan),
+    .ld_rate       (ld_rate),
+    .ld_pkt_last   (ld_pkt_last),
+    .ld_drop       (ld_drop),
+    .ev_cw_drop    (ev_cw_drop),
+    .ev_drop_chan  (ev_drop_chan)
   );
   // --- equalizer to deinterleaver: end ---
 

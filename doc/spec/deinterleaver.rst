@@ -16,7 +16,7 @@ The codewords live in the single-port memory ``u_llr`` (``sram_1p_512x64``), man
 2. Ports
 ========
 
-The ports of ``jiuhua_deint`` are listed in the table below. All belong to ``clk``. The ``grp_*`` and ``frm_*`` ports come from ``u_eq`` and are described in the equalizer section.
+The ports of ``jiuhua_deint`` are listed in the table below. All belong to ``clk``. The ``grp_*`` and ``frm_*`` ports come from ``u_eq`` and are described in the equalizer section. cfg_ch_enable carries the EN bits of CH_CFG from the register file.
 
 ===============  ====  =====  ================================================================
 Port             Dir   Width  Function
@@ -29,6 +29,7 @@ grp_cfg          in    11     Frame settings: [1:0] modulation, [2] rate, [10:3]
 grp_last         in    1      Last group of the frame
 grp_llr          in    288    LLR r in bits 6r+5:6r, 12 N_bpsc LLRs
 frm_start        in    1      LTF of channel grp_chan (one-cycle pulse)
+cfg_ch_enable    in    8      EN of channel c in bit c
 ld_valid         out   1      Load beat valid
 ld_ready         in    1      Beat accepted when ld_valid and ld_ready are both high
 ld_data          out   54     LLR i of the beat in bits 6i+5:6i, codeword bit 9b + i of beat b
@@ -89,6 +90,13 @@ Each segment starts with two cycles of set-up and ends with one of bookkeeping, 
 
 N_cw is grp_cfg bits 10:3, with 0 counted as 1. A channel opens with frm_start, which resets its codeword index and fill count. A frame closes after its group with grp_last, or at the next frm_start of the channel. A frame that closes before all N_cw codewords were completed or dropped ends as a drop (section 6) with pkt_last = 1, so that the packet ends. After reset every channel is closed, and groups of a closed channel are discarded.
 
+4.3 Cut frames
+--------------
+
+Software can clear EN of a channel in the middle of a frame, after which the synchronizer sends nothing more for it. The unit registers cfg_ch_enable, and a bit that falls sets a cut request for its channel. The writer serves the lowest requested channel in the first cycle in which it is idle (or closing a frame) and neither grp_valid nor frm_start is high, so the cut starts within 18 cycles (one group period) of the falling EN. The cut closes the frame like an early close: the blocks of the assembling codeword go to the pending chain and a drop marker with pkt_last = 1 is queued, so that the output unit ends the packet. The marker is queued even when no codeword of the packet was delivered yet, and it is not queued when the frame has already completed or dropped its last codeword. A cut does not pulse ev_cw_drop and is not counted in CW_DROPPED, because no codeword was lost for lack of memory.
+
+While EN of a channel is low, its groups and its frm_start are ignored, so symbols still in flight in the FFT and the equalizer write nothing. The channel stays closed until the next frm_start after EN is set again. A group that the writer took before EN fell is written in full.
+
 5. Load
 =======
 
@@ -107,7 +115,7 @@ The loads use every port cycle the writer leaves, at least 10 of every 18 cycles
 6. Drops
 ========
 
-A codeword is dropped when it needs a block and none is free, or when its frame closes early. Its chain is moved to the pending chain, its remaining LLRs up to the codeword boundary are discarded, and ev_cw_drop pulses with ev_drop_chan. A drop marker is appended to the completed queue with the codeword's channel, rate and pkt_last. If the channel's newest entry in the queue is a marker that the load engine has not taken yet, the new marker is merged into it instead (its pkt_last becomes the OR of both), so that a long stall of the decoder cannot overflow the queue. The equalizer is never held, since the writer always keeps up with the groups.
+A codeword is dropped when it needs a block and none is free, or when its frame closes early. Its chain is moved to the pending chain, its remaining LLRs up to the codeword boundary are discarded, and ev_cw_drop pulses with ev_drop_chan (except for a cut, section 4.3). A drop marker is appended to the completed queue with the codeword's channel, rate and pkt_last. If the channel's newest entry in the queue is a marker that the load engine has not taken yet, the new marker is merged into it instead (its pkt_last becomes the OR of both), so that a long stall of the decoder cannot overflow the queue. The equalizer is never held, since the writer always keeps up with the groups.
 
 7. Pool sizing
 ==============
@@ -129,7 +137,7 @@ The remaining limit is the symbol-aligned case. Eight completions in one symbol 
 8. Reset and corner cases
 =========================
 
-While rst_n is low every block is free, the queue and the pending chain are empty, every channel is closed, ld_valid and ev_cw_drop are low and groups are ignored. The memory keeps its contents. The unit accepts a group and frm_start in the first cycle after reset. The behaviour in the remaining cases is given in the table below.
+While rst_n is low every block is free, the queue and the pending chain are empty, every channel is closed, no cut is requested, ld_valid and ev_cw_drop are low and groups are ignored. A load in progress is abandoned, and no beat of it appears after reset. The memory keeps its contents. The unit accepts a group and frm_start in the first cycle after reset. The behaviour in the remaining cases is given in the table below.
 
 ============================================  ==================================================
 Case                                          Behaviour
@@ -138,6 +146,9 @@ Group of a closed channel                     Discarded
 LLRs after codeword N_cw - 1                  Discarded as padding
 grp_last before N_cw codewords                Frame closes early, drop with pkt_last = 1
 frm_start of an open, unfinished frame        As grp_last before N_cw codewords, then reopens
+EN cleared during an open, unfinished frame   Cut (section 4.3), marker with pkt_last = 1
+EN cleared after the frame's last codeword    Channel closed, no marker
+Group or frm_start while EN is low            Ignored
 No free block                                 Drop of the assembling codeword
 Drop while the channel's marker still waits   Merged into that marker
 ld_ready low for any time                     Beat held, groups still written
@@ -153,4 +164,6 @@ The RTL asserts that the completed queue never overflows, that a group never arr
 
 ``model/deint.py`` (class ``DeintModel``) assembles codewords from the equalizer's per-symbol LLR lists and the frame settings and returns completed codewords with channel, rate, pkt_last and their 648 LLRs, without drops. Its self-test checks frames of one to five codewords, the padding and an early frame end.
 
-The unit testbench in ``tests/unit/eqdeint`` (``run.sh``) drives the equalizer and the deinterleaver together from staged symbols and has two runs. The first stages 63 symbols of nine frames on six channels, among them frames that end early by st_last and by a new LTF, takes the load stream with a random ld_ready and compares every group, every beat, the access timing and the drop events with the models. The second runs eight 16-QAM channels side by side with ld_ready held low for the first 12,000 to 22,000 cycles, chosen by the seed, so that the pool runs out. ``check_stall.py`` then checks that every codeword that arrives is intact and in order, that each missing codeword gave one drop event, that markers stand where codewords are missing and that every channel's last packet ends. Both runs end with every block back in the pool and the completed queue empty.
+``DeintModel.set_enable`` models cfg_ch_enable at symbol boundaries. Its self-test includes a 16-QAM frame of 16 codewords cut after five data symbols.
+
+The unit testbench in ``tests/unit/eqdeint`` (``run.sh``) drives the equalizer and the deinterleaver together from staged symbols and has three runs. The first stages 72 symbols of eleven frames on seven channels, among them frames that end early by st_last and by a new LTF, and two cut frames. Channel 2 runs 16-QAM at rate 1/2 with N_cw = 16, and its EN is cleared at the st_done of data symbol 6, after two codewords and 624 LLRs of the third; the channel is enabled again at the LTF of its next frame. Channel 4 is cut at its first data symbol, before any codeword. The run takes the load stream with a random ld_ready and compares every group, every beat, the access timing and the drop events with the models (a cut marker must come without a drop event). The second runs eight 16-QAM channels side by side with ld_ready held low for the first 12,000 to 22,000 cycles, chosen by the seed, so that the pool runs out. ``check_stall.py`` then checks that every codeword that arrives is intact and in order, that each missing codeword gave one drop event, that markers stand where codewords are missing and that every channel's last packet ends. The third run stops four 16-QAM channels with rst_n for 12 cycles while the equalizer is in the third data symbol of channel 6, with codewords in the pool and a codeword load under way (ld_ready 10%). It checks that every block is free, the queue is empty and ld_valid, grp_valid and frm_start are low during reset, stages the next symbol from the first cycle after reset and compares the groups and beats of the new traffic with fresh models. Every run ends with every block back in the pool and the completed queue empty.

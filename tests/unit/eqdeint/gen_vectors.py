@@ -4,8 +4,10 @@
 """Writes into OUT_DIR the staging words of a sequence of symbols on several
 channels, the column groups that model/eq.py expects for every data symbol
 and the load beats that model/deint.py expects, as hex files for the
-testbench. Usage: gen_vectors.py OUT_DIR [SEED] [stall]; the stall set runs
-eight 16-QAM channels side by side for the bench's drop run.
+testbench. Usage: gen_vectors.py OUT_DIR [SEED] [stall|reset]; the stall
+set runs eight 16-QAM channels side by side for the bench's drop run, and
+the reset set stops four 16-QAM channels by rst_n in mid-symbol and then
+starts new traffic.
 """
 
 import os
@@ -26,13 +28,18 @@ CFG_EQ = (9 | 1 << 5) | (8 | 2 << 5) << 7 | (7 | 3 << 5) << 14
 
 # Frames: (channel, modulation, rate, codewords in cfg, data symbols sent,
 # st_last on the last one sent, level, SNR in dB); a short count leaves the
-# frame unfinished, closed early by st_last or by the next LTF
+# frame unfinished, closed early by st_last or by the next LTF. With "cut",
+# the channel's EN is cleared at the st_done of the last symbol sent, which
+# stands for one still in flight from the FFT, and set again at the LTF of
+# the channel's next frame.
 FRAMES = [
     (0, 2, 0, 2, None, True, 1265.0, 25.0),
     (3, 1, 1, 3, None, True, 420.0, 22.0),
     (5, 0, 0, 1, None, True, 3370.0, 15.0),
     (7, 2, 1, 0, None, True, 800.0, 28.0),
     (2, 1, 0, 3, 4, True, 1265.0, 25.0),
+    (2, 2, 0, 16, 6, False, 1265.0, 25.0, "cut"),
+    (4, 0, 1, 3, 1, False, 900.0, 20.0, "cut"),
     (6, 2, 0, 2, 1, False, 1265.0, 25.0),
     (6, 3, 0, 2, None, True, 2000.0, 30.0),
     (0, 0, 1, 2, None, True, 600.0, 12.0),
@@ -43,6 +50,17 @@ FRAMES = [
 # half of them
 STALL_FRAMES = [(c, 2, 0, 5, None, True, 1265.0, 25.0) for c in range(8)] + \
                [(c, 2, 0, 2, None, True, 1265.0, 25.0) for c in range(0, 8, 2)]
+
+# Reset run: rst_n falls during data symbol 3 of four 16-QAM channels, with
+# codewords waiting in the pool, then the second list runs from reset
+RESET_BEFORE = [(c, 2, 0, 4, None, True, 1265.0, 25.0) for c in (1, 3, 4, 6)]
+RESET_AFTER = [
+    (1, 2, 0, 2, None, True, 1265.0, 25.0),
+    (3, 1, 1, 3, None, True, 420.0, 22.0),
+    (5, 0, 0, 1, None, True, 3370.0, 15.0),
+    (6, 2, 1, 1, None, True, 800.0, 28.0),
+]
+RESET_SYMBOL = 4 + 4 * 3
 
 
 def symbol_bins(tones, channel, phase, level, snr_db, generator):
@@ -56,8 +74,10 @@ def symbol_bins(tones, channel, phase, level, snr_db, generator):
 
 
 def frame_symbols(frame, generator):
-    """(chan, kind, last, cfg, bins) of one frame, LTF first."""
-    chan, modulation, rate, n_cw, sent, ends, level, snr_db = frame
+    """(chan, kind, last, cfg, bins, enable) of one frame, LTF first, where
+    enable is the channel's new EN at the symbol's st_done, or None."""
+    chan, modulation, rate, n_cw, sent, ends, level, snr_db = frame[:8]
+    cut = len(frame) > 8 and frame[8] == "cut"
     bits = eq.BITS_PER_TONE[modulation]
     cfg = (n_cw << 3) | (rate << 2) | modulation
     n_sym = -(-648 * max(n_cw, 1) // (96 * bits))
@@ -69,7 +89,8 @@ def frame_symbols(frame, generator):
     channel /= np.sqrt(np.mean(np.abs(channel) ** 2))
     phase = generator.uniform(-np.pi, np.pi)
 
-    symbols = [(chan, 0, 0, cfg, symbol_bins(transmitter.ltf_tones(), channel, phase, level, snr_db + 6, generator))]
+    symbols = [(chan, 0, 0, cfg, symbol_bins(transmitter.ltf_tones(), channel, phase, level, snr_db + 6, generator),
+                None)]
     for s in range(count):
         coded = generator.integers(0, 2, 96 * bits, dtype=np.uint8)
         positioned = np.zeros_like(coded)
@@ -81,7 +102,7 @@ def frame_symbols(frame, generator):
             tones[k % 128] = 1.0
         phase += generator.uniform(-0.3, 0.3)
         bins = symbol_bins(tones, channel, phase, level, snr_db, generator)
-        symbols.append((chan, 1, int(s == count - 1 and ends), cfg, bins))
+        symbols.append((chan, 1, int(s == count - 1 and ends), cfg, bins, 0 if cut and s == count - 1 else None))
     return symbols
 
 
@@ -101,19 +122,42 @@ def interleave(frames):
 def main():
     out = sys.argv[1]
     generator = np.random.default_rng(int(sys.argv[2]) if len(sys.argv) > 2 else 1)
+    mode = sys.argv[3] if len(sys.argv) > 3 else ""
     os.makedirs(out, exist_ok=True)
 
-    frames = STALL_FRAMES if len(sys.argv) > 3 and sys.argv[3] == "stall" else FRAMES
-    symbols = interleave([frame_symbols(frame, generator) for frame in frames])
-    equalizer = eq.EqualizerModel(cfg_eq=CFG_EQ)
-    assembler = deint.DeintModel()
+    if mode == "reset":
+        before = interleave([frame_symbols(frame, generator) for frame in RESET_BEFORE])[:RESET_SYMBOL]
+        after = interleave([frame_symbols(frame, generator) for frame in RESET_AFTER])
+        symbols = before + after
+        reset_symbol = len(before)
+    else:
+        frames = STALL_FRAMES if mode == "stall" else FRAMES
+        symbols = interleave([frame_symbols(frame, generator) for frame in frames])
+        reset_symbol = 0
 
     info = []
     words = []
     groups = []
     codewords = []
-    for chan, kind, last, cfg, bins in symbols:
-        info.append((chan << 13) | (kind << 12) | (last << 11) | cfg)
+    disabled = set()
+    reset_group = 0
+    for s, (chan, kind, last, cfg, bins, enable) in enumerate(symbols):
+        # Fresh models from rst_n on, and only the new traffic's codewords
+        if s == 0 or s == reset_symbol:
+            equalizer = eq.EqualizerModel(cfg_eq=CFG_EQ)
+            assembler = deint.DeintModel()
+            codewords = []
+            reset_group = len(groups)
+        if kind == 0 and chan in disabled:
+            enable = 1
+        if enable is not None:
+            codewords += assembler.set_enable(chan, bool(enable))
+            if enable:
+                disabled.discard(chan)
+            else:
+                disabled.add(chan)
+        info.append((int(enable is not None) << 16) | (int(enable == 1) << 17) | (chan << 13) | (kind << 12)
+                    | (last << 11) | cfg)
         words += fft.staging_words(bins)
         if kind == 0:
             equalizer.ltf(chan, bins)
@@ -134,7 +178,8 @@ def main():
         for b, value in enumerate(values):
             first = int(b == 0)
             final = int(b == len(values) - 1)
-            beats.append((int(word["drop"]) << 62) | (word["pkt_last"] << 61) | (word["rate"] << 60)
+            beats.append((int(word["cut"]) << 63) | (int(word["drop"]) << 62) | (word["pkt_last"] << 61)
+                         | (word["rate"] << 60)
                          | (word["chan"] << 57) | (first << 56) | (final << 55) | value)
 
     def write(name, values, digits):
@@ -142,11 +187,11 @@ def main():
             for value in values:
                 handle.write(f"{value:0{digits}x}\n")
 
-    write("info.hex", info, 4)
+    write("info.hex", info, 5)
     write("words.hex", words, 16)
     write("groups.hex", groups, 73)
     write("beats.hex", beats, 16)
-    write("counts.hex", [len(info), len(groups), len(beats), CFG_EQ], 8)
+    write("counts.hex", [len(info), len(groups), len(beats), CFG_EQ, reset_symbol, reset_group], 8)
     print(f"{len(info)} symbols, {len(groups)} groups, {len(codewords)} codewords "
           f"({sum(w['drop'] for w in codewords)} markers), {len(beats)} beats in {out}")
 

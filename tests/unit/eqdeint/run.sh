@@ -26,3 +26,10 @@ mkdir -p $stall
 python3 gen_vectors.py $stall $seed stall
 $build/obj/tb_eqdeint +seed=$seed +vectors=$stall +stall=$stall_cycles +verilator+rand+reset+2 +verilator+seed+$seed | tee $stall/run.log
 python3 check_stall.py $stall "$(sed -n 's/^DROPS //p' $stall/run.log)"
+
+# Reset run: rst_n in mid-traffic with a slow ld_ready, so that loads are
+# under way, and new traffic from the first cycle after it
+reset=$build/reset
+mkdir -p $reset
+python3 gen_vectors.py $reset $seed reset
+$build/obj/tb_eqdeint +seed=$seed +vectors=$reset +ready=10 +verilator+rand+reset+2 +verilator+seed+$seed

@@ -36,6 +36,7 @@ module tb_eqdeint;
   logic                       grp_last;
   logic [287:0]               grp_llr;
   logic                       frm_start;
+  logic [7:0]                 cfg_ch_enable = '1;
   logic                       ld_valid;
   logic                       ld_ready = 1'b0;
   logic [53:0]                ld_data;
@@ -72,40 +73,43 @@ module tb_eqdeint;
   );
 
   jiuhua_deint u_deint (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .grp_valid    (grp_valid),
-    .grp_chan     (grp_chan),
-    .grp_cfg      (grp_cfg),
-    .grp_last     (grp_last),
-    .grp_llr      (grp_llr),
-    .frm_start    (frm_start),
-    .ld_valid     (ld_valid),
-    .ld_ready     (ld_ready),
-    .ld_data      (ld_data),
-    .ld_first     (ld_first),
-    .ld_last      (ld_last),
-    .ld_chan      (ld_chan),
-    .ld_rate      (ld_rate),
-    .ld_pkt_last  (ld_pkt_last),
-    .ld_drop      (ld_drop),
-    .ev_cw_drop   (ev_cw_drop),
-    .ev_drop_chan (ev_drop_chan)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .grp_valid     (grp_valid),
+    .grp_chan      (grp_chan),
+    .grp_cfg       (grp_cfg),
+    .grp_last      (grp_last),
+    .grp_llr       (grp_llr),
+    .frm_start     (frm_start),
+    .cfg_ch_enable (cfg_ch_enable),
+    .ld_valid      (ld_valid),
+    .ld_ready      (ld_ready),
+    .ld_data       (ld_data),
+    .ld_first      (ld_first),
+    .ld_last       (ld_last),
+    .ld_chan       (ld_chan),
+    .ld_rate       (ld_rate),
+    .ld_pkt_last   (ld_pkt_last),
+    .ld_drop       (ld_drop),
+    .ev_cw_drop    (ev_cw_drop),
+    .ev_drop_chan  (ev_drop_chan)
   );
 
   // ==========================================================================
   // Vectors
   // ==========================================================================
-  logic [15:0]  info   [MAX_SYMBOLS];
+  logic [19:0]  info   [MAX_SYMBOLS];
   logic [63:0]  words  [MAX_SYMBOLS * WORDS];
   logic [291:0] groups [MAX_GROUPS];
   logic [63:0]  beats  [MAX_BEATS];
-  logic [31:0]  counts [4];
+  logic [31:0]  counts [6];
   int           symbol_count;
   int           group_count;
   int           beat_count;
   int           marker_count;
   int           ltf_count;
+  int           reset_symbol;
+  int           reset_group;
   int           seed;
   int           ready_percent;
   int           stall;
@@ -140,12 +144,16 @@ module tb_eqdeint;
     group_count  = int'(counts[1]);
     beat_count   = int'(counts[2]);
     cfg_eq       = counts[3];
+    reset_symbol = int'(counts[4]);
+    reset_group  = int'(counts[5]);
+
+    // A frame cut by a cleared EN leaves a marker without a drop event
     marker_count = 0;
     for (int b = 0; b < beat_count; b++) begin
-      marker_count += int'(beats[b][62]);
+      marker_count += int'(beats[b][62] && !beats[b][63]);
     end
     ltf_count = 0;
-    for (int s = 0; s < symbol_count; s++) begin
+    for (int s = reset_symbol; s < symbol_count; s++) begin
       ltf_count += int'(!info[s][12]);
     end
   end
@@ -179,10 +187,42 @@ module tb_eqdeint;
   // ==========================================================================
   int  symbols_sent = 0;
   bit  symbol_is_ltf;
+  bit  live = 1'b0;
+  int  groups_seen = 0;
+  int  frames_seen = 0;
+  int  beats_seen = 0;
+  int  drops_seen = 0;
+
+  // rst_n in mid-symbol, with codewords in the pool and a load in progress;
+  // the caller stages the next symbol from the first cycle after it
+  task automatic reset_in_traffic();
+    while (groups_seen < reset_group - 5) begin
+      @(posedge clk);
+    end
+    check(groups_seen < reset_group, "rst_n falls while a symbol is equalized");
+    check(u_deint.u_load.loading, "rst_n falls during a codeword load");
+    check(!(&u_deint.free_map), "rst_n falls with blocks in use");
+    $display("rst_n at cycle %0d, %0d blocks in use, %0d codewords queued", cycle,
+             128 - $countones(u_deint.free_map), u_deint.u_queue.count);
+    rst_n <= 1'b0;
+    repeat (12) begin
+      @(posedge clk);
+      check(!ld_valid && !grp_valid && !frm_start && !ev_cw_drop && st_free, "outputs idle in reset");
+      check(&u_deint.free_map && u_deint.pending_count == 8'd0 && u_deint.u_queue.count == 5'd0,
+            "every block free and the queue empty in reset");
+    end
+    groups_seen = reset_group;
+    frames_seen = 0;
+    beats_seen  = 0;
+    drops_seen  = 0;
+    live        = 1'b1;
+    rst_n      <= 1'b1;
+  endtask
 
   initial begin
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+    live   = reset_symbol == 0;
     repeat (3) @(posedge clk);
     for (int s = 0; s < symbol_count; s++) begin
       while (!st_free) begin
@@ -201,9 +241,16 @@ module tb_eqdeint;
       st_last       <= info[s][11];
       st_cfg        <= info[s][10:0];
       symbol_is_ltf  = !info[s][12];
+      if (info[s][16]) begin
+        cfg_ch_enable[info[s][15:13]] <= info[s][17];
+      end
       @(posedge clk);
       st_done <= 1'b0;
       symbols_sent++;
+      if (s == reset_symbol - 1) begin
+        reset_in_traffic();
+        continue;
+      end
       @(posedge clk);
       check(!st_free, "st_free low in the cycle after st_done");
       while (!st_free) begin
@@ -217,9 +264,6 @@ module tb_eqdeint;
   // ==========================================================================
   // Groups against model/eq.py
   // ==========================================================================
-  int groups_seen = 0;
-  int frames_seen = 0;
-
   always @(posedge clk) begin
     if (rst_n && grp_valid) begin
       if (groups_seen < group_count) begin
@@ -234,7 +278,7 @@ module tb_eqdeint;
       end
       groups_seen++;
     end
-    if (rst_n && frm_start) begin
+    if (rst_n && live && frm_start) begin
       check(cycle - done_cycle == LTF_START, $sformatf("frm_start %0d cycles after st_done", cycle - done_cycle));
       frames_seen++;
     end
@@ -243,8 +287,6 @@ module tb_eqdeint;
   // ==========================================================================
   // Load stream against model/deint.py, with a random ld_ready
   // ==========================================================================
-  int beats_seen = 0;
-  int drops_seen = 0;
   logic [62:0] got;
 
   int first_beat_cycle;
@@ -260,7 +302,7 @@ module tb_eqdeint;
     if (rst_n && ld_valid && ld_ready && stall != 0) begin
       $fdisplay(received, "%h", got);
     end
-    if (rst_n && ld_valid && ld_ready && stall == 0) begin
+    if (rst_n && live && ld_valid && ld_ready && stall == 0) begin
       if (beats_seen < beat_count) begin
         check(got == beats[beats_seen][62:0],
               $sformatf("beat %0d is %h, expected %h", beats_seen, got, beats[beats_seen][62:0]));
@@ -268,7 +310,7 @@ module tb_eqdeint;
         check(1'b0, "beat beyond the expected ones");
       end
     end
-    if (rst_n && ld_valid && ld_ready) begin
+    if (rst_n && live && ld_valid && ld_ready) begin
       beats_seen++;
       if (ld_first) begin
         first_beat_cycle = cycle;
@@ -277,7 +319,7 @@ module tb_eqdeint;
         load_cycles_max = cycle - first_beat_cycle;
       end
     end
-    if (rst_n && ev_cw_drop) begin
+    if (rst_n && live && ev_cw_drop) begin
       drops_seen++;
     end
   end
