@@ -225,9 +225,11 @@ def run_sync(samples, cfg_sync=SYNC_CFG_RESET, ch_frame_cfg=None, ch_enable=0xFF
     """Run the unit on (chan, i, q) samples in arrival order and return the
     symbols in the order the RTL signals them.
 
-    events lists (sample number, action) pairs taken while the unit is idle
-    before that sample: "reset" for rst_n, or a new cfg_ch_enable mask.
-    status_log, if given, receives the eight channels' status after each."""
+    events lists (sample number, action) pairs taken before that sample:
+    "reset" for rst_n and a new cfg_ch_enable mask, both with the unit idle,
+    or ("cfg", value) for a SYNC_CFG write that the unit takes from that
+    sample's slot on. status_log, if given, receives the eight channels'
+    status after each."""
     cfg = decode_cfg(cfg_sync)
     if ch_frame_cfg is None:
         ch_frame_cfg = [0] * CHANNELS
@@ -244,6 +246,8 @@ def run_sync(samples, cfg_sync=SYNC_CFG_RESET, ch_frame_cfg=None, ch_enable=0xFF
             taken = True
             if action == "reset":
                 state = [Channel() for _ in range(CHANNELS)]
+            elif isinstance(action, tuple):
+                cfg = decode_cfg(action[1])
             else:
                 ch_enable = action
         # A disabled channel is held in reset but keeps its CFO estimate

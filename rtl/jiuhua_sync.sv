@@ -52,13 +52,6 @@ module jiuhua_sync
   logic [2:0] advance;
   logic [3:0] end_lag;
 
-  assign threshold     = cfg_sync[5:0];
-  assign end_threshold = cfg_sync[11:6];
-  assign power_min     = cfg_sync[15:12];
-  assign plateau       = cfg_sync[21:16];
-  assign advance       = (cfg_sync[24:22] > 3'd4) ? 3'd4 : cfg_sync[24:22];
-  assign end_lag       = cfg_sync[28:25];
-
   // ==========================================================================
   // West-edge register and channel filter
   // ==========================================================================
@@ -120,6 +113,20 @@ module jiuhua_sync
       step <= 10'd0;
     end else begin
       step <= {step[8:0], pop};
+    end
+  end
+
+  // Settings of the slot, taken in cycle 0. The levels are built one bit of
+  // cfg_sync per cycle, so a SYNC_CFG write in mid-slot would otherwise mix
+  // old and new bits of one threshold.
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      threshold     <= cfg_sync[5:0];
+      end_threshold <= cfg_sync[11:6];
+      power_min     <= cfg_sync[15:12];
+      plateau       <= cfg_sync[21:16];
+      advance       <= (cfg_sync[24:22] > 3'd4) ? 3'd4 : cfg_sync[24:22];
+      end_lag       <= cfg_sync[28:25];
     end
   end
 

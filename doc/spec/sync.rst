@@ -250,8 +250,9 @@ Cycle  Work
 -1     Pop the FIFO and load the history address {c, k} into the address
        flop.
 0      The history read is at the ``u_hist`` pins. Copy the primed flag and
-       advance k and the primed flag. Load the CORDIC from the channel's
-       registers, with its quarter turn. Issue I I.
+       advance k and the primed flag. Capture the fields of ``cfg_sync``.
+       Load the CORDIC from the channel's registers, with its quarter turn.
+       Issue I I.
 1      Write the sample into ``u_hist`` on the other port. Issue Q Q. Take
        the power and run tests, the next phase and the frame settings. Start
        the threshold levels. CORDIC steps 0 and 1.
@@ -282,8 +283,8 @@ and written at the end of cycle 1, never in the same cycle on one word.
 One 12 x 12 bit signed multiplier with two register stages takes the six
 products in cycles 0 to 5, and each pair meets in one adder two cycles
 after its second product is issued. The levels THRESHOLD x P and
-END_THRESHOLD x P are formed by shift and add, one bit of the setting per
-cycle from the top, in cycles 1 to 6. The CORDIC does two steps per cycle.
+END_THRESHOLD x P are formed by shift and add, one bit of the captured
+setting per cycle from the top, in cycles 1 to 6. The CORDIC does two steps per cycle.
 
 The latency from a sample at the port to its ``ib`` write is 13 cycles plus
 its wait in the FIFO (at most 71 cycles, section 2.2).
@@ -291,10 +292,15 @@ its wait in the FIFO (at most 71 cycles, section 2.2).
 5. Settings (cfg_sync)
 ----------------------
 
-The fields of ``cfg_sync`` (register SYNC_CFG) are listed below. They are
-read in every slot and can be changed at any time. A change during a slot
-can affect part of that slot's tests, and it applies in full from the next
-slot on.
+The fields of ``cfg_sync`` (register SYNC_CFG) are listed below. Every
+field is captured into flops in cycle 0 of each slot, and the slot uses
+only that copy. SYNC_CFG can therefore be written at any time. A write
+takes effect from the first slot whose cycle 0 follows it, and a slot
+under way keeps the settings it started with. The capture is needed
+because the levels take one bit of each threshold per cycle. Without it, a
+write between cycles 1 and 2 that changes THRESHOLD from 40 to 30 and
+END_THRESHOLD from 33 to 24 would give levels of 62 and 56, and a confirmed
+plateau would end in the middle of the STF.
 
 =======  ==============  ======  =============================================
 Bits     Field           Reset   Function
@@ -409,7 +415,9 @@ window with the model bit for bit, together with ``sym_kind``, ``sym_last``,
 frame. After every reset or change of ``cfg_ch_enable`` that it applies with the
 unit idle, it compares ``sync_status`` with the model. An enable change in
 mid-traffic is made just before the filter sees a given sample, which the
-model then treats as the first sample under the new setting. It also checks that
+model then treats as the first sample under the new setting. A SYNC_CFG
+write in mid-traffic is made between cycles 1 and 2 of a given sample's
+slot, and the model applies it from the next sample on. It also checks that
 the gap between windows is at least 2,400 cycles,
 that no sample overflows under the port rule, and that 20 samples in 20
 cycles into an idle unit give exactly 10 overflow events (the FIFO fills
@@ -433,6 +441,10 @@ toggle  8         burst,   As enable, with the changes made in mid-traffic,
                            its LTF window
 six     6         burst    ``CHANNELS`` = 6 with samples of channels 6 and 7,
                            non-default advance, end lag and plateau
+cfg     8         burst,   As main, starting with THRESHOLD 40 and
+                  even,    END_THRESHOLD 33. The reset settings are written
+                  random   between cycles 1 and 2 of the slot of a channel 0
+                           sample whose run has been confirmed for 20 samples
 ======  ========  =======  =====================================================
 
 10. Trial synthesis

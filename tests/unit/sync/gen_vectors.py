@@ -88,8 +88,36 @@ def case_toggle(rng):
     return streams, settings, enable, cfg, events
 
 
+def case_cfg(rng):
+    """SYNC_CFG written on a confirmed STF plateau of channel 0, between
+    cycles 1 and 2 of one of its slots. THRESHOLD goes from 40 to 30 and
+    END_THRESHOLD from 33 to 24, so a slot that mixed old and new bits
+    would compare against 62 and 56 and end the plateau."""
+    streams, settings, enable, _, _ = case_main(rng)
+    before = sync.encode_cfg(threshold=40, end_threshold=33, power_min=6, plateau=16,
+                             advance=2, end_lag=2)
+    return streams, settings, enable, before, [(None, ("cfg", sync.SYNC_CFG_RESET, 0, 20))]
+
+
 CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
-         "enable": (case_enable, 8), "toggle": (case_toggle, 8)}
+         "enable": (case_enable, 8), "toggle": (case_toggle, 8), "cfg": (case_cfg, 8)}
+
+
+def plateau_sample(samples, cfg_sync, settings, enable, chan, margin):
+    """Number of the first sample of chan that finds its run confirmed for
+    margin samples."""
+    cfg = sync.decode_cfg(cfg_sync)
+    state = [sync.Channel() for _ in range(sync.CHANNELS)]
+    history = [(0, 0)] * (sync.CHANNELS * sync.HISTORY)
+    for number, (other, i, q) in enumerate(samples):
+        if not (enable >> other) & 1:
+            continue
+        channel = state[other]
+        if (other == chan and channel.mode == sync.MODE_SEARCH
+                and channel.count >= 4 * cfg["plateau"] + margin):
+            return number
+        sync.process_sample(channel, history, other, int(i), int(q), cfg, settings[other])
+    raise ValueError(f"channel {chan} never holds a confirmed run")
 
 
 # ============================================================================
@@ -111,8 +139,22 @@ def write_case(name, directory, seed):
     samples = sync.interleave(equalize(rng, streams))
     trace = []
     statuses = []
-    model_events = [(number, action[1] if isinstance(action, tuple) else action)
-                    for number, action in events]
+
+    # A SYNC_CFG write in the slot of sample n counts from sample n + 1 on
+    cfg_write = 0
+    for index, (number, action) in enumerate(events):
+        if isinstance(action, tuple) and action[0] == "cfg":
+            _, cfg_write, chan, margin = action
+            number = plateau_sample(samples, cfg, settings, enable, chan, margin)
+            events[index] = (number, action)
+    model_events = []
+    for number, action in events:
+        if isinstance(action, tuple) and action[0] == "cfg":
+            model_events.append((number + 1, ("cfg", action[1])))
+        elif isinstance(action, tuple):
+            model_events.append((number, action[1]))
+        else:
+            model_events.append((number, action))
     symbols = sync.run_sync(samples, cfg, settings, enable, channels=channels, trace=trace,
                             events=model_events, status_log=statuses)
     frames = [entry for entry in trace if entry[0] == "frame"]
@@ -133,10 +175,13 @@ def write_case(name, directory, seed):
             out.write(f"{(chan << 16) | status:05x}\n")
     with open(os.path.join(directory, "events.hex"), "w") as out:
         # Kind 1 is a reset and kind 2 an enable change, both with the unit
-        # idle; kind 3 is an enable change in mid-traffic
+        # idle. Kind 3 is an enable change in mid-traffic, and kind 4 the
+        # SYNC_CFG write of setup word 15 in the slot of the given sample.
         for number, action in events:
             if action == "reset":
                 kind, mask = 1, 0
+            elif isinstance(action, tuple) and action[0] == "cfg":
+                kind, mask = 4, 0
             elif isinstance(action, tuple):
                 kind, mask = 3, action[1]
             else:
@@ -147,7 +192,7 @@ def write_case(name, directory, seed):
             out.write("".join(f"{word:04x}" for word in reversed(status)) + "\n")
     with open(os.path.join(directory, "setup.hex"), "w") as out:
         words = [cfg, enable] + list(settings) + [len(samples), len(symbols), len(frames),
-                                                  channels, len(events)]
+                                                  channels, len(events), cfg_write]
         for word in words:
             out.write(f"{word:08x}\n")
     per_channel = [sum(1 for s in symbols if s["chan"] == c) for c in range(sync.CHANNELS)]

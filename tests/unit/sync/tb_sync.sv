@@ -209,9 +209,25 @@ module tb_sync;
     end
   endtask
 
+  // A SYNC_CFG write that lands between cycles 1 and 2 of the slot of the
+  // channel's next sample
+  task automatic write_cfg(input logic [2:0] c);
+    do begin
+      @(negedge clk);
+    end while (!(dut.step[2] && dut.chan == c));
+    cfg_sync = setup[15];
+  endtask
+
   // An enable change in mid-traffic is made at the falling edge after its
-  // sample is captured, which is before that sample is filtered.
+  // sample is captured, which is before that sample is filtered. A SYNC_CFG
+  // write waits for that sample's slot.
   task automatic take_change(inout int next, input int n);
+    if (next < event_count && events[next][11:8] == 4'd4 && events[next][31:12] == n) begin
+      fork
+        write_cfg(samples[n][26:24]);
+      join_none
+      next++;
+    end
     if (next < event_count && events[next][11:8] == 4'd3 && events[next][31:12] == n) begin
       cfg_ch_enable = events[next][7:0];
       for (int c = 0; c < 8; c++) begin
@@ -262,14 +278,14 @@ module tb_sync;
 
     // Resets and enable changes of kinds 1 and 2 are taken with the unit
     // idle. After a reset the next sample comes in the first cycle after the
-    // release. Changes of kind 3 are made in mid-traffic by drive.
+    // release. Changes of kinds 3 and 4 are made in mid-traffic by drive.
     begin
       int first = 0;
       int next = 0;
       bit now = 0;
       for (int e = 0; e < event_count; e++) begin
         automatic int number = events[e][31:12];
-        if (events[e][11:8] == 4'd3) begin
+        if (events[e][11:8] >= 4'd3) begin
           continue;
         end
         drive(first, number, first == 0 ? 0 : arrival[first], now, next);
