@@ -472,3 +472,15 @@ the CORDIC's two steps per cycle and the reads of the channel registers into
 the average updates and Theta. The build for speed fits every path in 5.69 ns, led by the read of ``u_hist``,
 so the pipeline itself leaves about 2.8 ns of the period free. Each channel's
 registers take about 360 cells of the balanced build.
+
+The capture of the settings in cycle 0 (section 4) adds 29 registers. The
+unit was synthesized without and with it in a further balanced build that
+keeps every register, at the same corner and constraints. The results are
+given in the table below. Both latest paths are CORDIC steps.
+
+=====================  ======  =========  ====================  ===========
+Build                  Cells   Registers  Layout estimate       Ideal slack
+=====================  ======  =========  ====================  ===========
+Without the capture    10,984  1,655      met, 0.07 ns spare    -0.53 ns
+With the capture       11,043  1,684      met, 0.05 ns spare    -0.52 ns
+=====================  ======  =========  ====================  ===========
