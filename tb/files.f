@@ -1,3 +1,4 @@
++define+FUNCTIONAL
 rtl/jiuhua_pkg.sv
 rtl/clock_gate.sv
 rtl/reset_sync.sv
