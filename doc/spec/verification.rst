@@ -1,0 +1,215 @@
+.. ============================================================================
+.. verification.rst : top-level testbench and test plan
+.. ============================================================================
+
+============================
+Top-level testbench and plan
+============================
+
+The testbench ``jiuhua_rx_tb`` checks the whole block at its ports, against the interface specification and the unit sections, without reference to the RTL's internals. The block stands once as ``dut`` with its default parameters. Every input comes from a case file written by ``tests/gen_cases.py`` from the transmitter model ``model/transmitter.py``, and every packet is compared with the information bits that the transmitter encoded. The testbench has ten runs, chosen by the plusarg ``+test=NAME``. Each run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the reason of the first failed check.
+
+1. Structure
+============
+
+The testbench has one driver or checker per interface, listed in the table below. Each is a module of its own in ``tb/``.
+
+======================  ==================  ===================================================
+Module                  Instance            Function
+======================  ==================  ===================================================
+tb_sample_source        u_source            Drives the sample port from the case's events and
+                                            numbers the stream's clock cycles
+tb_apb_master           u_apb               APB3 transfers with wait states, abandons a
+                                            transfer that presetn cuts
+tb_axis_sink            u_sink              Drives m_axis_tready (always high, random, or held
+                                            low) and checks the AXI4-Stream rules
+tb_scoreboard           gen_board[c]        Expected packets of channel c and their check
+jiuhua_tb_pkg           (package)           Register map, reset values and the verdict
+jiuhua_rx_tb            (top)               Clocks, resets, watchdog, runs and final checks
+======================  ==================  ===================================================
+
+clk runs at the period given by ``+period_ns`` (8.51 ns by default) and pclk at 25 ns. Each reset is applied for exactly its specified minimum of 100 ns. At power-on both resets are first held released for 75 ns and then asserted, so that the outputs of the reset synchronizers fall. A reset held low from time 0 gives a two-state simulator no falling edge, and flops on the gated unit clocks would not be reset. test_mode, scan_en and scan_in are held at 0. The bench reads its case files with ``$readmemh`` and writes no file. ``+trace`` prints the status registers every 20,000 cycles while a run waits for its last packets.
+
+2. Test inputs
+==============
+
+2.1 Transmitter
+---------------
+
+The transmitter builds each frame as the frame section of the specification defines it: random information bits, the LDPC encoder of ``model/ldpc.py``, the coded stream cut into symbols and padded, the MR-OFDM interleaver, Gray mapping, the 128-point inverse DFT with cyclic prefix, and the STF and LTF in front. The channel adds a carrier frequency offset, white Gaussian noise and 12-bit rounding with clipping at plus or minus 2,047. Unless a run says otherwise, the data-field RMS level is drawn between 96 and 320, the offset between -12 and +12 kHz, and the signal-to-noise ratio is 25 dB, where the transmitter's self-test finds no hard-decision error in any modulation. Decoding is then certain, so expected packets are the transmitted information bits.
+
+The generator also decodes every case with the bit-accurate unit models (synchronizer, FFT, equalizer, deinterleaver and decoder), sample by sample and with each register write taking effect at its cycle, and stops unless every codeword comes out as transmitted. This confirms that the chosen conditions decode with certainty in the block's own arithmetic, and it gives the iteration count, limit and fail flags of every codeword. A codeword planted to fail takes its expected bits from the models. The reset_core case is not decoded this way, because its reset cuts the stream, and its packets are checked against the transmitted bits alone.
+
+Every channel delivers a sample every 88 cycles from the start of the stream to its end, carrying noise outside its frames. Sample n of channel c is placed at cycle 64 + p(c) + 88 n. The phase p(c) sets the pattern at the port, as given in the table below.
+
+==============  =========================  =================================================
+Pattern         p(c)                       Port
+==============  =========================  =================================================
+Even            11 c                       One sample every 11 cycles
+Burst           c                          Eight samples in eight consecutive cycles
+Staggered       2 c                        With frame starts 20 c samples apart, symbol ends
+                                           1,762 cycles apart
+Unaligned       eight distinct random      Irregular
+                phases
+==============  =========================  =================================================
+
+The generator checks every case against the port rule of the interface specification (one sample per cycle, at most eight in any 88 consecutive cycles).
+
+2.2 Case files
+--------------
+
+``python3 tests/gen_cases.py`` writes three files per run into ``tests/cases/``, and ``--check`` reads them back as the testbench does. Each file begins with a comment line that names its generator. The files are listed in the table below.
+
+===============  ==========================================================================
+File             Content
+===============  ==========================================================================
+NAME_smp.hex     40-bit sample events: valid (bit 39), cycles since the previous event
+                 (38:27), channel (26:24), I (23:12), Q (11:0)
+NAME_exp.hex     Per codeword a header of four words, then its information bits, bit 0 of
+                 the first word first. The header holds the channel, frame, index and N_cw
+                 of the frame, then the rate, an unchecked flag and the models' verdict
+                 (known, limit, fail, iterations), then the frame's first cycle and the
+                 cycle that completes the codeword
+NAME_cfg.hex     Event and word counts, the last sample cycle, register writes as (cycle,
+                 address, data) with cycle 0 for the set-up before the stream, and the
+                 run's own marks
+===============  ==========================================================================
+
+3. Checks of every run
+======================
+
+3.1 Packets
+-----------
+
+Each channel's scoreboard collects the beats whose m_axis_tuser is its channel until m_axis_tlast, then matches the packet with the next expected frame of the channel, codeword by codeword in order. The following must hold:
+
+* the bits of every delivered codeword equal the expected bits, which are the transmitted information bits or, for a codeword planted to fail, the models' decoded bits,
+* the packet has ceil(L / 32) beats for its L delivered bits, and the bits beyond L are zero,
+* a beat of another channel comes only directly before the beat that holds the end of a codeword (output section 3.3),
+* in a run that allows drops, a codeword missing from a packet and every codeword of a frame that sends no packet count as dropped, and in any other run no codeword may be missing.
+
+3.2 Ports
+---------
+
+A packet that rst_n cuts is discarded without m_axis_tlast, as interface section 1.2 states, together with every frame that began before the reset. The sink checks at every clk edge that m_axis_tvalid is low while rst_n is asserted, that it is never unknown after reset, and that a beat with m_axis_tvalid high keeps m_axis_tvalid, tdata, tuser and tlast unchanged until a cycle with m_axis_tready high. Every APB transfer must complete within 64 pclk cycles. Away from resets, a transfer must take 5 to 7 pclk cycles from its setup cycle to the cycle with PREADY high when it starts four or more cycles after the previous one ended, and 5 to 10 cycles otherwise (interface section 2.3).
+
+3.3 End of a run
+----------------
+
+A run waits until every expected codeword has been delivered or counted in CW_DROPPED, then reads the registers and compares them with the scoreboards. The table below gives the comparison, counted from the last rst_n.
+
+================  ===========================================================================
+Register          Expected
+================  ===========================================================================
+CW_DROPPED[c]     Codewords of channel c found missing, zero in a run without drops
+CW_DECODED        Codewords delivered
+CW_LIMIT          Codewords that the models end at the iteration limit
+FRAMES            Frames sent on enabled channels
+FFT_LATE          0
+SMP_OVERFLOW      0
+STATUS            0 (the decoder holds no codeword)
+INT_STATUS        CW_DONE, CW_DROP, CW_LIMIT and FRAME set exactly when their counts are
+                  nonzero, FFT_LATE and SMP_OVERFLOW clear
+DEC_STATUS        LIMIT_SEEN as CW_LIMIT. UNCORRECTED 0 (1 after a failing codeword with
+                  ``+revision=B1``). LAST_ITERS from 1 to MAX_ITER, and equal to MAX_ITER
+                  with early stop off. In runs without drops, LAST_CHAN is the channel of
+                  the last packet, and LAST_ITERS, LAST_LIMIT and LAST_FAIL are the
+                  models' verdict on its last codeword
+CTRL, INT_ENABLE  The values written
+CH_CFG[c]         The values written
+CH_STATUS[c]      SEARCH and primed on an enabled channel, bits 3:0 zero on a disabled one
+irq               The OR of INT_STATUS and INT_ENABLE, five pclk cycles after the read
+================  ===========================================================================
+
+A watchdog ends every run with ``BENCH FAIL`` 150,000 clk cycles after the last sample of the case.
+
+4. Runs
+=======
+
+The runs are summarized in the table below with the rules and review findings they cover. Review findings are those of the design review table (R1 to R11). Each run is then described in its own subsection.
+
+=============  ============  ==========  ============================================================
+Run            Sampling      Drops       Covers
+=============  ============  ==========  ============================================================
+workload       Staggered     Not         R3, interface section 4, CH_CFG change at the next frame
+rates          Even          Not         Interface section 3.2, frame section (BPSK, QPSK, 16-QAM)
+aligned        Burst         Allowed     R2, R5 through FFT_LATE, interface section 2.2
+mixed          Staggered     Not         R1
+unaligned      Unaligned     Not         R6, synchronizer section 6
+backpressure   Even          Allowed     R2, interface sections 2.2 and 4
+reset_core     Even          Not         Interface sections 1.2 and 2.3
+reset_apb      Even          Not         Interface sections 1.2 and 2.4
+reset_both     Burst         Not         Interface section 1.2, register unit section 3
+registers      Even          Not         Interface sections 2.3 and 3, decoder section 6, R8
+=============  ============  ==========  ============================================================
+
+4.1 workload
+------------
+
+Eight 16-QAM channels are staggered so that their symbol ends fall 1,762 cycles apart, with all frames starting in one symbol period. Each channel sends a rate 1/2 frame of four codewords followed at once by a rate 3/4 frame of four, with early stop off and MAX_ITER 8. CH_CFG is rewritten for rate 3/4 during the first frame, so the first frame must still decode at rate 1/2. Every channel completes a codeword in its sixth and its seventh data symbol, so sixteen codewords complete one every 1,762 cycles, and the specification requires that none is dropped. The run prints ``FIGURE codeword_cycles`` from DEC_CYCLES, which must be 2,784, and checks CW_DROPPED on every channel apart from the packets. irq is enabled for CW_DROP, FFT_LATE and SMP_OVERFLOW and must stay low throughout.
+
+4.2 rates
+---------
+
+Channels 0 to 6 carry BPSK and QPSK at both rates, 16-QAM at rate 3/4, MOD = 3 (taken as 16-QAM), CW_PER_PKT = 0 (one codeword) and two-codeword packets, with early stop on and TREADY random at 70%. Channel 7 is disabled but carries a frame, which must give no packet and no FRAMES count. Clearing INT_STATUS.CW_DONE must drop irq within five pclk cycles.
+
+4.3 aligned
+-----------
+
+Eight 16-QAM rate 1/2 channels send symbol-aligned frames of four codewords, with samples in bursts of eight cycles and early stop off. Drops are allowed, and each must be counted on its channel and raise CW_DROP and irq. FFT_LATE must stay zero, and every packet must be whole or shortened as interface section 2.2 states.
+
+4.4 mixed
+---------
+
+Eight 16-QAM channels alternate between rates 3/4 and 1/2 and are staggered so that codewords of alternating rates are decoded back to back, with early stop off and TREADY random at 80%. Any codeword lost in a write-back collision shows as a wrong or missing packet.
+
+4.5 unaligned
+-------------
+
+Sample phases and frame starts are random. The channels mix QPSK and 16-QAM at both rates, data-field levels from 64 to 512 and offsets up to 14.9 kHz either way, so samples arrive during every FFT pass. Early stop is off with MAX_ITER 3 and OFFSET 2, so LAST_ITERS must be 3. CH_STATUS of each channel is read in its second data symbol and must show DATA and a CFO within 30 units (306 Hz) of the transmitted offset.
+
+4.6 backpressure
+----------------
+
+Eight 16-QAM rate 1/2 channels send two-codeword frames while TREADY is random at 50%, and TREADY is held low for 52,000 cycles across the first completions. Drops are allowed and must be counted.
+
+4.7 reset_core
+--------------
+
+rst_n is asserted alone in mid-traffic, while the decoder holds a backlog and the output is busy, with a write made during the reset, which must end with PSLVERR and no effect. Every register must then read its reset value. Two more pulses each have a transfer set up in the first pclk cycle after the release, which must end with PSLVERR (a read returns zero). After reconfiguration, new frames must decode, and frames cut by the reset must give no packet.
+
+4.8 reset_apb
+-------------
+
+presetn is asserted alone in mid-traffic. irq must be low during the reset and return after it, a write started during the reset must complete normally with its effect, and a read set up in the first pclk cycle after a second pulse must complete normally. Every frame must decode with the counters untouched.
+
+4.9 reset_both
+--------------
+
+The run starts with no reset and random traffic on every port, then asserts both resets together (presetn first). For each of 30 clk-period offsets from the setup edge of a transfer (a write of CH_CFG[5] or a read of ID), it then applies rst_n alone, presetn alone, and both in three orders and overlaps. The transfer must complete, a cut write must take full effect or none and touch no other register, a read must return ID or an error, the registers must be at their reset values after rst_n, and the next write and read must work. Frames with burst sampling must then decode.
+
+4.10 registers
+--------------
+
+The run checks the reset values, the writable fields, read-only registers (no error, no effect), twelve unmapped addresses (PSLVERR, read zero, no aliasing), PADDR[1:0] being ignored and the transfer lengths from idle. Four channels then send frames with a planted codeword of 200 inverted coded bits, which must end at the limit with LAST_LIMIT and LAST_FAIL and deliver the models' bits, and one with three inverted bits, which must be corrected. DEC_STATUS is read after every packet and compared with the models. INT_STATUS and DEC_STATUS.LIMIT_SEEN are then cleared by writing ones with the decoder idle, and the counters are cleared one by one.
+
+5. Figures
+==========
+
+The workload prints ``FIGURE codeword_cycles N`` with DEC_CYCLES, the longest interval between the first reads of two back-to-back codewords. Interface section 4 gives 2,784 cycles at rate 1/2 and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword) with early stop disabled, and the specification's limit is 2,900. The run also gives the activity for the power estimate, since it keeps every unit busy for about 400,000 cycles.
+
+6. Not covered
+==============
+
+The following are not checked by this testbench:
+
+* An event in the same clk cycle as a clearing write. The bench cannot place a write in a given clk cycle, because the transfer crosses into the clk domain through synchronizers, so only the register unit's own bench covers the priority of the event.
+* The iteration count of every codeword. DEC_STATUS shows only the last codeword, so the bench compares it with the models after each packet of the register run and after the last packet of every other run without drops.
+* The models' verdict in the reset_core run, whose frames are checked against the transmitted bits only.
+* The decoder case of review finding R4 (checks hold as read, a flip at write-back). It needs LLRs chosen for the decoder, which the sample port cannot set exactly.
+* LLR-memory accesses per symbol (R5), which are inside the block. The aligned run covers their effect through FFT_LATE.
+* Clearing CH_CFG.EN in the middle of a frame, CTRL.ENABLE cleared while busy, and scan.
+
+7. Running the testbench
+========================
+
+``tb/files.f`` lists the RTL, the SRAM and tie-cell models of the PDK (through ``${PDK_ROOT}``) and the testbench, with FUNCTIONAL defined for the SRAM models. ``tb/run.sh`` builds the testbench in Verilator and runs every run, or the runs named on its command line, and prints each verdict with its time. Plusargs are ``+test=NAME``, ``+seed=N`` (the random TREADY pattern and APB write data), ``+period_ns=X``, ``+revision=B1`` and ``+trace``. The commands of the team's simulator are in ``tools/``. Runs that fail on the current RTL are listed with their symptom in ``tb/pending``.
