@@ -155,8 +155,10 @@ The fields of CTRL are given below.
 ======  ==========  =====  =========================================================================
 Bits    Field       Reset  Description
 ======  ==========  =====  =========================================================================
-0       ENABLE      0      Runs the clocks of the datapath units. Clearing it stops them at once and
-                           holds their state, so it must be cleared only when the block is idle.
+0       ENABLE      0      Runs the clocks of the datapath units. Clearing it stops them at once in
+                           their present state, and setting it again lets them go on. While it is
+                           clear, samples are ignored, and the AXI4-Stream port still finishes the
+                           beats that it holds.
 1       EARLY_STOP  1      Stops decoding a codeword after a satisfied iteration
 7:4     MAX_ITER    8      Iteration limit, 1 to 8; 0 and values above 8 mean 8
 9:8     OFFSET      1      Offset of the min-sum check-node update, 0 to 3
