@@ -91,16 +91,46 @@ module jiuhua_deint
   logic [7:0]        pending_count;
 
   // Lowest free block, registered, so a block freed at the end of cycle t is
-  // seen from cycle t + 2
-  logic [6:0] lowest_free;
-
-  always_comb begin
-    lowest_free = '0;
-    for (int b = BLOCKS - 1; b >= 0; b--) begin
-      if (free_map[b]) begin
-        lowest_free = 7'(b);
+  // seen from cycle t + 2. It is found in groups of 8 and then of 4 and 4, as
+  // a single priority chain over 128 bits is too slow.
+  function automatic logic [2:0] lowest_of_8(input logic [7:0] bits);
+    lowest_of_8 = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_of_8 = 3'(i);
       end
     end
+  endfunction
+
+  function automatic logic [1:0] lowest_of_4(input logic [3:0] bits);
+    lowest_of_4 = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_of_4 = 2'(i);
+      end
+    end
+  endfunction
+
+  logic [15:0] octet_free;
+  logic [2:0]  octet_lowest [16];
+  logic [3:0]  quarter_free;
+  logic [1:0]  quarter_octet [4];
+  logic [4:0]  quarter_lowest [4];
+  logic [1:0]  lowest_quarter;
+  logic [6:0]  lowest_free;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      octet_free[g]   = |free_map[8 * g +: 8];
+      octet_lowest[g] = lowest_of_8(free_map[8 * g +: 8]);
+    end
+    for (int q = 0; q < 4; q++) begin
+      quarter_free[q]   = |octet_free[4 * q +: 4];
+      quarter_octet[q]  = lowest_of_4(octet_free[4 * q +: 4]);
+      quarter_lowest[q] = {quarter_octet[q], octet_lowest[4 * q + int'(quarter_octet[q])]};
+    end
+    lowest_quarter = lowest_of_4(quarter_free);
+    lowest_free    = {lowest_quarter, quarter_lowest[lowest_quarter]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -73,8 +73,8 @@ module jiuhua_deint_load (
   logic         emit;
   logic         emit_marker;
   logic [7:0]   kept_count;
-  logic [127:0] kept;
-  logic [127:0] inserted;
+  logic [127:0] merged;
+  logic [127:0] filled;
   logic [7:0]   word_bits;
   logic         take;
 
@@ -83,11 +83,14 @@ module jiuhua_deint_load (
   assign emit_marker = marker && out_free;
   assign entry_take  = !loading && !marker && entry_valid;
 
+  // The word is placed at bit_count before the emitted beat is shifted out,
+  // so that emit, which follows ld_ready, only drives the last multiplexer.
+  // bit_count is at most 64 for a take, so no bit of the word is lost.
   assign kept_count = emit ? bit_count - 8'd54 : bit_count;
-  assign kept       = emit ? (bits >> 54) : bits;
   assign take       = loading && fifo_count != 2'd0 && bit_count <= 8'd64;
   assign word_bits  = (taken == LAST_WORD) ? 8'd48 : 8'd64;
-  assign inserted   = kept | (128'(fifo[0]) << kept_count);
+  assign merged     = take ? (bits | (128'(fifo[0]) << bit_count[6:0])) : bits;
+  assign filled     = emit ? (merged >> 54) : merged;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,12 +154,11 @@ module jiuhua_deint_load (
 
       // Words into the bit register and beat emission
       if (loading) begin
+        bits <= filled;
         if (take) begin
-          bits      <= inserted;
           bit_count <= kept_count + word_bits;
           taken     <= taken + 6'd1;
         end else begin
-          bits      <= kept;
           bit_count <= kept_count;
         end
       end

@@ -277,6 +277,16 @@ module jiuhua_eq
   logic [16:0] ltf_magnitude;
   logic        ltf_magnitude_valid;
 
+  // LTF sum in two carry-select halves, as a 23-bit ripple add misses the
+  // clock once placed
+  logic [12:0] ltf_low_sum;
+  logic [10:0] ltf_high_zero;
+  logic [10:0] ltf_high_one;
+
+  assign ltf_low_sum   = {1'b0, ltf_sum[11:0]} + {1'b0, ltf_magnitude[11:0]};
+  assign ltf_high_zero = ltf_sum[22:12] + 11'(ltf_magnitude[16:12]);
+  assign ltf_high_one  = ltf_sum[22:12] + 11'(ltf_magnitude[16:12]) + 11'd1;
+
   assign captured     = read_tag[2];
   assign bin          = captured.upper_bin ? read_word[63:32] : read_word[31:0];
   assign estimate     = captured.high ? est_hold[63:32] : est_hold[31:0];
@@ -382,7 +392,7 @@ module jiuhua_eq
       if (sums_clear) begin
         ltf_sum <= '0;
       end else if (ltf_magnitude_valid) begin
-        ltf_sum <= ltf_sum + 23'(ltf_magnitude);
+        ltf_sum <= {ltf_low_sum[12] ? ltf_high_one : ltf_high_zero, ltf_low_sum[11:0]};
       end
 
       // Triplet and word counters

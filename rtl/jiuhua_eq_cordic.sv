@@ -27,8 +27,7 @@ module jiuhua_eq_cordic (
   logic signed [12:0] start_length;
   assign start_length = signed'({3'b001, mantissa, 8'd0});
 
-  // One micro-rotation: the shift is selected by the one-hot step, and both
-  // directions are formed before the sign of y picks one
+  // One micro-rotation: the shift is selected by the one-hot step
   logic signed [17:0] x_shift;
   logic signed [17:0] y_shift;
   logic signed [12:0] u_shift;
@@ -51,6 +50,50 @@ module jiuhua_eq_cordic (
   end
 
   assign clockwise = !y[17];
+
+  // Carry-select add or subtract in three 6-bit slices. Each step must finish
+  // in one cycle, and a ripple adder across 18 bits misses the clock once
+  // placed, so the upper slices are formed for both carries in parallel.
+  function automatic logic [17:0] add_select(input logic [17:0] a, input logic [17:0] b, input logic subtract);
+    logic [17:0] operand;
+    logic [6:0]  low;
+    logic [6:0]  middle_0;
+    logic [6:0]  middle_1;
+    logic [5:0]  high_0;
+    logic [5:0]  high_1;
+    logic        carry_middle;
+    logic        carry_high;
+
+    operand      = b ^ {18{subtract}};
+    low          = {1'b0, a[5:0]} + {1'b0, operand[5:0]} + 7'(subtract);
+    middle_0     = {1'b0, a[11:6]} + {1'b0, operand[11:6]};
+    middle_1     = {1'b0, a[11:6]} + {1'b0, operand[11:6]} + 7'd1;
+    high_0       = a[17:12] + operand[17:12];
+    high_1       = a[17:12] + operand[17:12] + 6'd1;
+    carry_middle = low[6];
+    carry_high   = carry_middle ? middle_1[6] : middle_0[6];
+    return {carry_high ? high_1 : high_0, carry_middle ? middle_1[5:0] : middle_0[5:0], low[5:0]};
+  endfunction
+
+  // Next vector. Both directions are formed before the sign of y picks one,
+  // which keeps the sign's fanout out of the adders.
+  logic signed [17:0] x_plus;
+  logic signed [17:0] x_minus;
+  logic signed [17:0] y_plus;
+  logic signed [17:0] y_minus;
+  logic signed [12:0] u_plus;
+  logic signed [12:0] u_minus;
+  logic signed [12:0] v_plus;
+  logic signed [12:0] v_minus;
+
+  assign x_plus  = add_select(x, y_shift, 1'b0);
+  assign x_minus = add_select(x, y_shift, 1'b1);
+  assign y_plus  = add_select(y, x_shift, 1'b0);
+  assign y_minus = add_select(y, x_shift, 1'b1);
+  assign u_plus  = 13'(add_select(18'(u), 18'(v_shift), 1'b0));
+  assign u_minus = 13'(add_select(18'(u), 18'(v_shift), 1'b1));
+  assign v_plus  = 13'(add_select(18'(v), 18'(u_shift), 1'b0));
+  assign v_minus = 13'(add_select(18'(v), 18'(u_shift), 1'b1));
 
   // Rounded result
   logic signed [10:0] rounded_u;
@@ -88,10 +131,10 @@ module jiuhua_eq_cordic (
         end
       end else if (step != '0) begin
         step <= step << 1;
-        x    <= clockwise ? x + y_shift : x - y_shift;
-        y    <= clockwise ? y - x_shift : y + x_shift;
-        u    <= clockwise ? u + v_shift : u - v_shift;
-        v    <= clockwise ? v - u_shift : v + u_shift;
+        x    <= clockwise ? x_plus : x_minus;
+        y    <= clockwise ? y_minus : y_plus;
+        u    <= clockwise ? u_plus : u_minus;
+        v    <= clockwise ? v_minus : v_plus;
       end
 
       if (finish) begin
