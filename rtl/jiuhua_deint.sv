@@ -166,7 +166,7 @@ module jiuhua_deint
   logic [11:0]                seg_start;
   logic [5:0]                 first_bit;
   logic [5:0]                 end_bit;
-  logic [5:0]                 funnel_shift;
+  logic [6:0]                 funnel_right;
   logic [2:0]                 aligned_at;
   logic [3:0]                 group_writes;
   logic [5:0]                 symbol_writes;
@@ -225,7 +225,7 @@ module jiuhua_deint
   assign write_word   = wstate == W_WRITE && !drop_now;
   assign write_block  = need_block ? first_free : chan_tail[chan];
   assign window       = {group_bits[63:0], previous};
-  assign write_data   = (funnel_shift == 6'd0) ? group_bits[63:0] : 64'(window >> (7'd64 - 7'(funnel_shift)));
+  assign write_data   = 64'(window >> funnel_right);
   assign mask_low     = (word == first_word) ? first_bit : 6'd0;
   assign mask_high    = (word == last_word) ? end_bit : 6'd63;
   assign write_mask   = ({64{1'b1}} << mask_low) & ({64{1'b1}} >> (6'd63 - mask_high));
@@ -440,7 +440,7 @@ module jiuhua_deint
       last_word     <= '0;
       first_bit     <= '0;
       end_bit       <= '0;
-      funnel_shift  <= '0;
+      funnel_right  <= 7'd64;
       aligned_at    <= '0;
       ev_cw_drop    <= 1'b0;
       ev_drop_chan  <= '0;
@@ -478,7 +478,7 @@ module jiuhua_deint
           last_word    <= stop_bit[11:6];
           first_bit    <= seg_start[5:0];
           end_bit      <= stop_bit[5:0];
-          funnel_shift <= seg_start[5:0] - group_bit[5:0];
+          funnel_right <= 7'd64 - 7'(6'(seg_start[5:0] - group_bit[5:0]));
           aligned_at   <= group_bit[8:6] + 3'(group_bit[5:0] > seg_start[5:0]);
           if (!seg_write) begin
             wstate <= W_SEGEND;

@@ -143,7 +143,8 @@ module jiuhua_eq
   logic [3:0]                 left_h;
   logic [2:0]                 right_y;
   logic [3:0]                 left_y;
-  logic [4:0]                 llr_shift;
+  logic [22:0]                llr_select;
+  logic [5:0]                 llr_limit;
   logic signed [22:0]         llr_half;
   logic [1:0]                 mantissa;
   logic                       sums_clear;
@@ -365,7 +366,8 @@ module jiuhua_eq
       est_base            <= '0;
       shift_h             <= '0;
       shift_y             <= '0;
-      llr_shift           <= '0;
+      llr_select          <= 23'd1;
+      llr_limit           <= 6'd5;
       llr_half            <= '0;
       mantissa            <= '0;
       sums_clear          <= 1'b0;
@@ -417,7 +419,8 @@ module jiuhua_eq
             est_base   <= 9'(st_chan) * 9'd52;
             shift_h    <= chan_shift_h[chan_index];
             shift_y    <= chan_shift_y[chan_index];
-            llr_shift  <= scale_field[4:0];
+            llr_select <= (scale_field[4:0] >= 5'd23) ? 23'd0 : (23'd1 << scale_field[4:0]);
+            llr_limit  <= 6'(scale_field[4:0]) + 6'd5;
             llr_half   <= (scale_field[4:0] == 5'd0 || scale_field[4:0] >= 5'd23) ? 23'sd0 : (23'sd1 <<< (scale_field[4:0] - 5'd1));
             mantissa   <= scale_field[6:5];
             sums_clear <= 1'b1;
@@ -536,7 +539,8 @@ module jiuhua_eq
     .rot_diff   (rot_diff),
     .mantissa   (mantissa),
     .modulation (frame_cfg[1:0]),
-    .llr_shift  (llr_shift),
+    .llr_select (llr_select),
+    .llr_limit  (llr_limit),
     .llr_half   (llr_half),
     .in_valid   (captured.staging && !captured.ltf),
     .in_pilot   (captured.pilot),

@@ -3,27 +3,54 @@
 // ============================================================================
 module jiuhua_eq_llr (
   input  logic signed [22:0] rounded,
-  input  logic [4:0]         shift,
+  input  logic [22:0]        select,
+  input  logic [5:0]         limit,
   output logic signed [5:0]  llr
 );
 
-  // Shifts of 23 and more leave only the rounding, which gives 0
-  logic signed [22:0] scaled;
+  // The shift s arrives decoded: select is one-hot at s (zero for s of 23 and
+  // more, which leaves 0) and limit is s + 5. A plain barrel shifter put every
+  // shift bit on about 90 loads across the four lanes.
 
-  assign scaled = (shift >= 5'd23) ? 23'sd0 : (rounded >>> shift);
+  // Six bits at the shift, with the sign above bit 22
+  logic [27:0] extended;
+  logic [5:0]  window;
 
-  // In range when every bit above bit 5 equals the sign; -32 becomes -31
-  logic in_range;
-
-  assign in_range = (scaled[22:5] == '0) || (scaled[22:5] == '1);
+  assign extended = {{5{rounded[22]}}, rounded};
 
   always_comb begin
+    window = '0;
+    for (int k = 0; k < 23; k++) begin
+      window = window | (extended[k +: 6] & {6{select[k]}});
+    end
+  end
+
+  // In range when no bit from s + 5 up differs from the sign
+  logic [21:0] differs;
+  logic [4:0]  highest;
+  logic        in_range;
+
+  assign differs = rounded[21:0] ^ {22{rounded[22]}};
+
+  always_comb begin
+    highest = '0;
+    for (int b = 0; b < 22; b++) begin
+      if (differs[b]) begin
+        highest = 5'(b);
+      end
+    end
+  end
+
+  assign in_range = (differs == '0) || (6'(highest) < limit);
+
+  // -32 becomes -31
+  always_comb begin
     if (!in_range) begin
-      llr = scaled[22] ? -6'sd31 : 6'sd31;
-    end else if (scaled[5:0] == 6'b100000) begin
+      llr = rounded[22] ? -6'sd31 : 6'sd31;
+    end else if (window == 6'b100000) begin
       llr = -6'sd31;
     end else begin
-      llr = scaled[5:0];
+      llr = window;
     end
   end
 

@@ -19,7 +19,8 @@ module jiuhua_eq_tone #(
   input  logic signed [11:0]          rot_diff,
   input  logic [1:0]                  mantissa,
   input  logic [1:0]                  modulation,
-  input  logic [4:0]                  llr_shift,
+  input  logic [22:0]                 llr_select,
+  input  logic [5:0]                  llr_limit,
   input  logic signed [22:0]          llr_half,
 
   // tone in
@@ -160,12 +161,18 @@ module jiuhua_eq_tone #(
   logic signed [18:0] eq_k2_low;
   logic signed [17:0] eq_k3_high;
   logic signed [18:0] eq_k3_low;
+  logic [27:0]        threshold_partial;
+  logic [22:0]        gain_held;
   logic [30:0]        threshold_product;
 
   logic signed [22:0] eq_k1;
   logic signed [22:0] eq_k2;
   logic signed [22:0] eq_k3;
   logic [18:0]        threshold_early;
+
+  // The factor 133 is taken as 33 in stage 4a and times 4 plus 1 in stage
+  // 4b, because one three-operand add of 31 bits was too long for a stage
+  assign threshold_product = {1'b0, threshold_partial, 2'd0} + 31'(gain_held);
 
   // ==========================================================================
   // Stage 5: z and the 16-QAM threshold
@@ -223,7 +230,8 @@ module jiuhua_eq_tone #(
   for (genvar b = 0; b < 4; b++) begin : g_llr
     jiuhua_eq_llr u_llr (
       .rounded (rounded[b]),
-      .shift   (llr_shift),
+      .select  (llr_select),
+      .limit   (llr_limit),
       .llr     (llr[6*b +: 6])
     );
   end
@@ -313,7 +321,8 @@ module jiuhua_eq_tone #(
     eq_k2_low         <= signed'({1'b0, hn_sum[2][4:0]}) * yr_i;
     eq_k3_high        <= signed'(hn_diff[2][10:5]) * yr_q;
     eq_k3_low         <= signed'({1'b0, hn_diff[2][4:0]}) * yr_q;
-    threshold_product <= {1'b0, gain_scaled, 7'd0} + {6'd0, gain_scaled, 2'd0} + {8'd0, gain_scaled};
+    threshold_partial <= {gain_scaled, 5'd0} + 28'(gain_scaled);
+    gain_held         <= gain_scaled;
 
     // stage 4b
     eq_k1           <= (23'(eq_k1_high) <<< 5) + 23'(eq_k1_low);
