@@ -32,6 +32,10 @@ module jiuhua_eq_cordic (
   logic signed [17:0] y_shift;
   logic signed [12:0] u_shift;
   logic signed [12:0] v_shift;
+
+  // The direction is a register of its own, loaded with the sign of the new
+  // y, because y[17] also feeds the shifters and adders and its fanout set
+  // the step's longest path
   logic               clockwise;
 
   always_comb begin
@@ -48,8 +52,6 @@ module jiuhua_eq_cordic (
       end
     end
   end
-
-  assign clockwise = !y[17];
 
   // Carry-select add or subtract in three 6-bit slices. Each step must finish
   // in one cycle, and a ripple adder across 18 bits misses the clock once
@@ -95,6 +97,13 @@ module jiuhua_eq_cordic (
   assign v_plus  = 13'(add_select(18'(v), 18'(u_shift), 1'b0));
   assign v_minus = 13'(add_select(18'(v), 18'(u_shift), 1'b1));
 
+  // Start values of y, for the direction of the first step
+  logic signed [17:0] y_start;
+  logic signed [17:0] y_start_negated;
+
+  assign y_start         = 18'(sum_q >>> 6);
+  assign y_start_negated = -18'(sum_q >>> 6);
+
   // Rounded result
   logic signed [10:0] rounded_u;
   logic signed [10:0] rounded_v;
@@ -104,16 +113,17 @@ module jiuhua_eq_cordic (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x        <= '0;
-      y        <= '0;
-      u        <= '0;
-      v        <= '0;
-      step     <= '0;
-      finish   <= 1'b0;
-      rot_i    <= 11'sd512;
-      rot_q    <= '0;
-      rot_sum  <= 12'sd512;
-      rot_diff <= -12'sd512;
+      x         <= '0;
+      y         <= '0;
+      u         <= '0;
+      v         <= '0;
+      step      <= '0;
+      clockwise <= 1'b1;
+      finish    <= 1'b0;
+      rot_i     <= 11'sd512;
+      rot_q     <= '0;
+      rot_sum   <= 12'sd512;
+      rot_diff  <= -12'sd512;
     end else begin
       finish <= step[STEPS-1];
 
@@ -121,20 +131,23 @@ module jiuhua_eq_cordic (
         step <= STEPS'(1);
         v    <= '0;
         if (!sum_i[22]) begin
-          x <= 18'(sum_i >>> 6);
-          y <= 18'(sum_q >>> 6);
-          u <= start_length;
+          x         <= 18'(sum_i >>> 6);
+          y         <= y_start;
+          u         <= start_length;
+          clockwise <= !y_start[17];
         end else begin
-          x <= -18'(sum_i >>> 6);
-          y <= -18'(sum_q >>> 6);
-          u <= -start_length;
+          x         <= -18'(sum_i >>> 6);
+          y         <= y_start_negated;
+          u         <= -start_length;
+          clockwise <= !y_start_negated[17];
         end
       end else if (step != '0) begin
-        step <= step << 1;
-        x    <= clockwise ? x_plus : x_minus;
-        y    <= clockwise ? y_minus : y_plus;
-        u    <= clockwise ? u_plus : u_minus;
-        v    <= clockwise ? v_minus : v_plus;
+        step      <= step << 1;
+        x         <= clockwise ? x_plus : x_minus;
+        y         <= clockwise ? y_minus : y_plus;
+        u         <= clockwise ? u_plus : u_minus;
+        v         <= clockwise ? v_minus : v_plus;
+        clockwise <= clockwise ? !y_minus[17] : !y_plus[17];
       end
 
       if (finish) begin
