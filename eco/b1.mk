@@ -1,0 +1,79 @@
+# ============================================================================
+# b1.mk : revision B1, metal-only respin of A0
+# ============================================================================
+# Included at the end of the Makefile, whose RTL and layout variables it reads
+
+include tools/b1.mk
+
+B1          := build/b1
+B1_RTL_DIR  := $(B1)/rtl
+B1_RTL       = $(patsubst $(RTL_DIR)/%,$(B1_RTL_DIR)/%,$(RTL))
+B1_NETLIST  := $(B1)/synth/jiuhua_rx.v
+B1_WORK     := $(B1)/orfs
+B1_RESULTS  := $(B1_WORK)/results/ihp-sg13g2/jiuhua_rx/b1
+
+B1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  WORK_HOME=$(PROJECT_DIR)/$(B1_WORK) \
+  FLOW_VARIANT=b1 \
+  PROJECT_DIR=$(PROJECT_DIR) \
+  NETLIST=$(PROJECT_DIR)/$(NETLIST) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(THREADS)
+
+.PHONY: b1-rtl b1-synth b1-eco b1-gds b1-check b1-equiv b1-frozen b1-signoff
+
+# ============================================================================
+# RTL
+# ============================================================================
+b1-rtl: $(B1)/rtl.done
+
+$(B1)/rtl.done: $(RTL) eco/b1_rtl.patch
+	rm -rf $(B1_RTL_DIR)
+	mkdir -p $(B1)
+	cp -r $(RTL_DIR) $(B1_RTL_DIR)
+	cd $(B1) && patch -p1 --no-backup-if-mismatch < $(PROJECT_DIR)/eco/b1_rtl.patch
+	touch $@
+
+# Reference netlist of the B1 RTL for the sign-off equivalence
+b1-synth: $(B1_NETLIST)
+
+$(B1_NETLIST): $(B1)/rtl.done constraints/func.sdc tools/synth.tcl
+	mkdir -p $(B1)/synth
+	$(SYNTH_CMD) $(B1)/synth constraints/func.sdc $(B1_RTL) > $(B1)/synth/synth.log 2>&1
+
+# ============================================================================
+# ECO on the routed A0
+# ============================================================================
+b1-eco: $(B1_RESULTS)/6_final.def
+
+$(B1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb eco/b1.tcl
+	mkdir -p $(B1_RESULTS)
+	A0_DB=$(RESULTS)/6_final.odb B1_DB=$@ $(PNR_EXE) -exit -no_init eco/b1.tcl > $(B1)/eco.log 2>&1
+	cp $(RESULTS)/6_final.sdc $(B1_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(B1_RESULTS)/6_final.sdc
+
+$(B1_RESULTS)/6_final.def: $(B1_RESULTS)/6_1_fill.odb
+	$(B1_ORFS) do-6_report
+
+b1-gds: $(B1_RESULTS)/6_final.gds
+
+$(B1_RESULTS)/6_final.gds: $(B1_RESULTS)/6_final.def
+	$(B1_ORFS) do-gds
+
+# ============================================================================
+# Checks
+# ============================================================================
+b1-check: $(B1_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+	python3 scripts/eco_check.py \
+	  --a0-def $(RESULTS)/6_final.def --b1-def $(B1_RESULTS)/6_final.def \
+	  --a0-gds $(RESULTS)/6_final.gds --b1-gds $(B1_RESULTS)/6_final.gds
+
+b1-equiv: $(B1_RESULTS)/6_final.def $(B1)/rtl.done
+	$(B1_EQUIV_CMD) $(B1_RESULTS)/6_final.odb $(BUILD)/synth/stages $(B1_RTL)
+
+b1-frozen: $(B1_RESULTS)/6_final.gds $(B1_NETLIST)
+	signoff run signoff/jiuhua_rx_b1.toml --only lock,design,frozen --out build/signoff/b1_frozen
+
+b1-signoff: $(B1_RESULTS)/6_final.gds $(B1_NETLIST) b1-check
+	signoff run signoff/jiuhua_rx_b1.toml --out build/signoff/b1
