@@ -27,7 +27,7 @@ jiuhua_tb_pkg           (package)           Register map, reset values and the v
 jiuhua_rx_tb            (top)               Clocks, resets, watchdog, runs and final checks
 ======================  ==================  ===================================================
 
-clk runs at the period given by ``+period_ns`` (8.51 ns by default) and pclk at 25 ns. Each reset is applied for exactly its specified minimum of 100 ns. At power-on both resets are first held released for 75 ns and then asserted, so that the outputs of the reset synchronizers fall. A reset held low from time 0 gives a two-state simulator no falling edge, and flops on the gated unit clocks would not be reset. test_mode, scan_en and scan_in are held at 0. The bench reads its case files with ``$readmemh`` and writes no file. ``+trace`` prints the status registers every 20,000 cycles while a run waits for its last packets.
+clk runs at the period given by ``+period_ns`` (8.51 ns by default) and pclk at 25 ns. Each reset is applied for exactly its specified minimum of 100 ns. Power-on takes two pulses of both resets, 75 ns apart. The first starts at time 0 and resets a four-state simulation before any RTL assertion sees unknown state. A two-state simulation sees no falling edge there, because the synchronized resets start low, so the flops on the gated unit clocks are reset by the second pulse. test_mode, scan_en and scan_in are held at 0. The bench reads its case files with ``$readmemh`` and writes no file. ``+trace`` prints the status registers every 20,000 cycles while a run waits for its last packets.
 
 2. Test inputs
 ==============
@@ -145,7 +145,7 @@ registers      Even          Not         Interface sections 2.3 and 3, decoder s
 4.1 workload
 ------------
 
-Eight 16-QAM channels are staggered so that their symbol ends fall 1,762 cycles apart, with all frames starting in one symbol period. Each channel sends a rate 1/2 frame of four codewords followed at once by a rate 3/4 frame of four, with early stop off and MAX_ITER 8. CH_CFG is rewritten for rate 3/4 during the first frame, so the first frame must still decode at rate 1/2. Every channel completes a codeword in its sixth and its seventh data symbol, so sixteen codewords complete one every 1,762 cycles, and the specification requires that none is dropped. The run prints ``FIGURE codeword_cycles`` from DEC_CYCLES, which must be 2,784, and checks CW_DROPPED on every channel apart from the packets. irq is enabled for CW_DROP, FFT_LATE and SMP_OVERFLOW and must stay low throughout.
+Eight 16-QAM channels are staggered so that their symbol ends fall 1,762 cycles apart, with all frames starting in one symbol period. Each channel sends a rate 1/2 frame of four codewords followed at once by a rate 3/4 frame of four, with early stop off and MAX_ITER 8. CH_CFG is rewritten for rate 3/4 during the first frame, so the first frame must still decode at rate 1/2. Every channel completes a codeword in its sixth and its seventh data symbol, so sixteen codewords complete one every 1,762 cycles, and the specification requires that none is dropped. The run prints ``FIGURE codeword_cycles`` from DEC_CYCLES, which must be 2,784, and checks CW_DROPPED on every channel apart from the packets. irq is enabled for CW_DROP, FFT_LATE and SMP_OVERFLOW and must stay low throughout. At the end DEC_CYCLES is cleared while CTRL.ENABLE is clear and must read zero once the clocks run again.
 
 4.2 rates
 ---------
@@ -160,7 +160,7 @@ Eight 16-QAM rate 1/2 channels send symbol-aligned frames of four codewords, wit
 4.4 mixed
 ---------
 
-Eight 16-QAM channels alternate between rates 3/4 and 1/2 and are staggered so that codewords of alternating rates are decoded back to back, with early stop off and TREADY random at 80%. Any codeword lost in a write-back collision shows as a wrong or missing packet.
+Eight 16-QAM channels alternate between rates 3/4 and 1/2 and are staggered so that codewords of alternating rates are decoded back to back, with early stop off and TREADY random at 80%. Any codeword lost in a write-back collision shows as a wrong or missing packet. When the stream ends, the decoder still holds a backlog, and CTRL.ENABLE is cleared for 3,200 cycles. After the port has finished the beats it holds, no beat may leave, STATUS.DEC_BUSY must stay set and CW_DECODED must not change. Once the clocks run again, every packet and count must be exact, which shows that events held by the stopped clocks count once.
 
 4.5 unaligned
 -------------
@@ -190,7 +190,7 @@ The run starts with no reset and random traffic on every port, then asserts both
 4.10 registers
 --------------
 
-The run checks the reset values, the writable fields, read-only registers (no error, no effect), twelve unmapped addresses (PSLVERR, read zero, no aliasing), PADDR[1:0] being ignored and the transfer lengths from idle. Four channels then send frames with a planted codeword of 200 inverted coded bits, which must end at the limit with LAST_LIMIT and LAST_FAIL and deliver the models' bits, and one with three inverted bits, which must be corrected. DEC_STATUS is read after every packet and compared with the models. INT_STATUS and DEC_STATUS.LIMIT_SEEN are then cleared by writing ones with the decoder idle, and the counters are cleared one by one.
+The run checks the reset values, the writable fields, read-only registers (no error, no effect), twelve unmapped addresses (PSLVERR, read zero, no aliasing), PADDR[1:0] being ignored and the transfer lengths from idle. Four channels then send frames with a planted codeword of 200 inverted coded bits, which must end at the limit with LAST_LIMIT and LAST_FAIL and deliver the models' bits, and one with three inverted bits, which must be corrected. DEC_STATUS is read after every packet and compared with the models. INT_STATUS and DEC_STATUS.LIMIT_SEEN are then cleared by writing ones with the decoder idle, and the counters are cleared one by one. Last, 30 samples of channel 0 are sent in 30 consecutive cycles, against the port rule. At most eight can wait in the synchronizer's FIFO and one is taken every ten cycles, so SMP_OVERFLOW must count 17 to 30 of them and raise its interrupt.
 
 5. Figures
 ==========
@@ -207,9 +207,30 @@ The following are not checked by this testbench:
 * The models' verdict in the reset_core run, whose frames are checked against the transmitted bits only.
 * The decoder case of review finding R4 (checks hold as read, a flip at write-back). It needs LLRs chosen for the decoder, which the sample port cannot set exactly.
 * LLR-memory accesses per symbol (R5), which are inside the block. The aligned run covers their effect through FFT_LATE.
-* Clearing CH_CFG.EN in the middle of a frame, CTRL.ENABLE cleared while busy, and scan.
+* Clearing CH_CFG.EN in the middle of a frame, CTRL.ENABLE cleared while samples of a frame arrive, and scan.
+* FFT_LATE, which no run within the port rule can raise.
 
 7. Running the testbench
 ========================
 
-``tb/files.f`` lists the RTL, the SRAM and tie-cell models of the PDK (through ``${PDK_ROOT}``) and the testbench, with FUNCTIONAL defined for the SRAM models. ``tb/run.sh`` builds the testbench in Verilator and runs every run, or the runs named on its command line, and prints each verdict with its time. Plusargs are ``+test=NAME``, ``+seed=N`` (the random TREADY pattern and APB write data), ``+period_ns=X``, ``+revision=B1`` and ``+trace``. The commands of the team's simulator are in ``tools/``. Runs that fail on the current RTL are listed with their symptom in ``tb/pending``.
+``tb/files.f`` lists the RTL, the SRAM and tie-cell models of the PDK (through ``${PDK_ROOT}``) and the testbench, with FUNCTIONAL defined for the SRAM models. ``tb/run.sh`` builds the testbench in Verilator and runs every run, or the runs named on its command line, and prints each verdict with its time. Plusargs are ``+test=NAME``, ``+seed=N`` (the random TREADY pattern and APB write data), ``+period_ns=X``, ``+revision=B1`` and ``+trace``. The same file list serves the team's four-state simulator, with jiuhua_rx_tb as the top. ``tb/pending`` lists what the runs do not cover, and any run that fails on the RTL with its symptom.
+
+8. Results
+==========
+
+The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The ten runs take 20.6 s together, against the limit of 40 s. The same runs pass in the team's four-state simulator, where reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. On the B1 RTL (the patch in ``eco/`` applied to a copy), the registers run passes with ``+revision=B1`` and fails without it on DEC_STATUS.UNCORRECTED, as it must.
+
+=============  ========  =========  ==============================================
+Run            Time (s)  Result     Notes
+=============  ========  =========  ==============================================
+workload       4.40      Pass       codeword_cycles 2,784, 64 codewords, no drop
+rates          2.77      Pass       12 codewords in 7 packets
+aligned        2.00      Pass       29 codewords delivered, 3 dropped and counted
+mixed          1.27      Pass       8 codewords
+unaligned      1.35      Pass       12 codewords
+backpressure   1.39      Pass       11 codewords delivered, 5 dropped and counted
+reset_core     3.19      Pass       8 codewords after the reset
+reset_apb      1.45      Pass       12 codewords
+reset_both     1.18      Pass       8 codewords after the sweeps
+registers      1.59      Pass       5 codewords, one at the iteration limit
+=============  ========  =========  ==============================================
