@@ -32,6 +32,10 @@ set_dont_use {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dly
 # ============================================================================
 read_rtl -top jiuhua_rx {*}$rtl_files
 
+# Units stay modules, so that every cell is named after its unit in the flat
+# netlist and the layout can give each unit its own region
+set_keep_hierarchy {jiuhua_sync jiuhua_fft jiuhua_eq jiuhua_deint jiuhua_dec jiuhua_out jiuhua_regs}
+
 set_design_rules -same_polarity
 set_register_policy keep
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
@@ -55,7 +59,7 @@ if {[llength $tie_cells] > 0} {
 synthesize -effort medium -stages $out_dir/stages
 write_hints $out_dir/stages
 
-write_netlist $out_dir/jiuhua_rx.v
+write_netlist -flat -paths $out_dir/jiuhua_rx.v
 report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_results > $out_dir/results.rpt
