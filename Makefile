@@ -9,7 +9,8 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PROJECT_DIR := $(CURDIR)
 BUILD       := build/flow
 THREADS     ?= 4
-RTL         ?= rtl/jiuhua_pkg.sv $(filter-out rtl/jiuhua_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR     ?= rtl
+RTL         ?= $(RTL_DIR)/jiuhua_pkg.sv $(filter-out %/jiuhua_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 NETLIST     := $(BUILD)/synth/jiuhua_rx.v
 WORK        := $(BUILD)/orfs
@@ -26,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.v \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place global-place cts route final gds views picture \
+.PHONY: synth floorplan place global-place cts global-route route final gds views picture \
         ci-flow flow-checks check-floorplan equiv early signoff clean-flow
 
 # ============================================================================
@@ -49,6 +50,7 @@ $(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
 FLOORPLAN_TCL = flow/config.mk flow/modes.tcl flow/outline.tcl flow/tracks.tcl flow/plan.tcl \
                 flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
 PLACE_TCL     = flow/pins.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
+REPAIR_TCL    = flow/place_repair.tcl
 CTS_TCL       = flow/cts.tcl
 ROUTE_TCL     = flow/route.tcl
 
@@ -56,6 +58,7 @@ floorplan:    $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place:        $(RESULTS)/3_place.odb
 cts:          $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
 route:        $(RESULTS)/5_route.odb
 final:        $(RESULTS)/6_final.odb
 gds:          $(RESULTS)/6_final.gds
@@ -70,7 +73,8 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_TCL)
 	$(ORFS) $(PROJECT_DIR)/$@
 	$(call stage_def,3_3_place_gp)
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(REPAIR_TCL)
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/[4-6]_*
 	$(ORFS) place
 	$(call stage_def,3_place)
 
@@ -79,8 +83,12 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 	$(ORFS) cts
 	$(call stage_def,4_cts)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_TCL)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_TCL)
 	rm -f $(RESULTS)/[5-6]_*
+	$(ORFS) $(PROJECT_DIR)/$@
+	$(call stage_def,5_1_grt)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) route
 	$(call stage_def,5_route)
 

@@ -52,7 +52,12 @@ export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT       = 100
+
+# The placer buffers nothing itself: buffers that it adds join no region
+# and are pushed out of their own unit's area
+export GPL_KEEP_OVERFLOW     = 0
 
 # ============================================================================
 # Clock tree

@@ -13,51 +13,56 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
+set report $::env(REPORTS_DIR)/4_cts_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_tns -min >> $report
+report_wns -min >> $report
+report_checks -path_delay max -group_path_count 30 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $report
+
 # ============================================================================
 # Insertion delay, SRAM clock pins and port registers
 # ============================================================================
-proc register_clock_pins {pins} {
-  set clock_pins {}
-  foreach pin $pins {
-    set inst [$pin instance]
-    if {[get_property $inst is_macro]} continue
-    foreach candidate [get_pins -quiet -of_objects $inst -filter "name == CLK"] {
-      lappend clock_pins [get_full_name $candidate]
-    }
+# Latency of the clock's rising edge at a pin, midway between early and late
+proc rise_arrival {clock pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
   }
-  lsort -unique $clock_pins
+  expr {($early + $late) / 2}
 }
 
 foreach {clock inputs outputs} {
   clk  {smp_* m_axis_tready} {m_axis_*}
   pclk {paddr* psel penable pwrite pwdata*} {prdata* pready pslverr irq}
 } {
-  lassign [::clock_arrival::measure $clock] name pins means
-  dict for {corner mean} $means {
-    puts [format "clock %s %s: insertion delay %.3f ns, mean over %d registers" \
-      $clock $corner [expr {$mean * 1e9}] [dict size $pins]]
+  set port_pins {}
+  foreach inst [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+                       [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]] {
+    set name [get_full_name $inst]
+    if {$name ne "" && ![get_property $inst is_macro]} { lappend port_pins $name/CLK }
   }
+  set port_pins [lsort -unique $port_pins]
 
-  set port_pins [register_clock_pins [concat \
-    [all_fanout -from [get_ports $inputs] -endpoints_only -flat] \
-    [all_fanin -to [get_ports $outputs] -startpoints_only -flat]]]
-  dict for {corner mean} $means {
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    set mean [::clock_arrival::mean $pins]
     set worst 0.0
-    foreach pin $port_pins {
-      if {![dict exists $pins $pin $corner]} continue
-      set worst [expr {max($worst, abs([dict get $pins $pin $corner] - $mean))}]
+    dict for {pin time} $pins {
+      if {[get_full_name $pin] in $port_pins} { set worst [expr {max($worst, abs($time - $mean))}] }
     }
-    puts [format "clock %s %s: port registers %d, farthest %.3f ns from the mean" \
-      $clock $corner [llength $port_pins] [expr {$worst * 1e9}]]
+    puts [format "clock %s %s: insertion delay %.3f ns over %d registers, port registers %d, farthest %.3f ns from the mean" \
+      $clock $scene $mean [dict size $pins] [llength $port_pins] $worst]
   }
 }
 
-foreach pin [get_pins -hierarchical */u_macro/?_CLK] {
-  set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise]
-  if {[dict exists $times clk]} {
-    dict for {corner time} [dict get $times clk] {
-      puts [format "clock clk %s: %s at %.3f ns" $corner [get_full_name $pin] [expr {$time * 1e9}]]
-    }
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  foreach pin [get_pins {*u_macro/A_CLK *u_macro/B_CLK}] {
+    set time [rise_arrival clk $pin $scene]
+    if {$time ne ""} { puts [format "clock clk %s: %s at %.3f ns" $scene [get_full_name $pin] $time] }
   }
 }
 report_clock_skew

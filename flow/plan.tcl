@@ -46,18 +46,23 @@ proc plan_snap_y {y} { expr {$::plan(y0) + 3.78 * round(($y - $::plan(y0)) / 3.7
 
 set halo     $::plan(halo)
 set density  0.62
+set compact  0.68
 
 # ============================================================================
 # West column: u_fft.u_work, u_fft.u_in1, u_fft.u_in0, u_sync.u_hist
 # ============================================================================
 # The pairs face each other across the FFT and sync channels, and the APB
-# logic takes the top of the column. What height the macros leave is shared
-# by the channels in proportion to their units' area.
+# logic takes the top of the column. The register unit gets at least 200 um
+# there, because every setting and event of the block leaves it eastwards
+# through that strip. What height is left is shared by the two channels in
+# proportion to their units' area.
 set column_width $::plan(w,2p256)
 set free [expr {$::plan(y1) - $::plan(y0) - 2 * $::plan(h,2p256) - 2 * $::plan(h,2p512) - $halo}]
 set shares [expr {$::plan(area,u_fft) + $::plan(area,u_sync) + $::plan(area,u_regs)}]
-set fft_channel  [expr {$free * $::plan(area,u_fft) / $shares}]
-set sync_channel [expr {$free * $::plan(area,u_sync) / $shares}]
+set regs_channel [expr {max($free * $::plan(area,u_regs) / $shares, 200.0)}]
+set shares [expr {$::plan(area,u_fft) + $::plan(area,u_sync)}]
+set fft_channel  [expr {($free - $regs_channel) * $::plan(area,u_fft) / $shares}]
+set sync_channel [expr {($free - $regs_channel) * $::plan(area,u_sync) / $shares}]
 
 set ::plan(u_fft.u_work)  [list $::plan(x0) $::plan(y0) MX]
 set y [plan_snap_y [expr {$::plan(y0) + $::plan(h,2p256) + $fft_channel}]]
@@ -80,15 +85,16 @@ set ::plan(u_eq.u_est)    [list $x $y R0]
 # South-east decoder group
 # ============================================================================
 # Check memories on the south edge with pins up, posteriors above the court
-# with pins down. The court is sized for the decoder at the placement
-# density, and opens to the east edge.
+# with pins down. The court is sized for the decoder at 68% local density,
+# so that the spare grid over it stays near 2% of the cells, and opens to
+# the east edge.
 set x [expr {$::plan(x1) - $::plan(w,2p512)}]
 set ::plan(u_dec.u_chk1)  [list $x $::plan(y0) MX]
 set x [plan_snap_x [expr {$x - $halo - $::plan(w,2p512)}]]
 set ::plan(u_dec.u_chk0)  [list $x $::plan(y0) MX]
 
 set court_width  [expr {2 * $::plan(w,2p256) + $halo}]
-set court_height [expr {$::plan(area,u_dec) / ($court_width * $density) + 2 * $halo}]
+set court_height [expr {$::plan(area,u_dec) / ($court_width * $compact) + 2 * $halo}]
 set y [plan_snap_y [expr {$::plan(y0) + $::plan(h,2p512) + $court_height}]]
 set x [expr {$::plan(x1) - $::plan(w,2p256)}]
 set ::plan(u_dec.u_post1) [list $x $y R0]
@@ -128,14 +134,14 @@ set halo $::plan(halo)
 set ::plan(region,u_fft)  [list $::plan(x0) [expr {$work_y1 + $halo}] [expr {$column_x1 + 2 * $halo}] [expr {$in1_y0 - $halo}]]
 # Sync: the channel between the input buffers and the history memory
 set ::plan(region,u_sync) [list $::plan(x0) [expr {$in0_y1 + $halo}] [expr {$column_x1 + 2 * $halo}] [expr {$hist_y0 - $halo}]]
-# Registers: above the column, under the APB pins
-set ::plan(region,u_regs) [list $::plan(x0) [expr {$hist_y1 + $halo}] [expr {$column_x1 + 2 * $halo}] $::plan(y1)]
+# Registers: above the column, under the APB pins, and east to the north band
+set ::plan(region,u_regs) [list $::plan(x0) [expr {$hist_y1 + $halo}] [expr {$est_x0 - $halo}] $::plan(y1)]
 # Decoder: the court between the check and posterior rows
 set ::plan(region,u_dec)  [list [expr {min($chk_x0, $post_x0)}] [expr {$chk_y1 + $halo}] $::plan(x1) [expr {$post_y0 - $halo}]]
 
 # Equalizer and deinterleaver: under the north band, sized like the court
 set eq_area [expr {$::plan(area,u_eq) + $::plan(area,u_deint)}]
-set eq_height [expr {$eq_area / (($::plan(x1) - $est_x0) * $density)}]
+set eq_height [expr {$eq_area / (($::plan(x1) - $est_x0) * $compact)}]
 set ::plan(region,u_eq) [list $est_x0 [plan_snap_y [expr {$est_y0 - $halo - $eq_height}]] $::plan(x1) [expr {$est_y0 - $halo}]]
 
 # ============================================================================

@@ -1,8 +1,9 @@
 # ============================================================================
 # spares.tcl : spare cell clusters over the decoder and equalizer
 # ============================================================================
-# One inverter, NAND2, NOR2 and scan flop a cluster, with a tie cell of each
-# level for their inputs. Clusters sit on a hexagonal grid, 66 um apart in
+# One inverter, NAND2, NOR2 and scan flop a cluster, with a low tie cell for
+# their inputs. The flop takes the clk domain's reset, as a status bit made
+# of it will need one. Clusters sit on a hexagonal grid, 66 um apart in
 # rows 15 cell rows (56.7 um) apart, so that each cell type forms a lattice
 # of covering radius 38 um. The grid spans both regions plus one ring.
 # Clusters are fixed where they land, and the flops hang on the ungated clk
@@ -16,9 +17,22 @@ set dbu     [$block getDbUnitsPerMicron]
 set clk     [$block findNet clk]
 set scan_en [$block findNet scan_en]
 
+# The decoder's reset net: that of its first flop whose reset is driven by
+# logic, not by a tie cell
+set reset ""
+foreach inst [$block getInsts] {
+  if {$reset ne "" || ![string match u_dec.* [$inst getName]]} continue
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match *tie* [[[$iterm getInst] getMaster] getName]]} { set reset $net }
+  }
+}
+
 set spacing   66.0
 set row_pitch [expr {15 * 3.78}]
-set cluster_cells {sg13g2_tielo sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_tiehi sg13g2_sdfrbpq_1}
+set cluster_cells {sg13g2_tielo sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_sdfrbpq_1}
 
 set cluster_width 0.0
 foreach cell $cluster_cells {
@@ -161,7 +175,6 @@ foreach point $points {
   set row_index [expr {round(($y - $::plan(y0)) / 3.78)}]
   set orient [expr {$row_index % 2 ? "MX" : "R0"}]
   set low  [odb::dbNet_create $block spare_${index}_low]
-  set high [odb::dbNet_create $block spare_${index}_high]
 
   foreach cell $cluster_cells {
     set name [regsub {^sg13g2_} $cell {}]
@@ -173,10 +186,9 @@ foreach point $points {
 
     switch -glob $cell {
       *tielo      { [$inst findITerm L_LO] connect $low }
-      *tiehi      { [$inst findITerm L_HI] connect $high }
       *sdfrbpq_1  {
         [$inst findITerm D] connect $low
-        [$inst findITerm RESET_B] connect $high
+        [$inst findITerm RESET_B] connect $reset
         [$inst findITerm CLK] connect $clk
         [$inst findITerm SCE] connect $scan_en
       }
