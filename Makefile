@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place global-place cts global-route route final gds views picture \
-        ci-flow flow-checks check-floorplan equiv early signoff clean-flow
+        ci-flow flow-checks check-floorplan equiv early signoff power-sources clean-flow
 
 # ============================================================================
 # Synthesis
@@ -94,6 +94,11 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) finish
+
+# Chip feed points of the grid for the sign-off configuration
+power-sources: $(RESULTS)/2_floorplan.odb
+	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/jiuhua_rx.power.toml \
+	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
 
 views: $(RESULTS)/6_final.odb
 	RESULTS=$(RESULTS) $(PNR_EXE) -exit -no_init flow/views.tcl

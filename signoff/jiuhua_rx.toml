@@ -1,0 +1,79 @@
+# ============================================================================
+# jiuhua_rx.toml : sign-off configuration of revision A0
+# ============================================================================
+include = ["signoff/jiuhua_rx.limits.toml", "signoff/jiuhua_rx.power.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/jiuhua_rx.v"
+def   = "build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.def"
+gds   = "build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+# Test mode bypasses both reset synchronizers, so the shift mode gets its own
+# entry ahead of the functional one
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode takes each reset straight from its pin past the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_apb.request"]
+reason = "APB request into clk through u_regs.u_sync_request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack", "u_regs.core_ready", "u_regs.irq_pending"]
+reason = "acknowledge, core ready and interrupt into pclk through the sync_2ff instances of u_regs.u_apb"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_apb.cap_addr", "u_regs.u_apb.cap_write", "u_regs.u_apb.cap_wdata"]
+reason = "captured transfer, held while the request is up and read in clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data", "u_regs.read_error"]
+reason = "read result, loaded before the acknowledge and read in pclk only once the synchronized acknowledge is seen"
