@@ -116,6 +116,12 @@ module jiuhua_eq
 
   localparam logic [2047:0] TONE_TABLE = tone_table();
 
+  // Both entries of a word. They are registered together with the word, which
+  // keeps the table lookup off the address path.
+  function automatic logic [31:0] tone_pair_of(input logic [5:0] index);
+    return TONE_TABLE[32*index +: 32];
+  endfunction
+
   function automatic logic [15:0] negate(input logic [15:0] value);
     return (value == 16'h8000) ? 16'h7FFF : 16'(-value);
   endfunction
@@ -163,13 +169,14 @@ module jiuhua_eq
   // ==========================================================================
   logic              tone_half;
   logic [15:0]       tone_entry;
+  logic [31:0]       tone_pair;
   logic              read_estimate;
   logic              read_staging;
   logic              write_estimate;
 
   always_comb begin
     tone_half  = (state == LTF) ? (phase == 2'd1) : (phase == 2'd2);
-    tone_entry = TONE_TABLE[16*{word, tone_half} +: 16];
+    tone_entry = tone_half ? tone_pair[31:16] : tone_pair[15:0];
 
     read_estimate  = (state == PILOT || state == DATA) && phase == 2'd0;
     read_staging   = ((state == PILOT || state == DATA) && phase != 2'd0) || (state == LTF && phase != 2'd2 && word < 6'd52);
@@ -356,6 +363,7 @@ module jiuhua_eq
     if (!rst_n) begin
       state               <= IDLE;
       word                <= '0;
+      tone_pair           <= TONE_TABLE[31:0];
       phase               <= '0;
       group               <= '0;
       pair                <= '0;
@@ -401,8 +409,9 @@ module jiuhua_eq
       if (state == LTF || state == PILOT || state == DATA) begin
         phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
         if (phase == 2'd2) begin
-          word <= word + 6'd1;
-          pair <= (pair == 3'd5) ? 3'd0 : pair + 3'd1;
+          word      <= word + 6'd1;
+          tone_pair <= tone_pair_of(word + 6'd1);
+          pair      <= (pair == 3'd5) ? 3'd0 : pair + 3'd1;
           if (pair == 3'd5) begin
             group <= group + 3'd1;
           end
@@ -428,11 +437,13 @@ module jiuhua_eq
             group      <= '0;
             pair       <= '0;
             if (st_kind == SYM_LTF) begin
-              state <= LTF;
-              word  <= '0;
+              state     <= LTF;
+              word      <= '0;
+              tone_pair <= tone_pair_of(6'd0);
             end else begin
-              state <= PILOT;
-              word  <= 6'd48;
+              state     <= PILOT;
+              word      <= 6'd48;
+              tone_pair <= tone_pair_of(6'd48);
             end
           end
         end
@@ -468,11 +479,12 @@ module jiuhua_eq
         WAIT: begin
           wait_count <= wait_count - 5'd1;
           if (wait_count == 5'd0) begin
-            state <= DATA;
-            word  <= '0;
-            phase <= '0;
-            group <= '0;
-            pair  <= '0;
+            state     <= DATA;
+            word      <= '0;
+            tone_pair <= tone_pair_of(6'd0);
+            phase     <= '0;
+            group     <= '0;
+            pair      <= '0;
           end
         end
 
@@ -556,29 +568,24 @@ module jiuhua_eq
     .llr        (llr)
   );
 
-  // Pilot sums by carry select, since the plain 23-bit sum was built as a
-  // ripple adder that missed the clock in the netlist timing
-  logic [12:0]        low_sum_i;
-  logic [12:0]        low_sum_q;
-  logic               low_carry_i;
-  logic               low_carry_q;
-  logic signed [10:0] high_zero_i;
-  logic signed [10:0] high_zero_q;
-  logic signed [10:0] high_one_i;
-  logic signed [10:0] high_one_q;
-  logic signed [22:0] z_wide_i;
-  logic signed [22:0] z_wide_q;
+  // Pilot sums by carry select in three slices, since a plain 23-bit sum was
+  // built as a ripple adder that missed the clock in the netlist timing
+  function automatic logic [22:0] add_select(input logic [22:0] a, input logic [22:0] b);
+    logic [8:0] low;
+    logic [8:0] middle_0;
+    logic [8:0] middle_1;
+    logic [6:0] high_0;
+    logic [6:0] high_1;
+    logic       carry_high;
 
-  assign z_wide_i    = 23'(z_i);
-  assign z_wide_q    = 23'(z_q);
-  assign low_sum_i   = {1'b0, pilot_sum_i[11:0]} + {1'b0, z_wide_i[11:0]};
-  assign low_sum_q   = {1'b0, pilot_sum_q[11:0]} + {1'b0, z_wide_q[11:0]};
-  assign low_carry_i = low_sum_i[12];
-  assign low_carry_q = low_sum_q[12];
-  assign high_zero_i = pilot_sum_i[22:12] + z_wide_i[22:12];
-  assign high_zero_q = pilot_sum_q[22:12] + z_wide_q[22:12];
-  assign high_one_i  = pilot_sum_i[22:12] + z_wide_i[22:12] + 11'sd1;
-  assign high_one_q  = pilot_sum_q[22:12] + z_wide_q[22:12] + 11'sd1;
+    low        = {1'b0, a[7:0]} + {1'b0, b[7:0]};
+    middle_0   = {1'b0, a[15:8]} + {1'b0, b[15:8]};
+    middle_1   = {1'b0, a[15:8]} + {1'b0, b[15:8]} + 9'd1;
+    high_0     = a[22:16] + b[22:16];
+    high_1     = a[22:16] + b[22:16] + 7'd1;
+    carry_high = low[8] ? middle_1[8] : middle_0[8];
+    return {carry_high ? high_1 : high_0, low[8] ? middle_1[7:0] : middle_0[7:0], low[7:0]};
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -591,8 +598,8 @@ module jiuhua_eq
         pilot_sum_i <= '0;
         pilot_sum_q <= '0;
       end else if (z_valid) begin
-        pilot_sum_i <= {low_carry_i ? high_one_i : high_zero_i, low_sum_i[11:0]};
-        pilot_sum_q <= {low_carry_q ? high_one_q : high_zero_q, low_sum_q[11:0]};
+        pilot_sum_i <= add_select(pilot_sum_i, 23'(z_i));
+        pilot_sum_q <= add_select(pilot_sum_q, 23'(z_q));
       end
     end
   end
@@ -687,6 +694,7 @@ module jiuhua_eq
       assert (!st_done || (state == IDLE && draining == 4'd0));
       assert (!st_we || st_free);
       assert (!(st_we && (read_estimate || read_staging || write_estimate)));
+      assert (tone_pair == tone_pair_of(word));
       assert (!(state == IDLE && (read_estimate || read_staging || write_estimate)));
       assert (!(state == LTF_END) || access_count == 8'(ACCESSES));
       assert (!(state == DATA && word == 6'd47 && phase == 2'd2) || access_count == 8'(ACCESSES - 1));

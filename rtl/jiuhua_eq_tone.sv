@@ -197,6 +197,27 @@ module jiuhua_eq_tone #(
   assign component[0] = 22'(z_i);
   assign component[1] = 22'(z_q);
 
+  // Carry-select add or subtract in slices of 7, 7 and 8 bits, because the
+  // 22-bit candidates were built as ripple adders that missed the clock
+  function automatic logic [21:0] add_select(input logic [21:0] a, input logic [21:0] b, input logic subtract);
+    logic [21:0] operand;
+    logic [7:0]  low;
+    logic [7:0]  middle_0;
+    logic [7:0]  middle_1;
+    logic [7:0]  high_0;
+    logic [7:0]  high_1;
+    logic        carry_high;
+
+    operand    = b ^ {22{subtract}};
+    low        = {1'b0, a[6:0]} + {1'b0, operand[6:0]} + 8'(subtract);
+    middle_0   = {1'b0, a[13:7]} + {1'b0, operand[13:7]};
+    middle_1   = {1'b0, a[13:7]} + {1'b0, operand[13:7]} + 8'd1;
+    high_0     = a[21:14] + operand[21:14];
+    high_1     = a[21:14] + operand[21:14] + 8'd1;
+    carry_high = low[7] ? middle_1[7] : middle_0[7];
+    return {carry_high ? high_1 : high_0, low[7] ? middle_1[6:0] : middle_0[6:0], low[6:0]};
+  endfunction
+
   // ==========================================================================
   // Stage 7: choice of the soft value, then stage 8 adds the rounding
   // before the shift and saturation into the LLR
@@ -338,11 +359,11 @@ module jiuhua_eq_tone #(
 
     // stage 6
     for (int c = 0; c < 2; c++) begin
-      above[c]          <= threshold_positive - (component[c] <<< 1);
-      below[c]          <= threshold_negative - (component[c] <<< 1);
+      above[c]          <= add_select(threshold_positive, component[c] <<< 1, 1'b1);
+      below[c]          <= add_select(threshold_negative, component[c] <<< 1, 1'b1);
       negated[c]        <= -component[c];
-      excess_plus[c]    <= component[c] + threshold_negative;
-      excess_minus[c]   <= threshold_negative - component[c];
+      excess_plus[c]    <= add_select(component[c], threshold_negative, 1'b0);
+      excess_minus[c]   <= add_select(threshold_negative, component[c], 1'b1);
       over[c]           <= component[c] > threshold_positive;
       under[c]          <= component[c] < threshold_negative;
       negative[c]       <= component[c] < 0;
