@@ -209,6 +209,7 @@ The following are not checked by this testbench:
 * LLR-memory accesses per symbol (R5), which are inside the block. The aligned run covers their effect through FFT_LATE.
 * Clearing CH_CFG.EN in the middle of a frame, CTRL.ENABLE cleared while samples of a frame arrive, and scan.
 * FFT_LATE, which no run within the port rule can raise.
+* The first sample accepted after rst_n (the third or fourth cycle after the release), because every channel is disabled by the reset and no sample is accepted until software enables it.
 
 7. Running the testbench
 ========================
@@ -218,19 +219,21 @@ The following are not checked by this testbench:
 8. Results
 ==========
 
-The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The ten runs take 20.6 s together, against the limit of 40 s. The same runs pass in the team's four-state simulator, where reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. On the B1 RTL (the patch in ``eco/`` applied to a copy), the registers run passes with ``+revision=B1`` and fails without it on DEC_STATUS.UNCORRECTED, as it must.
+The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The ten runs take 18.2 s together, against the limit of 40 s. The same runs end with ``BENCH PASS`` in the team's four-state simulator, where reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. On the B1 RTL (the patch in ``eco/`` applied to a copy), the registers run passes with ``+revision=B1`` and fails without it on DEC_STATUS.UNCORRECTED, as it must.
 
 =============  ========  =========  ==============================================
 Run            Time (s)  Result     Notes
 =============  ========  =========  ==============================================
-workload       4.40      Pass       codeword_cycles 2,784, 64 codewords, no drop
-rates          2.77      Pass       12 codewords in 7 packets
-aligned        2.00      Pass       29 codewords delivered, 3 dropped and counted
-mixed          1.27      Pass       8 codewords
-unaligned      1.35      Pass       12 codewords
-backpressure   1.39      Pass       11 codewords delivered, 5 dropped and counted
-reset_core     3.19      Pass       8 codewords after the reset
-reset_apb      1.45      Pass       12 codewords
-reset_both     1.18      Pass       8 codewords after the sweeps
-registers      1.59      Pass       5 codewords, one at the iteration limit
+workload       3.38      Pass       codeword_cycles 2,784, 64 codewords, no drop
+rates          1.84      Pass       12 codewords in 7 packets
+aligned        1.95      Pass       29 codewords delivered, 3 dropped and counted
+mixed          1.45      Pass       8 codewords, 3,200-cycle clock pause
+unaligned      1.64      Pass       12 codewords
+backpressure   1.44      Pass       11 codewords delivered, 5 dropped and counted
+reset_core     2.19      Pass       8 codewords after the reset
+reset_apb      1.52      Pass       12 codewords
+reset_both     1.37      Pass       8 codewords after the sweeps
+registers      1.42      Pass       5 codewords, one at the iteration limit
 =============  ========  =========  ==============================================
+
+Verilator's line coverage of the RTL over the ten runs is 91.6% (1,598 of 1,744 points). The lowest modules are jiuhua_fft_cmul (71.4%), jiuhua_eq (79.6%), jiuhua_fft_sdf (79.6%) and jiuhua_eq_tone (80.0%).
