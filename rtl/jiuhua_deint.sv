@@ -160,6 +160,8 @@ module jiuhua_deint
   logic [5:0]                 seg_len;
   logic                       seg_write;
   logic                       seg_dropped;
+  logic                       seg_counts;
+  logic                       seg_fills;
   logic [5:0]                 word;
   logic [5:0]                 first_word;
   logic [5:0]                 last_word;
@@ -255,7 +257,7 @@ module jiuhua_deint
   logic       pop;
   logic       complete;
 
-  assign complete      = wstate == W_SEGEND && seg_write && !seg_dropped && 10'(chan_fill[chan]) + 10'(seg_len) == CODEWORD_LLRS;
+  assign complete      = wstate == W_SEGEND && seg_write && !seg_dropped && seg_fills;
   assign push          = complete || drop_now || (wstate == W_CLOSE && close_drop);
   assign push_drop     = !complete;
   assign push_pkt_last = (wstate == W_CLOSE) ? 1'b1 : pkt_last_now;
@@ -433,6 +435,8 @@ module jiuhua_deint
       position      <= '0;
       seg_len       <= '0;
       seg_write     <= 1'b0;
+      seg_counts    <= 1'b0;
+      seg_fills     <= 1'b0;
       seg_dropped   <= 1'b0;
       seg_start     <= '0;
       word          <= '0;
@@ -467,6 +471,8 @@ module jiuhua_deint
           chan_rate[chan]  <= cfg[2];
           seg_len          <= length;
           seg_write        <= writable;
+          seg_counts       <= chan_open[chan] && chan_index[chan] < total;
+          seg_fills        <= !(10'(left) < room);
           seg_dropped      <= 1'b0;
           seg_start        <= start_bit;
           wstate           <= W_PLAN;
@@ -526,8 +532,8 @@ module jiuhua_deint
         W_SEGEND: begin
           left     <= left - seg_len;
           position <= position + seg_len;
-          if (chan_open[chan] && chan_index[chan] < total) begin
-            if (10'(chan_fill[chan]) + 10'(seg_len) == CODEWORD_LLRS) begin
+          if (seg_counts) begin
+            if (seg_fills) begin
               chan_fill[chan]    <= '0;
               chan_held[chan]    <= '0;
               chan_discard[chan] <= 1'b0;
