@@ -120,6 +120,7 @@ class Case:
         self.marks = []
         self.decoded = None
         self.modelled = True
+        self.streams = [None] * tx.CHANNELS
 
     def cycle(self, chan, sample):
         return self.origin + self.phases[chan] + tx.SAMPLE_CYCLES * sample
@@ -135,6 +136,9 @@ class Case:
         self.frames[chan].append(dict(start=start, frame=frame, expected=expected,
                                       planted=set(planted)))
         return frame
+
+    def length(self):
+        return max(self.end(chan) for chan in range(tx.CHANNELS)) + TAIL_SAMPLES
 
     def end(self, chan):
         if not self.frames[chan]:
@@ -155,12 +159,16 @@ class Case:
     # Output files
     # ------------------------------------------------------------------------
     def build(self):
-        length = max(self.end(chan) for chan in range(tx.CHANNELS)) + TAIL_SAMPLES
+        length = self.length()
         channels = []
         for chan in range(tx.CHANNELS):
-            channel = tx.Channel(self.rng, length, **self.conditions[chan])
-            for entry in self.frames[chan]:
-                channel.place(entry["frame"], entry["start"])
+            channel = self.streams[chan]
+            if channel is None:
+                channel = tx.Channel(self.rng, length, **self.conditions[chan])
+                for entry in self.frames[chan]:
+                    channel.place(entry["frame"], entry["start"])
+            elif len(channel.signal) != length:
+                raise ValueError("a stream made apart has the wrong length")
             channels.append(channel)
         self.events = tx.schedule(channels, self.phases, self.origin)
 
@@ -177,6 +185,9 @@ class Case:
                 if len(entry["results"]) != frame.n_cw or None in entry["results"]:
                     raise AssertionError(f"{self.name}: channel {chan} frame not received whole")
                 for index, (info, result) in enumerate(zip(frame.info, entry["results"])):
+                    if entry.get("flip_case") and not any(held and changed for held, changed, _
+                                                          in result.history):
+                        raise AssertionError(f"{self.name}: the R4 codeword has no write-back flip")
                     if index in entry["planted"]:
                         if not (result.limit and result.fail):
                             raise AssertionError(f"{self.name}: planted codeword converges")
@@ -383,6 +394,23 @@ def reset_both():
     return case
 
 
+# Codeword of review finding R4, found by trying seeds from 0 upward. In its
+# fifth iteration every layer holds as read while a hard decision changes at
+# write-back, so the decoder must not stop there and runs six iterations.
+R4_SEED = 9
+R4_SNR_DB = 10.5
+R4_START = 272
+
+
+def flip_case_channel(length):
+    generator = np.random.default_rng(R4_SEED)
+    frame = tx.Frame(generator, QAM16, "1/2", 1)
+    channel = tx.Channel(generator, length, level=192.0, snr_db=R4_SNR_DB,
+                         cfo_hz=float(generator.uniform(-12e3, 12e3)))
+    channel.place(frame, R4_START)
+    return frame, channel
+
+
 def registers():
     case = Case("registers", 20, tx.even_phases())
     settings = [0] * 8
@@ -398,6 +426,13 @@ def registers():
             case.frame(chan, start, QAM16, "3/4", 2)
         settings[chan] = ch_cfg_value(*((QAM16, "1/2", 1), (QAM16, "1/2", 1),
                                         (QPSK, "1/2", 1), (QAM16, "3/4", 2))[chan])
+
+    # Channel 4 carries the R4 codeword at 10.5 dB, in a stream of its own
+    frame, channel = flip_case_channel(case.length())
+    case.frames[4].append(dict(start=R4_START, frame=frame, expected=True, planted=set(),
+                               flip_case=True))
+    case.streams[4] = channel
+    settings[4] = ch_cfg_value(QAM16, "1/2", 1)
     case.setup(ctrl(), 0x3F, settings)
     return case
 
