@@ -139,7 +139,7 @@ backpressure   Even          Allowed     R2, interface sections 2.2 and 4
 reset_core     Even          Not         Interface sections 1.2 and 2.3
 reset_apb      Even          Not         Interface sections 1.2 and 2.4
 reset_both     Burst         Not         Interface section 1.2, register unit section 3
-registers      Even          Not         Interface sections 2.3 and 3, decoder section 6, R8
+registers      Even          Not         Interface sections 2.3 and 3, decoder section 6, R4, R8
 =============  ============  ==========  ============================================================
 
 4.1 workload
@@ -190,7 +190,7 @@ The run starts with no reset and random traffic on every port, then asserts both
 4.10 registers
 --------------
 
-The run checks the reset values, the writable fields, read-only registers (no error, no effect), twelve unmapped addresses (PSLVERR, read zero, no aliasing), PADDR[1:0] being ignored and the transfer lengths from idle. Four channels then send frames with a planted codeword of 200 inverted coded bits, which must end at the limit with LAST_LIMIT and LAST_FAIL and deliver the models' bits, and one with three inverted bits, which must be corrected. DEC_STATUS is read after every packet and compared with the models. INT_STATUS and DEC_STATUS.LIMIT_SEEN are then cleared by writing ones with the decoder idle, and the counters are cleared one by one. Last, 30 samples of channel 0 are sent in 30 consecutive cycles, against the port rule. At most eight can wait in the synchronizer's FIFO and one is taken every ten cycles, so SMP_OVERFLOW must count 17 to 30 of them and raise its interrupt.
+The run checks the reset values, the writable fields, read-only registers (no error, no effect), twelve unmapped addresses (PSLVERR, read zero, no aliasing), PADDR[1:0] being ignored and the transfer lengths from idle. Five channels then send frames with a planted codeword of 200 inverted coded bits, which must end at the limit with LAST_LIMIT and LAST_FAIL and deliver the models' bits, and one with three inverted bits, which must be corrected. Channel 4 carries the case of review finding R4 at 10.5 dB. In the fifth iteration of its codeword every layer holds as read while a hard decision changes at write-back, so the decoder must not stop there and must run six iterations, as the models do. The generator found the case by trying seeds and checks the property whenever it writes the files. DEC_STATUS is read after every packet and compared with the models. INT_STATUS and DEC_STATUS.LIMIT_SEEN are then cleared by writing ones with the decoder idle, and the counters are cleared one by one. Last, 30 samples of channel 0 are sent in 30 consecutive cycles, against the port rule. At most eight can wait in the synchronizer's FIFO and one is taken every ten cycles, so SMP_OVERFLOW must count 17 to 30 of them and raise its interrupt.
 
 5. Figures
 ==========
@@ -205,7 +205,6 @@ The following are not checked by this testbench:
 * An event in the same clk cycle as a clearing write. The bench cannot place a write in a given clk cycle, because the transfer crosses into the clk domain through synchronizers, so only the register unit's own bench covers the priority of the event.
 * The iteration count of every codeword. DEC_STATUS shows only the last codeword, so the bench compares it with the models after each packet of the register run and after the last packet of every other run without drops.
 * The models' verdict in the reset_core run, whose frames are checked against the transmitted bits only.
-* The decoder case of review finding R4 (checks hold as read, a flip at write-back). It needs LLRs chosen for the decoder, which the sample port cannot set exactly.
 * LLR-memory accesses per symbol (R5), which are inside the block. The aligned run covers their effect through FFT_LATE.
 * Clearing CH_CFG.EN in the middle of a frame, CTRL.ENABLE cleared while samples of a frame arrive, and scan.
 * FFT_LATE, which no run within the port rule can raise.
@@ -233,7 +232,7 @@ backpressure   1.44      Pass       11 codewords delivered, 5 dropped and counte
 reset_core     2.19      Pass       8 codewords after the reset
 reset_apb      1.52      Pass       12 codewords
 reset_both     1.37      Pass       8 codewords after the sweeps
-registers      1.42      Pass       5 codewords, one at the iteration limit
+registers      1.42      Pass       6 codewords, one at the limit, one R4 case
 =============  ========  =========  ==============================================
 
 Verilator's line coverage of the RTL over the ten runs is 91.6% (1,598 of 1,744 points). The lowest modules are jiuhua_fft_cmul (71.4%), jiuhua_eq (79.6%), jiuhua_fft_sdf (79.6%) and jiuhua_eq_tone (80.0%).
