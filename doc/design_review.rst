@@ -114,7 +114,7 @@ The specification changed the plan in several places (the block pool of the LLR 
      - Channel 2 (16-QAM, rate 1/2, 16 codewords per packet) is disabled after data symbol 5. No last symbol ever reaches the deinterleaver, so the MAC's packet never ends and the 15 blocks of the assembling codeword stay taken.
      - High
      - A falling CH_CFG.EN closes the channel's frame in the deinterleaver early: a drop marker with the packet's end, blocks freed, later groups of that channel discarded.
-     - Open: deinterleaver unit testbench case
+     - Deinterleaver unit testbench (channels cut after data symbol 5 and at their first data symbol)
    * - F2
      - With TREADY low, software clears CTRL.ENABLE while the output buffer holds the last beats of a packet. The port's clock stops with TVALID high, and the MAC takes the same beat in every cycle of TREADY. A unit whose clock stops during an event pulse has its event counted in every cycle.
      - High
