@@ -125,21 +125,22 @@ A watchdog ends every run with ``BENCH FAIL`` 150,000 clk cycles after the last 
 4. Runs
 =======
 
-The runs are summarized in the table below with the rules and review findings they cover. Review findings are those of the design review table (R1 to R11). Each run is then described in its own subsection.
+The runs are summarized in the table below with the rules and review findings they cover. Review findings are those of the design review record (R1 to R11 of the plan, S1 to S4 of its second review). Every run's scoreboard also covers S2, the packet format. Each run is then described in its own subsection.
 
 =============  ============  ==========  ============================================================
 Run            Sampling      Drops       Covers
 =============  ============  ==========  ============================================================
-workload       Staggered     Not         R3, interface section 4, CH_CFG change at the next frame
+workload       Staggered     Not         R3, S1, interface section 4, CH_CFG change at the next frame
 rates          Even          Not         Interface section 3.2, frame section (BPSK, QPSK, 16-QAM)
-aligned        Burst         Allowed     R2, R5 through FFT_LATE, interface section 2.2
-mixed          Staggered     Not         R1
+aligned        Burst         Allowed     R2, R5 through FFT_LATE, S4, interface section 2.2
+mixed          Staggered     Not         R1, CTRL.ENABLE pause (F2 at block level)
 unaligned      Unaligned     Not         R6, synchronizer section 6
 backpressure   Even          Allowed     R2, interface sections 2.2 and 4
 reset_core     Even          Not         Interface sections 1.2 and 2.3
 reset_apb      Even          Not         Interface sections 1.2 and 2.4
-reset_both     Burst         Not         Interface section 1.2, register unit section 3
-registers      Even          Not         Interface sections 2.3 and 3, decoder section 6, R4, R8
+reset_both     Burst         Not         S3, S4, interface section 1.2, register unit section 3
+registers      Even          Not         R4, R8 (with ``+revision=B1``), interface sections 2.3
+                                         and 3, decoder section 6
 =============  ============  ==========  ============================================================
 
 4.1 workload
@@ -160,7 +161,7 @@ Eight 16-QAM rate 1/2 channels send symbol-aligned frames of four codewords, wit
 4.4 mixed
 ---------
 
-Eight 16-QAM channels alternate between rates 3/4 and 1/2 and are staggered so that codewords of alternating rates are decoded back to back, with early stop off and TREADY random at 80%. Any codeword lost in a write-back collision shows as a wrong or missing packet. When the stream ends, the decoder still holds a backlog, and CTRL.ENABLE is cleared for 3,200 cycles. After the port has finished the beats it holds, no beat may leave, STATUS.DEC_BUSY must stay set and CW_DECODED must not change. Once the clocks run again, every packet and count must be exact, which shows that events held by the stopped clocks count once.
+Eight 16-QAM channels alternate between rates 3/4 and 1/2 and are staggered so that codewords of alternating rates are decoded back to back, with early stop off and TREADY random at 80%. Any codeword lost in a write-back collision shows as a wrong or missing packet. When the stream ends, the decoder still holds a backlog. TREADY is held low for 300 cycles so that the port fills, CTRL.ENABLE is cleared, and TREADY is released, so the port must send the beats it holds exactly once. For the rest of the 3,200-cycle pause no beat may leave, STATUS.DEC_BUSY must stay set and CW_DECODED must not change. Once the clocks run again, every packet and count must be exact, which shows that events held by the stopped clocks count once.
 
 4.5 unaligned
 -------------
