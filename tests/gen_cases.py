@@ -71,9 +71,23 @@ def receive(case):
     def setting(address, reset):
         return registers.get(address, reset)
 
+    def deliver(words):
+        for word in words:
+            if word["drop"]:
+                decoded[word["chan"]].append("cut" if word["cut"] else None)
+                continue
+            control = setting(CTRL, 0x182)
+            result = decoder.decode(word["llr"], "3/4" if word["rate"] else "1/2",
+                                    max_iter=(control >> 4) & 0xF, offset=(control >> 8) & 3,
+                                    early_stop=bool(control & 2))
+            decoded[word["chan"]].append(result)
+
     for cycle, chan, i, q in case.events:
         while writes and writes[0][0] <= cycle:
             _, address, data = writes.pop(0)
+            for other in range(tx.CHANNELS):
+                if address == ch_cfg(other):
+                    deliver(assembler.set_enable(other, bool(data & 1)))
             registers[address] = data
         channel_cfg = setting(ch_cfg(chan), 0x10)
         if not channel_cfg & 1:
@@ -86,19 +100,10 @@ def receive(case):
         bins = fft.fft_symbol(symbol["samples"])
         if symbol["kind"] == "ltf":
             equalizer.ltf(chan, bins)
-            done = assembler.frame_start(chan)
+            deliver(assembler.frame_start(chan))
         else:
             llrs = equalizer.data(chan, bins, symbol["cfg"])
-            done = assembler.symbol(chan, llrs, symbol["cfg"], symbol["last"])
-        control = setting(CTRL, 0x182)
-        for word in done:
-            if word["drop"]:
-                decoded[word["chan"]].append(None)
-                continue
-            result = decoder.decode(word["llr"], "3/4" if word["rate"] else "1/2",
-                                    max_iter=(control >> 4) & 0xF, offset=(control >> 8) & 3,
-                                    early_stop=bool(control & 2))
-            decoded[word["chan"]].append(result)
+            deliver(assembler.symbol(chan, llrs, symbol["cfg"], symbol["last"]))
     return decoded
 
 
@@ -180,9 +185,14 @@ class Case:
             results = list(self.decoded[chan])
             for entry in (entry for entry in self.frames[chan] if entry["expected"]):
                 frame = entry["frame"]
-                entry["results"] = results[:frame.n_cw]
-                results = results[frame.n_cw:]
-                if len(entry["results"]) != frame.n_cw or None in entry["results"]:
+                count = entry.get("cut_after", frame.n_cw)
+                entry["results"] = results[:count]
+                results = results[count:]
+                if "cut_after" in entry:
+                    if not results or results.pop(0) != "cut":
+                        raise AssertionError(f"{self.name}: channel {chan} frame is not cut")
+                if len(entry["results"]) != count or any(
+                        not isinstance(result, decoder.Result) for result in entry["results"]):
                     raise AssertionError(f"{self.name}: channel {chan} frame not received whole")
                 for index, (info, result) in enumerate(zip(frame.info, entry["results"])):
                     if entry.get("flip_case") and not any(held and changed for held, changed, _
@@ -217,7 +227,8 @@ class Case:
                 frame = entry["frame"]
                 first = self.cycle(chan, entry["start"])
                 completions = frame.completion_samples()
-                for index, info in enumerate(frame.info):
+                count = entry.get("cut_after", frame.n_cw)
+                for index, info in enumerate(frame.info[:count]):
                     flags = tx.RATE_CODE[frame.rate] << 31
                     if "results" in entry:
                         result = entry["results"][index]
@@ -226,7 +237,7 @@ class Case:
                         flags |= result.iterations << 23
                     elif index in entry["planted"]:
                         flags |= 1 << 30
-                    words.append(0xC << 28 | chan << 24 | number << 16 | index << 8 | frame.n_cw)
+                    words.append(0xC << 28 | chan << 24 | number << 16 | index << 8 | count)
                     words.append(flags)
                     words.append(first)
                     words.append(self.cycle(chan, entry["start"] + completions[index]))
@@ -329,6 +340,15 @@ def unaligned():
         settings.append(ch_cfg_value(modulation, rate, n_cw))
     case.setup(ctrl(early_stop=0, max_iter=3, offset=2), CW_DROP | FFT_LATE | SMP_OVERFLOW,
                settings)
+
+    # Channel 0 is disabled in its third data symbol, after its first codeword,
+    # and enabled again 40 samples later. The packet must end after that one
+    # codeword, with no drop counted.
+    entry = case.frames[0][0]
+    entry["cut_after"] = 1
+    cut = entry["start"] + tx.PREAMBLE_SAMPLES + 2 * tx.SYMBOL_SAMPLES + 80
+    case.write(case.cycle(0, cut), ch_cfg(0), settings[0] & ~1)
+    case.write(case.cycle(0, cut + 40), ch_cfg(0), settings[0])
 
     # CH_STATUS.CFO is read in each frame's second data symbol, 10.19 Hz a unit
     checks = [case.cycle(chan, case.frames[chan][0]["start"] + tx.PREAMBLE_SAMPLES + 300)
