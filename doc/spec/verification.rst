@@ -125,7 +125,7 @@ A watchdog ends every run with ``BENCH FAIL`` 150,000 clk cycles after the last 
 4. Runs
 =======
 
-The runs are summarized in the table below with the rules and review findings they cover. Review findings are those of the design review record (R1 to R11 of the plan, S1 to S4 of its second review). Every run's scoreboard also covers S2, the packet format. Each run is then described in its own subsection.
+The runs are summarized in the table below with the rules and review findings they cover. Review findings are those of the design review record (R1 to R11 of the plan, S1 to S4 of its second review, F1 and F2 of the review of the specification). Every run's scoreboard also covers S2, the packet format. Each run is then described in its own subsection.
 
 =============  ============  ==========  ============================================================
 Run            Sampling      Drops       Covers
@@ -134,7 +134,7 @@ workload       Staggered     Not         R3, S1, interface section 4, CH_CFG cha
 rates          Even          Not         Interface section 3.2, frame section (BPSK, QPSK, 16-QAM)
 aligned        Burst         Allowed     R2, R5 through FFT_LATE, S4, interface section 2.2
 mixed          Staggered     Not         R1, CTRL.ENABLE pause (F2 at block level)
-unaligned      Unaligned     Not         R6, synchronizer section 6
+unaligned      Unaligned     Not         R6, F1, synchronizer section 6, interface section 4
 backpressure   Even          Allowed     R2, interface sections 2.2 and 4
 reset_core     Even          Not         Interface sections 1.2 and 2.3
 reset_apb      Even          Not         Interface sections 1.2 and 2.4
@@ -166,7 +166,7 @@ Eight 16-QAM channels alternate between rates 3/4 and 1/2 and are staggered so t
 4.5 unaligned
 -------------
 
-Sample phases and frame starts are random. The channels mix QPSK and 16-QAM at both rates, data-field levels from 64 to 512 and offsets up to 14.9 kHz either way, so samples arrive during every FFT pass. Early stop is off with MAX_ITER 3 and OFFSET 2, so LAST_ITERS must be 3. CH_STATUS of each channel is read in its second data symbol and must show DATA and a CFO within 30 units (306 Hz) of the transmitted offset.
+Sample phases and frame starts are random. The channels mix QPSK and 16-QAM at both rates, data-field levels from 64 to 512 and offsets up to 14.9 kHz either way, so samples arrive during every FFT pass. Early stop is off with MAX_ITER 3 and OFFSET 2, so LAST_ITERS must be 3. CH_STATUS of each channel is read in its second data symbol and must show DATA and a CFO within 30 units (306 Hz) of the transmitted offset. Channel 0 is disabled in the third data symbol of its two-codeword frame and enabled again 40 samples later. Its packet must end after the first codeword, and no drop may be counted, because a frame cut by CH_CFG.EN ends its packet without a count.
 
 4.6 backpressure
 ----------------
@@ -207,7 +207,7 @@ The following are not checked by this testbench:
 * The iteration count of every codeword. DEC_STATUS shows only the last codeword, so the bench compares it with the models after each packet of the register run and after the last packet of every other run without drops.
 * The models' verdict in the reset_core run, whose frames are checked against the transmitted bits only.
 * LLR-memory accesses per symbol (R5), which are inside the block. The aligned run covers their effect through FFT_LATE.
-* Clearing CH_CFG.EN in the middle of a frame, CTRL.ENABLE cleared while samples of a frame arrive, and scan.
+* CTRL.ENABLE cleared while samples of a frame arrive, and scan.
 * FFT_LATE, which no run within the port rule can raise.
 * The first sample accepted after rst_n (the third or fourth cycle after the release), because every channel is disabled by the reset and no sample is accepted until software enables it.
 
@@ -228,7 +228,7 @@ workload       3.38      Pass       codeword_cycles 2,784, 64 codewords, no drop
 rates          1.84      Pass       12 codewords in 7 packets
 aligned        1.95      Pass       29 codewords delivered, 3 dropped and counted
 mixed          1.45      Pass       8 codewords, 3,200-cycle clock pause
-unaligned      1.64      Pass       12 codewords
+unaligned      1.64      Pass       11 codewords, one frame cut by CH_CFG.EN
 backpressure   1.44      Pass       11 codewords delivered, 5 dropped and counted
 reset_core     2.19      Pass       8 codewords after the reset
 reset_apb      1.52      Pass       12 codewords
