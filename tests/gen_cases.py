@@ -123,7 +123,6 @@ class Case:
         self.frames = [[] for _ in range(tx.CHANNELS)]
         self.writes = []
         self.marks = []
-        self.decoded = None
         self.modelled = True
         self.streams = [None] * tx.CHANNELS
 
@@ -134,7 +133,9 @@ class Case:
         return max(0, -(-(cycle - self.origin - self.phases[chan]) // tx.SAMPLE_CYCLES))
 
     # planted lists codewords whose inverted bits must leave them at the
-    # iteration limit with a nonzero syndrome
+    # iteration limit with a nonzero syndrome. A frame entry may also carry
+    # cut_after, the codewords it delivers before its channel is disabled,
+    # and flip_case, which marks the R4 codeword.
     def frame(self, chan, start, modulation, rate, n_cw, flips=None, expected=True,
               planted=()):
         frame = tx.Frame(self.rng, modulation, rate, n_cw, flips)
@@ -180,9 +181,9 @@ class Case:
     def run_models(self):
         """Decode the case with the unit models. Every codeword must come out
         as transmitted, except a planted one, which takes the models' bits."""
-        self.decoded = receive(self)
+        decoded = receive(self)
         for chan in range(tx.CHANNELS):
-            results = list(self.decoded[chan])
+            results = list(decoded[chan])
             for entry in (entry for entry in self.frames[chan] if entry["expected"]):
                 frame = entry["frame"]
                 count = entry.get("cut_after", frame.n_cw)
