@@ -1,0 +1,50 @@
+# ============================================================================
+# checks.mk : scan flush and four-state reset check of the final netlist
+# ============================================================================
+
+include tools/checks.mk
+
+FINAL_NETLIST ?= build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.v
+CHECKS_DIR    ?= build/checks
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE_MODELS := +define+FUNCTIONAL \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(CELL_MODELS)/sg13g2_stdcell.v \
+  -v $(CELL_MODELS)/sg13g2_udp.v
+
+.PHONY: scan-flush
+
+# ============================================================================
+# Scan flush
+# ============================================================================
+# Each run also damages two copies of the netlist, one with two links
+# swapped between chains and one with a link cut, and flushes them against
+# the good netlist's chain table. Both the trace and the flush must fail on
+# each copy, so a blind check can't pass.
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_TB  := tests/scan/scan_flush_tb.sv
+
+scan-flush: $(FINAL_NETLIST)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_flush.py trace $(FINAL_NETLIST) --lengths $(SCAN_DIR)/chains.hex
+	$(GATE_SIM) --top scan_flush_tb $(GATE_MODELS) $(FINAL_NETLIST) $(SCAN_TB) +chains=$(SCAN_DIR)/chains.hex \
+	  > $(SCAN_DIR)/flush.log 2>&1 || { cat $(SCAN_DIR)/flush.log; exit 1; }
+	grep -v warning $(SCAN_DIR)/flush.log
+	for kind in swap cut; do \
+	  damaged=$(SCAN_DIR)/damaged_$$kind; \
+	  python3 scripts/scan_flush.py damage $(FINAL_NETLIST) $$damaged.v --kind $$kind || exit 1; \
+	  ! python3 scripts/scan_flush.py trace $$damaged.v > $$damaged.trace || exit 1; \
+	  grep '^FAIL\|^SCAN TRACE' $$damaged.trace || exit 1; \
+	  ! $(GATE_SIM) --top scan_flush_tb $(GATE_MODELS) $$damaged.v $(SCAN_TB) +chains=$(SCAN_DIR)/chains.hex \
+	    > $$damaged.log 2>&1 || exit 1; \
+	  grep 'cycle [0-9]' $$damaged.log; \
+	  grep '^SCAN FLUSH FAIL' $$damaged.log || exit 1; \
+	done
+	@echo "scan-flush: final netlist flushes, both damaged copies fail"
