@@ -18,7 +18,7 @@ GATE_MODELS := +define+FUNCTIONAL \
   -v $(CELL_MODELS)/sg13g2_stdcell.v \
   -v $(CELL_MODELS)/sg13g2_udp.v
 
-.PHONY: scan-flush
+.PHONY: scan-flush xcheck
 
 # ============================================================================
 # Scan flush
@@ -48,3 +48,23 @@ scan-flush: $(FINAL_NETLIST)
 	  grep '^SCAN FLUSH FAIL' $$damaged.log || exit 1; \
 	done
 	@echo "scan-flush: final netlist flushes, both damaged copies fail"
+
+# ============================================================================
+# Four-state reset check
+# ============================================================================
+# A copy of the netlist with the reset of the m_axis_tvalid flop tied off
+# must fail, so a blind check can't pass.
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_TB  := tests/xcheck/xcheck_tb.sv
+
+xcheck: $(FINAL_NETLIST)
+	rm -rf $(XCHECK_DIR)
+	mkdir -p $(XCHECK_DIR)
+	$(GATE_SIM) --top xcheck_tb $(GATE_MODELS) $(FINAL_NETLIST) $(XCHECK_TB) \
+	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { cat $(XCHECK_DIR)/xcheck.log; exit 1; }
+	grep -v warning $(XCHECK_DIR)/xcheck.log
+	python3 scripts/xcheck.py $(FINAL_NETLIST) $(XCHECK_DIR)/damaged.v --port m_axis_tvalid
+	! $(GATE_SIM) --top xcheck_tb $(GATE_MODELS) $(XCHECK_DIR)/damaged.v $(XCHECK_TB) \
+	  > $(XCHECK_DIR)/damaged.log 2>&1
+	grep '^m_axis_tvalid\|^XCHECK FAIL' $(XCHECK_DIR)/damaged.log
+	@echo "xcheck: control outputs of the final netlist known from reset on, damaged copy fails"
