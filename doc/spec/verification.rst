@@ -219,21 +219,21 @@ The following are not checked by this testbench:
 8. Results
 ==========
 
-The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The ten runs take 18.2 s together, against the limit of 40 s. The same runs end with ``BENCH PASS`` in the team's four-state simulator, where reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. On the B1 RTL (the patch in ``eco/`` applied to a copy), the registers run passes with ``+revision=B1`` and fails without it on DEC_STATUS.UNCORRECTED, as it must.
+The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The ten runs take 18.1 s together, against the limit of 40 s. The same runs end with ``BENCH PASS`` in the team's four-state simulator, where reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. On the B1 RTL (the patch in ``eco/`` applied to a copy), the registers run passes with ``+revision=B1`` and fails without it on DEC_STATUS.UNCORRECTED, as it must.
 
 =============  ========  =========  ==============================================
 Run            Time (s)  Result     Notes
 =============  ========  =========  ==============================================
-workload       3.38      Pass       codeword_cycles 2,784, 64 codewords, no drop
-rates          1.84      Pass       12 codewords in 7 packets
-aligned        1.95      Pass       29 codewords delivered, 3 dropped and counted
-mixed          1.45      Pass       8 codewords, 3,200-cycle clock pause
-unaligned      1.64      Pass       11 codewords, one frame cut by CH_CFG.EN
-backpressure   1.44      Pass       11 codewords delivered, 5 dropped and counted
-reset_core     2.19      Pass       8 codewords after the reset
-reset_apb      1.52      Pass       12 codewords
-reset_both     1.37      Pass       8 codewords after the sweeps
-registers      1.42      Pass       6 codewords, one at the limit, one R4 case
+workload       3.49      Pass       codeword_cycles 2,784, 64 codewords, no drop
+rates          1.75      Pass       12 codewords in 7 packets
+aligned        1.65      Pass       29 codewords delivered, 3 dropped and counted
+mixed          1.47      Pass       8 codewords, 3,200-cycle clock pause
+unaligned      1.78      Pass       11 codewords, one frame cut by CH_CFG.EN
+backpressure   1.70      Pass       11 codewords delivered, 5 dropped and counted
+reset_core     2.30      Pass       8 codewords after the reset
+reset_apb      1.41      Pass       12 codewords
+reset_both     1.21      Pass       8 codewords after the sweeps
+registers      1.32      Pass       6 codewords, one at the limit, one R4 case
 =============  ========  =========  ==============================================
 
-Verilator's line coverage of the RTL over the ten runs is 91.6% (1,598 of 1,744 points). The lowest modules are jiuhua_fft_cmul (71.4%), jiuhua_eq (79.6%), jiuhua_fft_sdf (79.6%) and jiuhua_eq_tone (80.0%).
+Verilator's line coverage of the RTL over the ten runs is 94.7% (1,420 of 1,500 points). The lowest modules are jiuhua_fft_cmul (71.4%), jiuhua_fft_sdf (79.6%), reset_sync (80.0%, whose test_mode path no run takes), jiuhua_eq (80.2%) and jiuhua_eq_tone (81.6%). The sign-off measure of lines and branches was not run here.
