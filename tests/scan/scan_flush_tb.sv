@@ -76,7 +76,11 @@ module scan_flush_tb;
   // Shift and compare
   // ==========================================================================
   // Cycle k is sampled at the falling edge after the kth rising edge, so a
-  // chain of L flops returns bit j of its pattern in cycle L + j.
+  // chain of L flops returns bit j of its pattern in cycle L + j. The netlist
+  // runs without delays, so the simulator must let every flop sample before
+  // any flop's output moves, however deep its clock buffers are. Otherwise a
+  // flop on a deeper leaf takes its neighbour's new bit and the chain looks
+  // one flop short. Shift hold timing is left to the shift mode's STA.
   task automatic shift_domain(int first, int last);
     for (int cycle = 1; cycle <= cycles; cycle++) begin
       if (first == CLK_CHAINS) @(negedge pclk);
