@@ -44,12 +44,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A tone-by-tone writer needs about 408 accesses of the single-port LLR memory per 16-QAM symbol, and the FFT then misses its drain deadline.
      - Medium
      - The equalizer visits data tones by interleaver column group and writes bit-masked words, about 40 accesses per symbol.
-     - The equalizer's access-count assertion in every run; ``+test=aligned``
+     - The deinterleaver's assertion on writes per group and per symbol, active in every run; ``+test=aligned``
    * - R6
      - Pass 1 read four samples a cycle on both ports of both input buffers, so a sample of another channel arriving during pass 1 had no port.
      - Medium
      - Pass 1 reads n with n + 64 and then n + 32 with n + 96 on one port of each buffer. The other port takes arriving samples.
-     - ``+test=workload`` with unaligned channels
+     - ``+test=unaligned``
    * - R7
      - The first floorplan placed the posterior pair (1,446 um) in an eastern third of 828 um, and the macro groups took 2,893 um of a 2,483 um core.
      - Critical
@@ -89,12 +89,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - presetn asserted just before the clk edge that performs a captured APB write clears the captured address and data at slightly different times, and the clk domain writes a mixture to any register.
      - High
      - The captured address, data and direction, and the returned read data, are held in flops without reset and reloaded only after the previous handshake has cleared in both domains.
-     - ``+test=resets``; register unit testbench
+     - ``+test=reset_both`` (reset sweeps across a transfer); register unit testbench
    * - S4
      - The sample port rule allowed eight samples in eight consecutive cycles, while a synchronizer built for one sample every 11 cycles has no room for a burst.
      - Medium
      - The specification allows bursts of eight consecutive samples within 88 cycles, and an eight-entry FIFO takes them.
-     - ``+test=workload`` (bursts) and the synchronizer unit testbench
+     - ``+test=aligned`` and ``+test=reset_both`` (bursts) and the synchronizer unit testbench
 
 2. Review of the specification
 ==============================
