@@ -104,7 +104,7 @@ Rate       Bits per codeword   Beats for N_cw codewords
 3/4        486                 ceil(486 N_cw / 32)
 =========  ==================  =======================================
 
-Codewords of different channels are decoded in the order in which they complete, so beats of different channels can interleave. A beat holds bits of one channel only. Between the beats of one codeword of a channel, no beat of another channel is sent; a beat of another channel can come between two codewords of the same packet. The MAC separates packets by m_axis_tuser.
+Codewords of different channels are decoded in the order in which they complete, so beats of different channels can interleave. A beat holds bits of one channel only, and the beats of one channel come in bit order. The beat that holds the end of a codeword can wait until the channel's next codeword or the packet's end arrives, so beats of other channels can come before it. The MAC separates packets by m_axis_tuser.
 
 A codeword that is decoded without success (it reaches the iteration limit with a nonzero syndrome) is delivered like any other, and the MAC's frame check rejects the packet. A codeword that is dropped because the block has no room for it (section 4) contributes no bits, so its packet is shorter than specified; if it was the last codeword of its packet, the packet still ends with m_axis_tlast on the last beat of the bits delivered. A packet of which every codeword was dropped is not sent.
 

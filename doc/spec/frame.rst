@@ -67,7 +67,7 @@ Position j is carried by data tone floor(j / N_bpsc) as its bit j mod N_bpsc. It
 Mapping
 -------
 
-The bits of one data tone, b0 first, are mapped with the Gray mapping of IEEE Std 802.11-2020 (17.3.5.8) and the normalization below. A bit value of 0 maps to the positive level.
+The bits of one data tone, b0 first, are mapped with the Gray mapping and the normalization below. In BPSK and QPSK a bit value of 0 maps to the positive level. The 16-QAM levels follow IEEE Std 802.11-2020 (17.3.5.8).
 
 ==========  ==================================================  ================
 Modulation  Mapping                                             Normalization
