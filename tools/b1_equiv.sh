@@ -23,9 +23,9 @@ for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_
   sram_libs="$sram_libs $sram/lib/${macro}_slow_1p08V_125C.lib"
 done
 
-# Routed B1 netlist without the scan outputs
+# Routed B1 netlist without the scan outputs and unused spares
 DB=$database OUT=$work/inputs/b1.v \
-  /usr/local/bin/laypnr -exit -no_init flow/netlist.tcl > "$work/netlist.log" 2>&1
+  /usr/local/bin/laypnr -exit -no_init eco/b1_netlist.tcl > "$work/netlist.log" 2>&1
 
 # B1 reference without the scan outputs, with the SRAMs as boxes
 gatesyn ref --top jiuhua_rx --lib "$cell_lib" $(printf -- '--lib %s ' $sram_libs) \
