@@ -91,14 +91,25 @@ proc low_net_near {point} {
   return $best
 }
 
-# Net of a signal near a point: the named net or a net behind a buffer of it,
-# whichever has a pin closest to the point
-proc signal_near {net_name point} {
-  set net [$::block findNet $net_name]
-  if {$net eq "NULL"} { error "b1: no net $net_name" }
-  set best $net
+# Output net of a register, found by its instance: synthesis keeps register
+# names (with a suffix of its own) but not always the name of the net
+proc register_net {name} {
+  set escaped [string map {\[ \\\[ \] \\\]} $name]
+  foreach inst [$::block getInsts] {
+    set inst_name [$inst getName]
+    if {$inst_name ne $escaped && [string first "$escaped\$" $inst_name] != 0} continue
+    set output [$inst findITerm Q]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { return [$output getNet] }
+  }
+  error "b1: no register $name"
+}
+
+# Net of a register's signal near a point: its output net or a net behind a
+# buffer of it, whichever has a pin closest to the point
+proc signal_near {register point} {
+  set best [register_net $register]
   set best_distance 1e9
-  set queue [list $net]
+  set queue [list $best]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -187,29 +198,21 @@ if {[[lindex [$net getBTerms] 0] getName] ne "clk"} { error "b1: [$flop getName]
 set here   [iterm_center [gate_pin $flop Q]]
 set status [[gate_pin $flop Q] getNet]
 
-# Set term: a decoded codeword that failed, in a cycle in which the decoder
-# clock ticked where the register file qualifies its events so
-set set_n [new_net u_regs.b1_set_n]
-if {[$block findNet u_regs.units_ticked] ne "NULL"} {
-  set fail_n [new_net u_regs.b1_fail_n]
-  set fail   [new_net u_regs.b1_fail]
-  set gate [spare_near nand2_1 $here]
-  reconnect [gate_pin $gate A] [signal_near u_dec.ev_cw_done $here]
-  reconnect [gate_pin $gate B] [signal_near u_dec.ev_cw_fail $here]
-  reconnect [gate_pin $gate Y] $fail_n
-  set gate [spare_near inv_1 $here]
-  reconnect [gate_pin $gate A] $fail_n
-  reconnect [gate_pin $gate Y] $fail
-  set gate [spare_near nand2_1 $here]
-  reconnect [gate_pin $gate A] $fail
-  reconnect [gate_pin $gate B] [signal_near u_regs.units_ticked $here]
-  reconnect [gate_pin $gate Y] $set_n
-} else {
-  set gate [spare_near nand2_1 $here]
-  reconnect [gate_pin $gate A] [signal_near u_dec.ev_cw_done $here]
-  reconnect [gate_pin $gate B] [signal_near u_dec.ev_cw_fail $here]
-  reconnect [gate_pin $gate Y] $set_n
-}
+# Set term: done_event (ev_cw_done with units_ticked) and ev_cw_fail
+set fail_n [new_net u_regs.b1_fail_n]
+set fail   [new_net u_regs.b1_fail]
+set set_n  [new_net u_regs.b1_set_n]
+set gate [spare_near nand2_1 $here]
+reconnect [gate_pin $gate A] [signal_near u_dec.ev_cw_done $here]
+reconnect [gate_pin $gate B] [signal_near u_dec.ev_cw_fail $here]
+reconnect [gate_pin $gate Y] $fail_n
+set gate [spare_near inv_1 $here]
+reconnect [gate_pin $gate A] $fail_n
+reconnect [gate_pin $gate Y] $fail
+set gate [spare_near nand2_1 $here]
+reconnect [gate_pin $gate A] $fail
+reconnect [gate_pin $gate B] [signal_near u_regs.units_ticked $here]
+reconnect [gate_pin $gate Y] $set_n
 
 # Hold term: the bit unless a write of DEC_STATUS has 1 in bit 0
 set clear_n [new_net u_regs.b1_clear_n]

@@ -151,6 +151,8 @@ def check_xor(a0_gds, b1_gds):
             if info.layer not in METAL_LAYERS:
                 keys.add((info.layer, info.datatype))
 
+    # Deep regions keep the cell hierarchy, so equal cells are compared once
+    store = kdb.DeepShapeStore()
     print("XOR of every layer below Metal1")
     ok = True
     for layer, datatype in sorted(keys):
@@ -159,12 +161,12 @@ def check_xor(a0_gds, b1_gds):
             index = layout.find_layer(layer, datatype)
             region = kdb.Region()
             if index is not None:
-                region = kdb.Region(layout.top_cell().begin_shapes_rec(index))
+                region = kdb.Region(layout.top_cell().begin_shapes_rec(index), store)
             regions.append(region)
         difference = regions[0] ^ regions[1]
-        count = difference.count()
-        print(f"  {layer:>4}/{datatype:<4}{regions[0].count():>10} shapes{count:>8} differ")
-        ok = ok and count == 0
+        verdict = "clean" if difference.is_empty() else f"{difference.count()} shapes differ"
+        print(f"  {layer:>4}/{datatype:<4} {verdict}")
+        ok = ok and difference.is_empty()
     return ok
 
 

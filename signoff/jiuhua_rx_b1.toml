@@ -4,16 +4,20 @@
 include = ["signoff/jiuhua_rx.limits.toml", "signoff/jiuhua_rx.power.toml"]
 design  = "designs/jiuhua_rx_b1.json"
 
+[vars]
+a0 = "build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base"
+b1 = "build/b1/orfs/results/ihp-sg13g2/jiuhua_rx/b1"
+
 [files]
 synth = "build/b1/synth/jiuhua_rx.v"
-def   = "build/b1/orfs/results/ihp-sg13g2/jiuhua_rx/b1/6_final.def"
-gds   = "build/b1/orfs/results/ihp-sg13g2/jiuhua_rx/b1/6_final.gds"
+def   = "$b1/6_final.def"
+gds   = "$b1/6_final.gds"
 
 # ============================================================================
 # Metal-only change of A0
 # ============================================================================
 [frozen]
-start  = "build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.def"
+start  = "$a0/6_final.def"
 keep   = ["base_layers", "placement", "pins", "outline"]
 reason = "B1 reconnects spare cells and tie loads of the routed A0 on Metal1 and above"
 
