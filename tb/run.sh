@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb/bench
+build=${BENCH_BUILD:-build/tb/bench}
 all_runs=(workload rates aligned mixed unaligned backpressure reset_core reset_apb reset_both registers)
 runs=("${@:-${all_runs[@]}}")
 mkdir -p "$build"
