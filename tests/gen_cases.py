@@ -199,6 +199,10 @@ class Case:
                     if entry.get("flip_case") and not any(held and changed for held, changed, _
                                                           in result.history):
                         raise AssertionError(f"{self.name}: the R4 codeword has no write-back flip")
+                    if entry.get("last_iteration") and not (result.iterations == 8 and result.limit
+                                                            and not result.fail):
+                        raise AssertionError(f"{self.name}: channel {chan} does not converge in "
+                                             f"its last iteration")
                     if index in entry["planted"]:
                         if not (result.limit and result.fail):
                             raise AssertionError(f"{self.name}: planted codeword converges")
@@ -423,12 +427,19 @@ R4_SNR_DB = 10.5
 R4_START = 272
 
 
-def flip_case_channel(length):
-    generator = np.random.default_rng(R4_SEED)
-    frame = tx.Frame(generator, QAM16, "1/2", 1)
-    channel = tx.Channel(generator, length, level=192.0, snr_db=R4_SNR_DB,
+# Codewords with inverted bits that converge only in their eighth and last
+# iteration, so that they end at the limit with a zero final syndrome. Found
+# by trying seeds from 0 upward with 26 and 28 inverted bits at 25 dB, as
+# (channel, start, inverted bits, seed).
+LAST_ITERATION_CASES = [(5, 400, 28, 3), (6, 440, 26, 5), (7, 480, 26, 11)]
+
+
+def own_channel(seed, snr_db, start, length, flips=0):
+    generator = np.random.default_rng(seed)
+    frame = tx.Frame(generator, QAM16, "1/2", 1, flips=[flips])
+    channel = tx.Channel(generator, length, level=192.0, snr_db=snr_db,
                          cfo_hz=float(generator.uniform(-12e3, 12e3)))
-    channel.place(frame, R4_START)
+    channel.place(frame, start)
     return frame, channel
 
 
@@ -449,11 +460,20 @@ def registers():
                                         (QPSK, "1/2", 1), (QAM16, "3/4", 2))[chan])
 
     # Channel 4 carries the R4 codeword at 10.5 dB, in a stream of its own
-    frame, channel = flip_case_channel(case.length())
+    length = case.length()
+    frame, channel = own_channel(R4_SEED, R4_SNR_DB, R4_START, length)
     case.frames[4].append(dict(start=R4_START, frame=frame, expected=True, planted=set(),
                                flip_case=True))
     case.streams[4] = channel
     settings[4] = ch_cfg_value(QAM16, "1/2", 1)
+
+    # Channels 5 to 7 end at the limit with a zero final syndrome
+    for chan, start, flips, seed in LAST_ITERATION_CASES:
+        frame, channel = own_channel(seed, 25.0, start, length, flips)
+        case.frames[chan].append(dict(start=start, frame=frame, expected=True, planted=set(),
+                                      last_iteration=True))
+        case.streams[chan] = channel
+        settings[chan] = ch_cfg_value(QAM16, "1/2", 1)
     case.setup(ctrl(), 0x3F, settings)
     return case
 
