@@ -430,8 +430,10 @@ R4_START = 272
 # Codewords with inverted bits that converge only in their eighth and last
 # iteration, so that they end at the limit with a zero final syndrome. Found
 # by trying seeds from 0 upward with 26 and 28 inverted bits at 25 dB, as
-# (channel, start, inverted bits, seed).
-LAST_ITERATION_CASES = [(5, 400, 28, 3), (6, 440, 26, 5), (7, 480, 26, 11)]
+# (channel, start, inverted bits, seed). Channel 6 starts ten samples after
+# channel 5, so that its codeword is decoded while the final syndrome of
+# channel 5 takes only the free read cycles.
+LAST_ITERATION_CASES = [(5, 400, 28, 3), (6, 410, 24, 1), (7, 480, 26, 11)]
 
 
 def own_channel(seed, snr_db, start, length, flips=0):
