@@ -34,7 +34,9 @@ gatesyn ref --top jiuhua_rx --lib "$cell_lib" $(printf -- '--lib %s ' $sram_libs
 
 cp -r "$stages" "$work/inputs/stages"
 
-# Two clocks: control_rule off, so glitches and crossings stay unchecked here
+# Two clocks: control_rule off, so glitches and crossings stay unchecked here.
+# The reference has an x where the deinterleaver queue reads past its 24
+# entries (ref.found), which golden_x: dont_care lets take any value.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/ref.v', 'inputs/ref.v.boxes']
@@ -43,7 +45,7 @@ verilog_design1_top: jiuhua_rx
 verilog_design2_top: jiuhua_rx
 liberty_files: [$(printf "'%s', " $cell_lib $sram_libs | sed 's/, $//')]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [clk, pclk]
 control_rule: off
