@@ -364,15 +364,41 @@ def unaligned():
     return case
 
 
+# Frame order of the backpressure run, by channel. The frames in places 4 to 6
+# leave drop markers at entries 9 to 11 of the completed queue, after the
+# entries eight below them have left it, and places 0 and 3 leave theirs at
+# entries 12 and 15. Places 1 and 2 also lose their third codeword during
+# the hold, which ends their packets, and place 7 completes its second
+# codeword after the hold. The frames in the other places are cut.
+QUEUE_ORDER = (3, 4, 5, 6, 7, 0, 1, 2)
+QUEUE_CUT_PLACES = (0, 3, 4, 5, 6)
+
+
 def backpressure():
     case = Case("backpressure", 16, tx.even_phases())
-    case.setup(ctrl(), CW_DROP, [ch_cfg_value(QAM16, "1/2", 2)] * 8)
-    for chan in range(tx.CHANNELS):
-        case.frame(chan, LEAD_SAMPLES + 20 * chan, QAM16, "1/2", 2)
+    setting = ch_cfg_value(QAM16, "1/2", 3)
+    case.setup(ctrl(), CW_DROP, [setting] * 8)
+    for place, chan in enumerate(QUEUE_ORDER):
+        case.frame(chan, LEAD_SAMPLES + 20 * place, QAM16, "1/2", 3)
 
-    # TREADY held low from the first completion to past the last one
-    first = case.cycle(0, LEAD_SAMPLES + case.frames[0][0]["frame"].completion_samples()[0])
-    case.marks = [first - 2000, first + 50000]
+    # TREADY is held low from before the first completion until just after
+    # place 3 completes its second codeword. The memory runs out before then,
+    # so the second codewords leave drop markers deep in the completed queue.
+    # The load engine takes them once TREADY is released, and each frame is
+    # cut in the symbol before its third codeword completes, so the cut marker
+    # must be queued anew and end the packet.
+    completions = case.frames[0][0]["frame"].completion_samples()
+    first_chan = QUEUE_ORDER[0]
+    first = case.cycle(first_chan, case.frames[first_chan][0]["start"] + completions[0])
+    last_chan = QUEUE_ORDER[3]
+    last = case.cycle(last_chan, case.frames[last_chan][0]["start"] + completions[1])
+    case.marks = [first - 2000, last + 300]
+    for place in QUEUE_CUT_PLACES:
+        chan = QUEUE_ORDER[place]
+        entry = case.frames[chan][0]
+        entry["cut_after"] = 2
+        cut = entry["start"] + completions[2] - tx.SYMBOL_SAMPLES + 40
+        case.write(case.cycle(chan, cut), ch_cfg(chan), setting & ~1)
     return case
 
 
