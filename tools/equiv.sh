@@ -2,18 +2,22 @@
 # ============================================================================
 # equiv.sh : eqcheck of the placed netlist against the RTL
 # ============================================================================
-# tools/equiv.sh RESULTS_DIR STAGES_DIR RTL_FILE..
+# tools/equiv.sh WORK_DIR RESULTS_DIR SYNTH_DIR RTL_FILE..
+# Two proofs make the chain. The synthesized netlist is proved against the
+# RTL with the stages that gatesyn wrote for it, and the placed netlist
+# against the synthesized one, register by register. The hints fit only the
+# netlist of their own run, which scan, sizing and buffering have changed.
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the real build folder with its inputs one level below.
 set -e
 
-results=$1
-stages=$2
-shift 2
+work=$(realpath -m "$1")
+results=$(realpath "$2")
+synth=$(realpath "$3")
+shift 3
 
-work=$(realpath build)/flow/equiv
 rm -rf "$work"
-mkdir -p "$work/inputs"
+mkdir -p "$work/rtl/inputs" "$work/layout/inputs"
 
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -22,38 +26,70 @@ sram_libs=""
 for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist; do
   sram_libs="$sram_libs $sram/lib/${macro}_slow_1p08V_125C.lib"
 done
+liberty="[$(printf "'%s', " $cell_lib $sram_libs | sed 's/, $//')]"
 
-# Placed netlist without the scan outputs
-DB=$results/3_place.odb OUT=$work/inputs/placed.v \
-  /usr/local/bin/laypnr -exit -no_init flow/netlist.tcl > "$work/netlist.log" 2>&1
-
-# Reference without the scan outputs, with the SRAMs as boxes
+# ============================================================================
+# Synthesized netlist against the RTL
+# ============================================================================
 gatesyn ref --top jiuhua_rx --lib "$cell_lib" $(printf -- '--lib %s ' $sram_libs) \
-  --remove-port scan_out --findings "$work/inputs/ref.found" \
-  -o "$work/inputs/ref.v" "$@" > "$work/ref.log" 2>&1
+  --findings "$work/rtl/inputs/ref.found" -o "$work/rtl/inputs/ref.v" "$@" > "$work/rtl/ref.log" 2>&1
+cp "$synth/jiuhua_rx.v" "$work/rtl/inputs/synth.v"
+cp -r "$synth/stages" "$work/rtl/inputs/stages"
 
-cp -r "$stages" "$work/inputs/stages"
-
-# Two clocks: control_rule off, so glitches and crossings stay unchecked here
-cat > "$work/job.yaml" <<JOB
+# Two clocks: control_rule off, so glitches and crossings stay unchecked here.
+# The reference holds x where the RTL reads past a range end (its findings
+# list them), so an x of the golden may take any value. Flops without a
+# reset may hold what serves once the reset has been seen.
+cat > "$work/rtl/job.yaml" <<JOB
 input_paths:
   - ['inputs/ref.v', 'inputs/ref.v.boxes']
-  - ['inputs/placed.v', 'inputs/ref.v.boxes']
+  - ['inputs/synth.v', 'inputs/ref.v.boxes']
 verilog_design1_top: jiuhua_rx
 verilog_design2_top: jiuhua_rx
-liberty_files: [$(printf "'%s', " $cell_lib $sram_libs | sed 's/, $//')]
+liberty_files: $liberty
 mode: replace
-golden_x: free
+golden_x: dont_care
+unset_registers: chosen_after_reset
 coarse_cells: true
+clock_gates: as_enables
 clock: [clk, pclk]
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 3
 hints: [inputs/stages]
 report_json: report.json
 log_file: eqcheck.log
-budget_wall_s: 1200
+budget_wall_s: 900
 threads: 4
 JOB
 
-cd "$work"
+# ============================================================================
+# Placed netlist against the synthesized netlist
+# ============================================================================
+# Only the layout drives the scan outputs, so both sides lose them
+DB=$results/3_place.odb OUT=$work/layout/inputs/placed.v \
+  /usr/local/bin/laypnr -exit -no_init flow/netlist.tcl > "$work/layout/netlist.log" 2>&1
+sed -e '1,/);/s/ scan_out,//' -e 's/^  output \[16:0\] scan_out;/  wire [16:0] scan_out;/' \
+  "$synth/jiuhua_rx.v" > "$work/layout/inputs/synth.v"
+
+cat > "$work/layout/job.yaml" <<JOB
+input_paths: ['inputs/synth.v', 'inputs/placed.v']
+verilog_design1_top: jiuhua_rx
+verilog_design2_top: jiuhua_rx
+liberty_files: $liberty
+registers: paired
+clock_gates: as_enables
+clock: [clk, pclk]
+control_rule: off
+constants: {scan_en: 0}
+report_json: report.json
+log_file: eqcheck.log
+budget_wall_s: 900
+threads: 4
+JOB
+
+cd "$work/rtl"
+eqcheck --config job.yaml
+cd "$work/layout"
 eqcheck --config job.yaml
