@@ -7,7 +7,7 @@ include tools/tools.mk
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 PROJECT_DIR := $(CURDIR)
-BUILD       := build/flow
+BUILD       ?= build/flow
 THREADS     ?= 4
 RTL_DIR     ?= rtl
 RTL         ?= $(RTL_DIR)/jiuhua_pkg.sv $(filter-out %/jiuhua_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
@@ -48,7 +48,7 @@ $(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
 # ============================================================================
 # A stage is redone when its own scripts change, and with it every later one.
 FLOORPLAN_TCL = flow/config.mk flow/modes.tcl flow/outline.tcl flow/tracks.tcl flow/plan.tcl \
-                flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+                flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/pdn_vias.tcl
 PLACE_TCL     = flow/pins.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 REPAIR_TCL    = flow/place_repair.tcl
 CTS_TCL       = flow/cts.tcl
@@ -115,7 +115,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
 
 equiv: $(RESULTS)/3_place.odb
-	$(EQUIV_CMD) $(RESULTS) $(BUILD)/synth/stages $(RTL)
+	$(EQUIV_CMD) $(BUILD)/equiv $(RESULTS) $(BUILD)/synth $(RTL)
 
 flow-checks: $(RESULTS)/3_place.odb
 	DB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc $(PNR_EXE) -exit -no_init flow/ci_checks.tcl

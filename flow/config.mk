@@ -43,6 +43,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 40 40
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_vias.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # ============================================================================
@@ -66,7 +67,9 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN      = 0.1
+# Sign-off's extraction read 20 to 30 ps less hold at the input ports than
+# the flow's estimates at a 0.1 ns margin
+export HOLD_SLACK_MARGIN      = 0.15
 
 # ============================================================================
 # Routing

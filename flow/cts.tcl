@@ -9,7 +9,8 @@ source $::env(FLOW_DIR)/modes.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Cells keep their places, as in the repair after placement
+repair_timing_helper -skip_cell_moves -skip_placing_again
 detailed_placement
 estimate_parasitics -placement
 
@@ -43,19 +44,22 @@ foreach {clock inputs outputs} {
   set port_pins {}
   foreach inst [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
                        [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]] {
-    set name [get_full_name $inst]
-    if {$name ne "" && ![get_property $inst is_macro]} { lappend port_pins $name/CLK }
-  }
-  set port_pins [lsort -unique $port_pins]
-
-  dict for {scene pins} [::clock_arrival::sinks $clock] {
-    set mean [::clock_arrival::mean $pins]
-    set worst 0.0
-    dict for {pin time} $pins {
-      if {[get_full_name $pin] in $port_pins} { set worst [expr {max($worst, abs($time - $mean))}] }
+    if {[get_full_name $inst] eq "" || [get_property $inst is_macro]} continue
+    foreach pin [get_pins -of_objects $inst -filter "name == CLK"] {
+      dict set port_pins [get_full_name $pin] $pin
     }
-    puts [format "clock %s %s: insertion delay %.3f ns over %d registers, port registers %d, farthest %.3f ns from the mean" \
-      $clock $scene $mean [dict size $pins] [llength $port_pins] $worst]
+  }
+  set port_pins [dict values $port_pins]
+
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set mean [mean_clock_arrival $clock $scene]
+    set worst 0.0
+    foreach pin $port_pins {
+      set time [rise_arrival $clock $pin $scene]
+      if {$time ne ""} { set worst [expr {max($worst, abs($time - $mean))}] }
+    }
+    puts [format "clock %s %s: insertion delay %.3f ns, %d port registers, farthest %.3f ns from the mean" \
+      $clock $scene $mean [llength $port_pins] $worst]
   }
 }
 

@@ -3,9 +3,11 @@
 # ============================================================================
 # The placer only weighted nets by slack and left the netlist alone, so the
 # long nets of the placed design are buffered and sized here, outside any
-# region, then legalized again. Hold waits for the clock tree.
+# region, then legalized again. Cells keep their places, so that each unit
+# stays where its region put it, under its spare grid. Hold waits for the
+# clock tree.
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper -setup -skip_cell_moves -skip_placing_again
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -82,13 +82,16 @@ foreach {chain members} $chains {
     lappend members $tail
   }
 
-  # Scan input: the port's net, or its buffer's output
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach iterm [$net getITerms] {
-    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-      set net [pin_net [$iterm getInst] X]
-    }
-  }
+  # Scan input: a buffer at the port, as at every other input, placed at the
+  # port's pin and legalized with the rest
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_in_buffer_$chain]
+  [$buffer findITerm A] connect [$port getNet]
+  lassign [[lindex [$port getBPins] 0] getBoxes] pin_box
+  $buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] \
+    [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  set net [pin_net $buffer X]
   foreach inst $members {
     [$inst findITerm SCD] connect $net
     set net [pin_net $inst Q]
