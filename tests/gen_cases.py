@@ -77,9 +77,16 @@ def receive(case):
                 decoded[word["chan"]].append("cut" if word["cut"] else None)
                 continue
             control = setting(CTRL, 0x182)
-            result = decoder.decode(word["llr"], "3/4" if word["rate"] else "1/2",
-                                    max_iter=(control >> 4) & 0xF, offset=(control >> 8) & 3,
-                                    early_stop=bool(control & 2))
+            settings = dict(max_iter=(control >> 4) & 0xF, offset=(control >> 8) & 3,
+                            early_stop=bool(control & 2))
+            rate = "3/4" if word["rate"] else "1/2"
+            result = decoder.decode(word["llr"], rate, **settings)
+            revision_b1 = decoder.decode(word["llr"], rate, sat_level=decoder.SAT_LEVEL_B1,
+                                         **settings)
+            result.same_in_b1 = (np.array_equal(result.info, revision_b1.info)
+                                 and result.iterations == revision_b1.iterations
+                                 and result.limit == revision_b1.limit
+                                 and result.fail == revision_b1.fail)
             decoded[word["chan"]].append(result)
 
     for cycle, chan, i, q in case.events:
@@ -200,9 +207,10 @@ class Case:
                                                           in result.history):
                         raise AssertionError(f"{self.name}: the R4 codeword has no write-back flip")
                     if entry.get("last_iteration") and not (result.iterations == 8 and result.limit
-                                                            and not result.fail):
+                                                            and not result.fail
+                                                            and result.same_in_b1):
                         raise AssertionError(f"{self.name}: channel {chan} does not converge in "
-                                             f"its last iteration")
+                                             f"its last iteration at both saturation levels")
                     if index in entry["planted"]:
                         if not (result.limit and result.fail):
                             raise AssertionError(f"{self.name}: planted codeword converges")
@@ -455,11 +463,12 @@ R4_START = 272
 
 # Codewords with inverted bits that converge only in their eighth and last
 # iteration, so that they end at the limit with a zero final syndrome. Found
-# by trying seeds from 0 upward with 26 and 28 inverted bits at 25 dB, as
-# (channel, start, inverted bits, seed). Channel 6 starts ten samples after
+# by trying seeds from 0 upward with 24 to 28 inverted bits at 25 dB, among
+# those that decode alike at the B1 saturation level, as (channel, start,
+# inverted bits, seed). Channel 6 starts ten samples after
 # channel 5, so that its codeword is decoded while the final syndrome of
 # channel 5 takes only the free read cycles.
-LAST_ITERATION_CASES = [(5, 400, 28, 3), (6, 410, 24, 1), (7, 480, 26, 11)]
+LAST_ITERATION_CASES = [(5, 400, 28, 3), (6, 410, 28, 3), (7, 480, 26, 11)]
 
 
 def own_channel(seed, snr_db, start, length, flips=0):
