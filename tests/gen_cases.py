@@ -96,6 +96,8 @@ def receive(case):
                 if address == ch_cfg(other):
                     deliver(assembler.set_enable(other, bool(data & 1)))
             registers[address] = data
+        if not setting(CTRL, 0x182) & 1:
+            continue
         channel_cfg = setting(ch_cfg(chan), 0x10)
         if not channel_cfg & 1:
             state[chan] = sync.Channel()
@@ -214,6 +216,10 @@ class Case:
                     if index in entry["planted"]:
                         if not (result.limit and result.fail):
                             raise AssertionError(f"{self.name}: planted codeword converges")
+                    elif entry.get("paused"):
+                        if not result.same_in_b1:
+                            raise AssertionError(f"{self.name}: channel {chan} decodes apart at "
+                                                 f"the B1 saturation level")
                     elif not np.array_equal(info, result.info):
                         raise AssertionError(f"{self.name}: channel {chan} codeword {index} "
                                              f"decodes wrongly in the models")
@@ -334,6 +340,17 @@ def mixed():
         case.frame(chan, LEAD_SAMPLES + 20 * chan, QAM16, rate, 1)
         settings.append(ch_cfg_value(QAM16, rate, 1))
     case.setup(ctrl(early_stop=0), CW_DROP | FFT_LATE | SMP_OVERFLOW, settings)
+
+    # CTRL.ENABLE is cleared for ten sample periods while every channel is in
+    # its data field. The samples of the pause are lost and the units resume
+    # where they stopped, so the models decode the stream without them. Both
+    # writes are placed 20 cycles after the last sample of a round, which
+    # leaves 50 cycles for the transfer before the next sample arrives.
+    pause = case.cycle(0, 1140) + 20
+    case.write(pause, CTRL, ctrl(enable=0, early_stop=0))
+    case.write(pause + 10 * tx.SAMPLE_CYCLES, CTRL, ctrl(early_stop=0))
+    for chan in range(tx.CHANNELS):
+        case.frames[chan][0]["paused"] = True
     return case
 
 
