@@ -69,8 +69,8 @@ b1-check: $(B1_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 	  --a0-def $(RESULTS)/6_final.def --b1-def $(B1_RESULTS)/6_final.def \
 	  --a0-gds $(RESULTS)/6_final.gds --b1-gds $(B1_RESULTS)/6_final.gds
 
-b1-equiv: $(B1_RESULTS)/6_final.def $(B1)/rtl.done
-	$(B1_EQUIV_CMD) $(B1_RESULTS)/6_final.odb $(BUILD)/synth/stages $(B1_RTL)
+b1-equiv: $(B1_RESULTS)/6_final.def $(B1_NETLIST)
+	$(B1_EQUIV_CMD) $(B1)/equiv $(B1_RESULTS)/6_final.odb $(B1)/synth $(B1_RTL)
 
 b1-frozen: $(B1_RESULTS)/6_final.gds $(B1_NETLIST)
 	signoff run signoff/jiuhua_rx_b1.toml --only lock,design,frozen --out build/signoff/b1_frozen

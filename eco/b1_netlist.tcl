@@ -12,7 +12,8 @@ foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
 }
 
-# Unused spares: every data input still on the cluster's tie-low net
+# Unused spares: every data input still on the cluster's tie-low net. A used
+# flop takes the name in B1_STATUS_REGISTER, where given.
 set dropped 0
 foreach inst [$block getInsts] {
   if {![string match {spare_*} [$inst getName]] || [string match {*_tielo} [$inst getName]]} continue
@@ -21,7 +22,12 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || [lsearch {D A B} [[$iterm getMTerm] getName]] < 0} continue
     if {[$iterm getNet] eq "NULL" || ![string match {spare_*_low} [[$iterm getNet] getName]]} { set unused 0 }
   }
-  if {!$unused} continue
+  if {!$unused} {
+    if {[$inst findITerm Q] ne "NULL" && [info exists ::env(B1_STATUS_REGISTER)]} {
+      $inst rename [string map {\[ \\\[ \] \\\]} $::env(B1_STATUS_REGISTER)]
+    }
+    continue
+  }
 
   if {[$inst findITerm Q] ne "NULL"} {
     set chain_in  [[$inst findITerm SCD] getNet]

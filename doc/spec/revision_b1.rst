@@ -28,7 +28,7 @@ DEC_STATUS bit 0         Reads 0, writes ignored       UNCORRECTED, write-one-to
 2.1 Saturation at write-back
 ----------------------------
 
-The saturation test is unchanged: a write-back sum T above 63 is written as +48 and one below -63 as -48. Every other sum is written as it is, so posteriors from 49 to 63 in magnitude still occur. All nine lanes take the level from the one constant ``u_dec.sat_level``, which the decoder specification (section 8) describes. The model gives the B1 results with ``sat_level`` set to 48.
+The saturation test is unchanged. A write-back sum T above 63 is written as +48, and one below -63 as -48. Every other sum is written as it is, so posteriors from 49 to 63 in magnitude still occur. All nine lanes take the level from the one constant ``u_dec.sat_level``, which the decoder specification (section 8) describes. The model gives the B1 results with ``sat_level`` set to 48.
 
 2.2 DEC_STATUS.UNCORRECTED
 --------------------------
@@ -42,7 +42,7 @@ done_event is ev_cw_done ANDed with units_ticked, so a codeword sets the bit onc
 3. RTL patch
 ============
 
-``make b1-rtl`` copies ``rtl/`` to ``build/b1/rtl`` and applies ``eco/b1_rtl.patch`` with ``patch -p1``. The patch changes two lines of the RTL.
+``make b1-rtl`` copies ``rtl/`` to ``build/b1/rtl`` and applies ``eco/b1_rtl.patch`` with ``patch -p1``. The patch changes two places of the RTL.
 
 * ``jiuhua_dec.sv``: the parameter VALUE of ``u_sat_level`` becomes 6'd48, so bits 3 to 0 of the constant come from low ties.
 * ``jiuhua_regs.sv``: the tie ``u_b1_status_tie`` is replaced by the flop of section 2.2, driving the same signal ``b1_status`` into the read multiplexer.
@@ -91,13 +91,13 @@ Cell       Type      Inputs                             Output
 4.4 Spare cells used
 --------------------
 
-The count of each change is given in the table below, as ``scripts/eco_check.py`` reports it from the two DEF files. A spare counts as used when any of its pins has left its A0 net.
+The count of each change is given in the table below, as ``scripts/eco_check.py`` reports it from the two DEF files. A spare counts as used when any of its pins has left its A0 net. The number of moved tie loads is that of the database of section 5.1, since resizing can change it. Both changes together reroute 26 nets.
 
 =================  ============  =====================================================
 Change             Spare cells   Other connections
 =================  ============  =====================================================
-Saturation level   0             18 tie loads on the tie-low nets of nearby clusters
-Status bit         7             5 NAND2, 1 INV, 1 scan flop
+Saturation level   0             16 tie loads on the tie-low nets of 4 clusters
+Status bit         7             5 NAND2, 1 INV and 1 scan flop
 =================  ============  =====================================================
 
 5. Checks
@@ -116,9 +116,41 @@ Gates and placement    make b1-check                        No cell added, remov
                                                             at most 30 spare cells for each change
 Base layers            make b1-check                        The XOR of A0 and B1 is empty on every layer
                                                             below Metal1
-Equivalence            make b1-equiv                        B1 netlist equal to the B1 RTL
+Equivalence            make b1-equiv                        B1 synthesis equal to the B1 RTL, and the
+                                                            routed B1 netlist equal to that synthesis,
+                                                            register by register
 Frozen layout          make b1-frozen                       base_layers, placement, pins and outline kept
 Sign-off               make b1-signoff                      SIGNOFF PASS
 =====================  ===================================  ==============================================
 
+For the second step of the equivalence the netlist of ``eco/b1_netlist.tcl`` drops the unused spares and gives the status-bit flop the name of the RTL register in the B1 synthesis, so that every register pairs by name. ``make b1-synth`` writes that synthesis, which is also the netlist that the sign-off configuration names.
+
 The testbench of ``tests/unit/regs_b1`` checks that only a failed codeword sets the bit, that it holds through good codewords and writes of 0, that a write of 1 to LIMIT_SEEN alone leaves it, that it clears while CTRL.ENABLE is 0 and the decoder clock stands, that the next failed codeword sets it again, that a failed codeword in the cycle of the clear leaves it set and a good one does not, and that rst_n clears it. It fails on the A0 RTL.
+
+5.1 Runs
+--------
+
+The RTL checks were run on the patched copy of commit afa6c88. The decoder unit bench passed 109 of 109 checks in Verilator and in the four-state simulator, and fails on the A0 RTL at level 48. The status-bit bench passed 37 of 37 checks in both simulators and fails on the A0 RTL. The top-level testbench passed all ten runs with +revision=B1 (bench_codeword_cycles 2,784), and the B1 RTL elaborates in Yosys read_slang.
+
+The A0 database that the flow had routed from the RTL of commit 8887492 does not keep its ties (section 4.1). The floorplan's tie repair had split the ties of ``u_sat_level`` into one per load, and placement repair had merged inverters of that constant with other constants, so the script stopped with ``b1: no net u_dec.sat_level[0], so A0 did not keep its tie``. No B1 layout of that database exists.
+
+The layout checks were therefore run on an A0 built by the project's flow from commit fbe7be1 with two additions that keep the ties: SKIP_REPAIR_TIE_FANOUT = 1, and dont_touch on the seven tie cells and their nets once the netlist is read. Its routing left 7 violations, which B1 keeps unchanged. The results on that database are given in the table below.
+
+=====================  ==================================================================
+Check                  Result
+=====================  ==================================================================
+ECO script             Completes in under a minute, 7 spare cells and 16 tie loads moved
+Gates and placement    PASS: 0 cells added, removed, moved or resized, 7 spare cells in
+                       the status bit and none in the saturation change
+Base layers            PASS: 10 layers below Metal1, all clean. The same check flags one
+                       Activ box added to the B1 GDS
+Frozen layout          PASS: base_layers, placement, pins and outline, 26 nets rerouted
+Timing                 PASS (slack): setup 0.806 ns, hold 0.008 ns. The new paths have
+                       5.43 ns of setup slack into the flop and 4.76 ns into read_data[0]
+Electrical             FAIL on scan_out[0], which a flop drives with no port buffer in
+                       A0 as well
+Equivalence            PASS in both steps (scan_en held at 0). With one input of the hold
+                       NAND2 moved to b1_set_n, the second step reports a difference
+=====================  ==================================================================
+
+The full sign-off of B1 was not run, since it needs a routed A0 that keeps its ties and its own full run first.
