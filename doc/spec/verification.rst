@@ -37,7 +37,7 @@ clk runs at the period given by ``+period_ns`` (8.51 ns by default) and pclk at 
 
 The transmitter builds each frame as the frame section of the specification defines it: random information bits, the LDPC encoder of ``model/ldpc.py``, the coded stream cut into symbols and padded, the MR-OFDM interleaver, Gray mapping, the 128-point inverse DFT with cyclic prefix, and the STF and LTF in front. The channel adds a carrier frequency offset, white Gaussian noise and 12-bit rounding with clipping at plus or minus 2,047. Unless a run says otherwise, the data-field RMS level is drawn between 96 and 320, the offset between -12 and +12 kHz, and the signal-to-noise ratio is 25 dB, where the transmitter's self-test finds no hard-decision error in any modulation. Decoding is then certain, so expected packets are the transmitted information bits.
 
-The generator also decodes every case with the bit-accurate unit models (synchronizer, FFT, equalizer, deinterleaver and decoder), sample by sample and with each register write taking effect at its cycle, and stops unless every codeword comes out as transmitted. This confirms that the chosen conditions decode with certainty in the block's own arithmetic, and it gives the iteration count, limit and fail flags of every codeword. A codeword planted to fail takes its expected bits from the models. The reset_core case is not decoded this way, because its reset cuts the stream, and its packets are checked against the transmitted bits alone.
+The generator also decodes every case with the bit-accurate unit models (synchronizer, FFT, equalizer, deinterleaver and decoder), sample by sample and with each register write taking effect at its cycle, and stops unless every codeword comes out as transmitted. The models skip the samples that arrive while CTRL.ENABLE is clear. This confirms that the chosen conditions decode with certainty in the block's own arithmetic, and it gives the iteration count, limit and fail flags of every codeword. A codeword planted to fail, and every codeword of the mixed run, takes its expected bits from the models, and the generator requires those to decode alike at the B1 saturation level. A codeword that must converge only in its last iteration is checked for that property whenever the files are written. The reset_core case is not decoded this way, because its reset cuts the stream, and its packets are checked against the transmitted bits alone.
 
 Every channel delivers a sample every 88 cycles from the start of the stream to its end, carrying noise outside its frames. Sample n of channel c is placed at cycle 64 + p(c) + 88 n. The phase p(c) sets the pattern at the port, as given in the table below.
 
@@ -133,14 +133,16 @@ Run            Sampling      Drops       Covers
 workload       Staggered     Not         R3, S1, interface section 4, CH_CFG change at the next frame
 rates          Even          Not         Interface section 3.2, frame section (BPSK, QPSK, 16-QAM)
 aligned        Burst         Allowed     R2, R5 through FFT_LATE, S4, interface section 2.2
-mixed          Staggered     Not         R1, CTRL.ENABLE pause (F2 at block level)
+mixed          Staggered     Not         R1, CTRL.ENABLE pause (F2 at block level), interface
+                                         section 3.1
 unaligned      Unaligned     Not         R6, F1, synchronizer section 6, interface section 4
-backpressure   Even          Allowed     R2, interface sections 2.2 and 4
+backpressure   Even          Allowed     R2, interface sections 2.2 and 4, deinterleaver
+                                         sections 4.3 and 6
 reset_core     Even          Not         Interface sections 1.2 and 2.3
 reset_apb      Even          Not         Interface sections 1.2 and 2.4
 reset_both     Burst         Not         S3, S4, interface section 1.2, register unit section 3
 registers      Even          Not         R4, R8 (with ``+revision=B1``), interface sections 2.3
-                                         and 3, decoder section 6
+                                         and 3, decoder section 6, register unit section 2.3
 =============  ============  ==========  ============================================================
 
 4.1 workload
@@ -161,7 +163,7 @@ Eight 16-QAM rate 1/2 channels send symbol-aligned frames of four codewords, wit
 4.4 mixed
 ---------
 
-Eight 16-QAM channels alternate between rates 3/4 and 1/2 and are staggered so that codewords of alternating rates are decoded back to back, with early stop off and TREADY random at 80%. Any codeword lost in a write-back collision shows as a wrong or missing packet. When the stream ends, the decoder still holds a backlog. TREADY is held low for 300 cycles so that the port fills, CTRL.ENABLE is cleared, and TREADY is released, so the port must send the beats it holds exactly once. For the rest of the 3,200-cycle pause no beat may leave, STATUS.DEC_BUSY must stay set and CW_DECODED must not change. Once the clocks run again, every packet and count must be exact, which shows that events held by the stopped clocks count once.
+Eight 16-QAM channels alternate between rates 3/4 and 1/2 and are staggered so that codewords of alternating rates are decoded back to back, with early stop off and TREADY random at 80%. Any codeword lost in a write-back collision shows as a wrong or missing packet. While every channel is in its data field, CTRL.ENABLE is cleared for ten sample periods by two timed writes, each placed in the 73 cycles between two rounds of samples. The samples of the pause must be ignored and the units must resume where they stopped, so the models decode the stream without those samples. Every codeword then ends at the limit with a nonzero syndrome, and its packet must carry the models' bits exactly, which depend on every LLR. When the stream ends, the decoder still holds a backlog. TREADY is held low for 300 cycles so that the port fills, CTRL.ENABLE is cleared, and TREADY is released, so the port must send the beats it holds exactly once. For the rest of the 3,200-cycle pause no beat may leave, STATUS.DEC_BUSY must stay set and CW_DECODED must not change. Once the clocks run again, every packet and count must be exact, which shows that events held by the stopped clocks count once.
 
 4.5 unaligned
 -------------
@@ -171,7 +173,7 @@ Sample phases and frame starts are random. The channels mix QPSK and 16-QAM at b
 4.6 backpressure
 ----------------
 
-Eight 16-QAM rate 1/2 channels send two-codeword frames while TREADY is random at 50%, and TREADY is held low for 52,000 cycles across the first completions. Drops are allowed and must be counted.
+Eight 16-QAM rate 1/2 channels send three-codeword frames while TREADY is random at 50%. TREADY is held low for about 35,700 cycles, from before the first completion until the fourth frame has completed its second codeword. The deinterleaver's memory runs out during the hold, so most second codewords are dropped, and their drop markers stand at entries 8 to 15 of its completed queue. The load engine takes the markers once TREADY is released. Five frames are then cut by clearing CH_CFG.EN in the symbol before their third codeword completes, and each cut must end its packet after the codewords delivered before it. The frame order places the markers of three cut frames at entries 9 to 11, which the queue reaches only after entries 1 to 3 have left it. Drops are allowed and must be counted, and the cuts must not be counted.
 
 4.7 reset_core
 --------------
@@ -191,7 +193,7 @@ The run starts with no reset and random traffic on every port, then asserts both
 4.10 registers
 --------------
 
-The run checks the reset values, the writable fields, read-only registers (no error, no effect), twelve unmapped addresses (PSLVERR, read zero, no aliasing), PADDR[1:0] being ignored and the transfer lengths from idle. Five channels then send frames with a planted codeword of 200 inverted coded bits, which must end at the limit with LAST_LIMIT and LAST_FAIL and deliver the models' bits, and one with three inverted bits, which must be corrected. Channel 4 carries the case of review finding R4 at 10.5 dB. In the fifth iteration of its codeword every layer holds as read while a hard decision changes at write-back, so the decoder must not stop there and must run six iterations, as the models do. The generator found the case by trying seeds and checks the property whenever it writes the files. DEC_STATUS is read after every packet and compared with the models. INT_STATUS and DEC_STATUS.LIMIT_SEEN are then cleared by writing ones with the decoder idle, and the counters are cleared one by one. Last, 30 samples of channel 0 are sent in 30 consecutive cycles, against the port rule. At most eight can wait in the synchronizer's FIFO and one is taken every ten cycles, so SMP_OVERFLOW must count 17 to 30 of them and raise its interrupt.
+The run checks the reset values, the writable fields, read-only registers (no error, no effect), twelve unmapped addresses (PSLVERR, read zero, no aliasing), PADDR[1:0] being ignored and the transfer lengths from idle. Five channels then send frames with a planted codeword of 200 inverted coded bits, which must end at the limit with LAST_LIMIT and LAST_FAIL and deliver the models' bits, and one with three inverted bits, which must be corrected. Channel 4 carries the case of review finding R4 at 10.5 dB. In the fifth iteration of its codeword every layer holds as read while a hard decision changes at write-back, so the decoder must not stop there and must run six iterations, as the models do. The generator found the case by trying seeds and checks the property whenever it writes the files. Channels 5 to 7 carry codewords with 24 to 28 inverted coded bits that converge only in their eighth and last iteration, so each ends at the limit with a zero final syndrome, and DEC_STATUS must show LAST_LIMIT set, LAST_FAIL clear and eight iterations. Channel 6 starts ten samples after channel 5, so its codeword is decoded while the final syndrome of channel 5 is formed in the free read cycles. DEC_STATUS is read after every packet and compared with the models. INT_STATUS and DEC_STATUS.LIMIT_SEEN are then cleared by writing ones with the decoder idle, and the counters are cleared one by one. Last, 30 samples of channel 0 are sent in 30 consecutive cycles, against the port rule. At most eight can wait in the synchronizer's FIFO and one is taken every ten cycles, so SMP_OVERFLOW must count 17 to 30 of them and raise its interrupt. Then SMP_OVERFLOW is cleared in the middle of a burst of about 200 samples. The write reaches the counter one clk edge after its access, which comes 17.0 to 34.0 ns after the pclk edge that takes the transfer, and a dropped sample is counted two edges after the edge that registers it. One sample in ten is taken, so the count after the burst must lie between the drops that follow the latest and the earliest possible access. A request executed twice or late leaves fewer.
 
 5. Figures
 ==========
@@ -204,11 +206,12 @@ The workload prints ``FIGURE codeword_cycles N`` with DEC_CYCLES, the longest in
 The following are not checked by this testbench:
 
 * An event in the same clk cycle as a clearing write. The bench cannot place a write in a given clk cycle, because the transfer crosses into the clk domain through synchronizers, so only the register unit's own bench covers the priority of the event.
+* A codeword that ends at the limit with its only unsatisfied checks in the last layer, which no run has found.
 * The iteration count of every codeword. DEC_STATUS shows only the last codeword, so the bench compares it with the models after each packet of the register run and after the last packet of every other run without drops.
 * The models' verdict in the reset_core run, whose frames are checked against the transmitted bits only.
 * LLR-memory accesses per symbol (R5), which are inside the block. The aligned run covers their effect through FFT_LATE.
-* CTRL.ENABLE cleared while samples of a frame arrive, and scan.
-* FFT_LATE, which no run within the port rule can raise.
+* Scan.
+* FFT_LATE, which no input can raise. The synchronizer starts at most one sample every ten cycles whatever the port carries, so symbols reach the FFT far apart compared with its 272 cycles for each, and the equalizer, which alone can hold the staging area, has no input that stalls it.
 * The first sample accepted after rst_n (the third or fourth cycle after the release), because every channel is disabled by the reset and no sample is accepted until software enables it.
 
 7. Running the testbench
@@ -219,21 +222,44 @@ The following are not checked by this testbench:
 8. Results
 ==========
 
-The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The ten runs take 18.1 s together, against the limit of 40 s. The same runs end with ``BENCH PASS`` in the team's four-state simulator, where reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. On the B1 RTL (the patch in ``eco/`` applied to a copy), the registers run passes with ``+revision=B1`` and fails without it on DEC_STATUS.UNCORRECTED, as it must.
+The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The ten runs take 21.7 s together, against the limit of 40 s. The same runs ended with ``BENCH PASS`` in the team's four-state simulator before the register, backpressure and mixed runs were extended, and those three were run there again afterwards and pass. In that simulator reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. On the B1 RTL (the patch in ``eco/`` applied to a copy), the registers run passes with ``+revision=B1`` and fails without it on DEC_STATUS.UNCORRECTED, as it must. The backpressure and mixed runs also pass there with ``+revision=B1``. The other runs were not repeated on B1.
 
 =============  ========  =========  ==============================================
 Run            Time (s)  Result     Notes
 =============  ========  =========  ==============================================
-workload       3.49      Pass       codeword_cycles 2,784, 64 codewords, no drop
-rates          1.75      Pass       12 codewords in 7 packets
-aligned        1.65      Pass       29 codewords delivered, 3 dropped and counted
-mixed          1.47      Pass       8 codewords, 3,200-cycle clock pause
-unaligned      1.78      Pass       11 codewords, one frame cut by CH_CFG.EN
-backpressure   1.70      Pass       11 codewords delivered, 5 dropped and counted
-reset_core     2.30      Pass       8 codewords after the reset
-reset_apb      1.41      Pass       12 codewords
-reset_both     1.21      Pass       8 codewords after the sweeps
-registers      1.32      Pass       6 codewords, one at the limit, one R4 case
+workload       3.61      Pass       codeword_cycles 2,784, 64 codewords, no drop
+rates          2.22      Pass       12 codewords in 7 packets
+aligned        2.46      Pass       29 codewords delivered, 3 dropped and counted
+mixed          1.22      Pass       8 codewords at the limit, pauses in and after
+                                    the stream
+unaligned      2.48      Pass       11 codewords, one frame cut by CH_CFG.EN
+backpressure   2.10      Pass       11 codewords delivered, 8 dropped and counted,
+                                    5 frames cut after drops
+reset_core     2.36      Pass       8 codewords after the reset
+reset_apb      1.44      Pass       12 codewords
+reset_both     1.85      Pass       8 codewords after the sweeps
+registers      1.86      Pass       9 codewords, one failing at the limit, one R4
+                                    case, three converging in the last iteration
 =============  ========  =========  ==============================================
 
-Verilator's line coverage of the RTL over the ten runs is 94.7% (1,420 of 1,500 points). The lowest modules are jiuhua_fft_cmul (71.4%), jiuhua_fft_sdf (79.6%), reset_sync (80.0%, whose test_mode path no run takes), jiuhua_eq (80.2%) and jiuhua_eq_tone (81.6%). The sign-off measure of lines and branches was not run here.
+The sign-off command's coverage and mutation checks were run on the committed RTL and testbench with ``signoff run signoff/jiuhua_rx.toml --only coverage,mutants``. The ten runs cover 98.9% of the RTL's lines (2,492 of 2,519) and 97.3% of its branches (1,166 of 1,198). The mutation check caught 26 of the 30 mutants drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic, against 14. Before the register, backpressure and mixed runs were extended it caught 22 and 16. The survivors are given in the table below with the reason that no run catches them.
+
+==========================  ======================================  =================================================
+Place                       Change                                  Reason
+==========================  ======================================  =================================================
+jiuhua_dec.sv:550           context_base[0] inverted while held     The write-back copies the layer base four cycles
+                                                                    after it is loaded, so the bit is inverted an
+                                                                    even number of times before every use
+jiuhua_fft_queue.sv:61      late_added stuck at 0                   Differs only for a pass 1 that starts 4,096
+                                                                    cycles or more late, and no input delays pass 1
+                                                                    (section 6)
+jiuhua_regs_counter.sv:18   FRAMES saturation constant, bit 2       FRAMES would stop at 65,531, which no run reaches
+sram_2p_512x32.sv:23        B_CLK of ``u_fft.u_in1`` inverted       A write half a cycle early is the same in a
+                                                                    simulation without delays
+jiuhua_dec.sv:881           syndrome_final_c inverted (control)     The final syndrome then misses the last layer,
+                                                                    which shows only for a codeword whose unsatisfied
+                                                                    checks all lie there
+jiuhua_dec.sv:1347          queue_valid[0] stuck at 0 in            DEC_CYCLES ignores some back-to-back pairs, and
+                            next_loaded (control)                   the workload gives the same interval from others
+jiuhua_deint.sv:241         close_drop term stuck at 1 (control)    Not analysed further
+==========================  ======================================  =================================================
