@@ -72,8 +72,10 @@ b1-check: $(B1_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 b1-equiv: $(B1_RESULTS)/6_final.def $(B1_NETLIST)
 	$(B1_EQUIV_CMD) $(B1)/equiv $(B1_RESULTS)/6_final.odb $(B1)/synth $(B1_RTL)
 
+B1_SIGNOFF = signoff run signoff/jiuhua_rx_b1.toml -D a0=$(RESULTS) -D b1=$(B1_RESULTS) -D b1_synth=$(B1_NETLIST)
+
 b1-frozen: $(B1_RESULTS)/6_final.gds $(B1_NETLIST)
-	signoff run signoff/jiuhua_rx_b1.toml --only lock,design,frozen --out build/signoff/b1_frozen
+	$(B1_SIGNOFF) --only lock,design,frozen --out build/signoff/b1_frozen
 
 b1-signoff: $(B1_RESULTS)/6_final.gds $(B1_NETLIST) b1-check
-	signoff run signoff/jiuhua_rx_b1.toml --out build/signoff/b1
+	$(B1_SIGNOFF) --out build/signoff/b1

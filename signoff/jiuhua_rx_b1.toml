@@ -5,11 +5,12 @@ include = ["signoff/jiuhua_rx.limits.toml", "signoff/jiuhua_rx.power.toml"]
 design  = "designs/jiuhua_rx_b1.json"
 
 [vars]
-a0 = "build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base"
-b1 = "build/b1/orfs/results/ihp-sg13g2/jiuhua_rx/b1"
+a0       = "build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base"
+b1       = "build/b1/orfs/results/ihp-sg13g2/jiuhua_rx/b1"
+b1_synth = "build/b1/synth/jiuhua_rx.v"
 
 [files]
-synth = "build/b1/synth/jiuhua_rx.v"
+synth = "$b1_synth"
 def   = "$b1/6_final.def"
 gds   = "$b1/6_final.gds"
 
