@@ -1,10 +1,10 @@
 # ============================================================================
 # pdn.tcl : block power grid
 # ============================================================================
-# Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The
-# TopMetal1 straps are the block's supply pins: the chip's TopMetal2 straps
-# cross them. The SRAMs bring VDD!, VDDARRAY! and VSS! upright on Metal4,
-# which Metal5 straps of their own cross.
+# Metal1 rails under vertical TopMetal1 straps, and horizontal Metal5 straps
+# over the SRAMs. The TopMetal1 straps are the block's supply pins: the chip's
+# TopMetal2 straps cross them. The SRAMs bring VDD!, VDDARRAY! and VSS!
+# upright on Metal4, which Metal5 straps of their own cross.
 
 # ============================================================================
 # Supply nets
@@ -24,18 +24,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-# Each Metal5 strap lies on a rail of its own net (VSS rails at even, VDD at
-# odd multiples of the row height), so no rail's via stack to TopMetal1 is
-# blocked by a strap of the other net
-add_pdn_stripe -grid core -layer Metal5    -width 1.60 -pitch 60.48  -offset 14.32 -spacing 24.86
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 100.32 -offset 23.04 -spacing 46.16
 
+# Every rail takes a full via stack at each strap of its net. The rows carry
+# no Metal5 straps, because a rail under one got no stack to TopMetal1, only
+# a two-cut via to the strap, and dropped 88 mV.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-
-# A strap and its rail get one short via each: a via array along the whole
-# overlap would close Metal2 to Metal4 to signals crossing every strap
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 2 -max_rows 1
 
 # ============================================================================
 # SRAM grid

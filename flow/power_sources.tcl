@@ -5,6 +5,10 @@
 # alternating every 100 um (200 um for each net), starting 50 um above the
 # core's lower edge. Each crossing with a TopMetal1 strap of the same net is
 # a feed point. Writes the [power] sources of the sign-off configuration.
+#
+# Only straps that run the full core height are fed. The short straps that
+# the grid adds in narrow channels between SRAMs move with the macros, so a
+# feed point on one goes stale when the floorplan changes.
 read_db $::env(DB)
 
 set block [ord::get_db_block]
@@ -25,11 +29,10 @@ foreach net {VDD VSS} first {50.0 150.0} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$wire yMin] > [$core yMin] || [$wire yMax] < [$core yMax]} continue
       set x [expr {([$wire xMin] + [$wire xMax]) / 2 / $dbu}]
       for {set y [expr {$y0 + $first}]} {$y < $y1} {set y [expr {$y + 200.0}]} {
-        if {$y * $dbu > [$wire yMin] && $y * $dbu < [$wire yMax]} {
-          lappend points [format {["TopMetal1", %.2f, %.2f]} $x $y]
-        }
+        lappend points [format {["TopMetal1", %.2f, %.2f]} $x $y]
       }
     }
   }
