@@ -33,6 +33,29 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word-aligned and the byte-address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["penable"]
+reason = "the front end takes a transfer in its setup phase and ends it with wait states, so the access phase adds nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register stores bits 31 to 29, since the widest, SYNC_CFG, ends at bit 28"
+
+[[allow]]
+what   = "constant_output"
+names  = ["prdata[29]", "prdata[31]"]
+reason = "no register holds these bits and ID has them at zero, so they always read as zero"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
