@@ -134,7 +134,7 @@ The RTL checks were run on the patched copy of commit afa6c88. The decoder unit 
 
 The A0 database that the flow had routed from the RTL of commit 8887492 does not keep its ties (section 4.1). The floorplan's tie repair had split the ties of ``u_sat_level`` into one per load, and placement repair had merged inverters of that constant with other constants, so the script stopped with ``b1: no net u_dec.sat_level[0], so A0 did not keep its tie``. No B1 layout of that database exists.
 
-The layout checks were therefore run on an A0 built by the project's flow from commit fbe7be1 with two additions that keep the ties: SKIP_REPAIR_TIE_FANOUT = 1, and dont_touch on the seven tie cells and their nets once the netlist is read. To save time its global route accepted congestion, with no repair there, and its detailed route was limited to 300 s. It left 7 routing violations, which B1 keeps unchanged, so that database is not a sign-off candidate. The results on that database are given in the table below.
+The layout checks were therefore run on an A0 built by the project's flow from commit fbe7be1 with two additions that keep the ties: SKIP_REPAIR_TIE_FANOUT = 1, and dont_touch on the seven tie cells and their nets once the netlist is read. To save time its global route accepted congestion, with no repair there, and its detailed route was limited to 300 s. It left 7 routing violations, which B1 keeps unchanged, so that database is not a sign-off candidate. A floorplan and placement run with the dont_touch hook alone, without SKIP_REPAIR_TIE_FANOUT, also kept the seven ties and their nets. The results on that database are given in the table below.
 
 =====================  ==================================================================
 Check                  Result
