@@ -36,6 +36,18 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# Buffer at a port's pin, inside the core, left for legalization
+proc port_buffer {port name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  lassign [[lindex [$port getBPins] 0] getBoxes] pin_box
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # ============================================================================
 # Flops by domain, in snake order
 # ============================================================================
@@ -82,15 +94,10 @@ foreach {chain members} $chains {
     lappend members $tail
   }
 
-  # Scan input: a buffer at the port, as at every other input, placed at the
-  # port's pin and legalized with the rest
+  # Scan input: a buffer at the port, as at every other input
   set port [$block findBTerm "scan_in\[$chain\]"]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_in_buffer_$chain]
+  set buffer [port_buffer $port scan_in_buffer_$chain]
   [$buffer findITerm A] connect [$port getNet]
-  lassign [[lindex [$port getBPins] 0] getBoxes] pin_box
-  $buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] \
-    [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
-  $buffer setPlacementStatus PLACED
   set net [pin_net $buffer X]
   foreach inst $members {
     [$inst findITerm SCD] connect $net
@@ -113,9 +120,12 @@ foreach {chain members} $chains {
   if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
     odb::dbInst_destroy $driver
   }
+  # The chains are stitched after the ports were buffered, so a port left
+  # without a buffer gets one here: the last flop's Q can also feed logic.
   if {$sink eq ""} {
-    $port disconnect
-    $port connect $net
+    set buffer [port_buffer $port scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tie_net
   } else {
     $sink disconnect
     $sink connect $net
