@@ -60,6 +60,10 @@ export TNS_END_PERCENT       = 100
 # and are pushed out of their own unit's area
 export GPL_KEEP_OVERFLOW     = 0
 
+# Detailed placement's annealing moves a cell at most ten rows, so that no
+# unit cell leaves the spare grid over its region
+export DPO_MAX_DISPLACEMENT  = 10 10
+
 # ============================================================================
 # Clock tree
 # ============================================================================

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl : spares and scan after the first global placement
+# global_place.tcl : release of the unit regions
 # ============================================================================
 # The unit regions have shaped the global placement and are released here.
 # Cells that later steps add (repair, tie and clock buffers) join no group,
@@ -7,9 +7,3 @@
 set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
-
-source $::env(FLOW_DIR)/spares.tcl
-source $::env(FLOW_DIR)/scan_stitch.tcl
-
-# Supply pins of the spare cells
-global_connect

@@ -93,12 +93,14 @@ set ::plan(u_dec.u_chk1)  [list $x $::plan(y0) MX]
 set x [plan_snap_x [expr {$x - $halo - $::plan(w,2p512)}]]
 set ::plan(u_dec.u_chk0)  [list $x $::plan(y0) MX]
 
-set court_width  [expr {2 * $::plan(w,2p256) + $halo}]
+set court_width  [expr {2 * $::plan(w,2p256) + 2 * $halo}]
 set court_height [expr {$::plan(area,u_dec) / ($court_width * $compact) + 2 * $halo}]
 set y [plan_snap_y [expr {$::plan(y0) + $::plan(h,2p512) + $court_height}]]
+# The posteriors stand two halos apart: that gap is the court's one way
+# north that crosses no SRAM, for the decoder's loads and the clock.
 set x [expr {$::plan(x1) - $::plan(w,2p256)}]
 set ::plan(u_dec.u_post1) [list $x $y R0]
-set x [plan_snap_x [expr {$x - $halo - $::plan(w,2p256)}]]
+set x [plan_snap_x [expr {$x - 2 * $halo - $::plan(w,2p256)}]]
 set ::plan(u_dec.u_post0) [list $x $y R0]
 
 # ============================================================================

@@ -1,13 +1,15 @@
 # ============================================================================
 # spares.tcl : spare cell clusters over the decoder and equalizer
 # ============================================================================
-# One inverter, NAND2, NOR2 and scan flop a cluster, with a low tie cell for
-# their inputs. The flop takes the clk domain's reset, as a status bit made
-# of it will need one. Clusters sit on a hexagonal grid, 66 um apart in
+# One inverter, NAND2, NOR2 and scan flop a cluster, with a tie cell of each
+# level for their inputs. Clusters sit on a hexagonal grid, 66 um apart in
 # rows 15 cell rows (56.7 um) apart, so that each cell type forms a lattice
 # of covering radius 38 um. The grid spans both regions plus one ring.
 # Clusters are fixed where they land, and the flops hang on the ungated clk
 # so that a metal-only change can clock them whatever the unit gates do.
+# Their reset is tied off: on a branch of the decoder's reset tree the 600
+# spare flops made its recovery 1.8 ns late, and a metal-only change can
+# join the nearest reset net instead.
 
 source $::env(FLOW_DIR)/plan.tcl
 
@@ -17,22 +19,9 @@ set dbu     [$block getDbUnitsPerMicron]
 set clk     [$block findNet clk]
 set scan_en [$block findNet scan_en]
 
-# The decoder's reset net: that of its first flop whose reset is driven by
-# logic, not by a tie cell
-set reset ""
-foreach inst [$block getInsts] {
-  if {$reset ne "" || ![string match u_dec.* [$inst getName]]} continue
-  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm RESET_B] getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![string match *tie* [[[$iterm getInst] getMaster] getName]]} { set reset $net }
-  }
-}
-
 set spacing   66.0
 set row_pitch [expr {15 * 3.78}]
-set cluster_cells {sg13g2_tielo sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_sdfrbpq_1}
+set cluster_cells {sg13g2_tielo sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_tiehi sg13g2_sdfrbpq_1}
 
 set cluster_width 0.0
 foreach cell $cluster_cells {
@@ -96,9 +85,10 @@ foreach unit {u_dec u_eq} {
 # ============================================================================
 # Gaps
 # ============================================================================
-# Moved and clamped points leave gaps next to halos and edges. A unit cell
-# that lies over 38.5 um from some spare type, as placed now, gets a cluster
-# of its own. The 1.5 um left to the limit is for legalization.
+# Moved and clamped points leave gaps next to halos and edges, and repair
+# can draw interface gates away from their unit. A unit cell that lies over
+# 38.5 um from some spare type, as placed now, gets a cluster of its own.
+# The 1.5 um left to the limit is for legalization.
 proc cluster_blocked {x y width keepouts} {
   foreach box $keepouts {
     lassign $box kx0 ky0 kx1 ky1
@@ -144,12 +134,18 @@ foreach inst [$block getInsts] {
   }
   if {$worst <= $reach} continue
 
-  # Nearest free row to the cell, searching up and down
-  set cx0 [plan_snap_x [expr {$x - $cluster_width / 2}]]
-  set cx0 [expr {min(max($cx0, $::plan(x0)), $::plan(x1) - 0.48 * ceil($cluster_width / 0.48))}]
+  # Nearest free place to the cell, searching along its row and up and down
   set base [plan_snap_y [expr {$y - 1.89}]]
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-    set cy0 [expr {$base + $step * 3.78}]
+  set places {}
+  foreach shift {0 -1 1 -2 2} {
+    set cx0 [plan_snap_x [expr {$x - $cluster_width / 2 + $shift * $cluster_width}]]
+    set cx0 [expr {min(max($cx0, $::plan(x0)), $::plan(x1) - 0.48 * ceil($cluster_width / 0.48))}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      lappend places [list [expr {hypot($shift * $cluster_width, $step * 3.78)}] $cx0 [expr {$base + $step * 3.78}]]
+    }
+  }
+  foreach place [lsort -real -index 0 $places] {
+    lassign $place - cx0 cy0
     if {[cluster_blocked $cx0 $cy0 $cluster_width $keepouts]} continue
     set overlap 0
     foreach point $points {
@@ -175,6 +171,7 @@ foreach point $points {
   set row_index [expr {round(($y - $::plan(y0)) / 3.78)}]
   set orient [expr {$row_index % 2 ? "MX" : "R0"}]
   set low  [odb::dbNet_create $block spare_${index}_low]
+  set high [odb::dbNet_create $block spare_${index}_high]
 
   foreach cell $cluster_cells {
     set name [regsub {^sg13g2_} $cell {}]
@@ -186,9 +183,10 @@ foreach point $points {
 
     switch -glob $cell {
       *tielo      { [$inst findITerm L_LO] connect $low }
+      *tiehi      { [$inst findITerm L_HI] connect $high }
       *sdfrbpq_1  {
         [$inst findITerm D] connect $low
-        [$inst findITerm RESET_B] connect $reset
+        [$inst findITerm RESET_B] connect $high
         [$inst findITerm CLK] connect $clk
         [$inst findITerm SCE] connect $scan_en
       }
