@@ -72,7 +72,11 @@ module jiuhua_deint_queue #(
   assign merge   = pushed && incoming.drop && chan_ok && marker_open[incoming.chan] && !(pop && marker_ptr[incoming.chan] == read_ptr);
   assign append  = pushed && !merge;
 
-  assign head          = entries[read_ptr];
+  // The pointers never pass DEPTH - 1, but a 5-bit index reaches 31, so the
+  // read and the marker write are defined for every index value. Otherwise
+  // synthesis and the equivalence check each fill the undefined read their
+  // own way.
+  assign head          = entries[(read_ptr < 5'(DEPTH)) ? read_ptr : 5'd0];
   assign head_valid    = count != 5'd0;
   assign head_drop     = head.drop;
   assign head_pkt_last = head.pkt_last;
@@ -84,7 +88,7 @@ module jiuhua_deint_queue #(
     if (append) begin
       entries[write_ptr] <= incoming;
     end
-    if (merge && incoming.pkt_last) begin
+    if (merge && incoming.pkt_last && marker_ptr[incoming.chan] < 5'(DEPTH)) begin
       entries[marker_ptr[incoming.chan]].pkt_last <= 1'b1;
     end
   end
