@@ -64,5 +64,5 @@ Feed points VDD / VSS      284 / 261             290 / 261           290 / 261
 Router violations          0                     0                   0
 =========================  ====================  ==================  ==================
 
-Only the IR, slack, electrical and structure groups were run, so DRC, LVS
-and the grid group were not checked on the new grid.
+The grid group (``signoff run --only grid``) also passed on ``close_a1``,
+7 of 7 items. DRC and LVS were not run on the new grid.
