@@ -156,7 +156,7 @@ The APB pins enter the north edge above the west column and u_regs lies below th
 8. Power grid
 =============
 
-Signals route on Metal1 to Metal5. The block grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, with Metal5 straps across the supply pins of every SRAM, which lie on Metal4. The block's supply pins are on TopMetal1. TopMetal2 belongs to the chip, whose horizontal straps feed the block where they cross its TopMetal1 straps. The static IR drop is at most 2% per rail at the block level. The chip's own drop adds to it, so the chip must keep its share within its own budget.
+Signals route on Metal1 to Metal5. The block grid uses Metal1 rails under vertical TopMetal1 straps, and every rail reaches each TopMetal1 strap of its net through a full via stack. Metal5 straps run across the supply pins of every SRAM, which lie on Metal4, and join them to the TopMetal1 straps. Metal5 carries no straps over the rows, because a strap there took the via stacks of the rails beneath it and left those rails fed through single vias (runs/close_ir.rst). The block's supply pins are on TopMetal1. TopMetal2 belongs to the chip, whose horizontal straps feed the block where they cross its TopMetal1 straps. The static IR drop is at most 2% per rail at the block level. The chip's own drop adds to it, so the chip must keep its share within its own budget.
 
 9. Scan and clock gating
 ========================
