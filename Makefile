@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.v \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place global-place cts global-route route final gds views picture \
+.PHONY: ci synth floorplan place global-place cts global-route route final gds views picture \
         ci-flow flow-checks check-floorplan equiv early signoff power-sources clean-flow
 
 # ============================================================================
@@ -92,7 +92,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) route
 	$(call stage_def,5_route)
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/5_route.odb
 	$(ORFS) finish
 
 # Chip feed points of the grid for the sign-off configuration
@@ -126,8 +126,20 @@ early: $(RESULTS)/3_place.odb
 
 ci-flow: place flow-checks check-floorplan equiv early
 
-signoff: final
+signoff: final scan-flush xcheck check-floorplan b1-signoff b1-check
 	signoff run signoff/jiuhua_rx.toml --out build/signoff/full
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+ci:
+	scripts/ci.sh
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(WORK)
+
+# ============================================================================
+# Own checks of the final netlist, and revision B1
+# ============================================================================
+include scripts/checks.mk
+include eco/b1.mk
