@@ -34,7 +34,7 @@ verdict() {
 for model in ldpc decoder schedule fft sync eq deint out transmitter receiver; do
   step "model-$model" bash -c "cd model && python3 $model.py"
 done
-step cases python3 tests/gen_cases.py --check
+step cases bash -c "rm -rf build/ci/cases && python3 tests/gen_cases.py --check --out build/ci/cases && diff -r -q build/ci/cases tests/cases"
 step schedule-rom bash -c "python3 model/schedule.py --check"
 
 # Documents
