@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views picture \
-        ci-flow flow-checks check-floorplan equiv early signoff power-sources clean-flow
+        ci-flow flow-checks check-floorplan check-spares equiv early signoff power-sources clean-flow
 
 # ============================================================================
 # Synthesis
@@ -112,6 +112,10 @@ picture: $(RESULTS)/6_final.odb
 # ============================================================================
 check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_SELFTEST=1 \
+	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
+
+check-spares: $(RESULTS)/3_place.odb
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_SPARES=1 \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
 
 equiv: $(RESULTS)/3_place.odb

@@ -13,4 +13,4 @@ read_def $::env(DEF)
 
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution 2.5 $::env(PICTURE)
+save_image -resolution 4 $::env(PICTURE)

@@ -4,6 +4,8 @@
 # Reads CHECK_DB (a placed database), CHECK_NETLIST (the synthesized
 # netlist) and CHECK_CONFIG (the layout settings). With CHECK_SELFTEST=1 it
 # then damages the design in memory and must see the checks fail on it.
+# CHECK_SPARES=1 measures the spare grid instead: its clock, area share and
+# the distance from every decoder and equalizer cell to each spare type.
 
 read_db $::env(CHECK_DB)
 
@@ -263,9 +265,13 @@ proc run_checks {} {
   result scan_balance [expr {$longest <= 1.1 * $shortest}] \
     "clk chains $shortest to $longest flops, pclk chain $pclk_length"
 
-  # ==========================================================================
-  # Spares
-  # ==========================================================================
+}
+
+# ============================================================================
+# Spares
+# ============================================================================
+proc spare_checks {} {
+  set block [ord::get_db_block]
   set bin 66.0
   set spare_area 0.0
   set cell_area 0.0
@@ -331,6 +337,13 @@ proc run_checks {} {
     result "spare $type" [expr {$worst <= 40.0}] \
       [format "farthest u_dec or u_eq cell %.1f um from the nearest (%s), limit 40" $worst $far]
   }
+}
+
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES)} {
+  spare_checks
+  puts "check_spares: $::failures failed"
+  if {$::failures} { exit 1 }
+  exit 0
 }
 
 run_checks
