@@ -1,0 +1,76 @@
+=====================================
+JIUHUA-RX implementation runs
+=====================================
+
+1. Runs
+=======
+
+Each run that decided something is listed below with the stage it reached
+and its figures. Timing figures are setup and hold slack at the slow and
+fast corners. Where the sign-off command did not time a run, the flow's own
+estimate is given, with scan_en left free, and marked (flow). Overflow
+counts global-route edges over capacity, DRC the router's violations. Area
+is the core, with the starting utilization of cells after scan and SRAMs.
+
+=====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
+Run    RTL       Stage        Setup WNS (ns)  TNS (ns)    Hold (ns)    Overflow  DRC   Core, start
+=====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
+R01    stand-in  place        -2.53 (flow)    not used    not run      not run   --    4.42 mm2, 52%
+R02    8887492   place        -1.17 (flow)    -20.66      not run      not run   --    5.40 mm2, 52%
+R03    8887492   global rt.   0.00 (flow)     0.00        0.00 (flow)  207,086   --    5.40 mm2, 52%
+R04    8887492   GDS          0.00 (flow)     0.00        0.00 (flow)  1         0     5.40 mm2, 52%
+R06    45820b0   GDS          +0.733          0.00        -0.032       0         7     5.57 mm2, 52%
+R07    45820b0   GDS          +0.647          0.00        +0.040       94        0     5.57 mm2, 52%
+R08    45820b0   GDS          +0.692          0.00        +0.082       2         0     5.57 mm2, 52%
+=====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
+
+R05 is the equivalence record and has no layout of its own. R06 to R08 were
+timed by the sign-off command's timing group in both modes at all three
+corners, with its own extraction. The records are:
+
+* ``r01_grid.rst``: the grid's rails, straps and vias;
+* ``r02_first_placement.rst``: buffers pushed out of the unit regions;
+* ``r04_route_congestion.rst``: cells named without their unit, and the
+  register strip;
+* ``r05_equivalence.rst``: the two-step proof of the placed netlist;
+* ``r06_signoff_timing.rst``: hold at the ports, scan input buffers and the
+  TopVia1 cut rule;
+* ``r08_spares.rst``: spare coverage at the top of the decoder court.
+
+2. Cell count
+=============
+
+Synthesis of commit 45820b0 gives the cells listed below. The specification's
+plan was 32,000 cells with 9,000 flops, and its ceiling for the logic cells
+is 1.5 times 64,000.
+
+=========================================  ========
+Cells                                      Count
+=========================================  ========
+All cells                                  81,802
+Buffers                                    5,008
+Tie cells                                  9
+SRAM macros                                10
+Logic cells without buffers and ties       76,775
+Flops                                      15,677
+Clock gates (6 unit gates, 7 inferred)     13
+=========================================  ========
+
+The decoder takes 19,766 of the cells, the deinterleaver 14,914, the FFT
+13,753, the equalizer 13,639, the synchronizer 11,520, the register unit
+2,764 and the output unit 2,309 (commit 8887492, the first with every unit).
+
+3. Layout of R08
+================
+
+The picture ``layout.png`` shows the routed layout of R08, with the west
+column of FFT and sync memories, the north band of estimate and LLR
+memories and the decoder group in the south-east.
+
+4. Not run
+==========
+
+No run has passed the whole sign-off command. The function, logic
+(equivalence and rtl), decks, power and IR drop groups were not run on any
+layout here. The spare coverage of R08 misses its 40 um limit by up to
+15 um (``r08_spares.rst``).
