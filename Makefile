@@ -101,7 +101,12 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
 
 views: $(RESULTS)/6_final.odb
-	RESULTS=$(RESULTS) $(PNR_EXE) -exit -no_init flow/views.tcl
+	mkdir -p $(BUILD)/views
+	for corner in slow typ fast; do \
+	  RESULTS=$(RESULTS) CORNER=$$corner VIEWS=$(BUILD)/views PROJECT_DIR=$(PROJECT_DIR) \
+	    $(PNR_EXE) -exit -no_init flow/views.tcl || exit 1; \
+	done
+	cp constraints/func.sdc constraints/shift.sdc $(RESULTS)/6_final.gds $(BUILD)/views/
 
 picture: $(RESULTS)/6_final.odb
 	DEF=$(RESULTS)/6_final.def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen \
