@@ -91,37 +91,58 @@ proc low_net_near {point} {
   return $best
 }
 
-# Output net of a register, found by its instance: synthesis keeps register
-# names (with a suffix of its own) but not always the name of the net
-proc register_net {name} {
+# A register found by its instance name: synthesis keeps register names
+# (with a suffix of its own) but not always the name of the output net
+proc register_inst {name} {
   set escaped [string map {\[ \\\[ \] \\\]} $name]
   foreach inst [$::block getInsts] {
     set inst_name [$inst getName]
-    if {$inst_name ne $escaped && [string first "$escaped\$" $inst_name] != 0} continue
-    set output [$inst findITerm Q]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} { return [$output getNet] }
+    if {$inst_name eq $escaped || [string first "$escaped\$" $inst_name] == 0} { return $inst }
   }
   error "b1: no register $name"
 }
 
-# Net of a register's signal near a point: its output net or a net behind a
-# buffer of it, whichever has a pin closest to the point
-proc signal_near {register point} {
-  set best [register_net $register]
-  set best_distance 1e9
-  set queue [list $best]
+proc register_net {name} {
+  [[register_inst $name] findITerm Q] getNet
+}
+
+# A net and the nets behind buffers of it
+proc buffer_tree {net} {
+  set tree {}
+  set queue [list $net]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    lappend tree $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[distance [iterm_center $iterm] $point] < $best_distance} {
-        set best $net
-        set best_distance [distance [iterm_center $iterm] $point]
-      }
       if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} { lappend queue $output }
+      }
+    }
+  }
+  return $tree
+}
+
+# The net that drives a buffer tree
+proc buffer_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# The net of a buffer tree with a pin closest to a point
+proc signal_near {net point} {
+  set best $net
+  set best_distance 1e9
+  foreach net [buffer_tree $net] {
+    foreach iterm [$net getITerms] {
+      if {[distance [iterm_center $iterm] $point] < $best_distance} {
+        set best $net
+        set best_distance [distance [iterm_center $iterm] $point]
       }
     }
   }
@@ -198,28 +219,35 @@ if {[[lindex [$net getBTerms] 0] getName] ne "clk"} { error "b1: [$flop getName]
 set here   [iterm_center [gate_pin $flop Q]]
 set status [[gate_pin $flop Q] getNet]
 
+# Reset of the register file. A0 may have tied the spare flop's reset high.
+set reset [buffer_root [[[register_inst u_regs.dec_status_clear] findITerm RESET_B] getNet]]
+if {[lsearch [buffer_tree $reset] [[gate_pin $flop RESET_B] getNet]] < 0} {
+  reconnect [gate_pin $flop RESET_B] [signal_near $reset $here]
+  puts "b1: reset of [$flop getName] moved to that of the register file"
+}
+
 # Set term: done_event (ev_cw_done with units_ticked) and ev_cw_fail
 set fail_n [new_net u_regs.b1_fail_n]
 set fail   [new_net u_regs.b1_fail]
 set set_n  [new_net u_regs.b1_set_n]
 set gate [spare_near nand2_1 $here]
-reconnect [gate_pin $gate A] [signal_near u_dec.ev_cw_done $here]
-reconnect [gate_pin $gate B] [signal_near u_dec.ev_cw_fail $here]
+reconnect [gate_pin $gate A] [signal_near [register_net u_dec.ev_cw_done] $here]
+reconnect [gate_pin $gate B] [signal_near [register_net u_dec.ev_cw_fail] $here]
 reconnect [gate_pin $gate Y] $fail_n
 set gate [spare_near inv_1 $here]
 reconnect [gate_pin $gate A] $fail_n
 reconnect [gate_pin $gate Y] $fail
 set gate [spare_near nand2_1 $here]
 reconnect [gate_pin $gate A] $fail
-reconnect [gate_pin $gate B] [signal_near u_regs.units_ticked $here]
+reconnect [gate_pin $gate B] [signal_near [register_net u_regs.units_ticked] $here]
 reconnect [gate_pin $gate Y] $set_n
 
 # Hold term: the bit unless a write of DEC_STATUS has 1 in bit 0
 set clear_n [new_net u_regs.b1_clear_n]
 set hold_n  [new_net u_regs.b1_hold_n]
 set gate [spare_near nand2_1 $here]
-reconnect [gate_pin $gate A] [signal_near u_regs.dec_status_clear $here]
-reconnect [gate_pin $gate B] [signal_near {u_regs.reg_wdata[0]} $here]
+reconnect [gate_pin $gate A] [signal_near [register_net u_regs.dec_status_clear] $here]
+reconnect [gate_pin $gate B] [signal_near [register_net {u_regs.reg_wdata[0]}] $here]
 reconnect [gate_pin $gate Y] $clear_n
 set gate [spare_near nand2_1 $here]
 reconnect [gate_pin $gate A] $clear_n

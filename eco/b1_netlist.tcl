@@ -16,7 +16,7 @@ foreach bterm [$block getBTerms] {
 # flop takes the name in B1_STATUS_REGISTER, where given.
 set dropped 0
 foreach inst [$block getInsts] {
-  if {![string match {spare_*} [$inst getName]] || [string match {*_tielo} [$inst getName]]} continue
+  if {![string match {spare_*} [$inst getName]] || [string match {*_tie*} [$inst getName]]} continue
   set unused 1
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [lsearch {D A B} [[$iterm getMTerm] getName]] < 0} continue
@@ -51,8 +51,11 @@ foreach inst [$block getInsts] {
 
 # Spare tie cells left with no load
 foreach inst [$block getInsts] {
-  if {![string match {spare_*_tielo} [$inst getName]]} continue
-  set net [[$inst findITerm L_LO] getNet]
+  if {![string match {spare_*_tie*} [$inst getName]]} continue
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
   if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
