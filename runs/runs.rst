@@ -67,10 +67,39 @@ The picture ``layout.png`` shows the routed layout of R08, with the west
 column of FFT and sync memories, the north band of estimate and LLR
 memories and the decoder group in the south-east.
 
-4. Not run
+4. Sign-off groups on R08
+=========================
+
+The sign-off command ran on R08 by groups. The timing group (setup, hold,
+clocks, electrical, SDC, exceptions, constraints, corners and parasitics),
+placement, routing, grid, macros, antenna, crossings, structure and size
+passed, as did the early run on the placed DEF. Structure passed once the
+APB bits that the register map leaves unused were listed under ``[[allow]]``.
+The figures of the layout are listed below.
+
+========================  ==========
+Figure                    R08
+========================  ==========
+Die area                  5.64 mm2
+Core area                 5.57 mm2
+Cell area                 1.81 mm2
+Signal wire length        5.10 m
+Setup slack               +0.692 ns
+Hold slack                +0.082 ns
+Router violations         0
+========================  ==========
+
+The clock tree of R08 has an insertion delay of 3.12 ns at the slow corner
+(1.44 ns fast), and its port registers lie within 62 ps of the mean (pclk
+336 ps, against 2% of its 25 ns). The SRAMs' clock pins are reached at 2.44
+to 2.76 ns, 0.36 to 0.68 ns ahead of the registers: the tree builder did not
+balance them with the flops. The read paths gain that time, and the sign-off
+clock and slack checks passed with it.
+
+5. Not run
 ==========
 
-No run has passed the whole sign-off command. The function, logic
-(equivalence and rtl), decks, power and IR drop groups were not run on any
-layout here. The spare coverage of R08 misses its 40 um limit by up to
-15 um (``r08_spares.rst``).
+No run has passed the whole sign-off command. The function group (bench,
+gate simulation, coverage, mutants), equiv and rtl, power, IR drop and the
+decks (DRC, LVS) were not run on any of these layouts. The spare coverage of
+R08 misses its 40 um limit by up to 15 um (``r08_spares.rst``).
