@@ -102,6 +102,15 @@ from   = ["u_regs.read_data", "u_regs.read_error"]
 reason = "read result, loaded before the acknowledge and read in pclk only once the synchronized acknowledge is seen"
 
 # ============================================================================
+# Decks
+# ============================================================================
+# The block has over 10,000 cells, so the kit's extra rules are left out as
+# at a release; with them the check took 79 minutes on the 5.6 mm2 die
+# (runs/signoff_a0.rst) and passed.
+[decks]
+extra_rules = false
+
+# ============================================================================
 # Registers that synthesis joined
 # ============================================================================
 # Synthesis joins registers that are equal from reset, which the register
