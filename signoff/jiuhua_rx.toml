@@ -132,16 +132,3 @@ reason    = "203 registers of u_tone and mem_addr joined or moved; u_eq proved e
 [[retimed]]
 registers = ["u_dec.*"]
 reason    = "u_delay.data_out, post_waddr, wait_required, wb1_active and wb2_iteration_end joined with equal registers; u_dec proved equal to its RTL from reset, 1,285 points"
-
-# ============================================================================
-# Structure
-# ============================================================================
-[[allow]]
-what   = "unread_input"
-names  = ["paddr[0]", "paddr[1]", "penable", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "registers are word-aligned, a transfer is taken in its setup phase, and no register holds bits 31 to 29 of a write"
-
-[[allow]]
-what   = "constant_output"
-names  = ["prdata[29]", "prdata[31]"]
-reason = "no register of the map defines bits 29 and 31, so they read zero"
