@@ -57,7 +57,7 @@ The script finds every object by query and stops with a message when one is miss
 
 * The tie cells of ``u_dec.u_sat_level`` and ``u_regs.u_b1_status_tie`` with their output nets ``u_dec.sat_level[5:0]`` and ``u_regs.b1_status``, each net still driven by its one tie cell and read by the loads of synthesis. The floorplan's tie repair, which gives every load a tie of its own, and the resizer, which may merge equal constants, must leave them alone (dont_touch from the netlist on).
 * The registers ``u_dec.ev_cw_done``, ``u_dec.ev_cw_fail``, ``u_regs.units_ticked``, ``u_regs.dec_status_clear`` and ``u_regs.reg_wdata[0]`` under their names.
-* Spare clusters with their tie-low nets ``spare_N_low``, spare flops clocked from the ``clk`` port through buffers and inverters only, and spare gates whose inputs are all still on their cluster's tie-low net.
+* Spare clusters with their tie-low nets ``spare_N_low``, spare flops clocked from the ``clk`` port through buffers and inverters only, and spare gates whose inputs are all still on their cluster's tie-low net. A spare flop's reset may be tied high, because the script moves it to the register file's reset.
 
 4.2 Steps
 ---------
@@ -68,7 +68,7 @@ The script finds every object by query and stops with a message when one is miss
 2. For each bit of the saturation level that changes (bits 3 to 0, all from 1 to 0), it moves every load of ``u_dec.sat_level[k]`` from the high tie to the tie-low net of the spare cluster nearest that load. The tie cells stay in place with nothing to drive.
 3. It finds the read multiplexer input on ``u_regs.b1_status`` and takes the spare flop nearest to it. It follows that flop's clock back to the ``clk`` port and stops if a clock gate lies on the way.
 4. It takes the spare gates nearest to the flop and wires them as listed in section 4.3. Each input is taken from the net of its signal, or from a net behind a buffer of it, whose pins lie nearest to the flop.
-5. It moves the flop's D pin from its tie-low net to the new next-state net, and the read multiplexer input from the tie to the flop output. The flop's scan pins stay on their chain.
+5. It moves the flop's D pin from its tie-low net to the new next-state net, and the read multiplexer input from the tie to the flop output. Unless the flop's RESET_B is already on the reset tree of the register file (``u_regs.dec_status_clear``), it is moved to the net of that tree nearest the flop. The flop's scan pins stay on their chain.
 6. It destroys the wires of every net whose pins changed, closes the incremental global route, runs the detailed router on Metal2 to Metal5 and connects the supply pins.
 
 4.3 Status bit in spare cells
@@ -85,13 +85,14 @@ Cell       Type      Inputs                             Output
 4          NAND2     dec_status_clear, reg_wdata[0]     b1_clear_n
 5          NAND2     b1_clear_n, flop output            b1_hold_n
 6          NAND2     b1_set_n, b1_hold_n                b1_status_next
-7          SDFRBPQ   D = b1_status_next                 read multiplexer
+7          SDFRBPQ   D = b1_status_next, RESET_B =      read multiplexer
+                     register file reset
 =========  ========  =================================  ==================
 
 4.4 Spare cells used
 --------------------
 
-The count of each change is given in the table below, as ``scripts/eco_check.py`` reports it from the two DEF files. A spare counts as used when any of its pins has left its A0 net. The number of moved tie loads is that of the database of section 5.1, since resizing can change it. Both changes together reroute 26 nets.
+The count of each change is given in the table below, as ``scripts/eco_check.py`` reports it from the two DEF files. A spare counts as used when any of its pins has left its A0 net. The number of moved tie loads is that of the database of section 5.1, since resizing can change it. Both changes together reroute 28 nets there.
 
 =================  ============  =====================================================
 Change             Spare cells   Other connections
@@ -132,25 +133,24 @@ The testbench of ``tests/unit/regs_b1`` checks that only a failed codeword sets 
 
 The RTL checks were run on the patched copy of commit afa6c88. The decoder unit bench passed 109 of 109 checks in Verilator and in the four-state simulator, and fails on the A0 RTL at level 48. The status-bit bench passed 37 of 37 checks in both simulators and fails on the A0 RTL. The top-level testbench passed all ten runs with +revision=B1 (bench_codeword_cycles 2,784), and the B1 RTL elaborates in Yosys read_slang.
 
-The A0 database that the flow had routed from the RTL of commit 8887492 does not keep its ties (section 4.1). The floorplan's tie repair had split the ties of ``u_sat_level`` into one per load, and placement repair had merged inverters of that constant with other constants, so the script stopped with ``b1: no net u_dec.sat_level[0], so A0 did not keep its tie``. No B1 layout of that database exists.
+The A0 databases that the flow had routed do not keep their ties (section 4.1). The floorplan's tie repair splits the ties of ``u_sat_level`` into one per load, and placement repair merges inverters of that constant with other constants. On the database built from commit 8887492 and on the later one that was being signed off, the script stopped with ``b1: no net u_dec.sat_level[0], so A0 did not keep its tie``. No B1 layout of those databases exists.
 
-The layout checks were therefore run on an A0 built by the project's flow from commit fbe7be1 with two additions that keep the ties: SKIP_REPAIR_TIE_FANOUT = 1, and dont_touch on the seven tie cells and their nets once the netlist is read. To save time its global route accepted congestion, with no repair there, and its detailed route was limited to 300 s. It left 7 routing violations, which B1 keeps unchanged, so that database is not a sign-off candidate. A floorplan and placement run with the dont_touch hook alone, without SKIP_REPAIR_TIE_FANOUT, also kept the seven ties and their nets. The results on that database are given in the table below.
+The layout checks were therefore run on an A0 built by the project's flow from commit d38d516 (flow scripts as in the working tree) with one addition: dont_touch on the seven tie cells and their output nets once the netlist is read. The ties and their nets then reach the final database, its detailed route ends with no violation, and its final report shows no setup, hold, slew or capacitance violation. The results of B1 on that database are given in the table below.
 
 =====================  ==================================================================
 Check                  Result
 =====================  ==================================================================
-ECO script             Completes in under a minute, 7 spare cells and 16 tie loads moved
+ECO script             7 spare cells, 16 tie loads moved, reset of the flop moved,
+                       28 nets rerouted, no routing violation left
 Gates and placement    PASS: 0 cells added, removed, moved or resized, 7 spare cells in
                        the status bit and none in the saturation change
 Base layers            PASS: 10 layers below Metal1, all clean. The same check flags one
-                       Activ box added to the B1 GDS
-Frozen layout          PASS: base_layers, placement, pins and outline, 26 nets rerouted
-Timing                 PASS (slack): setup 0.806 ns, hold 0.008 ns. The new paths have
-                       5.43 ns of setup slack into the flop and 4.76 ns into read_data[0]
-Electrical             FAIL on scan_out[0], which a flop drives with no port buffer in
-                       A0 as well
+                       Activ box added to a B1 GDS
+Frozen layout          PASS: base_layers, placement, pins and outline
 Equivalence            PASS in both steps (scan_en held at 0). With one input of the hold
                        NAND2 moved to b1_set_n, the second step reports a difference
+Timing (flow report)   No violation. The new paths have 5.39 ns of setup slack into the
+                       flop, 3.89 ns into read_data[0] and 1.33 ns of hold slack
 =====================  ==================================================================
 
-The full sign-off of B1 was not run, since it needs a routed A0 that keeps its ties and its own full run first.
+On an earlier A0 of this kind (commit fbe7be1, routed with congestion allowed and 7 violations left) the sign-off command's slack check of B1 passed with 0.806 ns of setup and 0.008 ns of hold slack, and its electrical check failed only on scan_out[0], which a flop drives with no port buffer in that A0 as well. The full sign-off of B1 was not run, since it needs a routed A0 that keeps its ties and its own full run first.
