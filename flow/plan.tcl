@@ -111,6 +111,17 @@ set ::plan(u_dec.u_post0) [list $x $y R0]
 set ::plan(macros) {u_fft.u_work u_fft.u_in1 u_fft.u_in0 u_sync.u_hist
                     u_eq.u_est u_deint.u_llr u_dec.u_chk0 u_dec.u_chk1 u_dec.u_post0 u_dec.u_post1}
 
+# Once placed and locked, the macros stand where they are: later steps take
+# their real places, since unit areas grow with repair and would move the
+# computed bands
+foreach name $::plan(macros) {
+  set inst [$block findInst $name.u_macro]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+    set box [$inst getBBox]
+    set ::plan($name) [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [$inst getOrient]]
+  }
+}
+
 proc plan_box {name} {
   lassign $::plan($name) x y orient
   set key [expr {[string match *u_in* $name] || [string match *u_chk* $name] ? "2p512" :
