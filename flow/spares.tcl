@@ -87,8 +87,9 @@ foreach unit {u_dec u_eq} {
 # ============================================================================
 # Moved and clamped points leave gaps next to halos and edges, and repair
 # can draw interface gates away from their unit. A unit cell that lies over
-# 38.5 um from some spare type, as placed now, gets a cluster of its own.
-# The 1.5 um left to the limit is for legalization.
+# 38.2 um (the lattice's own reach) from some spare type, as placed now,
+# gets a cluster of its own, two rows or more away: a cluster laid on the
+# cell's row would push it in legalization, which has only 1.8 um left.
 proc cluster_blocked {x y width keepouts} {
   foreach box $keepouts {
     lassign $box kx0 ky0 kx1 ky1
@@ -105,7 +106,7 @@ foreach cell $cluster_cells {
   set offset [expr {$offset + $width}]
 }
 
-set reach 38.5
+set reach 38.2
 array set bins {}
 foreach point $points {
   lassign $point px py
@@ -115,7 +116,7 @@ set added 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_(dec|eq)\.} [$inst getName] -> unit] || [[$inst getMaster] isBlock]} continue
   lassign [$inst getLocation] x y
-  set x [expr {$x / double($dbu)}]
+  set x [expr {($x + [[$inst getMaster] getWidth] / 2.0) / $dbu}]
   set y [expr {$y / double($dbu) + 1.89}]
   set worst 0.0
   foreach offset $offsets {
@@ -134,13 +135,13 @@ foreach inst [$block getInsts] {
   }
   if {$worst <= $reach} continue
 
-  # Nearest free place to the cell, searching along its row and up and down
+  # Nearest free place to the cell, along the rows and up and down
   set base [plan_snap_y [expr {$y - 1.89}]]
   set places {}
   foreach shift {0 -1 1 -2 2} {
     set cx0 [plan_snap_x [expr {$x - $cluster_width / 2 + $shift * $cluster_width}]]
     set cx0 [expr {min(max($cx0, $::plan(x0)), $::plan(x1) - 0.48 * ceil($cluster_width / 0.48))}]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    foreach step {2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
       lappend places [list [expr {hypot($shift * $cluster_width, $step * 3.78)}] $cx0 [expr {$base + $step * 3.78}]]
     }
   }
