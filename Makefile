@@ -133,7 +133,7 @@ flow-checks: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/jiuhua_rx.toml --early $(RESULTS)/3_place.def --out build/signoff/early
 
-ci-flow: place flow-checks check-floorplan equiv early
+ci-flow: place flow-checks check-floorplan check-spares equiv early
 
 signoff: final scan-flush xcheck check-floorplan b1-signoff b1-check
 	signoff run signoff/jiuhua_rx.toml --out build/signoff/full
