@@ -29,6 +29,7 @@ spec/decoder.rst            LDPC decoder
 spec/output.rst             AXI4-Stream packing
 spec/registers.rst          APB bridge, register file and revision B1 hooks
 spec/verification.rst       Testbench and test plan
+spec/revision_b1.rst        Metal-only revision B1
 integration.rst             Integration notes for the chip
 design_review.rst           Review findings and their coverage
 ==========================  ==============================================================
