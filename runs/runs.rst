@@ -22,9 +22,10 @@ R04    8887492   GDS          0.00 (flow)     0.00        0.00 (flow)  1        
 R06    45820b0   GDS          +0.733          0.00        -0.032       0         7     5.57 mm2, 52%
 R07    45820b0   GDS          +0.647          0.00        +0.040       94        0     5.57 mm2, 52%
 R08    45820b0   GDS          +0.692          0.00        +0.082       2         0     5.57 mm2, 52%
+R09    45820b0   GDS          +0.781          0.00        +0.041       0         0     5.57 mm2, 52%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
-R05 is the equivalence record and has no layout of its own. R06 to R08 were
+R05 is the equivalence record and has no layout of its own. R06 to R09 were
 timed by the sign-off command's timing group in both modes at all three
 corners, with its own extraction. The records are:
 
@@ -35,7 +36,8 @@ corners, with its own extraction. The records are:
 * ``r05_equivalence.rst``: the two-step proof of the placed netlist;
 * ``r06_signoff_timing.rst``: hold at the ports, scan input buffers and the
   TopVia1 cut rule;
-* ``r08_spares.rst``: spare coverage at the top of the decoder court.
+* ``r08_spares.rst``: spare coverage at the top of the decoder court, and
+  its fix in R09.
 
 2. Cell count
 =============
@@ -60,39 +62,42 @@ The decoder takes 19,766 of the cells, the deinterleaver 14,914, the FFT
 13,753, the equalizer 13,639, the synchronizer 11,520, the register unit
 2,764 and the output unit 2,309 (commit 8887492, the first with every unit).
 
-3. Layout of R08
+3. Layout of R09
 ================
 
-The picture ``layout.png`` shows the routed layout of R08, with the west
+The picture ``layout.png`` shows the routed layout of R09, with the west
 column of FFT and sync memories, the north band of estimate and LLR
 memories and the decoder group in the south-east.
 
-4. Sign-off groups on R08
+4. Sign-off groups on R09
 =========================
 
-The sign-off command ran on R08 by groups. The timing group (setup, hold,
+The sign-off command ran on R09 by groups. The timing group (setup, hold,
 clocks, electrical, SDC, exceptions, constraints, corners and parasitics),
 placement, routing, grid, macros, antenna, crossings, structure and size
-passed, as did the early run on the placed DEF. Structure passed once the
-APB bits that the register map leaves unused were listed under ``[[allow]]``.
-The figures of the layout are listed below.
+passed, as did the early run on the placed DEF: 16 checks in all.
+Structure passed once the APB bits that the register map leaves unused were
+listed under ``[[allow]]``. The figures of the layout are listed below.
 
 ========================  ==========
-Figure                    R08
+Figure                    R09
 ========================  ==========
 Die area                  5.64 mm2
 Core area                 5.57 mm2
-Cell area                 1.81 mm2
-Signal wire length        5.10 m
-Setup slack               +0.692 ns
-Hold slack                +0.082 ns
+Cell area                 1.80 mm2
+Signal wire length        5.03 m
+Setup slack               +0.781 ns
+Hold slack                +0.041 ns
 Router violations         0
+Spare clusters            581
+Spare area share          3.16%
+Farthest unit cell        38.2 um
 ========================  ==========
 
-The clock tree of R08 has an insertion delay of 3.12 ns at the slow corner
-(1.44 ns fast), and its port registers lie within 62 ps of the mean (pclk
-336 ps, against 2% of its 25 ns). The SRAMs' clock pins are reached at 2.44
-to 2.76 ns, 0.36 to 0.68 ns ahead of the registers: the tree builder did not
+The clock tree of R09 has an insertion delay of 3.32 ns at the slow corner
+(1.49 ns fast), and its port registers lie within 58 ps of the mean (pclk
+369 ps, against 2% of its 25 ns). The SRAMs' clock pins are reached at 2.57
+to 2.94 ns, 0.38 to 0.76 ns ahead of the registers: the tree builder did not
 balance them with the flops. The read paths gain that time, and the sign-off
 clock and slack checks passed with it.
 
@@ -101,5 +106,5 @@ clock and slack checks passed with it.
 
 No run has passed the whole sign-off command. The function group (bench,
 gate simulation, coverage, mutants), equiv and rtl, power, IR drop and the
-decks (DRC, LVS) were not run on any of these layouts. The spare coverage of
-R08 misses its 40 um limit by up to 15 um (``r08_spares.rst``).
+decks (DRC, LVS) were not run on any of these layouts. The spare area is
+3.2% of the cells where the plan expected about 2% (``r08_spares.rst``).
