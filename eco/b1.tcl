@@ -97,7 +97,9 @@ proc register_inst {name} {
   set escaped [string map {\[ \\\[ \] \\\]} $name]
   foreach inst [$::block getInsts] {
     set inst_name [$inst getName]
-    if {$inst_name eq $escaped || [string first "$escaped\$" $inst_name] == 0} { return $inst }
+    if {$inst_name ne $escaped && [string first "$escaped\$" $inst_name] != 0} continue
+    # Repair buffers and clones take their driver's name with a suffix
+    if {[$inst findITerm Q] ne "NULL"} { return $inst }
   }
   error "b1: no register $name"
 }
