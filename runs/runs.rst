@@ -99,7 +99,11 @@ The clock tree of R09 has an insertion delay of 3.32 ns at the slow corner
 369 ps, against 2% of its 25 ns). The SRAMs' clock pins are reached at 2.57
 to 2.94 ns, 0.38 to 0.76 ns ahead of the registers: the tree builder did not
 balance them with the flops. The read paths gain that time, and the sign-off
-clock and slack checks passed with it.
+clock and slack checks passed with it. Holding the SRAM clock pins out of the
+tree build and joining each SRAM to the nearest register leaf of its clock
+gate was tried on the current RTL: no leaf under the decoder's gate had room
+for two more loads within the fan-out limit of 8, and the attempt was
+dropped. A leaf buffer of their own at each SRAM is the next attempt.
 
 5. Not run
 ==========
