@@ -90,3 +90,49 @@ reason = "captured transfer, held while the request is up and read in clk only o
 scheme = "qualified"
 from   = ["u_regs.read_data", "u_regs.read_error"]
 reason = "read result, loaded before the acknowledge and read in pclk only once the synchronized acknowledge is seen"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word-aligned and the byte-address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["penable"]
+reason = "the front end takes a transfer in its setup phase and ends it with wait states, so the access phase adds nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register stores bits 31 to 29, since the widest, SYNC_CFG, ends at bit 28"
+
+[[allow]]
+what   = "constant_output"
+names  = ["prdata[29]", "prdata[31]"]
+reason = "no register holds these bits and ID has them at zero, so they always read as zero"
+
+# ============================================================================
+# Registers that synthesis joined
+# ============================================================================
+# Synthesis joins registers that are equal from reset, which the register
+# matching of the rtl check cannot follow. Each unit below was proved equal to
+# its RTL from reset by the equivalence job of tools/equiv_units.sh
+# (runs/rtl_check.rst).
+[[retimed]]
+registers = ["u_sync.*"]
+reason    = "hist_addr[7:5] joined with the equal chan[2:0] and the multiplier's product registers restructured; u_sync proved equal to its RTL from reset, 498 outputs and macro pins"
+
+[[retimed]]
+registers = ["u_fft.*"]
+reason    = "u_work's B-port address bits 0 to 2 and 7, B_MEN, B_REN and B_WEN joined with their equal A-port registers, multiplier and radix-4 registers moved; u_fft proved equal to its RTL from reset, 1,021 points"
+
+[[retimed]]
+registers = ["u_eq.*"]
+reason    = "203 registers of u_tone and mem_addr joined or moved; u_eq proved equal to its RTL from reset, 590 points"
+
+[[retimed]]
+registers = ["u_dec.*"]
+reason    = "u_delay.data_out, post_waddr, wait_required, wb1_active and wb2_iteration_end joined with equal registers; u_dec proved equal to its RTL from reset, 1,285 points"
