@@ -136,3 +136,11 @@ reason    = "203 registers of u_tone and mem_addr joined or moved; u_eq proved e
 [[retimed]]
 registers = ["u_dec.*"]
 reason    = "u_delay.data_out, post_waddr, wait_required, wb1_active and wb2_iteration_end joined with equal registers; u_dec proved equal to its RTL from reset, 1,285 points"
+
+# ============================================================================
+# Decks
+# ============================================================================
+# Over 10,000 cells the kit's extra rules are left out, as at a release and
+# as for A0
+[decks]
+extra_rules = false
