@@ -118,6 +118,10 @@ extra_rules = false
 # its RTL from reset by the equivalence job of tools/equiv_units.sh
 # (runs/rtl_check.rst).
 [[retimed]]
+registers = ["u_deint.*"]
+reason    = "the rtl check pairs no register of the per-channel array u_deint.u_queue.marker_ptr, whose netlist names are two-dimensional, and every register behind it then differs; u_deint, with its queue read defined for every pointer value, proved equal to its RTL from reset, 351 points"
+
+[[retimed]]
 registers = ["u_sync.*"]
 reason    = "hist_addr[7:5] joined with the equal chan[2:0] and the multiplier's product registers restructured; u_sync proved equal to its RTL from reset, 498 outputs and macro pins"
 
