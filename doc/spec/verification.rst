@@ -217,7 +217,7 @@ The following are not checked by this testbench:
 7. Running the testbench
 ========================
 
-``tb/files.f`` lists the RTL, the SRAM and tie-cell models of the PDK (through ``${PDK_ROOT}``) and the testbench, with FUNCTIONAL defined for the SRAM models. ``tb/run.sh`` builds the testbench in Verilator and runs every run, or the runs named on its command line, and prints each verdict with its time. Plusargs are ``+test=NAME``, ``+seed=N`` (the random TREADY pattern and APB write data), ``+period_ns=X``, ``+revision=B1`` and ``+trace``. The same file list serves the team's four-state simulator, with jiuhua_rx_tb as the top. ``tb/pending`` lists what the runs do not cover, and any run that fails on the RTL with its symptom.
+``tb/files.f`` lists the RTL, the SRAM and tie-cell models of the PDK (through ``${PDK_ROOT}``) and the testbench, with FUNCTIONAL defined for the SRAM models. ``tb/run.sh`` builds the testbench in Verilator and runs every run, or the runs named on its command line, and prints each verdict with its time. Plusargs are ``+test=NAME``, ``+seed=N`` (the random TREADY pattern and APB write data), ``+period_ns=X``, ``+revision=B1`` and ``+trace``. The same file list serves the team's four-state simulator, with jiuhua_rx_tb as the top. ``signoff/pending`` lists, under keys starting with ``tb_``, what the runs do not cover, and any run that fails on the RTL with its symptom.
 
 8. Results
 ==========
