@@ -23,11 +23,14 @@ R06    45820b0   GDS          +0.733          0.00        -0.032       0        
 R07    45820b0   GDS          +0.647          0.00        +0.040       94        0     5.57 mm2, 52%
 R08    45820b0   GDS          +0.692          0.00        +0.082       2         0     5.57 mm2, 52%
 R09    45820b0   GDS          +0.781          0.00        +0.041       0         0     5.57 mm2, 52%
+S01    b6fcb04   sign-off     +0.733          0.00        -0.032       50        0     5.57 mm2, 52%
+S02    61df065   sign-off     +0.412          0.00        +0.057       2         0     5.56 mm2, 52%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
 timed by the sign-off command's timing group in both modes at all three
-corners, with its own extraction. The records are:
+corners, with its own extraction. S01 and S02 are whole runs of the sign-off
+command, in which DRC is the kit's deck on the GDS. The records are:
 
 * ``r01_grid.rst``: the grid's rails, straps and vias;
 * ``r02_first_placement.rst``: buffers pushed out of the unit regions;
@@ -105,10 +108,13 @@ gate was tried on the current RTL: no leaf under the decoder's gate had room
 for two more loads within the fan-out limit of 8, and the attempt was
 dropped. A leaf buffer of their own at each SRAM is the next attempt.
 
-5. Not run
-==========
+5. State at the end of the session
+==================================
 
-No run has passed the whole sign-off command. The function group (bench,
-gate simulation, coverage, mutants), equiv and rtl, power, IR drop and the
-decks (DRC, LVS) were not run on any of these layouts. The spare area is
-3.2% of the cells where the plan expected about 2% (``r08_spares.rst``).
+S01 (``signoff_a0.rst``) was the first whole sign-off run. S02
+(``signoff_final.rst``) passed every check of A0 but ``rtl``, which pairs no
+register of one array of the deinterleaver; that unit was proved equal to its
+RTL and listed under ``[[retimed]]``, and the ``rtl`` check was run again
+alone (``signoff_final.rst``). B1 passed the groups listed in
+``signoff_final.rst``; no whole sign-off run of B1 was made. The spare area
+is 3.3% of the cells where the plan expected about 2% (``r08_spares.rst``).
