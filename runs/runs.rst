@@ -25,6 +25,7 @@ R08    45820b0   GDS          +0.692          0.00        +0.082       2        
 R09    45820b0   GDS          +0.781          0.00        +0.041       0         0     5.57 mm2, 52%
 S01    b6fcb04   sign-off     +0.733          0.00        -0.032       50        0     5.57 mm2, 52%
 S02    61df065   sign-off     +0.412          0.00        +0.057       2         0     5.56 mm2, 52%
+S03    61df065   sign-off     +0.412          0.00        +0.057       2         0     5.56 mm2, 52%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -114,7 +115,14 @@ dropped. A leaf buffer of their own at each SRAM is the next attempt.
 S01 (``signoff_a0.rst``) was the first whole sign-off run. S02
 (``signoff_final.rst``) passed every check of A0 but ``rtl``, which pairs no
 register of one array of the deinterleaver; that unit was proved equal to its
-RTL and listed under ``[[retimed]]``, and the ``rtl`` check was run again
-alone (``signoff_final.rst``). B1 passed the groups listed in
-``signoff_final.rst``; no whole sign-off run of B1 was made. The spare area
-is 3.3% of the cells where the plan expected about 2% (``r08_spares.rst``).
+RTL and listed under ``[[retimed]]``. S03 is the whole run of the same A0
+layout with the configuration of commit 3244f07. Its verdict is::
+
+    SIGNOFF PASS jiuhua_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and its figures equal those of ``runs/signoff.csv`` (record, 16 of 16). B1
+passed every check in runs by groups on the A0 of S02 (``signoff_final.rst``),
+but no whole run of B1 was made, so B1 is not signed off. The spare area is
+3.3% of the cells where the plan expected about 2% (``r08_spares.rst``), and
+the SRAM clock pins are not balanced with the flops; both stand in
+``signoff/pending``.

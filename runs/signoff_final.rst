@@ -2,9 +2,9 @@
 .. signoff_final.rst : whole sign-off run of the final A0 and B1 checks
 .. ============================================================================
 
-==========================================================
+============================================================
 S02 Whole sign-off run of A0 at e038749, and B1 on it (B1F)
-==========================================================
+============================================================
 
 1. Run
 ======
@@ -54,4 +54,6 @@ The B1 script moved 18 tie loads of the saturation level to the tie-low nets of 
 4. Later runs and what was not run
 ==================================
 
-See section 5 of ``runs/runs.rst`` for the state at the end of the session.
+The ``rtl`` check alone, run again on the A0 layout of S02 with u_deint listed, passed 7 of 7 items (``build/signoff/final_rtl``). On B1 the sign-off command then also passed coverage, gatesim, power, mutants, ir (drop within 2%), lvs and drc in runs by groups. B1's own ``rtl`` check failed in the run made before u_deint was listed, in the same way as A0's. On B1 the ``rtl`` check with u_deint listed then passed 7 of 7 as well. A whole run of A0 (S03) followed with that configuration and gave SIGNOFF PASS (``runs/runs.rst``, section 5).
+
+No whole sign-off run of B1 was made, so B1 has no row in ``runs/signoff.csv`` and its ``record`` check was not run. The faults check has no entry in either configuration.
