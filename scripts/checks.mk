@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan flush and four-state reset check of the final netlist
+# checks.mk : scan flush, reset check and SRAM clock window
 # ============================================================================
 
 include tools/checks.mk
@@ -18,7 +18,7 @@ GATE_MODELS := +define+FUNCTIONAL \
   -v $(CELL_MODELS)/sg13g2_stdcell.v \
   -v $(CELL_MODELS)/sg13g2_udp.v
 
-.PHONY: scan-flush xcheck
+.PHONY: scan-flush xcheck check-clock
 
 # ============================================================================
 # Scan flush
@@ -68,3 +68,18 @@ xcheck: $(FINAL_NETLIST)
 	  > $(XCHECK_DIR)/damaged.log 2>&1
 	grep '^m_axis_tvalid\|^XCHECK FAIL' $(XCHECK_DIR)/damaged.log
 	@echo "xcheck: control outputs of the final netlist known from reset on, damaged copy fails"
+
+# ============================================================================
+# SRAM clock window
+# ============================================================================
+# Reads the layout in $(RESULTS) as it stands and rebuilds nothing: a missing
+# netlist or extraction fails the check. Both corners time the flow's own
+# extraction unless CLOCK_SPEF names another.
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+
+check-clock:
+	for corner in slow fast; do \
+	  CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_SPEF=$(CLOCK_SPEF) CHECK_CORNER=$$corner CHECK_SELFTEST=1 \
+	    $(PNR_EXE) -threads $(THREADS) -exit -no_init scripts/check_clock_window.tcl || exit 1; \
+	done
+	@echo "check-clock: SRAM clock pins within the window at both corners, delayed pin fails"
