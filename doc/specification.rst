@@ -53,6 +53,43 @@ rst_n resets the clk domain and presetn the pclk domain. Each is asserted asynch
 
 Every clock crossing is inside the register unit: a request and acknowledge pair of two-flop synchronizers, data held stable and qualified by them, the synchronized core-ready flag and the synchronized interrupt. Each crossing is bounded by a maximum delay of 8.5 ns in both modes, which is the specification's limit and lies below one clk period.
 
+2.1 SRAM clock arrival
+----------------------
+
+The clock pins of the ten SRAMs (A_CLK, and B_CLK of the two-port macros) are reached ahead of the register leaves of clk, and this lead is kept as useful skew. A read path starts with the SRAM's clock-to-output time, the longest launch delay in the block, and ends at a capture register of its unit, so the lead adds to its setup slack. The lead also adds to the hold slack at the SRAM inputs. It is paid from setup at the SRAM inputs and hold from the SRAM outputs, which have more than 3.8 ns and 1.5 ns to spare.
+
+The clock tree is built to the window below, which also gives the leads and the mean leaf arrival of sign-off run S03. The lead is the mean clock arrival at the rising-edge register leaves of clk less the arrival at the SRAM clock pin. Each arrival is taken midway between early and late, and macros and clock gates are no leaves, as in the sign-off command's insertion delay. The script ``scripts/check_clock_window.tcl`` checks every SRAM clock pin against the window at both corners (``make check-clock``).
+
+======  ============  ===================  =======================
+Corner  Window (ns)   Leads of S03 (ns)    Mean leaf arrival (ns)
+======  ============  ===================  =======================
+slow    0.20 to 1.00  0.39 to 0.73         3.14
+fast    0.10 to 0.50  0.14 to 0.30         1.36
+======  ============  ===================  =======================
+
+The lower bound at the slow corner comes from the read paths. The tightest, from u_fft.u_in0 to its capture registers, has +0.751 ns at a lead of 0.662 ns. With the pins balanced it would drop to about +0.09 ns and limit the period in place of the worst register path of the block (+0.412 ns, in the synchronizer's CORDIC). A lead of 0.20 ns keeps it near +0.29 ns. The upper bound keeps the SRAM branches within a third of the insertion delay, and at 1.00 ns the tightest input setup (u_fft.u_in0) still has 3.5 ns. The fast window is the slow one scaled by the ratio of the mean arrivals and rounded up. At the fast corner the lead carries the hold at the SRAM inputs, +0.078 to +0.173 ns in S03, so a tree with less lead needs hold buffers there. The window does not replace the slack checks of sign-off.
+
+The worst slack at the pins of each SRAM is listed below for the A0 layout of commit e038749, timed on the extraction of sign-off run S03 with the functional constraints. Input setup and read hold shrink as the lead grows, while input hold and read setup grow with it. The lead of a two-port macro is the smaller of its two pins.
+
+=============  =====  ========  =======  ========  =======  =====  =======  =======
+Corner         Slow                                         Fast
+-------------  -------------------------------------------  -----------------------
+SRAM           Lead   In setup  In hold  Rd setup  Rd hold  Lead   In hold  Rd hold
+=============  =====  ========  =======  ========  =======  =====  =======  =======
+u_sync.u_hist  0.427  5.668     0.429    2.188     4.627    0.143  0.136    1.645
+u_fft.u_in0    0.662  3.863     0.445    0.751     5.883    0.274  0.173    2.094
+u_fft.u_in1    0.548  5.553     0.395    1.328     5.769    0.217  0.131    2.052
+u_fft.u_work   0.721  6.321     0.340    2.427     4.401    0.286  0.124    1.540
+u_eq.u_est     0.710  6.035     0.393    1.346     5.411    0.300  0.142    1.937
+u_deint.u_llr  0.729  5.914     0.288    1.394     5.406    0.300  0.078    1.945
+u_dec.u_post0  0.394  6.586     0.414    2.458     4.579    0.164  0.123    1.618
+u_dec.u_post1  0.539  5.270     0.338    2.332     4.459    0.219  0.120    1.573
+u_dec.u_chk0   0.641  5.591     0.370    1.580     5.551    0.260  0.115    1.975
+u_dec.u_chk1   0.533  4.971     0.317    1.095     5.860    0.218  0.099    2.091
+=============  =====  ========  =======  ========  =======  =====  =======  =======
+
+All figures are in ns. Only the functional mode at the slow and fast corners was timed. The flow's own extraction, which ``make check-clock`` reads, gives leads within 0.03 ns of these.
+
 3. Units and data flow
 ======================
 
@@ -167,7 +204,7 @@ Every flop is a scan flop. Sixteen chains are clocked by clk and balanced within
 10. Sign-off
 ============
 
-The block is one flat hardened level, so timing across levels is not needed. Its sign-off configuration holds the specification's limits. The targets that the sign-off command does not measure are measured by the project's own scripts: starting utilization, aspect ratio, pin sides, macro halos and orientation, chain count and flush, spare coverage and area, the four-state reset check, the ECO gate count and the base-layer comparison.
+The block is one flat hardened level, so timing across levels is not needed. Its sign-off configuration holds the specification's limits. The targets that the sign-off command does not measure are measured by the project's own scripts: starting utilization, aspect ratio, pin sides, macro halos and orientation, chain count and flush, spare coverage and area, the SRAM clock window (section 2.1), the four-state reset check, the ECO gate count and the base-layer comparison.
 
 11. Spares and revision B1
 ==========================
