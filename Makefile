@@ -108,9 +108,9 @@ views: $(RESULTS)/6_final.odb
 	done
 	cp constraints/func.sdc constraints/shift.sdc $(RESULTS)/6_final.gds $(BUILD)/views/
 
-picture: $(RESULTS)/6_final.odb
-	DEF=$(RESULTS)/6_final.def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl
+picture: $(RESULTS)/6_final.def
+	python3 flow/pictures.py placement $(RESULTS)/6_final.def runs/placement.png
+	python3 flow/pictures.py clock $(RESULTS)/6_final.def runs/clock_tree.png
 
 # ============================================================================
 # Checks
