@@ -7,7 +7,8 @@ Static IR drop and the grid's feed points
 
 The A0 layout was built from the working tree with ``make gds`` and checked
 with ``signoff run --only ir,slack,electrical,structure``. The run before the
-fix is the lead's complete A0 sign-off. The run after it is ``close_a0``.
+fix is S01, the first whole sign-off run of A0. The run after it is
+``close_a0``.
 
 2. Result before the fix
 ========================
@@ -55,7 +56,7 @@ The table below gives the sign-off figures before and after the fix.
 ``close_a1`` is the second build, which also carries the scan output buffers.
 
 =========================  ====================  ==================  ==================
-Figure                     Before (lead A0)      close_a0            close_a1
+Figure                     Before (S01)          close_a0            close_a1
 =========================  ====================  ==================  ==================
 VDD worst drop             not run (feed error)  0.10 % (1.20 mV)    0.12 % (1.41 mV)
 VSS worst drop             7.37 % (88.4 mV)      0.07 % (0.81 mV)    0.07 % (0.84 mV)

@@ -9,7 +9,7 @@ Two layouts were built from the working tree with ``make gds`` and checked
 with ``signoff run --only ir,slack,electrical,structure``: ``close_a0`` with
 the committed scan input buffers and the 0.15 ns hold margin, and
 ``close_a1`` with buffers at the scan outputs as well. The run before them is
-the lead's complete A0 sign-off.
+S01, the first whole sign-off run of A0.
 
 2. Result before the fixes
 ==========================
@@ -51,7 +51,7 @@ Nothing was left to repair after routing, so no ECO stage was needed.
 The table below gives the sign-off figures of the three runs.
 
 =============================  ==========  ==========  ==========
-Figure                         Lead A0     close_a0    close_a1
+Figure                         S01         close_a0    close_a1
 =============================  ==========  ==========  ==========
 Setup slack, slow (ns)         +0.733      +0.705      +0.719
 Hold slack, fast (ns)          -0.032      +0.082      +0.075

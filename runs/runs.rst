@@ -109,8 +109,8 @@ gate was tried on the current RTL: no leaf under the decoder's gate had room
 for two more loads within the fan-out limit of 8, and the attempt was
 dropped. A leaf buffer of their own at each SRAM is the next attempt.
 
-5. State at the end of the session
-==================================
+5. Sign-off of commit e038749 with the configuration of 3244f07
+===============================================================
 
 S01 (``signoff_a0.rst``) was the first whole sign-off run. S02
 (``signoff_final.rst``) passed every check of A0 but ``rtl``, which pairs no
