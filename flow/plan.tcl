@@ -46,7 +46,7 @@ proc plan_snap_y {y} { expr {$::plan(y0) + 3.78 * round(($y - $::plan(y0)) / 3.7
 
 set halo     $::plan(halo)
 set density  0.62
-set compact  0.68
+set compact  0.74
 
 # ============================================================================
 # West column: u_fft.u_work, u_fft.u_in1, u_fft.u_in0, u_sync.u_hist
@@ -85,9 +85,9 @@ set ::plan(u_eq.u_est)    [list $x $y R0]
 # South-east decoder group
 # ============================================================================
 # Check memories on the south edge with pins up, posteriors above the court
-# with pins down. The court is sized for the decoder at 68% local density,
+# with pins down. The court is sized for the decoder at 74% local density,
 # so that the spare grid over it stays near 2% of the cells, and opens to
-# the east edge.
+# the east edge. At 68% the grid took 2.5% (runs/r10_spare_area.rst).
 set x [expr {$::plan(x1) - $::plan(w,2p512)}]
 set ::plan(u_dec.u_chk1)  [list $x $::plan(y0) MX]
 set x [plan_snap_x [expr {$x - $halo - $::plan(w,2p512)}]]
@@ -152,19 +152,27 @@ set ::plan(region,u_regs) [list $::plan(x0) [expr {$hist_y1 + $halo}] [expr {$es
 # Decoder: the court between the check and posterior rows
 set ::plan(region,u_dec)  [list [expr {min($chk_x0, $post_x0)}] [expr {$chk_y1 + $halo}] $::plan(x1) [expr {$post_y0 - $halo}]]
 
-# Equalizer and deinterleaver: under the north band, sized like the court
-set eq_area [expr {$::plan(area,u_eq) + $::plan(area,u_deint)}]
-set eq_height [expr {$eq_area / (($::plan(x1) - $est_x0) * $compact)}]
-set ::plan(region,u_eq) [list $est_x0 [plan_snap_y [expr {$est_y0 - $halo - $eq_height}]] $::plan(x1) [expr {$est_y0 - $halo}]]
+# Equalizer under its estimate memory, and the deinterleaver beside it under
+# the LLR memory that it fills, outside the spare grid. The two meet in the
+# middle of the gap between the memories, and each is as deep as its area
+# needs at the compact density.
+lassign $::plan(box,u_eq.u_est) - - est_x1 -
+set split_x [plan_snap_x [expr {$est_x1 + $halo / 2}]]
+set eq_height [expr {$::plan(area,u_eq) / (($split_x - $est_x0) * $compact)}]
+set ::plan(region,u_eq) [list $est_x0 [plan_snap_y [expr {$est_y0 - $halo - $eq_height}]] $split_x [expr {$est_y0 - $halo}]]
+set deint_height [expr {$::plan(area,u_deint) / (($::plan(x1) - $split_x) * $compact)}]
+set ::plan(region,u_deint) [list $split_x [plan_snap_y [expr {$est_y0 - $halo - $deint_height}]] $::plan(x1) [expr {$est_y0 - $halo}]]
 
 # ============================================================================
 # Fit
 # ============================================================================
 set ::plan(fits) 1
-lassign $::plan(region,u_eq) - eq_y0
-if {$eq_y0 < $post_y1 + $halo} {
-  puts "plan: the equalizer region ($eq_y0) runs into the posterior row ($post_y1 + halo)"
-  set ::plan(fits) 0
+foreach unit {u_eq u_deint} {
+  lassign $::plan(region,$unit) - unit_y0
+  if {$unit_y0 < $post_y1 + $halo} {
+    puts "plan: the $unit region ($unit_y0) runs into the posterior row ($post_y1 + halo)"
+    set ::plan(fits) 0
+  }
 }
 if {$est_x0 < $column_x1 + $halo} {
   puts "plan: the north band ($est_x0) runs into the west column ($column_x1 + halo)"

@@ -20,7 +20,7 @@ foreach name $::plan(macros) {
     [expr {round(($x1 + $halo) * $dbu)}] [expr {round(($y1 + $halo) * $dbu)}]
 }
 
-foreach unit {u_fft u_sync u_regs u_dec u_eq} {
+foreach unit {u_fft u_sync u_regs u_dec u_eq u_deint} {
   set region [odb::dbRegion_create $block $unit]
   lassign $::plan(region,$unit) x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
@@ -29,11 +29,9 @@ foreach unit {u_fft u_sync u_regs u_dec u_eq} {
   set group($unit) [odb::dbGroup_create $region $unit]
 }
 
-# The deinterleaver shares the equalizer's region under the north band
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   if {![regexp {^(u_[a-z]+)\.} [$inst getName] -> unit]} continue
-  if {$unit eq "u_deint"} { set unit u_eq }
   if {[info exists group($unit)]} { $group($unit) addInst $inst }
 }
 

@@ -4,7 +4,8 @@
 # One inverter, NAND2, NOR2 and scan flop a cluster, with a tie cell of each
 # level for their inputs. Clusters sit on a hexagonal grid, 66 um apart in
 # rows 15 cell rows (56.7 um) apart, so that each cell type forms a lattice
-# of covering radius 38 um. The grid spans both regions plus one ring.
+# of covering radius 38 um. The grid spans both regions plus one ring, and
+# is then thinned to the points that the placed cells need.
 # Clusters are fixed where they land, and the flops hang on the ungated clk
 # so that a metal-only change can clock them whatever the unit gates do.
 # Their reset is tied off: on a branch of the decoder's reset tree the 600
@@ -28,6 +29,15 @@ foreach cell $cluster_cells {
   set cluster_width [expr {$cluster_width + [[$db findMaster $cell] getWidth] / double($dbu)}]
 }
 
+# Centre of each spare gate and flop from the cluster's left edge
+set offsets {}
+set offset 0.0
+foreach cell $cluster_cells {
+  set width [expr {[[$db findMaster $cell] getWidth] / double($dbu)}]
+  if {![string match *tie* $cell]} { lappend offsets [expr {$offset + $width / 2}] }
+  set offset [expr {$offset + $width}]
+}
+
 # Keep-outs: every macro with its halo
 set keepouts {}
 foreach name $::plan(macros) {
@@ -39,12 +49,22 @@ foreach name $::plan(macros) {
 # ============================================================================
 # Grid points
 # ============================================================================
+# Rows stand 15 um inside each region edge, where a point still reaches
+# the edge midway to its neighbours, and share the height between them at
+# the lattice pitch or closer. A ring of points beyond the edges follows
+# them, for the cells that repair has pulled out of their region.
+set inset 15.0
 set points {}
 foreach unit {u_dec u_eq} {
   lassign $::plan(region,$unit) rx0 ry0 rx1 ry1
-  set y [plan_snap_y [expr {$ry0 - $row_pitch}]]
-  for {set row 0} {$y <= $ry1 + $row_pitch} {incr row} {
-    set x [expr {$rx0 - $spacing + ($row % 2) * $spacing / 2}]
+  set rows [expr {max(1, int(ceil(($ry1 - $ry0 - 2 * $inset) / $row_pitch)))}]
+  set pitch [expr {($ry1 - $ry0 - 2 * $inset) / $rows}]
+  set order {}
+  for {set row 0} {$row <= $rows} {incr row} { lappend order $row }
+  lappend order -1 [expr {$rows + 1}]
+  foreach row $order {
+    set y [plan_snap_y [expr {$ry0 + $inset + $row * $pitch - 1.89}]]
+    set x [expr {$rx0 + $inset - $spacing + ($row % 2) * $spacing / 2}]
     for {} {$x <= $rx1 + $spacing} {set x [expr {$x + $spacing}]} {
       set cx0 [plan_snap_x [expr {$x - $cluster_width / 2}]]
       set cy0 $y
@@ -78,9 +98,78 @@ foreach unit {u_dec u_eq} {
       }
       if {$clear} { lappend points [list $cx0 $cy0 $unit] }
     }
-    set y [plan_snap_y [expr {$y + $row_pitch}]]
   }
 }
+
+# ============================================================================
+# Fit to the cells
+# ============================================================================
+# The lattice with its ring covers the whole of both regions, but the cells
+# fill them unevenly, and most ring points cover only a few edge cells. A
+# point goes when every unit cell that it reaches lies within 37 um of each
+# spare type of another point as well. The 1.2 um below the lattice's own
+# reach is left for the moves of the last legalization.
+set keep_reach 37.0
+array set point_bins {}
+set index 0
+foreach point $points {
+  lassign $point px py
+  lappend point_bins([expr {int(floor($px / $spacing))}],[expr {int(floor($py / $spacing))}]) $index
+  set point_users($index) {}
+  incr index
+}
+array set coverers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(dec|eq)\.} [$inst getName]] || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set x [expr {($x + [[$inst getMaster] getWidth] / 2.0) / $dbu}]
+  set y [expr {$y / double($dbu) + 1.89}]
+  set bx [expr {int(floor($x / $spacing))}]
+  set by [expr {int(floor($y / $spacing))}]
+  set type 0
+  foreach offset $offsets {
+    set key [$inst getName],$type
+    set coverers($key) 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {![info exists point_bins([expr {$bx + $dx}],[expr {$by + $dy}])]} continue
+        foreach index $point_bins([expr {$bx + $dx}],[expr {$by + $dy}]) {
+          lassign [lindex $points $index] px py
+          if {hypot($px + $offset - $x, $py + 1.89 - $y) <= $keep_reach} {
+            incr coverers($key)
+            lappend point_users($index) $key
+          }
+        }
+      }
+    }
+    incr type
+  }
+}
+
+# Points that reach the fewest cells go first
+set order {}
+foreach index [array names point_users] {
+  lappend order [list $index [llength $point_users($index)]]
+}
+set kept {}
+set dropped 0
+foreach entry [lsort -integer -index 1 $order] {
+  set index [lindex $entry 0]
+  set needed 0
+  foreach key $point_users($index) {
+    if {$coverers($key) < 2} { set needed 1; break }
+  }
+  if {$needed} {
+    lappend kept $index
+    continue
+  }
+  foreach key $point_users($index) { incr coverers($key) -1 }
+  incr dropped
+}
+set fitted {}
+foreach index [lsort -integer $kept] { lappend fitted [lindex $points $index] }
+set points $fitted
+puts "spares: [llength $points] lattice points kept, $dropped dropped"
 
 # ============================================================================
 # Gaps
@@ -96,14 +185,6 @@ proc cluster_blocked {x y width keepouts} {
     if {!($x + $width <= $kx0 || $x >= $kx1 || $y + 3.78 <= $ky0 || $y >= $ky1)} { return 1 }
   }
   expr {$x < $::plan(x0) || $x + $width > $::plan(x1) || $y < $::plan(y0) || $y + 3.78 > $::plan(y1)}
-}
-
-set offsets {}
-set offset 0.0
-foreach cell $cluster_cells {
-  set width [expr {[[$db findMaster $cell] getWidth] / double($dbu)}]
-  if {![string match *tie* $cell]} { lappend offsets [expr {$offset + $width / 2}] }
-  set offset [expr {$offset + $width}]
 }
 
 set reach 38.2
