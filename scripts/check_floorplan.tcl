@@ -13,10 +13,14 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 set ::failures 0
+set ::failed {}
 
 proc result {name ok detail} {
   puts [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} { incr ::failures }
+  if {!$ok} {
+    incr ::failures
+    lappend ::failed $name
+  }
 }
 
 proc um {value} { expr {$value / $::dbu} }
@@ -62,7 +66,7 @@ proc clock_source {net} {
   return [list "" $gated]
 }
 
-proc run_checks {} {
+proc run_checks {{outline_scale 1.0}} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
 
@@ -87,7 +91,7 @@ proc run_checks {} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   close $channel
-  set utilization [expr {100.0 * $area / (($cx1 - $cx0) * ($cy1 - $cy0))}]
+  set utilization [expr {100.0 * $area / (($cx1 - $cx0) * ($cy1 - $cy0) * $outline_scale)}]
   result utilization [expr {abs($utilization - 52.0) <= 1.0}] [format "%.1f%% at the start, target 52%%" $utilization]
 
   # ==========================================================================
@@ -353,7 +357,7 @@ set clean_failures $::failures
 # Self-test
 # ============================================================================
 if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)} {
-  puts "\nself-test: u_eq.u_est turned to face north, smp_valid moved to the north edge"
+  puts "\nself-test: u_eq.u_est turned to face north, smp_valid moved to the north edge, core taken 3% smaller"
   set macro [$block findInst u_eq.u_est.u_macro]
   $macro setPlacementStatus PLACED
   $macro setOrient MX
@@ -363,9 +367,14 @@ if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)} {
     -location [list [expr {[um [$die xMin]] + 20.0}] [um [$die yMax]]]
 
   set ::failures 0
-  run_checks
-  if {$::failures < 2} {
-    puts "self-test: FAIL, the damaged design passed"
+  set ::failed {}
+  run_checks 0.97
+  set missed {}
+  foreach name {utilization "orient u_eq.u_est" pin_sides} {
+    if {$name ni $::failed} { lappend missed $name }
+  }
+  if {[llength $missed]} {
+    puts "self-test: FAIL, passed on the damaged design: $missed"
     exit 1
   }
   puts "self-test: PASS, $::failures checks failed on the damaged design"
