@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views picture \
-        ci-flow flow-checks check-floorplan check-spares equiv early signoff power-sources clean-flow
+        ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow
 
 # ============================================================================
 # Synthesis
@@ -119,8 +119,11 @@ check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_SELFTEST=1 \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
 
-check-spares: $(RESULTS)/3_place.odb
-	CHECK_DB=$(RESULTS)/3_place.odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_SPARES=1 \
+# Spares on the placed layout, or on another stage with SPARES_STAGE=6_final
+SPARES_STAGE ?= 3_place
+
+check-spares: $(RESULTS)/$(SPARES_STAGE).odb
+	CHECK_DB=$(RESULTS)/$(SPARES_STAGE).odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_SPARES=1 \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
 
 equiv: $(RESULTS)/3_place.odb
@@ -135,8 +138,24 @@ early: $(RESULTS)/3_place.odb
 
 ci-flow: place flow-checks check-floorplan check-spares equiv early
 
-signoff: final scan-flush xcheck check-floorplan b1-signoff b1-check
-	signoff run signoff/jiuhua_rx.toml --out build/signoff/full
+# Both revisions with the project's own checks of each layout. A failed
+# verdict of A0 still lets B1 run, and fails the target at the end.
+SIGNOFF_FLAGS ?=
+
+signoff: final gds scan-flush xcheck check-floorplan check-clock b1-gds b1-check
+	$(MAKE) --no-print-directory check-spares SPARES_STAGE=6_final
+	$(MAKE) --no-print-directory scan-flush xcheck FINAL_NETLIST=$(B1_RESULTS)/6_final.v CHECKS_DIR=build/checks/b1
+	status=0; \
+	signoff run signoff/jiuhua_rx.toml $(SIGNOFF_FLAGS) --out build/signoff/a0 || status=1; \
+	$(B1_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/b1 || status=1; \
+	exit $$status
+
+# The release bars of both revisions, after a whole sign-off of each
+release: signoff
+	status=0; \
+	signoff run signoff/jiuhua_rx.toml --release --out build/signoff/a0_release || status=1; \
+	$(B1_SIGNOFF) --release --out build/signoff/b1_release || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

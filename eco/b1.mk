@@ -56,6 +56,8 @@ $(B1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb eco/b1.tcl
 $(B1_RESULTS)/6_final.def: $(B1_RESULTS)/6_1_fill.odb
 	$(B1_ORFS) do-6_report
 
+$(B1_RESULTS)/6_final.v: $(B1_RESULTS)/6_final.def ;
+
 b1-gds: $(B1_RESULTS)/6_final.gds
 
 $(B1_RESULTS)/6_final.gds: $(B1_RESULTS)/6_final.def
