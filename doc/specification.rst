@@ -181,20 +181,75 @@ Port drivers are sg13g2_buf_4 and output loads are 20 fF. The east interface lea
 7. Floorplan
 ============
 
-The outline is a 3:2 rectangle (width to height) at 52% starting utilization, counted as standard cells after synthesis with scan plus macros, over the core. It is fixed at RTL freeze from the synthesized area. The plan's estimate of 0.85 mm2 of cells and 1.29 mm2 of macros gives a core of about 4.11 mm2, 2,483 x 1,655 um. The figures of the real outline are recorded in the run table.
+7.1 Outline
+-----------
+
+The outline is a 3:2 rectangle (width to height) at 52% starting utilization, counted as standard cells after synthesis, with every flop at the size of its scan twin, plus the macros, over the core. It was fixed at RTL freeze (commit b6fcb04) from that synthesis and is set as numbers in the floorplan settings (``flow/config.mk``). The derivation is given in the table below.
+
+==================================  ==========================================  ==================
+Quantity                            Derivation                                  Value
+==================================  ==========================================  ==================
+Standard cells after scan           Frozen synthesis                            1,602,727 um2
+Macros                              4 x 96,267 + 4 x 150,650 + 2 x 150,103      1,287,872 um2
+Core area at 52%                    (1,602,727 + 1,287,872) / 0.52              5,558,845 um2
+Core width                          sqrt(5,558,845 x 1.5), in 0.48 um sites     2,887.68 um
+Core height                         2,887.68 / 1.5, in double rows of 7.56 um   1,927.80 um
+Core                                2,887.68 x 1,927.80                         5,566,872 um2
+Margin, each side                   16 sites and 2 rows                         7.68 um, 7.56 um
+Die                                 2,903.04 x 1,942.92                         5,640,374 um2
+==================================  ==========================================  ==================
+
+The margins keep the tracks and the rails of the double rows aligned with the core, and leave room for the pins. The RTL change after the freeze (commit 61df065) gives 1,599,833 um2 of cells, so the fixed outline starts at 51.87%. The floorplan check (``make check-floorplan``) reports the starting utilization that the fixed outline gives for the current netlist and fails when it leaves 52% by more than one point.
+
+7.2 Macros
+----------
 
 Macros are placed in bands that follow the data flow, because the strips (685 to 785 um wide) do not fit three abreast, as listed below.
 
 * West column, from the south edge: u_fft.u_work, u_fft.u_in1, u_fft.u_in0 and u_sync.u_hist, stacked with facing pins, with u_fft and u_sync beside them and the sample registers at the west edge.
-* North band, east of the west column: u_eq.u_est and u_deint.u_llr side by side, pins to the south, with u_eq and u_deint below them.
+* North band, east of the west column: u_eq.u_est and u_deint.u_llr side by side in the north-east corner, pins to the south, with u_eq under u_est and u_deint under u_llr.
 * South-east group: u_dec.u_post0 and u_dec.u_post1 side by side above the decoder court with pins down, and u_dec.u_chk0 and u_dec.u_chk1 on the south edge with pins up. The court opens to the east edge, where u_out lies. It holds the shifters, check-node units and the Q shift register, so that the 63-bit buses cross no macro.
 
-The APB pins enter the north edge above the west column and u_regs lies below them. Macros keep halos of at least 40 um, lie on the manufacturing grid, and sit flush with the core edge or at least 40 um from it. Placement regions keep each unit near its macros and the decoder and equalizer logic compact.
+The APB pins enter the north edge above the west column and u_regs lies below them. Every macro keeps a halo of 40 um, which is a hard placement blockage, lies on the manufacturing grid, and sits flush with the core edge or at least 40 um from it. Adjacent macros stand one halo apart, except the posterior memories, which stand two halos apart to leave the court one path north that crosses no SRAM. The halo of 40 um is the narrowest width at which global routing of the ten SRAM pin rows passed.
+
+7.3 Placement regions
+---------------------
+
+Each unit is placed in a region beside the macro pins that it drives. The regions shape the global placement and are released after it, so that repair and clock buffers can go where they are needed. The regions of the decoder, the equalizer and the deinterleaver are sized for 74% local density of their synthesized area, which keeps the spare grid over the decoder and equalizer near 2% of the cell area (section 11). The deinterleaver has a region of its own under u_deint.u_llr, beside the equalizer, because the spares need not cover it. The FFT and synchronizer regions share the height of the west column that the macros leave, in proportion to their areas, and the register unit takes at least 200 um under the APB pins.
+
+The regions of the final layout are given in the table below, with the synthesized area of each unit (commit 61df065, flops at scan size).
+
+========  ====================================  ==================  ==============  ===============
+Unit      Region                                Size (um)           Unit area       Area / region
+========  ====================================  ==================  ==============  ===============
+u_dec     Court between check and posterior     1,485.6 x 494.0     506,778 um2     69%
+          rows
+u_eq      Under u_eq.u_est                      804.5 x 479.3       275,613 um2     71%
+u_deint   Under u_deint.u_llr                   804.5 x 509.5       295,562 um2     72%
+u_fft     West column, above u_fft.u_work       782.8 x 444.5       224,436 um2     65%
+u_sync    West column, above u_fft.u_in0        782.8 x 369.3       196,964 um2     68%
+u_regs    North strip under the APB pins        1,238.7 x 159.5     53,441 um2      27%
+========  ====================================  ==================  ==============  ===============
+
+The sizing count of the floorplan step includes the tie cells that it adds, so the regions come out a few percent larger than 74% of the synthesized area. Placement runs at a target density of 62% outside the regions.
 
 8. Power grid
 =============
 
 Signals route on Metal1 to Metal5. The block grid uses Metal1 rails under vertical TopMetal1 straps, and every rail reaches each TopMetal1 strap of its net through a full via stack. Metal5 straps run across the supply pins of every SRAM, which lie on Metal4, and join them to the TopMetal1 straps. Metal5 carries no straps over the rows, because a strap there took the via stacks of the rails beneath it and left those rails fed through single vias (runs/close_ir.rst). The block's supply pins are on TopMetal1. TopMetal2 belongs to the chip, whose horizontal straps feed the block where they cross its TopMetal1 straps. The static IR drop is at most 2% per rail at the block level. The chip's own drop adds to it, so the chip must keep its share within its own budget.
+
+The grid's sizes are given in the table below. The TopMetal1 pitch gives every rail a via stack at most 50 um from its nearest strap of each net, and the feed points follow the chip's TopMetal2 straps, which the sign-off configuration places every 200 um along each TopMetal1 strap (``signoff/jiuhua_rx.power.toml``, written by ``make power-sources``).
+
+=====================  =========  ==========  ===========================================
+Straps                 Width      Pitch       Placement
+=====================  =========  ==========  ===========================================
+Metal1 rails           0.44 um    3.78 um     Every row boundary
+TopMetal1, VDD and     4.00 um    100.32 um   First at 23.04 um from the core edge, VSS
+VSS                                           46.16 um beside each VDD strap
+Metal5, SRAMs only     1.60 um    10.08 um    Over each macro, 2 um inside its outline
+Chip feed points       --         200 um      VDD from 50 um, VSS from 150 um above the
+                                              core's south edge, on every strap
+=====================  =========  ==========  ===========================================
 
 9. Scan and clock gating
 ========================
