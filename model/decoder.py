@@ -23,6 +23,13 @@ MAGNITUDE_INIT = 63
 
 SAT_LEVEL_A0 = 63
 SAT_LEVEL_B1 = 48
+REVISION_SAT_LEVEL = {"A0": SAT_LEVEL_A0, "B1": SAT_LEVEL_B1}
+
+
+def revision_sat_level(revision):
+    if revision not in REVISION_SAT_LEVEL:
+        raise ValueError(f"revision is one of {sorted(REVISION_SAT_LEVEL)}")
+    return REVISION_SAT_LEVEL[revision]
 
 
 def iteration_limit(cfg_max_iter):
@@ -210,8 +217,15 @@ if __name__ == "__main__":
     info = np.zeros(ldpc.info_length("1/2"), dtype=np.uint8)
     strong = np.full(ldpc.N, 31, dtype=np.int32)
     a0 = decode(strong, "1/2", max_iter=2, early_stop=False)
-    b1 = decode(strong, "1/2", max_iter=2, early_stop=False, sat_level=SAT_LEVEL_B1)
+    b1 = decode(strong, "1/2", max_iter=2, early_stop=False, sat_level=revision_sat_level("B1"))
     assert a0.posteriors.max() == 63 and b1.posteriors.max() == 48
+    assert revision_sat_level("A0") == 63
+    try:
+        revision_sat_level("B2")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown revision was taken")
 
     # Review case: checks hold as read, yet a bit flips at write-back
     found = find_write_back_flip("1/2", np.random.default_rng(2024), 1.0)

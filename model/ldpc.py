@@ -138,6 +138,17 @@ def encode(info_bits, rate):
     return np.concatenate([info, parity.astype(np.uint8)])
 
 
+def single_check_error(rate, row):
+    """Coded bits whose inversion in any codeword leaves check row `row` as the
+    only unsatisfied check, with the information bits untouched."""
+    k = info_length(rate)
+    target = np.zeros(layers(rate) * Z, dtype=np.int32)
+    target[row] = 1
+    _, parity_inverse = _encoder(rate)
+    parity = parity_inverse @ target % 2
+    return k + np.nonzero(parity)[0]
+
+
 # ============================================================================
 # Self-test
 # ============================================================================
@@ -157,6 +168,12 @@ if __name__ == "__main__":
             flipped = codeword.copy()
             flipped[generator.integers(0, N)] ^= 1
             assert syndrome(flipped, rate).any()
+        row = (layers(rate) - 1) * Z + 5
+        positions = single_check_error(rate, row)
+        flipped = encode(generator.integers(0, 2, info_length(rate), dtype=np.uint8), rate)
+        flipped[positions] ^= 1
+        assert np.nonzero(syndrome(flipped, rate))[0].tolist() == [row]
         print(f"rate {rate}: {base.shape[0]} layers, {count} circulants, "
-              f"row weights {weights}, 200 words encoded with zero syndrome")
+              f"row weights {weights}, 200 words encoded with zero syndrome, "
+              f"{len(positions)} inverted bits fail check row {row} alone")
     print("ldpc self-test passed")

@@ -111,6 +111,13 @@ def check_hazards(rates, iterations):
     return bypasses, events
 
 
+def first_read_interval(rate, next_rate, iterations=ITERATIONS):
+    """Cycles between the first reads of two codewords decoded back to back."""
+    events = timeline([rate, next_rate], iterations)
+    first = [min(event[5] for event in events if event[1] == slot) for slot in (0, 1)]
+    return first[1] - first[0]
+
+
 # ============================================================================
 # Cycle budget
 # ============================================================================
@@ -127,6 +134,10 @@ def budget_report():
         first = ldpc.row_weights(after)[0]
         wait = next_read_gap(last, first) - LAYER_GAP
         lines.append(f"rate {before} then {after}: last weight {last}, first weight {first}, extra wait {wait}")
+    for before in ldpc.RATES:
+        intervals = ", ".join(f"{first_read_interval(before, after)} before rate {after}"
+                              for after in ldpc.RATES)
+        lines.append(f"first-read interval after rate {before}: {intervals}")
     return lines
 
 

@@ -148,22 +148,27 @@ class Frame:
     """One frame of one channel: its information bits and unit-RMS waveform.
 
     flips[i] coded bits of codeword i are inverted before mapping, to make a
-    codeword that needs correction or cannot converge.
+    codeword that needs correction or cannot converge. errors[i], when given,
+    lists the coded bits of codeword i that are inverted as well.
     """
 
-    def __init__(self, rng, modulation, rate, n_cw, flips=None):
+    def __init__(self, rng, modulation, rate, n_cw, flips=None, errors=None):
         self.modulation = modulation
         self.rate = rate
         self.n_cw = n_cw
         self.flips = list(flips) if flips is not None else [0] * n_cw
+        errors = list(errors) if errors is not None else [None] * n_cw
         k = ldpc.info_length(rate)
         self.info = [rng.integers(0, 2, k, dtype=np.uint8) for _ in range(n_cw)]
         self.codewords = []
-        for info, count in zip(self.info, self.flips):
+        for info, count, positions in zip(self.info, self.flips, errors):
             word = ldpc.encode(info, rate)
             if count:
                 word = word.copy()
                 word[rng.choice(ldpc.N, count, replace=False)] ^= 1
+            if positions is not None:
+                word = word.copy()
+                word[np.asarray(positions)] ^= 1
             self.codewords.append(word)
 
         bits_per_tone = BITS_PER_TONE[modulation]
@@ -326,6 +331,12 @@ if __name__ == "__main__":
                 assert not ldpc.syndrome(word, rate).any()
             print(f"mod {modulation} rate {rate}: {frame.n_sym} symbols, "
                   f"{frame.length()} samples, no hard-decision error at 25 dB, {cfo_hz / 1e3:+.1f} kHz")
+
+    positions = [3, 400, 647]
+    frame = Frame(np.random.default_rng(5), QPSK, "3/4", 2, errors=[positions, None])
+    clean = Frame(np.random.default_rng(5), QPSK, "3/4", 2)
+    assert np.nonzero(frame.codewords[0] != clean.codewords[0])[0].tolist() == positions
+    assert np.array_equal(frame.codewords[1], clean.codewords[1])
 
     events = schedule([Channel(rng, 50) for _ in range(CHANNELS)], even_phases())
     assert len(events) == CHANNELS * 50
