@@ -92,7 +92,9 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=registers"
+      "+test=registers",
+      "+test=last_layer",
+      "+test=dec_cycles"
     ]
   },
   "spec": "doc/specification.rst",

@@ -93,7 +93,9 @@
    "+test=reset_core +revision=B1",
    "+test=reset_apb +revision=B1",
    "+test=reset_both +revision=B1",
-   "+test=registers +revision=B1"
+   "+test=registers +revision=B1",
+   "+test=last_layer +revision=B1",
+   "+test=dec_cycles +revision=B1"
   ]
  },
  "spec": "doc/spec/revision_b1.rst",

@@ -7,7 +7,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/tb/bench}
-all_runs=(workload rates aligned mixed unaligned backpressure reset_core reset_apb reset_both registers)
+all_runs=(workload rates aligned mixed unaligned backpressure reset_core reset_apb reset_both registers
+          last_layer dec_cycles)
 runs=("${@:-${all_runs[@]}}")
 mkdir -p "$build"
 

@@ -15,6 +15,8 @@ import decoder  # noqa: E402
 import deint  # noqa: E402
 import eq  # noqa: E402
 import fft  # noqa: E402
+import ldpc  # noqa: E402
+import schedule  # noqa: E402
 import sync  # noqa: E402
 import transmitter as tx  # noqa: E402
 from transmitter import BPSK, QPSK, QAM16  # noqa: E402
@@ -55,12 +57,27 @@ TAIL_SAMPLES = 48
 # ============================================================================
 # Receiver chain of the unit models
 # ============================================================================
-def receive(case):
+def receive(case, late=0):
     """Codewords of each channel as the block decodes them, in order, from
     the bit-accurate unit models in a chain. Register writes take effect at
-    their cycle, and every setting not written keeps its reset value."""
+    their cycle, and every setting not written keeps its reset value. rst_n
+    at a cycle of case.resets returns every unit and register to reset, but
+    keeps the synchronizer's history memory, which the block does not clear.
+    Writes after a reset take effect late cycles later, and the k-th of
+    those in the same cycle 30 k cycles later still, as serial transfers do."""
     registers = {}
     writes = sorted(case.writes, key=lambda write: write[0])
+    if case.resets:
+        moved = []
+        for cycle, address, data in writes:
+            if cycle > case.resets[0]:
+                rank = sum(1 for other in moved if other[3] == cycle)
+                moved.append((cycle + late + 30 * rank, address, data, cycle))
+            else:
+                moved.append((cycle, address, data, cycle))
+        writes = sorted(((cycle, address, data) for cycle, address, data, _ in moved),
+                        key=lambda write: write[0])
+    resets = list(case.resets)
     cfg_sync = sync.decode_cfg(sync.SYNC_CFG_RESET)
     state = [sync.Channel() for _ in range(tx.CHANNELS)]
     history = [(0, 0)] * (tx.CHANNELS * sync.HISTORY)
@@ -81,8 +98,8 @@ def receive(case):
                             early_stop=bool(control & 2))
             rate = "3/4" if word["rate"] else "1/2"
             result = decoder.decode(word["llr"], rate, **settings)
-            revision_b1 = decoder.decode(word["llr"], rate, sat_level=decoder.SAT_LEVEL_B1,
-                                         **settings)
+            revision_b1 = decoder.decode(word["llr"], rate,
+                                         sat_level=decoder.revision_sat_level("B1"), **settings)
             result.same_in_b1 = (np.array_equal(result.info, revision_b1.info)
                                  and result.iterations == revision_b1.iterations
                                  and result.limit == revision_b1.limit
@@ -90,6 +107,12 @@ def receive(case):
             decoded[word["chan"]].append(result)
 
     for cycle, chan, i, q in case.events:
+        if resets and resets[0] <= cycle:
+            resets.pop(0)
+            registers = {}
+            state = [sync.Channel() for _ in range(tx.CHANNELS)]
+            equalizer = eq.EqualizerModel()
+            assembler = deint.DeintModel()
         while writes and writes[0][0] <= cycle:
             _, address, data = writes.pop(0)
             for other in range(tx.CHANNELS):
@@ -133,6 +156,7 @@ class Case:
         self.writes = []
         self.marks = []
         self.modelled = True
+        self.resets = []
         self.streams = [None] * tx.CHANNELS
 
     def cycle(self, chan, sample):
@@ -146,8 +170,8 @@ class Case:
     # cut_after, the codewords it delivers before its channel is disabled,
     # and flip_case, which marks the R4 codeword.
     def frame(self, chan, start, modulation, rate, n_cw, flips=None, expected=True,
-              planted=()):
-        frame = tx.Frame(self.rng, modulation, rate, n_cw, flips)
+              planted=(), errors=None):
+        frame = tx.Frame(self.rng, modulation, rate, n_cw, flips, errors)
         self.frames[chan].append(dict(start=start, frame=frame, expected=expected,
                                       planted=set(planted)))
         return frame
@@ -191,6 +215,15 @@ class Case:
         """Decode the case with the unit models. Every codeword must come out
         as transmitted, except a planted one, which takes the models' bits."""
         decoded = receive(self)
+        if self.resets:
+            def verdicts(results):
+                return [[(result.info.tolist(), result.iterations, result.limit, result.fail)
+                         if isinstance(result, decoder.Result) else result for result in chan]
+                        for chan in results]
+            for late in range(44, RESET_CORE_LATEST + 1, 44):
+                if verdicts(receive(self, late)) != verdicts(decoded):
+                    raise AssertionError(f"{self.name}: the models decode apart when the writes "
+                                         f"after the reset come {late} cycles later")
         for chan in range(tx.CHANNELS):
             results = list(decoded[chan])
             for entry in (entry for entry in self.frames[chan] if entry["expected"]):
@@ -213,6 +246,12 @@ class Case:
                                                             and result.same_in_b1):
                         raise AssertionError(f"{self.name}: channel {chan} does not converge in "
                                              f"its last iteration at both saturation levels")
+                    if entry.get("last_layer") and not (result.limit and result.fail
+                                                        and result.same_in_b1
+                                                        and last_layer_only(result, frame.rate)):
+                        raise AssertionError(f"{self.name}: channel {chan} does not end at the "
+                                             f"limit with unsatisfied checks in its last layer "
+                                             f"alone at both saturation levels")
                     if index in entry["planted"]:
                         if not (result.limit and result.fail):
                             raise AssertionError(f"{self.name}: planted codeword converges")
@@ -285,6 +324,12 @@ class Case:
         count = sum(1 for chan in self.frames for entry in chan if entry["expected"])
         print(f"{self.name}: {len(samples)} sample events, {count} frames, "
               f"last sample at cycle {self.events[-1][0]}")
+
+
+def last_layer_only(result, rate):
+    """The final hard decisions fail checks of the last layer and no other."""
+    failed = ldpc.syndrome(result.hard, rate).reshape(-1, ldpc.Z).any(axis=1)
+    return bool(failed[-1]) and not failed[:-1].any()
 
 
 def staggered_phases():
@@ -427,6 +472,14 @@ def backpressure():
     return case
 
 
+# Cycles from the reset of the reset_core run to the rewrite of its settings,
+# the latest extra delay of the rewrite that the models check, and the
+# inverted bits of each channel's frame after the reset
+RESET_CORE_REWRITE = 2500
+RESET_CORE_LATEST = 600
+RESET_CORE_FLIPS = [0, 4, 8, 12, 16, 20, 6, 2]
+
+
 def reset_core():
     case = Case("reset_core", 17, tx.even_phases())
     settings = [ch_cfg_value(QAM16, "1/2", 1)] * 8
@@ -434,16 +487,23 @@ def reset_core():
     for chan in range(tx.CHANNELS):
         case.frame(chan, LEAD_SAMPLES + 6 * chan, QAM16, "1/2", 1)
 
-    # Reset while the decoder holds a backlog and the output is busy
+    # Reset while the decoder holds a backlog and the output is busy. The
+    # settings are written again once the bench has checked the reset, now
+    # with early stop, and the new frames carry inverted bits so that their
+    # iteration counts differ. Each is decoded alone, so that DEC_STATUS can
+    # be read after its packet.
     reset = case.cycle(0, LEAD_SAMPLES + case.frames[0][0]["frame"].completion_samples()[0]) + 4000
-    resume = reset + 3000
+    rewrite = reset + RESET_CORE_REWRITE
+    for address, data in [(CTRL, ctrl(max_iter=6)), (INT_ENABLE, CW_DROP | FFT_LATE | SMP_OVERFLOW)]:
+        case.write(rewrite, address, data)
     for chan in range(tx.CHANNELS):
+        case.write(rewrite, ch_cfg(chan), settings[chan])
+    resume = rewrite + RESET_CORE_LATEST + 1000
+    for chan, flips in enumerate(RESET_CORE_FLIPS):
         start = max(case.first_sample_after(chan, resume), case.end(chan))
-        case.frame(chan, start + 3 * chan, QAM16, "1/2", 1)
-    case.marks = [reset, resume]
-
-    # The models do not follow a reset in mid-stream
-    case.modelled = False
+        case.frame(chan, start + 40 * chan, QAM16, "1/2", 1, flips=[flips])
+    case.marks = [reset, rewrite]
+    case.resets = [reset]
     return case
 
 
@@ -532,8 +592,103 @@ def registers():
     return case
 
 
+# Codewords that end at the limit with their only unsatisfied checks in the
+# last layer, as (channel, modulation, rate, check row within the last
+# layer). Each carries the parity bits whose inversion fails that one row, so
+# every other layer holds and a message of at most 23 cannot turn the strong
+# posteriors of the failing row. The limit is set to three iterations,
+# because from the fourth or later the write-back saturation wears those
+# posteriors down and the errors spread to other layers. No noise alone gave
+# such a word: none of about 10,000 words that the decoder model failed at
+# 1 to 3 dB had its unsatisfied checks in the last layer alone. The rows were
+# chosen among those that hold for three iterations at both saturation
+# levels.
+LAST_LAYER_CASES = [(0, QAM16, "1/2", 1), (2, QPSK, "3/4", 10), (4, QAM16, "3/4", 26)]
+LAST_LAYER_MAX_ITER = 3
+
+
+def last_layer():
+    case = Case("last_layer", 21, tx.even_phases())
+    settings = [0] * 8
+    for chan in range(5):
+        start = LEAD_SAMPLES + 60 * chan
+        planted = [entry for entry in LAST_LAYER_CASES if entry[0] == chan]
+        if planted:
+            _, modulation, rate, row = planted[0]
+            errors = [ldpc.single_check_error(rate, (ldpc.layers(rate) - 1) * ldpc.Z + row)]
+            case.frame(chan, start, modulation, rate, 1, errors=errors, planted=[0])
+            case.frames[chan][-1]["last_layer"] = True
+        else:
+            modulation, rate = (QAM16, "1/2") if chan == 1 else (QPSK, "3/4")
+            case.frame(chan, start, modulation, rate, 1)
+        settings[chan] = ch_cfg_value(modulation, rate, 1)
+    case.setup(ctrl(max_iter=LAST_LAYER_MAX_ITER), 0x3F, settings)
+    return case
+
+
+# Two bursts of single-codeword 16-QAM frames, staggered by 20 samples so
+# that codewords complete 1,762 cycles apart while the decoder takes 2,448 or
+# more for each. The first burst ends with the run's one rate 1/2 codeword,
+# the second starts long after it has been decoded, so every back-to-back
+# pair but one is rate 3/4 after rate 3/4. The rate 1/2 codeword is the
+# fifth loaded, so that it takes the first entry of the decoder's order
+# queue a second time.
+CYCLES_RATES = ["3/4", "3/4", "3/4", "3/4", "1/2", "3/4", "3/4", "3/4"]
+CYCLES_SECOND_BURST = 180
+
+# Bounds of the delay from a codeword's last sample to its first read on an
+# idle decoder, and the margin kept to the first read of the last iteration
+LOAD_DELAY = (200, 1200)
+LOAD_MARGIN = 200
+
+
+def iteration_cycles(rate):
+    return sum(schedule.THIRDS * weight + schedule.LAYER_GAP - 1
+               for weight in ldpc.row_weights(rate))
+
+
+def dec_cycles():
+    case = Case("dec_cycles", 22, staggered_phases())
+    settings = []
+    for chan, rate in enumerate(CYCLES_RATES):
+        start = LEAD_SAMPLES + 20 * chan + (CYCLES_SECOND_BURST if chan >= 5 else 0)
+        case.frame(chan, start, QAM16, rate, 1)
+        settings.append(ch_cfg_value(QAM16, rate, 1))
+    case.setup(ctrl(early_stop=0), CW_DROP | FFT_LATE | SMP_OVERFLOW, settings)
+
+    # Decoder timeline at both ends of the load delay. A pair counts when the
+    # next codeword is loaded before the first read of the last iteration,
+    # and the decoder must otherwise be idle when the next one arrives.
+    completions = sorted((case.cycle(chan, entry["start"] + entry["frame"].completion_samples()[0]),
+                          entry["frame"].rate)
+                         for chan in range(tx.CHANNELS) for entry in case.frames[chan])
+    longest = set()
+    for delay in LOAD_DELAY:
+        start = None
+        counted = []
+        for (done, rate), (next_done, next_rate) in zip(completions, completions[1:]):
+            start = done + delay if start is None else max(done + delay, start)
+            interval = schedule.first_read_interval(rate, next_rate)
+            last_iteration = start + (schedule.ITERATIONS - 1) * iteration_cycles(rate)
+            if next_done + delay <= last_iteration - LOAD_MARGIN:
+                counted.append(interval)
+                start += interval
+            elif next_done + delay >= start + interval + LOAD_MARGIN:
+                start = None
+            else:
+                raise AssertionError(f"{case.name}: a pair lies too near the counting limit")
+        if counted.count(max(counted)) != 1 or counted[-1] == max(counted):
+            raise AssertionError(f"{case.name}: the longest interval is not a single earlier "
+                                 f"pair ({counted})")
+        longest.add(max(counted))
+    if len(longest) != 1:
+        raise AssertionError(f"{case.name}: the longest interval depends on the load delay")
+    case.marks = [longest.pop()]
+    return case
+
+
 CASES = [workload, rates, aligned, mixed, unaligned, backpressure, reset_core, reset_apb,
-         reset_both, registers]
+         reset_both, registers, last_layer, dec_cycles]
 
 
 # ============================================================================
