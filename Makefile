@@ -51,7 +51,7 @@ FLOORPLAN_TCL = flow/config.mk flow/modes.tcl flow/keep_ties.tcl flow/tracks.tcl
                 flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/pdn_vias.tcl
 PLACE_TCL     = flow/pins.tcl flow/global_place.tcl
 REPAIR_TCL    = flow/place_repair.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_TCL       = flow/cts.tcl
+CTS_TCL       = flow/cts.tcl flow/spare_gaps.tcl
 ROUTE_TCL     = flow/route.tcl
 
 floorplan:    $(RESULTS)/2_floorplan.odb

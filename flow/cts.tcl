@@ -12,6 +12,8 @@ estimate_parasitics -placement
 # Cells keep their places, as in the repair after placement
 repair_timing_helper -skip_cell_moves -skip_placing_again
 detailed_placement
+
+source $::env(FLOW_DIR)/spare_gaps.tcl
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt
