@@ -478,51 +478,203 @@ module tb_regs;
       write_ok(W_CW_DROPPED + chan, 0);
       expect_read(W_CW_DROPPED + chan, 0, "CW_DROPPED after clear");
     end
+  endtask
 
-    // Saturation at 65,535
-    repeat (65540) begin
+  // ==========================================================================
+  // Tests: clearing writes against events, saturation
+  // ==========================================================================
+  // Event kinds: 0 CW_DECODED, 1 CW_LIMIT, 2 FFT_LATE, 3 SMP_OVERFLOW,
+  // 4 FRAMES, 5 CW_DROPPED[chan]. Kinds 0 and 1 are codewords below and at
+  // the limit, so both count in CW_DECODED. The limit flag is set with each
+  // codeword and then held, as the decoder holds it.
+  localparam int KINDS = 6;
+  localparam int COUNTER_WORD [KINDS] = '{W_CW_DECODED, W_CW_LIMIT, W_FFT_LATE, W_SMP_OVERFL,
+                                          W_FRAMES, W_CW_DROPPED};
+  localparam int STATUS_BIT [KINDS] = '{0, 2, 3, 4, 5, 1};
+  localparam int SATURATED = 65535;
+
+  task automatic set_event(input int kind, input int chan, input logic level);
+    case (kind)
+      0, 1: begin
+        ev_cw_done = level;
+        if (level) begin
+          ev_cw_limit = kind == 1;
+        end
+      end
+      2: ev_fft_late = level;
+      3: ev_smp_overflow = level;
+      4: ev_frame = level;
+      default: begin
+        ev_cw_drop   = level;
+        ev_drop_chan = 3'(chan);
+      end
+    endcase
+  endtask
+
+  function automatic int counter_word(input int kind, input int chan);
+    return kind == 5 ? W_CW_DROPPED + chan : COUNTER_WORD[kind];
+  endfunction
+
+  // A write whose event is high in the clk cycle in which the write takes
+  // effect (same), or in the cycle before (not same). The access is the edge
+  // after the one at which dut.access rises, and the write acts one edge
+  // later still.
+  task automatic write_with_event(input int word, input logic [31:0] data, input int kind,
+                                  input int chan, input bit same);
+    fork
+      write_ok(word, data);
+      begin
+        if (same) begin
+          wait_access();
+        end else begin
+          @(posedge dut.access);
+        end
+        #1ns;
+        set_event(kind, chan, 1'b1);
+        @(posedge clk);
+        #1ns;
+        set_event(kind, chan, 1'b0);
+      end
+    join
+  endtask
+
+  // Events in n consecutive cycles, of all kinds but drops at once
+  task automatic burst_events(input logic [4:0] kinds_mask, input int count, input bit rotate_drops);
+    for (int n = 0; n < count; n++) begin
       @(posedge clk);
       #1ns;
-      ev_frame = 1'b1;
-      ev_cw_drop = 1'b1;
-      ev_drop_chan = 3'd3;
+      for (int kind = 0; kind < 5; kind++) begin
+        if (kinds_mask[kind]) begin
+          set_event(kind, 0, 1'b1);
+        end
+      end
+      if (rotate_drops) begin
+        set_event(5, n % 8, 1'b1);
+      end
     end
     @(posedge clk);
     #1ns;
-    ev_frame = 1'b0;
-    ev_cw_drop = 1'b0;
-    expect_read(W_FRAMES, 32'h0000_FFFF, "FRAMES saturates");
-    expect_read(W_CW_DROPPED + 3, CHANNELS > 3 ? 32'h0000_FFFF : 32'h0, "CW_DROPPED[3] saturates");
+    for (int kind = 0; kind < KINDS; kind++) begin
+      set_event(kind, 0, 1'b0);
+    end
+  endtask
 
-    // A clear and an event in the same cycle leave 1
-    foreach (words[index]) begin
-      fork
-        write_ok(words[index], 0);
-        begin
-          wait_access();
-          #1ns;
-          case (index)
-            0: ev_cw_done = 1'b1;
-            1: begin
-              ev_cw_drop   = 1'b1;
-              ev_drop_chan = 3'd0;
-            end
-            2: ev_fft_late = 1'b1;
-            3: ev_smp_overflow = 1'b1;
-            default: ev_frame = 1'b1;
-          endcase
+  // Every counter, INT_STATUS bit and LIMIT_SEEN, with its event in the
+  // cycle of the clearing write and in the cycle before
+  task automatic test_clear_with_event();
+    logic [31:0] expected;
+
+    write_ok(W_CTRL, 32'h0000_0183);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int chan = 0; chan < (kind == 5 ? CHANNELS : 1); chan++) begin
+        int word = counter_word(kind, chan);
+        repeat (3) begin
           @(posedge clk);
           #1ns;
-          ev_cw_done      = 1'b0;
-          ev_cw_drop      = 1'b0;
-          ev_fft_late     = 1'b0;
-          ev_smp_overflow = 1'b0;
-          ev_frame        = 1'b0;
+          set_event(kind, chan, 1'b1);
+          @(posedge clk);
+          #1ns;
+          set_event(kind, chan, 1'b0);
         end
-      join
-      read_word(words[index] == W_CW_DROPPED ? W_CW_DROPPED : words[index], data, error);
-      check(!error && data == 1, $sformatf("word %0d after a clear with an event: %0d", words[index], data));
+        write_with_event(word, $urandom(), kind, chan, 1'b0);
+        expect_read(word, 0, $sformatf("counter word %0d cleared after an event in the cycle before", word));
+        write_with_event(word, $urandom(), kind, chan, 1'b1);
+        expect_read(word, 1, $sformatf("counter word %0d cleared with an event in the same cycle", word));
+      end
     end
+
+    // INT_STATUS, one bit at a time, the others stay set
+    for (int kind = 0; kind < KINDS; kind++) begin
+      expected = 32'h3F & ~(32'd1 << STATUS_BIT[kind]);
+      for (int other = 0; other < KINDS; other++) begin
+        set_event(other, 0, 1'b1);
+      end
+      @(posedge clk);
+      #1ns;
+      for (int other = 0; other < KINDS; other++) begin
+        set_event(other, 0, 1'b0);
+      end
+      write_with_event(W_INT_STATUS, 32'd1 << STATUS_BIT[kind], kind, 0, 1'b0);
+      expect_read(W_INT_STATUS, expected, $sformatf("INT_STATUS bit %0d cleared after its event in the cycle before", STATUS_BIT[kind]));
+      write_with_event(W_INT_STATUS, 32'h3F, kind, 0, 1'b1);
+      expect_read(W_INT_STATUS, kind == 1 ? 32'h5 : 32'd1 << STATUS_BIT[kind], $sformatf("INT_STATUS bit %0d kept by its event in the cycle of the clear", STATUS_BIT[kind]));
+      write_ok(W_INT_STATUS, 32'h3F);
+    end
+
+    // LIMIT_SEEN
+    codeword_done(8, 0, 1'b1, 1'b0);
+    write_with_event(W_DEC_STATUS, 32'h2, 1, 0, 1'b0);
+    expect_read(W_DEC_STATUS, (32'd8 << 4) | (32'd1 << 11), "LIMIT_SEEN cleared after a codeword at the limit in the cycle before");
+    write_with_event(W_DEC_STATUS, 32'h2, 1, 0, 1'b1);
+    expect_read(W_DEC_STATUS, (32'd8 << 4) | (32'd1 << 11) | 32'h2, "LIMIT_SEEN kept by a codeword at the limit in the cycle of the clear");
+    write_ok(W_DEC_STATUS, 32'h2);
+    write_ok(W_INT_STATUS, 32'h3F);
+  endtask
+
+  // Every counter runs to 65,535 and holds there under further events, and
+  // a write clears it from there
+  task automatic test_saturation();
+
+    write_ok(W_CTRL, 32'h0000_0183);
+    foreach (COUNTER_WORD[kind]) begin
+      write_ok(COUNTER_WORD[kind], 0);
+    end
+    for (int chan = 0; chan < 8; chan++) begin
+      write_ok(W_CW_DROPPED + chan, 0);
+    end
+
+    // Counters of single events, one below the limit, at it and past it
+    burst_events(5'h1F, SATURATED - 1, 1'b0);
+    for (int kind = 0; kind < 5; kind++) begin
+      expect_read(COUNTER_WORD[kind], SATURATED - 1, $sformatf("counter word %0d one below saturation", COUNTER_WORD[kind]));
+    end
+    burst_events(5'h1F, 1, 1'b0);
+    for (int kind = 0; kind < 5; kind++) begin
+      expect_read(COUNTER_WORD[kind], SATURATED, $sformatf("counter word %0d at saturation", COUNTER_WORD[kind]));
+    end
+    burst_events(5'h1F, 40, 1'b0);
+    for (int kind = 0; kind < 5; kind++) begin
+      expect_read(COUNTER_WORD[kind], SATURATED, $sformatf("counter word %0d holds at saturation", COUNTER_WORD[kind]));
+    end
+
+    // Cleared from saturation with an event in the same cycle, then counting again
+    for (int kind = 0; kind < 5; kind++) begin
+      write_with_event(COUNTER_WORD[kind], 32'hFFFF_FFFF, kind, 0, 1'b1);
+      expect_read(COUNTER_WORD[kind], 1, $sformatf("counter word %0d cleared at saturation with an event", COUNTER_WORD[kind]));
+    end
+    burst_events(5'h1F, 1, 1'b0);
+    for (int kind = 0; kind < 5; kind++) begin
+      expect_read(COUNTER_WORD[kind], kind == 0 ? 3 : 2, $sformatf("counter word %0d counts after the clear", COUNTER_WORD[kind]));
+    end
+
+    // Saturated again, then cleared after an event in the cycle before
+    burst_events(5'h1F, SATURATED, 1'b0);
+    for (int kind = 0; kind < 5; kind++) begin
+      write_with_event(COUNTER_WORD[kind], 0, kind, 0, 1'b0);
+      expect_read(COUNTER_WORD[kind], 0, $sformatf("counter word %0d cleared at saturation", COUNTER_WORD[kind]));
+    end
+
+    // CW_DROPPED of every channel, one drop per cycle in turn
+    foreach (COUNTER_WORD[kind]) begin
+      write_ok(COUNTER_WORD[kind], 0);
+    end
+    burst_events(5'h00, 8 * (SATURATED - 1), 1'b1);
+    for (int chan = 0; chan < 8; chan++) begin
+      expect_read(W_CW_DROPPED + chan, chan < CHANNELS ? SATURATED - 1 : 0, $sformatf("CW_DROPPED[%0d] one below saturation", chan));
+    end
+    burst_events(5'h00, 8 * 41, 1'b1);
+    for (int chan = 0; chan < 8; chan++) begin
+      expect_read(W_CW_DROPPED + chan, chan < CHANNELS ? SATURATED : 0, $sformatf("CW_DROPPED[%0d] holds at saturation", chan));
+    end
+    expect_read(W_CW_DECODED, 0, "CW_DECODED untouched by drops");
+
+    // Even channels cleared with a drop in the same cycle, odd ones after a
+    // drop in the cycle before
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      write_with_event(W_CW_DROPPED + chan, 0, 5, chan, chan % 2 == 0);
+      expect_read(W_CW_DROPPED + chan, chan % 2 == 0 ? 1 : 0, $sformatf("CW_DROPPED[%0d] cleared at saturation", chan));
+    end
+    write_ok(W_INT_STATUS, 32'h3F);
   endtask
 
   task automatic test_decoder_status();
@@ -974,6 +1126,10 @@ module tb_regs;
     test_read_write();
     $display("regs: %0.1f us %s", $realtime / 1us, "test_counters");
     test_counters();
+    $display("regs: %0.1f us %s", $realtime / 1us, "test_clear_with_event");
+    test_clear_with_event();
+    $display("regs: %0.1f us %s", $realtime / 1us, "test_saturation");
+    test_saturation();
     $display("regs: %0.1f us %s", $realtime / 1us, "test_decoder_status");
     test_decoder_status();
     $display("regs: %0.1f us %s", $realtime / 1us, "test_cycles_clear");
@@ -1021,7 +1177,7 @@ module tb_regs;
 
   // Watchdog
   initial begin
-    #50ms;
+    #100ms;
     $fatal(1, "register unit testbench timed out");
   end
 

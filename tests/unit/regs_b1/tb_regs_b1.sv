@@ -9,6 +9,8 @@ module tb_regs_b1;
 
   localparam int W_CTRL       = 1;
   localparam int W_DEC_STATUS = 7;
+  localparam int W_CW_DECODED = 9;
+  localparam int W_CW_LIMIT   = 10;
 
   // CTRL at reset with ENABLE set, and with it cleared
   localparam logic [31:0] CTRL_ON  = 32'h0000_0183;
@@ -175,6 +177,12 @@ module tb_regs_b1;
     check(data[1:0] === expected, $sformatf("%s: DEC_STATUS bits 1:0 read %b, expected %b", what, data[1:0], expected));
   endtask
 
+  task automatic expect_word(input int word, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb(1'b0, word, '0, data);
+    check(data === expected, $sformatf("%s: word %0d read %h, expected %h", what, word, data, expected));
+  endtask
+
   // One codeword's end, given while the decoder clock runs
   task automatic codeword(input bit limit, input bit fail);
     @(posedge clk);
@@ -271,6 +279,38 @@ module tb_regs_b1;
     check(met == 1, $sformatf("clear and good codeword met at %0d edges, expected 1", met));
     expect_status(2'b10, "clear in the cycle of a good codeword");
 
+    // Failed codewords in consecutive decoder cycles run CW_DECODED and
+    // CW_LIMIT to 65,535 and past it, and the bit stays set
+    write_word(W_CW_DECODED, 0);
+    write_word(W_CW_LIMIT, 0);
+    @(posedge clk);
+    #1ns;
+    finish       = 1'b1;
+    finish_limit = 1'b1;
+    finish_fail  = 1'b1;
+    repeat (65534) @(posedge clk);
+    #1ns;
+    finish = 1'b0;
+    repeat (3) @(posedge clk);
+    expect_word(W_CW_DECODED, 32'd65534, "CW_DECODED one below saturation");
+    expect_word(W_CW_LIMIT, 32'd65534, "CW_LIMIT one below saturation");
+    @(posedge clk);
+    #1ns;
+    finish = 1'b1;
+    repeat (20) @(posedge clk);
+    #1ns;
+    finish = 1'b0;
+    repeat (3) @(posedge clk);
+    expect_word(W_CW_DECODED, 32'd65535, "CW_DECODED holds at saturation");
+    expect_word(W_CW_LIMIT, 32'd65535, "CW_LIMIT holds at saturation");
+    expect_status(2'b11, "failed codewords up to saturation");
+    write_word(W_CW_LIMIT, 32'hFFFF_FFFF);
+    expect_word(W_CW_LIMIT, 32'd0, "CW_LIMIT cleared at saturation");
+    expect_word(W_CW_DECODED, 32'd65535, "CW_DECODED kept by the clear of CW_LIMIT");
+    expect_status(2'b11, "clear of CW_LIMIT");
+    write_word(W_CW_DECODED, 32'd0);
+    expect_word(W_CW_DECODED, 32'd0, "CW_DECODED cleared at saturation");
+
     // The clk reset clears the bit
     codeword(1'b1, 1'b1);
     expect_status(2'b11, "failed codeword before rst_n");
@@ -289,7 +329,7 @@ module tb_regs_b1;
 
   // Watchdog
   initial begin
-    #200us;
+    #2ms;
     $fatal(1, "B1 register testbench timed out");
   end
 
