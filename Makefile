@@ -9,6 +9,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PROJECT_DIR := $(CURDIR)
 BUILD       ?= build/flow
 THREADS     ?= 4
+STA         ?= sta
 RTL_DIR     ?= rtl
 RTL         ?= $(RTL_DIR)/jiuhua_pkg.sv $(filter-out %/jiuhua_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
@@ -27,8 +28,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.v \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: ci synth floorplan place global-place cts global-route route final gds views picture \
-        ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow
+.PHONY: ci synth floorplan place global-place cts global-route route final gds views check-views views-record \
+        picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow
 
 # ============================================================================
 # Synthesis
@@ -100,13 +101,44 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/jiuhua_rx.power.toml \
 	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
 
-views: $(RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/views
-	for corner in slow typ fast; do \
-	  RESULTS=$(RESULTS) CORNER=$$corner VIEWS=$(BUILD)/views PROJECT_DIR=$(PROJECT_DIR) \
-	    $(PNR_EXE) -exit -no_init flow/views.tcl || exit 1; \
+# ============================================================================
+# Hand-off views
+# ============================================================================
+VIEWS_DIR ?= build/views/a0
+VIEW_SESSIONS = func shift slow typ fast
+
+# Views of the routed layout $(1) into the folder $(2), one session each
+define write_views
+	rm -rf $(2) $(2).work
+	mkdir -p $(2) $(2).work
+	for view in $(VIEW_SESSIONS); do \
+	  RESULTS=$(1) VIEW=$$view VIEWS=$(2) VIEWS_WORK=$(2).work PROJECT_DIR=$(PROJECT_DIR) \
+	    $(PNR_EXE) -exit -no_init flow/views.tcl > $(2).work/$$view.log 2>&1 \
+	    || { tail -20 $(2).work/$$view.log; exit 1; }; \
 	done
-	cp constraints/func.sdc constraints/shift.sdc $(RESULTS)/6_final.gds $(BUILD)/views/
+	cp $(1)/6_final.odb $(2)/jiuhua_rx.odb
+	cp $(1)/6_final.def $(2)/jiuhua_rx.def
+	cp $(1)/6_final.gds $(2)/jiuhua_rx.gds
+endef
+
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	$(call write_views,$(RESULTS),$(VIEWS_DIR))
+
+# Integrator's checks of the views in $(1), each also run on damaged copies
+define check_views
+	python3 scripts/check_views.py --views $(1) --work $(1).work --floorplan flow/pins.tcl \
+	  --layer-map $(PLATFORM_DIR)/sg13g2.map --sta $(STA) --selftest --results $(1).work/check.json
+endef
+
+check-views:
+	$(call check_views,$(VIEWS_DIR))
+
+# Record of both revisions' views, generated from the checks' results
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+views-record:
+	python3 scripts/views_record.py --a0 $(VIEWS_DIR) --b1 $(B1_VIEWS_DIR) --commit $(LAYOUT_COMMIT) \
+	  --out runs/views.rst
 
 picture: $(RESULTS)/6_final.def
 	python3 flow/pictures.py placement $(RESULTS)/6_final.def runs/placement.png

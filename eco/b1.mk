@@ -21,7 +21,7 @@ B1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(THREADS)
 
-.PHONY: b1-rtl b1-synth b1-eco b1-gds b1-check b1-equiv b1-frozen b1-signoff
+.PHONY: b1-rtl b1-synth b1-eco b1-gds b1-check b1-equiv b1-frozen b1-signoff b1-views b1-check-views
 
 # ============================================================================
 # RTL
@@ -81,3 +81,14 @@ b1-frozen: $(B1_RESULTS)/6_final.gds $(B1_NETLIST)
 
 b1-signoff: $(B1_RESULTS)/6_final.gds $(B1_NETLIST) b1-check
 	$(B1_SIGNOFF) --out build/signoff/b1
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+B1_VIEWS_DIR ?= build/views/b1
+
+b1-views: $(B1_RESULTS)/6_final.gds
+	$(call write_views,$(B1_RESULTS),$(B1_VIEWS_DIR))
+
+b1-check-views:
+	$(call check_views,$(B1_VIEWS_DIR))

@@ -1,45 +1,107 @@
 # ============================================================================
-# views.tcl : hand-off views of the final layout, one corner a session
+# views.tcl : hand-off views of a routed layout
 # ============================================================================
-# RESULTS names the layout, CORNER (slow, typ or fast) the Liberty corner and
-# VIEWS the folder. Each corner gets a session of its own, since a view
-# written with several corners loaded takes the slow clock-to-output. The
-# constraints are read without their driving cells, which would otherwise
-# count into every arc of the view.
+# VIEW is a mode (func, shift) or a corner (slow, typ, fast). Each gets a
+# session of its own, because a timing model written with several corners
+# loaded takes the slow clock-to-output at the fast corner.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set corner   $::env(CORNER)
+set view     $::env(VIEW)
 set views    $::env(VIEWS)
+set work     $::env(VIEWS_WORK)
 
+# Libraries
+set corner [expr {$view in {func shift} ? "slow" : $view}]
 set cell_lib [dict get {
   slow sg13g2_stdcell_slow_1p08V_125C  typ sg13g2_stdcell_typ_1p20V_25C  fast sg13g2_stdcell_fast_1p32V_m40C
 } $corner]
-set sram_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set sram_lib [dict get {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m55C} $corner]
 
-read_liberty $platform/lib/$cell_lib.lib
+set libraries [list $platform/lib/$cell_lib.lib]
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $sram/lib/${macro}_$sram_lib.lib
+  lappend libraries $sram/lib/${macro}_$sram_lib.lib
 }
-read_db $::env(RESULTS)/6_final.odb
+foreach library $libraries { read_liberty $library }
 
-# Constraints without driving cells
-set channel [open $::env(PROJECT_DIR)/constraints/func.sdc]
+# The view check times the ports again with the same libraries
+set channel [open $work/$view.libraries w]
+puts $channel [join $libraries \n]
+close $channel
+
+read_db $::env(RESULTS)/6_final.odb
+set block [ord::get_db_block]
+
+# ============================================================================
+# Modes: constraints as read, abstract and netlist
+# ============================================================================
+# The committed constraints place port budgets at the mean clock arrival
+# through the sign-off helper. Written back, they name the reference pins
+# and the slow library, and need no helper.
+if {$view in {func shift}} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/$view.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -digits 6 $views/jiuhua_rx_$view.sdc
+  if {$view eq "shift"} { exit }
+
+  write_verilog -remove_cells {sg13g2_fill_*} $views/jiuhua_rx.v
+
+  # Abstract
+  write_abstract_lef -bloat_occupied_layers $work/abstract.lef
+
+  # TopMetal1 holds only the supply straps, so its obstruction is cut down
+  # to them. The chip can then route TopMetal1 between the straps.
+  set dbu [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+        lappend straps [format "     RECT  %g %g %g %g ;" \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+  if {[llength $straps] == 0} { error "no TopMetal1 straps in $::env(RESULTS)/6_final.odb" }
+
+  set channel [open $work/abstract.lef]
+  set text [read $channel]
+  close $channel
+  set at [string first "\n  OBS\n" $text]
+  set pins [string range $text 0 $at]
+  set obstructions [string range $text [expr {$at + 1}] end]
+  set count [regsub {    LAYER TopMetal1 ;\n(     RECT [^\n]*\n)+} $obstructions \
+    "    LAYER TopMetal1 ;\n[join $straps \n]\n" obstructions]
+  if {$at < 0 || $count != 1} { error "no TopMetal1 obstruction in $work/abstract.lef" }
+  set channel [open $views/jiuhua_rx.lef w]
+  puts -nonewline $channel $pins$obstructions
+  close $channel
+  exit
+}
+
+# ============================================================================
+# Corners: parasitics and timing model
+# ============================================================================
+# The model is written from a copy of the functional constraints without
+# set_driving_cell, which names the slow library and would count its buffer
+# into every arc of the model.
+set channel [open $views/jiuhua_rx_func.sdc]
 set text [read $channel]
 close $channel
-set sdc $views/jiuhua_rx_func.sdc
+set sdc $work/func_$corner.sdc
 set channel [open $sdc w]
-puts $channel [regsub -all -line {^set_driving_cell .*$} $text {}]
+puts $channel [regsub -all -line {^set_driving_cell (.*\\\n)*.*$} $text {}]
 close $channel
-set ::clock_tree_built 1
 read_sdc $sdc
-set_propagated_clock [all_clocks]
 
+# The platform has one set of extraction rules, which the flow uses at
+# every corner
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/jiuhua_rx_$corner.spef
-write_timing_model -library_name jiuhua_rx_$corner $views/jiuhua_rx_$corner.lib
+read_spef $views/jiuhua_rx_$corner.spef
 
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/jiuhua_rx.lef
-  write_verilog -remove_cells {sg13g2_fill_*} $views/jiuhua_rx.v
-}
+write_timing_model -library_name jiuhua_rx_$corner $views/jiuhua_rx_$corner.lib
