@@ -6,7 +6,7 @@
 JIUHUA-RX interface specification
 =================================
 
-JIUHUA-RX receives eight channels of MR-OFDM frames from the channelizer, decodes their LDPC codewords and delivers the information bits to the MAC engine as AXI4-Stream packets. Software configures it and reads its status over APB3. This document specifies everything that is seen at the ports and registers. The air interface is specified in the frame section of the specification, and the units' internals in their own sections.
+JIUHUA-RX receives eight channels of MR-OFDM frames from the channelizer, decodes their LDPC codewords and delivers the information bits to the MAC engine as AXI4-Stream packets. Software configures it and reads its status over APB3. This document specifies everything that is seen at the ports and registers, for both revisions of the block. Revision B1 is a metal-only respin of A0, and section 5 gives the two points in which they differ. The air interface is specified in the frame section of the specification, and the units' internals in their own sections.
 
 1. Clocks and resets
 ====================
@@ -216,13 +216,13 @@ Bit     Field          Event
 3.6 DEC_STATUS
 --------------
 
-DEC_STATUS reports the last codeword decoded and holds two sticky bits, which are cleared by writing 1 to them. An event in the same cycle as the clearing write leaves the bit set.
+DEC_STATUS reports the last codeword decoded and holds the sticky bits LIMIT_SEEN and, in revision B1, UNCORRECTED. Each sticky bit is cleared by writing 1 to it, and an event in the same cycle as the clearing write leaves the bit set. The fields are given below.
 
 ======  ===========  ======  ==============================================================
 Bits    Field        Access  Description
 ======  ===========  ======  ==============================================================
-0       UNCORRECTED  W1C     Revision B1: a codeword ended at the iteration limit with a
-                             nonzero syndrome. Revision A0: reads 0.
+0       UNCORRECTED  W1C     Revision B1: a codeword failed since the bit was last
+                             cleared. Revision A0: reads 0, and writes have no effect.
 1       LIMIT_SEEN   W1C     A codeword reached the iteration limit without a satisfied
                              iteration
 7:4     LAST_ITERS   RO      Iterations run on the last codeword, 1 to 8
@@ -230,6 +230,16 @@ Bits    Field        Access  Description
 11      LAST_LIMIT   RO      The last codeword reached the iteration limit
 12      LAST_FAIL    RO      The last codeword reached the limit with a nonzero syndrome
 ======  ===========  ======  ==============================================================
+
+A codeword fails when it ends without a satisfied iteration and the syndrome of its final hard decisions is nonzero, which is the case in which LAST_FAIL reads 1 for it. A codeword that reaches the limit with a zero final syndrome sets LIMIT_SEEN but not UNCORRECTED.
+
+In revision B1, UNCORRECTED is set by every failed codeword, at the same ``clk`` edge at which the codeword sets INT_STATUS.CW_DONE. It then stays set through any number of later codewords, good or failed, until it is cleared. The rules below complete its behaviour.
+
+* A write to DEC_STATUS with bit 0 set clears it. A write with bit 0 clear leaves it, so 0x2 clears LIMIT_SEEN alone and 0x1 UNCORRECTED alone.
+* A codeword that fails in the cycle in which the clearing write takes effect leaves the bit set. One that succeeds in that cycle does not.
+* The clear takes effect while CTRL.ENABLE is 0. A failed codeword sets the bit once, also when CTRL.ENABLE stops the decoder as the codeword ends, so a clear made while the decoder stands is kept.
+* rst_n clears the bit. presetn does not.
+* UNCORRECTED has no INT_STATUS bit and does not affect irq.
 
 3.7 DEC_CYCLES
 --------------
@@ -245,3 +255,20 @@ A counter counts its event once per occurrence. A write that clears a counter in
 ========================
 
 The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read but whose write-back changed a hard decision waits for its last write-back before the next iteration starts, which adds 3 d_c cycles for the last layer's row weight d_c (21 or 24 at rate 1/2). Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section, and when a new frame is detected on a channel before the open frame's codewords are complete. A frame cut by clearing CH_CFG.EN ends its packet without a count. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
+
+5. Revisions
+============
+
+Revision B1 is made from the A0 layout by a change of metal only. The ID register reads 0x4A52_5801 in both revisions, and the ports, register map, reset values, transfer lengths and throughput figures of this document hold for both. Software cannot read the revision from the block, so a testbench takes it as a setting of its own and takes the expected results of the same revision from the receiver and decoder models, which take the revision as an option. The differences are listed below.
+
+=====================================  ==========================  ==============================
+Item                                   A0                          B1
+=====================================  ==========================  ==============================
+Posterior written at saturation        Plus or minus 63            Plus or minus 48
+DEC_STATUS bit 0                       Reads 0, writes ignored     UNCORRECTED, W1C (section 3.6)
+=====================================  ==========================  ==============================
+
+5.1 Posterior saturation
+------------------------
+
+The decoder limits each posterior at write-back. A sum above 63 is written as +63 in A0 and +48 in B1, and a sum below -63 as -63 and -48. Every other sum is written as it is, so posteriors of magnitude 49 to 63 still occur in B1. The posteriors are not seen at the ports, but for a codeword in which a posterior saturates the level can change the information bits delivered, LAST_ITERS, LAST_LIMIT, LAST_FAIL and the counts and status bits that follow from them (CW_LIMIT, INT_STATUS.CW_LIMIT, LIMIT_SEEN and, in B1, UNCORRECTED). With early stop enabled, a change in the iterations run also moves the delivery of later codewords. Codewords in which no posterior saturates give the same results in both revisions.

@@ -189,7 +189,7 @@ The INT_STATUS bits and DEC_STATUS.LIMIT_SEEN are set by their events and cleare
 4.3 Decoder status
 ------------------
 
-LAST_ITERS, LAST_CHAN, LAST_LIMIT and LAST_FAIL read cw_iters, cw_chan, ev_cw_limit and ev_cw_fail, which the decoder holds and clears in its own reset. DEC_STATUS bit 0 reads the output of a kept tie cell (section 6).
+LAST_ITERS, LAST_CHAN, LAST_LIMIT and LAST_FAIL read cw_iters, cw_chan, ev_cw_limit and ev_cw_fail, which the decoder holds and clears in its own reset. DEC_STATUS bit 0 reads b1_status, the output of a kept tie cell in revision A0 and of the sticky flop in revision B1 (section 6).
 
 A write to DEC_CYCLES sets dec_cycles_clear. It stays high until a cycle in which unit_clk_en is high has passed, so the decoder sees it for exactly one cycle of its own clock even when a write reaches DEC_CYCLES while CTRL.ENABLE is clear.
 
@@ -218,22 +218,29 @@ The held status fields (cw_iters, cw_chan, ev_cw_limit, ev_cw_fail) and the leve
 
 A ``clk`` flop holds the OR of the enabled INT_STATUS bits, one cycle after the register state. Its output passes a sync_2ff instance in the ``pclk`` domain whose second stage drives irq. irq therefore follows the register state within one ``clk`` period and three ``pclk`` edges, 83.5 ns at most.
 
-6. Revision B1 status bit
-=========================
+6. DEC_STATUS bit 0 in A0 and B1
+================================
 
-In revision A0 DEC_STATUS bit 0 (UNCORRECTED) reads 0. Its read path is driven by the one-bit tie_const instance ``u_b1_status_tie``, whose tie cell and output net are kept in synthesis. The nets that B1 needs all exist in A0 in the ``clk`` domain on the ungated clock. They are listed below.
+Bit 0 of DEC_STATUS (UNCORRECTED) reads the signal b1_status in both revisions. In revision A0 b1_status is driven by the one-bit tie_const instance ``u_b1_status_tie``, whose tie cell and output net are kept from synthesis to the final layout, so the bit reads 0 and ignores writes. In revision B1 the RTL replaces the tie by a flop on the ungated ``clk``, reset by clk_rst_n, with the next value
+
+``b1_status = (done_event AND ev_cw_fail) OR (b1_status AND NOT (dec_status_clear AND reg_wdata[0]))``
+
+ev_cw_fail must be qualified by done_event because the decoder holds it until the next codeword, and done_event rather than ev_cw_done is used so that a status held by a stopped decoder clock cannot set the bit again after a clear. The event has priority over the clear, as for the other sticky bits, and the write to LIMIT_SEEN (reg_wdata[1]) does not touch it.
+
+The B1 layout builds the flop from spare cells and keeps every A0 cell in place. It reads the A0 nets listed below, which all lie in the ``clk`` domain on the ungated clock. done_event is merged into its loads by synthesis and is no net of the netlist, so the spare gates form it again from ev_cw_done and units_ticked. That takes five NAND2 gates and one inverter, which the revision B1 specification lists (section 4.3).
 
 ===================  ============================================================
 Net                  Meaning
 ===================  ============================================================
+ev_cw_done           Decoder output, one-cycle pulse per codeword
+units_ticked         CTRL.ENABLE delayed by one cycle (section 4.4)
+ev_cw_fail           Decoder output, held status of the codeword, read as LAST_FAIL
 dec_status_clear     Write strobe of DEC_STATUS, high for one cycle per write
 reg_wdata[0]         Bit 0 of the write data, valid with dec_status_clear
-done_event           ev_cw_done qualified by units_ticked (section 4.4)
-ev_cw_fail           Input, held status of that codeword, read as LAST_FAIL
-clk_rst_n            Reset of the clk domain
+clk_rst_n            Reset of the clk domain, through the register file's reset tree
 ===================  ============================================================
 
-B1 adds a sticky bit built from one spare flop on the ungated ``clk`` and four spare gates. The flop is reset by clk_rst_n, and its next value is (done_event AND ev_cw_fail) OR (its output AND NOT (dec_status_clear AND reg_wdata[0])). In spare cells this is four NAND2 gates: one of done_event and ev_cw_fail, one of dec_status_clear and reg_wdata[0], one of that result and the flop output, and one of the first and third results. ev_cw_fail must be qualified by done_event because the decoder holds it, and done_event rather than ev_cw_done is used so that a status held by a stopped decoder clock cannot set the bit again after a clear. The flop output is connected in place of the tie output, so the read multiplexer and every other cell stay where A0 has them. The event has priority over the clear, as for the other sticky bits. The B1 RTL replaces the tie instance by the same flop and expression.
+The flop output is connected in place of the tie output, so the read multiplexer and every other cell stay where A0 has them.
 
 7. Verification
 ===============
