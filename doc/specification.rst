@@ -264,7 +264,9 @@ The block is one flat hardened level, so timing across levels is not needed. Its
 11. Spares and revision B1
 ==========================
 
-Spares are about 2% of cell area, in clusters of one each of sg13g2_inv_1, sg13g2_nand2_1, sg13g2_nor2_1 and sg13g2_sdfrbpq_1 (84 um2). Clusters are placed after global placement on a hexagonal grid with 66 um spacing and rows 57 um apart over the decoder and equalizer regions, plus one ring at their edges. Each cell type then forms a lattice of covering radius 38.1 um, so one of each type lies within 40 um, in straight-line distance between cell centres, of every decoder and equalizer cell. Gate inputs are tied. Spare flops are connected to the ungated clk before clock tree synthesis and are stitched into the chains.
+Spares are about 2% of cell area, in clusters of one each of sg13g2_inv_1, sg13g2_nand2_1, sg13g2_nor2_1 and sg13g2_sdfrbpq_1 (84 um2, and 98 um2 with the tie-low and tie-high cells that hold their inputs). Clusters are placed after the placement repair on a hexagonal grid with 66 um spacing and rows 57 um apart or closer over the decoder and equalizer regions. Each cell type then forms a lattice of covering radius 38.1 um, so one of each type lies within 40 um, in straight-line distance between cell centres, of every decoder and equalizer cell. The rows stand 15 um inside each region edge, and a ring of points beyond the edges serves the cells that repair pulls out. The grid is then thinned to the points that the placed cells need: a point goes when every cell that it reaches within 37 um is as near to each spare type of another point. A cell that still lies over 38.2 um from some type gets a cluster of its own, both after placement and after the clock tree, whose legalization moves a few buffers towards the SRAM pins. Gate inputs are tied. Spare flops are connected to the ungated clk before clock tree synthesis, or after it to the leaf of the nearest spare flop, and are stitched into the chains.
+
+The deinterleaver is placed outside the grid (section 7.3), because only decoder and equalizer cells need a spare nearby. The layout of commit ebf4d58 holds 377 clusters, 2.08% of the final cell area (2.16% at placement), with every decoder and equalizer cell within 37.0 um of each type (runs/r10_spare_area.rst).
 
 Revision B1 makes two changes, each from at most 30 spare gates, with no cell added or moved:
 
