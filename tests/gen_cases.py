@@ -252,6 +252,10 @@ class Case:
                         raise AssertionError(f"{self.name}: channel {chan} does not end at the "
                                              f"limit with unsatisfied checks in its last layer "
                                              f"alone at both saturation levels")
+                    if frame.flips[index] and not result.same_in_b1:
+                        raise AssertionError(f"{self.name}: channel {chan} codeword {index} with "
+                                             f"inverted bits decodes apart at the B1 saturation "
+                                             f"level")
                     if index in entry["planted"]:
                         if not (result.limit and result.fail):
                             raise AssertionError(f"{self.name}: planted codeword converges")
@@ -477,7 +481,7 @@ def backpressure():
 # inverted bits of each channel's frame after the reset
 RESET_CORE_REWRITE = 2500
 RESET_CORE_LATEST = 600
-RESET_CORE_FLIPS = [0, 4, 8, 12, 16, 20, 6, 2]
+RESET_CORE_FLIPS = [0, 4, 8, 12, 18, 20, 6, 1]
 
 
 def reset_core():
