@@ -18,7 +18,7 @@ GATE_MODELS := +define+FUNCTIONAL \
   -v $(CELL_MODELS)/sg13g2_stdcell.v \
   -v $(CELL_MODELS)/sg13g2_udp.v
 
-.PHONY: scan-flush xcheck check-clock
+.PHONY: scan-flush xcheck check-clock paths
 
 # ============================================================================
 # Scan flush
@@ -83,3 +83,27 @@ check-clock:
 	    $(PNR_EXE) -threads $(THREADS) -exit -no_init scripts/check_clock_window.tcl || exit 1; \
 	done
 	@echo "check-clock: SRAM clock pins within the window at both corners, delayed pin fails"
+
+# ============================================================================
+# Worst paths for the run records
+# ============================================================================
+# The sign-off reports hold five paths of each group, so the records time
+# the final netlist again on the extraction of a whole sign-off run
+# (PATHS_RUN), each mode and corner in a session of its own.
+PATHS_RUN     ?= build/signoff/a0
+PATHS_NETLIST ?= $(FINAL_NETLIST)
+PATHS_DIR     ?= $(CHECKS_DIR)/paths
+
+paths:
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    spef=$$(ls $(PATHS_RUN)/parasitics/$$corner*.spef) || exit 1; \
+	    PATHS_NETLIST=$(PATHS_NETLIST) PATHS_SPEF=$$spef PATHS_SDC=constraints/$$mode.sdc PATHS_CORNER=$$corner \
+	      PATHS_OUT=$(PATHS_DIR)/timing/$$mode/$$(basename $$spef .spef) $(PNR_EXE) -threads $(THREADS) -exit -no_init scripts/worst_paths.tcl \
+	      > $(PATHS_DIR)/$$mode.$$corner.log 2>&1 || { tail -20 $(PATHS_DIR)/$$mode.$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/timing_excerpt.py $(PATHS_DIR) --setup 10 --hold 5 > $(PATHS_DIR)/paths.rst
+	@echo "paths: tables in $(PATHS_DIR)/paths.rst"
