@@ -24,22 +24,22 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A rate 3/4 codeword ends with a layer of row weight 15, and a rate 1/2 codeword of first-layer weight 7 starts at once. For 17 cycles two write-backs need the one write port, and the first codeword's drain reads columns not yet written back.
      - High
      - The next codeword waits max(0, 3 (d_last - d_first) - 7) cycles, at most 17. Drain starts after the last write-back. An assertion checks that at most one write-back is in progress.
-     - ``+test=mixed``; the decoder's write-back assertion in every run
+     - ``+test=mixed``; ``+test=dec_cycles`` (DEC_CYCLES of 2,465 from the one rate 3/4 to rate 1/2 pair); the decoder's write-back assertion in every run
    * - R2
      - Eight symbol-aligned 16-QAM channels: codewords complete 300 cycles apart, the decoder takes three, and holds of the rest delay every later FFT pass 1 past its deadline, so input buffers are overwritten without a count. TREADY held low does the same.
      - Critical
      - Completed codewords wait in the deinterleaver's block pool (S1), so the equalizer never holds the FFT. A codeword is dropped only when the pool is full, at once, and counted per channel. A late pass 1 is counted.
-     - ``+test=aligned``, ``+test=backpressure``
+     - ``+test=aligned``, ``+test=backpressure``; FFT unit testbench (late pass 1 and lost symbols counted)
    * - R3
      - The throughput figure as first defined includes the decoder's idle time between arrivals, so it is at least 2,974 cycles and fails the 2,900 limit although the decoder meets it.
      - High
      - The figure counts only back-to-back codewords with early stop disabled (register DEC_CYCLES).
-     - ``+test=workload`` (``FIGURE codeword_cycles``), goal ``bench_codeword_cycles``
+     - ``+test=workload`` (``FIGURE codeword_cycles``), goal ``bench_codeword_cycles``; ``+test=dec_cycles``
    * - R4
      - Every layer's checks hold on the posteriors as read, then a later layer's update flips hard decisions of variables that earlier layers checked. Early stop delivers a word that fails those checks.
      - High
      - An iteration is satisfied only if every layer's checks hold and no hard decision changes at write-back. At the limit without a satisfied iteration, the final syndrome is computed during the drain.
-     - Decoder model self-test and unit testbench case; final status compared with the model
+     - Decoder model self-test and unit testbench case; final status compared with the model; ``+test=last_layer`` (final syndrome failing in the last layer alone)
    * - R5
      - A tone-by-tone writer needs about 408 accesses of the single-port LLR memory per 16-QAM symbol, and the FFT then misses its drain deadline.
      - Medium

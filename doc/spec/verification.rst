@@ -6,7 +6,7 @@
 Top-level testbench and plan
 ============================
 
-The testbench ``jiuhua_rx_tb`` checks the whole block at its ports, against the interface specification and the unit sections, without reference to the RTL's internals. The block stands once as ``dut`` with its default parameters. Every input comes from a case file written by ``tests/gen_cases.py`` from the transmitter model ``model/transmitter.py``, and every packet is compared with the information bits that the transmitter encoded. The testbench has ten runs, chosen by the plusarg ``+test=NAME``. Each run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the reason of the first failed check.
+The testbench ``jiuhua_rx_tb`` checks the whole block at its ports, against the interface specification and the unit sections, without reference to the RTL's internals. The block stands once as ``dut`` with its default parameters. Every input comes from a case file written by ``tests/gen_cases.py`` from the transmitter model ``model/transmitter.py``, and every packet is compared with the information bits that the transmitter encoded. The testbench has twelve runs, chosen by the plusarg ``+test=NAME``. Each run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the reason of the first failed check.
 
 1. Structure
 ============
@@ -37,7 +37,7 @@ clk runs at the period given by ``+period_ns`` (8.51 ns by default) and pclk at 
 
 The transmitter builds each frame as the frame section of the specification defines it: random information bits, the LDPC encoder of ``model/ldpc.py``, the coded stream cut into symbols and padded, the MR-OFDM interleaver, Gray mapping, the 128-point inverse DFT with cyclic prefix, and the STF and LTF in front. The channel adds a carrier frequency offset, white Gaussian noise and 12-bit rounding with clipping at plus or minus 2,047. Unless a run says otherwise, the data-field RMS level is drawn between 96 and 320, the offset between -12 and +12 kHz, and the signal-to-noise ratio is 25 dB, where the transmitter's self-test finds no hard-decision error in any modulation. Decoding is then certain, so expected packets are the transmitted information bits.
 
-The generator also decodes every case with the bit-accurate unit models (synchronizer, FFT, equalizer, deinterleaver and decoder), sample by sample and with each register write taking effect at its cycle, and stops unless every codeword comes out as transmitted. The models skip the samples that arrive while CTRL.ENABLE is clear. This confirms that the chosen conditions decode with certainty in the block's own arithmetic, and it gives the iteration count, limit and fail flags of every codeword. A codeword planted to fail, and every codeword of the mixed run, takes its expected bits from the models, and the generator requires those to decode alike at the B1 saturation level. A codeword that must converge only in its last iteration is checked for that property whenever the files are written. The reset_core case is not decoded this way, because its reset cuts the stream, and its packets are checked against the transmitted bits alone.
+The generator also decodes every case with the bit-accurate unit models (synchronizer, FFT, equalizer, deinterleaver and decoder), sample by sample and with each register write taking effect at its cycle, and stops unless every codeword comes out as transmitted. The models skip the samples that arrive while CTRL.ENABLE is clear. This confirms that the chosen conditions decode with certainty in the block's own arithmetic, and it gives the iteration count, limit and fail flags of every codeword. A codeword planted to fail, and every codeword of the mixed run, takes its expected bits from the models. The generator requires those, and every codeword with inverted bits, to decode alike at the B1 saturation level, because both revisions use the same expected files. A codeword that must converge only in its last iteration, and one that must end with its unsatisfied checks in the last layer alone, is checked for that property whenever the files are written. In the reset_core case the models follow rst_n: every unit and register returns to reset and the synchronizer's history memory keeps its contents, as in the block. The settings written after the reset reach the block later than their cycle, by the length of the transfers, so the generator decodes the case again with those writes up to 600 cycles later and stops unless every result is the same.
 
 Every channel delivers a sample every 88 cycles from the start of the stream to its end, carrying noise outside its frames. Sample n of channel c is placed at cycle 64 + p(c) + 88 n. The phase p(c) sets the pattern at the port, as given in the table below.
 
@@ -143,6 +143,9 @@ reset_apb      Even          Not         Interface sections 1.2 and 2.4
 reset_both     Burst         Not         S3, S4, interface section 1.2, register unit section 3
 registers      Even          Not         R4, R8 (with ``+revision=B1``), interface sections 2.3
                                          and 3, decoder section 6, register unit section 2.3
+last_layer     Even          Not         R4 (final syndrome), decoder section 6.3, interface
+                                         section 3.6
+dec_cycles     Staggered     Not         R1, R3, decoder section 7.5, interface section 3.7
 =============  ============  ==========  ============================================================
 
 4.1 workload
@@ -178,7 +181,7 @@ Eight 16-QAM rate 1/2 channels send three-codeword frames while TREADY is random
 4.7 reset_core
 --------------
 
-rst_n is asserted alone in mid-traffic, while the decoder holds a backlog and the output is busy, with a write made during the reset, which must end with PSLVERR and no effect. Every register must then read its reset value. Two more pulses each have a transfer set up in the first pclk cycle after the release, which must end with PSLVERR (a read returns zero). After reconfiguration, new frames must decode, and frames cut by the reset must give no packet.
+rst_n is asserted alone in mid-traffic, while the decoder holds a backlog and the output is busy, with a write made during the reset, which must end with PSLVERR and no effect. Every register must then read its reset value. Two more pulses each have a transfer set up in the first pclk cycle after the release, which must end with PSLVERR (a read returns zero). The case then writes the settings again 2,500 cycles after the first reset, now with early stop on and MAX_ITER 6, and the run fails if its reset checks have not ended by then, because those writes share the APB master. Frames cut by the reset must give no packet. The eight new frames carry 0 to 20 inverted coded bits and start 40 samples apart, so each codeword is decoded alone and runs one to six iterations. DEC_STATUS is read after every packet and its LAST_ITERS, LAST_LIMIT and LAST_FAIL must equal the models' verdict.
 
 4.8 reset_apb
 -------------
@@ -193,7 +196,17 @@ The run starts with no reset and random traffic on every port, then asserts both
 4.10 registers
 --------------
 
-The run checks the reset values, the writable fields, read-only registers (no error, no effect), twelve unmapped addresses (PSLVERR, read zero, no aliasing), PADDR[1:0] being ignored and the transfer lengths from idle. Five channels then send frames with a planted codeword of 200 inverted coded bits, which must end at the limit with LAST_LIMIT and LAST_FAIL and deliver the models' bits, and one with three inverted bits, which must be corrected. Channel 4 carries the case of review finding R4 at 10.5 dB. In the fifth iteration of its codeword every layer holds as read while a hard decision changes at write-back, so the decoder must not stop there and must run six iterations, as the models do. The generator found the case by trying seeds and checks the property whenever it writes the files. Channels 5 to 7 carry codewords with 24 to 28 inverted coded bits that converge only in their eighth and last iteration, so each ends at the limit with a zero final syndrome, and DEC_STATUS must show LAST_LIMIT set, LAST_FAIL clear and eight iterations. Channel 6 starts ten samples after channel 5, so its codeword is decoded while the final syndrome of channel 5 is formed in the free read cycles. DEC_STATUS is read after every packet and compared with the models. INT_STATUS and DEC_STATUS.LIMIT_SEEN are then cleared by writing ones with the decoder idle, and the counters are cleared one by one. Last, 30 samples of channel 0 are sent in 30 consecutive cycles, against the port rule. At most eight can wait in the synchronizer's FIFO and one is taken every ten cycles, so SMP_OVERFLOW must count 17 to 30 of them and raise its interrupt. Then SMP_OVERFLOW is cleared in the middle of a burst of about 200 samples. The write reaches the counter one clk edge after its access, which comes 17.0 to 34.0 ns after the pclk edge that takes the transfer, and a dropped sample is counted two edges after the edge that registers it. One sample in ten is taken, so the count after the burst must lie between the drops that follow the latest and the earliest possible access. A request executed twice or late leaves fewer.
+The run checks the reset values, the writable fields, read-only registers (no error, no effect), twelve unmapped addresses (PSLVERR, read zero, no aliasing), PADDR[1:0] being ignored and the transfer lengths from idle. Five channels then send frames with a planted codeword of 200 inverted coded bits, which must end at the limit with LAST_LIMIT and LAST_FAIL and deliver the models' bits, and one with three inverted bits, which must be corrected. Channel 4 carries the case of review finding R4 at 10.5 dB. In the fifth iteration of its codeword every layer holds as read while a hard decision changes at write-back, so the decoder must not stop there and must run six iterations, as the models do. The generator found the case by trying seeds and checks the property whenever it writes the files. Channels 5 to 7 carry codewords with 24 to 28 inverted coded bits that converge only in their eighth and last iteration, so each ends at the limit with a zero final syndrome, and DEC_STATUS must show LAST_LIMIT set, LAST_FAIL clear and eight iterations. Channel 6 starts ten samples after channel 5, so its codeword is decoded while the final syndrome of channel 5 is formed in the free read cycles. DEC_STATUS is read after every packet and compared with the models. INT_STATUS and DEC_STATUS.LIMIT_SEEN are then cleared by writing ones with the decoder idle, and the counters are cleared one by one. Last, 30 samples of channel 0 are sent in 30 consecutive cycles, against the port rule. At most eight can wait in the synchronizer's FIFO and one is taken every ten cycles, so SMP_OVERFLOW must count 17 to 30 of them and raise its interrupt. Then SMP_OVERFLOW is cleared in the middle of a burst of about 200 samples. The write reaches the counter one clk edge after its access, which comes 17.0 to 34.0 ns after the pclk edge that takes the transfer, and a dropped sample is counted two edges after the edge that registers it. One sample in ten is taken, so the count after the burst must lie between the drops that follow the latest and the earliest possible access. A request executed twice or late leaves fewer. A burst of 75,000 cycles then drops about 67,500 samples, and SMP_OVERFLOW must read 65,535 and clear to zero.
+
+4.11 last_layer
+---------------
+
+Channels 0, 2 and 4 each send a codeword (16-QAM at rate 1/2, QPSK and 16-QAM at rate 3/4) in which the transmitter inverts the parity bits that fail one check row of the last layer and no other row: 17 bits at rate 1/2 and 8 at rate 3/4. Every other layer then holds, and a message of at most 23 cannot turn the strong posteriors of the failing row, so the decoder keeps the word. MAX_ITER is 3, with early stop on. From the fourth or later iteration the write-back saturation wears those posteriors down and the errors spread to other layers, in the models at both saturation levels. Each codeword must therefore end at the limit with its only unsatisfied check in the last layer, and DEC_STATUS must show LAST_LIMIT, LAST_FAIL and three iterations, as the models give. A final syndrome that leaves out the last layer reports LAST_FAIL clear. Channels 1 and 3 carry clean codewords. DEC_STATUS is read after every packet and compared with the models, and with ``+revision=B1`` UNCORRECTED must be set from the first failed codeword on. No codeword of this kind came from noise alone: of about 10,000 words that the decoder model left failing at 1 to 3 dB, none had its unsatisfied checks in the last layer alone.
+
+4.12 dec_cycles
+---------------
+
+Eight single-codeword 16-QAM frames come in two bursts, with early stop off and MAX_ITER 8. Within a burst the frames start 20 samples apart, so codewords complete 1,762 cycles apart while the decoder takes 2,448 cycles or more for each, and every codeword is loaded before its predecessor begins its last iteration. The first burst holds four rate 3/4 codewords and then the run's one rate 1/2 codeword, which is the fifth loaded. The second burst of three rate 3/4 codewords starts after the decoder has gone idle, so the pair across the bursts does not count. DEC_CYCLES must then read 2,465, the interval of the one rate 3/4 to rate 1/2 pair, against 2,448 for every other pair. A register that leaves out a pair whose second codeword sits in the first entry of the decoder's order queue reads 2,448. The generator checks the pair structure with a timeline of the decoder for load delays of 200 to 1,200 cycles after a codeword's last sample, and takes the interval from the schedule model.
 
 5. Figures
 ==========
@@ -203,15 +216,14 @@ The workload prints ``FIGURE codeword_cycles N`` with DEC_CYCLES, the longest in
 6. Not covered
 ==============
 
-The following are not checked by this testbench:
+The following are not checked by this testbench. Where a unit testbench covers an item, it is named.
 
-* An event in the same clk cycle as a clearing write. The bench cannot place a write in a given clk cycle, because the transfer crosses into the clk domain through synchronizers, so only the register unit's own bench covers the priority of the event.
-* A codeword that ends at the limit with its only unsatisfied checks in the last layer, which no run has found.
-* The iteration count of every codeword. DEC_STATUS shows only the last codeword, so the bench compares it with the models after each packet of the register run and after the last packet of every other run without drops.
-* The models' verdict in the reset_core run, whose frames are checked against the transmitted bits only.
+* An event in the same clk cycle as a clearing write. The bench cannot place a write in a given clk cycle, because the transfer crosses into the clk domain through synchronizers. The register unit's bench places the event of every counter, every INT_STATUS bit and LIMIT_SEEN once in the cycle in which the clearing write takes effect, which must leave the counter at 1 or the bit set, and once in the cycle before, which must clear it.
+* A counter other than SMP_OVERFLOW at its saturation, which needs 65,535 events. The register unit's bench runs every counter to 65,534, 65,535 and past it, and clears it from there with and without an event in the same cycle. The B1 unit bench does the same for CW_DECODED and CW_LIMIT on the B1 RTL, with UNCORRECTED set throughout.
+* The iteration count of every codeword. DEC_STATUS shows only the last codeword, so the bench compares it with the models after each packet of the registers and last_layer runs and of the reset_core run after its reset, and after the last packet of every other run without drops.
 * LLR-memory accesses per symbol (R5), which are inside the block. The aligned run covers their effect through FFT_LATE.
 * Scan.
-* FFT_LATE, which no input can raise. The synchronizer starts at most one sample every ten cycles whatever the port carries, so symbols reach the FFT far apart compared with its 272 cycles for each, and the equalizer, which alone can hold the staging area, has no input that stalls it.
+* FFT_LATE above zero, which no input of the block can raise. The synchronizer starts at most one sample every ten cycles whatever the port carries, so symbols reach the FFT far apart compared with its 272 cycles for each, and the equalizer, which alone can hold the staging area, has no input that stalls it. The FFT unit's bench (``tests/unit/fft``) reaches it with inputs that the unit's own ports allow. Eight symbol-aligned channels whose staging area is held for 4,000 cycles past their last sample give late pass 1 starts, twelve symbols queued behind a held staging area lose three, and ev_fft_late is compared with the bench's expectation in every cycle. The register unit's bench counts, saturates and clears FFT_LATE and raises its interrupt, so the connection between the two units is the one part checked only at zero.
 * The first sample accepted after rst_n (the third or fourth cycle after the release), because every channel is disabled by the reset and no sample is accepted until software enables it.
 
 7. Running the testbench
@@ -222,27 +234,34 @@ The following are not checked by this testbench:
 8. Results
 ==========
 
-The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The ten runs take 21.7 s together, against the limit of 40 s. The same runs ended with ``BENCH PASS`` in the team's four-state simulator before the register, backpressure and mixed runs were extended, and those three were run there again afterwards and pass. In that simulator reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. On the B1 RTL (the patch in ``eco/`` applied to a copy), the registers run passes with ``+revision=B1`` and fails without it on DEC_STATUS.UNCORRECTED, as it must. The backpressure and mixed runs also pass there with ``+revision=B1``. The other runs were not repeated on B1.
+The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The twelve runs take 24.5 s together there, and 16.3 s of simulation in the sign-off command's bench check, against the limit of 40 s. The first ten runs ended with ``BENCH PASS`` in the team's four-state simulator before the register, backpressure and mixed runs were extended, and those three were run there again afterwards and pass. In that simulator reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. The last_layer and dec_cycles runs, the reset_core case decoded by the models and the saturation at the end of the registers run were run in Verilator only. On the B1 RTL written by ``make b1-rtl``, ``signoff run signoff/jiuhua_rx_b1.toml --only bench`` passes all twelve runs with ``+revision=B1``. The registers and last_layer runs fail on the A0 RTL with ``+revision=B1``, and last_layer on the B1 RTL without it, on DEC_STATUS.UNCORRECTED, as they must.
 
 =============  ========  =========  ==============================================
 Run            Time (s)  Result     Notes
 =============  ========  =========  ==============================================
-workload       3.61      Pass       codeword_cycles 2,784, 64 codewords, no drop
-rates          2.22      Pass       12 codewords in 7 packets
-aligned        2.46      Pass       29 codewords delivered, 3 dropped and counted
-mixed          1.22      Pass       8 codewords at the limit, pauses in and after
+workload       5.83      Pass       codeword_cycles 2,784, 64 codewords, no drop
+rates          2.56      Pass       12 codewords in 7 packets
+aligned        1.79      Pass       29 codewords delivered, 3 dropped and counted
+mixed          1.54      Pass       8 codewords at the limit, pauses in and after
                                     the stream
-unaligned      2.48      Pass       11 codewords, one frame cut by CH_CFG.EN
-backpressure   2.10      Pass       11 codewords delivered, 8 dropped and counted,
+unaligned      1.61      Pass       11 codewords, one frame cut by CH_CFG.EN
+backpressure   1.76      Pass       11 codewords delivered, 8 dropped and counted,
                                     5 frames cut after drops
-reset_core     2.36      Pass       8 codewords after the reset
-reset_apb      1.44      Pass       12 codewords
-reset_both     1.85      Pass       8 codewords after the sweeps
-registers      1.86      Pass       9 codewords, one failing at the limit, one R4
-                                    case, three converging in the last iteration
+reset_core     2.20      Pass       8 codewords after the reset, 1 to 6 iterations,
+                                    each against the models
+reset_apb      1.29      Pass       12 codewords
+reset_both     1.24      Pass       8 codewords after the sweeps
+registers      1.85      Pass       9 codewords, one failing at the limit, one R4
+                                    case, three converging in the last iteration,
+                                    SMP_OVERFLOW at 65,535
+last_layer     1.26      Pass       5 codewords, three at the limit with one
+                                    unsatisfied check in the last layer
+dec_cycles     1.39      Pass       DEC_CYCLES 2,465, 8 codewords in two bursts
 =============  ========  =========  ==============================================
 
-The sign-off command's coverage and mutation checks were run on the committed RTL and testbench with ``signoff run signoff/jiuhua_rx.toml --only coverage,mutants``. The ten runs cover 98.9% of the RTL's lines (2,492 of 2,519) and 97.3% of its branches (1,166 of 1,198). The mutation check caught 26 of the 30 mutants drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic, against 14. Before the register, backpressure and mixed runs were extended it caught 22 and 16. The survivors are given in the table below with the reason that no run catches them.
+Each new check was seen to fail on a bad input, run by hand on copies of the RTL or of a case file. last_layer fails with the register syndrome_final_c of ``jiuhua_dec`` inverted (LAST_FAIL clear after a failing codeword), and dec_cycles with the first entry of the order queue left out of next_loaded (DEC_CYCLES 2,448). reset_core fails when the expected iteration count of one codeword after the reset is lowered by one, and the registers run fails with the counters' limit moved to 65,531.
+
+The sign-off command's coverage and mutation checks were run on the committed RTL and testbench with ``signoff run signoff/jiuhua_rx.toml --only bench,coverage`` and ``--only mutants``. The twelve runs cover 98.9% of the RTL's lines (2,492 of 2,519) and 97.3% of its branches (1,166 of 1,198), as the ten did. The mutation check caught 26 of the 30 mutants drawn over all modules, against a bar of 26, and 19 of the 20 drawn in control logic, against 14. With the ten runs it caught 26 and 17, and the last_layer and dec_cycles runs now catch the two control mutants that survived then, in the final syndrome and in the DEC_CYCLES note. The survivors are given in the table below with the reason that no run catches them.
 
 ==========================  ======================================  =================================================
 Place                       Change                                  Reason
@@ -252,14 +271,11 @@ jiuhua_dec.sv:550           context_base[0] inverted while held     The write-ba
                                                                     even number of times before every use
 jiuhua_fft_queue.sv:61      late_added stuck at 0                   Differs only for a pass 1 that starts 4,096
                                                                     cycles or more late, and no input delays pass 1
-                                                                    (section 6)
-jiuhua_regs_counter.sv:18   FRAMES saturation constant, bit 2       FRAMES would stop at 65,531, which no run reaches
+                                                                    (section 6). The FFT unit bench fails on it
+jiuhua_regs_counter.sv:18   FRAMES saturation constant, bit 2       FRAMES would stop at 65,531, which no run reaches.
+                                                                    The register unit bench fails with that bit
+                                                                    changed in every counter
 sram_2p_512x32.sv:23        B_CLK of ``u_fft.u_in1`` inverted       A write half a cycle early is the same in a
                                                                     simulation without delays
-jiuhua_dec.sv:881           syndrome_final_c inverted (control)     The final syndrome then misses the last layer,
-                                                                    which shows only for a codeword whose unsatisfied
-                                                                    checks all lie there
-jiuhua_dec.sv:1347          queue_valid[0] stuck at 0 in            DEC_CYCLES ignores some back-to-back pairs, and
-                            next_loaded (control)                   the workload gives the same interval from others
 jiuhua_deint.sv:241         close_drop term stuck at 1 (control)    Not analysed further
 ==========================  ======================================  =================================================
