@@ -56,39 +56,39 @@ Every clock crossing is inside the register unit: a request and acknowledge pair
 2.1 SRAM clock arrival
 ----------------------
 
-The clock pins of the ten SRAMs (A_CLK, and B_CLK of the two-port macros) are reached ahead of the register leaves of clk, and this lead is kept as useful skew. A read path starts with the SRAM's clock-to-output time, the longest launch delay in the block, and ends at a capture register of its unit, so the lead adds to its setup slack. The lead also adds to the hold slack at the SRAM inputs. It is paid from setup at the SRAM inputs and hold from the SRAM outputs, which have more than 3.8 ns and 1.5 ns to spare.
+The clock pins of the ten SRAMs (A_CLK, and B_CLK of the two-port macros) are reached ahead of the register leaves of clk, and this lead is kept as useful skew. A read path starts with the SRAM's clock-to-output time, the longest launch delay in the block, and ends at a capture register of its unit, so the lead adds to its setup slack. The lead also adds to the hold slack at the SRAM inputs, where the data comes straight from registers of the same tree. It is paid from setup at the SRAM inputs and hold from the SRAM outputs, which have more than 4 ns and 1.5 ns to spare.
 
-The clock tree is built to the window below, which also gives the leads and the mean leaf arrival of sign-off run S03. The lead is the mean clock arrival at the rising-edge register leaves of clk less the arrival at the SRAM clock pin. Each arrival is taken midway between early and late, and macros and clock gates are no leaves, as in the sign-off command's insertion delay. The script ``scripts/check_clock_window.tcl`` checks every SRAM clock pin against the window at both corners (``make check-clock``).
+The clock tree is built to the window below. The lead is the mean clock arrival at the rising-edge register leaves of clk less the arrival at the SRAM clock pin. Each arrival is taken midway between early and late, and macros and clock gates are no leaves, as in the sign-off command's insertion delay. The script ``scripts/check_clock_window.tcl`` checks every SRAM clock pin against the window at both corners (``make check-clock``, part of ``make signoff``), and fails on a copy with one clock pin delayed.
 
-======  ============  ===================  =======================
-Corner  Window (ns)   Leads of S03 (ns)    Mean leaf arrival (ns)
-======  ============  ===================  =======================
-slow    0.20 to 1.00  0.39 to 0.73         3.14
-fast    0.10 to 0.50  0.14 to 0.30         1.36
-======  ============  ===================  =======================
+======  ============  ===========================  =======================
+Corner  Window (ns)   Leads, final layout (ns)     Mean leaf arrival (ns)
+======  ============  ===========================  =======================
+slow    0.20 to 1.00  0.374 to 0.745               2.893
+fast    0.10 to 0.50  0.172 to 0.307               1.260
+======  ============  ===========================  =======================
 
-The lower bound at the slow corner comes from the read paths. The tightest, from u_fft.u_in0 to its capture registers, has +0.751 ns at a lead of 0.662 ns. With the pins balanced it would drop to about +0.09 ns and limit the period in place of the worst register path of the block (+0.412 ns, in the synchronizer's CORDIC). A lead of 0.20 ns keeps it near +0.29 ns. The upper bound keeps the SRAM branches within a third of the insertion delay, and at 1.00 ns the tightest input setup (u_fft.u_in0) still has 3.5 ns. The fast window is the slow one scaled by the ratio of the mean arrivals and rounded up. At the fast corner the lead carries the hold at the SRAM inputs, +0.078 to +0.173 ns in S03, so a tree with less lead needs hold buffers there. The window does not replace the slack checks of sign-off.
+The lower bound keeps the read paths ahead of the worst register path of the block, in the synchronizer's CORDIC. The tightest read path, from u_fft.u_in0 to its capture registers, has +0.909 ns at a lead of 0.692 ns and would keep about +0.42 ns at 0.20 ns. At the slow corner the input hold binds first: below a lead of 0.46 ns the inputs of u_fft.u_work would need hold buffers. The upper bound keeps the SRAM branches within a third of the insertion delay, and at 1.00 ns the tightest input setup (u_fft.u_in0) still has 3.9 ns. The fast window is the slow one scaled by the ratio of the mean arrivals and rounded up. The window does not replace the slack checks of sign-off, which judge every SRAM pin.
 
-The worst slack at the pins of each SRAM is listed below for the A0 layout of commit e038749, timed on the extraction of sign-off run S03 with the functional constraints. Input setup and read hold shrink as the lead grows, while input hold and read setup grow with it. The lead of a two-port macro is the smaller of its two pins.
+The worst slack at the pins of each SRAM is listed below for the A0 layout of commit ebf4d58, timed by ``make check-clock`` on the flow's extraction with the functional constraints. Input setup and read hold shrink as the lead grows, while input hold and read setup grow with it. The lead of a two-port macro is the smaller of its two pins.
 
 =============  =====  ========  =======  ========  =======  =====  =======  =======
 Corner         Slow                                         Fast
 -------------  -------------------------------------------  -----------------------
 SRAM           Lead   In setup  In hold  Rd setup  Rd hold  Lead   In hold  Rd hold
 =============  =====  ========  =======  ========  =======  =====  =======  =======
-u_sync.u_hist  0.427  5.668     0.429    2.188     4.627    0.143  0.136    1.645
-u_fft.u_in0    0.662  3.863     0.445    0.751     5.883    0.274  0.173    2.094
-u_fft.u_in1    0.548  5.553     0.395    1.328     5.769    0.217  0.131    2.052
-u_fft.u_work   0.721  6.321     0.340    2.427     4.401    0.286  0.124    1.540
-u_eq.u_est     0.710  6.035     0.393    1.346     5.411    0.300  0.142    1.937
-u_deint.u_llr  0.729  5.914     0.288    1.394     5.406    0.300  0.078    1.945
-u_dec.u_post0  0.394  6.586     0.414    2.458     4.579    0.164  0.123    1.618
-u_dec.u_post1  0.539  5.270     0.338    2.332     4.459    0.219  0.120    1.573
-u_dec.u_chk0   0.641  5.591     0.370    1.580     5.551    0.260  0.115    1.975
-u_dec.u_chk1   0.533  4.971     0.317    1.095     5.860    0.218  0.099    2.091
+u_sync.u_hist  0.468  5.858     0.367    2.384     4.650    0.195  0.158    1.647  
+u_fft.u_in0    0.692  4.246     0.286    0.909     5.836    0.307  0.137    2.061  
+u_fft.u_in1    0.582  5.732     0.175    1.330     5.753    0.239  0.083    2.050  
+u_fft.u_work   0.725  6.338     0.270    2.412     4.395    0.299  0.117    1.542  
+u_eq.u_est     0.690  6.012     0.405    1.697     5.459    0.292  0.164    1.949  
+u_deint.u_llr  0.745  6.013     0.298    1.440     5.443    0.301  0.115    1.939  
+u_dec.u_post0  0.374  6.547     0.327    2.538     4.540    0.172  0.144    1.595  
+u_dec.u_post1  0.513  5.350     0.323    2.484     4.379    0.224  0.136    1.536  
+u_dec.u_chk0   0.620  5.846     0.344    1.228     5.547    0.278  0.152    1.957  
+u_dec.u_chk1   0.412  5.432     0.313    1.097     5.963    0.182  0.129    2.133  
 =============  =====  ========  =======  ========  =======  =====  =======  =======
 
-All figures are in ns. Only the functional mode at the slow and fast corners was timed. The flow's own extraction, which ``make check-clock`` reads, gives leads within 0.03 ns of these.
+All figures are in ns. Only the functional mode at the slow and fast corners was timed. The flow's extraction reads the block's worst setup slack as +0.760 ns, against +0.635 ns from the sign-off command's own extraction of the same layout (run S04), so these figures are slightly optimistic.
 
 3. Units and data flow
 ======================
