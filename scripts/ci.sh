@@ -43,6 +43,9 @@ step documents bash -c 'for file in doc/*.rst doc/spec/*.rst; do python3 -m docu
 # Sign-off of the sources: lock, design, bench, coverage, mutants
 step signoff-sources verdict signoff run signoff/jiuhua_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# The bench of revision B1 on its patched RTL
+step signoff-b1-bench verdict bash -c "make --no-print-directory b1-rtl && signoff run signoff/jiuhua_rx_b1.toml --only lock,design,bench --out build/signoff/ci_b1"
+
 # Flow through global placement, its checks, equivalence and the early sign-off
 step flow make ci-flow
 
