@@ -182,9 +182,10 @@ signoff: final gds scan-flush xcheck check-floorplan check-clock b1-gds b1-check
 	$(B1_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/b1 || status=1; \
 	exit $$status
 
-# The release bars of both revisions, after a whole sign-off of each, and
-# the worst paths of both for the run records
+# The release bars of both revisions, after a whole sign-off of each, with
+# the hand-off views and their checks, and the worst paths for the records
 release: signoff
+	$(MAKE) --no-print-directory views check-views b1-views b1-check-views
 	$(MAKE) --no-print-directory paths PATHS_RUN=build/signoff/a0 PATHS_DIR=build/checks/paths/a0
 	$(MAKE) --no-print-directory paths PATHS_RUN=build/signoff/b1 PATHS_DIR=build/checks/paths/b1 \
 	  FINAL_NETLIST=$(B1_RESULTS)/6_final.v
