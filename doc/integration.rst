@@ -6,46 +6,180 @@
 JIUHUA-RX integration notes
 =============================
 
-JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, with its GDS, LEF, Liberty views for the slow, typical and fast corners, gate netlist, SPEF and SDC. This document states what the chip must provide and respect. The figures of the outline are those of the run recorded in the run table, and the grid figures are those of the power-grid script.
+JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, in two revisions, A0 and B1. Each comes with its GDS, LEF, Liberty views for the slow, typical and fast corners, gate netlist, SPEF and SDC, as the record of the hand-off views lists them. B1 is a metal-only respin of A0 with the same outline, pins, supply straps and abstract, so either revision fits the same place in the chip. This document states what the chip must provide and respect.
 
-1. Outline and pins
-===================
+The figures of the layout are those of the final layout of commit ebf4d58, A0 as the flow routed it and B1 as the B1 script made it from that A0. Where a figure comes from another run, the run is named.
 
-The block is a 3:2 rectangle. Its core is 2,887.68 x 1,927.80 um (5.57 mm2) with a margin of 7.68 um on the left and right and 7.56 um at the top and bottom. Signal pins lie on Metal2 (top and bottom edges) and Metal3 (left and right edges), grouped by interface as given in the table below.
+1. Outline
+==========
 
-======  ==========================================  ======================================================
-Edge    Interface                                   Ports
-======  ==========================================  ======================================================
-West    Channelizer samples                         smp_valid, smp_chan, smp_i, smp_q
-East    AXI4-Stream to the MAC                      m_axis_tvalid, m_axis_tready, m_axis_tdata, m_axis_tuser,
-                                                    m_axis_tlast
-North   APB3 and interrupt, above the west column   pclk, presetn, paddr, psel, penable, pwrite, pwdata,
-                                                    prdata, pready, pslverr, irq
-South   Clock, reset and test                       clk, rst_n, test_mode, scan_en, scan_in, scan_out
-======  ==========================================  ======================================================
+The block is a 3:2 rectangle whose origin is the lower left corner of the die. Its outline is given in the table below.
 
-Signals use Metal1 to Metal5 only. TopMetal1 carries the block's power straps, and TopMetal2 is free for the chip over the whole block.
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Die                        (0, 0) to (2,903.04, 1,942.92) um, 5.64 mm2
+Core                       (7.68, 7.56) to (2,895.36, 1,935.36) um,
+                           2,887.68 x 1,927.80 um, 5.57 mm2
+Margin, left and right     7.68 um (16 sites of 0.48 um)
+Margin, bottom and top     7.56 um (2 rows of 3.78 um)
+Signal routing             Metal1 to Metal5
+Block supply pins          TopMetal1 straps (section 3)
+Free for the chip          TopMetal2 over the whole block, and TopMetal1
+                           between the block's straps
+=========================  ==================================================
 
-2. Power
+The abstract blocks Metal1 to Metal5 over the whole die and TopMetal1 over the straps only, which leaves 92% of TopMetal1 free, and the GDS holds no TopMetal2 (views of the layout of commit 3244f07, whose grid is the same).
+
+2. Pins
+=======
+
+Signal pins lie on the die edge, on Metal2 at the south and north edges and on Metal3 at the west and east edges. They are grouped by interface as given in the table below. Section 8 lists every pin with its layer and position.
+
+======  ======  ======================  =====================================  ============================================
+Edge    Layer   Span along the edge     Interface                              Ports
+======  ======  ======================  =====================================  ============================================
+West    Metal3  y 1,210.86 to 1,555.26  Channelizer samples                    smp_valid, smp_chan, smp_i, smp_q
+East    Metal3  y 307.86 to 338.94      AXI4-Stream to the MAC                 m_axis_tvalid, m_axis_tready, m_axis_tdata,
+                                                                               m_axis_tuser, m_axis_tlast
+North   Metal2  x 8.16 to 692.64        APB3 and interrupt, above the west     pclk, presetn, paddr, psel, penable, pwrite,
+                                        column                                 pwdata, prdata, pready, pslverr, irq
+South   Metal2  x 734.88 to 1,369.44    Clock, reset and test                  clk, rst_n, test_mode, scan_en, scan_in,
+                                                                               scan_out
+======  ======  ======================  =====================================  ============================================
+
+3. Power
 ========
 
-The block has one supply, VDD, and ground, VSS. Its supply pins are vertical TopMetal1 straps, 4.0 um wide at a pitch of 100.32 um, VDD and VSS alternating. The chip must run horizontal TopMetal2 straps across the block, VDD and VSS alternating every 100 um, the first (VDD) 50 um above the core's lower edge, and connect them to the block's straps of the same net where they cross. The sign-off run of the block feeds its grid at exactly those crossings.
+3.1 Block straps
+----------------
 
-The block keeps its static IR drop within 2% of the supply at those feed points. The chip's own grid drop adds to it, so the chip must hold the drop from its pads to the feed points within its own share of the chip's budget.
+The block has one supply, VDD, and ground, VSS, with no other supply pin. Its supply pins are vertical TopMetal1 straps, given in the table below. Section 8 lists every strap with its position.
 
-3. Clocks and resets
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Width                      4.00 um
+Pitch of each net          100.32 um
+Order                      VSS, VDD, VSS, ... 50.16 um apart, centre to centre
+First strap                VSS, centred at x = 30.72 um (23.04 um from the
+                           core edge)
+Last strap                 VDD, centred at x = 2,889.84 um
+Full-height straps         29 VDD and 29 VSS, from y = 7.34 um to 1,935.58 um
+                           (VSS to 1,935.99 um at some straps)
+Short straps               2 VSS, in the channels between SRAMs, at
+                           x = 2,078.54 um (y 1,738.17 to 1,935.99 um) and
+                           x = 2,176.58 um (y 6.93 to 234.99 um)
+=========================  ==================================================
+
+Each Metal1 rail of the rows reaches every TopMetal1 strap of its net that crosses it through a full via stack. The SRAMs are joined to the straps by Metal5 straps of their own.
+
+3.2 Chip feed
+-------------
+
+The chip must run horizontal TopMetal2 straps across the block and connect each to the block's TopMetal1 straps of the same net where they cross. The table below gives their positions. The sign-off run of the block feeds its grid at exactly these crossings, 290 points on VDD and 261 on VSS at the full-height straps, which the sign-off configuration lists as its power sources. The short straps are not fed.
+
+=====  ========================================  ==================================
+Net    TopMetal2 strap centre                    Feed points
+=====  ========================================  ==================================
+VDD    y = 57.56 + 200 k um, k = 0 to 9          Every full-height VDD strap, 290
+VSS    y = 157.56 + 200 k um, k = 0 to 8         Every full-height VSS strap, 261
+=====  ========================================  ==================================
+
+The straps alternate VDD and VSS every 100 um, the first (VDD) 50 um above the core's lower edge. Their width and the TopVia2 arrays are the chip's choice, and must carry the block's current without a drop of their own that the budget below does not allow.
+
+3.3 IR budget
+-------------
+
+The specification allows a static IR drop of 2% of the supply per rail inside the block, from the feed points to the cells. The chip's own drop, from its pads to the feed points, adds to it, so the chip must hold that share within its own budget. The block's measured drop is given in the table below. The final layout was checked by the sign-off command's ir group alone (``--only ir``), static and with ideal supplies at the 290 and 261 feed points, and passed. The whole sign-off run of the final layout will give the figure that counts for release.
+
+==========================  ==================================  =========================================
+Run                         Layout                              Worst static drop
+==========================  ==================================  =========================================
+Sign-off ir group alone     Final layout, commit ebf4d58 (A0)   VDD 0.08% (0.97 mV), VSS 0.06% (0.78 mV)
+S03, whole sign-off run     Layout of commit e038749            0.094% (1.13 mV), worst rail
+==========================  ==================================  =========================================
+
+4. Clocks and resets
 ====================
 
-clk (117.5 MHz) and pclk (40 MHz) are asynchronous and may come from any sources. The block's constraints place no requirement on their relative phase. Both must run whenever the block is used. In scan shift both run at up to 25 MHz.
+4.1 Clocks
+----------
 
-rst_n and presetn are asserted asynchronously and must be held low for at least 100 ns. They may be asserted in any order and independently. The MAC's AXI4-Stream input must be reset together with rst_n, because a packet in progress at that reset ends without m_axis_tlast.
+clk (117.5 MHz) and pclk (40 MHz) are asynchronous and may come from any sources. The block's constraints place no requirement on their relative phase. Both must run whenever the block is used, and during its resets. In scan shift both run at up to 25 MHz.
 
-4. Port timing
+The port budgets count from the mean clock arrival at the block's registers, so the chip times a port path from its clock at the block's pin plus the insertion delay below. The table gives the insertion delay (the mean arrival at the registers) and the spread of the registers at the ports around it, for the functional clocks at both corners, from the clock tree stage of the final layout.
+
+=====  ======  ==================  ===================  ======================================
+Clock  Corner  Insertion delay     Port registers       Port registers' arrival
+=====  ======  ==================  ===================  ======================================
+clk    slow    3.036 ns            66                   3.036 ns +- 0.043 ns
+clk    fast    1.357 ns            66                   1.357 ns +- 0.021 ns
+pclk   slow    0.809 ns            82                   0.809 ns +- 0.304 ns
+pclk   fast    0.357 ns            82                   0.357 ns +- 0.127 ns
+=====  ======  ==================  ===================  ======================================
+
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (-55 C for the SRAMs). These figures are estimates of the clock tree stage, with the parasitics of placement. On the routed layout the flow's extraction gives a mean arrival at the register leaves of clk of 2.893 ns (slow) and 1.260 ns (fast), in the SRAM clock window check of the same layout. The Liberty views of the block carry the timing of the routed layout.
+
+4.2 Resets
+----------
+
+rst_n resets the clk domain and presetn the pclk domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. Each must be held low for at least 100 ns, with both clocks running. They may be asserted together or alone, in any order and with any overlap.
+
+A start-up sequence follows from these rules and the release behaviour of the interface specification (section 1.2).
+
+#. Start both clocks, and hold rst_n and presetn low for at least 100 ns.
+#. Release the resets in any order. The MAC's AXI4-Stream input must be reset together with rst_n, because a packet in progress at that reset ends without m_axis_tlast.
+#. Begin APB transfers whose setup cycle ends at the seventh pclk edge after the release of rst_n or later. An earlier transfer may complete with PSLVERR and no effect.
+#. Configure the registers and set CTRL.ENABLE last. Samples are ignored until it is set.
+
+5. Port timing
 ==============
 
 The block is closed with the budgets given in the specification (section 6): 3.8 ns of input delay on the sample port, 5.5 ns in and out on the AXI4-Stream port, 10 ns on the APB port and 12.5 ns on irq, against the mean clock arrival at the block's registers. Port drivers of the strength of sg13g2_buf_4 and loads of 20 fF are assumed. m_axis_tready may come from combinational logic in the MAC, and m_axis_tdata may feed logic before a flop, since every AXI4-Stream output of the block leaves a flop directly.
 
-5. Test
+6. Test
 =======
 
-test_mode and scan_en must be 0 in functional operation. In scan shift both are 1. Sixteen scan chains run on clk (scan_in[15:0] to scan_out[15:0]) and one on pclk (scan_in[16] to scan_out[16]). The SRAMs are not on chains and their BIST ports are held inactive inside the block.
+Every flop of the block is a scan flop. The rules of the test ports are listed below.
+
+=====================  ==========================================================================
+Item                   Rule
+=====================  ==========================================================================
+Functional operation   test_mode and scan_en held at 0
+Shift                  test_mode and scan_en at 1, clk and pclk at up to 25 MHz (40 ns)
+Chains                 17: scan_in[15:0] to scan_out[15:0] on clk, 998 or 999 flops each,
+                       and scan_in[16] to scan_out[16] on pclk, 81 flops
+Resets in test mode    test_mode takes rst_n and presetn straight to the flops past their
+                       synchronizers. Both must be held high during shift, and may change
+                       only while both clocks are stopped
+Clock gates            scan_en opens every clock gate, whatever CTRL.ENABLE holds
+Port budgets, shift    10 ns in and out of the 40 ns period, on the clock of each chain
+SRAMs                  Not on chains. Their outputs are captured by scan flops, and their BIST
+                       ports are held inactive inside the block
+=====================  ==========================================================================
+
+The chain lengths are those that the scan trace of the final layout reports, and a flush of 2,062 shift cycles at 40 ns passed on every chain of the A0 and B1 netlists. Capture (test_mode 1, scan_en 0) is not a mode of the constraints and was not timed.
+
+7. Revisions A0 and B1
+======================
+
+For the chip the two revisions differ in a few metal layers only. B1 adds, removes, moves and resizes no cell, and keeps the outline, every pin, the supply straps and the abstract of A0, so the chip's floorplan, TopMetal2 straps and feed points serve both. The XOR of the two GDS files is given layer by layer in the record of revision B1. Its summary is given below.
+
+===================  ===================================================================
+Layers               B1 against A0
+===================  ===================================================================
+Below Metal1         Same (Activ, GatPoly, Cont, pSD, NWell, DigiBnd, SRAM and the rest)
+Metal1               Same, drawing, pin and label shapes
+Via1 to Metal5       Changed along the 28 rerouted nets, from x 630 to 2,315 um and
+                     y 633 to 1,844 um
+TopVia1, TopMetal1   Same
+TopVia2, TopMetal2   Not used by the block
+===================  ===================================================================
+
+The changes lie in two groups. The saturation change touches Metal2 to Metal5 near the decoder's ties, at x 2,116 to 2,315 um and y 633 to 653 um. The status bit touches Via1 to Metal5 around the spare cells at x 1,172 to 1,361 um and y 1,634 to 1,836 um, along the routes from there to the register unit at x 630 to 941 um and y 1,677 to 1,844 um, and along one route from the decoder, x 822 to 1,202 um and y 705 to 1,283 um. A B1 respin therefore needs new masks of Via1 to Metal5 only.
+
+8. Pin and strap tables
+=======================
+
+.. include:: integration_pins.rst
