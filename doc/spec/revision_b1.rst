@@ -37,7 +37,7 @@ The bit is a flop in the ``clk`` domain on the ungated clock, reset to 0 by rst_
 
 ``b1_status = (done_event AND ev_cw_fail) OR (b1_status AND NOT (dec_status_clear AND reg_wdata[0]))``
 
-done_event is ev_cw_done ANDed with units_ticked, so a codeword sets the bit once, in the cycle after the decoder's last clock edge. ev_cw_fail is set only for a codeword that ended at the iteration limit with a nonzero final syndrome. A write of DEC_STATUS with 1 in bit 0 clears the bit at the edge after the access, and a codeword that fails in that cycle leaves it set. Because the flop does not run on the decoder's gated clock, a clear takes effect while CTRL.ENABLE is 0. LIMIT_SEEN (bit 1) and the clearing of bit 0 do not affect each other.
+done_event is ev_cw_done ANDed with units_ticked, so a codeword sets the bit once, in the cycle after the decoder's last clock edge. ev_cw_fail is set only for a codeword that ended at the iteration limit with a nonzero final syndrome. A write of DEC_STATUS with 1 in bit 0 clears the bit at the edge after the access, and a codeword that fails in that cycle leaves it set. Because the flop does not run on the decoder's gated clock, a clear takes effect while CTRL.ENABLE is 0. LIMIT_SEEN (bit 1) and the clearing of bit 0 do not affect each other. presetn does not clear the bit, and it has no INT_STATUS bit or interrupt.
 
 3. RTL patch
 ============
@@ -92,12 +92,12 @@ Cell       Type      Inputs                             Output
 4.4 Spare cells used
 --------------------
 
-The count of each change is given in the table below, as ``scripts/eco_check.py`` reports it from the two DEF files. A spare counts as used when any of its pins has left its A0 net. The number of moved tie loads is that of the database of section 5.1, since resizing can change it. Both changes together reroute 28 nets there.
+The count of each change is given in the table below, as ``scripts/eco_check.py`` reports it from the two DEF files. A spare counts as used when any of its pins has left its A0 net. The number of moved tie loads is that of the final layout (commit ebf4d58), since resizing can change it. Both changes together reroute 28 nets there.
 
 =================  ============  =====================================================
 Change             Spare cells   Other connections
 =================  ============  =====================================================
-Saturation level   0             16 tie loads on the tie-low nets of 4 clusters
+Saturation level   0             18 tie loads on the tie-low nets of 4 clusters
 Status bit         7             5 NAND2, 1 INV and 1 scan flop
 =================  ============  =====================================================
 
@@ -133,24 +133,23 @@ The testbench of ``tests/unit/regs_b1`` checks that only a failed codeword sets 
 
 The RTL checks were run on the patched copy of commit afa6c88. The decoder unit bench passed 109 of 109 checks in Verilator and in the four-state simulator, and fails on the A0 RTL at level 48. The status-bit bench passed 37 of 37 checks in both simulators and fails on the A0 RTL. The top-level testbench passed all ten runs with +revision=B1 (bench_codeword_cycles 2,784), and the B1 RTL elaborates in Yosys read_slang.
 
-The A0 databases that the flow had routed do not keep their ties (section 4.1). The floorplan's tie repair splits the ties of ``u_sat_level`` into one per load, and placement repair merges inverters of that constant with other constants. On the database built from commit 8887492 and on the later one that was being signed off, the script stopped with ``b1: no net u_dec.sat_level[0], so A0 did not keep its tie``. No B1 layout of those databases exists.
+The A0 databases routed before the flow kept its ties did not serve: the floorplan's tie repair split the ties of ``u_sat_level`` into one per load, and the script stopped with ``b1: no net u_dec.sat_level[0], so A0 did not keep its tie``. The flow now sets dont_touch on the seven tie cells and their nets once the netlist is read.
 
-The layout checks were therefore run on an A0 built by the project's flow from commit d38d516 (flow scripts as in the working tree) with one addition: dont_touch on the seven tie cells and their output nets once the netlist is read. The ties and their nets then reach the final database, its detailed route ends with no violation, and its final report shows no setup, hold, slew or capacitance violation. The results of B1 on that database are given in the table below.
+On the final A0 layout (commit ebf4d58) the script made both changes and the project's checks of B1 passed, as the table below summarizes. The B1 record on that layout gives the cells, their places, the tie loads, the slack of the new paths and the XOR of every layer.
 
 =====================  ==================================================================
 Check                  Result
 =====================  ==================================================================
-ECO script             7 spare cells, 16 tie loads moved, reset of the flop moved,
+ECO script             7 spare cells, 18 tie loads moved, reset of the flop moved,
                        28 nets rerouted, no routing violation left
 Gates and placement    PASS: 0 cells added, removed, moved or resized, 7 spare cells in
                        the status bit and none in the saturation change
-Base layers            PASS: 10 layers below Metal1, all clean. The same check flags one
-                       Activ box added to a B1 GDS
-Frozen layout          PASS: base_layers, placement, pins and outline
-Equivalence            PASS in both steps (scan_en held at 0). With one input of the hold
-                       NAND2 moved to b1_set_n, the second step reports a difference
-Timing (flow report)   No violation. The new paths have 5.39 ns of setup slack into the
-                       flop, 3.89 ns into read_data[0] and 1.33 ns of hold slack
+Base layers            PASS: every layer below Metal1 clean. Metal1, TopVia1 and
+                       TopMetal1 are also unchanged
+Equivalence            PASS in both steps (scan_en held at 0)
+Scan and four-state    Scan trace, flush and four-state check of the B1 netlist pass
+Timing (slow corner)   The new paths have 4.77 ns of setup slack into the flop, 4.87 ns
+                       into read_data[0] and 1.37 ns of hold slack
 =====================  ==================================================================
 
-On an earlier A0 of this kind (commit fbe7be1, routed with congestion allowed and 7 violations left) the sign-off command's slack check of B1 passed with 0.806 ns of setup and 0.008 ns of hold slack, and its electrical check failed only on scan_out[0], which a flop drives with no port buffer in that A0 as well. The full sign-off of B1 was not run, since it needs a routed A0 that keeps its ties and its own full run first.
+The sign-off command's checks of B1 on this layout, including the frozen-layout comparison, belong to the whole B1 sign-off run, which the implementation runs record.
