@@ -244,8 +244,9 @@ The grid's sizes are given in the table below. The TopMetal1 pitch gives every r
 Straps                 Width      Pitch       Placement
 =====================  =========  ==========  ===========================================
 Metal1 rails           0.44 um    3.78 um     Every row boundary
-TopMetal1, VDD and     4.00 um    100.32 um   First at 23.04 um from the core edge, VSS
-VSS                                           46.16 um beside each VDD strap
+TopMetal1, VDD and     4.00 um    100.32 um   VSS first, centred 30.72 um from the die's
+VSS                                           west edge, and VDD 50.16 um east of each
+                                              VSS strap
 Metal5, SRAMs only     1.60 um    10.08 um    Over each macro, 2 um inside its outline
 Chip feed points       --         200 um      VDD from 50 um, VSS from 150 um above the
                                               core's south edge, on every strap

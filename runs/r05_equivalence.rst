@@ -45,6 +45,6 @@ Placed against RTL          INCONCLUSIVE, 20 min  through the two steps
 Placed against synthesized  not run               EQUIVALENT, 3 s
 ==========================  ====================  =====================
 
-With two clocks the jobs run with ``control_rule: off``, so glitches on
+With two clocks the jobs leave the control-signal rule off, so glitches on
 clocks and resets and the crossings are not checked here. The sign-off
 command's own ``crossings`` and ``equiv`` checks were not run.
