@@ -54,27 +54,27 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The first floorplan placed the posterior pair (1,446 um) in an eastern third of 828 um, and the macro groups took 2,893 um of a 2,483 um core.
      - Critical
      - Macros in bands: front-end column west, estimate and LLR memories in a north band, decoder group south-east around a court open to the east edge.
-     - Floorplan check script in CI; placed layout
+     - ``make check-floorplan`` (macro places, orientation, spacing, halos, pin sides), in CI and in ``make signoff``; the sign-off ``macros`` and ``placement`` checks of every whole run
    * - R8
      - A spare flop clocked from the decoder's gated clock never clocks the B1 status bit while the decoder is idle, and no metal-only change can repair it.
      - High
      - Spare flops are connected to the ungated clk before clock tree synthesis and stay on the scan chains.
-     - Spare check script (clock source of every spare flop); B1 testbench case of a clear while the decoder is idle
+     - ``make check-spares`` (clock source of every spare flop); tests/unit/regs_b1 (a clear while the decoder idles with its clock stopped)
    * - R9
      - A staggered 60 um spare grid forces about 85% local density in the decoder court, where B1 must route without moving cells.
      - Medium-high
-     - Hexagonal grid, 66 um spacing, rows 57 um apart (covering radius 38.1 um in straight-line distance), about 68% local density.
-     - Spare coverage script; routed congestion of the court
+     - Hexagonal grid, 66 um spacing, rows 57 um apart (covering radius 38.1 um in straight-line distance), thinned to the placed cells, with the decoder and equalizer regions at 74% local density (runs R10).
+     - ``make check-spares`` on the placed and the final layout; global-route overflow and router violations of each layout (runs R10, S04)
    * - R10
      - The crossing bound equal to one clk period (8.51 ns) exceeds the limit of 8.5 ns.
      - Minor
      - Crossings are bounded at 8.5 ns or less in both modes.
-     - Early sign-off run in CI
+     - ``make early`` in CI; the sign-off ``crossings`` and ``exceptions`` checks of every whole run
    * - R11
      - 17 chains balanced within 10% is impossible with about 100 pclk flops and about 556 per clk chain.
      - Minor
      - Only the 16 clk chains are balanced within 10%.
-     - Scan check script
+     - ``make check-floorplan`` (scan_balance) and ``make scan-flush``, in ``make signoff`` on A0 and B1
    * - S1
      - Eight 16-QAM channels evenly staggered (symbol ends 1,762 cycles apart, frames started in one symbol period) each complete a codeword in both symbol 6 and symbol 7. With one fixed LLR region per channel at least two of the 16 completions are dropped, although the average load is within the decoder's throughput.
      - High
@@ -114,42 +114,42 @@ The specification changed the plan in several places (the block pool of the LLR 
      - Channel 2 (16-QAM, rate 1/2, 16 codewords per packet) is disabled after data symbol 5. No last symbol ever reaches the deinterleaver, so the MAC's packet never ends and the 15 blocks of the assembling codeword stay taken.
      - High
      - A falling CH_CFG.EN closes the channel's frame in the deinterleaver early: a drop marker with the packet's end, blocks freed, later groups of that channel discarded.
-     - Deinterleaver unit testbench (channels cut after data symbol 5 and at their first data symbol)
+     - tests/unit/eqdeint (frames cut by a cleared CH_CFG.EN)
    * - F2
      - With TREADY low, software clears CTRL.ENABLE while the output buffer holds the last beats of a packet. The port's clock stops with TVALID high, and the MAC takes the same beat in every cycle of TREADY. A unit whose clock stops during an event pulse has its event counted in every cycle.
      - High
      - The output unit runs on the ungated clock and takes a drain beat only in a cycle in which the decoder's clock ticks. Event inputs of the register file are qualified the same way.
-     - Output and register unit testbench cases
+     - tests/unit/out (CTRL.ENABLE cleared at random while beats wait on TREADY) and tests/unit/regs (events held while the unit clock is stopped)
    * - F3
      - Codewords A and B of one channel with one codeword per packet drain back to back. B's first beat reads the bit store in the cycle before A's end-of-packet clear is written and starts from A's 4 leftover bits.
      - Medium
      - A read that meets the pending end-of-packet clear takes an empty store.
-     - Output unit testbench case
+     - tests/unit/out (a read that meets the pending store clear)
    * - F4
      - SYNC_CFG is written between cycles 1 and 2 of a slot. The thresholds, built one bit per cycle, mix old and new bits, and a frame is declared in the middle of the STF.
      - Medium
      - The settings used in a slot are captured at its first cycle.
-     - Synchronizer unit testbench case
+     - tests/unit/sync (SYNC_CFG written inside a slot)
    * - F5
      - rst_n released just before a clk edge can make its synchronizer take one more cycle, so the first accepted sample is in the fourth cycle, not the third.
      - Minor
      - The interface document states the third or fourth cycle.
-     - Documentation
+     - Not testable at the ports: rst_n also clears CTRL.ENABLE and every CH_CFG.EN, so no sample counts until software writes them again, and the interface document now says so. Only the register reset that makes it so is checked (``+test=reset_core``, ``+test=registers``)
    * - F6
      - With early stop enabled, an iteration that held as read but changed a hard decision waits 3 d_c cycles for its last write-back, so the decoder's stated maximum is exceeded.
      - Minor
      - The interface document states the figures for early stop disabled and the extra wait.
-     - Documentation
+     - Not covered by a test: no run measures a codeword with early stop on against the stated maximum with the extra wait. ``+test=workload`` and ``+test=dec_cycles`` measure the figures with early stop off
    * - F7
      - The unit estimates and the floorplan figures of the plan are below the synthesized sizes.
      - Minor
      - The run table records the synthesized figures, and the outline is derived from them.
-     - Run table
+     - runs/runs.rst, section 2 (synthesized cells by unit); the outline derived in the specification, section 7.1, and checked by ``make check-floorplan``
    * - F8
      - rst_n asserted in mid-packet ends the packet without TLAST, and the MAC appends the channel's next packet to it.
      - Minor
      - The interface document and the integration notes require the MAC's stream input to be reset with rst_n.
-     - Documentation
+     - In part: in ``+test=reset_core`` the AXI4-Stream sink fails on m_axis_tvalid high during rst_n and the scoreboard compares the frames after the reset afresh. No check confirms that a packet was open at the reset and ended without TLAST
 
 The review also confirmed that both B1 changes fit in the spare budget with the nets that A0 provides: the sticky bit needs one spare flop and four NAND2 gates, and the saturation change reconnects tie outputs. The saturation constant of A0 (63) is built from tie-high cells only, so the value 48 takes its four low bits from an existing tie-low net or one spare inverter.
 

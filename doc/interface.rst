@@ -48,7 +48,7 @@ presetn  100 ns     The APB front end and the irq flop return to their reset sta
                     full effect or none, and never writes another register or value.
 =======  =========  ======================================================================
 
-The minimum length of 100 ns is four pclk cycles and eleven clk cycles. It covers the synchronizer of the asserting domain and the other domain's view of it through its own two-flop synchronizer. Both resets may be asserted together, in any order and with any overlap. After the release of rst_n the first sample accepted is the one that arrives in the third or the fourth clk cycle after the release, depending on how the synchronizer resolves a release close to a clock edge. A sample in the fourth cycle is always accepted. An AXI4-Stream transfer cannot occur before the first frame has been decoded.
+The minimum length of 100 ns is four pclk cycles and eleven clk cycles. It covers the synchronizer of the asserting domain and the other domain's view of it through its own two-flop synchronizer. Both resets may be asserted together, in any order and with any overlap. After the release of rst_n the input stage leaves reset in the third or the fourth clk cycle, depending on how the synchronizer resolves a release close to a clock edge. Because rst_n also clears CTRL.ENABLE and every CH_CFG.EN, no sample takes effect until software has written them again, so this cycle cannot be seen at the ports. The first sample that counts is the first one offered after the writes of CTRL.ENABLE and of the channel's CH_CFG.EN have taken effect in the clk domain. An AXI4-Stream transfer cannot occur before the first frame has been decoded.
 
 rst_n asserted in the middle of a packet ends the packet without m_axis_tlast. The MAC's stream input must therefore be reset together with rst_n, or discard an open packet at that reset.
 
