@@ -11,5 +11,3 @@ PNR_EXE     = /usr/local/bin/laypnr
 # Equivalence of the placed netlist with the RTL
 EQUIV_CMD   = tools/equiv.sh
 
-# Pictures and views that the router can't draw
-OPENROAD    = openroad
