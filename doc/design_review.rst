@@ -149,7 +149,7 @@ The specification changed the plan in several places (the block pool of the LLR 
      - rst_n asserted in mid-packet ends the packet without TLAST, and the MAC appends the channel's next packet to it.
      - Minor
      - The interface document and the integration notes require the MAC's stream input to be reset with rst_n.
-     - In part: in ``+test=reset_core`` the AXI4-Stream sink fails on m_axis_tvalid high during rst_n and the scoreboard compares the frames after the reset afresh. No check confirms that a packet was open at the reset and ended without TLAST
+     - ``+test=reset_core``: m_axis_tready is held low inside the first packet, so rst_n cuts it without TLAST, and the run fails if no packet is open at the reset. The sink fails on m_axis_tvalid high during rst_n or before the first codeword after the reset has completed, and the cut channel's next packet is matched from the first bit of a new frame
 
 The review also confirmed that both B1 changes fit in the spare budget with the nets that A0 provides: the sticky bit needs one spare flop and four NAND2 gates, and the saturation change reconnects tie outputs. The saturation constant of A0 (63) is built from tie-high cells only, so the value 48 takes its four low bits from an existing tie-low net or one spare inverter.
 

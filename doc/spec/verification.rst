@@ -125,7 +125,7 @@ A watchdog ends every run with ``BENCH FAIL`` 150,000 clk cycles after the last 
 4. Runs
 =======
 
-The runs are summarized in the table below with the rules and review findings they cover. Review findings are those of the design review record (R1 to R11 of the plan, S1 to S4 of its second review, F1 and F2 of the review of the specification). Every run's scoreboard also covers S2, the packet format. Each run is then described in its own subsection.
+The runs are summarized in the table below with the rules and review findings they cover. Review findings are those of the design review record (R1 to R11 of the plan, S1 to S4 of its second review, F1, F2 and F8 of the review of the specification). Every run's scoreboard also covers S2, the packet format. Each run is then described in its own subsection.
 
 =============  ============  ==========  ============================================================
 Run            Sampling      Drops       Covers
@@ -138,7 +138,7 @@ mixed          Staggered     Not         R1, CTRL.ENABLE pause (F2 at block leve
 unaligned      Unaligned     Not         R6, F1, synchronizer section 6, interface section 4
 backpressure   Even          Allowed     R2, interface sections 2.2 and 4, deinterleaver
                                          sections 4.3 and 6
-reset_core     Even          Not         Interface sections 1.2 and 2.3
+reset_core     Even          Not         F8, interface sections 1.2 and 2.3
 reset_apb      Even          Not         Interface sections 1.2 and 2.4
 reset_both     Burst         Not         S3, S4, interface section 1.2, register unit section 3
 registers      Even          Not         R4, R8 (with ``+revision=B1``), interface sections 2.3
@@ -181,7 +181,7 @@ Eight 16-QAM rate 1/2 channels send three-codeword frames while TREADY is random
 4.7 reset_core
 --------------
 
-rst_n is asserted alone in mid-traffic, while the decoder holds a backlog and the output is busy, with a write made during the reset, which must end with PSLVERR and no effect. Every register must then read its reset value. Two more pulses each have a transfer set up in the first pclk cycle after the release, which must end with PSLVERR (a read returns zero). The case then writes the settings again 2,500 cycles after the first reset, now with early stop on and MAX_ITER 6, and the run fails if its reset checks have not ended by then, because those writes share the APB master. Frames cut by the reset must give no packet. The eight new frames carry 0 to 20 inverted coded bits and start 40 samples apart, so each codeword is decoded alone and runs one to six iterations. DEC_STATUS is read after every packet and its LAST_ITERS, LAST_LIMIT and LAST_FAIL must equal the models' verdict.
+rst_n is asserted alone in mid-traffic, while the decoder holds a backlog and the output is busy, with a write made during the reset, which must end with PSLVERR and no effect. m_axis_tready is taken low once the first packet has begun and held low until the reset, so that the reset cuts that packet after its first beat or two, and the run fails if no packet is open when rst_n is asserted. From the release until the first codeword of a frame after the reset has completed, m_axis_tvalid must stay low. The channel whose packet was cut must send a new packet, which its scoreboard matches from the first bit of its next frame. Every register must then read its reset value. Two more pulses each have a transfer set up in the first pclk cycle after the release, which must end with PSLVERR (a read returns zero). The case then writes the settings again 2,500 cycles after the first reset, now with early stop on and MAX_ITER 6, and the run fails if its reset checks have not ended by then, because those writes share the APB master. Frames cut by the reset must give no packet. The eight new frames carry 0 to 20 inverted coded bits and start 40 samples apart, so each codeword is decoded alone and runs one to six iterations. DEC_STATUS is read after every packet and its LAST_ITERS, LAST_LIMIT and LAST_FAIL must equal the models' verdict.
 
 4.8 reset_apb
 -------------
@@ -259,7 +259,7 @@ last_layer     1.26      Pass       5 codewords, three at the limit with one
 dec_cycles     1.39      Pass       DEC_CYCLES 2,465, 8 codewords in two bursts
 =============  ========  =========  ==============================================
 
-Each new check was seen to fail on a bad input, run by hand on copies of the RTL or of a case file. last_layer fails with the register syndrome_final_c of ``jiuhua_dec`` inverted (LAST_FAIL clear after a failing codeword), and dec_cycles with the first entry of the order queue left out of next_loaded (DEC_CYCLES 2,448). reset_core fails when the expected iteration count of one codeword after the reset is lowered by one, and the registers run fails with the counters' limit moved to 65,531.
+Each new check was seen to fail on a bad input, run by hand on copies of the RTL or of a case file. last_layer fails with the register syndrome_final_c of ``jiuhua_dec`` inverted (LAST_FAIL clear after a failing codeword), and dec_cycles with the first entry of the order queue left out of next_loaded (DEC_CYCLES 2,448). reset_core fails when the expected iteration count of one codeword after the reset is lowered by one, and with no packet open at the reset when its reset is moved ahead of the first completed codeword, and the registers run fails with the counters' limit moved to 65,531.
 
 The sign-off command's coverage and mutation checks were run on the committed RTL and testbench with ``signoff run signoff/jiuhua_rx.toml --only bench,coverage`` and ``--only mutants``. The twelve runs cover 98.9% of the RTL's lines (2,492 of 2,519) and 97.3% of its branches (1,166 of 1,198), as the ten did. The mutation check caught 26 of the 30 mutants drawn over all modules, against a bar of 26, and 19 of the 20 drawn in control logic, against 14. With the ten runs it caught 26 and 17, and the last_layer and dec_cycles runs now catch the two control mutants that survived then, in the final syndrome and in the DEC_CYCLES note. The survivors are given in the table below with the reason that no run catches them.
 
