@@ -29,6 +29,8 @@ S03    61df065   sign-off     +0.412          0.00        +0.057       2        
 R10    61df065   place, GR    0.00 (flow)     0.00        not run      3 to 5    --    5.57 mm2, 51.9%
 S04    61df065   sign-off     +0.635          0.00        +0.058       5         0     5.57 mm2, 51.9%
 S05    61df065   sign-off     +0.635          0.00        +0.058       5         0     5.57 mm2, 51.9%
+S07    61df065   sign-off     +0.635          0.00        +0.058       5         0     5.57 mm2, 51.9%
+S08    61df065   sign-off     +0.635          0.00        +0.058       5         0     5.57 mm2, 51.9%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -48,7 +50,9 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``r10_spare_area.rst``: four attempts that took the spare share from
   3.30% to 2.16% at placement, and the clusters after the clock tree;
 * ``b1.rst``: revision B1 on the final layout;
-* ``views.rst``: the hand-off views and their checks.
+* ``views.rst``: the hand-off views and their checks;
+* ``release_1_0.rst``: release 1.0, runs S07 to S10, with ``paths_a0.rst``
+  and ``paths_b1.rst``, the worst paths of both revisions.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
 the whole run of B1 on the same layout (section 6). Their rows in the table
@@ -167,3 +171,12 @@ share one expected file. The case generator now rejects such codewords
 (commit bfe64c7), and the four checks then passed on B1 (run S06, by
 groups: bench 16 of 16, coverage, gatesim 24 of 24, mutants). The figures
 of S04 and S05 are recorded in ``signoff.csv``.
+
+7. Release 1.0
+==============
+
+Release 1.0 is commit ``99e8f17``. In a clean clone, ``make release`` rebuilt
+both revisions from RTL to the same layout as commit ebf4d58 and ran the own
+checks, the whole sign-off runs S07 (A0) and S08 (B1), the hand-off views
+and their checks and the release runs S09 and S10, in 7,063 s. All four runs
+gave SIGNOFF PASS (``release_1_0.rst``).
