@@ -91,13 +91,13 @@ The straps alternate VDD and VSS every 100 um, the first (VDD) 50 um above the c
 3.3 IR budget
 -------------
 
-The specification allows a static IR drop of 2% of the supply per rail inside the block, from the feed points to the cells. The chip's own drop, from its pads to the feed points, adds to it, so the chip must hold that share within its own budget. The block's measured drop is given in the table below. The final layout was checked by the sign-off command's ir group alone (``--only ir``), static and with ideal supplies at the 290 and 261 feed points, and passed. The whole sign-off run of the final layout will give the figure that counts for release.
+The specification allows a static IR drop of 2% of the supply per rail inside the block, from the feed points to the cells. The chip's own drop, from its pads to the feed points, adds to it, so the chip must hold that share within its own budget. The block's measured drop is given in the table below. The drop is static, with ideal supplies at the 290 VDD and 261 VSS feed points. The figure that counts is that of S07, the whole sign-off run of release 1.0.
 
 ==========================  ==================================  =========================================
 Run                         Layout                              Worst static drop
 ==========================  ==================================  =========================================
-Sign-off ir group alone     Final layout, commit ebf4d58 (A0)   VDD 0.08% (0.97 mV), VSS 0.06% (0.78 mV)
-S03, whole sign-off run     Layout of commit e038749            0.094% (1.13 mV), worst rail
+S07, release 1.0            Commit 99e8f17, equal to ebf4d58    VDD 0.081% (0.97 mV), VSS 0.065% (0.78 mV)
+S03, earlier layout         Layout of commit e038749            0.094% (1.13 mV), worst rail
 ==========================  ==================================  =========================================
 
 4. Clocks and resets
