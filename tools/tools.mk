@@ -11,3 +11,6 @@ PNR_EXE     = /usr/local/bin/laypnr
 # Equivalence of the placed netlist with the RTL
 EQUIV_CMD   = tools/equiv.sh
 
+
+# Testbench runs in the four-state simulator
+BENCH_FOUR_STATE = tools/bench_four_state.sh
