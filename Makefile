@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views check-views views-record \
-        picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow
+        picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow \
+        bench-four-state b1-bench-four-state
 
 # ============================================================================
 # Synthesis
@@ -170,11 +171,19 @@ early: $(RESULTS)/3_place.odb
 
 ci-flow: place flow-checks check-floorplan check-spares equiv early
 
+# Every testbench run in the four-state simulator, on the RTL of each revision
+bench-four-state:
+	$(BENCH_FOUR_STATE) A0 $(RTL_DIR) build/tb/four_state/a0
+
+b1-bench-four-state: b1-rtl
+	$(BENCH_FOUR_STATE) B1 $(B1_RTL_DIR) build/tb/four_state/b1
+
 # Both revisions with the project's own checks of each layout. A failed
 # verdict of A0 still lets B1 run, and fails the target at the end.
 SIGNOFF_FLAGS ?=
 
-signoff: final gds scan-flush xcheck check-floorplan check-clock b1-gds b1-check b1-synth
+signoff: final gds scan-flush xcheck check-floorplan check-clock bench-four-state b1-bench-four-state \
+         b1-gds b1-check b1-synth
 	$(MAKE) --no-print-directory check-spares SPARES_STAGE=6_final
 	$(MAKE) --no-print-directory scan-flush xcheck FINAL_NETLIST=$(B1_RESULTS)/6_final.v CHECKS_DIR=build/checks/b1
 	status=0; \
