@@ -254,7 +254,7 @@ A counter counts its event once per occurrence. A write that clears a counter in
 4. Throughput and limits
 ========================
 
-The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read but whose write-back changed a hard decision waits for its last write-back before the next iteration starts, which adds 3 d_c cycles for the last layer's row weight d_c (21 or 24 at rate 1/2). Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section, and when a new frame is detected on a channel before the open frame's codewords are complete. A frame cut by clearing CH_CFG.EN ends its packet without a count. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
+The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read, and in which no layer before the last changed a hard decision, waits for the last layer's write-back before the next iteration starts. This adds 3 d_c cycles for the last layer's row weight d_c, which is 21 cycles at rate 1/2 and 45 at rate 3/4. A change in an earlier layer is seen in time and adds nothing. With early stop enabled, a codeword can therefore take up to 2,931 cycles at rate 1/2 and 2,763 at rate 3/4, still below the 2,970 cycles between codewords. A codeword that stops early starts the next one 3 d_c + 1 cycles after the point at which a further iteration would have started. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section, and when a new frame is detected on a channel before the open frame's codewords are complete. A frame cut by clearing CH_CFG.EN ends its packet without a count. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
 
 5. Revisions
 ============

@@ -46,6 +46,7 @@ class Result:
     limit: bool
     fail: bool
     history: list
+    layer_changes: list = dataclasses.field(default_factory=list)
 
 
 # ============================================================================
@@ -120,18 +121,22 @@ def decode(llr, rate, max_iter=8, offset=1, early_stop=True, sat_level=SAT_LEVEL
     limit = iteration_limit(max_iter)
 
     history = []
+    layer_changes = []
     satisfied = False
     iterations = 0
     for iteration in range(1, limit + 1):
         all_held = True
-        any_changed = False
+        changed_layers = []
         for layer, (columns, variables) in enumerate(tables):
             held, changed = update_layer(posteriors, messages[layer], variables,
                                          offset, sat_level, iteration == 1)
             all_held &= held
-            any_changed |= changed
+            if changed:
+                changed_layers.append(layer)
+        any_changed = bool(changed_layers)
         satisfied = all_held and not any_changed
         history.append((all_held, any_changed, not ldpc.syndrome(posteriors < 0, rate).any()))
+        layer_changes.append(changed_layers)
         iterations = iteration
         if satisfied and early_stop:
             break
@@ -140,7 +145,7 @@ def decode(llr, rate, max_iter=8, offset=1, early_stop=True, sat_level=SAT_LEVEL
     reached_limit = not satisfied
     fail = reached_limit and bool(ldpc.syndrome(hard, rate).any())
     return Result(posteriors, hard, hard[: ldpc.info_length(rate)].copy(),
-                  iterations, satisfied, reached_limit, fail, history)
+                  iterations, satisfied, reached_limit, fail, history, layer_changes)
 
 
 # ============================================================================
@@ -165,6 +170,26 @@ def find_write_back_flip(rate, generator, ebn0_db, offset=1, tries=4000):
         result = decode(llr, rate, max_iter=8, offset=offset, early_stop=True)
         if any(held and changed and not clean for held, changed, clean in result.history):
             return codeword, llr, result
+    return None
+
+
+def late_flips(result, rate):
+    """Iterations before the last that held as read and changed hard decisions
+    in the last layer's write-back alone."""
+    last = len(layer_tables(rate)) - 1
+    return [iteration for iteration, ((held, _, _), layers)
+            in enumerate(zip(result.history[:-1], result.layer_changes[:-1]), 1)
+            if held and layers == [last]]
+
+
+def find_late_write_back_flip(rate, generator, ebn0_db, offset=1, tries=2000):
+    """Noisy word with an iteration that held as read and flipped bits in its last layer alone."""
+    for _ in range(tries):
+        info = generator.integers(0, 2, ldpc.info_length(rate), dtype=np.uint8)
+        llr = channel_llr(ldpc.encode(info, rate), ebn0_db, rate, generator)
+        result = decode(llr, rate, max_iter=8, offset=offset, early_stop=True)
+        if late_flips(result, rate):
+            return llr, result
     return None
 
 
@@ -238,4 +263,12 @@ if __name__ == "__main__":
         assert not ldpc.syndrome(result.hard, "1/2").any()
     print(f"write-back flip: iteration {flip_iteration} held as read, left a nonzero syndrome, "
           f"decode ran {result.iterations} iterations, satisfied {result.satisfied}")
+    # Late flip: the only changes of a held iteration are in the last layer
+    for rate, seed, ebn0 in (("1/2", 22, 1.5), ("3/4", 101, 3.0)):
+        found = find_late_write_back_flip(rate, np.random.default_rng(seed), ebn0)
+        assert found is not None, f"no late write-back flip found at rate {rate}"
+        llr, result = found
+        iteration = late_flips(result, rate)[0]
+        assert result.history[iteration - 1][0] and result.iterations > iteration
+        print(f"late write-back flip at rate {rate}: iteration {iteration} of {result.iterations}")
     print("decoder self-test passed")

@@ -119,6 +119,19 @@ def first_read_interval(rate, next_rate, iterations=ITERATIONS):
 
 
 # ============================================================================
+# Early stop
+# ============================================================================
+# After an iteration whose layers all held as read, and in which no layer
+# before the last changed a hard decision, the decoder waits for the last
+# layer's write-back before it goes on, so the next iteration starts 3 d later.
+# A codeword that stops starts the next one from idle, a cycle later again.
+def early_stop_interval(rate, iterations, late_waits, stopped):
+    """First-read interval from a codeword decoded with early stop to one of the same rate."""
+    wait = THIRDS * ldpc.row_weights(rate)[-1]
+    return first_read_interval(rate, rate, iterations) + late_waits * wait + (wait + 1 if stopped else 0)
+
+
+# ============================================================================
 # Cycle budget
 # ============================================================================
 def budget_report():
@@ -129,6 +142,9 @@ def budget_report():
         lines.append(f"rate {rate}: layer weights {weights}")
         lines.append(f"  layer cost 3 x d + {LAYER_GAP - 1}: {costs}")
         lines.append(f"  iteration {sum(costs)} cycles, {ITERATIONS} iterations {ITERATIONS * sum(costs)} cycles")
+        lines.append(f"  early stop on: {early_stop_interval(rate, ITERATIONS, ITERATIONS - 1, False)} cycles "
+                     f"at most, with a wait of {THIRDS * weights[-1]} after each of the first "
+                     f"{ITERATIONS - 1} iterations")
     for before, after in (("3/4", "1/2"), ("1/2", "3/4")):
         last = ldpc.row_weights(before)[-1]
         first = ldpc.row_weights(after)[0]

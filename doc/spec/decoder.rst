@@ -257,6 +257,6 @@ SAT, the value written by a saturating write-back in all nine lanes, comes from 
 9. Verification
 ===============
 
-``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and whether a hard decision changed. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3 and prints the cycle budget.
+``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and which layers changed a hard decision. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. At each rate it also finds a word with such an iteration whose flips all lie in the last layer, which the decoder sees only after the wait of section 6.2. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3, prints the cycle budget and gives the first-read interval after a codeword decoded with early stop enabled.
 
-The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. It checks the back-to-back first-read intervals of section 7.5 and, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it. Given another RTL folder and the model level 48, it checks a B1 copy of the RTL.
+The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. It checks the back-to-back first-read intervals of section 7.5 with early stop disabled. With early stop enabled it checks them after the last-layer flip cases of both rates (2,805 and 2,493 cycles, one wait each), after the flip case above, which is seen in time and adds nothing (2,784), and after a codeword that stops at its fifth iteration (1,762), each against the schedule model. A vector file whose first interval is lowered to 2,784 fails. The bench also checks, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it. Given another RTL folder and the model level 48, it checks a B1 copy of the RTL.

@@ -10,6 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 import decoder  # noqa: E402
 import ldpc  # noqa: E402
+import schedule  # noqa: E402
 
 RATE_CODE = {"1/2": 0, "3/4": 1}
 
@@ -150,6 +151,31 @@ def main():
         rate = "1/2" if index % 2 else "3/4"
         writer.codeword(noisy(generator, rate, 3.5 if rate == "3/4" else 2.5), rate, index, index == 4)
     writer.marker(0, True)
+
+    # Early stop: a held iteration whose only flips are in the last layer waits
+    # for that layer's write-back, a flip seen earlier does not, and a stop
+    # starts the next codeword after the last write-back
+    own = np.random.default_rng(6)
+    late_half = decoder.find_late_write_back_flip("1/2", np.random.default_rng(22), 1.5)
+    late_three_quarter = decoder.find_late_write_back_flip("3/4", np.random.default_rng(101), 3.0)
+    if late_half is None or late_three_quarter is None:
+        raise SystemExit("no late write-back flip case found")
+    pairs = (("early_stop_late_half", "1/2", late_half[0], True),
+             ("early_stop_late_three_quarter", "3/4", late_three_quarter[0], True),
+             ("early_stop_seen_flip", "1/2", found[1], False),
+             ("early_stop_stop_half", "1/2", noisy(own, "1/2", 2.5), False))
+    for name, rate, llr, late in pairs:
+        result = decoder.decode(llr, rate, max_iter=8, offset=1, early_stop=True, sat_level=arguments.sat_level)
+        waits = len(decoder.late_flips(result, rate))
+        if late and arguments.sat_level == decoder.SAT_LEVEL_A0 and waits == 0:
+            raise SystemExit(f"{name}: no late write-back flip")
+        stopped = result.satisfied and result.iterations < 8
+        interval = schedule.early_stop_interval(rate, result.iterations, waits, stopped)
+        writer.phase(name, 8, 1, True, READY_ALWAYS, False, interval)
+        writer.codeword(llr, rate, 1, True)
+        writer.codeword(noisy(own, rate, 6.0), rate, 2, True)
+        print(f"{name}: {result.iterations} iterations, {waits} late waits, stopped {int(stopped)}, "
+              f"interval {interval}")
 
     writer.close()
     print(f"wrote {arguments.output}: {writer.codewords} codewords, {writer.markers} markers, "
