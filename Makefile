@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views check-views views-record \
         picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow \
-        bench-four-state b1-bench-four-state
+        bench-four-state b1-bench-four-state unit
 
 # ============================================================================
 # Synthesis
@@ -170,6 +170,10 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/jiuhua_rx.toml --early $(RESULTS)/3_place.def --out build/signoff/early
 
 ci-flow: place flow-checks check-floorplan check-spares equiv early
+
+# Every unit testbench
+unit:
+	scripts/unit.sh
 
 # Every testbench run in the four-state simulator, on the RTL of each revision
 bench-four-state:

@@ -46,6 +46,9 @@ step signoff-sources verdict signoff run signoff/jiuhua_rx.toml --only lock,desi
 # The bench of revision B1 on its patched RTL
 step signoff-b1-bench verdict bash -c "make --no-print-directory b1-rtl && signoff run signoff/jiuhua_rx_b1.toml --only lock,design,bench --out build/signoff/ci_b1"
 
+# Unit testbenches
+step unit make --no-print-directory unit
+
 # Every testbench run of both revisions in the four-state simulator
 step bench-four-state make --no-print-directory bench-four-state
 step b1-bench-4state make --no-print-directory b1-bench-four-state

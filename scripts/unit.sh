@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ============================================================================
+# unit.sh : every unit testbench, with a pass and fail count
+# ============================================================================
+# Usage: scripts/unit.sh [bench ...]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/unit
+mkdir -p "$logs"
+
+# Bench, command, and the number of result lines it must print. A bench
+# passes when its command exits 0, it prints exactly that many result lines
+# ("N passed, 0 failed" with N > 0, or the FFT bench's PASS line) and no
+# failure line.
+declare -A command=(
+  [dec]="bash tests/unit/dec/run.sh"
+  [eqdeint]="bash tests/unit/eqdeint/run.sh"
+  [fft]="make --no-print-directory -C tests/unit/fft run"
+  [out]="bash tests/unit/out/run.sh"
+  [regs]="bash tests/unit/regs/run.sh"
+  [regs_b1]="bash tests/unit/regs_b1/run.sh"
+  [sync]="bash tests/unit/sync/run.sh"
+)
+declare -A results=([dec]=1 [eqdeint]=4 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [sync]=11)
+benches=("${@:-dec eqdeint fft out regs regs_b1 sync}")
+benches=(${benches[@]})
+
+judge() {
+  local log=$1 expected=$2
+  local good bad
+  good=$(grep -cE "(^|: )[1-9][0-9]* passed, 0 failed$|^PASS: " "$log")
+  bad=$(grep -cE "passed, [1-9][0-9]* failed|FAILED|^FAIL|%Error|\\\$fatal" "$log")
+  [[ $good -eq $expected && $bad -eq 0 ]]
+}
+
+passed=0
+failed=0
+for bench in "${benches[@]}"; do
+  if [[ -z "${command[$bench]:-}" ]]; then
+    echo "FAIL  $bench: no such bench"
+    failed=$((failed + 1))
+    continue
+  fi
+  start=$SECONDS
+  ${command[$bench]} > "$logs/$bench.log" 2>&1
+  status=$?
+  if [[ $status -eq 0 ]] && judge "$logs/$bench.log" "${results[$bench]}"; then
+    passed=$((passed + 1))
+    printf "PASS  %-8s %4d s\n" "$bench" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    printf "FAIL  %-8s %4d s  (exit %d, %s)\n" "$bench" $((SECONDS - start)) $status "$logs/$bench.log"
+    grep -E "passed, |FAIL|%Error" "$logs/$bench.log" | tail -5
+  fi
+done
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
