@@ -11,8 +11,13 @@ out=$3
 shift 3
 runs=("$@")
 if [[ ${#runs[@]} -eq 0 ]]; then
-  runs=(workload rates aligned mixed unaligned backpressure reset_core reset_apb reset_both registers
-        last_layer dec_cycles)
+  runs=($(python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in
+    json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))'))
+fi
+if [[ ${#runs[@]} -eq 0 ]]; then
+  echo "no runs in design.json"
+  echo "0 passed, 1 failed"
+  exit 1
 fi
 
 mkdir -p "$out"
