@@ -473,7 +473,97 @@ def backpressure():
         entry["cut_after"] = 2
         cut = entry["start"] + completions[2] - tx.SYMBOL_SAMPLES + 40
         case.write(case.cycle(chan, cut), ch_cfg(chan), setting & ~1)
+
+    # Second part, once every frame has ended
+    case.marks += discard_close(case, max(case.end(chan) for chan in range(tx.CHANNELS)) + 140)
     return case
+
+
+# Second part of the backpressure run, as channel: codewords, all 16-QAM at
+# rate 1/2. The first frames fill the decoder's three slots and then the
+# memory with eight waiting codewords, so that the victim's one QPSK codeword
+# is dropped at its first block. The last frames complete after the victim
+# is cut and fill the slot left beside its marker and the memory once more.
+DISCARD_VICTIM = 0
+DISCARD_FIRST = {1: 3, 2: 3, 3: 3, 4: 2}
+DISCARD_LAST = {5: 3, 6: 3, 7: 3}
+DISCARD_LAST_DELAY = 1028
+DECODER_SLOTS = 3
+WAITING_CODEWORDS = 8
+
+# Cycles from a symbol's last sample until its groups are written, at most,
+# the delay from the release of TREADY to the first decode, as seen and
+# bounded, and the margin kept to every decoder event
+SYMBOL_LATENCY = 3500
+RELEASE_DELAY = (0, 600)
+DISCARD_MARGIN = 1000
+
+
+def discard_close(case, base):
+    """Frames from sample base on that drop the victim's last codeword and
+    then cut its frame, with the marks of the bench's holds and cut."""
+    settings = {DISCARD_VICTIM: ch_cfg_value(QPSK, "1/2", 1)}
+    for chan, n_cw in {**DISCARD_FIRST, **DISCARD_LAST}.items():
+        settings[chan] = ch_cfg_value(QAM16, "1/2", n_cw)
+    for chan, value in settings.items():
+        case.write(case.cycle(chan, base - 100), ch_cfg(chan), value)
+
+    def completions(chans):
+        return sorted((case.cycle(chan, entry["start"] + sample), chan)
+                      for chan in chans for entry in case.frames[chan] if entry["start"] >= base
+                      for sample in entry["frame"].completion_samples())
+
+    # First frames, then the victim's first data symbol 40 samples after
+    # their last symbol
+    for chan, n_cw in DISCARD_FIRST.items():
+        case.frame(chan, base, QAM16, "1/2", n_cw)
+    first = completions(DISCARD_FIRST)
+    if len(first) != DECODER_SLOTS + WAITING_CODEWORDS:
+        raise AssertionError(f"{case.name}: the first frames do not fill the decoder and memory")
+    last_symbol = max(base + entry["frame"].completion_samples()[-1]
+                      for chan in DISCARD_FIRST for entry in case.frames[chan][-1:])
+    victim_start = last_symbol + 40 - tx.PREAMBLE_SAMPLES - tx.SYMBOL_SAMPLES
+    victim = case.frame(DISCARD_VICTIM, victim_start, QPSK, "1/2", 1)
+    last_start = base + DISCARD_LAST_DELAY
+    for chan, n_cw in DISCARD_LAST.items():
+        case.frame(chan, last_start, QAM16, "1/2", n_cw)
+
+    # TREADY low from before the first decode until the victim's drop. The
+    # waiting codewords then decode back to back, and the victim's marker
+    # enters the decoder when the sixth has drained, so the second hold
+    # falls in the decode of the seventh and keeps the marker in the queue.
+    # Early stop is turned off at the first hold, after the first part has
+    # drained, so that every decode takes the same time.
+    hold = first[0][0] - 2000
+    case.write(hold, CTRL, ctrl(early_stop=0))
+    interval = schedule.first_read_interval("1/2", "1/2")
+    release = case.cycle(DISCARD_VICTIM, victim_start + tx.PREAMBLE_SAMPLES
+                         + tx.SYMBOL_SAMPLES) + SYMBOL_LATENCY
+    second_hold = release + sum(RELEASE_DELAY) // 2 + int((WAITING_CODEWORDS - 1.5) * interval)
+    for delay in RELEASE_DELAY:
+        drained = release + delay + (WAITING_CODEWORDS - 2) * interval
+        decoded = release + delay + (WAITING_CODEWORDS - 1) * interval
+        if not drained + DISCARD_MARGIN <= second_hold <= decoded - DISCARD_MARGIN:
+            raise AssertionError(f"{case.name}: the second hold misses the seventh decode")
+    cut = second_hold + DISCARD_MARGIN
+    victim_end = case.cycle(DISCARD_VICTIM, victim_start + victim.completion_samples()[0])
+    last = completions(DISCARD_LAST)
+    if not (first[-1][0] + DISCARD_MARGIN < release - SYMBOL_LATENCY
+            and last[0][0] > cut + DISCARD_MARGIN and victim_end > cut + DISCARD_MARGIN):
+        raise AssertionError(f"{case.name}: the drop and the cut are out of order")
+    if len(last) != 1 + WAITING_CODEWORDS:
+        raise AssertionError(f"{case.name}: the last frames do not fill the decoder and memory")
+    if min(case.cycle(chan, last_start + tx.PREAMBLE_SAMPLES + tx.SYMBOL_SAMPLES)
+           for chan in DISCARD_LAST) < release + interval:
+        raise AssertionError(f"{case.name}: the last frames need memory before the release")
+
+    # Packets ended at the second hold: those whose last codeword is among
+    # the three decoded first and the six waiting ones after them
+    drained = first[:DECODER_SLOTS + WAITING_CODEWORDS - 2]
+    ended = sum(1 for chan in DISCARD_FIRST
+                if sum(1 for _, other in drained if other == chan) == DISCARD_FIRST[chan])
+    frames = len(DISCARD_FIRST) + 1 + len(DISCARD_LAST)
+    return [hold, release, second_hold, cut, DISCARD_VICTIM, ended, frames]
 
 
 # Cycles from the reset of the reset_core run to the rewrite of its settings,
