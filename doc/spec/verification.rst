@@ -137,7 +137,7 @@ mixed          Staggered     Not         R1, CTRL.ENABLE pause (F2 at block leve
                                          section 3.1
 unaligned      Unaligned     Not         R6, F1, synchronizer section 6, interface section 4
 backpressure   Even          Allowed     R2, interface sections 2.2 and 4, deinterleaver
-                                         sections 4.3 and 6
+                                         sections 4.3 and 6, decoder section 7
 reset_core     Even          Not         F8, interface sections 1.2 and 2.3
 reset_apb      Even          Not         Interface sections 1.2 and 2.4
 reset_both     Burst         Not         S3, S4, interface section 1.2, register unit section 3
@@ -177,6 +177,8 @@ Sample phases and frame starts are random. The channels mix QPSK and 16-QAM at b
 ----------------
 
 Eight 16-QAM rate 1/2 channels send three-codeword frames while TREADY is random at 50%. TREADY is held low for about 35,700 cycles, from before the first completion until the fourth frame has completed its second codeword. The deinterleaver's memory runs out during the hold, so most second codewords are dropped, and their drop markers stand at entries 8 to 15 of its completed queue. The load engine takes the markers once TREADY is released. Five frames are then cut by clearing CH_CFG.EN in the symbol before their third codeword completes, and each cut must end its packet after the codewords delivered before it. The frame order places the markers of three cut frames at entries 9 to 11, which the queue reaches only after entries 1 to 3 have left it. Drops are allowed and must be counted, and the cuts must not be counted.
+
+A second part checks the rule of deinterleaver section 4.3 that a cut queues no marker when its frame has already dropped its last codeword. It starts once every frame of the first part has ended its packet, which the bench checks, and runs with early stop off. Channels 1 to 4 send 16-QAM rate 1/2 frames of three, three, three and two codewords under a new TREADY hold. The decoder takes three of the eleven codewords into its slots, and the memory holds the other eight in its 128 blocks. Channel 0 then sends a QPSK frame of one codeword, and that codeword is dropped at its first block with pkt_last set. TREADY is released and the eight waiting codewords decode in turn, 2,784 cycles each, so the drop marker enters the decoder's order queue when the sixth has drained. TREADY is held low again in the middle of the seventh decode, and the bench checks that exactly two packets of the part have ended by then. The bench clears CH_CFG[0].EN 1,000 cycles later, while the codeword is still being discarded. Channels 5 to 7 then send three frames of three codewords, which complete under the hold. Without a second marker the decoder takes one of them beside the first marker and the memory holds the other eight exactly. A second marker would take the last entry of the order queue, so the decoder would keep two codewords and one codeword of the last frames would be dropped. The part must drop the codeword of channel 0 alone, counted once in CW_DROPPED[0], and deliver every other codeword. The models know no memory limit, so they decode that codeword in full, and the bench expects it as dropped. The generator checks the holds and the cut against a decoder timeline with 0 to 600 cycles from the release to the first decode, keeping 1,000 cycles to every decoder event.
 
 4.7 reset_core
 --------------
@@ -234,34 +236,35 @@ The following are not checked by this testbench. Where a unit testbench covers a
 8. Results
 ==========
 
-The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The twelve runs take 24.5 s together there, and 16.3 s of simulation in the sign-off command's bench check, against the limit of 40 s. The first ten runs ended with ``BENCH PASS`` in the team's four-state simulator before the register, backpressure and mixed runs were extended, and those three were run there again afterwards and pass. In that simulator reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. The last_layer and dec_cycles runs, the reset_core case decoded by the models and the saturation at the end of the registers run were run in Verilator only. On the B1 RTL written by ``make b1-rtl``, ``signoff run signoff/jiuhua_rx_b1.toml --only bench`` passes all twelve runs with ``+revision=B1``. The registers and last_layer runs fail on the A0 RTL with ``+revision=B1``, and last_layer on the B1 RTL without it, on DEC_STATUS.UNCORRECTED, as they must.
+The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The twelve runs take 26.3 s together there. In the sign-off command's bench check they took 30.6 s of simulation for A0, on the shared machine under load, and 21.5 s for B1, against the limit of 40 s. The first ten runs ended with ``BENCH PASS`` in the team's four-state simulator before the register, backpressure and mixed runs were extended, and those three were run there again afterwards and pass. The backpressure run with its second part also passes there, on the A0 RTL and, with ``+revision=B1``, on the B1 RTL. In that simulator reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. The last_layer and dec_cycles runs, the reset_core case decoded by the models and the saturation at the end of the registers run were run in Verilator only. On the B1 RTL written by ``make b1-rtl``, ``signoff run signoff/jiuhua_rx_b1.toml --only bench`` passes all twelve runs with ``+revision=B1``. The registers and last_layer runs fail on the A0 RTL with ``+revision=B1``, and last_layer on the B1 RTL without it, on DEC_STATUS.UNCORRECTED, as they must.
 
 =============  ========  =========  ==============================================
 Run            Time (s)  Result     Notes
 =============  ========  =========  ==============================================
-workload       5.83      Pass       codeword_cycles 2,784, 64 codewords, no drop
-rates          2.56      Pass       12 codewords in 7 packets
-aligned        1.79      Pass       29 codewords delivered, 3 dropped and counted
-mixed          1.54      Pass       8 codewords at the limit, pauses in and after
+workload       3.70      Pass       codeword_cycles 2,784, 64 codewords, no drop
+rates          2.05      Pass       12 codewords in 7 packets
+aligned        2.53      Pass       29 codewords delivered, 3 dropped and counted
+mixed          1.29      Pass       8 codewords at the limit, pauses in and after
                                     the stream
-unaligned      1.61      Pass       11 codewords, one frame cut by CH_CFG.EN
-backpressure   1.76      Pass       11 codewords delivered, 8 dropped and counted,
-                                    5 frames cut after drops
-reset_core     2.20      Pass       8 codewords after the reset, 1 to 6 iterations,
+unaligned      1.59      Pass       11 codewords, one frame cut by CH_CFG.EN
+backpressure   4.37      Pass       11 codewords delivered, 8 dropped and counted,
+                                    5 frames cut after drops, then 20 delivered
+                                    and 1 dropped in the second part
+reset_core     2.35      Pass       8 codewords after the reset, 1 to 6 iterations,
                                     each against the models
-reset_apb      1.29      Pass       12 codewords
-reset_both     1.24      Pass       8 codewords after the sweeps
-registers      1.85      Pass       9 codewords, one failing at the limit, one R4
+reset_apb      1.55      Pass       12 codewords
+reset_both     1.40      Pass       8 codewords after the sweeps
+registers      2.10      Pass       9 codewords, one failing at the limit, one R4
                                     case, three converging in the last iteration,
                                     SMP_OVERFLOW at 65,535
-last_layer     1.26      Pass       5 codewords, three at the limit with one
+last_layer     1.91      Pass       5 codewords, three at the limit with one
                                     unsatisfied check in the last layer
-dec_cycles     1.39      Pass       DEC_CYCLES 2,465, 8 codewords in two bursts
+dec_cycles     1.38      Pass       DEC_CYCLES 2,465, 8 codewords in two bursts
 =============  ========  =========  ==============================================
 
-Each new check was seen to fail on a bad input, run by hand on copies of the RTL or of a case file. last_layer fails with the register syndrome_final_c of ``jiuhua_dec`` inverted (LAST_FAIL clear after a failing codeword), and dec_cycles with the first entry of the order queue left out of next_loaded (DEC_CYCLES 2,448). reset_core fails when the expected iteration count of one codeword after the reset is lowered by one, and with no packet open at the reset when its reset is moved ahead of the first completed codeword, and the registers run fails with the counters' limit moved to 65,531.
+Each new check was seen to fail on a bad input, run by hand on copies of the RTL or of a case file. last_layer fails with the register syndrome_final_c of ``jiuhua_dec`` inverted (LAST_FAIL clear after a failing codeword), and dec_cycles with the first entry of the order queue left out of next_loaded (DEC_CYCLES 2,448). reset_core fails when the expected iteration count of one codeword after the reset is lowered by one, and with no packet open at the reset when its reset is moved ahead of the first completed codeword, and the registers run fails with the counters' limit moved to 65,531. The second part of backpressure fails on a copy of the RTL with the close_drop term of ``jiuhua_deint`` at line 241 stuck at 1, in Verilator and in the four-state simulator, because a codeword of channel 6 is dropped after the cut. With its second hold and cut moved by 1,000 cycles either way it still passes and still fails on that copy. Moved by 2,000 cycles, it fails on its own set-up check (one or three packets ended), and started 140,000 cycles early it fails with frames of the first part still open.
 
-The sign-off command's coverage and mutation checks were run on the committed RTL and testbench with ``signoff run signoff/jiuhua_rx.toml --only bench,coverage`` and ``--only mutants``. The twelve runs cover 98.9% of the RTL's lines (2,492 of 2,519) and 97.3% of its branches (1,166 of 1,198), as the ten did. The mutation check caught 26 of the 30 mutants drawn over all modules, against a bar of 26, and 19 of the 20 drawn in control logic, against 14. With the ten runs it caught 26 and 17, and the last_layer and dec_cycles runs now catch the two control mutants that survived then, in the final syndrome and in the DEC_CYCLES note. The survivors are given in the table below with the reason that no run catches them.
+The sign-off command's coverage and mutation checks were run on the committed RTL and testbench with ``signoff run signoff/jiuhua_rx.toml --only lock,design,bench,coverage`` and ``--only mutants``. The twelve runs cover 98.9% of the RTL's lines (2,492 of 2,519) and 97.3% of its branches (1,166 of 1,198), as the ten did. The mutation check caught 26 of the 30 mutants drawn over all modules, against a bar of 26, and all 20 drawn in control logic, against 14. ``signoff run signoff/jiuhua_rx_b1.toml --only lock,design,bench,mutants`` on the B1 RTL gave the same counts. With the ten runs the check caught 26 and 17. The last_layer and dec_cycles runs catch two of the three control mutants that survived then, in the final syndrome and in the DEC_CYCLES note, and the second part of backpressure catches the third, the close_drop term of ``jiuhua_deint`` at line 241 stuck at 1. The survivors are given in the table below with the reason that no run catches them.
 
 ==========================  ======================================  =================================================
 Place                       Change                                  Reason
@@ -277,5 +280,4 @@ jiuhua_regs_counter.sv:18   FRAMES saturation constant, bit 2       FRAMES would
                                                                     changed in every counter
 sram_2p_512x32.sv:23        B_CLK of ``u_fft.u_in1`` inverted       A write half a cycle early is the same in a
                                                                     simulation without delays
-jiuhua_deint.sv:241         close_drop term stuck at 1 (control)    Not analysed further
 ==========================  ======================================  =================================================
