@@ -227,6 +227,9 @@ The following are not checked by this testbench. Where a unit testbench covers a
 * Scan.
 * FFT_LATE above zero, which no input of the block can raise. The synchronizer starts at most one sample every ten cycles whatever the port carries, so symbols reach the FFT far apart compared with its 272 cycles for each, and the equalizer, which alone can hold the staging area, has no input that stalls it. The FFT unit's bench (``tests/unit/fft``) reaches it with inputs that the unit's own ports allow. Eight symbol-aligned channels whose staging area is held for 4,000 cycles past their last sample give late pass 1 starts, twelve symbols queued behind a held staging area lose three, and ev_fft_late is compared with the bench's expectation in every cycle. The register unit's bench counts, saturates and clears FFT_LATE and raises its interrupt, so the connection between the two units is the one part checked only at zero.
 * The first sample accepted after rst_n (the third or fourth cycle after the release), because every channel is disabled by the reset and no sample is accepted until software enables it.
+* The decoder's wait after a held iteration whose flips lie in its last layer (F6). Such words come only from a search of the models, and the top-level runs measure DEC_CYCLES with early stop off. The decoder unit bench measures the first-read intervals with early stop on after such a word at each rate, after a flip seen in time and after an early stop, against the schedule model.
+
+``make unit`` runs every unit testbench and judges each by its exit status and its expected result lines. CI runs it.
 
 7. Running the testbench
 ========================
@@ -236,7 +239,7 @@ The following are not checked by this testbench. Where a unit testbench covers a
 8. Results
 ==========
 
-The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The twelve runs take 26.3 s together there. In the sign-off command's bench check they took 30.6 s of simulation for A0, on the shared machine under load, and 21.5 s for B1, against the limit of 40 s. The first ten runs ended with ``BENCH PASS`` in the team's four-state simulator before the register, backpressure and mixed runs were extended, and those three were run there again afterwards and pass. The backpressure run with its second part also passes there, on the A0 RTL and, with ``+revision=B1``, on the B1 RTL. In that simulator reset_both also reports the RTL's own assertions as failing while the design runs from unknown state before its first reset. The last_layer and dec_cycles runs, the reset_core case decoded by the models and the saturation at the end of the registers run were run in Verilator only. On the B1 RTL written by ``make b1-rtl``, ``signoff run signoff/jiuhua_rx_b1.toml --only bench`` passes all twelve runs with ``+revision=B1``. The registers and last_layer runs fail on the A0 RTL with ``+revision=B1``, and last_layer on the B1 RTL without it, on DEC_STATUS.UNCORRECTED, as they must.
+The table below gives the runs on the committed RTL with all seven units, built by ``tb/run.sh`` in Verilator and run one after another on the shared machine. The twelve runs take 26.3 s together there. In the sign-off command's bench check they took 30.6 s of simulation for A0, on the shared machine under load, and 21.5 s for B1, against the limit of 40 s. Every run also passes in the four-state simulator, with no error or assertion message, on the A0 RTL and with ``+revision=B1`` on the B1 RTL (``make bench-four-state`` and ``make b1-bench-four-state``, which CI and ``make signoff`` run). On the B1 RTL written by ``make b1-rtl``, ``signoff run signoff/jiuhua_rx_b1.toml --only bench`` passes all twelve runs with ``+revision=B1``. The registers and last_layer runs fail on the A0 RTL with ``+revision=B1``, and last_layer on the B1 RTL without it, on DEC_STATUS.UNCORRECTED, as they must.
 
 =============  ========  =========  ==============================================
 Run            Time (s)  Result     Notes
