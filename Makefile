@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views check-views views-record \
         picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow \
-        bench-four-state b1-bench-four-state unit
+        bench-four-state b1-bench-four-state unit drc-extra b1-drc-extra
 
 # ============================================================================
 # Synthesis
@@ -194,6 +194,23 @@ signoff: final gds scan-flush xcheck check-floorplan check-clock bench-four-stat
 	signoff run signoff/jiuhua_rx.toml $(SIGNOFF_FLAGS) --out build/signoff/a0 || status=1; \
 	$(B1_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/b1 || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules, which the sign-off command leaves out at a release
+# of this size, in a run of the DRC group alone from a copy of the
+# configuration (about two and a half hours a revision at two cores)
+define drc_extra
+	mkdir -p build/extra_drc
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/jiuhua_rx.common.toml > build/extra_drc/common.toml
+	grep -q '^extra_rules = true' build/extra_drc/common.toml
+	sed 's|signoff/jiuhua_rx.common.toml|build/extra_drc/common.toml|' $(1) > build/extra_drc/$(notdir $(1))
+	signoff run build/extra_drc/$(notdir $(1)) $(2) --only drc -j 2 --out $(3)
+endef
+
+drc-extra: gds
+	$(call drc_extra,signoff/jiuhua_rx.toml,,build/signoff/a0_extra_drc)
+
+b1-drc-extra: b1-gds
+	$(call drc_extra,signoff/jiuhua_rx_b1.toml,-D a0=$(RESULTS) -D b1=$(B1_RESULTS) -D b1_synth=$(B1_NETLIST),build/signoff/b1_extra_drc)
 
 # The release bars of both revisions, after a whole sign-off of each, with
 # the hand-off views and their checks, and the worst paths for the records

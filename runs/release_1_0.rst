@@ -118,3 +118,7 @@ GDS were not run. Review finding F6 has no test. The check of finding F8 in
 the reset_core run was added after the release commit (commits ``78e7b58``
 to ``8df2fca``) and passed in CI and in the sign-off bench check, not in
 these runs.
+
+After the release, the extra DRC rules were run on this release's GDS of
+both revisions and found no marker (runs S11 and S12), and the decoder unit
+bench gained a test of finding F6 (``runs.rst``, section 8).

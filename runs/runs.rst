@@ -180,3 +180,32 @@ both revisions from RTL to the same layout as commit ebf4d58 and ran the own
 checks, the whole sign-off runs S07 (A0) and S08 (B1), the hand-off views
 and their checks and the release runs S09 and S10, in 7,063 s. All four runs
 gave SIGNOFF PASS (``release_1_0.rst``).
+
+8. Checks of release 1.0 after the release
+==========================================
+
+The layout of release 1.0 was not changed after the release. The kit's extra
+DRC rules, which the sign-off command leaves out at a release of a block of
+over 10,000 cells, were run on the release's GDS of both revisions, in the
+clone that ``make release`` had built. Each run (S11 for A0, S12 for B1) was
+the sign-off command's DRC group alone, from a copy of the configuration with
+``extra_rules = true``, at two cores each and side by side. ``make drc-extra``
+and ``make b1-drc-extra`` now make the same copy and run. Both passed::
+
+    S11  PASS  drc  3 of 3 items passed, 8636 s
+         deck | pass | ran 862 KLayout rules; markers in build/signoff/a0_extra_drc/drc
+    S12  PASS  drc  3 of 3 items passed, 8700 s
+         deck | pass | ran 862 KLayout rules; markers in build/signoff/b1_extra_drc/drc
+
+The SRAM macros are black boxes in both runs, as in every DRC run, and
+density was not checked. The runs are no sign-off (the command reports
+SIGNOFF PARTIAL for a run of one group), and they add no row to the table
+above, whose figures they do not change.
+
+The testbench gained checks after the release, on the same frozen RTL. The
+decoder unit bench measures the wait after a held iteration whose flips lie
+in the last layer (review finding F6), and a second part of the backpressure
+run catches the deinterleaver's close_drop mutant. In a clean clone of
+commit 77d5170, ``make ci`` passed its 19 steps in 1,008 s, among them every
+unit bench and the twelve top-level runs of both revisions in the four-state
+simulator, which had run in Verilator only for some runs before.
