@@ -46,17 +46,17 @@ The table below gives the figures at placement. Overflow is the global
 router's count of edges over capacity, and the farthest cell is the largest
 distance from a decoder or equalizer cell to the nearest spare of some type.
 
-=============================  ======  ======  ======  ======  ======
-Figure                         S02     1       2       3       4
-=============================  ======  ======  ======  ======  ======
-Lattice points kept            561     435     410     378     372
-Clusters added in gaps         19      19      19      21      3
-Spare clusters                 580     454     429     399     375
-Spare area share, placed       3.30%   2.60%   2.46%   2.30%   2.16%
-Farthest unit cell (um)        37.8    37.8    37.8    37.8    37.0
-Setup WNS after placement      0.00    0.00    0.00    0.00    0.00
-Global route overflow          2       not run not run 3       5
-=============================  ======  ======  ======  ======  ======
+=============================  =======  =======  =======  =======  =======
+Figure                         S02      1        2        3        4
+=============================  =======  =======  =======  =======  =======
+Lattice points kept            561      435      410      378      372
+Clusters added in gaps         19       19       19       21       3
+Spare clusters                 580      454      429      399      375
+Spare area share, placed       3.30%    2.60%    2.46%    2.30%    2.16%
+Farthest unit cell (um)        37.8     37.8     37.8     37.8     37.0
+Setup WNS after placement      0.00     0.00     0.00     0.00     0.00
+Global route overflow          2        not run  not run  3        5
+=============================  =======  =======  =======  =======  =======
 
 Attempt 4 was kept. Its global routing left 5 edges over capacity, and
 detailed routing ended with no violation.

@@ -38,7 +38,7 @@ step cases bash -c "rm -rf build/ci/cases && python3 tests/gen_cases.py --check 
 step schedule-rom bash -c "python3 model/schedule.py --check"
 
 # Documents
-step documents bash -c 'for file in doc/*.rst doc/spec/*.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
+step documents bash -c 'for file in doc/*.rst doc/spec/*.rst runs/*.rst README.rst tools/README.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
 
 # Sign-off of the sources: lock, design, bench, coverage, mutants
 step signoff-sources verdict signoff run signoff/jiuhua_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
