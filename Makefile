@@ -105,16 +105,23 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # ============================================================================
 # Hand-off views
 # ============================================================================
-VIEWS_DIR ?= build/views/a0
-VIEW_SESSIONS = func shift slow typ fast
+VIEWS_DIR     ?= build/views/a0
+SIGNOFF_DIR   ?= build/signoff/a0
+VIEW_SESSIONS  = func shift slow typ fast
+SIGNOFF_SPEFS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Views of the routed layout $(1) into the folder $(2), one session each
+# Views of the routed layout $(1) into the folder $(2), one session each, on
+# the parasitics of the sign-off run in $(3), by the script $(4) if given
 define write_views
+	@for spef in $(SIGNOFF_SPEFS); do \
+	  test -s $(3)/parasitics/$$spef.spef || { echo "views: no sign-off SPEF $(3)/parasitics/$$spef.spef." \
+	    "Run the sign-off command (at least --only parasitics) into $(3), or name another run folder."; exit 1; }; \
+	done
 	rm -rf $(2) $(2).work
 	mkdir -p $(2) $(2).work
 	for view in $(VIEW_SESSIONS); do \
-	  RESULTS=$(1) VIEW=$$view VIEWS=$(2) VIEWS_WORK=$(2).work PROJECT_DIR=$(PROJECT_DIR) \
-	    $(PNR_EXE) -exit -no_init flow/views.tcl > $(2).work/$$view.log 2>&1 \
+	  RESULTS=$(1) VIEW=$$view VIEWS=$(2) VIEWS_WORK=$(2).work SIGNOFF_DIR=$(3) PROJECT_DIR=$(PROJECT_DIR) \
+	    $(PNR_EXE) -exit -no_init $(or $(4),flow/views.tcl) > $(2).work/$$view.log 2>&1 \
 	    || { tail -20 $(2).work/$$view.log; exit 1; }; \
 	done
 	cp $(1)/6_final.odb $(2)/jiuhua_rx.odb
@@ -123,23 +130,39 @@ define write_views
 endef
 
 views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
-	$(call write_views,$(RESULTS),$(VIEWS_DIR))
+	$(call write_views,$(RESULTS),$(VIEWS_DIR),$(SIGNOFF_DIR))
 
-# Integrator's checks of the views in $(1), each also run on damaged copies
+# Integrator's checks of the views in $(1) against the sign-off run in $(2),
+# each also run on damaged copies
 define check_views
-	python3 scripts/check_views.py --views $(1) --work $(1).work --floorplan flow/pins.tcl \
-	  --layer-map $(PLATFORM_DIR)/sg13g2.map --sta $(STA) --selftest --results $(1).work/check.json
+	python3 scripts/check_views.py --views $(1) --work $(1).work --signoff $(2) --floorplan flow/pins.tcl \
+	  --layer-map $(PLATFORM_DIR)/sg13g2.map --sta $(STA) --threads $(THREADS) --selftest --results $(1).work/check.json
 endef
 
 check-views:
-	$(call check_views,$(VIEWS_DIR))
+	$(call check_views,$(VIEWS_DIR),$(SIGNOFF_DIR))
+
+# A0 views by the script of release 1.0 (commit $(UNSCALED_COMMIT)), which
+# extracted the layout itself. The check must fail on them, and the record
+# takes its earlier figures from that run.
+UNSCALED_COMMIT ?= 99e8f17
+UNSCALED_DIR    ?= build/views/a0_unscaled
+
+.PHONY: views-unscaled
+
+views-unscaled: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	mkdir -p $(dir $(UNSCALED_DIR))
+	git show $(UNSCALED_COMMIT):flow/views.tcl > $(UNSCALED_DIR).tcl
+	$(call write_views,$(RESULTS),$(UNSCALED_DIR),$(SIGNOFF_DIR),$(UNSCALED_DIR).tcl)
+	! $(call check_views,$(UNSCALED_DIR),$(SIGNOFF_DIR))
+	test -s $(UNSCALED_DIR).work/check.json
 
 # Record of both revisions' views, generated from the checks' results
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 views-record:
-	python3 scripts/views_record.py --a0 $(VIEWS_DIR) --b1 $(B1_VIEWS_DIR) --commit $(LAYOUT_COMMIT) \
-	  --out runs/views.rst
+	python3 scripts/views_record.py --a0 $(VIEWS_DIR) --b1 $(B1_VIEWS_DIR) --unscaled $(UNSCALED_DIR) \
+	  --unscaled-commit $(UNSCALED_COMMIT) --commit $(LAYOUT_COMMIT) --out runs/views.rst
 
 picture: $(RESULTS)/6_final.def
 	python3 flow/pictures.py placement $(RESULTS)/6_final.def runs/placement.png

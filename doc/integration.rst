@@ -6,7 +6,7 @@
 JIUHUA-RX integration notes
 =============================
 
-JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, in two revisions, A0 and B1. Each comes with its GDS, LEF, Liberty views for the slow, typical and fast corners, gate netlist, SPEF and SDC, as the record of the hand-off views lists them. B1 is a metal-only respin of A0 with the same outline, pins, supply straps and abstract, so either revision fits the same place in the chip. This document states what the chip must provide and respect.
+JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, in two revisions, A0 and B1. Each comes with its GDS, LEF, Liberty timing models for the slow, typical and fast corners, gate netlist, the SPEF files of its sign-off run and the SDC of both modes, as the record of the hand-off views lists them. B1 is a metal-only respin of A0 with the same outline, pins, supply straps and abstract, so either revision fits the same place in the chip. This document states what the chip must provide and respect.
 
 The figures of the layout are those of the final layout of commit ebf4d58, A0 as the flow routed it and B1 as the B1 script made it from that A0. Where a figure comes from another run, the run is named.
 
@@ -119,7 +119,7 @@ pclk   slow    0.809 ns            82                   0.809 ns +- 0.304 ns
 pclk   fast    0.357 ns            82                   0.357 ns +- 0.127 ns
 =====  ======  ==================  ===================  ======================================
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (-55 C for the SRAMs). These figures are estimates of the clock tree stage, with the parasitics of placement. On the routed layout the flow's extraction gives a mean arrival at the register leaves of clk of 2.893 ns (slow) and 1.260 ns (fast), in the SRAM clock window check of the same layout. The Liberty views of the block carry the timing of the routed layout.
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (-55 C for the SRAMs). These figures are estimates of the clock tree stage, with the parasitics of placement. On the routed layout the flow's extraction gives a mean arrival at the register leaves of clk of 2.893 ns (slow) and 1.260 ns (fast), in the SRAM clock window check of the same layout. The Liberty models of the block carry the timing of the routed layout with the parasitics of its sign-off run (section 5.1).
 
 4.2 Resets
 ----------
@@ -137,6 +137,21 @@ A start-up sequence follows from these rules and the release behaviour of the in
 ==============
 
 The block is closed with the budgets given in the specification (section 6): 3.8 ns of input delay on the sample port, 5.5 ns in and out on the AXI4-Stream port, 10 ns on the APB port and 12.5 ns on irq, against the mean clock arrival at the block's registers. Port drivers of the strength of sg13g2_buf_4 and loads of 20 fF are assumed. m_axis_tready may come from combinational logic in the MAC, and m_axis_tdata may feed logic before a flop, since every AXI4-Stream output of the block leaves a flop directly.
+
+5.1 Timing models
+-----------------
+
+The Liberty models are written from the routed layout with the SPEF files of the sign-off run of the same revision, and those SPEF files are delivered with them. The models' port arcs therefore agree with the timing that was signed off at each corner (record of the hand-off views, section 4). The model for each mode of the chip is given in the table below, where CORNER stands for slow, typ or fast.
+
+==============  ==================  ======================  ===================
+Chip mode       test_mode, scan_en  Timing model            Constraints
+==============  ==================  ======================  ===================
+Functional      0, 0                jiuhua_rx_CORNER.lib    jiuhua_rx_func.sdc
+Scan shift      1, 1                jiuhua_rx_CORNER.lib    jiuhua_rx_shift.sdc
+Capture         1, 0                none                    none
+==============  ==================  ======================  ===================
+
+One model serves both modes. It is written in functional mode, but it holds the setup and hold arcs of scan_in against the clock of each chain and the clock-to-output arcs of scan_out, and the block's timing at each of its ports is the same in shift. No shift-mode model is therefore delivered. The view check compares each model with the block timed in shift mode on the sign-off SPEF as well as in functional mode. scan_en and test_mode have no arc, because each mode holds them constant. The resets must be static during shift (section 6), and capture is not timed.
 
 6. Test
 =======

@@ -85,10 +85,11 @@ b1-signoff: $(B1_RESULTS)/6_final.gds $(B1_NETLIST) b1-check
 # ============================================================================
 # Hand-off views
 # ============================================================================
-B1_VIEWS_DIR ?= build/views/b1
+B1_VIEWS_DIR   ?= build/views/b1
+B1_SIGNOFF_DIR ?= build/signoff/b1
 
 b1-views: $(B1_RESULTS)/6_final.gds
-	$(call write_views,$(B1_RESULTS),$(B1_VIEWS_DIR))
+	$(call write_views,$(B1_RESULTS),$(B1_VIEWS_DIR),$(B1_SIGNOFF_DIR))
 
 b1-check-views:
-	$(call check_views,$(B1_VIEWS_DIR))
+	$(call check_views,$(B1_VIEWS_DIR),$(B1_SIGNOFF_DIR))

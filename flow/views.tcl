@@ -11,13 +11,11 @@ set views    $::env(VIEWS)
 set work     $::env(VIEWS_WORK)
 
 # Libraries
-set corner [expr {$view in {func shift} ? "slow" : $view}]
-set cell_lib [dict get {
-  slow sg13g2_stdcell_slow_1p08V_125C  typ sg13g2_stdcell_typ_1p20V_25C  fast sg13g2_stdcell_fast_1p32V_m40C
-} $corner]
-set sram_lib [dict get {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m55C} $corner]
+set corner    [expr {$view in {func shift} ? "slow" : $view}]
+set condition [dict get {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m40C} $corner]
+set sram_lib  [dict get {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m55C} $corner]
 
-set libraries [list $platform/lib/$cell_lib.lib]
+set libraries [list $platform/lib/sg13g2_stdcell_$condition.lib]
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   lappend libraries $sram/lib/${macro}_$sram_lib.lib
 }
@@ -44,7 +42,7 @@ if {$view in {func shift}} {
   write_sdc -digits 6 $views/jiuhua_rx_$view.sdc
   if {$view eq "shift"} { exit }
 
-  write_verilog -remove_cells {sg13g2_fill_*} $views/jiuhua_rx.v
+  write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $views/jiuhua_rx.v
 
   # Abstract
   write_abstract_lef -bloat_occupied_layers $work/abstract.lef
@@ -96,12 +94,36 @@ puts $channel [regsub -all -line {^set_driving_cell (.*\\\n)*.*$} $text {}]
 close $channel
 read_sdc $sdc
 
-# The platform has one set of extraction rules, which the flow uses at
-# every corner
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/jiuhua_rx_$corner.spef
-read_spef $views/jiuhua_rx_$corner.spef
+# Each corner takes the SPEF of the sign-off run, and the view ships that
+# file as it is. The platform's own extraction is not scaled per corner and
+# differs in via resistance, so a slow model written from it was faster than
+# the timing that was signed off.
+set spef $::env(SIGNOFF_DIR)/parasitics/$condition.spef
+if {![file exists $spef]} { error "no sign-off SPEF $spef" }
+read_spef $spef
 
+# Only drivers without a load may lack parasitics (spare cells, unused
+# outputs and ports). A loaded one means the SPEF is of another layout.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+  error "no annotation report for $spef"
+}
+if {$partial > 0} { error "$partial drivers partly annotated by $spef" }
+set loaded {}
+foreach line [split $report \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set term [$block findITerm $name]
+  if {$term eq "NULL"} { set term [$block findBTerm $name] }
+  if {$term eq "NULL"} { error "unannotated driver $name is not in the layout" }
+  set net [$term getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend loaded $name }
+}
+if {[llength $loaded]} {
+  error "[llength $loaded] loaded drivers have no parasitics in $spef (first [lindex $loaded 0])"
+}
+
+file copy -force $spef $views/jiuhua_rx_$corner.spef
 write_timing_model -library_name jiuhua_rx_$corner $views/jiuhua_rx_$corner.lib

@@ -3,8 +3,10 @@
 # check_views.py : integrator's checks of the hand-off views
 # ============================================================================
 import argparse
+import collections
 import copy
 import fnmatch
+import hashlib
 import json
 import os
 import re
@@ -15,6 +17,9 @@ import klayout.db as kdb
 
 CELL = "jiuhua_rx"
 CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift"]
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+PHYSICAL_ONLY = ["sg13g2_fill_*", "sg13g2_decap_*"]
 DBU = 1000
 SIDES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -24,8 +29,8 @@ STRAP_LAYER = "TopMetal1"
 # driver, so slew 0) and interpolated in load only, so the model can be
 # optimistic only by rounding and interpolation. More pessimism is on the
 # safe side and is allowed up to 30 ps or 2% of the arc, whichever is more:
-# the hold arc of m_axis_tready, 2.2 ns at the slow corner, read 32 ps
-# pessimistic on the release layout.
+# the hold arc of m_axis_tready, 2.3 ns at the slow corner, reads 31 ps
+# pessimistic on the sign-off SPEF of the release layout.
 OPTIMISM_NS       = 0.005
 PESSIMISM_NS      = 0.030
 PESSIMISM_PERCENT = 2.0
@@ -94,7 +99,7 @@ def orient(box, origin, orientation):
 
 
 def read_def(path):
-    design = {"die": None, "pins": {}, "straps": {}}
+    design = {"die": None, "pins": {}, "straps": {}, "components": collections.Counter()}
     section = None
     pin = None
     statement = ""
@@ -107,12 +112,15 @@ def read_def(path):
             if words[0] == "DIEAREA":
                 numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
                 design["die"] = tuple(numbers[:4])
-            elif words[0] in ("PINS", "SPECIALNETS"):
+            elif words[0] in ("COMPONENTS", "PINS", "SPECIALNETS"):
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 if section == "SPECIALNETS":
                     break
                 section = None
+            elif section == "COMPONENTS":
+                if words[0] == "-":
+                    design["components"][words[2]] += 1
             elif section == "PINS":
                 statement += " " + line.strip()
                 if not statement.rstrip().endswith(";"):
@@ -224,6 +232,49 @@ def read_ports(path):
     return ports
 
 
+def read_instances(path):
+    # Masters of the instances in the netlist, counted
+    with open(path) as source:
+        text = source.read()
+    module = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule\b" % CELL, text, re.S).group(1)
+    return collections.Counter(re.findall(r"^\s+([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", module, re.M))
+
+
+def physical_only(master):
+    return any(fnmatch.fnmatchcase(master, pattern) for pattern in PHYSICAL_ONLY)
+
+
+def digest(path):
+    found = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 24), b""):
+            found.update(block)
+    return found.hexdigest()
+
+
+def signoff_spef(signoff, corner):
+    return os.path.join(signoff, "parasitics", SIGNOFF_CORNERS[corner] + ".spef")
+
+
+def read_spef_files(views, signoff, corners):
+    # Each view's SPEF against the sign-off run's, with the latter's units
+    found = {}
+    for corner in corners:
+        reference = signoff_spef(signoff, corner)
+        with open(reference) as source:
+            header = "".join(next(source) for _ in range(20))
+        found[corner] = {"view": digest(os.path.join(views, "%s_%s.spef" % (CELL, corner))),
+                         "signoff": digest(reference),
+                         "c_unit": re.search(r"^\*C_UNIT (\S+ \S+)", header, re.M).group(1)}
+    return found
+
+
+def without_drivers(text):
+    # set_driving_cell names the slow library and would count its buffer into
+    # every arc, so the models are written without it
+    return re.sub(r"^set_driving_cell (.*\\\n)*.*$", "", text, flags=re.M)
+
+
 def read_floorplan_sides(path):
     with open(path) as source:
         text = source.read()
@@ -331,10 +382,13 @@ def read_liberty(path):
 
     arcs = {}
     capacitance = {}
+    directions = {}
     for pin, body in pins(cell):
         for name, value, _ in body:
             if name == "capacitance":
                 capacitance[pin] = float(value)
+            elif name == "direction":
+                directions[pin] = value
         for name, _, timing in body:
             if name != "timing":
                 continue
@@ -353,7 +407,7 @@ def read_liberty(path):
             arcs.setdefault(pin, []).append({
                 "related": attributes.get("related_pin"), "type": attributes.get("timing_type"),
                 "early": "sdf_cond" in attributes, "tables": tables})
-    return {"arcs": arcs, "capacitance": capacitance}
+    return {"arcs": arcs, "capacitance": capacitance, "directions": directions}
 
 
 def interpolate(axis, values, point):
@@ -406,28 +460,42 @@ def model_arcs(model, port, load):
 # ============================================================================
 # Port timing
 # ============================================================================
-def time_ports(args, corner):
+def mode_constraints(args, mode, corner):
+    # The functional SDC as the model was written from it, the shift SDC as
+    # the chip gets it, both without drivers
+    if mode == "func":
+        return os.path.join(args.work, "func_%s.sdc" % corner)
+    path = os.path.join(args.work, "shift_%s.sdc" % corner)
+    with open(os.path.join(args.views, "%s_shift.sdc" % CELL)) as source:
+        text = without_drivers(source.read())
+    with open(path, "w") as target:
+        target.write(text)
+    return path
+
+
+def time_ports(args, mode, corner):
     libraries = open(os.path.join(args.work, "%s.libraries" % corner)).read().split()
-    with open(os.path.join(args.work, "func_%s.sdc" % corner)) as source:
+    with open(mode_constraints(args, mode, corner)) as source:
         retimed = retiming_constraints(source.read())
-    sdc = os.path.join(args.work, "retime_%s.sdc" % corner)
+    name = "%s_%s" % (mode, corner)
+    sdc = os.path.join(args.work, "retime_%s.sdc" % name)
     with open(sdc, "w") as target:
         target.write(retimed)
-    out = os.path.join(args.work, "ports_%s.tsv" % corner)
+    out = os.path.join(args.work, "ports_%s.tsv" % name)
     if os.path.exists(out):
         os.remove(out)
     environment = dict(os.environ, LIBERTY=" ".join(libraries), NETLIST=os.path.join(args.views, CELL + ".v"),
-                       SDC=sdc, SPEF=os.path.join(args.views, "%s_%s.spef" % (CELL, corner)), OUT=out)
-    with open(os.path.join(args.work, "ports_%s.log" % corner), "w") as log:
-        status = subprocess.run([args.sta, "-no_splash", "-threads", "4", "-exit", args.port_timing],
+                       SDC=sdc, SPEF=signoff_spef(args.signoff, corner), OUT=out)
+    with open(os.path.join(args.work, "ports_%s.log" % name), "w") as log:
+        status = subprocess.run([args.sta, "-no_splash", "-threads", str(args.threads), "-exit", args.port_timing],
                                 env=environment, stdout=log, stderr=subprocess.STDOUT, timeout=1800).returncode
     if status != 0 or not os.path.exists(out):
-        raise RuntimeError("port timing at %s failed (%s)" % (corner, log.name))
+        raise RuntimeError("port timing of %s at %s failed (%s)" % (mode, corner, log.name))
     slacks = {}
     with open(out) as source:
         for line in source:
-            name, direction, late, early = line.rstrip("\n").split("\t")
-            slacks[name] = (direction, float(late) if late else None, float(early) if early else None)
+            port, direction, late, early = line.rstrip("\n").split("\t")
+            slacks[port] = (direction, float(late) if late else None, float(early) if early else None)
     return slacks
 
 
@@ -579,7 +647,7 @@ def check_obstructions(lef, design, gds):
     return failures, {"strap_layer_free_pct": "%.1f" % (100.0 * free.area() / whole.area())}
 
 
-def check_timing(model, slacks, constraints, corner):
+def check_timing(model, slacks, constraints, label):
     # A chip that times the model with the block's own derates sees its
     # clock-to-output arcs derated, as the flat timing does. The model's
     # setup and hold already hold the derates of the paths inside.
@@ -605,8 +673,9 @@ def check_timing(model, slacks, constraints, corner):
             rows.append((port, key, value, timed[key][1], optimism))
             allowed = max(PESSIMISM_NS, PESSIMISM_PERCENT / 100 * abs(timed[key][1]))
             if optimism > OPTIMISM_NS or -optimism > allowed:
-                failures.append("%s %s at %s: model %.4f ns, timed %.4f ns" % (port, key, corner, value,
-                                                                           timed[key][1]))
+                failures.append("%s %s at %s: model %.4f ns, timed %.4f ns, %.1f ps %s" % (
+                    port, key, label, value, timed[key][1], 1000 * abs(optimism),
+                    "optimistic" if optimism > 0 else "pessimistic"))
     figures = {"arcs_compared": len(rows)}
     if rows:
         figures["most_optimistic_ps"] = round(1000 * max(row[4] for row in rows), 1)
@@ -615,7 +684,49 @@ def check_timing(model, slacks, constraints, corner):
         values = [row[2] for row in rows if row[1] == key]
         if values:
             figures["%s_ns" % key] = "%.3f to %.3f" % (min(values), max(values))
+    figures["arcs"] = [[port, key, round(value, 5), round(timed, 5)] for port, key, value, timed, _ in rows]
     return failures, figures
+
+
+def check_liberty(models, ports):
+    failures = []
+    for corner, model in models.items():
+        pins = model["directions"]
+        for name in sorted(set(ports) - set(pins)):
+            failures.append("%s model: netlist port %s has no pin" % (corner, name))
+        for name in sorted(set(pins) - set(ports)):
+            failures.append("%s model: pin %s is no netlist port" % (corner, name))
+        for name in sorted(set(pins) & set(ports)):
+            if pins[name] != ports[name]:
+                failures.append("%s model: %s is %s, netlist %s" % (corner, name, pins[name], ports[name]))
+    return failures, {"model_pins": "/".join(str(len(model["directions"])) for model in models.values())}
+
+
+def check_parasitics(spefs):
+    failures = []
+    for corner, spef in spefs.items():
+        if spef["view"] != spef["signoff"]:
+            failures.append("%s: the view's SPEF is not the sign-off run's" % corner)
+    return failures, {"c_unit_%s" % corner: spef["c_unit"] for corner, spef in spefs.items()}
+
+
+def check_netlist(design, instances):
+    # Cells without a signal pin (fill, decap) must be left out of the
+    # netlist, and every other cell of the layout must be in it
+    failures = []
+    if not design["components"] or not instances:
+        failures.append("%d cells read from the DEF, %d from the netlist" % (
+            sum(design["components"].values()), sum(instances.values())))
+    for master in sorted(set(design["components"]) | set(instances)):
+        placed, listed = design["components"].get(master, 0), instances.get(master, 0)
+        if physical_only(master):
+            if listed:
+                failures.append("%d physical-only %s in the netlist" % (listed, master))
+        elif placed != listed:
+            failures.append("%s: %d in the layout, %d in the netlist" % (master, placed, listed))
+    physical = sum(count for master, count in design["components"].items() if physical_only(master))
+    decap = sum(count for master, count in design["components"].items() if fnmatch.fnmatchcase(master, "sg13g2_decap_*"))
+    return failures, {"instances": sum(instances.values()), "physical_only": physical, "decap": decap}
 
 
 # ============================================================================
@@ -628,9 +739,14 @@ def run_checks(data, corners):
     results.append(("sides",) + check_sides(data["lef"], data["sides"]))
     results.append(("supplies",) + check_supplies(data["lef"], data["def"]))
     results.append(("obstructions",) + check_obstructions(data["lef"], data["def"], data["gds"]))
-    for corner in corners:
-        results.append(("timing_%s" % corner,) + check_timing(data["liberty"][corner], data["slacks"][corner],
-                                                            data["constraints"], corner))
+    results.append(("netlist",) + check_netlist(data["def"], data["instances"]))
+    results.append(("liberty",) + check_liberty(data["liberty"], data["ports"]))
+    results.append(("parasitics",) + check_parasitics(data["spef"]))
+    for mode in MODES:
+        for corner in corners:
+            name = "timing_%s" % corner if mode == "func" else "timing_%s_%s" % (mode, corner)
+            results.append((name,) + check_timing(data["liberty"][corner], data["slacks"][(mode, corner)],
+                                                  data["constraints"][mode], "%s %s" % (mode, corner)))
     return results
 
 
@@ -655,54 +771,88 @@ def damaged_copies(data, corners):
         width, height = copy_["lef"]["size"]
         copy_["lef"]["size"] = (width + 1440, height)
 
-    def shift_arc(copy_):
-        arcs = copy_["liberty"][corners[0]]["arcs"]
-        port = sorted(port for port, values in arcs.items() if any(arc["type"] == "setup_rising" for arc in values))[0]
-        for arc in arcs[port]:
-            if arc["type"] == "setup_rising":
+    def move_arcs(copy_, corner, port, types):
+        for arc in copy_["liberty"][corner]["arcs"][port]:
+            if arc["type"] in types:
                 for table in arc["tables"].values():
                     table["values"] = [[value - 0.05 for value in row] for row in table["values"]]
 
-    return [("pin %s moved 0.84 um" % west, "pins", move_pin),
-            ("Metal3 obstruction dropped", "obstructions", drop_obstruction),
-            ("TopMetal1 obstruction over the die", "obstructions", block_strap_layer),
-            ("one VDD strap dropped from the LEF", "supplies", drop_strap),
-            ("LEF 1.44 um wider", "die", widen_die),
-            ("a setup arc 50 ps earlier", "timing_%s" % corners[0], shift_arc)]
+    setup_port = sorted(port for port, values in data["liberty"][corners[0]]["arcs"].items()
+                        if any(arc["type"] == "setup_rising" for arc in values))[0]
+
+    def keep_decap(copy_):
+        copy_["instances"]["sg13g2_decap_8"] += 1
+
+    def place_decaps(copy_):
+        copy_["def"]["components"].update({"sg13g2_decap_4": 1000, "sg13g2_decap_8": 1000})
+
+    def flip_direction(copy_):
+        copy_["liberty"][corners[-1]]["directions"]["irq"] = "input"
+
+    def swap_spef(copy_):
+        copy_["spef"][corners[0]]["view"] = copy_["spef"][corners[-1]]["signoff"]
+
+    # The last field tells whether the check must fail on the copy. Decap
+    # cells placed in the layout alone must pass, as fill cells do.
+    return [("pin %s moved 0.84 um" % west, "pins", move_pin, True),
+            ("Metal3 obstruction dropped", "obstructions", drop_obstruction, True),
+            ("TopMetal1 obstruction over the die", "obstructions", block_strap_layer, True),
+            ("one VDD strap dropped from the LEF", "supplies", drop_strap, True),
+            ("LEF 1.44 um wider", "die", widen_die, True),
+            ("a sg13g2_decap_8 left in the netlist", "netlist", keep_decap, True),
+            ("2,000 decap cells in the DEF only", "netlist", place_decaps, False),
+            ("irq an input of the %s model" % corners[-1], "liberty", flip_direction, True),
+            ("%s SPEF of the view is the %s one" % (corners[0], corners[-1]), "parasitics", swap_spef, True),
+            ("a setup arc 50 ps earlier", "timing_%s" % corners[0],
+             lambda copy_: move_arcs(copy_, corners[0], setup_port, ("setup_rising",)), True),
+            ("scan_out[0] clock to output 50 ps earlier", "timing_shift_%s" % corners[0],
+             lambda copy_: move_arcs(copy_, corners[0], "scan_out[0]", ("rising_edge",)), True)]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--signoff", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--layer-map", required=True)
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--port-timing", default=os.path.join(os.path.dirname(__file__), "port_timing.tcl"))
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--results")
     args = parser.parse_args()
 
+    missing = [signoff_spef(args.signoff, corner) for corner in args.corners
+               if not os.path.isfile(signoff_spef(args.signoff, corner))]
+    if missing:
+        print("check-views: FAIL, no sign-off SPEF %s" % ", ".join(missing))
+        return 1
+
     data = {
         "lef": read_lef(os.path.join(args.views, CELL + ".lef")),
         "def": read_def(os.path.join(args.views, CELL + ".def")),
         "gds": read_gds(os.path.join(args.views, CELL + ".gds"), read_layer_map(args.layer_map)),
         "ports": read_ports(os.path.join(args.views, CELL + ".v")),
+        "instances": read_instances(os.path.join(args.views, CELL + ".v")),
         "sides": read_floorplan_sides(args.floorplan),
-        "constraints": read_constraints(os.path.join(args.work, "func_%s.sdc" % args.corners[0])),
         "liberty": {corner: read_liberty(os.path.join(args.views, "%s_%s.lib" % (CELL, corner)))
                     for corner in args.corners},
-        "slacks": {corner: time_ports(args, corner) for corner in args.corners},
+        "spef": read_spef_files(args.views, args.signoff, args.corners),
+        "slacks": {(mode, corner): time_ports(args, mode, corner) for mode in MODES for corner in args.corners},
     }
+    data["constraints"] = {mode: read_constraints(os.path.join(args.work, "%s_%s.sdc" % (mode, args.corners[0])))
+                           for mode in MODES}
     if not data["sides"]:
         raise RuntimeError("no pin sides in %s" % args.floorplan)
 
     results = run_checks(data, args.corners)
     failed = 0
     for name, failures, figures in results:
-        print("%-5s %-14s %s" % ("FAIL" if failures else "PASS", name,
-                                 "  ".join("%s=%s" % item for item in figures.items())))
+        print("%-5s %-17s %s" % ("FAIL" if failures else "PASS", name,
+                                 "  ".join("%s=%s" % (key, value) for key, value in figures.items()
+                                           if not isinstance(value, list))))
         for failure in failures[:20]:
             print("      " + failure)
         if len(failures) > 20:
@@ -711,21 +861,26 @@ def main():
 
     selftest = []
     if args.selftest:
-        for label, check, damage in damaged_copies(data, args.corners):
-            damaged = dict(data, lef=copy.deepcopy(data["lef"]), liberty=copy.deepcopy(data["liberty"]))
+        baseline = {name: failures for name, failures, _ in results}
+        for label, check, damage, fails in damaged_copies(data, args.corners):
+            damaged = dict(data, **{key: copy.deepcopy(data[key])
+                                    for key in ("lef", "def", "liberty", "instances", "spef")})
             damage(damaged)
             caught = {name: failures for name, failures, _ in run_checks(damaged, args.corners) if failures}
-            seen = check in caught and caught[check] != dict((name, failures) for name, failures, _ in results)[check]
+            if fails:
+                seen = check in caught and caught[check] != baseline[check]
+            else:
+                seen = caught.get(check, []) == baseline[check]
             print("%-5s damaged: %s -> %s" % ("SEEN" if seen else "MISS", label,
                                              caught[check][0] if check in caught else "no failure"))
-            selftest.append({"damage": label, "check": check, "seen": seen})
+            selftest.append({"damage": label, "check": check, "fails": fails, "seen": seen})
             failed += not seen
 
     if args.results:
         with open(args.results, "w") as target:
             json.dump({"checks": [{"name": name, "failures": failures, "figures": figures}
                                   for name, failures, figures in results],
-                       "selftest": selftest,
+                       "selftest": selftest, "signoff": args.signoff,
                        "optimism_ns": OPTIMISM_NS, "pessimism_ns": PESSIMISM_NS,
                        "pessimism_percent": PESSIMISM_PERCENT}, target, indent=1)
     print("check-views: %s" % ("FAIL" if failed else "PASS"))
