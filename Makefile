@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views check-views views-record \
         picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow \
-        bench-four-state b1-bench-four-state unit drc-extra b1-drc-extra
+        bench-four-state b1-bench-four-state unit drc-extra b1-drc-extra decap-trial
 
 # ============================================================================
 # Synthesis
@@ -101,6 +101,27 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/
 power-sources: $(RESULTS)/2_floorplan.odb
 	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/jiuhua_rx.power.toml \
 	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
+
+# ============================================================================
+# Decap trial
+# ============================================================================
+# The platform's own fill, decap cells included, placed after detailed
+# routing as the stock flow does: the global route is routed again in a flow
+# variant of its own, filled, and judged by the DRC group of the sign-off
+# command
+TRIAL_RESULTS := $(WORK)/results/ihp-sg13g2/jiuhua_rx/decap_fill
+TRIAL_FILL    := sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8
+TRIAL_STEPS   := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+                 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+decap-trial: $(RESULTS)/5_1_grt.odb
+	rm -rf $(TRIAL_RESULTS) build/decap_trial
+	mkdir -p $(TRIAL_RESULTS) build/decap_trial
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(TRIAL_RESULTS)/
+	$(ORFS) FLOW_VARIANT=decap_fill FILL_CELLS="$(TRIAL_FILL)" $(TRIAL_STEPS)
+	sed 's|$(RESULTS)/6_final|$(TRIAL_RESULTS)/6_final|' signoff/jiuhua_rx.toml > build/decap_trial/jiuhua_rx.toml
+	grep -q 'decap_fill/6_final.gds' build/decap_trial/jiuhua_rx.toml
+	signoff run build/decap_trial/jiuhua_rx.toml --only drc -j $(THREADS) --out build/signoff/decap_trial
 
 # ============================================================================
 # Hand-off views
