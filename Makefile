@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views check-views views-record \
         picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow \
-        bench-four-state b1-bench-four-state unit drc-extra b1-drc-extra decap-trial
+        bench-four-state b1-bench-four-state unit drc-extra b1-drc-extra
 
 # ============================================================================
 # Synthesis
@@ -53,7 +53,7 @@ FLOORPLAN_TCL = flow/config.mk flow/modes.tcl flow/keep_ties.tcl flow/tracks.tcl
                 flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/pdn_vias.tcl
 PLACE_TCL     = flow/pins.tcl flow/global_place.tcl
 REPAIR_TCL    = flow/place_repair.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_TCL       = flow/cts.tcl flow/spare_gaps.tcl
+CTS_TCL       = flow/cts.tcl flow/spare_gaps.tcl flow/port_buffers.tcl
 ROUTE_TCL     = flow/route.tcl
 
 floorplan:    $(RESULTS)/2_floorplan.odb
@@ -101,27 +101,6 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/
 power-sources: $(RESULTS)/2_floorplan.odb
 	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/jiuhua_rx.power.toml \
 	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
-
-# ============================================================================
-# Decap trial
-# ============================================================================
-# The platform's own fill, decap cells included, placed after detailed
-# routing as the stock flow does: the global route is routed again in a flow
-# variant of its own, filled, and judged by the DRC group of the sign-off
-# command
-TRIAL_RESULTS := $(WORK)/results/ihp-sg13g2/jiuhua_rx/decap_fill
-TRIAL_FILL    := sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8
-TRIAL_STEPS   := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-                 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
-decap-trial: $(RESULTS)/5_1_grt.odb
-	rm -rf $(TRIAL_RESULTS) build/decap_trial
-	mkdir -p $(TRIAL_RESULTS) build/decap_trial
-	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(TRIAL_RESULTS)/
-	$(ORFS) FLOW_VARIANT=decap_fill FILL_CELLS="$(TRIAL_FILL)" $(TRIAL_STEPS)
-	sed 's|$(RESULTS)/6_final|$(TRIAL_RESULTS)/6_final|' signoff/jiuhua_rx.toml > build/decap_trial/jiuhua_rx.toml
-	grep -q 'decap_fill/6_final.gds' build/decap_trial/jiuhua_rx.toml
-	signoff run build/decap_trial/jiuhua_rx.toml --only drc -j $(THREADS) --out build/signoff/decap_trial
 
 # ============================================================================
 # Hand-off views

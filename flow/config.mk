@@ -88,5 +88,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # ============================================================================
 # Finishing
 # ============================================================================
-# Decap cells break Metal1 spacing here, so the rows get plain fill only
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decap cells wherever they fit, and plain fill in the narrower gaps. Placed
+# after routing, they left no DRC marker (decap trial on release 1.0).
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

@@ -14,6 +14,7 @@ repair_timing_helper -skip_cell_moves -skip_placing_again
 detailed_placement
 
 source $::env(FLOW_DIR)/spare_gaps.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt

@@ -152,7 +152,7 @@ proc run_checks {{outline_scale 1.0}} {
   set intruders 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     lassign [$inst getLocation] x y
     set x [expr {[um $x] + [um [$master getWidth]] / 2}]
     set y [expr {[um $y] + [um [$master getHeight]] / 2}]
@@ -284,7 +284,7 @@ proc spare_checks {} {
   set free_clock 1
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set width [um [$master getWidth]]
     set height [um [$master getHeight]]
     lassign [$inst getLocation] x y
