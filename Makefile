@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views check-views views-record \
         picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow \
-        bench-four-state b1-bench-four-state unit drc-extra b1-drc-extra
+        bench-four-state b1-bench-four-state unit drc-extra b1-drc-extra decap
 
 # ============================================================================
 # Synthesis
@@ -101,6 +101,17 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/
 power-sources: $(RESULTS)/2_floorplan.odb
 	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/jiuhua_rx.power.toml \
 	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
+
+# ============================================================================
+# Decoupling capacitance
+# ============================================================================
+# Decap cells of the final layout per unit region, from the floorplan's
+# regions, which placement releases
+decap: $(RESULTS)/6_final.def
+	mkdir -p build/decap
+	python3 scripts/decap_cap.py --output build/decap/decap_cells.json
+	python3 scripts/decap_table.py --def $(RESULTS)/6_final.def --regions $(RESULTS)/2_floorplan.def \
+	  --cells build/decap/decap_cells.json --run "the final layout of commit $(LAYOUT_COMMIT)" --output runs/decap.rst
 
 # ============================================================================
 # Hand-off views
@@ -236,9 +247,10 @@ b1-drc-extra: b1-gds
 	$(call drc_extra,signoff/jiuhua_rx_b1.toml,-D a0=$(RESULTS) -D b1=$(B1_RESULTS) -D b1_synth=$(B1_NETLIST),build/signoff/b1_extra_drc)
 
 # The release bars of both revisions, after a whole sign-off of each, with
-# the hand-off views and their checks, and the worst paths for the records
+# the hand-off views and their checks, the decap table and the worst paths
+# for the records
 release: signoff
-	$(MAKE) --no-print-directory views check-views b1-views b1-check-views
+	$(MAKE) --no-print-directory views check-views b1-views b1-check-views decap
 	$(MAKE) --no-print-directory paths PATHS_RUN=build/signoff/a0 PATHS_DIR=build/checks/paths/a0
 	$(MAKE) --no-print-directory paths PATHS_RUN=build/signoff/b1 PATHS_DIR=build/checks/paths/b1 \
 	  FINAL_NETLIST=$(B1_RESULTS)/6_final.v

@@ -8,7 +8,7 @@ JIUHUA-RX integration notes
 
 JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, in two revisions, A0 and B1. Each comes with its GDS, LEF, Liberty timing models for the slow, typical and fast corners, gate netlist, the SPEF files of its sign-off run and the SDC of both modes, as the record of the hand-off views lists them. B1 is a metal-only respin of A0 with the same outline, pins, supply straps and abstract, so either revision fits the same place in the chip. This document states what the chip must provide and respect.
 
-The figures of the layout are those of the final layout of commit ebf4d58, A0 as the flow routed it and B1 as the B1 script made it from that A0. Where a figure comes from another run, the run is named.
+The figures of the layout are those of the final layout of commit a9187f8, which release 1.0.1 builds, A0 as the flow routed it and B1 as the B1 script made it from that A0. It differs from the layout of release 1.0 (commit ebf4d58) by the decap cells of the fill and one buffer at each test input pin, and has the same outline, pins and grid. Where a figure comes from another run or layout, it is named.
 
 1. Outline
 ==========
@@ -91,14 +91,35 @@ The straps alternate VDD and VSS every 100 um, the first (VDD) 50 um above the c
 3.3 IR budget
 -------------
 
-The specification allows a static IR drop of 2% of the supply per rail inside the block, from the feed points to the cells. The chip's own drop, from its pads to the feed points, adds to it, so the chip must hold that share within its own budget. The block's measured drop is given in the table below. The drop is static, with ideal supplies at the 290 VDD and 261 VSS feed points. The figure that counts is that of S07, the whole sign-off run of release 1.0.
+The specification allows a static IR drop of 2% of the supply per rail inside the block, from the feed points to the cells. The chip's own drop, from its pads to the feed points, adds to it, so the chip must hold that share within its own budget. The block's measured drop is given in the table below. The drop is static, with ideal supplies at the 290 VDD and 261 VSS feed points. The figure that counts is that of S13, the whole sign-off run of the layout of release 1.0.1. Its rise against release 1.0 comes from the decap cells, which refine the solver's network of the rails (run record R11, section 4).
 
 ==========================  ==================================  =========================================
 Run                         Layout                              Worst static drop
 ==========================  ==================================  =========================================
+S13, release 1.0.1 layout   Commit a9187f8                      VDD 0.146% (1.75 mV), VSS 0.071% (0.86 mV)
 S07, release 1.0            Commit 99e8f17, equal to ebf4d58    VDD 0.081% (0.97 mV), VSS 0.065% (0.78 mV)
 S03, earlier layout         Layout of commit e038749            0.094% (1.13 mV), worst rail
 ==========================  ==================================  =========================================
+
+3.4 Decoupling capacitance
+--------------------------
+
+The rows of the block are filled with the kit's decap cells (sg13g2_decap_8 and sg13g2_decap_4) wherever they fit, and with plain fill cells in the narrower gaps. The chip's dynamic supply analysis can take the block's own decoupling capacitance from the table below, which is summed from the final layout of commit a9187f8 in the record of the decap fill (runs/decap.rst). The capacitance of each cell between VDD and VSS was simulated on the kit's cell netlist and models at 100 MHz (17.92 fF for sg13g2_decap_4 and 35.47 fF for sg13g2_decap_8, typical). It does not include the capacitance of the logic cells, wells or grid, and the SRAMs are counted as having none.
+
+===============  ===========  ========  ========  ========  ===============
+Unit region      Decap cells  Typical   Slow      Fast      Typical per mm2
+===============  ===========  ========  ========  ========  ===============
+u_fft            8,219        0.258 nF  0.245 nF  0.268 nF  0.741 nF
+u_sync           5,527        0.169 nF  0.161 nF  0.176 nF  0.586 nF
+u_regs           10,749       0.367 nF  0.349 nF  0.381 nF  1.857 nF
+u_dec            11,729       0.365 nF  0.348 nF  0.380 nF  0.498 nF
+u_eq             6,160        0.188 nF  0.179 nF  0.195 nF  0.488 nF
+u_deint          7,109        0.215 nF  0.205 nF  0.224 nF  0.526 nF
+Rest of the die  106,375      3.761 nF  3.580 nF  3.909 nF  1.148 nF
+Block            155,868      5.324 nF  5.068 nF  5.534 nF  0.944 nF
+===============  ===========  ========  ========  ========  ===============
+
+A cell is counted in the unit region that holds its centre. The unit regions are those of the floorplan (specification, section 7.3), and the rest of the die includes the SRAMs, their halos and the channels between the regions, where most of the free rows lie. The decap cells add about 0.12 mW of leakage at the typical corner.
 
 4. Clocks and resets
 ====================
@@ -169,6 +190,8 @@ Resets in test mode    test_mode takes rst_n and presetn straight to the flops p
                        synchronizers. Both must be held high during shift, and may change
                        only while both clocks are stopped
 Clock gates            scan_en opens every clock gate, whatever CTRL.ENABLE holds
+Test input pins        scan_en and test_mode each drive one sg13g2_buf_2 beside the pin,
+                       which drives the rest of the net
 Port budgets, shift    10 ns in and out of the 40 ns period, on the clock of each chain
 SRAMs                  Not on chains. Their outputs are captured by scan flops, and their BIST
                        ports are held inactive inside the block
@@ -192,7 +215,7 @@ TopVia1, TopMetal1   Same
 TopVia2, TopMetal2   Not used by the block
 ===================  ===================================================================
 
-The changes lie in two groups. The saturation change touches Metal2 to Metal5 near the decoder's ties, at x 2,116 to 2,315 um and y 633 to 653 um. The status bit touches Via1 to Metal5 around the spare cells at x 1,172 to 1,361 um and y 1,634 to 1,836 um, along the routes from there to the register unit at x 630 to 941 um and y 1,677 to 1,844 um, and along one route from the decoder, x 822 to 1,202 um and y 705 to 1,283 um. A B1 respin therefore needs new masks of Via1 to Metal5 only.
+The changes lie in two groups. The saturation change touches Metal2 to Metal5 near the decoder's ties, at x 2,116 to 2,315 um and y 633 to 653 um. The status bit touches Via1 to Metal5 around the spare cells at x 1,172 to 1,361 um and y 1,634 to 1,836 um, along the routes from there to the register unit at x 630 to 941 um and y 1,677 to 1,844 um, and along one route from the decoder, x 822 to 1,202 um and y 705 to 1,283 um. A B1 respin therefore needs new masks of Via1 to Metal5 only. These extents are those of the layout of release 1.0. On the layout of release 1.0.1 (commit a9187f8) the same comparison by scripts/b1_layers.py found the changes in the same areas, within x 630 to 2,315 um and y 633 to 1,844 um, and every layer below Metal1 the same.
 
 8. Pin and strap tables
 =======================

@@ -252,6 +252,8 @@ Chip feed points       --         200 um      VDD from 50 um, VSS from 150 um ab
                                               core's south edge, on every strap
 =====================  =========  ==========  ===========================================
 
+After routing, the rows are filled with decap cells (sg13g2_decap_8 and sg13g2_decap_4) wherever they fit and with plain fill cells in the narrower gaps. They add about 5.3 nF between VDD and VSS at the typical corner, and the integration notes give the figure per unit region (section 3.4).
+
 9. Scan and clock gating
 ========================
 

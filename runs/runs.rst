@@ -31,6 +31,10 @@ S04    61df065   sign-off     +0.635          0.00        +0.058       5        
 S05    61df065   sign-off     +0.635          0.00        +0.058       5         0     5.57 mm2, 51.9%
 S07    61df065   sign-off     +0.635          0.00        +0.058       5         0     5.57 mm2, 51.9%
 S08    61df065   sign-off     +0.635          0.00        +0.058       5         0     5.57 mm2, 51.9%
+R11    61df065   GDS, DRC     not run         not run     not run      5         0     5.57 mm2, 51.9%
+R12    61df065   GDS          +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
+S13    61df065   sign-off     +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
+S14    61df065   sign-off     +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -52,7 +56,9 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``b1.rst``: revision B1 on the final layout;
 * ``views.rst``: the hand-off views and their checks;
 * ``release_1_0.rst``: release 1.0, runs S07 to S10, with ``paths_a0.rst``
-  and ``paths_b1.rst``, the worst paths of both revisions.
+  and ``paths_b1.rst``, the worst paths of both revisions;
+* ``r11_decap.rst``: decap cells in the fill, with ``decap.rst``, the decap
+  capacitance per unit region.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
 the whole run of B1 on the same layout (section 6). Their rows in the table
@@ -209,3 +215,32 @@ run catches the deinterleaver's close_drop mutant. In a clean clone of
 commit 77d5170, ``make ci`` passed its 19 steps in 1,008 s, among them every
 unit bench and the twelve top-level runs of both revisions in the four-state
 simulator, which had run in Verilator only for some runs before.
+
+9. Decap cells and test port buffers
+====================================
+
+R11 filled the routed layout of release 1.0 with the platform's fill list,
+decap cells included, and the DRC group of the sign-off command found no
+marker on it (``r11_decap.rst``). R12 placed the same cells ahead of detailed
+routing and was timed by the slack, electrical and clocks groups only. It
+was dropped for the later fill, which leaves room for antenna diodes.
+
+The layout of commit ``a9187f8`` fills the rows with decap cells after
+routing and puts one buffer at each of the pins scan_en and test_mode. B1
+was cut again from it by the unchanged B1 script, with 0 and 7 spare gates,
+a clean base-layer XOR and its equivalence proved again. S13 and S14 are the
+whole sign-off runs of A0 and B1 on it with ``--record``, which wrote their
+figures to ``signoff.csv``. A first attempt at S13 was ended by the machine's
+memory limit, while the kit's extra DRC rules ran beside it on both GDS
+files. Those extra-rule runs were stopped and were not repeated on this
+layout. S13 was then run again beside S14. Their verdicts are::
+
+    S13  SIGNOFF PASS jiuhua_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    S14  SIGNOFF PASS jiuhua_rx_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup slack rose to +0.793 ns and hold slack fell to +0.046 ns against
+release 1.0. The static drop on VDD rose
+from 0.081% to 0.146%, which the decap cells alone explain: on the layout of
+release 1.0, the IR check gave 0.081% without them and 0.145% with the fill
+of R11, at the same place as in S13 (``r11_decap.rst``, section 4).
+

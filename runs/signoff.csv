@@ -1,29 +1,29 @@
 name,figure,value
 jiuhua_rx,bench_codeword_cycles,2784
-jiuhua_rx,cell_area_um2,1.77647e+06
+jiuhua_rx,cell_area_um2,1.76819e+06
 jiuhua_rx,core_area_um2,5.56687e+06
 jiuhua_rx,die_area_um2,5.64037e+06
 jiuhua_rx,excepted_endpoints,8758
 jiuhua_rx,exceptions,16
-jiuhua_rx,hold_slack_ns,0.058225
+jiuhua_rx,hold_slack_ns,0.046107
 jiuhua_rx,max_delays_ns,8.5
 jiuhua_rx,period_ns,8.51
-jiuhua_rx,power_mw,112.973
-jiuhua_rx,setup_slack_ns,0.634684
+jiuhua_rx,power_mw,113.111
+jiuhua_rx,setup_slack_ns,0.793291
 jiuhua_rx,synth_cells,81542
 jiuhua_rx,timed_endpoints,73298
-jiuhua_rx,wire_length_um,5.00925e+06
+jiuhua_rx,wire_length_um,5.00356e+06
 jiuhua_rx_b1,bench_codeword_cycles,2784
-jiuhua_rx_b1,cell_area_um2,1.77647e+06
+jiuhua_rx_b1,cell_area_um2,1.76819e+06
 jiuhua_rx_b1,core_area_um2,5.56687e+06
 jiuhua_rx_b1,die_area_um2,5.64037e+06
 jiuhua_rx_b1,excepted_endpoints,8760
 jiuhua_rx_b1,exceptions,16
-jiuhua_rx_b1,hold_slack_ns,0.058329
+jiuhua_rx_b1,hold_slack_ns,0.04618
 jiuhua_rx_b1,max_delays_ns,8.5
 jiuhua_rx_b1,period_ns,8.51
-jiuhua_rx_b1,power_mw,113.777
-jiuhua_rx_b1,setup_slack_ns,0.634684
+jiuhua_rx_b1,power_mw,113.916
+jiuhua_rx_b1,setup_slack_ns,0.793291
 jiuhua_rx_b1,synth_cells,81909
 jiuhua_rx_b1,timed_endpoints,73302
-jiuhua_rx_b1,wire_length_um,5.01243e+06
+jiuhua_rx_b1,wire_length_um,5.00674e+06
