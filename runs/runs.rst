@@ -35,6 +35,8 @@ R11    61df065   GDS, DRC     not run         not run     not run      5        
 R12    61df065   GDS          +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
 S13    61df065   sign-off     +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
 S14    61df065   sign-off     +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
+S15    61df065   sign-off     +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
+S16    61df065   sign-off     +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -58,7 +60,9 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``release_1_0.rst``: release 1.0, runs S07 to S10, with ``paths_a0.rst``
   and ``paths_b1.rst``, the worst paths of both revisions;
 * ``r11_decap.rst``: decap cells in the fill, with ``decap.rst``, the decap
-  capacitance per unit region.
+  capacitance per unit region;
+* ``release_1_0_1.rst``: release 1.0.1, runs S15 to S18, with
+  ``paths_a0_1_0_1.rst`` and ``paths_b1_1_0_1.rst``.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
 the whole run of B1 on the same layout (section 6). Their rows in the table
@@ -243,4 +247,14 @@ release 1.0. The static drop on VDD rose
 from 0.081% to 0.146%, which the decap cells alone explain: on the layout of
 release 1.0, the IR check gave 0.081% without them and 0.145% with the fill
 of R11, at the same place as in S13 (``r11_decap.rst``, section 4).
+
+10. Release 1.0.1
+=================
+
+Release 1.0.1 is commit ``70fd63e``. In a clean clone, ``make release``
+rebuilt both revisions from RTL to the same layout as S13 and S14 (the DEF
+files have the same SHA-256) and ran the own checks, the whole sign-off runs
+S15 (A0) and S16 (B1), the hand-off views and their checks, the decap table
+and the release runs S17 and S18, in 8,306 s. All four runs gave SIGNOFF
+PASS (``release_1_0_1.rst``).
 
