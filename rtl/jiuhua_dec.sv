@@ -3,6 +3,7 @@
 // ============================================================================
 module jiuhua_dec (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // settings

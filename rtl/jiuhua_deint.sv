@@ -7,6 +7,7 @@ module jiuhua_deint
   parameter int CHANNELS = 8
 ) (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       rst_n,
 
   // column groups from the equalizer

@@ -7,6 +7,7 @@ module jiuhua_eq
   parameter int CHANNELS = 8
 ) (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       rst_n,
   input  logic [31:0]                cfg_eq,
 

@@ -5,6 +5,7 @@ module jiuhua_fft
   import jiuhua_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       rst_n,
 
   // samples from the synchronizer

@@ -5,6 +5,7 @@ module jiuhua_out #(
   parameter int CHANNELS = 8
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        clk_en,
   input  logic        rst_n,
 

@@ -7,6 +7,7 @@ module jiuhua_regs
   parameter int CHANNELS = 8
 ) (
   input  logic                         clk,
+  input  logic                         scan_en,
   input  logic                         clk_rst_n,
   input  logic                         pclk,
   input  logic                         pclk_rst_n,

@@ -159,6 +159,7 @@ module jiuhua_rx
   // ==========================================================================
   jiuhua_sync #(.CHANNELS(CHANNELS)) u_sync (
     .clk             (clk_sync),
+    .scan_en         (scan_en),
     .rst_n           (clk_rst_n),
     .smp_valid       (smp_valid),
     .smp_chan        (smp_chan),
@@ -183,6 +184,7 @@ module jiuhua_rx
 
   jiuhua_fft u_fft (
     .clk         (clk_fft),
+    .scan_en     (scan_en),
     .rst_n       (clk_rst_n),
     .ib_we       (ib_we),
     .ib_bank     (ib_bank),
@@ -215,6 +217,7 @@ module jiuhua_rx
 
   jiuhua_eq #(.CHANNELS(CHANNELS)) u_eq (
     .clk       (clk_eq),
+    .scan_en   (scan_en),
     .rst_n     (clk_rst_n),
     .cfg_eq    (cfg_eq),
     .st_we     (st_we),
@@ -236,6 +239,7 @@ module jiuhua_rx
 
   jiuhua_deint #(.CHANNELS(CHANNELS)) u_deint (
     .clk           (clk_deint),
+    .scan_en       (scan_en),
     .rst_n         (clk_rst_n),
     .grp_valid     (grp_valid),
     .grp_chan      (grp_chan),
@@ -260,6 +264,7 @@ module jiuhua_rx
 
   jiuhua_dec u_dec (
     .clk              (clk_dec),
+    .scan_en          (scan_en),
     .rst_n            (clk_rst_n),
     .cfg_max_iter     (cfg_max_iter),
     .cfg_offset       (cfg_offset),
@@ -295,6 +300,7 @@ module jiuhua_rx
   // finishes the beats it holds while CTRL.ENABLE is clear
   jiuhua_out #(.CHANNELS(CHANNELS)) u_out (
     .clk           (clk),
+    .scan_en       (scan_en),
     .clk_en        (unit_clk_en),
     .rst_n         (clk_rst_n),
     .dr_valid      (dr_valid),
@@ -314,6 +320,7 @@ module jiuhua_rx
 
   jiuhua_regs #(.CHANNELS(CHANNELS)) u_regs (
     .clk              (clk),
+    .scan_en          (scan_en),
     .clk_rst_n        (clk_rst_n),
     .pclk             (pclk),
     .pclk_rst_n       (pclk_rst_n),

@@ -7,6 +7,7 @@ module jiuhua_sync
   parameter int CHANNELS = 8
 ) (
   input  logic                         clk,
+  input  logic                         scan_en,
   input  logic                         rst_n,
 
   // channelizer samples

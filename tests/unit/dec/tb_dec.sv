@@ -45,6 +45,7 @@ module tb_dec;
 
   jiuhua_dec u_dut (
     .clk              (clk),
+    .scan_en          (1'b0),
     .rst_n            (rst_n),
     .cfg_max_iter     (cfg_max_iter),
     .cfg_offset       (cfg_offset),

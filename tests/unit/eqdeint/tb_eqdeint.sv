@@ -53,6 +53,7 @@ module tb_eqdeint;
 
   jiuhua_eq u_eq (
     .clk       (clk),
+    .scan_en   (1'b0),
     .rst_n     (rst_n),
     .cfg_eq    (cfg_eq),
     .st_we     (st_we),
@@ -74,6 +75,7 @@ module tb_eqdeint;
 
   jiuhua_deint u_deint (
     .clk           (clk),
+    .scan_en       (1'b0),
     .rst_n         (rst_n),
     .grp_valid     (grp_valid),
     .grp_chan      (grp_chan),

@@ -40,6 +40,7 @@ module tb_fft;
 
   jiuhua_fft dut (
     .clk         (clk),
+    .scan_en     (1'b0),
     .rst_n       (rst_n),
     .ib_we       (ib_we),
     .ib_bank     (ib_bank),

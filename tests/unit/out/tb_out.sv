@@ -12,6 +12,7 @@ module tb_out;
   // Clock, reset and vectors
   // ==========================================================================
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   logic rst_n = 1'b1;
 
   always #(CLK_PERIOD / 2) clk = ~clk;

@@ -20,6 +20,7 @@ module tb_regs_b1;
   // Clocks and resets
   // ==========================================================================
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
