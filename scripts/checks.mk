@@ -18,7 +18,7 @@ GATE_MODELS := +define+FUNCTIONAL \
   -v $(CELL_MODELS)/sg13g2_stdcell.v \
   -v $(CELL_MODELS)/sg13g2_udp.v
 
-.PHONY: scan-flush xcheck check-clock paths
+.PHONY: scan-flush xcheck check-clock check-gates paths
 
 # ============================================================================
 # Scan flush
@@ -83,6 +83,27 @@ check-clock:
 	    $(PNR_EXE) -threads $(THREADS) -exit -no_init scripts/check_clock_window.tcl || exit 1; \
 	done
 	@echo "check-clock: SRAM clock pins within the window at both corners, delayed pin fails"
+
+# ============================================================================
+# Clock gates and insertion delay
+# ============================================================================
+# Enable setup and hold of every clock gate, and the tree's insertion delay
+# by unit, at each corner. Sign-off extraction may be named per corner.
+GATES_DIR       ?= build/checks/gates
+GATES_SPEF_slow ?= $(CLOCK_SPEF)
+GATES_SPEF_fast ?= $(CLOCK_SPEF)
+
+check-gates:
+	mkdir -p $(GATES_DIR)
+	for pair in slow:$(GATES_SPEF_slow) fast:$(GATES_SPEF_fast); do \
+	  corner=$${pair%%:*}; \
+	  CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_SPEF=$${pair#*:} CHECK_CORNER=$$corner CHECK_SELFTEST=1 \
+	    $(PNR_EXE) -threads $(THREADS) -exit -no_init scripts/clock_gates.tcl > $(GATES_DIR)/$$corner.log 2>&1 \
+	    || { grep -v WARNING $(GATES_DIR)/$$corner.log | tail -40; exit 1; }; \
+	  grep -v WARNING $(GATES_DIR)/$$corner.log > $(GATES_DIR)/$$corner.txt; \
+	  grep -A1 "^clock clk" $(GATES_DIR)/$$corner.txt; grep "^worst enable\|^self-test" $(GATES_DIR)/$$corner.txt; \
+	done
+	@echo "check-gates: every clock gate enable meets setup and hold at both corners, late enables fail"
 
 # ============================================================================
 # Worst paths for the run records
