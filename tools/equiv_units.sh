@@ -59,8 +59,8 @@ read_rtl -top $unit $(echo $rtl_files)
 set_design_rules -same_polarity
 set_register_policy keep
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 read_sdc $dir/unit.sdc
+set_dont_touch [get_cells -hierarchical -quiet {*u_icg}]
 
 set tie_cells [get_cells -hierarchical -quiet {*g_bit*u_tie}]
 if {[llength \$tie_cells] > 0} {

@@ -39,12 +39,13 @@ set_keep_hierarchy {jiuhua_sync jiuhua_fft jiuhua_eq jiuhua_deint jiuhua_dec jiu
 set_design_rules -same_polarity
 set_register_policy keep
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Unit clock gates stay even where an enable reads constant
-set_dont_touch [get_cells {u_cg_*.u_icg}]
+# Every clock gate comes from the clock_gate wrapper, one per register bank.
+# They stay as written: gates with equal enables are not merged, and the
+# unit gates stay even where an enable reads constant.
+set_dont_touch [get_cells -hierarchical {*u_icg}]
 
 # Kept tie cells drive the constants that a metal-only change may flip
 set tie_cells [get_cells -hierarchical -quiet {*g_bit*u_tie}]
