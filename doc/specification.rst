@@ -110,7 +110,7 @@ u_regs     Registers      APB3 bridge, register file in the clk domain, interrup
 
 The sizing parameter CHANNELS is 8. Every memory keeps its size whatever its value.
 
-Each unit's clock is gated by its own clock gate (sg13g2_slgcp_1 behind the clock_gate wrapper) with CTRL.ENABLE as its enable and scan_en as its test enable. Synthesis infers further gates on wide register enables. The register unit and the spare flops run on the ungated clock.
+The clock of the synchronizer, FFT, equalizer, deinterleaver and decoder passes a unit clock gate with CTRL.ENABLE as its enable, and inside each unit every register bank that loads in few cycles has a clock gate of its own (section 9.2). The output and register units take clk directly and gate their own banks. The spare flops run on the ungated clock.
 
 4. Memories
 ===========
@@ -257,7 +257,46 @@ After routing, the rows are filled with decap cells (sg13g2_decap_8 and sg13g2_d
 9. Scan and clock gating
 ========================
 
+9.1 Scan
+--------
+
 Every flop is a scan flop. Sixteen chains are clocked by clk and balanced within 10%, and one chain on pclk holds that domain's flops. Chains are stitched by location after global placement and end on no synchronizer's first stage. SRAMs are not on chains, and their outputs are captured by scan flops. Clock gates take scan_en as their test enable.
+
+9.2 Register-bank clock gates
+-----------------------------
+
+At the typical corner nine tenths of the block's power is clocking: a scan flop whose clock runs costs about 4.7 uW at 117.5 MHz whatever its data does, and its share of the clock tree's leaf buffers about 1.9 uW more. Most registers load in a small fraction of cycles. The eight channels deliver one sample every 11 cycles, the equalizer, deinterleaver and output work at the tone and bit rate that follows from it, and the decoder's pipeline holds valid words in about a third of all cycles (runs/power_1_0_1.rst). Every register bank that loads in under half of the cycles and has eight flops or more therefore has a clock gate of its own, and its flops have no hold multiplexer. A bank is one register, one entry of a register array, or a group of registers loaded by the same condition.
+
+Each gate is a clock_gate wrapper (sg13g2_slgcp_1) with the bank's load condition as its enable and scan_en as its test enable. Gates in the five gated units take the unit's clock, so they form a second level under the unit gates. The clock tree is built below each gate, so that a stopped gate also stops the leaf buffers of its bank, and the gate is placed with its bank.
+
+The gate's latch is transparent while its clock is low and holds the enable from the rising edge on. The gate sits at the top of its bank's subtree, so its clock edge comes earlier than its flops' edge by the subtree's delay, up to about 0.6 ns at the slow corner. The enable must therefore settle before that earlier edge, and every enable is the output of a flop or of at most a few gates behind flops of the same clock. No enable comes from a port. Where the natural load condition comes late, it is computed one cycle ahead and registered. The same lead makes the enable's hold check easy, because the launching flop is clocked after the gate. Setup and hold of every enable are timed at both corners by the sign-off command and by ``make check-gates``, which also gives the insertion delay and skew by unit.
+
+A missed enable is a functional fault: a bank whose gate opens in a wrong cycle loads a wrong value, and one whose gate stays closed keeps a stale one. The top-level testbench fails when any one gate's enable is forced high or forced low.
+
+Resets are unchanged. Flops with an asynchronous reset are cleared by rst_n whether their clock runs or not, and every enable flop is reset, so that after rst_n every bank gate is closed until its unit loads it. A synchronous clear, flush or frame abort that writes a bank is part of that bank's enable. presetn alone touches no gate of the clk domain.
+
+In scan shift, scan_en opens every gate, so each chain shifts on every edge whatever the enables hold. The gates are not on chains. In capture, scan_en is 0 and each gate follows its functional enable, which comes from scan flops, so a pattern sets it. The spare flops stay on the ungated clk, so that a metal-only change can clock them whatever the gates do.
+
+The gated banks are listed by unit in the unit documents, with their enables. The plan and the result by unit are given in the table below.
+
+=============  =============================================================  ==================
+Unit           Gated banks                                                    Planned saving
+=============  =============================================================  ==================
+u_dec          The Q delay line as 47 words in place, one gate per word on a  25 mW
+               one-hot write pointer, so that each word is clocked once in 47
+               cycles; check-node rows and pipeline registers on the valid of
+               the stage that loads them
+u_deint        Pool tables, queue entries, group and load registers on their  9 mW
+               write selects
+u_eq           Tone pipeline on the tone valid, estimate and chain registers  7 mW
+               on their loads
+u_sync         Channel correlators and CORDIC state per channel slot, FIFO    6 mW
+               entries on their write selects
+u_fft          Delay lines and butterfly stages on the sample valid of each   6 mW
+               stage, pipeline and queue registers on their loads
+u_out, u_regs  Packet stores and counters on their loads, settings on their   2 mW
+               writes
+=============  =============================================================  ==================
 
 10. Sign-off
 ============
