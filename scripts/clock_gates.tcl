@@ -152,6 +152,22 @@ set ungated [dict get $members clk]
 lassign [stats $ungated] n lo me hi
 puts [format "\nregisters on the free clock (no gate): %d, mean %.3f ns" $n $me]
 
+# Spare flops must stay on ungated leaves, so that a metal-only change can
+# clock them whatever the gates do
+set spares_gated 0
+set spares_free 0
+dict for {owner pins} $members {
+  foreach pin $pins {
+    if {![string match spare_* [get_full_name $pin]]} continue
+    if {$owner eq "clk"} { incr spares_free } else {
+      puts "FAIL spare flop [get_full_name $pin] is clocked through $owner"
+      incr spares_gated
+    }
+  }
+}
+puts [format "spare flops on the free clock: %d, behind a gate: %d" $spares_free $spares_gated]
+if {!$spares_free} { fail "no spare flop found on the free clock" }
+
 # ============================================================================
 # Clock gate enables
 # ============================================================================
@@ -212,4 +228,5 @@ if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST) eq "1"} {
 }
 
 if {$failed} { fail "$failed clock gates miss their enable check or clock nothing" }
+if {$spares_gated} { fail "$spares_gated spare flops are clocked through a gate" }
 puts "clock gates: every enable meets setup and hold at the $corner corner"
