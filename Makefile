@@ -272,4 +272,5 @@ clean-flow:
 # Own checks of the final netlist, and revision B1
 # ============================================================================
 include scripts/checks.mk
+include tests/gating/gating.mk
 include eco/b1.mk
