@@ -153,7 +153,74 @@ The specification changed the plan in several places (the block pool of the LLR 
 
 The review also confirmed that both B1 changes fit in the spare budget with the nets that A0 provides: the sticky bit needs one spare flop and four NAND2 gates, and the saturation change reconnects tie outputs. The saturation constant of A0 (63) is built from tie-high cells only, so the value 48 takes its four low bits from an existing tie-low net or one spare inverter.
 
-3. Figures checked without a fault
+3. Review of the clock gating
+=============================
+
+The register-bank clock gating of release 1.1 changed the architecture, so the plan (section 9.2 of the specification) was reviewed again by a reviewer who had no part in it, while the RTL was being written. The reviewer worked the cases through the plan and the decoder's RTL of that time, and ran the decoder unit testbench on copies with enables tied high or moved by one cycle, and a synthesis of the delay line alone. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Twelve decoder pipeline gates tied open at once leave every unit testbench result unchanged, because their contents are read only with their valid bits. The plan's claim that a forced-high enable always fails a test cannot hold for such banks, and a gate stuck open would cost power unseen.
+     - High
+     - The specification states that forced-low enables fail for every gate, forced-high enables for banks that hold state read while their gate is closed, and that an enable open too often in a pipeline bank is seen in the measured load fraction of each bank.
+     - ``make gate-force`` (every gate forced high and low, survivors listed in runs/power_1_1.rst); the bank load table of runs/power_1_1.rst
+   * - G2
+     - The delay line kept in place adds about 36,800 um2 to the decoder (the 47-to-1 read and the input fan-out to 47 words), which takes the decoder region from 69% to about 74% of its area.
+     - Medium
+     - The regions are sized from the synthesized netlist, and the floorplan check reports the new starting utilization of the fixed outline.
+     - ``make check-floorplan``; specification section 7.1
+   * - G3
+     - One-cycle pulse flops grouped with a gated bank would stay set behind a gate that opens only to set them (ev_cw_done, reg_write, dec_status_clear).
+     - Medium
+     - Pulse flops stay on their unit's clock (specification section 9.2).
+     - ``+test=registers``, ``+test=workload`` (interrupt and counter checks); ``make gate-force``
+   * - G4
+     - The APB capture registers and PRDATA qualify for gates, but their load condition comes from psel, a port, and cannot be registered a cycle ahead without writing the previous transfer.
+     - Medium
+     - The pclk front end stays ungated (specification section 9.2).
+     - ``+test=registers``, ``+test=reset_apb``
+   * - G5
+     - A one-cycle-early enable of the decoder's layer register is caught only in the mixed-rate phase, and only by an RTL assertion.
+     - Low
+     - Assertions stay on in every forced run.
+     - ``make gate-force`` uses the testbench's assertions unchanged
+   * - G6
+     - The lead of a gate's clock over its flops was an estimate (0.6 ns), and may reach 0.8 to 1.0 ns for the largest banks.
+     - Low
+     - The specification takes the lead from ``make check-gates``, which reports it for every gate with its enable slack.
+     - ``make check-gates`` at both corners; the sign-off command's gating slack
+   * - G7
+     - Chains stitched by location join flops under different gates, which adds shift-mode hold pessimism of about 0.1 ns a link.
+     - Low
+     - Hold in shift mode is repaired and signed off like any other path.
+     - Sign-off timing in mode ``shift``
+   * - G8
+     - Capture mode is timed in neither mode, since func holds scan_en at 0 and shift at 1.
+     - Low
+     - Listed as a weakness in the README, as before.
+     - Not covered
+   * - G9
+     - The plan said every bank gate is closed after rst_n, but the delay line's write pointer resets to its first word and opens a gate in every cycle.
+     - Low
+     - The specification names the exception.
+     - ``+test=reset_core``
+   * - G10
+     - The decoder document did not list its gated banks, the specification placed the decoder's event flops on the ungated clock, and the decoder's planned saving is a workload figure while the decoder is busy 2,784 of 2,970 cycles at full load.
+     - Low
+     - The unit documents list their gated banks, and the power record gives the workload on which the figures hold.
+     - runs/power_1_1.rst
+
+The reviewer found no fault in the resets of the decoder, the ring's delay (3d + 3 cycles for d = 7, 8, 14 and 15, the oldest word read at the edge that overwrites it), the decoder's eight-cycle turnaround and bypass, or the B1 changes, whose spare flop stays on the free clock. The SRAM chip enables are already asserted only on a read or write. The same-edge read of the oldest word is a hold path between two gated subtrees, and the check-message SRAM inputs are now launched from gated banks, so both are timed at the fast corner by the sign-off run.
+
+4. Figures checked without a fault
 ==================================
 
 The reviewers recomputed and found right the macro area (1,287,871 um2), the first core estimate (4.11 mm2, 2,483 x 1,655 um), the edge pin counts (28, 38, 84 and 38), the SRAM clock-to-output times and the 512x32 read path, the east-edge budget, the FFT drain window (2,464 cycles), the codeword arrival interval (2,974 cycles), the Q register depth (53 words), the memory fills and the spare area. A layer costs 3 d_c + 7 cycles when the next read is issued exactly with the first write-back; the specification budgets 3 d_c + 8. A 66 um hexagonal grid covers every point within 38.1 um in straight-line distance but only within 45 um in Manhattan distance, so the coverage script states its metric.

@@ -267,13 +267,13 @@ Every flop is a scan flop. Sixteen chains are clocked by clk and balanced within
 
 At the typical corner nine tenths of the block's power is clocking: a scan flop whose clock runs costs about 4.7 uW at 117.5 MHz whatever its data does, and its share of the clock tree's leaf buffers about 1.9 uW more. Most registers load in a small fraction of cycles. The eight channels deliver one sample every 11 cycles, the equalizer, deinterleaver and output work at the tone and bit rate that follows from it, and the decoder's pipeline holds valid words in about a third of all cycles (runs/power_1_0_1.rst). Every register bank that loads in under half of the cycles and has eight flops or more therefore has a clock gate of its own, and its flops have no hold multiplexer. A bank is one register, one entry of a register array, or a group of registers loaded by the same condition.
 
-Each gate is a clock_gate wrapper (sg13g2_slgcp_1) with the bank's load condition as its enable and scan_en as its test enable. Gates in the five gated units take the unit's clock, so they form a second level under the unit gates. The clock tree is built below each gate, so that a stopped gate also stops the leaf buffers of its bank, and the gate is placed with its bank.
+Each gate is a clock_gate wrapper (sg13g2_slgcp_1) with the bank's load condition as its enable and scan_en as its test enable. One-cycle pulse flops (events, write strobes, clears) stay on their unit's clock even where they load with a gated bank, because behind a gate that opens only to set them they would stay set. The pclk front end of the register unit stays ungated, since its load condition comes from psel and cannot be known a cycle ahead. Gates in the five gated units take the unit's clock, so they form a second level under the unit gates. The clock tree is built below each gate, so that a stopped gate also stops the leaf buffers of its bank, and the gate is placed with its bank.
 
-The gate's latch is transparent while its clock is low and holds the enable from the rising edge on. The gate sits at the top of its bank's subtree, so its clock edge comes earlier than its flops' edge by the subtree's delay, up to about 0.6 ns at the slow corner. The enable must therefore settle before that earlier edge, and every enable is the output of a flop or of at most a few gates behind flops of the same clock. No enable comes from a port. Where the natural load condition comes late, it is computed one cycle ahead and registered. The same lead makes the enable's hold check easy, because the launching flop is clocked after the gate. Setup and hold of every enable are timed at both corners by the sign-off command and by ``make check-gates``, which also gives the insertion delay and skew by unit.
+The gate's latch is transparent while its clock is low and holds the enable from the rising edge on. The gate sits at the top of its bank's subtree, so its clock edge comes earlier than its flops' edge by the subtree's delay, which ``make check-gates`` reports for every gate (the lead). The enable must therefore settle before that earlier edge, and every enable is the output of a flop or of at most a few gates behind flops of the same clock. No enable comes from a port. Where the natural load condition comes late, it is computed one cycle ahead and registered. The same lead makes the enable's hold check easy, because the launching flop is clocked after the gate. Setup and hold of every enable are timed at both corners by the sign-off command and by ``make check-gates``, which also gives the insertion delay and skew by unit.
 
-A missed enable is a functional fault: a bank whose gate opens in a wrong cycle loads a wrong value, and one whose gate stays closed keeps a stale one. The top-level testbench fails when any one gate's enable is forced high or forced low.
+A missed enable is a functional fault: a bank whose gate stays closed keeps a stale value, and one whose gate opens in a wrong cycle loads a wrong one. The top-level testbench fails when any one gate's enable is forced low, and when the enable of a bank that holds state read while its gate is closed is forced high. A pipeline bank whose content is read only together with its valid bit loads harmlessly when its gate opens too often, so that fault costs power only. It is seen in the measured fraction of cycles in which each bank loads (runs/power_1_1.rst).
 
-Resets are unchanged. Flops with an asynchronous reset are cleared by rst_n whether their clock runs or not, and every enable flop is reset, so that after rst_n every bank gate is closed until its unit loads it. A synchronous clear, flush or frame abort that writes a bank is part of that bank's enable. presetn alone touches no gate of the clk domain.
+Resets are unchanged. Flops with an asynchronous reset are cleared by rst_n whether their clock runs or not, and every enable flop is reset, so that after rst_n every bank gate is closed until its unit loads it. The one exception is the decoder's delay line, whose write pointer resets to its first word and opens one word's gate in every cycle. A synchronous clear, flush or frame abort that writes a bank is part of that bank's enable. presetn alone touches no gate of the clk domain.
 
 In scan shift, scan_en opens every gate, so each chain shifts on every edge whatever the enables hold. The gates are not on chains. In capture, scan_en is 0 and each gate follows its functional enable, which comes from scan flops, so a pattern sets it. The spare flops stay on the ungated clk, so that a metal-only change can clock them whatever the gates do.
 
