@@ -649,7 +649,9 @@ module jiuhua_dec (
   assign drain_issue    = drain_want && !decoder_issue;
   assign syndrome_issue = (drain_state == DR_SYNDROME) && !decoder_issue;
   assign queue_pop      = marker_issue || (drain_issue && drain_last_word);
-  assign syndrome_clear = (drain_state == DR_IDLE);
+  // The syndrome is cleared in the first idle cycle only. No syndrome word arrives while
+  // idle, so a longer clear would change nothing and keep the parity bank clocked.
+  assign syndrome_clear = (drain_state == DR_IDLE) && (drain_idle_cycles == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -817,8 +819,37 @@ module jiuhua_dec (
     end
   end
 
-  always_ff @(posedge clk) begin
-    bypass_data_b         <= post_wdata;
+  // Write data for the bypass, needed only when a read meets a write
+  logic bypass_b_clock;
+  logic bypass_b_enable;
+
+  assign bypass_b_enable = post_ren && post_wen;
+
+  clock_gate u_cg_bypass_b (
+    .clk     (clk),
+    .enable  (bypass_b_enable),
+    .scan_en (scan_en),
+    .gclk    (bypass_b_clock)
+  );
+
+  always_ff @(posedge bypass_b_clock) begin
+    bypass_data_b <= post_wdata;
+  end
+
+  // Stage B fields, read only behind their valid bits
+  logic stage_b_clock;
+  logic stage_b_enable;
+
+  assign stage_b_enable = dec_valid_a || syndrome_valid_a || drain_valid_a;
+
+  clock_gate u_cg_stage_b (
+    .clk     (clk),
+    .enable  (stage_b_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_b_clock)
+  );
+
+  always_ff @(posedge stage_b_clock) begin
     dec_first_iteration_b <= dec_first_iteration_a;
     dec_first_b           <= dec_first_a;
     dec_last_b            <= dec_last_a;
@@ -859,10 +890,40 @@ module jiuhua_dec (
   logic [2:0]  drain_chan_c;
   logic        drain_pkt_last_c;
 
-  // Capture flops take the macro outputs with no logic in front
-  always_ff @(posedge clk) begin
-    post_capture <= post_rdata[62:0];
-    chk_capture  <= chk_rdata[53:0];
+  // Capture flops take the macro outputs with no logic in front. Message words are read
+  // from the second iteration on.
+  logic stage_c_clock;
+  logic stage_c_enable;
+  logic chk_capture_clock;
+  logic chk_capture_enable;
+  logic bypass_c_clock;
+
+  assign stage_c_enable     = dec_valid_b || syndrome_valid_b || drain_valid_b;
+  assign chk_capture_enable = dec_valid_b && !dec_first_iteration_b;
+
+  clock_gate u_cg_stage_c (
+    .clk     (clk),
+    .enable  (stage_c_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_c_clock)
+  );
+
+  clock_gate u_cg_chk_capture (
+    .clk     (clk),
+    .enable  (chk_capture_enable),
+    .scan_en (scan_en),
+    .gclk    (chk_capture_clock)
+  );
+
+  clock_gate u_cg_bypass_c (
+    .clk     (clk),
+    .enable  (bypass_b),
+    .scan_en (scan_en),
+    .gclk    (bypass_c_clock)
+  );
+
+  always_ff @(posedge chk_capture_clock) begin
+    chk_capture <= chk_rdata[53:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -879,8 +940,12 @@ module jiuhua_dec (
     end
   end
 
-  always_ff @(posedge clk) begin
-    bypass_data_c         <= bypass_data_b;
+  always_ff @(posedge bypass_c_clock) begin
+    bypass_data_c <= bypass_data_b;
+  end
+
+  always_ff @(posedge stage_c_clock) begin
+    post_capture          <= post_rdata[62:0];
     dec_first_iteration_c <= dec_first_iteration_b;
     dec_first_c           <= dec_first_b;
     dec_last_c            <= dec_last_b;
@@ -939,7 +1004,16 @@ module jiuhua_dec (
   end
 
   // The difference is saturated after the register, to keep stage C to the bypass and subtraction
-  always_ff @(posedge clk) begin
+  logic stage_d_clock;
+
+  clock_gate u_cg_stage_d (
+    .clk     (clk),
+    .enable  (dec_valid_c),
+    .scan_en (scan_en),
+    .gclk    (stage_d_clock)
+  );
+
+  always_ff @(posedge stage_d_clock) begin
     difference_d   <= read_difference;
     hard_d         <= read_hard;
     dec_first_d    <= dec_first_c;
@@ -982,12 +1056,16 @@ module jiuhua_dec (
 
   logic [71:0] q_word_tap;
   logic [3:0]  wb2_weight;
+  logic        wb2_valid;
 
   jiuhua_dec_delay u_delay (
-    .clk      (clk),
-    .data_in  (q_word_d),
-    .weight   (wb2_weight),
-    .data_out (q_word_tap)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .data_in    (q_word_d),
+    .weight     (wb2_weight),
+    .tap_enable (wb2_valid),
+    .data_out   (q_word_tap)
   );
 
   // ==========================================================================
@@ -1007,7 +1085,16 @@ module jiuhua_dec (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_e_clock;
+
+  clock_gate u_cg_stage_e (
+    .clk     (clk),
+    .enable  (dec_valid_d),
+    .scan_en (scan_en),
+    .gclk    (stage_e_clock)
+  );
+
+  always_ff @(posedge stage_e_clock) begin
     rows_e         <= rotate_out;
     dec_first_e    <= dec_first_d;
     dec_last_e     <= dec_last_d;
@@ -1020,6 +1107,7 @@ module jiuhua_dec (
 
   jiuhua_dec_cnu u_cnu (
     .clk             (clk),
+    .scan_en         (scan_en),
     .in_valid        (dec_valid_e),
     .in_first        (dec_first_e),
     .in_last         (dec_last_e),
@@ -1083,34 +1171,62 @@ module jiuhua_dec (
     end
   end
 
+  // Layer fields, taken at the start of a write-back
+  logic wb1_layer_clock;
+
+  clock_gate u_cg_wb1_layer (
+    .clk     (clk),
+    .enable  (wb_start),
+    .scan_en (scan_en),
+    .gclk    (wb1_layer_clock)
+  );
+
+  always_ff @(posedge wb1_layer_clock) begin
+    wb1_base          <= context_base;
+    wb1_rate          <= context_rate;
+    wb1_weight        <= context_weight;
+    wb1_iteration_end <= context_iteration_end;
+    wb1_iteration     <= context_iteration;
+    wb1_limit         <= context_limit;
+    wb1_early         <= context_early;
+    wb1_entry         <= context_entry;
+    wb1_offset        <= context_offset;
+  end
+
+  // Circulant fields, stepped after the last third of each circulant
+  logic wb1_step_clock;
+  logic wb1_step_enable;
+
+  assign wb1_step_enable = wb_start || (wb1_active && wb1_third == 2'd2);
+
+  clock_gate u_cg_wb1_step (
+    .clk     (clk),
+    .enable  (wb1_step_enable),
+    .scan_en (scan_en),
+    .gclk    (wb1_step_clock)
+  );
+
+  always_ff @(posedge wb1_step_clock) begin
+    if (wb_start) begin
+      wb1_circulant <= context_first;
+      wb1_ahead     <= context_first + 7'd1;
+      wb1_word      <= context_first_word;
+      wb1_shift     <= context_first_shift;
+      wb1_position  <= 4'd0;
+    end else begin
+      wb1_circulant <= wb1_ahead;
+      wb1_ahead     <= wb1_ahead + 7'd1;
+      wb1_word      <= wb_ahead_word;
+      wb1_shift     <= wb_ahead_shift;
+      wb1_position  <= wb1_position + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (wb_start) begin
-      wb1_circulant     <= context_first;
-      wb1_ahead         <= context_first + 7'd1;
-      wb1_word          <= context_first_word;
-      wb1_shift         <= context_first_shift;
-      wb1_third         <= 2'd0;
-      wb1_position      <= 4'd0;
-      wb1_base          <= context_base;
-      wb1_rate          <= context_rate;
-      wb1_weight        <= context_weight;
-      wb1_iteration_end <= context_iteration_end;
-      wb1_iteration     <= context_iteration;
-      wb1_limit         <= context_limit;
-      wb1_early         <= context_early;
-      wb1_entry         <= context_entry;
-      wb1_offset        <= context_offset;
+      wb1_third <= 2'd0;
     end else if (wb1_active) begin
-      if (wb1_third == 2'd2) begin
-        wb1_third     <= 2'd0;
-        wb1_circulant <= wb1_ahead;
-        wb1_ahead     <= wb1_ahead + 7'd1;
-        wb1_word      <= wb_ahead_word;
-        wb1_shift     <= wb_ahead_shift;
-        wb1_position  <= wb1_position + 4'd1;
-      end else begin
-        wb1_third <= wb1_third + 2'd1;
-      end
+      wb1_third <= (wb1_third == 2'd2) ? 2'd0 : wb1_third + 2'd1;
     end
   end
 
@@ -1118,7 +1234,6 @@ module jiuhua_dec (
   // Write-back stage 2, backward rotation
   // ==========================================================================
   logic [27*6-1:0] wb2_rows;
-  logic            wb2_valid;
   logic [4:0]      wb2_amount;
   logic [7:0]      wb2_address;
   logic [8:0]      wb2_message_address;
@@ -1139,7 +1254,16 @@ module jiuhua_dec (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic wb2_clock;
+
+  clock_gate u_cg_wb2 (
+    .clk     (clk),
+    .enable  (wb1_active),
+    .scan_en (scan_en),
+    .gclk    (wb2_clock)
+  );
+
+  always_ff @(posedge wb2_clock) begin
     wb2_rows            <= select_rows;
     wb2_amount          <= back_shift(wb1_shift, wb1_third);
     wb2_address         <= wb1_base + 8'(wb1_word) + 8'(wb1_third);
@@ -1187,7 +1311,16 @@ module jiuhua_dec (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic wb3_clock;
+
+  clock_gate u_cg_wb3 (
+    .clk     (clk),
+    .enable  (wb2_valid),
+    .scan_en (scan_en),
+    .gclk    (wb3_clock)
+  );
+
+  always_ff @(posedge wb3_clock) begin
     wb3_messages        <= back_rows[9*6-1:0];
     wb3_address         <= wb2_address;
     wb3_message_address <= wb2_message_address;
@@ -1261,6 +1394,19 @@ module jiuhua_dec (
       post_waddr <= load_address;
       post_wdata <= load_posteriors;
     end
+  end
+
+  // Message writes come from the write-back alone
+  logic chk_write_clock;
+
+  clock_gate u_cg_chk_write (
+    .clk     (clk),
+    .enable  (wb3_valid),
+    .scan_en (scan_en),
+    .gclk    (chk_write_clock)
+  );
+
+  always_ff @(posedge chk_write_clock) begin
     chk_waddr <= wb3_message_address;
     chk_wdata <= update_messages;
   end
@@ -1277,6 +1423,7 @@ module jiuhua_dec (
   jiuhua_dec_syndrome u_syndrome (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (syndrome_clear),
     .in_valid      (syndrome_valid_c),
     .in_hard       (capture_signs),
@@ -1302,19 +1449,39 @@ module jiuhua_dec (
   assign fifo_pop  = dr_valid && dr_ready;
   assign fifo_head = fifo_data[fifo_read];
 
+  for (genvar entry = 0; entry < 4; entry++) begin : g_fifo
+    logic        entry_clock;
+    logic        entry_enable;
+    logic [15:0] data;
+
+    assign entry_enable     = fifo_push && (fifo_write == 2'(entry));
+    assign fifo_data[entry] = data;
+
+    clock_gate u_cg_fifo_entry (
+      .clk     (clk),
+      .enable  (entry_enable),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= {drain_drop_c, drain_pkt_last_c, drain_chan_c, drain_last_c, drain_first_c,
+                 drain_drop_c ? 9'd0 : capture_signs};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_read  <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
-      for (int entry = 0; entry < 4; entry++) begin
-        fifo_data[entry] <= '0;
-      end
     end else begin
       if (fifo_push) begin
-        fifo_data[fifo_write] <= {drain_drop_c, drain_pkt_last_c, drain_chan_c, drain_last_c, drain_first_c,
-                                  drain_drop_c ? 9'd0 : capture_signs};
-        fifo_write            <= fifo_write + 2'd1;
+        fifo_write <= fifo_write + 2'd1;
       end
       if (fifo_pop) begin
         fifo_read <= fifo_read + 2'd1;

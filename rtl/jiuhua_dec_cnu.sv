@@ -3,6 +3,7 @@
 // ============================================================================
 module jiuhua_dec_cnu (
   input  logic          clk,
+  input  logic          scan_en,
 
   // check-row order input, one Q value per present row
   input  logic          in_valid,
@@ -22,6 +23,27 @@ module jiuhua_dec_cnu (
   localparam logic [4:0] MESSAGE_MAX    = 5'd23;
 
   logic [26:0] parity_next;
+
+  // Bank clocks, running minimum per valid word and output set per layer
+  logic minimum_clock;
+  logic message_clock;
+  logic message_enable;
+
+  assign message_enable = in_valid && in_last;
+
+  clock_gate u_cg_minimum (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (minimum_clock)
+  );
+
+  clock_gate u_cg_message (
+    .clk     (clk),
+    .enable  (message_enable),
+    .scan_en (scan_en),
+    .gclk    (message_clock)
+  );
 
   function automatic logic [4:0] offset_message(input logic [5:0] value, input logic [1:0] subtract);
     logic [5:0] reduced;
@@ -81,14 +103,12 @@ module jiuhua_dec_cnu (
     assign sign_next        = sign_base ^ (present & q[6]);
     assign parity_next[row] = parity_base ^ (present & hard);
 
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        min1   <= min1_next;
-        min2   <= min2_next;
-        index  <= index_next;
-        sign   <= sign_next;
-        parity <= parity_next[row];
-      end
+    always_ff @(posedge minimum_clock) begin
+      min1   <= min1_next;
+      min2   <= min2_next;
+      index  <= index_next;
+      sign   <= sign_next;
+      parity <= parity_next[row];
     end
 
     // Output set
@@ -97,13 +117,11 @@ module jiuhua_dec_cnu (
     logic [3:0] message_index;
     logic       message_sign;
 
-    always_ff @(posedge clk) begin
-      if (in_valid && in_last) begin
-        message1      <= min1_next;
-        message2      <= min2_next;
-        message_index <= index_next;
-        message_sign  <= sign_next;
-      end
+    always_ff @(posedge message_clock) begin
+      message1      <= min1_next;
+      message2      <= min2_next;
+      message_index <= index_next;
+      message_sign  <= sign_next;
     end
 
     // Message of the edge at select_position, offset applied after the selection
@@ -113,10 +131,8 @@ module jiuhua_dec_cnu (
 
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_last) begin
-      layer_ok <= ~|parity_next;
-    end
+  always_ff @(posedge message_clock) begin
+    layer_ok <= ~|parity_next;
   end
 
 endmodule

@@ -16,6 +16,7 @@ seed="${1:-1}"
 rtl="${RTL_DIR:-$root/rtl}"
 sat_level="${SAT_LEVEL:-63}"
 sram="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+cells="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
 mkdir -p "$build"
 
@@ -28,8 +29,10 @@ cat > "$build/files.f" <<FILES
 $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v
-$here/tie_cells.sv
+-v $cells/sg13g2_stdcell.v
+-v $cells/sg13g2_udp.v
 $rtl/tie_const.sv
+$rtl/clock_gate.sv
 $rtl/sram_2p_256x32.sv
 $rtl/sram_2p_512x32.sv
 $rtl/jiuhua_dec_schedule.sv
