@@ -174,6 +174,8 @@ module jiuhua_deint
   logic [3:0]                 group_writes;
   logic [5:0]                 symbol_writes;
   logic [2:0]                 group_count;
+  logic                       block_due;
+  logic                       at_last;
 
   // ==========================================================================
   // Group, frame start and cut intake
@@ -223,7 +225,7 @@ module jiuhua_deint
   logic         pkt_last_now;
 
   assign block_index  = word[5:2];
-  assign need_block   = 5'(block_index) == chan_held[chan];
+  assign need_block   = block_due;
   assign drop_now     = wstate == W_WRITE && need_block && !any_free;
   assign write_word   = wstate == W_WRITE && !drop_now;
   assign write_block  = need_block ? first_free : chan_tail[chan];
@@ -266,6 +268,7 @@ module jiuhua_deint
 
   jiuhua_deint_queue #(.DEPTH(24), .CHANNELS(CHANNELS)) u_queue (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .push          (push),
     .push_drop     (push_drop),
@@ -295,6 +298,7 @@ module jiuhua_deint
 
   jiuhua_deint_load u_load (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .entry_valid    (head_valid),
     .entry_drop     (head_drop),
@@ -355,14 +359,38 @@ module jiuhua_deint
   end
 
   always_ff @(posedge clk) begin
-    read_word <= mem_rdata;
     if (write_word) begin
-      mem_addr  <= {write_block, word[1:0]};
-      mem_wdata <= write_data;
-      mem_mask  <= write_mask;
+      mem_addr <= {write_block, word[1:0]};
     end else if (read_issue) begin
       mem_addr <= read_addr;
     end
+  end
+
+  logic write_clock;
+  logic read_word_clock;
+
+  clock_gate u_cg_write (
+    .clk     (clk),
+    .enable  (write_word),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
+
+  // The macro's read word appears a cycle after its read
+  clock_gate u_cg_read_word (
+    .clk     (clk),
+    .enable  (read_pending[1]),
+    .scan_en (scan_en),
+    .gclk    (read_word_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    mem_wdata <= write_data;
+    mem_mask  <= write_mask;
+  end
+
+  always_ff @(posedge read_word_clock) begin
+    read_word <= mem_rdata;
   end
 
   // ==========================================================================
@@ -380,16 +408,46 @@ module jiuhua_deint
   assign load_chain = read_issue && read_addr[1:0] == 2'd3;
   assign walk       = pending_count != 8'd0 && !splice && !load_chain;
   assign chain_addr = load_chain ? chain_block : pending_head;
-  assign chain_next = next_table[chain_addr];
   assign walk_next  = chain_next;
 
+  // Link writes land in the table a cycle late, through a register, so that
+  // each entry's clock gate sees a registered enable. A read of the entry in
+  // that cycle takes the registered link instead.
+  logic       link_write;
+  logic [6:0] link_block;
+  logic [6:0] link_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_write <= 1'b0;
+    end else begin
+      link_write <= (allocate && chan_held[chan] != 5'd0) || splice;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (allocate && chan_held[chan] != 5'd0) begin
-      next_table[chan_tail[chan]] <= first_free;
+    link_block <= chan_tail[chan];
+    link_next  <= splice ? pending_head : first_free;
+  end
+
+  assign chain_next = (link_write && link_block == chain_addr) ? link_next : next_table[chain_addr];
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_link
+    logic       link_clock;
+    logic [6:0] held;
+
+    clock_gate u_cg_link (
+      .clk     (clk),
+      .enable  (link_write && link_block == 7'(b)),
+      .scan_en (scan_en),
+      .gclk    (link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+      held <= link_next;
     end
-    if (splice) begin
-      next_table[chan_tail[chan]] <= pending_head;
-    end
+
+    assign next_table[b] = held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -422,43 +480,21 @@ module jiuhua_deint
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wstate        <= W_IDLE;
-      group_bits    <= '0;
-      previous      <= '0;
-      shifted       <= '0;
       chan          <= '0;
-      cfg           <= '0;
-      close_after   <= 1'b0;
       reopen        <= 1'b0;
       cut           <= 1'b0;
       enabled       <= '0;
       cut_request   <= '0;
       left          <= '0;
       position      <= '0;
-      seg_len       <= '0;
-      seg_write     <= 1'b0;
-      seg_counts    <= 1'b0;
-      seg_fills     <= 1'b0;
       seg_dropped   <= 1'b0;
-      seg_start     <= '0;
       word          <= '0;
-      first_word    <= '0;
-      last_word     <= '0;
-      first_bit     <= '0;
-      end_bit       <= '0;
-      funnel_right  <= 7'd64;
-      aligned_at    <= '0;
       ev_cw_drop    <= 1'b0;
       ev_drop_chan  <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         chan_open[c]    <= 1'b0;
         chan_discard[c] <= 1'b0;
-        chan_index[c]   <= '0;
-        chan_fill[c]    <= '0;
         chan_held[c]    <= '0;
-        chan_head[c]    <= '0;
-        chan_tail[c]    <= '0;
-        chan_total[c]   <= 8'd1;
-        chan_rate[c]    <= 1'b0;
       end
     end else begin
       ev_cw_drop <= drop_now || (wstate == W_CLOSE && close_drop && !cut);
@@ -468,25 +504,12 @@ module jiuhua_deint
 
       case (wstate)
         W_SETUP: begin
-          chan_total[chan] <= total;
-          chan_rate[chan]  <= cfg[2];
-          seg_len          <= length;
-          seg_write        <= writable;
-          seg_counts       <= chan_open[chan] && chan_index[chan] < total;
-          seg_fills        <= !(10'(left) < room);
-          seg_dropped      <= 1'b0;
-          seg_start        <= start_bit;
-          wstate           <= W_PLAN;
+          seg_dropped <= 1'b0;
+          wstate      <= W_PLAN;
         end
 
         W_PLAN: begin
-          word         <= seg_start[11:6];
-          first_word   <= seg_start[11:6];
-          last_word    <= stop_bit[11:6];
-          first_bit    <= seg_start[5:0];
-          end_bit      <= stop_bit[5:0];
-          funnel_right <= 7'd64 - 7'(6'(seg_start[5:0] - group_bit[5:0]));
-          aligned_at   <= group_bit[8:6] + 3'(group_bit[5:0] > seg_start[5:0]);
+          word <= seg_start[11:6];
           if (!seg_write) begin
             wstate <= W_SEGEND;
           end else if (shifted == group_bit[8:6] + 3'(group_bit[5:0] > seg_start[5:0])) begin
@@ -497,9 +520,6 @@ module jiuhua_deint
         end
 
         W_ALIGN: begin
-          previous   <= group_bits[63:0];
-          group_bits <= group_bits >> 64;
-          shifted    <= shifted + 3'd1;
           if (shifted + 3'd1 == aligned_at) begin
             wstate <= W_WRITE;
           end
@@ -514,18 +534,11 @@ module jiuhua_deint
           end else begin
             if (need_block) begin
               chan_held[chan] <= chan_held[chan] + 5'd1;
-              chan_tail[chan] <= first_free;
-              if (chan_held[chan] == 5'd0) begin
-                chan_head[chan] <= first_free;
-              end
             end
-            if (word == last_word) begin
+            if (at_last) begin
               wstate <= W_SEGEND;
             end else begin
-              word       <= word + 6'd1;
-              previous   <= group_bits[63:0];
-              group_bits <= group_bits >> 64;
-              shifted    <= shifted + 3'd1;
+              word <= word + 6'd1;
             end
           end
         end
@@ -533,15 +546,9 @@ module jiuhua_deint
         W_SEGEND: begin
           left     <= left - seg_len;
           position <= position + seg_len;
-          if (seg_counts) begin
-            if (seg_fills) begin
-              chan_fill[chan]    <= '0;
-              chan_held[chan]    <= '0;
-              chan_discard[chan] <= 1'b0;
-              chan_index[chan]   <= chan_index[chan] + 8'd1;
-            end else begin
-              chan_fill[chan] <= chan_fill[chan] + 10'(seg_len);
-            end
+          if (seg_counts && seg_fills) begin
+            chan_held[chan]    <= '0;
+            chan_discard[chan] <= 1'b0;
           end
           if (left != seg_len) begin
             wstate <= W_SETUP;
@@ -555,8 +562,6 @@ module jiuhua_deint
         W_CLOSE: begin
           chan_open[chan]    <= reopen;
           chan_discard[chan] <= 1'b0;
-          chan_index[chan]   <= '0;
-          chan_fill[chan]    <= '0;
           chan_held[chan]    <= '0;
           wstate             <= W_IDLE;
         end
@@ -571,13 +576,8 @@ module jiuhua_deint
       if (take_group) begin
         wstate      <= W_SETUP;
         chan        <= grp_chan;
-        cfg         <= grp_cfg;
-        close_after <= grp_last;
         reopen      <= 1'b0;
         cut         <= 1'b0;
-        group_bits  <= {32'd0, grp_llr};
-        previous    <= '0;
-        shifted     <= '0;
         position    <= '0;
         left        <= grp_cfg[1] ? 6'd48 : (grp_cfg[0] ? 6'd24 : 6'd12);
       end else if (take_start) begin
@@ -604,6 +604,236 @@ module jiuhua_deint
         end
       end
     end
+  end
+
+  // ==========================================================================
+  // Group register
+  // ==========================================================================
+  // Loaded with every group offered at intake, taken or not, as these
+  // registers are not read again before the next group taken.
+  logic group_load;
+  logic group_clock;
+  logic offer_clock;
+
+  assign group_load = (intake && grp_valid) || wstate == W_ALIGN || (wstate == W_WRITE && !drop_now && !at_last);
+
+  clock_gate u_cg_group (
+    .clk     (clk),
+    .enable  (group_load),
+    .scan_en (scan_en),
+    .gclk    (group_clock)
+  );
+
+  clock_gate u_cg_offer (
+    .clk     (clk),
+    .enable  (intake && grp_valid),
+    .scan_en (scan_en),
+    .gclk    (offer_clock)
+  );
+
+  always_ff @(posedge offer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg         <= '0;
+      close_after <= 1'b0;
+    end else begin
+      cfg         <= grp_cfg;
+      close_after <= grp_last;
+    end
+  end
+
+  always_ff @(posedge group_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      group_bits <= '0;
+      previous   <= '0;
+      shifted    <= '0;
+    end else if (intake) begin
+      group_bits <= {32'd0, grp_llr};
+      previous   <= '0;
+      shifted    <= '0;
+    end else begin
+      previous   <= group_bits[63:0];
+      group_bits <= group_bits >> 64;
+      shifted    <= shifted + 3'd1;
+    end
+  end
+
+  // Segment set-up and plan
+  logic setup_clock;
+  logic plan_clock;
+
+  clock_gate u_cg_setup (
+    .clk     (clk),
+    .enable  (wstate == W_SETUP),
+    .scan_en (scan_en),
+    .gclk    (setup_clock)
+  );
+
+  clock_gate u_cg_plan (
+    .clk     (clk),
+    .enable  (wstate == W_PLAN),
+    .scan_en (scan_en),
+    .gclk    (plan_clock)
+  );
+
+  always_ff @(posedge setup_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_len    <= '0;
+      seg_write  <= 1'b0;
+      seg_counts <= 1'b0;
+      seg_fills  <= 1'b0;
+      seg_start  <= '0;
+    end else begin
+      seg_len    <= length;
+      seg_write  <= writable;
+      seg_counts <= chan_open[chan] && chan_index[chan] < total;
+      seg_fills  <= !(10'(left) < room);
+      seg_start  <= start_bit;
+    end
+  end
+
+  always_ff @(posedge plan_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      first_word   <= '0;
+      last_word    <= '0;
+      first_bit    <= '0;
+      end_bit      <= '0;
+      funnel_right <= 7'd64;
+      aligned_at   <= '0;
+    end else begin
+      first_word   <= seg_start[11:6];
+      last_word    <= stop_bit[11:6];
+      first_bit    <= seg_start[5:0];
+      end_bit      <= stop_bit[5:0];
+      funnel_right <= 7'd64 - 7'(6'(seg_start[5:0] - group_bit[5:0]));
+      aligned_at   <= group_bit[8:6] + 3'(group_bit[5:0] > seg_start[5:0]);
+    end
+  end
+
+  // Block and last-word flags of the next write, set up a cycle ahead
+  logic [5:0] word_next;
+
+  assign word_next = word + 6'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_due <= 1'b0;
+      at_last   <= 1'b0;
+    end else if (wstate == W_PLAN) begin
+      block_due <= 5'(seg_start[11:8]) == chan_held[chan];
+      at_last   <= seg_start[11:6] == stop_bit[11:6];
+    end else if (wstate == W_WRITE) begin
+      block_due <= 5'(word_next[5:2]) == chan_held[chan] + 5'(need_block);
+      at_last   <= word_next == last_word;
+    end
+  end
+
+  // ==========================================================================
+  // Channel counts
+  // ==========================================================================
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
+    logic       selected;
+    logic       total_clock;
+    logic       fill_clock;
+    logic       index_clock;
+    logic       tail_clock;
+    logic       head_clock;
+    logic [6:0] tail_held;
+    logic [6:0] head_held;
+    logic [7:0] total_held;
+    logic       rate_held;
+    logic [9:0] fill_held;
+    logic [7:0] index_held;
+
+    assign selected = chan == 3'(c);
+
+    clock_gate u_cg_total (
+      .clk     (clk),
+      .enable  (selected && wstate == W_SETUP),
+      .scan_en (scan_en),
+      .gclk    (total_clock)
+    );
+
+    clock_gate u_cg_fill (
+      .clk     (clk),
+      .enable  (selected && ((wstate == W_SEGEND && seg_counts) || wstate == W_CLOSE)),
+      .scan_en (scan_en),
+      .gclk    (fill_clock)
+    );
+
+    clock_gate u_cg_index (
+      .clk     (clk),
+      .enable  (selected && ((wstate == W_SEGEND && seg_counts && seg_fills) || wstate == W_CLOSE)),
+      .scan_en (scan_en),
+      .gclk    (index_clock)
+    );
+
+    // A new block becomes the tail, and also the head of an empty chain
+    clock_gate u_cg_tail (
+      .clk     (clk),
+      .enable  (selected && allocate),
+      .scan_en (scan_en),
+      .gclk    (tail_clock)
+    );
+
+    clock_gate u_cg_head (
+      .clk     (clk),
+      .enable  (selected && allocate && chan_held[c] == 5'd0),
+      .scan_en (scan_en),
+      .gclk    (head_clock)
+    );
+
+    always_ff @(posedge tail_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_held <= '0;
+      end else begin
+        tail_held <= first_free;
+      end
+    end
+
+    always_ff @(posedge head_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        head_held <= '0;
+      end else begin
+        head_held <= first_free;
+      end
+    end
+
+    always_ff @(posedge total_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        total_held <= 8'd1;
+        rate_held  <= 1'b0;
+      end else begin
+        total_held <= total;
+        rate_held  <= cfg[2];
+      end
+    end
+
+    always_ff @(posedge fill_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_held <= '0;
+      end else if (wstate == W_CLOSE || seg_fills) begin
+        fill_held <= '0;
+      end else begin
+        fill_held <= fill_held + 10'(seg_len);
+      end
+    end
+
+    always_ff @(posedge index_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        index_held <= '0;
+      end else if (wstate == W_CLOSE) begin
+        index_held <= '0;
+      end else begin
+        index_held <= index_held + 8'd1;
+      end
+    end
+
+    assign chan_head[c]  = head_held;
+    assign chan_tail[c]  = tail_held;
+    assign chan_total[c] = total_held;
+    assign chan_rate[c]  = rate_held;
+    assign chan_fill[c]  = fill_held;
+    assign chan_index[c] = index_held;
   end
 
   // ==========================================================================
@@ -642,6 +872,8 @@ module jiuhua_deint
       assert (group_writes <= 4'(GROUP_WORDS));
       assert (symbol_writes <= 6'(SYMBOL_WORDS));
       assert (!(wstate == W_PLAN) || shifted <= group_bit[8:6] + 3'(group_bit[5:0] > seg_start[5:0]));
+      assert (!(wstate == W_WRITE) || block_due == (5'(block_index) == chan_held[chan]));
+      assert (!(wstate == W_WRITE) || at_last == (word == last_word));
     end
   end
 

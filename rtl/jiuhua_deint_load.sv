@@ -3,6 +3,7 @@
 // ============================================================================
 module jiuhua_deint_load (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // queue head
@@ -103,7 +104,6 @@ module jiuhua_deint_load (
       beat        <= '0;
       in_flight   <= '0;
       fifo_count  <= '0;
-      bits        <= '0;
       bit_count   <= '0;
       ld_valid    <= 1'b0;
       ld_data     <= '0;
@@ -133,7 +133,6 @@ module jiuhua_deint_load (
           words_left <= 1'b1;
           taken      <= '0;
           beat       <= '0;
-          bits       <= '0;
           bit_count  <= '0;
         end
       end
@@ -154,7 +153,6 @@ module jiuhua_deint_load (
 
       // Words into the bit register and beat emission
       if (loading) begin
-        bits <= filled;
         if (take) begin
           bit_count <= kept_count + word_bits;
           taken     <= taken + 6'd1;
@@ -192,14 +190,70 @@ module jiuhua_deint_load (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      fifo[0] <= fifo[1];
-      fifo[1] <= fifo[2];
+  // ==========================================================================
+  // Bit register and word FIFO
+  // ==========================================================================
+  // The bit register is cleared at every entry taken, also at a marker,
+  // since it is not read again before the next codeword clears it.
+  logic bits_clock;
+
+  clock_gate u_cg_bits (
+    .clk     (clk),
+    .enable  (loading || entry_take),
+    .scan_en (scan_en),
+    .gclk    (bits_clock)
+  );
+
+  always_ff @(posedge bits_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bits <= '0;
+    end else if (loading) begin
+      bits <= filled;
+    end else begin
+      bits <= '0;
     end
-    if (read_valid) begin
-      fifo[2'(fifo_count) - 2'(take)] <= read_word;
+  end
+
+  // A word arriving for a slot at or above fifo_count goes to its own slot.
+  // The third slot also takes a word that a take moves down to the second,
+  // which leaves it free.
+  logic [2:0] fifo_clock;
+
+  clock_gate u_cg_fifo_first (
+    .clk     (clk),
+    .enable  (take || (read_valid && fifo_count == 2'd0)),
+    .scan_en (scan_en),
+    .gclk    (fifo_clock[0])
+  );
+
+  clock_gate u_cg_fifo_second (
+    .clk     (clk),
+    .enable  (take || (read_valid && fifo_count == 2'd1)),
+    .scan_en (scan_en),
+    .gclk    (fifo_clock[1])
+  );
+
+  clock_gate u_cg_fifo_third (
+    .clk     (clk),
+    .enable  (read_valid && fifo_count[1]),
+    .scan_en (scan_en),
+    .gclk    (fifo_clock[2])
+  );
+
+  for (genvar i = 0; i < 3; i++) begin : g_slot
+    logic [63:0] held;
+
+    if (i < 2) begin : g_shift
+      always_ff @(posedge fifo_clock[i]) begin
+        held <= (take && !(read_valid && fifo_count == 2'(i + 1))) ? fifo[i+1] : read_word;
+      end
+    end else begin : g_last
+      always_ff @(posedge fifo_clock[i]) begin
+        held <= read_word;
+      end
     end
+
+    assign fifo[i] = held;
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module jiuhua_deint_queue #(
   parameter int CHANNELS = 8
 ) (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic       rst_n,
 
   // append from the writer
@@ -84,13 +85,42 @@ module jiuhua_deint_queue #(
   assign head_chan     = head.chan;
   assign head_block    = head.head;
 
-  always_ff @(posedge clk) begin
-    if (append) begin
-      entries[write_ptr] <= incoming;
+  // Every push writes the entry at write_ptr, also a push that merges, as
+  // that entry is free. Only a full queue that does not pop keeps it, since
+  // write_ptr then points at the head.
+  logic full;
+  logic mark_last;
+
+  assign full      = count == 5'(DEPTH);
+  assign mark_last = merge && incoming.pkt_last;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clock;
+    logic [11:0] held;
+    logic        pkt_last;
+
+    clock_gate u_cg_entry (
+      .clk     (clk),
+      .enable  (pushed && write_ptr == 5'(e) && (!full || pop)),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      held <= {incoming.drop, incoming.rate, incoming.chan, incoming.head};
     end
-    if (merge && incoming.pkt_last && marker_ptr[incoming.chan] < 5'(DEPTH)) begin
-      entries[marker_ptr[incoming.chan]].pkt_last <= 1'b1;
+
+    // The packet-end flag is also set by a merge, so it stays on the unit clock
+    always_ff @(posedge clk) begin
+      if (append && write_ptr == 5'(e)) begin
+        pkt_last <= incoming.pkt_last;
+      end
+      if (mark_last && marker_ptr[incoming.chan] == 5'(e)) begin
+        pkt_last <= 1'b1;
+      end
     end
+
+    assign entries[e] = '{drop: held[11], pkt_last: pkt_last, rate: held[10], chan: held[9:7], head: held[6:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

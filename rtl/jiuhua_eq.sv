@@ -194,6 +194,8 @@ module jiuhua_eq
   logic [63:0] read_word;
   logic [63:0] est_hold;
   logic [63:0] est_word;
+  logic [31:0] est_high;
+  logic [31:0] est_low;
 
   sram_1p_512x64 u_est (
     .clk   (clk),
@@ -216,8 +218,6 @@ module jiuhua_eq
   end
 
   always_ff @(posedge clk) begin
-    read_word <= mem_rdata;
-
     if (st_we) begin
       mem_addr <= STAGING_BASE + 9'(st_addr);
     end else if (write_estimate) begin
@@ -273,6 +273,20 @@ module jiuhua_eq
     end
   end
 
+  // Clocked at the edge at which a read tag moves into read_tag[2]
+  logic read_word_clock;
+
+  clock_gate u_cg_read_word (
+    .clk     (clk),
+    .enable  (read_tag[1].estimate || read_tag[1].staging),
+    .scan_en (scan_en),
+    .gclk    (read_word_clock)
+  );
+
+  always_ff @(posedge read_word_clock) begin
+    read_word <= mem_rdata;
+  end
+
   // ==========================================================================
   // Captured words
   // ==========================================================================
@@ -301,25 +315,61 @@ module jiuhua_eq
   assign estimate     = captured.high ? est_hold[63:32] : est_hold[31:0];
   assign ltf_estimate = captured.negative ? {negate(bin[31:16]), negate(bin[15:0])} : bin;
 
+  logic ltf_capture;
+  logic est_hold_clock;
+  logic ltf_word_clock;
+  logic est_high_clock;
+  logic est_low_clock;
+
+  assign ltf_capture = captured.staging && captured.ltf;
+
+  clock_gate u_cg_est_hold (
+    .clk     (clk),
+    .enable  (captured.estimate),
+    .scan_en (scan_en),
+    .gclk    (est_hold_clock)
+  );
+
+  clock_gate u_cg_ltf_word (
+    .clk     (clk),
+    .enable  (ltf_capture),
+    .scan_en (scan_en),
+    .gclk    (ltf_word_clock)
+  );
+
+  clock_gate u_cg_est_high (
+    .clk     (clk),
+    .enable  (st_we || (ltf_capture && captured.high)),
+    .scan_en (scan_en),
+    .gclk    (est_high_clock)
+  );
+
+  clock_gate u_cg_est_low (
+    .clk     (clk),
+    .enable  (st_we || (ltf_capture && !captured.high)),
+    .scan_en (scan_en),
+    .gclk    (est_low_clock)
+  );
+
+  always_ff @(posedge est_hold_clock) begin
+    est_hold <= read_word;
+  end
+
+  always_ff @(posedge ltf_word_clock) begin
+    ltf_word <= ltf_estimate;
+  end
+
   // The LTF estimate word also holds the FFT's staging writes, which never
   // fall in an LTF symbol
-  always_ff @(posedge clk) begin
-    if (captured.estimate) begin
-      est_hold <= read_word;
-    end
-    if (captured.staging && captured.ltf) begin
-      ltf_word <= ltf_estimate;
-    end
-    if (st_we) begin
-      est_word <= st_data;
-    end else if (captured.staging && captured.ltf) begin
-      if (captured.high) begin
-        est_word[63:32] <= ltf_estimate;
-      end else begin
-        est_word[31:0] <= ltf_estimate;
-      end
-    end
+  always_ff @(posedge est_high_clock) begin
+    est_high <= st_we ? st_data[63:32] : ltf_estimate;
   end
+
+  always_ff @(posedge est_low_clock) begin
+    est_low <= st_we ? st_data[31:0] : ltf_estimate;
+  end
+
+  assign est_word = {est_high, est_low};
 
   // ==========================================================================
   // LTF shifts
@@ -359,92 +409,50 @@ module jiuhua_eq
   // Sequencer
   // ==========================================================================
   logic cordic_start;
+  logic active;
+  logic settings_load;
+  logic word_load;
+
+  assign active        = state == LTF || state == PILOT || state == DATA;
+  assign settings_load = state == IDLE && st_done;
+  assign word_load     = (active && phase == 2'd2) || settings_load || (state == WAIT && wait_count == 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state               <= IDLE;
-      word                <= '0;
-      tone_pair           <= TONE_TABLE[31:0];
       phase               <= '0;
       group               <= '0;
-      pair                <= '0;
       wait_count          <= '0;
-      chan                <= '0;
-      last                <= 1'b0;
-      frame_cfg           <= '0;
-      est_base            <= '0;
-      shift_h             <= '0;
-      shift_y             <= '0;
-      llr_select          <= 23'd1;
-      llr_limit           <= 6'd5;
-      llr_half            <= '0;
-      mantissa            <= '0;
       sums_clear          <= 1'b0;
       st_free             <= 1'b1;
       frm_start           <= 1'b0;
-      ltf_sum             <= '0;
       ltf_word_valid      <= 1'b0;
       ltf_magnitude_valid <= 1'b0;
-      ltf_magnitude       <= '0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        chan_shift_h[c] <= '0;
-        chan_shift_y[c] <= '0;
-      end
     end else begin
       frm_start  <= 1'b0;
-      sums_clear <= 1'b0;
+      sums_clear <= settings_load;
 
-      // LTF magnitude sum, two stages behind the captured word
-      ltf_word_valid      <= captured.staging && captured.ltf;
+      ltf_word_valid      <= ltf_capture;
       ltf_magnitude_valid <= ltf_word_valid;
-      if (ltf_word_valid) begin
-        ltf_magnitude <= 17'(magnitude(ltf_word[15:0])) + 17'(magnitude(ltf_word[31:16]));
-      end
-      if (sums_clear) begin
-        ltf_sum <= '0;
-      end else if (ltf_magnitude_valid) begin
-        ltf_sum <= {ltf_low_sum[12] ? ltf_high_one : ltf_high_zero, ltf_low_sum[11:0]};
-      end
 
-      // Triplet and word counters
-      if (state == LTF || state == PILOT || state == DATA) begin
+      // Triplet and group counters
+      if (active) begin
         phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-        if (phase == 2'd2) begin
-          word      <= word + 6'd1;
-          tone_pair <= tone_pair_of(word + 6'd1);
-          pair      <= (pair == 3'd5) ? 3'd0 : pair + 3'd1;
-          if (pair == 3'd5) begin
-            group <= group + 3'd1;
-          end
+        if (phase == 2'd2 && pair == 3'd5) begin
+          group <= group + 3'd1;
         end
       end
 
       case (state)
         IDLE: begin
           if (st_done) begin
-            st_free    <= 1'b0;
-            chan       <= st_chan;
-            last       <= st_last;
-            frame_cfg  <= st_cfg;
-            est_base   <= 9'(st_chan) * 9'd52;
-            shift_h    <= chan_shift_h[chan_index];
-            shift_y    <= chan_shift_y[chan_index];
-            llr_select <= (scale_field[4:0] >= 5'd23) ? 23'd0 : (23'd1 << scale_field[4:0]);
-            llr_limit  <= 6'(scale_field[4:0]) + 6'd5;
-            llr_half   <= (scale_field[4:0] == 5'd0 || scale_field[4:0] >= 5'd23) ? 23'sd0 : (23'sd1 <<< (scale_field[4:0] - 5'd1));
-            mantissa   <= scale_field[6:5];
-            sums_clear <= 1'b1;
-            phase      <= '0;
-            group      <= '0;
-            pair       <= '0;
+            st_free <= 1'b0;
+            phase   <= '0;
+            group   <= '0;
             if (st_kind == SYM_LTF) begin
-              state     <= LTF;
-              word      <= '0;
-              tone_pair <= tone_pair_of(6'd0);
+              state <= LTF;
             end else begin
-              state     <= PILOT;
-              word      <= 6'd48;
-              tone_pair <= tone_pair_of(6'd48);
+              state <= PILOT;
             end
           end
         end
@@ -463,10 +471,6 @@ module jiuhua_eq
           if (wait_count == 5'd0) begin
             state     <= IDLE;
             frm_start <= 1'b1;
-            if (int'(chan) < CHANNELS) begin
-              chan_shift_h[chan] <= new_shift_h;
-              chan_shift_y[chan] <= new_shift_y;
-            end
           end
         end
 
@@ -480,12 +484,9 @@ module jiuhua_eq
         WAIT: begin
           wait_count <= wait_count - 5'd1;
           if (wait_count == 5'd0) begin
-            state     <= DATA;
-            word      <= '0;
-            tone_pair <= tone_pair_of(6'd0);
-            phase     <= '0;
-            group     <= '0;
-            pair      <= '0;
+            state <= DATA;
+            phase <= '0;
+            group <= '0;
           end
         end
 
@@ -503,13 +504,156 @@ module jiuhua_eq
     end
   end
 
+  // Word, table entry and pair
+  logic word_clock;
+
+  clock_gate u_cg_word (
+    .clk     (clk),
+    .enable  (word_load),
+    .scan_en (scan_en),
+    .gclk    (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word      <= '0;
+      tone_pair <= TONE_TABLE[31:0];
+      pair      <= '0;
+    end else if (state == IDLE) begin
+      pair <= '0;
+      if (st_kind == SYM_LTF) begin
+        word      <= '0;
+        tone_pair <= tone_pair_of(6'd0);
+      end else begin
+        word      <= 6'd48;
+        tone_pair <= tone_pair_of(6'd48);
+      end
+    end else if (state == WAIT) begin
+      word      <= '0;
+      tone_pair <= tone_pair_of(6'd0);
+      pair      <= '0;
+    end else begin
+      word      <= word + 6'd1;
+      tone_pair <= tone_pair_of(word + 6'd1);
+      pair      <= (pair == 3'd5) ? 3'd0 : pair + 3'd1;
+    end
+  end
+
+  // Symbol settings
+  logic settings_clock;
+
+  clock_gate u_cg_settings (
+    .clk     (clk),
+    .enable  (settings_load),
+    .scan_en (scan_en),
+    .gclk    (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      chan       <= '0;
+      last       <= 1'b0;
+      frame_cfg  <= '0;
+      est_base   <= '0;
+      shift_h    <= '0;
+      shift_y    <= '0;
+      llr_select <= 23'd1;
+      llr_limit  <= 6'd5;
+      llr_half   <= '0;
+      mantissa   <= '0;
+    end else begin
+      chan       <= st_chan;
+      last       <= st_last;
+      frame_cfg  <= st_cfg;
+      est_base   <= 9'(st_chan) * 9'd52;
+      shift_h    <= chan_shift_h[chan_index];
+      shift_y    <= chan_shift_y[chan_index];
+      llr_select <= (scale_field[4:0] >= 5'd23) ? 23'd0 : (23'd1 << scale_field[4:0]);
+      llr_limit  <= 6'(scale_field[4:0]) + 6'd5;
+      llr_half   <= (scale_field[4:0] == 5'd0 || scale_field[4:0] >= 5'd23) ? 23'sd0 : (23'sd1 <<< (scale_field[4:0] - 5'd1));
+      mantissa   <= scale_field[6:5];
+    end
+  end
+
+  // Shifts of each channel, written as the LTF symbol ends
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_shift
+    logic              shift_clock;
+    logic signed [3:0] held_h;
+    logic signed [3:0] held_y;
+
+    clock_gate u_cg_shift (
+      .clk     (clk),
+      .enable  (state == LTF_END && wait_count == 5'd0 && chan == 3'(c)),
+      .scan_en (scan_en),
+      .gclk    (shift_clock)
+    );
+
+    always_ff @(posedge shift_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_h <= '0;
+        held_y <= '0;
+      end else begin
+        held_h <= new_shift_h;
+        held_y <= new_shift_y;
+      end
+    end
+
+    assign chan_shift_h[c] = held_h;
+    assign chan_shift_y[c] = held_y;
+  end
+
+  // LTF magnitude sum, two stages behind the captured word
+  logic magnitude_clock;
+  logic ltf_sum_clock;
+
+  clock_gate u_cg_magnitude (
+    .clk     (clk),
+    .enable  (ltf_word_valid),
+    .scan_en (scan_en),
+    .gclk    (magnitude_clock)
+  );
+
+  clock_gate u_cg_ltf_sum (
+    .clk     (clk),
+    .enable  (sums_clear || ltf_magnitude_valid),
+    .scan_en (scan_en),
+    .gclk    (ltf_sum_clock)
+  );
+
+  always_ff @(posedge magnitude_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ltf_magnitude <= '0;
+    end else begin
+      ltf_magnitude <= 17'(magnitude(ltf_word[15:0])) + 17'(magnitude(ltf_word[31:16]));
+    end
+  end
+
+  always_ff @(posedge ltf_sum_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ltf_sum <= '0;
+    end else if (sums_clear) begin
+      ltf_sum <= '0;
+    end else begin
+      ltf_sum <= {ltf_low_sum[12] ? ltf_high_one : ltf_high_zero, ltf_low_sum[11:0]};
+    end
+  end
+
   // ==========================================================================
   // Tone arithmetic and pilot phase
   // ==========================================================================
 
   // Right and left parts of the shifts, loaded a cycle after the shifts
   // themselves and long before the first tone
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic parts_clock;
+
+  clock_gate u_cg_parts (
+    .clk     (clk),
+    .enable  (sums_clear),
+    .scan_en (scan_en),
+    .gclk    (parts_clock)
+  );
+
+  always_ff @(posedge parts_clock or negedge rst_n) begin
     if (!rst_n) begin
       right_h <= '0;
       left_h  <= '0;
@@ -540,6 +684,7 @@ module jiuhua_eq
 
   jiuhua_eq_tone #(.TAG_WIDTH(TAG_WIDTH)) u_tone (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .shift_h    (shift_h),
     .shift_y    (shift_y),
@@ -588,25 +733,39 @@ module jiuhua_eq
     return {carry_high ? high_1 : high_0, low[8] ? middle_1[7:0] : middle_0[7:0], low[7:0]};
   endfunction
 
+  logic pilot_sum_clock;
+
+  clock_gate u_cg_pilot_sum (
+    .clk     (clk),
+    .enable  (sums_clear || z_valid),
+    .scan_en (scan_en),
+    .gclk    (pilot_sum_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pilot_sum_i  <= '0;
-      pilot_sum_q  <= '0;
       cordic_start <= 1'b0;
     end else begin
       cordic_start <= z_valid && z_tag[3];
-      if (sums_clear) begin
-        pilot_sum_i <= '0;
-        pilot_sum_q <= '0;
-      end else if (z_valid) begin
-        pilot_sum_i <= add_select(pilot_sum_i, 23'(z_i));
-        pilot_sum_q <= add_select(pilot_sum_q, 23'(z_q));
-      end
+    end
+  end
+
+  always_ff @(posedge pilot_sum_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_sum_i <= '0;
+      pilot_sum_q <= '0;
+    end else if (sums_clear) begin
+      pilot_sum_i <= '0;
+      pilot_sum_q <= '0;
+    end else begin
+      pilot_sum_i <= add_select(pilot_sum_i, 23'(z_i));
+      pilot_sum_q <= add_select(pilot_sum_q, 23'(z_q));
     end
   end
 
   jiuhua_eq_cordic u_cordic (
     .clk      (clk),
+    .scan_en  (scan_en),
     .rst_n    (rst_n),
     .start    (cordic_start),
     .sum_i    (pilot_sum_i),
@@ -640,11 +799,18 @@ module jiuhua_eq
     chain_in[3] = !quad ? 6'd0 : odd_tone ? llr_bit[2] : llr_bit[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (llr_valid) begin
-      for (int c = 0; c < 4; c++) begin
-        chain[c] <= {chain_in[c], chain[c][71:6]};
-      end
+  logic chain_clock;
+
+  clock_gate u_cg_chain (
+    .clk     (clk),
+    .enable  (llr_valid),
+    .scan_en (scan_en),
+    .gclk    (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock) begin
+    for (int c = 0; c < 4; c++) begin
+      chain[c] <= {chain_in[c], chain[c][71:6]};
     end
   end
 

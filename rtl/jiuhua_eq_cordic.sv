@@ -3,6 +3,7 @@
 // ============================================================================
 module jiuhua_eq_cordic (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic               start,
   input  logic signed [22:0] sum_i,
@@ -111,7 +112,37 @@ module jiuhua_eq_cordic (
   assign rounded_u = 11'((u + 13'sd2) >>> 2);
   assign rounded_v = 11'((v + 13'sd2) >>> 2);
 
+  // Bank clocks
+  logic vector_load;
+  logic vector_clock;
+  logic result_clock;
+
+  assign vector_load = start || step != '0;
+
+  clock_gate u_cg_vector (
+    .clk     (clk),
+    .enable  (vector_load),
+    .scan_en (scan_en),
+    .gclk    (vector_clock)
+  );
+
+  clock_gate u_cg_result (
+    .clk     (clk),
+    .enable  (finish),
+    .scan_en (scan_en),
+    .gclk    (result_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish <= 1'b0;
+    end else begin
+      finish <= step[STEPS-1];
+    end
+  end
+
+  // Micro-rotations
+  always_ff @(posedge vector_clock or negedge rst_n) begin
     if (!rst_n) begin
       x         <= '0;
       y         <= '0;
@@ -119,43 +150,42 @@ module jiuhua_eq_cordic (
       v         <= '0;
       step      <= '0;
       clockwise <= 1'b1;
-      finish    <= 1'b0;
-      rot_i     <= 11'sd512;
-      rot_q     <= '0;
-      rot_sum   <= 12'sd512;
-      rot_diff  <= -12'sd512;
+    end else if (start) begin
+      step <= STEPS'(1);
+      v    <= '0;
+      if (!sum_i[22]) begin
+        x         <= 18'(sum_i >>> 6);
+        y         <= y_start;
+        u         <= start_length;
+        clockwise <= !y_start[17];
+      end else begin
+        x         <= -18'(sum_i >>> 6);
+        y         <= y_start_negated;
+        u         <= -start_length;
+        clockwise <= !y_start_negated[17];
+      end
     end else begin
-      finish <= step[STEPS-1];
+      step      <= step << 1;
+      x         <= clockwise ? x_plus : x_minus;
+      y         <= clockwise ? y_minus : y_plus;
+      u         <= clockwise ? u_plus : u_minus;
+      v         <= clockwise ? v_minus : v_plus;
+      clockwise <= clockwise ? !y_minus[17] : !y_plus[17];
+    end
+  end
 
-      if (start) begin
-        step <= STEPS'(1);
-        v    <= '0;
-        if (!sum_i[22]) begin
-          x         <= 18'(sum_i >>> 6);
-          y         <= y_start;
-          u         <= start_length;
-          clockwise <= !y_start[17];
-        end else begin
-          x         <= -18'(sum_i >>> 6);
-          y         <= y_start_negated;
-          u         <= -start_length;
-          clockwise <= !y_start_negated[17];
-        end
-      end else if (step != '0) begin
-        step      <= step << 1;
-        x         <= clockwise ? x_plus : x_minus;
-        y         <= clockwise ? y_minus : y_plus;
-        u         <= clockwise ? u_plus : u_minus;
-        v         <= clockwise ? v_minus : v_plus;
-        clockwise <= clockwise ? !y_minus[17] : !y_plus[17];
-      end
-
-      if (finish) begin
-        rot_i    <= rounded_u;
-        rot_q    <= rounded_v;
-        rot_sum  <= 12'(rounded_u) + 12'(rounded_v);
-        rot_diff <= 12'(rounded_v) - 12'(rounded_u);
-      end
+  // Rounded rotation vector
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rot_i    <= 11'sd512;
+      rot_q    <= '0;
+      rot_sum  <= 12'sd512;
+      rot_diff <= -12'sd512;
+    end else begin
+      rot_i    <= rounded_u;
+      rot_q    <= rounded_v;
+      rot_sum  <= 12'(rounded_u) + 12'(rounded_v);
+      rot_diff <= 12'(rounded_v) - 12'(rounded_u);
     end
   end
 

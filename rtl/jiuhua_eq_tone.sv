@@ -5,6 +5,7 @@ module jiuhua_eq_tone #(
   parameter int TAG_WIDTH = 4
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst_n,
 
   // settings, constant over a symbol
@@ -93,11 +94,10 @@ module jiuhua_eq_tone #(
   // ==========================================================================
   // Stage 1: 10-bit normalization
   // ==========================================================================
-  logic signed [9:0]  yn_i [2];
-  logic signed [9:0]  yn_q [2];
-  logic signed [10:0] yn_sum;
-  logic signed [9:0]  hn_i [5];
-  logic signed [9:0]  hn_q [2];
+  logic signed [9:0]  yn_i;
+  logic signed [9:0]  yn_q;
+  logic signed [9:0]  hn_i;
+  logic signed [9:0]  hn_q;
   logic signed [9:0]  yn_i_next;
   logic signed [9:0]  yn_q_next;
 
@@ -107,6 +107,11 @@ module jiuhua_eq_tone #(
   // ==========================================================================
   // Stage 1b: sum for the three-product rotation
   // ==========================================================================
+  logic signed [10:0] yn_sum;
+  logic signed [9:0]  yn_i_1b;
+  logic signed [9:0]  yn_q_1b;
+  logic signed [9:0]  hn_i_1b;
+  logic signed [9:0]  hn_q_1b;
 
   // ==========================================================================
   // Stages 2a and 2b: rotation products, three per complex product, each
@@ -128,13 +133,17 @@ module jiuhua_eq_tone #(
   logic signed [17:0] rot_k3_low;
   logic [18:0]        square_i;
   logic [18:0]        square_q;
-  logic signed [10:0] hn_sum [3];
-  logic signed [10:0] hn_diff [3];
+  logic signed [10:0] hn_sum_2a;
+  logic signed [10:0] hn_diff_2a;
+  logic signed [9:0]  hn_i_2a;
 
   logic signed [21:0] rot_k1;
   logic signed [21:0] rot_k2;
   logic signed [21:0] rot_k3;
   logic [19:0]        gain;
+  logic signed [10:0] hn_sum_2b;
+  logic signed [10:0] hn_diff_2b;
+  logic signed [9:0]  hn_i_2b;
 
   // ==========================================================================
   // Stage 3: rotated bin and scaled channel gain
@@ -146,6 +155,9 @@ module jiuhua_eq_tone #(
   logic signed [12:0] yr_sum;
   logic [22:0]        gain_scaled;
   logic [22:0]        gain_scaled_next;
+  logic signed [10:0] hn_sum_3;
+  logic signed [10:0] hn_diff_3;
+  logic signed [9:0]  hn_i_3;
 
   assign rotated_i        = (23'(rot_k1) - 23'(rot_k3) + 23'sd256) >>> 9;
   assign rotated_q        = (23'(rot_k1) + 23'(rot_k2) + 23'sd256) >>> 9;
@@ -275,13 +287,42 @@ module jiuhua_eq_tone #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag[0] <= in_tag;
-    for (int s = 1; s < STAGES; s++) begin
-      tag[s] <= tag[s-1];
+  // Stage clocks
+  // Each stage is clocked only when a tone enters it. Stages 6 to 8 feed
+  // only the LLRs, so a pilot tone stops there.
+  logic [STAGES-1:0] stage_load;
+  logic [STAGES-1:0] stage_clock;
+
+  assign stage_load = {valid[10:8] & ~pilot[10:8], valid[7:0], in_valid};
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    clock_gate u_cg_stage (
+      .clk     (clk),
+      .enable  (stage_load[s]),
+      .scan_en (scan_en),
+      .gclk    (stage_clock[s])
+    );
+  end
+
+  // Tags
+  for (genvar s = 0; s < STAGES; s++) begin : g_tag
+    logic [TAG_WIDTH-1:0] held;
+
+    if (s == 0) begin : g_first
+      always_ff @(posedge stage_clock[s]) begin
+        held <= in_tag;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clock[s]) begin
+        held <= tag[s-1];
+      end
     end
 
-    // stage 0
+    assign tag[s] = held;
+  end
+
+  // Stage 0
+  always_ff @(posedge stage_clock[0]) begin
     y_shifted[0] <= shift_part(signed'(in_bin[15:0]), right_y, left_y);
     y_shifted[1] <= shift_part(signed'(in_bin[31:16]), right_y, left_y);
     h_shifted[0] <= shift_part(signed'(in_est[15:0]), right_h, left_h);
@@ -290,74 +331,92 @@ module jiuhua_eq_tone #(
     y_round[1]   <= round_part(signed'(in_bin[31:16]), right_y);
     h_round[0]   <= round_part(signed'(in_est[15:0]), right_h);
     h_round[1]   <= round_part(signed'(in_est[31:16]), right_h);
+  end
 
-    // stage 1
-    yn_i[0] <= yn_i_next;
-    yn_q[0] <= yn_q_next;
-    hn_i[0] <= saturate(h_shifted[0], h_round[0]);
-    hn_q[0] <= saturate(h_shifted[1], h_round[1]);
+  // Stage 1
+  always_ff @(posedge stage_clock[1]) begin
+    yn_i <= yn_i_next;
+    yn_q <= yn_q_next;
+    hn_i <= saturate(h_shifted[0], h_round[0]);
+    hn_q <= saturate(h_shifted[1], h_round[1]);
+  end
 
-    // stage 1b
-    yn_sum  <= 11'(yn_i[0]) + 11'(yn_q[0]);
-    yn_i[1] <= yn_i[0];
-    yn_q[1] <= yn_q[0];
-    hn_i[1] <= hn_i[0];
-    hn_q[1] <= hn_q[0];
+  // Stage 1b
+  always_ff @(posedge stage_clock[2]) begin
+    yn_sum  <= 11'(yn_i) + 11'(yn_q);
+    yn_i_1b <= yn_i;
+    yn_q_1b <= yn_q;
+    hn_i_1b <= hn_i;
+    hn_q_1b <= hn_q;
+  end
 
-    // stage 2a
+  // Stage 2a
+  always_ff @(posedge stage_clock[3]) begin
     rot_k1_high <= signed'(yn_sum[10:6]) * w_re;
     rot_k1_low  <= signed'({1'b0, yn_sum[5:0]}) * w_re;
-    rot_k2_high <= signed'(yn_i[1][9:5]) * w_diff;
-    rot_k2_low  <= signed'({1'b0, yn_i[1][4:0]}) * w_diff;
-    rot_k3_high <= signed'(yn_q[1][9:5]) * w_sum;
-    rot_k3_low  <= signed'({1'b0, yn_q[1][4:0]}) * w_sum;
-    square_i    <= 19'(hn_i[1] * hn_i[1]);
-    square_q    <= 19'(hn_q[1] * hn_q[1]);
-    hn_sum[0]   <= 11'(hn_i[1]) + 11'(hn_q[1]);
-    hn_diff[0]  <= 11'(hn_i[1]) - 11'(hn_q[1]);
-    hn_i[2]     <= hn_i[1];
+    rot_k2_high <= signed'(yn_i_1b[9:5]) * w_diff;
+    rot_k2_low  <= signed'({1'b0, yn_i_1b[4:0]}) * w_diff;
+    rot_k3_high <= signed'(yn_q_1b[9:5]) * w_sum;
+    rot_k3_low  <= signed'({1'b0, yn_q_1b[4:0]}) * w_sum;
+    square_i    <= 19'(hn_i_1b * hn_i_1b);
+    square_q    <= 19'(hn_q_1b * hn_q_1b);
+    hn_sum_2a   <= 11'(hn_i_1b) + 11'(hn_q_1b);
+    hn_diff_2a  <= 11'(hn_i_1b) - 11'(hn_q_1b);
+    hn_i_2a     <= hn_i_1b;
+  end
 
-    // stage 2b
+  // Stage 2b
+  always_ff @(posedge stage_clock[4]) begin
     rot_k1     <= (22'(rot_k1_high) <<< 6) + 22'(rot_k1_low);
     rot_k2     <= (22'(rot_k2_high) <<< 5) + 22'(rot_k2_low);
     rot_k3     <= (22'(rot_k3_high) <<< 5) + 22'(rot_k3_low);
     gain       <= 20'(square_i) + 20'(square_q);
-    hn_sum[1]  <= hn_sum[0];
-    hn_diff[1] <= hn_diff[0];
-    hn_i[3]    <= hn_i[2];
+    hn_sum_2b  <= hn_sum_2a;
+    hn_diff_2b <= hn_diff_2a;
+    hn_i_2b    <= hn_i_2a;
+  end
 
-    // stage 3
+  // Stage 3
+  always_ff @(posedge stage_clock[5]) begin
     yr_i        <= 12'(rotated_i);
     yr_q        <= 12'(rotated_q);
     yr_sum      <= 13'(rotated_i) + 13'(rotated_q);
     gain_scaled <= gain_scaled_next;
-    hn_i[4]     <= hn_i[3];
-    hn_sum[2]   <= hn_sum[1];
-    hn_diff[2]  <= hn_diff[1];
+    hn_i_3     <= hn_i_2b;
+    hn_sum_3   <= hn_sum_2b;
+    hn_diff_3  <= hn_diff_2b;
+  end
 
-    // stage 4a
-    eq_k1_high        <= signed'(hn_i[4][9:5]) * yr_sum;
-    eq_k1_low         <= signed'({1'b0, hn_i[4][4:0]}) * yr_sum;
-    eq_k2_high        <= signed'(hn_sum[2][10:5]) * yr_i;
-    eq_k2_low         <= signed'({1'b0, hn_sum[2][4:0]}) * yr_i;
-    eq_k3_high        <= signed'(hn_diff[2][10:5]) * yr_q;
-    eq_k3_low         <= signed'({1'b0, hn_diff[2][4:0]}) * yr_q;
+  // Stage 4a
+  always_ff @(posedge stage_clock[6]) begin
+    eq_k1_high        <= signed'(hn_i_3[9:5]) * yr_sum;
+    eq_k1_low         <= signed'({1'b0, hn_i_3[4:0]}) * yr_sum;
+    eq_k2_high        <= signed'(hn_sum_3[10:5]) * yr_i;
+    eq_k2_low         <= signed'({1'b0, hn_sum_3[4:0]}) * yr_i;
+    eq_k3_high        <= signed'(hn_diff_3[10:5]) * yr_q;
+    eq_k3_low         <= signed'({1'b0, hn_diff_3[4:0]}) * yr_q;
     threshold_partial <= {gain_scaled, 5'd0} + 28'(gain_scaled);
     gain_held         <= gain_scaled;
+  end
 
-    // stage 4b
+  // Stage 4b
+  always_ff @(posedge stage_clock[7]) begin
     eq_k1           <= (23'(eq_k1_high) <<< 5) + 23'(eq_k1_low);
     eq_k2           <= (23'(eq_k2_high) <<< 5) + 23'(eq_k2_low);
     eq_k3           <= (23'(eq_k3_high) <<< 5) + 23'(eq_k3_low);
     threshold_early <= 19'(threshold_product >> ((shift_y != shift_h) ? 11 : 10));
+  end
 
-    // stage 5
+  // Stage 5
+  always_ff @(posedge stage_clock[8]) begin
     z_i                <= 21'(eq_k1 - eq_k3);
     z_q                <= 21'(eq_k1 - eq_k2);
     threshold_positive <= 22'(signed'({1'b0, threshold_early}));
     threshold_negative <= -22'(signed'({1'b0, threshold_early}));
+  end
 
-    // stage 6
+  // Stage 6
+  always_ff @(posedge stage_clock[9]) begin
     for (int c = 0; c < 2; c++) begin
       above[c]          <= add_select(threshold_positive, component[c] <<< 1, 1'b1);
       below[c]          <= add_select(threshold_negative, component[c] <<< 1, 1'b1);
@@ -369,11 +428,15 @@ module jiuhua_eq_tone #(
       negative[c]       <= component[c] < 0;
       component_held[c] <= component[c];
     end
+  end
 
-    // stage 7
+  // Stage 7
+  always_ff @(posedge stage_clock[10]) begin
     soft_value <= soft_value_next;
+  end
 
-    // stage 8
+  // Stage 8
+  always_ff @(posedge stage_clock[11]) begin
     for (int b = 0; b < 4; b++) begin
       rounded[b] <= 23'(soft_value[b]) + llr_half;
     end

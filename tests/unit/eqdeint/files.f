@@ -1,4 +1,5 @@
 ../../../rtl/jiuhua_pkg.sv
+../../../rtl/clock_gate.sv
 ../../../rtl/sram_1p_512x64.sv
 ../../../rtl/jiuhua_eq_llr.sv
 ../../../rtl/jiuhua_eq_tone.sv

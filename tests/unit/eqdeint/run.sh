@@ -8,6 +8,7 @@ cd "$(dirname "$0")"
 seed=${1:-1}
 build=../../../build/eqdeint
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
 
 python3 gen_vectors.py $build $seed
@@ -15,6 +16,7 @@ python3 gen_vectors.py $build $seed
 verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
   -Wno-fatal --x-assign unique --x-initial unique \
   -f files.f $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v \
   --top-module tb_eqdeint -Mdir $build/obj -o tb_eqdeint > $build/build.log 2>&1 || { tail -20 $build/build.log; exit 1; }
 $build/obj/tb_eqdeint +seed=$seed +vectors=$build +ready=${READY:-75} +verilator+rand+reset+2 +verilator+seed+$seed
 

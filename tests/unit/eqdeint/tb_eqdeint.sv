@@ -19,7 +19,7 @@ module tb_eqdeint;
   // Devices
   // ==========================================================================
   logic                       clk = 1'b0;
-  logic                       rst_n = 1'b0;
+  logic                       rst_n = 1'b1;
   logic [31:0]                cfg_eq = '0;
   logic                       st_we = 1'b0;
   logic [5:0]                 st_addr = '0;
@@ -206,7 +206,7 @@ module tb_eqdeint;
     check(!(&u_deint.free_map), "rst_n falls with blocks in use");
     $display("rst_n at cycle %0d, %0d blocks in use, %0d codewords queued", cycle,
              128 - $countones(u_deint.free_map), u_deint.u_queue.count);
-    rst_n <= 1'b0;
+    rst_n <= #1 1'b0;
     repeat (12) begin
       @(posedge clk);
       check(!ld_valid && !grp_valid && !frm_start && !ev_cw_drop && st_free, "outputs idle in reset");
@@ -218,12 +218,17 @@ module tb_eqdeint;
     beats_seen  = 0;
     drops_seen  = 0;
     live        = 1'b1;
-    rst_n      <= 1'b1;
+    rst_n      <= #1 1'b1;
   endtask
 
+  // Inputs change 1 ns after the clock edge, because the simulator lets a
+  // change made at the edge by this process reach flops on a gated clock in
+  // the same edge. rst_n falls at the start, as flops behind a closed clock
+  // gate are reset only by its edge.
   initial begin
+    rst_n <= #1 1'b0;
     repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n <= #1 1'b1;
     live   = reset_symbol == 0;
     repeat (3) @(posedge clk);
     for (int s = 0; s < symbol_count; s++) begin
@@ -231,23 +236,23 @@ module tb_eqdeint;
         @(posedge clk);
       end
       for (int j = 0; j < WORDS; j++) begin
-        st_we   <= 1'b1;
-        st_addr <= 6'(j);
-        st_data <= words[s * WORDS + j];
+        st_we   <= #1 1'b1;
+        st_addr <= #1 6'(j);
+        st_data <= #1 words[s * WORDS + j];
         @(posedge clk);
       end
-      st_we         <= 1'b0;
-      st_done       <= 1'b1;
-      st_chan       <= info[s][15:13];
-      st_kind       <= info[s][12];
-      st_last       <= info[s][11];
-      st_cfg        <= info[s][10:0];
+      st_we         <= #1 1'b0;
+      st_done       <= #1 1'b1;
+      st_chan       <= #1 info[s][15:13];
+      st_kind       <= #1 info[s][12];
+      st_last       <= #1 info[s][11];
+      st_cfg        <= #1 info[s][10:0];
       symbol_is_ltf  = !info[s][12];
       if (info[s][16]) begin
-        cfg_ch_enable[info[s][15:13]] <= info[s][17];
+        cfg_ch_enable[info[s][15:13]] <= #1 info[s][17];
       end
       @(posedge clk);
-      st_done <= 1'b0;
+      st_done <= #1 1'b0;
       symbols_sent++;
       if (s == reset_symbol - 1) begin
         reset_in_traffic();
