@@ -48,15 +48,32 @@ module jiuhua_out #(
   // decoder's clock gate ticks at exactly those edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid    <= 1'b0;
+      in_valid <= 1'b0;
+    end else if (dr_ready) begin
+      in_valid <= dr_valid & clk_en;
+    end
+  end
+
+  // The beat's fields and its store are loaded only with a valid beat, as
+  // they are read only while in_valid is set
+  logic beat_clock;
+
+  clock_gate u_cg_beat (
+    .clk     (clk),
+    .enable  (dr_ready & dr_valid),
+    .scan_en (scan_en),
+    .gclk    (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock or negedge rst_n) begin
+    if (!rst_n) begin
       in_bits     <= '0;
       in_first    <= 1'b0;
       in_last     <= 1'b0;
       in_chan     <= '0;
       in_pkt_last <= 1'b0;
       in_drop     <= 1'b0;
-    end else if (dr_ready) begin
-      in_valid    <= dr_valid & clk_en;
+    end else begin
       in_bits     <= dr_bits;
       in_first    <= dr_first;
       in_last     <= dr_last;
@@ -95,16 +112,24 @@ module jiuhua_out #(
   for (genvar chan = 0; chan < 8; chan++) begin : g_store
     if (chan < CHANNELS) begin : g_used
       logic        load;
+      logic        store_clock;
       logic [31:0] bits_q;
       logic [5:0]  count_q;
 
       assign load = store_pending & (work_chan == chan);
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      clock_gate u_cg_store (
+        .clk     (clk),
+        .enable  (load),
+        .scan_en (scan_en),
+        .gclk    (store_clock)
+      );
+
+      always_ff @(posedge store_clock or negedge rst_n) begin
         if (!rst_n) begin
           bits_q  <= '0;
           count_q <= '0;
-        end else if (load) begin
+        end else begin
           bits_q  <= store_clear ? '0 : work_bits;
           count_q <= store_clear ? '0 : work_count;
         end
@@ -135,25 +160,23 @@ module jiuhua_out #(
   assign same_channel_end     = take & in_last & (dr_chan == in_chan);
   assign same_channel_pending = store_pending & (dr_chan == work_chan);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clock or negedge rst_n) begin
     if (!rst_n) begin
       fetch_bits      <= '0;
       fetch_count     <= '0;
       fetch_from_work <= 1'b0;
-    end else if (dr_ready) begin
-      if (same_channel_end) begin
-        fetch_bits      <= '0;
-        fetch_count     <= '0;
-        fetch_from_work <= ~in_pkt_last;
-      end else if (same_channel_pending) begin
-        fetch_bits      <= store_clear ? '0 : work_bits;
-        fetch_count     <= store_clear ? '0 : work_count;
-        fetch_from_work <= 1'b0;
-      end else begin
-        fetch_bits      <= store_bits[dr_chan];
-        fetch_count     <= store_count[dr_chan];
-        fetch_from_work <= 1'b0;
-      end
+    end else if (same_channel_end) begin
+      fetch_bits      <= '0;
+      fetch_count     <= '0;
+      fetch_from_work <= ~in_pkt_last;
+    end else if (same_channel_pending) begin
+      fetch_bits      <= store_clear ? '0 : work_bits;
+      fetch_count     <= store_clear ? '0 : work_count;
+      fetch_from_work <= 1'b0;
+    end else begin
+      fetch_bits      <= store_bits[dr_chan];
+      fetch_count     <= store_count[dr_chan];
+      fetch_from_work <= 1'b0;
     end
   end
 
@@ -180,12 +203,21 @@ module jiuhua_out #(
   assign rest_bits    = spill ? {23'd0, joined_bits[40:32]} : joined_bits[31:0];
   assign rest_count   = spill ? joined_count - 6'd32 : joined_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic work_clock;
+
+  clock_gate u_cg_work (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (work_clock)
+  );
+
+  always_ff @(posedge work_clock or negedge rst_n) begin
     if (!rst_n) begin
       work_bits  <= '0;
       work_count <= '0;
       work_chan  <= '0;
-    end else if (take) begin
+    end else begin
       work_bits  <= rest_bits;
       work_count <= rest_count;
       work_chan  <= in_chan;
@@ -216,7 +248,9 @@ module jiuhua_out #(
 
   jiuhua_out_buffer u_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
+    .offer         (in_valid | flush),
     .push          (push),
     .push_data     (push_data),
     .push_user     (push_user),

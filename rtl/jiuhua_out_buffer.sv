@@ -3,8 +3,10 @@
 // ============================================================================
 module jiuhua_out_buffer (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
+  input  logic        offer,
   input  logic        push,
   input  logic [31:0] push_data,
   input  logic [2:0]  push_user,
@@ -49,14 +51,23 @@ module jiuhua_out_buffer (
   // ==========================================================================
   // Spare register
   // ==========================================================================
-  // Loaded in every cycle in which it is free, so that push only steers the
-  // two valid flags.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Loaded in every cycle in which it is free and a push may come, so that
+  // push only steers the two valid flags. offer covers every push.
+  logic spare_clock;
+
+  clock_gate u_cg_spare (
+    .clk     (clk),
+    .enable  (offer & ~spare_valid),
+    .scan_en (scan_en),
+    .gclk    (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock or negedge rst_n) begin
     if (!rst_n) begin
       spare_data <= '0;
       spare_user <= '0;
       spare_last <= 1'b0;
-    end else if (!spare_valid) begin
+    end else begin
       spare_data <= push_data;
       spare_user <= push_user;
       spare_last <= push_last;
@@ -77,6 +88,7 @@ module jiuhua_out_buffer (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!push || !spare_valid);
+      assert (!push || offer);
     end
   end
 

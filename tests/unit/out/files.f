@@ -1,3 +1,4 @@
+rtl/clock_gate.sv
 rtl/jiuhua_out_buffer.sv
 rtl/jiuhua_out.sv
 tests/unit/out/tb_out.sv
