@@ -212,14 +212,31 @@ module jiuhua_regs
     end
   end
 
+  logic sync_cfg_clock;
+  logic eq_cfg_clock;
+
+  clock_gate u_cg_sync_cfg (
+    .clk     (clk),
+    .enable  (write_sync_cfg),
+    .scan_en (scan_en),
+    .gclk    (sync_cfg_clock)
+  );
+
+  clock_gate u_cg_eq_cfg (
+    .clk     (clk),
+    .enable  (write_eq_cfg),
+    .scan_en (scan_en),
+    .gclk    (eq_cfg_clock)
+  );
+
   for (genvar index = 0; index < 32; index++) begin : g_cfg_bit
     if (SYNC_CFG_BITS[index]) begin : g_sync
       logic sync_q;
 
-      always_ff @(posedge clk or negedge clk_rst_n) begin
+      always_ff @(posedge sync_cfg_clock or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
           sync_q <= SYNC_CFG_RESET[index];
-        end else if (write_sync_cfg) begin
+        end else begin
           sync_q <= reg_wdata[index];
         end
       end
@@ -232,10 +249,10 @@ module jiuhua_regs
     if (EQ_CFG_BITS[index]) begin : g_eq
       logic eq_q;
 
-      always_ff @(posedge clk or negedge clk_rst_n) begin
+      always_ff @(posedge eq_cfg_clock or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
           eq_q <= EQ_CFG_RESET[index];
-        end else if (write_eq_cfg) begin
+        end else begin
           eq_q <= reg_wdata[index];
         end
       end
@@ -358,6 +375,7 @@ module jiuhua_regs
 
   jiuhua_regs_counter u_cnt_decoded (
     .clk      (clk),
+    .scan_en  (scan_en),
     .rst_n    (clk_rst_n),
     .event_in (done_event),
     .clear    (reg_write & (reg_addr == ADDR_CW_DECODED)),
@@ -366,6 +384,7 @@ module jiuhua_regs
 
   jiuhua_regs_counter u_cnt_limit (
     .clk      (clk),
+    .scan_en  (scan_en),
     .rst_n    (clk_rst_n),
     .event_in (limit_event),
     .clear    (reg_write & (reg_addr == ADDR_CW_LIMIT)),
@@ -374,6 +393,7 @@ module jiuhua_regs
 
   jiuhua_regs_counter u_cnt_fft_late (
     .clk      (clk),
+    .scan_en  (scan_en),
     .rst_n    (clk_rst_n),
     .event_in (late_event),
     .clear    (reg_write & (reg_addr == ADDR_FFT_LATE)),
@@ -382,6 +402,7 @@ module jiuhua_regs
 
   jiuhua_regs_counter u_cnt_overflow (
     .clk      (clk),
+    .scan_en  (scan_en),
     .rst_n    (clk_rst_n),
     .event_in (overflow_event),
     .clear    (reg_write & (reg_addr == ADDR_SMP_OVERFLOW)),
@@ -390,6 +411,7 @@ module jiuhua_regs
 
   jiuhua_regs_counter u_cnt_frames (
     .clk      (clk),
+    .scan_en  (scan_en),
     .rst_n    (clk_rst_n),
     .event_in (frame_event),
     .clear    (reg_write & (reg_addr == ADDR_FRAMES)),
@@ -406,19 +428,28 @@ module jiuhua_regs
   for (genvar chan = 0; chan < 8; chan++) begin : g_chan
     if (chan < CHANNELS) begin : g_used
       logic [11:0] cfg_q;
+      logic        cfg_clock;
 
       jiuhua_regs_counter u_cnt_dropped (
         .clk      (clk),
+        .scan_en  (scan_en),
         .rst_n    (clk_rst_n),
         .event_in (drop_event & (ev_drop_chan == chan)),
         .clear    (reg_write & (reg_addr == {PAGE_CW_DROPPED, 3'(chan)})),
         .value    (count_dropped[chan])
       );
 
-      always_ff @(posedge clk or negedge clk_rst_n) begin
+      clock_gate u_cg_cfg (
+        .clk     (clk),
+        .enable  (reg_write && reg_addr == {PAGE_CH_CFG, 3'(chan)}),
+        .scan_en (scan_en),
+        .gclk    (cfg_clock)
+      );
+
+      always_ff @(posedge cfg_clock or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
           cfg_q <= 12'h010;
-        end else if (reg_write && reg_addr == {PAGE_CH_CFG, 3'(chan)}) begin
+        end else begin
           cfg_q <= reg_wdata[11:0];
         end
       end
