@@ -89,6 +89,7 @@ module jiuhua_sync
 
   jiuhua_sync_fifo #(.WIDTH(27)) u_fifo (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (in_accept),
     .push_data ({in_chan, in_q, in_i}),
@@ -117,18 +118,92 @@ module jiuhua_sync
     end
   end
 
+  // ==========================================================================
+  // Slot bank clocks
+  // ==========================================================================
+  logic start_clock;
+  logic context_clock;
+  logic symbol_count_clock;
+  logic held_clock;
+  logic power_term_clock;
+  logic power_clock;
+  logic corr_term_clock;
+  logic corr_re_clock;
+  logic decision_clock;
+
+  clock_gate u_cg_start (
+    .clk     (clk),
+    .enable  (step[0]),
+    .scan_en (scan_en),
+    .gclk    (start_clock)
+  );
+
+  clock_gate u_cg_context (
+    .clk     (clk),
+    .enable  (step[1]),
+    .scan_en (scan_en),
+    .gclk    (context_clock)
+  );
+
+  clock_gate u_cg_symbol_count (
+    .clk     (clk),
+    .enable  (step[2]),
+    .scan_en (scan_en),
+    .gclk    (symbol_count_clock)
+  );
+
+  clock_gate u_cg_held (
+    .clk     (clk),
+    .enable  (step[2] || step[4] || step[6]),
+    .scan_en (scan_en),
+    .gclk    (held_clock)
+  );
+
+  clock_gate u_cg_power_term (
+    .clk     (clk),
+    .enable  (step[3]),
+    .scan_en (scan_en),
+    .gclk    (power_term_clock)
+  );
+
+  clock_gate u_cg_power (
+    .clk     (clk),
+    .enable  (step[4]),
+    .scan_en (scan_en),
+    .gclk    (power_clock)
+  );
+
+  clock_gate u_cg_corr_term (
+    .clk     (clk),
+    .enable  (step[5] || step[7]),
+    .scan_en (scan_en),
+    .gclk    (corr_term_clock)
+  );
+
+  clock_gate u_cg_corr_re (
+    .clk     (clk),
+    .enable  (step[6]),
+    .scan_en (scan_en),
+    .gclk    (corr_re_clock)
+  );
+
+  clock_gate u_cg_decision (
+    .clk     (clk),
+    .enable  (step[8]),
+    .scan_en (scan_en),
+    .gclk    (decision_clock)
+  );
+
   // Settings of the slot, taken in cycle 0. The levels are built one bit of
   // cfg_sync per cycle, so a SYNC_CFG write in mid-slot would otherwise mix
   // old and new bits of one threshold.
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      threshold     <= cfg_sync[5:0];
-      end_threshold <= cfg_sync[11:6];
-      power_min     <= cfg_sync[15:12];
-      plateau       <= cfg_sync[21:16];
-      advance       <= (cfg_sync[24:22] > 3'd4) ? 3'd4 : cfg_sync[24:22];
-      end_lag       <= cfg_sync[28:25];
-    end
+  always_ff @(posedge start_clock) begin
+    threshold     <= cfg_sync[5:0];
+    end_threshold <= cfg_sync[11:6];
+    power_min     <= cfg_sync[15:12];
+    plateau       <= cfg_sync[21:16];
+    advance       <= (cfg_sync[24:22] > 3'd4) ? 3'd4 : cfg_sync[24:22];
+    end_lag       <= cfg_sync[28:25];
   end
 
   // Exactly one slot at a time, so a channel's state is never read in
@@ -142,11 +217,18 @@ module jiuhua_sync
   logic        [2:0]  chan;
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
+  logic               head_clock;
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      {chan, sample_q, sample_i} <= fifo_head;
-    end
+  // Pop is three levels from the FIFO level and the slot cycles
+  clock_gate u_cg_head (
+    .clk     (clk),
+    .enable  (pop),
+    .scan_en (scan_en),
+    .gclk    (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    {chan, sample_q, sample_i} <= fifo_head;
   end
 
   // ==========================================================================
@@ -172,6 +254,7 @@ module jiuhua_sync
     if (c < CHANNELS) begin : g_used
       jiuhua_sync_chan u_chan (
         .clk          (clk),
+        .scan_en      (scan_en),
         .rst_n        (rst_n),
         .enable       (cfg_ch_enable[c]),
         .advance      (step[0] && (chan == 3'(c))),
@@ -233,13 +316,12 @@ module jiuhua_sync
   assign ctx_power   = ch_power[chan];
   assign head_chan   = fifo_head[26:24];
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      hist_addr <= {head_chan, ch_index[head_chan]};
-    end
-    if (step[0]) begin
-      ctx_primed <= ch_primed[chan];
-    end
+  always_ff @(posedge head_clock) begin
+    hist_addr <= {head_chan, ch_index[head_chan]};
+  end
+
+  always_ff @(posedge start_clock) begin
+    ctx_primed <= ch_primed[chan];
   end
 
   // ==========================================================================
@@ -266,8 +348,9 @@ module jiuhua_sync
     .b_rdata ()
   );
 
-  // Capture flop at the macro pins
-  always_ff @(posedge clk) begin
+  // Capture flop at the macro pins. The macro output holds from one read to
+  // the next, so a capture only in the cycle after the read is exact.
+  always_ff @(posedge context_clock) begin
     hist_word <= hist_rdata[23:0];
   end
 
@@ -312,31 +395,34 @@ module jiuhua_sync
 
   // The leak A - floor((A + 8) / 16) is written A + ~(A >> 4) + !A[3], so
   // that an update is one sum of three terms
-  always_ff @(posedge clk) begin
-    if (step[2] || step[4] || step[6]) begin
-      product_held <= product;
-    end
-    if (step[3]) begin
-      power_term <= product_sum[23:6];
-    end
-    if (step[4]) begin
-      power_new <= ctx_primed ? ctx_power + ~(ctx_power >> 4) + 22'(power_term)
-                                + 22'(!ctx_power[3])
-                              : 22'd0;
-    end
-    if (step[5] || step[7]) begin
-      corr_term <= product_sum[24:6];
-    end
-    if (step[6]) begin
-      corr_re_new <= ctx_primed ? ctx_corr_re + ~(ctx_corr_re >>> 4) + 23'(corr_term)
-                                  + $signed(23'(!ctx_corr_re[3]))
-                                : 23'sd0;
-    end
-    if (step[8]) begin
-      corr_im_new <= ctx_primed ? ctx_corr_im + ~(ctx_corr_im >>> 4) + 23'(corr_term)
-                                  + $signed(23'(!ctx_corr_im[3]))
-                                : 23'sd0;
-    end
+  always_ff @(posedge held_clock) begin
+    product_held <= product;
+  end
+
+  always_ff @(posedge power_term_clock) begin
+    power_term <= product_sum[23:6];
+  end
+
+  always_ff @(posedge power_clock) begin
+    power_new <= ctx_primed ? ctx_power + ~(ctx_power >> 4) + 22'(power_term)
+                              + 22'(!ctx_power[3])
+                            : 22'd0;
+  end
+
+  always_ff @(posedge corr_term_clock) begin
+    corr_term <= product_sum[24:6];
+  end
+
+  always_ff @(posedge corr_re_clock) begin
+    corr_re_new <= ctx_primed ? ctx_corr_re + ~(ctx_corr_re >>> 4) + 23'(corr_term)
+                                + $signed(23'(!ctx_corr_re[3]))
+                              : 23'sd0;
+  end
+
+  always_ff @(posedge decision_clock) begin
+    corr_im_new <= ctx_primed ? ctx_corr_im + ~(ctx_corr_im >>> 4) + 23'(corr_term)
+                                + $signed(23'(!ctx_corr_im[3]))
+                              : 23'sd0;
   end
 
   // ==========================================================================
@@ -415,10 +501,8 @@ module jiuhua_sync
   // Phase of the sample after this one. A frame starts from zero.
   assign phase_step = 21'($signed(ctx_theta[21:6]));
 
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      phase_next <= ((ctx_mode == MODE_SEARCH) ? 21'sd0 : $signed(ctx_corr_re[20:0])) - phase_step;
-    end
+  always_ff @(posedge context_clock) begin
+    phase_next <= ((ctx_mode == MODE_SEARCH) ? 21'sd0 : $signed(ctx_corr_re[20:0])) - phase_step;
   end
 
   // ==========================================================================
@@ -436,22 +520,21 @@ module jiuhua_sync
 
   // Theta + floor((64 angle - Theta) / 64) is Theta + (angle - theta_base)
   // taken to 16 bits, with theta_base = Theta[21:6] + (Theta[5:0] != 0)
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      power_ok <= 1'b0;
-      for (int b = 0; b < 22; b++) begin
-        if ((b >= int'(power_min)) && ctx_power[b]) begin
-          power_ok <= 1'b1;
-        end
+  always_ff @(posedge context_clock) begin
+    power_ok <= 1'b0;
+    for (int b = 0; b < 22; b++) begin
+      if ((b >= int'(power_min)) && ctx_power[b]) begin
+        power_ok <= 1'b1;
       end
-      confirmed  <= (ctx_count != 8'd0) && (ctx_count >= {plateau, 2'b00});
-      theta_base <= $signed(ctx_theta[21:6]) + 16'(ctx_theta[5:0] != 6'd0);
     end
-    if (step[8]) begin
-      metric_pass <= (magnitude_scaled >= pass_level);
-      metric_hold <= (magnitude_scaled >= hold_level);
-      theta_step  <= cordic_z - theta_base;
-    end
+    confirmed  <= (ctx_count != 8'd0) && (ctx_count >= {plateau, 2'b00});
+    theta_base <= $signed(ctx_theta[21:6]) + 16'(ctx_theta[5:0] != 6'd0);
+  end
+
+  always_ff @(posedge decision_clock) begin
+    metric_pass <= (magnitude_scaled >= pass_level);
+    metric_hold <= (magnitude_scaled >= hold_level);
+    theta_step  <= cordic_z - theta_base;
   end
 
   // ==========================================================================
@@ -480,17 +563,16 @@ module jiuhua_sync
   assign coded_units = (13'(codewords) << 4) + (13'(codewords) << 3) + (13'(codewords) << 1)
                        + 13'(codewords);
 
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      frame_cfg <= cfg_ch_frame[FRAME_CFG_WIDTH*chan +: FRAME_CFG_WIDTH];
-    end
-    if (step[2]) begin
-      case (frame_cfg[1:0])
-        MOD_BPSK: symbols <= 11'((coded_units + 13'd3) >> 2);
-        MOD_QPSK: symbols <= 11'((coded_units + 13'd7) >> 3);
-        default:  symbols <= 11'((coded_units + 13'd15) >> 4);
-      endcase
-    end
+  always_ff @(posedge context_clock) begin
+    frame_cfg <= cfg_ch_frame[FRAME_CFG_WIDTH*chan +: FRAME_CFG_WIDTH];
+  end
+
+  always_ff @(posedge symbol_count_clock) begin
+    case (frame_cfg[1:0])
+      MOD_BPSK: symbols <= 11'((coded_units + 13'd3) >> 2);
+      MOD_QPSK: symbols <= 11'((coded_units + 13'd7) >> 3);
+      default:  symbols <= 11'((coded_units + 13'd15) >> 4);
+    endcase
   end
 
   // Window position in frame modes
@@ -556,11 +638,9 @@ module jiuhua_sync
   logic [15:0] rotated_i;
   logic [15:0] rotated_q;
 
-  always_ff @(posedge clk) begin
-    if (step[8]) begin
-      rotated_i <= 16'((cordic_x + 24'sd128) >>> 8);
-      rotated_q <= 16'((cordic_y + 24'sd128) >>> 8);
-    end
+  always_ff @(posedge decision_clock) begin
+    rotated_i <= 16'((cordic_x + 24'sd128) >>> 8);
+    rotated_q <= 16'((cordic_y + 24'sd128) >>> 8);
   end
 
   // ==========================================================================
@@ -568,37 +648,81 @@ module jiuhua_sync
   // ==========================================================================
   logic slot_end;
   logic writing;
+  logic closing;
+  logic sample_clock;
+  logic symbol_clock;
 
   assign slot_end = step[9] && cfg_ch_enable[chan];
   assign writing  = slot_end && ctx_mode[1] && in_window;
 
+  // Window end seen in cycle 8. The channel's mode and count cannot change
+  // before cycle 9 while it stays enabled, and a channel disabled in cycle 8
+  // has its mode cleared, so only its enable is taken again in cycle 9. This
+  // keeps the compare of the count out of the gate enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+    end else begin
+      closing <= step[8] && cfg_ch_enable[chan] && ctx_mode[1] && window_end;
+    end
+  end
+
+  clock_gate u_cg_sample (
+    .clk     (clk),
+    .enable  (writing),
+    .scan_en (scan_en),
+    .gclk    (sample_clock)
+  );
+
+  clock_gate u_cg_symbol (
+    .clk     (clk),
+    .enable  (closing && cfg_ch_enable[chan]),
+    .scan_en (scan_en),
+    .gclk    (symbol_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ib_we     <= 1'b0;
-      ib_bank   <= 1'b0;
-      ib_addr   <= 9'd0;
-      ib_data   <= 32'd0;
       sym_valid <= 1'b0;
-      sym_chan  <= 3'd0;
-      sym_kind  <= SYM_LTF;
-      sym_last  <= 1'b0;
-      sym_cfg   <= '0;
       ev_frame  <= 1'b0;
     end else begin
       ib_we     <= writing;
       sym_valid <= writing && window_end;
       ev_frame  <= slot_end && frame_start;
-      if (writing) begin
-        ib_bank <= position[6];
-        ib_addr <= {chan, position[5:0]};
-        ib_data <= {rotated_q, rotated_i};
-      end
-      if (writing && window_end) begin
-        sym_chan <= chan;
-        sym_kind <= (ctx_mode == MODE_DATA) ? SYM_DATA : SYM_LTF;
-        sym_last <= last_symbol;
-        sym_cfg  <= ctx_corr_im[10:0];
-      end
+    end
+  end
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ib_bank <= 1'b0;
+      ib_addr <= 9'd0;
+      ib_data <= 32'd0;
+    end else begin
+      ib_bank <= position[6];
+      ib_addr <= {chan, position[5:0]};
+      ib_data <= {rotated_q, rotated_i};
+    end
+  end
+
+  always_ff @(posedge symbol_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_chan <= 3'd0;
+      sym_kind <= SYM_LTF;
+      sym_last <= 1'b0;
+      sym_cfg  <= '0;
+    end else begin
+      sym_chan <= chan;
+      sym_kind <= (ctx_mode == MODE_DATA) ? SYM_DATA : SYM_LTF;
+      sym_last <= last_symbol;
+      sym_cfg  <= ctx_corr_im[10:0];
+    end
+  end
+
+  // Gated symbol bank against its ungated condition
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((closing && cfg_ch_enable[chan]) == (writing && window_end));
     end
   end
 

@@ -3,6 +3,7 @@
 // ============================================================================
 module jiuhua_sync_chan (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        enable,
   input  logic        advance,
@@ -23,6 +24,29 @@ module jiuhua_sync_chan (
   output logic [21:0] power
 );
 
+  // ==========================================================================
+  // Bank clocks
+  // ==========================================================================
+  logic state_clock;
+  logic average_clock;
+
+  clock_gate u_cg_state (
+    .clk     (clk),
+    .enable  (write || !enable),
+    .scan_en (scan_en),
+    .gclk    (state_clock)
+  );
+
+  clock_gate u_cg_average (
+    .clk     (clk),
+    .enable  (write && enable),
+    .scan_en (scan_en),
+    .gclk    (average_clock)
+  );
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
   // History position, advanced in cycle 0 of every slot of the channel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -40,14 +64,14 @@ module jiuhua_sync_chan (
   end
 
   // Search and frame state, written in cycle 9
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clock or negedge rst_n) begin
     if (!rst_n) begin
       mode  <= 2'd0;
       count <= 8'd0;
     end else if (!enable) begin
       mode  <= 2'd0;
       count <= 8'd0;
-    end else if (write) begin
+    end else begin
       mode  <= mode_next;
       count <= count_next;
     end
@@ -55,13 +79,13 @@ module jiuhua_sync_chan (
 
   // A disabled channel keeps its averages, which restart from zero once it
   // is enabled again because an unprimed channel writes zeros.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge average_clock or negedge rst_n) begin
     if (!rst_n) begin
       theta   <= 22'd0;
       corr_re <= 23'd0;
       corr_im <= 23'd0;
       power   <= 22'd0;
-    end else if (enable && write) begin
+    end else begin
       theta   <= theta_next;
       corr_re <= corr_re_next;
       corr_im <= corr_im_next;
