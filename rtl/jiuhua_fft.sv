@@ -56,9 +56,16 @@ module jiuhua_fft
   logic       lane_c_butterfly;
   logic [6:0] exponent0;
   logic [6:0] exponent1;
+  logic       lanes_active;
+  logic       pair_load;
+  logic       twiddle_load;
+  logic       operand_load;
+  logic       partial_load;
+  logic       result_load;
 
   jiuhua_fft_ctrl u_ctrl (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .sym_valid        (sym_valid),
     .sym_chan         (sym_chan),
@@ -92,7 +99,13 @@ module jiuhua_fft
     .lane_b_rotate    (lane_b_rotate),
     .lane_c_butterfly (lane_c_butterfly),
     .exponent0        (exponent0),
-    .exponent1        (exponent1)
+    .exponent1        (exponent1),
+    .lanes_active     (lanes_active),
+    .pair_load        (pair_load),
+    .twiddle_load     (twiddle_load),
+    .operand_load     (operand_load),
+    .partial_load     (partial_load),
+    .result_load      (result_load)
   );
 
   // ==========================================================================
@@ -159,14 +172,47 @@ module jiuhua_fft
   // ==========================================================================
   // Read capture
   // ==========================================================================
+  // A macro output holds from one read to the next, so a capture taken
+  // only in the cycle after a read equals one taken every cycle.
   logic [31:0] in0_capture;
   logic [31:0] in1_capture;
   logic [31:0] work_a_capture;
   logic [31:0] work_b_capture;
+  logic        in_read;
+  logic        work_read;
+  logic        in_clock;
+  logic        work_clock;
 
-  always_ff @(posedge clk) begin
-    in0_capture    <= in0_rdata;
-    in1_capture    <= in1_rdata;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_read   <= 1'b0;
+      work_read <= 1'b0;
+    end else begin
+      in_read   <= in_ren;
+      work_read <= work_a_ren;
+    end
+  end
+
+  clock_gate u_cg_in (
+    .clk     (clk),
+    .enable  (in_read),
+    .scan_en (scan_en),
+    .gclk    (in_clock)
+  );
+
+  clock_gate u_cg_work (
+    .clk     (clk),
+    .enable  (work_read),
+    .scan_en (scan_en),
+    .gclk    (work_clock)
+  );
+
+  always_ff @(posedge in_clock) begin
+    in0_capture <= in0_rdata;
+    in1_capture <= in1_rdata;
+  end
+
+  always_ff @(posedge work_clock) begin
     work_a_capture <= work_a_rdata;
     work_b_capture <= work_b_rdata;
   end
@@ -184,6 +230,8 @@ module jiuhua_fft
 
   jiuhua_fft_radix4 u_radix4 (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .pair_load    (pair_load),
     .p_re         (first_pair[15:0]),
     .p_im         (first_pair[31:16]),
     .q_re         (second_pair[15:0]),
@@ -227,6 +275,8 @@ module jiuhua_fft
 
     jiuhua_fft_sdf #(.SPAN(4)) u_stage_a (
       .clk       (clk),
+      .scan_en   (scan_en),
+      .active    (lanes_active),
       .butterfly (lane_a_butterfly),
       .rotate    (1'b0),
       .in_re     (lane_capture[lane][15:0]),
@@ -240,23 +290,31 @@ module jiuhua_fft
 
     jiuhua_fft_twiddle u_twiddle (
       .clk      (clk),
+      .scan_en  (scan_en),
+      .load     (twiddle_load),
       .exponent (exponent[lane]),
       .tw_re    (tw_re),
       .tw_im    (tw_im)
     );
 
     jiuhua_fft_cmul u_cmul (
-      .clk    (clk),
-      .in_re  (mul_in_re),
-      .in_im  (mul_in_im),
-      .tw_re  (tw_re),
-      .tw_im  (tw_im),
-      .out_re (product_re[lane]),
-      .out_im (product_im[lane])
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .operand_load (operand_load),
+      .partial_load (partial_load),
+      .result_load  (result_load),
+      .in_re        (mul_in_re),
+      .in_im        (mul_in_im),
+      .tw_re        (tw_re),
+      .tw_im        (tw_im),
+      .out_re       (product_re[lane]),
+      .out_im       (product_im[lane])
     );
 
     jiuhua_fft_sdf #(.SPAN(2)) u_stage_b (
       .clk       (clk),
+      .scan_en   (scan_en),
+      .active    (lanes_active),
       .butterfly (lane_b_butterfly),
       .rotate    (lane_b_rotate),
       .in_re     (product_re[lane]),
@@ -267,6 +325,8 @@ module jiuhua_fft
 
     jiuhua_fft_sdf #(.SPAN(1)) u_stage_c (
       .clk       (clk),
+      .scan_en   (scan_en),
+      .active    (lanes_active),
       .butterfly (lane_c_butterfly),
       .rotate    (1'b0),
       .in_re     (middle_re),
@@ -281,7 +341,17 @@ module jiuhua_fft
   assign work_a_wdata = {product_im[0], product_re[0]};
   assign work_b_wdata = {product_im[1], product_re[1]};
 
-  always_ff @(posedge clk) begin
+  // Bins are taken within the lanes window only
+  logic output_clock;
+
+  clock_gate u_cg_output (
+    .clk     (clk),
+    .enable  (lanes_active),
+    .scan_en (scan_en),
+    .gclk    (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     st_data <= bin_pair;
   end
 

@@ -3,6 +3,10 @@
 // ============================================================================
 module jiuhua_fft_cmul (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               operand_load,
+  input  logic               partial_load,
+  input  logic               result_load,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
   input  logic signed [11:0] tw_re,
@@ -10,6 +14,34 @@ module jiuhua_fft_cmul (
   output logic signed [15:0] out_re,
   output logic signed [15:0] out_im
 );
+
+  // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+  logic operand_clock;
+  logic partial_clock;
+  logic result_clock;
+
+  clock_gate u_cg_operand (
+    .clk     (clk),
+    .enable  (operand_load),
+    .scan_en (scan_en),
+    .gclk    (operand_clock)
+  );
+
+  clock_gate u_cg_partial (
+    .clk     (clk),
+    .enable  (partial_load),
+    .scan_en (scan_en),
+    .gclk    (partial_clock)
+  );
+
+  clock_gate u_cg_result (
+    .clk     (clk),
+    .enable  (result_load),
+    .scan_en (scan_en),
+    .gclk    (result_clock)
+  );
 
   // ==========================================================================
   // Operands
@@ -21,7 +53,7 @@ module jiuhua_fft_cmul (
   logic signed [11:0] w_diff;
   logic signed [11:0] w_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clock) begin
     a      <= in_re;
     b      <= in_im;
     w_real <= tw_re;
@@ -44,7 +76,7 @@ module jiuhua_fft_cmul (
 
   assign a_plus_b = a + b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clock) begin
     k1_high <= a_plus_b * $signed(w_real[11:6]);
     k1_low  <= a_plus_b * $signed({1'b0, w_real[5:0]});
     k2_high <= a * $signed(w_diff[11:6]);
@@ -76,7 +108,7 @@ module jiuhua_fft_cmul (
   assign k2 = (32'(k2_high) <<< 6) + 32'(k2_low);
   assign k3 = (32'(k3_high) <<< 6) + 32'(k3_low);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clock) begin
     out_re <= round_product(k1 - k3);
     out_im <= round_product(k1 + k2);
   end

@@ -5,6 +5,7 @@ module jiuhua_fft_ctrl
   import jiuhua_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       rst_n,
 
   // symbols
@@ -46,7 +47,15 @@ module jiuhua_fft_ctrl
   output logic                       lane_b_rotate,
   output logic                       lane_c_butterfly,
   output logic [6:0]                 exponent0,
-  output logic [6:0]                 exponent1
+  output logic [6:0]                 exponent1,
+
+  // datapath bank enables
+  output logic                       lanes_active,
+  output logic                       pair_load,
+  output logic                       twiddle_load,
+  output logic                       operand_load,
+  output logic                       partial_load,
+  output logic                       result_load
 );
 
   localparam int META_WIDTH = FRAME_CFG_WIDTH + 5;
@@ -91,6 +100,7 @@ module jiuhua_fft_ctrl
     .LIMIT (2400)
   ) u_queue (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (sym_valid),
     .push_data ({sym_cfg, sym_last, sym_kind, sym_chan}),
@@ -113,7 +123,6 @@ module jiuhua_fft_ctrl
   logic                  pass_frame;
   logic [2:0]            pass_chan;
   logic [2:0]            write_wait;
-  logic                  lanes_active;
   logic [6:0]            lanes_count;
   logic                  staging_blocked;
   logic                  done_delayed;
@@ -202,10 +211,29 @@ module jiuhua_fft_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass1_go) begin
-      frame_meta[write_frame] <= queue_head;
+  // A free frame's settings are read by no one, so each is loaded from the
+  // queue head in every idle cycle that could start a pass on it. The last
+  // load is the one of pass1_go, and the frame is busy from then on.
+  logic meta_ready;
+
+  assign meta_ready = state == IDLE && queue_not_empty && frame_state[write_frame] == FRAME_FREE;
+
+  for (genvar f = 0; f < 2; f++) begin : g_meta
+    logic                  meta_clock;
+    logic [META_WIDTH-1:0] meta;
+
+    clock_gate u_cg_meta (
+      .clk     (clk),
+      .enable  (meta_ready && write_frame == 1'(f)),
+      .scan_en (scan_en),
+      .gclk    (meta_clock)
+    );
+
+    always_ff @(posedge meta_clock) begin
+      meta <= queue_head;
     end
+
+    assign frame_meta[f] = meta;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -240,51 +268,75 @@ module jiuhua_fft_ctrl
   // ==========================================================================
   // Group tags
   // ==========================================================================
-  // A tag follows the second read of every group to its writes: bit 7 valid,
-  // bit 6 pass 2, bit 5 frame, bits 4:0 group.
-  logic [7:0] tag [1:7];
+  // A tag follows the second read of every group to its writes: bit 6
+  // pass 2, bit 5 frame, bits 4:0 group. Its contents count only while its
+  // valid bit is set.
+  logic       tag_valid [1:7];
+  logic [6:0] tag       [1:7];
   logic [3:0] first_delay;
   logic [3:1] work_delay;
   logic [4:0] group;
+  logic       tag_clock;
 
   assign group = state == PASS1 ? count[5:1] : count[6:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 1; i <= 7; i++) begin
-        tag[i] <= '0;
+        tag_valid[i] <= 1'b0;
       end
       first_delay  <= '0;
       work_delay <= '0;
     end else begin
-      tag[1] <= {issue_second, state == PASS2, pass_frame, group};
+      tag_valid[1] <= issue_second;
       for (int i = 2; i <= 7; i++) begin
-        tag[i] <= tag[i-1];
+        tag_valid[i] <= tag_valid[i-1];
       end
       first_delay  <= {first_delay[2:0], issue_first};
       work_delay <= {work_delay[2:1], issue_pass2};
     end
   end
 
+  clock_gate u_cg_tag (
+    .clk     (clk),
+    .enable  (issue_second || tag_valid[1] || tag_valid[2] || tag_valid[3] || tag_valid[4]
+              || tag_valid[5] || tag_valid[6]),
+    .scan_en (scan_en),
+    .gclk    (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 1; i <= 7; i++) begin
+        tag[i] <= '0;
+      end
+    end else begin
+      tag[1] <= {state == PASS2, pass_frame, group};
+      for (int i = 2; i <= 7; i++) begin
+        tag[i] <= tag[i-1];
+      end
+    end
+  end
+
   assign from_work    = work_delay[3];
   assign first_ready  = first_delay[3];
-  assign second_ready = tag[4][7];
-  assign phase_b      = tag[5][7];
+  assign second_ready = tag_valid[4];
+  assign phase_b      = tag_valid[5];
 
   // ==========================================================================
   // Write addresses
   // ==========================================================================
-  logic [7:0] write_tag;
+  logic [6:0] write_tag;
   logic       write_valid;
   logic [1:0] slot_a;
   logic [1:0] slot_b;
   logic [7:0] write_addr_a;
   logic [7:0] write_addr_b;
 
-  assign write_valid = tag[6][7] || tag[7][7];
-  assign write_tag   = tag[6][7] ? tag[6] : tag[7];
-  assign slot_a      = tag[6][7] ? 2'd0 : 2'd2;
-  assign slot_b      = tag[6][7] ? 2'd1 : 2'd3;
+  assign write_valid = tag_valid[6] || tag_valid[7];
+  assign write_tag   = tag_valid[6] ? tag[6] : tag[7];
+  assign slot_a      = tag_valid[6] ? 2'd0 : 2'd2;
+  assign slot_b      = tag_valid[6] ? 2'd1 : 2'd3;
 
   always_comb begin
     if (write_tag[6]) begin
@@ -330,8 +382,8 @@ module jiuhua_fft_ctrl
   logic [6:0] lanes_offset;
   logic       lanes_twiddle;
 
-  assign step_base     = tag[3][7] ? tag[3][4:0] : tag[4][4:0];
-  assign step          = (tag[3][7] ? tag[3][6] : tag[4][6]) ? {2'b00, step_base[2:0], 2'b00} : {2'b00, step_base};
+  assign step_base     = tag_valid[3] ? tag[3][4:0] : tag[4][4:0];
+  assign step          = (tag_valid[3] ? tag[3][6] : tag[4][6]) ? {2'b00, step_base[2:0], 2'b00} : {2'b00, step_base};
   assign lanes_offset  = lanes_count + 7'd1 - 7'(LANE_A_FIRST);
   assign lanes_twiddle = lanes_active && lanes_count >= 7'(LANE_MUL_FIRST - 1) && lanes_count < 7'(LANE_MUL_FIRST + 63);
 
@@ -339,7 +391,7 @@ module jiuhua_fft_ctrl
     if (lanes_twiddle) begin
       exponent0 = lanes_offset[2] ? 7'd0 : {1'b0, lanes_offset[1:0], 4'd0};
       exponent1 = exponent0;
-    end else if (tag[3][7]) begin
+    end else if (tag_valid[3]) begin
       exponent0 = 7'd0;
       exponent1 = step << 1;
     end else begin
@@ -347,6 +399,19 @@ module jiuhua_fft_ctrl
       exponent1 = (step << 1) + step;
     end
   end
+
+  // ==========================================================================
+  // Datapath bank enables
+  // ==========================================================================
+  // A group's sum and difference are formed from its captures in the cycle
+  // before each pair is ready. Its twiddle, operands, partial products and
+  // result follow the tag one stage apart, each over both outputs of the
+  // group. The lanes window covers every pass 3 stage.
+  assign pair_load    = first_delay[2] || tag_valid[3];
+  assign twiddle_load = lanes_active || tag_valid[3] || tag_valid[4];
+  assign operand_load = lanes_active || tag_valid[4] || tag_valid[5];
+  assign partial_load = lanes_active || tag_valid[5] || tag_valid[6];
+  assign result_load  = lanes_active || tag_valid[6] || tag_valid[7];
 
   // ==========================================================================
   // Pass 3 lanes
@@ -380,18 +445,10 @@ module jiuhua_fft_ctrl
       st_addr      <= '0;
       st_done      <= 1'b0;
       done_delayed <= 1'b0;
-      st_chan      <= '0;
-      st_kind      <= 1'b0;
-      st_last      <= 1'b0;
-      st_cfg       <= '0;
     end else begin
       if (pass3_go) begin
         lanes_active <= 1'b1;
         lanes_count  <= '0;
-        st_chan      <= frame_meta[read_frame][2:0];
-        st_kind      <= frame_meta[read_frame][3];
-        st_last      <= frame_meta[read_frame][4];
-        st_cfg       <= frame_meta[read_frame][META_WIDTH-1:5];
       end else if (lanes_active) begin
         lanes_count <= lanes_count + 7'd1;
         if (lanes_count == 7'(LANE_LAST)) begin
@@ -402,6 +459,30 @@ module jiuhua_fft_ctrl
       st_addr      <= pair <= 6'd26 ? pair : pair - 6'd11;
       st_done      <= lanes_active && lanes_count == 7'(LANE_LAST - 1);
       done_delayed <= st_done;
+    end
+  end
+
+  // Frame settings for the staging area
+  logic staging_clock;
+
+  clock_gate u_cg_staging (
+    .clk     (clk),
+    .enable  (pass3_go),
+    .scan_en (scan_en),
+    .gclk    (staging_clock)
+  );
+
+  always_ff @(posedge staging_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      st_chan <= '0;
+      st_kind <= 1'b0;
+      st_last <= 1'b0;
+      st_cfg  <= '0;
+    end else begin
+      st_chan <= frame_meta[read_frame][2:0];
+      st_kind <= frame_meta[read_frame][3];
+      st_last <= frame_meta[read_frame][4];
+      st_cfg  <= frame_meta[read_frame][META_WIDTH-1:5];
     end
   end
 

@@ -3,6 +3,8 @@
 // ============================================================================
 module jiuhua_fft_radix4 (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               pair_load,
   input  logic signed [15:0] p_re,
   input  logic signed [15:0] p_im,
   input  logic signed [15:0] q_re,
@@ -17,6 +19,34 @@ module jiuhua_fft_radix4 (
 );
 
   // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+  logic pair_clock;
+  logic first_clock;
+  logic second_clock;
+
+  clock_gate u_cg_pair (
+    .clk     (clk),
+    .enable  (pair_load),
+    .scan_en (scan_en),
+    .gclk    (pair_clock)
+  );
+
+  clock_gate u_cg_first (
+    .clk     (clk),
+    .enable  (first_ready),
+    .scan_en (scan_en),
+    .gclk    (first_clock)
+  );
+
+  clock_gate u_cg_second (
+    .clk     (clk),
+    .enable  (second_ready),
+    .scan_en (scan_en),
+    .gclk    (second_clock)
+  );
+
+  // ==========================================================================
   // First stage
   // ==========================================================================
   logic signed [16:0] sum_re;
@@ -24,7 +54,7 @@ module jiuhua_fft_radix4 (
   logic signed [16:0] diff_re;
   logic signed [16:0] diff_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clock) begin
     sum_re  <= 17'(p_re) + 17'(q_re);
     sum_im  <= 17'(p_im) + 17'(q_im);
     diff_re <= 17'(p_re) - 17'(q_re);
@@ -41,17 +71,16 @@ module jiuhua_fft_radix4 (
   logic signed [16:0] d1_re;
   logic signed [16:0] d1_im;
 
-  always_ff @(posedge clk) begin
-    if (first_ready) begin
-      a0_re <= sum_re;
-      a0_im <= sum_im;
-      d0_re <= diff_re;
-      d0_im <= diff_im;
-    end
-    if (second_ready) begin
-      d1_re <= diff_re;
-      d1_im <= diff_im;
-    end
+  always_ff @(posedge first_clock) begin
+    a0_re <= sum_re;
+    a0_im <= sum_im;
+    d0_re <= diff_re;
+    d0_im <= diff_im;
+  end
+
+  always_ff @(posedge second_clock) begin
+    d1_re <= diff_re;
+    d1_im <= diff_im;
   end
 
   // ==========================================================================

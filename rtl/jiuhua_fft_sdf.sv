@@ -5,6 +5,8 @@ module jiuhua_fft_sdf #(
   parameter int SPAN = 4
 ) (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               active,
   input  logic               butterfly,
   input  logic               rotate,
   input  logic signed [15:0] in_re,
@@ -23,10 +25,19 @@ module jiuhua_fft_sdf #(
   logic signed [15:0] feed_re;
   logic signed [15:0] feed_im;
 
+  logic delay_clock;
+
   assign oldest_re = delay_re[SPAN-1];
   assign oldest_im = delay_im[SPAN-1];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_delay (
+    .clk     (clk),
+    .enable  (active),
+    .scan_en (scan_en),
+    .gclk    (delay_clock)
+  );
+
+  always_ff @(posedge delay_clock) begin
     delay_re[0] <= feed_re;
     delay_im[0] <= feed_im;
     for (int i = 1; i < SPAN; i++) begin

@@ -3,6 +3,8 @@
 // ============================================================================
 module jiuhua_fft_twiddle (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               load,
   input  logic [6:0]         exponent,
   output logic signed [11:0] tw_re,
   output logic signed [11:0] tw_im
@@ -52,8 +54,17 @@ module jiuhua_fft_twiddle (
   assign base_re      = $signed({1'b0, cos_value});
   assign base_im      = -$signed({1'b0, sin_value});
 
+  logic twiddle_clock;
+
+  clock_gate u_cg_twiddle (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (twiddle_clock)
+  );
+
   // Each quadrant multiplies by -j
-  always_ff @(posedge clk) begin
+  always_ff @(posedge twiddle_clock) begin
     case (exponent[6:5])
       2'd0: begin
         tw_re <= base_re;
