@@ -110,7 +110,7 @@ u_regs     Registers      APB3 bridge, register file in the clk domain, interrup
 
 The sizing parameter CHANNELS is 8. Every memory keeps its size whatever its value.
 
-The clock of the synchronizer, FFT, equalizer, deinterleaver and decoder passes a unit clock gate with CTRL.ENABLE as its enable, and inside each unit every register bank that loads in few cycles has a clock gate of its own (section 9.2). The output and register units take clk directly and gate their own banks. The spare flops run on the ungated clock.
+The clock of the synchronizer, FFT, equalizer, deinterleaver and decoder passes a unit clock gate with CTRL.ENABLE as its enable, and inside each unit every register bank that loads in few cycles has a clock gate of its own (section 9.2). The output and register units take clk directly and gate their own banks. The RTL holds the 5 unit gates and 408 bank gates. The spare flops run on the ungated clock.
 
 4. Memories
 ===========
@@ -208,7 +208,7 @@ Macros are placed in bands that follow the data flow, because the strips (685 to
 
 * West column, from the south edge: u_fft.u_work, u_fft.u_in1, u_fft.u_in0 and u_sync.u_hist, stacked with facing pins, with u_fft and u_sync beside them and the sample registers at the west edge.
 * North band, east of the west column: u_eq.u_est and u_deint.u_llr side by side in the north-east corner, pins to the south, with u_eq under u_est and u_deint under u_llr.
-* South-east group: u_dec.u_post0 and u_dec.u_post1 side by side above the decoder court with pins down, and u_dec.u_chk0 and u_dec.u_chk1 on the south edge with pins up. The court opens to the east edge, where u_out lies. It holds the shifters, check-node units and the Q shift register, so that the 63-bit buses cross no macro.
+* South-east group: u_dec.u_post0 and u_dec.u_post1 side by side above the decoder court with pins down, and u_dec.u_chk0 and u_dec.u_chk1 on the south edge with pins up. The court opens to the east edge, where u_out lies. It holds the shifters, check-node units and the Q delay line, so that the 63-bit buses cross no macro.
 
 The APB pins enter the north edge above the west column and u_regs lies below them. Every macro keeps a halo of 40 um, which is a hard placement blockage, lies on the manufacturing grid, and sits flush with the core edge or at least 40 um from it. Adjacent macros stand one halo apart, except the posterior memories, which stand two halos apart to leave the court one path north that crosses no SRAM. The halo of 40 um is the narrowest width at which global routing of the ten SRAM pin rows passed.
 
@@ -279,24 +279,24 @@ In scan shift, scan_en opens every gate, so each chain shifts on every edge what
 
 The gated banks are listed by unit in the unit documents, with their enables. The plan and the result by unit are given in the table below.
 
-=============  =============================================================  ==================
-Unit           Gated banks                                                    Planned saving
-=============  =============================================================  ==================
-u_dec          The Q delay line as 47 words in place, one gate per word on a  25 mW
+=============  ===============================================================  ==================
+Unit           Gated banks                                                      Planned saving
+=============  ===============================================================  ==================
+u_dec          The Q delay line as 47 words in place, one gate per word on a    25 mW
                one-hot write pointer, so that each word is clocked once in 47
                cycles; check-node rows and pipeline registers on the valid of
                the stage that loads them
-u_deint        Pool tables, queue entries, group and load registers on their  9 mW
+u_deint        Pool tables, queue entries, group and load registers on their    9 mW
                write selects
-u_eq           Tone pipeline on the tone valid, estimate and chain registers  7 mW
+u_eq           Tone pipeline on the tone valid, estimate and chain registers    7 mW
                on their loads
-u_sync         Channel correlators and CORDIC state per channel slot, FIFO    6 mW
+u_sync         Channel correlators and CORDIC state per channel slot, FIFO      6 mW
                entries on their write selects
-u_fft          Delay lines and butterfly stages on the sample valid of each   6 mW
+u_fft          Delay lines and butterfly stages on the sample valid of each     6 mW
                stage, pipeline and queue registers on their loads
-u_out, u_regs  Packet stores and counters on their loads, settings on their   2 mW
+u_out, u_regs  Packet stores and counters on their loads, settings on their     2 mW
                writes
-=============  =============================================================  ==================
+=============  ===============================================================  ==================
 
 10. Sign-off
 ============
@@ -313,6 +313,6 @@ The deinterleaver is placed outside the grid (section 7.3), because only decoder
 Revision B1 makes two changes, each from at most 30 spare gates, with no cell added or moved:
 
 1. A posterior that saturates at write-back is written at three quarters of full scale (plus or minus 48 in place of 63). The saturation value of all nine write-back lanes comes from one constant driven by kept tie cells in A0, so the change reconnects tie outputs.
-2. DEC_STATUS.UNCORRECTED becomes a sticky, write-one-to-clear bit set by every codeword that ends at the iteration limit with a nonzero syndrome. A0 drives its read path from a kept tie and provides the clear strobe, the write data bit and the decoder's failure signal on the ungated clock, so B1 needs one spare flop and a few spare gates.
+2. DEC_STATUS.UNCORRECTED becomes a sticky, write-one-to-clear bit set by every codeword that ends at the iteration limit with a nonzero syndrome. A0 drives its read path from a kept tie. The clear strobe, the write data bit and units_ticked are flops of the register unit on the ungated clock, and the decoder's done and failure flags (ev_cw_done, ev_cw_fail) are flops of the decoder on its unit clock behind u_cg_dec, behind no bank gate. The new flop is a spare flop on the ungated clock, so B1 needs one spare flop and a few spare gates.
 
 B1 is a script on A0's routed database. It is proved equivalent to the B1 RTL, which is a patch applied to a copy of the A0 RTL, and signed off with the same limits.

@@ -13,7 +13,7 @@ The decoder ``u_dec`` (module ``jiuhua_dec``) decodes the 648-bit quasi-cyclic L
 
 One block row of the base matrix is one layer. A layer reads the posteriors of its circulant columns nine at a time, one third of a circulant per cycle, and writes them back in the same order once the check-node units have seen the whole layer. Three codeword slots rotate between loading, decoding and draining, so that one codeword is decoded while the next is loaded and the previous one drains.
 
-The unit runs on the decoder's gated clock, clk, and is reset by rst_n. It contains four SRAM macros, a 48-word delay line for the Q values, 27 check-node units with two rotators between them and the memories, the read and write-back sequencers, the final-syndrome unit and the load and drain control. The generated ROM ``jiuhua_dec_schedule`` holds the read order.
+The unit runs on the decoder's gated clock, clk, and is reset by rst_n. It contains four SRAM macros, a delay line of 47 words and a registered tap for the Q values, 27 check-node units with two rotators between them and the memories, the read and write-back sequencers, the final-syndrome unit and the load and drain control. The generated ROM ``jiuhua_dec_schedule`` holds the read order.
 
 2. Ports
 ========
@@ -25,6 +25,7 @@ Port                   Dir  Width  Description
 =====================  ===  =====  ========================================================================
 clk                    in   1      Decoder clock
 rst_n                  in   1      Reset, active low, asynchronous assertion, already synchronized
+scan_en                in   1      Scan enable, test enable of the bank clock gates (section 10)
 cfg_max_iter           in   4      Iteration limit 1 to 8. 0 and values above 8 mean 8
 cfg_offset             in   2      Min-sum offset 0 to 3
 cfg_early_stop         in   1      Stop a codeword after a satisfied iteration
@@ -153,7 +154,7 @@ c + 7 + k          Posterior and message update, saturation, hard-decision compa
 c + 8 + k          Write of word k issued
 =================  ==========================================================================
 
-The first write-back of a layer is therefore issued 8 cycles after its last read. The Q value and the nine hard decisions as read of word k wait in a delay line of 48 words of 72 bits, which delivers them 3d + 3 cycles after stage r + 3 for row weight d (24, 27, 45 or 48 cycles).
+The first write-back of a layer is therefore issued 8 cycles after its last read. The Q value and the nine hard decisions as read of word k wait in a ring of 47 words of 72 bits with a registered tap (section 10), which delivers them 3d + 3 cycles after stage r + 3 for row weight d (24, 27, 45 or 48 cycles).
 
 The read and write-back sequencers and the final-syndrome unit each hold the ROM entry of their current circulant in flops and look up the next one from a registered index, so that no ROM lies in a read-issue path. A codeword starts one cycle after it becomes the next candidate at the earliest.
 
@@ -247,7 +248,7 @@ A 16-bit counter runs from the first read of each codeword. At the first read of
 7.6 Busy and reset
 ------------------
 
-dec_busy is high while a codeword is being loaded, while the queue holds an entry and while the drain buffer holds a beat. rst_n empties the queue, the slots and the drain buffer, stops the sequencers and clears dec_cycles_max and the status outputs. It does not clear the memories.
+dec_busy is high while a codeword is being loaded, while the queue holds an entry and while the drain buffer holds a beat. rst_n empties the queue, the slots and the drain buffer, stops the sequencers and clears dec_cycles_max and the status outputs. It does not clear the memories or the words of the delay line.
 
 8. Revision B1 hook
 ===================
@@ -260,3 +261,55 @@ SAT, the value written by a saturating write-back in all nine lanes, comes from 
 ``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and which layers changed a hard decision. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. At each rate it also finds a word with such an iteration whose flips all lie in the last layer, which the decoder sees only after the wait of section 6.2. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3, prints the cycle budget and gives the first-read interval after a codeword decoded with early stop enabled.
 
 The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. It checks the back-to-back first-read intervals of section 7.5 with early stop disabled. With early stop enabled it checks them after the last-layer flip cases of both rates (2,805 and 2,493 cycles, one wait each), after the flip case above, which is seen in time and adds nothing (2,784), and after a codeword that stops at its fifth iteration (1,762), each against the schedule model. A vector file whose first interval is lowered to 2,784 fails. The bench also checks, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it. Given another RTL folder and the model level 48, it checks a B1 copy of the RTL.
+
+10. Clock gating
+================
+
+The decoder has 69 bank gates under the unit gate ``u_cg_dec``, which hold 5,549 flops. Each gate is a ``clock_gate`` instance with scan_en as its test enable, and its bank loads at every edge at which the gate opens, with no hold multiplexer. The banks are given in the table below, where a bank loads at the end of the cycle named in the notation of section 5.2, with k the word of the layer.
+
+=============================================  =======  =======================================  ====================================  ============  ==========
+Bank (registers)                               Bits     Gate                                     Enable                                Cycle         Reset
+=============================================  =======  =======================================  ====================================  ============  ==========
+Delay word k (``g_entry[k].word``)             47 x 72  ``u_delay.g_entry[k].u_cg_delay_entry``  ``write_select[k]``                   One word per  None
+                                                                                                                                       cycle
+Delay tap (``data_out``)                       72       ``u_delay.u_cg_delay_tap``               ``wb2_valid``                         c + 6 + k     None
+Running minimum (``min1`` to ``parity``)       486      ``u_cnu.u_cg_minimum``                   ``dec_valid_e``                       r + 4         None
+Output set (``message*``, ``layer_ok``)        460      ``u_cnu.u_cg_message``                   ``dec_valid_e`` AND ``dec_last_e``    c + 4         None
+Bypass data (``bypass_data_b``)                63       ``u_cg_bypass_b``                        ``post_ren`` AND ``post_wen``         r             None
+Stage B (``*_b`` fields)                       28       ``u_cg_stage_b``                         ``dec_valid_a`` OR                    r             None
+                                                                                                 ``syndrome_valid_a`` OR
+                                                                                                 ``drain_valid_a``
+Stage C (``post_capture``, ``*_c`` fields)     91       ``u_cg_stage_c``                         ``dec_valid_b`` OR                    r + 1         None
+                                                                                                 ``syndrome_valid_b`` OR
+                                                                                                 ``drain_valid_b``
+Message capture (``chk_capture``)              54       ``u_cg_chk_capture``                     ``dec_valid_b`` AND NOT               r + 1         None
+                                                                                                 ``dec_first_iteration_b``
+Bypass data (``bypass_data_c``)                63       ``u_cg_bypass_c``                        ``bypass_b``                          r + 1         None
+Stage D (``difference_d``, ``*_d`` fields)     92       ``u_cg_stage_d``                         ``dec_valid_c``                       r + 2         None
+Stage E (``rows_e``, ``*_e`` fields)           249      ``u_cg_stage_e``                         ``dec_valid_d``                       r + 3         None
+Write-back 1 layer (``wb1_base`` etc.)         24       ``u_cg_wb1_layer``                       ``wb_start``                          c + 4         None
+Write-back 1 step (``wb1_circulant`` etc.)     30       ``u_cg_wb1_step``                        ``wb_start`` OR (``wb1_active`` AND   c + 4, then   None
+                                                                                                 ``wb1_third`` = 2)                    every third
+Write-back 2 (``wb2_rows``, ``wb2_*``)         199      ``u_cg_wb2``                             ``wb1_active``                        c + 5 + k     None
+Write-back 3 (``wb3_messages``, ``wb3_*``)     82       ``u_cg_wb3``                             ``wb2_valid``                         c + 6 + k     None
+Message write (``chk_waddr``, ``chk_wdata``)   63       ``u_cg_chk_write``                       ``wb3_valid``                         c + 7 + k     None
+Drain buffer entry k (``g_fifo[k].data``)      4 x 16   ``g_fifo[k].u_cg_fifo_entry``            ``drain_valid_c`` AND ``fifo_write``  r + 2         rst_n
+                                                                                                 = k
+Syndrome thirds (``gathered_low``, ``_high``)  2 x 9    ``u_syndrome.u_cg_gathered_low``,        ``in_valid`` AND NOT ``clear`` AND    r + 2         rst_n
+                                                        ``_high``                                third 0 (1)
+Syndrome parity (``parity``)                   27       ``u_syndrome.u_cg_parity``               ``clear`` OR (``in_valid`` AND third  r + 2, or     rst_n,
+                                                                                                 2)                                    the first     clear
+                                                                                                                                       idle cycle
+=============================================  =======  =======================================  ====================================  ============  ==========
+
+The Q delay line is kept in place as a ring of 47 words of 72 bits. A one-hot write pointer of 47 flops, reset to word 0, advances by one word in every cycle and opens the gate of exactly one word, which takes the stage D word whether it is valid or not, so that the delay does not depend on the traffic. The tap reads the word written 3d + 2 edges before, which lies 23, 26, 44 or 47 words behind the pointer for d = 7, 8, 14 and 15. It is formed as an AND-OR of every word with the pointer rotated by that fixed offset, and for d = 15 it is the word at the pointer, whose flops are overwritten at the same edge and still hold the old word there. The registered tap ``data_out`` adds the last cycle, so the delay of section 5.2 is unchanged. The ring words have no reset and only rst_n restores the pointer, which is not self-correcting, so a functional reset must follow scan shift before operation.
+
+The final-syndrome clear (``syndrome_clear``) is high only in the first idle cycle of the drain sequencer. No syndrome word arrives while the sequencer is idle, so a longer clear would only keep the parity bank clocked.
+
+The banks below stay on the unit clock, with a hold multiplexer or a load in every cycle.
+
+* The posterior write register (``post_waddr``, ``post_wdata``), whose enable would come from ld_valid or is high in most cycles.
+* The read addresses and stage A fields (``post_raddr``, ``chk_raddr``, ``*_a``), whose enable would be the issue decision itself.
+* The ROM look-ahead flops (``ahead_*``, ``wb_ahead_*``, ``syndrome_ahead_*``), which load in every cycle, and the ``entry_*``, ``context_*`` and ``syndrome_*`` circulant sets, whose enables lie deep in the issue logic or are high in most cycles.
+* The delay line's write pointer, the control state, the valid bits, the order queue, the counters and ``dec_cycles_max``.
+* ev_cw_done and the status flops written with it (ev_cw_limit, ev_cw_fail, cw_iters, cw_chan), because a one-cycle pulse flop behind a gate that opens only to set it would stay set (specification, section 9.2).

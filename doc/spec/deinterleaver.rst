@@ -22,6 +22,7 @@ The ports of ``jiuhua_deint`` are listed in the table below. All belong to ``clk
 Port             Dir   Width  Function
 ===============  ====  =====  ================================================================
 clk              in    1      Unit clock, gated in the top level
+scan_en          in    1      Scan enable, test enable of the bank clock gates
 rst_n            in    1      Reset, active low, asynchronous assertion, already synchronized
 grp_valid        in    1      A column group of LLRs (one-cycle pulse)
 grp_chan         in    3      Channel of the group or of the frame start
@@ -67,7 +68,7 @@ Free finder       8 bits       Lowest free block and a flag that one exists, reg
 Pending chain     7 + 8 bits   First block and length of the dropped blocks not yet freed
 ================  ===========  ===============================================================
 
-A new block is the one named by the free finder, which is recomputed from the free map in every cycle. A block freed at the end of cycle t can therefore be taken in cycle t + 2. The writer never takes blocks in two consecutive cycles. Blocks of a dropped codeword are added to the pending chain in one cycle (its last block is linked to the old first pending block) and are then freed one per cycle by the walker, which reads the next table when the load does not.
+A new block is the one named by the free finder, which is recomputed from the free map in every cycle. A block freed at the end of cycle t can therefore be taken in cycle t + 2. The writer never takes blocks in two consecutive cycles. Blocks of a dropped codeword are added to the pending chain in one cycle (its last block is linked to the old first pending block) and are then freed one per cycle by the walker, which reads the next table when the load does not. A link is written into the next table one cycle later, and a read of that entry in between takes the new link (section 11).
 
 4. Writer
 =========
@@ -167,3 +168,52 @@ The RTL asserts that the completed queue never overflows, that a group never arr
 ``DeintModel.set_enable`` models cfg_ch_enable at symbol boundaries. Its self-test includes a 16-QAM frame of 16 codewords cut after five data symbols.
 
 The unit testbench in ``tests/unit/eqdeint`` (``run.sh``) drives the equalizer and the deinterleaver together from staged symbols and has three runs. The first stages 72 symbols of eleven frames on seven channels, among them frames that end early by st_last and by a new LTF, and two cut frames. Channel 2 runs 16-QAM at rate 1/2 with N_cw = 16, and its EN is cleared at the st_done of data symbol 6, after two codewords and 624 LLRs of the third; the channel is enabled again at the LTF of its next frame. Channel 4 is cut at its first data symbol, before any codeword. The run takes the load stream with a random ld_ready and compares every group, every beat, the access timing and the drop events with the models (a cut marker must come without a drop event). The second runs eight 16-QAM channels side by side with ld_ready held low for the first 12,000 to 22,000 cycles, chosen by the seed, so that the pool runs out. ``check_stall.py`` then checks that every codeword that arrives is intact and in order, that each missing codeword gave one drop event, that markers stand where codewords are missing and that every channel's last packet ends. The third run stops four 16-QAM channels with rst_n for 12 cycles while the equalizer is in the third data symbol of channel 6, with codewords in the pool and a codeword load under way (ld_ready 10%). It checks that every block is free, the queue is empty and ld_valid, grp_valid and frm_start are low during reset, stages the next symbol from the first cycle after reset and compares the groups and beats of the new traffic with fresh models. Every run ends with every block back in the pool and the completed queue empty.
+
+11. Clock gating
+================
+
+The deinterleaver has 202 bank gates under the unit gate ``u_cg_deint``, which hold 2,478 flops. Each gate is a ``clock_gate`` instance with scan_en as its test enable, and its bank loads at every edge at which the gate opens. The banks are given in the table below, where a bank loads at the end of the cycle named. The writer states SETUP and PLAN are the two set-up cycles of a segment, ALIGN and WRITE its word cycles, SEGEND its bookkeeping cycle and CLOSE the cycle that closes a frame (section 4.1).
+
+=================================================  =======  =================================  ====================================  ============  ==========
+Bank (registers)                                   Bits     Gate                               Enable                                Cycle         Reset
+=================================================  =======  =================================  ====================================  ============  ==========
+Next-table entry b (``g_link[b].held``)            128 x 7  ``g_link[b].u_cg_link``            ``link_write`` AND ``link_block`` =   Cycle after   None
+                                                                                               b                                     the link
+Queue entry e (``g_entry[e].held``)                24 x 12  ``u_queue.g_entry[e].u_cg_entry``  ``pushed`` AND ``write_ptr`` = e AND  Cycle after   None
+                                                                                               (NOT ``full`` OR ``pop``)             the push
+Group (``group_bits``, ``previous``, ``shifted``)  387      ``u_cg_group``                     ``grp_valid`` at intake, or ALIGN,    grp_valid,    rst_n
+                                                                                               or WRITE AND NOT ``drop_now`` AND     align, write
+                                                                                               NOT ``at_last``
+Group settings (``cfg``, ``close_after``)          12       ``u_cg_offer``                     ``intake`` AND ``grp_valid``          grp_valid     rst_n
+Write word (``mem_wdata``, ``mem_mask``)           128      ``u_cg_write``                     ``write_word``                        Word write    None
+Read word (``read_word``)                          64       ``u_cg_read_word``                 ``read_pending[1]``                   Read + 2      None
+Segment set-up (``seg_*``)                         21       ``u_cg_setup``                     ``wstate`` = SETUP                    First set-up  rst_n
+Segment plan (``first_word`` to ``aligned_at``)    34       ``u_cg_plan``                      ``wstate`` = PLAN                     Second        rst_n
+                                                                                                                                     set-up
+Channel frame (``total_held``, ``rate_held``)      8 x 9    ``g_chan[c].u_cg_total``           ``chan`` = c AND SETUP                First set-up  rst_n
+Channel fill (``fill_held``)                       8 x 10   ``g_chan[c].u_cg_fill``            ``chan`` = c AND ((SEGEND AND         Bookkeeping,  rst_n,
+                                                                                               ``seg_counts``) OR CLOSE)             close         clear
+Channel index (``index_held``)                     8 x 8    ``g_chan[c].u_cg_index``           ``chan`` = c AND ((SEGEND AND         Bookkeeping,  rst_n,
+                                                                                               ``seg_counts`` AND ``seg_fills``) OR  close         clear
+                                                                                               CLOSE)
+Chain tail (``tail_held``)                         8 x 7    ``g_chan[c].u_cg_tail``            ``chan`` = c AND ``allocate``         Word write    rst_n
+Chain head (``head_held``)                         8 x 7    ``g_chan[c].u_cg_head``            ``chan`` = c AND ``allocate`` AND     Word write    rst_n
+                                                                                               empty chain
+Load bit register (``u_load.bits``)                128      ``u_load.u_cg_bits``               ``loading`` OR ``entry_take``         Load, entry   rst_n,
+                                                                                                                                     taken         clear
+Load word FIFO slot i (``g_slot[i].held``)         3 x 64   ``u_load.u_cg_fifo_first``,        Slots 0, 1: ``take`` OR               Read + 3,     None
+                                                            ``_second``, ``_third``            (``read_valid`` AND ``fifo_count`` =  take
+                                                                                               i). Slot 2: ``read_valid`` AND
+                                                                                               ``fifo_count[1]``
+=================================================  =======  =================================  ====================================  ============  ==========
+
+A next-table write reaches the table one cycle after the allocation or splice that makes it. The link is first registered in ``link_write``, ``link_block`` and ``link_next`` (15 flops), so that each entry's gate sees a registered enable. A read of the same entry in the cycle in which the link is registered takes ``link_next`` through a bypass on ``chain_next``, so the pending chain of section 3.2 and the load engine see the new link at once. The writer's flags ``block_due`` and ``at_last``, which tell whether the next word write needs a new block and whether it is the segment's last, are registered one cycle ahead. Assertions compare them with the expressions that they replace.
+
+Some banks load values that are never read, which costs power only. The group register and the group settings load with every group offered at intake, taken or not, since they are not read before the next group is taken. A queue entry is also written by a push that merges into a waiting marker, into a slot that is free. The load bit register is cleared at every entry taken, markers included, and the third word FIFO slot is overwritten while it is free.
+
+The banks below stay on the unit clock.
+
+* The free map, each bit of which is set or cleared from three sources (allocation, load and walker), and the free finder.
+* The load stream outputs (``ld_*``), whose enable needs ld_ready from the decoder, a long path.
+* The queue's registered append (``pushed``, ``incoming``) and each entry's ``pkt_last`` flag, which a merge also sets.
+* The pending chain, ``block_due``, ``at_last``, the link register, the registered enables and cut requests, the writer and load state, and ``ev_cw_drop`` with ``ev_drop_chan``.

@@ -22,6 +22,7 @@ The ports of ``jiuhua_eq`` are listed in the table below. All belong to ``clk``,
 Port             Dir   Width  Function
 ===============  ====  =====  ================================================================
 clk              in    1      Unit clock, gated in the top level
+scan_en          in    1      Scan enable, test enable of the bank clock gates
 rst_n            in    1      Reset, active low, asynchronous assertion, already synchronized
 cfg_eq           in    32     Register EQ_CFG (section 6)
 st_we            in    1      Staging write from the FFT unit
@@ -215,3 +216,47 @@ The RTL asserts that st_done never arrives while a symbol is processed, that no 
 ======================
 
 ``model/eq.py`` is the bit-accurate model of sections 4 and 5 (class ``EqualizerModel``, methods ``ltf`` and ``data``). Its self-test checks the group positions against the interleaver and the CORDIC gain, and runs symbols of every modulation at three signal levels through a multipath channel with a common phase error, where no LLR may have the wrong sign. The unit testbench in ``tests/unit/eqdeint`` compares every group of LLRs with the model and checks the st_free, grp_valid and frm_start cycles of sections 4 and 5.6.
+
+10. Clock gating
+================
+
+The equalizer has 34 bank gates under the unit gate ``u_cg_eq``, which hold 2,285 flops. Each gate is a ``clock_gate`` instance with scan_en as its test enable, and its bank loads at every edge at which the gate opens. The banks are given in the table below, where a bank loads at the end of the cycle named, with t the cycle of a read as in section 3.2, s the index of the stage gate and the plain numbers counted from st_done as in sections 4 and 5.6.
+
+=============================================  =======  ==============================  ====================================  ============  ==========
+Bank (registers)                               Bits     Gate                            Enable                                Cycle         Reset
+=============================================  =======  ==============================  ====================================  ============  ==========
+Read word (``read_word``)                      64       ``u_cg_read_word``              ``read_tag[1]`` estimate or staging   t + 2         None
+Estimate hold (``est_hold``)                   64       ``u_cg_est_hold``               ``captured.estimate``                 t + 3         None
+LTF word (``ltf_word``)                        32       ``u_cg_ltf_word``               ``ltf_capture``                       t + 3         None
+Write word halves (``est_high``, ``est_low``)  2 x 32   ``u_cg_est_high``,              ``st_we`` OR (``ltf_capture`` for     FFT write or  None
+                                                        ``u_cg_est_low``                that half)                            t + 3
+Word (``word``, ``tone_pair``, ``pair``)       41       ``u_cg_word``                   ``word_load``                         Every third   rst_n
+                                                                                                                              cycle,
+                                                                                                                              st_done, end
+                                                                                                                              of the wait
+Symbol settings (``chan`` to ``mantissa``)     86       ``u_cg_settings``               ``state`` = IDLE AND ``st_done``      0             rst_n
+Shift parts (``right_*``, ``left_*``)          14       ``u_cg_parts``                  ``sums_clear``                        1             rst_n
+Channel shifts (``held_h``, ``held_y``)        8 x 8    ``g_shift[c].u_cg_shift``       Last LTF_END cycle AND ``chan`` = c   161           rst_n
+LTF magnitude (``ltf_magnitude``)              17       ``u_cg_magnitude``              ``ltf_word_valid``                    t + 4         rst_n
+LTF sum (``ltf_sum``)                          23       ``u_cg_ltf_sum``                ``sums_clear`` OR                     1, or t + 5   rst_n,
+                                                                                        ``ltf_magnitude_valid``                             clear
+Pilot sums (``pilot_sum_i``, ``pilot_sum_q``)  46       ``u_cg_pilot_sum``              ``sums_clear`` OR ``z_valid``         1, or t + 12  rst_n,
+                                                                                                                                            clear
+CORDIC vector (``x`` to ``clockwise``)         75       ``u_cordic.u_cg_vector``        ``start`` OR ``step`` not 0           25 to 37      rst_n
+CORDIC result (``rot_*``)                      46       ``u_cordic.u_cg_result``        ``finish``                            38            rst_n
+Tone stages 0 to 5, with tags                  899      ``u_tone.g_stage[0]`` to        Stage 0: ``in_valid``. Others:        t + 3 + s     None
+                                                        ``[8]`` ``.u_cg_stage``         ``valid[s-1]``
+Tone stages 6 to 8, with tags                  462      ``u_tone.g_stage[9]`` to        ``valid[s-1]`` AND NOT                t + 3 + s     None
+                                                        ``[11]`` ``.u_cg_stage``        ``pilot[s-1]``
+Column chains (``chain``)                      288      ``u_cg_chain``                  ``llr_valid``                         t + 15        None
+=============================================  =======  ==============================  ====================================  ============  ==========
+
+The tone pipeline ``u_tone`` has one gate per stage, opened by the valid bit of the tone that enters the stage. Stages 0 to 5 are stages 0, 1, 1b, 2a, 2b, 3, 4a, 4b and 5 of the RTL, which are needed by pilots and data tones alike. Stages 6 to 8 only form the LLRs, so a pilot tone stops at stage 5 and their gates open for data tones alone. Each stage's 4-bit tag moves with it.
+
+The estimate write word is two banks, one per half, because an LTF symbol writes each half from its own staging read. They also take the FFT unit's staging writes, which never fall within an LTF symbol. The sums are cleared through their enable by ``sums_clear`` in cycle 1 of every symbol.
+
+The banks below stay on the unit clock.
+
+* The read tags (``read_tag``), the tone valid and pilot bits, ``ltf_word_valid``, ``ltf_magnitude_valid``, ``cordic_start`` and ``finish``.
+* The memory address and enables (``mem_addr``, ``mem_ren``, ``mem_wen``), whose enable would be an OR of the four access kinds.
+* The sequencer state, ``phase``, ``group``, ``wait_count``, ``st_free``, the pulse outputs ``grp_valid``, ``grp_last`` and ``frm_start``, and the check counters ``access_count`` and ``draining``.

@@ -31,6 +31,7 @@ The ports are fixed by the top level and are listed in the table below. All are 
 Port             Dir   Width  Function
 ===============  ====  =====  ==========================================================
 clk              in    1      Unit clock (gated in the top level)
+scan_en          in    1      Scan enable, test enable of the bank clock gates
 rst_n            in    1      Asynchronous reset, active low, released synchronously
 ib_we            in    1      Sample write to an input buffer
 ib_bank          in    1      0 selects ``u_in0``, 1 selects ``u_in1``
@@ -177,7 +178,7 @@ A sample written on port B to the word that port A reads in the same cycle is st
 6.1 Symbol queue
 ~~~~~~~~~~~~~~~~
 
-A sym_valid pulse appends the symbol (channel, kind, last, settings and the cycle of arrival) to a queue of eight entries. Symbols are transformed in the order of arrival. A symbol that arrives while the queue is full, and no entry leaves in the same cycle, is discarded, and ev_fft_late pulses. This can only happen if the staging area has been held for more than one symbol period, because each channel completes one symbol in every 14,080 cycles.
+A sym_valid pulse appends the symbol (channel, kind, last, settings and the cycle of arrival) to a queue of eight entries, kept in a ring of nine slots (section 11). Symbols are transformed in the order of arrival. A symbol that arrives while the queue is full, and no entry leaves in the same cycle, is discarded, and ev_fft_late pulses. This can only happen if the staging area has been held for more than one symbol period, because each channel completes one symbol in every 14,080 cycles.
 
 6.2 Deadline
 ~~~~~~~~~~~~
@@ -245,3 +246,48 @@ Two symbols of one channel queued         Both processed in order, the older one
 -------------
 
 The RTL asserts that no port of the working memory reads and writes in one cycle, that the radix-4 path and the lanes never load the multipliers in one cycle, that the staging area is written only while st_free is high, and that pass 3 never starts within two cycles of st_done.
+
+11 Clock gating
+---------------
+
+The FFT unit has 33 bank gates under the unit gate ``u_cg_fft``, which hold 1,681 flops. Each gate is a ``clock_gate`` instance with scan_en as its test enable, and its bank loads at every edge at which the gate opens. The enables are flops of ``u_ctrl`` or a few gates behind them, and ``u_ctrl`` exports the datapath enables (``lanes_active``, ``pair_load``, ``twiddle_load``, ``operand_load``, ``partial_load``, ``result_load``) to the butterfly, the lanes and the multipliers. The banks are given in the table below, where a bank loads at the end of the cycle named, with c the cycle of a read as in section 5.1, for the first or second read of a radix-4 group where it matters.
+
+=============================================  =======  ========================================  ====================================  ============  ==========
+Bank (registers)                               Bits     Gate                                      Enable                                Cycle         Reset
+=============================================  =======  ========================================  ====================================  ============  ==========
+Input captures (``in*_capture``)               64       ``u_cg_in``                               ``in_read``                           c + 2         None
+Working captures (``work_*_capture``)          64       ``u_cg_work``                             ``work_read``                         c + 2         None
+Radix-4 pair (``sum_*``, ``diff_*``)           68       ``u_radix4.u_cg_pair``                    ``first_delay[2]`` OR                 c + 3         None
+                                                                                                  ``tag_valid[3]``
+Radix-4 first (``a0_*``, ``d0_*``)             68       ``u_radix4.u_cg_first``                   ``first_ready``                       c + 4, first  None
+                                                                                                                                        read
+Radix-4 second (``d1_*``)                      34       ``u_radix4.u_cg_second``                  ``second_ready``                      c + 4,        None
+                                                                                                                                        second read
+Lane delay lines (``delay_re``, ``delay_im``)  2 x 224  ``g_lane[l].u_stage_a``,                  ``lanes_active``                      Pass 3        None
+                                                        ``_b``, ``_c`` ``.u_cg_delay``                                                  window
+Twiddle (``tw_re``, ``tw_im``)                 2 x 24   ``g_lane[l].u_twiddle.u_cg_twiddle``      ``lanes_active`` OR ``tag_valid[3]``  c + 3, c + 4  None
+                                                                                                  OR ``tag_valid[4]``
+Multiplier operands (``a`` to ``w_sum``)       2 x 68   ``g_lane[l].u_cmul.u_cg_operand``         ``lanes_active`` OR ``tag_valid[4]``  c + 4, c + 5  None
+                                                                                                  OR ``tag_valid[5]``
+Partial products (``k1_high`` to ``k3_low``)   2 x 137  ``g_lane[l].u_cmul.u_cg_partial``         ``lanes_active`` OR ``tag_valid[5]``  c + 5, c + 6  None
+                                                                                                  OR ``tag_valid[6]``
+Multiplier result (``out_re``, ``out_im``)     2 x 32   ``g_lane[l].u_cmul.u_cg_result``          ``lanes_active`` OR ``tag_valid[6]``  c + 6, c + 7  None
+                                                                                                  OR ``tag_valid[7]``
+Staging data (``st_data``)                     64       ``u_cg_output``                           ``lanes_active``                      Pass 3        None
+                                                                                                                                        window
+Group tags (``tag[1]`` to ``tag[7]``)          49       ``u_ctrl.u_cg_tag``                       ``issue_second`` OR ``tag_valid[1]``  c to c + 6    rst_n
+                                                                                                  to ``tag_valid[6]``
+Frame record f (``g_meta[f].meta``)            2 x 16   ``u_ctrl.g_meta[f].u_cg_meta``            ``meta_ready`` AND ``write_frame`` =  Idle, frame   None
+                                                                                                  f                                     f free
+Queue slot k (``data``, ``stamp``)             9 x 28   ``u_ctrl.u_queue.g_entry[k].u_cg_entry``  ``push`` AND ``tail`` = k             sym_valid     None
+Staged symbol (``st_chan`` to ``st_cfg``)      16       ``u_ctrl.u_cg_staging``                   ``pass3_go``                          Pass 3        rst_n
+                                                                                                                                        decision
+=============================================  =======  ========================================  ====================================  ============  ==========
+
+Every capture loads only in the cycle after the read that feeds it, through ``in_read`` and ``work_read``, which repeat ``in_ren`` and ``work_a_ren`` one cycle later. This relies on the macro output holding from one read to the next, which the SRAM model does. The macro's datasheet was not checked on this point. These captures end the tightest read paths of the block (specification, section 2.1).
+
+The twiddle, operand, partial-product and result banks of each lane open for two cycles per radix-4 group, one stage behind the other, and for the whole pass 3 window. The frame records load from the queue head in every idle cycle in which the frame to be written is free and a symbol waits, because nothing reads a free frame's record, and the last such load is the one at the start of pass 1.
+
+The symbol queue holds eight symbols in a ring of nine slots. The slot at the tail is therefore always free and takes every sym_valid, also that of a symbol that is then discarded, so the pop decision stays out of the slot enables.
+
+The memory address and enable flops, the pass state and counters, the frame states, the tag valid bits, ``first_delay`` and ``work_delay``, the queue pointers and its time counter ``now`` stay on the unit clock, because they load in every cycle or are single control flops.

@@ -11,13 +11,14 @@ The output unit ``u_out`` (module ``jiuhua_out``) takes the information bits of 
 1. Ports
 ========
 
-The ports of ``jiuhua_out`` are listed below. All are in the domain of ``clk``, which is the block's free-running clock, because the unit has no clock gate of its own. The unit takes the parameter CHANNELS (6 to 8, default 8), which sets how many channels have bit stores.
+The ports of ``jiuhua_out`` are listed below. All are in the domain of ``clk``, which is the block's free-running clock, because the unit has no unit clock gate. Its register banks have gates of their own (section 9). The unit takes the parameter CHANNELS (6 to 8, default 8), which sets how many channels have bit stores.
 
 ===============  =====  =====  ==============================================================
 Port             Dir    Width  Description
 ===============  =====  =====  ==============================================================
 clk              in     1      Free-running clock
 clk_en           in     1      CTRL.ENABLE, which also gates the decoder's clock
+scan_en          in     1      Scan enable, test enable of the bank clock gates
 rst_n            in     1      clk domain reset, asserted asynchronously
 dr_valid         in     1      The decoder offers a drain beat
 dr_ready         out    1      The unit takes the beat in this cycle
@@ -104,7 +105,7 @@ Buffer full, m_axis_tready           Spare beat into the output register
 Output full, m_axis_tready, no push  Output empty
 ===================================  ====================================================
 
-The packer pushes only while the spare register is empty, which is a flop. The spare register loads the packer's beat in every cycle in which it is empty, so push only sets the valid flags, and m_axis_tready reaches nothing but the load enable of the output register and the two valid flags. This keeps the path from the port through the block short enough for the 5.5 ns input delay of m_axis_tready, and every output leaves on a flop for the 5.5 ns output delay. The buffer never changes a valid beat until m_axis_tready is high.
+The packer pushes only while the spare register is empty, which is a flop. The spare register loads the packer's beat in every cycle in which it is empty and a beat may be pushed (the input register holds a beat or a packet end is pending), so push only sets the valid flags, and m_axis_tready reaches nothing but the load enable of the output register and the two valid flags. This keeps the path from the port through the block short enough for the 5.5 ns input delay of m_axis_tready, and every output leaves on a flop for the 5.5 ns output delay. The buffer never changes a valid beat until m_axis_tready is high.
 
 5. Timing
 =========
@@ -125,3 +126,23 @@ While CTRL.ENABLE is clear the decoder's clock is stopped and the unit takes no 
 ===============
 
 The unit testbench in tests/unit/out drives drain beats written by a generator from the model and compares every beat at the port with the model, bit for bit. The stream mixes channels, both rates, packets of 1 to 17 codewords, dropped codewords (including last codewords and whole packets), one-codeword packets of one channel back to back with markers between them, random gaps in dr_valid and random or long stretches of m_axis_tready low. In the second half of the run CTRL.ENABLE is cleared at random for 1 to 40 cycles, and the drain stream then changes and passes beats only at the edges at which the decoder's gated clock ticks. The testbench also checks that a valid beat does not change while m_axis_tready is low, and it fails unless both kinds of store read that meet a packet end (in the cycle of its last beat and in the cycle after) occurred. tests/unit/out/run.sh writes the vectors into the build folder and runs the testbench. It is run with CHANNELS set to 8 and to 6.
+
+9. Clock gating
+===============
+
+The unit has no unit clock gate, and 11 bank gates on the free clk hold 436 of its flops. Each gate is a ``clock_gate`` instance with scan_en as its test enable, and its bank loads at every edge at which the gate opens. The banks are given in the table below, where a bank loads at the end of the cycle named.
+
+================================================  =======  ================================  ====================================  ============  ==========
+Bank (registers)                                  Bits     Gate                              Enable                                Cycle         Reset
+================================================  =======  ================================  ====================================  ============  ==========
+Channel store c (``bits_q``, ``count_q``)         8 x 38   ``g_store[c].g_used.u_cg_store``  ``store_pending`` AND ``work_chan``   After a last  rst_n
+                                                                                             = c                                   beat
+Beat (``in_*`` except ``in_valid``, ``fetch_*``)  55       ``u_cg_beat``                     ``dr_ready`` AND ``dr_valid``         Beat offered  rst_n
+Working register (``work_*``)                     41       ``u_cg_work``                     ``take``                              Beat packed   rst_n
+Spare register (``spare_*``)                      36       ``u_buffer.u_cg_spare``           (``in_valid`` OR ``flush``) AND NOT   Push          rst_n
+                                                                                             ``spare_valid``                       possible
+================================================  =======  ================================  ====================================  ============  ==========
+
+The beat bank holds the input register's fields and the store read of section 3.2, which are read only while in_valid is set, so it loads with every beat offered, also at an edge at which clk_en was low and in_valid stays clear. Its enable starts at the decoder's dr_valid, so it is the one enable of the unit that comes from another unit. The spare register loads in every cycle in which it is empty and a beat may be pushed (section 4).
+
+The output register (``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``) stays on clk with a hold multiplexer, because its load enable needs m_axis_tready, a port. The single flops ``in_valid``, ``flush``, ``store_pending``, ``store_clear``, ``spare_valid`` and ``m_axis_tvalid`` also stay on clk.

@@ -6,7 +6,7 @@
 Register unit
 =============
 
-The register unit ``u_regs`` (module ``jiuhua_regs``) connects the APB3 port to the register file of the block. A small front end in the ``pclk`` domain captures each transfer and passes it to the ``clk`` domain through a four-phase request and acknowledge handshake. The register file, the counters and the interrupt logic run on the ungated ``clk``, so software can read and clear them while CTRL.ENABLE holds the datapath clocks off. The register map and the behaviour at the port are those of the interface specification, sections 1.2, 2.3, 2.4 and 3. This section covers the internals.
+The register unit ``u_regs`` (module ``jiuhua_regs``) connects the APB3 port to the register file of the block. A small front end in the ``pclk`` domain captures each transfer and passes it to the ``clk`` domain through a four-phase request and acknowledge handshake. The register file, the counters and the interrupt logic run on ``clk``, which no unit clock gate stops, so software can read and clear them while CTRL.ENABLE holds the datapath clocks off. The settings registers and the counters take ``clk`` through bank clock gates of their own, which CTRL.ENABLE does not touch (section 8). The register map and the behaviour at the port are those of the interface specification, sections 1.2, 2.3, 2.4 and 3. This section covers the internals.
 
 1. Ports
 ========
@@ -17,6 +17,7 @@ The ports of ``jiuhua_regs`` are listed below. The unit takes the parameter CHAN
 Port                  Dir    Width   Clock     Description
 ====================  =====  ======  ========  =====================================================
 clk                   in     1       --        Ungated datapath clock
+scan_en               in     1       --        Scan enable, test enable of the bank clock gates
 clk_rst_n             in     1       --        clk domain reset, asserted asynchronously, released
                                                by the top's reset synchronizer
 pclk                  in     1       --        APB clock
@@ -196,7 +197,7 @@ A write to DEC_CYCLES sets dec_cycles_clear. It stays high until a cycle in whic
 4.4 CTRL.ENABLE
 ---------------
 
-CTRL.ENABLE (reset 0) drives the latch clock gates of ``u_sync``, ``u_fft``, ``u_eq``, ``u_deint`` and ``u_dec``. Such a gate ticks at a ``clk`` edge exactly when its enable was high in the cycle before that edge. Clearing the bit stops those units in their present state, and setting it again lets them go on from there. The register file, the counters, the interrupt and the output unit run on the free ``clk``. The output unit finishes the beats it holds, and its drain handshake with the decoder takes a beat only at an edge at which the decoder's clock ticks (output unit section 7).
+CTRL.ENABLE (reset 0) drives the latch clock gates of ``u_sync``, ``u_fft``, ``u_eq``, ``u_deint`` and ``u_dec``. Such a gate ticks at a ``clk`` edge exactly when its enable was high in the cycle before that edge. Clearing the bit stops those units in their present state, and setting it again lets them go on from there. The register file, the counters, the interrupt and the output unit take the free ``clk``, their gated banks through gates that CTRL.ENABLE does not touch. The output unit finishes the beats it holds, and its drain handshake with the decoder takes a beat only at an edge at which the decoder's clock ticks (output unit section 7).
 
 A stopped unit can hold an event input high for any number of cycles. The flop units_ticked (reset 0) therefore takes the value of CTRL.ENABLE at every edge, so in each cycle it shows whether the unit clocks ticked at the edge that began the cycle. Every event input is ANDed with units_ticked before it reaches a counter, an INT_STATUS bit or LIMIT_SEEN. An event that is high when CTRL.ENABLE is cleared is then counted once, in the cycle after the last tick, and cannot set a status bit again after software has cleared it. The table below gives the qualified events.
 
@@ -227,14 +228,14 @@ Bit 0 of DEC_STATUS (UNCORRECTED) reads the signal b1_status in both revisions. 
 
 ev_cw_fail must be qualified by done_event because the decoder holds it until the next codeword, and done_event rather than ev_cw_done is used so that a status held by a stopped decoder clock cannot set the bit again after a clear. The event has priority over the clear, as for the other sticky bits, and the write to LIMIT_SEEN (reg_wdata[1]) does not touch it.
 
-The B1 layout builds the flop from spare cells and keeps every A0 cell in place. It reads the A0 nets listed below, which all lie in the ``clk`` domain on the ungated clock. done_event is merged into its loads by synthesis and is no net of the netlist, so the spare gates form it again from ev_cw_done and units_ticked. That takes five NAND2 gates and one inverter, which the revision B1 specification lists (section 4.3).
+The B1 layout builds the flop from spare cells and keeps every A0 cell in place. It reads the A0 nets listed below, which all lie in the ``clk`` domain. units_ticked, dec_status_clear and reg_wdata[0] are flops of the register unit on the free ``clk``, behind no clock gate. ev_cw_done and ev_cw_fail are flops of the decoder's drain sequencer on the decoder's unit clock, behind ``u_cg_dec`` and no bank gate, so a stopped decoder clock holds them, which done_event covers. done_event is merged into its loads by synthesis and is no net of the netlist, so the spare gates form it again from ev_cw_done and units_ticked. That takes five NAND2 gates and one inverter, which the revision B1 specification lists (section 4.3).
 
 ===================  ============================================================
 Net                  Meaning
 ===================  ============================================================
-ev_cw_done           Decoder output, one-cycle pulse per codeword
+ev_cw_done           Decoder output, one-cycle pulse per codeword, decoder's unit clock
 units_ticked         CTRL.ENABLE delayed by one cycle (section 4.4)
-ev_cw_fail           Decoder output, held status of the codeword, read as LAST_FAIL
+ev_cw_fail           Decoder output, held status of the codeword, read as LAST_FAIL, decoder's unit clock
 dec_status_clear     Write strobe of DEC_STATUS, high for one cycle per write
 reg_wdata[0]         Bit 0 of the write data, valid with dec_status_clear
 clk_rst_n            Reset of the clk domain, through the register file's reset tree
@@ -248,3 +249,29 @@ The flop output is connected in place of the tie output, so the read multiplexer
 The unit testbench in tests/unit/regs checks the register map, access types, reset values, counters with saturation and clearing, the priority of events over clears, the interrupt, an event held high by a unit clock that CTRL.ENABLE stopped (a gated flop behind the clock_gate wrapper fires in every cycle until the clear, and each counter must read the number of pulses it produced, before and after the clock runs again, and INT_STATUS must stay clear), the transfer lengths of section 2.3 and the reset behaviour of section 3. The reset cases are run at the minimum length of 100 ns, for each reset alone and for both together, and with the reset asserted at every ``clk`` period offset across a write and a read transfer. After every case the testbench reads all registers and checks that a cut write took full effect or none and touched no other register. The run starts from random values in every flop and is made with CHANNELS set to 8 and to 6 (tests/unit/regs/run.sh).
 
 An RTL simulation clears every flop of one reset at the same instant, so it cannot show the mixture of old and cleared bits of section 3.1. That fault is excluded by the structure, not by the testbench.
+
+8. Clock gating
+===============
+
+The register unit has no unit clock gate, and 23 bank gates on the free clk hold 354 of its flops. Each gate is a ``clock_gate`` instance with scan_en as its test enable, and its bank loads at every edge at which the gate opens, whatever CTRL.ENABLE holds. The banks are given in the table below, where a bank loads at the end of the cycle named and "access + 1" is the cycle after the access, in which a write takes effect (section 2.2).
+
+========================================  =======  ==============================  ====================================  ============  ==========
+Bank (registers)                          Bits     Gate                            Enable                                Cycle         Reset
+========================================  =======  ==============================  ====================================  ============  ==========
+SYNC_CFG (``g_sync.sync_q``)              29       ``u_cg_sync_cfg``               ``write_sync_cfg``                    Access + 1    rst_n
+EQ_CFG (``g_eq.eq_q``)                    21       ``u_cg_eq_cfg``                 ``write_eq_cfg``                      Access + 1    rst_n
+CH_CFG[c] (``g_chan[c].g_used.cfg_q``)    8 x 12   ``g_chan[c].g_used.u_cg_cfg``   ``reg_write`` AND ``reg_addr`` =      Access + 1    rst_n
+                                                                                   CH_CFG[c]
+Counter (``value``)                       13 x 16  ``u_cnt_*.u_cg_count``          ``event_in`` OR ``clear``             Event, or     rst_n,
+                                                                                                                         access + 1    clear
+========================================  =======  ==============================  ====================================  ============  ==========
+
+There are 13 counters: CW_DECODED, CW_LIMIT, FFT_LATE, SMP_OVERFLOW, FRAMES and CW_DROPPED[0] to CW_DROPPED[7]. Each is clocked at its qualified event (section 4.4) and at a write to it. A counter at 65,535 adds zero at its event, so it stays there without a hold multiplexer. With CHANNELS below 8 the unused channels have no CH_CFG or CW_DROPPED gates.
+
+The banks below stay on clk.
+
+* The whole ``pclk`` front end, whose load condition comes from psel and cannot be registered a cycle ahead.
+* The crossing registers ``read_data``, ``read_error``, ``reg_addr`` and ``reg_wdata``, and the synchronizers.
+* CTRL (8 flops), whose ENABLE bit drives the five unit gates, and INT_ENABLE (6 flops).
+* INT_STATUS, LIMIT_SEEN, ``irq_pending``, ``units_ticked``, ``core_ready``, ``ack`` and the one-cycle pulse flops ``reg_write``, ``dec_status_clear`` and ``dec_cycles_clear``.
+* The B1 status path of section 6: the kept tie ``u_b1_status_tie`` in A0, and in B1 the sticky flop, which the metal-only change builds from a spare flop on clk.

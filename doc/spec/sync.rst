@@ -33,6 +33,7 @@ channels served.
 Port                   Dir   Width  Function
 =====================  ====  =====  ===================================================
 ``clk``                in    1      Unit clock, 117.5 MHz
+``scan_en``            in    1      Scan enable, test enable of the bank clock gates
 ``rst_n``              in    1      Asynchronous reset, active low, released in step with ``clk``
 ``smp_valid``          in    1      A sample is on ``smp_chan``, ``smp_i``, ``smp_q``
 ``smp_chan``           in    3      Channel of the sample
@@ -484,3 +485,69 @@ Build                  Cells   Registers  Layout estimate       Ideal slack
 Without the capture    10,984  1,655      met, 0.07 ns spare    -0.53 ns
 With the capture       11,043  1,684      met, 0.05 ns spare    -0.52 ns
 =====================  ======  =========  ====================  ===========
+
+11. Clock gating
+----------------
+
+The synchronizer has 36 bank gates under the unit gate ``u_cg_sync``, which hold
+1,403 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
+test enable, and its bank loads at every edge at which the gate opens. The
+slot banks open on the one-hot slot cycle ``step``, a flop, and the channel
+banks on their channel's write in cycle 9. The banks are given in the table
+below, where a bank loads at the end of the slot cycle named (section 4).
+
+===================================================  =======  =================================  ====================================  ============  ==========
+Bank (registers)                                     Bits     Gate                               Enable                                Cycle         Reset
+===================================================  =======  =================================  ====================================  ============  ==========
+Channel averages (``theta``, ``corr_*``, ``power``)  8 x 90   ``g_chan[c].u_chan.u_cg_average``  ``write`` AND ``enable``              9             rst_n
+Channel state (``mode``, ``count``)                  8 x 10   ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
+                                                                                                                                       cycle while   clear
+                                                                                                                                       disabled
+FIFO entry k (``u_fifo.g_entry[k].data``)            8 x 27   ``u_fifo.g_entry[k].u_cg_entry``   ``push`` AND NOT ``full`` AND         Cycle after   None
+                                                                                                 ``write_ptr`` = k                     the port
+Head (``chan``, ``sample_*``, ``hist_addr``)         35       ``u_cg_head``                      ``pop``                               -1            None
+Settings (``threshold`` to ``ctx_primed``)           30       ``u_cg_start``                     ``step[0]``                           0             None
+Context (``phase_next`` to ``hist_word``)            74       ``u_cg_context``                   ``step[1]``                           1             None
+Symbol count (``symbols``)                           11       ``u_cg_symbol_count``              ``step[2]``                           2             None
+Held product (``product_held``)                      24       ``u_cg_held``                      ``step[2]`` OR ``step[4]`` OR         2, 4, 6       None
+                                                                                                 ``step[6]``
+Power term (``power_term``)                          18       ``u_cg_power_term``                ``step[3]``                           3             None
+Power update (``power_new``)                         22       ``u_cg_power``                     ``step[4]``                           4             None
+Correlation term (``corr_term``)                     19       ``u_cg_corr_term``                 ``step[5]`` OR ``step[7]``            5, 7          None
+Correlation update (``corr_re_new``)                 23       ``u_cg_corr_re``                   ``step[6]``                           6             None
+Decision (``corr_im_new`` to ``rotated_q``)          73       ``u_cg_decision``                  ``step[8]``                           8             None
+Window sample (``ib_bank`` to ``ib_data``)           42       ``u_cg_sample``                    ``writing``                           9             rst_n
+Symbol fields (``sym_chan`` to ``sym_cfg``)          16       ``u_cg_symbol``                    ``closing`` AND                       9             rst_n
+                                                                                                 ``cfg_ch_enable[chan]``
+===================================================  =======  =================================  ====================================  ============  ==========
+
+In the channel banks ``write`` is ``step[9]`` for the slot's channel and
+``enable`` is the channel's bit of ``cfg_ch_enable``. The state bank is also
+clocked in every cycle in which the channel is disabled, which holds it in
+SEARCH with a count of 0 (section 7). The averages are not clocked while the
+channel is disabled and keep their values until its first sample after the
+enable, which writes zeros because the channel is not primed.
+
+The symbol fields take their enable from ``closing``, a flop set in cycle 8
+when the slot's channel is enabled, is in a frame mode and is at window
+sample 127. A channel's mode and count cannot change between cycles 8 and 9,
+so only its enable is taken again in cycle 9, and the count compare stays out
+of the gate's enable. An assertion compares this enable with ``writing`` AND
+window sample 127 in every cycle.
+
+``hist_word`` is captured only in cycle 1, the cycle after its read. This
+relies on the output of ``u_hist`` holding from one read to the next, which
+the SRAM model does. The macro's datasheet was not checked on this point.
+
+The banks below stay on the unit clock.
+
+* The west-edge register (``in_valid``, ``in_chan``, ``in_i``, ``in_q``),
+  which loads in every cycle, since its only enable would be the port
+  ``smp_valid``.
+* Each channel's history index and primed flag (6 flops per channel).
+* The CORDIC registers, which step in cycles 0 to 7 of every slot, the
+  multiplier's partial products and product, and the threshold levels
+  (``pass_level``, ``hold_level``), which load in cycles 1 to 6.
+* The slot cycle ``step``, the FIFO pointers and level, ``closing`` and the
+  pulse outputs ``ib_we``, ``sym_valid``, ``ev_frame`` and
+  ``ev_smp_overflow``.
