@@ -62,8 +62,8 @@ Figure                         Release 1.0 (S07)   Commit a9187f8 (S13)
 Decap cells                    0                   155,868
 Decap capacitance, typical     0                   5.32 nF
 Setup slack, slow corner       +0.635 ns           +0.793 ns
-Hold slack                     +0.058 ns           S13_HOLD
-Power, typical corner          113.0 mW            113.1 mW 
+Hold slack                     +0.058 ns           +0.046 ns
+Power, typical corner          113.0 mW            113.1 mW
 Static IR drop, VDD / VSS      0.081% / 0.065%     0.146% / 0.071%
 DRC markers                    0                   0
 =============================  ==================  ====================
