@@ -199,7 +199,7 @@ Margin, each side                   16 sites and 2 rows                         
 Die                                 2,903.04 x 1,942.92                         5,640,374 um2
 ==================================  ==========================================  ==================
 
-The margins keep the tracks and the rails of the double rows aligned with the core, and leave room for the pins. The RTL change after the freeze (commit 61df065) gives 1,599,833 um2 of cells, so the fixed outline starts at 51.87%. The floorplan check (``make check-floorplan``) reports the starting utilization that the fixed outline gives for the current netlist and fails when it leaves 52% by more than one point.
+The margins keep the tracks and the rails of the double rows aligned with the core, and leave room for the pins. The RTL change after the freeze (commit 61df065) gives 1,599,833 um2 of cells, so the fixed outline starts at 51.87%. The register-bank clock gates of release 1.1 (section 9.2) replace the hold multiplexers of the gated banks, and the fixed outline then starts at 50.9%. The chip has reserved the outline, so it stays. The floorplan check (``make check-floorplan``) reports the starting utilization that the outline gives for the current netlist, and fails when the core differs from the fixed one or the starting utilization exceeds 53%.
 
 7.2 Macros
 ----------

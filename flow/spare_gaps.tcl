@@ -4,9 +4,10 @@
 # Legalization after the clock tree moves a few buffers and inverters of the
 # decoder and equalizer towards the SRAM pins that they serve, up to 270 um
 # and out of the spare grid. Each cell that then lies over 38.2 um from some
-# spare type gets a cluster of its own nearby. The new flop joins the clock
-# leaf and the scan chain of the nearest spare flop that has room on its
-# leaf, right after that flop in the chain.
+# spare type gets a cluster of its own nearby. The new flop joins the scan
+# chain of the nearest spare flop, right after it, and the nearest clock leaf
+# of the free clk that has room. Leaves behind a clock gate are never taken,
+# so that a metal-only change can clock the flop whatever the gates do.
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
@@ -17,10 +18,43 @@ set scan_en [$block findNet scan_en]
 set cluster_cells {sg13g2_tielo sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_tiehi sg13g2_sdfrbpq_1}
 set reach 38.2
 set leaf_limit 8
+set leaf_reach 100
 
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Clock leaves of the free clk: nets that clock a flop and reach the clk
+# port through buffers and inverters alone
+proc free_net {net} {
+  while {$net ne "NULL"} {
+    if {[$net getName] eq "clk"} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} { return 0 }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc free_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set net [$clock getNet]
+    if {$net eq "NULL" || [$net getName] eq "clk"} continue
+    dict set leaves [$net getName] $net
+  }
+  set free {}
+  foreach net [dict values $leaves] {
+    if {[free_net $net]} { lappend free $net }
+  }
+  return $free
 }
 
 # Keep-outs: every macro with its halo, and the core edge
@@ -105,6 +139,8 @@ foreach cell $cluster_cells {
 }
 lassign $::core_box core_x0 core_y0
 
+set free_leaves [free_leaves]
+
 set index 0
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} { set index [expr {max($index, $number + 1)}] }
@@ -144,13 +180,11 @@ for {set round 0} {$round < 3} {incr round} {
     }
     lassign $best - cx0 cy0
 
-    # Nearest spare flop with room on its clock leaf
+    # Nearest spare flop for the chain
     set anchor ""
     set anchor_distance 1e9
     foreach flop [$block getInsts] {
       if {![string match spare_*_sdfrbpq_1 [$flop getName]]} continue
-      set leaf [[$flop findITerm CLK] getNet]
-      if {[llength [$leaf getITerms]] > $leaf_limit} continue
       lassign [center $flop] fx fy
       set distance [expr {hypot($fx - $cx0, $fy - $cy0)}]
       if {$distance < $anchor_distance} {
@@ -158,7 +192,29 @@ for {set round 0} {$round < 3} {incr round} {
         set anchor_distance $distance
       }
     }
-    if {$anchor eq ""} { error "spare_gaps: no spare flop with room on its clock leaf" }
+    if {$anchor eq ""} { error "spare_gaps: no spare flop for the chain" }
+
+    # Nearest free leaf with room, measured from its driver
+    set leaf ""
+    set leaf_distance 1e9
+    foreach net $free_leaves {
+      if {[llength [$net getITerms]] > $leaf_limit} continue
+      lassign [center [[$net getFirstOutput] getInst]] lx ly
+      set distance [expr {hypot($lx - $cx0, $ly - $cy0)}]
+      if {$distance < $leaf_distance} {
+        set leaf $net
+        set leaf_distance $distance
+      }
+    }
+    if {$leaf eq ""} { error "spare_gaps: no leaf of the free clk with room" }
+
+    # Inside a gated unit the nearest free leaf can lie a few hundred um
+    # away, which a small leaf buffer drives with too slow an edge
+    set driver [[$leaf getFirstOutput] getInst]
+    if {$leaf_distance > $leaf_reach && [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $driver swapMaster [$db findMaster sg13g2_buf_4]
+      puts [format "spare_gaps: %s now sg13g2_buf_4 for a leaf %.0f um long" [$driver getName] $leaf_distance]
+    }
 
     set row_index [expr {round(($cy0 - $core_y0) / 3.78)}]
     set orient [expr {$row_index % 2 ? "MX" : "R0"}]
@@ -194,7 +250,7 @@ for {set round 0} {$round < 3} {incr round} {
           [$spare findITerm Q] connect $next
           [$spare findITerm D] connect $low
           [$spare findITerm RESET_B] connect $high
-          [$spare findITerm CLK] connect [[$anchor findITerm CLK] getNet]
+          [$spare findITerm CLK] connect $leaf
           [$spare findITerm SCE] connect $scan_en
         }
         default {
@@ -205,8 +261,8 @@ for {set round 0} {$round < 3} {incr round} {
         }
       }
     }
-    puts [format "spare_gaps: cluster %d at %.2f %.2f for %s at %.0f %.0f, flop after %s" \
-      $index $cx0 $cy0 [$cell getName] $x $y [$anchor getName]]
+    puts [format "spare_gaps: cluster %d at %.2f %.2f for %s at %.0f %.0f, flop after %s, leaf %s %.0f um away" \
+      $index $cx0 $cy0 [$cell getName] $x $y [$anchor getName] [$leaf getName] $leaf_distance]
     lappend placed [list $cx0 $cy0]
     lappend ::spare_boxes [list $cx0 $cy0 [expr {$cx0 + $cluster_width}] [expr {$cy0 + 3.78}]]
     incr index

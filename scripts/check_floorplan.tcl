@@ -66,6 +66,9 @@ proc clock_source {net} {
   return [list "" $gated]
 }
 
+# Core of the outline fixed at RTL freeze (2,887.68 x 1,927.80 um)
+set frozen_core_um2 5566869.5
+
 proc run_checks {{outline_scale 1.0}} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -91,8 +94,13 @@ proc run_checks {{outline_scale 1.0}} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   close $channel
-  set utilization [expr {100.0 * $area / (($cx1 - $cx0) * ($cy1 - $cy0) * $outline_scale)}]
-  result utilization [expr {abs($utilization - 52.0) <= 1.0}] [format "%.1f%% at the start, target 52%%" $utilization]
+  # The outline was fixed at 52% and the chip has reserved it. A later
+  # netlist may start below 52%, but never above 53%.
+  set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0) * $outline_scale}]
+  result outline [expr {abs($core_area - $::frozen_core_um2) <= 1.0}] \
+    [format "core %.0f um2, fixed at %.0f um2" $core_area $::frozen_core_um2]
+  set utilization [expr {100.0 * $area / $core_area}]
+  result utilization [expr {$utilization <= 53.0}] [format "%.1f%% at the start, at most 53%%" $utilization]
 
   # ==========================================================================
   # Macros: place, grid, orientation and keep-outs
@@ -357,7 +365,7 @@ set clean_failures $::failures
 # Self-test
 # ============================================================================
 if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)} {
-  puts "\nself-test: u_eq.u_est turned to face north, smp_valid moved to the north edge, core taken 3% smaller"
+  puts "\nself-test: u_eq.u_est turned to face north, smp_valid moved to the north edge, core taken 6% smaller"
   set macro [$block findInst u_eq.u_est.u_macro]
   $macro setPlacementStatus PLACED
   $macro setOrient MX
@@ -368,9 +376,9 @@ if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)} {
 
   set ::failures 0
   set ::failed {}
-  run_checks 0.97
+  run_checks 0.94
   set missed {}
-  foreach name {utilization "orient u_eq.u_est" pin_sides} {
+  foreach name {outline utilization "orient u_eq.u_est" pin_sides} {
     if {$name ni $::failed} { lappend missed $name }
   }
   if {[llength $missed]} {
