@@ -4,6 +4,7 @@
 # ============================================================================
 # Usage: tests/gating/force_enable.sh [gate ...]
 #   A gate is a path or a path suffix of clock_gate instances (default: all).
+#   GATING_RUNS="workload mixed" limits the runs tried (default: every run).
 #   Exit 0 when every forced gate fails a run, 2 when some survive, 1 when
 #   the build, the gate list or an unforced run fails.
 set -uo pipefail
@@ -29,6 +30,14 @@ harness_error() {
 runs=($(sed -n '/^all_runs=(/,/)/p' tb/run.sh | sed 's/^all_runs=(//; s/)//'))
 [[ " ${runs[*]} " == *" workload "* ]] || harness_error "no run list with workload in tb/run.sh"
 runs=(workload $(printf '%s\n' "${runs[@]}" | grep -vx workload))
+
+# GATING_RUNS limits the runs tried after a forced run passes, in their order
+if [[ -n ${GATING_RUNS:-} ]]; then
+  for run in $GATING_RUNS; do
+    [[ " ${runs[*]} " == *" $run "* ]] || harness_error "unknown run $run in GATING_RUNS"
+  done
+  runs=($GATING_RUNS)
+fi
 
 rm -rf "$build/logs" "$build/results"
 mkdir -p "$build/logs" "$build/results"
