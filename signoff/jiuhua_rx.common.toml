@@ -111,20 +111,20 @@ extra_rules = false
 # (runs/rtl_check.rst).
 [[retimed]]
 registers = ["u_deint.*"]
-reason    = "the rtl check pairs no register of the per-channel array u_deint.u_queue.marker_ptr, whose netlist names are two-dimensional, and every register behind it then differs; u_deint, with its queue read defined for every pointer value, proved equal to its RTL from reset, 351 points"
+reason    = "the rtl check paired no register of the per-channel array u_deint.u_queue.marker_ptr, whose netlist names are two-dimensional, in release 1.0 (none left undecided on the netlist of release 1.1); u_deint proved equal to its RTL from reset, 351 outputs and macro pins, on the RTL of release 1.1"
 
 [[retimed]]
 registers = ["u_sync.*"]
-reason    = "hist_addr[7:5] joined with the equal chan[2:0] and the multiplier's product registers restructured; u_sync proved equal to its RTL from reset, 498 outputs and macro pins"
+reason    = "the multiplier's partial products, cordic_x, cordic_y and symbols restructured or joined by synthesis; u_sync proved equal to its RTL from reset, 498 outputs and macro pins, on the RTL of release 1.1"
 
 [[retimed]]
 registers = ["u_fft.*"]
-reason    = "u_work's B-port address bits 0 to 2 and 7, B_MEN, B_REN and B_WEN joined with their equal A-port registers, multiplier and radix-4 registers moved; u_fft proved equal to its RTL from reset, 1,021 points"
+reason    = "the lanes' multiplier partial products and outputs and the queue's late count restructured by synthesis; u_fft proved equal to its RTL from reset, 1,021 outputs and macro pins, on the RTL of release 1.1"
 
 [[retimed]]
 registers = ["u_eq.*"]
-reason    = "203 registers of u_tone and mem_addr joined or moved; u_eq proved equal to its RTL from reset, 590 points"
+reason    = "the tone multipliers' partial products and squares restructured by synthesis; u_eq proved equal to its RTL from reset, 590 outputs and macro pins, on the RTL of release 1.1"
 
 [[retimed]]
 registers = ["u_dec.*"]
-reason    = "u_delay.data_out, post_waddr, wait_required, wb1_active and wb2_iteration_end joined with equal registers; u_dec proved equal to its RTL from reset, 1,285 points"
+reason    = "registers that synthesis joins with equal ones (post_waddr, wait_required and others in earlier netlists; none left undecided on the netlist of release 1.1); u_dec proved equal to its RTL from reset, 1,285 outputs and macro pins, on the RTL of release 1.1"
