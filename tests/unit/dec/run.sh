@@ -3,15 +3,15 @@
 # run.sh : build and run the decoder unit bench
 # ============================================================================
 # Usage: run.sh [seed]
-# RTL_DIR selects another copy of rtl/, and SAT_LEVEL the model's saturation level
-# (48 for revision B1).
+# RTL_DIR selects another copy of rtl/, BUILD_DIR another build folder, and
+# SAT_LEVEL the model's saturation level (48 for revision B1).
 # When FOUR_STATE_SIM holds a four-state simulator command that takes -f, --top
 # and plusargs, the bench also runs there.
 set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
-build="$root/build/dec/unit"
+build="${BUILD_DIR:-$root/build/dec/unit}"
 seed="${1:-1}"
 rtl="${RTL_DIR:-$root/rtl}"
 sat_level="${SAT_LEVEL:-63}"

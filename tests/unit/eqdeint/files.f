@@ -1,11 +1,11 @@
-../../../rtl/jiuhua_pkg.sv
-../../../rtl/clock_gate.sv
-../../../rtl/sram_1p_512x64.sv
-../../../rtl/jiuhua_eq_llr.sv
-../../../rtl/jiuhua_eq_tone.sv
-../../../rtl/jiuhua_eq_cordic.sv
-../../../rtl/jiuhua_eq.sv
-../../../rtl/jiuhua_deint_queue.sv
-../../../rtl/jiuhua_deint_load.sv
-../../../rtl/jiuhua_deint.sv
+${RTL_DIR}/jiuhua_pkg.sv
+${RTL_DIR}/clock_gate.sv
+${RTL_DIR}/sram_1p_512x64.sv
+${RTL_DIR}/jiuhua_eq_llr.sv
+${RTL_DIR}/jiuhua_eq_tone.sv
+${RTL_DIR}/jiuhua_eq_cordic.sv
+${RTL_DIR}/jiuhua_eq.sv
+${RTL_DIR}/jiuhua_deint_queue.sv
+${RTL_DIR}/jiuhua_deint_load.sv
+${RTL_DIR}/jiuhua_deint.sv
 tb_eqdeint.sv

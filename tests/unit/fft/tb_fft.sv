@@ -110,6 +110,9 @@ module tb_fft;
   logic        eq_reading;
   int          stall_until;
   logic        late_allowed;
+  logic [12:0] settings    [$];
+  logic [8:0]  slot_ones;
+  logic [8:0]  slot_zeros;
 
   // Results
   int          symbols_checked;
@@ -169,6 +172,13 @@ module tb_fft;
       if (announced_valid) begin
         accept = waiting.size() < DEPTH || pop;
         if (accept) begin
+          automatic int slot = int'(dut.u_ctrl.u_queue.tail);
+          if ({announced.cfg, announced.last, announced.kind, announced.chan} == '1) begin
+            slot_ones[slot] = 1'b1;
+          end
+          if ({announced.cfg, announced.last, announced.kind, announced.chan} == '0) begin
+            slot_zeros[slot] = 1'b1;
+          end
           waiting.push_back(announced);
           outputs.push_back(announced);
         end else begin
@@ -209,6 +219,9 @@ module tb_fft;
       record.kind        = 1'($urandom);
       record.last        = 1'($urandom);
       record.cfg         = FRAME_CFG_WIDTH'($urandom);
+      if (settings.size() != 0) begin
+        {record.cfg, record.last, record.kind} = settings.pop_front();
+      end
       record.valid_cycle = cycle;
       sym_valid <= 1'b1;
       sym_chan  <= record.chan;
@@ -312,6 +325,8 @@ module tb_fft;
     eq_reading      = 1'b0;
     stall_until     = 0;
     late_allowed    = 1'b0;
+    slot_ones       = '0;
+    slot_zeros      = '0;
     last_decision   = -1;
     measure         = 1'b0;
     latency_armed   = 1'b0;
@@ -393,6 +408,21 @@ module tb_fft;
     $display("FIGURE fft_latency %0d", latency);
     if (latency != 286) begin
       $error("sym_valid to st_done took %0d cycles on an idle unit, expected 286", latency);
+      errors++;
+    end
+
+    // Every queue slot holds all-ones settings and then all-zeros settings.
+    // The symbols are spaced by more than a pass so that none is lost, which
+    // would leave the tail where it is.
+    for (int i = 0; i < 18; i++) begin
+      settings.push_back(i < 9 ? 13'h1fff : 13'h0000);
+      announce.push_back(i < 9 ? 7 : 0);
+      repeat (300) @(negedge clk);
+    end
+    wait_idle();
+    $display("queue slots: %0d symbols checked, slots with all ones %b, with all zeros %b", symbols_checked, slot_ones, slot_zeros);
+    if (slot_ones != '1 || slot_zeros != '1) begin
+      $error("settings of all ones and all zeros did not pass through every queue slot");
       errors++;
     end
 
