@@ -168,7 +168,12 @@ def find_registers(rtl, files, work):
         for prefix, cell in cells:
             for pin in cell["pinsp"]:
                 expression = pin["exprp"][0] if pin["exprp"] else None
-                if not expression or expression["type"] != "VARREF" or expression["varp"] != address:
+                if not expression:
+                    continue
+                # A gate output may drive one bit of a vector of gated clocks
+                references = [node for node in walk(expression) if node["type"] == "VARREF"]
+                if expression["type"] not in ("VARREF", "SEL", "ARRAYSEL") or not references \
+                        or references[0]["varp"] != address:
                     continue
                 if nodes[pin["modVarp"]].get("direction") != "OUTPUT":
                     continue
@@ -189,8 +194,15 @@ def find_registers(rtl, files, work):
             edges = [item for item in walk(block.get("sentreep", [])) if item["type"] == "SENITEM"]
             if block.get("keyword") != "always_ff" and not any(edge.get("edgeType") in ("POS", "NEG") for edge in edges):
                 continue
-            clocks = [edge["sensp"][0] for edge in edges if edge.get("edgeType") == "POS" and edge["sensp"]
-                      and edge["sensp"][0]["type"] == "VARREF"]
+            # A clock may be one bit of a vector of gated clocks (posedge clocks[i]):
+            # every bit of such a vector comes from gates on the same parent clock
+            clocks = []
+            for edge in edges:
+                if edge.get("edgeType") != "POS" or not edge["sensp"]:
+                    continue
+                references = [node for node in walk(edge["sensp"][0]) if node["type"] == "VARREF"]
+                if edge["sensp"][0]["type"] in ("VARREF", "SEL", "ARRAYSEL") and references:
+                    clocks.append(references[0])
             if not clocks:
                 raise ActivityError(f"always_ff at {block['loc']} in {instance.path or TOP} has no rising clock")
             clock = root_clock(instance, clocks[0]["varp"])
@@ -204,13 +216,25 @@ def find_registers(rtl, files, work):
                 if previous and previous["clock"] != clock:
                     raise ActivityError(f"{path} is written on two clocks")
                 registers[path] = {"path": path, "clock": clock, "width": width, "ranges": ranges}
-    return [registers[path] for path in sorted(registers)]
+    # Clock gates, each with the root clock of its input
+    gates = []
+    for instance in instances:
+        if instance.module["name"] != "clock_gate":
+            continue
+        port = next((address for address, variable in ((address, nodes[address]) for address in scan(instance.module)[0])
+                     if variable["name"] == "clk"), None)
+        if port is None:
+            raise ActivityError(f"clock gate {instance.path} has no clk port")
+        gates.append({"path": instance.path.rstrip("."), "clock": root_clock(instance, port)})
+    if not gates:
+        raise ActivityError("no clock gate found")
+    return [registers[path] for path in sorted(registers)], sorted(gates, key=lambda gate: gate["path"])
 
 
 # ============================================================================
 # Probe
 # ============================================================================
-def write_probe(registers, path):
+def write_probe(registers, gates, path):
     lines = ["module bank_probe;", ""]
     offsets = []
     elements_total = 0
@@ -226,6 +250,7 @@ def write_probe(registers, path):
     lines += ["",
               f"  longint unsigned changes [{len(registers)}];",
               f"  longint unsigned element_changes [{elements_total}];",
+              f"  longint unsigned open_cycles [{len(gates)}];",
               "  longint unsigned cycles [2];",
               "  bit started [2];",
               "  bit any;",
@@ -267,6 +292,13 @@ def write_probe(registers, path):
                 lines.append(f"{indent}end")
             lines.append("    if (any)")
             lines.append(f"      changes[{index}]++;")
+        # A gate passes the next rising edge when its enable or test enable is high now
+        for index, gate in enumerate(gates):
+            if gate["clock"] != clock:
+                continue
+            source = f"{DUT}.{gate['path']}"
+            lines.append(f"    if (started[{slot}] && ({source}.enable || {source}.scan_en))")
+            lines.append(f"      open_cycles[{index}]++;")
         lines.append(f"    started[{slot}] = 1;")
         lines.append("  end")
         lines.append("")
@@ -280,6 +312,8 @@ def write_probe(registers, path):
         if register["ranges"]:
             lines.append(f"    for (int e = 0; e < {register['elements']}; e++)")
             lines.append(f'      $display("ELEMENT {index} %0d %0d", e, element_changes[{offsets[index]} + e]);')
+    for index, gate in enumerate(gates):
+        lines.append(f'    $display("GATE {index} %0d", open_cycles[{index}]);')
     lines.append("  end")
     lines.append("")
     lines.append("endmodule")
@@ -327,6 +361,7 @@ def main():
     parser.add_argument("--flops", help="power table of a sign-off run whose flops must all map to a register")
     parser.add_argument("--json", help="write the table as JSON here")
     parser.add_argument("--tsv", help="write the bank table as TSV here")
+    parser.add_argument("--gates-tsv", help="write the fraction of cycles in which each clock gate is open as TSV here")
     args = parser.parse_args()
     work = Path(args.build).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -334,13 +369,13 @@ def main():
         if not (Path(args.rtl) / f"{TOP}.sv").exists():
             raise ActivityError(f"no {TOP}.sv in {args.rtl}")
         design, bench = file_list(args.rtl, work)
-        registers = find_registers(args.rtl, design, work)
+        registers, gates = find_registers(args.rtl, design, work)
         if args.flops:
             known = {register["path"] for register in registers}
             missing = sorted(name for name in flop_names(args.flops) if name not in known)
             if missing:
                 raise ActivityError(f"{len(missing)} registers of the netlist were not found in the RTL: {missing[:5]}")
-        write_probe(registers, work / "bank_probe.sv")
+        write_probe(registers, gates, work / "bank_probe.sv")
 
         # Build and run as the bench script does, with the probe bound into the bench
         build = subprocess.run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -362,6 +397,7 @@ def main():
     cycles = {}
     changes = {}
     elements = defaultdict(list)
+    open_cycles = {}
     for line in run.stdout.splitlines():
         fields = line.split()
         if line.startswith("BANK_CYCLES "):
@@ -370,9 +406,18 @@ def main():
             changes[int(fields[1])] = int(fields[2])
         elif line.startswith("ELEMENT "):
             elements[int(fields[1])].append(int(fields[3]))
+        elif line.startswith("GATE "):
+            open_cycles[int(fields[1])] = int(fields[2])
     if len(changes) != len(registers):
         print(f"bank_activity: {len(changes)} of {len(registers)} registers reported", file=sys.stderr)
         return 1
+    if len(open_cycles) != len(gates):
+        print(f"bank_activity: {len(open_cycles)} of {len(gates)} clock gates reported", file=sys.stderr)
+        return 1
+    gate_table = [{"gate": gate["path"], "clock": gate["clock"], "open": open_cycles[index],
+                   "cycles": cycles[gate["clock"]],
+                   "fraction": open_cycles[index] / cycles[gate["clock"]] if cycles[gate["clock"]] else 0.0}
+                  for index, gate in enumerate(gates)]
 
     table = []
     for index, register in enumerate(registers):
@@ -397,9 +442,17 @@ def main():
               f"{entry['cycles']:>9} {entry['fraction']:>9.4f}{extra}")
     print(f"registers {len(table)}, bits {sum(entry['bits'] for entry in table)}, "
           + ", ".join(f"{clock} cycles {count}" for clock, count in cycles.items()))
+    print(f"clock gates {len(gate_table)}, open in "
+          f"{sum(entry['fraction'] for entry in gate_table) / len(gate_table):.4f} of the cycles on average")
+    if args.gates_tsv:
+        with open(args.gates_tsv, "w") as handle:
+            handle.write("gate\tclock\topen\tcycles\tfraction\n")
+            for entry in gate_table:
+                handle.write(f"{entry['gate']}\t{entry['clock']}\t{entry['open']}\t{entry['cycles']}\t{entry['fraction']:.6f}\n")
     if args.json:
         Path(args.json).write_text(json.dumps({"rtl": str(Path(args.rtl).resolve()), "test": args.test,
-                                               "cycles": cycles, "banks": table}, indent=1) + "\n")
+                                               "cycles": cycles, "banks": table, "gates": gate_table},
+                                              indent=1) + "\n")
     if args.tsv:
         with open(args.tsv, "w") as handle:
             handle.write("unit\tregister\tclock\tbits\telements\tchanged\tcycles\tfraction\n")

@@ -231,6 +231,26 @@ The following are not checked by this testbench. Where a unit testbench covers a
 
 ``make unit`` runs every unit testbench and judges each by its exit status and its expected result lines. CI runs it.
 
+6.1 Clock gate enables
+----------------------
+
+Each register bank behind a clock gate (specification, section 9.2) is checked through the outputs that depend on it, not by a check of its own. ``make gate-force`` builds the testbench once with a test copy of the clock gate wrapper (``tests/gating/clock_gate_force.sv``), whose enable a plusarg forces high or low in one instance, and runs each chosen gate forced each way until a run fails. A forced-low enable must fail a run at every gate. A forced-high enable must fail where the bank holds state that is read while its gate is closed. A pipeline bank whose content is read only with its valid bit loads harmlessly when its gate opens too often, so that fault costs power only and is seen in the fraction of cycles in which each gate is open, which ``scripts/bank_activity.py`` measures on the workload run (runs/power_1_1.rst). ``GATING_RUNS`` limits the runs tried after a forced run passes.
+
+The table below gives a run of six gates of the decoder, deinterleaver, equalizer, synchronizer and FFT on the RTL of release 1.1 (``tests/gating/force_enable.sh`` with the six paths, 692 s). The baseline without a force passed all twelve runs first.
+
+=====================================================  ===========================  ===========================
+Gate                                                   Forced high                  Forced low
+=====================================================  ===========================  ===========================
+u_dec.u_cnu.u_cg_message                               workload fails (packet)      workload fails (CW_LIMIT)
+u_dec.u_delay.g_entry[5].u_cg_delay_entry              workload fails (packet)      workload fails (packet)
+u_deint.g_link[3].u_cg_link                            workload fails (irq)         workload fails (irq)
+u_eq.u_cg_chain                                        workload fails (packet)      workload fails (packet)
+u_sync.g_chan[2].g_used.u_chan.u_cg_average            workload fails (packet)      workload fails (watchdog)
+u_fft.u_cg_output                                      passes every run             workload fails (packet)
+=====================================================  ===========================  ===========================
+
+u_fft.u_cg_output gates the FFT's output word, which the equalizer reads only with st_we, so forcing it high changes no port. The five unit gates, forced low, each fail the workload run. Forced high, u_cg_fft, u_cg_eq and u_cg_deint pass every run, because no run clears CTRL.ENABLE while those units hold work.
+
 7. Running the testbench
 ========================
 
