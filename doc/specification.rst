@@ -277,26 +277,26 @@ Resets are unchanged. Flops with an asynchronous reset are cleared by rst_n whet
 
 In scan shift, scan_en opens every gate, so each chain shifts on every edge whatever the enables hold. The gates are not on chains. In capture, scan_en is 0 and each gate follows its functional enable, which comes from scan flops, so a pattern sets it. The spare flops stay on the ungated clk, so that a metal-only change can clock them whatever the gates do.
 
-The gated banks are listed by unit in the unit documents, with their enables. The plan and the result by unit are given in the table below.
+The gated banks are listed by unit in the unit documents, with their enables. The plan and the result by unit are given in the table below. The result is the fall of each unit's power at the typical corner on the workload run, from S15 (release 1.0.1) to S19 (the layout of commit 6af26ef), from runs/power_1_1.rst. The block falls from 113.1 mW to 40.0 mW, below the goal of 75 mW.
 
-=============  ===============================================================  ==================
-Unit           Gated banks                                                      Planned saving
-=============  ===============================================================  ==================
-u_dec          The Q delay line as 47 words in place, one gate per word on a    25 mW
+=============  ===============================================================  ========  ========
+Unit           Gated banks                                                      Planned   Result
+=============  ===============================================================  ========  ========
+u_dec          The Q delay line as 47 words in place, one gate per word on a    25 mW     26.7 mW
                one-hot write pointer, so that each word is clocked once in 47
                cycles; check-node rows and pipeline registers on the valid of
                the stage that loads them
-u_deint        Pool tables, queue entries, group and load registers on their    9 mW
+u_deint        Pool tables, queue entries, group and load registers on their    9 mW      12.9 mW
                write selects
-u_eq           Tone pipeline on the tone valid, estimate and chain registers    7 mW
+u_eq           Tone pipeline on the tone valid, estimate and chain registers    7 mW      11.9 mW
                on their loads
-u_sync         Channel correlators and CORDIC state per channel slot, FIFO      6 mW
+u_sync         Channel correlators and CORDIC state per channel slot, FIFO      6 mW      7.1 mW
                entries on their write selects
-u_fft          Delay lines and butterfly stages on the sample valid of each     6 mW
+u_fft          Delay lines and butterfly stages on the sample valid of each     6 mW      9.0 mW
                stage, pipeline and queue registers on their loads
-u_out, u_regs  Packet stores and counters on their loads, settings on their     2 mW
+u_out, u_regs  Packet stores and counters on their loads, settings on their     2 mW      5.4 mW
                writes
-=============  ===============================================================  ==================
+=============  ===============================================================  ========  ========
 
 10. Sign-off
 ============

@@ -37,6 +37,12 @@ S13    61df065   sign-off     +0.793          0.00        +0.046       5        
 S14    61df065   sign-off     +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
 S15    61df065   sign-off     +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
 S16    61df065   sign-off     +0.793          0.00        +0.046       5         0     5.57 mm2, 51.9%
+R13    a734c40   GDS          +0.76 (flow)    0.00        not run      --        0     5.57 mm2
+R14    cf549da   GDS          +0.20 (flow)    0.00        not run      --        0     5.57 mm2
+R15    579899a   GDS          +0.540          0.00        +0.036       --        0     5.57 mm2, 50.9%
+R16    b7a81b3   GDS          +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
+S19    579899a   sign-off     +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
+S20    579899a   sign-off     +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -63,6 +69,10 @@ command, in which DRC is the kit's deck on the GDS. The records are:
   capacitance per unit region;
 * ``release_1_0_1.rst``: release 1.0.1, runs S15 to S18, with
   ``paths_a0_1_0_1.rst`` and ``paths_b1_1_0_1.rst``.
+* ``power_1_0_1.rst``: where the power of release 1.0.1 goes, by unit,
+  class and register bank;
+* ``power_1_1.rst``: the power of the gated layout (S19, S20), by unit,
+  class and clock gate.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
 the whole run of B1 on the same layout (section 6). Their rows in the table
@@ -257,4 +267,47 @@ files have the same SHA-256) and ran the own checks, the whole sign-off runs
 S15 (A0) and S16 (B1), the hand-off views and their checks, the decap table
 and the release runs S17 and S18, in 8,306 s. All four runs gave SIGNOFF
 PASS (``release_1_0_1.rst``).
+
+11. Register-bank clock gating
+==============================
+
+The gating of release 1.1 was taken through the flow one merge at a time,
+each run judged by the sign-off command's power check alone (run on the
+routed layout with ``--only power``) or its timing group. R13 held the gated
+decoder only. R14 added the equalizer, deinterleaver, output and register
+units and measured 56.3 mW. R15 added the synchronizer and the FFT and
+measured 40.0 mW, with every timing group check passing except the clock
+slew at one spare flop (157.9 ps against 150 ps). That flop had been added
+after the tree in the equalizer's region, where every leaf is behind the
+unit gate, and took a leaf of the free clk 299 um away driven by an
+sg13g2_buf_1. In R16 a spare flop added after the tree takes the nearest
+free leaf with room, and a small leaf buffer that then drives over 100 um
+becomes an sg13g2_buf_4; every timing check passed. The gated netlist also
+starts at 50.9% in the fixed outline, so the floorplan check now holds the
+core to the fixed outline and the start to at most 53%.
+
+S19 and S20 are the whole sign-off runs of A0 and B1 on that layout, from
+``make release`` in a clean clone of commit ``6af26ef``; their DEF files
+equal those of R16. Their verdicts were::
+
+    S19  SIGNOFF FAIL jiuhua_rx (not signed off): 29 passed; failed: record
+    S20  SIGNOFF FAIL jiuhua_rx_b1 (not signed off): 29 passed; failed: rtl, record
+
+The record check fails because ``signoff.csv`` still held the figures of
+release 1.0.1 (power 113.11 mW, setup slack 0.793 ns, 81,542 synthesized
+cells), so the release stopped after S20. The rtl check of B1 found
+prdata[29] and prdata[31] different from the B1 RTL, and then failed to
+pair most registers, while the A0 rtl check, the B1 equivalence check
+against its synthesized netlist and the B1 equivalence proof of the final
+netlist against its RTL (``make b1-equiv``) passed. Its cause is open
+(README). Power is 40.04 mW for A0 and 40.97 mW for B1, setup slack
++0.360 ns, hold slack +0.036 ns, static drop 0.070% on VDD and 0.057% on
+VSS, with DRC, LVS, coverage, mutants and the bench passing in both
+(``power_1_1.rst``).
+
+``make check-gates`` on R16 with the flow's extraction gives, at the slow
+corner, an insertion delay of 2.886 to 3.507 ns (mean 3.216, skew 0.621 ns)
+against 2.903 to 3.194 ns (mean 3.030, skew 0.291 ns) for release 1.0.1 on
+its sign-off extraction, and a worst enable slack of +2.999 ns setup and
++0.731 ns hold (+6.149 and +0.267 ns at the fast corner) over 413 gates.
 

@@ -3,16 +3,16 @@ jiuhua_rx,bench_codeword_cycles,2784
 jiuhua_rx,cell_area_um2,1.76819e+06
 jiuhua_rx,core_area_um2,5.56687e+06
 jiuhua_rx,die_area_um2,5.64037e+06
-jiuhua_rx,excepted_endpoints,8758
+jiuhua_rx,excepted_endpoints,8868
 jiuhua_rx,exceptions,16
-jiuhua_rx,hold_slack_ns,0.046107
+jiuhua_rx,hold_slack_ns,0.03561
 jiuhua_rx,max_delays_ns,8.5
 jiuhua_rx,period_ns,8.51
-jiuhua_rx,power_mw,113.111
-jiuhua_rx,setup_slack_ns,0.793291
-jiuhua_rx,synth_cells,81542
-jiuhua_rx,timed_endpoints,73298
-jiuhua_rx,wire_length_um,5.00356e+06
+jiuhua_rx,power_mw,40.0399
+jiuhua_rx,setup_slack_ns,0.360485
+jiuhua_rx,synth_cells,72409
+jiuhua_rx,timed_endpoints,74588
+jiuhua_rx,wire_length_um,5.48971e+06
 jiuhua_rx_b1,bench_codeword_cycles,2784
 jiuhua_rx_b1,cell_area_um2,1.76819e+06
 jiuhua_rx_b1,core_area_um2,5.56687e+06
