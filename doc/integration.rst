@@ -8,7 +8,7 @@ JIUHUA-RX integration notes
 
 JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, in two revisions, A0 and B1. Each comes with its GDS, LEF, Liberty timing models for the slow, typical and fast corners, gate netlist, the SPEF files of its sign-off run and the SDC of both modes, as the record of the hand-off views lists them. B1 is a metal-only respin of A0 with the same outline, pins, supply straps and abstract, so either revision fits the same place in the chip. This document states what the chip must provide and respect.
 
-The figures of the layout are those of the final layout of commit a9187f8, which release 1.0.1 builds, A0 as the flow routed it and B1 as the B1 script made it from that A0. It differs from the layout of release 1.0 (commit ebf4d58) by the decap cells of the fill and one buffer at each test input pin, and has the same outline, pins and grid. Where a figure comes from another run or layout, it is named.
+The figures of the layout are those of the final layout of commit a9187f8, which release 1.0.1 builds, A0 as the flow routed it and B1 as the B1 script made it from that A0. It differs from the layout of release 1.0 (commit ebf4d58) by the decap cells of the fill and one buffer at each test input pin, and has the same outline, pins and grid. Where a figure comes from another run or layout, it is named. Release 1.1, which gates the clock of the register banks inside the block (413 clock gates behind the one clk pin) and takes about 40 mW instead of 113 mW at the typical corner on the workload run, keeps the outline, pins and grid, but is not signed off yet, so its views and figures are not given here (runs/power_1_1.rst).
 
 1. Outline
 ==========
