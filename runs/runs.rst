@@ -300,7 +300,7 @@ prdata[29] and prdata[31] different from the B1 RTL, and then failed to
 pair most registers, while the A0 rtl check, the B1 equivalence check
 against its synthesized netlist and the B1 equivalence proof of the final
 netlist against its RTL (``make b1-equiv``) passed. Its cause is open
-(README). Power is 40.04 mW for A0 and 40.97 mW for B1, setup slack
+(README). The figures of both revisions were recorded afterwards with ``--record`` on runs of the size, routing, power and timing checks. Power is 40.04 mW for A0 and 40.97 mW for B1, setup slack
 +0.360 ns, hold slack +0.036 ns, static drop 0.070% on VDD and 0.057% on
 VSS, with DRC, LVS, coverage, mutants and the bench passing in both
 (``power_1_1.rst``).

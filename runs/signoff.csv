@@ -17,13 +17,13 @@ jiuhua_rx_b1,bench_codeword_cycles,2784
 jiuhua_rx_b1,cell_area_um2,1.76819e+06
 jiuhua_rx_b1,core_area_um2,5.56687e+06
 jiuhua_rx_b1,die_area_um2,5.64037e+06
-jiuhua_rx_b1,excepted_endpoints,8760
+jiuhua_rx_b1,excepted_endpoints,8870
 jiuhua_rx_b1,exceptions,16
-jiuhua_rx_b1,hold_slack_ns,0.04618
+jiuhua_rx_b1,hold_slack_ns,0.03557
 jiuhua_rx_b1,max_delays_ns,8.5
 jiuhua_rx_b1,period_ns,8.51
-jiuhua_rx_b1,power_mw,113.916
-jiuhua_rx_b1,setup_slack_ns,0.793291
-jiuhua_rx_b1,synth_cells,81909
-jiuhua_rx_b1,timed_endpoints,73302
-jiuhua_rx_b1,wire_length_um,5.00674e+06
+jiuhua_rx_b1,power_mw,40.972
+jiuhua_rx_b1,setup_slack_ns,0.360485
+jiuhua_rx_b1,synth_cells,72369
+jiuhua_rx_b1,timed_endpoints,74592
+jiuhua_rx_b1,wire_length_um,5.494e+06
