@@ -268,6 +268,19 @@ foreach iterm $status_loads {
   reconnect $iterm $status
 }
 
+# The flop's output net takes the name of the RTL register, so that the
+# sign-off comparison with the B1 RTL pairs the spare flop with
+# u_regs.b1_status by name (a register goes by its instance or its output
+# net). The tie's net, left without loads, gives the name up first.
+set tie_net [$block findNet u_regs.b1_status]
+if {$tie_net eq "NULL" || ![$tie_net rename u_regs.b1_status_a0_tie]} {
+  error "b1: the tie net u_regs.b1_status could not be renamed"
+}
+if {![$status rename u_regs.b1_status]} {
+  error "b1: the output net of [$flop getName] could not take the name u_regs.b1_status"
+}
+puts "b1: output net of [$flop getName] named u_regs.b1_status"
+
 puts "b1: spare cells used: [lsort [array names spare_used]]"
 
 # ============================================================================

@@ -311,3 +311,18 @@ against 2.903 to 3.194 ns (mean 3.030, skew 0.291 ns) for release 1.0.1 on
 its sign-off extraction, and a worst enable slack of +2.999 ns setup and
 +0.731 ns hold (+6.149 and +0.267 ns at the fast corner) over 413 gates.
 
+
+The rtl check of B1 was then run alone on a B1 cut again from the same A0
+(``signoff run signoff/jiuhua_rx_b1.toml --only rtl``, 767 s). In S20 the
+spare flop that holds the sticky status bit drove a net named after the spare
+(``spare_367_sdfrbpq_1_Q``), while the RTL register is ``u_regs.b1_status``;
+the kept tie's net, left without loads, still had that name. The sign-off
+command pairs a register by its instance or its output net. The B1 script
+now renames the tie's net ``u_regs.b1_status_a0_tie`` and gives the flop's
+output net the RTL register's name (specification, revision B1, section
+4.2). Names change no shape: ``make b1-check`` gave 0 and 7 spare gates and
+a clean base-layer XOR. In the run alone every rtl item passed (outputs,
+registers, clocks, resets, macros and the random runs); the only failure
+was the pending row of the B1 rtl check, which now had nothing to hold, so
+the row was taken out. Why the register pairing of release 1.0.1, whose
+flop output had a spare's name as well, held was not traced.

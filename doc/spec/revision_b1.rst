@@ -68,7 +68,7 @@ The script finds every object by query and stops with a message when one is miss
 2. For each bit of the saturation level that changes (bits 3 to 0, all from 1 to 0), it moves every load of ``u_dec.sat_level[k]`` from the high tie to the tie-low net of the spare cluster nearest that load. The tie cells stay in place with nothing to drive.
 3. It finds the read multiplexer input on ``u_regs.b1_status`` and takes the spare flop nearest to it. It follows that flop's clock back to the ``clk`` port and stops if a clock gate lies on the way.
 4. It takes the spare gates nearest to the flop and wires them as listed in section 4.3. Each input is taken from the net of its signal, or from a net behind a buffer of it, whose pins lie nearest to the flop.
-5. It moves the flop's D pin from its tie-low net to the new next-state net, and the read multiplexer input from the tie to the flop output. Unless the flop's RESET_B is already on the reset tree of the register file (``u_regs.dec_status_clear``), it is moved to the net of that tree nearest the flop. The flop's scan pins stay on their chain.
+5. It moves the flop's D pin from its tie-low net to the new next-state net, and the read multiplexer input from the tie to the flop output. Unless the flop's RESET_B is already on the reset tree of the register file (``u_regs.dec_status_clear``), it is moved to the net of that tree nearest the flop. The flop's scan pins stay on their chain. The flop's output net then takes the name ``u_regs.b1_status`` of the RTL register, and the tie's net, now without loads, is renamed ``u_regs.b1_status_a0_tie``, so that the sign-off comparison of B1 with its RTL pairs the flop with the RTL register by name. Names change no shape.
 6. It destroys the wires of every net whose pins changed, closes the incremental global route, runs the detailed router on Metal2 to Metal5 and connects the supply pins.
 
 4.3 Status bit in spare cells
