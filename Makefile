@@ -231,13 +231,15 @@ signoff: final gds scan-flush xcheck check-floorplan check-clock check-gates ben
 
 # The kit's extra DRC rules, which the sign-off command leaves out at a release
 # of this size, in a run of the DRC group alone from a copy of the
-# configuration (about two and a half hours a revision at two cores)
+# configuration (about two and a half hours a revision at two cores); run it
+# with the machine to itself, DRC_EXTRA_JOBS cores
+DRC_EXTRA_JOBS ?= 2
 define drc_extra
 	mkdir -p build/extra_drc
 	sed 's/^extra_rules = false/extra_rules = true/' signoff/jiuhua_rx.common.toml > build/extra_drc/common.toml
 	grep -q '^extra_rules = true' build/extra_drc/common.toml
 	sed 's|signoff/jiuhua_rx.common.toml|build/extra_drc/common.toml|' $(1) > build/extra_drc/$(notdir $(1))
-	signoff run build/extra_drc/$(notdir $(1)) $(2) --only drc -j 2 --out $(3)
+	signoff run build/extra_drc/$(notdir $(1)) $(2) --only drc -j $(DRC_EXTRA_JOBS) --out $(3)
 endef
 
 drc-extra: gds
