@@ -331,15 +331,23 @@ def placement(def_path, out_path):
 # ============================================================================
 # Clock tree picture
 # ============================================================================
-# Trees below a gate take the colour of the gate's unit
-CLOCK_GROUPS = [("clk",        0x505050, "clk, ungated"),
-                ("u_cg_sync",  0x4e79a7, "u_cg_sync"),
-                ("u_cg_fft",   0xf28e2b, "u_cg_fft"),
-                ("u_cg_eq",    0x59a14f, "u_cg_eq"),
-                ("u_cg_deint", 0xb07aa1, "u_cg_deint"),
-                ("u_cg_dec",   0xe15759, "u_cg_dec"),
-                ("u_regs",     0x76b7b2, "u_regs gates"),
-                ("pclk",       0x9c755f, "pclk")]
+# Trees below a gate take the colour of the gate's unit: a unit gate
+# (u_cg_dec) and the bank gates inside the unit (u_dec.u_cg_*) alike
+CLOCK_GROUPS = [("clk",     0x505050, "clk, ungated"),
+                ("u_sync",  0x4e79a7, "u_sync, gated"),
+                ("u_fft",   0xf28e2b, "u_fft, gated"),
+                ("u_eq",    0x59a14f, "u_eq, gated"),
+                ("u_deint", 0xb07aa1, "u_deint, gated"),
+                ("u_dec",   0xe15759, "u_dec, gated"),
+                ("u_out",   0xedc948, "u_out, gated"),
+                ("u_regs",  0x76b7b2, "u_regs, gated"),
+                ("pclk",    0x9c755f, "pclk")]
+
+
+def gate_unit(gate):
+    """Unit of a clock gate instance: u_cg_dec.u_icg and u_dec.u_cg_x.u_icg are u_dec."""
+    top = gate.split(".")[0]
+    return "u_" + top[len("u_cg_"):] if top.startswith("u_cg_") else top
 
 
 def clock_tree(def_path, out_path):
@@ -368,7 +376,7 @@ def clock_tree(def_path, out_path):
         if driver.startswith("PIN "):
             return driver[4:]
         if cells[driver][0].startswith("sg13g2_slgcp"):
-            gates[driver] = driver.split(".")[0]
+            gates[driver] = gate_unit(driver)
             return gates[driver]
         if driver not in feeds or feeds[driver] == net:
             return None
@@ -395,9 +403,14 @@ def clock_tree(def_path, out_path):
         shapes = picture.layer(shade(color))
         for center in buffers[name]:
             shapes.insert(picture.marker(center, 4))
+    # Unit gates large, bank gates small
     gate_shapes = picture.layer(0xffffff, INK, 3)
+    bank_gate_shapes = picture.layer(0xffffff, INK, 1)
     for gate in gates:
-        gate_shapes.insert(picture.marker(cells[gate][1].center(), 13))
+        if gate.startswith("u_cg_"):
+            gate_shapes.insert(picture.marker(cells[gate][1].center(), 13))
+        else:
+            bank_gate_shapes.insert(picture.marker(cells[gate][1].center(), 6))
     draw_outline(picture, rows)
 
     for name, point in read_ports(def_path, ("clk", "pclk")).items():
@@ -407,7 +420,8 @@ def clock_tree(def_path, out_path):
     for name, color, label in CLOCK_GROUPS:
         picture.add_legend(color, color, label)
     picture.add_legend(0x505050, 0x505050, "buffer (dark shade)")
-    picture.add_legend(0xffffff, INK, "clock gate", 3)
+    picture.add_legend(0xffffff, INK, "unit clock gate", 3)
+    picture.add_legend(0xffffff, INK, "bank clock gate", 1)
     picture.add_legend(MACRO_FILL, INK, "SRAM macro")
     bottom = picture.draw_legend()
     picture.save(out_path, bottom, def_path)
