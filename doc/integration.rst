@@ -8,7 +8,7 @@ JIUHUA-RX integration notes
 
 JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, in two revisions, A0 and B1. Each comes with its GDS, LEF, Liberty timing models for the slow, typical and fast corners, gate netlist, the SPEF files of its sign-off run and the SDC of both modes, as the record of the hand-off views lists them. B1 is a metal-only respin of A0 with the same outline, pins, supply straps and abstract, so either revision fits the same place in the chip. This document states what the chip must provide and respect.
 
-The figures of the layout are those of the final layout of commit a9187f8, which release 1.0.1 builds, A0 as the flow routed it and B1 as the B1 script made it from that A0. It differs from the layout of release 1.0 (commit ebf4d58) by the decap cells of the fill and one buffer at each test input pin, and has the same outline, pins and grid. Where a figure comes from another run or layout, it is named. Release 1.1, which gates the clock of the register banks inside the block (413 clock gates behind the one clk pin) and takes about 40 mW instead of 113 mW at the typical corner on the workload run, keeps the outline, pins and grid, but is not signed off yet, so its views and figures are not given here (runs/power_1_1.rst).
+The figures of the layout are those of the final layout of release 1.1 (commit 5bf1cbd), A0 as the flow routed it and B1 as the B1 script made it from that A0. Release 1.1 gates the clock of the register banks inside the block (413 clock gates behind the one clk pin, section 4.3), which takes the power at the typical corner on the workload run from 113.1 mW to 40.0 mW (section 3.5). It has the same outline, pins and supply grid as releases 1.0 and 1.0.1 (commits ebf4d58 and a9187f8), with the decap fill and test pin buffers of 1.0.1. Where a figure comes from another run or layout, it is named. S21 and S22 are the whole sign-off runs of A0 and B1 in release 1.1 (record of release 1.1).
 
 1. Outline
 ==========
@@ -91,11 +91,12 @@ The straps alternate VDD and VSS every 100 um, the first (VDD) 50 um above the c
 3.3 IR budget
 -------------
 
-The specification allows a static IR drop of 2% of the supply per rail inside the block, from the feed points to the cells. The chip's own drop, from its pads to the feed points, adds to it, so the chip must hold that share within its own budget. The block's measured drop is given in the table below. The drop is static, with ideal supplies at the 290 VDD and 261 VSS feed points. The figure that counts is that of S13, the whole sign-off run of the layout of release 1.0.1. Its rise against release 1.0 comes from the decap cells, which refine the solver's network of the rails (run record R11, section 4).
+The specification allows a static IR drop of 2% of the supply per rail inside the block, from the feed points to the cells. The chip's own drop, from its pads to the feed points, adds to it, so the chip must hold that share within its own budget. The block's measured drop is given in the table below. The drop is static, with ideal supplies at the 290 VDD and 261 VSS feed points. The figure that counts is that of S21, the whole sign-off run of A0 in release 1.1. Against release 1.0.1 the drop fell with the power of the clock gating; its rise from release 1.0 to 1.0.1 came from the decap cells, which refine the solver's network of the rails (run record R11, section 4).
 
 ==========================  ==================================  =========================================
 Run                         Layout                              Worst static drop
 ==========================  ==================================  =========================================
+S21, release 1.1            Commit 5bf1cbd                      VDD 0.070% (0.84 mV), VSS 0.056% (0.68 mV)
 S13, release 1.0.1 layout   Commit a9187f8                      VDD 0.146% (1.75 mV), VSS 0.071% (0.86 mV)
 S07, release 1.0            Commit 99e8f17, equal to ebf4d58    VDD 0.081% (0.97 mV), VSS 0.065% (0.78 mV)
 S03, earlier layout         Layout of commit e038749            0.094% (1.13 mV), worst rail
@@ -121,6 +122,27 @@ Block            155,868      5.324 nF  5.068 nF  5.534 nF  0.944 nF
 
 A cell is counted in the unit region that holds its centre. The unit regions are those of the floorplan (specification, section 7.3), and the rest of the die includes the SRAMs, their halos and the channels between the regions, where most of the free rows lie. The decap cells add about 0.12 mW of leakage at the typical corner.
 
+3.5 Power
+---------
+
+The block's power at the typical corner (1.20 V, 25 C) is given in the table below, from the power check of the sign-off runs of release 1.1. The switching activity is that of the testbench's workload run on the final netlist, without cell delays (so glitch power is left out): all eight channels in staggered traffic, 64 codewords decoded in 3.38 ms (396,633 clk cycles at 8.51 ns, pclk at 25 ns). The figure is the mean over that run, not a peak, and it is the only activity that was measured. The decoder is idle between codewords in it: its pipeline gates are open in about 34% of the cycles, against about 94% at full load (one codeword every 2,970 cycles), which was not run and would take more power in the decoder (record of release 1.1's power, section 3).
+
+==============================  ============  ============
+Figure                          A0 (S21)      B1 (S22)
+==============================  ============  ============
+Total                           40.04 mW      40.97 mW
+Internal                        29.38 mW      30.10 mW
+Switching                       10.52 mW      10.73 mW
+Leakage                         0.14 mW       0.14 mW
+Clock network                   13.74 mW      13.74 mW
+Flops (sequential)              17.91 mW      18.61 mW
+Combinational logic             4.22 mW       4.44 mW
+SRAMs                           4.18 mW       4.18 mW
+Mean supply current at 1.20 V   33.4 mA       34.1 mA
+==============================  ============  ============
+
+Release 1.0.1 took 113.1 mW (A0) and 113.9 mW (B1) on the same run (S15, S16). B1 takes 0.93 mW more than A0, in the decoder's flops and logic; the cause was not traced. The power of each unit and class is given in the record of release 1.1. With CTRL.ENABLE low the five unit gates stop the clock of the synchronizer, FFT, equalizer, deinterleaver and decoder; that state was not measured.
+
 4. Clocks and resets
 ====================
 
@@ -129,18 +151,18 @@ A cell is counted in the unit region that holds its centre. The unit regions are
 
 clk (117.5 MHz) and pclk (40 MHz) are asynchronous and may come from any sources. The block's constraints place no requirement on their relative phase. Both must run whenever the block is used, and during its resets. In scan shift both run at up to 25 MHz.
 
-The port budgets count from the mean clock arrival at the block's registers, so the chip times a port path from its clock at the block's pin plus the insertion delay below. The table gives the insertion delay (the mean arrival at the registers) and the spread of the registers at the ports around it, for the functional clocks at both corners, from the clock tree stage of the final layout.
+The port budgets count from the mean clock arrival at the block's registers, so the chip times a port path from its clock at the block's pin plus the insertion delay below. The table gives the insertion delay (the mean arrival at the registers) and the spread of the registers at the ports around it, for the functional clocks at both corners, from the clock tree stage of the final layout of release 1.1.
 
 =====  ======  ==================  ===================  ======================================
 Clock  Corner  Insertion delay     Port registers       Port registers' arrival
 =====  ======  ==================  ===================  ======================================
-clk    slow    3.036 ns            66                   3.036 ns +- 0.043 ns
-clk    fast    1.357 ns            66                   1.357 ns +- 0.021 ns
-pclk   slow    0.809 ns            82                   0.809 ns +- 0.304 ns
-pclk   fast    0.357 ns            82                   0.357 ns +- 0.127 ns
+clk    slow    3.348 ns            66                   3.348 ns +- 0.060 ns
+clk    fast    1.465 ns            66                   1.465 ns +- 0.028 ns
+pclk   slow    0.505 ns            74                   0.505 ns +- 0.002 ns
+pclk   fast    0.236 ns            74                   0.236 ns +- 0.003 ns
 =====  ======  ==================  ===================  ======================================
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (-55 C for the SRAMs). These figures are estimates of the clock tree stage, with the parasitics of placement. On the routed layout the flow's extraction gives a mean arrival at the register leaves of clk of 2.893 ns (slow) and 1.260 ns (fast), in the SRAM clock window check of the same layout. The Liberty models of the block carry the timing of the routed layout with the parasitics of its sign-off run (section 5.1).
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (-55 C for the SRAMs). These figures are estimates of the clock tree stage, with the parasitics of placement. On the routed layout the flow's extraction gives an arrival at the 16,068 register clock pins of clk of 2.886 to 3.507 ns, mean 3.216 ns (slow), and 1.218 to 1.476 ns, mean 1.379 ns (fast), in the clock gate check and the SRAM clock window check of the same layout (section 4.3). Release 1.0.1 had 3.036 ns and 1.357 ns at the clock tree stage. The Liberty models of the block carry the timing of the routed layout with the parasitics of its sign-off run (section 5.1).
 
 4.2 Resets
 ----------
@@ -153,6 +175,28 @@ A start-up sequence follows from these rules and the release behaviour of the in
 #. Release the resets in any order. The MAC's AXI4-Stream input must be reset together with rst_n, because a packet in progress at that reset ends without m_axis_tlast.
 #. Begin APB transfers whose setup cycle ends at the seventh pclk edge after the release of rst_n or later. An earlier transfer may complete with PSLVERR and no effect.
 #. Configure the registers and set CTRL.ENABLE last. Samples are ignored until it is set.
+
+4.3 Clock gates
+---------------
+
+Inside the block clk passes 413 clock gates, all sg13g2_slgcp_1 integrated clock gates (a latch and an AND, with a test enable): five unit gates, on CTRL.ENABLE, for the synchronizer, FFT, equalizer, deinterleaver and decoder, and 408 bank gates below them and in the output and register units (specification, section 9.2). pclk has no gate. For the chip the gates are inside the block: its clock analysis sees the clk pin only, and the Liberty models carry the timing through the gates. The clock tree was built with the gates as its nodes. The gates' enables were timed for clock-gating setup and hold in every mode and corner by the sign-off runs, and by the block's own clock gate check at the slow and fast corners on the flow's extraction (worst enable slack +2.999 ns setup and +0.731 ns hold slow, +6.149 and +0.267 ns fast). scan_en opens every gate (section 6), so the shift clock reaches every flop.
+
+The insertion delay of the register clock pins by unit is given in the table below, from that check at the slow corner. 515 registers take clk without a gate, the 375 spare flops among them; the row top holds the flops outside the units, most of them spares.
+
+========  =====  ========  ========  ========  ========
+Unit      Flops  Min (ns)  Mean      Max       Skew
+========  =====  ========  ========  ========  ========
+top       377    2.886     3.286     3.443     0.558
+u_dec     6,072  3.194     3.312     3.507     0.313
+u_deint   2,933  3.120     3.185     3.268     0.148
+u_eq      2,295  3.073     3.139     3.262     0.189
+u_fft     1,778  3.037     3.092     3.158     0.121
+u_out     478    3.110     3.189     3.268     0.158
+u_regs    450    3.093     3.209     3.318     0.225
+u_sync    1,685  3.060     3.159     3.230     0.170
+========  =====  ========  ========  ========  ========
+
+The skew over all clk registers is 0.621 ns at the slow corner (0.258 ns fast), against 0.291 ns in release 1.0.1. The SRAM clock pins lead the mean register arrival by 0.471 to 0.818 ns at the slow corner and 0.201 to 0.344 ns at the fast corner, inside the specification's window.
 
 5. Port timing
 ==============
