@@ -304,3 +304,23 @@ jiuhua_regs_counter.sv:18   FRAMES saturation constant, bit 2       FRAMES would
 sram_2p_512x32.sv:23        B_CLK of ``u_fft.u_in1`` inverted       A write half a cycle early is the same in a
                                                                     simulation without delays
 ==========================  ======================================  =================================================
+
+The table above is the draw of release 1.0.1's RTL. On the gated RTL of release 1.1 the draw changes, and the whole sign-off runs of the release (S21 for A0, S22 for B1) caught 26 of 30 mutants over all modules (two more proved equivalent by the command, two set aside by its rule) and 19 of 20 in control logic, against bars of 85% and 70%. Their survivors are given in the table below, with the test that catches each where there is one.
+
+==========================  ======================================  =================================================
+Place                       Change                                  Reason, and the test that catches it
+==========================  ======================================  =================================================
+jiuhua_dec.sv:551           context_base[0] inverted while held     As in release 1.0.1: inverted an even number of
+                                                                    times before every use
+jiuhua_fft_queue.sv:59      data[11] of queue slot 3 stuck at 0     The twelve top-level runs pass with it. The FFT
+                                                                    unit bench fills every slot with all-ones and
+                                                                    all-zeros settings and fails on it
+jiuhua_dec_syndrome.sv:45   in_third[0] stuck at 0 in               Equivalent: for a two-bit count, in_third >= 2
+                            ``in_third >= 2``                       equals in_third[1]
+sram_2p_512x32.sv:23        B_CLK of ``u_fft.u_in1`` inverted       As in release 1.0.1: the same in a simulation
+                                                                    without delays
+jiuhua_deint.sv:441         link_write stuck at 1 in the enable     Block 62's link gate opens without a write, and
+                            of block 62's link gate (control)       the twelve top-level runs pass with it. The
+                                                                    equalizer and deinterleaver unit bench's run with
+                                                                    ld_ready starved to 6% fails on it
+==========================  ======================================  =================================================
