@@ -170,10 +170,11 @@ views-unscaled: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Record of both revisions' views, generated from the checks' results
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+VIEWS_RELEASE ?= 1.1
 
 views-record:
 	python3 scripts/views_record.py --a0 $(VIEWS_DIR) --b1 $(B1_VIEWS_DIR) --unscaled $(UNSCALED_DIR) \
-	  --unscaled-commit $(UNSCALED_COMMIT) --commit $(LAYOUT_COMMIT) --out runs/views.rst
+	  --unscaled-commit $(UNSCALED_COMMIT) --commit $(LAYOUT_COMMIT) --release $(VIEWS_RELEASE) --out runs/views.rst
 
 picture: $(RESULTS)/6_final.def
 	python3 flow/pictures.py placement $(RESULTS)/6_final.def runs/placement.png

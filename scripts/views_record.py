@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--unscaled", required=True)
     parser.add_argument("--unscaled-commit", required=True)
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--release", required=True, help="release that the views belong to, such as 1.1")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     folders = {"a0": args.a0, "b1": args.b1}
@@ -158,12 +159,12 @@ JIUHUA-RX hand-off views
 1. Views
 ========
 
-The hand-off views of both revisions were written from the layout of commit
-``%s``: A0 from its routed database, and B1 from the metal-only respin that
+The hand-off views of release %s of both revisions were written from the
+layout of commit ``%s``: A0 from its routed database, and B1 from the metal-only respin that
 the B1 script made of it. ``make views`` writes A0's views into
 ``build/views/a0`` and ``make b1-views`` writes B1's into ``build/views/b1``.
 No view is committed. Each folder holds the files listed below.
-""" % args.commit)
+""" % (args.release, args.commit))
     rows = [[name, content, megabytes(os.path.join(args.a0, name)), megabytes(os.path.join(args.b1, name))]
             for name, content in FILES]
     text.append(table(["File", "Content", "A0", "B1"], rows))
