@@ -105,19 +105,19 @@ S03, earlier layout         Layout of commit e038749            0.094% (1.13 mV)
 3.4 Decoupling capacitance
 --------------------------
 
-The rows of the block are filled with the kit's decap cells (sg13g2_decap_8 and sg13g2_decap_4) wherever they fit, and with plain fill cells in the narrower gaps. The chip's dynamic supply analysis can take the block's own decoupling capacitance from the table below, which is summed from the final layout of commit a9187f8 in the record of the decap fill (runs/decap.rst). The capacitance of each cell between VDD and VSS was simulated on the kit's cell netlist and models at 100 MHz (17.92 fF for sg13g2_decap_4 and 35.47 fF for sg13g2_decap_8, typical). It does not include the capacitance of the logic cells, wells or grid, and the SRAMs are counted as having none.
+The rows of the block are filled with the kit's decap cells (sg13g2_decap_8 and sg13g2_decap_4) wherever they fit, and with plain fill cells in the narrower gaps. The chip's dynamic supply analysis can take the block's own decoupling capacitance from the table below, which is summed from the final layout of commit 5bf1cbd (release 1.1) in the decap table (runs/decap.rst); release 1.0.1 had 155,868 cells and 5.324 nF. The capacitance of each cell between VDD and VSS was simulated on the kit's cell netlist and models at 100 MHz (17.92 fF for sg13g2_decap_4 and 35.47 fF for sg13g2_decap_8, typical). It does not include the capacitance of the logic cells, wells or grid, and the SRAMs are counted as having none.
 
 ===============  ===========  ========  ========  ========  ===============
 Unit region      Decap cells  Typical   Slow      Fast      Typical per mm2
 ===============  ===========  ========  ========  ========  ===============
-u_fft            8,219        0.258 nF  0.245 nF  0.268 nF  0.741 nF
-u_sync           5,527        0.169 nF  0.161 nF  0.176 nF  0.586 nF
-u_regs           10,749       0.367 nF  0.349 nF  0.381 nF  1.857 nF
-u_dec            11,729       0.365 nF  0.348 nF  0.380 nF  0.498 nF
-u_eq             6,160        0.188 nF  0.179 nF  0.195 nF  0.488 nF
-u_deint          7,109        0.215 nF  0.205 nF  0.224 nF  0.526 nF
-Rest of the die  106,375      3.761 nF  3.580 nF  3.909 nF  1.148 nF
-Block            155,868      5.324 nF  5.068 nF  5.534 nF  0.944 nF
+u_fft            10,001       0.320 nF  0.304 nF  0.332 nF  0.860 nF
+u_sync           5,096        0.158 nF  0.151 nF  0.164 nF  0.596 nF
+u_regs           10,940       0.377 nF  0.359 nF  0.392 nF  1.907 nF
+u_dec            6,728        0.201 nF  0.192 nF  0.209 nF  0.266 nF
+u_eq             5,595        0.170 nF  0.161 nF  0.176 nF  0.450 nF
+u_deint          5,993        0.185 nF  0.176 nF  0.192 nF  0.495 nF
+Rest of the die  108,678      3.845 nF  3.660 nF  3.996 nF  1.165 nF
+Block            153,031      5.255 nF  5.002 nF  5.462 nF  0.932 nF
 ===============  ===========  ========  ========  ========  ===============
 
 A cell is counted in the unit region that holds its centre. The unit regions are those of the floorplan (specification, section 7.3), and the rest of the die includes the SRAMs, their halos and the channels between the regions, where most of the free rows lie. The decap cells add about 0.12 mW of leakage at the typical corner.
@@ -228,7 +228,7 @@ Item                   Rule
 =====================  ==========================================================================
 Functional operation   test_mode and scan_en held at 0
 Shift                  test_mode and scan_en at 1, clk and pclk at up to 25 MHz (40 ns)
-Chains                 17: scan_in[15:0] to scan_out[15:0] on clk, 998 or 999 flops each,
+Chains                 17: scan_in[15:0] to scan_out[15:0] on clk, 1,004 or 1,005 flops each,
                        and scan_in[16] to scan_out[16] on pclk, 81 flops
 Resets in test mode    test_mode takes rst_n and presetn straight to the flops past their
                        synchronizers. Both must be held high during shift, and may change
@@ -241,7 +241,7 @@ SRAMs                  Not on chains. Their outputs are captured by scan flops, 
                        ports are held inactive inside the block
 =====================  ==========================================================================
 
-The chain lengths are those that the scan trace of the final layout reports, and a flush of 2,062 shift cycles at 40 ns passed on every chain of the A0 and B1 netlists. Capture (test_mode 1, scan_en 0) is not a mode of the constraints and was not timed.
+The chain lengths are those that the scan trace of the final layout reports, and a flush of 2,074 shift cycles at 40 ns passed on every chain of the A0 and B1 netlists of release 1.1. Capture (test_mode 1, scan_en 0) is not a mode of the constraints and was not timed.
 
 7. Revisions A0 and B1
 ======================
@@ -253,13 +253,13 @@ Layers               B1 against A0
 ===================  ===================================================================
 Below Metal1         Same (Activ, GatPoly, Cont, pSD, NWell, DigiBnd, SRAM and the rest)
 Metal1               Same, drawing, pin and label shapes
-Via1 to Metal5       Changed along the 28 rerouted nets, from x 630 to 2,315 um and
-                     y 633 to 1,844 um
+Via1 to Metal5       Changed along the 26 rerouted nets, from x 334 to 2,240 um and
+                     y 708 to 1,928 um (release 1.1)
 TopVia1, TopMetal1   Same
 TopVia2, TopMetal2   Not used by the block
 ===================  ===================================================================
 
-The changes lie in two groups. The saturation change touches Metal2 to Metal5 near the decoder's ties, at x 2,116 to 2,315 um and y 633 to 653 um. The status bit touches Via1 to Metal5 around the spare cells at x 1,172 to 1,361 um and y 1,634 to 1,836 um, along the routes from there to the register unit at x 630 to 941 um and y 1,677 to 1,844 um, and along one route from the decoder, x 822 to 1,202 um and y 705 to 1,283 um. A B1 respin therefore needs new masks of Via1 to Metal5 only. These extents are those of the layout of release 1.0. On the layout of release 1.0.1 (commit a9187f8) the same comparison by scripts/b1_layers.py found the changes in the same areas, within x 630 to 2,315 um and y 633 to 1,844 um, and every layer below Metal1 the same.
+The changes lie in two groups. The saturation change touches Metal2 to Metal5 near the decoder's ties, at x 2,116 to 2,315 um and y 633 to 653 um. The status bit touches Via1 to Metal5 around the spare cells at x 1,172 to 1,361 um and y 1,634 to 1,836 um, along the routes from there to the register unit at x 630 to 941 um and y 1,677 to 1,844 um, and along one route from the decoder, x 822 to 1,202 um and y 705 to 1,283 um. A B1 respin therefore needs new masks of Via1 to Metal5 only. These extents are those of the layout of release 1.0. On the layout of release 1.0.1 (commit a9187f8) the same comparison by scripts/b1_layers.py found the changes in the same areas, within x 630 to 2,315 um and y 633 to 1,844 um. On the layout of release 1.1 (commit 5bf1cbd), where the spare cells chosen lie elsewhere, it found them within x 334 to 2,240 um and y 708 to 1,928 um: the saturation change at x 2,210 to 2,240 um and y 708 to 762 um, the status bit's spare cells at x 1,184 to 1,361 um and y 1,638 to 1,823 um, and its routes to the register unit and the decoder between them. Metal1 and every layer below it are the same.
 
 8. Pin and strap tables
 =======================

@@ -18,6 +18,11 @@ reported::
 Both lie below the goal of 75.0 mW. Against S15 (113.1 mW) the block takes
 64.6% less power.
 
+The whole sign-off runs of release 1.1 (S21 and S22, commit ``5bf1cbd``)
+measured the same figures, 40.04 mW and 40.97 mW, on the same A0 DEF and a
+B1 DEF that differs only in two net names, and the breakdown below gives
+the same table on S21's power instance table (``release_1_1.rst``).
+
 2. Power by unit and class
 ==========================
 

@@ -43,6 +43,10 @@ R15    579899a   GDS          +0.540          0.00        +0.036       --       
 R16    b7a81b3   GDS          +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
 S19    579899a   sign-off     +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
 S20    579899a   sign-off     +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
+S21    579899a   sign-off     +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
+S22    579899a   sign-off     +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
+S23    579899a   release      +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
+S24    579899a   release      +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -72,7 +76,9 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``power_1_0_1.rst``: where the power of release 1.0.1 goes, by unit,
   class and register bank;
 * ``power_1_1.rst``: the power of the gated layout (S19, S20), by unit,
-  class and clock gate.
+  class and clock gate;
+* ``release_1_1.rst``: release 1.1, runs S21 to S26, with
+  ``paths_a0_1_1.rst`` and ``paths_b1_1_1.rst``.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
 the whole run of B1 on the same layout (section 6). Their rows in the table
@@ -326,3 +332,14 @@ registers, clocks, resets, macros and the random runs); the only failure
 was the pending row of the B1 rtl check, which now had nothing to hold, so
 the row was taken out. Why the register pairing of release 1.0.1, whose
 flop output had a spare's name as well, held was not traced.
+
+12. Release 1.1
+===============
+
+``make release`` in a clean clone of commit ``5bf1cbd`` rebuilt both
+revisions and ran S21 and S22, the whole sign-off runs of A0 and B1, and
+S23 and S24, their release runs. All four gave SIGNOFF PASS, and every own
+check passed (``release_1_1.rst``). A0's DEF is the file of S19; B1's equals
+S20's apart from the two renamed nets. The kit's extra DRC rules ran on the
+GDS of both revisions in runs of the DRC group alone, S25 for A0 and S26 for
+B1 (``release_1_1.rst``, section 5).
