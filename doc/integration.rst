@@ -141,7 +141,7 @@ SRAMs                           4.18 mW       4.18 mW
 Mean supply current at 1.20 V   33.4 mA       34.1 mA
 ==============================  ============  ============
 
-Release 1.0.1 took 113.1 mW (A0) and 113.9 mW (B1) on the same run (S15, S16). B1 takes 0.93 mW more than A0, in the decoder's flops and logic; the cause was not traced. The power of each unit and class is given in the record of release 1.1. With CTRL.ENABLE low the five unit gates stop the clock of the synchronizer, FFT, equalizer, deinterleaver and decoder; that state was not measured.
+Release 1.0.1 took 113.1 mW (A0) and 113.9 mW (B1) on the same run (S15, S16). B1 takes 0.93 mW more than A0, in the decoder's flops and logic, because posteriors that saturate at plus or minus 48 keep changing their low bits. The power of each unit and class is given in the record of release 1.1. With CTRL.ENABLE low the five unit gates stop the clock of the synchronizer, FFT, equalizer, deinterleaver and decoder; that state was not measured.
 
 4. Clocks and resets
 ====================

@@ -132,6 +132,32 @@ u_dec.u_chk0/1     RM_IHPSG13_2P_512x32_c2_bm_bist      685.5 x 219.8    Check m
 
 The macros take 1,287,871 um2. At the slow corner their read clock-to-output time is 5.26 ns for the 256x32, 6.56 ns for the 512x32 and 6.42 ns for the 512x64. The worst read path is therefore 6.56 ns plus 0.33 ns of derate, 0.26 ns of uncertainty and about 0.1 ns of setup, 7.25 ns of the 8.51 ns period, and every read is captured in a flop at the macro's pins with no logic before it.
 
+4.1 Output between reads
+------------------------
+
+A port's DOUT takes a new word only at an edge of its own clock that reads (MEN and REN) or writes through (MEN, REN and WEN), and holds it through every other cycle. The kit's views of the three macro types were read on this point, with the results given in the table below. The kit holds one text datasheet per macro and no other SRAM document. None of the views says that DOUT goes unknown or changes in a cycle without a read.
+
+===================  ============================================  ===================================================================
+View                 Section or construct                          Output while the port is not read
+===================  ============================================  ===================================================================
+Datasheet            Macro Interface Signal List                   DOUT has no high-impedance function
+Datasheet            Operation Tables                              MEN low, or REN and WEN low, is No Operation. WEN alone is Write
+Datasheet            Timing Diagrams                               DOUT keeps the write-through word through the No Operation cycle.
+                                                                   The Write cycle is drawn before any read, with DOUT unknown on
+                                                                   both sides, so a write after a read is not shown
+Datasheet, two-port  Introduction                                  The ports are independent and have no conflict handling
+Verilog model        ``SRAM_1P_behavioral_bm_bist`` and            Loaded only by a read or a write-through of its own port. Held
+                     ``SRAM_2P_behavioral_bm_bist``, output        through a write, MEN low and every edge of the other port, and
+                     register (``dr_r``, ``dr_a_r``, ``dr_b_r``)   never set unknown
+Verilog model        Macro modules, specify block                  One unconditional path from the port's clock to DOUT. The notifier
+                                                                   of the timing checks does not reach the core
+Liberty views        Pin A_DOUT (B_DOUT), its timing group,        One rising_edge arc from A_CLK (B_CLK), non_unate, with no when or
+                     all three corners                             sdf_cond and no three_state. No arc from the other port's clock or
+                                                                   from the BIST clock
+===================  ============================================  ===================================================================
+
+The Liberty views let DOUT change at every edge of the port's clock whatever MEN, REN and WEN are, so sign-off checks the read hold at every edge. The only case the datasheets leave open is a write on a port after a read, which in the FFT and synchronizer only ``u_fft.u_work`` does. Every capture of ``u_fft`` (``in0_capture``, ``in1_capture``, ``work_a_capture``, ``work_b_capture``) and of ``u_sync`` (``hist_word``) loads at the first edge after its read, so it needs the word only up to that edge, which the read hold check covers. That DOUT also holds after that edge is what makes a gated capture equal to one taken in every cycle.
+
 5. Cycle budgets
 ================
 

@@ -51,7 +51,65 @@ Flop clock pin power fell from 68.19 to 12.55 mW and the clock tree from
 because the buffers below a closed gate do not switch. The top level (377
 spare flops on the free clk, port buffers and the trunk) is unchanged, and
 so is the SRAM power. B1 (S20) differs only in the decoder, 19.90 mW, all
-of it flop data and logic power; the cause of the difference was not traced.
+of it flop data and logic power. The difference comes from the posterior data
+of B1's saturation at plus or minus 48 (revision B1, section 2.1), which
+switches the decoder's datapath more often. Layout and parasitics add nothing
+measurable (section 2.1).
+
+2.1 Revision B1
+---------------
+
+The two runs were compared per instance, per pin and per net with
+``python3 scripts/run_compare.py build/signoff/a0 build/signoff/b1``, on the
+release runs S21 and S22, and the decoder was split by class with
+``scripts/power_breakdown.py`` on both power tables. Every instance is in
+both tables with the same cell. The 15,723 instances whose power differs are
+decoder cells (0.806 mW) and buffers of the top level on decoder nets
+(0.126 mW). By class the decoder gains 0.710 mW of flop data power, 0.221 mW
+of logic power and 0.008 mW in the posterior SRAMs, and loses 0.010 mW of
+flop clock pin power.
+
+The workload activity of the other six units is the same in both runs, pin
+for pin, and so are the decoder's control registers. The iteration counters and
+the codeword events have the same toggle densities and duties, every
+codeword ran its eight iterations in both runs, and the output unit
+delivered the same bits. The decoder's input and its schedule are therefore
+unchanged, and only the values it computes differ. The toggle densities of
+the output pins in the table below are summed over each group, in 10\ :sup:`6`
+toggles per second.
+
+========================================  =========  =========  =======
+Group                                     A0         B1         Change
+========================================  =========  =========  =======
+Decoder, all outputs                      93,172     101,204    +8.6%
+Delay line words (Q and hard bits)        1,509      1,775      +17.6%
+Delay line output and differences         2,266      2,879      +27.0%
+Write-back rows (``rows_e``)              3,064      3,435      +12.1%
+Posterior write data (``post_wdata``)     1,234      1,311      +6.3%
+Posterior read capture                    1,184      1,260      +6.4%
+Check-node second minima (``min2``)       372        455        +22.3%
+Decoder logic cells                       72,854     79,267     +8.8%
+Other decoder groups (234 of 251)         unchanged
+Other units                               unchanged
+========================================  =========  =========  =======
+
+The pattern matches the saturation level. In A0 a posterior that saturates is
+written as plus or minus 63 and stays there while its messages agree. In B1
+it is written as plus or minus 48 and climbs again with the following
+messages until it saturates once more, so its low magnitude bits keep
+changing. Counted from the same two activity files, bit 0 of the nine
+posteriors in ``post_wdata`` toggles 2.3 times as often in B1
+(186 against 80 x 10\ :sup:`6` per second) and bits 1 to 4 about 4% less
+often, while bits 5 and 6 (the top magnitude bit and the sign) toggle exactly
+as in A0. The extra toggles travel on through the delay line, the
+differences and the check-node minima, and the decoded bits are the same.
+
+Layout and parasitics were ruled out. The typical SPEF of B1 differs in 1,310
+nets, most of them in the register unit around the status bit, and the
+decoder's 18,828 nets lose 0.004 pF of their 119.5 pF. Weighted with each
+net's toggle density, the changed capacitance accounts for about 0.3 uW
+outside the decoder and 0.01 uW inside it. The power was not computed again
+with one run's activity on the other's parasitics.
 
 3. Gates and banks
 ==================

@@ -284,7 +284,7 @@ Staged symbol (``st_chan`` to ``st_cfg``)      16       ``u_ctrl.u_cg_staging`` 
                                                                                                                                         decision
 =============================================  =======  ========================================  ====================================  ============  ==========
 
-Every capture loads only in the cycle after the read that feeds it, through ``in_read`` and ``work_read``, which repeat ``in_ren`` and ``work_a_ren`` one cycle later. This relies on the macro output holding from one read to the next, which the SRAM model does. The macro's datasheet was not checked on this point. These captures end the tightest read paths of the block (specification, section 2.1).
+Every capture loads only in the cycle after the read that feeds it, through ``in_read`` and ``work_read``, which repeat ``in_ren`` and ``work_a_ren`` one cycle later. A capture therefore needs the macro output only up to the edge after its read, which the read hold check of sign-off covers. That the output also holds from one read to the next, which makes these captures equal to ones taken in every cycle, is what the kit's SRAM model does and what the macro datasheet's timing diagram shows for a cycle without operation. The datasheet does not show a write on a port after a read, which ``u_work`` does (specification, section 4.1). These captures end the tightest read paths of the block (specification, section 2.1).
 
 The twiddle, operand, partial-product and result banks of each lane open for two cycles per radix-4 group, one stage behind the other, and for the whole pass 3 window. The frame records load from the queue head in every idle cycle in which the frame to be written is free and a symbol waits, because nothing reads a free frame's record, and the last such load is the one at the start of pass 1.
 

@@ -535,9 +535,12 @@ so only its enable is taken again in cycle 9, and the count compare stays out
 of the gate's enable. An assertion compares this enable with ``writing`` AND
 window sample 127 in every cycle.
 
-``hist_word`` is captured only in cycle 1, the cycle after its read. This
-relies on the output of ``u_hist`` holding from one read to the next, which
-the SRAM model does. The macro's datasheet was not checked on this point.
+``hist_word`` is captured only in cycle 1, the cycle after its read, so it
+needs the output of ``u_hist`` only up to that edge, which the read hold
+check of sign-off covers. That the output also holds from one read to the
+next, through the write of port B in cycle 1, is what the kit's SRAM model
+does. The macro datasheet shows it for a cycle without operation and states
+that the two ports operate independently (specification, section 4.1).
 
 The banks below stay on the unit clock.
 
