@@ -53,7 +53,7 @@ FLOORPLAN_TCL = flow/config.mk flow/modes.tcl flow/keep_ties.tcl flow/tracks.tcl
                 flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/pdn_vias.tcl
 PLACE_TCL     = flow/pins.tcl flow/global_place.tcl
 REPAIR_TCL    = flow/place_repair.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_TCL       = flow/cts.tcl flow/spare_gaps.tcl flow/port_buffers.tcl
+CTS_TCL       = flow/gate_places.tcl flow/cts.tcl flow/spare_gaps.tcl flow/port_buffers.tcl
 ROUTE_TCL     = flow/route.tcl
 
 floorplan:    $(RESULTS)/2_floorplan.odb
@@ -170,7 +170,7 @@ views-unscaled: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Record of both revisions' views, generated from the checks' results
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
-VIEWS_RELEASE ?= 1.1
+VIEWS_RELEASE ?= 1.2
 
 views-record:
 	python3 scripts/views_record.py --a0 $(VIEWS_DIR) --b1 $(B1_VIEWS_DIR) --unscaled $(UNSCALED_DIR) \

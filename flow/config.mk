@@ -70,10 +70,18 @@ export DPO_MAX_DISPLACEMENT  = 10 10
 # ============================================================================
 # Clock tree
 # ============================================================================
+# Leaves take at most the Liberty fanout of 8. An inv_8 drives eight flops
+# and 500 um of wire within the clock edge limit, so the span does not split
+# clusters, and the trunk's cell distance is left to the tree builder.
+export PRE_CTS_TCL            = $(FLOW_DIR)/gate_places.tcl
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_CLUSTER_DIAMETER   = 1000
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+# The delay line's read selects and OR trees cross the decoder court on
+# single-drive cells. Repair sizes a path only below this margin, and those
+# paths met with 0.36 ns to spare.
+export SETUP_SLACK_MARGIN     = 0.8
 # Sign-off's extraction read 20 to 30 ps less hold at the input ports than
 # the flow's estimates at a 0.1 ns margin
 export HOLD_SLACK_MARGIN      = 0.15
