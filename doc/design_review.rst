@@ -224,3 +224,35 @@ The reviewer found no fault in the resets of the decoder, the ring's delay (3d +
 ==================================
 
 The reviewers recomputed and found right the macro area (1,287,871 um2), the first core estimate (4.11 mm2, 2,483 x 1,655 um), the edge pin counts (28, 38, 84 and 38), the SRAM clock-to-output times and the 512x32 read path, the east-edge budget, the FFT drain window (2,464 cycles), the codeword arrival interval (2,974 cycles), the Q register depth (53 words), the memory fills and the spare area. A layer costs 3 d_c + 7 cycles when the next read is issued exactly with the first write-back; the specification budgets 3 d_c + 8. A 66 um hexagonal grid covers every point within 38.1 um in straight-line distance but only within 45 um in Manhattan distance, so the coverage script states its metric.
+
+5. Review of the clock tree
+===========================
+
+The clock tree plan (specification, section 9.3) was reviewed by a reviewer who had no part in it, on the plan and on the trial layout of the plan. ``make check-clock`` was run on the trial layout, and the router timed the trial layout and release 1.1 in the functional mode at the slow and fast corners on the flow's extraction. The sign-off timing of the trial layout in both modes, its clock gate check, its clock tree log and its clock power listing were read, the scan chains were traced in its netlist, and the delay table was recomputed from the slow Liberty view. No layout was rebuilt, and the typical corner and the power analysis were not rerun. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The trial layout of the plan misses the skew target of 0.30 ns over all clk registers, with 0.320 ns in the clock gate check (1.866 to 2.186 ns, slow) and 0.365 ns in its sign-off. The low end is the top row (376 flops, 374 of them spares), whose skew is 0.222 ns against 0.20 ns within a unit. Without that row the skew is 0.286 ns. The early spares launch the worst scan links of the layout into u_eq flops behind two gates, with 56 hold endpoints under 0.10 ns at the fast corner (+0.071 ns at worst), where release 1.1 had none. Sign-off reads +0.085 ns (spare_340_sdfrbpq_1 to u_eq.chain[3][3]) in both modes.
+     - Medium
+     - The target stays over all clk registers, spares included. The plan names the spares as the low end, and the miss stands in the README's open items with the best figure of the release layout. The top row's own skew is given by unit.
+     - ``make check-gates`` (skew over all registers and by unit, reported, not failed); hold of the spare links by sign-off timing at the fast corner in modes ``func`` and ``shift``
+   * - T2
+     - The trial layout holds 3,761 clk tree buffers and inverters, against the plan's 2,700 to 3,000 and the target of at most 3,000. The bank subtrees hold 3,113 cells for a least count of 1,856 leaves, because the estimate takes no intermediate stage in large banks. The 48 gates of the decoder's delay line alone drive 837 cells for 432 leaves, and u_dec.u_cnu.u_cg_message 82 for 58. The trunk and unit levels hold 648 cells, against a least count of 309 leaves and about 250 trunk and repeater cells.
+     - Medium
+     - The plan takes its estimate per level from the trial layout (3,800). The target of 3,000 stays, and its miss stands in the README's open items, with the delay line's subtrees as the largest share.
+     - ``make check-gates`` reports the count, which no check limits
+   * - T3
+     - The plan's clock tree power of 10.5 mW is not the sum of its parts (8.9 mW for the trunk and unit levels and 1.7 mW for the bank levels). The clock power listing of the trial layout gives 8.93 mW for its 648 trunk and unit cells and 1.74 mW for the 3,113 bank cells, 10.67 mW in all. The target of at most 8.6 mW stays in the table, although the plan states that no tree can meet it.
+     - Low
+     - The plan gives 10.7 mW and states that the tree alone cannot reach the target, because the ungated sinks are fixed by the frozen RTL. The target stays, and its miss stands in the README's open items.
+     - The power check of the release sign-off runs, split by class with ``scripts/power_breakdown.py`` (runs/clock_tree_1_2.rst)
+
+The reviewer found no fault in the other cases. On the trial layout the SRAM leads are 0.338 to 0.844 ns slow and 0.144 to 0.358 ns fast, inside both windows, with read setup of +0.948 ns or more, read hold of +1.503 ns or more and input setup of +3.763 ns or more. The input hold from u_sync.ib_data[2] to u_fft.u_in1 is +0.035 ns at sign-off (+0.036 ns in release 1.1), held by 0.21 ns of hold buffers. That SRAM leads by 0.144 ns at the fast corner, so any shift beyond 0.044 ns, such as the 0.30 ns skew budget (-0.265 ns), leaves the window and fails ``make check-clock``, and a smaller one is judged by sign-off. The worst enable slacks are +2.906 ns setup (u_sync.u_cg_sample) and +0.695 ns hold slow, and +0.255 ns hold fast (u_eq.u_cordic.u_cg_result), against +2.999, +0.731 and +0.267 ns in release 1.1, although the gate leads moved by -0.587 to +0.063 ns. The 16 clk chains hold 1,004 or 1,005 flops each, with 13 to 44 of the 374 spare flops, and shift mode has +1.781 ns setup and +0.035 ns hold. B1's status flop, the spare flop nearest the read multiplexer (spare_367_sdfrbpq_1), is clocked at 2.061 ns slow and 0.906 ns fast, within 0.06 ns of the register unit flops and decoder flags that it reads and feeds. The 66 port registers lie 0.032 ns below and 0.011 ns above the mean of 2.044 ns slow, and within 0.015 ns fast, inside the integration notes' 0.060 ns. Sign-off puts its 98 port registers within 0.164 ns of the mean, against its limit of 0.5 ns. The delay table agrees with the slow Liberty view, and the trunk distances (964 and 3,117 um), the least leaf counts (1,856 and 309) and the sinks of each level agree with the trial layout, which has 374 spare flops where the plan gives 375.

@@ -56,7 +56,7 @@ Every clock crossing is inside the register unit: a request and acknowledge pair
 2.1 SRAM clock arrival
 ----------------------
 
-The clock pins of the ten SRAMs (A_CLK, and B_CLK of the two-port macros) are reached ahead of the register leaves of clk, and this lead is kept as useful skew. A read path starts with the SRAM's clock-to-output time, the longest launch delay in the block, and ends at a capture register of its unit, so the lead adds to its setup slack. The lead also adds to the hold slack at the SRAM inputs, where the data comes straight from registers of the same tree. It is paid from setup at the SRAM inputs and hold from the SRAM outputs, which have more than 4 ns and 1.5 ns to spare.
+The clock pins of the ten SRAMs (A_CLK, and B_CLK of the two-port macros) are reached ahead of the register leaves of clk, and this lead is kept as useful skew. A read path starts with the SRAM's clock-to-output time, the longest launch delay in the block, and ends at a capture register of its unit, so the lead adds to its setup slack. The lead also adds to the hold slack at the SRAM inputs, where the data comes from registers of the same tree. Some of those registers sit behind bank gates and are clocked later than the SRAM by more than the window's lower bound, so the window relies on the hold buffers that the flow adds after the tree (about 0.2 ns at the inputs of u_fft.u_in1). It is paid from setup at the SRAM inputs and hold from the SRAM outputs, which have more than 4 ns and 1.5 ns to spare.
 
 The clock tree is built to the window below. The lead is the mean clock arrival at the rising-edge register leaves of clk less the arrival at the SRAM clock pin. Each arrival is taken midway between early and late, and macros and clock gates are no leaves, as in the sign-off command's insertion delay. The script ``scripts/check_clock_window.tcl`` checks every SRAM clock pin against the window at both corners (``make check-clock``, part of ``make signoff``), and fails on a copy with one clock pin delayed.
 
@@ -293,7 +293,7 @@ Every flop is a scan flop. Sixteen chains are clocked by clk and balanced within
 
 At the typical corner nine tenths of the block's power is clocking: a scan flop whose clock runs costs about 4.7 uW at 117.5 MHz whatever its data does, and its share of the clock tree's leaf buffers about 1.9 uW more. Most registers load in a small fraction of cycles. The eight channels deliver one sample every 11 cycles, the equalizer, deinterleaver and output work at the tone and bit rate that follows from it, and the decoder's pipeline holds valid words in about a third of all cycles (runs/power_1_0_1.rst). Every register bank that loads in under half of the cycles and has eight flops or more therefore has a clock gate of its own, and its flops have no hold multiplexer. A bank is one register, one entry of a register array, or a group of registers loaded by the same condition.
 
-Each gate is a clock_gate wrapper (sg13g2_slgcp_1) with the bank's load condition as its enable and scan_en as its test enable. One-cycle pulse flops (events, write strobes, clears) stay on their unit's clock even where they load with a gated bank, because behind a gate that opens only to set them they would stay set. The pclk front end of the register unit stays ungated, since its load condition comes from psel and cannot be known a cycle ahead. Gates in the five gated units take the unit's clock, so they form a second level under the unit gates. The clock tree is built below each gate, so that a stopped gate also stops the leaf buffers of its bank, and the gate is placed with its bank.
+Each gate is a clock_gate wrapper (sg13g2_slgcp_1) with the bank's load condition as its enable and scan_en as its test enable. One-cycle pulse flops (events, write strobes, clears) stay on their unit's clock even where they load with a gated bank, because behind a gate that opens only to set them they would stay set. The pclk front end of the register unit stays ungated, since its load condition comes from psel and cannot be known a cycle ahead. Gates in the five gated units take the unit's clock, so they form a second level under the unit gates. The clock tree is built below each gate, so that a stopped gate also stops the leaf buffers of its bank, and the gate is placed at the centre of its bank (section 9.3).
 
 The gate's latch is transparent while its clock is low and holds the enable from the rising edge on. The gate sits at the top of its bank's subtree, so its clock edge comes earlier than its flops' edge by the subtree's delay, which ``make check-gates`` reports for every gate (the lead). The enable must therefore settle before that earlier edge, and every enable is the output of a flop or of at most a few gates behind flops of the same clock. No enable comes from a port. Where the natural load condition comes late, it is computed one cycle ahead and registered. The same lead makes the enable's hold check easy, because the launching flop is clocked after the gate. Setup and hold of every enable are timed at both corners by the sign-off command and by ``make check-gates``, which also gives the insertion delay and skew by unit.
 
@@ -323,6 +323,57 @@ u_fft          Delay lines and butterfly stages on the sample valid of each     
 u_out, u_regs  Packet stores and counters on their loads, settings on their     2 mW      5.4 mW
                writes
 =============  ===============================================================  ========  ========
+
+9.3 Clock tree
+--------------
+
+clk enters on the south edge at x = 939 um and reaches about 16,070 register clock pins, the 18 SRAM clock pins and 413 clock gates. The router's tree builder builds the whole network of clk at once, with the gates as nodes, and balances each branch against the delay below it. The gates divide the network into three levels, whose sinks are given in the table below for the netlist of commit 579899a.
+
+=====  ===================  =============================================  ==========================
+Level  Root                 Sinks                                          Clocked
+=====  ===================  =============================================  ==========================
+Trunk  clk pin              5 unit gates, 34 bank gates of u_out and       Every cycle
+                            u_regs, 514 flops (374 of them spares)
+Unit   5 unit gates         374 bank gates, 1,502 flops, 18 SRAM pins      While CTRL.ENABLE is set
+Bank   408 bank gates       14,051 flops (7 to 486 a gate, median 12)      While the bank's enable is
+                                                                           set
+=====  ===================  =============================================  ==========================
+
+The delays of the cells that the tree uses are given in the table below, from the slow corner's Liberty view at an input edge of 80 ps, as delay and output edge in ps. Clock wires on Metal2 to Metal5 add about 0.15 fF per um.
+
+=================  ===========  ===========  ===========  ===========  ===========
+Cell               10 fF        20 fF        50 fF        100 fF       200 fF
+=================  ===========  ===========  ===========  ===========  ===========
+sg13g2_inv_8       45 / 30      51 / 37      71 / 59      104 / 95     169 / 167
+sg13g2_inv_16      44 / 28      48 / 31      58 / 42      74 / 60      107 / 96
+sg13g2_buf_8       124 / 31     130 / 39     148 / 61     179 / 97     239 / 171
+sg13g2_buf_16      121 / 28     124 / 32     133 / 43     148 / 61     179 / 98
+sg13g2_slgcp_1     185 / 84     233 / 143    366 / 327    583 / 637    1016 / 1258
+=================  ===========  ===========  ===========  ===========  ===========
+
+Trunk. The five unit gates stand at the centre of their sinks, so that each unit level starts in the middle of its unit. The pin lies 0.97 mm (u_cg_fft) to 3.1 mm (u_cg_deint) from them along the rows. The builder sets the distance between trunk cells from the wire's resistance and the cells' drive, about 300 to 500 um of Metal3 and Metal4 for an inv_16 stage of about 0.1 ns, so the trunk to u_cg_deint takes 0.6 to 1.0 ns at the slow corner. The builder delays the nearer unit gates to match, and on the trial layout of this plan the unit gates are clocked 0.8 to 1.0 ns after the pin. A fixed distance of 100 um, as in release 1.1, split the trunk into chains of up to 20 cells that stood 50 to 120 um apart, and the insertion delay rose to 3.5 ns.
+
+Gates. Every gate is an sg13g2_slgcp_1, whose output switches 20 fF in 233 ps with an edge of 143 ps at the slow corner, and 50 fF in 366 ps with 327 ps. The sign-off limit of 150 ps on register clock pins at the typical corner is about 230 ps at the slow corner, so a gate drives at most about 34 fF. The smallest bank (7 flops) has 19 fF of clock pins before any wire, so no gate drives its flops directly. Each gate drives one or two cells of its subtree, and those drive the leaves. A bank of 8 flops or fewer has a single leaf.
+
+Bank gates. Before the tree is built, each bank gate moves to the centre of its flops and each unit gate to the centre of its bank gates, flops and SRAM pins (``flow/gate_places.tcl``), and detailed placement makes the places legal. Placement does not group a bank's flops around its gate. The flops follow their data nets inside their unit's region, which keeps most banks within a few hundred um. The 47 words of the decoder's delay line are the exception. Each word's 72 flops are placed bit by bit next to the lane that reads them, so a word spans the 1.2 mm of the decoder court and its subtree needs repeaters. Grouping each word would shorten those trees but stretch the 72 write and 72 read nets of the line across the court, so it was not done.
+
+Leaves. A leaf drives at most 8 sinks, the fanout limit of the Liberty views, which sign-off also applies to clock nets (``CTS_CLUSTER_SIZE``). Eight flops load a leaf with 22 fF of pins, and an inv_8 drives that with 500 um of wire (about 100 fF) in 104 ps with a 95 ps edge at the slow corner. The span of a cluster therefore need not split clusters that the fanout limit allows, and the largest span is set to 1,000 um (``CTS_CLUSTER_DIAMETER``). The builder sizes each leaf and branch cell by its load from the buffers and inverters of the table. A bank of N flops needs at least ceil(N/8) leaves, 1,856 in all, and the unit and trunk levels at least 309.
+
+Ungated registers, spares and SRAMs. The 514 flops on the free clock and the 1,502 unit-level flops are leaves of the trunk and unit levels, balanced by the builder against the bank levels, which are about 0.5 ns deeper. The spare flops have no functional paths, only their scan links, so nothing in the timing holds them to the mean, and they come out a little early. They set the low end of the skew. The SRAM clock pins are sinks of their unit level beside the bank gates, so they are reached earlier than the flops by about a bank subtree's delay (0.3 to 0.8 ns at the slow corner), which gives the lead of section 2.1.
+
+Targets. The expected figures and the targets are given in the table below, at the slow corner, measured on the routed layout by ``make check-gates``. The longest branch is the trunk to a unit gate (1.0 ns), the unit gate (0.22 ns), three unit-level stages (0.4 ns), the bank gate (0.23 ns) and its driver and leaf (0.25 ns), 2.1 ns in all. The least count of leaves and drivers is about 2,470, and the trial layout of this plan took 3,113 cells in the bank subtrees (837 of them under the 47 words of the delay line) and 648 in the trunk and unit levels. The clock tree power at the typical corner on the workload run is set by the trunk and unit levels, which switch in every cycle and hold 2,447 sinks. Their pins (7.5 pF), about 118 mm of wire (18 pF) and 648 cells took 8.9 mW in the trial layout of this plan, estimated on the activity of release 1.1's workload run. The bank levels add 1.7 mW at the workload's open fractions (runs/power_1_1.rst). The plan therefore does not reach the power target, and no cell or setting of the tree can, because the ungated sinks are fixed by the frozen RTL. The bank subtrees need more cells than their least leaf count, since large and spread banks take intermediate stages, so the plan does not reach the count target either.
+
+========================================  ==============  ==============  ===============
+Figure                                    Release 1.1     Plan            Target
+========================================  ==============  ==============  ===============
+Largest insertion delay                   3.507 ns        2.1 ns          At most 3.0 ns
+Skew, all clk registers                   0.621 ns        0.30 ns         At most 0.30 ns
+Skew within a unit                        0.313 ns        0.20 ns         --
+clk tree buffers and inverters            6,517           3,800           At most 3,000
+Clock tree power (workload, typical)      12.93 mW        10.7 mW         At most 8.6 mW
+========================================  ==============  ==============  ===============
+
+The results of the layout of release 1.2 are given in runs/clock_tree_1_2.rst, with the trials that led to this plan.
 
 10. Sign-off
 ============
