@@ -18,7 +18,7 @@ GATE_MODELS := +define+FUNCTIONAL \
   -v $(CELL_MODELS)/sg13g2_stdcell.v \
   -v $(CELL_MODELS)/sg13g2_udp.v
 
-.PHONY: scan-flush xcheck check-clock check-gates paths
+.PHONY: scan-flush xcheck check-clock check-gates paths clock-tree-power
 
 # ============================================================================
 # Scan flush
@@ -128,3 +128,17 @@ paths:
 	done
 	python3 scripts/timing_excerpt.py $(PATHS_DIR) --setup 10 --hold 5 > $(PATHS_DIR)/paths.rst
 	@echo "paths: tables in $(PATHS_DIR)/paths.rst"
+
+# ============================================================================
+# Clock tree power estimate
+# ============================================================================
+# Prices the tree of the layout in $(RESULTS) at the switching rates of an
+# earlier sign-off run's activity (TREE_ACTIVITY), at the typical corner.
+TREE_SPEF     ?= $(CLOCK_SPEF)
+TREE_ACTIVITY ?= build/signoff/a0/activity/activity.tcl
+TREE_TABLE    ?= build/checks/clock_tree_power.tsv
+
+clock-tree-power:
+	mkdir -p $(dir $(TREE_TABLE))
+	TREE_NETLIST=$(RESULTS)/6_final.v TREE_SPEF=$(TREE_SPEF) TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_TABLE=$(TREE_TABLE) \
+	  $(PNR_EXE) -threads $(THREADS) -exit -no_init scripts/clock_tree_power.tcl
