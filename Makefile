@@ -275,5 +275,6 @@ clean-flow:
 # Own checks of the final netlist, and revision B1
 # ============================================================================
 include scripts/checks.mk
+include tests/full_load/full_load.mk
 include tests/gating/gating.mk
 include eco/b1.mk
