@@ -136,11 +136,16 @@ proc buffer_root {net} {
   }
 }
 
-# The net of a buffer tree with a pin closest to a point
+# The net of a buffer tree with a pin closest to a point. A net that already
+# drives eight pins is passed over, since the Liberty fanout limit of 8 holds
+# at sign-off.
 proc signal_near {net point} {
   set best $net
   set best_distance 1e9
   foreach net [buffer_tree $net] {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads >= 8} continue
     foreach iterm [$net getITerms] {
       if {[distance [iterm_center $iterm] $point] < $best_distance} {
         set best $net
