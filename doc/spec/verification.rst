@@ -251,6 +251,74 @@ u_fft.u_cg_output                                      passes every run         
 
 u_fft.u_cg_output gates the FFT's output word, which the equalizer reads only with st_we, so forcing it high changes no port. The five unit gates, forced low, each fail the workload run. Forced high, u_cg_fft, u_cg_eq and u_cg_deint pass every run, because no run clears CTRL.ENABLE while those units hold work.
 
+6.2 Survivors of release 1.1 over all runs
+------------------------------------------
+
+In release 1.1 the gate force test ran every gate with the workload run alone, and 162 forcings of 140 gates passed it, 119 forced high and 43 forced low. Those gates were then run through all twelve runs with ``tests/gating/force_enable.sh`` on the RTL of commit 579899a, three benches at a time. The script forces each named gate both ways, so the direction that had failed in release 1.1 was run again and failed the workload run again. A forcing that survives takes about 320 s of simulation through the twelve runs. The 43 gates with a forced-low survivor were run first, then 22 of the 97 gates that survived forced high alone, in 7,980 s for the three calls. The other 75 of those have not been run beyond the workload run. The gate force record of the twelve runs gives every gate's row, and the table below counts the first run that fails each forcing.
+
+=================  ===========  ==========
+First failing run  Forced high  Forced low
+=================  ===========  ==========
+rates              1            1
+aligned            5            10
+mixed              2            11
+unaligned          1            1
+backpressure       3            8
+registers          3            4
+None               29           8
+Not run            75           0
+Total              119          43
+=================  ===========  ==========
+
+Eight forcings low pass all twelve runs, and a unit testbench fails on each, as the table below gives. None is listed as unused, because every bank among them reaches an output. Each bench was built with the test copy of the clock gate wrapper in place of ``rtl/clock_gate.sv`` and run with ``+force_gate`` and ``+force_value=0``, and it passes without the force.
+
+================================================  ===========================================  =======================================
+Gate                                              Why the twelve runs pass                     Unit testbench run that fails
+================================================  ===========================================  =======================================
+u_deint.g_chan[c].u_cg_total, c = 2, 4, 5         The frame total is read only when a frame    eqdeint close run on every channel, and
+                                                  closes between its first and last codeword,  the first run on channel 2
+                                                  which no run does on these channels
+u_deint.g_link[127].u_cg_link                     No run reads the link of block 127           eqdeint run with ld_ready at 6%, every
+                                                                                               pattern
+u_regs.g_chan[2].g_used.u_cnt_dropped.u_cg_count  No run drops a codeword of channel 2         regs, CW_DROPPED[2] count and clear
+u_regs.u_cg_sync_cfg                              No run writes SYNC_CFG                       regs, read-back and cfg_sync
+u_regs.u_cg_eq_cfg                                No run writes EQ_CFG                         regs, read-back and cfg_eq
+u_regs.u_cnt_fft_late.u_cg_count                  FFT_LATE stays zero (section 6)              regs, FFT_LATE count and clear
+================================================  ===========================================  =======================================
+
+The close run of the equalizer and deinterleaver bench was added for the channel frame banks. Every channel's first frame ends after one or two of its codewords, on four channels by a cut and on the other four by the channel's next LTF, and a one-codeword frame follows on each. Rates alternate between channels, so the group taken before a close belongs to a frame of the other rate. Every close must give a marker beat with its frame's own rate. The run fails with any of the eight ``g_chan[c].u_cg_total`` gates forced low, which leaves no marker, and forced high, which takes the total and rate of the last group of any channel. It passes on the RTL, and the bench now prints six result lines.
+
+Twenty-nine forcings high pass all twelve runs. They are listed in the table below with their class. A bank whose reader never sees a reloaded value differ from the one its own enable would load costs power only. For the deinterleaver's set-up and plan banks and the synchronizer's slot banks, the class rests on their bank tables and on their unit benches, which also pass with the force, and is not proved.
+
+==========================================  ==========  ============================================================
+Gate                                        Class       Reason
+==========================================  ==========  ============================================================
+u_dec.u_cg_chk_capture                      Power only  Read only with dec_valid_c, in the cycle after its load
+u_dec.u_cg_chk_write                        Power only  Written into the message memory only with chk_wen
+u_deint.u_cg_write                          Power only  Written into the LLR memory only with its write enable
+u_deint.u_cg_read_word                      Power only  Reloads the memory output, which changes only with a read
+u_deint.u_load.u_cg_bits                    Power only  Not read between codewords, and cleared at every entry taken
+u_deint.u_load.u_cg_fifo_third              Power only  Reloads read_word, which holds until the next read, and that
+                                                        read loads the slot anyway or finds it empty
+u_deint.u_cg_setup, u_deint.u_cg_plan       Power only  Their inputs hold from the segment's set-up until they are
+                                                        read
+u_sync.u_cg_context, u_cg_corr_term,        Power only  Slot banks read within the slot that loads them, while their
+u_cg_decision, u_cg_held, u_cg_power,                   inputs hold
+u_cg_power_term, u_cg_sample, u_cg_symbol,
+u_cg_symbol_count
+u_cg_deint, u_cg_fft                        Not loaded  No run clears CTRL.ENABLE while the unit holds work
+u_deint.g_link[127].u_cg_link               Not loaded  No run reads the link of block 127. The eqdeint run with
+                                                        ld_ready at 6% fails on it
+u_deint.g_chan[c].u_cg_total, c = 1 to 7    Functional  Takes the total and rate of the last group of any channel.
+                                                        The eqdeint close run fails
+u_deint.u_cg_offer                          Functional  close_after is reloaded once grp_last falls, so a frame
+                                                        ended early by st_last is not closed. The eqdeint first
+                                                        run, which has such a frame, fails
+u_sync.u_cg_start                           Functional  The sync bench's reset run with even sampling fails
+==========================================  ==========  ============================================================
+
+The 75 gates not run are 15 banks of the decoder, 20 of the equalizer, 29 of the FFT, nine entries of the deinterleaver's completed queue and two entries of the synchronizer's FIFO. They passed the workload run forced high in release 1.1 and have not been tried in the other eleven runs.
+
 7. Running the testbench
 ========================
 

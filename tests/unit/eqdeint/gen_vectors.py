@@ -4,10 +4,11 @@
 """Writes into OUT_DIR the staging words of a sequence of symbols on several
 channels, the column groups that model/eq.py expects for every data symbol
 and the load beats that model/deint.py expects, as hex files for the
-testbench. Usage: gen_vectors.py OUT_DIR [SEED] [stall|reset]; the stall
-set runs eight 16-QAM channels side by side for the bench's drop run, and
+testbench. Usage: gen_vectors.py OUT_DIR [SEED] [stall|reset|close]; the
+stall set runs eight 16-QAM channels side by side for the bench's drop run,
 the reset set stops four 16-QAM channels by rst_n in mid-symbol and then
-starts new traffic.
+starts new traffic, and the close set ends a frame of every channel between
+its first and its last codeword.
 """
 
 import os
@@ -61,6 +62,21 @@ RESET_AFTER = [
     (6, 2, 1, 1, None, True, 800.0, 28.0),
 ]
 RESET_SYMBOL = 4 + 4 * 3
+
+# Close run: each channel's first frame ends after one or two of its
+# codewords, by a cut or by the next LTF, then a one-codeword frame follows
+# on every channel. Rates alternate between channels, so that the group taken
+# before a close belongs to a frame of the other rate.
+CLOSE_FRAMES = [
+    (0, 2, 0, 3, 3, False, 1265.0, 25.0, "cut"),
+    (1, 1, 1, 3, 4, False, 420.0, 22.0),
+    (2, 2, 0, 3, 3, False, 900.0, 20.0),
+    (3, 1, 1, 2, 5, False, 1265.0, 25.0, "cut"),
+    (4, 2, 0, 3, 3, False, 1265.0, 25.0),
+    (5, 2, 1, 4, 5, False, 800.0, 28.0, "cut"),
+    (6, 1, 0, 3, 4, False, 420.0, 22.0),
+    (7, 0, 1, 2, 8, False, 3370.0, 15.0, "cut"),
+] + [(c, 1, c % 2, 1, None, True, 1265.0, 25.0) for c in range(8)]
 
 
 def symbol_bins(tones, channel, phase, level, snr_db, generator):
@@ -131,7 +147,7 @@ def main():
         symbols = before + after
         reset_symbol = len(before)
     else:
-        frames = STALL_FRAMES if mode == "stall" else FRAMES
+        frames = {"stall": STALL_FRAMES, "close": CLOSE_FRAMES}.get(mode, FRAMES)
         symbols = interleave([frame_symbols(frame, generator) for frame in frames])
         reset_symbol = 0
 
@@ -171,6 +187,23 @@ def main():
             groups.append((int(last and g == 7) << 291) | (chan << 288) | value)
         flat = [llr for group in symbol_groups for llr in group]
         codewords += assembler.symbol(chan, flat, cfg, bool(last))
+
+    # Every channel's marker must follow a codeword of its own frame, or the
+    # frame's total does not decide it
+    if mode == "close":
+        delivered = [0] * 8
+        closed_late = set()
+        for word in codewords:
+            if word["drop"]:
+                if delivered[word["chan"]] > 0:
+                    closed_late.add(word["chan"])
+                delivered[word["chan"]] = 0
+            elif word["pkt_last"]:
+                delivered[word["chan"]] = 0
+            else:
+                delivered[word["chan"]] += 1
+        if closed_late != set(range(8)):
+            sys.exit(f"close set: channels {sorted(set(range(8)) - closed_late)} close no frame after a codeword")
 
     beats = []
     for word in codewords:

@@ -62,3 +62,11 @@ reset=$build/reset
 mkdir -p $reset
 python3 gen_vectors.py $reset $seed reset
 $build/obj/tb_eqdeint +seed=$seed +vectors=$reset +ready=10 +verilator+rand+reset+2 +verilator+seed+$seed
+
+# Close run: a frame of every channel ends between its first and last
+# codeword, by a cut or by the next LTF. Each close must queue a marker,
+# which only the channel's held frame total tells, with the frame's own rate.
+close=$build/close
+mkdir -p $close
+python3 gen_vectors.py $close $seed close
+$build/obj/tb_eqdeint +seed=$seed +vectors=$close +ready=75 +verilator+rand+reset+2 +verilator+seed+$seed
