@@ -222,7 +222,7 @@ b1-bench-four-state: b1-rtl
 SIGNOFF_FLAGS ?=
 
 signoff: final gds scan-flush xcheck check-floorplan check-clock check-gates bench-four-state b1-bench-four-state \
-         b1-gds b1-check b1-synth
+         b1-gds b1-check b1-synth b1-equiv
 	$(MAKE) --no-print-directory check-spares SPARES_STAGE=6_final
 	$(MAKE) --no-print-directory scan-flush xcheck FINAL_NETLIST=$(B1_RESULTS)/6_final.v CHECKS_DIR=build/checks/b1
 	status=0; \
