@@ -1,5 +1,5 @@
 =====================================================
-Power of release 1.1 at full decoder load
+Power of releases 1.1 and 1.2 at full decoder load
 =====================================================
 
 1. Workload
@@ -194,6 +194,41 @@ On the sign-off footing B1 takes about 65.7 x 40.97 / 40.75 = 66.1 mW at
 full load, also below 75 mW. The decoder's extra 1.6 mW over A0 is flop data
 and logic power, as in the sign-off runs.
 
+4.2 Release 1.2
+---------------
+
+The layout of release 1.2 (commit ``49fd16e``, A0 DEF equal to that of S27
+and S30) was run the same way, on its final netlists and the typical SPEF of
+its sign-off runs (S27 for A0, S29 for B1). Both full-load runs and both
+workload runs passed the testbench with 168 and 64 codewords. The table
+below gives the A0 window by unit and class in mW, with release 1.1's unit
+totals beside.
+
+========  ===========  =========  ==========  ===========  =====  =====  =======  ======  ========
+Unit      Flop clock   Flop data  Clock tree  Clock gates  Comb.  SRAMs  Leakage  Total   1.1
+========  ===========  =========  ==========  ===========  =====  =====  =======  ======  ========
+u_sync    1.35         0.87       0.95        0.09         1.43   0.08   0.00     4.78    4.98
+u_fft     0.93         0.60       0.81        0.07         0.56   0.25   0.00     3.22    3.38
+u_eq      0.83         0.53       0.69        0.07         0.32   0.14   0.00     2.58    2.83
+u_deint   2.52         0.14       1.81        0.36         0.09   0.04   0.00     4.97    5.36
+u_dec     7.08         7.72       4.18        0.17         4.19   15.83  0.01     39.18    40.55
+u_out     0.18         0.01       0.40        0.02         0.00   0.00   0.00     0.61    0.42
+u_regs    0.62         0.00       0.53        0.04         0.00   0.00   0.00     1.20    1.36
+top       1.92         0.04       2.23        0.00         0.40   0.00   0.00     4.58    5.11
+fill      --           --         --          --           --     --     0.12     0.12    0.12
+Block     15.43        9.90       11.60       0.82         7.00   16.34  0.14     61.23    64.11
+========  ===========  =========  ==========  ===========  =====  =====  =======  ======  ========
+
+The clock tree of release 1.2 takes 11.60 mW at full load against 14.55 mW,
+and the block 61.2 mW against 64.1 mW. On the workload run the method reads
+37.12 mW against 37.37 mW of S30 (-0.7%), so on the sign-off footing A0
+takes about 61.2 x 37.37 / 37.12 = 61.6 mW at full load. B1 takes 62.88 mW
+in the window (u_dec 40.82 mW) and 38.08 mW on the workload run, which puts
+it at about 63.2 mW on the footing of its own sign-off figure (38.31 mW in
+S28, whose layout differs from S29's only in the reset net of the status
+flop). Both lie below 75 mW. The pipeline gates and codeword counts equal
+those of release 1.1.
+
 5. Static IR drop
 =================
 
@@ -215,7 +250,9 @@ VSS drop, mean              0.097 mV              0.129 mV
 VSS drop, worst             3.44 mV (0.29%)       3.72 mV (0.31%)
 ==========================  ====================  ====================
 
-This set-up is not calibrated. On the workload it reads a worst VDD drop of
+On the layout of release 1.2 the same analysis read 0.44% (5.32 mV) on VDD
+and 0.48% (5.71 mV) on VSS at full load, with 51.4 mW of the router's
+power. This set-up is not calibrated. On the workload it reads a worst VDD drop of
 0.33% against 0.070% of the sign-off run, and the worst node lies in both
 runs at a fill cell on the west edge of the die (8.2 um, 1,432.6 um), where
 it hardly moves with the load. Scaled with the power, the sign-off figure
@@ -226,12 +263,14 @@ of 2% per rail, but no sign-off IR figure at full load exists.
 6. Commands
 ===========
 
-The figures come from the make include of the full-load run. The Makefile
-does not include it yet, so the runs were made with a makefile that holds
-only ``include tools/tools.mk`` and ``include tests/full_load/full_load.mk``,
-from the top of the working tree. Once the Makefile holds the line
-``include tests/full_load/full_load.mk``, the same targets run as
-``make full-load``. The A0 runs were::
+The figures come from the make include of the full-load run. The runs of
+release 1.1 were made before the Makefile included it, with a makefile that
+held only ``include tools/tools.mk`` and ``include tests/full_load/full_load.mk``,
+from the top of the working tree. The runs of release 1.2 were made with
+``make full-load`` and ``make full-load-ir`` (A0) and ``make full-load-peak
+full-load-workload`` (B1) with the netlists and SPEF named in section 4.2
+and the folders ``rel12_a0`` and ``rel12_b1``. The A0 runs of release 1.1
+were::
 
     make full-load -j2 \
       FULL_LOAD_NETLIST=/var/cache/jiuhua/rel11r_build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.v \
@@ -278,5 +317,5 @@ without activity, first clk`` on an activity file without it.
   beats and the driver holds 65,536 sample events. In steady traffic with
   such frames a channel spends less time in its preamble, and the window
   stands for that state.
-* Only the typical corner was taken. The layout of release 1.2 was not
-  run.
+* Only the typical corner was taken. The grid analysis of release 1.2 was
+  not run on its workload activity, so it has no calibration of its own.
