@@ -8,7 +8,7 @@ JIUHUA-RX integration notes
 
 JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, in two revisions, A0 and B1. Each comes with its GDS, LEF, Liberty timing models for the slow, typical and fast corners, gate netlist, the SPEF files of its sign-off run and the SDC of both modes, as the record of the hand-off views lists them. B1 is a metal-only respin of A0 with the same outline, pins, supply straps and abstract, so either revision fits the same place in the chip. This document states what the chip must provide and respect.
 
-The figures of the layout are those of the final layout of release 1.1 (commit 5bf1cbd), A0 as the flow routed it and B1 as the B1 script made it from that A0. Release 1.1 gates the clock of the register banks inside the block (413 clock gates behind the one clk pin, section 4.3), which takes the power at the typical corner on the workload run from 113.1 mW to 40.0 mW (section 3.5). It has the same outline, pins and supply grid as releases 1.0 and 1.0.1 (commits ebf4d58 and a9187f8), with the decap fill and test pin buffers of 1.0.1. Where a figure comes from another run or layout, it is named. S21 and S22 are the whole sign-off runs of A0 and B1 in release 1.1 (record of release 1.1).
+The figures of the layout are those of the final layout of release 1.2 (commit 49fd16e), A0 as the flow routed it and B1 as the B1 script made it from that A0. Release 1.1 gated the clock of the register banks inside the block (413 clock gates behind the one clk pin, section 4.3), which took the power at the typical corner on the workload run from 113.1 mW to 40.0 mW, and release 1.2 rebuilt the clock tree to a plan, which takes it to 37.4 mW (section 3.5). It has the same outline, pins and supply grid as releases 1.0 and 1.0.1 (commits ebf4d58 and a9187f8), with the decap fill and test pin buffers of 1.0.1. Where a figure comes from another run or layout, it is named. S32 and S33 are the whole sign-off runs of A0 and B1 in release 1.2 (record of release 1.2).
 
 1. Outline
 ==========
@@ -91,16 +91,19 @@ The straps alternate VDD and VSS every 100 um, the first (VDD) 50 um above the c
 3.3 IR budget
 -------------
 
-The specification allows a static IR drop of 2% of the supply per rail inside the block, from the feed points to the cells. The chip's own drop, from its pads to the feed points, adds to it, so the chip must hold that share within its own budget. The block's measured drop is given in the table below. The drop is static, with ideal supplies at the 290 VDD and 261 VSS feed points. The figure that counts is that of S21, the whole sign-off run of A0 in release 1.1. Against release 1.0.1 the drop fell with the power of the clock gating; its rise from release 1.0 to 1.0.1 came from the decap cells, which refine the solver's network of the rails (run record R11, section 4).
+The specification allows a static IR drop of 2% of the supply per rail inside the block, from the feed points to the cells. The chip's own drop, from its pads to the feed points, adds to it, so the chip must hold that share within its own budget. The block's measured drop is given in the table below. The drop is static, with ideal supplies at the 290 VDD and 261 VSS feed points. The figure that counts is that of S32, the whole sign-off run of A0 in release 1.2, on the workload run. Against release 1.0.1 the drop fell with the power of the clock gating; its rise from release 1.0 to 1.0.1 came from the decap cells, which refine the solver's network of the rails (run record R11, section 4).
 
 ==========================  ==================================  =========================================
 Run                         Layout                              Worst static drop
 ==========================  ==================================  =========================================
+S32, release 1.2            Commit 49fd16e                      VDD 0.081% (0.97 mV), VSS 0.045% (0.54 mV)
 S21, release 1.1            Commit 5bf1cbd                      VDD 0.070% (0.84 mV), VSS 0.056% (0.68 mV)
 S13, release 1.0.1 layout   Commit a9187f8                      VDD 0.146% (1.75 mV), VSS 0.071% (0.86 mV)
 S07, release 1.0            Commit 99e8f17, equal to ebf4d58    VDD 0.081% (0.97 mV), VSS 0.065% (0.78 mV)
 S03, earlier layout         Layout of commit e038749            0.094% (1.13 mV), worst rail
 ==========================  ==================================  =========================================
+
+The drop was signed off on the workload run only. At full load (section 3.5) the drop scales to about 0.081% x 61.6 / 37.37 = 0.13% on VDD. The flow's own grid analysis, which is not calibrated against sign-off and reads 0.33% where S21 read 0.070%, gives 0.44% on VDD and 0.48% on VSS at full load on the layout of release 1.2 (runs/power_full_load.rst, section 5). Both lie far below 2%.
 
 3.4 Decoupling capacitance
 --------------------------
@@ -110,14 +113,14 @@ The rows of the block are filled with the kit's decap cells (sg13g2_decap_8 and 
 ===============  ===========  ========  ========  ========  ===============
 Unit region      Decap cells  Typical   Slow      Fast      Typical per mm2
 ===============  ===========  ========  ========  ========  ===============
-u_fft            10,001       0.320 nF  0.304 nF  0.332 nF  0.860 nF
-u_sync           5,096        0.158 nF  0.151 nF  0.164 nF  0.596 nF
-u_regs           10,940       0.377 nF  0.359 nF  0.392 nF  1.907 nF
-u_dec            6,728        0.201 nF  0.192 nF  0.209 nF  0.266 nF
-u_eq             5,595        0.170 nF  0.161 nF  0.176 nF  0.450 nF
-u_deint          5,993        0.185 nF  0.176 nF  0.192 nF  0.495 nF
-Rest of the die  108,678      3.845 nF  3.660 nF  3.996 nF  1.165 nF
-Block            153,031      5.255 nF  5.002 nF  5.462 nF  0.932 nF
+u_fft            10,123       0.325 nF  0.309 nF  0.338 nF  0.874 nF
+u_sync           5,183        0.162 nF  0.154 nF  0.168 nF  0.609 nF
+u_regs           11,076       0.381 nF  0.363 nF  0.396 nF  1.930 nF
+u_dec            9,481        0.288 nF  0.274 nF  0.299 nF  0.383 nF
+u_eq             5,791        0.177 nF  0.168 nF  0.184 nF  0.470 nF
+u_deint          6,264        0.194 nF  0.185 nF  0.202 nF  0.520 nF
+Rest of the die  108,851      3.850 nF  3.665 nF  4.002 nF  1.165 nF
+Block            156,769      5.377 nF  5.118 nF  5.589 nF  0.953 nF
 ===============  ===========  ========  ========  ========  ===============
 
 A cell is counted in the unit region that holds its centre. The unit regions are those of the floorplan (specification, section 7.3), and the rest of the die includes the SRAMs, their halos and the channels between the regions, where most of the free rows lie. The decap cells add about 0.12 mW of leakage at the typical corner.
@@ -125,23 +128,21 @@ A cell is counted in the unit region that holds its centre. The unit regions are
 3.5 Power
 ---------
 
-The block's power at the typical corner (1.20 V, 25 C) is given in the table below, from the power check of the sign-off runs of release 1.1. The switching activity is that of the testbench's workload run on the final netlist, without cell delays (so glitch power is left out): all eight channels in staggered traffic, 64 codewords decoded in 3.38 ms (396,633 clk cycles at 8.51 ns, pclk at 25 ns). The figure is the mean over that run, not a peak, and it is the only activity that was measured. The decoder is idle between codewords in it: its pipeline gates are open in about 34% of the cycles, against about 94% at full load (one codeword every 2,970 cycles), which was not run and would take more power in the decoder (record of release 1.1's power, section 3).
+The block's power at the typical corner (1.20 V, 25 C) is given in the table below for two activities, each on the final netlist of release 1.2 without cell delays (so glitch power is left out). The workload is the testbench's workload run, all eight channels in staggered traffic with 64 codewords decoded in 3.38 ms (396,633 clk cycles at 8.51 ns, pclk at 25 ns), and its figure is the power check of the sign-off runs S32 and S33, the mean over the run. Full load is eight channels of 16-QAM at rate 1/2 in back-to-back frames with early stop off, which feed the decoder one codeword every 3,009 cycles, taken over a window of 349,002 cycles in which all channels are in their data fields (runs/power_full_load.rst). Its figure comes from the project's power run of the same kind, which reads 0.7% below the sign-off check on the workload run, and is given on the sign-off footing. The decoder's pipeline gates are open in 34% of the cycles on the workload and 70% at full load.
 
-==============================  ============  ============
-Figure                          A0 (S21)      B1 (S22)
-==============================  ============  ============
-Total                           40.04 mW      40.97 mW
-Internal                        29.38 mW      30.10 mW
-Switching                       10.52 mW      10.73 mW
-Leakage                         0.14 mW       0.14 mW
-Clock network                   13.74 mW      13.74 mW
-Flops (sequential)              17.91 mW      18.61 mW
-Combinational logic             4.22 mW       4.44 mW
-SRAMs                           4.18 mW       4.18 mW
-Mean supply current at 1.20 V   33.4 mA       34.1 mA
-==============================  ============  ============
+==============================  ============  ============  ============  ============
+Figure                          A0 workload   B1 workload   A0 full load  B1 full load
+==============================  ============  ============  ============  ============
+Total                           37.37 mW      38.31 mW      61.6 mW       63.2 mW
+Internal                        27.66 mW      28.38 mW      --            --
+Switching                       9.56 mW       9.78 mW       --            --
+Leakage                         0.14 mW       0.14 mW       0.14 mW       0.14 mW
+Clock tree (buffers, wires)     10.18 mW      10.18 mW      11.60 mW      11.60 mW
+SRAMs                           4.18 mW       4.18 mW       16.3 mW       16.3 mW
+Mean supply current at 1.20 V   31.1 mA       31.9 mA       51.3 mA       52.7 mA
+==============================  ============  ============  ============  ============
 
-Release 1.0.1 took 113.1 mW (A0) and 113.9 mW (B1) on the same run (S15, S16). B1 takes 0.93 mW more than A0, in the decoder's flops and logic, because posteriors that saturate at plus or minus 48 keep changing their low bits. The power of each unit and class is given in the record of release 1.1. With CTRL.ENABLE low the five unit gates stop the clock of the synchronizer, FFT, equalizer, deinterleaver and decoder; that state was not measured.
+Release 1.1 took 40.04 mW (A0) and 40.97 mW (B1) on the workload run (S21, S22) and 64.5 mW (A0) at full load on the same footing. The clock tree of release 1.2 takes 10.18 mW of the workload figure against 12.93 mW. B1 takes about 0.9 mW more than A0 in the decoder's flops and logic, because posteriors that saturate at plus or minus 48 keep changing their low bits. The power of each unit and class is given in the release record (runs/release_1_2.rst) and the full-load record. With CTRL.ENABLE low the five unit gates stop the clock of the synchronizer, FFT, equalizer, deinterleaver and decoder; that state was not measured.
 
 4. Clocks and resets
 ====================
@@ -151,18 +152,18 @@ Release 1.0.1 took 113.1 mW (A0) and 113.9 mW (B1) on the same run (S15, S16). B
 
 clk (117.5 MHz) and pclk (40 MHz) are asynchronous and may come from any sources. The block's constraints place no requirement on their relative phase. Both must run whenever the block is used, and during its resets. In scan shift both run at up to 25 MHz.
 
-The port budgets count from the mean clock arrival at the block's registers, so the chip times a port path from its clock at the block's pin plus the insertion delay below. The table gives the insertion delay (the mean arrival at the registers) and the spread of the registers at the ports around it, for the functional clocks at both corners, from the clock tree stage of the final layout of release 1.1.
+The port budgets count from the mean clock arrival at the block's registers, so the chip times a port path from its clock at the block's pin plus the insertion delay below. The table gives the insertion delay (the mean arrival at the registers) and the spread of the registers at the ports around it, for the functional clocks at both corners, from the clock tree stage of the final layout of release 1.2.
 
 =====  ======  ==================  ===================  ======================================
 Clock  Corner  Insertion delay     Port registers       Port registers' arrival
 =====  ======  ==================  ===================  ======================================
-clk    slow    3.348 ns            66                   3.348 ns +- 0.060 ns
-clk    fast    1.465 ns            66                   1.465 ns +- 0.028 ns
-pclk   slow    0.505 ns            74                   0.505 ns +- 0.002 ns
-pclk   fast    0.236 ns            74                   0.236 ns +- 0.003 ns
+clk    slow    2.226 ns            66                   2.226 ns +- 0.034 ns
+clk    fast    1.084 ns            66                   1.084 ns +- 0.054 ns
+pclk   slow    0.364 ns            74                   0.364 ns +- 0.002 ns
+pclk   fast    0.170 ns            74                   0.170 ns +- 0.006 ns
 =====  ======  ==================  ===================  ======================================
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (-55 C for the SRAMs). These figures are estimates of the clock tree stage, with the parasitics of placement. On the routed layout the flow's extraction gives an arrival at the 16,068 register clock pins of clk of 2.886 to 3.507 ns, mean 3.216 ns (slow), and 1.218 to 1.476 ns, mean 1.379 ns (fast), in the clock gate check and the SRAM clock window check of the same layout (section 4.3). Release 1.0.1 had 3.036 ns and 1.357 ns at the clock tree stage. The Liberty models of the block carry the timing of the routed layout with the parasitics of its sign-off run (section 5.1).
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (-55 C for the SRAMs). These figures are estimates of the clock tree stage, with the parasitics of placement. On the routed layout the arrival at the 16,069 register clock pins of clk is 1.951 to 2.307 ns, mean 2.140 ns (slow), and 0.854 to 1.059 ns, mean 0.941 ns (fast), with the extraction of the sign-off run S32, in the clock gate check of section 4.3. Release 1.1 had 3.348 ns and 1.465 ns at the clock tree stage and a mean of 3.358 ns (slow) on its sign-off extraction. The Liberty models of the block carry the timing of the routed layout with the parasitics of its sign-off run (section 5.1).
 
 4.2 Resets
 ----------
@@ -179,24 +180,24 @@ A start-up sequence follows from these rules and the release behaviour of the in
 4.3 Clock gates
 ---------------
 
-Inside the block clk passes 413 clock gates, all sg13g2_slgcp_1 integrated clock gates (a latch and an AND, with a test enable): five unit gates, on CTRL.ENABLE, for the synchronizer, FFT, equalizer, deinterleaver and decoder, and 408 bank gates below them and in the output and register units (specification, section 9.2). pclk has no gate. For the chip the gates are inside the block: its clock analysis sees the clk pin only, and the Liberty models carry the timing through the gates. The clock tree was built with the gates as its nodes. The gates' enables were timed for clock-gating setup and hold in every mode and corner by the sign-off runs, and by the block's own clock gate check at the slow and fast corners on the flow's extraction (worst enable slack +2.999 ns setup and +0.731 ns hold slow, +6.149 and +0.267 ns fast). scan_en opens every gate (section 6), so the shift clock reaches every flop.
+Inside the block clk passes 413 clock gates, all sg13g2_slgcp_1 integrated clock gates (a latch and an AND, with a test enable): five unit gates, on CTRL.ENABLE, for the synchronizer, FFT, equalizer, deinterleaver and decoder, and 408 bank gates below them and in the output and register units (specification, section 9.2). pclk has no gate. For the chip the gates are inside the block: its clock analysis sees the clk pin only, and the Liberty models carry the timing through the gates. The clock tree was built with the gates as its nodes, each gate placed at the centre of its sinks (specification, section 9.3). The gates' enables were timed for clock-gating setup and hold in every mode and corner by the sign-off runs, and by the block's own clock gate check at the slow and fast corners on the extraction of S32 (worst enable slack +2.986 ns setup and +0.623 ns hold slow, +6.333 and +0.224 ns fast). scan_en opens every gate (section 6), so the shift clock reaches every flop.
 
-The insertion delay of the register clock pins by unit is given in the table below, from that check at the slow corner. 515 registers take clk without a gate, the 375 spare flops among them; the row top holds the flops outside the units, most of them spares.
+The insertion delay of the register clock pins by unit is given in the table below, from that check at the slow corner on the extraction of the sign-off run S32. 514 registers take clk without a gate, the 374 spare flops among them, and the row top holds the flops outside the units, most of them spares.
 
 ========  =====  ========  ========  ========  ========
 Unit      Flops  Min (ns)  Mean      Max       Skew
 ========  =====  ========  ========  ========  ========
-top       377    2.886     3.286     3.443     0.558
-u_dec     6,072  3.194     3.312     3.507     0.313
-u_deint   2,933  3.120     3.185     3.268     0.148
-u_eq      2,295  3.073     3.139     3.262     0.189
-u_fft     1,778  3.037     3.092     3.158     0.121
-u_out     478    3.110     3.189     3.268     0.158
-u_regs    450    3.093     3.209     3.318     0.225
-u_sync    1,685  3.060     3.159     3.230     0.170
+top       378    1.951     2.130     2.236     0.285
+u_dec     6,072  2.120     2.209     2.296     0.176
+u_deint   2,933  2.033     2.072     2.148     0.115
+u_eq      2,295  2.035     2.092     2.158     0.123
+u_fft     1,778  2.017     2.085     2.140     0.123
+u_out     478    2.044     2.180     2.307     0.263
+u_regs    450    2.045     2.093     2.159     0.115
+u_sync    1,685  2.094     2.137     2.195     0.101
 ========  =====  ========  ========  ========  ========
 
-The skew over all clk registers is 0.621 ns at the slow corner (0.258 ns fast), against 0.291 ns in release 1.0.1. The SRAM clock pins lead the mean register arrival by 0.471 to 0.818 ns at the slow corner and 0.201 to 0.344 ns at the fast corner, inside the specification's window.
+The skew over all clk registers is 0.356 ns at the slow corner (0.205 ns fast), against 0.726 ns in release 1.1 on its own sign-off extraction. The tree holds 3,710 buffers and inverters, against 6,517 in release 1.1 (runs/clock_tree_1_2.rst). The SRAM clock pins lead the mean register arrival by 0.536 to 0.855 ns at the slow corner and 0.230 to 0.360 ns at the fast corner on the flow's extraction, inside the specification's window.
 
 5. Port timing
 ==============
@@ -241,7 +242,7 @@ SRAMs                  Not on chains. Their outputs are captured by scan flops, 
                        ports are held inactive inside the block
 =====================  ==========================================================================
 
-The chain lengths are those that the scan trace of the final layout reports, and a flush of 2,074 shift cycles at 40 ns passed on every chain of the A0 and B1 netlists of release 1.1. Capture (test_mode 1, scan_en 0) is not a mode of the constraints and was not timed.
+The chain lengths are those that the scan trace of the final layout reports, and a flush of 2,074 shift cycles at 40 ns passed on every chain of the A0 and B1 netlists of release 1.2. Capture (test_mode 1, scan_en 0) is not a mode of the constraints and was not timed.
 
 7. Revisions A0 and B1
 ======================
@@ -253,13 +254,13 @@ Layers               B1 against A0
 ===================  ===================================================================
 Below Metal1         Same (Activ, GatPoly, Cont, pSD, NWell, DigiBnd, SRAM and the rest)
 Metal1               Same, drawing, pin and label shapes
-Via1 to Metal5       Changed along the 26 rerouted nets, from x 334 to 2,240 um and
-                     y 708 to 1,928 um (release 1.1)
+Via1 to Metal5       Changed along the 27 rerouted nets, from x 297 to 2,140 um and
+                     y 705 to 1,931 um (release 1.2)
 TopVia1, TopMetal1   Same
 TopVia2, TopMetal2   Not used by the block
 ===================  ===================================================================
 
-The changes lie in two groups. The saturation change touches Metal2 to Metal5 near the decoder's ties, at x 2,116 to 2,315 um and y 633 to 653 um. The status bit touches Via1 to Metal5 around the spare cells at x 1,172 to 1,361 um and y 1,634 to 1,836 um, along the routes from there to the register unit at x 630 to 941 um and y 1,677 to 1,844 um, and along one route from the decoder, x 822 to 1,202 um and y 705 to 1,283 um. A B1 respin therefore needs new masks of Via1 to Metal5 only. These extents are those of the layout of release 1.0. On the layout of release 1.0.1 (commit a9187f8) the same comparison by scripts/b1_layers.py found the changes in the same areas, within x 630 to 2,315 um and y 633 to 1,844 um. On the layout of release 1.1 (commit 5bf1cbd), where the spare cells chosen lie elsewhere, it found them within x 334 to 2,240 um and y 708 to 1,928 um: the saturation change at x 2,210 to 2,240 um and y 708 to 762 um, the status bit's spare cells at x 1,184 to 1,361 um and y 1,638 to 1,823 um, and its routes to the register unit and the decoder between them. Metal1 and every layer below it are the same.
+The changes lie in two groups. The saturation change touches Metal2 to Metal5 near the decoder's ties, at x 2,116 to 2,315 um and y 633 to 653 um. The status bit touches Via1 to Metal5 around the spare cells at x 1,172 to 1,361 um and y 1,634 to 1,836 um, along the routes from there to the register unit at x 630 to 941 um and y 1,677 to 1,844 um, and along one route from the decoder, x 822 to 1,202 um and y 705 to 1,283 um. A B1 respin therefore needs new masks of Via1 to Metal5 only. These extents are those of the layout of release 1.0. On the layout of release 1.0.1 (commit a9187f8) the same comparison by scripts/b1_layers.py found the changes in the same areas, within x 630 to 2,315 um and y 633 to 1,844 um. On the layout of release 1.2 (commit 49fd16e) it found them within x 297 to 2,140 um and y 705 to 1,931 um, the saturation change at x 2,083 to 2,140 um and y 705 to 725 um and the status bit within x 297 to 1,366 um and y 1,254 to 1,931 um. On the layout of release 1.1 (commit 5bf1cbd), where the spare cells chosen lie elsewhere, it found them within x 334 to 2,240 um and y 708 to 1,928 um: the saturation change at x 2,210 to 2,240 um and y 708 to 762 um, the status bit's spare cells at x 1,184 to 1,361 um and y 1,638 to 1,823 um, and its routes to the register unit and the decoder between them. Metal1 and every layer below it are the same.
 
 8. Pin and strap tables
 =======================

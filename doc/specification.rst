@@ -60,11 +60,13 @@ The clock pins of the ten SRAMs (A_CLK, and B_CLK of the two-port macros) are re
 
 The clock tree is built to the window below. The lead is the mean clock arrival at the rising-edge register leaves of clk less the arrival at the SRAM clock pin. Each arrival is taken midway between early and late, and macros and clock gates are no leaves, as in the sign-off command's insertion delay. The script ``scripts/check_clock_window.tcl`` checks every SRAM clock pin against the window at both corners (``make check-clock``, part of ``make signoff``), and fails on a copy with one clock pin delayed.
 
+The leads in the table below are those of the final layout of release 1.2 on the flow's extraction, from ``make check-clock``.
+
 ======  ============  ===========================  =======================
 Corner  Window (ns)   Leads, final layout (ns)     Mean leaf arrival (ns)
 ======  ============  ===========================  =======================
-slow    0.20 to 1.00  0.374 to 0.745               2.893
-fast    0.10 to 0.50  0.172 to 0.307               1.260
+slow    0.20 to 1.00  0.536 to 0.855               2.006
+fast    0.10 to 0.50  0.230 to 0.360               0.891
 ======  ============  ===========================  =======================
 
 The lower bound keeps the read paths ahead of the worst register path of the block, in the synchronizer's CORDIC. The tightest read path, from u_fft.u_in0 to its capture registers, has +0.909 ns at a lead of 0.692 ns and would keep about +0.42 ns at 0.20 ns. At the slow corner the input hold binds first: below a lead of 0.46 ns the inputs of u_fft.u_work would need hold buffers. The upper bound keeps the SRAM branches within a third of the insertion delay, and at 1.00 ns the tightest input setup (u_fft.u_in0) still has 3.9 ns. The fast window is the slow one scaled by the ratio of the mean arrivals and rounded up. The window does not replace the slack checks of sign-off, which judge every SRAM pin.

@@ -198,7 +198,7 @@ and logic power, as in the sign-off runs.
 ---------------
 
 The layout of release 1.2 (commit ``49fd16e``, A0 DEF equal to that of S27
-and S30) was run the same way, on its final netlists and the typical SPEF of
+and S32) was run the same way, on its final netlists and the typical SPEF of
 its sign-off runs (S27 for A0, S29 for B1). Both full-load runs and both
 workload runs passed the testbench with 168 and 64 codewords. The table
 below gives the A0 window by unit and class in mW, with release 1.1's unit
@@ -221,7 +221,7 @@ Block     15.43        9.90       11.60       0.82         7.00   16.34  0.14   
 
 The clock tree of release 1.2 takes 11.60 mW at full load against 14.55 mW,
 and the block 61.2 mW against 64.1 mW. On the workload run the method reads
-37.12 mW against 37.37 mW of S30 (-0.7%), so on the sign-off footing A0
+37.12 mW against 37.37 mW of S32 (-0.7%), so on the sign-off footing A0
 takes about 61.2 x 37.37 / 37.12 = 61.6 mW at full load. B1 takes 62.88 mW
 in the window (u_dec 40.82 mW) and 38.08 mW on the workload run, which puts
 it at about 63.2 mW on the footing of its own sign-off figure (38.31 mW in
