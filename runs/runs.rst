@@ -47,6 +47,17 @@ S21    579899a   sign-off     +0.360          0.00        +0.036       2        
 S22    579899a   sign-off     +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
 S23    579899a   release      +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
 S24    579899a   release      +0.360          0.00        +0.036       2         0     5.57 mm2, 50.9%
+T1-T8  579899a   GDS          +0.329 to       0.00        +0.035 to    --        0     5.57 mm2, 50.9%
+                              +0.743                      +0.084
+S27    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S28    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S29    579899a   rtl, elec.   not run         not run     not run      --        --    5.57 mm2, 50.9%
+S30    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S31    579899a   stopped      not run         not run     not run      116       0     5.57 mm2, 50.9%
+S32    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S33    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S34    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S35    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -79,6 +90,10 @@ command, in which DRC is the kit's deck on the GDS. The records are:
   class and clock gate;
 * ``release_1_1.rst``: release 1.1, runs S21 to S26, with
   ``paths_a0_1_1.rst`` and ``paths_b1_1_1.rst``.
+* ``clock_tree_1_2.rst``: the clock tree trials T1 to T8 of release 1.2;
+* ``power_full_load.rst``: the power of releases 1.1 and 1.2 at full load;
+* ``release_1_2.rst``: release 1.2, runs S27 to S35, with
+  ``paths_a0_1_2.rst`` and ``paths_b1_1_2.rst``.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
 the whole run of B1 on the same layout (section 6). Their rows in the table
@@ -343,3 +358,46 @@ check passed (``release_1_1.rst``). A0's DEF is the file of S19; B1's equals
 S20's apart from the two renamed nets. The kit's extra DRC rules ran on the
 GDS of both revisions in runs of the DRC group alone, S25 for A0 and S26 for
 B1 (``release_1_1.rst``, section 5).
+
+13. Release 1.2
+===============
+
+The clock tree was planned (specification, section 9.3) and tried in eight
+layouts, T1 to T8 (``clock_tree_1_2.rst``). T8 is the layout of release 1.2:
+the gates at the centre of their sinks, the trunk's cell distance left to
+the tree builder, leaf clusters bounded by the fanout of 8 alone, and a
+setup repair margin of 0.8 ns. Its global route ends with 116 tracks of
+overflow on 96 gcell edges, against 2 in release 1.1, and the detailed
+router leaves no violation.
+
+``make release`` in a clean clone of commit ``47cd229`` ran S27 and S28,
+the whole runs of A0 and B1, with ``--record``. S27 passed. S28 failed the
+electrical check on a fanout of 9 at ``load_slew115148``, the reset net to
+which the B1 script had moved the status flop's reset, and the rtl check.
+The B1 script now takes no net that already drives eight pins. S29 ran the
+rtl and electrical checks alone on B1 cut again by the fixed script: the
+electrical check passed and the rtl check failed as in S28::
+
+    S28  SIGNOFF FAIL jiuhua_rx_b1 (not signed off): 28 passed; failed: rtl, electrical
+    S29  FAIL  rtl          3 of 6 items passed, 1129 s
+         fail outputs: 2 of 72 outputs differ from the RTL: prdata[29], prdata[31]
+
+In both the check first read the RTL as written, then read it a second time
+through a script that ends in ``rename -enumerate``, paired 1,012 of 15,896
+registers and reported that reading's differences. The first reading's
+finding is not reported. ``make b1-equiv`` proved the same B1 netlist equal
+to the B1 RTL, through the B1 synthesis, in both of its proofs (register
+free and register by register). The ECO is the one that passed on release
+1.1 (S22), with other spare cells: the net names, the status flop's
+connections and the moved tie loads have the same form. The check's row
+stands in ``signoff/pending`` with a reason that starts with ``tool:``, and
+``make signoff`` now runs ``make b1-equiv``.
+
+``make release`` in a clean clone of commit ``49fd16e`` ran S30, the whole
+run of A0, which passed with the figures of S27 (its DEF is the same file).
+During S31, B1's whole run, the disk filled, and the run was stopped after
+errors in its structure, crossings and mutants checks. Space was freed and ``make
+release`` was started again in the same clone, whose layout stages were up
+to date, so that only the own checks and the sign-off runs ran again: S32
+and S33 are the whole runs of A0 and B1, and S34 and S35 their release runs
+(``release_1_2.rst``).
