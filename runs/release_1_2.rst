@@ -187,4 +187,7 @@ checks in ``views.rst``, and the decap table of the release layout in
   ``make release`` does not include them. CI was not run on the commits of
   release 1.2.
 * The worst-path records time the output port path of m_axis_tvalid at
-  +0.565 ns where S32 gives +0.743 ns (``paths_a0_1_2.rst``); not traced.
+  +0.565 ns where S32 gives +0.743 ns (``paths_a0_1_2.rst``). Traced after
+  the release on A0 (``port_reference_1_2.txt``): the sign-off report counts
+  the budget from the reference register's late clock arrival, the record
+  from its early arrival; B1's record was not probed.

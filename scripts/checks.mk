@@ -18,7 +18,7 @@ GATE_MODELS := +define+FUNCTIONAL \
   -v $(CELL_MODELS)/sg13g2_stdcell.v \
   -v $(CELL_MODELS)/sg13g2_udp.v
 
-.PHONY: scan-flush xcheck check-clock check-gates paths clock-tree-power
+.PHONY: scan-flush xcheck check-clock check-gates paths clock-tree-power port-reference
 
 # ============================================================================
 # Scan flush
@@ -128,6 +128,17 @@ paths:
 	done
 	python3 scripts/timing_excerpt.py $(PATHS_DIR) --setup 10 --hold 5 > $(PATHS_DIR)/paths.rst
 	@echo "paths: tables in $(PATHS_DIR)/paths.rst"
+
+# The register that the port budgets count from in the layout tool's timing
+# session, on the slow extraction of PATHS_RUN, with the arrival of PORT_PIN
+# (the reference that a sign-off timing report names) beside it
+PORT_PIN ?=
+port-reference:
+	mkdir -p $(PATHS_DIR)
+	spef=$$(ls $(PATHS_RUN)/parasitics/slow*.spef) || exit 1; \
+	PATHS_NETLIST=$(PATHS_NETLIST) PATHS_SPEF=$$spef PATHS_SDC=constraints/func.sdc PORT_PIN='$(PORT_PIN)' \
+	  $(PNR_EXE) -threads 1 -exit -no_init tests/probes/port_reference.tcl > $(PATHS_DIR)/port_reference.log 2>&1; \
+	status=$$?; grep -E '^(clk|pclk|Error)' $(PATHS_DIR)/port_reference.log; exit $$status
 
 # ============================================================================
 # Clock tree power estimate
