@@ -164,12 +164,37 @@ paths of each mode at the slow and fast corners are listed in
 checks in ``views.rst``, and the decap table of the release layout in
 ``decap.rst``.
 
-5. Not run or not closed
+5. Extra DRC rules
+==================
+
+The sign-off command leaves the kit's extra DRC rules out of a release of a
+block of over 10,000 cells. After ``make release`` had ended, they ran on
+the GDS of both revisions in the release clone of commit ``49fd16e``, in two
+runs of the DRC group alone, each from a copy of the configuration with
+``extra_rules = true`` as ``make drc-extra`` makes it, one after the other,
+each with the machine to itself (no other run was started while either
+ran)::
+
+    make drc-extra DRC_EXTRA_JOBS=12        S36, 03:45:02 to 04:49:59 (3,895 s), largest process 8.7 GB
+    make b1-drc-extra DRC_EXTRA_JOBS=12     S37, 04:54:32 to 05:59:24 (3,889 s), largest process 8.7 GB
+
+Both found no marker. The verdict lines were::
+
+    S36  PASS  drc  3 of 3 items passed, 3895 s
+         deck | pass | ran 862 KLayout rules; markers in build/signoff/a0_extra_drc/drc
+    S37  PASS  drc  3 of 3 items passed, 3889 s
+
+S37's items were those of S36 (its report's drc figure is 0 violations). The
+layout stages were up to date, so both runs read the GDS files of S32 and
+S33. The SRAM macros are black boxes in both runs, as in every DRC run, and
+density was not checked. The runs are no sign-off: the command reports
+SIGNOFF PARTIAL for a run of one group.
+
+6. Not run or not closed
 ========================
 
 * B1's rtl check stands open (``signoff/pending``, ``tool:``), with
   ``make b1-equiv`` in its place. Its cause was not found.
-* The kit's extra DRC rules were not run on either GDS of release 1.2.
 * Three targets of the tree are missed: skew 0.356 ns against 0.30 ns,
   3,710 tree cells against 3,000 and 10.18 mW of clock tree power against
   8.6 mW (``clock_tree_1_2.rst``, section 4).

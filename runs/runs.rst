@@ -92,7 +92,7 @@ command, in which DRC is the kit's deck on the GDS. The records are:
   ``paths_a0_1_1.rst`` and ``paths_b1_1_1.rst``.
 * ``clock_tree_1_2.rst``: the clock tree trials T1 to T8 of release 1.2;
 * ``power_full_load.rst``: the power of releases 1.1 and 1.2 at full load;
-* ``release_1_2.rst``: release 1.2, runs S27 to S35, with
+* ``release_1_2.rst``: release 1.2, runs S27 to S37, with
   ``paths_a0_1_2.rst`` and ``paths_b1_1_2.rst``.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
@@ -401,3 +401,10 @@ release`` was started again in the same clone, whose layout stages were up
 to date, so that only the own checks and the sign-off runs ran again: S32
 and S33 are the whole runs of A0 and B1, and S34 and S35 their release runs
 (``release_1_2.rst``).
+
+After ``make release`` had ended, the kit's extra DRC rules ran on the
+release GDS of both revisions in the same clone, in runs of the DRC group
+alone, one after the other and each with the machine to itself: S36 for A0
+(``make drc-extra DRC_EXTRA_JOBS=12``, 3,895 s) and S37 for B1 (``make
+b1-drc-extra DRC_EXTRA_JOBS=12``, 3,889 s). Both passed with no marker
+(``release_1_2.rst``, section 5).
