@@ -199,7 +199,8 @@ SIGNOFF PARTIAL for a run of one group.
   3,710 tree cells against 3,000 and 10.18 mW of clock tree power against
   8.6 mW (``clock_tree_1_2.rst``, section 4).
 * 75 gate force survivors forced high ran with the workload run alone
-  (``gate_force_1_2.txt``).
+  in the release; they went through all twelve runs after it, and 49 pass
+  every run (``gate_force_1_2.txt``, verification document, section 6.2).
 * The full-load power comes from the project's own power run, not from the
   sign-off command, and its drop from the flow's uncalibrated grid analysis
   (``power_full_load.rst``).

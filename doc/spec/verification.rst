@@ -254,19 +254,18 @@ u_fft.u_cg_output gates the FFT's output word, which the equalizer reads only wi
 6.2 Survivors of release 1.1 over all runs
 ------------------------------------------
 
-In release 1.1 the gate force test ran every gate with the workload run alone, and 162 forcings of 140 gates passed it, 119 forced high and 43 forced low. Those gates were then run through all twelve runs with ``tests/gating/force_enable.sh`` on the RTL of commit 579899a, three benches at a time. The script forces each named gate both ways, so the direction that had failed in release 1.1 was run again and failed the workload run again. A forcing that survives takes about 320 s of simulation through the twelve runs. The 43 gates with a forced-low survivor were run first, then 22 of the 97 gates that survived forced high alone, in 7,980 s for the three calls. The other 75 of those have not been run beyond the workload run. The gate force record of the twelve runs gives every gate's row, and the table below counts the first run that fails each forcing.
+In release 1.1 the gate force test ran every gate with the workload run alone, and 162 forcings of 140 gates passed it, 119 forced high and 43 forced low. Those gates were then run through all twelve runs with ``tests/gating/force_enable.sh`` on the RTL of commit 579899a, three benches at a time. The script forces each named gate both ways, so the direction that had failed in release 1.1 was run again and failed the workload run again. A forcing that survives takes about 320 s of simulation through the twelve runs. The 43 gates with a forced-low survivor were run first, then 22 of the 97 gates that survived forced high alone, in 7,980 s for the three calls. The other 75 of those were run after release 1.2 in three calls side by side, four benches each (2,227 s). The gate force record of the twelve runs gives every gate's row, and the table below counts the first run that fails each forcing.
 
 =================  ===========  ==========
 First failing run  Forced high  Forced low
 =================  ===========  ==========
 rates              1            1
-aligned            5            10
-mixed              2            11
-unaligned          1            1
-backpressure       3            8
+aligned            20           10
+mixed              4            11
+unaligned          3            1
+backpressure       10           8
 registers          3            4
-None               29           8
-Not run            75           0
+None               78           8
 Total              119          43
 =================  ===========  ==========
 
@@ -288,7 +287,7 @@ u_regs.u_cnt_fft_late.u_cg_count                  FFT_LATE stays zero (section 6
 
 The close run of the equalizer and deinterleaver bench was added for the channel frame banks. Every channel's first frame ends after one or two of its codewords, on four channels by a cut and on the other four by the channel's next LTF, and a one-codeword frame follows on each. Rates alternate between channels, so the group taken before a close belongs to a frame of the other rate. Every close must give a marker beat with its frame's own rate. The run fails with any of the eight ``g_chan[c].u_cg_total`` gates forced low, which leaves no marker, and forced high, which takes the total and rate of the last group of any channel. It passes on the RTL, and the bench now prints six result lines.
 
-Twenty-nine forcings high pass all twelve runs. They are listed in the table below with their class. A bank whose reader never sees a reloaded value differ from the one its own enable would load costs power only. For the deinterleaver's set-up and plan banks and the synchronizer's slot banks, the class rests on their bank tables and on their unit benches, which also pass with the force, and is not proved.
+Seventy-eight forcings high pass all twelve runs. The 29 of the first calls are listed in the table below with their class; the 49 of the last calls follow it. A bank whose reader never sees a reloaded value differ from the one its own enable would load costs power only. For the deinterleaver's set-up and plan banks and the synchronizer's slot banks, the class rests on their bank tables and on their unit benches, which also pass with the force, and is not proved.
 
 ==========================================  ==========  ============================================================
 Gate                                        Class       Reason
@@ -317,7 +316,7 @@ u_deint.u_cg_offer                          Functional  close_after is reloaded 
 u_sync.u_cg_start                           Functional  The sync bench's reset run with even sampling fails
 ==========================================  ==========  ============================================================
 
-The 75 gates not run are 15 banks of the decoder, 20 of the equalizer, 29 of the FFT, nine entries of the deinterleaver's completed queue and two entries of the synchronizer's FIFO. They passed the workload run forced high in release 1.1 and have not been tried in the other eleven runs.
+Of the 75 gates of the last calls, every one fails the workload run forced low. Forced high, 26 fail a run: the decoder's four FIFO entries and three entries of the deinterleaver's completed queue in the backpressure run, six more of those entries and the nine entries of the FFT's queue in the aligned run, u_dec.u_cg_wb1_layer and u_eq.u_cg_ltf_sum in the mixed run, and the synchronizer's two FIFO entries in the unaligned run. The 49 that pass every run forced high are the decoder's pipeline banks (u_cg_bypass_b, u_cg_bypass_c, u_cg_stage_b to u_cg_stage_e, u_cg_wb2, u_cg_wb3, u_cnu.u_cg_minimum, u_delay.u_cg_delay_tap), the equalizer's (u_cg_ltf_word, u_cg_magnitude, u_cg_parts, u_cg_read_word, u_cg_settings, the two CORDIC banks and the twelve tone stages) and the FFT's (in each lane the three multiplier banks, the three delay lines and the twiddle bank; u_cg_in, u_cg_output, u_cg_work, u_ctrl.u_cg_tag, u_radix4.u_cg_pair and u_cg_second). They were not classified bank by bank. In the two that were read in the RTL, the decoder's stage b and the equalizer's tone stages, a bank loads when the stage ahead holds a word, and its readers take it with a valid flag that is clocked without the gate, so a bank reloaded in a bubble is not read. The FFT's delay lines shift while the stage is active; whether an input can pause a symbol midway, so that a delay line forced open would take in a bubble, was not worked out.
 
 7. Running the testbench
 ========================
