@@ -194,7 +194,9 @@ SIGNOFF PARTIAL for a run of one group.
 ========================
 
 * B1's rtl check stands open (``signoff/pending``, ``tool:``), with
-  ``make b1-equiv`` in its place. Its cause was not found.
+  ``make b1-equiv`` in its place. Run alone again after the release (S38,
+  ``runs.rst``, section 13), it gave the same result. Its cause was not
+  found.
 * Three targets of the tree are missed: skew 0.356 ns against 0.30 ns,
   3,710 tree cells against 3,000 and 10.18 mW of clock tree power against
   8.6 mW (``clock_tree_1_2.rst``, section 4).

@@ -58,6 +58,7 @@ S32    579899a   sign-off     +0.743          0.00        +0.084       116      
 S33    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
 S34    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
 S35    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S38    579899a   rtl (B1)     not run         not run     not run      --        --    5.57 mm2, 50.9%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -408,3 +409,20 @@ alone, one after the other and each with the machine to itself: S36 for A0
 (``make drc-extra DRC_EXTRA_JOBS=12``, 3,895 s) and S37 for B1 (``make
 b1-drc-extra DRC_EXTRA_JOBS=12``, 3,889 s). Both passed with no marker
 (``release_1_2.rst``, section 5).
+
+S38 ran B1's rtl check alone again on the release layout in the same clone
+(``signoff run signoff/jiuhua_rx_b1.toml -D ... --only rtl``, 956 s), with
+the same sign-off command (1.6d). It ended as S29 and S33: the same two
+outputs, 288 of 1,017 registers and 655 macro inputs, after the second,
+renaming reading of the RTL, so the check stayed open under its pending row::
+
+    S38  OPEN  rtl          3 of 6 items passed, 956 s
+         fail outputs: 2 of 72 outputs differ from the RTL: prdata[29], prdata[31] [open: tool: ...]
+
+The B1 netlists of releases 1.1 and 1.2 were compared around the change: the
+status flop's output net carries the RTL register's name in both, its set,
+hold and clear gates have the same form and net names, its data inputs come
+from buffered copies of u_dec.ev_cw_done and u_dec.ev_cw_fail, its reset
+from the buffered clk reset of u_rst_clk, a hold buffer reads its output in
+both, and the six ties of the saturation level are the same. No difference
+of form was found.
