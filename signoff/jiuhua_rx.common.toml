@@ -109,6 +109,10 @@ extra_rules = false
 # matching of the rtl check cannot follow. Each unit below was proved equal to
 # its RTL from reset by the equivalence job of tools/equiv_units.sh
 # (runs/rtl_check.rst).
+# The decoder's entry stands in A0's configuration alone (jiuhua_rx.toml):
+# B1's check proves the decoder's registers without it, and with it B1's
+# status flop, which the decoder's event registers feed, was left to random
+# cycles and B1's check failed (runs/runs.rst, section 13).
 [[retimed]]
 registers = ["u_deint.*"]
 reason    = "the rtl check paired no register of the per-channel array u_deint.u_queue.marker_ptr, whose netlist names are two-dimensional, in release 1.0 (none left undecided on the netlist of release 1.1); u_deint proved equal to its RTL from reset, 351 outputs and macro pins, on the RTL of release 1.1"
@@ -124,7 +128,3 @@ reason    = "the lanes' multiplier partial products and outputs and the queue's 
 [[retimed]]
 registers = ["u_eq.*"]
 reason    = "the tone multipliers' partial products and squares restructured by synthesis; u_eq proved equal to its RTL from reset, 590 outputs and macro pins, on the RTL of release 1.1"
-
-[[retimed]]
-registers = ["u_dec.*"]
-reason    = "registers that synthesis joins with equal ones (post_waddr, wait_required and others in earlier netlists; none left undecided on the netlist of release 1.1); u_dec proved equal to its RTL from reset, 1,285 outputs and macro pins, on the RTL of release 1.1"
