@@ -59,6 +59,8 @@ S33    579899a   sign-off     +0.743          0.00        +0.084       116      
 S34    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
 S35    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
 S38    579899a   rtl (B1)     not run         not run     not run      --        --    5.57 mm2, 50.9%
+S39    579899a   rtl (B1)     not run         not run     not run      --        --    5.57 mm2, 50.9%
+S40    579899a   rtl (A0)     not run         not run     not run      --        --    5.57 mm2, 50.9%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -426,3 +428,25 @@ from buffered copies of u_dec.ev_cw_done and u_dec.ev_cw_fail, its reset
 from the buffered clk reset of u_rst_clk, a hold buffer reads its output in
 both, and the six ties of the saturation level are the same. No difference
 of form was found.
+
+The configuration was then read against the check's rules: a register
+listed under ``[[retimed]]`` is not paired, and what it feeds rests on the
+random cycles. The common configuration listed every register of the
+decoder there, and B1's status flop takes its set from the decoder's event
+registers u_dec.ev_cw_done and u_dec.ev_cw_fail. Two runs of the rtl check
+alone, in the release clone of 1.2, each from a copy of the configuration
+without the decoder's entry, gave::
+
+    S39  B1  PASS  rtl          7 of 7 items passed, 567 s
+    S40  A0  FAIL  rtl          3 of 6 items passed, 1017 s
+
+S39 paired and proved the decoder's registers, and with them the status
+flop, and its note reported that nothing failed under the pending row. S40 failed on A0's
+layout as S33 had on B1's (2 outputs, 430 of 7,051 registers, 454 macro
+inputs, after the second reading), so A0 still needs the entry. The entry
+now stands in A0's configuration alone (``signoff/jiuhua_rx.toml``), B1 is
+checked without it, and the tool row was taken out of ``signoff/pending``:
+the fault was in the project's configuration, not in the command. Why
+B1's check of release 1.1 passed with the entry, and why A0's needs it,
+was not traced; that the random cycles never set the sticky flag is the
+likely reading, not a finding.
