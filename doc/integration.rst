@@ -8,7 +8,7 @@ JIUHUA-RX integration notes
 
 JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, in two revisions, A0 and B1. Each comes with its GDS, LEF, Liberty timing models for the slow, typical and fast corners, gate netlist, the SPEF files of its sign-off run and the SDC of both modes, as the record of the hand-off views lists them. B1 is a metal-only respin of A0 with the same outline, pins, supply straps and abstract, so either revision fits the same place in the chip. This document states what the chip must provide and respect.
 
-The figures of the layout are those of the final layout of release 1.2 (commit 49fd16e), A0 as the flow routed it and B1 as the B1 script made it from that A0. Release 1.1 gated the clock of the register banks inside the block (413 clock gates behind the one clk pin, section 4.3), which took the power at the typical corner on the workload run from 113.1 mW to 40.0 mW, and release 1.2 rebuilt the clock tree to a plan, which takes it to 37.4 mW (section 3.5). It has the same outline, pins and supply grid as releases 1.0 and 1.0.1 (commits ebf4d58 and a9187f8), with the decap fill and test pin buffers of 1.0.1. Where a figure comes from another run or layout, it is named. S32 and S33 are the whole sign-off runs of A0 and B1 in release 1.2 (record of release 1.2).
+The figures of the layout are those of the final layout of release 1.2 (built from commit 49fd16e; the release commit 419d5b9 builds the same layout files), A0 as the flow routed it and B1 as the B1 script made it from that A0. Release 1.1 gated the clock of the register banks inside the block (413 clock gates behind the one clk pin, section 4.3), which took the power at the typical corner on the workload run from 113.1 mW to 40.0 mW, and release 1.2 rebuilt the clock tree to a plan, which takes it to 37.4 mW (section 3.5). It has the same outline, pins and supply grid as releases 1.0 and 1.0.1 (commits ebf4d58 and a9187f8), with the decap fill and test pin buffers of 1.0.1. Where a figure comes from another run or layout, it is named. S32 and S33 are the whole sign-off runs of A0 and B1 in release 1.2 (record of release 1.2).
 
 1. Outline
 ==========

@@ -18,8 +18,14 @@ outline, pins and supply grid of release 1.0 stay. B1 was cut again from the
 new A0 by the B1 script, which now takes no net that already drives eight
 pins.
 
-Release 1.2 is commit ``49fd16e``. It was cloned into an empty folder, with
-no build folder, and built and signed off there with::
+Release 1.2 is commit ``419d5b9`` (section 7). Its layouts are those of
+the first release run of 1.2, from commit ``49fd16e``, which sections 1 to 6
+record: the DEF files of both runs are the same files, and the GDS files
+the same apart from their dates. In that first run B1 failed its rtl check,
+whose cause was then found in the configuration (``runs.rst``, section 13).
+
+The first release run took commit ``49fd16e``. It was cloned into an empty
+folder, with no build folder, and built and signed off there with::
 
     make release THREADS=8 SIGNOFF_FLAGS=--record
 
@@ -193,10 +199,10 @@ SIGNOFF PARTIAL for a run of one group.
 6. Not run or not closed
 ========================
 
-* B1's rtl check stands open (``signoff/pending``, ``tool:``), with
-  ``make b1-equiv`` in its place. Run alone again after the release (S38,
-  ``runs.rst``, section 13), it gave the same result. Its cause was not
-  found.
+* In the first release run B1's rtl check stood open (``signoff/pending``,
+  ``tool:``), with ``make b1-equiv`` in its place, and run alone again
+  (S38) it gave the same result. Its cause was the decoder's entry in the
+  configuration; B1 passes without it in the release run of section 7.
 * Three targets of the tree are missed: skew 0.356 ns against 0.30 ns,
   3,710 tree cells against 3,000 and 10.18 mW of clock tree power against
   8.6 mW (``clock_tree_1_2.rst``, section 4).
@@ -220,3 +226,55 @@ SIGNOFF PARTIAL for a run of one group.
   the release on A0 (``port_reference_1_2.txt``): the sign-off report counts
   the budget from the reference register's late clock arrival, the record
   from its early arrival; B1's record was not probed.
+
+7. Release run of commit 419d5b9
+================================
+
+Commit ``419d5b9`` moves the decoder's ``[[retimed]]`` entry from the common
+configuration to A0's, so that B1's rtl check proves the decoder's registers
+(S39), and takes the tool row out of ``signoff/pending`` (``runs.rst``,
+section 13). The commits between ``49fd16e`` and ``419d5b9`` changed
+records, the pending list and the port-reference probe with its make
+target, none of which the build reads. It was cloned into an
+empty folder, with no build folder, and built and signed off there from
+06:55:49 to 08:50:43 (6,894 s, 1 h 55 min) with::
+
+    make release THREADS=8
+
+The whole runs compared their figures with ``signoff.csv`` as written by S32
+and S33, so their record check was judged.
+
+=====  =====================================================  ===========
+Run    Command                                                Folder
+=====  =====================================================  ===========
+S41    signoff run signoff/jiuhua_rx.toml                     a0
+S42    signoff run signoff/jiuhua_rx_b1.toml (B1)             b1
+S43    signoff run signoff/jiuhua_rx.toml --release           a0_release
+S44    signoff run signoff/jiuhua_rx_b1.toml --release        b1_release
+=====  =====================================================  ===========
+
+The last line of each run was::
+
+    S41  SIGNOFF PASS jiuhua_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    S42  SIGNOFF PASS jiuhua_rx_b1: 31 passed; not applicable: rebuilt, levels, faults
+    S43  SIGNOFF PASS jiuhua_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    S44  SIGNOFF PASS jiuhua_rx_b1: 31 passed; not applicable: rebuilt, levels, faults
+
+B1's rtl check passed every item in S42 (``PASS rtl 7 of 7 items passed,
+1176 s``), and A0's in S41 (1,372 s). The own checks gave the lines of
+section 3 again (floorplan, spares at 2.10% and 37.0 um, SRAM clock window,
+clock gate enables, scan flush and reset X checks of both netlists, 0 and 7
+spare gates, base-layer XOR, both equivalence proofs of B1, and the view
+checks of both revisions).
+
+Both layouts equal those of the first run: ``sha256sum`` gives the same
+digest for each DEF of the two clones, and ``python3 scripts/gds_same.py``
+found the GDS files equal apart from the dates of the library and cell
+headers (12,372,748 records for A0, 12,374,103 for B1). Every figure of
+S41 and S42 equals that of S32 and S33, the simulation time of the RTL
+aside (58.7 and 57.7 s against 65.7 and 82.2 s), so the figures of section
+4 stand for this release, and S36 and S37, the extra DRC rules on the GDS
+of the first run, stand for its GDS. The records in ``runs/`` were written
+from the first run. This run's worst-path tables and decap cell table are
+the same files as the first run's, and its views the same files apart from
+the date line of each SPEF and the dates in the GDS copies.

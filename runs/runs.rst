@@ -61,6 +61,10 @@ S35    579899a   release      +0.743          0.00        +0.084       116      
 S38    579899a   rtl (B1)     not run         not run     not run      --        --    5.57 mm2, 50.9%
 S39    579899a   rtl (B1)     not run         not run     not run      --        --    5.57 mm2, 50.9%
 S40    579899a   rtl (A0)     not run         not run     not run      --        --    5.57 mm2, 50.9%
+S41    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S42    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S43    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S44    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -95,7 +99,7 @@ command, in which DRC is the kit's deck on the GDS. The records are:
   ``paths_a0_1_1.rst`` and ``paths_b1_1_1.rst``.
 * ``clock_tree_1_2.rst``: the clock tree trials T1 to T8 of release 1.2;
 * ``power_full_load.rst``: the power of releases 1.1 and 1.2 at full load;
-* ``release_1_2.rst``: release 1.2, runs S27 to S37, with
+* ``release_1_2.rst``: release 1.2, runs S27 to S37 and S41 to S44, with
   ``paths_a0_1_2.rst`` and ``paths_b1_1_2.rst``.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
@@ -450,3 +454,8 @@ the fault was in the project's configuration, not in the command. Why
 B1's check of release 1.1 passed with the entry, and why A0's needs it,
 was not traced; that the random cycles never set the sticky flag is the
 likely reading, not a finding.
+
+``make release`` in a clean clone of commit ``419d5b9``, which carries that
+configuration, ran S41 and S42, the whole runs of A0 and B1, and S43 and
+S44, their release runs. All four gave SIGNOFF PASS. The DEF files are those of S32 and S33, and the GDS files equal
+theirs apart from their dates (``release_1_2.rst``, section 7).
