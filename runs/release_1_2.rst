@@ -219,8 +219,9 @@ SIGNOFF PARTIAL for a run of one group.
 * ``make views-unscaled`` and ``make views-record`` and
   ``scripts/b1_layers.py`` ran in the release clone beside the release runs;
   ``make release`` does not include them. CI was not run on the release
-  commit; ``.ci/run`` passed later in a clean clone of commit 699eb63
-  (19 passed, 1,206 s, empty HOME).
+  commit itself; ``.ci/run`` passed with an empty HOME in clean clones of
+  commit 699eb63 (19 passed, 1,206 s) and of commit 327b3b4, which follows
+  the release commit with records only (19 passed, 1,376 s).
 * The worst-path records time the output port path of m_axis_tvalid at
   +0.565 ns where S32 gives +0.743 ns (``paths_a0_1_2.rst``). Traced after
   the release on A0 (``port_reference_1_2.txt``): the sign-off report counts
