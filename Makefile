@@ -7,7 +7,30 @@ include tools/tools.mk
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 PROJECT_DIR := $(CURDIR)
-BUILD       ?= build/flow
+
+# ============================================================================
+# Outline
+# ============================================================================
+# The product outline (jiuhua_rx, 5.64 mm2) and the compact derivative
+# (jiuhua_rx_compact, 4.42 mm2) share the RTL, constraints, synthesis and
+# flow scripts. OUTLINE selects the floorplan settings (flow/outline_*.mk),
+# the sign-off configurations and the build folder. The product builds
+# under build/ as it always has; the compact outline under build/compact/.
+OUTLINE ?= product
+export OUTLINE
+ifeq ($(OUTLINE),product)
+  LEVEL := jiuhua_rx
+  OUT   := build
+  RUNS_PREFIX :=
+else ifeq ($(OUTLINE),compact)
+  LEVEL := jiuhua_rx_compact
+  OUT   := build/compact
+  RUNS_PREFIX := compact_
+else
+  $(error OUTLINE must be product or compact, not $(OUTLINE))
+endif
+
+BUILD       ?= $(OUT)/flow
 THREADS     ?= 4
 STA         ?= sta
 RTL_DIR     ?= rtl
@@ -99,7 +122,7 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/
 
 # Chip feed points of the grid for the sign-off configuration
 power-sources: $(RESULTS)/2_floorplan.odb
-	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/jiuhua_rx.power.toml \
+	DB=$(RESULTS)/2_floorplan.odb OUT=signoff/$(LEVEL).power.toml \
 	  $(PNR_EXE) -exit -no_init flow/power_sources.tcl
 
 # ============================================================================
@@ -108,16 +131,16 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # Decap cells of the final layout per unit region, from the floorplan's
 # regions, which placement releases
 decap: $(RESULTS)/6_final.def
-	mkdir -p build/decap
-	python3 scripts/decap_cap.py --output build/decap/decap_cells.json
+	mkdir -p $(OUT)/decap
+	python3 scripts/decap_cap.py --output $(OUT)/decap/decap_cells.json
 	python3 scripts/decap_table.py --def $(RESULTS)/6_final.def --regions $(RESULTS)/2_floorplan.def \
-	  --cells build/decap/decap_cells.json --run "the final layout of commit $(LAYOUT_COMMIT)" --output runs/decap.rst
+	  --cells $(OUT)/decap/decap_cells.json --run "the final layout of commit $(LAYOUT_COMMIT)" --output runs/$(RUNS_PREFIX)decap.rst
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
-VIEWS_DIR     ?= build/views/a0
-SIGNOFF_DIR   ?= build/signoff/a0
+VIEWS_DIR     ?= $(OUT)/views/a0
+SIGNOFF_DIR   ?= $(OUT)/signoff/a0
 VIEW_SESSIONS  = func shift slow typ fast
 SIGNOFF_SPEFS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -157,7 +180,7 @@ check-views:
 # extracted the layout itself. The check must fail on them, and the record
 # takes its earlier figures from that run.
 UNSCALED_COMMIT ?= 99e8f17
-UNSCALED_DIR    ?= build/views/a0_unscaled
+UNSCALED_DIR    ?= $(OUT)/views/a0_unscaled
 
 .PHONY: views-unscaled
 
@@ -174,24 +197,24 @@ VIEWS_RELEASE ?= 1.2
 
 views-record:
 	python3 scripts/views_record.py --a0 $(VIEWS_DIR) --b1 $(B1_VIEWS_DIR) --unscaled $(UNSCALED_DIR) \
-	  --unscaled-commit $(UNSCALED_COMMIT) --commit $(LAYOUT_COMMIT) --release $(VIEWS_RELEASE) --out runs/views.rst
+	  --unscaled-commit $(UNSCALED_COMMIT) --commit $(LAYOUT_COMMIT) --release $(VIEWS_RELEASE) --out runs/$(RUNS_PREFIX)views.rst
 
 picture: $(RESULTS)/6_final.def
-	python3 flow/pictures.py placement $(RESULTS)/6_final.def runs/placement.png
-	python3 flow/pictures.py clock $(RESULTS)/6_final.def runs/clock_tree.png
+	python3 flow/pictures.py placement $(RESULTS)/6_final.def runs/$(RUNS_PREFIX)placement.png
+	python3 flow/pictures.py clock $(RESULTS)/6_final.def runs/$(RUNS_PREFIX)clock_tree.png
 
 # ============================================================================
 # Checks
 # ============================================================================
 check-floorplan: $(RESULTS)/3_place.odb
-	CHECK_DB=$(RESULTS)/3_place.odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_SELFTEST=1 \
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(OUTLINE) CHECK_SELFTEST=1 \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
 
 # Spares on the placed layout, or on another stage with SPARES_STAGE=6_final
 SPARES_STAGE ?= 3_place
 
 check-spares: $(RESULTS)/$(SPARES_STAGE).odb
-	CHECK_DB=$(RESULTS)/$(SPARES_STAGE).odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_SPARES=1 \
+	CHECK_DB=$(RESULTS)/$(SPARES_STAGE).odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(OUTLINE) CHECK_SPARES=1 \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
 
 equiv: $(RESULTS)/3_place.odb
@@ -202,7 +225,7 @@ flow-checks: $(RESULTS)/3_place.odb
 	DB=$(RESULTS)/3_place.odb SDC=constraints/shift.sdc $(PNR_EXE) -exit -no_init flow/ci_checks.tcl
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/jiuhua_rx.toml --early $(RESULTS)/3_place.def --out build/signoff/early
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def --out $(OUT)/signoff/early
 
 ci-flow: place flow-checks check-floorplan check-spares equiv early
 
@@ -212,10 +235,10 @@ unit:
 
 # Every testbench run in the four-state simulator, on the RTL of each revision
 bench-four-state:
-	$(BENCH_FOUR_STATE) A0 $(RTL_DIR) build/tb/four_state/a0
+	$(BENCH_FOUR_STATE) A0 $(RTL_DIR) $(OUT)/tb/four_state/a0
 
 b1-bench-four-state: b1-rtl
-	$(BENCH_FOUR_STATE) B1 $(B1_RTL_DIR) build/tb/four_state/b1
+	$(BENCH_FOUR_STATE) B1 $(B1_RTL_DIR) $(OUT)/tb/four_state/b1
 
 # Both revisions with the project's own checks of each layout. A failed
 # verdict of A0 still lets B1 run, and fails the target at the end.
@@ -224,10 +247,10 @@ SIGNOFF_FLAGS ?=
 signoff: final gds scan-flush xcheck check-floorplan check-clock check-gates bench-four-state b1-bench-four-state \
          b1-gds b1-check b1-synth b1-equiv
 	$(MAKE) --no-print-directory check-spares SPARES_STAGE=6_final
-	$(MAKE) --no-print-directory scan-flush xcheck FINAL_NETLIST=$(B1_RESULTS)/6_final.v CHECKS_DIR=build/checks/b1
+	$(MAKE) --no-print-directory scan-flush xcheck FINAL_NETLIST=$(B1_RESULTS)/6_final.v CHECKS_DIR=$(OUT)/checks/b1
 	status=0; \
-	signoff run signoff/jiuhua_rx.toml $(SIGNOFF_FLAGS) --out build/signoff/a0 || status=1; \
-	$(B1_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/b1 || status=1; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(OUT)/signoff/a0 || status=1; \
+	$(B1_SIGNOFF) $(SIGNOFF_FLAGS) --out $(OUT)/signoff/b1 || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which the sign-off command leaves out at a release
@@ -236,30 +259,30 @@ signoff: final gds scan-flush xcheck check-floorplan check-clock check-gates ben
 # with the machine to itself, DRC_EXTRA_JOBS cores
 DRC_EXTRA_JOBS ?= 2
 define drc_extra
-	mkdir -p build/extra_drc
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/jiuhua_rx.common.toml > build/extra_drc/common.toml
-	grep -q '^extra_rules = true' build/extra_drc/common.toml
-	sed 's|signoff/jiuhua_rx.common.toml|build/extra_drc/common.toml|' $(1) > build/extra_drc/$(notdir $(1))
-	signoff run build/extra_drc/$(notdir $(1)) $(2) --only drc -j $(DRC_EXTRA_JOBS) --out $(3)
+	mkdir -p $(OUT)/extra_drc
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/jiuhua_rx.common.toml > $(OUT)/extra_drc/common.toml
+	grep -q '^extra_rules = true' $(OUT)/extra_drc/common.toml
+	sed 's|signoff/jiuhua_rx.common.toml|$(OUT)/extra_drc/common.toml|' $(1) > $(OUT)/extra_drc/$(notdir $(1))
+	signoff run $(OUT)/extra_drc/$(notdir $(1)) $(2) --only drc -j $(DRC_EXTRA_JOBS) --out $(3)
 endef
 
 drc-extra: gds
-	$(call drc_extra,signoff/jiuhua_rx.toml,,build/signoff/a0_extra_drc)
+	$(call drc_extra,signoff/$(LEVEL).toml,,$(OUT)/signoff/a0_extra_drc)
 
 b1-drc-extra: b1-gds
-	$(call drc_extra,signoff/jiuhua_rx_b1.toml,-D a0=$(RESULTS) -D b1=$(B1_RESULTS) -D b1_synth=$(B1_NETLIST),build/signoff/b1_extra_drc)
+	$(call drc_extra,signoff/$(LEVEL)_b1.toml,-D a0=$(RESULTS) -D b1=$(B1_RESULTS) -D b1_synth=$(B1_NETLIST),$(OUT)/signoff/b1_extra_drc)
 
 # The release bars of both revisions, after a whole sign-off of each, with
 # the hand-off views and their checks, the decap table and the worst paths
 # for the records
 release: signoff
 	$(MAKE) --no-print-directory views check-views b1-views b1-check-views decap
-	$(MAKE) --no-print-directory paths PATHS_RUN=build/signoff/a0 PATHS_DIR=build/checks/paths/a0
-	$(MAKE) --no-print-directory paths PATHS_RUN=build/signoff/b1 PATHS_DIR=build/checks/paths/b1 \
+	$(MAKE) --no-print-directory paths PATHS_RUN=$(OUT)/signoff/a0 PATHS_DIR=$(OUT)/checks/paths/a0
+	$(MAKE) --no-print-directory paths PATHS_RUN=$(OUT)/signoff/b1 PATHS_DIR=$(OUT)/checks/paths/b1 \
 	  FINAL_NETLIST=$(B1_RESULTS)/6_final.v
 	status=0; \
-	signoff run signoff/jiuhua_rx.toml --release --out build/signoff/a0_release || status=1; \
-	$(B1_SIGNOFF) --release --out build/signoff/b1_release || status=1; \
+	signoff run signoff/$(LEVEL).toml --release --out $(OUT)/signoff/a0_release || status=1; \
+	$(B1_SIGNOFF) --release --out $(OUT)/signoff/b1_release || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -5,7 +5,7 @@
 
 include tools/b1.mk
 
-B1          := build/b1
+B1          := $(OUT)/b1
 B1_RTL_DIR  := $(B1)/rtl
 B1_RTL       = $(patsubst $(RTL_DIR)/%,$(B1_RTL_DIR)/%,$(RTL))
 B1_NETLIST  := $(B1)/synth/jiuhua_rx.v
@@ -74,19 +74,19 @@ b1-check: $(B1_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 b1-equiv: $(B1_RESULTS)/6_final.def $(B1_NETLIST)
 	$(B1_EQUIV_CMD) $(B1)/equiv $(B1_RESULTS)/6_final.odb $(B1)/synth $(B1_RTL)
 
-B1_SIGNOFF = signoff run signoff/jiuhua_rx_b1.toml -D a0=$(RESULTS) -D b1=$(B1_RESULTS) -D b1_synth=$(B1_NETLIST)
+B1_SIGNOFF = signoff run signoff/$(LEVEL)_b1.toml -D a0=$(RESULTS) -D b1=$(B1_RESULTS) -D b1_synth=$(B1_NETLIST)
 
 b1-frozen: $(B1_RESULTS)/6_final.gds $(B1_NETLIST)
-	$(B1_SIGNOFF) --only lock,design,frozen --out build/signoff/b1_frozen
+	$(B1_SIGNOFF) --only lock,design,frozen --out $(OUT)/signoff/b1_frozen
 
 b1-signoff: $(B1_RESULTS)/6_final.gds $(B1_NETLIST) b1-check
-	$(B1_SIGNOFF) --out build/signoff/b1
+	$(B1_SIGNOFF) --out $(OUT)/signoff/b1
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
-B1_VIEWS_DIR   ?= build/views/b1
-B1_SIGNOFF_DIR ?= build/signoff/b1
+B1_VIEWS_DIR   ?= $(OUT)/views/b1
+B1_SIGNOFF_DIR ?= $(OUT)/signoff/b1
 
 b1-views: $(B1_RESULTS)/6_final.gds
 	$(call write_views,$(B1_RESULTS),$(B1_VIEWS_DIR),$(B1_SIGNOFF_DIR))

@@ -36,10 +36,10 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/keep_ties.tcl
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Outline fixed at RTL freeze: 3:2 at 52% starting utilization of the frozen
-# synthesis, with a margin of 16 sites and 2 rows round the core
-export DIE_AREA            = 0 0 2903.04 1942.92
-export CORE_AREA           = 7.68 7.56 2895.36 1935.36
+# Outline, and the plan that flow/plan.tcl derives from it, by OUTLINE:
+# product (jiuhua_rx) or compact (jiuhua_rx_compact)
+OUTLINE ?= product
+include $(FLOW_DIR)/outline_$(OUTLINE).mk
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

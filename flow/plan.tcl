@@ -48,6 +48,11 @@ set halo     $::plan(halo)
 set density  0.62
 set compact  0.74
 
+# Outline: the product (5.64 mm2) or the compact derivative (4.42 mm2), from
+# the floorplan settings. The compact plan differs where marked.
+set ::plan(outline) [expr {[info exists ::env(PLAN_OUTLINE)] ? $::env(PLAN_OUTLINE) : "product"}]
+set is_compact [expr {$::plan(outline) eq "compact"}]
+
 # ============================================================================
 # West column: u_fft.u_work, u_fft.u_in1, u_fft.u_in0, u_sync.u_hist
 # ============================================================================
@@ -60,9 +65,30 @@ set column_width $::plan(w,2p256)
 set free [expr {$::plan(y1) - $::plan(y0) - 2 * $::plan(h,2p256) - 2 * $::plan(h,2p512) - $halo}]
 set shares [expr {$::plan(area,u_fft) + $::plan(area,u_sync) + $::plan(area,u_regs)}]
 set regs_channel [expr {max($free * $::plan(area,u_regs) / $shares, 200.0)}]
+# Compact: the register strip reaches east to the north band and holds the
+# unit at about half density in 110 um under its halo
+if {$is_compact} { set regs_channel 150.0 }
 set shares [expr {$::plan(area,u_fft) + $::plan(area,u_sync)}]
 set fft_channel  [expr {($free - $regs_channel) * $::plan(area,u_fft) / $shares}]
 set sync_channel [expr {($free - $regs_channel) * $::plan(area,u_sync) / $shares}]
+# Compact: the regions inside the channels, not the channels with their
+# halos, share the height in proportion to the units' areas
+if {$is_compact} {
+  set fft_channel  [expr {($free - $regs_channel - 4 * $halo) * $::plan(area,u_fft) / $shares + 2 * $halo}]
+  set sync_channel [expr {($free - $regs_channel - 4 * $halo) * $::plan(area,u_sync) / $shares + 2 * $halo}]
+}
+
+# Compact: the FFT and sync regions reach east past the column's two halos
+# by as much as holds both units at the compact density in the heights
+# that the column leaves them
+proc compact_west_width {} {
+  set heights [expr {$::plan(fft_channel) + $::plan(sync_channel) - 4 * $::plan(halo)}]
+  set width [expr {($::plan(area,u_fft) + $::plan(area,u_sync)) / ($heights * $::plan(compact))}]
+  expr {max(0.0, 0.48 * ceil(($width - $::plan(w,2p256) - 2 * $::plan(halo)) / 0.48))}
+}
+set ::plan(fft_channel)  $fft_channel
+set ::plan(sync_channel) $sync_channel
+set ::plan(compact)      $compact
 
 set ::plan(u_fft.u_work)  [list $::plan(x0) $::plan(y0) MX]
 set y [plan_snap_y [expr {$::plan(y0) + $::plan(h,2p256) + $fft_channel}]]
@@ -94,13 +120,29 @@ set x [plan_snap_x [expr {$x - $halo - $::plan(w,2p512)}]]
 set ::plan(u_dec.u_chk0)  [list $x $::plan(y0) MX]
 
 set court_width  [expr {2 * $::plan(w,2p256) + 2 * $halo}]
+# Compact: the court reaches west past the posterior row to the FFT region
+# (below), and is as deep as that width needs
+if {$is_compact} {
+  set court_width [expr {$::plan(x1) - ($::plan(x0) + $::plan(w,2p256) + 3 * $halo + [compact_west_width])}]
+}
 set court_height [expr {$::plan(area,u_dec) / ($court_width * $compact) + 2 * $halo}]
+# Compact: the output unit has no room east of the posterior row, so it
+# takes the court's mouth at the east edge, beside the AXI4-Stream pins
+if {$is_compact} {
+  set out_width [plan_snap_x [expr {$::plan(x0) + $::plan(area,u_out) / (($court_height - 2 * $halo) * $compact)}]]
+  set ::plan(out_width) [expr {$out_width - $::plan(x0)}]
+  set court_width [expr {$court_width - $::plan(out_width)}]
+  set court_height [expr {$::plan(area,u_dec) / ($court_width * $compact) + 2 * $halo}]
+}
 set y [plan_snap_y [expr {$::plan(y0) + $::plan(h,2p512) + $court_height}]]
 # The posteriors stand two halos apart: that gap is the court's one way
 # north that crosses no SRAM, for the decoder's loads and the clock.
 set x [expr {$::plan(x1) - $::plan(w,2p256)}]
 set ::plan(u_dec.u_post1) [list $x $y R0]
-set x [plan_snap_x [expr {$x - 2 * $halo - $::plan(w,2p256)}]]
+# Compact: three halos, since the eq and deinterleaver regions stand close
+# above the row and the nets through the gap fan out into them at once
+set post_gap [expr {$is_compact ? 3 * $halo : 2 * $halo}]
+set x [plan_snap_x [expr {$x - $post_gap - $::plan(w,2p256)}]]
 set ::plan(u_dec.u_post0) [list $x $y R0]
 
 # ============================================================================
@@ -144,13 +186,30 @@ lassign $::plan(box,u_eq.u_est)    est_x0 est_y0 - -
 set halo $::plan(halo)
 
 # FFT: its channel, reaching east past the column for the butterflies
-set ::plan(region,u_fft)  [list $::plan(x0) [expr {$work_y1 + $halo}] [expr {$column_x1 + 2 * $halo}] [expr {$in1_y0 - $halo}]]
+set west_x1 [expr {$column_x1 + 2 * $halo}]
+if {$is_compact} { set west_x1 [expr {$west_x1 + [compact_west_width]}] }
+set ::plan(region,u_fft)  [list $::plan(x0) [expr {$work_y1 + $halo}] $west_x1 [expr {$in1_y0 - $halo}]]
 # Sync: the channel between the input buffers and the history memory
-set ::plan(region,u_sync) [list $::plan(x0) [expr {$in0_y1 + $halo}] [expr {$column_x1 + 2 * $halo}] [expr {$hist_y0 - $halo}]]
+set ::plan(region,u_sync) [list $::plan(x0) [expr {$in0_y1 + $halo}] $west_x1 [expr {$hist_y0 - $halo}]]
 # Registers: above the column, under the APB pins, and east to the north band
 set ::plan(region,u_regs) [list $::plan(x0) [expr {$hist_y1 + $halo}] [expr {$est_x0 - $halo}] $::plan(y1)]
-# Decoder: the court between the check and posterior rows
-set ::plan(region,u_dec)  [list [expr {min($chk_x0, $post_x0)}] [expr {$chk_y1 + $halo}] $::plan(x1) [expr {$post_y0 - $halo}]]
+# Compact: the strip is 50 um lower, and the sync status bits that it reads
+# crowded round the history memory's north-east corner on Metal3 (two
+# tracks over at global route). A second box east of the memory lets their
+# registers sit beside the sync region.
+if {$is_compact} {
+  set ::plan(region2,u_regs) [list [expr {$column_x1 + $halo}] [expr {$hist_y0 - $halo}] [expr {$est_x0 - $halo}] [expr {$hist_y1 + $halo}]]
+}
+# Decoder: the court between the check and posterior rows (compact: from
+# one halo east of the FFT region)
+set court_x0 [expr {min($chk_x0, $post_x0)}]
+if {$is_compact} { set court_x0 [expr {$west_x1 + $halo}] }
+set court_x1 $::plan(x1)
+if {$is_compact} { set court_x1 [expr {$::plan(x1) - $::plan(out_width)}] }
+set ::plan(region,u_dec)  [list $court_x0 [expr {$chk_y1 + $halo}] $court_x1 [expr {$post_y0 - $halo}]]
+if {$is_compact} {
+  set ::plan(region,u_out) [list $court_x1 [expr {$chk_y1 + $halo}] $::plan(x1) [expr {$post_y0 - $halo}]]
+}
 
 # Equalizer under its estimate memory, and the deinterleaver beside it under
 # the LLR memory that it fills, outside the spare grid. The two meet in the
@@ -174,6 +233,10 @@ foreach unit {u_eq u_deint} {
     set ::plan(fits) 0
   }
 }
+if {$is_compact && $est_x0 < $west_x1} {
+  puts "plan: the north band ($est_x0) runs into the sync region ($west_x1)"
+  set ::plan(fits) 0
+}
 if {$est_x0 < $column_x1 + $halo} {
   puts "plan: the north band ($est_x0) runs into the west column ($column_x1 + halo)"
   set ::plan(fits) 0
@@ -181,4 +244,10 @@ if {$est_x0 < $column_x1 + $halo} {
 if {$chk_x0 < $column_x1 + $halo || $post_x0 < $column_x1 + $halo} {
   puts "plan: the decoder group runs into the west column"
   set ::plan(fits) 0
+}
+
+foreach unit {u_fft u_sync u_regs u_dec u_eq u_deint u_out} {
+  if {![info exists ::plan(region,$unit)]} continue
+  lassign $::plan(region,$unit) x0 y0 x1 y1
+  set ::plan(fill,$unit) [expr {$::plan(area,$unit) / (($x1 - $x0) * ($y1 - $y0))}]
 }

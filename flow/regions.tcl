@@ -20,11 +20,17 @@ foreach name $::plan(macros) {
     [expr {round(($x1 + $halo) * $dbu)}] [expr {round(($y1 + $halo) * $dbu)}]
 }
 
-foreach unit {u_fft u_sync u_regs u_dec u_eq u_deint} {
+foreach unit {u_fft u_sync u_regs u_dec u_eq u_deint u_out} {
+  if {![info exists ::plan(region,$unit)]} continue
   set region [odb::dbRegion_create $block $unit]
   lassign $::plan(region,$unit) x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  if {[info exists ::plan(region2,$unit)]} {
+    lassign $::plan(region2,$unit) x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   $region setRegionType INCLUSIVE
   set group($unit) [odb::dbGroup_create $region $unit]
 }
@@ -36,5 +42,6 @@ foreach inst [$block getInsts] {
 }
 
 foreach unit [array names group] {
-  puts "regions: $unit [llength [$group($unit) getInsts]] cells in $::plan(region,$unit)"
+  puts "regions: $unit [llength [$group($unit) getInsts]] cells in $::plan(region,$unit),\
+    [format %.0f $::plan(area,$unit)] um2 of cells, [format %.0f%% [expr {100 * $::plan(fill,$unit)}]] of the region"
 }

@@ -66,8 +66,16 @@ proc clock_source {net} {
   return [list "" $gated]
 }
 
-# Core of the outline fixed at RTL freeze (2,887.68 x 1,927.80 um)
-set frozen_core_um2 5566869.5
+# Core of each outline: the product's, fixed at RTL freeze (2,887.68 x
+# 1,927.80 um), where a later netlist may start at 53% at most, and the
+# compact derivative's (2,557.44 x 1,701.00 um), which must start at 65% at
+# least. CHECK_OUTLINE names the outline (product unless given).
+set outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : "product"}]
+switch -- $outline {
+  product { set frozen_core_um2 5566869.5; set utilization_bound {<= 53.0} }
+  compact { set frozen_core_um2 4350205.4; set utilization_bound {>= 65.0} }
+  default { puts "check_floorplan: unknown outline $outline"; exit 2 }
+}
 
 proc run_checks {{outline_scale 1.0}} {
   set block [ord::get_db_block]
@@ -94,13 +102,15 @@ proc run_checks {{outline_scale 1.0}} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   close $channel
-  # The outline was fixed at 52% and the chip has reserved it. A later
-  # netlist may start below 52%, but never above 53%.
+  # The product outline was fixed at 52% and the chip has reserved it. A
+  # later netlist may start below 52%, but never above 53%. The compact
+  # outline starts at 65% or more.
   set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0) * $outline_scale}]
   result outline [expr {abs($core_area - $::frozen_core_um2) <= 1.0}] \
-    [format "core %.0f um2, fixed at %.0f um2" $core_area $::frozen_core_um2]
+    [format "core %.0f um2, fixed at %.0f um2 ($::outline)" $core_area $::frozen_core_um2]
   set utilization [expr {100.0 * $area / $core_area}]
-  result utilization [expr {$utilization <= 53.0}] [format "%.1f%% at the start, at most 53%%" $utilization]
+  result utilization [expr "$utilization $::utilization_bound"] \
+    [format "%.2f%% at the start, bound %s%%" $utilization $::utilization_bound]
 
   # ==========================================================================
   # Macros: place, grid, orientation and keep-outs
@@ -365,7 +375,10 @@ set clean_failures $::failures
 # Self-test
 # ============================================================================
 if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)} {
-  puts "\nself-test: u_eq.u_est turned to face north, smp_valid moved to the north edge, core taken 6% smaller"
+  # The core is taken 6% smaller for the product, whose bound is an upper
+  # one, and 6% larger for the compact outline, whose bound is a lower one
+  set scale [expr {$outline eq "compact" ? 1.06 : 0.94}]
+  puts "\nself-test: u_eq.u_est turned to face north, smp_valid moved to the north edge, core scaled by $scale"
   set macro [$block findInst u_eq.u_est.u_macro]
   $macro setPlacementStatus PLACED
   $macro setOrient MX
@@ -376,7 +389,7 @@ if {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)} {
 
   set ::failures 0
   set ::failed {}
-  run_checks 0.94
+  run_checks $scale
   set missed {}
   foreach name {outline utilization "orient u_eq.u_est" pin_sides} {
     if {$name ni $::failed} { lappend missed $name }

@@ -4,8 +4,8 @@
 
 include tools/checks.mk
 
-FINAL_NETLIST ?= build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.v
-CHECKS_DIR    ?= build/checks
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+CHECKS_DIR    ?= $(OUT)/checks
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -89,7 +89,7 @@ check-clock:
 # ============================================================================
 # Enable setup and hold of every clock gate, and the tree's insertion delay
 # by unit, at each corner. Sign-off extraction may be named per corner.
-GATES_DIR       ?= build/checks/gates
+GATES_DIR       ?= $(OUT)/checks/gates
 GATES_SPEF_slow ?= $(CLOCK_SPEF)
 GATES_SPEF_fast ?= $(CLOCK_SPEF)
 
@@ -111,7 +111,7 @@ check-gates:
 # The sign-off reports hold five paths of each group, so the records time
 # the final netlist again on the extraction of a whole sign-off run
 # (PATHS_RUN), each mode and corner in a session of its own.
-PATHS_RUN     ?= build/signoff/a0
+PATHS_RUN     ?= $(OUT)/signoff/a0
 PATHS_NETLIST ?= $(FINAL_NETLIST)
 PATHS_DIR     ?= $(CHECKS_DIR)/paths
 
@@ -146,8 +146,8 @@ port-reference:
 # Prices the tree of the layout in $(RESULTS) at the switching rates of an
 # earlier sign-off run's activity (TREE_ACTIVITY), at the typical corner.
 TREE_SPEF     ?= $(CLOCK_SPEF)
-TREE_ACTIVITY ?= build/signoff/a0/activity/activity.tcl
-TREE_TABLE    ?= build/checks/clock_tree_power.tsv
+TREE_ACTIVITY ?= $(OUT)/signoff/a0/activity/activity.tcl
+TREE_TABLE    ?= $(OUT)/checks/clock_tree_power.tsv
 
 clock-tree-power:
 	mkdir -p $(dir $(TREE_TABLE))

@@ -3,12 +3,12 @@
 # ============================================================================
 include tools/full_load.mk
 
-FULL_LOAD_NETLIST ?= build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.v
+FULL_LOAD_NETLIST ?= $(RESULTS)/6_final.v
 FULL_LOAD_DEF     ?= $(FULL_LOAD_NETLIST:.v=.def)
 FULL_LOAD_ODB     ?= $(FULL_LOAD_NETLIST:.v=.odb)
-FULL_LOAD_SOURCES ?= signoff/jiuhua_rx.power.toml
-FULL_LOAD_SPEF    ?= build/signoff/a0/parasitics/typ_1p20V_25C.spef
-FULL_LOAD_DIR     ?= build/full_load
+FULL_LOAD_SOURCES ?= signoff/$(LEVEL).power.toml
+FULL_LOAD_SPEF    ?= $(OUT)/signoff/a0/parasitics/typ_1p20V_25C.spef
+FULL_LOAD_DIR     ?= $(OUT)/full_load
 
 # Extra plusargs of the testbench, +revision=B1 for revision B1
 FULL_LOAD_BENCH_ARGS ?=
