@@ -395,3 +395,121 @@ Revision B1 makes two changes, each from at most 30 spare gates, with no cell ad
 2. DEC_STATUS.UNCORRECTED becomes a sticky, write-one-to-clear bit set by every codeword that ends at the iteration limit with a nonzero syndrome. A0 drives its read path from a kept tie. The clear strobe, the write data bit and units_ticked are flops of the register unit on the ungated clock, and the decoder's done and failure flags (ev_cw_done, ev_cw_fail) are flops of the decoder on its unit clock behind u_cg_dec, behind no bank gate. The new flop is a spare flop on the ungated clock, so B1 needs one spare flop and a few spare gates.
 
 B1 is a script on A0's routed database. It is proved equivalent to the B1 RTL, which is a patch applied to a copy of the A0 RTL, and signed off with the same limits.
+
+12. Compact outline
+===================
+
+The compact level ``jiuhua_rx_compact`` is the same design in a 3:2 slot of at most 4.42 mm2, for chips that cannot reserve the product's 5.64 mm2. It shares the RTL (frozen at commit 579899a), the constraints, the synthesis and the flow scripts with ``jiuhua_rx``. Its own settings are the outline, the macro places, the regions, the pins, the grid's feed points and the spares, which the floorplan scripts derive from the outline (``flow/outline_compact.mk``, ``make OUTLINE=compact``). Its B1 is ``jiuhua_rx_compact_b1``, cut by the same B1 script on the compact A0's routed database. The channelizer (west), the MAC (east) and APB (north) keep their edges.
+
+12.1 Outline
+------------
+
+The outline is derived from the netlist of release 1.2 at 65% starting utilization, counted as in section 7.1. The derivation is given in the table below.
+
+==================================  ==========================================  ==================
+Quantity                            Derivation                                  Value
+==================================  ==========================================  ==================
+Standard cells after scan           Netlist of release 1.2                      1,544,112 um2
+Macros                              As section 7.1                              1,287,872 um2
+Core area at 65%                    (1,544,112 + 1,287,872) / 0.65              4,356,898 um2
+Core width                          sqrt(4,356,898 x 1.5), in 0.48 um sites     2,557.44 um
+Core height                         2,557.44 / 1.5, in whole double rows        1,701.00 um
+Core                                2,557.44 x 1,701.00                         4,350,205 um2
+Margin, each side                   16 sites and 2 rows                         7.68 um, 7.56 um
+Die                                 2,572.80 x 1,716.12                         4,415,234 um2
+==================================  ==========================================  ==================
+
+The height is rounded down to 225 double rows, so the core starts at 65.10%. ``make OUTLINE=compact check-floorplan`` fails when the core differs from this one or the starting utilization is below 65%.
+
+12.2 Macros
+-----------
+
+The macros keep the product's bands (section 7.2), pin sides and halo of 40 um. The west column shrinks from 1,928 to 1,701 um. Its four strips and the halo between the input buffers take 754 um, so the channels of the FFT, the synchronizer and the register unit share 947 um with their halos, against 1,174 um in the product. The FFT and synchronizer regions therefore reach east of the column until they hold their units at 74%, and the decoder court reaches west to them, past the posterior row. The posterior memories stand three halos (120 um) apart, because the equalizer and deinterleaver regions lie only 75 um above that row and the nets through the gap fan out into them at once. With two halos, 78 of the 158 overflowing tracks of global routing lay in and above the gap (trial 2 in runs/compact_floorplan.rst). The places are given in the table below, as lower left corners in um.
+
+==============  ===========  ========  ===============  ==============
+Macro           Type         Orient    Place (um)       Pins face
+==============  ===========  ========  ===============  ==============
+u_fft.u_work    2P 256x32    MX        7.68, 7.56       North
+u_fft.u_in1     2P 512x32    R0        7.68, 585.90     South
+u_fft.u_in0     2P 512x32    MX        7.68, 846.72     North
+u_sync.u_hist   2P 256x32    R0        7.68, 1,421.28   South
+u_eq.u_est      1P 512x64    R0        956.16, 1,517.22 South
+u_deint.u_llr   1P 512x64    R0        1,780.64,        South
+                                       1,517.22
+u_dec.u_chk0    2P 512x32    MX        1,153.92, 7.56   North
+u_dec.u_chk1    2P 512x32    MX        1,879.63, 7.56   North
+u_dec.u_post0   2P 256x32    R0        1,039.68, 797.58 South
+u_dec.u_post1   2P 256x32    R0        1,862.29, 797.58 South
+==============  ===========  ========  ===============  ==============
+
+The halo stays at 40 um. It was the narrowest at which the ten pin rows routed in the product, and in the compact outline no channel between macros is narrower than one halo, the gap of the input buffers (41.05 um), whose pins face away from it.
+
+12.3 Placement regions
+----------------------
+
+The regions follow section 7.3 with three changes. The output unit has no room east of the posterior row, so it takes the court's east mouth beside the AXI4-Stream pins. The register strip is 110 um high, and a second box east of the history memory lets the registers that read the synchronizer's status sit beside the sync region. Without it, those nets crowded round the memory's north-east corner and overflowed two Metal3 tracks at global route (trial 3). The port buffers, which the placer adds during global placement and which join no region, are moved back to their pins after it, because the court and the output region fill the east edge and the placer had put the AXI4-Stream buffers 300 um north of their pins, past u_dec.u_post1 (trial 2). The regions are given in the table below (trial 4, commit 2aa33ad, flops at scan size).
+
+========  ================================  ==================  ==============  ===============
+Unit      Region                            Size (um)           Unit area       Area / region
+========  ================================  ==================  ==============  ===============
+u_dec     Court, west to the FFT region     1,537.8 x 490.3     556,959 um2     74%
+u_out     Court's east mouth                112.8 x 490.3       38,070 um2      69%
+u_eq      Under u_eq.u_est                  804.5 x 468.0       278,968 um2     74%
+u_deint   Under u_deint.u_llr               804.5 x 464.2       276,945 um2     74%
+u_fft     West column, above u_fft.u_work   866.8 x 361.4       232,372 um2     74%
+u_sync    West column, above u_fft.u_in0    866.8 x 274.8       176,372 um2     74%
+u_regs    North strip, and east of          908.5 x 110.3, and  50,431 um2      50% of the
+          u_sync.u_hist                     165.7 x 217.0                       strip
+========  ================================  ==================  ==============  ===============
+
+12.4 Pins
+---------
+
+The pins keep their edges and windows of section 6, fitted to the compact plan, and the pin placer orders them within each window. The integration notes list every pin's place. The windows are given in the table below (trial 4).
+
+=======  ==================================  =====  =======================  ========  ==========
+Edge     Ports                               Pins   Window (um)              Layer     Tracks
+=======  ==================================  =====  =======================  ========  ==========
+West     smp_*                               28     y 1,106 to 1,381         Metal3    654
+East     m_axis_*                            38     y 307 to 718             Metal3    978
+North    APB, irq                            84     x 8 to 693               Metal2    1,427
+South    clk, rst_n, test_mode, scan         38     x 733 to 875             Metal2    295
+=======  ==================================  =====  =======================  ========  ==========
+
+12.5 Channels
+-------------
+
+The decoder's 63-bit buses (shifters, check-node units, the Q delay line) stay inside the court, as in the product. The channels that the unit-to-unit flows cross were measured on the routed layout of trial 4 by ``scripts/channel_tracks.py``, which counts the routed wires across a cut by layer against the tracks of the cut. The counts are given in the table below, as wires over tracks on the layers that cross the cut.
+
+============================================  ========  ===============  ===============  =====
+Cut                                           Length    Metal2 / Metal3  Metal4 / Metal5  Nets
+============================================  ========  ===============  ===============  =====
+Posterior gap, at mid-row                     119.8 um  16 / 249         90 / 249         106
+Middle, west of u_dec.u_post0                 266.5 um  9 / 555          170 / 555        179
+FFT region, east edge                         361.5 um  76 / 860         16 / 860         87
+Sync region, east edge                        274.8 um  57 / 654         54 / 654         106
+Court to the output region                    490.3 um  111 / 1,167      32 / 1,167       140
+Equalizer to deinterleaver                    467.9 um  363 / 1,114      86 / 1,114       441
+Under the equalizer and deinterleaver         1,608.9   31 / 3,351       115 / 3,351      147
+North band pin rows                           1,608.9   542 / 3,351      157 / 3,351      698
+East of u_sync.u_hist                         205.7 um  99 / 428         159 / 428        249
+Sync region to u_fft.u_in0 (west gap)         866.8 um  208 / 1,805      288 / 1,805      498
+Register strip, bottom edge                   908.5 um  79 / 1,892       202 / 1,892      271
+============================================  ========  ===============  ===============  =====
+
+No channel uses more than a quarter of its tracks on any layer. Global routing is limited by the pin access inside the regions at 74%, not by the channels: the tightest gcell of trial 4 (106 to 111% of what detailed routing can fill) lies at the mouth of the posterior gap, and the total overflow is zero.
+
+12.6 Power grid
+---------------
+
+The grid of section 8 is kept. Its TopMetal1 pitch gives every rail a via stack within 50 um of a strap of each net, whatever the outline, and the chip's feed points follow its TopMetal2 straps every 200 um (``signoff/jiuhua_rx_compact.power.toml``, written by ``make OUTLINE=compact power-sources``). The power density rises with the smaller core, from 6.7 to 8.6 mW/mm2 on the workload (37.37 mW of release 1.2) and from 11.1 to 14.2 mW/mm2 at full load (61.6 mW). The static drop of release 1.2 was 0.081% of the supply, so the same grid is expected to stay far below the 2% limit. The sign-off IR check measures it.
+
+12.7 Spares
+-----------
+
+The spare grid of section 11 is applied to the compact regions unchanged. On trial 4 it holds 388 clusters, 2.15% of the final cell area, and every decoder and equalizer cell lies within 36.8 um of each spare type (``make OUTLINE=compact check-spares SPARES_STAGE=6_final``). B1's status bit uses the spare flop of cluster 379, 166 um from the register unit's read multiplexer, against 594 um in the product, because the register unit's second box lies beside the spare grid over the equalizer.
+
+12.8 Clock tree
+---------------
+
+The tree is built as in section 9.3, with the same settings and the same targets, measured by ``make OUTLINE=compact check-gates``. The clk pin lies on the south edge between the west column and the court. On trial 4 the tree took 3,680 buffers and inverters for 16,077 register clock pins, with an insertion delay of 1.729 to 1.971 ns and a skew of 0.243 ns at the slow corner, and 0.113 ns at the fast corner. The cell count misses its target for the reasons of section 9.3, since the bank subtrees are set by the frozen RTL.
