@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views check-views views-record \
-        picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release power-sources clean-flow \
+        picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release release-outline power-sources clean-flow \
         bench-four-state b1-bench-four-state unit drc-extra b1-drc-extra decap
 
 # ============================================================================
@@ -272,10 +272,21 @@ drc-extra: gds
 b1-drc-extra: b1-gds
 	$(call drc_extra,signoff/$(LEVEL)_b1.toml,-D a0=$(RESULTS) -D b1=$(B1_RESULTS) -D b1_synth=$(B1_NETLIST),$(OUT)/signoff/b1_extra_drc)
 
-# The release bars of both revisions, after a whole sign-off of each, with
-# the hand-off views and their checks, the decap table and the worst paths
-# for the records
-release: signoff
+# The release bars of both revisions of each outline, after a whole
+# sign-off of each, with the hand-off views and their checks, the decap
+# table and the worst paths for the records. Two clean checkouts can share
+# the work: make release RELEASE_OUTLINES=product in one, compact in the
+# other.
+RELEASE_OUTLINES ?= product compact
+
+release:
+	status=0; \
+	for outline in $(RELEASE_OUTLINES); do \
+	  $(MAKE) --no-print-directory release-outline OUTLINE=$$outline || status=1; \
+	done; \
+	exit $$status
+
+release-outline: signoff
 	$(MAKE) --no-print-directory views check-views b1-views b1-check-views decap
 	$(MAKE) --no-print-directory paths PATHS_RUN=$(OUT)/signoff/a0 PATHS_DIR=$(OUT)/checks/paths/a0
 	$(MAKE) --no-print-directory paths PATHS_RUN=$(OUT)/signoff/b1 PATHS_DIR=$(OUT)/checks/paths/b1 \
