@@ -72,7 +72,7 @@ $(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
 # Layout stages
 # ============================================================================
 # A stage is redone when its own scripts change, and with it every later one.
-FLOORPLAN_TCL = flow/config.mk flow/modes.tcl flow/keep_ties.tcl flow/tracks.tcl flow/plan.tcl \
+FLOORPLAN_TCL = flow/config.mk flow/outline_$(OUTLINE).mk flow/modes.tcl flow/keep_ties.tcl flow/tracks.tcl flow/plan.tcl \
                 flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/pdn_vias.tcl
 PLACE_TCL     = flow/pins.tcl flow/global_place.tcl
 REPAIR_TCL    = flow/place_repair.tcl flow/spares.tcl flow/scan_stitch.tcl

@@ -8,7 +8,7 @@ JIUHUA-RX integration notes
 
 JIUHUA-RX is delivered as one hardened block, ``jiuhua_rx``, in two revisions, A0 and B1. Each comes with its GDS, LEF, Liberty timing models for the slow, typical and fast corners, gate netlist, the SPEF files of its sign-off run and the SDC of both modes, as the record of the hand-off views lists them. B1 is a metal-only respin of A0 with the same outline, pins, supply straps and abstract, so either revision fits the same place in the chip. This document states what the chip must provide and respect.
 
-The figures of the layout are those of the final layout of release 1.2 (built from commit 49fd16e; the release commit 419d5b9 builds the same layout files), A0 as the flow routed it and B1 as the B1 script made it from that A0. Release 1.1 gated the clock of the register banks inside the block (413 clock gates behind the one clk pin, section 4.3), which took the power at the typical corner on the workload run from 113.1 mW to 40.0 mW, and release 1.2 rebuilt the clock tree to a plan, which takes it to 37.4 mW (section 3.5). It has the same outline, pins and supply grid as releases 1.0 and 1.0.1 (commits ebf4d58 and a9187f8), with the decap fill and test pin buffers of 1.0.1. Where a figure comes from another run or layout, it is named. S32 and S33 are the whole sign-off runs of A0 and B1 in release 1.2 (record of release 1.2).
+The figures of the layout are those of the final layout of release 1.2 (built from commit 49fd16e; the release commit 419d5b9 builds the same layout files), A0 as the flow routed it and B1 as the B1 script made it from that A0. Release 1.1 gated the clock of the register banks inside the block (413 clock gates behind the one clk pin, section 4.3), which took the power at the typical corner on the workload run from 113.1 mW to 40.0 mW, and release 1.2 rebuilt the clock tree to a plan, which takes it to 37.4 mW (section 3.5). It has the same outline, pin edges and supply grid as releases 1.0 and 1.0.1 (commits ebf4d58 and a9187f8), with the decap fill and test pin buffers of 1.0.1. The pin placer orders the pins within each edge's window, so their positions along an edge differ between releases, and section 8 gives those of release 1.2. Where a figure comes from another run or layout, it is named. S32 and S33 are the whole sign-off runs of A0 and B1 in release 1.2 (record of release 1.2).
 
 1. Outline
 ==========
@@ -39,7 +39,7 @@ Signal pins lie on the die edge, on Metal2 at the south and north edges and on M
 ======  ======  ======================  =====================================  ============================================
 Edge    Layer   Span along the edge     Interface                              Ports
 ======  ======  ======================  =====================================  ============================================
-West    Metal3  y 1,210.86 to 1,555.26  Channelizer samples                    smp_valid, smp_chan, smp_i, smp_q
+West    Metal3  y 1,348.62 to 1,555.26  Channelizer samples                    smp_valid, smp_chan, smp_i, smp_q
 East    Metal3  y 307.86 to 338.94      AXI4-Stream to the MAC                 m_axis_tvalid, m_axis_tready, m_axis_tdata,
                                                                                m_axis_tuser, m_axis_tlast
 North   Metal2  x 8.16 to 692.64        APB3 and interrupt, above the west     pclk, presetn, paddr, psel, penable, pwrite,

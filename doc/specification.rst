@@ -266,7 +266,7 @@ The sizing count of the floorplan step includes the tie cells that it adds, so t
 
 Signals route on Metal1 to Metal5. The block grid uses Metal1 rails under vertical TopMetal1 straps, and every rail reaches each TopMetal1 strap of its net through a full via stack. Metal5 straps run across the supply pins of every SRAM, which lie on Metal4, and join them to the TopMetal1 straps. Metal5 carries no straps over the rows, because a strap there took the via stacks of the rails beneath it and left those rails fed through single vias (runs/close_ir.rst). The block's supply pins are on TopMetal1. TopMetal2 belongs to the chip, whose horizontal straps feed the block where they cross its TopMetal1 straps. The static IR drop is at most 2% per rail at the block level. The chip's own drop adds to it, so the chip must keep its share within its own budget.
 
-The grid's sizes are given in the table below. The TopMetal1 pitch gives every rail a via stack at most 50 um from its nearest strap of each net, and the feed points follow the chip's TopMetal2 straps, which the sign-off configuration places every 200 um along each TopMetal1 strap (``signoff/jiuhua_rx.power.toml``, written by ``make power-sources``).
+The grid's sizes are given in the table below. The TopMetal1 pitch gives every rail a via stack at most 50 um from its nearest strap of each net, except over the core's west end, where the VDD rails run 73 um past the first VDD strap. The feed points follow the chip's TopMetal2 straps, which the sign-off configuration places every 200 um along each TopMetal1 strap (``signoff/jiuhua_rx.power.toml``, written by ``make power-sources``).
 
 =====================  =========  ==========  ===========================================
 Straps                 Width      Pitch       Placement
@@ -329,7 +329,7 @@ u_out, u_regs  Packet stores and counters on their loads, settings on their     
 9.3 Clock tree
 --------------
 
-clk enters on the south edge at x = 939 um and reaches about 16,070 register clock pins, the 18 SRAM clock pins and 413 clock gates. The router's tree builder builds the whole network of clk at once, with the gates as nodes, and balances each branch against the delay below it. The gates divide the network into three levels, whose sinks are given in the table below for the netlist of commit 579899a.
+clk enters on the south edge (at x = 837.6 um in the layout of release 1.2) and reaches about 16,070 register clock pins, the 18 SRAM clock pins and 413 clock gates. The router's tree builder builds the whole network of clk at once, with the gates as nodes, and balances each branch against the delay below it. The gates divide the network into three levels, whose sinks are given in the table below for the netlist of commit 579899a.
 
 =====  ===================  =============================================  ==========================
 Level  Root                 Sinks                                          Clocked
@@ -465,7 +465,7 @@ u_regs    North strip, and east of          908.5 x 110.3, and  50,431 um2      
 12.4 Pins
 ---------
 
-The pins keep their edges and windows of section 6, fitted to the compact plan, and the pin placer orders them within each window. The integration notes list every pin's place. The windows are given in the table below (trial 4).
+The pins keep their edges and windows of section 6, fitted to the compact plan, and the pin placer orders them within each window. The integration notes list every pin's place. The sync region reaches 867 um east of the west edge, so the sample registers lie up to 869 um from their pins (340 um in the product). The west budget leaves 4.7 ns inside the block, and those paths keep about 3 ns of setup slack at the slow corner. The windows are given in the table below (trial 4).
 
 =======  ==================================  =====  =======================  ========  ==========
 Edge     Ports                               Pins   Window (um)              Layer     Tracks
@@ -497,17 +497,17 @@ Sync region to u_fft.u_in0 (west gap)         866.8 um  208 / 1,805      288 / 1
 Register strip, bottom edge                   908.5 um  79 / 1,892       202 / 1,892      271
 ============================================  ========  ===============  ===============  =====
 
-No channel uses more than a quarter of its tracks on any layer. Global routing is limited by the pin access inside the regions at 74%, not by the channels: the tightest gcell of trial 4 (106 to 111% of what detailed routing can fill) lies at the mouth of the posterior gap, and the total overflow is zero.
+No channel uses more than a third of its tracks on any layer. Global routing is limited by the pin access inside the regions at 74%, not by the channels: the tightest gcell of trial 4 (106 to 111% of what detailed routing can fill) lies at the mouth of the posterior gap, and the total overflow is zero.
 
 12.6 Power grid
 ---------------
 
-The grid of section 8 is kept. Its TopMetal1 pitch gives every rail a via stack within 50 um of a strap of each net, whatever the outline, and the chip's feed points follow its TopMetal2 straps every 200 um (``signoff/jiuhua_rx_compact.power.toml``, written by ``make OUTLINE=compact power-sources``). The power density rises with the smaller core, from 6.7 to 8.6 mW/mm2 on the workload (37.37 mW of release 1.2) and from 11.1 to 14.2 mW/mm2 at full load (61.6 mW). The static drop of release 1.2 was 0.081% of the supply, so the same grid is expected to stay far below the 2% limit. The sign-off IR check measures it.
+The grid of section 8 is kept. Its TopMetal1 pitch gives every rail a via stack within 50 um of a strap of each net, except at the core's ends, where the VDD rails run 73 um (west) and 77 um (east) past the last VDD strap. The chip's feed points follow its TopMetal2 straps every 200 um (``signoff/jiuhua_rx_compact.power.toml``, written by ``make OUTLINE=compact power-sources``). The power density rises with the smaller core, from 6.7 to 8.6 mW/mm2 on the workload (37.37 mW of release 1.2) and from 11.1 to 14.2 mW/mm2 at full load (61.6 mW). The static drop of release 1.2 was 0.081% of the supply, so the same grid is expected to stay far below the 2% limit. The sign-off IR check measures it.
 
 12.7 Spares
 -----------
 
-The spare grid of section 11 is applied to the compact regions unchanged. On trial 4 it holds 388 clusters, 2.15% of the final cell area, and every decoder and equalizer cell lies within 36.8 um of each spare type (``make OUTLINE=compact check-spares SPARES_STAGE=6_final``). B1's status bit uses the spare flop of cluster 379, 166 um from the register unit's read multiplexer, against 594 um in the product, because the register unit's second box lies beside the spare grid over the equalizer.
+The spare grid of section 11 is applied to the compact regions unchanged. On trial 4 it holds 384 clusters, 2.15% of the final cell area, and every decoder and equalizer cell lies within 36.8 um of each spare type (``make OUTLINE=compact check-spares SPARES_STAGE=6_final``). B1's status bit uses the spare flop of cluster 379, 166 um from the register unit's read multiplexer, against 594 um in the product, because the register unit's second box lies beside the spare grid over the equalizer.
 
 12.8 Clock tree
 ---------------
