@@ -6,7 +6,10 @@
 include tools/b1.mk
 
 B1          := $(OUT)/b1
-B1_RTL_DIR  := $(B1)/rtl
+# The B1 RTL is the same for both outlines, and its design file names it
+# under build/b1
+B1_RTL_ROOT := build/b1
+B1_RTL_DIR  := $(B1_RTL_ROOT)/rtl
 B1_RTL       = $(patsubst $(RTL_DIR)/%,$(B1_RTL_DIR)/%,$(RTL))
 B1_NETLIST  := $(B1)/synth/jiuhua_rx.v
 B1_WORK     := $(B1)/orfs
@@ -26,19 +29,19 @@ B1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ============================================================================
 # RTL
 # ============================================================================
-b1-rtl: $(B1)/rtl.done
+b1-rtl: $(B1_RTL_ROOT)/rtl.done
 
-$(B1)/rtl.done: $(RTL) eco/b1_rtl.patch
+$(B1_RTL_ROOT)/rtl.done: $(RTL) eco/b1_rtl.patch
 	rm -rf $(B1_RTL_DIR)
-	mkdir -p $(B1)
+	mkdir -p $(B1_RTL_ROOT)
 	cp -r $(RTL_DIR) $(B1_RTL_DIR)
-	cd $(B1) && patch -p1 --no-backup-if-mismatch < $(PROJECT_DIR)/eco/b1_rtl.patch
+	cd $(B1_RTL_ROOT) && patch -p1 --no-backup-if-mismatch < $(PROJECT_DIR)/eco/b1_rtl.patch
 	touch $@
 
 # Reference netlist of the B1 RTL for the sign-off equivalence
 b1-synth: $(B1_NETLIST)
 
-$(B1_NETLIST): $(B1)/rtl.done constraints/func.sdc tools/synth.tcl
+$(B1_NETLIST): $(B1_RTL_ROOT)/rtl.done constraints/func.sdc tools/synth.tcl
 	mkdir -p $(B1)/synth
 	$(SYNTH_CMD) $(B1)/synth constraints/func.sdc $(B1_RTL) > $(B1)/synth/synth.log 2>&1
 
