@@ -266,3 +266,86 @@ The changes lie in two groups. The saturation change touches Metal2 to Metal5 ne
 =======================
 
 .. include:: integration_pins.rst
+
+9. Compact outline
+==================
+
+The compact level, ``jiuhua_rx_compact`` (A0) and ``jiuhua_rx_compact_b1`` (B1), is the same design in a 3:2 slot of 4.42 mm2 (specification, section 12). It keeps the product's pin edges, interfaces, port budgets, supply pins and test rules, so sections 2 to 7 apply to it except for the figures given here. Its figures are those of the compact layout of release 1.3, A0 built by the flow and B1 by the B1 script from that A0. S46 and S47 are the whole sign-off runs of the compact A0 and B1 on that layout.
+
+9.1 Outline and pins
+--------------------
+
+The outline of the compact level is given in the table below.
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Die                        (0, 0) to (2,572.80, 1,716.12) um, 4.42 mm2
+Core                       (7.68, 7.56) to (2,565.12, 1,708.56) um,
+                           2,557.44 x 1,701.00 um, 4.35 mm2
+Margins                    As the product, 7.68 um and 7.56 um
+Signal routing             Metal1 to Metal5
+Free for the chip          TopMetal2 over the whole block, and TopMetal1
+                           between the block's straps
+=========================  ==================================================
+
+The pins lie on the same edges and layers as in the product, in the spans given in the table below. Section 10 lists every pin and strap of the compact layout.
+
+======  ======  ======================  ============================================
+Edge    Layer   Span along the edge     Ports
+======  ======  ======================  ============================================
+West    Metal3  y 1,111.74 to 1,269.66  smp_valid, smp_chan, smp_i, smp_q
+East    Metal3  y 336.42 to 586.74      m_axis_tvalid, m_axis_tready, m_axis_tdata,
+                                        m_axis_tuser, m_axis_tlast
+North   Metal2  x 8.16 to 692.64        APB3 and irq
+South   Metal2  x 733.92 to 874.08      clk, rst_n, test_mode, scan_en, scan_in,
+                                        scan_out
+======  ======  ======================  ============================================
+
+9.2 Power
+---------
+
+The supply straps keep the product's width, pitch and order from the die's west edge (section 3.1), over the narrower die. The chip's TopMetal2 straps follow the same rule as for the product (section 3.2), VDD at y = 57.56 + 200 k um for k = 0 to 8 and VSS at y = 157.56 + 200 k um for k = 0 to 7, and feed 225 points on 25 full-height VDD straps and 208 on 26 full-height VSS straps (``signoff/jiuhua_rx_compact.power.toml``). The grid adds short straps in the gap between the posterior memories (x = 1,757.06 and 1,763.90 um) and between the check memories (x = 1,857.38 and 1,864.22 um, y 7 to 235 um), which are not fed.
+
+The power and the static drop of the compact level are given in the table below, at the typical corner on the workload run, from S46 and S47.
+
+==============================  ============  ============  ============
+Figure                          Compact A0    Compact B1    Product A0
+==============================  ============  ============  ============
+Total                           37.13 mW      38.05 mW      37.37 mW
+Internal                        27.83 mW      28.56 mW      27.66 mW
+Switching                       9.23 mW       9.43 mW       9.56 mW
+Leakage                         0.07 mW       0.07 mW       0.14 mW
+Clock (sign-off class)          11.00 mW      11.00 mW      10.98 mW
+SRAMs                           4.17 mW       4.18 mW       4.18 mW
+Worst static drop, VDD          0.078%        0.078%        0.081%
+Worst static drop, VSS          0.045%        0.047%        0.045%
+==============================  ============  ============  ============
+
+The compact block takes the same power in a core 22% smaller, so its power density rises from 6.7 to 8.5 mW/mm2 on the workload. Its leakage is half the product's because it holds fewer decap and fill cells. The full-load power is given in the release record (runs/release_1_3.rst).
+
+9.3 Clocks
+----------
+
+The insertion delay and the spread of the port registers, from the clock tree stage of the compact layout, are given in the table below.
+
+=====  ======  ==================  ===================  ======================================
+Clock  Corner  Insertion delay     Port registers       Port registers' arrival
+=====  ======  ==================  ===================  ======================================
+clk    slow    2.015 ns            66                   2.015 ns +- 0.043 ns
+clk    fast    1.005 ns            66                   1.005 ns +- 0.053 ns
+pclk   slow    0.521 ns            74                   0.521 ns +- 0.002 ns
+pclk   fast    0.241 ns            74                   0.241 ns +- 0.007 ns
+=====  ======  ==================  ===================  ======================================
+
+On the routed layout with the extraction of S46, the arrival at the 16,077 register clock pins of clk is 1.878 to 2.146 ns, mean 1.999 ns (slow), and 0.834 to 0.995 ns, mean 0.919 ns (fast), in the clock gate check. The tree holds 3,680 buffers and inverters, the skew over all clk registers is 0.268 ns at the slow corner and 0.161 ns at the fast corner, and the worst enable slack of the 413 clock gates is +2.889 ns setup and +0.604 ns hold slow, +6.358 and +0.201 ns fast. The chip's clock analysis uses the compact level's own Liberty models, which carry these figures.
+
+9.4 Port timing and views
+-------------------------
+
+The port budgets are those of section 5. The hand-off views of the compact level (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) are written and checked as the product's, from the compact layout and its sign-off runs, and their names begin with ``jiuhua_rx``, as the block's top module. A chip must therefore take the views of one outline only.
+
+10. Pin and strap tables of the compact outline
+===============================================
+
+.. include:: integration_pins_compact.rst

@@ -119,3 +119,69 @@ The items below were not run or did not end with an answer.
   ``u_deint`` and 1,321 s for the whole block. No difference was found.
 * The routed netlist was not proved against the RTL here. The ``equiv``
   check covers it against the synthesized netlist.
+
+7. The decoder's entry and the check's draw (release 1.3)
+=========================================================
+
+Release 1.2 kept the decoder's ``[[retimed]]`` entry in A0's configuration
+alone, because A0's check failed without it (S40) and B1's failed with it
+(S38), on layouts that differ only by B1's metal change. Release 1.3 traced
+the difference with runs of the rtl check alone (``--only rtl``), on the
+layouts of release 1.2 and on the compact layout of commit ``50f308a``.
+The check draws its random runs and sampled points from a seed (``--seed``,
+0 unless given, as in every sign-off run of the project). The runs are
+given in the table below.
+
+===========================  =======  ======  ======  ====================================
+Layout and configuration     Entry    Seed    Result  Registers item
+===========================  =======  ======  ======  ====================================
+Product A0 (release 1.2)     yes      0       PASS    15,536 of 16,023 proved (S41)
+Product A0                   no       0       FAIL    430 of 7,051 differ (S40, and again)
+Product A0                   no       1       PASS    15,525 of 16,014 proved
+Product A0                   no       2       PASS    15,527 of 16,014 proved
+Product A0                   no       3       FAIL    430 of 7,051 differ
+Product B1 (release 1.2)     no       0       PASS    15,521 of 16,017 proved (S42)
+Product B1                   no       1       PASS    15,526 of 16,015 proved
+Product B1                   yes      0       FAIL    288 of 1,017 differ (as S38)
+Product B1                   yes      1       PASS    15,530 of 16,025 proved
+Compact A0                   yes      0       FAIL    287 of 1,016 differ (S45, S46)
+Compact A0                   yes      1       PASS    7 of 7 items
+Compact A0                   no       0       PASS    7 of 7 items
+Compact B1                   no       0       FAIL    430 of 7,052 differ (S47)
+Compact B1                   yes      0       FAIL    288 of 1,017 differ
+===========================  =======  ======  ======  ====================================
+
+Every failing run fails the same way: the check's proof of the whole
+netlist does not close, it falls back to a third reading of the RTL, and
+there it pairs only part of the registers (8,853 or 14,889 registers of the
+RTL have no partner) and reports the outputs prdata[29] and prdata[31],
+which are constant zero in the RTL of A0 and B1, as different. Every
+passing run proves all 72 outputs and every decoder point. The same
+configuration on the same layout passes at one seed and fails at another,
+and more random cycles (100,000 in place of 20,000) or an entry for the
+decoder's queue arrays alone changed nothing at seed 0. The register names
+of A0's and B1's final netlists are the same 16,150, and the check does not
+read the synthesized netlist that the configuration names.
+
+The difference between the layouts therefore lies in the check's own draw,
+not in the designs. Which configuration fails at seed 0 changes from layout
+to layout: the entry was needed by the product's A0 and is not needed by
+the compact A0, and the other way round for B1. Its stated reason is also
+out of date, since no decoder register has been left undecided since the
+netlist of release 1.1, and with the entry 72 more points rest on the
+random runs. What the check does inside its fallback is not in its reports
+and was not traced further.
+
+Each configuration of release 1.3 carries the entry only where its own
+check at the default seed fails without it and passes with it: the
+product's A0, as in release 1.2. The compact A0 is checked without it. The
+compact B1 fails at the default seed with the entry and without it, so its
+configuration leaves the entry out, as the product's B1 does, and its rtl
+check stands open in ``signoff/pending`` with a reason that starts with
+``tool:``. No
+sign-off run of the project uses another seed. Beside the check, the
+equivalence checker proves each placed or final netlist against its RTL
+register by register: ``make equiv`` and ``make b1-equiv`` for the product
+in every release, and for the compact outline on the layout of commit
+``50f308a`` (``make OUTLINE=compact equiv b1-equiv``, both EQUIVALENT, 25
+and 27 s).

@@ -111,8 +111,8 @@ extra_rules = false
 # (runs/rtl_check.rst).
 # The decoder's entry stands in A0's configuration alone (jiuhua_rx.toml):
 # B1's check proves the decoder's registers without it, and with it B1's
-# status flop, which the decoder's event registers feed, was left to random
-# cycles and B1's check failed (runs/runs.rst, section 13).
+# check fails at the default draw in the same fallback of the check's
+# register matching that A0 meets without it (runs/rtl_check.rst, section 7).
 [[retimed]]
 registers = ["u_deint.*"]
 reason    = "the rtl check paired no register of the per-channel array u_deint.u_queue.marker_ptr, whose netlist names are two-dimensional, in release 1.0 (none left undecided on the netlist of release 1.1); u_deint proved equal to its RTL from reset, 351 outputs and macro pins, on the RTL of release 1.1"

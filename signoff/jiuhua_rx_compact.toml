@@ -17,9 +17,8 @@ def   = "build/compact/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.def"
 gds   = "build/compact/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.gds"
 
 # ============================================================================
-# Registers that synthesis joined (A0)
+# Registers that synthesis joined
 # ============================================================================
-# As in jiuhua_rx.toml, which gives the reason it stands for A0 alone.
-[[retimed]]
-registers = ["u_dec.*"]
-reason    = "registers that synthesis joins with equal ones (post_waddr, wait_required and others in earlier netlists; none left undecided on the netlist of release 1.1); u_dec proved equal to its RTL from reset, 1,285 outputs and macro pins, on the RTL of release 1.1"
+# The decoder's entry of the product's A0 is left out: on the compact layout
+# the check at its default draw proves every decoder point without it and
+# fails with it (runs/rtl_check.rst, section 7).

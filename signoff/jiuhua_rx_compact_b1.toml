@@ -27,3 +27,10 @@ gds   = "$b1/6_final.gds"
 start  = "$a0/6_final.def"
 keep   = ["base_layers", "placement", "pins", "outline"]
 reason = "B1 reconnects spare cells and tie loads of the routed compact A0 on Metal1 and above"
+
+# ============================================================================
+# Registers that synthesis joined
+# ============================================================================
+# None listed, as in the product's B1. The check fails at its default draw
+# with the decoder's entry and without it; its row in signoff/pending gives
+# the runs (runs/rtl_check.rst, section 7).
