@@ -426,21 +426,20 @@ The height is rounded down to 225 double rows, so the core starts at 65.10%. ``m
 
 The macros keep the product's bands (section 7.2), pin sides and halo of 40 um. The west column shrinks from 1,928 to 1,701 um. Its four strips and the halo between the input buffers take 754 um, so the channels of the FFT, the synchronizer and the register unit share 947 um with their halos, against 1,174 um in the product. The FFT and synchronizer regions therefore reach east of the column until they hold their units at 74%, and the decoder court reaches west to them, past the posterior row. The posterior memories stand three halos (120 um) apart, because the equalizer and deinterleaver regions lie only 75 um above that row and the nets through the gap fan out into them at once. With two halos, 78 of the 158 overflowing tracks of global routing lay in and above the gap (trial 2 in runs/compact_floorplan.rst). The places are given in the table below, as lower left corners in um.
 
-==============  ===========  ========  ===============  ==============
-Macro           Type         Orient    Place (um)       Pins face
-==============  ===========  ========  ===============  ==============
-u_fft.u_work    2P 256x32    MX        7.68, 7.56       North
-u_fft.u_in1     2P 512x32    R0        7.68, 585.90     South
-u_fft.u_in0     2P 512x32    MX        7.68, 846.72     North
-u_sync.u_hist   2P 256x32    R0        7.68, 1,421.28   South
-u_eq.u_est      1P 512x64    R0        956.16, 1,517.22 South
-u_deint.u_llr   1P 512x64    R0        1,780.64,        South
-                                       1,517.22
-u_dec.u_chk0    2P 512x32    MX        1,153.92, 7.56   North
-u_dec.u_chk1    2P 512x32    MX        1,879.63, 7.56   North
-u_dec.u_post0   2P 256x32    R0        1,039.68, 797.58 South
-u_dec.u_post1   2P 256x32    R0        1,862.29, 797.58 South
-==============  ===========  ========  ===============  ==============
+==============  ===========  ========  ==================  ==========
+Macro           Type         Orient    Place (um)          Pins face
+==============  ===========  ========  ==================  ==========
+u_fft.u_work    2P 256x32    MX        7.68, 7.56          North
+u_fft.u_in1     2P 512x32    R0        7.68, 585.90        South
+u_fft.u_in0     2P 512x32    MX        7.68, 846.72        North
+u_sync.u_hist   2P 256x32    R0        7.68, 1,421.28      South
+u_eq.u_est      1P 512x64    R0        956.16, 1,517.22    South
+u_deint.u_llr   1P 512x64    R0        1,780.64, 1,517.22  South
+u_dec.u_chk0    2P 512x32    MX        1,153.92, 7.56      North
+u_dec.u_chk1    2P 512x32    MX        1,879.63, 7.56      North
+u_dec.u_post0   2P 256x32    R0        1,039.68, 797.58    South
+u_dec.u_post1   2P 256x32    R0        1,862.29, 797.58    South
+==============  ===========  ========  ==================  ==========
 
 The halo stays at 40 um. It was the narrowest at which the ten pin rows routed in the product, and in the compact outline no channel between macros is narrower than one halo, the gap of the input buffers (41.05 um), whose pins face away from it.
 

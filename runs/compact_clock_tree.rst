@@ -30,7 +30,7 @@ Attempt  Change                                           Cells   Largest   Skew
                                                                   (ns)      (ns)    (mW)
 =======  ===============================================  ======  ========  ======  ========
 C1       Settings of release 1.2, clk pin at x = 785 um   3,680   1.971     0.243   10.22
-C2       clk pin under the court's west end           3,805   1.871     0.227   10.20
+C2       clk pin under the court's west end               3,805   1.871     0.227   10.20
 C3       C1 with a leaf span of 1,600 um, the court's     3,680   1.973     0.246   10.22
          width, in place of 1,000 um
 =======  ===============================================  ======  ========  ======  ========

@@ -145,10 +145,11 @@ Product B1                   no       1       PASS    15,526 of 16,015 proved
 Product B1                   yes      0       FAIL    288 of 1,017 differ (as S38)
 Product B1                   yes      1       PASS    15,530 of 16,025 proved
 Compact A0                   yes      0       FAIL    287 of 1,016 differ (S45, S46)
-Compact A0                   yes      1       PASS    7 of 7 items
-Compact A0                   no       0       PASS    7 of 7 items
+Compact A0                   yes      1       PASS    7 of 7 items (S48)
+Compact A0                   no       0       PASS    7 of 7 items (S49)
 Compact B1                   no       0       FAIL    430 of 7,052 differ (S47)
-Compact B1                   yes      0       FAIL    288 of 1,017 differ
+Compact B1                   yes      0       FAIL    288 of 1,017 differ (S50)
+Compact B1                   no       1       PASS    7 of 7 items (S51)
 ===========================  =======  ======  ======  ====================================
 
 Every failing run fails the same way: the check's proof of the whole

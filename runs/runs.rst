@@ -65,6 +65,15 @@ S41    579899a   sign-off     +0.743          0.00        +0.084       116      
 S42    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
 S43    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
 S44    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+C1-C4  579899a   global rt.   +0.58 to        0.00        not run      158 to 0  --    4.35 mm2, 65.1%
+                              +1.00 (flow)
+S45    579899a   sign-off     +0.663          0.00        +0.050       0         0     4.35 mm2, 65.1%
+S46    579899a   sign-off     +0.749          0.00        +0.083       0         0     4.35 mm2, 65.1%
+S47    579899a   sign-off     +0.749          0.00        +0.083       0         0     4.35 mm2, 65.1%
+S48    579899a   rtl (A0)     not run         not run     not run      --        --    4.35 mm2, 65.1%
+S49    579899a   rtl (A0)     not run         not run     not run      --        --    4.35 mm2, 65.1%
+S50    579899a   rtl (B1)     not run         not run     not run      --        --    4.35 mm2, 65.1%
+S51    579899a   rtl (B1)     not run         not run     not run      --        --    4.35 mm2, 65.1%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -101,6 +110,15 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``power_full_load.rst``: the power of releases 1.1 and 1.2 at full load;
 * ``release_1_2.rst``: release 1.2, runs S27 to S37 and S41 to S44, with
   ``paths_a0_1_2.rst`` and ``paths_b1_1_2.rst``.
+* ``compact_floorplan.rst``: the floorplan trials C1 to C4 of the compact
+  level, with their pictures in ``compact/``;
+* ``compact_clock_tree.rst``: the clock tree attempts of the compact level;
+* ``release_1_3.rst``: release 1.3, both outlines, runs S45 to S61.
+
+Rows C1 to C4 and S45 onwards are of the compact level (core 4.35 mm2):
+C1 to C4 and S45 on the layouts of commit 2aa33ad and its trials, S46 to
+S51 on that of commit 50f308a. C1 to C4 give the flow's figures at global
+route, and their overflow is the router's total before detailed routing.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
 the whole run of B1 on the same layout (section 6). Their rows in the table
@@ -459,3 +477,34 @@ likely reading, not a finding.
 configuration, ran S41 and S42, the whole runs of A0 and B1, and S43 and
 S44, their release runs. All four gave SIGNOFF PASS. The DEF files are those of S32 and S33, and the GDS files equal
 theirs apart from their dates (``release_1_2.rst``, section 7).
+
+14. Release 1.3
+===============
+
+Release 1.3 adds the compact level (specification, section 12) beside the
+product, from the same RTL, constraints and flow scripts. ``OUTLINE``
+selects the floorplan settings, the build folder and the sign-off
+configurations, and the product's layout files stay those of release 1.2.
+The compact floorplan reached global route without overflow at its fourth
+trial (``compact_floorplan.rst``), and its first whole sign-off run, S45,
+failed three checks: electrical, on scan_in[7], whose pin buffer the setup
+repair after the tree had removed; record, for want of a row in
+``signoff.csv``; and rtl. ``flow/port_buffers.tcl`` now buffers such an
+input again (commit ``50f308a``), which changes no product database, and
+S46 and S47, the whole runs of the compact A0 and B1 on that layout with
+``--record``, passed every check but rtl::
+
+    S46  SIGNOFF FAIL jiuhua_rx_compact (not signed off): 28 passed; failed: rtl
+    S47  SIGNOFF FAIL jiuhua_rx_compact_b1 (not signed off): 29 passed; failed: rtl
+
+The rtl check's failures were traced with runs of it alone, S48 to S51 on
+the compact layout and eleven more on the layouts of release 1.2
+(``rtl_check.rst``, section 7). Its result at the default seed follows the
+check's own draw: the same configuration on the same layout passes at one
+seed and fails at another, and whether the decoder's ``[[retimed]]`` entry
+helps changes from layout to layout. S48 (compact A0 with the entry, seed
+1) and S49 (without it, seed 0) passed; S50 (compact B1 with the entry,
+seed 0) failed as S47 had without it; S51 (compact B1 without it, seed 1)
+passed every item. The compact A0 is checked without the entry, and the compact
+B1's rtl check stands in ``signoff/pending`` as a tool row, with the
+equivalence checker's proof of its final netlist in its place.
