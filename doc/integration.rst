@@ -322,7 +322,7 @@ Worst static drop, VDD          0.078%        0.078%        0.081%
 Worst static drop, VSS          0.045%        0.047%        0.045%
 ==============================  ============  ============  ============
 
-The compact block takes the same power in a core 22% smaller, so its power density rises from 6.7 to 8.5 mW/mm2 on the workload. Its leakage is half the product's because it holds fewer decap and fill cells. The full-load power is given in the release record (runs/release_1_3.rst).
+The compact block takes the same power in a core 22% smaller, so its power density rises from 6.7 to 8.5 mW/mm2 on the workload. Its leakage is half the product's because it holds fewer decap and fill cells. At full load (section 3.5) the project's power run gives about 61.2 mW (A0) and 62.8 mW (B1) on the sign-off footing, against 61.6 and 63.2 mW for the product, and the drop scales to about 0.078% x 61.2 / 37.13 = 0.13% on VDD; the drop at full load was not analysed on the compact grid (runs/release_1_3.rst, section 4).
 
 9.3 Clocks
 ----------

@@ -186,3 +186,15 @@ register by register: ``make equiv`` and ``make b1-equiv`` for the product
 in every release, and for the compact outline on the layout of commit
 ``50f308a`` (``make OUTLINE=compact equiv b1-equiv``, both EQUIVALENT, 25
 and 27 s).
+
+The release run of 1.3 (commit ``9472311``, ``release_1_3.rst``) checked
+each level again at the default seed, with sign-off command 1.6d, on
+layouts built again from the RTL with the same figures. The product's A0
+with the entry (S52, S54), the product's B1 without it (S53, S55) and the
+compact A0 without it (S56, S58) passed every item. The compact B1 without
+the entry (S57) failed as S47 had, with 430 of 7,052 registers and 454 of
+3,048 macro inputs differing and prdata[29] and prdata[31] reported, after
+the same fallback (8,853 registers of the RTL without a partner), so its
+tool row stays open. The equivalence checker proved the compact B1's final
+netlist equal to the B1 RTL in the same release run, in both of its modes
+(EQUIVALENT).

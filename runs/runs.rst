@@ -74,6 +74,14 @@ S48    579899a   rtl (A0)     not run         not run     not run      --       
 S49    579899a   rtl (A0)     not run         not run     not run      --        --    4.35 mm2, 65.1%
 S50    579899a   rtl (B1)     not run         not run     not run      --        --    4.35 mm2, 65.1%
 S51    579899a   rtl (B1)     not run         not run     not run      --        --    4.35 mm2, 65.1%
+S52    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S53    579899a   sign-off     +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S54    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S55    579899a   release      +0.743          0.00        +0.084       116       0     5.57 mm2, 50.9%
+S56    579899a   sign-off     +0.749          0.00        +0.083       0         0     4.35 mm2, 65.1%
+S57    579899a   sign-off     +0.749          0.00        +0.083       0         0     4.35 mm2, 65.1%
+S58    579899a   release      +0.749          0.00        +0.083       0         0     4.35 mm2, 65.1%
+S59    579899a   release      +0.749          0.00        +0.083       0         0     4.35 mm2, 65.1%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -115,10 +123,14 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``compact_clock_tree.rst``: the clock tree attempts of the compact level;
 * ``release_1_3.rst``: release 1.3, both outlines, runs S45 to S61.
 
-Rows C1 to C4 and S45 onwards are of the compact level (core 4.35 mm2):
-C1 to C4 and S45 on the layouts of commit 2aa33ad and its trials, S46 to
-S51 on that of commit 50f308a. C1 to C4 give the flow's figures at global
-route, and their overflow is the router's total before detailed routing.
+Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
+4.35 mm2): C1 to C4 and S45 on the layouts of commit 2aa33ad and its
+trials, S46 to S51 on that of commit 50f308a, and S56 to S59 on the
+layout that the release commit of 1.3 built again, whose figures equal
+those of S46 and S47. S52 to S55 are the
+product's runs in that release, on the layout of release 1.2. C1 to C4
+give the flow's figures at global route, and their overflow is the
+router's total before detailed routing.
 
 S04 is the whole sign-off run of A0 on the layout of commit ebf4d58, and S05
 the whole run of B1 on the same layout (section 6). Their rows in the table
@@ -505,6 +517,15 @@ seed and fails at another, and whether the decoder's ``[[retimed]]`` entry
 helps changes from layout to layout. S48 (compact A0 with the entry, seed
 1) and S49 (without it, seed 0) passed; S50 (compact B1 with the entry,
 seed 0) failed as S47 had without it; S51 (compact B1 without it, seed 1)
-passed every item. The compact A0 is checked without the entry, and the compact
+passed all seven items of the check. The compact A0 is checked without the entry, and the compact
 B1's rtl check stands in ``signoff/pending`` as a tool row, with the
 equivalence checker's proof of its final netlist in its place.
+
+The release run of 1.3 took commit ``9472311`` in two clean clones, one for
+each outline, side by side (``release_1_3.rst``). S52 to S55, the product's
+whole and release runs, and S56 and S58, the compact A0's, gave SIGNOFF
+PASS. S57, the compact B1's whole run, passed every check but rtl, which
+stands open as a tool row (SIGNOFF OPEN), and S59, its release run, failed
+on that item alone. The rtl check of the compact B1 was run again there
+with sign-off command 1.6d and failed as in S47 (``rtl_check.rst``,
+section 7).
