@@ -250,7 +250,7 @@ u_sync    1,685   1.907 1.963 2.030 0.123       2.094 2.137 2.195 0.101
   unscaled views of release 1.0, which exist for the product only.
 * The sign-off runs of the release found no locked limits to compare in
   the clones (lock: not applicable). ``signoff lock`` in the working
-  checkout at commit ``dbd333b``, with the same configurations and limits,
+  checkout at commit ``5a77bc2``, with the same configurations and limits,
   gave LOCK PASS (no locked file missing or changed).
 * Continuous integration ran on the release commit: ``.ci/run`` with an
   empty HOME in a third clean clone of ``9472311``, from 13:24:46 to

@@ -198,3 +198,19 @@ the same fallback (8,853 registers of the RTL without a partner), so its
 tool row stays open. The equivalence checker proved the compact B1's final
 netlist equal to the B1 RTL in the same release run, in both of its modes
 (EQUIVALENT).
+
+The check's work folders of the release runs show one more fact, read
+from its own logs and not traced further. Of the check's three readings
+of the RTL, the second, by the synthesis tool's plain Verilog reader
+(``read_verilog-written``), stops in every run of the project, passing or
+failing, on ``rtl/jiuhua_sync.sv:5: ERROR: syntax error, unexpected
+TOK_IMPORT``: seven modules import the package in their header
+(``module jiuhua_sync import jiuhua_pkg::*; #(...)``), which that reader
+does not take. In the passing runs the check ends after its first reading
+with a few hundred registers left to the random cycles (489 undecided in
+S56); in S57 it went on to the third reading (``read_slang-optimised``),
+where 17,580 points had no partner. Whether a second reading that parses
+would keep the check from the third was not tried: it needs the import
+moved into each module's body, an RTL change after the freeze after which
+all four levels would be signed off again, and it is left as a lead for
+the next change of the RTL.
