@@ -87,6 +87,22 @@ final netlist equal to the B1 RTL register by register (``make
 OUTLINE=compact b1-equiv``, EQUIVALENT in both proofs, in the release
 run).
 
+The kit's extra DRC rules, which the sign-off command leaves out at this
+size, ran on the compact GDS files of the release clone after both release
+runs had ended, one after the other and each with the machine to itself
+(``make OUTLINE=compact drc-extra DRC_EXTRA_JOBS=12``, then
+``b1-drc-extra``; the layout stages were up to date)::
+
+    make OUTLINE=compact drc-extra       S60, 16:59:03 to 18:11:32 (4,349 s)
+    make OUTLINE=compact b1-drc-extra    S61, 18:11:32 to 19:15:33 (3,841 s)
+
+Both found no marker. The verdict lines were::
+
+    S60  PASS  drc  3 of 3 items passed, 4345 s
+         deck | pass | ran 862 KLayout rules
+    S61  PASS  drc  3 of 3 items passed, 3837 s
+         deck | pass | ran 862 KLayout rules
+
 3. Own checks
 =============
 
@@ -238,10 +254,9 @@ u_sync    1,685   1.907 1.963 2.030 0.123       2.094 2.137 2.195 0.101
   with the equivalence checker's proof in its place (section 2).
 * Two targets of the compact tree are missed: 3,680 tree cells against
   3,000 and 10.20 mW against 8.6 mW (``compact_clock_tree.rst``).
-* The kit's extra DRC rules (``make OUTLINE=compact drc-extra`` and
-  ``b1-drc-extra``) were started on the compact GDS files after the release
-  run, one after the other with the machine to itself; their results are
-  not recorded in this commit.
+* The extra DRC runs are no sign-off runs (SIGNOFF PARTIAL, one group),
+  and in them, as in every DRC run, the SRAM macros are black boxes and
+  density was not checked.
 * The full-load power comes from the project's own power run, and the
   compact level's drop at full load was not analysed.
 * The views of the compact level were written and checked in the release

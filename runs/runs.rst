@@ -121,7 +121,9 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``compact_floorplan.rst``: the floorplan trials C1 to C4 of the compact
   level, with their pictures in ``compact/``;
 * ``compact_clock_tree.rst``: the clock tree attempts of the compact level;
-* ``release_1_3.rst``: release 1.3, both outlines, runs S45 to S61.
+* ``release_1_3.rst``: release 1.3, both outlines, runs S45 to S61, with
+  ``paths_compact_a0_1_3.rst``, ``paths_compact_b1_1_3.rst`` and the
+  sign-off excerpt ``signoff_compact_1_3.txt``.
 
 Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
 4.35 mm2): C1 to C4 and S45 on the layouts of commit 2aa33ad and its
@@ -528,4 +530,6 @@ PASS. S57, the compact B1's whole run, passed every check but rtl, which
 stands open as a tool row (SIGNOFF OPEN), and S59, its release run, failed
 on that item alone. The rtl check of the compact B1 was run again there
 with sign-off command 1.6d and failed as in S47 (``rtl_check.rst``,
-section 7).
+section 7). The kit's extra DRC rules then ran on both compact GDS files,
+each with the machine to itself, and found no marker: S60 (A0, 4,349 s) and
+S61 (B1, 3,841 s).
