@@ -23,7 +23,7 @@ clk      117.5 MHz (8.51 ns)    Sample port, datapath, AXI4-Stream, registers
 pclk     40 MHz (25 ns)         APB3 front end and irq
 =======  =====================  =============================================
 
-In scan shift (test_mode = 1, scan_en = 1) both clocks run at up to 25 MHz. In functional operation test_mode and scan_en must be held at 0.
+The cycle counts and reset lengths of this document hold at these frequencies, which are the only ones supported. In scan shift (test_mode = 1, scan_en = 1) both clocks run at up to 25 MHz. In functional operation test_mode and scan_en must be held at 0.
 
 1.2 Resets
 ----------
@@ -43,7 +43,8 @@ rst_n    100 ns     The clk domain returns to its reset state: every unit, every
                     cycle ends at the seventh pclk edge or later completes normally.
 presetn  100 ns     The APB front end and the irq flop return to their reset state. PREADY
                     is low while the front end is in reset, so a transfer started then
-                    waits and completes normally after the release. The registers of the
+                    waits and completes normally after the release, up to 12 pclk cycles,
+                    counted from the first pclk edge after presetn rises. The registers of the
                     clk domain keep their values. A transfer cut by presetn either takes
                     full effect or none, and never writes another register or value.
 =======  =========  ======================================================================
@@ -169,7 +170,7 @@ EARLY_STOP, MAX_ITER and OFFSET take effect at the start of the next codeword.
 3.2 CH_CFG and CH_STATUS
 ------------------------
 
-CH_CFG[c] holds the settings of channel c. A frame uses the settings that were in the register when the frame was detected, so a change takes effect at the next frame of the channel. Clearing EN ends a frame in progress on that channel at once. Channels at or above the CHANNELS parameter of the block have no registers and read as zero.
+CH_CFG[c] holds the settings of channel c. A frame uses the settings that were in the register when the frame was detected, so a change takes effect at the next frame of the channel. Clearing EN ends a frame in progress on that channel at once. A frame stays in progress until its last codeword is complete, up to about 2,900 cycles after its last window, so a clear in that time also cuts it. Channels at or above the CHANNELS parameter of the block have no registers and read as zero.
 
 ======  ==========  =====  ===================================================================
 Bits    Field       Reset  Description
@@ -244,7 +245,7 @@ In revision B1, UNCORRECTED is set by every failed codeword, at the same ``clk``
 3.7 DEC_CYCLES
 --------------
 
-DEC_CYCLES[15:0] holds the longest interval, in clk cycles, between the first posterior reads of two successive codewords, counted only where the second codeword was fully loaded before the first began its last iteration. It measures the decoder's throughput with early stop disabled, and is cleared by any write.
+DEC_CYCLES[15:0] holds the longest interval, in clk cycles, between the first posterior reads of two successive codewords, counted only where the second codeword was fully loaded before the first began its last iteration. It measures the decoder's throughput with early stop disabled, and is cleared by any write. A write made while CTRL.ENABLE is 0 takes effect when it is set again; until then a read returns the old value.
 
 3.8 Counters
 ------------
@@ -254,7 +255,7 @@ A counter counts its event once per occurrence. A write that clears a counter in
 4. Throughput and limits
 ========================
 
-The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read, and in which no layer before the last changed a hard decision, waits for the last layer's write-back before the next iteration starts. This adds 3 d_c cycles for the last layer's row weight d_c, which is 21 cycles at rate 1/2 and 45 at rate 3/4. A change in an earlier layer is seen in time and adds nothing. With early stop enabled, a codeword can therefore take up to 2,931 cycles at rate 1/2 and 2,763 at rate 3/4, still below the 2,970 cycles between codewords. A codeword that stops early starts the next one 3 d_c + 1 cycles after the point at which a further iteration would have started. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section, and when a new frame is detected on a channel before the open frame's codewords are complete. A frame cut by clearing CH_CFG.EN ends its packet without a count. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
+The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read, and in which no layer before the last changed a hard decision, waits for the last layer's write-back before the next iteration starts. This adds 3 d_c cycles for the last layer's row weight d_c, which is 21 cycles at rate 1/2 and 45 at rate 3/4. A change in an earlier layer is seen in time and adds nothing. With early stop enabled, a codeword can therefore take up to 2,931 cycles at rate 1/2 and 2,763 at rate 3/4, still below the 2,970 cycles between codewords. A codeword that stops early starts the next one 3 d_c + 1 cycles after the point at which a further iteration would have started. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section, and when a new frame is detected on a channel before the open frame's codewords are complete. Eight symbol-aligned 16-QAM channels at rate 1/2 whose codewords all take eight iterations lose about 7% of their codewords for lack of memory (deinterleaver section, 7). A frame cut by clearing CH_CFG.EN ends its packet without a count. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted. The delay from a frame's last sample to the last beat of its packet is free; it grows with the codewords of other channels decoded before its own.
 
 5. Revisions
 ============

@@ -5,7 +5,7 @@
 Air interface
 =============
 
-The block receives the MR-OFDM frame of IEEE Std 802.15.4g-2012 (subclause 18.2, MR-OFDM PHY), option 1, with the physical header left out and the convolutional code replaced by the 648-bit LDPC code of IEEE Std 802.11-2020 (Annex F). Modulation, code rate and the number of codewords of a frame are set per channel by register, since the block has no header decoder. This section defines every figure that the transmitter of the testbench and the units of the block share.
+The frame keeps the 128-point symbol and the 32-sample cyclic prefix of the MR-OFDM PHY of IEEE Std 802.15.4g-2012 (subclause 18.2), option 1, and carries the 648-bit LDPC code of IEEE Std 802.11-2020 (Annex F). Its STF, LTF, pilots and modulations are those of this section, and it has no frequency spreading and no physical header, so frames of a transmitter built to IEEE Std 802.15.4g-2012 are not received. Modulation, code rate and the number of codewords of a frame are set per channel by register, since the block has no header decoder. This section defines every figure that the transmitter of the testbench and the units of the block share.
 
 Sampling and tones
 ------------------

@@ -109,14 +109,14 @@ Every crossing is one of the following: the request, the acknowledge, the core-r
 
 The request rises at the edge that takes a transfer. The ``clk`` synchronizer passes it at the second or third ``clk`` edge, and the access follows one edge later, which is 17.0 to 34.0 ns after the request (two to four periods of 8.51 ns, the upper end when the first stage resolves late). The acknowledge then passes the ``pclk`` synchronizer at the second or third ``pclk`` edge after it rises, and the front end sets PREADY at the next edge. The table below gives the resulting transfer lengths, counted in ``pclk`` cycles from the setup cycle to the cycle in which PREADY is high.
 
-====================================================  ========
+====================================================  ===================================================================
 Case                                                  Cycles
-====================================================  ========
+====================================================  ===================================================================
 Front end idle at the setup cycle                     5 to 7
 Transfer directly after the completion of another     6 to 10
-First transfer after presetn, set up during reset     up to 12
+First transfer after presetn, set up during reset     up to 12, counted from the first pclk edge after presetn rises
 Transfer while the clk domain is not ready            2
-====================================================  ========
+====================================================  ===================================================================
 
 The second line follows from the return of the handshake to idle. The request falls at the edge that sets PREADY, and the acknowledge is seen low in the ``pclk`` domain two to four edges later, so a transfer that follows directly is taken one to three edges after its setup cycle. After presetn the front end waits for its acknowledge synchronizer to refill (section 3.2).
 

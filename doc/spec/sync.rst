@@ -226,7 +226,8 @@ In LTF and DATA the counter is the position k in a 160-sample symbol period.
 A sample with k below 128 is rotated by z = floor(psi' / 32) and written with
 ``ib_bank`` = k[6] and ``ib_addr`` = {c, k[5:0]}. The sample with k = 127
 also pulses ``sym_valid``. The counter then steps to k + 1, or to 0 after
-159. The LTF window is followed by DATA windows at the same pitch, since
+159. The state becomes DATA with the last sample of the LTF window
+(k = 127). The LTF window is followed by DATA windows at the same pitch, since
 each data symbol's FFT part starts 160 samples after that of the one
 before. After the N\ :sub:`sym`-th data window, whose ``sym_last`` is 1,
 the channel returns to SEARCH in the same sample with R = 0 and C cleared.
