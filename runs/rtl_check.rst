@@ -214,3 +214,25 @@ would keep the check from the third was not tried: it needs the import
 moved into each module's body, an RTL change after the freeze after which
 all four levels would be signed off again, and it is left as a lead for
 the next change of the RTL.
+
+The lead was then tried without an RTL change, on a copy of the RTL of
+commit ``3f07755`` in a scratch folder, with the machine's Yosys 0.69 and
+its plain Verilog reader (``read_verilog -sv``, the package read first).
+With the seven imports moved ahead of their modules, in the compilation
+unit, the reader still stops, and read file by file it stops in eight
+files on other constructs that it does not take, listed below. A second
+reading that parses therefore needs far more than the imports moved, and
+the lead is closed without a change of the RTL.
+
+==========================  ====  ==============================================
+File                        Line  Reader's message
+==========================  ====  ==============================================
+``jiuhua_dec.sv``           50    syntax error, unexpected TOK_CONSTVAL
+``jiuhua_dec_cnu.sv``       51    syntax error, unexpected '?', expecting ';'
+``jiuhua_deint_queue.sv``   48    syntax error, unexpected '?', expecting ';'
+``jiuhua_eq.sv``            59    syntax error, unexpected TOK_ID
+``jiuhua_eq_cordic.sv``     78    syntax error, unexpected '{'
+``jiuhua_eq_tone.sv``       58    syntax error, unexpected TOK_ID
+``jiuhua_fft_ctrl.sv``      493   syntax error, unexpected '@'
+``jiuhua_fft_radix4.sv``    98    Static cast with zero or negative size!
+==========================  ====  ==============================================
