@@ -19,27 +19,109 @@ set failures {}
 # ============================================================================
 # Constraints
 # ============================================================================
-# Every query of the SDC that finds nothing is a constraint on nothing
-set ::unmatched {}
-foreach command {get_ports get_pins get_cells get_nets get_clocks} {
-  rename $command ::ci_$command
-  proc $command {args} [string map [list COMMAND $command] {
-    set found [::ci_COMMAND {*}$args]
-    if {[llength $found] == 0} { lappend ::unmatched "COMMAND $args" }
-    return $found
-  }]
-}
-read_sdc $::env(SDC)
-if {[llength $::unmatched]} {
-  lappend failures "constraints that match nothing: [lrange $::unmatched 0 4]"
+# Header count, listed pins and unread lines of the endpoint report
+proc unconstrained_endpoints {} {
+  utl::redirectStringBegin
+  set status [catch {check_setup -verbose -unconstrained_endpoints} message]
+  set report [utl::redirectStringEnd]
+  if {$status} { error "check_setup failed: $message" }
+  set count ""
+  set pins {}
+  set unread {}
+  foreach line [split [string trimright $report "\n"] "\n"] {
+    if {$count eq "" && [regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> number]} {
+      set count $number
+    } elseif {$count ne "" && [regexp {^  (\S+)$} $line -> pin]} {
+      lappend pins $pin
+    } else {
+      lappend unread $line
+    }
+  }
+  return [list $count $pins $unread [split [string trimright $report "\n"] "\n"]]
 }
 
-set unconstrained [sta::endpoint_violation_count max]
-with_output_to_variable report {check_setup -unconstrained_endpoints}
-set count [regexp -all -line {^\s+\S} $report]
-if {$count > 0} {
-  lappend failures "unconstrained endpoints: $count"
-  puts $report
+# Control run without constraints. Outputs driven by logic must be listed,
+# so that an empty report after read_sdc stands for no endpoint at all and
+# never for a report that was not captured. Outputs on tie cells have no
+# arrival and are left out by the report (prdata[29] and prdata[31]).
+lassign [unconstrained_endpoints] count pins unread lines
+set listed 0
+foreach port [all_outputs] {
+  if {[get_full_name $port] in $pins} { incr listed }
+}
+puts "ci_checks: control report, [llength $lines] lines, $listed of [llength [all_outputs]] outputs listed: [lindex $lines 0]"
+if {$count eq "" || $count == 0 || [llength $unread] || $count != [llength $pins] || $listed == 0} {
+  lappend failures "endpoint report unreadable without constraints: count '$count',\
+    [llength $pins] pins listed, [llength $unread] lines unread, $listed outputs listed"
+}
+
+# Queries. A pattern that matches nothing fails, each member of a list on
+# its own. Queries with -quiet are left alone, because the name lookup of
+# bare objects runs through them; its misses come out as warnings below.
+set unmatched {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
+             all_inputs all_outputs all_clocks all_registers}
+
+proc constraint_query {command args} {
+  set found [::original_$command {*}$args]
+  if {"-quiet" in $args} { return $found }
+  set options {}
+  set patterns {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    if {$word in {-filter -of_objects -hsc -clock -rise_clock -fall_clock -cells -data_pins -clock_pins}} {
+      lappend options $word [lindex $args [incr index]]
+    } elseif {[string match -* $word]} {
+      lappend options $word
+    } else {
+      lappend patterns {*}$word
+    }
+  }
+  if {[string match all_* $command] || ![llength $patterns]} {
+    if {![llength $found]} { lappend ::unmatched [string trim "$command $args"] }
+    return $found
+  }
+  foreach pattern $patterns {
+    if {![llength [::original_$command -quiet {*}$options [list $pattern]]]} {
+      lappend ::unmatched "$command $pattern"
+    }
+  }
+  return $found
+}
+
+foreach command $queries {
+  rename $command ::original_$command
+  proc $command {args} "constraint_query $command {*}\$args"
+}
+utl::teeStringBegin
+set status [catch {read_sdc $::env(SDC)} message]
+set log [utl::teeStringEnd]
+foreach command $queries {
+  rename $command {}
+  rename ::original_$command $command
+}
+
+if {$status} { lappend failures "read_sdc failed: $message" }
+if {[llength $unmatched]} {
+  lappend failures "patterns that match nothing: [llength $unmatched] ([join [lrange $unmatched 0 9] {, }])"
+}
+set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR|CRITICAL) .*$} $log]
+if {[llength $warnings]} {
+  lappend failures "warnings while reading the constraints: [llength $warnings] ([join [lrange $warnings 0 4] {, }])"
+}
+
+# Endpoints under the constraints
+lassign [unconstrained_endpoints] count pins unread lines
+puts "ci_checks: endpoint report, [llength $lines] lines"
+foreach line [lrange $lines 0 9] { puts "ci_checks: | $line" }
+if {[llength $unread]} {
+  lappend failures "unread lines in the endpoint report: [llength $unread] ([join [lrange $unread 0 4] {, }])"
+}
+if {$count ne "" && $count != [llength $pins]} {
+  lappend failures "endpoint report counts $count and lists [llength $pins]"
+}
+if {$count ne ""} {
+  lappend failures "unconstrained endpoints: $count ([join [lrange $pins 0 9] {, }])"
 }
 
 # ============================================================================
