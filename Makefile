@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: ci synth floorplan place global-place cts global-route route final gds views check-views views-record \
-        picture ci-flow flow-checks check-floorplan check-spares equiv early signoff release release-outline power-sources clean-flow \
+        picture ci-flow flow-checks ci-checks-faults check-floorplan check-spares equiv early signoff release release-outline power-sources clean-flow \
         bench-four-state b1-bench-four-state unit drc-extra b1-drc-extra decap
 
 # ============================================================================
@@ -223,6 +223,11 @@ equiv: $(RESULTS)/3_place.odb
 flow-checks: $(RESULTS)/3_place.odb
 	DB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc $(PNR_EXE) -exit -no_init flow/ci_checks.tcl
 	DB=$(RESULTS)/3_place.odb SDC=constraints/shift.sdc $(PNR_EXE) -exit -no_init flow/ci_checks.tcl
+
+# The same checks on copies of both modes' SDC, each with one fault: every
+# faulty copy must fail for its own fault, and the unchanged ones pass
+ci-checks-faults: $(RESULTS)/3_place.odb
+	PNR_EXE=$(PNR_EXE) scripts/ci_checks_faults.sh $(RESULTS)/3_place.odb $(OUT)/ci_checks
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def --out $(OUT)/signoff/early

@@ -56,5 +56,8 @@ step b1-bench-4state make --no-print-directory b1-bench-four-state
 # Flow through global placement, its checks, equivalence and the early sign-off
 step flow make ci-flow
 
+# The flow's constraint checks on faulty copies of the SDC
+step ci-checks-faults make --no-print-directory ci-checks-faults
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
