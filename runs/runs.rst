@@ -124,6 +124,8 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``release_1_3.rst``: release 1.3, both outlines, runs S45 to S61, with
   ``paths_compact_a0_1_3.rst``, ``paths_compact_b1_1_3.rst`` and the
   sign-off excerpt ``signoff_compact_1_3.txt``.
+* ``ci_checks.rst``: the flow's constraint checks on faulty copies of
+  the constraints, with no layout run of its own.
 
 Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
 4.35 mm2): C1 to C4 and S45 on the layouts of commit 2aa33ad and its
