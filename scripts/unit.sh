@@ -19,10 +19,11 @@ declare -A command=(
   [out]="bash tests/unit/out/run.sh"
   [regs]="bash tests/unit/regs/run.sh"
   [regs_b1]="bash tests/unit/regs_b1/run.sh"
+  [stop]="bash tests/unit/stop/run.sh"
   [sync]="bash tests/unit/sync/run.sh"
 )
-declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [sync]=11)
-benches=("${@:-dec eqdeint fft out regs regs_b1 sync}")
+declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=4 [sync]=11)
+benches=("${@:-dec eqdeint fft out regs regs_b1 stop sync}")
 benches=(${benches[@]})
 
 judge() {
