@@ -32,9 +32,10 @@ module jiuhua_deint
   output logic                       ld_pkt_last,
   output logic                       ld_drop,
 
-  // drop event
+  // drop event and cuts not yet served
   output logic                       ev_cw_drop,
-  output logic [2:0]                 ev_drop_chan
+  output logic [2:0]                 ev_drop_chan,
+  output logic [7:0]                 cut_pending
 );
 
   localparam int         BLOCKS         = 128;
@@ -71,6 +72,8 @@ module jiuhua_deint
   logic [7:0] enabled;
   logic [7:0] cut_request;
   logic [2:0] cut_chan;
+
+  assign cut_pending = cut_request;
 
   always_comb begin
     cut_chan = '0;

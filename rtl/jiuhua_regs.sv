@@ -23,7 +23,9 @@ module jiuhua_regs
   output logic                         irq,
 
   output logic                         unit_clk_en,
+  output logic                         smp_enable,
   output logic [7:0]                   cfg_ch_enable,
+  output logic [7:0]                   deint_ch_enable,
   output logic [8*FRAME_CFG_WIDTH-1:0] cfg_ch_frame,
   output logic [31:0]                  cfg_sync,
   output logic [31:0]                  cfg_eq,
@@ -31,6 +33,8 @@ module jiuhua_regs
   output logic [1:0]                   cfg_offset,
   output logic                         cfg_early_stop,
 
+  input  logic                         sync_busy,
+  input  logic [7:0]                   cut_pending,
   input  logic                         ev_smp_overflow,
   input  logic                         ev_frame,
   input  logic [8*16-1:0]              sync_status,
@@ -263,10 +267,30 @@ module jiuhua_regs
     end
   end
 
-  assign unit_clk_en    = ctrl_enable;
+  assign smp_enable     = ctrl_enable;
   assign cfg_early_stop = ctrl_early_stop;
   assign cfg_offset     = ctrl_offset;
   assign cfg_max_iter   = (ctrl_max_iter == 4'd0 || ctrl_max_iter > 4'd8) ? 4'd8 : ctrl_max_iter;
+
+  // ==========================================================================
+  // Unit clock enable
+  // ==========================================================================
+  // A cleared CTRL.ENABLE stops the unit clocks only once the synchronizer
+  // holds no sample, so that no sample waits across the stop. Every unit
+  // clock runs until then to keep the units in step. ctrl_enable itself is
+  // kept in for one more cycle, which covers the sample taken in the last
+  // enabled cycle before the synchronizer shows it as busy.
+  logic ctrl_enable_next;
+
+  assign ctrl_enable_next = write_ctrl ? reg_wdata[0] : ctrl_enable;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      unit_clk_en <= 1'b0;
+    end else begin
+      unit_clk_en <= ctrl_enable_next | ctrl_enable | sync_busy;
+    end
+  end
 
   // ==========================================================================
   // Event qualification
@@ -274,7 +298,7 @@ module jiuhua_regs
   // A unit whose clock stops holds its event output, so an event counts only
   // in the cycle after an edge at which the unit clocks ticked. A latch clock
   // gate ticks exactly where its enable was high before the edge, which this
-  // copy of CTRL.ENABLE shows one cycle later.
+  // copy of unit_clk_en shows one cycle later.
   logic units_ticked;
   logic done_event;
   logic drop_event;
@@ -287,7 +311,7 @@ module jiuhua_regs
     if (!clk_rst_n) begin
       units_ticked <= 1'b0;
     end else begin
-      units_ticked <= ctrl_enable;
+      units_ticked <= unit_clk_en;
     end
   end
 
@@ -454,15 +478,42 @@ module jiuhua_regs
         end
       end
 
-      assign ch_cfg[chan]    = cfg_q;
-      assign ch_status[chan] = sync_status[16*chan +: 16];
+      // Effective enables. A low EN is held towards the synchronizer until
+      // its clock has ticked once with it, and towards the deinterleaver
+      // until that has also served the cut it requested, so that a low pulse
+      // of EN made while the unit clocks stand still is never lost.
+      logic sync_live;
+      logic sync_taken;
+      logic deint_live;
+      logic deint_taken;
+
+      always_ff @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+          sync_live   <= 1'b0;
+          sync_taken  <= 1'b1;
+          deint_live  <= 1'b0;
+          deint_taken <= 1'b1;
+        end else begin
+          sync_live   <= cfg_q[0] & (sync_live | sync_taken);
+          sync_taken  <= ~sync_live & (sync_taken | unit_clk_en);
+          deint_live  <= cfg_q[0] & (deint_live | (deint_taken & ~cut_pending[chan]));
+          deint_taken <= ~deint_live & (deint_taken | unit_clk_en);
+        end
+      end
+
+      // A channel held in reset reads SEARCH, not primed and no run
+      assign ch_cfg[chan]          = cfg_q;
+      assign ch_status[chan]       = sync_status[16*chan +: 16] & {12'hFFF, {4{sync_live}}};
+      assign cfg_ch_enable[chan]   = sync_live;
+      assign deint_ch_enable[chan] = deint_live;
     end else begin : g_unused
-      assign count_dropped[chan] = '0;
-      assign ch_cfg[chan]        = '0;
-      assign ch_status[chan]     = '0;
+      assign count_dropped[chan]   = '0;
+      assign ch_cfg[chan]          = '0;
+      assign ch_status[chan]       = '0;
+      assign cfg_ch_enable[chan]   = 1'b0;
+      assign deint_ch_enable[chan] = 1'b0;
     end
 
-    assign cfg_ch_enable[chan] = ch_cfg[chan][0];
     assign cfg_ch_frame[FRAME_CFG_WIDTH*chan +: FRAME_CFG_WIDTH] = ch_cfg[chan][11:1];
   end
 

@@ -80,7 +80,9 @@ module jiuhua_rx
   // ==========================================================================
   // Settings and events
   // ==========================================================================
+  logic                         smp_enable;
   logic [7:0]                   cfg_ch_enable;
+  logic [7:0]                   deint_ch_enable;
   logic [8*FRAME_CFG_WIDTH-1:0] cfg_ch_frame;
   logic [31:0]                  cfg_sync;
   logic [31:0]                  cfg_eq;
@@ -88,6 +90,8 @@ module jiuhua_rx
   logic [1:0]                   cfg_offset;
   logic                         cfg_early_stop;
 
+  logic                         sync_busy;
+  logic [7:0]                   cut_pending;
   logic                         ev_smp_overflow;
   logic                         ev_frame;
   logic [8*16-1:0]              sync_status;
@@ -161,7 +165,7 @@ module jiuhua_rx
     .clk             (clk_sync),
     .scan_en         (scan_en),
     .rst_n           (clk_rst_n),
-    .smp_valid       (smp_valid),
+    .smp_valid       (smp_valid & smp_enable),
     .smp_chan        (smp_chan),
     .smp_i           (smp_i),
     .smp_q           (smp_q),
@@ -177,6 +181,7 @@ module jiuhua_rx
     .sym_kind        (sym_kind),
     .sym_last        (sym_last),
     .sym_cfg         (sym_cfg),
+    .busy            (sync_busy),
     .ev_smp_overflow (ev_smp_overflow),
     .ev_frame        (ev_frame),
     .sync_status     (sync_status)
@@ -247,7 +252,7 @@ module jiuhua_rx
     .grp_last      (grp_last),
     .grp_llr       (grp_llr),
     .frm_start     (frm_start),
-    .cfg_ch_enable (cfg_ch_enable),
+    .cfg_ch_enable (deint_ch_enable),
     .ld_valid      (ld_valid),
     .ld_ready      (ld_ready),
     .ld_data       (ld_data),
@@ -258,7 +263,8 @@ module jiuhua_rx
     .ld_pkt_last   (ld_pkt_last),
     .ld_drop       (ld_drop),
     .ev_cw_drop    (ev_cw_drop),
-    .ev_drop_chan  (ev_drop_chan)
+    .ev_drop_chan  (ev_drop_chan),
+    .cut_pending   (cut_pending)
   );
   // --- equalizer to deinterleaver: end ---
 
@@ -334,13 +340,17 @@ module jiuhua_rx
     .pslverr          (pslverr),
     .irq              (irq),
     .unit_clk_en      (unit_clk_en),
+    .smp_enable       (smp_enable),
     .cfg_ch_enable    (cfg_ch_enable),
+    .deint_ch_enable  (deint_ch_enable),
     .cfg_ch_frame     (cfg_ch_frame),
     .cfg_sync         (cfg_sync),
     .cfg_eq           (cfg_eq),
     .cfg_max_iter     (cfg_max_iter),
     .cfg_offset       (cfg_offset),
     .cfg_early_stop   (cfg_early_stop),
+    .sync_busy        (sync_busy),
+    .cut_pending      (cut_pending),
     .ev_smp_overflow  (ev_smp_overflow),
     .ev_frame         (ev_frame),
     .sync_status      (sync_status),

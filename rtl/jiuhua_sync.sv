@@ -33,6 +33,7 @@ module jiuhua_sync
   output logic [FRAME_CFG_WIDTH-1:0]   sym_cfg,
 
   // events and status
+  output logic                         busy,
   output logic                         ev_smp_overflow,
   output logic                         ev_frame,
   output logic [8*16-1:0]              sync_status
@@ -109,6 +110,9 @@ module jiuhua_sync
 
   // Slot cycles, one-hot. A new slot can start right after cycle 9.
   assign pop = !fifo_empty && (step[8:0] == 9'd0);
+
+  // A sample in the west-edge register, the FIFO or a slot
+  assign busy = in_valid || !fifo_empty || (step != 10'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

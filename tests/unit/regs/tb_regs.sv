@@ -70,13 +70,17 @@ module tb_regs;
   logic                         pslverr;
   logic                         irq;
   logic                         unit_clk_en;
+  logic                         smp_enable;
   logic [7:0]                   cfg_ch_enable;
+  logic [7:0]                   deint_ch_enable;
   logic [8*FRAME_CFG_WIDTH-1:0] cfg_ch_frame;
   logic [31:0]                  cfg_sync;
   logic [31:0]                  cfg_eq;
   logic [3:0]                   cfg_max_iter;
   logic [1:0]                   cfg_offset;
   logic                         cfg_early_stop;
+  logic                         sync_busy = 1'b0;
+  logic [7:0]                   cut_pending = '0;
   logic                         ev_smp_overflow = 1'b0;
   logic                         ev_frame = 1'b0;
   logic [8*16-1:0]              sync_status = '0;
@@ -387,8 +391,16 @@ module tb_regs;
       check(cfg_offset == shadow[W_CTRL][9:8], "cfg_offset");
       check(cfg_sync == shadow[W_SYNC_CFG], "cfg_sync");
       check(cfg_eq == shadow[W_EQ_CFG], "cfg_eq");
+      // An EN cleared and set again while the unit clock stands stays low
+      // towards the units (test_enable_hold)
+      check(smp_enable == shadow[W_CTRL][0], "smp_enable");
       for (int chan = 0; chan < 8; chan++) begin
-        check(cfg_ch_enable[chan] == shadow[W_CH_CFG + chan][0], $sformatf("cfg_ch_enable[%0d]", chan));
+        if (shadow[W_CTRL][0]) begin
+          check(cfg_ch_enable[chan] == shadow[W_CH_CFG + chan][0], $sformatf("cfg_ch_enable[%0d]", chan));
+        end else begin
+          check(!cfg_ch_enable[chan] || shadow[W_CH_CFG + chan][0], $sformatf("cfg_ch_enable[%0d]", chan));
+        end
+        check(deint_ch_enable[chan] == cfg_ch_enable[chan], $sformatf("deint_ch_enable[%0d]", chan));
         check(cfg_ch_frame[11*chan +: 11] == shadow[W_CH_CFG + chan][11:1], $sformatf("cfg_ch_frame[%0d]", chan));
       end
     end
@@ -415,6 +427,9 @@ module tb_regs;
     expect_read(W_STATUS, 32'h0, "STATUS.DEC_BUSY clear");
     for (int chan = 0; chan < 8; chan++) begin
       value = chan < CHANNELS ? {16'd0, sync_status[16*chan +: 16]} : 32'd0;
+      if (!cfg_ch_enable[chan]) begin
+        value[3:0] = 4'd0;
+      end
       expect_read(W_CH_STATUS + chan, value, "CH_STATUS");
     end
 
@@ -749,6 +764,65 @@ module tb_regs;
     write_ok(W_CTRL, 32'h0000_0183);
     idle_pclk(3);
     check(clear_edges == 1 && !dec_cycles_clear, $sformatf("held clear released: %0d edges", clear_edges));
+  endtask
+
+  // ==========================================================================
+  // Tests: stop of the unit clocks and held channel enables
+  // ==========================================================================
+  task automatic test_enable_hold();
+    logic [7:0] used;
+    int         cycles;
+
+    used = 8'((1 << CHANNELS) - 1);
+    sync_status = {8{16'h5A5B}};
+    write_ok(W_CTRL, 32'h0000_0183);
+    for (int chan = 0; chan < 8; chan++) begin
+      write_ok(W_CH_CFG + chan, 32'h15);
+    end
+    check(cfg_ch_enable == used && deint_ch_enable == used, "enables with the clock running");
+
+    // The stop waits for the synchronizer
+    sync_busy = 1'b1;
+    write_ok(W_CTRL, 32'h0000_0182);
+    idle_pclk(4);
+    check(unit_clk_en && !smp_enable, "unit clock runs while the synchronizer is busy");
+    @(negedge clk);
+    sync_busy = 1'b0;
+    cycles = 0;
+    while (unit_clk_en && cycles < 10) begin
+      @(negedge clk);
+      cycles++;
+    end
+    check(cycles == 1, $sformatf("unit clock stopped %0d cycles after the synchronizer", cycles));
+
+    // EN cleared and set again while the clock stands
+    for (int chan = 0; chan < 8; chan++) begin
+      write_ok(W_CH_CFG + chan, 32'h14);
+    end
+    for (int chan = 0; chan < 8; chan++) begin
+      write_ok(W_CH_CFG + chan, 32'h1B);
+    end
+    idle_pclk(4);
+    check(cfg_ch_enable == 8'd0 && deint_ch_enable == 8'd0,
+          $sformatf("enables %b %b after a pulse while stopped", cfg_ch_enable, deint_ch_enable));
+    for (int chan = 0; chan < 8; chan++) begin
+      expect_read(W_CH_STATUS + chan, chan < CHANNELS ? 32'h5A50 : 32'h0, "CH_STATUS held in reset");
+    end
+
+    // The first edge releases the synchronizer, the served cuts the
+    // deinterleaver
+    cut_pending = 8'h55 & used;
+    write_ok(W_CTRL, 32'h0000_0183);
+    idle_pclk(2);
+    check(cfg_ch_enable == used && deint_ch_enable == (8'hAA & used),
+          $sformatf("enables %b %b while cuts are pending", cfg_ch_enable, deint_ch_enable));
+    cut_pending = '0;
+    idle_pclk(2);
+    check(deint_ch_enable == used, "deinterleaver enables after the cuts");
+    for (int chan = 0; chan < 8; chan++) begin
+      expect_read(W_CH_STATUS + chan, chan < CHANNELS ? 32'h5A5B : 32'h0, "CH_STATUS enabled");
+    end
+    sync_status = '0;
   endtask
 
   task automatic fire_interrupt_event(input int bit_index);
@@ -1139,6 +1213,8 @@ module tb_regs;
     test_interrupt();
     $display("regs: %0.1f us %s", $realtime / 1us, "test_frozen_events");
     test_frozen_events();
+    $display("regs: %0.1f us %s", $realtime / 1us, "test_enable_hold");
+    test_enable_hold();
     $display("regs: %0.1f us %s", $realtime / 1us, "test_lengths");
     test_lengths();
     $display("regs: transfer lengths %0d to %0d cycles, %0d when following another", single_min, single_max, follow_max);

@@ -74,6 +74,10 @@ module tb_regs_b1;
   logic                         dec_cycles_clear;
 
   jiuhua_regs #(.CHANNELS(8)) dut (
+    .smp_enable      (),
+    .deint_ch_enable (),
+    .sync_busy       (1'b0),
+    .cut_pending     (8'd0),
     .ev_smp_overflow (1'b0),
     .ev_frame        (1'b0),
     .sync_status     ('0),

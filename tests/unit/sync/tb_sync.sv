@@ -37,6 +37,7 @@ module tb_sync;
   logic                         sym_kind;
   logic                         sym_last;
   logic [FRAME_CFG_WIDTH-1:0]   sym_cfg;
+  logic                         busy;
   logic                         ev_smp_overflow;
   logic                         ev_frame;
   logic [8*16-1:0]              sync_status;
