@@ -60,7 +60,9 @@ TAIL_SAMPLES = 48
 def receive(case, late=0):
     """Codewords of each channel as the block decodes them, in order, from
     the bit-accurate unit models in a chain. Register writes take effect at
-    their cycle, and every setting not written keeps its reset value. rst_n
+    their cycle, and every setting not written keeps its reset value. A
+    write that clears a channel's EN returns its synchronizer state to reset
+    and cuts its frame, also while CTRL.ENABLE is clear. rst_n
     at a cycle of case.resets returns every unit and register to reset, but
     keeps the synchronizer's history memory, which the block does not clear.
     Writes after a reset take effect late cycles later, and the k-th of
@@ -118,6 +120,8 @@ def receive(case, late=0):
             for other in range(tx.CHANNELS):
                 if address == ch_cfg(other):
                     deliver(assembler.set_enable(other, bool(data & 1)))
+                    if not data & 1:
+                        state[other] = sync.Channel()
             registers[address] = data
         if not setting(CTRL, 0x182) & 1:
             continue
