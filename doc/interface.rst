@@ -88,7 +88,7 @@ irq                     out    1       pclk   Interrupt, active high, level
 2.1 Sample port
 ---------------
 
-A sample is taken in every cycle in which smp_valid is high. Each channel's samples arrive at an average rate of one per 88 cycles, and no more than eight samples of any channels arrive in any 88 consecutive cycles. Eight samples can arrive in consecutive cycles. The port has no back-pressure. A sample that arrives when the block cannot store it is dropped and counted in SMP_OVERFLOW, which cannot happen while the rule above is kept. Samples of a disabled channel are ignored.
+A sample is taken in every cycle in which smp_valid is high and CTRL.ENABLE is set. Each channel's samples arrive at an average rate of one per 88 cycles, and no more than eight samples of any channels arrive in any 88 consecutive cycles. Eight samples can arrive in consecutive cycles. The port has no back-pressure. A sample that arrives when the block cannot store it is dropped and counted in SMP_OVERFLOW, which cannot happen while the rule above is kept. The rule counts every clk cycle, also those in which CTRL.ENABLE is clear, and it keeps this promise for any pattern of stops because a stop waits until every sample taken has been processed (section 3.1). Samples of a disabled channel are ignored.
 
 2.2 AXI4-Stream port
 --------------------
@@ -155,10 +155,10 @@ The fields of CTRL are given below.
 ======  ==========  =====  =========================================================================
 Bits    Field       Reset  Description
 ======  ==========  =====  =========================================================================
-0       ENABLE      0      Runs the clocks of the datapath units. Clearing it stops them at once in
-                           their present state, and setting it again lets them go on. While it is
-                           clear, samples are ignored, and the AXI4-Stream port still finishes the
-                           beats that it holds.
+0       ENABLE      0      Runs the clocks of the datapath units. Clearing it stops them in their
+                           present state once the samples already taken have been processed, and
+                           setting it again lets them go on. While it is clear, samples are
+                           ignored, and the AXI4-Stream port still finishes the beats that it holds.
 1       EARLY_STOP  1      Stops decoding a codeword after a satisfied iteration
 7:4     MAX_ITER    8      Iteration limit, 1 to 8; 0 and values above 8 mean 8
 9:8     OFFSET      1      Offset of the min-sum check-node update, 0 to 3
@@ -166,10 +166,14 @@ Bits    Field       Reset  Description
 
 EARLY_STOP, MAX_ITER and OFFSET take effect at the start of the next codeword.
 
+Samples are ignored from the first clk cycle in which a cleared ENABLE has taken effect. The units keep running until the synchronizer has started and finished the processing slot of every sample taken before, and then stop together, so no sample waits across a stop. They run for at most 83 clk cycles (0.71 us) after ENABLE clears: one cycle for the last sample in the input register, at most 71 cycles in the synchronizer's FIFO (synchronizer section 2.2), the 10 cycles of its slot and one cycle that passes the slot's result on. The work of the other units moves on by the same number of cycles. Setting ENABLE again during that time lets the units run on without a stop.
+
 3.2 CH_CFG and CH_STATUS
 ------------------------
 
 CH_CFG[c] holds the settings of channel c. A frame uses the settings that were in the register when the frame was detected, so a change takes effect at the next frame of the channel. Clearing EN ends a frame in progress on that channel at once. Channels at or above the CHANNELS parameter of the block have no registers and read as zero.
+
+This also holds when EN is cleared while the units stand (CTRL.ENABLE clear), whether or not it is set again before ENABLE. The block then resets the channel and ends its frame with the first unit clock edges after ENABLE is set, before it takes any further sample of the channel. Samples of such a channel are taken again from the second clk cycle in which ENABLE is set. While the channel waits for this, CH_STATUS[c] reads it as held in reset (STATE, RUN and PRIMED zero).
 
 ======  ==========  =====  ===================================================================
 Bits    Field       Reset  Description
@@ -244,7 +248,7 @@ In revision B1, UNCORRECTED is set by every failed codeword, at the same ``clk``
 3.7 DEC_CYCLES
 --------------
 
-DEC_CYCLES[15:0] holds the longest interval, in clk cycles, between the first posterior reads of two successive codewords, counted only where the second codeword was fully loaded before the first began its last iteration. It measures the decoder's throughput with early stop disabled, and is cleared by any write.
+DEC_CYCLES[15:0] holds the longest interval, in clk cycles, between the first posterior reads of two successive codewords, counted only where the second codeword was fully loaded before the first began its last iteration. It measures the decoder's throughput with early stop disabled, and is cleared by any write. The clear is made by the decoder at an edge of its own clock, so a write made while the units stand takes effect when CTRL.ENABLE is set again.
 
 3.8 Counters
 ------------
@@ -254,7 +258,7 @@ A counter counts its event once per occurrence. A write that clears a counter in
 4. Throughput and limits
 ========================
 
-The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read, and in which no layer before the last changed a hard decision, waits for the last layer's write-back before the next iteration starts. This adds 3 d_c cycles for the last layer's row weight d_c, which is 21 cycles at rate 1/2 and 45 at rate 3/4. A change in an earlier layer is seen in time and adds nothing. With early stop enabled, a codeword can therefore take up to 2,931 cycles at rate 1/2 and 2,763 at rate 3/4, still below the 2,970 cycles between codewords. A codeword that stops early starts the next one 3 d_c + 1 cycles after the point at which a further iteration would have started. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section, and when a new frame is detected on a channel before the open frame's codewords are complete. A frame cut by clearing CH_CFG.EN ends its packet without a count. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
+The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read, and in which no layer before the last changed a hard decision, waits for the last layer's write-back before the next iteration starts. This adds 3 d_c cycles for the last layer's row weight d_c, which is 21 cycles at rate 1/2 and 45 at rate 3/4. A change in an earlier layer is seen in time and adds nothing. With early stop enabled, a codeword can therefore take up to 2,931 cycles at rate 1/2 and 2,763 at rate 3/4, still below the 2,970 cycles between codewords. A codeword that stops early starts the next one 3 d_c + 1 cycles after the point at which a further iteration would have started. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section, and when a new frame is detected on a channel before the open frame's codewords are complete. A frame cut by clearing CH_CFG.EN ends its packet without a count, also when EN is cleared and set again while CTRL.ENABLE is clear. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted.
 
 5. Revisions
 ============

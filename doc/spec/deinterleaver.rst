@@ -16,7 +16,7 @@ The codewords live in the single-port memory ``u_llr`` (``sram_1p_512x64``), man
 2. Ports
 ========
 
-The ports of ``jiuhua_deint`` are listed in the table below. All belong to ``clk``. The ``grp_*`` and ``frm_*`` ports come from ``u_eq`` and are described in the equalizer section. cfg_ch_enable carries the EN bits of CH_CFG from the register file.
+The ports of ``jiuhua_deint`` are listed in the table below. All belong to ``clk``. The ``grp_*`` and ``frm_*`` ports come from ``u_eq`` and are described in the equalizer section. cfg_ch_enable carries the EN bits of CH_CFG from the register file, and cut_pending tells it which cuts are still to be served (section 4.3).
 
 ===============  ====  =====  ================================================================
 Port             Dir   Width  Function
@@ -30,7 +30,7 @@ grp_cfg          in    11     Frame settings: [1:0] modulation, [2] rate, [10:3]
 grp_last         in    1      Last group of the frame
 grp_llr          in    288    LLR r in bits 6r+5:6r, 12 N_bpsc LLRs
 frm_start        in    1      LTF of channel grp_chan (one-cycle pulse)
-cfg_ch_enable    in    8      EN of channel c in bit c
+cfg_ch_enable    in    8      EN of channel c in bit c, as held by the register unit
 ld_valid         out   1      Load beat valid
 ld_ready         in    1      Beat accepted when ld_valid and ld_ready are both high
 ld_data          out   54     LLR i of the beat in bits 6i+5:6i, codeword bit 9b + i of beat b
@@ -42,6 +42,7 @@ ld_pkt_last      out   1      Last codeword of its packet
 ld_drop          out   1      Drop marker, a single beat with ld_first and ld_last high
 ev_cw_drop       out   1      A codeword was dropped (one-cycle pulse)
 ev_drop_chan     out   3      Channel of the dropped codeword, valid with ev_cw_drop
+cut_pending      out   8      Bit c is set while a cut of channel c waits to be served
 ===============  ====  =====  ================================================================
 
 Every output is driven by a flop. ld_data, ld_first, ld_last, ld_chan, ld_rate, ld_pkt_last and ld_drop hold their value while ld_valid is high and ld_ready is low.
@@ -94,7 +95,7 @@ N_cw is grp_cfg bits 10:3, with 0 counted as 1. A channel opens with frm_start, 
 4.3 Cut frames
 --------------
 
-Software can clear EN of a channel in the middle of a frame, after which the synchronizer sends nothing more for it. The unit registers cfg_ch_enable, and a bit that falls sets a cut request for its channel. The writer serves the lowest requested channel in the first cycle in which it is idle (or closing a frame) and neither grp_valid nor frm_start is high, so the cut starts within 18 cycles (one group period) of the falling EN. The cut closes the frame like an early close: the blocks of the assembling codeword go to the pending chain and a drop marker with pkt_last = 1 is queued, so that the output unit ends the packet. The marker is queued even when no codeword of the packet was delivered yet, and it is not queued when the frame has already completed or dropped its last codeword. A cut does not pulse ev_cw_drop and is not counted in CW_DROPPED, because no codeword was lost for lack of memory.
+Software can clear EN of a channel in the middle of a frame, after which the synchronizer sends nothing more for it. The unit registers cfg_ch_enable, and a bit that falls sets a cut request for its channel. The cut requests are the output cut_pending. The register unit holds the channel's cfg_ch_enable bit low from the clear of EN until an edge of the unit clock has passed with it low and cut_pending has then shown no request for the channel, also when EN is set again while CTRL.ENABLE stops the unit clock. Every clear of EN is therefore seen and served, and groups and frm_start of the channel are ignored until its cut has closed the frame. The writer serves the lowest requested channel in the first cycle in which it is idle (or closing a frame) and neither grp_valid nor frm_start is high, so the cut starts within 18 cycles (one group period) of the falling EN. The cut closes the frame like an early close: the blocks of the assembling codeword go to the pending chain and a drop marker with pkt_last = 1 is queued, so that the output unit ends the packet. The marker is queued even when no codeword of the packet was delivered yet, and it is not queued when the frame has already completed or dropped its last codeword. A cut does not pulse ev_cw_drop and is not counted in CW_DROPPED, because no codeword was lost for lack of memory.
 
 While EN of a channel is low, its groups and its frm_start are ignored, so symbols still in flight in the FFT and the equalizer write nothing. The channel stays closed until the next frm_start after EN is set again. A group that the writer took before EN fell is written in full.
 

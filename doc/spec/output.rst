@@ -17,7 +17,7 @@ The ports of ``jiuhua_out`` are listed below. All are in the domain of ``clk``, 
 Port             Dir    Width  Description
 ===============  =====  =====  ==============================================================
 clk              in     1      Free-running clock
-clk_en           in     1      CTRL.ENABLE, which also gates the decoder's clock
+clk_en           in     1      unit_clk_en, which also gates the decoder's clock
 scan_en          in     1      Scan enable, test enable of the bank clock gates
 rst_n            in     1      clk domain reset, asserted asynchronously
 dr_valid         in     1      The decoder offers a drain beat
@@ -38,7 +38,7 @@ m_axis_tlast     out    1      Last beat of the packet
 2. Drain stream
 ===============
 
-A beat passes at an edge before which dr_valid, dr_ready and clk_en are all high. The decoder runs on a latch clock gate enabled by CTRL.ENABLE, which ticks exactly at those edges at which clk_en was high in the cycle before, so the two sides agree on every beat. The beats of one codeword are contiguous, with dr_first on the first and dr_last on the last, and codewords arrive one at a time. dr_chan and dr_pkt_last hold the same value on every beat of a codeword. A codeword at rate 1/2 has 36 beats (324 bits) and at rate 3/4 54 beats (486 bits), and every bit of every beat is an information bit.
+A beat passes at an edge before which dr_valid, dr_ready and clk_en are all high. The decoder runs on a latch clock gate enabled by unit_clk_en, which ticks exactly at those edges at which clk_en was high in the cycle before, so the two sides agree on every beat. The beats of one codeword are contiguous, with dr_first on the first and dr_last on the last, and codewords arrive one at a time. dr_chan and dr_pkt_last hold the same value on every beat of a codeword. A codeword at rate 1/2 has 36 beats (324 bits) and at rate 3/4 54 beats (486 bits), and every bit of every beat is an information bit.
 
 A codeword that the block dropped reaches the unit as a single marker beat with dr_first, dr_last and dr_drop high. Its dr_bits carry nothing. The marker keeps dr_pkt_last, so that the packet of a dropped last codeword is still ended. Every packet must end with a codeword or marker that has dr_pkt_last high, also when its frame is cut short, because the unit has no other way to see the end of a packet.
 
@@ -120,7 +120,7 @@ rst_n empties the input register and the buffer and clears every store, count an
 7. CTRL.ENABLE
 ==============
 
-While CTRL.ENABLE is clear the decoder's clock is stopped and the unit takes no drain beat. The unit itself keeps running. It processes a beat already in its input register, sends a pending packet end and delivers the buffered beats whenever m_axis_tready is high, following the AXI4-Stream rules. A codeword whose drain was stopped by the clear goes on when CTRL.ENABLE is set again, so its packet stays open until then. The port never repeats or drops a beat across a change of CTRL.ENABLE.
+While CTRL.ENABLE stops the unit clocks (register unit section 4.4) the decoder's clock is stopped and the unit takes no drain beat. The unit itself keeps running. It processes a beat already in its input register, sends a pending packet end and delivers the buffered beats whenever m_axis_tready is high, following the AXI4-Stream rules. A codeword whose drain was stopped by the clear goes on when CTRL.ENABLE is set again, so its packet stays open until then. The port never repeats or drops a beat across a change of CTRL.ENABLE.
 
 8. Verification
 ===============

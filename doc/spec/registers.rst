@@ -29,14 +29,18 @@ pwdata                in     32      pclk      APB write data
 prdata                out    32      pclk      APB read data
 pready, pslverr       out    1       pclk      APB completion and error
 irq                   out    1       pclk      Interrupt
-unit_clk_en           out    1       clk       CTRL.ENABLE, to five unit clock gates and u_out
-cfg_ch_enable         out    8       clk       CH_CFG[c].EN in bit c
+unit_clk_en           out    1       clk       Enable of the five unit clock gates and of u_out
+smp_enable            out    1       clk       CTRL.ENABLE, admits samples at the port
+cfg_ch_enable         out    8       clk       Held CH_CFG[c].EN in bit c, to u_sync
+deint_ch_enable       out    8       clk       Held CH_CFG[c].EN in bit c, to u_deint
 cfg_ch_frame          out    88      clk       CH_CFG[c] bits 11:1 in bits 11c+10 to 11c
 cfg_sync              out    32      clk       SYNC_CFG
 cfg_eq                out    32      clk       EQ_CFG
 cfg_max_iter          out    4       clk       Effective iteration limit, 1 to 8
 cfg_offset            out    2       clk       CTRL.OFFSET
 cfg_early_stop        out    1       clk       CTRL.EARLY_STOP
+sync_busy             in     1       clk       u_sync holds a sample
+cut_pending           in     8       clk       u_deint has a cut of channel c to serve
 ev_smp_overflow       in     1       clk       Sample dropped
 ev_frame              in     1       clk       Frame detected
 sync_status           in     128     clk       CH_STATUS[c] in bits 16c+15 to 16c
@@ -167,11 +171,15 @@ The register map, access types and reset values are those of the interface speci
 ================  ==========================================================================
 Output            Source
 ================  ==========================================================================
-unit_clk_en       CTRL.ENABLE
+unit_clk_en       Flop of section 4.4, set while CTRL.ENABLE is set and until u_sync is idle
+smp_enable        CTRL.ENABLE
 cfg_early_stop    CTRL.EARLY_STOP
 cfg_offset        CTRL.OFFSET
 cfg_max_iter      CTRL.MAX_ITER when it is 1 to 8, otherwise 8. CTRL reads back the value written
-cfg_ch_enable     CH_CFG[c].EN in bit c, 0 for c at or above CHANNELS
+cfg_ch_enable     CH_CFG[c].EN in bit c as held for u_sync (section 4.5), 0 for c at or above
+                  CHANNELS
+deint_ch_enable   CH_CFG[c].EN in bit c as held for u_deint (section 4.5), 0 for c at or
+                  above CHANNELS
 cfg_ch_frame      CH_CFG[c] bits 11:1 ({CW_PER_PKT, RATE, MOD}, jiuhua_pkg::FRAME_CFG_WIDTH bits)
                   in bits 11c+10 to 11c, 0 for c at or above CHANNELS
 cfg_sync          SYNC_CFG
@@ -197,9 +205,15 @@ A write to DEC_CYCLES sets dec_cycles_clear. It stays high until a cycle in whic
 4.4 CTRL.ENABLE
 ---------------
 
-CTRL.ENABLE (reset 0) drives the latch clock gates of ``u_sync``, ``u_fft``, ``u_eq``, ``u_deint`` and ``u_dec``. Such a gate ticks at a ``clk`` edge exactly when its enable was high in the cycle before that edge. Clearing the bit stops those units in their present state, and setting it again lets them go on from there. The register file, the counters, the interrupt and the output unit take the free ``clk``, their gated banks through gates that CTRL.ENABLE does not touch. The output unit finishes the beats it holds, and its drain handshake with the decoder takes a beat only at an edge at which the decoder's clock ticks (output unit section 7).
+unit_clk_en (reset 0) drives the latch clock gates of ``u_sync``, ``u_fft``, ``u_eq``, ``u_deint`` and ``u_dec``. Such a gate ticks at a ``clk`` edge exactly when its enable was high in the cycle before that edge. unit_clk_en is a flop on ``clk`` with the next value
 
-A stopped unit can hold an event input high for any number of cycles. The flop units_ticked (reset 0) therefore takes the value of CTRL.ENABLE at every edge, so in each cycle it shows whether the unit clocks ticked at the edge that began the cycle. Every event input is ANDed with units_ticked before it reaches a counter, an INT_STATUS bit or LIMIT_SEEN. An event that is high when CTRL.ENABLE is cleared is then counted once, in the cycle after the last tick, and cannot set a status bit again after software has cleared it. The table below gives the qualified events.
+``unit_clk_en = ctrl_enable_next OR ctrl_enable OR sync_busy``
+
+where ctrl_enable_next is the value that CTRL.ENABLE takes at the same edge. Setting CTRL.ENABLE starts the unit clocks at the edge at which the bit is written. Clearing it stops them only once ``u_sync`` is idle, with no sample in its input register, its FIFO or a slot, and every unit clock runs until then, so the units stay in step. The term ctrl_enable keeps the clocks running for one more cycle, in which the sample taken in the last enabled cycle reaches the input register and raises sync_busy. smp_enable, which is CTRL.ENABLE itself, is ANDed with smp_valid at the top level, so no sample is taken from the cycle in which the clear takes effect and the wait is bounded (interface specification, section 3.1). sync_busy is a combinational output of ``u_sync`` from flops on its unit clock. When those flops stand still, sync_busy is low, because the clocks stop only when it is.
+
+The register file, the counters, the interrupt and the output unit take the free ``clk``, their gated banks through gates that unit_clk_en does not touch. The output unit finishes the beats it holds, and its drain handshake with the decoder takes a beat only at an edge at which the decoder's clock ticks (output unit section 7). Its clk_en input is unit_clk_en.
+
+A stopped unit can hold an event input high for any number of cycles. The flop units_ticked (reset 0) therefore takes the value of unit_clk_en at every edge, so in each cycle it shows whether the unit clocks ticked at the edge that began the cycle. Every event input is ANDed with units_ticked before it reaches a counter, an INT_STATUS bit or LIMIT_SEEN. An event that is high when the clocks stop is then counted once, in the cycle after the last tick, and cannot set a status bit again after software has cleared it. The table below gives the qualified events.
 
 ==============  ==========================================
 Net             Source
@@ -213,6 +227,24 @@ limit_event     done_event AND ev_cw_limit
 ==============  ==========================================
 
 The held status fields (cw_iters, cw_chan, ev_cw_limit, ev_cw_fail) and the levels (sync_status, dec_busy, dec_cycles_max) are read as they are. In the scan shift mode every gate ticks whatever CTRL.ENABLE holds, and the qualification does not matter there.
+
+4.5 Channel enables
+-------------------
+
+``u_sync`` and ``u_deint`` act on a falling EN only at edges of their unit clocks: the synchronizer holds a disabled channel in reset, and the deinterleaver turns a falling bit of its registered copy into a cut request. A low pulse of EN that begins and ends while the unit clocks stand would reach neither. Each channel therefore has four flops on ``clk`` (reset values in brackets), which hold a low EN until the units have taken it.
+
+=============  =====  ==========================================================================
+Flop           Reset  Next value
+=============  =====  ==========================================================================
+sync_live      0      EN AND (sync_live OR sync_taken)
+sync_taken     1      NOT sync_live AND (sync_taken OR unit_clk_en)
+deint_live     0      EN AND (deint_live OR (deint_taken AND NOT cut_pending[c]))
+deint_taken    1      NOT deint_live AND (deint_taken OR unit_clk_en)
+=============  =====  ==========================================================================
+
+sync_live drives cfg_ch_enable[c] and deint_live drives deint_ch_enable[c]. Both follow a write of EN one cycle later while the unit clocks run. After EN has been cleared, sync_taken shows that one edge of the unit clock has passed with sync_live low, and only then can sync_live rise again. deint_live also waits until cut_pending[c] is clear in the cycle after that edge, which is when the deinterleaver's cut request of that edge is visible, so it rises only once the cut has been served. The taken flags reset to 1 because the units start from reset themselves.
+
+CH_STATUS[c] reads sync_status with bits 3:0 (PRIMED, RUN and STATE) forced to zero while sync_live is low, which is the state the synchronizer holds the channel in, or will hold it in at its next clock edge.
 
 5. Interrupt
 ============
@@ -234,7 +266,7 @@ The B1 layout builds the flop from spare cells and keeps every A0 cell in place.
 Net                  Meaning
 ===================  ============================================================
 ev_cw_done           Decoder output, one-cycle pulse per codeword, decoder's unit clock
-units_ticked         CTRL.ENABLE delayed by one cycle (section 4.4)
+units_ticked         unit_clk_en delayed by one cycle (section 4.4)
 ev_cw_fail           Decoder output, held status of the codeword, read as LAST_FAIL, decoder's unit clock
 dec_status_clear     Write strobe of DEC_STATUS, high for one cycle per write
 reg_wdata[0]         Bit 0 of the write data, valid with dec_status_clear
@@ -246,7 +278,7 @@ The flop output is connected in place of the tie output, so the read multiplexer
 7. Verification
 ===============
 
-The unit testbench in tests/unit/regs checks the register map, access types, reset values, counters with saturation and clearing, the priority of events over clears, the interrupt, an event held high by a unit clock that CTRL.ENABLE stopped (a gated flop behind the clock_gate wrapper fires in every cycle until the clear, and each counter must read the number of pulses it produced, before and after the clock runs again, and INT_STATUS must stay clear), the transfer lengths of section 2.3 and the reset behaviour of section 3. The reset cases are run at the minimum length of 100 ns, for each reset alone and for both together, and with the reset asserted at every ``clk`` period offset across a write and a read transfer. After every case the testbench reads all registers and checks that a cut write took full effect or none and touched no other register. The run starts from random values in every flop and is made with CHANNELS set to 8 and to 6 (tests/unit/regs/run.sh).
+The unit testbench in tests/unit/regs checks the register map, access types, reset values, counters with saturation and clearing, the priority of events over clears, the interrupt, an event held high by a unit clock that CTRL.ENABLE stopped (a gated flop behind the clock_gate wrapper fires in every cycle until the clear, and each counter must read the number of pulses it produced, before and after the clock runs again, and INT_STATUS must stay clear), the stop of unit_clk_en only after sync_busy falls, the held channel enables of section 4.5 with an EN pulse made while the unit clock stands and cuts pending for half of the channels, CH_CFG.EN read through cfg_ch_enable, the masked CH_STATUS, the transfer lengths of section 2.3 and the reset behaviour of section 3. The reset cases are run at the minimum length of 100 ns, for each reset alone and for both together, and with the reset asserted at every ``clk`` period offset across a write and a read transfer. After every case the testbench reads all registers and checks that a cut write took full effect or none and touched no other register. The run starts from random values in every flop and is made with CHANNELS set to 8 and to 6 (tests/unit/regs/run.sh).
 
 An RTL simulation clears every flop of one reset at the same instant, so it cannot show the mixture of old and cleared bits of section 3.1. That fault is excluded by the structure, not by the testbench.
 
@@ -272,6 +304,6 @@ The banks below stay on clk.
 
 * The whole ``pclk`` front end, whose load condition comes from psel and cannot be registered a cycle ahead.
 * The crossing registers ``read_data``, ``read_error``, ``reg_addr`` and ``reg_wdata``, and the synchronizers.
-* CTRL (8 flops), whose ENABLE bit drives the five unit gates, and INT_ENABLE (6 flops).
+* CTRL (8 flops), INT_ENABLE (6 flops), unit_clk_en, which drives the five unit gates, and the four enable flops of each channel (section 4.5).
 * INT_STATUS, LIMIT_SEEN, ``irq_pending``, ``units_ticked``, ``core_ready``, ``ack`` and the one-cycle pulse flops ``reg_write``, ``dec_status_clear`` and ``dec_cycles_clear``.
 * The B1 status path of section 6: the kept tie ``u_b1_status_tie`` in A0, and in B1 the sticky flop, which the metal-only change builds from a spare flop on clk.

@@ -50,12 +50,13 @@ Port                   Dir   Width  Function
 ``sym_kind``           out   1      0 for the LTF, 1 for a data symbol
 ``sym_last``           out   1      Last data symbol of the frame
 ``sym_cfg``            out   11     Frame settings latched when the frame was detected
+``busy``               out   1      A sample is in the input register, the FIFO or a slot
 ``ev_smp_overflow``    out   1      One-cycle pulse per sample dropped at a full FIFO
 ``ev_frame``           out   1      One-cycle pulse per detected frame
 ``sync_status``        out   128    Status of channel c in bits 16c+15 to 16c (section 6)
 =====================  ====  =====  ===================================================
 
-Every output except ``sync_status`` is driven from a flop. ``sym_valid`` is
+Every output except ``sync_status`` and ``busy`` is driven from a flop. ``sym_valid`` is
 asserted in the same cycle as the ``ib_we`` of window sample 127, and its
 other fields are valid only in that cycle.
 
@@ -88,6 +89,16 @@ starts no later than push(k) + 1 + 80m + 10r, while the port rule gives
 push(j) >= push(k) + 88m. Every sample therefore waits at most 1 + 70 = 71
 cycles, and the samples still waiting when a new one is pushed arrived within
 the 71 cycles before it, which are at most seven.
+
+The bound counts cycles of the unit clock, while the port rule counts cycles
+of ``clk``. They agree because the unit clock never stops while a sample
+waits. ``busy`` is high while the input register holds a sample, the FIFO is
+not empty or a slot is under way, and the register unit keeps every unit
+clock running after CTRL.ENABLE clears until ``busy`` has fallen (register
+unit section 4.4). Samples at the port are ignored from the cycle in which
+the clear takes effect. A busy period therefore lies wholly in running
+cycles, and every stop begins and ends with the FIFO empty and no slot under
+way. The last slot ends at most 83 cycles after the clear.
 
 3. Processing of a sample
 -------------------------
@@ -353,7 +364,11 @@ are lost, and no output is asserted. A sample in the first cycle after the
 release is taken.
 
 When ``cfg_ch_enable[c]`` is 0, channel c is held in reset: SEARCH, not
-primed, k = 0 and R = 0. Theta is kept, so its CFO field still shows the
+primed, k = 0 and R = 0. The register unit drives ``cfg_ch_enable[c]`` from
+CH_CFG[c].EN and keeps it low after EN has been cleared until at least one
+edge of the unit clock has passed with it low, also when EN is set again
+while the unit clock stands. A clear of EN therefore always reaches the
+channel's reset before its next sample is taken. Theta is kept, so its CFO field still shows the
 last estimate, and the averages are cleared by the first sample after the
 channel is enabled again. A slot of c that is under way when its enable
 falls writes nothing back and asserts no output, so a symbol cut short is
