@@ -264,6 +264,7 @@ module tb_stop;
     repeat (400) @(posedge clk);
 
     taken = taken_samples();
+    check(drain_max <= 83, $sformatf("unit clocks ran %0d cycles after a stop", drain_max));
     read_reg(ADDR_SMP_OVERFLOW, value);
     check(value == 0, $sformatf("SMP_OVERFLOW reads %0d", value));
     read_reg(ADDR_INT_STATUS, value);
