@@ -374,7 +374,9 @@ last estimate, and the averages are cleared by the first sample after the
 channel is enabled again. A slot of c that is under way when its enable
 falls writes nothing back and asserts no output, so a symbol cut short is
 never signaled. Samples of c that were accepted before then are processed
-the same way. Settings and ``cfg_ch_frame`` may change at any time, since a
+the same way when the enable is still low in the last cycle of their slot;
+otherwise such a sample is processed as the first sample of the re-enabled
+channel. Settings and ``cfg_ch_frame`` may change at any time, since a
 frame uses the copy latched at its detection, which is read in cycle 1 of
 the detecting slot.
 
