@@ -18,7 +18,7 @@ Z = ldpc.Z
 LLR_MAX = 31
 POSTERIOR_MAX = 63
 Q_MAX = 63
-MESSAGE_MAX = 23
+MESSAGE_MAX = 16
 MAGNITUDE_INIT = 63
 
 SAT_LEVEL_A0 = 63
@@ -72,7 +72,7 @@ def layer_tables(rate):
 # ============================================================================
 # Layer update
 # ============================================================================
-def update_layer(posteriors, messages, variables, offset, sat_level, first_iteration):
+def update_layer(posteriors, messages, variables, offset, sat_level, first_iteration, message_max=None):
     """One layer in place. Returns (checks held as read, a hard decision changed)."""
     read = posteriors[variables]
     old = np.zeros_like(read) if first_iteration else messages
@@ -91,7 +91,7 @@ def update_layer(posteriors, messages, variables, offset, sat_level, first_itera
     position = np.arange(read.shape[0])[:, None]
     other = np.where(position == order[0][None, :], min2, min1)
 
-    new_magnitude = np.clip(other - offset, 0, MESSAGE_MAX)
+    new_magnitude = np.clip(other - offset, 0, MESSAGE_MAX if message_max is None else message_max)
     row_sign = np.bitwise_xor.reduce(negative, axis=0)
     new = np.where(row_sign[None, :] ^ negative, -new_magnitude, new_magnitude)
 
@@ -108,7 +108,7 @@ def update_layer(posteriors, messages, variables, offset, sat_level, first_itera
 # ============================================================================
 # Codeword decode
 # ============================================================================
-def decode(llr, rate, max_iter=8, offset=1, early_stop=True, sat_level=SAT_LEVEL_A0):
+def decode(llr, rate, max_iter=8, offset=1, early_stop=True, sat_level=SAT_LEVEL_A0, message_max=None):
     llr = np.asarray(llr, dtype=np.int32)
     if llr.shape != (ldpc.N,) or np.abs(llr).max(initial=0) > LLR_MAX:
         raise ValueError("expects 648 LLRs within +-31")
@@ -129,7 +129,7 @@ def decode(llr, rate, max_iter=8, offset=1, early_stop=True, sat_level=SAT_LEVEL
         changed_layers = []
         for layer, (columns, variables) in enumerate(tables):
             held, changed = update_layer(posteriors, messages[layer], variables,
-                                         offset, sat_level, iteration == 1)
+                                         offset, sat_level, iteration == 1, message_max)
             all_held &= held
             if changed:
                 changed_layers.append(layer)
@@ -182,15 +182,17 @@ def late_flips(result, rate):
             if held and layers == [last]]
 
 
-def find_late_write_back_flip(rate, generator, ebn0_db, offset=1, tries=2000):
-    """Noisy word with an iteration that held as read and flipped bits in its last layer alone."""
-    for _ in range(tries):
-        info = generator.integers(0, 2, ldpc.info_length(rate), dtype=np.uint8)
-        llr = channel_llr(ldpc.encode(info, rate), ebn0_db, rate, generator)
-        result = decode(llr, rate, max_iter=8, offset=offset, early_stop=True)
-        if late_flips(result, rate):
-            return llr, result
-    return None
+LATE_WAITS_PATH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "late_waits.txt")
+
+
+def late_wait_words(path=LATE_WAITS_PATH):
+    """Words with the most early-stop waits found. A line holds the rate and 648 LLRs."""
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            words.append((fields[0], np.array([int(value) for value in fields[1:]], dtype=np.int32)))
+    return words
 
 
 # ============================================================================
@@ -239,12 +241,20 @@ if __name__ == "__main__":
     assert iteration_limit(0) == 8 and iteration_limit(12) == 8 and iteration_limit(5) == 5
 
     # B1 saturation writes +-48
-    info = np.zeros(ldpc.info_length("1/2"), dtype=np.uint8)
     strong = np.full(ldpc.N, 31, dtype=np.int32)
-    a0 = decode(strong, "1/2", max_iter=2, early_stop=False)
-    b1 = decode(strong, "1/2", max_iter=2, early_stop=False, sat_level=revision_sat_level("B1"))
-    assert a0.posteriors.max() == 63 and b1.posteriors.max() == 48
+    a0 = decode(strong, "1/2", max_iter=2, offset=0, early_stop=False)
+    b1 = decode(strong, "1/2", max_iter=2, offset=0, early_stop=False, sat_level=revision_sat_level("B1"))
+    assert set(np.unique(a0.posteriors)) == {63} and set(np.unique(b1.posteriors)) == {48, 63}
     assert revision_sat_level("A0") == 63
+
+    # A saturated posterior keeps its level at every offset, so strong clean words stay decoded
+    for rate in ldpc.RATES:
+        for offset in range(4):
+            for revision in REVISION_SAT_LEVEL:
+                result = decode(strong, rate, offset=offset, early_stop=False,
+                                sat_level=revision_sat_level(revision))
+                assert result.satisfied and not result.info.any(), (rate, offset, revision)
+                assert result.posteriors.min() >= revision_sat_level(revision) - 2 * MESSAGE_MAX - offset
     try:
         revision_sat_level("B2")
     except ValueError:
@@ -264,11 +274,10 @@ if __name__ == "__main__":
     print(f"write-back flip: iteration {flip_iteration} held as read, left a nonzero syndrome, "
           f"decode ran {result.iterations} iterations, satisfied {result.satisfied}")
     # Late flip: the only changes of a held iteration are in the last layer
-    for rate, seed, ebn0 in (("1/2", 22, 1.5), ("3/4", 101, 3.0)):
-        found = find_late_write_back_flip(rate, np.random.default_rng(seed), ebn0)
-        assert found is not None, f"no late write-back flip found at rate {rate}"
-        llr, result = found
-        iteration = late_flips(result, rate)[0]
-        assert result.history[iteration - 1][0] and result.iterations > iteration
-        print(f"late write-back flip at rate {rate}: iteration {iteration} of {result.iterations}")
+    for rate, llr in late_wait_words():
+        result = decode(llr, rate)
+        iterations = late_flips(result, rate)
+        assert iterations and all(result.history[iteration - 1][0] for iteration in iterations)
+        assert result.iterations > iterations[-1]
+        print(f"late write-back flips at rate {rate}: iterations {iterations} of {result.iterations}")
     print("decoder self-test passed")

@@ -117,11 +117,11 @@ if __name__ == "__main__":
     # Saturated write-backs land on the revision's level
     counts = {}
     for revision in ("A0", "B1"):
-        codewords, _ = receive(samples, frame_cfg, ch_enable=0x0F, max_iter=4, early_stop=False,
+        codewords, _ = receive(samples, frame_cfg, ch_enable=0x0F, max_iter=8, early_stop=False,
                                revision=revision)
         counts[revision] = _level_counts(codewords)
         print(f"{revision}: {counts[revision][0]} posteriors at +-63 and {counts[revision][1]} at "
-              f"+-48 after four iterations")
+              f"+-48 after eight iterations")
     assert counts["A0"][0] > 5 * counts["B1"][0] and counts["B1"][1] > 5 * counts["A0"][1]
 
     # A codeword that fails sets UNCORRECTED in B1 alone, and it stays set

@@ -20,7 +20,7 @@ module jiuhua_dec_cnu (
 );
 
   localparam logic [5:0] MAGNITUDE_INIT = 6'd63;
-  localparam logic [4:0] MESSAGE_MAX    = 5'd23;
+  localparam logic [4:0] MESSAGE_MAX    = 5'd16;
 
   logic [26:0] parity_next;
 

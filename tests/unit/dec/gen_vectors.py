@@ -68,6 +68,16 @@ def noisy(generator, rate, ebn0):
     return decoder.channel_llr(ldpc.encode(info, rate), ebn0, rate, generator)
 
 
+def known(generator, rate, ebn0=None, steps_per_nat=4.0):
+    """Information bits and LLRs, clean (right signs, magnitudes 4 to 31) when ebn0 is None."""
+    info = generator.integers(0, 2, ldpc.info_length(rate), dtype=np.uint8)
+    codeword = ldpc.encode(info, rate)
+    if ebn0 is None:
+        magnitude = generator.integers(4, 32, ldpc.N)
+        return info, np.where(codeword == 1, -magnitude, magnitude).astype(np.int32)
+    return info, decoder.channel_llr(codeword, ebn0, rate, generator, steps_per_nat)
+
+
 def main():
     parser = argparse.ArgumentParser(description="decoder unit-bench vectors")
     parser.add_argument("output")
@@ -152,22 +162,35 @@ def main():
         writer.codeword(noisy(generator, rate, 3.5 if rate == "3/4" else 2.5), rate, index, index == 4)
     writer.marker(0, True)
 
+    # Words that decode at every offset and early-stop setting. The clean words
+    # at offset 3 with early stop off are lost when a saturated posterior
+    # cannot hold its level.
+    words = np.random.default_rng(31)
+    for offset in range(4):
+        for early_stop in (False, True):
+            writer.phase(f"decodes_offset_{offset}_early_{int(early_stop)}", 8, offset, early_stop,
+                         READY_ALWAYS, False)
+            for rate, ebn0 in (("1/2", None), ("3/4", None), ("1/2", 5.0), ("3/4", 6.0)):
+                info, llr = known(words, rate, ebn0)
+                result = writer.codeword(llr, rate, 7, True)
+                if result.limit or not np.array_equal(result.info, info):
+                    raise SystemExit(f"offset {offset}, early stop {int(early_stop)}: the model does not "
+                                     f"decode a {'clean' if ebn0 is None else 'noisy'} rate {rate} word")
+
     # Early stop: a held iteration whose only flips are in the last layer waits
     # for that layer's write-back, a flip seen earlier does not, and a stop
-    # starts the next codeword after the last write-back
+    # starts the next codeword after the last write-back. The late words are
+    # those with the most waits that the search found.
     own = np.random.default_rng(6)
-    late_half = decoder.find_late_write_back_flip("1/2", np.random.default_rng(22), 1.5)
-    late_three_quarter = decoder.find_late_write_back_flip("3/4", np.random.default_rng(101), 3.0)
-    if late_half is None or late_three_quarter is None:
-        raise SystemExit("no late write-back flip case found")
-    pairs = (("early_stop_late_half", "1/2", late_half[0], True),
-             ("early_stop_late_three_quarter", "3/4", late_three_quarter[0], True),
+    late = dict(decoder.late_wait_words())
+    pairs = (("early_stop_late_half", "1/2", late["1/2"], True),
+             ("early_stop_late_three_quarter", "3/4", late["3/4"], True),
              ("early_stop_seen_flip", "1/2", found[1], False),
              ("early_stop_stop_half", "1/2", noisy(own, "1/2", 2.5), False))
-    for name, rate, llr, late in pairs:
+    for name, rate, llr, is_late in pairs:
         result = decoder.decode(llr, rate, max_iter=8, offset=1, early_stop=True, sat_level=arguments.sat_level)
         waits = len(decoder.late_flips(result, rate))
-        if late and arguments.sat_level == decoder.SAT_LEVEL_A0 and waits == 0:
+        if is_late and arguments.sat_level == decoder.SAT_LEVEL_A0 and waits == 0:
             raise SystemExit(f"{name}: no late write-back flip")
         stopped = result.satisfied and result.iterations < 8
         interval = schedule.early_stop_interval(rate, result.iterations, waits, stopped)
@@ -176,6 +199,12 @@ def main():
         writer.codeword(noisy(own, rate, 6.0), rate, 2, True)
         print(f"{name}: {result.iterations} iterations, {waits} late waits, stopped {int(stopped)}, "
               f"interval {interval}")
+
+    # The same late words with early stop off take the plain eight iterations
+    for name, rate in (("no_stop_late_half", "1/2"), ("no_stop_late_three_quarter", "3/4")):
+        writer.phase(name, 8, 1, False, READY_ALWAYS, False, schedule.first_read_interval(rate, rate))
+        writer.codeword(late[rate], rate, 1, True)
+        writer.codeword(noisy(own, rate, 6.0), rate, 2, True)
 
     writer.close()
     print(f"wrote {arguments.output}: {writer.codewords} codewords, {writer.markers} markers, "

@@ -3,8 +3,8 @@
 // ============================================================================
 module tb_dec;
 
-  localparam int MAX_CODEWORDS = 128;
-  localparam int MAX_PHASES    = 32;
+  localparam int MAX_CODEWORDS = 192;
+  localparam int MAX_PHASES    = 48;
 
   // ==========================================================================
   // Clock, reset and device
