@@ -639,7 +639,7 @@ R4_START = 272
 # inverted bits, seed). Channel 6 starts ten samples after
 # channel 5, so that its codeword is decoded while the final syndrome of
 # channel 5 takes only the free read cycles.
-LAST_ITERATION_CASES = [(5, 400, 28, 3), (6, 410, 28, 3), (7, 480, 26, 11)]
+LAST_ITERATION_CASES = [(5, 400, 28, 3), (6, 410, 28, 3), (7, 480, 28, 20)]
 
 
 def own_channel(seed, snr_db, start, length, flips=0):
@@ -689,14 +689,13 @@ def registers():
 # Codewords that end at the limit with their only unsatisfied checks in the
 # last layer, as (channel, modulation, rate, check row within the last
 # layer). Each carries the parity bits whose inversion fails that one row, so
-# every other layer holds and a message of at most 23 cannot turn the strong
-# posteriors of the failing row. The limit is set to three iterations,
-# because from the fourth or later the write-back saturation wears those
-# posteriors down and the errors spread to other layers. No noise alone gave
-# such a word: none of about 10,000 words that the decoder model failed at
-# 1 to 3 dB had its unsatisfied checks in the last layer alone. The rows were
-# chosen among those that hold for three iterations at both saturation
-# levels.
+# every other layer holds and a message of at most 16 cannot turn the strong
+# posteriors of the failing row. The limit is set to three iterations. The
+# models keep the failing row alone at every limit from three to eight, at
+# both saturation levels. No noise alone gave such a word: none of about
+# 10,000 words that the decoder model failed at 1 to 3 dB had its unsatisfied
+# checks in the last layer alone. The rows were chosen among those that hold
+# for three iterations at both saturation levels.
 LAST_LAYER_CASES = [(0, QAM16, "1/2", 1), (2, QPSK, "3/4", 10), (4, QAM16, "3/4", 26)]
 LAST_LAYER_MAX_ITER = 3
 

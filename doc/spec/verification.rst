@@ -203,7 +203,7 @@ The run checks the reset values, the writable fields, read-only registers (no er
 4.11 last_layer
 ---------------
 
-Channels 0, 2 and 4 each send a codeword (16-QAM at rate 1/2, QPSK and 16-QAM at rate 3/4) in which the transmitter inverts the parity bits that fail one check row of the last layer and no other row: 17 bits at rate 1/2 and 8 at rate 3/4. Every other layer then holds, and a message of at most 23 cannot turn the strong posteriors of the failing row, so the decoder keeps the word. MAX_ITER is 3, with early stop on. From the fourth or later iteration the write-back saturation wears those posteriors down and the errors spread to other layers, in the models at both saturation levels. Each codeword must therefore end at the limit with its only unsatisfied check in the last layer, and DEC_STATUS must show LAST_LIMIT, LAST_FAIL and three iterations, as the models give. A final syndrome that leaves out the last layer reports LAST_FAIL clear. Channels 1 and 3 carry clean codewords. DEC_STATUS is read after every packet and compared with the models, and with ``+revision=B1`` UNCORRECTED must be set from the first failed codeword on. No codeword of this kind came from noise alone: of about 10,000 words that the decoder model left failing at 1 to 3 dB, none had its unsatisfied checks in the last layer alone.
+Channels 0, 2 and 4 each send a codeword (16-QAM at rate 1/2, QPSK and 16-QAM at rate 3/4) in which the transmitter inverts the parity bits that fail one check row of the last layer and no other row: 17 bits at rate 1/2 and 8 at rate 3/4. Every other layer then holds, and a message of at most 16 cannot turn the strong posteriors of the failing row, so the decoder keeps the word. MAX_ITER is 3, with early stop on. In the models the failing row stays alone at every limit from 3 to 8, at both saturation levels. Each codeword must therefore end at the limit with its only unsatisfied check in the last layer, and DEC_STATUS must show LAST_LIMIT, LAST_FAIL and three iterations, as the models give. A final syndrome that leaves out the last layer reports LAST_FAIL clear. Channels 1 and 3 carry clean codewords. DEC_STATUS is read after every packet and compared with the models, and with ``+revision=B1`` UNCORRECTED must be set from the first failed codeword on. No codeword of this kind came from noise alone: of about 10,000 words that the decoder model left failing at 1 to 3 dB, none had its unsatisfied checks in the last layer alone.
 
 4.12 dec_cycles
 ---------------
