@@ -139,7 +139,7 @@ The specification changed the plan in several places (the block pool of the LLR 
      - With early stop enabled, an iteration that held as read but changed a hard decision waits 3 d_c cycles for its last write-back, so the decoder's stated maximum is exceeded.
      - Minor
      - The interface document states the figures for early stop disabled, the wait of 3 d_c cycles after a held iteration whose flips lie in its last layer alone, and the maxima with early stop enabled (2,931 and 2,763 cycles).
-     - tests/unit/dec (first-read intervals with early stop on after a last-layer flip at each rate, 2,805 and 2,493 against 2,784 and 2,448, after a flip seen in time and after an early stop, each against the schedule model). ``+test=workload`` and ``+test=dec_cycles`` measure the figures with early stop off
+     - tests/unit/dec (first-read intervals with early stop on after the words with the most last-layer flips found at each rate, 2,805 with one wait and 2,538 with two against 2,784 and 2,448, after a flip seen in time and after an early stop, each against the schedule model). ``+test=workload`` and ``+test=dec_cycles`` measure the figures with early stop off
    * - F7
      - The unit estimates and the floorplan figures of the plan are below the synthesized sizes.
      - Minor

@@ -100,12 +100,12 @@ Input LLR           6      -31 to 31         By the deinterleaver
 Posterior P         7      -63 to 63         At write-back, to plus or minus SAT
 Q value             7      -63 to 63         Q = P - R_old, limited to plus or minus 63
 Magnitude of Q      6      0 to 63           None
-Check message R     6      -23 to 23         Magnitude limited to 23
+Check message R     6      -16 to 16         Magnitude limited to 16
 Offset              2      0 to 3            None
 SAT                 6      63 in A0          From the tie constant u_sat_level
 ==================  =====  ================  ===================================================
 
-Messages are limited to 23 rather than 31. A saturated posterior has lost the excess of its sum, so with 31 two message sign changes can turn its Q value, after which the decoder can settle on a wrong codeword even at high SNR.
+Messages are limited to 16 so that a posterior written at SAT keeps that level. In each later layer its Q value is SAT minus that layer's old message, at least SAT - 16, and the new message restores the loss only if the row's other edges, as strong, still give the full 16 after the offset. The level is therefore held when SAT - 2 x 16 - offset >= 0, which is true for every offset at both levels (a margin of 13 at SAT = 48 and offset 3). A larger limit breaks this at B1's level. With 23, a clean word at offset 3 loses magnitude at every visit until its signs turn, and the decoder ends at the limit on a wrong word. Of the 5,560 model words of the probe ``tests/probes/b1_saturation.py`` (both rates, all offsets, early stop on and off), A0 with a limit of 16 decodes 122 that a limit of 23 lost and loses one that it decoded, and B1 loses 143 of the 3,840 sweep words against A0's 94. A limit of 14 or 12 loses 13 or 34 of A0's words at strong LLRs, and one of 18 leaves B1 at 232.
 
 4.2 Layer update
 ----------------
@@ -119,7 +119,7 @@ Each check row of the layer keeps, over its edges, the smallest magnitude m1, th
 
 Once every edge of the layer has been seen, the new message of each edge is:
 
-* magnitude M = min(max(m - offset, 0), 23), where m is m2 for the edge that gave m1 and m1 for every other edge,
+* magnitude M = min(max(m - offset, 0), 16), where m is m2 for the edge that gave m1 and m1 for every other edge,
 * sign equal to the row's sign parity exclusive-ORed with the edge's own Q sign, so R_new = -M when that bit is 1 and M otherwise.
 
 The posterior written back is T = Q + R_new when -63 <= T <= 63, +SAT when T > 63 and -SAT when T < -63. R_new is written to the check-message memory. A hard decision changes at write-back when (T < 0 after saturation) differs from h. The layer's checks hold as read when every row's hard-decision parity is 0.
@@ -177,7 +177,7 @@ Rate   Layer costs (cycles)     Iteration        Eight iterations        Idle re
 3/4    49 or 52                 306              2,448                   336
 =====  =======================  ===============  ======================  ==================
 
-The interval between the first reads of two codewords is the sum of the first codeword's layer costs, plus 17 for a rate 3/4 codeword followed by a rate 1/2 one. It meets the specification's limit of 2,900 cycles at both rates. The idle read cycles are free for the drain and the final syndrome of the previous codeword. The write port is free in the same number of cycles, which loading uses.
+The interval between the first reads of two codewords is the sum of the first codeword's layer costs, plus 17 for a rate 3/4 codeword followed by a rate 1/2 one. It meets the specification's limit of 2,900 cycles at both rates. With early stop enabled, every wait of section 6.2 adds 3 d of the last layer, so a rate 1/2 codeword that waited after each of its first seven iterations would take 2,931 cycles, above that limit. The most waits found in the model are one at rate 1/2 (2,805 cycles) and two at rate 3/4 (2,538 cycles), as section 9 describes. The idle read cycles are free for the drain and the final syndrome of the previous codeword. The write port is free in the same number of cycles, which loading uses.
 
 6. Convergence and status
 =========================
@@ -253,14 +253,16 @@ dec_busy is high while a codeword is being loaded, while the queue holds an entr
 8. Revision B1 hook
 ===================
 
-SAT, the value written by a saturating write-back in all nine lanes, comes from one 6-bit constant driven by kept tie cells, the instance ``u_sat_level`` of ``tie_const`` inside ``u_dec``. A0 ties it to 63. B1 rewires the ties to 48, so that a saturating posterior is written as plus or minus 48, three quarters of full scale. The saturation test itself stays at plus or minus 63, and the write-back logic takes any value of SAT from 1 to 63. ev_cw_limit and ev_cw_fail are the signals from which the B1 sticky status bit is set. The model takes SAT as a parameter (``sat_level``).
+SAT, the value written by a saturating write-back in all nine lanes, comes from one 6-bit constant driven by kept tie cells, the instance ``u_sat_level`` of ``tie_const`` inside ``u_dec``. A0 ties it to 63. B1 rewires the ties to 48, so that a saturating posterior is written as plus or minus 48, three quarters of full scale. The saturation test itself stays at plus or minus 63, and the write-back logic takes any value of SAT from 1 to 63. A saturated posterior keeps its level for SAT of 35 or more (section 4.1). ev_cw_limit and ev_cw_fail are the signals from which the B1 sticky status bit is set. The model takes SAT as a parameter (``sat_level``).
 
 9. Verification
 ===============
 
-``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and which layers changed a hard decision. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. At each rate it also finds a word with such an iteration whose flips all lie in the last layer, which the decoder sees only after the wait of section 6.2. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3, prints the cycle budget and gives the first-read interval after a codeword decoded with early stop enabled.
+``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and which layers changed a hard decision. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. At each rate it also decodes the word of ``model/late_waits.txt`` with the most iterations of this kind whose flips all lie in the last layer, which the decoder sees only after the wait of section 6.2. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3, prints the cycle budget and gives the first-read interval after a codeword decoded with early stop enabled.
 
-The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. It checks the back-to-back first-read intervals of section 7.5 with early stop disabled. With early stop enabled it checks them after the last-layer flip cases of both rates (2,805 and 2,493 cycles, one wait each), after the flip case above, which is seen in time and adds nothing (2,784), and after a codeword that stops at its fifth iteration (1,762), each against the schedule model. A vector file whose first interval is lowered to 2,784 fails. The bench also checks, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it. Given another RTL folder and the model level 48, it checks a B1 copy of the RTL.
+The probe ``tests/probes/late_waits.py`` wrote these words. It decoded 100,000 random words a rate through the model's channel at Eb/N0 of 2 to 6 dB and 3 to 8 LLR steps per nat, with offset 1, early stop on and MAX_ITER 8, and then changed one to four LLRs at a time of each word with a wait, 1,500 times from each of four seeds, keeping every change that lost no wait. One word of rate 1/2 and three of rate 3/4 had a wait, and the changes raised the best rate 3/4 word to two waits (after iterations 5 and 7) and none of rate 1/2 beyond one. A wait in two consecutive iterations needs the bits flipped in the last layer to form a nonzero codeword, because every layer of both iterations holds as read. The search did not try to construct such words, and a second climb of 6,000 changes a seed from the chosen words found no further wait.
+
+The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. At each offset, with early stop on and off, it decodes two clean words (right signs, magnitudes 4 to 31) and two noisy words (rate 1/2 at 5 dB, rate 3/4 at 6 dB, four steps per nat), which the generator requires the model to decode correctly at the level it is given. It checks the back-to-back first-read intervals of section 7.5 with early stop disabled. With early stop enabled it checks them after the late-wait words of both rates (2,805 cycles with one wait at rate 1/2 and 2,538 with two at rate 3/4), after the flip case above, which is seen in time and adds nothing (2,784), and after a codeword that stops at its fifth iteration (1,762), each against the schedule model. The late-wait words take 2,784 and 2,448 cycles with early stop disabled, and have no wait at level 48. A vector file whose first interval is lowered to 2,784 fails. The bench also checks, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it. Given another RTL folder and the model level 48, it checks a B1 copy of the RTL.
 
 10. Clock gating
 ================

@@ -30,20 +30,16 @@ DEC_STATUS bit 0         Reads 0, writes ignored       UNCORRECTED, write-one-to
 
 The saturation test is unchanged. A write-back sum T above 63 is written as +48, and one below -63 as -48. Every other sum is written as it is, so posteriors from 49 to 63 in magnitude still occur. All nine lanes take the level from the one constant ``u_dec.sat_level``, which the decoder specification (section 8) describes. The model gives the B1 results with ``sat_level`` set to 48.
 
-In the model, the lower level costs codewords when early stop is disabled. A posterior written back at 48 sums again above 63 in the next layer and is cut back to 48, so the decoder can leave a correct word in a later iteration. The table below gives the codewords in error out of 100 at each point, from ``tests/probes/b1_saturation.py`` (``runs/b1_saturation.txt``), which decodes random words through the model's own channel at 8 iterations. With early stop enabled, B1 decodes as A0 to within one word a point. With early stop disabled, B1 fails 5 to 65 words a point where A0 fails none at 5 and 8 dB, and at rate 3/4 and 8 dB the five wrong words are not flagged by ev_cw_fail. The testbench's runs take every codeword to 8 iterations and compare B1's output with B1's model, so they do not see this. The change is the one specified for revision B1, and it was not altered.
+A posterior written at 48 keeps that level in the layers that follow, because check messages are limited to 16 (decoder specification, section 4.1). B1 therefore decodes clean codewords at every offset and with early stop on or off, as A0 does. On noisy words at one and two LLR steps per nat both revisions lose equally many codewords, and B1 loses more than A0 only at four and eight steps per nat, where the LLRs are strong (4 against 1 and 80 against 34 codewords of the sweep below). The table below gives the codewords in error in the model, from the probe ``tests/probes/b1_saturation.py``, which decodes random words through the model's own channel at 8 iterations. The first rows are at offset 1 with 100 words a point and two LLR steps per nat. The last row sums a sweep over both rates, offsets 0 to 3, early stop on and off, Eb/N0 of 4 to 10 dB and 1 to 8 steps per nat, with 15 words a point (3,840 words).
 
-=====  =======  ==========  ==========  ==========
-Rate   Eb/N0    Early stop  A0 wrong    B1 wrong
-=====  =======  ==========  ==========  ==========
-1/2    3 dB     Off         0           43
-1/2    5 dB     Off         0           65
-1/2    8 dB     Off         0           28
-3/4    3 dB     Off         8           39
-3/4    5 dB     Off         0           26
-3/4    8 dB     Off         0           5
-1/2    3-8 dB   On          0           0 to 1
-3/4    3-8 dB   On          0 to 8      0 to 8
-=====  =======  ==========  ==========  ==========
+==========  =======  ==========  ==========  ==========
+Rate        Eb/N0    Early stop  A0 wrong    B1 wrong
+==========  =======  ==========  ==========  ==========
+1/2         3-8 dB   On or off   0           0
+3/4         3 dB     On or off   8           8
+3/4         5-8 dB   On or off   0           0
+Sweep       4-10 dB  On or off   94          143
+==========  =======  ==========  ==========  ==========
 
 2.2 DEC_STATUS.UNCORRECTED
 --------------------------
