@@ -182,11 +182,10 @@ def late_flips(result, rate):
             if held and layers == [last]]
 
 
-LATE_WAITS_PATH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "late_waits.txt")
-
-
-def late_wait_words(path=LATE_WAITS_PATH):
-    """Words with the most early-stop waits found. A line holds the rate and 648 LLRs."""
+def late_wait_words(sat_level=SAT_LEVEL_A0):
+    """Words with the most early-stop waits found at the level. A line holds the rate and 648 LLRs."""
+    revision = next(name for name, level in REVISION_SAT_LEVEL.items() if level == sat_level)
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), f"late_waits_{revision.lower()}.txt")
     words = []
     with open(path) as handle:
         for line in handle:
@@ -274,10 +273,11 @@ if __name__ == "__main__":
     print(f"write-back flip: iteration {flip_iteration} held as read, left a nonzero syndrome, "
           f"decode ran {result.iterations} iterations, satisfied {result.satisfied}")
     # Late flip: the only changes of a held iteration are in the last layer
-    for rate, llr in late_wait_words():
-        result = decode(llr, rate)
-        iterations = late_flips(result, rate)
-        assert iterations and all(result.history[iteration - 1][0] for iteration in iterations)
-        assert result.iterations > iterations[-1]
-        print(f"late write-back flips at rate {rate}: iterations {iterations} of {result.iterations}")
+    for revision, sat_level in REVISION_SAT_LEVEL.items():
+        for rate, llr in late_wait_words(sat_level):
+            result = decode(llr, rate, sat_level=sat_level)
+            iterations = late_flips(result, rate)
+            assert iterations and all(result.history[iteration - 1][0] for iteration in iterations)
+            assert result.iterations > iterations[-1]
+            print(f"{revision} late write-back flips at rate {rate}: iterations {iterations} of {result.iterations}")
     print("decoder self-test passed")

@@ -177,7 +177,7 @@ Rate   Layer costs (cycles)     Iteration        Eight iterations        Idle re
 3/4    49 or 52                 306              2,448                   336
 =====  =======================  ===============  ======================  ==================
 
-The interval between the first reads of two codewords is the sum of the first codeword's layer costs, plus 17 for a rate 3/4 codeword followed by a rate 1/2 one. It meets the specification's limit of 2,900 cycles at both rates. With early stop enabled, every wait of section 6.2 adds 3 d of the last layer, so a rate 1/2 codeword that waited after each of its first seven iterations would take 2,931 cycles, above that limit. The most waits found in the model are one at rate 1/2 (2,805 cycles) and two at rate 3/4 (2,538 cycles), as section 9 describes. The idle read cycles are free for the drain and the final syndrome of the previous codeword. The write port is free in the same number of cycles, which loading uses.
+The interval between the first reads of two codewords is the sum of the first codeword's layer costs, plus 17 for a rate 3/4 codeword followed by a rate 1/2 one. It meets the specification's limit of 2,900 cycles at both rates. With early stop enabled, every wait of section 6.2 adds 3 d of the last layer, so a rate 1/2 codeword that waited after each of its first seven iterations would take 2,931 cycles, above that limit. The most waits found in the model are one at rate 1/2 (2,805 cycles) and two at rate 3/4 (2,538 cycles) at A0's level, and one at each rate at B1's (2,805 and 2,493 cycles), as section 9 describes. The idle read cycles are free for the drain and the final syndrome of the previous codeword. The write port is free in the same number of cycles, which loading uses.
 
 6. Convergence and status
 =========================
@@ -258,11 +258,11 @@ SAT, the value written by a saturating write-back in all nine lanes, comes from 
 9. Verification
 ===============
 
-``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and which layers changed a hard decision. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. At each rate it also decodes the word of ``model/late_waits.txt`` with the most iterations of this kind whose flips all lie in the last layer, which the decoder sees only after the wait of section 6.2. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3, prints the cycle budget and gives the first-read interval after a codeword decoded with early stop enabled.
+``model/decoder.py`` is the bit-accurate model of sections 4 and 6. For a codeword's LLRs and settings it returns the posteriors, the information bits, the iterations run, the satisfied flag, ev_cw_limit, ev_cw_fail and, for each iteration, whether every layer held as read and which layers changed a hard decision. Its self-test decodes noisy words of both rates at Eb/N0 of 1.5 to 3.0 dB (rate 1/2) and 2.5 to 4.0 dB (rate 3/4), checks noiseless words, early stop, the limit, the B1 level, and finds a word in which an iteration holds as read but flips a bit at write-back. At each rate and level it also decodes the word of ``model/late_waits_a0.txt`` or ``model/late_waits_b1.txt`` with the most iterations of this kind whose flips all lie in the last layer, which the decoder sees only after the wait of section 6.2. ``model/schedule.py`` checks the read order against the hazard rule of section 5.3, prints the cycle budget and gives the first-read interval after a codeword decoded with early stop enabled.
 
-The probe ``tests/probes/late_waits.py`` wrote these words. It decoded 100,000 random words a rate through the model's channel at Eb/N0 of 2 to 6 dB and 3 to 8 LLR steps per nat, with offset 1, early stop on and MAX_ITER 8, and then changed one to four LLRs at a time of each word with a wait, 1,500 times from each of four seeds, keeping every change that lost no wait. One word of rate 1/2 and three of rate 3/4 had a wait, and the changes raised the best rate 3/4 word to two waits (after iterations 5 and 7) and none of rate 1/2 beyond one. A wait in two consecutive iterations needs the bits flipped in the last layer to form a nonzero codeword, because every layer of both iterations holds as read. The search did not try to construct such words, and a second climb of 6,000 changes a seed from the chosen words found no further wait.
+The probe ``tests/probes/late_waits.py`` wrote these words. For each level it decoded 100,000 random words a rate through the model's channel at Eb/N0 of 2 to 6 dB and 3 to 8 LLR steps per nat, with offset 1, early stop on and MAX_ITER 8, and then changed one to four LLRs at a time of the best words with a wait, 1,500 times from each of four seeds, keeping every change that lost no wait. At A0's level one word of rate 1/2 and three of rate 3/4 had a wait, and the changes raised the best rate 3/4 word to two waits (after iterations 5 and 7) and none of rate 1/2 beyond one. At B1's level 32 and 106 words had one wait and none reached two. A wait in two consecutive iterations needs the bits flipped in the last layer to form a nonzero codeword, because every layer of both iterations holds as read. The search did not try to construct such words, and a second climb of 6,000 changes a seed from the chosen A0 words found no further wait.
 
-The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. At each offset, with early stop on and off, it decodes two clean words (right signs, magnitudes 4 to 31) and two noisy words (rate 1/2 at 5 dB, rate 3/4 at 6 dB, four steps per nat), which the generator requires the model to decode correctly at the level it is given. It checks the back-to-back first-read intervals of section 7.5 with early stop disabled. With early stop enabled it checks them after the late-wait words of both rates (2,805 cycles with one wait at rate 1/2 and 2,538 with two at rate 3/4), after the flip case above, which is seen in time and adds nothing (2,784), and after a codeword that stops at its fifth iteration (1,762), each against the schedule model. The late-wait words take 2,784 and 2,448 cycles with early stop disabled, and have no wait at level 48. A vector file whose first interval is lowered to 2,784 fails. The bench also checks, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it. Given another RTL folder and the model level 48, it checks a B1 copy of the RTL.
+The unit testbench in ``tests/unit/dec`` loads codewords from the model's vectors and compares every drained bit, every event and its fields with the model. It covers both rates, mixed rates back to back, dropped markers, early stop on and off, iteration limits 0, 1 and 8, all four offsets, words that fail, back-pressure on the drain, the flip case above and a reset in mid-traffic followed by new traffic. At each offset, with early stop on and off, it decodes two clean words (right signs, magnitudes 4 to 31) and two noisy words (rate 1/2 at 5 dB, rate 3/4 at 6 dB, four steps per nat), which the generator requires the model to decode correctly at the level it is given. It checks the back-to-back first-read intervals of section 7.5 with early stop disabled. With early stop enabled it checks them after the late-wait words of both rates (2,805 cycles with one wait at rate 1/2 and 2,538 with two at rate 3/4), after the flip case above, which is seen in time and adds nothing (2,784), and after a codeword that stops at its fifth iteration (1,762), each against the schedule model. The late-wait words take 2,784 and 2,448 cycles with early stop disabled. Given the level 48, the bench takes B1's words, which take 2,805 and 2,493 cycles with early stop enabled. A vector file whose first interval is lowered to 2,784 fails. The bench also checks, in a four-state simulator, that no control output is unknown out of reset. ``tests/unit/dec/run.sh`` builds and runs it. Given another RTL folder and the model level 48, it checks a B1 copy of the RTL.
 
 10. Clock gating
 ================

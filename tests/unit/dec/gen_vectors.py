@@ -182,7 +182,7 @@ def main():
     # starts the next codeword after the last write-back. The late words are
     # those with the most waits that the search found.
     own = np.random.default_rng(6)
-    late = dict(decoder.late_wait_words())
+    late = dict(decoder.late_wait_words(arguments.sat_level))
     pairs = (("early_stop_late_half", "1/2", late["1/2"], True),
              ("early_stop_late_three_quarter", "3/4", late["3/4"], True),
              ("early_stop_seen_flip", "1/2", found[1], False),
@@ -190,7 +190,7 @@ def main():
     for name, rate, llr, is_late in pairs:
         result = decoder.decode(llr, rate, max_iter=8, offset=1, early_stop=True, sat_level=arguments.sat_level)
         waits = len(decoder.late_flips(result, rate))
-        if is_late and arguments.sat_level == decoder.SAT_LEVEL_A0 and waits == 0:
+        if is_late and waits == 0:
             raise SystemExit(f"{name}: no late write-back flip")
         stopped = result.satisfied and result.iterations < 8
         interval = schedule.early_stop_interval(rate, result.iterations, waits, stopped)
