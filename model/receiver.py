@@ -135,6 +135,22 @@ if __name__ == "__main__":
         expected = [revision == "B1" and index >= failed[0] for index in range(len(codewords))]
         assert status == expected, (revision, status)
         print(f"{revision}: codeword {failed[0]} of {len(codewords)} fails, UNCORRECTED {status}")
+    # A 16-QAM frame through a second path 7 samples late at 0.92 of the
+    # first, at eight echo phases, decodes without a bit error
+    for phase in range(8):
+        rng = np.random.default_rng(20 + phase)
+        frame = tx.Frame(rng, tx.QAM16, "1/2", 1)
+        channel = tx.Channel(rng, frame.length() + 400, level=200.0, snr_db=30.0, cfo_hz=7.7e3,
+                             echo=(7, 0.92 * np.exp(2j * np.pi * phase / 8)))
+        channel.place(frame, 150)
+        i, q = channel.samples()
+        frame_cfg = [tx.QAM16 | (1 << 3)] + [0] * (tx.CHANNELS - 1)
+        codewords, _ = receive([(0, a, b) for a, b in zip(i.tolist(), q.tolist())], frame_cfg,
+                               ch_enable=0x01)
+        assert len(codewords) == 1 and not codewords[0]["fail"], phase
+        assert codewords[0]["bits"] == frame.info[0].tolist(), phase
+    print("echo of 7 samples at 0.92: eight frames without a bit error")
+
     try:
         receive(samples, frame_cfg, revision="C0")
     except ValueError:

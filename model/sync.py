@@ -31,6 +31,21 @@ HISTORY = 32
 # Start of the second LTF symbol after the first LTF sample
 STF_TO_WINDOW = 192
 
+# LTF timing: signs of long training samples 65 to 96, bit k for sample
+# 65 + k, set for a negative part. The correlation that takes in the
+# segment of the first symbol is formed 161 samples after the first LTF
+# sample, 31 samples before the second symbol.
+SEGMENT_START = 65
+SEGMENT_I = 0x1CC8_E4CB
+SEGMENT_Q = 0x0FED_8F12
+SEGMENT_TO_WINDOW = 31
+# Samples after the strongest path at which its second occurrence is
+# searched, from 96 + ADVANCE on
+SECOND_SEARCH = 96
+SECOND_END = 128
+# A path counts at PEAK_FRACTION / 16 of the strongest one
+PEAK_FRACTION = 11
+
 
 def decode_cfg(cfg_sync):
     return {
@@ -117,6 +132,10 @@ class Channel:
         self.remaining = 0
         self.frame_cfg = 0
         self.window = []
+        self.signs_i = 0
+        self.signs_q = 0
+        self.peak = 0
+        self.timed = False
 
     def status(self):
         run = self.mode == MODE_SEARCH and self.count != 0
@@ -126,6 +145,27 @@ class Channel:
 
 def _leak(state, sample_term):
     return state - ((state + 8) >> 4) + ((sample_term + 32) >> 6)
+
+
+def _ones(value):
+    return bin(value).count("1")
+
+
+def segment_magnitude(channel):
+    """Magnitude of the sign correlation of the channel's last 32 samples
+    with the LTF segment, as max + min / 2 of its halved parts."""
+    mask = 0xFFFFFFFF
+    real = (_ones(~(channel.signs_i ^ SEGMENT_I) & mask)
+            + _ones(~(channel.signs_q ^ SEGMENT_Q) & mask) - 32)
+    imag = (_ones(~(channel.signs_q ^ SEGMENT_I) & mask)
+            + _ones((channel.signs_i ^ SEGMENT_Q) & mask) - 32)
+    large, small = max(abs(real), abs(imag)), min(abs(real), abs(imag))
+    return large + (small >> 1)
+
+
+def shift_signs(channel, i, q):
+    channel.signs_i = (channel.signs_i >> 1) | ((i < 0) << 31)
+    channel.signs_q = (channel.signs_q >> 1) | ((q < 0) << 31)
 
 
 def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
@@ -148,6 +188,7 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
     assert 0 <= power < (1 << 22)
     assert -(1 << 22) <= corr_re < (1 << 22) and -(1 << 22) <= corr_im < (1 << 22)
 
+    magnitude_ltf = segment_magnitude(channel)
     symbol = None
     frame = False
 
@@ -162,7 +203,9 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
         channel.power = power
         if confirmed and not passed and not held:
             channel.mode = MODE_WAIT
-            channel.count = STF_TO_WINDOW - 1 - cfg["end_lag"] - cfg["advance"]
+            channel.count = 0
+            channel.peak = 0
+            channel.timed = False
             channel.phase = 0
             channel.frame_cfg = frame_cfg
             channel.remaining = symbol_count(frame_cfg)
@@ -180,11 +223,32 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
                 channel.count = min(channel.count + 1, 255)
             elif not confirmed:
                 channel.count = 0
+        shift_signs(channel, i, q)
         return symbol, frame
 
     channel.power = power
     omega = wrap(channel.theta, 22) >> 6
     channel.phase = wrap(channel.phase - omega, 21)
+    x, y = cordic_rotate(i << 10, q << 10, wrap(channel.phase >> 5, 16))
+    rotated = ((x + 128) >> 8, (y + 128) >> 8)
+    shift_signs(channel, *rotated)
+
+    if channel.mode == MODE_WAIT and not channel.timed:
+        # Strongest path in the segment's first occurrence, then the
+        # earliest path in the second that comes near it
+        if channel.count >= SECOND_SEARCH + cfg["advance"]:
+            if (16 * magnitude_ltf >= PEAK_FRACTION * channel.peak
+                    or channel.count == SECOND_END):
+                channel.timed = True
+                channel.count = SEGMENT_TO_WINDOW + 1 - cfg["end_lag"] - cfg["advance"]
+            else:
+                channel.count += 1
+        elif magnitude_ltf > channel.peak:
+            channel.peak = magnitude_ltf
+            channel.count = 0
+        else:
+            channel.count += 1
+        return symbol, frame
 
     if channel.mode == MODE_WAIT:
         if channel.count == 1:
@@ -196,8 +260,7 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
 
     position = channel.count
     if position < WINDOW_SAMPLES:
-        x, y = cordic_rotate(i << 10, q << 10, wrap(channel.phase >> 5, 16))
-        channel.window.append(((x + 128) >> 8, (y + 128) >> 8))
+        channel.window.append(rotated)
     channel.count = 0 if position == SYMBOL_SAMPLES - 1 else position + 1
     if position == WINDOW_SAMPLES - 1:
         data = channel.mode == MODE_DATA
@@ -223,7 +286,9 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
 def run_sync(samples, cfg_sync=SYNC_CFG_RESET, ch_frame_cfg=None, ch_enable=0xFF,
              channels=CHANNELS, trace=None, events=(), status_log=None):
     """Run the unit on (chan, i, q) samples in arrival order and return the
-    symbols in the order the RTL signals them.
+    symbols in the order the RTL signals them. trace, if given, receives the
+    frame events and, as ("window", n, chan), the sample n after which each
+    LTF window starts with the channel's next sample.
 
     events lists (sample number, action) pairs taken before that sample:
     "reset" for rst_n and a new cfg_ch_enable mask, both with the unit idle,
@@ -261,11 +326,14 @@ def run_sync(samples, cfg_sync=SYNC_CFG_RESET, ch_frame_cfg=None, ch_enable=0xFF
                                for c in range(CHANNELS)])
         if chan >= channels or not (ch_enable >> chan) & 1:
             continue
+        waiting = state[chan].mode == MODE_WAIT
         symbol, frame = process_sample(state[chan], history, chan, int(i), int(q),
                                        cfg, ch_frame_cfg[chan])
         if trace is not None and frame:
             trace.append(("frame", number, chan, wrap(state[chan].theta, 22),
                           state[chan].status()))
+        if trace is not None and waiting and state[chan].mode == MODE_LTF:
+            trace.append(("window", number, chan))
         if symbol is not None:
             symbols.append(symbol)
     return symbols
@@ -323,14 +391,18 @@ def build_frame(rng, data_symbols, modulation=1, sent=None):
 
 
 def channel_stream(rng, length, starts, data_symbols, rms, cfo_hz, snr_db, modulation=1,
-                   sent=None):
-    """Quantized 12-bit samples of one channel holding frames at the given starts."""
+                   sent=None, echo=None):
+    """Quantized 12-bit samples of one channel holding frames at the given
+    starts. An echo (delay in samples, complex gain) adds a second path."""
     period = 88 / 117.5e6
     signal = np.zeros(length, dtype=complex)
+    paths = [(0, 1.0)] + ([echo] if echo is not None else [])
     for start in starts:
         frame = build_frame(rng, data_symbols, modulation, sent)
-        end = min(length, start + len(frame))
-        signal[start:end] += frame[:end - start]
+        for delay, gain in paths:
+            end = min(length, start + delay + len(frame))
+            if end > start + delay:
+                signal[start + delay:end] += gain * frame[:end - start - delay]
     signal *= rms
     signal *= np.exp(2j * math.pi * cfo_hz * period * np.arange(length))
     noise_rms = rms * 10 ** (-snr_db / 20)
@@ -356,6 +428,14 @@ def interleave(streams):
 def _check_table():
     for step, angle in enumerate(ATAN_TABLE):
         assert angle == round(math.atan(2.0 ** -step) / (2 * math.pi) * 65536), step
+
+
+def _check_segment():
+    spectrum = np.zeros(128, dtype=complex)
+    spectrum[ACTIVE_TONES % 128] = ltf_tones()
+    segment = np.fft.ifft(spectrum)[SEGMENT_START:SEGMENT_START + 32]
+    assert SEGMENT_I == sum(1 << k for k in range(32) if segment[k].real < 0)
+    assert SEGMENT_Q == sum(1 << k for k in range(32) if segment[k].imag < 0)
 
 
 def _check_cordic(rng):
@@ -436,9 +516,43 @@ def _check_frames(rng):
             assert np.allclose(decided, sent[chan][number]), (chan, number)
 
 
+def _check_echoes(rng):
+    """Two-path frames at 30 dB: every LTF window must start on the first
+    path, no later than the second LTF symbol and early by no more than the
+    echo leaves of the cyclic prefix."""
+    cases = [(7, 0.92, 7.7e3, 200), (9, 0.94, -12e3, 64), (14, 0.8, 15e3, 512),
+             (17, 1.0, -15e3, 300), (20, 0.76, 3e3, 128), (24, 0.9, -7e3, 400),
+             (28, 0.7, 11e3, 256), (4, 0.5, 0.0, 100)]
+    frame_cfg = (1 << 3) | 2
+    data_symbols = symbol_count(frame_cfg)
+    streams = []
+    starts = []
+    for chan, (delay, gain, cfo, rms) in enumerate(cases):
+        start = 180 + 29 * chan
+        starts.append(start)
+        echo = (delay, gain * np.exp(2j * math.pi * rng.uniform()))
+        length = 1400 + 160 * data_symbols
+        streams.append(channel_stream(rng, length, [start], data_symbols, rms, cfo, 30,
+                                      modulation=2, echo=echo))
+    trace = []
+    symbols = run_sync(interleave(streams), SYNC_CFG_RESET, [frame_cfg] * CHANNELS, 0xFF,
+                       trace=trace)
+    misplaced = []
+    for chan, (delay, _, _, _) in enumerate(cases):
+        assert sum(1 for s in symbols if s["chan"] == chan) == 1 + data_symbols, chan
+        window = [t[1] for t in trace if t[0] == "window" and t[2] == chan]
+        assert len(window) == 1, (chan, window)
+        offset = window[0] // CHANNELS + 1 - (starts[chan] + 640 + STF_TO_WINDOW)
+        if not delay - 32 <= offset <= 0:
+            misplaced.append((chan, delay, offset))
+    assert not misplaced, f"windows off the first path (channel, delay, offset): {misplaced}"
+
+
 if __name__ == "__main__":
     generator = np.random.default_rng(1)
     _check_table()
+    _check_segment()
     _check_cordic(generator)
     _check_frames(generator)
+    _check_echoes(generator)
     print("sync model self-test passed")

@@ -215,23 +215,28 @@ def quantize(samples):
 
 
 class Channel:
-    """Sample stream of one channel: noise with frames placed in it."""
+    """Sample stream of one channel: noise with frames placed in it. An echo
+    (delay in samples, complex gain) adds a second path to every frame."""
 
-    def __init__(self, rng, length, level=192.0, snr_db=25.0, cfo_hz=0.0):
+    def __init__(self, rng, length, level=192.0, snr_db=25.0, cfo_hz=0.0, echo=None):
         self.level = level
         self.cfo_hz = cfo_hz
+        self.echo = echo
         self.signal = np.zeros(length, dtype=complex)
         self.noise = noise(rng, length, level, snr_db)
         self.frames = []
 
     def place(self, frame, start):
         end = start + frame.length()
-        if end > len(self.signal):
+        delay, gain = self.echo if self.echo is not None else (0, 0.0)
+        if end + delay > len(self.signal):
             raise ValueError("frame runs past the end of the stream")
         if any(start < other_end and other_start < end
                for other_start, other_end, _ in self.frames):
             raise ValueError("frames overlap")
         self.signal[start:end] += frame.waveform * self.level
+        if self.echo is not None:
+            self.signal[start + delay:end + delay] += frame.waveform * self.level * gain
         self.frames.append((start, end, frame))
         self.frames.sort(key=lambda entry: entry[0])
 
