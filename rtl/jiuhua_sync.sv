@@ -242,6 +242,9 @@ module jiuhua_sync
   logic [22:0] ch_corr_re [8];
   logic [22:0] ch_corr_im [8];
   logic [21:0] ch_power   [8];
+  logic [63:0] ch_signs   [8];
+  logic [5:0]  ch_peak    [8];
+  logic        ch_timed   [8];
 
   logic [1:0]  mode_next;
   logic [7:0]  count_next;
@@ -249,6 +252,9 @@ module jiuhua_sync
   logic [22:0] corr_re_next;
   logic [22:0] corr_im_next;
   logic [21:0] power_next;
+  logic [63:0] signs_next;
+  logic [5:0]  peak_next;
+  logic        timed_next;
 
   for (genvar c = 0; c < 8; c++) begin : g_chan
     if (c < CHANNELS) begin : g_used
@@ -265,6 +271,9 @@ module jiuhua_sync
         .corr_re_next (corr_re_next),
         .corr_im_next (corr_im_next),
         .power_next   (power_next),
+        .signs_next   (signs_next),
+        .peak_next    (peak_next),
+        .timed_next   (timed_next),
         .index        (ch_index[c]),
         .primed       (ch_primed[c]),
         .mode         (ch_mode[c]),
@@ -272,7 +281,10 @@ module jiuhua_sync
         .theta        (ch_theta[c]),
         .corr_re      (ch_corr_re[c]),
         .corr_im      (ch_corr_im[c]),
-        .power        (ch_power[c])
+        .power        (ch_power[c]),
+        .signs        (ch_signs[c]),
+        .peak         (ch_peak[c]),
+        .timed        (ch_timed[c])
       );
 
       assign sync_status[16*c +: 16] = {ch_theta[c][21:10], ch_primed[c],
@@ -287,6 +299,9 @@ module jiuhua_sync
       assign ch_corr_re[c] = 23'd0;
       assign ch_corr_im[c] = 23'd0;
       assign ch_power[c]   = 22'd0;
+      assign ch_signs[c]   = 64'd0;
+      assign ch_peak[c]    = 6'd0;
+      assign ch_timed[c]   = 1'b0;
 
       assign sync_status[16*c +: 16] = 16'd0;
     end
@@ -305,6 +320,9 @@ module jiuhua_sync
   logic signed [22:0]  ctx_corr_re;
   logic signed [22:0]  ctx_corr_im;
   logic [21:0]         ctx_power;
+  logic [63:0]         ctx_signs;
+  logic [5:0]          ctx_peak;
+  logic                ctx_timed;
   logic [2:0]          head_chan;
   logic [7:0]          hist_addr;
 
@@ -314,6 +332,9 @@ module jiuhua_sync
   assign ctx_corr_re = ch_corr_re[chan];
   assign ctx_corr_im = ch_corr_im[chan];
   assign ctx_power   = ch_power[chan];
+  assign ctx_signs   = ch_signs[chan];
+  assign ctx_peak    = ch_peak[chan];
+  assign ctx_timed   = ch_timed[chan];
   assign head_chan   = fifo_head[26:24];
 
   always_ff @(posedge head_clock) begin
@@ -538,6 +559,92 @@ module jiuhua_sync
   end
 
   // ==========================================================================
+  // Cycles 0 to 5: LTF segment correlation
+  // ==========================================================================
+  // Signs of long training samples 65 to 96, bit k for sample 65 + k, set
+  // for a negative part
+  localparam logic [31:0] SEGMENT_I = 32'h1CC8_E4CB;
+  localparam logic [31:0] SEGMENT_Q = 32'h0FED_8F12;
+
+  logic [7:0] chunk_i;
+  logic [7:0] chunk_q;
+  logic [7:0] chunk_segment_i;
+  logic [7:0] chunk_segment_q;
+  logic [4:0] agree_real;
+  logic [4:0] agree_imag;
+  logic [6:0] count_real;
+  logic [6:0] count_imag;
+  logic [5:0] size_real;
+  logic [5:0] size_imag;
+  logic [5:0] segment_magnitude;
+  logic [9:0] peak_level;
+  logic       segment_above;
+  logic       segment_near;
+  logic       second_search;
+  logic       second_end;
+
+  function automatic logic [4:0] ones(input logic [15:0] bits);
+    ones = 5'd0;
+    for (int b = 0; b < 16; b++) begin
+      ones = ones + 5'(bits[b]);
+    end
+  endfunction
+
+  // History signs 8k to 8k + 7 in cycle k
+  always_comb begin
+    chunk_i         = ctx_signs[7:0];
+    chunk_q         = ctx_signs[39:32];
+    chunk_segment_i = SEGMENT_I[7:0];
+    chunk_segment_q = SEGMENT_Q[7:0];
+    for (int k = 1; k < 4; k++) begin
+      if (step[k]) begin
+        chunk_i         = ctx_signs[8*k +: 8];
+        chunk_q         = ctx_signs[32 + 8*k +: 8];
+        chunk_segment_i = SEGMENT_I[8*k +: 8];
+        chunk_segment_q = SEGMENT_Q[8*k +: 8];
+      end
+    end
+  end
+
+  // Agreements of the sign products with 1 and j, each count less 32 being
+  // half the real or imaginary part of the correlation
+  assign agree_real = ones({~(chunk_i ^ chunk_segment_i), ~(chunk_q ^ chunk_segment_q)});
+  assign agree_imag = ones({~(chunk_q ^ chunk_segment_i), chunk_i ^ chunk_segment_q});
+
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      count_real <= 7'(agree_real);
+      count_imag <= 7'(agree_imag);
+    end else if (step[1] || step[2] || step[3]) begin
+      count_real <= count_real + 7'(agree_real);
+      count_imag <= count_imag + 7'(agree_imag);
+    end
+  end
+
+  // Magnitude as max + min / 2 in cycle 4
+  assign size_real = (count_real >= 7'd32) ? 6'(count_real - 7'd32) : 6'(7'd32 - count_real);
+  assign size_imag = (count_imag >= 7'd32) ? 6'(count_imag - 7'd32) : 6'(7'd32 - count_imag);
+
+  always_ff @(posedge clk) begin
+    if (step[4]) begin
+      segment_magnitude <= (size_real >= size_imag) ? size_real + (size_imag >> 1)
+                                                    : size_imag + (size_real >> 1);
+    end
+  end
+
+  // Path tests in cycle 5. A sample is near the peak at 11/16 of it.
+  assign peak_level = (10'(ctx_peak) << 3) + (10'(ctx_peak) << 1) + 10'(ctx_peak);
+
+  always_ff @(posedge clk) begin
+    if (step[5]) begin
+      segment_above <= (segment_magnitude > ctx_peak);
+      segment_near  <= ({segment_magnitude, 4'd0} >= peak_level);
+      second_search <= (ctx_count >= 8'd96 + 8'(advance));
+      second_end    <= (ctx_count == 8'd128);
+    end
+  end
+
+  // ==========================================================================
   // Cycle 9: decision and next state
   // ==========================================================================
   logic               pass;
@@ -589,6 +696,8 @@ module jiuhua_sync
     corr_re_next = 23'(unsigned'(phase_next));
     corr_im_next = ctx_corr_im;
     power_next   = power_new;
+    peak_next    = ctx_peak;
+    timed_next   = ctx_timed;
 
     case (ctx_mode)
       MODE_SEARCH: begin
@@ -596,7 +705,9 @@ module jiuhua_sync
         corr_im_next = corr_im_new;
         if (frame_start) begin
           mode_next    = MODE_WAIT;
-          count_next   = 8'd191 - 8'(end_lag) - 8'(advance);
+          count_next   = 8'd0;
+          peak_next    = 6'd0;
+          timed_next   = 1'b0;
           corr_re_next = 23'(unsigned'(phase_next));
           corr_im_next = {1'b0, symbols, frame_cfg};
         end else if (pass) begin
@@ -608,7 +719,23 @@ module jiuhua_sync
       end
 
       MODE_WAIT: begin
-        if (ctx_count == 8'd1) begin
+        // Strongest path of the segment's first occurrence, then the
+        // earliest sample of its second occurrence near that peak
+        if (!ctx_timed) begin
+          if (second_search) begin
+            if (segment_near || second_end) begin
+              timed_next = 1'b1;
+              count_next = 8'd32 - 8'(end_lag) - 8'(advance);
+            end else begin
+              count_next = ctx_count + 8'd1;
+            end
+          end else if (segment_above) begin
+            peak_next  = segment_magnitude;
+            count_next = 8'd0;
+          end else begin
+            count_next = ctx_count + 8'd1;
+          end
+        end else if (ctx_count == 8'd1) begin
           mode_next  = MODE_LTF;
           count_next = 8'd0;
         end else begin
@@ -642,6 +769,11 @@ module jiuhua_sync
     rotated_i <= 16'((cordic_x + 24'sd128) >>> 8);
     rotated_q <= 16'((cordic_y + 24'sd128) >>> 8);
   end
+
+  // Sign history: raw samples while searching, derotated ones in a frame
+  assign signs_next = (ctx_mode == MODE_SEARCH)
+                      ? {sample_q[11], ctx_signs[63:33], sample_i[11], ctx_signs[31:1]}
+                      : {rotated_q[15], ctx_signs[63:33], rotated_i[15], ctx_signs[31:1]};
 
   // ==========================================================================
   // Cycle 9: outputs

@@ -14,6 +14,9 @@ module jiuhua_sync_chan (
   input  logic [22:0] corr_re_next,
   input  logic [22:0] corr_im_next,
   input  logic [21:0] power_next,
+  input  logic [63:0] signs_next,
+  input  logic [5:0]  peak_next,
+  input  logic        timed_next,
   output logic [4:0]  index,
   output logic        primed,
   output logic [1:0]  mode,
@@ -21,7 +24,10 @@ module jiuhua_sync_chan (
   output logic [21:0] theta,
   output logic [22:0] corr_re,
   output logic [22:0] corr_im,
-  output logic [21:0] power
+  output logic [21:0] power,
+  output logic [63:0] signs,
+  output logic [5:0]  peak,
+  output logic        timed
 );
 
   // ==========================================================================
@@ -74,6 +80,23 @@ module jiuhua_sync_chan (
     end else begin
       mode  <= mode_next;
       count <= count_next;
+    end
+  end
+
+  // LTF timing state, written in cycle 9 and cleared like the mode
+  always_ff @(posedge state_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      signs <= 64'd0;
+      peak  <= 6'd0;
+      timed <= 1'b0;
+    end else if (!enable) begin
+      signs <= 64'd0;
+      peak  <= 6'd0;
+      timed <= 1'b0;
+    end else begin
+      signs <= signs_next;
+      peak  <= peak_next;
+      timed <= timed_next;
     end
   end
 
