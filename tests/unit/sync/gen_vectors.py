@@ -99,8 +99,31 @@ def case_cfg(rng):
     return streams, settings, enable, before, [(None, ("cfg", sync.SYNC_CFG_RESET, 0, 20))]
 
 
+def case_echo(rng):
+    """Every channel through two paths at 30 dB. Channel 0 has an echo 7
+    samples late at 0.92 of the first path, channel 3 one as strong as the
+    first path. The first sample of each channel's second LTF symbol is
+    returned with the case."""
+    echoes = [(7, 0.92, 7.7e3, 200), (9, 0.94, -12e3, 150), (12, 0.76, 15e3, 400),
+              (16, 1.0, -15e3, 300), (20, 0.85, 3e3, 64), (24, 0.7, -7e3, 350),
+              (18, 0.9, 11e3, 256), (14, 0.8, 0.0, 100)]
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams = []
+    second_ltf = []
+    for chan, (delay, gain, cfo, level) in enumerate(echoes):
+        start = 140 + 47 * chan
+        symbols = sync.symbol_count(settings[chan])
+        length = start + 960 + 160 * symbols + 200
+        echo = (delay, gain * np.exp(2j * np.pi * rng.uniform()))
+        streams.append(sync.channel_stream(rng, length, [start], symbols, level, cfo, 30,
+                                           modulation=2, echo=echo))
+        second_ltf.append(start + 640 + sync.STF_TO_WINDOW)
+    return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf
+
+
 CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
-         "enable": (case_enable, 8), "toggle": (case_toggle, 8), "cfg": (case_cfg, 8)}
+         "enable": (case_enable, 8), "toggle": (case_toggle, 8), "cfg": (case_cfg, 8),
+         "echo": (case_echo, 8), "echo6": (case_echo, 6)}
 
 
 def plateau_sample(samples, cfg_sync, settings, enable, chan, margin):
@@ -135,7 +158,7 @@ def equalize(rng, streams):
 def write_case(name, directory, seed):
     builder, channels = CASES[name]
     rng = np.random.default_rng(seed)
-    streams, settings, enable, cfg, events = builder(rng)
+    streams, settings, enable, cfg, events, *truth = builder(rng)
     samples = sync.interleave(equalize(rng, streams))
     trace = []
     statuses = []
@@ -158,6 +181,7 @@ def write_case(name, directory, seed):
     symbols = sync.run_sync(samples, cfg, settings, enable, channels=channels, trace=trace,
                             events=model_events, status_log=statuses)
     frames = [entry for entry in trace if entry[0] == "frame"]
+    windows = [entry for entry in trace if entry[0] == "window"]
 
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "samples.hex"), "w") as out:
@@ -187,6 +211,18 @@ def write_case(name, directory, seed):
             else:
                 kind, mask = 2, action
             out.write(f"{(number << 12) | (kind << 8) | mask:08x}\n")
+    with open(os.path.join(directory, "timing.hex"), "w") as out:
+        # A count, then per LTF window its channel, the channel's sample
+        # that starts it in the model and that of the second LTF symbol.
+        # Samples of a channel are counted in round-robin arrival order.
+        entries = []
+        if truth:
+            for _, number, chan in windows:
+                entries.append((chan << 29) | ((number // sync.CHANNELS + 1) << 14)
+                               | truth[0][chan])
+        out.write(f"{len(entries):08x}\n")
+        for entry in entries:
+            out.write(f"{entry:08x}\n")
     with open(os.path.join(directory, "status.hex"), "w") as out:
         for status in statuses:
             out.write("".join(f"{word:04x}" for word in reversed(status)) + "\n")

@@ -11,6 +11,7 @@ module tb_sync;
   localparam int MAX_SAMPLES = 65536;
   localparam int MAX_WORDS   = 32768;
   localparam int WINDOW_GAP  = 2400;
+  localparam int TIMING_SLACK = 2;
 
   // ==========================================================================
   // Clock, reset and unit
@@ -52,6 +53,7 @@ module tb_sync;
   logic [31:0] setup   [16];
   logic [31:0]  events [16];
   logic [127:0] status [16];
+  logic [31:0]  timing [65];
 
   string directory;
   string pattern;
@@ -60,6 +62,8 @@ module tb_sync;
   int    frame_count;
   int    event_count;
   int    queue [8][$];
+  int    timing_queue [8][$];
+  int    advance;
 
   initial begin
     if (!$value$plusargs("vectors=%s", directory)) begin
@@ -74,6 +78,7 @@ module tb_sync;
     $readmemh({directory, "/frames.hex"}, frames);
     $readmemh({directory, "/events.hex"}, events);
     $readmemh({directory, "/status.hex"}, status);
+    $readmemh({directory, "/timing.hex"}, timing);
     if ($isunknown(setup[10]) || setup[10] == 0 || setup[11] == 0) begin
       $fatal(1, "no vectors in %s", directory);
     end
@@ -92,6 +97,10 @@ module tb_sync;
     for (int s = 0; s < symbol_count; s++) begin
       queue[symbols[129*s][15:13]].push_back(s);
     end
+    for (int t = 1; t <= int'(timing[0]); t++) begin
+      timing_queue[timing[t][31:29]].push_back(t);
+    end
+    advance = (setup[0][24:22] > 3'd4) ? 4 : int'(setup[0][24:22]);
   end
 
   // ==========================================================================
@@ -106,6 +115,8 @@ module tb_sync;
   int         symbols_seen = 0;
   int         frames_seen = 0;
   int         overflows = 0;
+  int         last_sample [8];
+  int         window_first [8];
   logic       checking = 1'b1;
 
   task automatic fail(input string message);
@@ -138,6 +149,9 @@ module tb_sync;
       end
       window[c][k] = ib_data;
       written[c][k] = 1'b1;
+      if (k == 0) begin
+        window_first[c] = last_sample[c] / 8;
+      end
     end
     if (rst_n && sym_valid) begin
       automatic int c = sym_chan;
@@ -163,6 +177,22 @@ module tb_sync;
         end
       end
       written[c] = '0;
+      if (sym_kind == SYM_LTF && timing_queue[c].size() != 0) begin
+        automatic int t = timing_queue[c].pop_front();
+        automatic int expected = int'(timing[t][28:14]);
+        automatic int second_ltf = int'(timing[t][13:0]);
+        $display("TIMING channel %0d: LTF window from sample %0d, second LTF symbol at %0d",
+                 c, window_first[c], second_ltf);
+        if (window_first[c] != expected) begin
+          fail($sformatf("channel %0d LTF window starts at sample %0d, model %0d", c,
+                         window_first[c], expected));
+        end
+        if (window_first[c] > second_ltf
+            || window_first[c] < second_ltf - advance - TIMING_SLACK) begin
+          fail($sformatf("channel %0d LTF window starts %0d samples from the second LTF symbol",
+                         c, window_first[c] - second_ltf));
+        end
+      end
     end
     if (rst_n && ev_frame) begin
       if (frames_seen >= frame_count) begin
@@ -257,6 +287,7 @@ module tb_sync;
       end
       smp_valid = 1'b1;
       {smp_chan, smp_q, smp_i} = samples[n];
+      last_sample[samples[n][26:24]] = n;
     end
     @(negedge clk);
     take_change(next, last - 1);
@@ -326,6 +357,11 @@ module tb_sync;
     for (int c = 0; c < 8; c++) begin
       if (queue[c].size() != 0) begin
         fail($sformatf("channel %0d: %0d symbols never came", c, queue[c].size()));
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (timing_queue[c].size() != 0) begin
+        fail($sformatf("channel %0d: %0d LTF windows never came", c, timing_queue[c].size()));
       end
     end
     if (frames_seen != frame_count) begin
