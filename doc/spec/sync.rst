@@ -15,12 +15,15 @@ between its samples. A two-port 256x32 SRAM (``u_hist``) holds the last 32
 samples of every channel for the lag-32 correlation.
 
 A frame is found by delay-and-correlate over the short training field (STF):
-the average of x(n) x*(n-32) is compared with the average power. The end of
-the STF correlation plateau fixes the timing of the LTF, and the angle of the
-correlation over the plateau gives the CFO. A single folded CORDIC measures
-that angle while the channel searches and derotates the samples while it is
-in a frame. The air interface is given in the frame section of this
-specification.
+the average of x(n) x*(n-32) is compared with the average power, and the
+angle of the correlation over the plateau gives the CFO. The end of the
+plateau opens a search in the long training field (LTF), where the signs of
+each channel's last 32 samples are correlated with those of a fixed segment
+of the long training symbol. The first path of that segment's second
+occurrence times the windows, so an echo within the cyclic prefix does not
+move them. A single folded CORDIC measures the plateau angle while the
+channel searches and derotates the samples while it is in a frame. The air
+interface is given in the frame section of this specification.
 
 1. Ports
 --------
@@ -98,7 +101,7 @@ Each channel c is in one of four states, given in the table below.
 Code   State     Work per sample
 =====  ========  ==============================================================
 0      SEARCH    Correlation, power and plateau detection
-1      WAIT      Counts down to the first sample of the LTF window
+1      WAIT      LTF search, then counts down to the first sample of the LTF window
 2      LTF       Derotates and writes the second LTF symbol
 3      DATA      Derotates and writes the data symbols, then returns to SEARCH
 =====  ========  ==============================================================
@@ -197,16 +200,59 @@ a turn covers plus or minus 20.9 kHz.
 The sample n\ :sub:`e` that ends the plateau detects the frame. In that
 sample ``ev_frame`` pulses, the channel's ``cfg_ch_frame`` field is latched,
 the number of data symbols N\ :sub:`sym` is computed, the phase psi is
-cleared and the channel enters WAIT with its counter set to
-191 - END_LAG - ADVANCE.
+cleared and the channel enters WAIT with its counter, peak and timed flag
+at zero.
 
-With noise-free frames the plateau ends END_LAG samples after the first
-sample of the LTF (2 at the reset value). The second LTF symbol starts 192
-samples after that first sample, so the first window sample is
-n\ :sub:`e` + 192 - END_LAG - ADVANCE, which places the FFT window ADVANCE
-samples early, inside the cyclic prefix. In WAIT each sample decrements the
-counter, and the sample that finds it at 1 moves the channel to LTF with the
-counter (now the window position) at 0.
+Every channel keeps the sign bits of the I and Q parts of its last 32
+samples in a 64-bit register, shifted by every sample in every state. A
+sample in SEARCH enters with its own signs, and a sample in a frame state
+with those of its derotated output (section 3.5). The segment is samples 65
+to 96 of the long training symbol, whose sign bits are given in the table
+below, bit k for sample 65 + k, set for a negative part.
+
+=========  ===============
+Part       Sign bits
+=========  ===============
+I          0x1CC8_E4CB
+Q          0x0FED_8F12
+=========  ===============
+
+Each sample in WAIT is judged on the register as it stood before the
+sample's own signs were shifted in. Over the 32 positions, a\ :sub:`re`
+counts the I signs equal to the segment's I signs and the Q signs equal to
+its Q signs, and a\ :sub:`im` counts the Q signs equal to the segment's I
+signs and the I signs that differ from its Q signs. Then
+u = \|a\ :sub:`re` - 32\| and v = \|a\ :sub:`im` - 32\| are half the
+magnitudes of the real and imaginary parts of the sign correlation. The magnitude is m = max(u, v) + floor(min(u, v) / 2), from 0
+to 32. The segment lies in the cyclic prefix and in the first LTF symbol, so
+a path shows m at LTF sample offset 33 and again 128 samples later, with the
+offset counted from the path's first LTF sample.
+
+While the timed flag is 0 the counter is the age a of the peak, and each
+sample in WAIT makes one of the steps in the table below.
+
+===================================  =============================================
+Case                                 Step
+===================================  =============================================
+a < 96 + ADVANCE, m > peak           peak = m, a = 0
+a < 96 + ADVANCE, m <= peak          a = a + 1
+a >= 96 + ADVANCE, 16 m >= 11 peak   Timing point, the counter is set to
+or a = 128                           32 - END_LAG - ADVANCE and the flag to 1
+a >= 96 + ADVANCE, otherwise         a = a + 1
+===================================  =============================================
+
+The peak is the strongest path of the first occurrence. Any earlier path lies
+at most 32 - ADVANCE samples before it, so the timing point is the earliest
+sample of that span in the second occurrence that reaches 11/16 of the peak,
+or the peak's own second occurrence at a = 128. With the flag at 1 each
+sample decrements the counter, and the sample that finds it at 1 moves the
+channel to LTF with the counter (now the window position) at 0.
+
+The timing point of the first path is its LTF sample offset 161, and its
+second LTF symbol starts at offset 192. The first window sample is therefore
+the timing point plus 33 - END_LAG - ADVANCE, which at END_LAG = 2 places
+the FFT window ADVANCE samples early, inside the cyclic prefix. END_LAG is a
+trim, and every other value moves the windows END_LAG - 2 samples earlier.
 
 N\ :sub:`sym` is ceil(27 N\ :sub:`cw` / 2\ :sup:`s`), with s = 2 for BPSK,
 3 for QPSK and 4 for 16-QAM and for the unused modulation code 3, and
@@ -220,11 +266,13 @@ In WAIT, LTF and DATA every sample first updates the phase
 psi' = psi - floor(Theta / 64), kept as 21 bits modulo one turn in units of
 2\ :sup:`-21` turn. This removes Theta / 32 per sample, counted from
 n\ :sub:`e`. The constant phase that remains is taken out by the
-equalizer's LTF channel estimate.
+equalizer's LTF channel estimate. Every sample of these states is rotated by
+z = floor(psi' / 32), and the signs of the rotated output enter the sign
+register.
 
 In LTF and DATA the counter is the position k in a 160-sample symbol period.
-A sample with k below 128 is rotated by z = floor(psi' / 32) and written with
-``ib_bank`` = k[6] and ``ib_addr`` = {c, k[5:0]}. The sample with k = 127
+A sample with k below 128 is written with ``ib_bank`` = k[6] and
+``ib_addr`` = {c, k[5:0]}. The sample with k = 127
 also pulses ``sym_valid``. The counter then steps to k + 1, or to 0 after
 159. The LTF window is followed by DATA windows at the same pitch, since
 each data symbol's FFT part starts 160 samples after that of the one
@@ -253,22 +301,29 @@ Cycle  Work
 0      The history read is at the ``u_hist`` pins. Copy the primed flag and
        advance k and the primed flag. Capture the fields of ``cfg_sync``.
        Load the CORDIC from the channel's registers, with its quarter turn.
-       Issue I I.
+       Issue I I. Count the sign agreements of positions 0 to 7.
 1      Write the sample into ``u_hist`` on the other port. Issue Q Q. Take
        the power and run tests, the next phase and the frame settings. Start
-       the threshold levels. CORDIC steps 0 and 1.
+       the threshold levels. CORDIC steps 0 and 1. Add the agreements of
+       positions 8 to 15.
 2      h is in its capture flop. Issue I I\ :sub:`h`. Compute
-       N\ :sub:`sym`. CORDIC steps 2 and 3.
-3      Issue Q Q\ :sub:`h`. Sum p. CORDIC steps 4 and 5.
-4      Issue Q I\ :sub:`h`. Update P. CORDIC steps 6 and 7.
+       N\ :sub:`sym`. CORDIC steps 2 and 3. Add the agreements of
+       positions 16 to 23.
+3      Issue Q Q\ :sub:`h`. Sum p. CORDIC steps 4 and 5. Add the
+       agreements of positions 24 to 31.
+4      Issue Q I\ :sub:`h`. Update P. CORDIC steps 6 and 7. Form the
+       segment magnitude m.
 5      Issue I Q\ :sub:`h`. Sum c\ :sub:`re`. CORDIC steps 8 and 9.
+       Compare m with the peak and 11/16 of it, and the age with
+       96 + ADVANCE and 128.
 6      Update C\ :sub:`re`. The threshold levels are complete. CORDIC steps
        10 and 11.
 7      Sum c\ :sub:`im`. CORDIC steps 12 and 13.
 8      Update C\ :sub:`im`. Compare 32 M with both levels. Form the angle
        step of Theta. Round the rotated sample.
-9      Decide, compute the channel's next state and write it back. Register
-       the ``ib`` and ``sym`` outputs and ``ev_frame``.
+9      Decide, compute the channel's next state and write it back, with the
+       sample's signs shifted into the sign register. Register the ``ib``
+       and ``sym`` outputs and ``ev_frame``.
 =====  ========================================================================
 
 A channel's state is written only in cycle 9, so the slot reads it straight
@@ -286,6 +341,8 @@ products in cycles 0 to 5, and each pair meets in one adder two cycles
 after its second product is issued. The levels THRESHOLD x P and
 END_THRESHOLD x P are formed by shift and add, one bit of the captured
 setting per cycle from the top, in cycles 1 to 6. The CORDIC does two steps per cycle.
+Each sign count adds 16 agreement bits to a 7-bit sum, so the correlation
+needs no adder tree wider than 16 inputs in any cycle.
 
 The latency from a sample at the port to its ``ib`` write is 13 cycles plus
 its wait in the FIFO (at most 71 cycles, section 2.2).
@@ -311,7 +368,7 @@ Bits     Field           Reset   Function
 15:12    POWER_MIN       6       P must be at least 2\ :sup:`POWER_MIN`
 21:16    PLATEAU         16      Confirmed run, at least 4 x PLATEAU samples
 24:22    ADVANCE         2       FFT window advance in samples, 5 to 7 act as 4
-28:25    END_LAG         2       Plateau end after the first LTF sample, samples
+28:25    END_LAG         2       LTF timing trim, windows END_LAG - 2 samples earlier
 31:29    reserved        0       Ignored
 =======  ==============  ======  =============================================
 
@@ -353,7 +410,7 @@ are lost, and no output is asserted. A sample in the first cycle after the
 release is taken.
 
 When ``cfg_ch_enable[c]`` is 0, channel c is held in reset: SEARCH, not
-primed, k = 0 and R = 0. Theta is kept, so its CFO field still shows the
+primed, k = 0, R = 0 and its sign register, peak and timed flag at zero. Theta is kept, so its CFO field still shows the
 last estimate, and the averages are cleared by the first sample after the
 channel is enabled again. A slot of c that is under way when its enable
 falls writes nothing back and asserts no output, so a symbol cut short is
@@ -367,8 +424,9 @@ its channel is not searching. Frames may follow back to back, because the
 channel searches again from the sample after its last window. A frame whose
 plateau is shorter than 4 x PLATEAU samples, for instance one cut short by
 noise, is missed and produces no output. If the plateau ends early through
-noise, the windows are misplaced and the frame yields wrong data for its
-full length. Channels at or above ``CHANNELS`` have no state and their
+noise, the LTF search starts inside the STF. A segment peak there that the
+LTF does not exceed misplaces the windows, and the frame yields wrong data
+for its full length. Channels at or above ``CHANNELS`` have no state and their
 samples never enter the FIFO.
 
 With END_THRESHOLD at or above THRESHOLD, a sample that fails the pass test
@@ -390,21 +448,48 @@ channel estimate and the pilots' common phase. The level stays below 512
 because a 16-QAM field at that level has peaks beyond full scale, which the
 12-bit input clips.
 
+The self-test also runs eight 16-QAM frames at 30 dB through two paths,
+with echoes of 4 to 28 samples at 0.5 to 1.0 of the first path and random
+phases, and requires each LTF window to start no later than the second LTF
+symbol and no earlier than the echo allows, which is 32 - d samples before
+it for an echo of d samples. The frame with an echo of 7 samples at 0.92
+fails this check. Its window starts 28 samples early, 3 samples beyond the
+limit, because a correlation sidelobe of the second occurrence reaches
+11/16 of the peak.
+
 The model was also run on 40 single frames per SNR at the reset settings,
-with random CFO and level. The results are given in the table below. The lag
-is the plateau end after the first LTF sample, which END_LAG = 2 and
-ADVANCE = 2 cover from 0 to 4. An early end falls inside the STF and
-misplaces the windows. The losses at 8 dB follow from the STF having a
+with random CFO and level. The results are given in the table below. The
+offset is the first window sample after the start of the second LTF symbol,
+for the frames whose windows were placed. A misplaced frame is one whose
+plateau ended early inside the STF and whose LTF search then stopped on a
+segment peak of the STF. The losses at 8 dB follow from the STF having a
 quarter of the data field's power.
 
-==========  ======  =====  =========  ==============
-SNR (dB)    Missed  Early  Lag        CFO error, RMS
-==========  ======  =====  =========  ==============
-20          0       0      2 to 3     54 Hz
-12          0       0      2 to 5     151 Hz
-10          0       2      1 to 9     192 Hz
-8           11      21     0 to 8     400 Hz
-==========  ======  =====  =========  ==============
+==========  ======  =========  ======  ==============
+SNR (dB)    Missed  Misplaced  Offset  CFO error, RMS
+==========  ======  =========  ======  ==============
+20          0       0          -2      54 Hz
+12          0       0          -2      185 Hz
+10          0       4          -2      264 Hz
+8           12      17         -2      378 Hz
+==========  ======  =========  ======  ==============
+
+Two-path frames were run in the same way, 100 per band of echo amplitude
+and SNR, with an echo delay d from 1 to 30 samples, a random echo phase and
+random CFO and level. The table below counts the frames whose first window
+sample falls outside the span from 32 - d samples before the second LTF
+symbol to its start, so that the data windows take in samples of a
+neighbouring symbol. Late windows are those after the start, on a later
+path. No frame was missed.
+
+==================  ===========  ===========
+Echo amplitude      30 dB        20 dB
+==================  ===========  ===========
+0 to 0.5            0            0
+0.5 to 0.7          0            0
+0.7 to 0.9          4 (0 late)   2 (1 late)
+0.9 to 1.0          9 (5 late)   11 (5 late)
+==================  ===========  ===========
 
 9. Unit testbench
 -----------------
@@ -446,7 +531,20 @@ cfg     8         burst,   As main, starting with THRESHOLD 40 and
                   even,    END_THRESHOLD 33. The reset settings are written
                   random   between cycles 1 and 2 of the slot of a channel 0
                            sample whose run has been confirmed for 20 samples
+echo    8         burst,   Every channel through two paths at 30 dB, echoes of
+                  random   7 to 24 samples at 0.7 to 1.0 of the first path,
+                           channel 0 with 7 samples at 0.92, +7.7 kHz and
+                           level 200, channel 3 with an echo as strong as the
+                           first path
+echo6   6         burst    As echo with ``CHANNELS`` = 6 and other echo phases
 ======  ========  =======  =====================================================
+
+In the echo runs the testbench also takes the first sample of each LTF
+window from the arrival order. It must equal the model's and lie from
+ADVANCE + 2 samples before the start of the second LTF symbol up to that
+start. The echo6 run fails this check on channel 3, whose equal-strength
+echo of 16 samples puts the window 12 samples early in the model and the
+unit alike. That window still lies inside the prefix that the echo leaves.
 
 10. Trial synthesis
 -------------------
@@ -457,7 +555,10 @@ arriving 3.8 ns and the other inputs 1.0 ns after the clock, and outputs due
 1.0 ns before it. No layout was run. The results are given in the table
 below. The area includes ``u_hist`` (96,267 um\ :sup:`2`). The layout
 estimate counts wires, the clock tree and port buffers, while the ideal
-slack counts wires by fan-out alone, before any repair.
+slack counts wires by fan-out alone, before any repair. The builds of this
+section predate the LTF timing of section 3.4, which adds 71 registers per
+channel and 24 slot registers, 592 in all at eight channels. The unit has
+not been synthesized with it.
 
 ==========================  ======  =========  ==========  ====================  ===========
 Build                       Cells   Registers  Area (um2)  Layout estimate       Ideal slack
@@ -490,7 +591,7 @@ With the capture       11,043  1,684      met, 0.05 ns spare    -0.52 ns
 ----------------
 
 The synchronizer has 36 bank gates under the unit gate ``u_cg_sync``, which hold
-1,403 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
+1,971 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
 test enable, and its bank loads at every edge at which the gate opens. The
 slot banks open on the one-hot slot cycle ``step``, a flop, and the channel
 banks on their channel's write in cycle 9. The banks are given in the table
@@ -500,7 +601,7 @@ below, where a bank loads at the end of the slot cycle named (section 4).
 Bank (registers)                                     Bits     Gate                               Enable                                Cycle         Reset
 ===================================================  =======  =================================  ====================================  ============  ==========
 Channel averages (``theta``, ``corr_*``, ``power``)  8 x 90   ``g_chan[c].u_chan.u_cg_average``  ``write`` AND ``enable``              9             rst_n
-Channel state (``mode``, ``count``)                  8 x 10   ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
+Channel state (``mode`` to ``timed``)                8 x 81   ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
                                                                                                                                        cycle while   clear
                                                                                                                                        disabled
 FIFO entry k (``u_fifo.g_entry[k].data``)            8 x 27   ``u_fifo.g_entry[k].u_cg_entry``   ``push`` AND NOT ``full`` AND         Cycle after   None
@@ -524,7 +625,8 @@ Symbol fields (``sym_chan`` to ``sym_cfg``)          16       ``u_cg_symbol``   
 In the channel banks ``write`` is ``step[9]`` for the slot's channel and
 ``enable`` is the channel's bit of ``cfg_ch_enable``. The state bank is also
 clocked in every cycle in which the channel is disabled, which holds it in
-SEARCH with a count of 0 (section 7). The averages are not clocked while the
+SEARCH with a count of 0 and its sign register, peak and timed flag at zero
+(section 7). The averages are not clocked while the
 channel is disabled and keep their values until its first sample after the
 enable, which writes zeros because the channel is not primed.
 
@@ -551,6 +653,8 @@ The banks below stay on the unit clock.
 * The CORDIC registers, which step in cycles 0 to 7 of every slot, the
   multiplier's partial products and product, and the threshold levels
   (``pass_level``, ``hold_level``), which load in cycles 1 to 6.
+* The sign counts (``count_real``, ``count_imag``), the segment magnitude
+  and the path tests, 24 flops that load in cycles 0 to 5.
 * The slot cycle ``step``, the FIFO pointers and level, ``closing`` and the
   pulse outputs ``ib_we``, ``sym_valid``, ``ev_frame`` and
   ``ev_smp_overflow``.
