@@ -2,8 +2,8 @@
 # ============================================================================
 # gen_vectors.py : synchronizer unit test vectors from the model
 # ============================================================================
-"""Writes, for each case, the samples, settings, expected symbols and
-expected frame events that tb_sync.sv reads with $readmemh."""
+"""Writes, for each case, the samples, settings, expected symbols, LTF window
+positions and frame events that tb_sync.sv reads with $readmemh."""
 
 import argparse
 import os
