@@ -45,6 +45,8 @@ SECOND_SEARCH = 96
 SECOND_END = 128
 # A path counts at PEAK_FRACTION / 16 of the strongest one
 PEAK_FRACTION = 11
+# Later paths are followed up to 32 - 2 ADVANCE samples after the strongest
+TAIL_SPAN = 32
 
 
 def decode_cfg(cfg_sync):
@@ -135,6 +137,7 @@ class Channel:
         self.signs_i = 0
         self.signs_q = 0
         self.peak = 0
+        self.tail = 0
         self.timed = False
 
     def status(self):
@@ -205,6 +208,7 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
             channel.mode = MODE_WAIT
             channel.count = 0
             channel.peak = 0
+            channel.tail = 0
             channel.timed = False
             channel.phase = 0
             channel.frame_cfg = frame_cfg
@@ -234,20 +238,26 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
     shift_signs(channel, *rotated)
 
     if channel.mode == MODE_WAIT and not channel.timed:
-        # Strongest path in the segment's first occurrence, then the
-        # earliest path in the second that comes near it
+        # Strongest path and the last one near it in the segment's first
+        # occurrence, then the earliest path near it in the second
+        near = 16 * magnitude_ltf >= PEAK_FRACTION * channel.peak
         if channel.count >= SECOND_SEARCH + cfg["advance"]:
-            if (16 * magnitude_ltf >= PEAK_FRACTION * channel.peak
-                    or channel.count == SECOND_END):
+            if near or channel.count == SECOND_END:
+                # Never before the last path's prefix less the advance
+                bound = SECOND_SEARCH + 2 * cfg["advance"] + channel.tail
                 channel.timed = True
-                channel.count = SEGMENT_TO_WINDOW + 1 - cfg["end_lag"] - cfg["advance"]
+                channel.count = (SEGMENT_TO_WINDOW + 1 - cfg["end_lag"] - cfg["advance"]
+                                 + max(0, bound - channel.count))
             else:
                 channel.count += 1
         elif magnitude_ltf > channel.peak:
             channel.peak = magnitude_ltf
+            channel.tail = 0
             channel.count = 0
         else:
             channel.count += 1
+            if near and channel.count <= TAIL_SPAN - 2 * cfg["advance"]:
+                channel.tail = channel.count
         return symbol, frame
 
     if channel.mode == MODE_WAIT:
