@@ -244,6 +244,7 @@ module jiuhua_sync
   logic [21:0] ch_power   [8];
   logic [63:0] ch_signs   [8];
   logic [5:0]  ch_peak    [8];
+  logic [5:0]  ch_tail    [8];
   logic        ch_timed   [8];
 
   logic [1:0]  mode_next;
@@ -254,6 +255,7 @@ module jiuhua_sync
   logic [21:0] power_next;
   logic [63:0] signs_next;
   logic [5:0]  peak_next;
+  logic [5:0]  tail_next;
   logic        timed_next;
 
   for (genvar c = 0; c < 8; c++) begin : g_chan
@@ -273,6 +275,7 @@ module jiuhua_sync
         .power_next   (power_next),
         .signs_next   (signs_next),
         .peak_next    (peak_next),
+        .tail_next    (tail_next),
         .timed_next   (timed_next),
         .index        (ch_index[c]),
         .primed       (ch_primed[c]),
@@ -284,6 +287,7 @@ module jiuhua_sync
         .power        (ch_power[c]),
         .signs        (ch_signs[c]),
         .peak         (ch_peak[c]),
+        .tail         (ch_tail[c]),
         .timed        (ch_timed[c])
       );
 
@@ -301,6 +305,7 @@ module jiuhua_sync
       assign ch_power[c]   = 22'd0;
       assign ch_signs[c]   = 64'd0;
       assign ch_peak[c]    = 6'd0;
+      assign ch_tail[c]    = 6'd0;
       assign ch_timed[c]   = 1'b0;
 
       assign sync_status[16*c +: 16] = 16'd0;
@@ -322,6 +327,7 @@ module jiuhua_sync
   logic [21:0]         ctx_power;
   logic [63:0]         ctx_signs;
   logic [5:0]          ctx_peak;
+  logic [5:0]          ctx_tail;
   logic                ctx_timed;
   logic [2:0]          head_chan;
   logic [7:0]          hist_addr;
@@ -334,6 +340,7 @@ module jiuhua_sync
   assign ctx_power   = ch_power[chan];
   assign ctx_signs   = ch_signs[chan];
   assign ctx_peak    = ch_peak[chan];
+  assign ctx_tail    = ch_tail[chan];
   assign ctx_timed   = ch_timed[chan];
   assign head_chan   = fifo_head[26:24];
 
@@ -582,6 +589,9 @@ module jiuhua_sync
   logic       segment_near;
   logic       second_search;
   logic       second_end;
+  logic       tail_open;
+  logic [7:0] hold_back;
+  logic [6:0] timing_count;
 
   function automatic logic [4:0] ones(input logic [15:0] bits);
     ones = 5'd0;
@@ -635,12 +645,18 @@ module jiuhua_sync
   // Path tests in cycle 5. A sample is near the peak at 11/16 of it.
   assign peak_level = (10'(ctx_peak) << 3) + (10'(ctx_peak) << 1) + 10'(ctx_peak);
 
+  // Samples by which the timing point falls short of 96 + 2 ADVANCE + tail
+  assign hold_back = 8'd96 + {4'd0, advance, 1'b0} + 8'(ctx_tail) - ctx_count;
+
   always_ff @(posedge clk) begin
     if (step[5]) begin
       segment_above <= (segment_magnitude > ctx_peak);
       segment_near  <= ({segment_magnitude, 4'd0} >= peak_level);
       second_search <= (ctx_count >= 8'd96 + 8'(advance));
       second_end    <= (ctx_count == 8'd128);
+      tail_open     <= (ctx_count < 8'd32 - {4'd0, advance, 1'b0});
+      timing_count  <= 7'd32 - 7'(end_lag) - 7'(advance)
+                       + (hold_back[7] ? 7'd0 : 7'(hold_back));
     end
   end
 
@@ -697,6 +713,7 @@ module jiuhua_sync
     corr_im_next = ctx_corr_im;
     power_next   = power_new;
     peak_next    = ctx_peak;
+    tail_next    = ctx_tail;
     timed_next   = ctx_timed;
 
     case (ctx_mode)
@@ -707,6 +724,7 @@ module jiuhua_sync
           mode_next    = MODE_WAIT;
           count_next   = 8'd0;
           peak_next    = 6'd0;
+          tail_next    = 6'd0;
           timed_next   = 1'b0;
           corr_re_next = 23'(unsigned'(phase_next));
           corr_im_next = {1'b0, symbols, frame_cfg};
@@ -719,21 +737,26 @@ module jiuhua_sync
       end
 
       MODE_WAIT: begin
-        // Strongest path of the segment's first occurrence, then the
-        // earliest sample of its second occurrence near that peak
+        // Strongest path and the last one near it in the segment's first
+        // occurrence, then the earliest sample of its second occurrence
+        // near that peak
         if (!ctx_timed) begin
           if (second_search) begin
             if (segment_near || second_end) begin
               timed_next = 1'b1;
-              count_next = 8'd32 - 8'(end_lag) - 8'(advance);
+              count_next = 8'(timing_count);
             end else begin
               count_next = ctx_count + 8'd1;
             end
           end else if (segment_above) begin
             peak_next  = segment_magnitude;
+            tail_next  = 6'd0;
             count_next = 8'd0;
           end else begin
             count_next = ctx_count + 8'd1;
+            if (segment_near && tail_open) begin
+              tail_next = 6'(ctx_count + 8'd1);
+            end
           end
         end else if (ctx_count == 8'd1) begin
           mode_next  = MODE_LTF;

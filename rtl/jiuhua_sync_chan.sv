@@ -16,6 +16,7 @@ module jiuhua_sync_chan (
   input  logic [21:0] power_next,
   input  logic [63:0] signs_next,
   input  logic [5:0]  peak_next,
+  input  logic [5:0]  tail_next,
   input  logic        timed_next,
   output logic [4:0]  index,
   output logic        primed,
@@ -27,6 +28,7 @@ module jiuhua_sync_chan (
   output logic [21:0] power,
   output logic [63:0] signs,
   output logic [5:0]  peak,
+  output logic [5:0]  tail,
   output logic        timed
 );
 
@@ -88,14 +90,17 @@ module jiuhua_sync_chan (
     if (!rst_n) begin
       signs <= 64'd0;
       peak  <= 6'd0;
+      tail  <= 6'd0;
       timed <= 1'b0;
     end else if (!enable) begin
       signs <= 64'd0;
       peak  <= 6'd0;
+      tail  <= 6'd0;
       timed <= 1'b0;
     end else begin
       signs <= signs_next;
       peak  <= peak_next;
+      tail  <= tail_next;
       timed <= timed_next;
     end
   end
