@@ -21,7 +21,7 @@ declare -A command=(
   [regs_b1]="bash tests/unit/regs_b1/run.sh"
   [sync]="bash tests/unit/sync/run.sh"
 )
-declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [sync]=14)
+declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [sync]=16)
 benches=("${@:-dec eqdeint fft out regs regs_b1 sync}")
 benches=(${benches[@]})
 

@@ -118,12 +118,56 @@ def case_echo(rng):
         streams.append(sync.channel_stream(rng, length, [start], symbols, level, cfo, 30,
                                            modulation=2, echo=echo))
         second_ltf.append(start + 640 + sync.STF_TO_WINDOW)
-    return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf
+    delays = [delay for delay, _, _, _ in echoes]
+    return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, True
+
+
+def echo_streams(rng, echoes, settings):
+    streams = []
+    second_ltf = []
+    for chan, (delay, gain, cfo, level) in enumerate(echoes):
+        start = 140 + 47 * chan
+        symbols = sync.symbol_count(settings[chan])
+        length = start + 960 + 160 * symbols + 200
+        echo = (delay, gain * np.exp(2j * np.pi * rng.uniform()))
+        streams.append(sync.channel_stream(rng, length, [start], symbols, level, cfo, 30,
+                                           modulation=2, echo=echo))
+        second_ltf.append(start + 640 + sync.STF_TO_WINDOW)
+    return streams, second_ltf
+
+
+def case_sidelobe(rng):
+    """Strong echoes whose sidelobes reach 11/16 of the peak before the
+    first path in the second occurrence. Channels 0 and 2 start their
+    windows later than the earliest crossing would place them, and channel
+    0 needs it to stay after the echo's prefix."""
+    echoes = [(4, 0.95, 14.3e3, 79), (12, 0.94, -4.7e3, 489), (5, 0.98, 9e3, 229),
+              (15, 0.98, 11.5e3, 240), (15, 0.92, -2.9e3, 478), (11, 0.89, 11.4e3, 506),
+              (8, 0.98, -5.7e3, 223), (11, 0.95, -6.8e3, 163)]
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams, second_ltf = echo_streams(rng, echoes, settings)
+    delays = [delay for delay, _, _, _ in echoes]
+    return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, False
+
+
+def case_sidelobe4(rng):
+    """As sidelobe with ADVANCE 4 and END_LAG 3. Channels 4 and 5 need the
+    window held back to stay after the echo's prefix."""
+    echoes = [(19, 0.97, -1.8e3, 181), (6, 0.88, 9e3, 397), (16, 0.94, 1.5e3, 430),
+              (15, 0.97, -11.8e3, 118), (7, 0.94, -2.9e3, 96), (12, 0.96, 13.1e3, 104),
+              (16, 0.92, 13.9e3, 418), (25, 0.97, -6.2e3, 333)]
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams, second_ltf = echo_streams(rng, echoes, settings)
+    delays = [delay for delay, _, _, _ in echoes]
+    cfg = sync.encode_cfg(threshold=30, end_threshold=24, power_min=6, plateau=16,
+                          advance=4, end_lag=3)
+    return streams, settings, 0xFF, cfg, [], second_ltf, delays, False
 
 
 CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
          "enable": (case_enable, 8), "toggle": (case_toggle, 8), "cfg": (case_cfg, 8),
-         "echo": (case_echo, 8), "echo6": (case_echo, 6)}
+         "echo": (case_echo, 8), "echo6": (case_echo, 6), "sidelobe": (case_sidelobe, 8),
+         "sidelobe4": (case_sidelobe4, 8)}
 
 
 def plateau_sample(samples, cfg_sync, settings, enable, chan, margin):
@@ -212,15 +256,19 @@ def write_case(name, directory, seed):
                 kind, mask = 2, action
             out.write(f"{(number << 12) | (kind << 8) | mask:08x}\n")
     with open(os.path.join(directory, "timing.hex"), "w") as out:
-        # A count, then per LTF window its channel, the channel's sample
-        # that starts it in the model and that of the second LTF symbol.
-        # Samples of a channel are counted in round-robin arrival order.
+        # A count, then two words per LTF window: its channel, the channel's
+        # sample that starts it in the model and that of the second LTF
+        # symbol, then the echo delay with bit 8 set where the window must
+        # also lie within ADVANCE + 2 samples of that symbol. Samples of a
+        # channel are counted in round-robin arrival order.
         entries = []
         if truth:
+            second_ltf, delays, near = truth
             for _, number, chan in windows:
                 entries.append((chan << 29) | ((number // sync.CHANNELS + 1) << 14)
-                               | truth[0][chan])
-        out.write(f"{len(entries):08x}\n")
+                               | second_ltf[chan])
+                entries.append((int(near) << 8) | delays[chan])
+        out.write(f"{len(entries) // 2:08x}\n")
         for entry in entries:
             out.write(f"{entry:08x}\n")
     with open(os.path.join(directory, "status.hex"), "w") as out:

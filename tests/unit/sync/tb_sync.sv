@@ -53,7 +53,7 @@ module tb_sync;
   logic [31:0] setup   [16];
   logic [31:0]  events [16];
   logic [127:0] status [16];
-  logic [31:0]  timing [65];
+  logic [31:0]  timing [129];
 
   string directory;
   string pattern;
@@ -97,7 +97,7 @@ module tb_sync;
     for (int s = 0; s < symbol_count; s++) begin
       queue[symbols[129*s][15:13]].push_back(s);
     end
-    for (int t = 1; t <= int'(timing[0]); t++) begin
+    for (int t = 1; t < 2 * int'(timing[0]); t += 2) begin
       timing_queue[timing[t][31:29]].push_back(t);
     end
     advance = (setup[0][24:22] > 3'd4) ? 4 : int'(setup[0][24:22]);
@@ -181,16 +181,23 @@ module tb_sync;
         automatic int t = timing_queue[c].pop_front();
         automatic int expected = int'(timing[t][28:14]);
         automatic int second_ltf = int'(timing[t][13:0]);
+        automatic int delay = int'(timing[t + 1][7:0]);
         $display("TIMING channel %0d: LTF window from sample %0d, second LTF symbol at %0d",
                  c, window_first[c], second_ltf);
         if (window_first[c] != expected) begin
           fail($sformatf("channel %0d LTF window starts at sample %0d, model %0d", c,
                          window_first[c], expected));
         end
-        if (window_first[c] > second_ltf
-            || window_first[c] < second_ltf - advance - TIMING_SLACK) begin
+        if (timing[t + 1][8] && (window_first[c] > second_ltf
+            || window_first[c] < second_ltf - advance - TIMING_SLACK)) begin
           fail($sformatf("channel %0d LTF window starts %0d samples from the second LTF symbol",
                          c, window_first[c] - second_ltf));
+        end
+
+        // Interference-free span, from the echo's prefix to the first path's symbol
+        if (window_first[c] > second_ltf || window_first[c] < second_ltf + delay - 32) begin
+          fail($sformatf("channel %0d LTF window starts %0d samples from the second LTF symbol, outside %0d to 0 for an echo of %0d",
+                         c, window_first[c] - second_ltf, delay - 32, delay));
         end
       end
     end
