@@ -200,8 +200,8 @@ a turn covers plus or minus 20.9 kHz.
 The sample n\ :sub:`e` that ends the plateau detects the frame. In that
 sample ``ev_frame`` pulses, the channel's ``cfg_ch_frame`` field is latched,
 the number of data symbols N\ :sub:`sym` is computed, the phase psi is
-cleared and the channel enters WAIT with its counter, peak and timed flag
-at zero.
+cleared and the channel enters WAIT with its counter, peak, tail and timed
+flag at zero.
 
 Every channel keeps the sign bits of the I and Q parts of its last 32
 samples in a 64-bit register, shifted by every sample in every state. A
@@ -229,28 +229,39 @@ a path shows m at LTF sample offset 33 and again 128 samples later, with the
 offset counted from the path's first LTF sample.
 
 While the timed flag is 0 the counter is the age a of the peak, and each
-sample in WAIT makes one of the steps in the table below.
+sample in WAIT makes one of the steps in the table below. A sample is near
+the peak when 16 m >= 11 peak, and B = 96 + 2 ADVANCE + tail.
 
 ===================================  =============================================
 Case                                 Step
 ===================================  =============================================
-a < 96 + ADVANCE, m > peak           peak = m, a = 0
-a < 96 + ADVANCE, m <= peak          a = a + 1
-a >= 96 + ADVANCE, 16 m >= 11 peak   Timing point, the counter is set to
-or a = 128                           32 - END_LAG - ADVANCE and the flag to 1
+a < 96 + ADVANCE, m > peak           peak = m, tail = 0, a = 0
+a < 96 + ADVANCE, m <= peak          a = a + 1, and tail = a + 1 if the sample is
+                                     near the peak and a + 1 <= 32 - 2 ADVANCE
+a >= 96 + ADVANCE, near the peak     Timing point, the counter is set to
+or a = 128                           32 - END_LAG - ADVANCE + max(0, B - a) and
+                                     the flag to 1
 a >= 96 + ADVANCE, otherwise         a = a + 1
 ===================================  =============================================
 
-The peak is the strongest path of the first occurrence. Any earlier path lies
-at most 32 - ADVANCE samples before it, so the timing point is the earliest
+The peak is the strongest path of the first occurrence, and the tail is how
+far after it the last path near it lies. Any earlier path lies at most
+32 - ADVANCE samples before the peak, so the timing point is the earliest
 sample of that span in the second occurrence that reaches 11/16 of the peak,
-or the peak's own second occurrence at a = 128. With the flag at 1 each
-sample decrements the counter, and the sample that finds it at 1 moves the
-channel to LTF with the counter (now the window position) at 0.
+or the peak's own second occurrence at a = 128. The term max(0, B - a)
+holds the timing point back to age B when it comes earlier. A sidelobe of
+the correlation can reach 11/16 of the peak ahead of the first path, and
+the hold-back keeps the window from starting before the prefix of the last
+path plus ADVANCE. The tail stops at 32 - 2 ADVANCE, so B never exceeds 128
+and a path that the tail follows never moves the window past the peak less
+ADVANCE. With the flag at 1 each sample decrements the counter, and the
+sample that finds it at 1 moves the channel to LTF with the counter (now
+the window position) at 0.
 
 The timing point of the first path is its LTF sample offset 161, and its
-second LTF symbol starts at offset 192. The first window sample is therefore
-the timing point plus 33 - END_LAG - ADVANCE, which at END_LAG = 2 places
+second LTF symbol starts at offset 192. Without hold-back the first window
+sample is therefore the timing point plus 33 - END_LAG - ADVANCE, which at
+END_LAG = 2 places
 the FFT window ADVANCE samples early, inside the cyclic prefix. END_LAG is a
 trim, and every other value moves the windows END_LAG - 2 samples earlier.
 
@@ -315,7 +326,8 @@ Cycle  Work
        segment magnitude m.
 5      Issue I Q\ :sub:`h`. Sum c\ :sub:`re`. CORDIC steps 8 and 9.
        Compare m with the peak and 11/16 of it, and the age with
-       96 + ADVANCE and 128.
+       96 + ADVANCE, 128 and 32 - 2 ADVANCE. Form the countdown of a
+       timing point with its hold-back.
 6      Update C\ :sub:`re`. The threshold levels are complete. CORDIC steps
        10 and 11.
 7      Sum c\ :sub:`im`. CORDIC steps 12 and 13.
@@ -410,7 +422,7 @@ are lost, and no output is asserted. A sample in the first cycle after the
 release is taken.
 
 When ``cfg_ch_enable[c]`` is 0, channel c is held in reset: SEARCH, not
-primed, k = 0, R = 0 and its sign register, peak and timed flag at zero. Theta is kept, so its CFO field still shows the
+primed, k = 0, R = 0 and its sign register, peak, tail and timed flag at zero. Theta is kept, so its CFO field still shows the
 last estimate, and the averages are cleared by the first sample after the
 channel is enabled again. A slot of c that is under way when its enable
 falls writes nothing back and asserts no output, so a symbol cut short is
@@ -452,10 +464,7 @@ The self-test also runs eight 16-QAM frames at 30 dB through two paths,
 with echoes of 4 to 28 samples at 0.5 to 1.0 of the first path and random
 phases, and requires each LTF window to start no later than the second LTF
 symbol and no earlier than the echo allows, which is 32 - d samples before
-it for an echo of d samples. The frame with an echo of 7 samples at 0.92
-fails this check. Its window starts 28 samples early, 3 samples beyond the
-limit, because a correlation sidelobe of the second occurrence reaches
-11/16 of the peak.
+it for an echo of d samples. Every frame passes.
 
 The model was also run on 40 single frames per SNR at the reset settings,
 with random CFO and level. The results are given in the table below. The
@@ -474,22 +483,32 @@ SNR (dB)    Missed  Misplaced  Offset  CFO error, RMS
 8           12      17         -2      378 Hz
 ==========  ======  =========  ======  ==============
 
-Two-path frames were run in the same way, 100 per band of echo amplitude
-and SNR, with an echo delay d from 1 to 30 samples, a random echo phase and
-random CFO and level. The table below counts the frames whose first window
-sample falls outside the span from 32 - d samples before the second LTF
-symbol to its start, so that the data windows take in samples of a
-neighbouring symbol. Late windows are those after the start, on a later
-path. No frame was missed.
+Two-path frames were run in the same way, 400 per band of echo amplitude
+and SNR, with an echo delay d from 1 to 30 samples, a random echo phase,
+random CFO and a level from 64 to 400. The table below counts the frames
+whose first window sample falls outside the span from 32 - d samples before
+the second LTF symbol to its start, so that the data windows take in
+samples of a neighbouring symbol. Late windows are those after the start,
+on the echo. No frame was missed.
 
-==================  ===========  ===========
-Echo amplitude      30 dB        20 dB
-==================  ===========  ===========
-0 to 0.5            0            0
-0.5 to 0.7          0            0
-0.7 to 0.9          4 (0 late)   2 (1 late)
-0.9 to 1.0          9 (5 late)   11 (5 late)
-==================  ===========  ===========
+==================  ============  ============
+Echo amplitude      30 dB         20 dB
+==================  ============  ============
+0 to 0.5            0             0
+0.5 to 0.7          1 (0 late)    3 (0 late)
+0.7 to 0.9          1 (0 late)    2 (2 late)
+0.9 to 1.0          22 (21 late)  26 (24 late)
+==================  ============  ============
+
+Nearly every window left outside the span is late. It is placed on the
+echo because the first path's second occurrence stays below 11/16 of the
+echo's peak, which happened mostly at delays of 8, 9, 19 and 28 samples.
+With d from 0 to 30, amplitudes from 0.3 to 1.0 and levels up to 512, the
+same run gives 28 such frames of 1,600 at 30 dB (24 late) and 29 at 20 dB
+(23 late). One frame at d = 0 and 0.98 was missed in each, because the two
+paths cancel. The hold-back of section 3.4 changes no window of a frame
+without echo that is placed, which was checked on 200 frames per SNR from
+8 to 30 dB, so the table above for single frames still holds.
 
 9. Unit testbench
 -----------------
@@ -509,42 +528,50 @@ that no sample overflows under the port rule, and that 20 samples in 20
 cycles into an idle unit give exactly 10 overflow events (the FIFO fills
 while the first two slots start). The runs are listed in the table below.
 
-======  ========  =======  =====================================================
-Case    Channels  Pattern  Content
-======  ========  =======  =====================================================
-main    8         burst    Eight channels of their own level, CFO and settings,
-                           two frames back to back on channel 3, channel 5
-                           disabled
-main    8         even     As above, one sample every 11 cycles
-main    8         random   As above, random arrival within the port rule
-reset   8         even     As main, with ``rst_n`` asserted in mid-frame after
-                           1,000 samples per channel and a sample in the first
-                           cycle after its release
-enable  8         random   As main, with channel 2 disabled inside its first
-                           frame and enabled again before its second
-toggle  8         burst,   As enable, with the changes made in mid-traffic,
-                  random   and channel 6 disabled and enabled again inside
-                           its LTF window
-six     6         burst    ``CHANNELS`` = 6 with samples of channels 6 and 7,
-                           non-default advance, end lag and plateau
-cfg     8         burst,   As main, starting with THRESHOLD 40 and
-                  even,    END_THRESHOLD 33. The reset settings are written
-                  random   between cycles 1 and 2 of the slot of a channel 0
-                           sample whose run has been confirmed for 20 samples
-echo    8         burst,   Every channel through two paths at 30 dB, echoes of
-                  random   7 to 24 samples at 0.7 to 1.0 of the first path,
-                           channel 0 with 7 samples at 0.92, +7.7 kHz and
-                           level 200, channel 3 with an echo as strong as the
-                           first path
-echo6   6         burst    As echo with ``CHANNELS`` = 6 and other echo phases
-======  ========  =======  =====================================================
+=========  ========  =======  =====================================================
+Case       Channels  Pattern  Content
+=========  ========  =======  =====================================================
+main       8         burst    Eight channels of their own level, CFO and settings,
+                              two frames back to back on channel 3, channel 5
+                              disabled
+main       8         even     As above, one sample every 11 cycles
+main       8         random   As above, random arrival within the port rule
+reset      8         even     As main, with ``rst_n`` asserted in mid-frame after
+                              1,000 samples per channel and a sample in the first
+                              cycle after its release
+enable     8         random   As main, with channel 2 disabled inside its first
+                              frame and enabled again before its second
+toggle     8         burst,   As enable, with the changes made in mid-traffic,
+                     random   and channel 6 disabled and enabled again inside
+                              its LTF window
+six        6         burst    ``CHANNELS`` = 6 with samples of channels 6 and 7,
+                              non-default advance, end lag and plateau
+cfg        8         burst,   As main, starting with THRESHOLD 40 and
+                     even,    END_THRESHOLD 33. The reset settings are written
+                     random   between cycles 1 and 2 of the slot of a channel 0
+                              sample whose run has been confirmed for 20 samples
+echo       8         burst,   Every channel through two paths at 30 dB, echoes of
+                     random   7 to 24 samples at 0.7 to 1.0 of the first path,
+                              channel 0 with 7 samples at 0.92, +7.7 kHz and
+                              level 200, channel 3 with an echo as strong as the
+                              first path
+echo6      6         burst    As echo with ``CHANNELS`` = 6 and other echo phases
+sidelobe   8         burst    Echoes of 4 to 15 samples at 0.89 to 0.98, where
+                              correlation sidelobes of channels 0 and 2 come
+                              before the first path, without the ADVANCE + 2
+                              limit
+sidelobe4  8         random   As sidelobe with other echoes, ADVANCE 4 and
+                              END_LAG 3, the hold-back acting on channels 4 and 5
+=========  ========  =======  =====================================================
 
-In the echo runs the testbench also takes the first sample of each LTF
-window from the arrival order. It must equal the model's and lie from
-ADVANCE + 2 samples before the start of the second LTF symbol up to that
-start. The echo6 run fails this check on channel 3, whose equal-strength
+In the runs with echoes the testbench also takes the first sample of each
+LTF window from the arrival order. It must equal the model's. In the echo
+and echo6 runs it must also lie from ADVANCE + 2 samples before the start
+of the second LTF symbol up to that start. The echo6 run fails this check on channel 3, whose equal-strength
 echo of 16 samples puts the window 12 samples early in the model and the
-unit alike. That window still lies inside the prefix that the echo leaves.
+unit alike. In every run with echoes the window must also lie within the
+span that the echo leaves free, from d - 32 samples before the second LTF
+symbol to its start. The echo6 window of channel 3 lies inside it.
 
 10. Trial synthesis
 -------------------
@@ -556,8 +583,8 @@ arriving 3.8 ns and the other inputs 1.0 ns after the clock, and outputs due
 below. The area includes ``u_hist`` (96,267 um\ :sup:`2`). The layout
 estimate counts wires, the clock tree and port buffers, while the ideal
 slack counts wires by fan-out alone, before any repair. The builds of this
-section predate the LTF timing of section 3.4, which adds 71 registers per
-channel and 24 slot registers, 592 in all at eight channels. The unit has
+section predate the LTF timing of section 3.4, which adds 77 registers per
+channel and 32 slot registers, 648 in all at eight channels. The unit has
 not been synthesized with it.
 
 ==========================  ======  =========  ==========  ====================  ===========
@@ -591,7 +618,7 @@ With the capture       11,043  1,684      met, 0.05 ns spare    -0.52 ns
 ----------------
 
 The synchronizer has 36 bank gates under the unit gate ``u_cg_sync``, which hold
-1,971 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
+2,019 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
 test enable, and its bank loads at every edge at which the gate opens. The
 slot banks open on the one-hot slot cycle ``step``, a flop, and the channel
 banks on their channel's write in cycle 9. The banks are given in the table
@@ -601,7 +628,7 @@ below, where a bank loads at the end of the slot cycle named (section 4).
 Bank (registers)                                     Bits     Gate                               Enable                                Cycle         Reset
 ===================================================  =======  =================================  ====================================  ============  ==========
 Channel averages (``theta``, ``corr_*``, ``power``)  8 x 90   ``g_chan[c].u_chan.u_cg_average``  ``write`` AND ``enable``              9             rst_n
-Channel state (``mode`` to ``timed``)                8 x 81   ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
+Channel state (``mode`` to ``timed``)                8 x 87   ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
                                                                                                                                        cycle while   clear
                                                                                                                                        disabled
 FIFO entry k (``u_fifo.g_entry[k].data``)            8 x 27   ``u_fifo.g_entry[k].u_cg_entry``   ``push`` AND NOT ``full`` AND         Cycle after   None
@@ -625,7 +652,7 @@ Symbol fields (``sym_chan`` to ``sym_cfg``)          16       ``u_cg_symbol``   
 In the channel banks ``write`` is ``step[9]`` for the slot's channel and
 ``enable`` is the channel's bit of ``cfg_ch_enable``. The state bank is also
 clocked in every cycle in which the channel is disabled, which holds it in
-SEARCH with a count of 0 and its sign register, peak and timed flag at zero
+SEARCH with a count of 0 and its sign register, peak, tail and timed flag at zero
 (section 7). The averages are not clocked while the
 channel is disabled and keep their values until its first sample after the
 enable, which writes zeros because the channel is not primed.
@@ -654,7 +681,8 @@ The banks below stay on the unit clock.
   multiplier's partial products and product, and the threshold levels
   (``pass_level``, ``hold_level``), which load in cycles 1 to 6.
 * The sign counts (``count_real``, ``count_imag``), the segment magnitude
-  and the path tests, 24 flops that load in cycles 0 to 5.
+  the path tests and the countdown of the timing point, 32 flops that load
+  in cycles 0 to 5.
 * The slot cycle ``step``, the FIFO pointers and level, ``closing`` and the
   pulse outputs ``ib_we``, ``sym_valid``, ``ev_frame`` and
   ``ev_smp_overflow``.
