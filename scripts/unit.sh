@@ -22,7 +22,7 @@ declare -A command=(
   [stop]="bash tests/unit/stop/run.sh"
   [sync]="bash tests/unit/sync/run.sh"
 )
-declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=4 [sync]=11)
+declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=4 [sync]=16)
 benches=("${@:-dec eqdeint fft out regs regs_b1 stop sync}")
 benches=(${benches[@]})
 

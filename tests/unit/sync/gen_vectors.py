@@ -2,8 +2,8 @@
 # ============================================================================
 # gen_vectors.py : synchronizer unit test vectors from the model
 # ============================================================================
-"""Writes, for each case, the samples, settings, expected symbols and
-expected frame events that tb_sync.sv reads with $readmemh."""
+"""Writes, for each case, the samples, settings, expected symbols, LTF window
+positions and frame events that tb_sync.sv reads with $readmemh."""
 
 import argparse
 import os
@@ -99,8 +99,75 @@ def case_cfg(rng):
     return streams, settings, enable, before, [(None, ("cfg", sync.SYNC_CFG_RESET, 0, 20))]
 
 
+def case_echo(rng):
+    """Every channel through two paths at 30 dB. Channel 0 has an echo 7
+    samples late at 0.92 of the first path, channel 3 one as strong as the
+    first path. The first sample of each channel's second LTF symbol is
+    returned with the case."""
+    echoes = [(7, 0.92, 7.7e3, 200), (9, 0.94, -12e3, 150), (12, 0.76, 15e3, 400),
+              (16, 1.0, -15e3, 300), (20, 0.85, 3e3, 64), (24, 0.7, -7e3, 350),
+              (18, 0.9, 11e3, 256), (14, 0.8, 0.0, 100)]
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams = []
+    second_ltf = []
+    for chan, (delay, gain, cfo, level) in enumerate(echoes):
+        start = 140 + 47 * chan
+        symbols = sync.symbol_count(settings[chan])
+        length = start + 960 + 160 * symbols + 200
+        echo = (delay, gain * np.exp(2j * np.pi * rng.uniform()))
+        streams.append(sync.channel_stream(rng, length, [start], symbols, level, cfo, 30,
+                                           modulation=2, echo=echo))
+        second_ltf.append(start + 640 + sync.STF_TO_WINDOW)
+    delays = [delay for delay, _, _, _ in echoes]
+    return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, True
+
+
+def echo_streams(rng, echoes, settings):
+    streams = []
+    second_ltf = []
+    for chan, (delay, gain, cfo, level) in enumerate(echoes):
+        start = 140 + 47 * chan
+        symbols = sync.symbol_count(settings[chan])
+        length = start + 960 + 160 * symbols + 200
+        echo = (delay, gain * np.exp(2j * np.pi * rng.uniform()))
+        streams.append(sync.channel_stream(rng, length, [start], symbols, level, cfo, 30,
+                                           modulation=2, echo=echo))
+        second_ltf.append(start + 640 + sync.STF_TO_WINDOW)
+    return streams, second_ltf
+
+
+def case_sidelobe(rng):
+    """Strong echoes whose sidelobes reach 11/16 of the peak before the
+    first path in the second occurrence. Channels 0 and 2 start their
+    windows later than the earliest crossing would place them, and channel
+    0 needs it to stay after the echo's prefix."""
+    echoes = [(4, 0.95, 14.3e3, 79), (12, 0.94, -4.7e3, 489), (5, 0.98, 9e3, 229),
+              (15, 0.98, 11.5e3, 240), (15, 0.92, -2.9e3, 478), (11, 0.89, 11.4e3, 506),
+              (8, 0.98, -5.7e3, 223), (11, 0.95, -6.8e3, 163)]
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams, second_ltf = echo_streams(rng, echoes, settings)
+    delays = [delay for delay, _, _, _ in echoes]
+    return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, False
+
+
+def case_sidelobe4(rng):
+    """As sidelobe with ADVANCE 4 and END_LAG 3. Channels 4 and 5 need the
+    window held back to stay after the echo's prefix."""
+    echoes = [(19, 0.97, -1.8e3, 181), (6, 0.88, 9e3, 397), (16, 0.94, 1.5e3, 430),
+              (15, 0.97, -11.8e3, 118), (7, 0.94, -2.9e3, 96), (12, 0.96, 13.1e3, 104),
+              (16, 0.92, 13.9e3, 418), (25, 0.97, -6.2e3, 333)]
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams, second_ltf = echo_streams(rng, echoes, settings)
+    delays = [delay for delay, _, _, _ in echoes]
+    cfg = sync.encode_cfg(threshold=30, end_threshold=24, power_min=6, plateau=16,
+                          advance=4, end_lag=3)
+    return streams, settings, 0xFF, cfg, [], second_ltf, delays, False
+
+
 CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
-         "enable": (case_enable, 8), "toggle": (case_toggle, 8), "cfg": (case_cfg, 8)}
+         "enable": (case_enable, 8), "toggle": (case_toggle, 8), "cfg": (case_cfg, 8),
+         "echo": (case_echo, 8), "echo6": (case_echo, 6), "sidelobe": (case_sidelobe, 8),
+         "sidelobe4": (case_sidelobe4, 8)}
 
 
 def plateau_sample(samples, cfg_sync, settings, enable, chan, margin):
@@ -135,7 +202,7 @@ def equalize(rng, streams):
 def write_case(name, directory, seed):
     builder, channels = CASES[name]
     rng = np.random.default_rng(seed)
-    streams, settings, enable, cfg, events = builder(rng)
+    streams, settings, enable, cfg, events, *truth = builder(rng)
     samples = sync.interleave(equalize(rng, streams))
     trace = []
     statuses = []
@@ -158,6 +225,7 @@ def write_case(name, directory, seed):
     symbols = sync.run_sync(samples, cfg, settings, enable, channels=channels, trace=trace,
                             events=model_events, status_log=statuses)
     frames = [entry for entry in trace if entry[0] == "frame"]
+    windows = [entry for entry in trace if entry[0] == "window"]
 
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "samples.hex"), "w") as out:
@@ -187,6 +255,22 @@ def write_case(name, directory, seed):
             else:
                 kind, mask = 2, action
             out.write(f"{(number << 12) | (kind << 8) | mask:08x}\n")
+    with open(os.path.join(directory, "timing.hex"), "w") as out:
+        # A count, then two words per LTF window: its channel, the channel's
+        # sample that starts it in the model and that of the second LTF
+        # symbol, then the echo delay with bit 8 set where the window must
+        # also lie within ADVANCE + 2 samples of that symbol. Samples of a
+        # channel are counted in round-robin arrival order.
+        entries = []
+        if truth:
+            second_ltf, delays, near = truth
+            for _, number, chan in windows:
+                entries.append((chan << 29) | ((number // sync.CHANNELS + 1) << 14)
+                               | second_ltf[chan])
+                entries.append((int(near) << 8) | delays[chan])
+        out.write(f"{len(entries) // 2:08x}\n")
+        for entry in entries:
+            out.write(f"{entry:08x}\n")
     with open(os.path.join(directory, "status.hex"), "w") as out:
         for status in statuses:
             out.write("".join(f"{word:04x}" for word in reversed(status)) + "\n")
