@@ -103,28 +103,20 @@ reason = "read result, loaded before the acknowledge and read in pclk only once 
 extra_rules = false
 
 # ============================================================================
-# Registers that synthesis joined
+# Registers that synthesis restructured
 # ============================================================================
-# Synthesis joins registers that are equal from reset, which the register
-# matching of the rtl check cannot follow. Each unit below was proved equal to
-# its RTL from reset by the equivalence job of tools/equiv_units.sh
-# (runs/rtl_check.rst).
-# The decoder's entry stands in A0's configuration alone (jiuhua_rx.toml):
-# B1's check proves the decoder's registers without it, and with it B1's
-# check fails at the default draw in the same fallback of the check's
-# register matching that A0 meets without it (runs/rtl_check.rst, section 7).
+# Each entry lists only the registers that its reason names. What they feed
+# rests on the check's random runs. Each unit was proved equal to its RTL
+# from reset by the equivalence job of tools/equiv_units.sh on the RTL of
+# release 1.1 (runs/rtl_check.rst); the deinterleaver has no entry.
 [[retimed]]
-registers = ["u_deint.*"]
-reason    = "the rtl check paired no register of the per-channel array u_deint.u_queue.marker_ptr, whose netlist names are two-dimensional, in release 1.0 (none left undecided on the netlist of release 1.1); u_deint proved equal to its RTL from reset, 351 outputs and macro pins, on the RTL of release 1.1"
+registers = ["u_sync.u_mult.*", "u_sync.u_cordic.x*", "u_sync.u_cordic.y*", "u_sync.cordic_x*", "u_sync.cordic_y*", "u_sync.symbols*"]
+reason    = "the multiplier's partial products, cordic_x, cordic_y and symbols restructured or joined by synthesis"
 
 [[retimed]]
-registers = ["u_sync.*"]
-reason    = "the multiplier's partial products, cordic_x, cordic_y and symbols restructured or joined by synthesis; u_sync proved equal to its RTL from reset, 498 outputs and macro pins, on the RTL of release 1.1"
+registers = ["u_fft.g_lane*.u_cmul.*", "u_fft.u_ctrl.u_queue.late_count*"]
+reason    = "the lanes' multiplier partial products and outputs and the queue's late count restructured by synthesis"
 
 [[retimed]]
-registers = ["u_fft.*"]
-reason    = "the lanes' multiplier partial products and outputs and the queue's late count restructured by synthesis; u_fft proved equal to its RTL from reset, 1,021 outputs and macro pins, on the RTL of release 1.1"
-
-[[retimed]]
-registers = ["u_eq.*"]
-reason    = "the tone multipliers' partial products and squares restructured by synthesis; u_eq proved equal to its RTL from reset, 590 outputs and macro pins, on the RTL of release 1.1"
+registers = ["u_eq.u_tone.eq_k*", "u_eq.u_tone.rot_k*", "u_eq.u_tone.square_*", "u_eq.u_tone.threshold_partial*"]
+reason    = "the tone multipliers' partial products and squares restructured by synthesis"

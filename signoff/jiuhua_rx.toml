@@ -21,5 +21,5 @@ gds   = "build/flow/orfs/results/ihp-sg13g2/jiuhua_rx/base/6_final.gds"
 # decoder point at the draws of --seed 1 and 2 (runs/rtl_check.rst, section
 # 7). B1's check passes without it, so B1's configuration leaves it out.
 [[retimed]]
-registers = ["u_dec.*"]
+registers = ["u_dec.post_waddr*", "u_dec.wait_required*"]
 reason    = "registers that synthesis joins with equal ones (post_waddr, wait_required and others in earlier netlists; none left undecided on the netlist of release 1.1); u_dec proved equal to its RTL from reset, 1,285 outputs and macro pins, on the RTL of release 1.1"
