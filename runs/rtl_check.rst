@@ -236,3 +236,48 @@ File                        Line  Reader's message
 ``jiuhua_fft_ctrl.sv``      493   syntax error, unexpected '@'
 ``jiuhua_fft_radix4.sv``    98    Static cast with zero or negative size!
 ==========================  ====  ==============================================
+
+8. Entries narrowed to their reasons (release 1.4)
+==================================================
+
+The four whole-unit entries of the shared configuration (``u_deint.*``,
+``u_sync.*``, ``u_fft.*``, ``u_eq.*``, about 8,600 registers) and A0's
+``u_dec.*`` were replaced at commit ``a12037e``: the deinterleaver's entry
+was dropped, and each other entry now lists only the registers that its
+reason names (the synchronizer's multiplier, CORDIC outputs and
+``symbols``, the FFT lanes' multipliers and the queue's late count, the
+equalizer's tone multipliers and squares, and A0's ``post_waddr`` and
+``wait_required``). The rtl check was then run alone (``--only rtl -j 4``,
+default seed) on the layouts of the repaired RTL, built in the working
+checkout at commit ``245ffe6`` with the configurations of ``a12037e``.
+
+==========  ========  ==============  ==============  =================  ======
+Revision    Result    Registers       Macro inputs    RTL registers      Time
+                      that differ     that differ     without partner
+==========  ========  ==============  ==============  =================  ======
+A0          FAIL      1,280 / 15,885  87 / 3,048      721                1,056 s
+B1          FAIL      1,245 / 15,894  77 / 3,048      706                598 s
+==========  ========  ==============  ==============  =================  ======
+
+Both runs report the same kind of point, listed in the check's
+``points.txt``. The registers of the RTL without a partner are the
+deinterleaver queue's ``marker_ptr`` (the netlist names it two-dimensionally,
+``marker_ptr[c][b]``, the cause of the deinterleaver's first entry, section
+1), ``u_sync.hist_addr[7:5]`` (joined with ``u_sync.chan``, section 4), the
+FFT work memory's B-port address and enables (joined with the A-port
+registers, section 4), and parts of the equalizer's tone pipeline
+(``soft_value``, ``rounded``, ``yr_sum``, ``z_q``), of the FFT lanes' delay
+lines (``u_stage_b``, ``u_stage_c``, ``st_data``) and of the decoder's
+delay line and write-back stage, which the narrowed entries no longer cover.
+The registers that differ lie behind them: the deinterleaver's channel
+state (``chan_discard``, ``chan_open``, ``free_map``, the load slots) behind
+``marker_ptr`` and the equalizer's outputs, the FFT's radix-4 stage behind
+the lanes, and the history macro's address behind ``hist_addr``. A first draft
+of the same entries, without the patterns ``u_sync.cordic_x*`` and
+``u_sync.cordic_y*``, failed in the same way for A0 on the layout of commit
+``3f07755`` (1,442 registers and 87 macro inputs), so the result does not
+come from the repair. Both revisions therefore stand open in ``signoff/pending`` on this
+item, and the equivalence checker's proofs of the final netlists against
+the RTL stand in (A0 through the synthesized netlist, B1 by ``make
+b1-equiv``, EQUIVALENT in both modes). An entry for each further group,
+with a reason traced to its cause, was not written.
