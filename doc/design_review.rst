@@ -298,3 +298,55 @@ The compact outline (specification, section 12) was reviewed by a reviewer who h
      - ``make OUTLINE=compact check-clock`` in the release record
 
 The reviewer found no fault in the other cases. The pins per edge use at most 13% of their window's tracks. The channels between units carry at most 349 routed wires over 1,114 tracks (equalizer to deinterleaver), and the halo bands along the SRAM pin rows 1 to 20 nets lengthwise against 95 tracks. The decoder court uses 22.7%, 32.2%, 27.6% and 24.5% of Metal2 to Metal5 (product 22.7%, 33.1%, 26.3% and 26.1%), at a final density of 80.1% against 80.8% in the product. Every decoder and equalizer cell lies within 36.8 um of each spare type. The SRAM leads are 0.317 to 0.745 ns at the slow corner and 0.144 to 0.315 ns at the fast corner, inside both windows, and the input hold from u_sync.ib_data to u_fft.u_in1 is +0.229 ns fast and +0.585 ns slow (+0.036 ns in release 1.1). The static IR drop in S45 is 0.942 mV (0.078%) at 37.1 mW, about 0.13% when scaled to full load. The 66 clk port registers arrive within 0.075 ns of the mean at the slow corner, and the AXI4-Stream registers lie 45 to 346 um from their pins (698 to 813 um in the product), with +1.659 ns of output setup. The reviewer ran no full-load simulation or full-load IR analysis of the compact layout and did not time the compact B1 on a sign-off extraction.
+
+7. Review of the receiver repairs
+=================================
+
+The repairs of release 1.4 (the synchronizer's LTF timing, the stop of CTRL.ENABLE once the synchronizer holds no sample, the hold of a low CH_CFG.EN until the units have taken it, and the check-message limit of 16) were reviewed by a reviewer who had no part in them, on the requirements and the specification alone. The reviewer worked the cases by hand and with a short model of synchronizer sections 3.1 to 3.5 of their own, which gave the specification's own echo rates within a factor of two. The RTL was not changed after the review, because the layouts of the repaired RTL were then being built and signed off. The findings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Reset settings, CFO 12 kHz, level 200, 30 dB, an echo 16 samples late at 1.5 times the first path. The echo's first occurrence gives the peak (m = 25), the first path's second occurrence gives m = 17, below 11/16 of it, so the timing point falls on the echo and every window starts 14 samples into the next symbol's prefix. Echoes of 1.0 to 1.2 times the first path misplace 25 of 120 frames in the reviewer's model, and 1.4 to 1.6 times 78 of 120.
+     - High
+     - None in this release. The frame section's channel conditions now state that the windows follow the first path and that a later path of about 0.9 of its amplitude or more can take the timing, with the rates of synchronizer section 8. Listed in the README's open items.
+     - Synchronizer unit bench runs echo, echo6, sidelobe and sidelobe4 (echoes up to the first path's strength); no run with a stronger echo
+   * - V2
+     - THRESHOLD 30 with END_THRESHOLD 4, or THRESHOLD 4 with END_THRESHOLD 24, single path at 30 dB: the plateau ends at LTF offset 33 or later, after the first occurrence was judged, so the second occurrence becomes the peak, the third the timing point, and the windows land 128 samples late (10 of 10 frames). END_THRESHOLD 8 with a 0.9 echo at 30 samples misplaces 12 of 12.
+     - Medium
+     - None in the RTL. Synchronizer section 7 states that both thresholds should be at least 16. Listed in the README's open items.
+     - Not covered by a run
+   * - V3
+     - EN is cleared 10 cycles after a channel's LTF window and set again by the next APB write, about 30 cycles later. The LTF is still in the FFT and the equalizer, reaches the deinterleaver at least 448 cycles after the window, and opens an empty frame there. The channel's next frame ends it with CW_DROPPED[c] = 1 and INT_STATUS.CW_DROP set, which interface section 3.2 excludes for a cut frame. A stop of CTRL.ENABLE around the toggle shortens the gap in running cycles to about 20.
+     - Medium
+     - None in the RTL (a per-channel mark carried with the symbols, or a longer hold of the deinterleaver's enable, would cure it). Interface section 3.2 states that EN must stay clear for 450 running cycles after an LTF window. Listed in the README's open items.
+     - Not covered by a run
+   * - V4
+     - With early stop enabled (the reset value) a rate 1/2 codeword that waits after each of its first seven iterations takes 2,931 cycles, above the specified 2,900. Six waits need two pairs of successive waits, each of which needs the last layer's flips to form a codeword of the last layer's columns (rank 187 of 189).
+     - Medium
+     - None in the RTL (a cap of five waits, 2,889 cycles, or no wait right after a wait, 2,868 cycles, would meet it). Interface section 4 states the bound against the specification's limit, and the README lists it as missed.
+     - Decoder unit bench (2,805 cycles with one wait, the most found in the model; ``model/late_waits_a0.txt``)
+   * - V5
+     - The echo6 run of the synchronizer unit bench checks the window against ADVANCE + 2 samples before the second LTF symbol, and synchronizer section 9 states that its channel 3 lands 12 samples early, inside the interference-free span. The run is specified to fail.
+     - Low
+     - Kept as a listed miss: the run's stricter check stays, and the span check beside it passes.
+     - ``scripts/unit.sh`` (sync: 15 of 16 runs pass)
+   * - V6
+     - The frame section gave the allowed delay spread as the prefix less ADVANCE, but the window lies ADVANCE + END_LAG - 2 samples early. END_LAG 0 with ADVANCE 0 places it 2 samples late on a single path, and END_LAG 15 with ADVANCE 4 leaves 15 samples for the spread.
+     - Low
+     - The frame section gives the window advance as ADVANCE + END_LAG - 2 samples.
+     - Synchronizer unit bench run sidelobe4 (ADVANCE 4, END_LAG 3)
+   * - V7
+     - Decoder section 4 stated that a posterior written at SAT keeps that level. Against an opposing message, Q = SAT + 16 is limited to 63 and the posterior falls to 47 in both revisions.
+     - Low
+     - Decoder section 4 states both cases.
+     - Decoder unit bench phases over OFFSET 0 to 3 and early stop
+
+The reviewer found no fault in the other cases: the 83-cycle stop bound, a sample offered in the cycle of the ENABLE write, EN cleared and set while stopped, a one-cycle low of EN while running, a cut pending across a stop, rst_n during a held stop, events held by a stopped unit, the single-path window at CFO up to 15 kHz and levels 64 to 512 for several ADVANCE and END_LAG pairs, back-to-back frames, the decoder's cycle figures and the message widths.

@@ -105,7 +105,7 @@ Offset              2      0 to 3            None
 SAT                 6      63 in A0          From the tie constant u_sat_level
 ==================  =====  ================  ===================================================
 
-Messages are limited to 16 so that a posterior written at SAT keeps that level. In each later layer its Q value is SAT minus that layer's old message, at least SAT - 16, and the new message restores the loss only if the row's other edges, as strong, still give the full 16 after the offset. The level is therefore held when SAT - 2 x 16 - offset >= 0, which is true for every offset at both levels (a margin of 13 at SAT = 48 and offset 3). A larger limit breaks this at B1's level. With 23, a clean word at offset 3 loses magnitude at every visit until its signs turn, and the decoder ends at the limit on a wrong word. Of the 5,560 model words of the probe ``tests/probes/b1_saturation.py`` (both rates, all offsets, early stop on and off), A0 with a limit of 16 decodes 122 that a limit of 23 lost and loses one that it decoded, and B1 loses 143 of the 3,840 sweep words against A0's 94. A limit of 14 or 12 loses 13 or 34 of A0's words at strong LLRs, and one of 18 leaves B1 at 232.
+Messages are limited to 16 so that a posterior written at SAT keeps that level. In each later layer its Q value is SAT minus that layer's old message, at least SAT - 16, and the new message restores the loss only if the row's other edges, as strong, still give the full 16 after the offset. The level is therefore held when SAT - 2 x 16 - offset >= 0, which is true for every offset at both levels (a margin of 13 at SAT = 48 and offset 3). This holds for messages that agree with the posterior. Where a row opposes it, Q = SAT + 16 is itself limited to 63, so a posterior at 63 (A0) falls to 47 and one at 48 (B1) to 47, and it stays there while the row opposes. A larger limit breaks this at B1's level. With 23, a clean word at offset 3 loses magnitude at every visit until its signs turn, and the decoder ends at the limit on a wrong word. Of the 5,560 model words of the probe ``tests/probes/b1_saturation.py`` (both rates, all offsets, early stop on and off), A0 with a limit of 16 decodes 122 that a limit of 23 lost and loses one that it decoded, and B1 loses 143 of the 3,840 sweep words against A0's 94. A limit of 14 or 12 loses 13 or 34 of A0's words at strong LLRs, and one of 18 leaves B1 at 232.
 
 4.2 Layer update
 ----------------

@@ -465,7 +465,13 @@ also fails the hold test, so a plateau ends at its first failing sample. A
 THRESHOLD of 0 passes every primed sample with enough power, and an
 END_THRESHOLD of 0 holds every such sample, so that no frame is found while
 the power stays up. PLATEAU = 0 confirms a run after a single passing
-sample.
+sample. The LTF timing needs the plateau to end before LTF sample offset 33,
+where the first path's first occurrence is judged (section 3.4). A
+THRESHOLD or END_THRESHOLD below 16 can hold the plateau past it, in
+particular with a strong echo near the end of the prefix. The second
+occurrence is then taken as the peak and the third as the timing point, the
+windows land 128 samples late and the frame is lost. Both thresholds should
+therefore be at least 16.
 
 8. Performance
 --------------
