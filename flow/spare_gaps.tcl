@@ -41,17 +41,27 @@ proc free_net {net} {
   return 0
 }
 
+# A net that also clocks a unit's clock gate sits near the root, about
+# 1.4 ns ahead of the register leaves, so a spare flop on it breaks the
+# skew over all registers
 proc free_leaves {} {
   set leaves {}
+  set gate_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || ![[$inst getMaster] isSequential]} continue
     set net [$clock getNet]
     if {$net eq "NULL" || [$net getName] eq "clk"} continue
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      dict set gate_nets [$net getName] 1
+      continue
+    }
     dict set leaves [$net getName] $net
   }
   set free {}
-  foreach net [dict values $leaves] {
+  foreach name [dict keys $leaves] {
+    if {[dict exists $gate_nets $name]} continue
+    set net [dict get $leaves $name]
     if {[free_net $net]} { lappend free $net }
   }
   return $free
