@@ -249,15 +249,20 @@ reason names (the synchronizer's multiplier, CORDIC outputs and
 equalizer's tone multipliers and squares, and A0's ``post_waddr`` and
 ``wait_required``). The rtl check was then run alone (``--only rtl -j 4``,
 default seed) on the layouts of the repaired RTL, built in the working
-checkout at commit ``245ffe6`` with the configurations of ``a12037e``.
+checkout at commit ``245ffe6`` with the configurations of ``a12037e`` (S63,
+S64), and again in the whole runs of the release, on the layouts of commit
+``151bb05`` with the rows of ``signoff/pending`` in place (S66, S67,
+``release_1_4.rst``).
 
-==========  ========  ==============  ==============  =================  ======
-Revision    Result    Registers       Macro inputs    RTL registers      Time
-                      that differ     that differ     without partner
-==========  ========  ==============  ==============  =================  ======
-A0          FAIL      1,280 / 15,885  87 / 3,048      721                1,056 s
-B1          FAIL      1,245 / 15,894  77 / 3,048      706                598 s
-==========  ========  ==============  ==============  =================  ======
+=======  ==========  ========  ==============  ==============  ===============  =======
+Run      Revision    Result    Registers       Macro inputs    RTL registers    Time
+                               that differ     that differ     without partner
+=======  ==========  ========  ==============  ==============  ===============  =======
+S63      A0          FAIL      1,280 / 15,885  87 / 3,048      721              1,056 s
+S64      B1          FAIL      1,245 / 15,894  77 / 3,048      706              598 s
+S66      A0          OPEN      1,444 / 15,876  87 / 3,048      725              2,337 s
+S67      B1          OPEN      1,246 / 15,893  77 / 3,048      706              2,261 s
+=======  ==========  ========  ==============  ==============  ===============  =======
 
 Both runs report the same kind of point, listed in the check's
 ``points.txt``. The registers of the RTL without a partner are the
@@ -273,7 +278,7 @@ The registers that differ lie behind them: the deinterleaver's channel
 state (``chan_discard``, ``chan_open``, ``free_map``, the load slots) behind
 ``marker_ptr`` and the equalizer's outputs, the FFT's radix-4 stage behind
 the lanes, and the history macro's address behind ``hist_addr``. A first draft
-of the same entries, without the patterns ``u_sync.cordic_x*`` and
+of the same entries (S62), without the patterns ``u_sync.cordic_x*`` and
 ``u_sync.cordic_y*``, failed in the same way for A0 on the layout of commit
 ``3f07755`` (1,442 registers and 87 macro inputs), so the result does not
 come from the repair. Both revisions therefore stand open in ``signoff/pending`` on this
