@@ -212,17 +212,17 @@ S56); in S57 it went on to the third reading (``read_slang-optimised``),
 where 17,580 points had no partner. Whether a second reading that parses
 would keep the check from the third was not tried: it needs the import
 moved into each module's body, an RTL change after the freeze after which
-all four levels would be signed off again, and it is left as a lead for
+all four levels would be signed off again, and it is left as a possible cause for
 the next change of the RTL.
 
-The lead was then tried without an RTL change, on a copy of the RTL of
+The possible cause was then tried without an RTL change, on a copy of the RTL of
 commit ``3f07755`` in a scratch folder, with the machine's Yosys 0.69 and
 its plain Verilog reader (``read_verilog -sv``, the package read first).
 With the seven imports moved ahead of their modules, in the compilation
 unit, the reader still stops, and read file by file it stops in eight
 files on other constructs that it does not take, listed below. A second
 reading that parses therefore needs far more than the imports moved, and
-the lead is closed without a change of the RTL.
+the possible cause is closed without a change of the RTL.
 
 ==========================  ====  ==============================================
 File                        Line  Reader's message

@@ -82,6 +82,15 @@ S56    579899a   sign-off     +0.749          0.00        +0.083       0        
 S57    579899a   sign-off     +0.749          0.00        +0.083       0         0     4.35 mm2, 65.1%
 S58    579899a   release      +0.749          0.00        +0.083       0         0     4.35 mm2, 65.1%
 S59    579899a   release      +0.749          0.00        +0.083       0         0     4.35 mm2, 65.1%
+S62    3f07755   rtl (A0)     not run         not run     not run      --        --    5.57 mm2, 50.9%
+R14    245ffe6   GDS          +1.07 (flow)    0.00        0.00 (flow)  45        0     5.57 mm2, 51.97%
+S63    245ffe6   rtl (A0)     not run         not run     not run      --        --    5.57 mm2, 51.97%
+S64    245ffe6   rtl (B1)     not run         not run     not run      --        --    5.57 mm2, 51.97%
+S65    245ffe6   sign-off     +0.823          0.00        +0.100       45        0     5.57 mm2, 51.97%
+S66    245ffe6   sign-off     +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
+S67    245ffe6   sign-off     +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
+S68    245ffe6   release      +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
+S69    245ffe6   release      +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -126,6 +135,8 @@ command, in which DRC is the kit's deck on the GDS. The records are:
   sign-off excerpt ``signoff_compact_1_3.txt``.
 * ``ci_checks.rst``: the flow's constraint checks on faulty copies of
   the constraints, with no layout run of its own.
+* ``release_1_4.rst``: release 1.4, the receiver repairs, runs S62 to
+  S69, with ``paths_a0_1_4.rst`` and ``paths_b1_1_4.rst``.
 
 Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
 4.35 mm2): C1 to C4 and S45 on the layouts of commit 2aa33ad and its
@@ -535,3 +546,24 @@ with sign-off command 1.6d and failed as in S47 (``rtl_check.rst``,
 section 7). The kit's extra DRC rules then ran on both compact GDS files,
 each with the machine to itself, and found no marker: S60 (A0, 4,349 s) and
 S61 (B1, 3,841 s).
+
+15. Release 1.4
+===============
+
+The RTL was changed for four defects seen at the ports (``release_1_4.rst``,
+section 1), and the rtl check's entries were narrowed. The RTL column gives
+the commit of the RTL. S62 ran the rtl check alone with a draft of the
+narrowed entries on the layout of release 1.3's RTL, built again at commit
+``3f07755``, and failed as the later runs did. R14 is the layout of the
+repaired RTL in the working checkout, S63 and S64 the rtl check alone on
+it for A0 and B1, which failed (``rtl_check.rst``, section 8), so the rows
+of ``signoff/pending`` were written before the release. S65 is A0's whole
+run in a first release clone of commit ``48a8ed3``, on the same layout as
+R14; it failed the record check, whose figures the repair had moved, and
+``make check-gates`` found a spare flop on a clock gate's leaf in that
+layout (skew 1.647 ns). S66 to S69 are the runs of the release clone of
+commit ``151bb05``, whose flow keeps spare flops off such leaves; its
+layout differs from R14 from the clock tree on (+0.98 ns of setup on the
+flow's extraction, overflow 47). S66 and S67
+recorded their figures (``--record``) and stand open on the rtl check.
+
