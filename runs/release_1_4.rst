@@ -172,7 +172,7 @@ Global route overflow              116                  47
 Setup, slow corner                 +0.743 ns            +0.834 ns
 Hold, fast corner                  +0.084 ns            +0.104 ns
 Power, workload, A0 / B1           37.37 / 38.31 mW     38.49 / 38.61 mW
-Power, full load, A0               61.6 mW              63.2 mW
+Power, full load, A0 / B1          61.6 / 63.2 mW       63.2 / 63.4 mW
 Static drop, VDD / VSS (A0)        0.081% / 0.045%      0.091% / 0.047%
 Largest insertion delay            2.307 (2.146) ns     2.319 (2.131) ns
 Skew, all clk registers            0.356 (0.314) ns     0.370 (0.324) ns
@@ -206,8 +206,10 @@ decoder takes 40.3 mW of it, 15.7 mW in its SRAMs, and the synchronizer
 
 B1's full-load run (``make full-load-workload full-load-peak`` with
 B1's netlist and the typical extraction of S67) gave 38.358 mW on the
-workload run against the sign-off figure of 38.608 mW. Its full-load
-window had not ended when this record was written.
+workload run against the sign-off figure of 38.608 mW, 0.65% low, and
+63.018 mW over the same full-load window (116 codewords decoded). With the
+calibration added back, B1 takes about 63.4 mW at full load, against
+63.2 mW in release 1.2.
 
 6. Not run or not closed
 ========================
