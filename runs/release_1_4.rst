@@ -222,9 +222,15 @@ calibration added back, B1 takes about 63.4 mW at full load, against
   rate 1/2 codeword, above the specified 2,900 (design review, V4).
 * The review of the repairs found seven faults (design review, section 7),
   of which V1 to V4 were not mended in the RTL.
-* The kit's extra DRC rules were not run on the GDS of release 1.4. An A0
-  run started beside the release runs was stopped after a minute, since
-  the machine's memory was taken and 11 GB of swap were in use.
+* The kit's extra DRC rules ran on the release GDS files after the release
+  runs, in the release clone (``make drc-extra DRC_EXTRA_JOBS=12`` from
+  08:44:50, ``make b1-drc-extra DRC_EXTRA_JOBS=8`` from 08:57, side by
+  side; a first A0 run beside the release runs was stopped after a
+  minute, since the machine's memory was taken). S70 (A0) found no
+  marker with 862 rules in 3,686 s, ending at 09:46:20. S71 (B1) had not
+  ended when this record was written. Both are no sign-off runs (SIGNOFF
+  PARTIAL, one group), and in them the SRAM macros are black boxes and
+  density was not checked.
 * The compact outline was not built from the RTL of release 1.4.
 * The sign-off runs found no locked limits to compare in the clone (lock:
   not applicable). ``signoff lock`` in the working checkout, with the same

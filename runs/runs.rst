@@ -91,6 +91,7 @@ S66    245ffe6   sign-off     +0.834          0.00        +0.104       47       
 S67    245ffe6   sign-off     +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
 S68    245ffe6   release      +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
 S69    245ffe6   release      +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
+S70    245ffe6   extra DRC    not run         not run     not run      --        0     5.57 mm2, 51.97%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -136,7 +137,7 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``ci_checks.rst``: the flow's constraint checks on faulty copies of
   the constraints, with no layout run of its own.
 * ``release_1_4.rst``: release 1.4, the receiver repairs, runs S62 to
-  S69, with ``paths_a0_1_4.rst`` and ``paths_b1_1_4.rst``.
+  S71, with ``paths_a0_1_4.rst`` and ``paths_b1_1_4.rst``.
 
 Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
 4.35 mm2): C1 to C4 and S45 on the layouts of commit 2aa33ad and its
@@ -566,4 +567,6 @@ commit ``151bb05``, whose flow keeps spare flops off such leaves; its
 layout differs from R14 from the clock tree on (+0.98 ns of setup on the
 flow's extraction, overflow 47). S66 and S67
 recorded their figures (``--record``) and stand open on the rtl check.
+S70 is the kit's extra DRC rules on A0's release GDS, which found no
+marker.
 
