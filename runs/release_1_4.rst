@@ -227,8 +227,8 @@ calibration added back, B1 takes about 63.4 mW at full load, against
   08:44:50, ``make b1-drc-extra DRC_EXTRA_JOBS=8`` from 08:57, side by
   side; a first A0 run beside the release runs was stopped after a
   minute, since the machine's memory was taken). S70 (A0) found no
-  marker with 862 rules in 3,686 s, ending at 09:46:20. S71 (B1) had not
-  ended when this record was written. Both are no sign-off runs (SIGNOFF
+  marker with 862 rules in 3,686 s, ending at 09:46:20. S71 (B1) found no
+  marker with the same rules in 3,637 s, ending at 09:57:11. Both are no sign-off runs (SIGNOFF
   PARTIAL, one group), and in them the SRAM macros are black boxes and
   density was not checked.
 * The compact outline was not built from the RTL of release 1.4.

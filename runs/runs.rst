@@ -92,6 +92,7 @@ S67    245ffe6   sign-off     +0.834          0.00        +0.104       47       
 S68    245ffe6   release      +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
 S69    245ffe6   release      +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
 S70    245ffe6   extra DRC    not run         not run     not run      --        0     5.57 mm2, 51.97%
+S71    245ffe6   extra DRC    not run         not run     not run      --        0     5.57 mm2, 51.97%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -567,6 +568,6 @@ commit ``151bb05``, whose flow keeps spare flops off such leaves; its
 layout differs from R14 from the clock tree on (+0.98 ns of setup on the
 flow's extraction, overflow 47). S66 and S67
 recorded their figures (``--record``) and stand open on the rtl check.
-S70 is the kit's extra DRC rules on A0's release GDS, which found no
-marker.
+S70 and S71 are the kit's extra DRC rules on the release GDS files of A0
+and B1, which found no marker.
 
