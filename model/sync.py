@@ -45,6 +45,11 @@ SECOND_SEARCH = 96
 SECOND_END = 128
 # A path counts at PEAK_FRACTION / 16 of the strongest one
 PEAK_FRACTION = 11
+# The strongest path before the peak of the first occurrence leads it at
+# LEAD_FRACTION / 16 of it, up to 32 - ADVANCE samples ahead
+LEAD_FRACTION = 8
+# A confirmed plateau also ends below END_FLOOR / (32 G)
+END_FLOOR = 16
 # Later paths are followed up to 32 - 2 ADVANCE samples after the strongest
 TAIL_SPAN = 32
 
@@ -138,6 +143,7 @@ class Channel:
         self.signs_q = 0
         self.peak = 0
         self.tail = 0
+        self.lead = 0
         self.timed = False
 
     def status(self):
@@ -202,13 +208,15 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
         power_ok = channel.power >= (1 << cfg["power_min"])
         passed = was_primed and metric_ok and power_ok
         held = power_ok and 32 * magnitude >= cfg["end_threshold"] * channel.power
+        floor_ok = 32 * magnitude >= END_FLOOR * channel.power
         confirmed = channel.count != 0 and channel.count >= 4 * cfg["plateau"]
         channel.power = power
-        if confirmed and not passed and not held:
+        if confirmed and ((not passed and not held) or not floor_ok):
             channel.mode = MODE_WAIT
             channel.count = 0
             channel.peak = 0
             channel.tail = 0
+            channel.lead = 0
             channel.timed = False
             channel.phase = 0
             channel.frame_cfg = frame_cfg
@@ -242,7 +250,7 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
         # occurrence, then the earliest path near it in the second
         near = 16 * magnitude_ltf >= PEAK_FRACTION * channel.peak
         if channel.count >= SECOND_SEARCH + cfg["advance"]:
-            if near or channel.count == SECOND_END:
+            if near or channel.count + channel.lead >= SECOND_END:
                 # Never before the last path's prefix less the advance
                 bound = SECOND_SEARCH + 2 * cfg["advance"] + channel.tail
                 channel.timed = True
@@ -251,6 +259,14 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
             else:
                 channel.count += 1
         elif magnitude_ltf > channel.peak:
+            # The old peak leads the new one if it is at least LEAD_FRACTION
+            # / 16 of it and no more than 32 - ADVANCE samples ahead
+            gap = channel.count + 1
+            if (channel.peak and 16 * channel.peak >= LEAD_FRACTION * magnitude_ltf
+                    and gap <= TAIL_SPAN - cfg["advance"]):
+                channel.lead = gap
+            else:
+                channel.lead = 0
             channel.peak = magnitude_ltf
             channel.tail = 0
             channel.count = 0
@@ -506,13 +522,15 @@ def _check_frames(rng):
         estimate = event[3] / 2 ** 22 / (32 * 88 / 117.5e6)
         assert abs(estimate - cfos[chan]) < 300, (chan, estimate)
 
-        # The LTF window must show the long training tones with the advance's slope
+        # The LTF window must show the long training tones with a slope of
+        # the advance, or of an earlier start inside the prefix when a lead
+        # was taken (no earlier than the hold-back allows)
         window = np.array([complex(*v) for v in mine[0]["samples"]])
         channel = np.fft.fft(window)[ACTIVE_TONES % 128] / lts
         slope = np.angle(channel[1:] / channel[:-1])
         slope = slope[np.abs(np.diff(ACTIVE_TONES)) == 1]
         offset = -np.median(slope) * 128 / (2 * math.pi)
-        assert abs(offset - cfg["advance"]) < 1.5, (chan, offset)
+        assert cfg["advance"] - 1.5 < offset < TAIL_SPAN - cfg["advance"] + 1.5, (chan, offset)
 
         # Every data tone must be recovered with the LTF estimate and the
         # pilots' common phase

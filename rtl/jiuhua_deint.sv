@@ -18,6 +18,11 @@ module jiuhua_deint
   input  logic [287:0]               grp_llr,
   input  logic                       frm_start,
 
+  // symbols leaving the synchronizer
+  input  logic                       sym_valid,
+  input  logic [2:0]                 sym_chan,
+  input  logic                       sym_kind,
+
   // channel enables from CH_CFG
   input  logic [7:0]                 cfg_ch_enable,
 
@@ -72,6 +77,27 @@ module jiuhua_deint
   logic [7:0] enabled;
   logic [7:0] cut_request;
   logic [2:0] cut_chan;
+
+  // An LTF that the synchronizer has sent and whose frame start has not yet
+  // arrived is in flight. A cut while it is in flight makes it stale, and
+  // its frame start is then not taken, even when EN is set again before it
+  // arrives. A channel has at most one LTF in flight, since its next symbol
+  // leaves the synchronizer 160 samples later (14,080 cycles at one sample
+  // per 88 cycles). Its first data symbol also ends the flight, should the
+  // frame start never come.
+  logic [7:0] ltf_flight;
+  logic [7:0] ltf_stale;
+  logic [7:0] ltf_sent;
+  logic [7:0] data_sent;
+  logic [7:0] start_seen;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      ltf_sent[c]   = sym_valid && sym_kind == SYM_LTF && sym_chan == 3'(c);
+      data_sent[c]  = sym_valid && sym_kind == SYM_DATA && sym_chan == 3'(c);
+      start_seen[c] = frm_start && grp_chan == 3'(c);
+    end
+  end
 
   assign cut_pending = cut_request;
 
@@ -190,7 +216,8 @@ module jiuhua_deint
 
   assign intake     = wstate == W_IDLE || wstate == W_CLOSE;
   assign take_group = intake && grp_valid && int'(grp_chan) < CHANNELS && cfg_ch_enable[grp_chan];
-  assign take_start = intake && frm_start && int'(grp_chan) < CHANNELS && cfg_ch_enable[grp_chan];
+  assign take_start = intake && frm_start && int'(grp_chan) < CHANNELS && cfg_ch_enable[grp_chan]
+                      && !ltf_stale[grp_chan];
   assign take_cut   = intake && !grp_valid && !frm_start && cut_request != '0;
 
   // ==========================================================================
@@ -488,6 +515,8 @@ module jiuhua_deint
       cut           <= 1'b0;
       enabled       <= '0;
       cut_request   <= '0;
+      ltf_flight    <= '0;
+      ltf_stale     <= '0;
       left          <= '0;
       position      <= '0;
       seg_dropped   <= 1'b0;
@@ -604,6 +633,12 @@ module jiuhua_deint
         end
         if (enabled[c] && !cfg_ch_enable[c]) begin
           cut_request[c] <= 1'b1;
+        end
+        ltf_flight[c] <= (ltf_sent[c] || ltf_flight[c]) && !start_seen[c] && !data_sent[c];
+        if (enabled[c] && !cfg_ch_enable[c]) begin
+          ltf_stale[c] <= (ltf_sent[c] || ltf_flight[c]) && !start_seen[c];
+        end else if (start_seen[c]) begin
+          ltf_stale[c] <= 1'b0;
         end
       end
     end

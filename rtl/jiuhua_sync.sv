@@ -249,6 +249,7 @@ module jiuhua_sync
   logic [63:0] ch_signs   [8];
   logic [5:0]  ch_peak    [8];
   logic [5:0]  ch_tail    [8];
+  logic [5:0]  ch_lead    [8];
   logic        ch_timed   [8];
 
   logic [1:0]  mode_next;
@@ -260,6 +261,7 @@ module jiuhua_sync
   logic [63:0] signs_next;
   logic [5:0]  peak_next;
   logic [5:0]  tail_next;
+  logic [5:0]  lead_next;
   logic        timed_next;
 
   for (genvar c = 0; c < 8; c++) begin : g_chan
@@ -280,6 +282,7 @@ module jiuhua_sync
         .signs_next   (signs_next),
         .peak_next    (peak_next),
         .tail_next    (tail_next),
+        .lead_next    (lead_next),
         .timed_next   (timed_next),
         .index        (ch_index[c]),
         .primed       (ch_primed[c]),
@@ -292,6 +295,7 @@ module jiuhua_sync
         .signs        (ch_signs[c]),
         .peak         (ch_peak[c]),
         .tail         (ch_tail[c]),
+        .lead         (ch_lead[c]),
         .timed        (ch_timed[c])
       );
 
@@ -310,6 +314,7 @@ module jiuhua_sync
       assign ch_signs[c]   = 64'd0;
       assign ch_peak[c]    = 6'd0;
       assign ch_tail[c]    = 6'd0;
+      assign ch_lead[c]    = 6'd0;
       assign ch_timed[c]   = 1'b0;
 
       assign sync_status[16*c +: 16] = 16'd0;
@@ -332,6 +337,7 @@ module jiuhua_sync
   logic [63:0]         ctx_signs;
   logic [5:0]          ctx_peak;
   logic [5:0]          ctx_tail;
+  logic [5:0]          ctx_lead;
   logic                ctx_timed;
   logic [2:0]          head_chan;
   logic [7:0]          hist_addr;
@@ -345,6 +351,7 @@ module jiuhua_sync
   assign ctx_signs   = ch_signs[chan];
   assign ctx_peak    = ch_peak[chan];
   assign ctx_tail    = ch_tail[chan];
+  assign ctx_lead    = ch_lead[chan];
   assign ctx_timed   = ch_timed[chan];
   assign head_chan   = fifo_head[26:24];
 
@@ -545,6 +552,7 @@ module jiuhua_sync
   logic               confirmed;
   logic               metric_pass;
   logic               metric_hold;
+  logic               metric_floor;
   logic signed [15:0] theta_base;
   logic signed [15:0] theta_step;
 
@@ -566,6 +574,10 @@ module jiuhua_sync
   always_ff @(posedge decision_clock) begin
     metric_pass <= (magnitude_scaled >= pass_level);
     metric_hold <= (magnitude_scaled >= hold_level);
+    // A confirmed plateau also ends below 16 / (32 G), whatever the
+    // thresholds, so that it ends before the LTF timing needs it (synchronizer
+    // section 3.3)
+    metric_floor <= (magnitude_scaled >= {2'd0, ctx_power, 4'd0});
     theta_step  <= cordic_z - theta_base;
   end
 
@@ -592,7 +604,10 @@ module jiuhua_sync
   logic       segment_above;
   logic       segment_near;
   logic       second_search;
-  logic       second_end;
+  logic       lead_reached;
+  logic       peak_found;
+  logic       gap_near;
+  logic       gap_fits;
   logic       tail_open;
   logic [7:0] hold_back;
   logic [6:0] timing_count;
@@ -657,7 +672,14 @@ module jiuhua_sync
       segment_above <= (segment_magnitude > ctx_peak);
       segment_near  <= ({segment_magnitude, 4'd0} >= peak_level);
       second_search <= (ctx_count >= 8'd96 + 8'(advance));
-      second_end    <= (ctx_count == 8'd128);
+      // The lead's second occurrence, or the peak's own when there is no
+      // lead
+      lead_reached  <= (9'(ctx_count) + 9'(ctx_lead) >= 9'd128);
+      // A new peak is led by the old one at half its magnitude and up to
+      // 32 - ADVANCE samples ahead
+      peak_found    <= (ctx_peak != 6'd0);
+      gap_near      <= ({ctx_peak, 1'b0} >= 7'(segment_magnitude));
+      gap_fits      <= (9'(ctx_count) + 9'd1 <= 9'd32 - 9'(advance));
       tail_open     <= (ctx_count < 8'd32 - {4'd0, advance, 1'b0});
       timing_count  <= 7'd32 - 7'(end_lag) - 7'(advance)
                        + (hold_back[7] ? 7'd0 : 7'(hold_back));
@@ -682,7 +704,7 @@ module jiuhua_sync
 
   assign pass        = ctx_primed && power_ok && metric_pass;
   assign hold        = power_ok && metric_hold;
-  assign frame_start = (ctx_mode == MODE_SEARCH) && confirmed && !pass && !hold;
+  assign frame_start = (ctx_mode == MODE_SEARCH) && confirmed && ((!pass && !hold) || !metric_floor);
 
   // Frame settings in cycle 1, symbols of the frame ceil(27 N_cw / 2^s) in
   // cycle 2
@@ -718,6 +740,7 @@ module jiuhua_sync
     power_next   = power_new;
     peak_next    = ctx_peak;
     tail_next    = ctx_tail;
+    lead_next    = ctx_lead;
     timed_next   = ctx_timed;
 
     case (ctx_mode)
@@ -729,6 +752,7 @@ module jiuhua_sync
           count_next   = 8'd0;
           peak_next    = 6'd0;
           tail_next    = 6'd0;
+          lead_next    = 6'd0;
           timed_next   = 1'b0;
           corr_re_next = 23'(unsigned'(phase_next));
           corr_im_next = {1'b0, symbols, frame_cfg};
@@ -741,12 +765,12 @@ module jiuhua_sync
       end
 
       MODE_WAIT: begin
-        // Strongest path and the last one near it in the segment's first
-        // occurrence, then the earliest sample of its second occurrence
-        // near that peak
+        // Strongest path, the old peak that leads it and the last path near
+        // it in the segment's first occurrence, then in the second
+        // occurrence the earliest sample near the peak or the lead's own
         if (!ctx_timed) begin
           if (second_search) begin
-            if (segment_near || second_end) begin
+            if (segment_near || lead_reached) begin
               timed_next = 1'b1;
               count_next = 8'(timing_count);
             end else begin
@@ -756,6 +780,7 @@ module jiuhua_sync
             peak_next  = segment_magnitude;
             tail_next  = 6'd0;
             count_next = 8'd0;
+            lead_next  = (peak_found && gap_near && gap_fits) ? 6'(ctx_count + 8'd1) : 6'd0;
           end else begin
             count_next = ctx_count + 8'd1;
             if (segment_near && tail_open) begin

@@ -17,6 +17,7 @@ module jiuhua_sync_chan (
   input  logic [63:0] signs_next,
   input  logic [5:0]  peak_next,
   input  logic [5:0]  tail_next,
+  input  logic [5:0]  lead_next,
   input  logic        timed_next,
   output logic [4:0]  index,
   output logic        primed,
@@ -29,6 +30,7 @@ module jiuhua_sync_chan (
   output logic [63:0] signs,
   output logic [5:0]  peak,
   output logic [5:0]  tail,
+  output logic [5:0]  lead,
   output logic        timed
 );
 
@@ -91,16 +93,19 @@ module jiuhua_sync_chan (
       signs <= 64'd0;
       peak  <= 6'd0;
       tail  <= 6'd0;
+      lead  <= 6'd0;
       timed <= 1'b0;
     end else if (!enable) begin
       signs <= 64'd0;
       peak  <= 6'd0;
       tail  <= 6'd0;
+      lead  <= 6'd0;
       timed <= 1'b0;
     end else begin
       signs <= signs_next;
       peak  <= peak_next;
       tail  <= tail_next;
+      lead  <= lead_next;
       timed <= timed_next;
     end
   end

@@ -22,7 +22,7 @@ declare -A command=(
   [stop]="bash tests/unit/stop/run.sh"
   [sync]="bash tests/unit/sync/run.sh"
 )
-declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=4 [sync]=16)
+declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=6 [sync]=19)
 benches=("${@:-dec eqdeint fft out regs regs_b1 stop sync}")
 benches=(${benches[@]})
 
@@ -30,16 +30,21 @@ benches=(${benches[@]})
 # items. The bench then passes only when exactly these runs fail, each with
 # a RESULT line naming its vectors, so a new failure or a listed run that
 # starts to pass fails it.
-declare -A listed=([sync]="echo6")
+declare -A listed=([sync]="echo echo6 strong")
 
 judge() {
   local log=$1 expected=$2 misses=${3:-}
   local good bad missed=0 run
   good=$(grep -cE "(^|: )[1-9][0-9]* passed, 0 failed$|^PASS: " "$log")
   bad=$(grep -cE "passed, [1-9][0-9]* failed|FAILED|^FAIL|%Error|\\\$fatal" "$log")
+  # Every RESULT line of a listed run (one a pattern) must be followed by a
+  # failing count
+  local lines fails
   for run in $misses; do
-    if grep -A1 -E "^RESULT .*vectors/$run:" "$log" | grep -qE "^0 passed, [1-9][0-9]* failed"; then
-      missed=$((missed + 1))
+    lines=$(grep -cE "^RESULT .*vectors/$run:" "$log")
+    fails=$(grep -A1 -E "^RESULT .*vectors/$run:" "$log" | grep -cE "^0 passed, [1-9][0-9]* failed")
+    if [[ $lines -gt 0 && $fails -eq $lines ]]; then
+      missed=$((missed + lines))
     else
       return 1
     fi

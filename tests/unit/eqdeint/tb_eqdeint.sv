@@ -83,6 +83,10 @@ module tb_eqdeint;
     .grp_last      (grp_last),
     .grp_llr       (grp_llr),
     .frm_start     (frm_start),
+    // No symbol leaves a synchronizer here, so no LTF is ever in flight
+    .sym_valid     (1'b0),
+    .sym_chan      (3'd0),
+    .sym_kind      (1'b0),
     .cfg_ch_enable (cfg_ch_enable),
     .ld_valid      (ld_valid),
     .ld_ready      (ld_ready),

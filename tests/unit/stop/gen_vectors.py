@@ -87,8 +87,46 @@ def pulse_case(out, rng):
     write_hex(out / "expected.hex", words, 32)
 
 
+# ============================================================================
+# Ghost case: EN cleared and set again just after each channel's LTF window
+# ============================================================================
+def ghost_case(out, rng):
+    """A 16-QAM frame on every channel whose LTF window closes before EN is
+    cleared and set again, then a QPSK rate 3/4 frame after the first one's
+    end. The first frame's LTF is still on its way to the deinterleaver
+    when EN comes back."""
+    lead = 100
+    old = tx.Frame(rng, QAM16, "1/2", 1)
+    gaps = [int(rng.integers(50, 201)) for _ in range(CHANNELS)]
+    fresh = [tx.Frame(rng, QPSK, "3/4", 1) for _ in range(CHANNELS)]
+    second = lead + old.length()
+    length = second + max(gaps) + fresh[0].length() + 200
+
+    streams = []
+    for c in range(CHANNELS):
+        channel = tx.Channel(rng, length, level=192.0, snr_db=30.0)
+        channel.place(old, lead)
+        channel.place(fresh[c], second + gaps[c])
+        streams.append(channel.samples())
+
+    words = []
+    bits = ldpc.info_length("3/4")
+    beats = -(-bits // 32)
+    for frame in fresh:
+        padded = np.zeros(beats * 32, dtype=np.uint8)
+        padded[:bits] = frame.info[0]
+        for b in range(beats):
+            words.append(sum(int(padded[32 * b + j]) << j for j in range(32)))
+
+    out.mkdir(parents=True, exist_ok=True)
+    write_hex(out / "samples.hex", sample_words(streams), 24)
+    write_hex(out / "plan.hex", [length, 0, 0, beats], 32)
+    write_hex(out / "expected.hex", words, 32)
+
+
 if __name__ == "__main__":
     out = pathlib.Path(sys.argv[1])
     seed = int(sys.argv[2])
     overflow_case(out / "overflow", np.random.default_rng(seed))
     pulse_case(out / "pulse", np.random.default_rng(seed + 1000))
+    ghost_case(out / "ghost", np.random.default_rng(seed + 2000))

@@ -22,7 +22,7 @@ for channels in 8 6; do
 done
 
 status=0
-for run in "8 overflow" "6 overflow" "8 pulse" "6 pulse"; do
+for run in "8 overflow" "6 overflow" "8 pulse" "6 pulse" "8 ghost" "6 ghost"; do
   set -- $run
   $build/obj_$1/tb_stop +seed=$seed +vectors=$build/vectors +test=$2 > $build/run_$1_$2.log 2>&1 \
     || status=1

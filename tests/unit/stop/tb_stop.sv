@@ -339,8 +339,77 @@ module tb_stop;
     check(value == 2 * CHANNELS, $sformatf("FRAMES reads %0d", value));
   endtask
 
+  // A 16-QAM frame on every channel. Ten cycles after the synchronizer has
+  // signaled the last channel's LTF window, EN of every channel is cleared
+  // and set again by the next write, about 30 cycles later, with QPSK rate
+  // 3/4 settings, all with the datapath running. The LTFs are then still on
+  // their way to the deinterleaver. The first frames are cut without a
+  // count, and only the fresh frames that follow come out, each whole.
+  task automatic ghost_test();
+    logic [31:0] value;
+    int          length;
+    int          beat_count;
+    int          index = 0;
+    int          gap_max = 0;
+    longint      window_cycle [8];
+
+    $readmemh({vectors, "/ghost/plan.hex"}, plan);
+    length = plan[0];
+    beat_count = plan[3];
+    $readmemh({vectors, "/ghost/samples.hex"}, samples);
+    $readmemh({vectors, "/ghost/expected.hex"}, expected);
+
+    start_block(32'h15);
+    fork
+      while (index < length)
+        send_burst(index++);
+      begin
+        for (int c = 0; c < CHANNELS; c++)
+          window_cycle[c] = -1;
+        do begin
+          @(posedge clk);
+          if (dut.sym_valid && dut.sym_kind == 1'b0)
+            window_cycle[dut.sym_chan] = cycle;
+        end while (window_cycle[CHANNELS - 1] < 0);
+        repeat (10) @(posedge clk);
+        for (int c = 0; c < CHANNELS; c++) begin
+          write_reg(ADDR_CH_CFG + 12'(4 * c), 32'h14);
+          write_reg(ADDR_CH_CFG + 12'(4 * c), 32'h1B);
+          gap_max = int'(cycle - window_cycle[c]) > gap_max ? int'(cycle - window_cycle[c])
+                                                             : gap_max;
+        end
+        // Every toggle ended before its LTF could reach the deinterleaver
+        check(gap_max < 448, $sformatf("EN set again %0d cycles after an LTF window", gap_max));
+      end
+    join
+    repeat (60000) @(posedge clk);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(packets[c] == 1, $sformatf("channel %0d delivered %0d packets", c, packets[c]));
+      if (beats[c].size() != beat_count) begin
+        check(1'b0, $sformatf("channel %0d delivered %0d beats, %0d expected", c,
+                              beats[c].size(), beat_count));
+      end else begin
+        for (int b = 0; b < beat_count; b++)
+          check(beats[c][b] == expected[beat_count * c + b],
+                $sformatf("channel %0d beat %0d", c, b));
+      end
+      read_reg(ADDR_CW_DROPPED + 12'(4 * c), value);
+      check(value == 0, $sformatf("channel %0d CW_DROPPED reads %0d", c, value));
+    end
+    read_reg(ADDR_INT_STATUS, value);
+    check(value[1] == 1'b0, "INT_STATUS.CW_DROP set");
+    read_reg(ADDR_SMP_OVERFLOW, value);
+    check(value == 0, $sformatf("SMP_OVERFLOW reads %0d", value));
+    read_reg(ADDR_FRAMES, value);
+    check(value == 2 * CHANNELS, $sformatf("FRAMES reads %0d", value));
+    $display("FIGURE EN set again at most %0d cycles after an LTF window", gap_max);
+  endtask
+
   initial begin
-    if (test == "overflow")
+    if (test == "ghost")
+      ghost_test();
+    else if (test == "overflow")
       overflow_test();
     else if (test == "pulse")
       pulse_test();

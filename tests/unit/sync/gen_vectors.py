@@ -164,10 +164,50 @@ def case_sidelobe4(rng):
     return streams, settings, 0xFF, cfg, [], second_ltf, delays, False
 
 
+def case_strong(rng):
+    """Echoes stronger than the first path, 1.2 to 2 times it. Channel 0
+    has the echo of 16 samples at 1.5 times the first path, CFO 12 kHz and
+    level 200, whose first-occurrence peak lies on the echo; the lead of
+    the first occurrence must bring every window back to the first path."""
+    echoes = [(16, 1.5, 12e3, 200), (10, 1.2, -8.1e3, 240), (12, 1.3, 4.4e3, 310),
+              (19, 1.6, -13.2e3, 150), (8, 1.8, 9.7e3, 120), (22, 1.4, -3.3e3, 280),
+              (14, 2.0, 6.1e3, 100), (25, 1.25, -10.6e3, 180)]
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams, second_ltf = echo_streams(rng, echoes, settings)
+    delays = [delay for delay, _, _, _ in echoes]
+    return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, False
+
+
+def floor_case(rng, threshold, end_threshold):
+    """Single-path frames at 30 dB with a plateau test below 16: the
+    plateau must still end before the LTF timing needs it, so that the
+    windows lie in the prefix of the second LTF symbol and not 128 samples
+    late."""
+    single = [(0, 0.0, cfo, level) for cfo, level in
+              ((7.7e3, 200), (-12e3, 150), (15e3, 400), (-15e3, 300), (3e3, 64),
+               (-7e3, 350), (11e3, 256), (0.0, 100))]
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams, second_ltf = echo_streams(rng, single, settings)
+    cfg = sync.encode_cfg(threshold=threshold, end_threshold=end_threshold, power_min=6,
+                          plateau=16, advance=2, end_lag=2)
+    return streams, settings, 0xFF, cfg, [], second_ltf, [0] * sync.CHANNELS, False
+
+
+def case_floor(rng):
+    """THRESHOLD 30 with END_THRESHOLD 4."""
+    return floor_case(rng, 30, 4)
+
+
+def case_floor2(rng):
+    """THRESHOLD 4 with END_THRESHOLD 24."""
+    return floor_case(rng, 4, 24)
+
+
 CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
          "enable": (case_enable, 8), "toggle": (case_toggle, 8), "cfg": (case_cfg, 8),
          "echo": (case_echo, 8), "echo6": (case_echo, 6), "sidelobe": (case_sidelobe, 8),
-         "sidelobe4": (case_sidelobe4, 8)}
+         "sidelobe4": (case_sidelobe4, 8), "strong": (case_strong, 8),
+         "floor": (case_floor, 8), "floor2": (case_floor2, 8)}
 
 
 def plateau_sample(samples, cfg_sync, settings, enable, chan, margin):
@@ -264,7 +304,13 @@ def write_case(name, directory, seed):
         entries = []
         if truth:
             second_ltf, delays, near = truth
+            # The first window of each channel, that of its frame; a later
+            # one comes from noise found as a frame after it
+            timed = set()
             for _, number, chan in windows:
+                if chan in timed:
+                    continue
+                timed.add(chan)
                 entries.append((chan << 29) | ((number // sync.CHANNELS + 1) << 14)
                                | second_ltf[chan])
                 entries.append((int(near) << 8) | delays[chan])

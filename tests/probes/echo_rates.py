@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+# ============================================================================
+# echo_rates.py : LTF window placement and frame loss through two paths
+# ============================================================================
+"""Two-path frames through the synchronizer model and through the whole
+receiver model, per band of echo amplitude and per SNR.
+
+Each frame is one 16-QAM rate 1/2 codeword on its own channel, eight
+channels at a time in even phases, at the reset settings. The echo delay d
+is drawn from 1 to 30 samples, the echo phase, the CFO (+-15 kHz) and the
+data-field level (64 to 400) at random. A band of 0 to 0 is a single path.
+
+For each band the table gives the frames whose first LTF window sample lies
+outside the span that the echo leaves free (from d - 32 samples before the
+second LTF symbol to its start), those of them that lie late, on the echo,
+and the codewords that the receiver model does not deliver with every
+information bit right.
+
+Usage: echo_rates.py [--frames N] [--seed S] [--snr DB ...] [--model FILE]
+       [--band LO HI ...]
+--model runs another copy of the synchronizer model (for instance that of
+an earlier release, written out with git show) in place of model/sync.py.
+"""
+import argparse
+import importlib.util
+import math
+import os
+import pathlib
+import sys
+from multiprocessing import Pool
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+BANDS = [(0.0, 0.0), (0.0, 0.5), (0.5, 0.7), (0.7, 0.9), (0.9, 1.0), (1.0, 1.2), (1.4, 1.6),
+         (1.9, 2.1)]
+WORKERS = 8
+
+
+def _load(model):
+    if model:
+        spec = importlib.util.spec_from_file_location("sync", model)
+        module = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(module)
+        sys.modules["sync"] = module
+    import sync  # noqa: F401
+    import receiver  # noqa: F401
+    import transmitter  # noqa: F401
+
+
+def _batch(job):
+    seed, low, high, snr, model = job
+    _load(model)
+    sync = sys.modules["sync"]
+    tx = sys.modules["transmitter"]
+    rx = sys.modules["receiver"]
+    rng = np.random.default_rng(seed)
+    channels, frames, delays, starts = [], [], [], []
+    for chan in range(tx.CHANNELS):
+        delay = int(rng.integers(1, 31))
+        gain = rng.uniform(low, high) * np.exp(2j * math.pi * rng.uniform())
+        frame = tx.Frame(rng, tx.QAM16, "1/2", 1)
+        channel = tx.Channel(rng, frame.length() + 500, level=rng.uniform(64, 400), snr_db=snr,
+                             cfo_hz=rng.uniform(-15e3, 15e3), echo=(delay, gain))
+        start = 150 + 37 * chan
+        channel.place(frame, start)
+        channels.append(channel)
+        frames.append(frame)
+        delays.append(delay if high > 0 else 0)
+        starts.append(start)
+    events = tx.schedule(channels, tx.even_phases())
+    samples = [(chan, i, q) for _, chan, i, q in events]
+    setting = tx.QAM16 | (tx.RATE_CODE["1/2"] << 2) | (1 << 3)
+
+    trace = []
+    sync.run_sync(samples, sync.SYNC_CFG_RESET, [setting] * tx.CHANNELS, 0xFF, trace=trace)
+    placed = {}
+    for _, number, chan in (entry for entry in trace if entry[0] == "window"):
+        # Samples of a channel in arrival order: count those before this one
+        placed.setdefault(chan, sum(1 for c, _, _ in samples[:number + 1] if c == chan))
+    codewords, _ = rx.receive(samples, [setting] * tx.CHANNELS)
+
+    results = []
+    for chan in range(tx.CHANNELS):
+        second_ltf = starts[chan] + tx.STF_SAMPLES + 192
+        offset = placed[chan] - second_ltf if chan in placed else None
+        got = [c for c in codewords if c["chan"] == chan and not c["drop"]]
+        lost = not (len(got) == 1 and list(got[0]["bits"]) == frames[chan].info[0].tolist())
+        results.append((delays[chan], offset, lost))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--frames", type=int, default=400)
+    parser.add_argument("--seed", type=int, default=9)
+    parser.add_argument("--snr", type=float, nargs="+", default=[30.0, 20.0])
+    parser.add_argument("--model", default="")
+    parser.add_argument("--band", type=float, nargs=2, action="append")
+    args = parser.parse_args()
+    bands = [tuple(band) for band in args.band] if args.band else BANDS
+    model = os.path.abspath(args.model) if args.model else ""
+
+    print(f"model {'model/sync.py' if not model else args.model}, {args.frames} frames a row, "
+          f"seed {args.seed}")
+    print(f"{'Echo amplitude':16s} {'SNR':>5s} {'Missed':>7s} {'Outside':>8s} {'Late':>5s} "
+          f"{'Lost':>5s}")
+    with Pool(WORKERS) as pool:
+        for row, (low, high) in enumerate(bands):
+            for snr in args.snr:
+                jobs = [(args.seed * 1_000_000 + row * 10_000 + int(snr) * 100 + k, low, high, snr,
+                         model) for k in range(args.frames // 8)]
+                results = [r for batch in pool.map(_batch, jobs) for r in batch]
+                missed = sum(1 for _, offset, _ in results if offset is None)
+                outside = [(d, o) for d, o, _ in results
+                           if o is not None and not d - 32 <= o <= 0]
+                late = sum(1 for _, o in outside if o > 0)
+                lost = sum(1 for _, _, bad in results if bad)
+                print(f"{low:4.1f} to {high:4.1f}     {snr:5.0f} {missed:7d} {len(outside):8d} "
+                      f"{late:5d} {lost:5d}", flush=True)
+
+
+if __name__ == "__main__":
+    main()
