@@ -302,7 +302,7 @@ The reviewer found no fault in the other cases. The pins per edge use at most 13
 7. Review of the receiver repairs
 =================================
 
-The repairs of release 1.4 (the synchronizer's LTF timing, the stop of CTRL.ENABLE once the synchronizer holds no sample, the hold of a low CH_CFG.EN until the units have taken it, and the check-message limit of 16) were reviewed by a reviewer who had no part in them, on the requirements and the specification alone. The reviewer worked the cases by hand and with a short model of synchronizer sections 3.1 to 3.5 of their own, which gave the specification's own echo rates within a factor of two. The RTL was not changed after the review, because the layouts of the repaired RTL were then being built and signed off. The findings are given in the table below.
+The repairs of release 1.4 (the synchronizer's LTF timing, the stop of CTRL.ENABLE once the synchronizer holds no sample, the hold of a low CH_CFG.EN until the units have taken it, and the check-message limit of 16) were reviewed by a reviewer who had no part in them, on the requirements and the specification alone. The reviewer worked the cases by hand and with a short model of synchronizer sections 3.1 to 3.5 of their own, which gave the specification's own echo rates within a factor of two. Release 1.4 was signed off without a change for them, and release 1.5 changes the RTL for V1 to V3. The findings are given in the table below, with the fix of each.
 
 .. list-table::
    :header-rows: 1
@@ -316,18 +316,18 @@ The repairs of release 1.4 (the synchronizer's LTF timing, the stop of CTRL.ENAB
    * - V1
      - Reset settings, CFO 12 kHz, level 200, 30 dB, an echo 16 samples late at 1.5 times the first path. The echo's first occurrence gives the peak (m = 25), the first path's second occurrence gives m = 17, below 11/16 of it, so the timing point falls on the echo and every window starts 14 samples into the next symbol's prefix. Echoes of 1.0 to 1.2 times the first path misplace 25 of 120 frames in the reviewer's model, and 1.4 to 1.6 times 78 of 120.
      - High
-     - None in this release. The frame section's channel conditions now state that the windows follow the first path and that a later path of about 0.9 of its amplitude or more can take the timing, with the rates of synchronizer section 8. Listed in the README's open items.
-     - Synchronizer unit bench runs echo, echo6, sidelobe and sidelobe4 (echoes up to the first path's strength); no run with a stronger echo
+     - Release 1.5: a new peak of the first occurrence is led by the old peak at half its magnitude or more, and the timing point comes at the latest at the lead's second occurrence (synchronizer section 3.4). Lost codewords in the model at 30 dB fall from 22 to 11 of 800 (0.9 to 1.0) and from 194 to 3 (1.4 to 1.6).
+     - Synchronizer unit bench run strong (the case above on channel 0, passing); two of its channels, at 1.6 and 2.0 times, stay late and are listed
    * - V2
      - THRESHOLD 30 with END_THRESHOLD 4, or THRESHOLD 4 with END_THRESHOLD 24, single path at 30 dB: the plateau ends at LTF offset 33 or later, after the first occurrence was judged, so the second occurrence becomes the peak, the third the timing point, and the windows land 128 samples late (10 of 10 frames). END_THRESHOLD 8 with a 0.9 echo at 30 samples misplaces 12 of 12.
      - Medium
-     - None in the RTL. Synchronizer section 7 states that both thresholds should be at least 16. Listed in the README's open items.
-     - Not covered by a run
+     - Release 1.5: a confirmed plateau also ends below 16 / (32 G), whatever the thresholds (synchronizer section 3.3).
+     - Synchronizer unit bench runs floor and floor2
    * - V3
      - EN is cleared 10 cycles after a channel's LTF window and set again by the next APB write, about 30 cycles later. The LTF is still in the FFT and the equalizer, reaches the deinterleaver at least 448 cycles after the window, and opens an empty frame there. The channel's next frame ends it with CW_DROPPED[c] = 1 and INT_STATUS.CW_DROP set, which interface section 3.2 excludes for a cut frame. A stop of CTRL.ENABLE around the toggle shortens the gap in running cycles to about 20.
      - Medium
-     - None in the RTL (a per-channel mark carried with the symbols, or a longer hold of the deinterleaver's enable, would cure it). Interface section 3.2 states that EN must stay clear for 450 running cycles after an LTF window. Listed in the README's open items.
-     - Not covered by a run
+     - Release 1.5: the deinterleaver marks an LTF that has left the synchronizer and not yet arrived, and a cut while it is in flight makes its frame start stale (deinterleaver section 4.3).
+     - Stop bench test ghost (EN toggled 10 to 302 cycles after the LTF windows, 8 and 6 channels)
    * - V4
      - With early stop enabled (the reset value) a rate 1/2 codeword that waits after each of its first seven iterations takes 2,931 cycles, above the specified 2,900. Six waits need two pairs of successive waits, each of which needs the last layer's flips to form a codeword of the last layer's columns (rank 187 of 189).
      - Medium
@@ -336,8 +336,8 @@ The repairs of release 1.4 (the synchronizer's LTF timing, the stop of CTRL.ENAB
    * - V5
      - The echo6 run of the synchronizer unit bench checks the window against ADVANCE + 2 samples before the second LTF symbol, and synchronizer section 9 states that its channel 3 lands 12 samples early, inside the interference-free span. The run is specified to fail.
      - Low
-     - Kept as a listed miss: the run's stricter check stays, and the span check beside it passes.
-     - ``scripts/unit.sh`` (sync: 15 of 16 runs pass)
+     - Kept as a listed miss. In release 1.5 the leads of section 3.4 move channel 3 to 17 samples early, one sample before its span, and channels 1 and 5 beyond the stricter limit, and the echo run fails the same limit on channels 0 and 2 (synchronizer section 9).
+     - ``scripts/unit.sh`` (sync: 15 of 19 runs pass, the four failing ones listed)
    * - V6
      - The frame section gave the allowed delay spread as the prefix less ADVANCE, but the window lies ADVANCE + END_LAG - 2 samples early. END_LAG 0 with ADVANCE 0 places it 2 samples late on a single path, and END_LAG 15 with ADVANCE 4 leaves 15 samples for the spread.
      - Low

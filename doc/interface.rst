@@ -172,7 +172,7 @@ Samples are ignored from the first clk cycle in which a cleared ENABLE has taken
 3.2 CH_CFG and CH_STATUS
 ------------------------
 
-CH_CFG[c] holds the settings of channel c. A frame uses the settings that were in the register when the frame was detected, so a change takes effect at the next frame of the channel. Clearing EN ends a frame in progress on that channel at once. A frame stays in progress until its last codeword is complete, up to about 2,900 cycles after its last window, so a clear in that time also cuts it. EN must stay clear for at least 450 clk cycles of running datapath after a channel's LTF window. If it is set again sooner, that LTF can still reach the deinterleaver after the cut and open an empty frame there, which the channel's next frame ends with a count in CW_DROPPED and INT_STATUS.CW_DROP. Channels at or above the CHANNELS parameter of the block have no registers and read as zero.
+CH_CFG[c] holds the settings of channel c. A frame uses the settings that were in the register when the frame was detected, so a change takes effect at the next frame of the channel. Clearing EN ends a frame in progress on that channel at once. A frame stays in progress until its last codeword is complete, up to about 2,900 cycles after its last window, so a clear in that time also cuts it. EN may be set again in the next APB transfer. The channel then takes only a frame that it detects after the clear, also when the cut frame's LTF is still on its way through the FFT and the equalizer. Channels at or above the CHANNELS parameter of the block have no registers and read as zero.
 
 This also holds when EN is cleared while the units stand (CTRL.ENABLE clear), whether or not it is set again before ENABLE. The block then resets the channel and ends its frame with the first unit clock edges after ENABLE is set, before it takes any further sample of the channel. Samples of such a channel are taken again from the second clk cycle in which ENABLE is set. While the channel waits for this, CH_STATUS[c] reads it as held in reset (STATE, RUN and PRIMED zero).
 
@@ -259,7 +259,7 @@ A counter counts its event once per occurrence. A write that clears a counter in
 4. Throughput and limits
 ========================
 
-The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read, and in which no layer before the last changed a hard decision, waits for the last layer's write-back before the next iteration starts. This adds 3 d_c cycles for the last layer's row weight d_c, which is 21 cycles at rate 1/2 and 45 at rate 3/4. A change in an earlier layer is seen in time and adds nothing. With early stop enabled, a codeword can therefore take up to 2,931 cycles at rate 1/2 and 2,763 at rate 3/4, still below the 2,970 cycles between codewords but above the specified 2,900 cycles at rate 1/2. The bound needs a wait after each of the first seven iterations. Without two waits in successive iterations it is 2,868 cycles, and the model's worst words wait once at rate 1/2 (2,805 cycles). A codeword that stops early starts the next one 3 d_c + 1 cycles after the point at which a further iteration would have started. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section, and when a new frame is detected on a channel before the open frame's codewords are complete. Eight symbol-aligned 16-QAM channels at rate 1/2 whose codewords all take eight iterations lose about 7% of their codewords for lack of memory (deinterleaver section, 7). A frame cut by clearing CH_CFG.EN ends its packet without a count, also when EN is cleared and set again while CTRL.ENABLE is clear. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted. The delay from a frame's last sample to the last beat of its packet is free; it grows with the codewords of other channels decoded before its own.
+The decoder takes at most 2,784 cycles for a rate 1/2 codeword at eight iterations and 2,448 at rate 3/4 (2,465 before a rate 1/2 codeword), which is shorter than the 2,970 cycles between codewords of eight channels at 16-QAM and rate 1/2. These figures hold with early stop disabled. With early stop enabled, an iteration whose layers all held as read, and in which no layer before the last changed a hard decision, waits for the last layer's write-back before the next iteration starts. This adds 3 d_c cycles for the last layer's row weight d_c, which is 21 cycles at rate 1/2 and 45 at rate 3/4. A change in an earlier layer is seen in time and adds nothing. With early stop enabled, a codeword can therefore take up to 2,931 cycles at rate 1/2 and 2,763 at rate 3/4, still below the 2,970 cycles between codewords but above the specified 2,900 cycles at rate 1/2. The bound needs a wait after each of the first seven iterations. Without two waits in successive iterations it is 2,868 cycles, and the model's worst words wait once at rate 1/2 (2,805 cycles). A codeword that stops early starts the next one 3 d_c + 1 cycles after the point at which a further iteration would have started. Completed codewords that the decoder cannot yet take wait in the deinterleaver's memory. A codeword is dropped, and counted in CW_DROPPED of its channel, when that memory is full, as under long back-pressure on m_axis_tready or bursts beyond those stated in the deinterleaver section, and when a new frame is detected on a channel before the open frame's codewords are complete. Eight symbol-aligned 16-QAM channels at rate 1/2 whose codewords all take eight iterations lose about 7% of their codewords for lack of memory (deinterleaver section, 7). A frame cut by clearing CH_CFG.EN ends its packet without a count, also when EN is set again at once or while CTRL.ENABLE is clear. A symbol whose transform starts after its deadline is counted in FFT_LATE, and its codewords may be corrupted. The delay from a frame's last sample to the last beat of its packet is free; it grows with the codewords of other channels decoded before its own.
 
 5. Revisions
 ============

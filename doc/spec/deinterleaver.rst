@@ -16,7 +16,7 @@ The codewords live in the single-port memory ``u_llr`` (``sram_1p_512x64``), man
 2. Ports
 ========
 
-The ports of ``jiuhua_deint`` are listed in the table below. All belong to ``clk``. The ``grp_*`` and ``frm_*`` ports come from ``u_eq`` and are described in the equalizer section. cfg_ch_enable carries the EN bits of CH_CFG from the register file, and cut_pending tells it which cuts are still to be served (section 4.3).
+The ports of ``jiuhua_deint`` are listed in the table below. All belong to ``clk``. The ``grp_*`` and ``frm_*`` ports come from ``u_eq`` and are described in the equalizer section. cfg_ch_enable carries the EN bits of CH_CFG from the register file, and cut_pending tells it which cuts are still to be served (section 4.3). The ``sym_*`` ports come from ``u_sync`` and mark the LTFs in flight (section 4.3).
 
 ===============  ====  =====  ================================================================
 Port             Dir   Width  Function
@@ -30,6 +30,9 @@ grp_cfg          in    11     Frame settings: [1:0] modulation, [2] rate, [10:3]
 grp_last         in    1      Last group of the frame
 grp_llr          in    288    LLR r in bits 6r+5:6r, 12 N_bpsc LLRs
 frm_start        in    1      LTF of channel grp_chan (one-cycle pulse)
+sym_valid        in    1      A symbol leaves the synchronizer (one-cycle pulse)
+sym_chan         in    3      Channel of that symbol
+sym_kind         in    1      0 for an LTF, 1 for a data symbol
 cfg_ch_enable    in    8      EN of channel c in bit c, as held by the register unit
 ld_valid         out   1      Load beat valid
 ld_ready         in    1      Beat accepted when ld_valid and ld_ready are both high
@@ -99,6 +102,8 @@ Software can clear EN of a channel in the middle of a frame, after which the syn
 
 While EN of a channel is low, its groups and its frm_start are ignored, so symbols still in flight in the FFT and the equalizer write nothing. The channel stays closed until the next frm_start after EN is set again. A group that the writer took before EN fell is written in full.
 
+An LTF that has left the synchronizer takes at least 448 cycles through the FFT and the equalizer to reach the unit as frm_start, so EN can be set again before it arrives. The unit therefore keeps a flag per channel that is set when sym_valid signals an LTF of the channel and cleared by its frm_start, or by the channel's next data symbol at sym_valid should the frame start never come. A falling enable while the flag is set, or in the cycle in which the LTF leaves, marks the channel's next frm_start stale. A stale frm_start is not taken, whatever EN is then, and clears the mark. The old frame's LTF therefore never opens a frame after a cut, and the channel stays closed until the LTF of a frame that the synchronizer detected after the clear. A channel has at most one LTF in flight, because its next symbol leaves the synchronizer 160 samples later.
+
 5. Load
 =======
 
@@ -151,6 +156,7 @@ frm_start of an open, unfinished frame        As grp_last before N_cw codewords,
 EN cleared during an open, unfinished frame   Cut (section 4.3), marker with pkt_last = 1
 EN cleared after the frame's last codeword    Channel closed, no marker
 Group or frm_start while EN is low            Ignored
+frm_start of an LTF in flight at a cut        Ignored, also with EN set again
 No free block                                 Drop of the assembling codeword
 Drop while the channel's marker still waits   Merged into that marker
 ld_ready low for any time                     Beat held, groups still written
@@ -217,4 +223,4 @@ The banks below stay on the unit clock.
 * The free map, each bit of which is set or cleared from three sources (allocation, load and walker), and the free finder.
 * The load stream outputs (``ld_*``), whose enable needs ld_ready from the decoder, a long path.
 * The queue's registered append (``pushed``, ``incoming``) and each entry's ``pkt_last`` flag, which a merge also sets.
-* The pending chain, ``block_due``, ``at_last``, the link register, the registered enables and cut requests, the writer and load state, and ``ev_cw_drop`` with ``ev_drop_chan``.
+* The pending chain, ``block_due``, ``at_last``, the link register, the registered enables, cut requests and LTF flight and stale flags, the writer and load state, and ``ev_cw_drop`` with ``ev_drop_chan``.

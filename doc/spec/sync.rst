@@ -182,21 +182,29 @@ made:
 * pass: the channel is primed, P >= 2\ :sup:`POWER_MIN` and
   32 M >= THRESHOLD x P
 * hold: P >= 2\ :sup:`POWER_MIN` and 32 M >= END_THRESHOLD x P
+* floor: 32 M >= 16 P
 
 Passing means that \|C\| / P is at least THRESHOLD / (32 G), which is 0.57 at
-the reset value, and holding that it is at least END_THRESHOLD / (32 G), 0.46
-at reset. A run counter R (8 bits, saturating at 255) counts passing
-samples, and a run is confirmed when R is nonzero and at least 4 x PLATEAU.
-The table below gives the outcome of each sample.
+the reset value, holding that it is at least END_THRESHOLD / (32 G), 0.46
+at reset, and the floor that it is at least 16 / (32 G), 0.30. A run counter
+R (8 bits, saturating at 255) counts passing samples, and a run is
+confirmed when R is nonzero and at least 4 x PLATEAU. The table below gives
+the outcome of each sample.
 
 ===============================  ============================================
 Case                             Outcome
 ===============================  ============================================
+confirmed, below the floor       End of the plateau, the frame is detected
 pass                             R = R + 1 and the angle average is updated
 not pass, confirmed, hold        Nothing changes, the plateau is kept
 not pass, confirmed, not hold    End of the plateau, the frame is detected
 not pass, not confirmed          R = 0
 ===============================  ============================================
+
+The floor ends a confirmed plateau before the LTF segment's first
+occurrence (section 3.4) also when THRESHOLD or END_THRESHOLD is below 16.
+With both at 16 or more a sample below the floor fails both tests anyway,
+so the floor changes nothing there.
 
 The angle average Theta is 22 bits in units of 2\ :sup:`-22` turn. The first
 passing sample of a run sets Theta = 64 theta. Each later one adds
@@ -211,8 +219,8 @@ a turn covers plus or minus 20.9 kHz.
 The sample n\ :sub:`e` that ends the plateau detects the frame. In that
 sample ``ev_frame`` pulses, the channel's ``cfg_ch_frame`` field is latched,
 the number of data symbols N\ :sub:`sym` is computed, the phase psi is
-cleared and the channel enters WAIT with its counter, peak, tail and timed
-flag at zero.
+cleared and the channel enters WAIT with its counter, peak, tail, lead and
+timed flag at zero.
 
 Every channel keeps the sign bits of the I and Q parts of its last 32
 samples in a 64-bit register, shifted by every sample in every state. A
@@ -241,40 +249,61 @@ offset counted from the path's first LTF sample.
 
 While the timed flag is 0 the counter is the age a of the peak, and each
 sample in WAIT makes one of the steps in the table below. A sample is near
-the peak when 16 m >= 11 peak, and B = 96 + 2 ADVANCE + tail.
+the peak when 16 m >= 11 peak, and B = 96 + 2 ADVANCE + tail. A new peak m
+is led by the old one when the old peak is nonzero, 2 peak >= m and
+a + 1 <= 32 - ADVANCE.
 
 ===================================  =============================================
 Case                                 Step
 ===================================  =============================================
-a < 96 + ADVANCE, m > peak           peak = m, tail = 0, a = 0
+a < 96 + ADVANCE, m > peak           peak = m, tail = 0, a = 0, and lead = a + 1
+                                     if the old peak leads m, otherwise lead = 0
 a < 96 + ADVANCE, m <= peak          a = a + 1, and tail = a + 1 if the sample is
                                      near the peak and a + 1 <= 32 - 2 ADVANCE
 a >= 96 + ADVANCE, near the peak     Timing point, the counter is set to
-or a = 128                           32 - END_LAG - ADVANCE + max(0, B - a) and
+or a + lead >= 128                   32 - END_LAG - ADVANCE + max(0, B - a) and
                                      the flag to 1
 a >= 96 + ADVANCE, otherwise         a = a + 1
 ===================================  =============================================
 
-The peak is the strongest path of the first occurrence, and the tail is how
-far after it the last path near it lies. Any earlier path lies at most
-32 - ADVANCE samples before the peak, so the timing point is the earliest
-sample of that span in the second occurrence that reaches 11/16 of the peak,
-or the peak's own second occurrence at a = 128. The term max(0, B - a)
-holds the timing point back to age B when it comes earlier. A sidelobe of
-the correlation can reach 11/16 of the peak ahead of the first path, and
-the hold-back keeps the window from starting before the prefix of the last
-path plus ADVANCE. The tail stops at 32 - 2 ADVANCE, so B never exceeds 128
-and a path that the tail follows never moves the window past the peak less
-ADVANCE. With the flag at 1 each sample decrements the counter, and the
-sample that finds it at 1 moves the channel to LTF with the counter (now
-the window position) at 0.
+The peak is the strongest path of the first occurrence, the lead is how far
+before it the strongest earlier path of at least half its magnitude lies,
+and the tail is how far after it the last path near it lies. The timing
+point is the earliest sample of the second occurrence, from 32 - ADVANCE
+samples before the peak's own, that reaches 11/16 of the peak, and at the
+latest the lead's second occurrence at a = 128 - lead (the peak's own at
+a = 128 without a lead). The term max(0, B - a) holds the timing point back
+to age B when it comes earlier. The tail stops at 32 - 2 ADVANCE, so B never
+exceeds 128 and a path that the tail follows never moves the window past
+the peak less ADVANCE. With the flag at 1 each sample decrements the
+counter, and the sample that finds it at 1 moves the channel to LTF with
+the counter (now the window position) at 0.
+
+The lead is taken from the first occurrence because a weaker first path
+shows there. Until offset d after the first path's LTF starts, an echo of
+d samples still carries the short training field, at a quarter of the long
+training symbol's power, so the first path's segment correlation at offset
+33 is little disturbed. In the second occurrence the echo's own long
+training symbol overlaps it at full power, and the signs there follow the
+stronger path. A later path at 1.5 times the first path, 16 samples late,
+thus gives the peak, and the first path still leads it.
+
+A lead can also come from a correlation sidelobe ahead of the strongest
+path. The one most often taken lies 18 samples ahead of a single path,
+where the segment overlaps the end of the short training field, and
+reaches half the peak in about 8% of single-path frames at 30 dB. Such a
+lead moves the window up to 18 samples earlier into the cyclic prefix.
+The hold-back keeps every window after the prefix of the last path that
+the tail follows, plus ADVANCE. A later path below 11/16 of the peak is
+not followed, and a window moved early can take in up to 32 - ADVANCE -
+d samples of such a path's previous symbol.
 
 The timing point of the first path is its LTF sample offset 161, and its
 second LTF symbol starts at offset 192. Without hold-back the first window
 sample is therefore the timing point plus 33 - END_LAG - ADVANCE, which at
-END_LAG = 2 places
-the FFT window ADVANCE samples early, inside the cyclic prefix. END_LAG is a
-trim, and every other value moves the windows END_LAG - 2 samples earlier.
+END_LAG = 2 places the FFT window ADVANCE samples early, inside the cyclic
+prefix. END_LAG is a trim, and every other value moves the windows
+END_LAG - 2 samples earlier.
 
 N\ :sub:`sym` is ceil(27 N\ :sub:`cw` / 2\ :sup:`s`), with s = 2 for BPSK,
 3 for QPSK and 4 for 16-QAM and for the unused modulation code 3, and
@@ -337,14 +366,15 @@ Cycle  Work
 4      Issue Q I\ :sub:`h`. Update P. CORDIC steps 6 and 7. Form the
        segment magnitude m.
 5      Issue I Q\ :sub:`h`. Sum c\ :sub:`re`. CORDIC steps 8 and 9.
-       Compare m with the peak and 11/16 of it, and the age with
-       96 + ADVANCE, 128 and 32 - 2 ADVANCE. Form the countdown of a
-       timing point with its hold-back.
+       Compare m with the peak, with 11/16 of it and with twice it, and
+       the age with 96 + ADVANCE, 128 - lead, 32 - ADVANCE - 1 and
+       32 - 2 ADVANCE. Form the countdown of a timing point with its
+       hold-back.
 6      Update C\ :sub:`re`. The threshold levels are complete. CORDIC steps
        10 and 11.
 7      Sum c\ :sub:`im`. CORDIC steps 12 and 13.
-8      Update C\ :sub:`im`. Compare 32 M with both levels. Form the angle
-       step of Theta. Round the rotated sample.
+8      Update C\ :sub:`im`. Compare 32 M with both levels and with 16 P.
+       Form the angle step of Theta. Round the rotated sample.
 9      Decide, compute the channel's next state and write it back, with the
        sample's signs shifted into the sign register. Register the ``ib``
        and ``sym`` outputs and ``ev_frame``.
@@ -434,7 +464,7 @@ are lost, and no output is asserted. A sample in the first cycle after the
 release is taken.
 
 When ``cfg_ch_enable[c]`` is 0, channel c is held in reset: SEARCH, not
-primed, k = 0, R = 0 and its sign register, peak, tail and timed flag at
+primed, k = 0, R = 0 and its sign register, peak, tail, lead and timed flag at
 zero. The register unit drives ``cfg_ch_enable[c]`` from CH_CFG[c].EN and
 keeps it low after EN has been cleared until at least one edge of the unit
 clock has passed with it low, also when EN is set again while the unit clock
@@ -461,17 +491,14 @@ for its full length. Channels at or above ``CHANNELS`` have no state and their
 samples never enter the FIFO.
 
 With END_THRESHOLD at or above THRESHOLD, a sample that fails the pass test
-also fails the hold test, so a plateau ends at its first failing sample. A
-THRESHOLD of 0 passes every primed sample with enough power, and an
-END_THRESHOLD of 0 holds every such sample, so that no frame is found while
-the power stays up. PLATEAU = 0 confirms a run after a single passing
-sample. The LTF timing needs the plateau to end before LTF sample offset 33,
-where the first path's first occurrence is judged (section 3.4). A
-THRESHOLD or END_THRESHOLD below 16 can hold the plateau past it, in
-particular with a strong echo near the end of the prefix. The second
-occurrence is then taken as the peak and the third as the timing point, the
-windows land 128 samples late and the frame is lost. Both thresholds should
-therefore be at least 16.
+also fails the hold test, so a plateau ends at its first failing sample.
+PLATEAU = 0 confirms a run after a single passing sample. The LTF timing
+needs the plateau to end before LTF sample offset 33, where the first
+path's first occurrence is judged (section 3.4), and the floor of section
+3.3 ends it there at any THRESHOLD and END_THRESHOLD. A THRESHOLD below 16
+passes noise often enough to confirm runs in it, and the floor then ends
+them as frames. Such a false frame keeps its channel out of SEARCH for its
+N\ :sub:`sym` windows, and a real frame that starts meanwhile is missed.
 
 8. Performance
 --------------
@@ -479,61 +506,67 @@ therefore be at least 16.
 The reference model's self-test runs eight channels with CFOs between -15 and
 +15 kHz, data-field RMS levels between 64 and 400 and a 30 dB SNR at the
 reset settings. Every frame is found, the CFO error is below 300 Hz, and the
-LTF window shows the programmed advance within 1.5 samples. Every data tone
-of every symbol is recovered exactly from the windows with the LTF window as
-channel estimate and the pilots' common phase. The level stays below 512
-because a 16-QAM field at that level has peaks beyond full scale, which the
-12-bit input clips.
+LTF window starts inside the cyclic prefix, from the programmed advance to
+32 - ADVANCE samples early. Every data tone of every symbol is recovered
+exactly from the windows with the LTF window as channel estimate and the
+pilots' common phase. The level stays below 512 because a 16-QAM field at
+that level has peaks beyond full scale, which the 12-bit input clips. The
+self-test also runs eight 16-QAM frames at 30 dB through two paths, with
+echoes of 4 to 28 samples at 0.5 to 1.0 of the first path, and requires
+each LTF window to lie in the span that the echo leaves free. Every frame
+passes.
 
-The self-test also runs eight 16-QAM frames at 30 dB through two paths,
-with echoes of 4 to 28 samples at 0.5 to 1.0 of the first path and random
-phases, and requires each LTF window to start no later than the second LTF
-symbol and no earlier than the echo allows, which is 32 - d samples before
-it for an echo of d samples. Every frame passes.
+The rates below come from ``tests/probes/echo_rates.py --frames 800``, with
+``--band 0 0 --snr 30 20 12 10 8`` for the single path. Each frame carries one
+16-QAM rate 1/2 codeword on its own channel at the reset settings, with a
+random CFO, a level from 64 to 400 and, for two paths, an echo delay d from
+1 to 30 samples with a random phase. The span is that from d - 32 samples
+before the second LTF symbol to its start (-32 to 0 for a single path). The
+nominal window starts exactly 2 samples early. A codeword is lost when the
+receiver model does not deliver it with every information bit right. The
+table below gives the single path, 800 frames per SNR.
 
-The model was also run on 40 single frames per SNR at the reset settings,
-with random CFO and level. The results are given in the table below. The
-offset is the first window sample after the start of the second LTF symbol,
-for the frames whose windows were placed. A misplaced frame is one whose
-plateau ended early inside the STF and whose LTF search then stopped on a
-segment peak of the STF. The losses at 8 dB follow from the STF having a
-quarter of the data field's power.
+==========  ======  ============  =======  ========  ====
+SNR (dB)    Missed  Outside span  Nominal  Earliest  Lost
+==========  ======  ============  =======  ========  ====
+30          0       0             746      -20       0
+20          0       0             717      -20       0
+12          0       0             713      -29       1
+10          0       58            631      -496      108
+8           210     358           195      -521      793
+==========  ======  ============  =======  ========  ====
 
-==========  ======  =========  ======  ==============
-SNR (dB)    Missed  Misplaced  Offset  CFO error, RMS
-==========  ======  =========  ======  ==============
-20          0       0          -2      54 Hz
-12          0       0          -2      185 Hz
-10          0       4          -2      264 Hz
-8           12      17         -2      378 Hz
-==========  ======  =========  ======  ==============
+The windows that are not nominal at 20 dB and above took the lead of the
+sidelobe 18 samples ahead of the path (section 3.4) and start 20 samples
+early. They decode like the nominal ones. The windows outside the span at
+10 and 8 dB were placed in the STF, because the plateau ended early through
+noise and the LTF search stopped on a segment peak there. The losses below
+12 dB follow from the STF having a quarter of the data field's power and
+from the code's own threshold.
 
-Two-path frames were run in the same way, 400 per band of echo amplitude
-and SNR, with an echo delay d from 1 to 30 samples, a random echo phase,
-random CFO and a level from 64 to 400. The table below counts the frames
-whose first window sample falls outside the span from 32 - d samples before
-the second LTF symbol to its start, so that the data windows take in
-samples of a neighbouring symbol. Late windows are those after the start,
-on the echo. No frame was missed.
+Two paths give the table below, 800 frames per band of echo amplitude and
+SNR, with the late windows in brackets. No frame was missed.
 
-==================  ============  ============
-Echo amplitude      30 dB         20 dB
-==================  ============  ============
-0 to 0.5            0             0
-0.5 to 0.7          1 (0 late)    3 (0 late)
-0.7 to 0.9          1 (0 late)    2 (2 late)
-0.9 to 1.0          22 (21 late)  26 (24 late)
-==================  ============  ============
+==================  ==============  ==============  ===========  ===========
+Echo amplitude      Outside, 30 dB  Outside, 20 dB  Lost, 30 dB  Lost, 20 dB
+==================  ==============  ==============  ===========  ===========
+0 to 0.5            58 (0)          56 (0)          0            0
+0.5 to 0.7          80 (1)          78 (0)          0            0
+0.7 to 0.9          70 (0)          68 (1)          3            6
+0.9 to 1.0          51 (2)          60 (5)          11           11
+1.0 to 1.2          33 (10)         46 (14)         12           9
+1.4 to 1.6          80 (78)         79 (78)         3            4
+1.9 to 2.1          220 (220)       221 (221)       1            2
+==================  ==============  ==============  ===========  ===========
 
-Nearly every window left outside the span is late. It is placed on the
-echo because the first path's second occurrence stays below 11/16 of the
-echo's peak, which happened mostly at delays of 8, 9, 19 and 28 samples.
-With d from 0 to 30, amplitudes from 0.3 to 1.0 and levels up to 512, the
-same run gives 28 such frames of 1,600 at 30 dB (24 late) and 29 at 20 dB
-(23 late). One frame at d = 0 and 0.98 was missed in each, because the two
-paths cancel. The hold-back of section 3.4 changes no window of a frame
-without echo that is placed, which was checked on 200 frames per SNR from
-8 to 30 dB, so the table above for single frames still holds.
+Most windows outside the span up to an echo of 1.2 times the first path are
+early. A lead, often the sidelobe ahead of the first path, moved them into
+the previous symbol of an echo that is below 11/16 of the peak and not
+followed by the tail. The ISI this brings is weak for weak echoes, which
+lose no codeword. Late windows lie on the echo where its peak is not led by
+the first path, mostly when the echo is stronger than 1.4 times the first
+path. A late window a few samples into the next symbol of a path much
+weaker than the echo still decodes in most frames.
 
 9. Unit testbench
 -----------------
@@ -587,16 +620,37 @@ sidelobe   8         burst    Echoes of 4 to 15 samples at 0.89 to 0.98, where
                               limit
 sidelobe4  8         random   As sidelobe with other echoes, ADVANCE 4 and
                               END_LAG 3, the hold-back acting on channels 4 and 5
+strong     8         burst    Echoes of 8 to 25 samples at 1.2 to 2.0 times the
+                              first path, channel 0 with 16 samples at 1.5,
+                              +12 kHz and level 200
+floor      8         random   Single paths at 30 dB with THRESHOLD 30 and
+                              END_THRESHOLD 4
+floor2     8         burst    As floor with THRESHOLD 4 and END_THRESHOLD 24
 =========  ========  =======  =====================================================
 
-In the runs with echoes the testbench also takes the first sample of each
-LTF window from the arrival order. It must equal the model's. In the echo
-and echo6 runs it must also lie from ADVANCE + 2 samples before the start
-of the second LTF symbol up to that start. The echo6 run fails this check on channel 3, whose equal-strength
-echo of 16 samples puts the window 12 samples early in the model and the
-unit alike. In every run with echoes the window must also lie within the
-span that the echo leaves free, from d - 32 samples before the second LTF
-symbol to its start. The echo6 window of channel 3 lies inside it.
+In the runs with echoes and the floor runs the testbench also takes the
+first sample of each channel's first LTF window from the arrival order. It
+must equal the model's and lie within the span that the echo leaves free,
+from d - 32 samples before the start of the second LTF symbol to that
+start (d = 0 for a single path). In the echo and echo6 runs it must also
+lie no more than ADVANCE + 2 samples before that start, which is the
+placement of a window without a lead.
+
+Three runs fail, in the model and the unit alike, and stay in as listed
+misses. The table below gives them.
+
+=========  ==========================================================
+Run        Failing check
+=========  ==========================================================
+echo       Channels 0 and 2 start 11 samples early, inside the span but
+           beyond the ADVANCE + 2 limit, after a sidelobe lead
+echo6      Channel 1 starts 20 and channel 5 5 samples early (ADVANCE +
+           2 limit). Channel 3, with an echo as strong as the first path
+           at 16 samples, starts 17 samples early, one sample before its
+           span
+strong     Channel 3 (19 samples at 1.6) starts 8 samples late and
+           channel 6 (14 samples at 2.0) 12 samples late, on the echo
+=========  ==========================================================
 
 10. Trial synthesis
 -------------------
@@ -608,8 +662,8 @@ arriving 3.8 ns and the other inputs 1.0 ns after the clock, and outputs due
 below. The area includes ``u_hist`` (96,267 um\ :sup:`2`). The layout
 estimate counts wires, the clock tree and port buffers, while the ideal
 slack counts wires by fan-out alone, before any repair. The builds of this
-section predate the LTF timing of section 3.4, which adds 77 registers per
-channel and 32 slot registers, 648 in all at eight channels. The unit has
+section predate the LTF timing of section 3.4, which adds 83 registers per
+channel and 36 slot registers, 700 in all at eight channels. The unit has
 not been synthesized with it.
 
 ==========================  ======  =========  ==========  ====================  ===========
@@ -643,7 +697,7 @@ With the capture       11,043  1,684      met, 0.05 ns spare    -0.52 ns
 ----------------
 
 The synchronizer has 36 bank gates under the unit gate ``u_cg_sync``, which hold
-2,019 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
+2,068 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
 test enable, and its bank loads at every edge at which the gate opens. The
 slot banks open on the one-hot slot cycle ``step``, a flop, and the channel
 banks on their channel's write in cycle 9. The banks are given in the table
@@ -653,7 +707,7 @@ below, where a bank loads at the end of the slot cycle named (section 4).
 Bank (registers)                                     Bits     Gate                               Enable                                Cycle         Reset
 ===================================================  =======  =================================  ====================================  ============  ==========
 Channel averages (``theta``, ``corr_*``, ``power``)  8 x 90   ``g_chan[c].u_chan.u_cg_average``  ``write`` AND ``enable``              9             rst_n
-Channel state (``mode`` to ``timed``)                8 x 87   ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
+Channel state (``mode`` to ``timed``)                8 x 93   ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
                                                                                                                                        cycle while   clear
                                                                                                                                        disabled
 FIFO entry k (``u_fifo.g_entry[k].data``)            8 x 27   ``u_fifo.g_entry[k].u_cg_entry``   ``push`` AND NOT ``full`` AND         Cycle after   None
@@ -668,7 +722,7 @@ Power term (``power_term``)                          18       ``u_cg_power_term`
 Power update (``power_new``)                         22       ``u_cg_power``                     ``step[4]``                           4             None
 Correlation term (``corr_term``)                     19       ``u_cg_corr_term``                 ``step[5]`` OR ``step[7]``            5, 7          None
 Correlation update (``corr_re_new``)                 23       ``u_cg_corr_re``                   ``step[6]``                           6             None
-Decision (``corr_im_new`` to ``rotated_q``)          73       ``u_cg_decision``                  ``step[8]``                           8             None
+Decision (``corr_im_new`` to ``rotated_q``)          74       ``u_cg_decision``                  ``step[8]``                           8             None
 Window sample (``ib_bank`` to ``ib_data``)           42       ``u_cg_sample``                    ``writing``                           9             rst_n
 Symbol fields (``sym_chan`` to ``sym_cfg``)          16       ``u_cg_symbol``                    ``closing`` AND                       9             rst_n
                                                                                                  ``cfg_ch_enable[chan]``
@@ -677,7 +731,7 @@ Symbol fields (``sym_chan`` to ``sym_cfg``)          16       ``u_cg_symbol``   
 In the channel banks ``write`` is ``step[9]`` for the slot's channel and
 ``enable`` is the channel's bit of ``cfg_ch_enable``. The state bank is also
 clocked in every cycle in which the channel is disabled, which holds it in
-SEARCH with a count of 0 and its sign register, peak, tail and timed flag at zero
+SEARCH with a count of 0 and its sign register, peak, tail, lead and timed flag at zero
 (section 7). The averages are not clocked while the
 channel is disabled and keep their values until its first sample after the
 enable, which writes zeros because the channel is not primed.
@@ -706,7 +760,7 @@ The banks below stay on the unit clock.
   multiplier's partial products and product, and the threshold levels
   (``pass_level``, ``hold_level``), which load in cycles 1 to 6.
 * The sign counts (``count_real``, ``count_imag``), the segment magnitude
-  the path tests and the countdown of the timing point, 32 flops that load
+  the path tests and the countdown of the timing point, 35 flops that load
   in cycles 0 to 5.
 * The slot cycle ``step``, the FIFO pointers and level, ``closing`` and the
   pulse outputs ``ib_we``, ``sym_valid``, ``ev_frame`` and

@@ -227,10 +227,10 @@ The following are not checked by this testbench. Where a unit testbench covers a
 * Scan.
 * FFT_LATE above zero, which no input of the block can raise. The synchronizer starts at most one sample every ten cycles whatever the port carries, so symbols reach the FFT far apart compared with its 272 cycles for each, and the equalizer, which alone can hold the staging area, has no input that stalls it. The FFT unit's bench (``tests/unit/fft``) reaches it with inputs that the unit's own ports allow. Eight symbol-aligned channels whose staging area is held for 4,000 cycles past their last sample give late pass 1 starts, twelve symbols queued behind a held staging area lose three, and ev_fft_late is compared with the bench's expectation in every cycle. The register unit's bench counts, saturates and clears FFT_LATE and raises its interrupt, so the connection between the two units is the one part checked only at zero.
 * The first sample accepted after rst_n (the third or fourth cycle after the release), because every channel is disabled by the reset and no sample is accepted until software enables it.
-* Stops of the datapath by CTRL.ENABLE timed against the sample bursts, and CH_CFG.EN cleared and set again while the datapath stands. The top-level stop bench (``tests/unit/stop``), at 8 and 6 channels, clears CTRL.ENABLE in the cycle after a burst of eight samples twelve times and sets it again 100 to 2,000 cycles later. It checks that every sample taken has been processed before each restart, that none overflows and that the unit clocks stop within the bound of interface section 3.1. It also stops 16-QAM frames on every channel in their WAIT state, pulses EN low on every channel during the stop and checks that only the fresh QPSK frames sent after the restart come out, each whole, with no codeword dropped.
+* Stops of the datapath by CTRL.ENABLE timed against the sample bursts, and CH_CFG.EN cleared and set again while the datapath stands. The top-level stop bench (``tests/unit/stop``), at 8 and 6 channels, clears CTRL.ENABLE in the cycle after a burst of eight samples twelve times and sets it again 100 to 2,000 cycles later. It checks that every sample taken has been processed before each restart, that none overflows and that the unit clocks stop within the bound of interface section 3.1. It also stops 16-QAM frames on every channel in their WAIT state, pulses EN low on every channel during the stop and checks that only the fresh QPSK frames sent after the restart come out, each whole, with no codeword dropped. A third test clears and sets EN on every channel 10 to 302 cycles after the synchronizer has signaled the channel's LTF window, with the datapath running, so that the LTF is still on its way to the deinterleaver, and checks the same, with CW_DROPPED at zero and INT_STATUS.CW_DROP clear.
 * The decoder's wait after a held iteration whose flips lie in its last layer (F6). Such words come only from a search of the models, and the top-level runs measure DEC_CYCLES with early stop off. The decoder unit bench measures the first-read intervals with early stop on after such a word at each rate, after a flip seen in time and after an early stop, against the schedule model.
 
-``make unit`` runs every unit testbench and judges each by its exit status and its expected result lines. CI runs it.
+``make unit`` runs every unit testbench and judges each by its exit status and its expected result lines. The synchronizer bench passes only when exactly its listed misses fail, every pattern of each (synchronizer section 9). CI runs it.
 
 6.1 Clock gate enables
 ----------------------

@@ -10,11 +10,13 @@ channels at a time in even phases, at the reset settings. The echo delay d
 is drawn from 1 to 30 samples, the echo phase, the CFO (+-15 kHz) and the
 data-field level (64 to 400) at random. A band of 0 to 0 is a single path.
 
-For each band the table gives the frames whose first LTF window sample lies
-outside the span that the echo leaves free (from d - 32 samples before the
-second LTF symbol to its start), those of them that lie late, on the echo,
-and the codewords that the receiver model does not deliver with every
-information bit right.
+For each band the table gives the frames whose windows were not placed,
+those whose first LTF window sample lies outside the span that the echo
+leaves free (from d - 32 samples before the second LTF symbol to its
+start), those of them that lie late, on the echo, the windows that start
+exactly ADVANCE + END_LAG - 2 samples early (2 at reset), the earliest
+window, and the codewords that the receiver model does not deliver with
+every information bit right.
 
 Usage: echo_rates.py [--frames N] [--seed S] [--snr DB ...] [--model FILE]
        [--band LO HI ...]
@@ -107,7 +109,7 @@ def main():
     print(f"model {'model/sync.py' if not model else args.model}, {args.frames} frames a row, "
           f"seed {args.seed}")
     print(f"{'Echo amplitude':16s} {'SNR':>5s} {'Missed':>7s} {'Outside':>8s} {'Late':>5s} "
-          f"{'Lost':>5s}")
+          f"{'At -2':>6s} {'Earliest':>9s} {'Lost':>5s}")
     with Pool(WORKERS) as pool:
         for row, (low, high) in enumerate(bands):
             for snr in args.snr:
@@ -119,8 +121,11 @@ def main():
                            if o is not None and not d - 32 <= o <= 0]
                 late = sum(1 for _, o in outside if o > 0)
                 lost = sum(1 for _, _, bad in results if bad)
+                offsets = [o for _, o, _ in results if o is not None]
+                nominal = sum(1 for o in offsets if o == -2)
+                earliest = min(offsets) if offsets else 0
                 print(f"{low:4.1f} to {high:4.1f}     {snr:5.0f} {missed:7d} {len(outside):8d} "
-                      f"{late:5d} {lost:5d}", flush=True)
+                      f"{late:5d} {nominal:6d} {earliest:9d} {lost:5d}", flush=True)
 
 
 if __name__ == "__main__":
