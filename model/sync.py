@@ -50,7 +50,7 @@ PEAK_FRACTION = 11
 LEAD_FRACTION = 8
 # A confirmed plateau also ends below END_FLOOR / (32 G)
 END_FLOOR = 16
-# Later paths are followed up to 32 - 2 ADVANCE samples after the strongest
+# Later paths are followed up to 32 - ADVANCE samples after the strongest
 TAIL_SPAN = 32
 
 
@@ -251,8 +251,10 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
         near = 16 * magnitude_ltf >= PEAK_FRACTION * channel.peak
         if channel.count >= SECOND_SEARCH + cfg["advance"]:
             if near or channel.count + channel.lead >= SECOND_END:
-                # Never before the last path's prefix less the advance
-                bound = SECOND_SEARCH + 2 * cfg["advance"] + channel.tail
+                # The window never starts before the last path's prefix plus
+                # ADVANCE, with the END_LAG trim counted in
+                bound = (SECOND_SEARCH + 2 * cfg["advance"] + cfg["end_lag"] - 2
+                         + channel.tail)
                 channel.timed = True
                 channel.count = (SEGMENT_TO_WINDOW + 1 - cfg["end_lag"] - cfg["advance"]
                                  + max(0, bound - channel.count))
@@ -272,7 +274,7 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
             channel.count = 0
         else:
             channel.count += 1
-            if near and channel.count <= TAIL_SPAN - 2 * cfg["advance"]:
+            if near and channel.count <= TAIL_SPAN - cfg["advance"]:
                 channel.tail = channel.count
         return symbol, frame
 

@@ -83,8 +83,8 @@ module jiuhua_deint
   // its frame start is then not taken, even when EN is set again before it
   // arrives. A channel has at most one LTF in flight, since its next symbol
   // leaves the synchronizer 160 samples later (14,080 cycles at one sample
-  // per 88 cycles). Its first data symbol also ends the flight, should the
-  // frame start never come.
+  // per 88 cycles). Its first data symbol also ends the flight, and its next
+  // LTF the stale mark, should a frame start never come.
   logic [7:0] ltf_flight;
   logic [7:0] ltf_stale;
   logic [7:0] ltf_sent;
@@ -637,7 +637,7 @@ module jiuhua_deint
         ltf_flight[c] <= (ltf_sent[c] || ltf_flight[c]) && !start_seen[c] && !data_sent[c];
         if (enabled[c] && !cfg_ch_enable[c]) begin
           ltf_stale[c] <= (ltf_sent[c] || ltf_flight[c]) && !start_seen[c];
-        end else if (start_seen[c]) begin
+        end else if (start_seen[c] || ltf_sent[c]) begin
           ltf_stale[c] <= 1'b0;
         end
       end

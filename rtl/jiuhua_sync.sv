@@ -664,8 +664,9 @@ module jiuhua_sync
   // Path tests in cycle 5. A sample is near the peak at 11/16 of it.
   assign peak_level = (10'(ctx_peak) << 3) + (10'(ctx_peak) << 1) + 10'(ctx_peak);
 
-  // Samples by which the timing point falls short of 96 + 2 ADVANCE + tail
-  assign hold_back = 8'd96 + {4'd0, advance, 1'b0} + 8'(ctx_tail) - ctx_count;
+  // Samples by which the timing point falls short of
+  // 96 + 2 ADVANCE + END_LAG - 2 + tail
+  assign hold_back = 8'd94 + {4'd0, advance, 1'b0} + 8'(end_lag) + 8'(ctx_tail) - ctx_count;
 
   always_ff @(posedge clk) begin
     if (step[5]) begin
@@ -680,7 +681,7 @@ module jiuhua_sync
       peak_found    <= (ctx_peak != 6'd0);
       gap_near      <= ({ctx_peak, 1'b0} >= 7'(segment_magnitude));
       gap_fits      <= (9'(ctx_count) + 9'd1 <= 9'd32 - 9'(advance));
-      tail_open     <= (ctx_count < 8'd32 - {4'd0, advance, 1'b0});
+      tail_open     <= (ctx_count < 8'd32 - 8'(advance));
       timing_count  <= 7'd32 - 7'(end_lag) - 7'(advance)
                        + (hold_back[7] ? 7'd0 : 7'(hold_back));
     end

@@ -27,10 +27,11 @@ benches=("${@:-dec eqdeint fft out regs regs_b1 stop sync}")
 benches=(${benches[@]})
 
 # Listed misses: runs that fail and stay in, each in the README's open
-# items. The bench then passes only when exactly these runs fail, each with
-# a RESULT line naming its vectors, so a new failure or a listed run that
-# starts to pass fails it.
-declare -A listed=([sync]="echo echo6 strong")
+# items, with the number of errors each of their patterns prints. The bench
+# then passes only when exactly these runs fail, each pattern with a RESULT
+# line naming its vectors and exactly that many errors, so a new failure, a
+# new error in a listed run or a listed run that starts to pass fails it.
+declare -A listed=([sync]="echo:2 echo6:4 strong:2")
 
 judge() {
   local log=$1 expected=$2 misses=${3:-}
@@ -38,11 +39,14 @@ judge() {
   good=$(grep -cE "(^|: )[1-9][0-9]* passed, 0 failed$|^PASS: " "$log")
   bad=$(grep -cE "passed, [1-9][0-9]* failed|FAILED|^FAIL|%Error|\\\$fatal" "$log")
   # Every RESULT line of a listed run (one a pattern) must be followed by a
-  # failing count
-  local lines fails
-  for run in $misses; do
+  # failing count with the listed number of errors
+  local lines fails entry errors
+  for entry in $misses; do
+    run=${entry%%:*}
+    errors=${entry##*:}
     lines=$(grep -cE "^RESULT .*vectors/$run:" "$log")
-    fails=$(grep -A1 -E "^RESULT .*vectors/$run:" "$log" | grep -cE "^0 passed, [1-9][0-9]* failed")
+    fails=$(grep -A1 -E "^RESULT .*vectors/$run:" "$log" \
+            | grep -cE "^0 passed, [1-9][0-9]* failed: $errors errors$")
     if [[ $lines -gt 0 && $fails -eq $lines ]]; then
       missed=$((missed + lines))
     else

@@ -102,7 +102,7 @@ Software can clear EN of a channel in the middle of a frame, after which the syn
 
 While EN of a channel is low, its groups and its frm_start are ignored, so symbols still in flight in the FFT and the equalizer write nothing. The channel stays closed until the next frm_start after EN is set again. A group that the writer took before EN fell is written in full.
 
-An LTF that has left the synchronizer takes at least 448 cycles through the FFT and the equalizer to reach the unit as frm_start, so EN can be set again before it arrives. The unit therefore keeps a flag per channel that is set when sym_valid signals an LTF of the channel and cleared by its frm_start, or by the channel's next data symbol at sym_valid should the frame start never come. A falling enable while the flag is set, or in the cycle in which the LTF leaves, marks the channel's next frm_start stale. A stale frm_start is not taken, whatever EN is then, and clears the mark. The old frame's LTF therefore never opens a frame after a cut, and the channel stays closed until the LTF of a frame that the synchronizer detected after the clear. A channel has at most one LTF in flight, because its next symbol leaves the synchronizer 160 samples later.
+An LTF that has left the synchronizer takes at least 448 cycles through the FFT and the equalizer to reach the unit as frm_start, so EN can be set again before it arrives. The unit therefore keeps a flag per channel that is set when sym_valid signals an LTF of the channel and cleared by its frm_start, or by the channel's next data symbol at sym_valid should the frame start never come. A falling enable while the flag is set, or in the cycle in which the LTF leaves, marks the channel's next frm_start stale. A stale frm_start is not taken, whatever EN is then, and clears the mark. The channel's next LTF at sym_valid also clears it, so that a cut LTF that never arrives cannot cost the next frame. The old frame's LTF therefore never opens a frame after a cut, and the channel stays closed until the LTF of a frame that the synchronizer detected after the clear. A channel has at most one LTF in flight, because its next symbol leaves the synchronizer 160 samples later.
 
 5. Load
 =======

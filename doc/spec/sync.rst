@@ -249,7 +249,7 @@ offset counted from the path's first LTF sample.
 
 While the timed flag is 0 the counter is the age a of the peak, and each
 sample in WAIT makes one of the steps in the table below. A sample is near
-the peak when 16 m >= 11 peak, and B = 96 + 2 ADVANCE + tail. A new peak m
+the peak when 16 m >= 11 peak, and B = 94 + 2 ADVANCE + END_LAG + tail. A new peak m
 is led by the old one when the old peak is nonzero, 2 peak >= m and
 a + 1 <= 32 - ADVANCE.
 
@@ -259,7 +259,7 @@ Case                                 Step
 a < 96 + ADVANCE, m > peak           peak = m, tail = 0, a = 0, and lead = a + 1
                                      if the old peak leads m, otherwise lead = 0
 a < 96 + ADVANCE, m <= peak          a = a + 1, and tail = a + 1 if the sample is
-                                     near the peak and a + 1 <= 32 - 2 ADVANCE
+                                     near the peak and a + 1 <= 32 - ADVANCE
 a >= 96 + ADVANCE, near the peak     Timing point, the counter is set to
 or a + lead >= 128                   32 - END_LAG - ADVANCE + max(0, B - a) and
                                      the flag to 1
@@ -273,9 +273,10 @@ point is the earliest sample of the second occurrence, from 32 - ADVANCE
 samples before the peak's own, that reaches 11/16 of the peak, and at the
 latest the lead's second occurrence at a = 128 - lead (the peak's own at
 a = 128 without a lead). The term max(0, B - a) holds the timing point back
-to age B when it comes earlier. The tail stops at 32 - 2 ADVANCE, so B never
-exceeds 128 and a path that the tail follows never moves the window past
-the peak less ADVANCE. With the flag at 1 each sample decrements the
+to age B when it comes earlier, so that the window never starts before the
+prefix of the last path that the tail follows plus ADVANCE, whatever
+END_LAG is. The tail stops at 32 - ADVANCE, so such a path never moves the
+window past the start of the peak's own symbol. With the flag at 1 each sample decrements the
 counter, and the sample that finds it at 1 moves the channel to LTF with
 the counter (now the window position) at 0.
 
@@ -367,9 +368,8 @@ Cycle  Work
        segment magnitude m.
 5      Issue I Q\ :sub:`h`. Sum c\ :sub:`re`. CORDIC steps 8 and 9.
        Compare m with the peak, with 11/16 of it and with twice it, and
-       the age with 96 + ADVANCE, 128 - lead, 32 - ADVANCE - 1 and
-       32 - 2 ADVANCE. Form the countdown of a timing point with its
-       hold-back.
+       the age with 96 + ADVANCE, 128 - lead and 32 - ADVANCE. Form the
+       countdown of a timing point with its hold-back.
 6      Update C\ :sub:`re`. The threshold levels are complete. CORDIC steps
        10 and 11.
 7      Sum c\ :sub:`im`. CORDIC steps 12 and 13.

@@ -6,20 +6,22 @@
 receiver model, per band of echo amplitude and per SNR.
 
 Each frame is one 16-QAM rate 1/2 codeword on its own channel, eight
-channels at a time in even phases, at the reset settings. The echo delay d
-is drawn from 1 to 30 samples, the echo phase, the CFO (+-15 kHz) and the
+channels at a time in even phases, at the reset settings or the SYNC_CFG
+value that --sync-cfg gives. The echo delay d
+is drawn from 1 to 30 samples (or the range that --delays gives), the echo
+phase, the CFO (+-15 kHz) and the
 data-field level (64 to 400) at random. A band of 0 to 0 is a single path.
 
 For each band the table gives the frames whose windows were not placed,
 those whose first LTF window sample lies outside the span that the echo
 leaves free (from d - 32 samples before the second LTF symbol to its
 start), those of them that lie late, on the echo, the windows that start
-exactly ADVANCE + END_LAG - 2 samples early (2 at reset), the earliest
+exactly ADVANCE + END_LAG - 2 samples early (nominal, 2 at reset), the earliest
 window, and the codewords that the receiver model does not deliver with
 every information bit right.
 
 Usage: echo_rates.py [--frames N] [--seed S] [--snr DB ...] [--model FILE]
-       [--band LO HI ...]
+       [--band LO HI ...] [--delays FIRST LAST] [--sync-cfg VALUE]
 --model runs another copy of the synchronizer model (for instance that of
 an earlier release, written out with git show) in place of model/sync.py.
 """
@@ -53,7 +55,7 @@ def _load(model):
 
 
 def _batch(job):
-    seed, low, high, snr, model = job
+    seed, low, high, snr, model, delay_range, cfg_sync = job
     _load(model)
     sync = sys.modules["sync"]
     tx = sys.modules["transmitter"]
@@ -61,7 +63,7 @@ def _batch(job):
     rng = np.random.default_rng(seed)
     channels, frames, delays, starts = [], [], [], []
     for chan in range(tx.CHANNELS):
-        delay = int(rng.integers(1, 31))
+        delay = int(rng.integers(delay_range[0], delay_range[1] + 1))
         gain = rng.uniform(low, high) * np.exp(2j * math.pi * rng.uniform())
         frame = tx.Frame(rng, tx.QAM16, "1/2", 1)
         channel = tx.Channel(rng, frame.length() + 500, level=rng.uniform(64, 400), snr_db=snr,
@@ -77,12 +79,12 @@ def _batch(job):
     setting = tx.QAM16 | (tx.RATE_CODE["1/2"] << 2) | (1 << 3)
 
     trace = []
-    sync.run_sync(samples, sync.SYNC_CFG_RESET, [setting] * tx.CHANNELS, 0xFF, trace=trace)
+    sync.run_sync(samples, cfg_sync, [setting] * tx.CHANNELS, 0xFF, trace=trace)
     placed = {}
     for _, number, chan in (entry for entry in trace if entry[0] == "window"):
         # Samples of a channel in arrival order: count those before this one
         placed.setdefault(chan, sum(1 for c, _, _ in samples[:number + 1] if c == chan))
-    codewords, _ = rx.receive(samples, [setting] * tx.CHANNELS)
+    codewords, _ = rx.receive(samples, [setting] * tx.CHANNELS, cfg_sync=cfg_sync)
 
     results = []
     for chan in range(tx.CHANNELS):
@@ -102,19 +104,26 @@ def main():
     parser.add_argument("--snr", type=float, nargs="+", default=[30.0, 20.0])
     parser.add_argument("--model", default="")
     parser.add_argument("--band", type=float, nargs=2, action="append")
+    parser.add_argument("--delays", type=int, nargs=2, default=[1, 30])
+    parser.add_argument("--sync-cfg", type=lambda text: int(text, 0), default=None)
     args = parser.parse_args()
     bands = [tuple(band) for band in args.band] if args.band else BANDS
     model = os.path.abspath(args.model) if args.model else ""
+    _load(model)
+    cfg_sync = (args.sync_cfg if args.sync_cfg is not None
+                else sys.modules["sync"].SYNC_CFG_RESET)
 
+    settings = sys.modules["sync"].decode_cfg(cfg_sync)
+    start = 2 - settings["advance"] - settings["end_lag"]
     print(f"model {'model/sync.py' if not model else args.model}, {args.frames} frames a row, "
           f"seed {args.seed}")
     print(f"{'Echo amplitude':16s} {'SNR':>5s} {'Missed':>7s} {'Outside':>8s} {'Late':>5s} "
-          f"{'At -2':>6s} {'Earliest':>9s} {'Lost':>5s}")
+          f"{'Nominal':>8s} {'Earliest':>9s} {'Lost':>5s}")
     with Pool(WORKERS) as pool:
         for row, (low, high) in enumerate(bands):
             for snr in args.snr:
                 jobs = [(args.seed * 1_000_000 + row * 10_000 + int(snr) * 100 + k, low, high, snr,
-                         model) for k in range(args.frames // 8)]
+                         model, args.delays, cfg_sync) for k in range(args.frames // 8)]
                 results = [r for batch in pool.map(_batch, jobs) for r in batch]
                 missed = sum(1 for _, offset, _ in results if offset is None)
                 outside = [(d, o) for d, o, _ in results
@@ -122,10 +131,10 @@ def main():
                 late = sum(1 for _, o in outside if o > 0)
                 lost = sum(1 for _, _, bad in results if bad)
                 offsets = [o for _, o, _ in results if o is not None]
-                nominal = sum(1 for o in offsets if o == -2)
+                nominal = sum(1 for o in offsets if o == start)
                 earliest = min(offsets) if offsets else 0
                 print(f"{low:4.1f} to {high:4.1f}     {snr:5.0f} {missed:7d} {len(outside):8d} "
-                      f"{late:5d} {nominal:6d} {earliest:9d} {lost:5d}", flush=True)
+                      f"{late:5d} {nominal:8d} {earliest:9d} {lost:5d}", flush=True)
 
 
 if __name__ == "__main__":
