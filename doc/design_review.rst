@@ -350,3 +350,45 @@ The repairs of release 1.4 (the synchronizer's LTF timing, the stop of CTRL.ENAB
      - Decoder unit bench phases over OFFSET 0 to 3 and early stop
 
 The reviewer found no fault in the other cases: the 83-cycle stop bound, a sample offered in the cycle of the ENABLE write, EN cleared and set while stopped, a one-cycle low of EN while running, a cut pending across a stop, rst_n during a held stop, events held by a stopped unit, the single-path window at CFO up to 15 kHz and levels 64 to 512 for several ADVANCE and END_LAG pairs, back-to-back frames, the decoder's cycle figures and the message widths.
+
+8. Review of the second repair change
+=====================================
+
+The lead, the plateau floor and the stale LTF of release 1.5 were reviewed apart from their design, on the specification, the models and the unit benches, before the release layout. The review ran the synchronizer and stop benches, the models on the same seeds with the synchronizer model of release 1.4, and a bench of the deinterleaver alone for the LTF flight, which was seen to fail on release 1.4's RTL. No top-level run with EN edges placed against ``sym_valid``, no FFT_LATE case and no run at ``CHANNELS`` = 7 was made. The findings and what release 1.5 does about them are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bump of the first occurrence ahead of the peak reaches half of it and is taken as the lead: about 8% of single-path frames start their window 18 samples earlier. With a later path that the tail does not follow this brings ISI. Echoes of 29 to 30 samples at 0.3 to 1.0 lost 24 and 21 of 800 codewords at 30 and 20 dB against 1 and 1 in release 1.4 (the review's draw).
+     - High
+     - The tail now follows paths up to 32 - ADVANCE samples (synchronizer section 3.4), which brings the 29 to 30 samples case to 9 and 2 of 800 against 4 and 1 (``echo_rates.py`` draw). A test that tells a real first path from a sidelobe was not found: checking the lead in the second occurrence cost more frames with echoes of 0.9 to 1.0 than it saved. The early single-path windows stay, and are listed in the README.
+     - Synchronizer section 8 tables; the echo and echo6 runs show the early windows as listed misses
+   * - R2
+     - ADVANCE 4 with END_LAG 15, single path: the lead limit and the hold-back ignored END_LAG, and windows started 35 to 40 samples early, before the prefix.
+     - Medium
+     - The hold-back counts END_LAG - 2 in, B = 94 + 2 ADVANCE + END_LAG + tail. Single paths at 30 and 12 dB then lose none of 800 (windows from 17 to 27 samples early).
+     - ``echo_rates.py --sync-cfg 0x1f10661e``; no unit-bench run
+   * - R3
+     - THRESHOLD 0 with END_THRESHOLD 0 finds frames in noise (64 in 96,000 samples), which synchronizer section 7 excluded before the floor.
+     - Low
+     - Synchronizer section 7 states that a THRESHOLD below 16 finds false frames in noise through the floor.
+     - Not covered by a run
+   * - R4
+     - ``scripts/unit.sh`` accepted any number of failures in a listed run, and echo6 now fails on three channels.
+     - Low
+     - Each listed run names the error count of each of its patterns, and the bench was seen to fail with a wrong count.
+     - ``scripts/unit.sh``
+   * - R5
+     - A stale mark was cleared only by its own frame start, so a cut LTF that never arrives (a held staging area) would cost the channel's next frame.
+     - Low
+     - The channel's next LTF leaving the synchronizer also clears the mark (deinterleaver section 4.3).
+     - Deinterleaver flight bench (``tests/unit/flight``), which fails on the RTL before the fix
+
+The review found no fault in the floor at the other settings tried (lost codewords of 400 at 30 and 12 dB: THRESHOLD 30 with END_THRESHOLD 4, 0 and 0 against 309 and 180 before; 4 with 24, 0 and 172 against 305 and 305), in the deinterleaver flight with EN falling 0 to 300 cycles after ``sym_valid``, a frame start in the cycle in which EN returns and reset in the middle, and in the stop bench at 8 and 6 channels.

@@ -16,14 +16,15 @@ declare -A command=(
   [dec]="bash tests/unit/dec/run.sh"
   [eqdeint]="bash tests/unit/eqdeint/run.sh"
   [fft]="make --no-print-directory -C tests/unit/fft run"
+  [flight]="bash tests/unit/flight/run.sh"
   [out]="bash tests/unit/out/run.sh"
   [regs]="bash tests/unit/regs/run.sh"
   [regs_b1]="bash tests/unit/regs_b1/run.sh"
   [stop]="bash tests/unit/stop/run.sh"
   [sync]="bash tests/unit/sync/run.sh"
 )
-declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=6 [sync]=19)
-benches=("${@:-dec eqdeint fft out regs regs_b1 stop sync}")
+declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [flight]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=6 [sync]=19)
+benches=("${@:-dec eqdeint fft flight out regs regs_b1 stop sync}")
 benches=(${benches[@]})
 
 # Listed misses: runs that fail and stay in, each in the README's open

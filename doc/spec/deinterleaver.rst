@@ -176,6 +176,8 @@ The RTL asserts that the completed queue never overflows, that a group never arr
 
 The unit testbench in ``tests/unit/eqdeint`` (``run.sh``) drives the equalizer and the deinterleaver together from staged symbols and has five runs. The first stages 72 symbols of eleven frames on seven channels, among them frames that end early by st_last and by a new LTF, and two cut frames. Channel 2 runs 16-QAM at rate 1/2 with N_cw = 16, and its EN is cleared at the st_done of data symbol 6, after two codewords and 624 LLRs of the third; the channel is enabled again at the LTF of its next frame. Channel 4 is cut at its first data symbol, before any codeword. The run takes the load stream with a random ld_ready and compares every group, every beat, the access timing and the drop events with the models (a cut marker must come without a drop event). The second runs eight 16-QAM channels side by side with ld_ready held low for the first 12,000 to 22,000 cycles, chosen by the seed, so that the pool runs out. ``check_stall.py`` then checks that every codeword that arrives is intact and in order, that each missing codeword gave one drop event, that markers stand where codewords are missing and that every channel's last packet ends. The third run stops four 16-QAM channels with rst_n for 12 cycles while the equalizer is in the third data symbol of channel 6, with codewords in the pool and a codeword load under way (ld_ready 10%). It checks that every block is free, the queue is empty and ld_valid, grp_valid and frm_start are low during reset, stages the next symbol from the first cycle after reset and compares the groups and beats of the new traffic with fresh models. The fourth run takes the symbols of the second with ld_ready high in 6% of cycles from the start, under twelve fixed patterns, and checks each like the second. It starves the load long enough that blocks which a lost codeword left as a channel's tail are freed and reused inside other chains, which reaches link entries that the other runs leave alone. The fifth run ends the first frame of every channel between its first and last codeword, by a cut or by the next LTF, with the rates alternating between channels, and checks that each close queues its marker with the frame's own rate, which only the channel's held frame total tells. Every run ends with every block back in the pool and the completed queue empty.
 
+The LTF flight has a bench of its own (``tests/unit/flight``), which drives the unit alone. It clears EN 0 to 3 and 300 cycles after an LTF leaves the synchronizer, holds it low across the frame start, brings the frame start in the cycle in which EN returns, loses a stale frame start before the channel's next frame, and resets the unit with a stale mark. The old LTF must never open its frame, and the next frame must always open.
+
 11. Clock gating
 ================
 

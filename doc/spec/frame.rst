@@ -81,4 +81,4 @@ QPSK        b0 gives I, b1 gives Q (0: +1, 1: -1)               1 / sqrt(2)
 Channel conditions
 ------------------
 
-The block is specified for a carrier frequency offset of up to 15 kHz either way, a delay spread within the cyclic prefix less the FFT window advance, and a signal-to-noise ratio at which the LDPC code decodes. The window advance is ADVANCE + END_LAG - 2 samples (synchronizer section 3.4), ADVANCE at the reset values. The windows are placed on the first path, also where a later path is up to about twice as strong, and some start further into the cyclic prefix. About 1.5% of the frames with a later path of 0.9 to 1.2 times the first path's amplitude are lost at 20 and 30 dB, under 1% with weaker or stronger later paths, and none with a later path below 0.7 (synchronizer section 8). Frames on different channels are independent and may start at any time, and a channel may receive the next frame as soon as the previous one has ended.
+The block is specified for a carrier frequency offset of up to 15 kHz either way, a delay spread within the cyclic prefix less the FFT window advance, and a signal-to-noise ratio at which the LDPC code decodes. The window advance is ADVANCE + END_LAG - 2 samples (synchronizer section 3.4), ADVANCE at the reset values. The windows are placed on the first path, also where a later path is up to about twice as strong, and some start further into the cyclic prefix. At 20 and 30 dB about 1% of the frames with a later path of 0.9 to 1.2 times the first path's amplitude are lost, under 1% with a later path of 0.7 to 0.9 or 1.4 to 2 times, and none with a later path below 0.7 (synchronizer section 8). Frames on different channels are independent and may start at any time, and a channel may receive the next frame as soon as the previous one has ended.

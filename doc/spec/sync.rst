@@ -545,28 +545,31 @@ noise and the LTF search stopped on a segment peak there. The losses below
 from the code's own threshold.
 
 Two paths give the table below, 800 frames per band of echo amplitude and
-SNR, with the late windows in brackets. No frame was missed.
+SNR, with the late windows in brackets. The last row draws d from 29 to 30
+samples only (``--band 0.3 1.0 --delays 29 30``). No frame was missed.
 
-==================  ==============  ==============  ===========  ===========
-Echo amplitude      Outside, 30 dB  Outside, 20 dB  Lost, 30 dB  Lost, 20 dB
-==================  ==============  ==============  ===========  ===========
-0 to 0.5            58 (0)          56 (0)          0            0
-0.5 to 0.7          80 (1)          78 (0)          0            0
-0.7 to 0.9          70 (0)          68 (1)          3            6
-0.9 to 1.0          51 (2)          60 (5)          11           11
-1.0 to 1.2          33 (10)         46 (14)         12           9
-1.4 to 1.6          80 (78)         79 (78)         3            4
-1.9 to 2.1          220 (220)       221 (221)       1            2
-==================  ==============  ==============  ===========  ===========
+====================  ==============  ==============  ===========  ===========
+Echo amplitude        Outside, 30 dB  Outside, 20 dB  Lost, 30 dB  Lost, 20 dB
+====================  ==============  ==============  ===========  ===========
+0 to 0.5              58 (0)          56 (0)          0            0
+0.5 to 0.7            81 (2)          78 (0)          0            0
+0.7 to 0.9            66 (3)          62 (6)          1            4
+0.9 to 1.0            50 (20)         55 (27)         7            5
+1.0 to 1.2            41 (31)         52 (35)         8            5
+1.4 to 1.6            92 (91)         84 (84)         3            4
+1.9 to 2.1            220 (220)       221 (221)       1            2
+0.3 to 1.0, d 29-30   187 (67)        178 (67)        9            2
+====================  ==============  ==============  ===========  ===========
 
-Most windows outside the span up to an echo of 1.2 times the first path are
-early. A lead, often the sidelobe ahead of the first path, moved them into
-the previous symbol of an echo that is below 11/16 of the peak and not
-followed by the tail. The ISI this brings is weak for weak echoes, which
-lose no codeword. Late windows lie on the echo where its peak is not led by
-the first path, mostly when the echo is stronger than 1.4 times the first
-path. A late window a few samples into the next symbol of a path much
-weaker than the echo still decodes in most frames.
+Most windows outside the span up to an echo of 0.9 times the first path
+are early. A lead, often the sidelobe ahead of the first path, moved them
+into the previous symbol of an echo that is below 11/16 of the peak and
+not followed by the tail, and the ISI this brings is weak for weak echoes.
+Late windows lie on the echo where its peak is not led by the first path,
+or where a sidelobe after an echo that is the peak extends the tail, mostly
+with echoes stronger than the first path. A late window a few samples into
+the next symbol of a path much weaker than the echo still decodes in most
+frames.
 
 9. Unit testbench
 -----------------
