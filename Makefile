@@ -76,8 +76,8 @@ FLOORPLAN_TCL = flow/config.mk flow/outline_$(OUTLINE).mk flow/modes.tcl flow/ke
                 flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/pdn_vias.tcl
 PLACE_TCL     = flow/pins.tcl flow/global_place.tcl
 REPAIR_TCL    = flow/place_repair.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_TCL       = flow/gate_places.tcl flow/cts.tcl flow/spare_gaps.tcl flow/port_buffers.tcl
-ROUTE_TCL     = flow/route.tcl
+CTS_TCL       = flow/gate_places.tcl flow/cts.tcl flow/spare_gaps.tcl flow/port_buffers.tcl flow/port_restore.tcl
+ROUTE_TCL     = flow/route.tcl flow/grt_port_buffers.tcl flow/port_restore.tcl
 
 floorplan:    $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb

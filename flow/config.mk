@@ -92,6 +92,7 @@ export HOLD_SLACK_MARGIN      = 0.15
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_port_buffers.tcl
 
 # ============================================================================
 # Finishing
