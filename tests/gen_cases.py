@@ -364,7 +364,7 @@ def workload():
 def rates():
     case = Case("rates", 12, tx.even_phases())
     plan = [(BPSK, "1/2", 1), (BPSK, "3/4", 1), (QPSK, "1/2", 2), (QPSK, "3/4", 2),
-            (QAM16, "3/4", 3), (QPSK, "1/2", 1), (3, "1/2", 2), (QAM16, "1/2", 1)]
+            (QAM16, "3/4", 9), (QPSK, "1/2", 1), (3, "1/2", 2), (QAM16, "1/2", 1)]
     settings = []
     for chan, (modulation, rate, n_cw) in enumerate(plan):
         start = LEAD_SAMPLES + int(case.rng.integers(0, 300))

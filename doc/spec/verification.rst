@@ -156,7 +156,7 @@ Eight 16-QAM channels are staggered so that their symbol ends fall 1,762 cycles 
 4.2 rates
 ---------
 
-Channels 0 to 6 carry BPSK and QPSK at both rates, 16-QAM at rate 3/4, MOD = 3 (taken as 16-QAM), CW_PER_PKT = 0 (one codeword) and two-codeword packets, with early stop on and TREADY random at 70%. Channel 7 is disabled but carries a frame, which must give no packet and no FRAMES count. Clearing INT_STATUS.CW_DONE must drop irq within five pclk cycles.
+Channels 0 to 6 carry BPSK and QPSK at both rates, 16-QAM at rate 3/4, MOD = 3 (taken as 16-QAM), CW_PER_PKT = 0 (one codeword) and two-codeword packets, with early stop on and TREADY random at 70%. Channel 4's 16-QAM rate 3/4 packet has nine codewords, so that CW_PER_PKT bit 3 is set in the frame settings that travel with its 17 symbols through every slot of the FFT's symbol queue. Channel 7 is disabled but carries a frame, which must give no packet and no FRAMES count. Clearing INT_STATUS.CW_DONE must drop irq within five pclk cycles.
 
 4.3 aligned
 -----------
@@ -391,4 +391,24 @@ jiuhua_deint.sv:441         link_write stuck at 1 in the enable     Block 62's l
                             of block 62's link gate (control)       the twelve top-level runs pass with it. The
                                                                     equalizer and deinterleaver unit bench's run with
                                                                     ld_ready starved to 6% fails on it
+==========================  ======================================  =================================================
+
+
+The RTL of release 1.5 keeps that draw and adds one mutant in the
+deinterleaver's LTF flight, in the table below. Its whole runs (S76 for A0,
+S77 for B1) first caught 25 of 30 over all modules. The rates run's packet
+of nine codewords was then added, which catches the queue slot mutant, and
+the check caught 26 of 30 again (S78, S79).
+
+==========================  ======================================  =================================================
+Place                       Change                                  Reason, and the test that catches it
+==========================  ======================================  =================================================
+jiuhua_fft_queue.sv:59      data[11] of queue slot 3 stuck at 0     Caught by the rates run since release 1.5: bit 3
+                                                                    of channel 4's CW_PER_PKT, corrupted in slot 3,
+                                                                    cuts the packet short
+jiuhua_deint.sv:637         data_sent[1] stuck at 0 in the clear    Equivalent at the block's ports. The flag feeds
+                            of channel 1's LTF flight flag          only the stale mark at a cut, and the channel's
+                                                                    next LTF clears that mark before any frame start
+                                                                    of the channel can arrive, so no test can catch
+                                                                    it. The command's proof was undecided
 ==========================  ======================================  =================================================
