@@ -252,7 +252,8 @@ default seed) on the layouts of the repaired RTL, built in the working
 checkout at commit ``245ffe6`` with the configurations of ``a12037e`` (S63,
 S64), and again in the whole runs of the release, on the layouts of commit
 ``151bb05`` with the rows of ``signoff/pending`` in place (S66, S67,
-``release_1_4.rst``).
+``release_1_4.rst``). The whole runs of release 1.5 (S78, S79,
+``release_1_5.rst``) ran with the same entries on the layouts of its RTL.
 
 =======  ==========  ========  ==============  ==============  ===============  =======
 Run      Revision    Result    Registers       Macro inputs    RTL registers    Time
@@ -262,6 +263,8 @@ S63      A0          FAIL      1,280 / 15,885  87 / 3,048      721              
 S64      B1          FAIL      1,245 / 15,894  77 / 3,048      706              598 s
 S66      A0          OPEN      1,444 / 15,876  87 / 3,048      725              2,337 s
 S67      B1          OPEN      1,246 / 15,893  77 / 3,048      706              2,261 s
+S78      A0          OPEN      1,428 / 15,944  87 / 3,048      725              2,220 s
+S79      B1          OPEN      1,246 / 15,961  77 / 3,048      706              3,110 s
 =======  ==========  ========  ==============  ==============  ===============  =======
 
 Both runs report the same kind of point, listed in the check's

@@ -93,6 +93,16 @@ S68    245ffe6   release      +0.834          0.00        +0.104       47       
 S69    245ffe6   release      +0.834          0.00        +0.104       47        0     5.57 mm2, 51.97%
 S70    245ffe6   extra DRC    not run         not run     not run      --        0     5.57 mm2, 51.97%
 S71    245ffe6   extra DRC    not run         not run     not run      --        0     5.57 mm2, 51.97%
+S72    7b18d23   sign-off     not kept        not kept    not kept     --        --    5.57 mm2, 52.09%
+S73    7b18d23   sign-off     not kept        not kept    not kept     --        --    5.57 mm2, 52.09%
+S74    08f3147   sign-off     met             0.00        met          5         0     5.57 mm2, 52.09%
+S75    08f3147   sign-off     met             0.00        met          5         0     5.57 mm2, 52.09%
+S76    08f3147   sign-off     +0.784          0.00        +0.046       5         0     5.57 mm2, 52.09%
+S77    08f3147   sign-off     +0.795          0.00        +0.046       5         0     5.57 mm2, 52.09%
+S78    08f3147   sign-off     +0.784          0.00        +0.046       5         0     5.57 mm2, 52.09%
+S79    08f3147   sign-off     +0.795          0.00        +0.046       5         0     5.57 mm2, 52.09%
+S80    08f3147   release      +0.784          0.00        +0.046       5         0     5.57 mm2, 52.09%
+S81    08f3147   release      +0.795          0.00        +0.046       5         0     5.57 mm2, 52.09%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -139,6 +149,9 @@ command, in which DRC is the kit's deck on the GDS. The records are:
   the constraints, with no layout run of its own.
 * ``release_1_4.rst``: release 1.4, the receiver repairs, runs S62 to
   S71, with ``paths_a0_1_4.rst`` and ``paths_b1_1_4.rst``.
+* ``release_1_5.rst``: release 1.5, the second receiver repairs, runs S72
+  to S81, with ``paths_a0_1_5.rst``, ``paths_b1_1_5.rst`` and the
+  sign-off excerpt ``signoff_1_5.txt``.
 
 Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
 4.35 mm2): C1 to C4 and S45 on the layouts of commit 2aa33ad and its
@@ -570,4 +583,20 @@ flow's extraction, overflow 47). S66 and S67
 recorded their figures (``--record``) and stand open on the rtl check.
 S70 and S71 are the kit's extra DRC rules on the release GDS files of A0
 and B1, which found no marker.
+
+16. Release 1.5
+===============
+
+The RTL was changed a second time for the review findings V1 to V3 and the
+answers to the review of that change (``release_1_5.rst``, section 1). The
+RTL column gives the commit of the RTL. S72 and S73 are whole runs of the
+first change's layout, stopped when the RTL was revised, whose logs were
+not kept. S74 and S75 ran on the layout of the revised RTL and were stopped
+after their electrical checks failed on an unbuffered input. Their slack
+groups had passed, and their figures were not kept. S76 and S77 are whole runs of the
+layout of commit ``4bbb1bb``, whose flow buffers that input again, and
+failed the mutation check with 25 of 30 caught (S77 stopped after it).
+S78 to S81 ran on the same layout with the test cases of commit
+``54d4112``; S78 and S79 recorded their figures (``--record``) and stand
+open on the rtl check. Overflow is that of the first global route.
 
