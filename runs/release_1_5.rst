@@ -225,7 +225,10 @@ release 1.4.
 * The kit's extra DRC rules ran on the release GDS files after the release
   runs, in the release clone (``make drc-extra DRC_EXTRA_JOBS=8`` from
   14:37:38, ``make b1-drc-extra DRC_EXTRA_JOBS=6`` from 14:53:43, side by
-  side). They had not ended when this record was first written.
+  side). S82 (A0) found no marker with 862 rules in 3,867 s, ending at
+  15:42:14. S83 (B1) found no marker with the same rules in 3,884 s, ending
+  at 15:58:34. Both are no sign-off runs (SIGNOFF PARTIAL, one group), and
+  in them the SRAM macros are black boxes and density was not checked.
 * The compact outline was not built from the RTL of release 1.5.
 * The sign-off runs found no locked limits to compare in the clone (lock:
   not applicable). ``signoff lock`` in the working checkout gave LOCK PASS.

@@ -103,6 +103,8 @@ S78    08f3147   sign-off     +0.784          0.00        +0.046       5        
 S79    08f3147   sign-off     +0.795          0.00        +0.046       5         0     5.57 mm2, 52.09%
 S80    08f3147   release      +0.784          0.00        +0.046       5         0     5.57 mm2, 52.09%
 S81    08f3147   release      +0.795          0.00        +0.046       5         0     5.57 mm2, 52.09%
+S82    08f3147   extra DRC    not run         not run     not run      --        0     5.57 mm2, 52.09%
+S83    08f3147   extra DRC    not run         not run     not run      --        0     5.57 mm2, 52.09%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -150,7 +152,7 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``release_1_4.rst``: release 1.4, the receiver repairs, runs S62 to
   S71, with ``paths_a0_1_4.rst`` and ``paths_b1_1_4.rst``.
 * ``release_1_5.rst``: release 1.5, the second receiver repairs, runs S72
-  to S81, with ``paths_a0_1_5.rst``, ``paths_b1_1_5.rst`` and the
+  to S83, with ``paths_a0_1_5.rst``, ``paths_b1_1_5.rst`` and the
   sign-off excerpt ``signoff_1_5.txt``.
 
 Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
@@ -598,5 +600,7 @@ layout of commit ``4bbb1bb``, whose flow buffers that input again, and
 failed the mutation check with 25 of 30 caught (S77 stopped after it).
 S78 to S81 ran on the same layout with the test cases of commit
 ``54d4112``; S78 and S79 recorded their figures (``--record``) and stand
-open on the rtl check. Overflow is that of the first global route.
+open on the rtl check. S82 and S83 are the kit's extra DRC rules on the
+release GDS files of A0 and B1, which found no marker. Overflow is that of
+the first global route.
 
