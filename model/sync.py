@@ -31,27 +31,26 @@ HISTORY = 32
 # Start of the second LTF symbol after the first LTF sample
 STF_TO_WINDOW = 192
 
-# LTF timing: signs of long training samples 65 to 96, bit k for sample
-# 65 + k, set for a negative part. The correlation that takes in the
-# segment of the first symbol is formed 161 samples after the first LTF
-# sample, 31 samples before the second symbol.
-SEGMENT_START = 65
-SEGMENT_I = 0x1CC8_E4CB
-SEGMENT_Q = 0x0FED_8F12
-SEGMENT_TO_WINDOW = 31
-# Samples after the strongest path at which its second occurrence is
-# searched, from 96 + ADVANCE on
-SECOND_SEARCH = 96
-SECOND_END = 128
-# A path counts at PEAK_FRACTION / 16 of the strongest one
-PEAK_FRACTION = 11
-# The strongest path before the peak of the first occurrence leads it at
-# LEAD_FRACTION / 16 of it, up to 32 - ADVANCE samples ahead
-LEAD_FRACTION = 8
+# LTF timing: signs of the 128 samples of the long training symbol, bit k
+# for symbol sample (96 + k) mod 128, set for a negative part (a zero part
+# counts as positive). A path's correlation with them is formed over the
+# 128 samples from its LTF sample offset 32 to 159, judged at offset 160,
+# 32 samples before the second symbol.
+REFERENCE_LENGTH = 128
+REFERENCE_START = 96
+REFERENCE_I = 0x3991C997_D3271338_790F7B6C_6DBDE13C
+REFERENCE_Q = 0x1FDB1E24_B70E480F_C133E846_3BD066F8
+# The search for the first path begins REFERENCE_LENGTH - 4 samples after
+# the frame is detected and ends at SEARCH_LIMIT
+SEARCH_START = 124
+SEARCH_LIMIT = 192
+# A path is taken at a correlation magnitude of PATH_LEVEL or more, out of
+# 192 for one path without noise
+PATH_LEVEL = 28
+# The peak of the first path is followed up to CLIMB_LIMIT samples
+CLIMB_LIMIT = 2
 # A confirmed plateau also ends below END_FLOOR / (32 G)
 END_FLOOR = 16
-# Later paths are followed up to 32 - ADVANCE samples after the strongest
-TAIL_SPAN = 32
 
 
 def decode_cfg(cfg_sync):
@@ -142,8 +141,7 @@ class Channel:
         self.signs_i = 0
         self.signs_q = 0
         self.peak = 0
-        self.tail = 0
-        self.lead = 0
+        self.climb = 0
         self.timed = False
 
     def status(self):
@@ -160,21 +158,22 @@ def _ones(value):
     return bin(value).count("1")
 
 
-def segment_magnitude(channel):
-    """Magnitude of the sign correlation of the channel's last 32 samples
-    with the LTF segment, as max + min / 2 of its halved parts."""
-    mask = 0xFFFFFFFF
-    real = (_ones(~(channel.signs_i ^ SEGMENT_I) & mask)
-            + _ones(~(channel.signs_q ^ SEGMENT_Q) & mask) - 32)
-    imag = (_ones(~(channel.signs_q ^ SEGMENT_I) & mask)
-            + _ones((channel.signs_i ^ SEGMENT_Q) & mask) - 32)
+def ltf_magnitude(channel):
+    """Magnitude of the sign correlation of the channel's last 128 samples
+    with the long training symbol, as max + min / 2 of its halved parts."""
+    mask = (1 << REFERENCE_LENGTH) - 1
+    real = (_ones(~(channel.signs_i ^ REFERENCE_I) & mask)
+            + _ones(~(channel.signs_q ^ REFERENCE_Q) & mask) - REFERENCE_LENGTH)
+    imag = (_ones(~(channel.signs_q ^ REFERENCE_I) & mask)
+            + _ones((channel.signs_i ^ REFERENCE_Q) & mask) - REFERENCE_LENGTH)
     large, small = max(abs(real), abs(imag)), min(abs(real), abs(imag))
     return large + (small >> 1)
 
 
 def shift_signs(channel, i, q):
-    channel.signs_i = (channel.signs_i >> 1) | ((i < 0) << 31)
-    channel.signs_q = (channel.signs_q >> 1) | ((q < 0) << 31)
+    top = REFERENCE_LENGTH - 1
+    channel.signs_i = (channel.signs_i >> 1) | ((i < 0) << top)
+    channel.signs_q = (channel.signs_q >> 1) | ((q < 0) << top)
 
 
 def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
@@ -197,7 +196,7 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
     assert 0 <= power < (1 << 22)
     assert -(1 << 22) <= corr_re < (1 << 22) and -(1 << 22) <= corr_im < (1 << 22)
 
-    magnitude_ltf = segment_magnitude(channel)
+    magnitude_ltf = ltf_magnitude(channel)
     symbol = None
     frame = False
 
@@ -215,8 +214,7 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
             channel.mode = MODE_WAIT
             channel.count = 0
             channel.peak = 0
-            channel.tail = 0
-            channel.lead = 0
+            channel.climb = 0
             channel.timed = False
             channel.phase = 0
             channel.frame_cfg = frame_cfg
@@ -246,36 +244,28 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
     shift_signs(channel, *rotated)
 
     if channel.mode == MODE_WAIT and not channel.timed:
-        # Strongest path and the last one near it in the segment's first
-        # occurrence, then the earliest path near it in the second
-        near = 16 * magnitude_ltf >= PEAK_FRACTION * channel.peak
-        if channel.count >= SECOND_SEARCH + cfg["advance"]:
-            if near or channel.count + channel.lead >= SECOND_END:
-                # The window never starts before the last path's prefix plus
-                # ADVANCE, with the END_LAG trim counted in
-                bound = (SECOND_SEARCH + 2 * cfg["advance"] + cfg["end_lag"] - 2
-                         + channel.tail)
+        # The first path is the first sample from SEARCH_START on whose
+        # correlation reaches PATH_LEVEL, followed up its peak for at most
+        # CLIMB_LIMIT samples. The sample after the peak is the timing
+        # point, and the window starts 32 - ADVANCE samples after the peak
+        # (END_LAG trims it).
+        countdown = 32 - cfg["end_lag"] - cfg["advance"]
+        if channel.peak == 0:
+            if channel.count >= SEARCH_START and magnitude_ltf >= PATH_LEVEL:
+                channel.peak = magnitude_ltf
+                channel.count += 1
+            elif channel.count >= SEARCH_LIMIT:
                 channel.timed = True
-                channel.count = (SEGMENT_TO_WINDOW + 1 - cfg["end_lag"] - cfg["advance"]
-                                 + max(0, bound - channel.count))
+                channel.count = countdown
             else:
                 channel.count += 1
-        elif magnitude_ltf > channel.peak:
-            # The old peak leads the new one if it is at least LEAD_FRACTION
-            # / 16 of it and no more than 32 - ADVANCE samples ahead
-            gap = channel.count + 1
-            if (channel.peak and 16 * channel.peak >= LEAD_FRACTION * magnitude_ltf
-                    and gap <= TAIL_SPAN - cfg["advance"]):
-                channel.lead = gap
-            else:
-                channel.lead = 0
+        elif magnitude_ltf > channel.peak and channel.climb < CLIMB_LIMIT:
             channel.peak = magnitude_ltf
-            channel.tail = 0
-            channel.count = 0
-        else:
+            channel.climb += 1
             channel.count += 1
-            if near and channel.count <= TAIL_SPAN - cfg["advance"]:
-                channel.tail = channel.count
+        else:
+            channel.timed = True
+            channel.count = countdown
         return symbol, frame
 
     if channel.mode == MODE_WAIT:
@@ -419,9 +409,11 @@ def build_frame(rng, data_symbols, modulation=1, sent=None):
 
 
 def channel_stream(rng, length, starts, data_symbols, rms, cfo_hz, snr_db, modulation=1,
-                   sent=None, echo=None):
+                   sent=None, echo=None, scaled=False):
     """Quantized 12-bit samples of one channel holding frames at the given
-    starts. An echo (delay in samples, complex gain) adds a second path."""
+    starts. An echo (delay in samples, complex gain) adds a second path.
+    With scaled, the sum of the paths is divided by sqrt(1 + |gain|^2), so
+    that the level and the SNR are those of the received field."""
     period = 88 / 117.5e6
     signal = np.zeros(length, dtype=complex)
     paths = [(0, 1.0)] + ([echo] if echo is not None else [])
@@ -431,6 +423,8 @@ def channel_stream(rng, length, starts, data_symbols, rms, cfo_hz, snr_db, modul
             end = min(length, start + delay + len(frame))
             if end > start + delay:
                 signal[start + delay:end] += gain * frame[:end - start - delay]
+    if scaled and echo is not None:
+        signal /= math.sqrt(1 + abs(echo[1]) ** 2)
     signal *= rms
     signal *= np.exp(2j * math.pi * cfo_hz * period * np.arange(length))
     noise_rms = rms * 10 ** (-snr_db / 20)
@@ -461,9 +455,10 @@ def _check_table():
 def _check_segment():
     spectrum = np.zeros(128, dtype=complex)
     spectrum[ACTIVE_TONES % 128] = ltf_tones()
-    segment = np.fft.ifft(spectrum)[SEGMENT_START:SEGMENT_START + 32]
-    assert SEGMENT_I == sum(1 << k for k in range(32) if segment[k].real < 0)
-    assert SEGMENT_Q == sum(1 << k for k in range(32) if segment[k].imag < 0)
+    symbol = np.fft.ifft(spectrum)
+    reference = symbol[(REFERENCE_START + np.arange(REFERENCE_LENGTH)) % 128]
+    assert REFERENCE_I == sum(1 << k for k in range(128) if reference[k].real < 0)
+    assert REFERENCE_Q == sum(1 << k for k in range(128) if reference[k].imag < 0)
 
 
 def _check_cordic(rng):
@@ -525,14 +520,13 @@ def _check_frames(rng):
         assert abs(estimate - cfos[chan]) < 300, (chan, estimate)
 
         # The LTF window must show the long training tones with a slope of
-        # the advance, or of an earlier start inside the prefix when a lead
-        # was taken (no earlier than the hold-back allows)
+        # the advance
         window = np.array([complex(*v) for v in mine[0]["samples"]])
         channel = np.fft.fft(window)[ACTIVE_TONES % 128] / lts
         slope = np.angle(channel[1:] / channel[:-1])
         slope = slope[np.abs(np.diff(ACTIVE_TONES)) == 1]
         offset = -np.median(slope) * 128 / (2 * math.pi)
-        assert cfg["advance"] - 1.5 < offset < TAIL_SPAN - cfg["advance"] + 1.5, (chan, offset)
+        assert abs(offset - cfg["advance"]) < 1.5, (chan, offset)
 
         # Every data tone must be recovered with the LTF estimate and the
         # pilots' common phase
@@ -546,6 +540,38 @@ def _check_frames(rng):
             assert np.allclose(decided, sent[chan][number]), (chan, number)
 
 
+def _echo_windows(rng, echoes, snr_db=30, cfg_sync=SYNC_CFG_RESET):
+    """Run one 16-QAM frame per channel through two paths, each given as
+    (delay, complex gain, CFO, level), and return for each channel the
+    offset of its first LTF window sample from the start of the first
+    path's second LTF symbol (None if no window was placed)."""
+    frame_cfg = (1 << 3) | 2
+    data_symbols = symbol_count(frame_cfg)
+    streams, starts = [], []
+    for chan, (delay, gain, cfo, rms) in enumerate(echoes):
+        start = 180 + 29 * chan
+        starts.append(start)
+        streams.append(channel_stream(rng, 1400 + 160 * data_symbols, [start], data_symbols,
+                                      rms, cfo, snr_db, modulation=2, echo=(delay, gain),
+                                      scaled=True))
+    trace = []
+    symbols = run_sync(interleave(streams), cfg_sync, [frame_cfg] * CHANNELS, 0xFF,
+                       trace=trace)
+    offsets = []
+    for chan in range(len(echoes)):
+        assert sum(1 for s in symbols if s["chan"] == chan) == 1 + data_symbols, chan
+        window = [t[1] for t in trace if t[0] == "window" and t[2] == chan]
+        offsets.append(window[0] // CHANNELS + 1 - (starts[chan] + 640 + STF_TO_WINDOW)
+                       if window else None)
+    return offsets
+
+
+def _outside(echoes, offsets):
+    return [(delay, round(abs(gain), 2), offset)
+            for (delay, gain, _, _), offset in zip(echoes, offsets)
+            if offset is None or not delay - 32 <= offset <= 0]
+
+
 def _check_echoes(rng):
     """Two-path frames at 30 dB: every LTF window must start on the first
     path, no later than the second LTF symbol and early by no more than the
@@ -553,29 +579,41 @@ def _check_echoes(rng):
     cases = [(7, 0.92, 7.7e3, 200), (9, 0.94, -12e3, 64), (14, 0.8, 15e3, 512),
              (17, 1.0, -15e3, 300), (20, 0.76, 3e3, 128), (24, 0.9, -7e3, 400),
              (28, 0.7, 11e3, 256), (4, 0.5, 0.0, 100)]
-    frame_cfg = (1 << 3) | 2
-    data_symbols = symbol_count(frame_cfg)
-    streams = []
-    starts = []
-    for chan, (delay, gain, cfo, rms) in enumerate(cases):
-        start = 180 + 29 * chan
-        starts.append(start)
-        echo = (delay, gain * np.exp(2j * math.pi * rng.uniform()))
-        length = 1400 + 160 * data_symbols
-        streams.append(channel_stream(rng, length, [start], data_symbols, rms, cfo, 30,
-                                      modulation=2, echo=echo))
-    trace = []
-    symbols = run_sync(interleave(streams), SYNC_CFG_RESET, [frame_cfg] * CHANNELS, 0xFF,
-                       trace=trace)
+    echoes = [(delay, gain * np.exp(2j * math.pi * rng.uniform()), cfo, rms)
+              for delay, gain, cfo, rms in cases]
+    misplaced = _outside(echoes, _echo_windows(rng, echoes))
+    assert not misplaced, f"windows outside the span (delay, gain, offset): {misplaced}"
+
+
+# Two-path cases of fixed delay, amplitude, phase and CFO at level 200 that
+# the LTF timing of an earlier release placed outside the span
+FIXED_ECHOES = [(11, 0.89, 5.28, -9.0e3), (9, 0.94, 4.78, 3.5e3), (6, 0.97, 0.39, 12.5e3),
+                (28, 0.95, 0.59, 14.9e3), (24, 0.97, 5.36, 11.1e3)]
+
+
+def _check_fixed_echoes(rng, draws=16):
+    """Each fixed case over draws noise draws, eight at a time: every
+    window must lie in the span."""
     misplaced = []
-    for chan, (delay, _, _, _) in enumerate(cases):
-        assert sum(1 for s in symbols if s["chan"] == chan) == 1 + data_symbols, chan
-        window = [t[1] for t in trace if t[0] == "window" and t[2] == chan]
-        assert len(window) == 1, (chan, window)
-        offset = window[0] // CHANNELS + 1 - (starts[chan] + 640 + STF_TO_WINDOW)
-        if not delay - 32 <= offset <= 0:
-            misplaced.append((chan, delay, offset))
-    assert not misplaced, f"windows off the first path (channel, delay, offset): {misplaced}"
+    for delay, gain, phase, cfo in FIXED_ECHOES:
+        echoes = [(delay, gain * np.exp(1j * phase), cfo, 200)] * CHANNELS
+        for _ in range(draws // CHANNELS):
+            misplaced += _outside(echoes, _echo_windows(rng, echoes))
+    assert not misplaced, f"windows outside the span (delay, gain, offset): {misplaced}"
+
+
+def _check_random_echoes(rng, runs=16, largest=1.5):
+    """Echoes drawn over the whole delay spread (1 to 32 - ADVANCE samples)
+    and amplitudes from 0 to largest times the first path, with random
+    phase, CFO (+-15 kHz) and level (64 to 400), eight channels a run:
+    every window must lie in the span."""
+    misplaced = []
+    for _ in range(runs):
+        echoes = [(int(rng.integers(1, 31)),
+                   rng.uniform(0, largest) * np.exp(2j * math.pi * rng.uniform()),
+                   rng.uniform(-15e3, 15e3), rng.uniform(64, 400)) for _ in range(CHANNELS)]
+        misplaced += _outside(echoes, _echo_windows(rng, echoes))
+    assert not misplaced, f"windows outside the span (delay, gain, offset): {misplaced}"
 
 
 if __name__ == "__main__":
@@ -585,4 +623,6 @@ if __name__ == "__main__":
     _check_cordic(generator)
     _check_frames(generator)
     _check_echoes(generator)
+    _check_fixed_echoes(generator)
+    _check_random_echoes(generator)
     print("sync model self-test passed")

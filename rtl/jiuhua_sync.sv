@@ -246,10 +246,9 @@ module jiuhua_sync
   logic [22:0] ch_corr_re [8];
   logic [22:0] ch_corr_im [8];
   logic [21:0] ch_power   [8];
-  logic [63:0] ch_signs   [8];
-  logic [5:0]  ch_peak    [8];
-  logic [5:0]  ch_tail    [8];
-  logic [5:0]  ch_lead    [8];
+  logic [255:0] ch_signs  [8];
+  logic [7:0]  ch_peak    [8];
+  logic [1:0]  ch_climb   [8];
   logic        ch_timed   [8];
 
   logic [1:0]  mode_next;
@@ -258,10 +257,10 @@ module jiuhua_sync
   logic [22:0] corr_re_next;
   logic [22:0] corr_im_next;
   logic [21:0] power_next;
-  logic [63:0] signs_next;
-  logic [5:0]  peak_next;
-  logic [5:0]  tail_next;
-  logic [5:0]  lead_next;
+  logic        sign_i_next;
+  logic        sign_q_next;
+  logic [7:0]  peak_next;
+  logic [1:0]  climb_next;
   logic        timed_next;
 
   for (genvar c = 0; c < 8; c++) begin : g_chan
@@ -279,10 +278,10 @@ module jiuhua_sync
         .corr_re_next (corr_re_next),
         .corr_im_next (corr_im_next),
         .power_next   (power_next),
-        .signs_next   (signs_next),
+        .sign_i_next  (sign_i_next),
+        .sign_q_next  (sign_q_next),
         .peak_next    (peak_next),
-        .tail_next    (tail_next),
-        .lead_next    (lead_next),
+        .climb_next   (climb_next),
         .timed_next   (timed_next),
         .index        (ch_index[c]),
         .primed       (ch_primed[c]),
@@ -294,8 +293,7 @@ module jiuhua_sync
         .power        (ch_power[c]),
         .signs        (ch_signs[c]),
         .peak         (ch_peak[c]),
-        .tail         (ch_tail[c]),
-        .lead         (ch_lead[c]),
+        .climb        (ch_climb[c]),
         .timed        (ch_timed[c])
       );
 
@@ -311,10 +309,9 @@ module jiuhua_sync
       assign ch_corr_re[c] = 23'd0;
       assign ch_corr_im[c] = 23'd0;
       assign ch_power[c]   = 22'd0;
-      assign ch_signs[c]   = 64'd0;
-      assign ch_peak[c]    = 6'd0;
-      assign ch_tail[c]    = 6'd0;
-      assign ch_lead[c]    = 6'd0;
+      assign ch_signs[c]   = 256'd0;
+      assign ch_peak[c]    = 8'd0;
+      assign ch_climb[c]   = 2'd0;
       assign ch_timed[c]   = 1'b0;
 
       assign sync_status[16*c +: 16] = 16'd0;
@@ -334,10 +331,9 @@ module jiuhua_sync
   logic signed [22:0]  ctx_corr_re;
   logic signed [22:0]  ctx_corr_im;
   logic [21:0]         ctx_power;
-  logic [63:0]         ctx_signs;
-  logic [5:0]          ctx_peak;
-  logic [5:0]          ctx_tail;
-  logic [5:0]          ctx_lead;
+  logic [255:0]        ctx_signs;
+  logic [7:0]          ctx_peak;
+  logic [1:0]          ctx_climb;
   logic                ctx_timed;
   logic [2:0]          head_chan;
   logic [7:0]          hist_addr;
@@ -350,8 +346,7 @@ module jiuhua_sync
   assign ctx_power   = ch_power[chan];
   assign ctx_signs   = ch_signs[chan];
   assign ctx_peak    = ch_peak[chan];
-  assign ctx_tail    = ch_tail[chan];
-  assign ctx_lead    = ch_lead[chan];
+  assign ctx_climb   = ch_climb[chan];
   assign ctx_timed   = ch_timed[chan];
   assign head_chan   = fifo_head[26:24];
 
@@ -582,108 +577,94 @@ module jiuhua_sync
   end
 
   // ==========================================================================
-  // Cycles 0 to 5: LTF segment correlation
+  // Cycles 0 to 5: LTF correlation
   // ==========================================================================
-  // Signs of long training samples 65 to 96, bit k for sample 65 + k, set
-  // for a negative part
-  localparam logic [31:0] SEGMENT_I = 32'h1CC8_E4CB;
-  localparam logic [31:0] SEGMENT_Q = 32'h0FED_8F12;
+  // Signs of the long training symbol's samples, bit k for symbol sample
+  // (96 + k) mod 128, set for a negative part
+  localparam logic [127:0] REFERENCE_I = 128'h3991C997_D3271338_790F7B6C_6DBDE13C;
+  localparam logic [127:0] REFERENCE_Q = 128'h1FDB1E24_B70E480F_C133E846_3BD066F8;
+  // First age of the path search, its last age and the path level
+  localparam logic [7:0]   SEARCH_START = 8'd124;
+  localparam logic [7:0]   SEARCH_LIMIT = 8'd192;
+  localparam logic [7:0]   PATH_LEVEL   = 8'd28;
+  localparam logic [1:0]   CLIMB_LIMIT  = 2'd2;
 
-  logic [7:0] chunk_i;
-  logic [7:0] chunk_q;
-  logic [7:0] chunk_segment_i;
-  logic [7:0] chunk_segment_q;
-  logic [4:0] agree_real;
-  logic [4:0] agree_imag;
-  logic [6:0] count_real;
-  logic [6:0] count_imag;
-  logic [5:0] size_real;
-  logic [5:0] size_imag;
-  logic [5:0] segment_magnitude;
-  logic [9:0] peak_level;
-  logic       segment_above;
-  logic       segment_near;
-  logic       second_search;
-  logic       lead_reached;
-  logic       peak_found;
-  logic       gap_near;
-  logic       gap_fits;
-  logic       tail_open;
-  logic [7:0] hold_back;
+  logic [31:0] chunk_i;
+  logic [31:0] chunk_q;
+  logic [31:0] chunk_reference_i;
+  logic [31:0] chunk_reference_q;
+  logic [6:0] agree_real;
+  logic [6:0] agree_imag;
+  logic [8:0] count_real;
+  logic [8:0] count_imag;
+  logic [7:0] size_real;
+  logic [7:0] size_imag;
+  logic [7:0] ltf_magnitude;
+  logic       path_level;
+  logic       ltf_above;
+  logic       climb_open;
+  logic       search_open;
+  logic       search_end;
   logic [6:0] timing_count;
 
-  function automatic logic [4:0] ones(input logic [15:0] bits);
-    ones = 5'd0;
-    for (int b = 0; b < 16; b++) begin
-      ones = ones + 5'(bits[b]);
+  function automatic logic [6:0] ones(input logic [63:0] bits);
+    ones = 7'd0;
+    for (int b = 0; b < 64; b++) begin
+      ones = ones + 7'(bits[b]);
     end
   endfunction
 
-  // History signs 8k to 8k + 7 in cycle k
+  // History signs 32k to 32k + 31 in cycle k
   always_comb begin
-    chunk_i         = ctx_signs[7:0];
-    chunk_q         = ctx_signs[39:32];
-    chunk_segment_i = SEGMENT_I[7:0];
-    chunk_segment_q = SEGMENT_Q[7:0];
+    chunk_i           = ctx_signs[31:0];
+    chunk_q           = ctx_signs[159:128];
+    chunk_reference_i = REFERENCE_I[31:0];
+    chunk_reference_q = REFERENCE_Q[31:0];
     for (int k = 1; k < 4; k++) begin
       if (step[k]) begin
-        chunk_i         = ctx_signs[8*k +: 8];
-        chunk_q         = ctx_signs[32 + 8*k +: 8];
-        chunk_segment_i = SEGMENT_I[8*k +: 8];
-        chunk_segment_q = SEGMENT_Q[8*k +: 8];
+        chunk_i           = ctx_signs[32*k +: 32];
+        chunk_q           = ctx_signs[128 + 32*k +: 32];
+        chunk_reference_i = REFERENCE_I[32*k +: 32];
+        chunk_reference_q = REFERENCE_Q[32*k +: 32];
       end
     end
   end
 
-  // Agreements of the sign products with 1 and j, each count less 32 being
+  // Agreements of the sign products with 1 and j, each count less 128 being
   // half the real or imaginary part of the correlation
-  assign agree_real = ones({~(chunk_i ^ chunk_segment_i), ~(chunk_q ^ chunk_segment_q)});
-  assign agree_imag = ones({~(chunk_q ^ chunk_segment_i), chunk_i ^ chunk_segment_q});
+  assign agree_real = ones({~(chunk_i ^ chunk_reference_i), ~(chunk_q ^ chunk_reference_q)});
+  assign agree_imag = ones({~(chunk_q ^ chunk_reference_i), chunk_i ^ chunk_reference_q});
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      count_real <= 7'(agree_real);
-      count_imag <= 7'(agree_imag);
+      count_real <= 9'(agree_real);
+      count_imag <= 9'(agree_imag);
     end else if (step[1] || step[2] || step[3]) begin
-      count_real <= count_real + 7'(agree_real);
-      count_imag <= count_imag + 7'(agree_imag);
+      count_real <= count_real + 9'(agree_real);
+      count_imag <= count_imag + 9'(agree_imag);
     end
   end
 
   // Magnitude as max + min / 2 in cycle 4
-  assign size_real = (count_real >= 7'd32) ? 6'(count_real - 7'd32) : 6'(7'd32 - count_real);
-  assign size_imag = (count_imag >= 7'd32) ? 6'(count_imag - 7'd32) : 6'(7'd32 - count_imag);
+  assign size_real = (count_real >= 9'd128) ? 8'(count_real - 9'd128) : 8'(9'd128 - count_real);
+  assign size_imag = (count_imag >= 9'd128) ? 8'(count_imag - 9'd128) : 8'(9'd128 - count_imag);
 
   always_ff @(posedge clk) begin
     if (step[4]) begin
-      segment_magnitude <= (size_real >= size_imag) ? size_real + (size_imag >> 1)
+      ltf_magnitude <= (size_real >= size_imag) ? size_real + (size_imag >> 1)
                                                     : size_imag + (size_real >> 1);
     end
   end
 
-  // Path tests in cycle 5. A sample is near the peak at 11/16 of it.
-  assign peak_level = (10'(ctx_peak) << 3) + (10'(ctx_peak) << 1) + 10'(ctx_peak);
-
-  // Samples by which the timing point falls short of
-  // 96 + 2 ADVANCE + END_LAG - 2 + tail
-  assign hold_back = 8'd94 + {4'd0, advance, 1'b0} + 8'(end_lag) + 8'(ctx_tail) - ctx_count;
-
+  // Path tests in cycle 5
   always_ff @(posedge clk) begin
     if (step[5]) begin
-      segment_above <= (segment_magnitude > ctx_peak);
-      segment_near  <= ({segment_magnitude, 4'd0} >= peak_level);
-      second_search <= (ctx_count >= 8'd96 + 8'(advance));
-      // The lead's second occurrence, or the peak's own when there is no
-      // lead
-      lead_reached  <= (9'(ctx_count) + 9'(ctx_lead) >= 9'd128);
-      // A new peak is led by the old one at half its magnitude and up to
-      // 32 - ADVANCE samples ahead
-      peak_found    <= (ctx_peak != 6'd0);
-      gap_near      <= ({ctx_peak, 1'b0} >= 7'(segment_magnitude));
-      gap_fits      <= (9'(ctx_count) + 9'd1 <= 9'd32 - 9'(advance));
-      tail_open     <= (ctx_count < 8'd32 - 8'(advance));
-      timing_count  <= 7'd32 - 7'(end_lag) - 7'(advance)
-                       + (hold_back[7] ? 7'd0 : 7'(hold_back));
+      path_level    <= (ltf_magnitude >= PATH_LEVEL);
+      ltf_above <= (ltf_magnitude > ctx_peak);
+      climb_open    <= (ctx_climb < CLIMB_LIMIT);
+      search_open   <= (ctx_count >= SEARCH_START);
+      search_end    <= (ctx_count >= SEARCH_LIMIT);
+      timing_count  <= 7'd32 - 7'(end_lag) - 7'(advance);
     end
   end
 
@@ -740,8 +721,7 @@ module jiuhua_sync
     corr_im_next = ctx_corr_im;
     power_next   = power_new;
     peak_next    = ctx_peak;
-    tail_next    = ctx_tail;
-    lead_next    = ctx_lead;
+    climb_next   = ctx_climb;
     timed_next   = ctx_timed;
 
     case (ctx_mode)
@@ -751,9 +731,8 @@ module jiuhua_sync
         if (frame_start) begin
           mode_next    = MODE_WAIT;
           count_next   = 8'd0;
-          peak_next    = 6'd0;
-          tail_next    = 6'd0;
-          lead_next    = 6'd0;
+          peak_next    = 8'd0;
+          climb_next   = 2'd0;
           timed_next   = 1'b0;
           corr_re_next = 23'(unsigned'(phase_next));
           corr_im_next = {1'b0, symbols, frame_cfg};
@@ -766,27 +745,27 @@ module jiuhua_sync
       end
 
       MODE_WAIT: begin
-        // Strongest path, the old peak that leads it and the last path near
-        // it in the segment's first occurrence, then in the second
-        // occurrence the earliest sample near the peak or the lead's own
+        // The first sample from SEARCH_START on that reaches the path
+        // level, followed up its peak for at most CLIMB_LIMIT samples. The
+        // sample after the peak is the timing point.
         if (!ctx_timed) begin
-          if (second_search) begin
-            if (segment_near || lead_reached) begin
+          if (ctx_peak == 8'd0) begin
+            if (search_open && path_level) begin
+              peak_next  = ltf_magnitude;
+              count_next = ctx_count + 8'd1;
+            end else if (search_end) begin
               timed_next = 1'b1;
               count_next = 8'(timing_count);
             end else begin
               count_next = ctx_count + 8'd1;
             end
-          end else if (segment_above) begin
-            peak_next  = segment_magnitude;
-            tail_next  = 6'd0;
-            count_next = 8'd0;
-            lead_next  = (peak_found && gap_near && gap_fits) ? 6'(ctx_count + 8'd1) : 6'd0;
-          end else begin
+          end else if (ltf_above && climb_open) begin
+            peak_next  = ltf_magnitude;
+            climb_next = ctx_climb + 2'd1;
             count_next = ctx_count + 8'd1;
-            if (segment_near && tail_open) begin
-              tail_next = 6'(ctx_count + 8'd1);
-            end
+          end else begin
+            timed_next = 1'b1;
+            count_next = 8'(timing_count);
           end
         end else if (ctx_count == 8'd1) begin
           mode_next  = MODE_LTF;
@@ -824,9 +803,8 @@ module jiuhua_sync
   end
 
   // Sign history: raw samples while searching, derotated ones in a frame
-  assign signs_next = (ctx_mode == MODE_SEARCH)
-                      ? {sample_q[11], ctx_signs[63:33], sample_i[11], ctx_signs[31:1]}
-                      : {rotated_q[15], ctx_signs[63:33], rotated_i[15], ctx_signs[31:1]};
+  assign sign_i_next = (ctx_mode == MODE_SEARCH) ? sample_i[11] : rotated_i[15];
+  assign sign_q_next = (ctx_mode == MODE_SEARCH) ? sample_q[11] : rotated_q[15];
 
   // ==========================================================================
   // Cycle 9: outputs

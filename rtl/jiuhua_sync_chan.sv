@@ -14,10 +14,10 @@ module jiuhua_sync_chan (
   input  logic [22:0] corr_re_next,
   input  logic [22:0] corr_im_next,
   input  logic [21:0] power_next,
-  input  logic [63:0] signs_next,
-  input  logic [5:0]  peak_next,
-  input  logic [5:0]  tail_next,
-  input  logic [5:0]  lead_next,
+  input  logic        sign_i_next,
+  input  logic        sign_q_next,
+  input  logic [7:0]  peak_next,
+  input  logic [1:0]  climb_next,
   input  logic        timed_next,
   output logic [4:0]  index,
   output logic        primed,
@@ -27,10 +27,9 @@ module jiuhua_sync_chan (
   output logic [22:0] corr_re,
   output logic [22:0] corr_im,
   output logic [21:0] power,
-  output logic [63:0] signs,
-  output logic [5:0]  peak,
-  output logic [5:0]  tail,
-  output logic [5:0]  lead,
+  output logic [255:0] signs,
+  output logic [7:0]  peak,
+  output logic [1:0]  climb,
   output logic        timed
 );
 
@@ -87,25 +86,24 @@ module jiuhua_sync_chan (
     end
   end
 
-  // LTF timing state, written in cycle 9 and cleared like the mode
+  // LTF timing state, written in cycle 9 and cleared like the mode. The
+  // sign register holds the I signs of the last 128 samples in bits 127:0
+  // and their Q signs in bits 255:128, the newest at the top of each half.
   always_ff @(posedge state_clock or negedge rst_n) begin
     if (!rst_n) begin
-      signs <= 64'd0;
-      peak  <= 6'd0;
-      tail  <= 6'd0;
-      lead  <= 6'd0;
+      signs <= 256'd0;
+      peak  <= 8'd0;
+      climb <= 2'd0;
       timed <= 1'b0;
     end else if (!enable) begin
-      signs <= 64'd0;
-      peak  <= 6'd0;
-      tail  <= 6'd0;
-      lead  <= 6'd0;
+      signs <= 256'd0;
+      peak  <= 8'd0;
+      climb <= 2'd0;
       timed <= 1'b0;
     end else begin
-      signs <= signs_next;
+      signs <= {sign_q_next, signs[255:129], sign_i_next, signs[127:1]};
       peak  <= peak_next;
-      tail  <= tail_next;
-      lead  <= lead_next;
+      climb <= climb_next;
       timed <= timed_next;
     end
   end

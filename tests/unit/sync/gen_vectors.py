@@ -178,6 +178,63 @@ def case_strong(rng):
     return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, False
 
 
+def scaled_streams(rng, echoes, settings):
+    """As echo_streams with each echo given by its complex gain, and the
+    sum of the two paths scaled to the channel's level."""
+    streams = []
+    second_ltf = []
+    for chan, (delay, gain, cfo, level) in enumerate(echoes):
+        start = 140 + 47 * chan
+        symbols = sync.symbol_count(settings[chan])
+        length = start + 960 + 160 * symbols + 200
+        streams.append(sync.channel_stream(rng, length, [start], symbols, level, cfo, 30,
+                                           modulation=2, echo=(delay, gain), scaled=True))
+        second_ltf.append(start + 640 + sync.STF_TO_WINDOW)
+    return streams, second_ltf
+
+
+def fixed_case(rng, order):
+    """The model's fixed two-path cases (sync.FIXED_ECHOES) at level 200,
+    in the given order over the channels, each with its own noise."""
+    echoes = []
+    for index in order:
+        delay, gain, phase, cfo = sync.FIXED_ECHOES[index]
+        echoes.append((delay, gain * np.exp(1j * phase), cfo, 200))
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams, second_ltf = scaled_streams(rng, echoes, settings)
+    delays = [delay for delay, _, _, _ in echoes]
+    return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, False
+
+
+def case_fixed(rng):
+    """The five fixed cases on channels 0 to 4 and the first three again."""
+    return fixed_case(rng, [0, 1, 2, 3, 4, 0, 1, 2])
+
+
+def case_fixed2(rng):
+    """The five fixed cases again, then the last two and the first."""
+    return fixed_case(rng, [3, 4, 0, 1, 2, 3, 4, 0])
+
+
+def case_fixed6(rng):
+    """Channels 0 to 5 of the five fixed cases and the second one (six
+    channels served)."""
+    return fixed_case(rng, [2, 3, 4, 0, 1, 1, 2, 3])
+
+
+def case_random(rng):
+    """Echoes drawn over the whole delay spread (1 to 30 samples) and
+    amplitudes from 0 to 1.5 times the first path, with random phase, CFO
+    (+-15 kHz) and level (64 to 400)."""
+    echoes = [(int(rng.integers(1, 31)),
+               rng.uniform(0, 1.5) * np.exp(2j * np.pi * rng.uniform()),
+               rng.uniform(-15e3, 15e3), rng.uniform(64, 400)) for _ in range(sync.CHANNELS)]
+    settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
+    streams, second_ltf = scaled_streams(rng, echoes, settings)
+    delays = [delay for delay, _, _, _ in echoes]
+    return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, False
+
+
 def floor_case(rng, threshold, end_threshold):
     """Single-path frames at 30 dB with a plateau test below 16: the
     plateau must still end before the LTF timing needs it, so that the
@@ -207,7 +264,9 @@ CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
          "enable": (case_enable, 8), "toggle": (case_toggle, 8), "cfg": (case_cfg, 8),
          "echo": (case_echo, 8), "echo6": (case_echo, 6), "sidelobe": (case_sidelobe, 8),
          "sidelobe4": (case_sidelobe4, 8), "strong": (case_strong, 8),
-         "floor": (case_floor, 8), "floor2": (case_floor2, 8)}
+         "floor": (case_floor, 8), "floor2": (case_floor2, 8), "fixed": (case_fixed, 8),
+         "fixed2": (case_fixed2, 8), "fixed6": (case_fixed6, 6), "random": (case_random, 8),
+         "random2": (case_random, 8), "random6": (case_random, 6)}
 
 
 def plateau_sample(samples, cfg_sync, settings, enable, chan, margin):

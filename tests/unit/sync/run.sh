@@ -15,7 +15,7 @@ for channels in 8 6; do
 done
 
 status=0
-for run in "8 main burst" "8 main even" "8 main random" "8 reset even" "8 enable random" "8 toggle burst" "8 toggle random" "6 six burst" "8 cfg burst" "8 cfg even" "8 cfg random" "8 echo burst" "8 echo random" "6 echo6 burst" "8 sidelobe burst" "8 sidelobe4 random" "8 strong burst" "8 floor random" "8 floor2 burst"; do
+for run in "8 main burst" "8 main even" "8 main random" "8 reset even" "8 enable random" "8 toggle burst" "8 toggle random" "6 six burst" "8 cfg burst" "8 cfg even" "8 cfg random" "8 echo burst" "8 echo random" "6 echo6 burst" "8 sidelobe burst" "8 sidelobe4 random" "8 strong burst" "8 floor random" "8 floor2 burst" "8 fixed burst" "8 fixed2 random" "6 fixed6 even" "8 random burst" "8 random2 random" "6 random6 burst"; do
   set -- $run
   if ! $build/obj_$1/tb_sync +vectors=$build/vectors/$2 +pattern=$3 > $build/run_$2_$3.log 2>&1; then
     status=1
