@@ -78,10 +78,12 @@ if {$is_compact} {
   set sync_channel [expr {($free - $regs_channel - 4 * $halo) * $::plan(area,u_sync) / $shares + 2 * $halo}]
 }
 
-# Compact: the FFT and sync regions reach east past the column's two halos
-# by as much as holds both units at the compact density in the heights
-# that the column leaves them
-proc compact_west_width {} {
+# The FFT and sync regions reach east past the column's two halos by as
+# much as holds both units at the compact density in the heights that the
+# column leaves them: nothing in the product until the 128-sample LTF
+# correlation of the synchronizer, about 210 um since, and the whole
+# width of the compact outline's west units
+proc west_width {} {
   set heights [expr {$::plan(fft_channel) + $::plan(sync_channel) - 4 * $::plan(halo)}]
   set width [expr {($::plan(area,u_fft) + $::plan(area,u_sync)) / ($heights * $::plan(compact))}]
   expr {max(0.0, 0.48 * ceil(($width - $::plan(w,2p256) - 2 * $::plan(halo)) / 0.48))}
@@ -123,7 +125,7 @@ set court_width  [expr {2 * $::plan(w,2p256) + 2 * $halo}]
 # Compact: the court reaches west past the posterior row to the FFT region
 # (below), and is as deep as that width needs
 if {$is_compact} {
-  set court_width [expr {$::plan(x1) - ($::plan(x0) + $::plan(w,2p256) + 3 * $halo + [compact_west_width])}]
+  set court_width [expr {$::plan(x1) - ($::plan(x0) + $::plan(w,2p256) + 3 * $halo + [west_width])}]
 }
 set court_height [expr {$::plan(area,u_dec) / ($court_width * $compact) + 2 * $halo}]
 # Compact: the output unit has no room east of the posterior row, so it
@@ -185,9 +187,10 @@ lassign $::plan(box,u_eq.u_est)    est_x0 est_y0 - -
 # Regions stop at the halos, which are hard blockages
 set halo $::plan(halo)
 
-# FFT: its channel, reaching east past the column for the butterflies
+# FFT: its channel, reaching east past the column for the butterflies and
+# as far as west_width takes it
 set west_x1 [expr {$column_x1 + 2 * $halo}]
-if {$is_compact} { set west_x1 [expr {$west_x1 + [compact_west_width]}] }
+set west_x1 [expr {$west_x1 + [west_width]}]
 set ::plan(region,u_fft)  [list $::plan(x0) [expr {$work_y1 + $halo}] $west_x1 [expr {$in1_y0 - $halo}]]
 # Sync: the channel between the input buffers and the history memory
 set ::plan(region,u_sync) [list $::plan(x0) [expr {$in0_y1 + $halo}] $west_x1 [expr {$hist_y0 - $halo}]]
@@ -233,8 +236,12 @@ foreach unit {u_eq u_deint} {
     set ::plan(fits) 0
   }
 }
-if {$is_compact && $est_x0 < $west_x1} {
+if {$est_x0 < $west_x1 + ($is_compact ? 0.0 : $halo)} {
   puts "plan: the north band ($est_x0) runs into the sync region ($west_x1)"
+  set ::plan(fits) 0
+}
+if {!$is_compact && $court_x0 < $west_x1 + $halo} {
+  puts "plan: the decoder court ($court_x0) runs into the FFT region ($west_x1)"
   set ::plan(fits) 0
 }
 if {$est_x0 < $column_x1 + $halo} {
