@@ -222,6 +222,12 @@ def case_fixed6(rng):
     return fixed_case(rng, [2, 3, 4, 0, 1, 1, 2, 3])
 
 
+def case_fixed7(rng):
+    """Channels 0 to 6 of the five fixed cases in another order (seven
+    channels served)."""
+    return fixed_case(rng, [4, 3, 2, 1, 0, 4, 3, 2])
+
+
 def case_random(rng):
     """Echoes drawn over the whole delay spread (1 to 30 samples) and
     amplitudes from 0 to 1.5 times the first path, with random phase, CFO
@@ -266,7 +272,8 @@ CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
          "sidelobe4": (case_sidelobe4, 8), "strong": (case_strong, 8),
          "floor": (case_floor, 8), "floor2": (case_floor2, 8), "fixed": (case_fixed, 8),
          "fixed2": (case_fixed2, 8), "fixed6": (case_fixed6, 6), "random": (case_random, 8),
-         "random2": (case_random, 8), "random6": (case_random, 6)}
+         "random2": (case_random, 8), "random6": (case_random, 6), "fixed7": (case_fixed7, 7),
+         "random7": (case_random, 7)}
 
 
 def plateau_sample(samples, cfg_sync, settings, enable, chan, margin):
