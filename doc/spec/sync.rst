@@ -18,10 +18,9 @@ A frame is found by delay-and-correlate over the short training field (STF):
 the average of x(n) x*(n-32) is compared with the average power, and the
 angle of the correlation over the plateau gives the CFO. The end of the
 plateau opens a search in the long training field (LTF), where the signs of
-each channel's last 32 samples are correlated with those of a fixed segment
-of the long training symbol. The first path of that segment's second
-occurrence times the windows, so an echo within the cyclic prefix does not
-move them. A single folded CORDIC measures the plateau angle while the
+each channel's last 128 samples are correlated with those of the long
+training symbol. The first path that this correlation shows times the
+windows, so an echo within the cyclic prefix does not move them. A single folded CORDIC measures the plateau angle while the
 channel searches and derotates the samples while it is in a frame. The air
 interface is given in the frame section of this specification.
 
@@ -201,8 +200,9 @@ not pass, confirmed, not hold    End of the plateau, the frame is detected
 not pass, not confirmed          R = 0
 ===============================  ============================================
 
-The floor ends a confirmed plateau before the LTF segment's first
-occurrence (section 3.4) also when THRESHOLD or END_THRESHOLD is below 16.
+The floor ends a confirmed plateau before the first path's LTF sample
+offset 33, in time for the LTF timing (section 3.4), also when THRESHOLD
+or END_THRESHOLD is below 16.
 With both at 16 or more a sample below the floor fails both tests anyway,
 so the floor changes nothing there.
 
@@ -219,92 +219,87 @@ a turn covers plus or minus 20.9 kHz.
 The sample n\ :sub:`e` that ends the plateau detects the frame. In that
 sample ``ev_frame`` pulses, the channel's ``cfg_ch_frame`` field is latched,
 the number of data symbols N\ :sub:`sym` is computed, the phase psi is
-cleared and the channel enters WAIT with its counter, peak, tail, lead and
+cleared and the channel enters WAIT with its counter, peak, climb count and
 timed flag at zero.
 
-Every channel keeps the sign bits of the I and Q parts of its last 32
-samples in a 64-bit register, shifted by every sample in every state. A
-sample in SEARCH enters with its own signs, and a sample in a frame state
-with those of its derotated output (section 3.5). The segment is samples 65
-to 96 of the long training symbol, whose sign bits are given in the table
-below, bit k for sample 65 + k, set for a negative part.
+Every channel keeps the sign bits of the I and Q parts of its last 128
+samples in a 256-bit register, shifted by every sample in every state, the
+I signs in bits 127 to 0 and the Q signs in bits 255 to 128, the newest at
+the top of each half. A sample in SEARCH enters with its own signs, and a
+sample in a frame state with those of its derotated output (section 3.5).
+The reference is the long training symbol rotated by 96 samples: bit k of
+each part below is the sign of symbol sample (96 + k) mod 128, set for a
+negative part. Symbol samples 0 and 64 have a Q part of zero, which counts
+as positive.
 
-=========  ===============
-Part       Sign bits
-=========  ===============
-I          0x1CC8_E4CB
-Q          0x0FED_8F12
-=========  ===============
+=========  ============================================
+Part       Sign bits, bit 127 to bit 0
+=========  ============================================
+I          0x3991C997_D3271338_790F7B6C_6DBDE13C
+Q          0x1FDB1E24_B70E480F_C133E846_3BD066F8
+=========  ============================================
 
 Each sample in WAIT is judged on the register as it stood before the
-sample's own signs were shifted in. Over the 32 positions, a\ :sub:`re`
-counts the I signs equal to the segment's I signs and the Q signs equal to
-its Q signs, and a\ :sub:`im` counts the Q signs equal to the segment's I
-signs and the I signs that differ from its Q signs. Then
-u = \|a\ :sub:`re` - 32\| and v = \|a\ :sub:`im` - 32\| are half the
-magnitudes of the real and imaginary parts of the sign correlation. The magnitude is m = max(u, v) + floor(min(u, v) / 2), from 0
-to 32. The segment lies in the cyclic prefix and in the first LTF symbol, so
-a path shows m at LTF sample offset 33 and again 128 samples later, with the
-offset counted from the path's first LTF sample.
+sample's own signs were shifted in. Over the 128 positions, a\ :sub:`re`
+counts the I signs equal to the reference's I signs and the Q signs equal
+to its Q signs, and a\ :sub:`im` counts the Q signs equal to the
+reference's I signs and the I signs that differ from its Q signs. Then
+u = \|a\ :sub:`re` - 128\| and v = \|a\ :sub:`im` - 128\| are half the
+magnitudes of the real and imaginary parts of the sign correlation, and
+the magnitude is m = max(u, v) + floor(min(u, v) / 2), from 0 to 192. A path
+whose first LTF sample is at n\ :sub:`0` gives its peak at sample
+n\ :sub:`0` + 160, where the register holds its LTF sample offsets 32 to
+159. These lie in the periodic part of the LTF for every path that arrives
+within 32 samples of the first, so a path shows with the circular
+correlation of the symbol, whose side lobes beyond one sample are low.
 
-While the timed flag is 0 the counter is the age a of the peak, and each
-sample in WAIT makes one of the steps in the table below. A sample is near
-the peak when 16 m >= 11 peak, and B = 94 + 2 ADVANCE + END_LAG + tail. A new peak m
-is led by the old one when the old peak is nonzero, 2 peak >= m and
-a + 1 <= 32 - ADVANCE.
+While the timed flag is 0 the counter is the age a of the frame in samples,
+and each sample in WAIT makes one of the steps in the table below.
 
-===================================  =============================================
-Case                                 Step
-===================================  =============================================
-a < 96 + ADVANCE, m > peak           peak = m, tail = 0, a = 0, and lead = a + 1
-                                     if the old peak leads m, otherwise lead = 0
-a < 96 + ADVANCE, m <= peak          a = a + 1, and tail = a + 1 if the sample is
-                                     near the peak and a + 1 <= 32 - ADVANCE
-a >= 96 + ADVANCE, near the peak     Timing point, the counter is set to
-or a + lead >= 128                   32 - END_LAG - ADVANCE + max(0, B - a) and
-                                     the flag to 1
-a >= 96 + ADVANCE, otherwise         a = a + 1
-===================================  =============================================
+=====================================  =============================================
+Case                                   Step
+=====================================  =============================================
+peak = 0, a >= 124 and m >= 28         Path found: peak = m, a = a + 1
+peak = 0, otherwise, a >= 192          Timing point
+peak = 0, otherwise                    a = a + 1
+peak > 0, m > peak and climb < 2       peak = m, climb = climb + 1, a = a + 1
+peak > 0, otherwise                    Timing point
+=====================================  =============================================
 
-The peak is the strongest path of the first occurrence, the lead is how far
-before it the strongest earlier path of at least half its magnitude lies,
-and the tail is how far after it the last path near it lies. The timing
-point is the earliest sample of the second occurrence, from 32 - ADVANCE
-samples before the peak's own, that reaches 11/16 of the peak, and at the
-latest the lead's second occurrence at a = 128 - lead (the peak's own at
-a = 128 without a lead). The term max(0, B - a) holds the timing point back
-to age B when it comes earlier, so that the window never starts before the
-prefix of the last path that the tail follows plus ADVANCE, whatever
-END_LAG is. The tail stops at 32 - ADVANCE, so such a path never moves the
-window past the start of the peak's own symbol. With the flag at 1 each sample decrements the
-counter, and the sample that finds it at 1 moves the channel to LTF with
-the counter (now the window position) at 0.
+At the timing point the counter is set to 32 - END_LAG - ADVANCE and the
+flag to 1. With the flag at 1 each sample decrements the counter, and the
+sample that finds it at 1 moves the channel to LTF with the counter (now
+the window position) at 0. The first window sample is therefore the
+sample 34 - END_LAG - ADVANCE after the peak.
 
-The lead is taken from the first occurrence because a weaker first path
-shows there. Until offset d after the first path's LTF starts, an echo of
-d samples still carries the short training field, at a quarter of the long
-training symbol's power, so the first path's segment correlation at offset
-33 is little disturbed. In the second occurrence the echo's own long
-training symbol overlaps it at full power, and the signs there follow the
-stronger path. A later path at 1.5 times the first path, 16 samples late,
-thus gives the peak, and the first path still leads it.
+The first path is thus the first sample from age 124 on whose correlation
+reaches 28, followed up its peak for at most two samples, and the window
+starts ADVANCE samples before the path's second LTF symbol, at offset
+192 - ADVANCE. The search starts at age 124 so that the register holds at
+most four samples shifted in while searching, and so that the first
+path's peak at offset 160 lies in the search for any n\ :sub:`e` up to
+its offset 35. The floor of section 3.3 ends a confirmed plateau before
+offset 33 (section 7). The climb takes a path found on the shoulder one sample
+before its peak, or on the peak of a first path followed by a stronger one
+one or two samples later, to the peak; either way the window starts no
+later than the first path's second symbol. A search that finds no path by
+age 192 times the window from that sample.
 
-A lead can also come from a correlation sidelobe ahead of the strongest
-path. The one most often taken lies 18 samples ahead of a single path,
-where the segment overlaps the end of the short training field, and
-reaches half the peak in about 8% of single-path frames at 30 dB. Such a
-lead moves the window up to 18 samples earlier into the cyclic prefix.
-The hold-back keeps every window after the prefix of the last path that
-the tail follows, plus ADVANCE. A later path below 11/16 of the peak is
-not followed, and a window moved early can take in up to 32 - ADVANCE -
-d samples of such a path's previous symbol.
+The level 28 of 192 lies above the correlation of noise and of the side
+lobes of stronger paths in nearly every frame, and below the first path
+up to a later path of about 1.6 times its amplitude. A single path at
+30 dB gives about 109, and each of two equal paths about 70. A first path
+followed by a path twice as strong gives 25 to 50, and falls below the
+level in about 4% of the frames at 30 dB (section 8); the window is then
+placed on the stronger path. The other way round, the sign correlation of
+two paths can reach 28 a few samples before the first path in about one
+frame in 1,000, which places the window that much earlier.
 
 The timing point of the first path is its LTF sample offset 161, and its
-second LTF symbol starts at offset 192. Without hold-back the first window
-sample is therefore the timing point plus 33 - END_LAG - ADVANCE, which at
-END_LAG = 2 places the FFT window ADVANCE samples early, inside the cyclic
-prefix. END_LAG is a trim, and every other value moves the windows
-END_LAG - 2 samples earlier.
+second LTF symbol starts at offset 192, so the first window sample is the
+timing point plus 33 - END_LAG - ADVANCE. At END_LAG = 2 that places the FFT
+window ADVANCE samples early, inside the cyclic prefix. END_LAG is a trim,
+and every other value moves the windows END_LAG - 2 samples earlier.
 
 N\ :sub:`sym` is ceil(27 N\ :sub:`cw` / 2\ :sup:`s`), with s = 2 for BPSK,
 3 for QPSK and 4 for 16-QAM and for the unused modulation code 3, and
@@ -354,22 +349,22 @@ Cycle  Work
 0      The history read is at the ``u_hist`` pins. Copy the primed flag and
        advance k and the primed flag. Capture the fields of ``cfg_sync``.
        Load the CORDIC from the channel's registers, with its quarter turn.
-       Issue I I. Count the sign agreements of positions 0 to 7.
+       Issue I I. Count the sign agreements of positions 0 to 31.
 1      Write the sample into ``u_hist`` on the other port. Issue Q Q. Take
        the power and run tests, the next phase and the frame settings. Start
        the threshold levels. CORDIC steps 0 and 1. Add the agreements of
-       positions 8 to 15.
+       positions 32 to 63.
 2      h is in its capture flop. Issue I I\ :sub:`h`. Compute
        N\ :sub:`sym`. CORDIC steps 2 and 3. Add the agreements of
-       positions 16 to 23.
+       positions 64 to 95.
 3      Issue Q Q\ :sub:`h`. Sum p. CORDIC steps 4 and 5. Add the
-       agreements of positions 24 to 31.
+       agreements of positions 96 to 127.
 4      Issue Q I\ :sub:`h`. Update P. CORDIC steps 6 and 7. Form the
-       segment magnitude m.
+       correlation magnitude m.
 5      Issue I Q\ :sub:`h`. Sum c\ :sub:`re`. CORDIC steps 8 and 9.
-       Compare m with the peak, with 11/16 of it and with twice it, and
-       the age with 96 + ADVANCE, 128 - lead and 32 - ADVANCE. Form the
-       countdown of a timing point with its hold-back.
+       Compare m with the path level and the peak, the climb count with
+       its limit and the age with 124 and 192. Form the countdown of a
+       timing point.
 6      Update C\ :sub:`re`. The threshold levels are complete. CORDIC steps
        10 and 11.
 7      Sum c\ :sub:`im`. CORDIC steps 12 and 13.
@@ -395,8 +390,9 @@ products in cycles 0 to 5, and each pair meets in one adder two cycles
 after its second product is issued. The levels THRESHOLD x P and
 END_THRESHOLD x P are formed by shift and add, one bit of the captured
 setting per cycle from the top, in cycles 1 to 6. The CORDIC does two steps per cycle.
-Each sign count adds 16 agreement bits to a 7-bit sum, so the correlation
-needs no adder tree wider than 16 inputs in any cycle.
+Each sign count adds 64 agreement bits to a 9-bit sum in each of cycles 0
+to 3, so the correlation needs no adder tree wider than 64 inputs in any
+cycle.
 
 The latency from a sample at the port to its ``ib`` write is 13 cycles plus
 its wait in the FIFO (at most 71 cycles, section 2.2).
@@ -464,8 +460,8 @@ are lost, and no output is asserted. A sample in the first cycle after the
 release is taken.
 
 When ``cfg_ch_enable[c]`` is 0, channel c is held in reset: SEARCH, not
-primed, k = 0, R = 0 and its sign register, peak, tail, lead and timed flag at
-zero. The register unit drives ``cfg_ch_enable[c]`` from CH_CFG[c].EN and
+primed, k = 0, R = 0 and its sign register, peak, climb count and timed flag
+at zero. The register unit drives ``cfg_ch_enable[c]`` from CH_CFG[c].EN and
 keeps it low after EN has been cleared until at least one edge of the unit
 clock has passed with it low, also when EN is set again while the unit clock
 stands. A clear of EN therefore always reaches the channel's reset before
@@ -485,17 +481,18 @@ its channel is not searching. Frames may follow back to back, because the
 channel searches again from the sample after its last window. A frame whose
 plateau is shorter than 4 x PLATEAU samples, for instance one cut short by
 noise, is missed and produces no output. If the plateau ends early through
-noise, the LTF search starts inside the STF. A segment peak there that the
-LTF does not exceed misplaces the windows, and the frame yields wrong data
-for its full length. Channels at or above ``CHANNELS`` have no state and their
+noise, the LTF search starts inside the STF. A correlation that reaches
+the path level there, or a plateau end more than 33 samples before the
+LTF, after which the search ends before the first path's peak, misplaces
+the windows, and the frame yields wrong data for its full length. Channels at or above ``CHANNELS`` have no state and their
 samples never enter the FIFO.
 
 With END_THRESHOLD at or above THRESHOLD, a sample that fails the pass test
 also fails the hold test, so a plateau ends at its first failing sample.
 PLATEAU = 0 confirms a run after a single passing sample. The LTF timing
-needs the plateau to end before LTF sample offset 33, where the first
-path's first occurrence is judged (section 3.4), and the floor of section
-3.3 ends it there at any THRESHOLD and END_THRESHOLD. A THRESHOLD below 16
+needs the plateau to end no later than LTF sample offset 35, so that the
+first path's peak lies in the search (section 3.4), and the floor of
+section 3.3 ends it before offset 33 at any THRESHOLD and END_THRESHOLD. A THRESHOLD below 16
 passes noise often enough to confirm runs in it, and the floor then ends
 them as frames. Such a false frame keeps its channel out of SEARCH for its
 N\ :sub:`sym` windows, and a real frame that starts meanwhile is missed.
@@ -506,15 +503,21 @@ N\ :sub:`sym` windows, and a real frame that starts meanwhile is missed.
 The reference model's self-test runs eight channels with CFOs between -15 and
 +15 kHz, data-field RMS levels between 64 and 400 and a 30 dB SNR at the
 reset settings. Every frame is found, the CFO error is below 300 Hz, and the
-LTF window starts inside the cyclic prefix, from the programmed advance to
-32 - ADVANCE samples early. Every data tone of every symbol is recovered
+LTF window starts ADVANCE samples before the second LTF symbol (within
+1.5 samples, from the slope of the LTF tones). Every data tone of every
+symbol is recovered
 exactly from the windows with the LTF window as channel estimate and the
 pilots' common phase. The level stays below 512 because a 16-QAM field at
 that level has peaks beyond full scale, which the 12-bit input clips. The
-self-test also runs eight 16-QAM frames at 30 dB through two paths, with
-echoes of 4 to 28 samples at 0.5 to 1.0 of the first path, and requires
-each LTF window to lie in the span that the echo leaves free. Every frame
-passes.
+self-test also runs 16-QAM frames at 30 dB through two paths and requires
+every LTF window to lie in the span that the echo leaves free: eight
+channels with echoes of 4 to 28 samples at 0.5 to 1.0 of the first path;
+the five fixed cases of ``FIXED_ECHOES`` (11 samples at 0.89, 9 at 0.94, 6
+at 0.97, 28 at 0.95 and 24 at 0.97, each with its phase and a CFO of up to
+14.9 kHz, level 200), each over 16 noise draws; and 128 frames with the
+delay drawn from 1 to 30 samples, the amplitude from 0 to 1.5 times the
+first path and phase, CFO and level at random, the sum of the paths at the
+channel's level. Every frame passes.
 
 The rates below come from ``tests/probes/echo_rates.py --frames 800``, with
 ``--band 0 0 --snr 30 20 12 10 8`` for the single path. Each frame carries one
@@ -529,20 +532,18 @@ table below gives the single path, 800 frames per SNR.
 ==========  ======  ============  =======  ========  ====
 SNR (dB)    Missed  Outside span  Nominal  Earliest  Lost
 ==========  ======  ============  =======  ========  ====
-30          0       0             746      -20       0
-20          0       0             717      -20       0
-12          0       0             713      -29       1
-10          0       58            631      -496      108
-8           210     358           195      -521      793
+30          0       0             800      -2        0
+20          0       0             799      -4        0
+12          0       0             781      -4        1
+10          0       71            703      -488      119
+8           210     419           143      -516      793
 ==========  ======  ============  =======  ========  ====
 
-The windows that are not nominal at 20 dB and above took the lead of the
-sidelobe 18 samples ahead of the path (section 3.4) and start 20 samples
-early. They decode like the nominal ones. The windows outside the span at
-10 and 8 dB were placed in the STF, because the plateau ended early through
-noise and the LTF search stopped on a segment peak there. The losses below
-12 dB follow from the STF having a quarter of the data field's power and
-from the code's own threshold.
+The windows outside the span at 10 and 8 dB were placed in the STF,
+because the plateau ended early through noise and the search met the path
+level there or ended before the LTF. The losses below 12 dB follow from
+the STF having a quarter of the data field's power and from the code's own
+threshold.
 
 Two paths give the table below, 800 frames per band of echo amplitude and
 SNR, with the late windows in brackets. The last row draws d from 29 to 30
@@ -551,25 +552,27 @@ samples only (``--band 0.3 1.0 --delays 29 30``). No frame was missed.
 ====================  ==============  ==============  ===========  ===========
 Echo amplitude        Outside, 30 dB  Outside, 20 dB  Lost, 30 dB  Lost, 20 dB
 ====================  ==============  ==============  ===========  ===========
-0 to 0.5              58 (0)          56 (0)          0            0
-0.5 to 0.7            81 (2)          78 (0)          0            0
-0.7 to 0.9            66 (3)          62 (6)          1            4
-0.9 to 1.0            50 (20)         55 (27)         7            5
-1.0 to 1.2            41 (31)         52 (35)         8            5
-1.4 to 1.6            92 (91)         84 (84)         3            4
-1.9 to 2.1            220 (220)       221 (221)       1            2
-0.3 to 1.0, d 29-30   187 (67)        178 (67)        9            2
+0 to 0.5              0 (0)           0 (0)           0            0
+0.5 to 0.7            1 (0)           0 (0)           0            0
+0.7 to 0.9            3 (0)           1 (0)           0            0
+0.9 to 1.0            3 (0)           1 (0)           0            0
+1.0 to 1.2            4 (0)           2 (0)           0            0
+1.4 to 1.6            1 (0)           0 (0)           0            0
+1.9 to 2.1            29 (29)         53 (52)         1            3
+0.3 to 1.0, d 29-30   0 (0)           1 (0)           0            0
 ====================  ==============  ==============  ===========  ===========
 
-Most windows outside the span up to an echo of 0.9 times the first path
-are early. A lead, often the sidelobe ahead of the first path, moved them
-into the previous symbol of an echo that is below 11/16 of the peak and
-not followed by the tail, and the ISI this brings is weak for weak echoes.
-Late windows lie on the echo where its peak is not led by the first path,
-or where a sidelobe after an echo that is the peak extends the tail, mostly
-with echoes stronger than the first path. A late window a few samples into
-the next symbol of a path much weaker than the echo still decodes in most
-frames.
+Up to 1.6 times the first path, 0 to 4 windows in 800 lie outside the
+span. Each of them is early, where the sign correlation of the two paths
+reached the path level a few samples before the first path; the earliest
+started 25 samples before the second LTF symbol. No such frame was lost.
+Near twice the first path's amplitude, the first path gives less than the
+path level in about 4% of the frames at 30 dB and 7% at 20 dB, and those
+windows are placed on the stronger later path. One to three frames in 800
+were lost there. A further run of 12,000 frames with the echo at 0.5 to 1.0
+of the first path at 30 dB (``--frames 12000 --snr 30 --band 0.5 1.0
+--seed 35``) placed 20 windows outside the span, all early (the earliest
+31 samples before the second LTF symbol), and lost no frame.
 
 9. Unit testbench
 -----------------
@@ -618,17 +621,34 @@ echo       8         burst,   Every channel through two paths at 30 dB, echoes o
                               first path
 echo6      6         burst    As echo with ``CHANNELS`` = 6 and other echo phases
 sidelobe   8         burst    Echoes of 4 to 15 samples at 0.89 to 0.98, where
-                              correlation sidelobes of channels 0 and 2 come
-                              before the first path, without the ADVANCE + 2
-                              limit
+                              the 32-sample segment correlation of release 1.5
+                              showed side lobes before the first path, without
+                              the ADVANCE + 2 limit
 sidelobe4  8         random   As sidelobe with other echoes, ADVANCE 4 and
-                              END_LAG 3, the hold-back acting on channels 4 and 5
+                              END_LAG 3
 strong     8         burst    Echoes of 8 to 25 samples at 1.2 to 2.0 times the
                               first path, channel 0 with 16 samples at 1.5,
                               +12 kHz and level 200
 floor      8         random   Single paths at 30 dB with THRESHOLD 30 and
                               END_THRESHOLD 4
 floor2     8         burst    As floor with THRESHOLD 4 and END_THRESHOLD 24
+fixed      8         burst    The model's five fixed two-path cases
+                              (``FIXED_ECHOES``, section 8) at level 200 on
+                              channels 0 to 4, the first three again on 5 to 7,
+                              the sum of the paths at the channel's level
+fixed2     8         random   As fixed with other noise, in the order 4, 5, 1,
+                              2, 3, 4, 5, 1 of the cases
+fixed6     6         even     As fixed with ``CHANNELS`` = 6, cases 3, 4, 5, 1,
+                              2, 2
+random     8         burst    Echoes with the delay drawn from 1 to 30 samples,
+                              the amplitude from 0 to 1.5 times the first path,
+                              phase, CFO (+-15 kHz) and level (64 to 400) at
+                              random, the sum of the paths at the level
+random2    8         random   As random with other draws
+random6    6         burst    As random with ``CHANNELS`` = 6 and other draws
+fixed7     7         random   As fixed with ``CHANNELS`` = 7, cases 5, 4, 3, 2,
+                              1, 5, 4
+random7    7         even     As random with ``CHANNELS`` = 7 and other draws
 =========  ========  =======  =====================================================
 
 In the runs with echoes and the floor runs the testbench also takes the
@@ -637,23 +657,18 @@ must equal the model's and lie within the span that the echo leaves free,
 from d - 32 samples before the start of the second LTF symbol to that
 start (d = 0 for a single path). In the echo and echo6 runs it must also
 lie no more than ADVANCE + 2 samples before that start, which is the
-placement of a window without a lead.
+nominal placement.
 
-Three runs fail, in the model and the unit alike, and stay in as listed
-misses. The table below gives them.
-
-=========  ==========================================================
-Run        Failing check
-=========  ==========================================================
-echo       Channels 0 and 2 start 11 samples early, inside the span but
-           beyond the ADVANCE + 2 limit, after a sidelobe lead
-echo6      Channel 1 starts 20 and channel 5 5 samples early (ADVANCE +
-           2 limit). Channel 3, with an echo as strong as the first path
-           at 16 samples, starts 17 samples early, one sample before its
-           span
-strong     Channel 3 (19 samples at 1.6) starts 8 samples late and
-           channel 6 (14 samples at 2.0) 12 samples late, on the echo
-=========  ==========================================================
+One run fails, in the model and the unit alike, and stays in as a listed
+miss: in strong, channel 6 (an echo of 14 samples at 2.0 times the first
+path, level 100) starts its window 12 samples late, on the echo, outside
+the span of -18 to 0. The first path's correlation there is 27, one below
+the path level (section 3.4). Every other window of every run starts
+nominally, ADVANCE samples before the second LTF symbol. On the model of
+release 1.5 the runs fixed, fixed2, fixed6, fixed7, random2, random6 and
+random7 place windows outside the span (from 95 samples late to 20
+early), and random places every window in it. Each of the new runs fails
+on the RTL of release 1.5 against the model of this release.
 
 10. Trial synthesis
 -------------------
@@ -665,9 +680,13 @@ arriving 3.8 ns and the other inputs 1.0 ns after the clock, and outputs due
 below. The area includes ``u_hist`` (96,267 um\ :sup:`2`). The layout
 estimate counts wires, the clock tree and port buffers, while the ideal
 slack counts wires by fan-out alone, before any repair. The builds of this
-section predate the LTF timing of section 3.4, which adds 83 registers per
-channel and 36 slot registers, 700 in all at eight channels. The unit has
-not been synthesized with it.
+section predate the LTF timing of section 3.4, which adds 267 registers per
+channel (the 256-bit sign register, peak, climb count and timed flag) and 38
+slot registers, 2,174 in all at eight channels. The unit has not been
+synthesized alone with it. In the synthesis of the whole block for release
+1.6 the unit's cells take 366,024 um\ :sup:`2` at their scan size, against
+241,063 um\ :sup:`2` with the 32-sample segment of release 1.5 (the
+floorplan's region report).
 
 ==========================  ======  =========  ==========  ====================  ===========
 Build                       Cells   Registers  Area (um2)  Layout estimate       Ideal slack
@@ -700,7 +719,7 @@ With the capture       11,043  1,684      met, 0.05 ns spare    -0.52 ns
 ----------------
 
 The synchronizer has 36 bank gates under the unit gate ``u_cg_sync``, which hold
-2,068 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
+3,540 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
 test enable, and its bank loads at every edge at which the gate opens. The
 slot banks open on the one-hot slot cycle ``step``, a flop, and the channel
 banks on their channel's write in cycle 9. The banks are given in the table
@@ -710,7 +729,7 @@ below, where a bank loads at the end of the slot cycle named (section 4).
 Bank (registers)                                     Bits     Gate                               Enable                                Cycle         Reset
 ===================================================  =======  =================================  ====================================  ============  ==========
 Channel averages (``theta``, ``corr_*``, ``power``)  8 x 90   ``g_chan[c].u_chan.u_cg_average``  ``write`` AND ``enable``              9             rst_n
-Channel state (``mode`` to ``timed``)                8 x 93   ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
+Channel state (``mode`` to ``timed``)                8 x 277  ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
                                                                                                                                        cycle while   clear
                                                                                                                                        disabled
 FIFO entry k (``u_fifo.g_entry[k].data``)            8 x 27   ``u_fifo.g_entry[k].u_cg_entry``   ``push`` AND NOT ``full`` AND         Cycle after   None
@@ -734,7 +753,7 @@ Symbol fields (``sym_chan`` to ``sym_cfg``)          16       ``u_cg_symbol``   
 In the channel banks ``write`` is ``step[9]`` for the slot's channel and
 ``enable`` is the channel's bit of ``cfg_ch_enable``. The state bank is also
 clocked in every cycle in which the channel is disabled, which holds it in
-SEARCH with a count of 0 and its sign register, peak, tail, lead and timed flag at zero
+SEARCH with a count of 0 and its sign register, peak, climb count and timed flag at zero
 (section 7). The averages are not clocked while the
 channel is disabled and keep their values until its first sample after the
 enable, which writes zeros because the channel is not primed.
@@ -762,9 +781,9 @@ The banks below stay on the unit clock.
 * The CORDIC registers, which step in cycles 0 to 7 of every slot, the
   multiplier's partial products and product, and the threshold levels
   (``pass_level``, ``hold_level``), which load in cycles 1 to 6.
-* The sign counts (``count_real``, ``count_imag``), the segment magnitude
-  the path tests and the countdown of the timing point, 35 flops that load
-  in cycles 0 to 5.
+* The sign counts (``count_real``, ``count_imag``), the correlation
+  magnitude, the path tests and the countdown of the timing point, 38 flops
+  that load in cycles 0 to 5.
 * The slot cycle ``step``, the FIFO pointers and level, ``closing`` and the
   pulse outputs ``ib_we``, ``sym_valid``, ``ev_frame`` and
   ``ev_smp_overflow``.
