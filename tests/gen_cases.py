@@ -3,6 +3,7 @@
 # gen_cases.py : test inputs and expected packets for the testbench
 # ============================================================================
 import argparse
+import math
 import pathlib
 import sys
 
@@ -361,6 +362,10 @@ def workload():
     return case
 
 
+RATES_ECHO_AMPLITUDE = 2.372312988729387
+RATES_ECHO_PHASE = 1.4269783834839425
+
+
 def rates():
     case = Case("rates", 12, tx.even_phases())
     plan = [(BPSK, "1/2", 1), (BPSK, "3/4", 1), (QPSK, "1/2", 2), (QPSK, "3/4", 2),
@@ -374,6 +379,14 @@ def rates():
         register_n_cw = 0 if chan == 5 else n_cw
         settings.append(ch_cfg_value(modulation, rate, register_n_cw, enable=int(enabled)))
     case.setup(ctrl(), CW_DONE, settings)
+    # Channel 6 reaches the receiver through two paths, the second 18 samples
+    # late at 2.37 times the first. Its first path meets the synchronizer's
+    # path level exactly, on a sample whose correlation has the larger
+    # imaginary part with an odd count, so that the low bit of the magnitude
+    # decides between the first path and the echo (synchronizer section
+    # 3.4). Found by tests/probes/level_case.py (its first echo).
+    case.conditions[6]["echo"] = (18, RATES_ECHO_AMPLITUDE * complex(math.cos(RATES_ECHO_PHASE),
+                                                                      math.sin(RATES_ECHO_PHASE)))
     return case
 
 
