@@ -362,8 +362,9 @@ def workload():
     return case
 
 
-RATES_ECHO_AMPLITUDE = 2.372312988729387
-RATES_ECHO_PHASE = 1.4269783834839425
+RATES_ECHO_DELAY = 19
+RATES_ECHO_AMPLITUDE = 1.9378652820217421
+RATES_ECHO_PHASE = 4.35215069870545
 
 
 def rates():
@@ -379,14 +380,20 @@ def rates():
         register_n_cw = 0 if chan == 5 else n_cw
         settings.append(ch_cfg_value(modulation, rate, register_n_cw, enable=int(enabled)))
     case.setup(ctrl(), CW_DONE, settings)
-    # Channel 6 reaches the receiver through two paths, the second 18 samples
-    # late at 2.37 times the first. Its first path meets the synchronizer's
-    # path level exactly, on a sample whose correlation has the larger
-    # imaginary part with an odd count, so that the low bit of the magnitude
-    # decides between the first path and the echo (synchronizer section
-    # 3.4). Found by tests/probes/level_case.py (its first echo).
-    case.conditions[6]["echo"] = (18, RATES_ECHO_AMPLITUDE * complex(math.cos(RATES_ECHO_PHASE),
-                                                                      math.sin(RATES_ECHO_PHASE)))
+    # Channel 6 reaches the receiver through two paths, the second
+    # RATES_ECHO_DELAY samples late at RATES_ECHO_AMPLITUDE times the first.
+    # Its first path meets the synchronizer's path level exactly, on a sample
+    # whose correlation has the larger imaginary part with an odd count, so
+    # that the low bit of the magnitude decides between the first path and
+    # the echo (synchronizer section 3.4), and the iterations of its last
+    # codeword with them. Its frame ends 200 samples after every other, so
+    # that its last codeword is the one that DEC_STATUS shows at the end of
+    # the run. Found by tests/probes/level_case.py (its first echo).
+    entry = case.frames[6][0]
+    entry["start"] = max(entry["start"], max(case.end(chan) for chan in range(tx.CHANNELS)
+                                             if chan != 6) - entry["frame"].length() + 200)
+    case.conditions[6]["echo"] = (RATES_ECHO_DELAY, RATES_ECHO_AMPLITUDE
+                                  * complex(math.cos(RATES_ECHO_PHASE), math.sin(RATES_ECHO_PHASE)))
     return case
 
 

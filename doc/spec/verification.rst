@@ -156,7 +156,7 @@ Eight 16-QAM channels are staggered so that their symbol ends fall 1,762 cycles 
 4.2 rates
 ---------
 
-Channels 0 to 6 carry BPSK and QPSK at both rates, 16-QAM at rate 3/4, MOD = 3 (taken as 16-QAM), CW_PER_PKT = 0 (one codeword) and two-codeword packets, with early stop on and TREADY random at 70%. Channel 4's 16-QAM rate 3/4 packet has nine codewords, so that CW_PER_PKT bit 3 is set in the frame settings that travel with its 17 symbols through every slot of the FFT's symbol queue. Channel 7 is disabled but carries a frame, which must give no packet and no FRAMES count. Clearing INT_STATUS.CW_DONE must drop irq within five pclk cycles.
+Channels 0 to 6 carry BPSK and QPSK at both rates, 16-QAM at rate 3/4, MOD = 3 (taken as 16-QAM), CW_PER_PKT = 0 (one codeword) and two-codeword packets, with early stop on and TREADY random at 70%. Channel 4's 16-QAM rate 3/4 packet has nine codewords, so that CW_PER_PKT bit 3 is set in the frame settings that travel with its 17 symbols through every slot of the FFT's symbol queue. Channel 6 reaches the block through two paths, the second 19 samples late at 1.94 times the first, and its first path meets the synchronizer's path level exactly, on a sample whose correlation has the larger imaginary part with an odd count (found with ``tests/probes/level_case.py``). The low bit of the correlation magnitude therefore decides whether its windows are timed on the first path or on the echo. Its frame ends 200 samples after every other, so its last codeword is the run's last, whose iterations DEC_STATUS must show at the end: two from the first path, five from the echo in the models. Channel 7 is disabled but carries a frame, which must give no packet and no FRAMES count. Clearing INT_STATUS.CW_DONE must drop irq within five pclk cycles.
 
 4.3 aligned
 -----------

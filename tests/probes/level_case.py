@@ -7,14 +7,17 @@ path reaches the synchronizer's path level (PATH_LEVEL) exactly, on a sample
 whose correlation has the larger imaginary part with an odd count, so that
 the low bit of the magnitude decides whether the window is timed on the
 first path or on the echo. For each echo whose LTF window moves when that
-bit is taken as 0, the case is decoded by the models both ways, and the
-echo is printed when every codeword of the case is decoded right and the
-expected words differ.
+bit is taken as 0, the case is decoded by the models both ways and the
+echo is printed. The search stops at the first echo with which every
+codeword of the case is decoded right and the last codeword of channel 6,
+the run's last, ends with another iteration count, limit or fail flag,
+which DEC_STATUS shows at the end of the run.
 
 Usage: level_case.py [--trials N] [--seed S]
 Echo delays are drawn from 16 to 30 samples, amplitudes from 1.8 to 2.4
-times the first path, and phases at random. The echo that the case uses was
-the first one printed with the defaults."""
+times the first path, and phases at random. The case uses the echo at which
+the search stops with the defaults (trial 49: channel 6's last codeword
+takes 2 iterations from the first path and 5 with the bit cleared)."""
 import argparse
 import math
 import pathlib
@@ -71,12 +74,15 @@ def build(echo):
     return case
 
 
-def decoded_words(echo, magnitude):
+def last_verdict(echo, magnitude):
+    """Iterations, limit and fail flag of channel CHANNEL's last codeword, or
+    None when the models do not decode every codeword of the case right."""
     sync.ltf_magnitude = magnitude
     try:
         case = build(echo)
         case.run_models()
-        return case.expected_words()
+        result = case.frames[CHANNEL][-1]["results"][-1]
+        return result.iterations, result.limit, result.fail
     except AssertionError:
         return None
     finally:
@@ -102,13 +108,12 @@ def main():
         sync.ltf_magnitude = EXACT
         if exact == cleared:
             continue
-        right = decoded_words(echo, EXACT)
-        wrong = decoded_words(echo, low_bit_cleared)
+        right = last_verdict(echo, EXACT)
+        wrong = last_verdict(echo, low_bit_cleared)
         print(f"trial {trial}: delay {delay}, amplitude {amplitude!r}, phase {phase!r}: "
-              f"window at {exact} against {cleared}; models "
-              f"{'decode every codeword' if right is not None else 'lose a codeword'}, "
-              f"expected words {'differ' if right != wrong else 'equal'}", flush=True)
-        if right is not None and wrong != right:
+              f"window at {exact} against {cleared}; last codeword (iterations, limit, fail) "
+              f"{right} against {wrong}", flush=True)
+        if right is not None and wrong is not None and wrong != right:
             return 0
     return 1
 
