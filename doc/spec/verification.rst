@@ -412,3 +412,25 @@ jiuhua_deint.sv:637         data_sent[1] stuck at 0 in the clear    Equivalent a
                                                                     of the channel can arrive, so no test can catch
                                                                     it. The command's proof was undecided
 ==========================  ======================================  =================================================
+
+The RTL of release 1.6 moves the draw's first mutant into the
+synchronizer's new LTF correlation, in the table below. The check on the
+cases of release 1.5 (``signoff run ... --only lock,design,bench,coverage,mutants``
+on commit ``d3bda6c``) caught 25 of 30 over all modules, below the bar of
+26, and the same on commit ``b108dee``, whose first echo for the rates run
+changed the iterations of a codeword that no read of DEC_STATUS shows.
+Commit ``ca41ac9`` makes channel 6's codeword the run's last. A copy of the
+RTL with the mutant written in by hand fails the rates run in the
+four-state simulator (DEC_STATUS shows 5 iterations where the models give
+2), and the unchanged RTL passes it.
+
+==========================  ======================================  =================================================
+Place                       Change                                  Reason, and the test that catches it
+==========================  ======================================  =================================================
+jiuhua_sync.sv:655          Bit 0 of the imaginary size stuck at 0  The top-level cases were all single paths, whose
+                            where that size is the larger part of   first crossing of the path level is followed up
+                            the LTF correlation magnitude           the same peak either way. Caught by the rates run
+                                                                    since release 1.6: channel 6's first path is at
+                                                                    the level exactly with an odd, larger imaginary
+                                                                    part, and the mutant times it on the echo
+==========================  ======================================  =================================================
