@@ -287,13 +287,12 @@ age 192 times the window from that sample.
 
 The level 28 of 192 lies above the correlation of noise and of the side
 lobes of stronger paths in nearly every frame, and below the first path
-up to a later path of about 1.6 times its amplitude. A single path at
-30 dB gives about 109, and each of two equal paths about 70. A first path
-followed by a path twice as strong gives 25 to 50, and falls below the
-level in about 4% of the frames at 30 dB (section 8); the window is then
-placed on the stronger path. The other way round, the sign correlation of
-two paths can reach 28 a few samples before the first path in about one
-frame in 1,000, which places the window that much earlier.
+up to a later path of about 1.6 times its amplitude (section 8). A first
+path followed by a path twice as strong falls below the level in about 4%
+of the frames at 30 dB; the window is then placed on the stronger path.
+The other way round, the sign correlation of two paths reaches 28 a few
+samples before the first path in one to five frames in 1,000, which
+places the window that much earlier.
 
 The timing point of the first path is its LTF sample offset 161, and its
 second LTF symbol starts at offset 192, so the first window sample is the
@@ -574,6 +573,25 @@ of the first path at 30 dB (``--frames 12000 --snr 30 --band 0.5 1.0
 --seed 35``) placed 20 windows outside the span, all early (the earliest
 31 samples before the second LTF symbol), and lost no frame.
 
+The five fixed cases were run 400 times each at 30 dB with the sum of the
+paths at level 200 (``--fixed --frames 400 --snr 30 --seed 36``). The
+table below gives them against the model of release 1.5 (``git show
+e2e084c:model/sync.py`` with ``FIXED_ECHOES`` appended, given with
+``--model``), windows outside the span and codewords lost.
+
+=====================  =====================  =====================
+Case                   Release 1.5            This release
+=====================  =====================  =====================
+11 samples at 0.89     6 outside, 6 lost      0, 0
+9 samples at 0.94      27 outside, 19 lost    0, 0
+6 samples at 0.97      75 outside, 15 lost    0, 0
+28 samples at 0.95     50 outside, 12 lost    0, 0
+24 samples at 0.97     60 outside, 24 lost    0, 0
+=====================  =====================  =====================
+
+Every window of this release lies in the span, 1,993 of the 2,000 at the
+nominal place and 7 of the last case 4 samples early.
+
 9. Unit testbench
 -----------------
 
@@ -662,8 +680,8 @@ nominal placement.
 One run fails, in the model and the unit alike, and stays in as a listed
 miss: in strong, channel 6 (an echo of 14 samples at 2.0 times the first
 path, level 100) starts its window 12 samples late, on the echo, outside
-the span of -18 to 0. The first path's correlation there is 27, one below
-the path level (section 3.4). Every other window of every run starts
+the span of -18 to 0. The first path's correlation there stays below the
+path level (section 3.4). Every other window of every run starts
 nominally, ADVANCE samples before the second LTF symbol. On the model of
 release 1.5 the runs fixed, fixed2, fixed6, fixed7, random2, random6 and
 random7 place windows outside the span (from 95 samples late to 20

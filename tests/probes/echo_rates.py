@@ -12,6 +12,10 @@ is drawn from 1 to 30 samples (or the range that --delays gives), the echo
 phase, the CFO (+-15 kHz) and the
 data-field level (64 to 400) at random. A band of 0 to 0 is a single path.
 
+With --fixed the rows are instead the model's fixed two-path cases
+(sync.FIXED_ECHOES), each with its own delay, amplitude, phase and CFO, the
+sum of the paths at level 200 and the noise --snr dB below it.
+
 For each band the table gives the frames whose windows were not placed,
 those whose first LTF window sample lies outside the span that the echo
 leaves free (from d - 32 samples before the second LTF symbol to its
@@ -21,7 +25,7 @@ window, and the codewords that the receiver model does not deliver with
 every information bit right.
 
 Usage: echo_rates.py [--frames N] [--seed S] [--snr DB ...] [--model FILE]
-       [--band LO HI ...] [--delays FIRST LAST] [--sync-cfg VALUE]
+       [--band LO HI ...] [--delays FIRST LAST] [--sync-cfg VALUE] [--fixed]
 --model runs another copy of the synchronizer model (for instance that of
 an earlier release, written out with git show) in place of model/sync.py.
 """
@@ -55,7 +59,7 @@ def _load(model):
 
 
 def _batch(job):
-    seed, low, high, snr, model, delay_range, cfg_sync = job
+    seed, low, high, snr, model, delay_range, cfg_sync, fixed = job
     _load(model)
     sync = sys.modules["sync"]
     tx = sys.modules["transmitter"]
@@ -63,16 +67,25 @@ def _batch(job):
     rng = np.random.default_rng(seed)
     channels, frames, delays, starts = [], [], [], []
     for chan in range(tx.CHANNELS):
-        delay = int(rng.integers(delay_range[0], delay_range[1] + 1))
-        gain = rng.uniform(low, high) * np.exp(2j * math.pi * rng.uniform())
+        if fixed is None:
+            delay = int(rng.integers(delay_range[0], delay_range[1] + 1))
+            gain = rng.uniform(low, high) * np.exp(2j * math.pi * rng.uniform())
+            level, channel_snr, cfo = rng.uniform(64, 400), snr, rng.uniform(-15e3, 15e3)
+        else:
+            # A fixed case of the synchronizer model: the sum of the paths at
+            # level 200, the noise snr dB below that level
+            delay, amplitude, phase, cfo = sync.FIXED_ECHOES[fixed]
+            gain = amplitude * np.exp(1j * phase)
+            level = 200 / math.sqrt(1 + amplitude ** 2)
+            channel_snr = snr - 10 * math.log10(1 + amplitude ** 2)
         frame = tx.Frame(rng, tx.QAM16, "1/2", 1)
-        channel = tx.Channel(rng, frame.length() + 500, level=rng.uniform(64, 400), snr_db=snr,
-                             cfo_hz=rng.uniform(-15e3, 15e3), echo=(delay, gain))
+        channel = tx.Channel(rng, frame.length() + 500, level=level, snr_db=channel_snr,
+                             cfo_hz=cfo, echo=(delay, gain))
         start = 150 + 37 * chan
         channel.place(frame, start)
         channels.append(channel)
         frames.append(frame)
-        delays.append(delay if high > 0 else 0)
+        delays.append(delay if fixed is not None or high > 0 else 0)
         starts.append(start)
     events = tx.schedule(channels, tx.even_phases())
     samples = [(chan, i, q) for _, chan, i, q in events]
@@ -106,6 +119,8 @@ def main():
     parser.add_argument("--band", type=float, nargs=2, action="append")
     parser.add_argument("--delays", type=int, nargs=2, default=[1, 30])
     parser.add_argument("--sync-cfg", type=lambda text: int(text, 0), default=None)
+    parser.add_argument("--fixed", action="store_true",
+                        help="the model's fixed two-path cases, one row each, in place of bands")
     args = parser.parse_args()
     bands = [tuple(band) for band in args.band] if args.band else BANDS
     model = os.path.abspath(args.model) if args.model else ""
@@ -119,11 +134,13 @@ def main():
           f"seed {args.seed}")
     print(f"{'Echo amplitude':16s} {'SNR':>5s} {'Missed':>7s} {'Outside':>8s} {'Late':>5s} "
           f"{'Nominal':>8s} {'Earliest':>9s} {'Lost':>5s}")
+    rows = ([(index, None, None) for index in range(len(sys.modules["sync"].FIXED_ECHOES))]
+            if args.fixed else [(None, low, high) for low, high in bands])
     with Pool(WORKERS) as pool:
-        for row, (low, high) in enumerate(bands):
+        for row, (fixed, low, high) in enumerate(rows):
             for snr in args.snr:
                 jobs = [(args.seed * 1_000_000 + row * 10_000 + int(snr) * 100 + k, low, high, snr,
-                         model, args.delays, cfg_sync) for k in range(args.frames // 8)]
+                         model, args.delays, cfg_sync, fixed) for k in range(args.frames // 8)]
                 results = [r for batch in pool.map(_batch, jobs) for r in batch]
                 missed = sum(1 for _, offset, _ in results if offset is None)
                 outside = [(d, o) for d, o, _ in results
@@ -133,7 +150,12 @@ def main():
                 offsets = [o for _, o, _ in results if o is not None]
                 nominal = sum(1 for o in offsets if o == start)
                 earliest = min(offsets) if offsets else 0
-                print(f"{low:4.1f} to {high:4.1f}     {snr:5.0f} {missed:7d} {len(outside):8d} "
+                if fixed is None:
+                    label = f"{low:4.1f} to {high:4.1f}"
+                else:
+                    delay, amplitude, _, _ = sys.modules["sync"].FIXED_ECHOES[fixed]
+                    label = f"d {delay:2d} at {amplitude:4.2f}"
+                print(f"{label:16s} {snr:5.0f} {missed:7d} {len(outside):8d} "
                       f"{late:5d} {nominal:8d} {earliest:9d} {lost:5d}", flush=True)
 
 
