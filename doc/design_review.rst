@@ -410,10 +410,10 @@ The LTF timing of release 1.5 (the 32-sample segment, its lead, tail and hold-ba
    * - L1
      - Reset settings, level 200, 30 dB, two paths within the cyclic prefix less the advance, the sum scaled to the level: 11 samples at 0.89 (-9 kHz), 9 at 0.94, 6 at 0.97, 28 at 0.95 and 24 at 0.97, each with a fixed phase. The model of release 1.5 placed 9 of the 80 windows of the model's check (16 draws a case) outside the span, and on the bench's vectors of these cases it placed windows from 95 samples late to 20 early. Its peak, lead and tail came from the 32-sample segment correlation, whose side lobes reach the magnitude of a path, and the synchronizer bench listed echo, echo6 and strong as misses.
      - High
-     - Release 1.6 correlates the signs of the last 128 samples with the whole long training symbol, so a path shows with the symbol's circular correlation, and times the window from the first sample from age 124 that reaches 28 of 192, followed up its peak for two samples at most (synchronizer section 3.4). Lead, tail and hold-back are gone. At 30 dB, 800 frames a band, 0 to 4 windows lie outside the span up to 1.6 times the first path, all early and none lost (synchronizer section 8).
+     - Release 1.6 correlates the signs of the last 128 samples with the whole long training symbol, so a path shows with the symbol's circular correlation, and times the window from the first sample from age 124 that reaches 28 of 192, followed up its peak for two samples at most (synchronizer section 3.4). Lead, tail and hold-back are gone. At 30 dB, 800 frames a band, 0 to 4 windows lie outside the span up to 1.6 times the first path, all early and none lost; the five cases over 400 draws each lose no codeword and place every window in the span, against 6 to 24 lost and 6 to 75 outside with the model of release 1.5 (synchronizer section 8).
      - Model self-test (fixed cases, 16 draws each; 128 random echoes), which fails on the model of release 1.5; synchronizer bench runs fixed, fixed2, fixed6, random, random2 and random6, of which all but random fail on the RTL and model of release 1.5; echo, echo6, sidelobe and sidelobe4 now nominal
    * - L2
-     - A later path near twice the first path's amplitude: the first path's sign correlation is 25 to 50 against a level of 28, so about 4% of frames at 30 dB (7% at 20 dB) are timed on the later path, 12 to 30 samples late; 1 to 3 of 800 frames lost. The strong run's channel 6 (14 samples at 2.0) gives 27.
+     - A later path near twice the first path's amplitude: the first path's sign correlation stays below the level of 28 in about 4% of frames at 30 dB (7% at 20 dB), which are timed on the later path, late by its delay; 1 to 3 of 800 frames lost (synchronizer section 8). The strong run's channel 6 (14 samples at 2.0) is one of them.
      - Medium
      - None. A lower level takes side lobes of two near-equal paths as paths: a copy of the model at a level of 26 placed 8 of 800 windows early with a later path of 0.7 to 0.9 times at 30 dB, where 28 places 3 (``echo_rates.py --model``). The sign correlation does not separate a first path 6 dB below a later one from those side lobes.
      - Synchronizer bench run strong, a listed miss (``scripts/unit.sh``: strong, one error); synchronizer section 8, row 1.9 to 2.1
