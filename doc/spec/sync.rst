@@ -574,23 +574,9 @@ of the first path at 30 dB (``--frames 12000 --snr 30 --band 0.5 1.0
 31 samples before the second LTF symbol), and lost no frame.
 
 The five fixed cases were run 400 times each at 30 dB with the sum of the
-paths at level 200 (``--fixed --frames 400 --snr 30 --seed 36``). The
-table below gives them against the model of release 1.5 (``git show
-e2e084c:model/sync.py`` with ``FIXED_ECHOES`` appended, given with
-``--model``), windows outside the span and codewords lost.
-
-=====================  =====================  =====================
-Case                   Release 1.5            This release
-=====================  =====================  =====================
-11 samples at 0.89     6 outside, 6 lost      0, 0
-9 samples at 0.94      27 outside, 19 lost    0, 0
-6 samples at 0.97      75 outside, 15 lost    0, 0
-28 samples at 0.95     50 outside, 12 lost    0, 0
-24 samples at 0.97     60 outside, 24 lost    0, 0
-=====================  =====================  =====================
-
-Every window of this release lies in the span, 1,993 of the 2,000 at the
-nominal place and 7 of the last case 4 samples early.
+paths at level 200 (``--fixed --frames 400 --snr 30 --seed 36``). Every
+window lies in the span, 1,993 of the 2,000 at the nominal place and 7 of
+the case of 24 samples 4 samples early, and no codeword was lost.
 
 9. Unit testbench
 -----------------
@@ -638,10 +624,8 @@ echo       8         burst,   Every channel through two paths at 30 dB, echoes o
                               level 200, channel 3 with an echo as strong as the
                               first path
 echo6      6         burst    As echo with ``CHANNELS`` = 6 and other echo phases
-sidelobe   8         burst    Echoes of 4 to 15 samples at 0.89 to 0.98, where
-                              the 32-sample segment correlation of release 1.5
-                              showed side lobes before the first path, without
-                              the ADVANCE + 2 limit
+sidelobe   8         burst    Echoes of 4 to 15 samples at 0.89 to 0.98 of the
+                              first path, without the ADVANCE + 2 limit
 sidelobe4  8         random   As sidelobe with other echoes, ADVANCE 4 and
                               END_LAG 3
 strong     8         burst    Echoes of 8 to 25 samples at 1.2 to 2.0 times the
@@ -682,11 +666,7 @@ miss: in strong, channel 6 (an echo of 14 samples at 2.0 times the first
 path, level 100) starts its window 12 samples late, on the echo, outside
 the span of -18 to 0. The first path's correlation there stays below the
 path level (section 3.4). Every other window of every run starts
-nominally, ADVANCE samples before the second LTF symbol. On the model of
-release 1.5 the runs fixed, fixed2, fixed6, fixed7, random2, random6 and
-random7 place windows outside the span (from 95 samples late to 20
-early), and random places every window in it. Each of the new runs fails
-on the RTL of release 1.5 against the model of this release.
+nominally, ADVANCE samples before the second LTF symbol.
 
 10. Trial synthesis
 -------------------
@@ -701,10 +681,9 @@ slack counts wires by fan-out alone, before any repair. The builds of this
 section predate the LTF timing of section 3.4, which adds 267 registers per
 channel (the 256-bit sign register, peak, climb count and timed flag) and 38
 slot registers, 2,174 in all at eight channels. The unit has not been
-synthesized alone with it. In the synthesis of the whole block for release
-1.6 the unit's cells take 366,024 um\ :sup:`2` at their scan size, against
-241,063 um\ :sup:`2` with the 32-sample segment of release 1.5 (the
-floorplan's region report).
+synthesized alone with it. In the synthesis of the whole block the unit's
+cells take 366,024 um\ :sup:`2` at their scan size (the floorplan's region
+report of the layout of commit ``c2bd986``).
 
 ==========================  ======  =========  ==========  ====================  ===========
 Build                       Cells   Registers  Area (um2)  Layout estimate       Ideal slack
