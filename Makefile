@@ -210,8 +210,12 @@ check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(OUTLINE) CHECK_SELFTEST=1 \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl
 
-# Spares on the placed layout, or on another stage with SPARES_STAGE=6_final
-SPARES_STAGE ?= 3_place
+# Spares after the clock tree, where the flow places its last clusters
+# (flow/spare_gaps.tcl), or on another stage with SPARES_STAGE=6_final. On
+# the placed layout of release 1.6 (3_place) one equalizer cell that the
+# last placement step moved out of its region lay 44.3 um from the nearest
+# spare inverter; its cluster comes after the clock tree.
+SPARES_STAGE ?= 4_cts
 
 check-spares: $(RESULTS)/$(SPARES_STAGE).odb
 	CHECK_DB=$(RESULTS)/$(SPARES_STAGE).odb CHECK_NETLIST=$(NETLIST) CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(OUTLINE) CHECK_SPARES=1 \

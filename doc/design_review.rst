@@ -64,7 +64,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A staggered 60 um spare grid forces about 85% local density in the decoder court, where B1 must route without moving cells.
      - Medium-high
      - Hexagonal grid, 66 um spacing, rows 57 um apart (covering radius 38.1 um in straight-line distance), thinned to the placed cells, with the decoder and equalizer regions at 74% local density (runs R10).
-     - ``make check-spares`` on the placed and the final layout; global-route overflow and router violations of each layout (runs R10, S04)
+     - ``make check-spares`` after the clock tree (in CI) and on the final layout; global-route overflow and router violations of each layout (runs R10, S04). Since release 1.6 the placed layout itself fails: one equalizer cell moved out of its region by the last placement step lies 44.3 um from the nearest spare inverter until the clock tree step adds its cluster
    * - R10
      - The crossing bound equal to one clk period (8.51 ns) exceeds the limit of 8.5 ns.
      - Minor
