@@ -105,6 +105,18 @@ S80    08f3147   release      +0.784          0.00        +0.046       5        
 S81    08f3147   release      +0.795          0.00        +0.046       5         0     5.57 mm2, 52.09%
 S82    08f3147   extra DRC    not run         not run     not run      --        0     5.57 mm2, 52.09%
 S83    08f3147   extra DRC    not run         not run     not run      --        0     5.57 mm2, 52.09%
+R17    d3bda6c   place        not run         not run     not run      --        --    5.57 mm2, 54.34%
+R18    c2bd986   GDS          +0.98 (flow)    0.00        met (flow)   0         0     5.57 mm2, 54.34%
+S84    c2bd986   stopped      met             0.00        met          0         0     5.57 mm2, 54.34%
+S85    c2bd986   stopped      met             0.00        met          0         0     5.57 mm2, 54.34%
+S86    c2bd986   stopped      not run         not run     not run      0         --    5.57 mm2, 54.34%
+S87    c2bd986   stopped      not run         not run     not run      0         --    5.57 mm2, 54.34%
+S88    c2bd986   sign-off     +0.880          0.00        +0.113       0         0     5.57 mm2, 54.34%
+S89    c2bd986   sign-off     +0.880          0.00        +0.113       0         0     5.57 mm2, 54.34%
+S90    c2bd986   release      +0.880          0.00        +0.113       0         0     5.57 mm2, 54.34%
+S91    c2bd986   release      +0.880          0.00        +0.113       0         0     5.57 mm2, 54.34%
+S92    c2bd986   extra DRC    not run         not run     not run      --        0     5.57 mm2, 54.34%
+S93    c2bd986   extra DRC    not run         not run     not run      --        0     5.57 mm2, 54.34%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -154,6 +166,9 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``release_1_5.rst``: release 1.5, the second receiver repairs, runs S72
   to S83, with ``paths_a0_1_5.rst``, ``paths_b1_1_5.rst`` and the
   sign-off excerpt ``signoff_1_5.txt``.
+* ``release_1_6.rst``: release 1.6, the LTF timing against two paths, runs
+  R17, R18 and S84 to S93, with ``paths_a0_1_6.rst``, ``paths_b1_1_6.rst``
+  and the sign-off excerpt ``signoff_1_6.txt``.
 
 Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
 4.35 mm2): C1 to C4 and S45 on the layouts of commit 2aa33ad and its
@@ -194,9 +209,10 @@ The decoder takes 19,766 of the cells, the deinterleaver 14,914, the FFT
 3. Pictures
 ===========
 
-``placement.png`` shows the placement of the final layout (commit ebf4d58)
-coloured by unit, with the SRAMs labelled and the spare clusters marked, and
-``clock_tree.png`` its clock tree coloured by clock gate. Both are made by
+``placement.png`` shows the placement of the final layout of the latest
+release (release 1.6, commit c2bd986; earlier releases drew it from their
+own) coloured by unit, with the SRAMs labelled and the spare clusters
+marked, and ``clock_tree.png`` its clock tree coloured by clock gate. Both are made by
 ``make picture`` (``flow/pictures.py``) from the final DEF.
 
 4. Sign-off groups on R09
@@ -604,3 +620,23 @@ open on the rtl check. S82 and S83 are the kit's extra DRC rules on the
 release GDS files of A0 and B1, which found no marker. Overflow is that of
 the first global route.
 
+17. Release 1.6
+===============
+
+The RTL was changed a third time, for the LTF timing against two paths
+(``release_1_6.rst``, section 1). The RTL column gives the commit whose
+flow built the layout; R17 and R18 ran from commits ``d3bda6c`` and
+``0798024``, whose flow inputs equal those of ``c2bd986`` from R18 on. R17
+stopped in global placement on a full FFT region. R18 is the release
+layout; its overflow is that of the first global route (one gcell edge one
+track over its adjusted capacity after the repair's incremental route),
+and its timing the flow's. S84 and S85 are whole runs of A0 and B1 on the
+test cases of ``d3bda6c``, stopped after their layout groups had passed
+when the cases changed for a surviving mutant; S86 and S87 ran on the
+cases of ``b108dee`` and were stopped early when those were found not to
+catch it. S88 and S89 ran on the cases of ``ca41ac9`` and recorded their
+figures (``--record``): A0 stands open on the rtl check, and B1 failed its
+equiv check on 16 undecided registers, with the rtl check open. S90 and
+S91 are the release runs, B1's with the tool time-outs doubled
+(``patience = 2``). S92 and S93 are the kit's extra DRC rules on the GDS
+files of A0 and B1.
