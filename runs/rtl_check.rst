@@ -252,8 +252,9 @@ default seed) on the layouts of the repaired RTL, built in the working
 checkout at commit ``245ffe6`` with the configurations of ``a12037e`` (S63,
 S64), and again in the whole runs of the release, on the layouts of commit
 ``151bb05`` with the rows of ``signoff/pending`` in place (S66, S67,
-``release_1_4.rst``). The whole runs of release 1.5 (S78, S79,
-``release_1_5.rst``) ran with the same entries on the layouts of its RTL.
+``release_1_4.rst``). The whole runs of releases 1.5 (S78, S79,
+``release_1_5.rst``) and 1.6 (S88, S89, ``release_1_6.rst``) ran with the
+same entries on the layouts of their RTL.
 
 =======  ==========  ========  ==============  ==============  ===============  =======
 Run      Revision    Result    Registers       Macro inputs    RTL registers    Time
@@ -265,6 +266,8 @@ S66      A0          OPEN      1,444 / 15,876  87 / 3,048      725              
 S67      B1          OPEN      1,246 / 15,893  77 / 3,048      706              2,261 s
 S78      A0          OPEN      1,428 / 15,944  87 / 3,048      725              2,220 s
 S79      B1          OPEN      1,246 / 15,961  77 / 3,048      706              3,110 s
+S88      A0          OPEN      1,442 / 17,422  87 / 3,048      721              4,579 s
+S89      B1          OPEN      1,246 / 17,436  77 / 3,048      706              4,547 s
 =======  ==========  ========  ==============  ==============  ===============  =======
 
 Both runs report the same kind of point, listed in the check's
