@@ -452,7 +452,7 @@ def _check_table():
         assert angle == round(math.atan(2.0 ** -step) / (2 * math.pi) * 65536), step
 
 
-def _check_segment():
+def _check_reference():
     spectrum = np.zeros(128, dtype=complex)
     spectrum[ACTIVE_TONES % 128] = ltf_tones()
     symbol = np.fft.ifft(spectrum)
@@ -619,7 +619,7 @@ def _check_random_echoes(rng, runs=16, largest=1.5):
 if __name__ == "__main__":
     generator = np.random.default_rng(1)
     _check_table()
-    _check_segment()
+    _check_reference()
     _check_cordic(generator)
     _check_frames(generator)
     _check_echoes(generator)

@@ -137,10 +137,10 @@ def echo_streams(rng, echoes, settings):
 
 
 def case_sidelobe(rng):
-    """Strong echoes whose sidelobes reach 11/16 of the peak before the
-    first path in the second occurrence. Channels 0 and 2 start their
-    windows later than the earliest crossing would place them, and channel
-    0 needs it to stay after the echo's prefix."""
+    """Echoes of 4 to 15 samples at 0.89 to 0.98 of the first path, set for
+    the 32-sample segment timing of release 1.5, whose side lobes reached
+    11/16 of the peak before the first path on channels 0 and 2. Every
+    window must lie in the span."""
     echoes = [(4, 0.95, 14.3e3, 79), (12, 0.94, -4.7e3, 489), (5, 0.98, 9e3, 229),
               (15, 0.98, 11.5e3, 240), (15, 0.92, -2.9e3, 478), (11, 0.89, 11.4e3, 506),
               (8, 0.98, -5.7e3, 223), (11, 0.95, -6.8e3, 163)]
@@ -151,8 +151,7 @@ def case_sidelobe(rng):
 
 
 def case_sidelobe4(rng):
-    """As sidelobe with ADVANCE 4 and END_LAG 3. Channels 4 and 5 need the
-    window held back to stay after the echo's prefix."""
+    """As sidelobe with other echoes, ADVANCE 4 and END_LAG 3."""
     echoes = [(19, 0.97, -1.8e3, 181), (6, 0.88, 9e3, 397), (16, 0.94, 1.5e3, 430),
               (15, 0.97, -11.8e3, 118), (7, 0.94, -2.9e3, 96), (12, 0.96, 13.1e3, 104),
               (16, 0.92, 13.9e3, 418), (25, 0.97, -6.2e3, 333)]
@@ -167,8 +166,8 @@ def case_sidelobe4(rng):
 def case_strong(rng):
     """Echoes stronger than the first path, 1.2 to 2 times it. Channel 0
     has the echo of 16 samples at 1.5 times the first path, CFO 12 kHz and
-    level 200, whose first-occurrence peak lies on the echo; the lead of
-    the first occurrence must bring every window back to the first path."""
+    level 200. Every window must lie in the span; channel 6, at 2.0 times,
+    is timed on the echo and fails (a listed miss)."""
     echoes = [(16, 1.5, 12e3, 200), (10, 1.2, -8.1e3, 240), (12, 1.3, 4.4e3, 310),
               (19, 1.6, -13.2e3, 150), (8, 1.8, 9.7e3, 120), (22, 1.4, -3.3e3, 280),
               (14, 2.0, 6.1e3, 100), (25, 1.25, -10.6e3, 180)]
