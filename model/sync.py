@@ -31,23 +31,34 @@ HISTORY = 32
 # Start of the second LTF symbol after the first LTF sample
 STF_TO_WINDOW = 192
 
-# LTF timing: signs of the 128 samples of the long training symbol, bit k
-# for symbol sample (96 + k) mod 128, set for a negative part (a zero part
-# counts as positive). A path's correlation with them is formed over the
-# 128 samples from its LTF sample offset 32 to 159, judged at offset 160,
-# 32 samples before the second symbol.
+# LTF timing: the long training symbol's samples, rotated by 96, in two
+# bits a part: bit k of the sign words for symbol sample (96 + k) mod 128,
+# set for a negative part (a zero part counts as positive), and bit k of the
+# magnitude words set where the part's magnitude reaches the part RMS of the
+# symbol. Each part stands for -3, -1, +1 or +3. A path's correlation with
+# them is formed over the 128 samples from its LTF sample offset 32 to 159,
+# judged at offset 160, 32 samples before the second symbol.
 REFERENCE_LENGTH = 128
 REFERENCE_START = 96
 REFERENCE_I = 0x3991C997_D3271338_790F7B6C_6DBDE13C
 REFERENCE_Q = 0x1FDB1E24_B70E480F_C133E846_3BD066F8
-# The search for the first path begins REFERENCE_LENGTH - 4 samples after
+REFERENCE_MI = 0x11444D03_81644511_94310788_23C11853
+REFERENCE_MQ = 0x1CB560DA_B60D5A70_104041D2_97040410
+# Each received part in a frame state is taken as -3, -1, +1 or +3 in the
+# same way, its magnitude bit set where the part reaches the level
+# LEVEL_SCALE[e mod 2][f] 2^(e div 2) / 4 of the channel's power average P,
+# with e the position of P's leading one and f the two bits below it. The
+# level is about the RMS of one part of the derotated sample, 9.32 sqrt(P).
+LEVEL_SCALE = ((40, 44, 48, 51), (56, 62, 67, 72))
+# The search for the first path begins REFERENCE_LENGTH - 12 samples after
 # the frame is detected and ends at SEARCH_LIMIT
-SEARCH_START = 124
+SEARCH_START = 116
 SEARCH_LIMIT = 192
 # A path is taken at a correlation magnitude of PATH_LEVEL or more, out of
-# 192 for one path without noise
-PATH_LEVEL = 28
-# The peak of the first path is followed up to CLIMB_LIMIT samples
+# about 470 for one path without noise
+PATH_LEVEL = 125
+# The peak of the first path is the largest of the sample that reaches the
+# level and the CLIMB_LIMIT samples after it
 CLIMB_LIMIT = 2
 # A confirmed plateau also ends below END_FLOOR / (32 G)
 END_FLOOR = 16
@@ -140,6 +151,8 @@ class Channel:
         self.window = []
         self.signs_i = 0
         self.signs_q = 0
+        self.mags_i = 0
+        self.mags_q = 0
         self.peak = 0
         self.climb = 0
         self.timed = False
@@ -158,22 +171,62 @@ def _ones(value):
     return bin(value).count("1")
 
 
-def ltf_magnitude(channel):
-    """Magnitude of the sign correlation of the channel's last 128 samples
-    with the long training symbol, as max + min / 2 of its halved parts."""
+def _product(signs, mags, reference, reference_mags, invert=False):
+    """Half the correlation of one received part with one reference part,
+    plus half the sum of the reference weights: the sum over the 128
+    positions of (a + 2 a m - m) (1 + 2 mu), with a = 1 where the signs
+    agree (differ, with invert), m the received and mu the reference
+    magnitude bit."""
     mask = (1 << REFERENCE_LENGTH) - 1
-    real = (_ones(~(channel.signs_i ^ REFERENCE_I) & mask)
-            + _ones(~(channel.signs_q ^ REFERENCE_Q) & mask) - REFERENCE_LENGTH)
-    imag = (_ones(~(channel.signs_q ^ REFERENCE_I) & mask)
-            + _ones((channel.signs_i ^ REFERENCE_Q) & mask) - REFERENCE_LENGTH)
+    agree = (signs ^ reference) if invert else ~(signs ^ reference) & mask
+    total = 0
+    for group, weight in ((~reference_mags & mask, 1), (reference_mags, 3)):
+        total += weight * (_ones(agree & group) + 2 * _ones(agree & mags & group)
+                           - _ones(mags & group))
+    return total
+
+
+REFERENCE_OFFSET = REFERENCE_LENGTH + _ones(REFERENCE_MI) + _ones(REFERENCE_MQ)
+
+
+def ltf_parts(channel):
+    """Half the real and imaginary parts of the correlation of the
+    channel's last 128 samples with the long training symbol."""
+    real = (_product(channel.signs_i, channel.mags_i, REFERENCE_I, REFERENCE_MI)
+            + _product(channel.signs_q, channel.mags_q, REFERENCE_Q, REFERENCE_MQ)
+            - REFERENCE_OFFSET)
+    imag = (_product(channel.signs_q, channel.mags_q, REFERENCE_I, REFERENCE_MI)
+            + _product(channel.signs_i, channel.mags_i, REFERENCE_Q, REFERENCE_MQ, True)
+            - REFERENCE_OFFSET)
+    return real, imag
+
+
+def ltf_magnitude(channel):
+    """Magnitude of the correlation as max + 3 min / 8 of its halved parts."""
+    real, imag = ltf_parts(channel)
     large, small = max(abs(real), abs(imag)), min(abs(real), abs(imag))
-    return large + (small >> 1)
+    return large + (small >> 2) + (small >> 3)
 
 
-def shift_signs(channel, i, q):
+def part_level(power):
+    """Magnitude level of a derotated part for the power average P."""
+    if power == 0:
+        return 0
+    lead = power.bit_length() - 1
+    fraction = ((power << 2) >> lead) & 3
+    return (LEVEL_SCALE[lead & 1][fraction] << (lead >> 1)) >> 2
+
+
+def shift_signs(channel, i, q, level=None):
+    """Shift a sample into the sign and magnitude registers. Samples in
+    SEARCH (level None) enter with magnitude bits of zero."""
     top = REFERENCE_LENGTH - 1
     channel.signs_i = (channel.signs_i >> 1) | ((i < 0) << top)
     channel.signs_q = (channel.signs_q >> 1) | ((q < 0) << top)
+    big_i = level is not None and abs(i) >= level
+    big_q = level is not None and abs(q) >= level
+    channel.mags_i = (channel.mags_i >> 1) | (big_i << top)
+    channel.mags_q = (channel.mags_q >> 1) | (big_q << top)
 
 
 def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
@@ -236,39 +289,41 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
         shift_signs(channel, i, q)
         return symbol, frame
 
+    level = part_level(channel.power)
     channel.power = power
     omega = wrap(channel.theta, 22) >> 6
     channel.phase = wrap(channel.phase - omega, 21)
     x, y = cordic_rotate(i << 10, q << 10, wrap(channel.phase >> 5, 16))
     rotated = ((x + 128) >> 8, (y + 128) >> 8)
-    shift_signs(channel, *rotated)
-
-    if channel.mode == MODE_WAIT and not channel.timed:
-        # The first path is the first sample from SEARCH_START on whose
-        # correlation reaches PATH_LEVEL, followed up its peak for at most
-        # CLIMB_LIMIT samples. The sample after the peak is the timing
-        # point, and the window starts 32 - ADVANCE samples after the peak
-        # (END_LAG trims it).
-        countdown = 32 - cfg["end_lag"] - cfg["advance"]
-        if channel.peak == 0:
-            if channel.count >= SEARCH_START and magnitude_ltf >= PATH_LEVEL:
-                channel.peak = magnitude_ltf
-                channel.count += 1
-            elif channel.count >= SEARCH_LIMIT:
-                channel.timed = True
-                channel.count = countdown
-            else:
-                channel.count += 1
-        elif magnitude_ltf > channel.peak and channel.climb < CLIMB_LIMIT:
-            channel.peak = magnitude_ltf
-            channel.climb += 1
-            channel.count += 1
-        else:
-            channel.timed = True
-            channel.count = countdown
-        return symbol, frame
+    shift_signs(channel, *rotated, level)
 
     if channel.mode == MODE_WAIT:
+        # The first path is the first sample from SEARCH_START on whose
+        # correlation reaches PATH_LEVEL. Its peak is the largest of that
+        # sample and the CLIMB_LIMIT samples after it (the earliest of equal
+        # values), and the window starts 34 - END_LAG - ADVANCE samples
+        # after the peak. A search that finds no path by SEARCH_LIMIT times
+        # the window from that sample.
+        countdown = 33 - cfg["end_lag"] - cfg["advance"]
+        if not channel.timed:
+            if channel.count >= SEARCH_START and magnitude_ltf >= PATH_LEVEL:
+                channel.peak = magnitude_ltf
+                channel.climb = 0
+                channel.timed = True
+                channel.count = countdown
+            elif channel.count >= SEARCH_LIMIT:
+                channel.climb = CLIMB_LIMIT
+                channel.timed = True
+                channel.count = countdown - 1
+            else:
+                channel.count += 1
+            return symbol, frame
+        if channel.climb < CLIMB_LIMIT:
+            channel.climb += 1
+            if magnitude_ltf > channel.peak:
+                channel.peak = magnitude_ltf
+                channel.count = countdown
+                return symbol, frame
         if channel.count == 1:
             channel.mode = MODE_LTF
             channel.count = 0
@@ -459,6 +514,13 @@ def _check_reference():
     reference = symbol[(REFERENCE_START + np.arange(REFERENCE_LENGTH)) % 128]
     assert REFERENCE_I == sum(1 << k for k in range(128) if reference[k].real < 0)
     assert REFERENCE_Q == sum(1 << k for k in range(128) if reference[k].imag < 0)
+    rms = math.sqrt(np.mean(np.abs(reference) ** 2) / 2)
+    assert REFERENCE_MI == sum(1 << k for k in range(128) if abs(reference[k].real) >= rms)
+    assert REFERENCE_MQ == sum(1 << k for k in range(128) if abs(reference[k].imag) >= rms)
+    # The part level is about the RMS of a derotated part, 4 G sqrt(2 P)
+    gain = math.prod(math.sqrt(1 + 4.0 ** -step) for step in range(CORDIC_STEPS))
+    for power in (200, 1000, 4096, 6000, 50000, 300000, 2000000):
+        assert abs(part_level(power) / (4 * gain * math.sqrt(2 * power)) - 1) < 0.08, power
 
 
 def _check_cordic(rng):
@@ -585,24 +647,31 @@ def _check_echoes(rng):
     assert not misplaced, f"windows outside the span (delay, gain, offset): {misplaced}"
 
 
-# Two-path cases of fixed delay, amplitude, phase and CFO at level 200 that
-# the LTF timing of an earlier release placed outside the span
-FIXED_ECHOES = [(11, 0.89, 5.28, -9.0e3), (9, 0.94, 4.78, 3.5e3), (6, 0.97, 0.39, 12.5e3),
-                (28, 0.95, 0.59, 14.9e3), (24, 0.97, 5.36, 11.1e3)]
+# Two-path cases of fixed delay, amplitude, phase, CFO and SNR at level 200
+# that the LTF timing of earlier releases placed outside the span: five with
+# a later path weaker than or as strong as the first, one with near-equal
+# paths at 30 dB, one each at 20 and 16 dB, and three with a later path
+# stronger than the first
+FIXED_ECHOES = [(11, 0.89, 5.28, -9.0e3, 30), (9, 0.94, 4.78, 3.5e3, 30),
+                (6, 0.97, 0.39, 12.5e3, 30), (28, 0.95, 0.59, 14.9e3, 30),
+                (24, 0.97, 5.36, 11.1e3, 30),
+                (29, 0.979, 3.373, -14.1e3, 30), (19, 0.835, 5.524, 11.6e3, 20),
+                (24, 1.0, 1.571, 12.0e3, 16), (30, 1.957, 4.294, -7.3e3, 30),
+                (24, 1.839, 1.467, -11.1e3, 30), (28, 1.647, 0.365, 10.9e3, 30)]
 
 
 def _check_fixed_echoes(rng, draws=16):
-    """Each fixed case over draws noise draws, eight at a time: every
-    window must lie in the span."""
+    """Each fixed case over draws noise draws at its SNR, eight at a time:
+    every window must lie in the span."""
     misplaced = []
-    for delay, gain, phase, cfo in FIXED_ECHOES:
+    for delay, gain, phase, cfo, snr_db in FIXED_ECHOES:
         echoes = [(delay, gain * np.exp(1j * phase), cfo, 200)] * CHANNELS
         for _ in range(draws // CHANNELS):
-            misplaced += _outside(echoes, _echo_windows(rng, echoes))
+            misplaced += _outside(echoes, _echo_windows(rng, echoes, snr_db))
     assert not misplaced, f"windows outside the span (delay, gain, offset): {misplaced}"
 
 
-def _check_random_echoes(rng, runs=16, largest=1.5):
+def _check_random_echoes(rng, runs=32, largest=2.2, snr_db=30):
     """Echoes drawn over the whole delay spread (1 to 32 - ADVANCE samples)
     and amplitudes from 0 to largest times the first path, with random
     phase, CFO (+-15 kHz) and level (64 to 400), eight channels a run:
@@ -612,7 +681,7 @@ def _check_random_echoes(rng, runs=16, largest=1.5):
         echoes = [(int(rng.integers(1, 31)),
                    rng.uniform(0, largest) * np.exp(2j * math.pi * rng.uniform()),
                    rng.uniform(-15e3, 15e3), rng.uniform(64, 400)) for _ in range(CHANNELS)]
-        misplaced += _outside(echoes, _echo_windows(rng, echoes))
+        misplaced += _outside(echoes, _echo_windows(rng, echoes, snr_db))
     assert not misplaced, f"windows outside the span (delay, gain, offset): {misplaced}"
 
 
@@ -624,5 +693,6 @@ if __name__ == "__main__":
     _check_frames(generator)
     _check_echoes(generator)
     _check_fixed_echoes(generator)
-    _check_random_echoes(generator)
+    for snr in (30, 20, 16):
+        _check_random_echoes(generator, snr_db=snr)
     print("sync model self-test passed")
