@@ -246,8 +246,8 @@ module jiuhua_sync
   logic [22:0] ch_corr_re [8];
   logic [22:0] ch_corr_im [8];
   logic [21:0] ch_power   [8];
-  logic [255:0] ch_signs  [8];
-  logic [7:0]  ch_peak    [8];
+  logic [511:0] ch_signs  [8];
+  logic [9:0]  ch_peak    [8];
   logic [1:0]  ch_climb   [8];
   logic        ch_timed   [8];
 
@@ -259,7 +259,9 @@ module jiuhua_sync
   logic [21:0] power_next;
   logic        sign_i_next;
   logic        sign_q_next;
-  logic [7:0]  peak_next;
+  logic        size_i_next;
+  logic        size_q_next;
+  logic [9:0]  peak_next;
   logic [1:0]  climb_next;
   logic        timed_next;
 
@@ -280,6 +282,8 @@ module jiuhua_sync
         .power_next   (power_next),
         .sign_i_next  (sign_i_next),
         .sign_q_next  (sign_q_next),
+        .size_i_next  (size_i_next),
+        .size_q_next  (size_q_next),
         .peak_next    (peak_next),
         .climb_next   (climb_next),
         .timed_next   (timed_next),
@@ -309,8 +313,8 @@ module jiuhua_sync
       assign ch_corr_re[c] = 23'd0;
       assign ch_corr_im[c] = 23'd0;
       assign ch_power[c]   = 22'd0;
-      assign ch_signs[c]   = 256'd0;
-      assign ch_peak[c]    = 8'd0;
+      assign ch_signs[c]   = 512'd0;
+      assign ch_peak[c]    = 10'd0;
       assign ch_climb[c]   = 2'd0;
       assign ch_timed[c]   = 1'b0;
 
@@ -331,8 +335,8 @@ module jiuhua_sync
   logic signed [22:0]  ctx_corr_re;
   logic signed [22:0]  ctx_corr_im;
   logic [21:0]         ctx_power;
-  logic [255:0]        ctx_signs;
-  logic [7:0]          ctx_peak;
+  logic [511:0]        ctx_signs;
+  logic [9:0]          ctx_peak;
   logic [1:0]          ctx_climb;
   logic                ctx_timed;
   logic [2:0]          head_chan;
@@ -577,35 +581,69 @@ module jiuhua_sync
   end
 
   // ==========================================================================
-  // Cycles 0 to 5: LTF correlation
+  // Cycles 0 to 7: LTF correlation
   // ==========================================================================
-  // Signs of the long training symbol's samples, bit k for symbol sample
-  // (96 + k) mod 128, set for a negative part
-  localparam logic [127:0] REFERENCE_I = 128'h3991C997_D3271338_790F7B6C_6DBDE13C;
-  localparam logic [127:0] REFERENCE_Q = 128'h1FDB1E24_B70E480F_C133E846_3BD066F8;
+  // The long training symbol rotated by 96 samples, bit k for symbol sample
+  // (96 + k) mod 128. A sign bit is set for a negative part, a magnitude bit
+  // where the part reaches the RMS of its kind, so each part stands for -3,
+  // -1, +1 or +3.
+  localparam logic [127:0] REFERENCE_I  = 128'h3991C997_D3271338_790F7B6C_6DBDE13C;
+  localparam logic [127:0] REFERENCE_Q  = 128'h1FDB1E24_B70E480F_C133E846_3BD066F8;
+  localparam logic [127:0] REFERENCE_MI = 128'h11444D03_81644511_94310788_23C11853;
+  localparam logic [127:0] REFERENCE_MQ = 128'h1CB560DA_B60D5A70_104041D2_97040410;
+  // Weighted agreement count of a part at zero correlation, 3 (128 + 43 + 46)
+  localparam logic [10:0]  REFERENCE_OFFSET = 11'd651;
   // First age of the path search, its last age and the path level
-  localparam logic [7:0]   SEARCH_START = 8'd124;
+  localparam logic [7:0]   SEARCH_START = 8'd116;
   localparam logic [7:0]   SEARCH_LIMIT = 8'd192;
-  localparam logic [7:0]   PATH_LEVEL   = 8'd28;
+  localparam logic [9:0]   PATH_LEVEL   = 10'd125;
   localparam logic [1:0]   CLIMB_LIMIT  = 2'd2;
 
-  logic [31:0] chunk_i;
-  logic [31:0] chunk_q;
+  logic [4:0]  power_lead;
+  logic [21:0] power_normal;
+  logic [6:0]  level_scale;
+  logic [16:0] level_shifted;
+  logic [14:0] part_level;
+  logic [14:0] part_level_less;
+  logic [31:0] chunk_sign_i;
+  logic [31:0] chunk_sign_q;
+  logic [31:0] chunk_size_i;
+  logic [31:0] chunk_size_q;
   logic [31:0] chunk_reference_i;
   logic [31:0] chunk_reference_q;
-  logic [6:0] agree_real;
-  logic [6:0] agree_imag;
-  logic [8:0] count_real;
-  logic [8:0] count_imag;
-  logic [7:0] size_real;
-  logic [7:0] size_imag;
-  logic [7:0] ltf_magnitude;
-  logic       path_level;
-  logic       ltf_above;
-  logic       climb_open;
-  logic       search_open;
-  logic       search_end;
-  logic [6:0] timing_count;
+  logic [31:0] chunk_reference_mi;
+  logic [31:0] chunk_reference_mq;
+  logic [31:0] agree_ii;
+  logic [31:0] agree_qq;
+  logic [31:0] agree_qi;
+  logic [31:0] agree_iq;
+  logic [63:0] agree_real;
+  logic [63:0] agree_imag;
+  logic [63:0] match_real;
+  logic [63:0] match_imag;
+  logic [63:0] weight_real;
+  logic [63:0] weight_imag;
+  logic [6:0]  ones_agree_real;
+  logic [6:0]  ones_match_real;
+  logic [6:0]  ones_agree_heavy_real;
+  logic [6:0]  ones_match_heavy_real;
+  logic [6:0]  ones_agree_imag;
+  logic [6:0]  ones_match_imag;
+  logic [6:0]  ones_agree_heavy_imag;
+  logic [6:0]  ones_match_heavy_imag;
+  logic [10:0] chunk_real;
+  logic [10:0] chunk_imag;
+  logic [10:0] count_real;
+  logic [10:0] count_imag;
+  logic [9:0]  size_real;
+  logic [9:0]  size_imag;
+  logic [9:0]  ltf_magnitude;
+  logic        path_level;
+  logic        ltf_above;
+  logic        climb_open;
+  logic        search_open;
+  logic        search_end;
+  logic [6:0]  timing_count;
 
   function automatic logic [6:0] ones(input logic [63:0] bits);
     ones = 7'd0;
@@ -614,57 +652,130 @@ module jiuhua_sync
     end
   endfunction
 
-  // History signs 32k to 32k + 31 in cycle k
+  // Part level from P, in cycle 1
   always_comb begin
-    chunk_i           = ctx_signs[31:0];
-    chunk_q           = ctx_signs[159:128];
-    chunk_reference_i = REFERENCE_I[31:0];
-    chunk_reference_q = REFERENCE_Q[31:0];
+    power_lead = 5'd0;
+    for (int b = 0; b < 22; b++) begin
+      if (ctx_power[b]) begin
+        power_lead = 5'(b);
+      end
+    end
+    power_normal = ctx_power << (5'd21 - power_lead);
+    case ({power_lead[0], power_normal[20:19]})
+      3'b000:  level_scale = 7'd40;
+      3'b001:  level_scale = 7'd44;
+      3'b010:  level_scale = 7'd48;
+      3'b011:  level_scale = 7'd51;
+      3'b100:  level_scale = 7'd56;
+      3'b101:  level_scale = 7'd62;
+      3'b110:  level_scale = 7'd67;
+      default: level_scale = 7'd72;
+    endcase
+    level_shifted = 17'(level_scale) << power_lead[4:1];
+  end
+
+  // A negative part x is compared as ~x = -x - 1 against the level less one
+  always_ff @(posedge context_clock) begin
+    part_level      <= (ctx_power == 22'd0) ? 15'd0 : level_shifted[16:2];
+    part_level_less <= (ctx_power == 22'd0) ? 15'd0 : level_shifted[16:2] - 15'd1;
+  end
+
+  // History positions 32k to 32k + 31 in cycle k
+  always_comb begin
+    chunk_sign_i       = ctx_signs[31:0];
+    chunk_sign_q       = ctx_signs[159:128];
+    chunk_size_i       = ctx_signs[287:256];
+    chunk_size_q       = ctx_signs[415:384];
+    chunk_reference_i  = REFERENCE_I[31:0];
+    chunk_reference_q  = REFERENCE_Q[31:0];
+    chunk_reference_mi = REFERENCE_MI[31:0];
+    chunk_reference_mq = REFERENCE_MQ[31:0];
     for (int k = 1; k < 4; k++) begin
       if (step[k]) begin
-        chunk_i           = ctx_signs[32*k +: 32];
-        chunk_q           = ctx_signs[128 + 32*k +: 32];
-        chunk_reference_i = REFERENCE_I[32*k +: 32];
-        chunk_reference_q = REFERENCE_Q[32*k +: 32];
+        chunk_sign_i       = ctx_signs[32*k +: 32];
+        chunk_sign_q       = ctx_signs[128 + 32*k +: 32];
+        chunk_size_i       = ctx_signs[256 + 32*k +: 32];
+        chunk_size_q       = ctx_signs[384 + 32*k +: 32];
+        chunk_reference_i  = REFERENCE_I[32*k +: 32];
+        chunk_reference_q  = REFERENCE_Q[32*k +: 32];
+        chunk_reference_mi = REFERENCE_MI[32*k +: 32];
+        chunk_reference_mq = REFERENCE_MQ[32*k +: 32];
       end
     end
   end
 
-  // Agreements of the sign products with 1 and j, each count less 128 being
-  // half the real or imaginary part of the correlation
-  assign agree_real = ones({~(chunk_i ^ chunk_reference_i), ~(chunk_q ^ chunk_reference_q)});
-  assign agree_imag = ones({~(chunk_q ^ chunk_reference_i), chunk_i ^ chunk_reference_q});
+  // A position adds (2a + x)(1 + 2u): a = 1 where the signs agree, x = 1
+  // where a equals the received magnitude bit and u is the reference
+  // magnitude bit. Less one weight, that is (a + 2am - m) times the weight,
+  // which is half the product of the two-bit parts.
+  assign agree_ii = ~(chunk_sign_i ^ chunk_reference_i);
+  assign agree_qq = ~(chunk_sign_q ^ chunk_reference_q);
+  assign agree_qi = ~(chunk_sign_q ^ chunk_reference_i);
+  assign agree_iq = chunk_sign_i ^ chunk_reference_q;
 
+  assign agree_real  = {agree_ii, agree_qq};
+  assign agree_imag  = {agree_qi, agree_iq};
+  assign match_real  = ~(agree_real ^ {chunk_size_i, chunk_size_q});
+  assign match_imag  = ~(agree_imag ^ {chunk_size_q, chunk_size_i});
+  assign weight_real = {chunk_reference_mi, chunk_reference_mq};
+  assign weight_imag = {chunk_reference_mi, chunk_reference_mq};
+
+  // Counts of cycles 0 to 3, summed one cycle later
   always_ff @(posedge clk) begin
-    if (step[0]) begin
-      count_real <= 9'(agree_real);
-      count_imag <= 9'(agree_imag);
-    end else if (step[1] || step[2] || step[3]) begin
-      count_real <= count_real + 9'(agree_real);
-      count_imag <= count_imag + 9'(agree_imag);
+    if (step[0] || step[1] || step[2] || step[3]) begin
+      ones_agree_real       <= ones(agree_real);
+      ones_match_real       <= ones(match_real);
+      ones_agree_heavy_real <= ones(agree_real & weight_real);
+      ones_match_heavy_real <= ones(match_real & weight_real);
+      ones_agree_imag       <= ones(agree_imag);
+      ones_match_imag       <= ones(match_imag);
+      ones_agree_heavy_imag <= ones(agree_imag & weight_imag);
+      ones_match_heavy_imag <= ones(match_imag & weight_imag);
     end
   end
 
-  // Magnitude as max + min / 2 in cycle 4
-  assign size_real = (count_real >= 9'd128) ? 8'(count_real - 9'd128) : 8'(9'd128 - count_real);
-  assign size_imag = (count_imag >= 9'd128) ? 8'(count_imag - 9'd128) : 8'(9'd128 - count_imag);
+  assign chunk_real = (11'(ones_agree_real) << 1) + 11'(ones_match_real)
+                      + (11'(ones_agree_heavy_real) << 2) + (11'(ones_match_heavy_real) << 1);
+  assign chunk_imag = (11'(ones_agree_imag) << 1) + 11'(ones_match_imag)
+                      + (11'(ones_agree_heavy_imag) << 2) + (11'(ones_match_heavy_imag) << 1);
 
   always_ff @(posedge clk) begin
-    if (step[4]) begin
-      ltf_magnitude <= (size_real >= size_imag) ? size_real + (size_imag >> 1)
-                                                    : size_imag + (size_real >> 1);
+    if (step[1]) begin
+      count_real <= chunk_real;
+      count_imag <= chunk_imag;
+    end else if (step[2] || step[3] || step[4]) begin
+      count_real <= count_real + chunk_real;
+      count_imag <= count_imag + chunk_imag;
     end
   end
 
-  // Path tests in cycle 5
+  // Part sizes in cycle 5, magnitude as max + 3 min / 8 in cycle 6
   always_ff @(posedge clk) begin
     if (step[5]) begin
-      path_level    <= (ltf_magnitude >= PATH_LEVEL);
-      ltf_above <= (ltf_magnitude > ctx_peak);
-      climb_open    <= (ctx_climb < CLIMB_LIMIT);
-      search_open   <= (ctx_count >= SEARCH_START);
-      search_end    <= (ctx_count >= SEARCH_LIMIT);
-      timing_count  <= 7'd32 - 7'(end_lag) - 7'(advance);
+      size_real <= (count_real >= REFERENCE_OFFSET) ? 10'(count_real - REFERENCE_OFFSET)
+                                                    : 10'(REFERENCE_OFFSET - count_real);
+      size_imag <= (count_imag >= REFERENCE_OFFSET) ? 10'(count_imag - REFERENCE_OFFSET)
+                                                    : 10'(REFERENCE_OFFSET - count_imag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[6]) begin
+      ltf_magnitude <= (size_real >= size_imag)
+                       ? size_real + (size_imag >> 2) + (size_imag >> 3)
+                       : size_imag + (size_real >> 2) + (size_real >> 3);
+    end
+  end
+
+  // Path tests in cycle 7
+  always_ff @(posedge clk) begin
+    if (step[7]) begin
+      path_level   <= (ltf_magnitude >= PATH_LEVEL);
+      ltf_above    <= (ltf_magnitude > ctx_peak);
+      climb_open   <= (ctx_climb < CLIMB_LIMIT);
+      search_open  <= (ctx_count >= SEARCH_START);
+      search_end   <= (ctx_count >= SEARCH_LIMIT);
+      timing_count <= 7'd33 - 7'(end_lag) - 7'(advance);
     end
   end
 
@@ -731,7 +842,7 @@ module jiuhua_sync
         if (frame_start) begin
           mode_next    = MODE_WAIT;
           count_next   = 8'd0;
-          peak_next    = 8'd0;
+          peak_next    = 10'd0;
           climb_next   = 2'd0;
           timed_next   = 1'b0;
           corr_re_next = 23'(unsigned'(phase_next));
@@ -745,33 +856,36 @@ module jiuhua_sync
       end
 
       MODE_WAIT: begin
-        // The first sample from SEARCH_START on that reaches the path
-        // level, followed up its peak for at most CLIMB_LIMIT samples. The
-        // sample after the peak is the timing point.
+        // The first sample from SEARCH_START on that reaches the path level
+        // starts the countdown, and a higher one of the next CLIMB_LIMIT
+        // samples starts it again
         if (!ctx_timed) begin
-          if (ctx_peak == 8'd0) begin
-            if (search_open && path_level) begin
-              peak_next  = ltf_magnitude;
-              count_next = ctx_count + 8'd1;
-            end else if (search_end) begin
-              timed_next = 1'b1;
-              count_next = 8'(timing_count);
-            end else begin
-              count_next = ctx_count + 8'd1;
-            end
-          end else if (ltf_above && climb_open) begin
+          if (search_open && path_level) begin
             peak_next  = ltf_magnitude;
-            climb_next = ctx_climb + 2'd1;
-            count_next = ctx_count + 8'd1;
-          end else begin
+            climb_next = 2'd0;
             timed_next = 1'b1;
             count_next = 8'(timing_count);
+          end else if (search_end) begin
+            climb_next = CLIMB_LIMIT;
+            timed_next = 1'b1;
+            count_next = 8'(timing_count - 7'd1);
+          end else begin
+            count_next = ctx_count + 8'd1;
           end
-        end else if (ctx_count == 8'd1) begin
-          mode_next  = MODE_LTF;
-          count_next = 8'd0;
+        end else if (climb_open && ltf_above) begin
+          peak_next  = ltf_magnitude;
+          climb_next = ctx_climb + 2'd1;
+          count_next = 8'(timing_count);
         end else begin
-          count_next = ctx_count - 8'd1;
+          if (climb_open) begin
+            climb_next = ctx_climb + 2'd1;
+          end
+          if (ctx_count == 8'd1) begin
+            mode_next  = MODE_LTF;
+            count_next = 8'd0;
+          end else begin
+            count_next = ctx_count - 8'd1;
+          end
         end
       end
 
@@ -802,9 +916,16 @@ module jiuhua_sync
     rotated_q <= 16'((cordic_y + 24'sd128) >>> 8);
   end
 
-  // Sign history: raw samples while searching, derotated ones in a frame
+  // Sign history: raw samples while searching, derotated ones in a frame.
+  // Only derotated parts get magnitude bits.
   assign sign_i_next = (ctx_mode == MODE_SEARCH) ? sample_i[11] : rotated_i[15];
   assign sign_q_next = (ctx_mode == MODE_SEARCH) ? sample_q[11] : rotated_q[15];
+  assign size_i_next = (ctx_mode != MODE_SEARCH)
+                       && (rotated_i[15] ? (~rotated_i >= 16'(part_level_less))
+                                         : (rotated_i >= 16'(part_level)));
+  assign size_q_next = (ctx_mode != MODE_SEARCH)
+                       && (rotated_q[15] ? (~rotated_q >= 16'(part_level_less))
+                                         : (rotated_q >= 16'(part_level)));
 
   // ==========================================================================
   // Cycle 9: outputs

@@ -16,7 +16,9 @@ module jiuhua_sync_chan (
   input  logic [21:0] power_next,
   input  logic        sign_i_next,
   input  logic        sign_q_next,
-  input  logic [7:0]  peak_next,
+  input  logic        size_i_next,
+  input  logic        size_q_next,
+  input  logic [9:0]  peak_next,
   input  logic [1:0]  climb_next,
   input  logic        timed_next,
   output logic [4:0]  index,
@@ -27,8 +29,8 @@ module jiuhua_sync_chan (
   output logic [22:0] corr_re,
   output logic [22:0] corr_im,
   output logic [21:0] power,
-  output logic [255:0] signs,
-  output logic [7:0]  peak,
+  output logic [511:0] signs,
+  output logic [9:0]  peak,
   output logic [1:0]  climb,
   output logic        timed
 );
@@ -87,21 +89,23 @@ module jiuhua_sync_chan (
   end
 
   // LTF timing state, written in cycle 9 and cleared like the mode. The
-  // sign register holds the I signs of the last 128 samples in bits 127:0
-  // and their Q signs in bits 255:128, the newest at the top of each half.
+  // sign register holds, for the last 128 samples, the I signs in bits
+  // 127:0, the Q signs in 255:128, the I magnitude bits in 383:256 and the
+  // Q magnitude bits in 511:384, the newest at the top of each quarter.
   always_ff @(posedge state_clock or negedge rst_n) begin
     if (!rst_n) begin
-      signs <= 256'd0;
-      peak  <= 8'd0;
+      signs <= 512'd0;
+      peak  <= 10'd0;
       climb <= 2'd0;
       timed <= 1'b0;
     end else if (!enable) begin
-      signs <= 256'd0;
-      peak  <= 8'd0;
+      signs <= 512'd0;
+      peak  <= 10'd0;
       climb <= 2'd0;
       timed <= 1'b0;
     end else begin
-      signs <= {sign_q_next, signs[255:129], sign_i_next, signs[127:1]};
+      signs <= {size_q_next, signs[511:385], size_i_next, signs[383:257],
+                sign_q_next, signs[255:129], sign_i_next, signs[127:1]};
       peak  <= peak_next;
       climb <= climb_next;
       timed <= timed_next;
