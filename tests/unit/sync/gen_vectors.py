@@ -6,6 +6,7 @@
 positions and frame events that tb_sync.sv reads with $readmemh."""
 
 import argparse
+import importlib.util
 import os
 import sys
 
@@ -166,8 +167,8 @@ def case_sidelobe4(rng):
 def case_strong(rng):
     """Echoes stronger than the first path, 1.2 to 2 times it. Channel 0
     has the echo of 16 samples at 1.5 times the first path, CFO 12 kHz and
-    level 200. Every window must lie in the span; channel 6, at 2.0 times,
-    is timed on the echo and fails (a listed miss)."""
+    level 200. Every window must lie in the span, also that of channel 6
+    with its echo at 2.0 times the first path."""
     echoes = [(16, 1.5, 12e3, 200), (10, 1.2, -8.1e3, 240), (12, 1.3, 4.4e3, 310),
               (19, 1.6, -13.2e3, 150), (8, 1.8, 9.7e3, 120), (22, 1.4, -3.3e3, 280),
               (14, 2.0, 6.1e3, 100), (25, 1.25, -10.6e3, 180)]
@@ -178,30 +179,32 @@ def case_strong(rng):
 
 
 def scaled_streams(rng, echoes, settings):
-    """As echo_streams with each echo given by its complex gain, and the
-    sum of the two paths scaled to the channel's level."""
+    """As echo_streams with each echo given by its complex gain and the
+    channel's SNR, and the sum of the two paths scaled to the channel's
+    level."""
     streams = []
     second_ltf = []
-    for chan, (delay, gain, cfo, level) in enumerate(echoes):
+    for chan, (delay, gain, cfo, level, snr) in enumerate(echoes):
         start = 140 + 47 * chan
         symbols = sync.symbol_count(settings[chan])
         length = start + 960 + 160 * symbols + 200
-        streams.append(sync.channel_stream(rng, length, [start], symbols, level, cfo, 30,
+        streams.append(sync.channel_stream(rng, length, [start], symbols, level, cfo, snr,
                                            modulation=2, echo=(delay, gain), scaled=True))
         second_ltf.append(start + 640 + sync.STF_TO_WINDOW)
     return streams, second_ltf
 
 
 def fixed_case(rng, order):
-    """The model's fixed two-path cases (sync.FIXED_ECHOES) at level 200,
-    in the given order over the channels, each with its own noise."""
+    """The model's fixed two-path cases (sync.FIXED_ECHOES) at level 200
+    and each at its own SNR, in the given order over the channels, each
+    with its own noise."""
     echoes = []
     for index in order:
-        delay, gain, phase, cfo = sync.FIXED_ECHOES[index]
-        echoes.append((delay, gain * np.exp(1j * phase), cfo, 200))
+        delay, gain, phase, cfo, snr = sync.FIXED_ECHOES[index]
+        echoes.append((delay, gain * np.exp(1j * phase), cfo, 200, snr))
     settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
     streams, second_ltf = scaled_streams(rng, echoes, settings)
-    delays = [delay for delay, _, _, _ in echoes]
+    delays = [echo[0] for echo in echoes]
     return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, False
 
 
@@ -227,17 +230,65 @@ def case_fixed7(rng):
     return fixed_case(rng, [4, 3, 2, 1, 0, 4, 3, 2])
 
 
-def case_random(rng):
+def case_paths(rng):
+    """Fixed cases 5 to 10 on channels 0 to 5, near-equal paths at 30, 20
+    and 16 dB and later paths 1.6 to 2.0 times the first, and cases 5 and 6
+    again on channels 6 and 7."""
+    return fixed_case(rng, [5, 6, 7, 8, 9, 10, 5, 6])
+
+
+def case_paths2(rng):
+    """As paths with other noise and another order."""
+    return fixed_case(rng, [8, 9, 10, 5, 6, 7, 8, 9])
+
+
+def case_paths7(rng):
+    """As paths with seven channels served and another order."""
+    return fixed_case(rng, [7, 8, 9, 10, 5, 6, 7, 8])
+
+
+def case_paths6(rng):
+    """As paths with six channels served, in reverse order."""
+    return fixed_case(rng, [10, 9, 8, 7, 6, 5, 10, 9])
+
+
+def random_case(rng, largest, snrs):
     """Echoes drawn over the whole delay spread (1 to 30 samples) and
-    amplitudes from 0 to 1.5 times the first path, with random phase, CFO
-    (+-15 kHz) and level (64 to 400)."""
+    amplitudes from 0 to largest times the first path, with random phase,
+    CFO (+-15 kHz) and level (64 to 400), channel c at SNR snrs[c]."""
     echoes = [(int(rng.integers(1, 31)),
-               rng.uniform(0, 1.5) * np.exp(2j * np.pi * rng.uniform()),
-               rng.uniform(-15e3, 15e3), rng.uniform(64, 400)) for _ in range(sync.CHANNELS)]
+               rng.uniform(0, largest) * np.exp(2j * np.pi * rng.uniform()),
+               rng.uniform(-15e3, 15e3), rng.uniform(64, 400), snr) for snr in snrs]
     settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
     streams, second_ltf = scaled_streams(rng, echoes, settings)
-    delays = [delay for delay, _, _, _ in echoes]
+    delays = [echo[0] for echo in echoes]
     return streams, settings, 0xFF, sync.SYNC_CFG_RESET, [], second_ltf, delays, False
+
+
+def case_random(rng):
+    """Echoes up to 1.5 times the first path at 30 dB."""
+    return random_case(rng, 1.5, [30] * sync.CHANNELS)
+
+
+def case_random30(rng):
+    """Echoes up to 2.2 times the first path at 30 dB."""
+    return random_case(rng, 2.2, [30] * sync.CHANNELS)
+
+
+def case_random20(rng):
+    """Echoes up to 2.2 times the first path at 20 dB."""
+    return random_case(rng, 2.2, [20] * sync.CHANNELS)
+
+
+def case_random16(rng):
+    """Echoes up to 2.2 times the first path at 16 dB."""
+    return random_case(rng, 2.2, [16] * sync.CHANNELS)
+
+
+def case_mixed(rng):
+    """Echoes up to 2.2 times the first path, the channels at 30, 20 and
+    16 dB in turn."""
+    return random_case(rng, 2.2, [(30, 20, 16)[chan % 3] for chan in range(sync.CHANNELS)])
 
 
 def floor_case(rng, threshold, end_threshold):
@@ -272,23 +323,26 @@ CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
          "floor": (case_floor, 8), "floor2": (case_floor2, 8), "fixed": (case_fixed, 8),
          "fixed2": (case_fixed2, 8), "fixed6": (case_fixed6, 6), "random": (case_random, 8),
          "random2": (case_random, 8), "random6": (case_random, 6), "fixed7": (case_fixed7, 7),
-         "random7": (case_random, 7)}
+         "random7": (case_random, 7), "paths": (case_paths, 8), "paths2": (case_paths2, 8),
+         "paths7": (case_paths7, 7), "paths6": (case_paths6, 6), "random30": (case_random30, 8),
+         "random20": (case_random20, 8), "random16": (case_random16, 8),
+         "mixed7": (case_mixed, 7), "mixed6": (case_mixed, 6)}
 
 
-def plateau_sample(samples, cfg_sync, settings, enable, chan, margin):
+def plateau_sample(model, samples, cfg_sync, settings, enable, chan, margin):
     """Number of the first sample of chan that finds its run confirmed for
     margin samples."""
-    cfg = sync.decode_cfg(cfg_sync)
-    state = [sync.Channel() for _ in range(sync.CHANNELS)]
-    history = [(0, 0)] * (sync.CHANNELS * sync.HISTORY)
+    cfg = model.decode_cfg(cfg_sync)
+    state = [model.Channel() for _ in range(model.CHANNELS)]
+    history = [(0, 0)] * (model.CHANNELS * model.HISTORY)
     for number, (other, i, q) in enumerate(samples):
         if not (enable >> other) & 1:
             continue
         channel = state[other]
-        if (other == chan and channel.mode == sync.MODE_SEARCH
+        if (other == chan and channel.mode == model.MODE_SEARCH
                 and channel.count >= 4 * cfg["plateau"] + margin):
             return number
-        sync.process_sample(channel, history, other, int(i), int(q), cfg, settings[other])
+        model.process_sample(channel, history, other, int(i), int(q), cfg, settings[other])
     raise ValueError(f"channel {chan} never holds a confirmed run")
 
 
@@ -304,7 +358,7 @@ def equalize(rng, streams):
     return padded
 
 
-def write_case(name, directory, seed):
+def write_case(model, name, directory, seed):
     builder, channels = CASES[name]
     rng = np.random.default_rng(seed)
     streams, settings, enable, cfg, events, *truth = builder(rng)
@@ -317,7 +371,7 @@ def write_case(name, directory, seed):
     for index, (number, action) in enumerate(events):
         if isinstance(action, tuple) and action[0] == "cfg":
             _, cfg_write, chan, margin = action
-            number = plateau_sample(samples, cfg, settings, enable, chan, margin)
+            number = plateau_sample(model, samples, cfg, settings, enable, chan, margin)
             events[index] = (number, action)
     model_events = []
     for number, action in events:
@@ -327,8 +381,8 @@ def write_case(name, directory, seed):
             model_events.append((number, action[1]))
         else:
             model_events.append((number, action))
-    symbols = sync.run_sync(samples, cfg, settings, enable, channels=channels, trace=trace,
-                            events=model_events, status_log=statuses)
+    symbols = model.run_sync(samples, cfg, settings, enable, channels=channels, trace=trace,
+                             events=model_events, status_log=statuses)
     frames = [entry for entry in trace if entry[0] == "frame"]
     windows = [entry for entry in trace if entry[0] == "window"]
 
@@ -395,14 +449,31 @@ def write_case(name, directory, seed):
           f"symbols per channel {per_channel}")
 
 
+def load_model(path):
+    spec = importlib.util.spec_from_file_location("sync_copy", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(HERE, "..", "..", "..", "build", "sync",
                                                       "vectors"))
     parser.add_argument("--seed", type=int, default=2)
+    parser.add_argument("--model", help="another copy of the synchronizer model for the "
+                        "expected outputs, the cases still from model/sync.py")
+    parser.add_argument("cases", nargs="*", help="cases to write, all by default")
     args = parser.parse_args()
+    model = load_model(args.model) if args.model else sync
+    unknown = [name for name in args.cases if name not in CASES]
+    if unknown:
+        parser.error(f"no such case: {' '.join(unknown)}")
+
+    # Seeds follow the order of CASES, so a new case goes at its end
     for number, name in enumerate(CASES):
-        write_case(name, os.path.join(args.out, name), args.seed + number)
+        if not args.cases or name in args.cases:
+            write_case(model, name, os.path.join(args.out, name), args.seed + number)
 
 
 if __name__ == "__main__":
