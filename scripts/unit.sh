@@ -23,7 +23,7 @@ declare -A command=(
   [stop]="bash tests/unit/stop/run.sh"
   [sync]="bash tests/unit/sync/run.sh"
 )
-declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [flight]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=6 [sync]=27)
+declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [flight]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=6 [sync]=36)
 benches=("${@:-dec eqdeint fft flight out regs regs_b1 stop sync}")
 benches=(${benches[@]})
 
@@ -32,7 +32,7 @@ benches=(${benches[@]})
 # then passes only when exactly these runs fail, each pattern with a RESULT
 # line naming its vectors and exactly that many errors, so a new failure, a
 # new error in a listed run or a listed run that starts to pass fails it.
-declare -A listed=([sync]="strong:1")
+declare -A listed=()
 
 judge() {
   local log=$1 expected=$2 misses=${3:-}
