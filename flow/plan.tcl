@@ -191,18 +191,51 @@ set halo $::plan(halo)
 # as far as west_width takes it
 set west_x1 [expr {$column_x1 + 2 * $halo}]
 set west_x1 [expr {$west_x1 + [west_width]}]
+# Product: the two regions stop one halo short of the north band and the
+# decoder group. What they then lack at the compact density they take in
+# the free middle of the die, east of the input buffers' halos, the FFT
+# from its channel up and the sync from its channel down, both at one
+# density.
+if {!$is_compact} {
+  lassign $::plan(box,u_fft.u_in1) - - in1_x1 -
+  lassign $::plan(box,u_fft.u_in0) - - in0_x1 -
+  set west_cap [expr {$::plan(x0) + 0.48 * floor((min($est_x0, $chk_x0, $post_x0) - $halo - $::plan(x0)) / 0.48)}]
+  set west_x1 [expr {min($west_x1, $west_cap)}]
+  set fft_y0  [expr {$work_y1 + $halo}]
+  set fft_y1  [expr {$in1_y0 - $halo}]
+  set sync_y0 [expr {$in0_y1 + $halo}]
+  set sync_y1 [expr {$hist_y0 - $halo}]
+  set middle_x0 [expr {max($in1_x1, $in0_x1) + $halo}]
+  set middle_width [expr {$west_x1 - $middle_x0}]
+  set fft_box  [expr {($west_x1 - $::plan(x0)) * ($fft_y1 - $fft_y0)}]
+  set sync_box [expr {($west_x1 - $::plan(x0)) * ($sync_y1 - $sync_y0)}]
+  set band     [expr {$middle_width * ($sync_y0 - $fft_y1)}]
+  set fft_need  [expr {max(0.0, $::plan(area,u_fft) / $compact - $fft_box)}]
+  set sync_need [expr {max(0.0, $::plan(area,u_sync) / $compact - $sync_box)}]
+  if {$fft_need + $sync_need > $band} {
+    set west_density [expr {($::plan(area,u_fft) + $::plan(area,u_sync)) / ($fft_box + $sync_box + $band)}]
+    set fft_need  [expr {min($band, max(0.0, $::plan(area,u_fft) / $west_density - $fft_box))}]
+    set sync_need [expr {$band - $fft_need}]
+  }
+  if {$middle_width > 0 && $fft_need > 0} {
+    set fft_top [plan_snap_y [expr {$fft_y1 + $fft_need / $middle_width + 1.89}]]
+    set ::plan(region2,u_fft) [list $middle_x0 $fft_y1 $west_x1 [expr {min($fft_top, $sync_y0)}]]
+  }
+  if {$middle_width > 0 && $sync_need > 0} {
+    set sync_bottom [plan_snap_y [expr {$sync_y0 - $sync_need / $middle_width - 1.89}]]
+    set ::plan(region2,u_sync) [list $middle_x0 [expr {max($sync_bottom, $fft_y1)}] $west_x1 $sync_y0]
+  }
+}
 set ::plan(region,u_fft)  [list $::plan(x0) [expr {$work_y1 + $halo}] $west_x1 [expr {$in1_y0 - $halo}]]
 # Sync: the channel between the input buffers and the history memory
 set ::plan(region,u_sync) [list $::plan(x0) [expr {$in0_y1 + $halo}] $west_x1 [expr {$hist_y0 - $halo}]]
 # Registers: above the column, under the APB pins, and east to the north band
 set ::plan(region,u_regs) [list $::plan(x0) [expr {$hist_y1 + $halo}] [expr {$est_x0 - $halo}] $::plan(y1)]
-# Compact: the strip is 50 um lower, and the sync status bits that it reads
-# crowded round the history memory's north-east corner on Metal3 (two
-# tracks over at global route). A second box east of the memory lets their
-# registers sit beside the sync region.
-if {$is_compact} {
-  set ::plan(region2,u_regs) [list [expr {$column_x1 + $halo}] [expr {$hist_y0 - $halo}] [expr {$est_x0 - $halo}] [expr {$hist_y1 + $halo}]]
-}
+# The sync status bits that the strip reads crowd round the history
+# memory's north-east corner on Metal3 (compact: two tracks over at global
+# route, product: one since the two-bit LTF correlation). A second box east
+# of the memory lets their registers sit beside the sync region.
+set ::plan(region2,u_regs) [list [expr {$column_x1 + $halo}] [expr {$hist_y0 - $halo}] [expr {$est_x0 - $halo}] [expr {$hist_y1 + $halo}]]
 # Decoder: the court between the check and posterior rows (compact: from
 # one halo east of the FFT region)
 set court_x0 [expr {min($chk_x0, $post_x0)}]
@@ -224,6 +257,19 @@ set eq_height [expr {$::plan(area,u_eq) / (($split_x - $est_x0) * $compact)}]
 set ::plan(region,u_eq) [list $est_x0 [plan_snap_y [expr {$est_y0 - $halo - $eq_height}]] $split_x [expr {$est_y0 - $halo}]]
 set deint_height [expr {$::plan(area,u_deint) / (($::plan(x1) - $split_x) * $compact)}]
 set ::plan(region,u_deint) [list $split_x [plan_snap_y [expr {$est_y0 - $halo - $deint_height}]] $::plan(x1) [expr {$est_y0 - $halo}]]
+
+# Product: the output unit north of the first posterior memory, under the
+# equalizer. Left free since the two-bit LTF correlation, it was placed
+# against the east edge north of the second one, and its stream ran down
+# the edge past that memory to the pins at the court's mouth.
+if {!$is_compact} {
+  lassign $::plan(box,u_dec.u_post0) - - post0_x1 -
+  lassign $::plan(region,u_eq) - eq_y0 - -
+  set out_y0 [expr {$post_y1 + $halo}]
+  set out_y1 [expr {$eq_y0 - $halo}]
+  set out_width [expr {$::plan(area,u_out) / (($out_y1 - $out_y0) * $compact)}]
+  set ::plan(region,u_out) [list [plan_snap_x [expr {$post0_x1 - $out_width}]] $out_y0 $post0_x1 $out_y1]
+}
 
 # ============================================================================
 # Fit
@@ -256,5 +302,10 @@ if {$chk_x0 < $column_x1 + $halo || $post_x0 < $column_x1 + $halo} {
 foreach unit {u_fft u_sync u_regs u_dec u_eq u_deint u_out} {
   if {![info exists ::plan(region,$unit)]} continue
   lassign $::plan(region,$unit) x0 y0 x1 y1
-  set ::plan(fill,$unit) [expr {$::plan(area,$unit) / (($x1 - $x0) * ($y1 - $y0))}]
+  set room [expr {($x1 - $x0) * ($y1 - $y0)}]
+  if {[info exists ::plan(region2,$unit)]} {
+    lassign $::plan(region2,$unit) x0 y0 x1 y1
+    set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set ::plan(fill,$unit) [expr {$::plan(area,$unit) / $room}]
 }
