@@ -67,13 +67,14 @@ proc clock_source {net} {
 }
 
 # Core of each outline: the product's, fixed at RTL freeze (2,887.68 x
-# 1,927.80 um), where a later netlist may start at 55% at most (53% until
-# the 128-sample LTF correlation of release 1.6, specification section 7.1), and the
+# 1,927.80 um), where a later netlist may start at 59% at most (53% until
+# release 1.6, 55% until the two-bit LTF correlation of release 1.7,
+# specification section 7.1), and the
 # compact derivative's (2,557.44 x 1,701.00 um), which must start at 65% at
 # least. CHECK_OUTLINE names the outline (product unless given).
 set outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : "product"}]
 switch -- $outline {
-  product { set frozen_core_um2 5566869.5; set utilization_bound {<= 55.0} }
+  product { set frozen_core_um2 5566869.5; set utilization_bound {<= 59.0} }
   compact { set frozen_core_um2 4350205.4; set utilization_bound {>= 65.0} }
   default { puts "check_floorplan: unknown outline $outline"; exit 2 }
 }
@@ -104,7 +105,7 @@ proc run_checks {{outline_scale 1.0}} {
   }
   close $channel
   # The product outline was fixed at 52% and the chip has reserved it. A
-  # later netlist may start below 52%, but never above 55% (specification
+  # later netlist may start below 52%, but never above 59% (specification
   # section 7.1). The compact
   # outline starts at 65% or more.
   set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0) * $outline_scale}]
