@@ -381,14 +381,10 @@ def rates():
         settings.append(ch_cfg_value(modulation, rate, register_n_cw, enable=int(enabled)))
     case.setup(ctrl(), CW_DONE, settings)
     # Channel 6 reaches the receiver through two paths, the second
-    # RATES_ECHO_DELAY samples late at RATES_ECHO_AMPLITUDE times the first.
-    # Its first path meets the synchronizer's path level exactly, on a sample
-    # whose correlation has the larger imaginary part with an odd count, so
-    # that the low bit of the magnitude decides between the first path and
-    # the echo (synchronizer section 3.4), and the iterations of its last
-    # codeword with them. Its frame ends 200 samples after every other, so
-    # that its last codeword is the one that DEC_STATUS shows at the end of
-    # the run. Found by tests/probes/level_case.py (its first echo).
+    # RATES_ECHO_DELAY samples late at RATES_ECHO_AMPLITUDE times the first,
+    # so that its LTF timing must find the weaker first path (synchronizer
+    # section 3.4). Its frame ends 200 samples after every other, so that its
+    # last codeword is the one that DEC_STATUS shows at the end of the run.
     entry = case.frames[6][0]
     entry["start"] = max(entry["start"], max(case.end(chan) for chan in range(tx.CHANNELS)
                                              if chan != 6) - entry["frame"].length() + 200)

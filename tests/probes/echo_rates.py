@@ -12,9 +12,10 @@ is drawn from 1 to 30 samples (or the range that --delays gives), the echo
 phase, the CFO (+-15 kHz) and the
 data-field level (64 to 400) at random. A band of 0 to 0 is a single path.
 
-With --fixed the rows are instead the model's fixed two-path cases
-(sync.FIXED_ECHOES), each with its own delay, amplitude, phase and CFO, the
-sum of the paths at level 200 and the noise --snr dB below it.
+With --fixed the rows are instead the fixed two-path cases of
+model/sync.py (FIXED_ECHOES), each with its own delay, amplitude, phase,
+CFO and SNR, the sum of the paths at level 200 and the noise that SNR below
+it. --snr is then ignored.
 
 For each band the table gives the frames whose windows were not placed,
 those whose first LTF window sample lies outside the span that the echo
@@ -58,6 +59,14 @@ def _load(model):
     import transmitter  # noqa: F401
 
 
+def _fixed_cases():
+    """FIXED_ECHOES of model/sync.py, whatever model --model runs."""
+    spec = importlib.util.spec_from_file_location("sync_cases", ROOT / "model" / "sync.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.FIXED_ECHOES
+
+
 def _batch(job):
     seed, low, high, snr, model, delay_range, cfg_sync, fixed = job
     _load(model)
@@ -74,7 +83,7 @@ def _batch(job):
         else:
             # A fixed case of the synchronizer model: the sum of the paths at
             # level 200, the noise snr dB below that level
-            delay, amplitude, phase, cfo = sync.FIXED_ECHOES[fixed]
+            delay, amplitude, phase, cfo, snr = _fixed_cases()[fixed]
             gain = amplitude * np.exp(1j * phase)
             level = 200 / math.sqrt(1 + amplitude ** 2)
             channel_snr = snr - 10 * math.log10(1 + amplitude ** 2)
@@ -134,11 +143,12 @@ def main():
           f"seed {args.seed}")
     print(f"{'Echo amplitude':16s} {'SNR':>5s} {'Missed':>7s} {'Outside':>8s} {'Late':>5s} "
           f"{'Nominal':>8s} {'Earliest':>9s} {'Lost':>5s}")
-    rows = ([(index, None, None) for index in range(len(sys.modules["sync"].FIXED_ECHOES))]
+    fixed_cases = _fixed_cases()
+    rows = ([(index, None, None) for index in range(len(fixed_cases))]
             if args.fixed else [(None, low, high) for low, high in bands])
     with Pool(WORKERS) as pool:
         for row, (fixed, low, high) in enumerate(rows):
-            for snr in args.snr:
+            for snr in ([fixed_cases[fixed][4]] if fixed is not None else args.snr):
                 jobs = [(args.seed * 1_000_000 + row * 10_000 + int(snr) * 100 + k, low, high, snr,
                          model, args.delays, cfg_sync, fixed) for k in range(args.frames // 8)]
                 results = [r for batch in pool.map(_batch, jobs) for r in batch]
@@ -153,7 +163,7 @@ def main():
                 if fixed is None:
                     label = f"{low:4.1f} to {high:4.1f}"
                 else:
-                    delay, amplitude, _, _ = sys.modules["sync"].FIXED_ECHOES[fixed]
+                    delay, amplitude = fixed_cases[fixed][:2]
                     label = f"d {delay:2d} at {amplitude:4.2f}"
                 print(f"{label:16s} {snr:5.0f} {missed:7d} {len(outside):8d} "
                       f"{late:5d} {nominal:8d} {earliest:9d} {lost:5d}", flush=True)
