@@ -415,10 +415,46 @@ The LTF timing of release 1.5 (the 32-sample segment, its lead, tail and hold-ba
    * - L2
      - A later path near twice the first path's amplitude: the first path's sign correlation stays below the level of 28 in about 4% of frames at 30 dB (7% at 20 dB), which are timed on the later path, late by its delay; 1 to 3 of 800 frames lost (synchronizer section 8). The strong run's channel 6 (14 samples at 2.0) is one of them.
      - Medium
-     - None. A lower level takes side lobes of two near-equal paths as paths: a copy of the model at a level of 26 placed 8 of 800 windows early with a later path of 0.7 to 0.9 times at 30 dB, where 28 places 3 (``echo_rates.py --model``). The sign correlation does not separate a first path 6 dB below a later one from those side lobes.
-     - Synchronizer bench run strong, a listed miss (``scripts/unit.sh``: strong, one error); synchronizer section 8, row 1.9 to 2.1
+     - None in release 1.6, whose sign correlation does not separate a first path 6 dB below a later one from the side lobes of two near-equal paths. Release 1.7 replaces it (section 10, L4 and L5).
+     - Section 10
    * - L3
      - The sign register of 128 samples grows the synchronizer from 241,063 to 366,024 um\ :sup:`2` of cells, and the west column's fixed height left the FFT region at 100.1%, where global placement stopped.
      - Medium
      - The FFT and sync regions reach east by as much as holds both at 74%, as in the compact outline (``flow/plan.tcl``); they end 208 um further east.
      - The layout of release 1.6 (``runs/release_1_6.rst``)
+
+10. LTF timing against two paths after release 1.6
+==================================================
+
+The 128-sample sign correlation of release 1.6 was measured against two paths with later paths from below the first path's amplitude to 2.2 times it, at 30, 20 and 16 dB: six further fixed cases (the model's ``FIXED_ECHOES`` 6 to 11), a noise-free grid of delays 1 to 30, amplitudes 0.5 to 2.0 in steps of 0.05, 16 phases and three CFOs (44,640 cases), and random draws in the model and in ``tests/probes/echo_rates.py``. The findings and what release 1.7 does about them are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L4
+     - A later path stronger than the first (30 samples at 1.96, 24 at 1.84, 28 at 1.65, 30 dB): the signs of the sum follow the later path, so the first path's sign correlation falls below the level of 28, and the window is placed on the later path, up to 28 samples late. With the receiver model, 8 of 1,600 frames at 1.0 to 2.0 times lay late at 30 dB and 8 at 20 dB.
+     - High
+     - Release 1.7 keeps a magnitude bit for each part of the received samples (set at about the part RMS, from P) and of the reference, and correlates the two-bit parts, which adds the paths nearly linearly. Without noise a first path gives 155 or more of about 470 below a later path of twice its amplitude, against a level of 125 (synchronizer section 3.4). The search starts at age 116, since a stronger later path can end the plateau past offset 35 (8 of 240 frames with 28 samples at 1.97 at 16 dB in the model were then searched from after the first path's peak).
+     - Model self-test: fixed cases 9 to 11 over 16 draws each, and 256 random echoes of up to 2.2 times the first path at each of 30, 20 and 16 dB, which fail on the model of release 1.6; synchronizer bench runs strong, paths and paths2, which fail on the RTL and model of release 1.6, and paths7, paths6, random30, random20, random16, mixed7 and mixed6. The late start of the search is covered by the rates probe only.
+   * - L5
+     - Two paths of near-equal strength (29 samples at 0.98, 30 dB; 19 at 0.84, 20 dB; 24 at 1.0, 16 dB): their sign correlations raise side lobes to the level of 28 up to 31 samples before the first path, and the window starts that early.
+     - High
+     - The two-bit correlation's side lobes stay below 110 without noise. The peak is the largest of the sample that reaches the level and the two after it, so a side lobe two samples before the peak (about 105 for one path) is passed.
+     - Model self-test fixed cases 6 to 8; synchronizer bench runs paths, paths2, paths7 and paths6
+   * - L6
+     - The magnitude bits add 2,048 flops: the synchronizer's cells grow from 366,024 to 570,202 um\ :sup:`2`, and the fixed outline starts at 58.02%, above the floorplan check's bound of 55%. At 74% the west regions reached past the equalizer region.
+     - Medium
+     - The bound is 59% (specification section 7.1). The FFT and sync regions stop one halo short of the north band and take what they lack in the free middle of the die (``flow/plan.tcl``).
+     - The layout of release 1.7 (``runs/release_1_7.rst``)
+   * - L7
+     - Weaknesses that remain: beyond about twice the first path's amplitude the first path can fall below the level (1 of 4,000 frames at 2.0 to 2.2 times at 20 dB was placed late). The bench's random runs and paths7 and paths6 pass on release 1.6 as well, so only strong, paths and paths2 show that defect there.
+     - Low
+     - None
+     - Synchronizer section 8
+

@@ -227,7 +227,7 @@ Margin, each side                   16 sites and 2 rows                         
 Die                                 2,903.04 x 1,942.92                         5,640,374 um2
 ==================================  ==========================================  ==================
 
-The margins keep the tracks and the rails of the double rows aligned with the core, and leave room for the pins. The RTL change after the freeze (commit 61df065) gives 1,599,833 um2 of cells, so the fixed outline starts at 51.87%. The register-bank clock gates of release 1.1 (section 9.2) replace the hold multiplexers of the gated banks, and the fixed outline then starts at 50.9%. The chip has reserved the outline, so it stays. The receiver repairs of releases 1.4 and 1.5 brought it to 52.09%. The 128-sample LTF correlation of release 1.6 (synchronizer section 3.4) adds 2,048 sign flops and takes the synchronizer from 241,063 to 366,024 um2 of cells, so the outline now starts at 54.34%, above the 52% at which it was fixed; no layout of this outline had started above 53% before. The FFT and synchronizer regions reach east into the free middle of the die to keep both units at 74% (``flow/plan.tcl``). The floorplan check (``make check-floorplan``) reports the starting utilization that the outline gives for the current netlist, and fails when the core differs from the fixed one or the starting utilization exceeds 55%, a bound raised from 53% for release 1.6.
+The margins keep the tracks and the rails of the double rows aligned with the core, and leave room for the pins. The RTL change after the freeze (commit 61df065) gives 1,599,833 um2 of cells, so the fixed outline starts at 51.87%. The register-bank clock gates of release 1.1 (section 9.2) replace the hold multiplexers of the gated banks, and the fixed outline then starts at 50.9%. The chip has reserved the outline, so it stays. The receiver repairs of releases 1.4 and 1.5 brought it to 52.09%. The 128-sample LTF correlation of release 1.6 (synchronizer section 3.4) adds 2,048 sign flops and takes the synchronizer from 241,063 to 366,024 um2 of cells, so the outline started at 54.34%, above the 52% at which it was fixed; no layout of this outline had started above 53% before. The FFT and synchronizer regions reach east into the free middle of the die to keep both units at 74% (``flow/plan.tcl``). The two-bit LTF correlation of release 1.7 adds 2,048 magnitude flops and takes the synchronizer to 570,202 um2 of cells, so the outline now starts at 58.02%. The FFT and synchronizer regions then stop one halo short of the equalizer region and the decoder group, and take what they lack at 74% in a second box each in the middle of the die, east of the input buffers. The floorplan check (``make check-floorplan``) reports the starting utilization that the outline gives for the current netlist, and fails when the core differs from the fixed one or the starting utilization exceeds 59%, a bound raised from 53% for release 1.6 (55%) and again for release 1.7.
 
 7.2 Macros
 ----------

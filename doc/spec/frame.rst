@@ -81,4 +81,4 @@ QPSK        b0 gives I, b1 gives Q (0: +1, 1: -1)               1 / sqrt(2)
 Channel conditions
 ------------------
 
-The block is specified for a carrier frequency offset of up to 15 kHz either way, a delay spread within the cyclic prefix less the FFT window advance, and a signal-to-noise ratio at which the LDPC code decodes. The window advance is ADVANCE + END_LAG - 2 samples (synchronizer section 3.4), ADVANCE at the reset values. The windows are placed on the first path: the first sample of each FFT window lies ADVANCE samples before the first path's symbol, inside the span that a later path within the delay spread leaves free (from d - 32 samples before the symbol to its start, d the later path's delay). Every window lies in that span in the model's self-test (128 random echoes of up to 1.5 times the first path's amplitude and five fixed cases over 16 noise draws each) and in the synchronizer bench's runs up to 1.6 times (synchronizer sections 8 and 9). In larger draws a few start early: in the model's rates at 20 and 30 dB, 0 to 4 of 800 windows with a later path of up to 1.6 times the first path start early, outside the span, none of those frames lost, and 20 of 12,000 with a later path of 0.5 to 1.0 times at 30 dB, none lost. Near twice the first path's amplitude the first path falls below the synchronizer's path level in about 4% (30 dB) to 7% (20 dB) of the frames, whose windows are then placed on the later path, and 1 to 3 of 800 frames are lost (synchronizer section 8). Frames on different channels are independent and may start at any time, and a channel may receive the next frame as soon as the previous one has ended.
+The block is specified for a carrier frequency offset of up to 15 kHz either way, a delay spread within the cyclic prefix less the FFT window advance, and a signal-to-noise ratio at which the LDPC code decodes. The window advance is ADVANCE + END_LAG - 2 samples (synchronizer section 3.4), ADVANCE at the reset values. The windows are placed on the first path: the first sample of each FFT window lies ADVANCE samples before the first path's symbol, or one or two samples later where a later path follows that closely, inside the span that a later path within the delay spread leaves free (from d - 32 samples before the symbol to its start, d the later path's delay). The synchronizer finds the first path for later paths weaker or stronger than the first, up to twice its amplitude at an SNR of 16 dB and above, in the model's self-test, the synchronizer bench and the model's rates (synchronizer sections 8 and 9). Beyond that the first path can fall below the synchronizer's path level, and its window is then placed on the later path. Frames on different channels are independent and may start at any time, and a channel may receive the next frame as soon as the previous one has ended.

@@ -222,83 +222,111 @@ the number of data symbols N\ :sub:`sym` is computed, the phase psi is
 cleared and the channel enters WAIT with its counter, peak, climb count and
 timed flag at zero.
 
-Every channel keeps the sign bits of the I and Q parts of its last 128
-samples in a 256-bit register, shifted by every sample in every state, the
-I signs in bits 127 to 0 and the Q signs in bits 255 to 128, the newest at
-the top of each half. A sample in SEARCH enters with its own signs, and a
-sample in a frame state with those of its derotated output (section 3.5).
-The reference is the long training symbol rotated by 96 samples: bit k of
-each part below is the sign of symbol sample (96 + k) mod 128, set for a
-negative part. Symbol samples 0 and 64 have a Q part of zero, which counts
-as positive.
+Every channel keeps two bits of each part of its last 128 samples in a
+512-bit register, shifted by every sample in every state: the I signs in
+bits 127 to 0, the Q signs in bits 255 to 128, the I magnitude bits in bits
+383 to 256 and the Q magnitude bits in bits 511 to 384, the newest at the
+top of each quarter. A sign bit is set for a negative part. A part then
+stands for -3, -1, +1 or +3, with the magnitude bit set for 3. A sample in
+SEARCH enters with its own signs and magnitude bits of zero. A sample in a
+frame state enters with the signs of its derotated output (section 3.5),
+and a magnitude bit is set where that part's magnitude reaches the part
+level L. L is about the RMS of a derotated part, 4 G sqrt(2 P) = 9.32
+sqrt(P), and is formed from the power average P as it stood before the
+sample's own update: with e the position of P's leading one and f the two
+bits below it (zeros below bit 0), L = floor(S 2\ :sup:`floor(e/2)` / 4),
+where S is taken from the table below. L is 0 when P is 0.
 
-=========  ============================================
-Part       Sign bits, bit 127 to bit 0
-=========  ============================================
-I          0x3991C997_D3271338_790F7B6C_6DBDE13C
-Q          0x1FDB1E24_B70E480F_C133E846_3BD066F8
-=========  ============================================
+========  ====  ====  ====  ====
+e mod 2   f=0   f=1   f=2   f=3
+========  ====  ====  ====  ====
+0         40    44    48    51
+1         56    62    67    72
+========  ====  ====  ====  ====
+
+The reference is the long training symbol rotated by 96 samples: bit k of
+each word below belongs to symbol sample (96 + k) mod 128. A sign bit is
+set for a negative part, and symbol samples 0 and 64, whose Q part is zero,
+count as positive. A magnitude bit is set where the part's magnitude
+reaches the RMS of the symbol's parts, on 43 I and 46 Q positions.
+
+==============  ============================================
+Word            Bit 127 to bit 0
+==============  ============================================
+I signs         0x3991C997_D3271338_790F7B6C_6DBDE13C
+Q signs         0x1FDB1E24_B70E480F_C133E846_3BD066F8
+I magnitudes    0x11444D03_81644511_94310788_23C11853
+Q magnitudes    0x1CB560DA_B60D5A70_104041D2_97040410
+==============  ============================================
 
 Each sample in WAIT is judged on the register as it stood before the
-sample's own signs were shifted in. Over the 128 positions, a\ :sub:`re`
-counts the I signs equal to the reference's I signs and the Q signs equal
-to its Q signs, and a\ :sub:`im` counts the Q signs equal to the
-reference's I signs and the I signs that differ from its Q signs. Then
-u = \|a\ :sub:`re` - 128\| and v = \|a\ :sub:`im` - 128\| are half the
-magnitudes of the real and imaginary parts of the sign correlation, and
-the magnitude is m = max(u, v) + floor(min(u, v) / 2), from 0 to 192. A path
-whose first LTF sample is at n\ :sub:`0` gives its peak at sample
+sample's own bits were shifted in. At each of the 128 positions, the real
+part of the correlation takes the products of the received I with the
+reference I and of the received Q with the reference Q, and the imaginary
+part those of the received Q with the reference I and of the received I
+with minus the reference Q. A product of a received part of sign agreement
+a (1 where the two signs agree, for the last product where they differ)
+and magnitude bit m with a reference part of magnitude bit u is
+2 (a + 2am - m)(1 + 2u) - (1 + 2u). The unit sums (2a + x)(1 + 2u), with
+x = 1 where a equals m, over the 256 products of each part, which gives
+c\ :sub:`re` and c\ :sub:`im` from 0 to 1,302. Then u = \|c\ :sub:`re` - 651\|
+and v = \|c\ :sub:`im` - 651\| are half the magnitudes of the real and
+imaginary parts of the correlation, and the magnitude is m = max(u, v) +
+floor(min(u, v) / 4) + floor(min(u, v) / 8), from 0 to 895. One path
+without noise gives about 470.
+
+A path whose first LTF sample is at n\ :sub:`0` gives its peak at sample
 n\ :sub:`0` + 160, where the register holds its LTF sample offsets 32 to
 159. These lie in the periodic part of the LTF for every path that arrives
 within 32 samples of the first, so a path shows with the circular
-correlation of the symbol, whose side lobes beyond one sample are low.
+correlation of the symbol. The two-bit parts keep the correlation close to
+a linear one, so two paths add as their amplitudes. Without noise, a first
+path followed three or more samples later by a path twice as strong gives
+155 or more at its peak, and the side lobes of one or two paths stay below
+110 (a grid of delays 1 to 30 and 16 phases). A correlation of signs alone
+would let the stronger path take most signs of the sum and hide a weaker
+first path.
 
 While the timed flag is 0 the counter is the age a of the frame in samples,
-and each sample in WAIT makes one of the steps in the table below.
+and each sample in WAIT makes one of the steps in the table below. With the
+flag at 1 the counter counts down to the window.
 
-=====================================  =============================================
-Case                                   Step
-=====================================  =============================================
-peak = 0, a >= 124 and m >= 28         Path found: peak = m, a = a + 1
-peak = 0, otherwise, a >= 192          Timing point
-peak = 0, otherwise                    a = a + 1
-peak > 0, m > peak and climb < 2       peak = m, climb = climb + 1, a = a + 1
-peak > 0, otherwise                    Timing point
-=====================================  =============================================
+=========================================  =====================================================
+Case                                       Step
+=========================================  =====================================================
+not timed, a >= 116 and m >= 125           Path found: peak = m, climb = 0, flag = 1, counter =
+                                           33 - END_LAG - ADVANCE
+not timed, otherwise, a >= 192             No path: climb = 2, flag = 1, counter =
+                                           32 - END_LAG - ADVANCE
+not timed, otherwise                       a = a + 1
+timed, climb < 2 and m > peak              peak = m, climb = climb + 1, counter =
+                                           33 - END_LAG - ADVANCE
+timed, climb < 2, otherwise                climb = climb + 1, then as below
+timed, counter = 1                         LTF with the counter (now the window position) at 0
+timed, otherwise                           counter = counter - 1
+=========================================  =====================================================
 
-At the timing point the counter is set to 32 - END_LAG - ADVANCE and the
-flag to 1. With the flag at 1 each sample decrements the counter, and the
-sample that finds it at 1 moves the channel to LTF with the counter (now
-the window position) at 0. The first window sample is therefore the
-sample 34 - END_LAG - ADVANCE after the peak.
+The first path is thus the first sample from age 116 on whose correlation
+reaches 125, and its peak is the largest of that sample and the two after
+it, the earliest of equal values. The first window sample is the sample
+34 - END_LAG - ADVANCE after the peak. The peak of the first path is its
+LTF sample offset 160, and its second LTF symbol starts at offset 192, so at
+END_LAG = 2 the window starts ADVANCE samples before that symbol, inside the
+cyclic prefix. END_LAG is a trim, and every other value moves the windows
+END_LAG - 2 samples earlier. A search that finds no path by age 192 times
+the window from that sample.
 
-The first path is thus the first sample from age 124 on whose correlation
-reaches 28, followed up its peak for at most two samples, and the window
-starts ADVANCE samples before the path's second LTF symbol, at offset
-192 - ADVANCE. The search starts at age 124 so that the register holds at
-most four samples shifted in while searching, and so that the first
-path's peak at offset 160 lies in the search for any n\ :sub:`e` up to
-its offset 35. The floor of section 3.3 ends a confirmed plateau before
-offset 33 (section 7). The climb takes a path found on the shoulder one sample
-before its peak, or on the peak of a first path followed by a stronger one
-one or two samples later, to the peak; either way the window starts no
-later than the first path's second symbol. A search that finds no path by
-age 192 times the window from that sample.
-
-The level 28 of 192 lies above the correlation of noise and of the side
-lobes of stronger paths in nearly every frame, and below the first path
-up to a later path of about 1.6 times its amplitude (section 8). A first
-path followed by a path twice as strong falls below the level in about 4%
-of the frames at 30 dB; the window is then placed on the stronger path.
-The other way round, the sign correlation of two paths reaches 28 a few
-samples before the first path in one to five frames in 1,000, which
-places the window that much earlier.
-
-The timing point of the first path is its LTF sample offset 161, and its
-second LTF symbol starts at offset 192, so the first window sample is the
-timing point plus 33 - END_LAG - ADVANCE. At END_LAG = 2 that places the FFT
-window ADVANCE samples early, inside the cyclic prefix. END_LAG is a trim,
-and every other value moves the windows END_LAG - 2 samples earlier.
+The two samples after the found one take the peak past a side lobe that
+reaches the level one or two samples before the first path's peak, and to
+a later path one or two samples after it, so the window never starts more
+than two samples after the nominal place, which is still inside the span.
+The search starts at age 116 so that the register holds at most 12 samples
+shifted in while searching, and so that the first path's peak lies in the
+search for any n\ :sub:`e` up to its offset 44. A later path stronger than
+the first can end the plateau a few samples after offset 33, the latest for
+one path (section 3.3). The level of
+125 lies between the side lobes and the first path up to a later path of
+more than twice its amplitude, at 16 dB SNR and above (section 8).
 
 N\ :sub:`sym` is ceil(27 N\ :sub:`cw` / 2\ :sup:`s`), with s = 2 for BPSK,
 3 for QPSK and 4 for 16-QAM and for the unused modulation code 3, and
@@ -348,29 +376,29 @@ Cycle  Work
 0      The history read is at the ``u_hist`` pins. Copy the primed flag and
        advance k and the primed flag. Capture the fields of ``cfg_sync``.
        Load the CORDIC from the channel's registers, with its quarter turn.
-       Issue I I. Count the sign agreements of positions 0 to 31.
+       Issue I I. Count the correlation terms of positions 0 to 31.
 1      Write the sample into ``u_hist`` on the other port. Issue Q Q. Take
-       the power and run tests, the next phase and the frame settings. Start
-       the threshold levels. CORDIC steps 0 and 1. Add the agreements of
-       positions 32 to 63.
+       the power and run tests, the next phase, the frame settings and the
+       part level L. Start the threshold levels. CORDIC steps 0 and 1.
+       Count positions 32 to 63 and add the counts of positions 0 to 31.
 2      h is in its capture flop. Issue I I\ :sub:`h`. Compute
-       N\ :sub:`sym`. CORDIC steps 2 and 3. Add the agreements of
-       positions 64 to 95.
-3      Issue Q Q\ :sub:`h`. Sum p. CORDIC steps 4 and 5. Add the
-       agreements of positions 96 to 127.
-4      Issue Q I\ :sub:`h`. Update P. CORDIC steps 6 and 7. Form the
-       correlation magnitude m.
-5      Issue I Q\ :sub:`h`. Sum c\ :sub:`re`. CORDIC steps 8 and 9.
-       Compare m with the path level and the peak, the climb count with
-       its limit and the age with 124 and 192. Form the countdown of a
-       timing point.
+       N\ :sub:`sym`. CORDIC steps 2 and 3. Count positions 64 to 95 and
+       add those of 32 to 63.
+3      Issue Q Q\ :sub:`h`. Sum p. CORDIC steps 4 and 5. Count positions
+       96 to 127 and add those of 64 to 95.
+4      Issue Q I\ :sub:`h`. Update P. CORDIC steps 6 and 7. Add the counts
+       of positions 96 to 127.
+5      Issue I Q\ :sub:`h`. Sum c\ :sub:`re`. CORDIC steps 8 and 9. Form
+       the part sizes u and v of the LTF correlation.
 6      Update C\ :sub:`re`. The threshold levels are complete. CORDIC steps
-       10 and 11.
-7      Sum c\ :sub:`im`. CORDIC steps 12 and 13.
+       10 and 11. Form the correlation magnitude m.
+7      Sum c\ :sub:`im`. CORDIC steps 12 and 13. Compare m with the path
+       level and the peak, the climb count with its limit and the age with
+       116 and 192. Form the countdown of a found path.
 8      Update C\ :sub:`im`. Compare 32 M with both levels and with 16 P.
        Form the angle step of Theta. Round the rotated sample.
 9      Decide, compute the channel's next state and write it back, with the
-       sample's signs shifted into the sign register. Register the ``ib``
+       sample's signs and magnitude bits shifted into the sign register. Register the ``ib``
        and ``sym`` outputs and ``ev_frame``.
 =====  ========================================================================
 
@@ -389,9 +417,12 @@ products in cycles 0 to 5, and each pair meets in one adder two cycles
 after its second product is issued. The levels THRESHOLD x P and
 END_THRESHOLD x P are formed by shift and add, one bit of the captured
 setting per cycle from the top, in cycles 1 to 6. The CORDIC does two steps per cycle.
-Each sign count adds 64 agreement bits to a 9-bit sum in each of cycles 0
-to 3, so the correlation needs no adder tree wider than 64 inputs in any
-cycle.
+In each of cycles 0 to 3 each part of the LTF correlation counts, over its
+64 products of 32 positions, the sign agreements a, the terms x, and both
+again where the reference magnitude bit is set. The four counts are
+registered and added with weights 2, 1, 4 and 2 to an 11-bit sum in the
+next cycle, so no cycle holds an adder tree wider than 64 inputs and the
+sum of the counts in one.
 
 The latency from a sample at the port to its ``ib`` write is 13 cycles plus
 its wait in the FIFO (at most 71 cycles, section 2.2).
@@ -489,9 +520,11 @@ samples never enter the FIFO.
 With END_THRESHOLD at or above THRESHOLD, a sample that fails the pass test
 also fails the hold test, so a plateau ends at its first failing sample.
 PLATEAU = 0 confirms a run after a single passing sample. The LTF timing
-needs the plateau to end no later than LTF sample offset 35, so that the
-first path's peak lies in the search (section 3.4), and the floor of
-section 3.3 ends it before offset 33 at any THRESHOLD and END_THRESHOLD. A THRESHOLD below 16
+needs the plateau to end no later than LTF sample offset 44, so that the
+first path's peak lies in the search (section 3.4). The floor of section
+3.3 ends it before offset 33 for one path at any THRESHOLD and
+END_THRESHOLD, and a later path stronger than the first moves the end a few
+samples later. A THRESHOLD below 16
 passes noise often enough to confirm runs in it, and the floor then ends
 them as frames. Such a false frame keeps its channel out of SEARCH for its
 N\ :sub:`sym` windows, and a real frame that starts meanwhile is missed.
@@ -507,35 +540,54 @@ LTF window starts ADVANCE samples before the second LTF symbol (within
 symbol is recovered
 exactly from the windows with the LTF window as channel estimate and the
 pilots' common phase. The level stays below 512 because a 16-QAM field at
-that level has peaks beyond full scale, which the 12-bit input clips. The
-self-test also runs 16-QAM frames at 30 dB through two paths and requires
-every LTF window to lie in the span that the echo leaves free: eight
-channels with echoes of 4 to 28 samples at 0.5 to 1.0 of the first path;
-the five fixed cases of ``FIXED_ECHOES`` (11 samples at 0.89, 9 at 0.94, 6
-at 0.97, 28 at 0.95 and 24 at 0.97, each with its phase and a CFO of up to
-14.9 kHz, level 200), each over 16 noise draws; and 128 frames with the
-delay drawn from 1 to 30 samples, the amplitude from 0 to 1.5 times the
-first path and phase, CFO and level at random, the sum of the paths at the
-channel's level. Every frame passes.
+that level has peaks beyond full scale, which the 12-bit input clips.
 
-The rates below come from ``tests/probes/echo_rates.py --frames 800``, with
-``--band 0 0 --snr 30 20 12 10 8`` for the single path. Each frame carries one
+The self-test also runs 16-QAM frames through two paths and requires every
+LTF window to lie in the span that the echo leaves free: eight channels at
+30 dB with echoes of 4 to 28 samples at 0.5 to 1.0 of the first path; the
+eleven fixed cases of ``FIXED_ECHOES`` in the table below, each over 16
+noise draws at its own SNR, the sum of the paths at level 200; and 256
+frames at each of 30, 20 and 16 dB with the delay drawn from 1 to 30
+samples, the amplitude from 0 to 2.2 times the first path and phase, CFO
+and level at random, the sum of the paths at the channel's level. Every
+frame passes. On the model of release 1.6 the fixed cases and the random
+frames at each SNR fail.
+
+====  =====  =========  ===========  ========  ===
+Case  Delay  Amplitude  Phase (rad)  CFO (Hz)  SNR
+====  =====  =========  ===========  ========  ===
+1     11     0.89       5.28         -9,000    30
+2     9      0.94       4.78         +3,500    30
+3     6      0.97       0.39         +12,500   30
+4     28     0.95       0.59         +14,900   30
+5     24     0.97       5.36         +11,100   30
+6     29     0.979      3.373        -14,100   30
+7     19     0.835      5.524        +11,600   20
+8     24     1.0        1.571        +12,000   16
+9     30     1.957      4.294        -7,300    30
+10    24     1.839      1.467        -11,100   30
+11    28     1.647      0.365        +10,900   30
+====  =====  =========  ===========  ========  ===
+
+The rates below come from ``tests/probes/echo_rates.py``, which runs the
+synchronizer model and the receiver model behind it. Each frame carries one
 16-QAM rate 1/2 codeword on its own channel at the reset settings, with a
 random CFO, a level from 64 to 400 and, for two paths, an echo delay d from
-1 to 30 samples with a random phase. The span is that from d - 32 samples
-before the second LTF symbol to its start (-32 to 0 for a single path). The
-nominal window starts exactly 2 samples early. A codeword is lost when the
-receiver model does not deliver it with every information bit right. The
-table below gives the single path, 800 frames per SNR.
+1 to 30 samples with a random phase, the sum of the paths at the level. The
+span is that from d - 32 samples before the second LTF symbol to its start
+(-32 to 0 for a single path). The nominal window starts exactly 2 samples
+early. A codeword is lost when the receiver model does not deliver it with
+every information bit right. The table below gives the single path, 800
+frames per SNR (``--frames 800 --band 0 0 --snr 30 20 12 10 8``).
 
 ==========  ======  ============  =======  ========  ====
 SNR (dB)    Missed  Outside span  Nominal  Earliest  Lost
 ==========  ======  ============  =======  ========  ====
 30          0       0             800      -2        0
-20          0       0             799      -4        0
-12          0       0             781      -4        1
-10          0       71            703      -488      119
-8           210     419           143      -516      793
+20          0       0             800      -2        0
+12          0       0             800      -2        1
+10          0       78            718      -479      143
+8           204     439           133      -485      792
 ==========  ======  ============  =======  ========  ====
 
 The windows outside the span at 10 and 8 dB were placed in the STF,
@@ -544,39 +596,31 @@ level there or ended before the LTF. The losses below 12 dB follow from
 the STF having a quarter of the data field's power and from the code's own
 threshold.
 
-Two paths give the table below, 800 frames per band of echo amplitude and
-SNR, with the late windows in brackets. The last row draws d from 29 to 30
-samples only (``--band 0.3 1.0 --delays 29 30``). No frame was missed.
+Two paths give the table below, 4,000 frames per band of echo amplitude
+and SNR (``--frames 4000 --snr 30 20 16`` with the four bands), with the
+late windows in brackets. No frame was missed.
 
-====================  ==============  ==============  ===========  ===========
-Echo amplitude        Outside, 30 dB  Outside, 20 dB  Lost, 30 dB  Lost, 20 dB
-====================  ==============  ==============  ===========  ===========
-0 to 0.5              0 (0)           0 (0)           0            0
-0.5 to 0.7            1 (0)           0 (0)           0            0
-0.7 to 0.9            3 (0)           1 (0)           0            0
-0.9 to 1.0            3 (0)           1 (0)           0            0
-1.0 to 1.2            4 (0)           2 (0)           0            0
-1.4 to 1.6            1 (0)           0 (0)           0            0
-1.9 to 2.1            29 (29)         53 (52)         1            3
-0.3 to 1.0, d 29-30   0 (0)           1 (0)           0            0
-====================  ==============  ==============  ===========  ===========
+====================  ==============  ==============  ==============  ===========  ===========  ===========
+Echo amplitude        Outside, 30 dB  Outside, 20 dB  Outside, 16 dB  Lost, 30 dB  Lost, 20 dB  Lost, 16 dB
+====================  ==============  ==============  ==============  ===========  ===========  ===========
+0 to 0.5              0 (0)           0 (0)           0 (0)           0            0            0
+0.5 to 1.0            0 (0)           0 (0)           0 (0)           1            0            0
+1.0 to 2.0            0 (0)           0 (0)           0 (0)           0            0            1
+2.0 to 2.2            0 (0)           1 (1)           0 (0)           0            0            0
+====================  ==============  ==============  ==============  ===========  ===========  ===========
 
-Up to 1.6 times the first path, 0 to 4 windows in 800 lie outside the
-span. Each of them is early, where the sign correlation of the two paths
-reached the path level a few samples before the first path; the earliest
-started 25 samples before the second LTF symbol. No such frame was lost.
-Near twice the first path's amplitude, the first path gives less than the
-path level in about 4% of the frames at 30 dB and 7% at 20 dB, and those
-windows are placed on the stronger later path. One to three frames in 800
-were lost there. A further run of 12,000 frames with the echo at 0.5 to 1.0
-of the first path at 30 dB (``--frames 12000 --snr 30 --band 0.5 1.0
---seed 35``) placed 20 windows outside the span, all early (the earliest
-31 samples before the second LTF symbol), and lost no frame.
+Up to twice the first path's amplitude every window lies in the span, at
+its nominal place or, where a later path follows the first within two
+samples, up to two samples after it. Beyond twice, one window in 4,000 at
+20 dB was placed on the later path. The two codewords lost up to twice the
+amplitude had their windows in the span; whether the nominal window
+decodes them was not run. The model of release 1.6 placed 2 to 15 windows
+in 1,600 outside the span in each band from 0.5 to 2.0 times, and 127 to
+142 from 2.0 to 2.2 times (``--model``, 1,600 frames a row).
 
-The five fixed cases were run 400 times each at 30 dB with the sum of the
-paths at level 200 (``--fixed --frames 400 --snr 30 --seed 36``). Every
-window lies in the span, 1,993 of the 2,000 at the nominal place and 7 of
-the case of 24 samples 4 samples early, and no codeword was lost.
+The eleven fixed cases were run 400 times each at their own SNR with the
+sum of the paths at level 200 (``--fixed --frames 400``). Every window
+starts at its nominal place, and no codeword was lost.
 
 9. Unit testbench
 -----------------
@@ -651,6 +695,23 @@ random6    6         burst    As random with ``CHANNELS`` = 6 and other draws
 fixed7     7         random   As fixed with ``CHANNELS`` = 7, cases 5, 4, 3, 2,
                               1, 5, 4
 random7    7         even     As random with ``CHANNELS`` = 7 and other draws
+paths      8         burst    Fixed cases 6 to 11 (near-equal paths at 30, 20
+                              and 16 dB, later paths of 1.65 to 1.96 times the
+                              first at 30 dB), each at its own SNR, on channels
+                              0 to 5, cases 6 and 7 again on 6 and 7
+paths2     8         even     As paths with other noise, cases 9, 10, 11, 6, 7,
+                              8, 9, 10
+paths7     7         random   As paths with ``CHANNELS`` = 7, cases 8, 9, 10,
+                              11, 6, 7, 8
+paths6     6         burst    As paths with ``CHANNELS`` = 6, cases 11, 10, 9,
+                              8, 7, 6
+random30   8         random   As random with amplitudes from 0 to 2.2 times the
+                              first path
+random20   8         burst    As random30 at 20 dB
+random16   8         even     As random30 at 16 dB
+mixed7     7         burst    As random30 with ``CHANNELS`` = 7, the channels at
+                              30, 20 and 16 dB in turn
+mixed6     6         random   As mixed7 with ``CHANNELS`` = 6
 =========  ========  =======  =====================================================
 
 In the runs with echoes and the floor runs the testbench also takes the
@@ -661,12 +722,11 @@ start (d = 0 for a single path). In the echo and echo6 runs it must also
 lie no more than ADVANCE + 2 samples before that start, which is the
 nominal placement.
 
-One run fails, in the model and the unit alike, and stays in as a listed
-miss: in strong, channel 6 (an echo of 14 samples at 2.0 times the first
-path, level 100) starts its window 12 samples late, on the echo, outside
-the span of -18 to 0. The first path's correlation there stays below the
-path level (section 3.4). Every other window of every run starts
-nominally, ADVANCE samples before the second LTF symbol.
+Every window of every run starts in its span: 184 of the 186 at their
+nominal place and two one sample after it. On the RTL and model of release
+1.6 (vectors from that model), the runs strong, paths and paths2 fail, with
+windows 12 and 22 samples late and 31 samples early, and the other runs
+added with them pass. No run is a listed miss.
 
 10. Trial synthesis
 -------------------
@@ -678,12 +738,12 @@ arriving 3.8 ns and the other inputs 1.0 ns after the clock, and outputs due
 below. The area includes ``u_hist`` (96,267 um\ :sup:`2`). The layout
 estimate counts wires, the clock tree and port buffers, while the ideal
 slack counts wires by fan-out alone, before any repair. The builds of this
-section predate the LTF timing of section 3.4, which adds 267 registers per
-channel (the 256-bit sign register, peak, climb count and timed flag) and 38
-slot registers, 2,174 in all at eight channels. The unit has not been
+section predate the LTF timing of section 3.4, which adds 525 registers per
+channel (the 512-bit sign register, peak, climb count and timed flag) and
+150 slot registers, 4,350 in all at eight channels. The unit has not been
 synthesized alone with it. In the synthesis of the whole block the unit's
-cells take 366,024 um\ :sup:`2` at their scan size (the floorplan's region
-report of the layout of commit ``c2bd986``).
+cells take 570,202 um\ :sup:`2` at their scan size (the floorplan's region
+report of release 1.7).
 
 ==========================  ======  =========  ==========  ====================  ===========
 Build                       Cells   Registers  Area (um2)  Layout estimate       Ideal slack
@@ -716,7 +776,7 @@ With the capture       11,043  1,684      met, 0.05 ns spare    -0.52 ns
 ----------------
 
 The synchronizer has 36 bank gates under the unit gate ``u_cg_sync``, which hold
-3,540 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
+5,634 flops. Each gate is a ``clock_gate`` instance with ``scan_en`` as its
 test enable, and its bank loads at every edge at which the gate opens. The
 slot banks open on the one-hot slot cycle ``step``, a flop, and the channel
 banks on their channel's write in cycle 9. The banks are given in the table
@@ -726,14 +786,14 @@ below, where a bank loads at the end of the slot cycle named (section 4).
 Bank (registers)                                     Bits     Gate                               Enable                                Cycle         Reset
 ===================================================  =======  =================================  ====================================  ============  ==========
 Channel averages (``theta``, ``corr_*``, ``power``)  8 x 90   ``g_chan[c].u_chan.u_cg_average``  ``write`` AND ``enable``              9             rst_n
-Channel state (``mode`` to ``timed``)                8 x 277  ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
+Channel state (``mode`` to ``timed``)                8 x 535  ``g_chan[c].u_chan.u_cg_state``    ``write`` OR NOT ``enable``           9, or every   rst_n,
                                                                                                                                        cycle while   clear
                                                                                                                                        disabled
 FIFO entry k (``u_fifo.g_entry[k].data``)            8 x 27   ``u_fifo.g_entry[k].u_cg_entry``   ``push`` AND NOT ``full`` AND         Cycle after   None
                                                                                                  ``write_ptr`` = k                     the port
 Head (``chan``, ``sample_*``, ``hist_addr``)         35       ``u_cg_head``                      ``pop``                               -1            None
 Settings (``threshold`` to ``ctx_primed``)           30       ``u_cg_start``                     ``step[0]``                           0             None
-Context (``phase_next`` to ``hist_word``)            74       ``u_cg_context``                   ``step[1]``                           1             None
+Context (``phase_next`` to ``part_level_less``)      104      ``u_cg_context``                   ``step[1]``                           1             None
 Symbol count (``symbols``)                           11       ``u_cg_symbol_count``              ``step[2]``                           2             None
 Held product (``product_held``)                      24       ``u_cg_held``                      ``step[2]`` OR ``step[4]`` OR         2, 4, 6       None
                                                                                                  ``step[6]``
@@ -778,9 +838,9 @@ The banks below stay on the unit clock.
 * The CORDIC registers, which step in cycles 0 to 7 of every slot, the
   multiplier's partial products and product, and the threshold levels
   (``pass_level``, ``hold_level``), which load in cycles 1 to 6.
-* The sign counts (``count_real``, ``count_imag``), the correlation
-  magnitude, the path tests and the countdown of the timing point, 38 flops
-  that load in cycles 0 to 5.
+* The LTF correlation's counts (``ones_*``, ``count_real``,
+  ``count_imag``), part sizes, magnitude, path tests and countdown, 120
+  flops that load in cycles 0 to 7.
 * The slot cycle ``step``, the FIFO pointers and level, ``closing`` and the
   pulse outputs ``ib_we``, ``sym_valid``, ``ev_frame`` and
   ``ev_smp_overflow``.

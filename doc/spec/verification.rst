@@ -156,7 +156,7 @@ Eight 16-QAM channels are staggered so that their symbol ends fall 1,762 cycles 
 4.2 rates
 ---------
 
-Channels 0 to 6 carry BPSK and QPSK at both rates, 16-QAM at rate 3/4, MOD = 3 (taken as 16-QAM), CW_PER_PKT = 0 (one codeword) and two-codeword packets, with early stop on and TREADY random at 70%. Channel 4's 16-QAM rate 3/4 packet has nine codewords, so that CW_PER_PKT bit 3 is set in the frame settings that travel with its 17 symbols through every slot of the FFT's symbol queue. Channel 6 reaches the block through two paths, the second 19 samples late at 1.94 times the first, and its first path meets the synchronizer's path level exactly, on a sample whose correlation has the larger imaginary part with an odd count (found with ``tests/probes/level_case.py``). The low bit of the correlation magnitude therefore decides whether its windows are timed on the first path or on the echo. Its frame ends 200 samples after every other, so its last codeword is the run's last, whose iterations DEC_STATUS must show at the end: two from the first path, five from the echo in the models. Channel 7 is disabled but carries a frame, which must give no packet and no FRAMES count. Clearing INT_STATUS.CW_DONE must drop irq within five pclk cycles.
+Channels 0 to 6 carry BPSK and QPSK at both rates, 16-QAM at rate 3/4, MOD = 3 (taken as 16-QAM), CW_PER_PKT = 0 (one codeword) and two-codeword packets, with early stop on and TREADY random at 70%. Channel 4's 16-QAM rate 3/4 packet has nine codewords, so that CW_PER_PKT bit 3 is set in the frame settings that travel with its 17 symbols through every slot of the FFT's symbol queue. Channel 6 reaches the block through two paths, the second 19 samples late at 1.94 times the first, so its windows must be timed on the weaker first path (synchronizer section 3.4). Its frame ends 200 samples after every other, so its last codeword is the run's last, whose iterations DEC_STATUS must show at the end (two in the models). Channel 7 is disabled but carries a frame, which must give no packet and no FRAMES count. Clearing INT_STATUS.CW_DONE must drop irq within five pclk cycles.
 
 4.3 aligned
 -----------
@@ -230,7 +230,7 @@ The following are not checked by this testbench. Where a unit testbench covers a
 * Stops of the datapath by CTRL.ENABLE timed against the sample bursts, and CH_CFG.EN cleared and set again while the datapath stands. The top-level stop bench (``tests/unit/stop``), at 8 and 6 channels, clears CTRL.ENABLE in the cycle after a burst of eight samples twelve times and sets it again 100 to 2,000 cycles later. It checks that every sample taken has been processed before each restart, that none overflows and that the unit clocks stop within the bound of interface section 3.1. It also stops 16-QAM frames on every channel in their WAIT state, pulses EN low on every channel during the stop and checks that only the fresh QPSK frames sent after the restart come out, each whole, with no codeword dropped. A third test clears and sets EN on every channel 10 to 302 cycles after the synchronizer has signaled the channel's LTF window, with the datapath running, so that the LTF is still on its way to the deinterleaver, and checks the same, with CW_DROPPED at zero and INT_STATUS.CW_DROP clear.
 * The decoder's wait after a held iteration whose flips lie in its last layer (F6). Such words come only from a search of the models, and the top-level runs measure DEC_CYCLES with early stop off. The decoder unit bench measures the first-read intervals with early stop on after such a word at each rate, after a flip seen in time and after an early stop, against the schedule model.
 
-``make unit`` runs every unit testbench and judges each by its exit status and its expected result lines. The synchronizer bench passes only when exactly its listed misses fail, every pattern of each (synchronizer section 9). CI runs it.
+``make unit`` runs every unit testbench and judges each by its exit status and its expected result lines. A bench with listed misses passes only when exactly those runs fail, every pattern of each; no bench has one since release 1.7 (synchronizer section 9). CI runs it.
 
 6.1 Clock gate enables
 ----------------------
