@@ -434,3 +434,12 @@ jiuhua_sync.sv:655          Bit 0 of the imaginary size stuck at 0  The top-leve
                                                                     the level exactly with an odd, larger imaginary
                                                                     part, and the mutant times it on the echo
 ==========================  ======================================  =================================================
+
+The RTL of release 1.7 replaces the sign counts and their magnitude with the
+two-bit correlation, and the draw's first mutant leaves the synchronizer.
+The whole runs caught 27 of 30 in A0 (S94, mutants 23, 26 and 31 set aside
+by rule and redrawn) and 26 of 30 in B1 (S95), with control mutants at 95%
+in both. Every survivor is one of the table above: ``u_dec.context_base``,
+the deinterleaver's LTF flight flag, the FFT input SRAM clock, the syndrome
+parity enable (B1 only) and, among the control mutants, block 62's link
+gate.
