@@ -550,8 +550,7 @@ noise draws at its own SNR, the sum of the paths at level 200; and 256
 frames at each of 30, 20 and 16 dB with the delay drawn from 1 to 30
 samples, the amplitude from 0 to 2.2 times the first path and phase, CFO
 and level at random, the sum of the paths at the channel's level. Every
-frame passes. On the model of release 1.6 the fixed cases and the random
-frames at each SNR fail.
+frame passes.
 
 ====  =====  =========  ===========  ========  ===
 Case  Delay  Amplitude  Phase (rad)  CFO (Hz)  SNR
@@ -614,9 +613,7 @@ its nominal place or, where a later path follows the first within two
 samples, up to two samples after it. Beyond twice, one window in 4,000 at
 20 dB was placed on the later path. The two codewords lost up to twice the
 amplitude had their windows in the span; whether the nominal window
-decodes them was not run. The model of release 1.6 placed 2 to 15 windows
-in 1,600 outside the span in each band from 0.5 to 2.0 times, and 127 to
-142 from 2.0 to 2.2 times (``--model``, 1,600 frames a row).
+decodes them was not run.
 
 The eleven fixed cases were run 400 times each at their own SNR with the
 sum of the paths at level 200 (``--fixed --frames 400``). Every window
@@ -723,10 +720,7 @@ lie no more than ADVANCE + 2 samples before that start, which is the
 nominal placement.
 
 Every window of every run starts in its span: 184 of the 186 at their
-nominal place and two one sample after it. On the RTL and model of release
-1.6 (vectors from that model), the runs strong, paths and paths2 fail, with
-windows 12 and 22 samples late and 31 samples early, and the other runs
-added with them pass. No run is a listed miss.
+nominal place and two one sample after it. No run is a listed miss.
 
 10. Trial synthesis
 -------------------
