@@ -253,8 +253,10 @@ checkout at commit ``245ffe6`` with the configurations of ``a12037e`` (S63,
 S64), and again in the whole runs of the release, on the layouts of commit
 ``151bb05`` with the rows of ``signoff/pending`` in place (S66, S67,
 ``release_1_4.rst``). The whole runs of releases 1.5 (S78, S79,
-``release_1_5.rst``) and 1.6 (S88, S89, ``release_1_6.rst``) ran with the
-same entries on the layouts of their RTL.
+``release_1_5.rst``), 1.6 (S88, S89, ``release_1_6.rst``) and 1.7 (S94,
+S95, ``release_1_7.rst``) ran with the same entries on the layouts of their
+RTL. In S95 the outputs ``prdata[29]`` and ``prdata[31]`` of B1 differ as
+well, behind the larger set of registers without a partner.
 
 =======  ==========  ========  ==============  ==============  ===============  =======
 Run      Revision    Result    Registers       Macro inputs    RTL registers    Time
@@ -268,6 +270,8 @@ S78      A0          OPEN      1,428 / 15,944  87 / 3,048      725              
 S79      B1          OPEN      1,246 / 15,961  77 / 3,048      706              3,110 s
 S88      A0          OPEN      1,442 / 17,422  87 / 3,048      721              4,579 s
 S89      B1          OPEN      1,246 / 17,436  77 / 3,048      706              4,547 s
+S94      A0          OPEN      1,442 / 19,598  87 / 3,048      721              3,946 s
+S95      B1          OPEN      2,106 / 18,907  77 / 3,048      1,393            3,234 s
 =======  ==========  ========  ==============  ==============  ===============  =======
 
 Both runs report the same kind of point, listed in the check's

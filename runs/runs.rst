@@ -117,6 +117,20 @@ S90    c2bd986   release      +0.880          0.00        +0.113       0        
 S91    c2bd986   release      +0.880          0.00        +0.113       0         0     5.57 mm2, 54.34%
 S92    c2bd986   extra DRC    not run         not run     not run      --        0     5.57 mm2, 54.34%
 S93    c2bd986   extra DRC    not run         not run     not run      --        0     5.57 mm2, 54.34%
+R19    0116ad6   place        not run         not run     not run      --        --    5.57 mm2, 58.02%
+R20    0116ad6   GDS          +0.85 (flow)    0.00        met (flow)   35        0     5.57 mm2, 58.02%
+R21    0116ad6   GDS          +0.98 (flow)    0.00        met (flow)   19        0     5.57 mm2, 58.02%
+R22    0116ad6   GDS          +0.75 (flow)    0.00        met (flow)   77        0     5.57 mm2, 58.02%
+R23    0116ad6   GDS          +0.90 (flow)    0.00        met (flow)   95        0     5.57 mm2, 58.02%
+R24    381ba9b   GDS          +0.86 (flow)    0.00        met (flow)   1         0     5.57 mm2, 58.02%
+S94    381ba9b   sign-off     +0.697          0.00        +0.099       1         0     5.57 mm2, 58.02%
+S95    381ba9b   sign-off     +0.646          0.00        +0.099       1         0     5.57 mm2, 58.02%
+S96    381ba9b   killed       not kept        not kept    not kept     1         --    5.57 mm2, 58.02%
+S97    381ba9b   killed       not kept        not kept    not kept     1         --    5.57 mm2, 58.02%
+S98    381ba9b   extra DRC    not run         not run     not run      --        0     5.57 mm2, 58.02%
+S99    381ba9b   stopped      not run         not run     not run      --        --    5.57 mm2, 58.02%
+S100   381ba9b   release      +0.697          0.00        +0.099       1         0     5.57 mm2, 58.02%
+S101   381ba9b   release      +0.646          0.00        +0.099       1         0     5.57 mm2, 58.02%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -169,6 +183,9 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``release_1_6.rst``: release 1.6, the LTF timing against two paths, runs
   R17, R18 and S84 to S93, with ``paths_a0_1_6.rst``, ``paths_b1_1_6.rst``
   and the sign-off excerpt ``signoff_1_6.txt``.
+* ``release_1_7.rst``: release 1.7, the two-bit LTF timing, runs R19 to
+  R24 and the sign-off runs from S94, with ``paths_a0_1_7.rst``,
+  ``paths_b1_1_7.rst`` and the sign-off excerpt ``signoff_1_7.txt``.
 
 Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
 4.35 mm2): C1 to C4 and S45 on the layouts of commit 2aa33ad and its
@@ -640,3 +657,21 @@ equiv check on 16 undecided registers, with the rtl check open. S90 and
 S91 are the release runs, B1's with the tool time-outs doubled
 (``patience = 2``). S92 and S93 are the kit's extra DRC rules on the GDS
 files of A0 and B1.
+
+18. Release 1.7
+===============
+
+The RTL was changed a fourth time, for the two-bit LTF timing
+(``release_1_7.rst``, section 1). R19 to R23 ran from the RTL of
+``0116ad6`` in the working checkout, with the floorplan variants of
+``release_1_7.rst``, section 2; R24 has the regions of ``381ba9b``, whose
+flow inputs the release layout shares. R19 stopped at placement on the
+floorplan check. The overflow of R20 to R24 is that which global route left
+after its iterations, and their timing the flow's. S94 and S95 are the whole runs of A0 and B1 on the
+release layout, built in a clean clone of ``9d6967a`` whose flow inputs are
+those of ``381ba9b``, and recorded their figures. S96 and S97, the release
+runs, were killed when the machine ran out of memory beside the extra DRC
+runs; S99, the extra DRC rules on A0's GDS, was stopped to free memory, and
+S98 is the extra DRC rules on B1's GDS. S100 and S101 are the release runs
+made again.
+
