@@ -55,8 +55,12 @@ LEVEL_SCALE = ((40, 44, 48, 51), (56, 62, 67, 72))
 SEARCH_START = 116
 SEARCH_LIMIT = 192
 # A path is taken at a correlation magnitude of PATH_LEVEL or more, out of
-# about 470 for one path without noise
-PATH_LEVEL = 125
+# about 470 for one path without noise; below the age PATH_AGE, while the
+# register still holds samples from before the frame was found, at
+# EARLY_LEVEL or more
+PATH_LEVEL = 84
+PATH_AGE = 124
+EARLY_LEVEL = 125
 # The peak of the first path is the largest of the sample that reaches the
 # level and the CLIMB_LIMIT samples after it
 CLIMB_LIMIT = 2
@@ -299,14 +303,15 @@ def process_sample(channel, history, chan, i, q, cfg, frame_cfg):
 
     if channel.mode == MODE_WAIT:
         # The first path is the first sample from SEARCH_START on whose
-        # correlation reaches PATH_LEVEL. Its peak is the largest of that
+        # correlation reaches PATH_LEVEL (EARLY_LEVEL below PATH_AGE). Its peak is the largest of that
         # sample and the CLIMB_LIMIT samples after it (the earliest of equal
         # values), and the window starts 34 - END_LAG - ADVANCE samples
         # after the peak. A search that finds no path by SEARCH_LIMIT times
         # the window from that sample.
         countdown = 33 - cfg["end_lag"] - cfg["advance"]
         if not channel.timed:
-            if channel.count >= SEARCH_START and magnitude_ltf >= PATH_LEVEL:
+            level_now = PATH_LEVEL if channel.count >= PATH_AGE else EARLY_LEVEL
+            if channel.count >= SEARCH_START and magnitude_ltf >= level_now:
                 channel.peak = magnitude_ltf
                 channel.climb = 0
                 channel.timed = True

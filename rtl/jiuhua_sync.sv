@@ -593,10 +593,14 @@ module jiuhua_sync
   localparam logic [127:0] REFERENCE_MQ = 128'h1CB560DA_B60D5A70_104041D2_97040410;
   // Weighted agreement count of a part at zero correlation, 3 (128 + 43 + 46)
   localparam logic [10:0]  REFERENCE_OFFSET = 11'd651;
-  // First age of the path search, its last age and the path level
+  // First age of the path search, its last age and the path level. Below
+  // PATH_AGE the register still holds samples from before the frame was
+  // found, and a path needs the higher EARLY_LEVEL.
   localparam logic [7:0]   SEARCH_START = 8'd116;
   localparam logic [7:0]   SEARCH_LIMIT = 8'd192;
-  localparam logic [9:0]   PATH_LEVEL   = 10'd125;
+  localparam logic [7:0]   PATH_AGE     = 8'd124;
+  localparam logic [9:0]   PATH_LEVEL   = 10'd84;
+  localparam logic [9:0]   EARLY_LEVEL  = 10'd125;
   localparam logic [1:0]   CLIMB_LIMIT  = 2'd2;
 
   logic [4:0]  power_lead;
@@ -770,7 +774,7 @@ module jiuhua_sync
   // Path tests in cycle 7
   always_ff @(posedge clk) begin
     if (step[7]) begin
-      path_level   <= (ltf_magnitude >= PATH_LEVEL);
+      path_level   <= (ltf_magnitude >= ((ctx_count >= PATH_AGE) ? PATH_LEVEL : EARLY_LEVEL));
       ltf_above    <= (ltf_magnitude > ctx_peak);
       climb_open   <= (ctx_climb < CLIMB_LIMIT);
       search_open  <= (ctx_count >= SEARCH_START);
@@ -857,8 +861,8 @@ module jiuhua_sync
 
       MODE_WAIT: begin
         // The first sample from SEARCH_START on that reaches the path level
-        // starts the countdown, and a higher one of the next CLIMB_LIMIT
-        // samples starts it again
+        // (the early level below PATH_AGE) starts the countdown, and a
+        // higher one of the next CLIMB_LIMIT samples starts it again
         if (!ctx_timed) begin
           if (search_open && path_level) begin
             peak_next  = ltf_magnitude;
