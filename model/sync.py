@@ -655,14 +655,19 @@ def _check_echoes(rng):
 # Two-path cases of fixed delay, amplitude, phase, CFO and SNR at level 200
 # that the LTF timing of earlier releases placed outside the span: five with
 # a later path weaker than or as strong as the first, one with near-equal
-# paths at 30 dB, one each at 20 and 16 dB, and three with a later path
-# stronger than the first
+# paths at 30 dB, one each at 20 and 16 dB, three with a later path 1.6 to
+# 2.0 times the first, and seven with a later path 2.9 to 3.9 times the
+# first at 30 and 24 dB
 FIXED_ECHOES = [(11, 0.89, 5.28, -9.0e3, 30), (9, 0.94, 4.78, 3.5e3, 30),
                 (6, 0.97, 0.39, 12.5e3, 30), (28, 0.95, 0.59, 14.9e3, 30),
                 (24, 0.97, 5.36, 11.1e3, 30),
                 (29, 0.979, 3.373, -14.1e3, 30), (19, 0.835, 5.524, 11.6e3, 20),
                 (24, 1.0, 1.571, 12.0e3, 16), (30, 1.957, 4.294, -7.3e3, 30),
-                (24, 1.839, 1.467, -11.1e3, 30), (28, 1.647, 0.365, 10.9e3, 30)]
+                (24, 1.839, 1.467, -11.1e3, 30), (28, 1.647, 0.365, 10.9e3, 30),
+                (30, 3.161, 4.347, 7.0e3, 30), (28, 2.859, 4.957, -6.2e3, 30),
+                (21, 2.968, 0.828, -4.2e3, 30), (30, 3.296, 5.256, -0.7e3, 30),
+                (27, 3.869, 0.866, -13.8e3, 30), (30, 3.833, 4.648, 7.7e3, 24),
+                (25, 2.909, 3.475, 6.4e3, 24)]
 
 
 def _check_fixed_echoes(rng, draws=16):
@@ -676,18 +681,41 @@ def _check_fixed_echoes(rng, draws=16):
     assert not misplaced, f"windows outside the span (delay, gain, offset): {misplaced}"
 
 
-def _check_random_echoes(rng, runs=32, largest=2.2, snr_db=30):
+def _random_echoes(rng, runs, smallest, largest, snr_db):
     """Echoes drawn over the whole delay spread (1 to 32 - ADVANCE samples)
-    and amplitudes from 0 to largest times the first path, with random
-    phase, CFO (+-15 kHz) and level (64 to 400), eight channels a run:
-    every window must lie in the span."""
+    and amplitudes from smallest to largest times the first path, with
+    random phase, CFO (+-15 kHz) and level (64 to 400), eight channels a
+    run. Returns the windows outside the span."""
     misplaced = []
     for _ in range(runs):
         echoes = [(int(rng.integers(1, 31)),
-                   rng.uniform(0, largest) * np.exp(2j * math.pi * rng.uniform()),
+                   rng.uniform(smallest, largest) * np.exp(2j * math.pi * rng.uniform()),
                    rng.uniform(-15e3, 15e3), rng.uniform(64, 400)) for _ in range(CHANNELS)]
         misplaced += _outside(echoes, _echo_windows(rng, echoes, snr_db))
+    return misplaced
+
+
+def _check_random_echoes(rng, runs=32, largest=3.0, snr_db=30):
+    """Random echoes from 0 to largest times the first path: every window
+    must lie in the span."""
+    misplaced = _random_echoes(rng, runs, 0.0, largest, snr_db)
     assert not misplaced, f"windows outside the span (delay, gain, offset): {misplaced}"
+
+
+# Of the windows of later paths 3 to 4 times the first path, at most this
+# many in 64 may lie outside the span, each late and on the later path
+STRONG_OUTSIDE = 4
+
+
+def _check_strong_echoes(rng, runs=8, snr_db=30):
+    """Random echoes from 3 to 4 times the first path, where the first path's
+    correlation can fall below the path level (section 8): at most
+    STRONG_OUTSIDE of the 64 windows outside the span, none early and none
+    later than the later path's own place."""
+    misplaced = _random_echoes(rng, runs, 3.0, 4.0, snr_db)
+    assert len(misplaced) <= STRONG_OUTSIDE, f"{len(misplaced)} windows outside: {misplaced}"
+    wrong = [(d, a, o) for d, a, o in misplaced if o is None or o < 0 or o > d - 2]
+    assert not wrong, f"windows early or past the later path (delay, gain, offset): {wrong}"
 
 
 if __name__ == "__main__":
@@ -698,6 +726,8 @@ if __name__ == "__main__":
     _check_frames(generator)
     _check_echoes(generator)
     _check_fixed_echoes(generator)
-    for snr in (30, 20, 16):
+    for snr in (30, 24, 20, 16):
         _check_random_echoes(generator, snr_db=snr)
+    for snr in (30, 24, 20, 16):
+        _check_strong_echoes(generator, snr_db=snr)
     print("sync model self-test passed")
