@@ -23,7 +23,7 @@ declare -A command=(
   [stop]="bash tests/unit/stop/run.sh"
   [sync]="bash tests/unit/sync/run.sh"
 )
-declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [flight]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=6 [sync]=36)
+declare -A results=([dec]=1 [eqdeint]=6 [fft]=1 [flight]=1 [out]=2 [regs]=2 [regs_b1]=1 [stop]=6 [sync]=50)
 benches=("${@:-dec eqdeint fft flight out regs regs_b1 stop sync}")
 benches=(${benches[@]})
 

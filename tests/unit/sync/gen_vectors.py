@@ -252,12 +252,12 @@ def case_paths6(rng):
     return fixed_case(rng, [10, 9, 8, 7, 6, 5, 10, 9])
 
 
-def random_case(rng, largest, snrs):
+def random_case(rng, largest, snrs, smallest=0.0):
     """Echoes drawn over the whole delay spread (1 to 30 samples) and
-    amplitudes from 0 to largest times the first path, with random phase,
-    CFO (+-15 kHz) and level (64 to 400), channel c at SNR snrs[c]."""
+    amplitudes from smallest to largest times the first path, with random
+    phase, CFO (+-15 kHz) and level (64 to 400), channel c at SNR snrs[c]."""
     echoes = [(int(rng.integers(1, 31)),
-               rng.uniform(0, largest) * np.exp(2j * np.pi * rng.uniform()),
+               rng.uniform(smallest, largest) * np.exp(2j * np.pi * rng.uniform()),
                rng.uniform(-15e3, 15e3), rng.uniform(64, 400), snr) for snr in snrs]
     settings = [frame_cfg("qam16", 1)] * sync.CHANNELS
     streams, second_ltf = scaled_streams(rng, echoes, settings)
@@ -283,6 +283,78 @@ def case_random20(rng):
 def case_random16(rng):
     """Echoes up to 2.2 times the first path at 16 dB."""
     return random_case(rng, 2.2, [16] * sync.CHANNELS)
+
+
+def case_far(rng):
+    """Fixed cases 12 to 18 (later paths 2.9 to 3.9 times the first at 30
+    and 24 dB) on channels 0 to 6, case 12 again on channel 7."""
+    return fixed_case(rng, [11, 12, 13, 14, 15, 16, 17, 11])
+
+
+def case_far2(rng):
+    """As far with other noise, cases 15 to 18, 12 to 15."""
+    return fixed_case(rng, [14, 15, 16, 17, 11, 12, 13, 14])
+
+
+def case_far7(rng):
+    """As far with CHANNELS = 7, cases 18 down to 12."""
+    return fixed_case(rng, [17, 16, 15, 14, 13, 12, 11, 17])
+
+
+def case_far6(rng):
+    """As far with CHANNELS = 6, cases 13 to 18."""
+    return fixed_case(rng, [12, 13, 14, 15, 16, 17, 12, 13])
+
+
+def strong_case(rng, snrs, smallest=0.0):
+    """Echoes from smallest to 4 times the first path, the channels at
+    snrs. One window a run may lie late, on the later path (timing bit 9),
+    as the model's self-test allows for echoes 3 to 4 times the first path
+    (synchronizer section 8)."""
+    case = random_case(rng, 4.0, snrs, smallest)
+    return case[:-1] + (False, True)
+
+
+def case_random4_30(rng):
+    """Echoes up to 4 times the first path at 30 dB."""
+    return strong_case(rng, [30] * sync.CHANNELS)
+
+
+def case_random4_24(rng):
+    """Echoes up to 4 times the first path at 24 dB."""
+    return strong_case(rng, [24] * sync.CHANNELS)
+
+
+def case_random4_20(rng):
+    """Echoes up to 4 times the first path at 20 dB."""
+    return strong_case(rng, [20] * sync.CHANNELS)
+
+
+def case_random4_16(rng):
+    """Echoes up to 4 times the first path at 16 dB."""
+    return strong_case(rng, [16] * sync.CHANNELS)
+
+
+def case_mixed4(rng):
+    """Echoes up to 4 times the first path, the channels at 30, 24, 20 and
+    16 dB in turn."""
+    return strong_case(rng, [(30, 24, 20, 16)[chan % 4] for chan in range(sync.CHANNELS)])
+
+
+def case_strong4_30(rng):
+    """Echoes 2.5 to 4 times the first path at 30 dB."""
+    return strong_case(rng, [30] * sync.CHANNELS, 2.5)
+
+
+def case_strong4_16(rng):
+    """Echoes 2.5 to 4 times the first path at 16 dB."""
+    return strong_case(rng, [16] * sync.CHANNELS, 2.5)
+
+
+def case_strong4_mixed(rng):
+    """Echoes 2.5 to 4 times the first path, the channels at 30, 24, 20 and
+    16 dB in turn."""
+    return strong_case(rng, [(30, 24, 20, 16)[chan % 4] for chan in range(sync.CHANNELS)], 2.5)
 
 
 def case_mixed(rng):
@@ -326,7 +398,13 @@ CASES = {"main": (case_main, 8), "six": (case_six, 6), "reset": (case_reset, 8),
          "random7": (case_random, 7), "paths": (case_paths, 8), "paths2": (case_paths2, 8),
          "paths7": (case_paths7, 7), "paths6": (case_paths6, 6), "random30": (case_random30, 8),
          "random20": (case_random20, 8), "random16": (case_random16, 8),
-         "mixed7": (case_mixed, 7), "mixed6": (case_mixed, 6)}
+         "mixed7": (case_mixed, 7), "mixed6": (case_mixed, 6), "far": (case_far, 8),
+         "far2": (case_far2, 8), "far7": (case_far7, 7), "far6": (case_far6, 6),
+         "random4_30": (case_random4_30, 8), "random4_24": (case_random4_24, 8),
+         "random4_20": (case_random4_20, 8), "random4_16": (case_random4_16, 8),
+         "mixed4_7": (case_mixed4, 7), "mixed4_6": (case_mixed4, 6),
+         "strong4_30": (case_strong4_30, 8), "strong4_16": (case_strong4_16, 8),
+         "strong4_7": (case_strong4_mixed, 7), "strong4_6": (case_strong4_mixed, 6)}
 
 
 def plateau_sample(model, samples, cfg_sync, settings, enable, chan, margin):
@@ -422,7 +500,8 @@ def write_case(model, name, directory, seed):
         # channel are counted in round-robin arrival order.
         entries = []
         if truth:
-            second_ltf, delays, near = truth
+            second_ltf, delays, near = truth[:3]
+            late_ok = len(truth) > 3 and truth[3]
             # The first window of each channel, that of its frame; a later
             # one comes from noise found as a frame after it
             timed = set()
@@ -432,7 +511,7 @@ def write_case(model, name, directory, seed):
                 timed.add(chan)
                 entries.append((chan << 29) | ((number // sync.CHANNELS + 1) << 14)
                                | second_ltf[chan])
-                entries.append((int(near) << 8) | delays[chan])
+                entries.append((int(late_ok) << 9) | (int(near) << 8) | delays[chan])
         out.write(f"{len(entries) // 2:08x}\n")
         for entry in entries:
             out.write(f"{entry:08x}\n")
