@@ -5,8 +5,8 @@
 """Two-path frames through the synchronizer model and through the whole
 receiver model, per band of echo amplitude and per SNR.
 
-Each frame is one 16-QAM rate 1/2 codeword on its own channel, eight
-channels at a time in even phases, at the reset settings or the SYNC_CFG
+Each frame is one 16-QAM codeword, rate 1/2 or the rate that --rate
+gives, on its own channel, eight channels at a time in even phases, at the reset settings or the SYNC_CFG
 value that --sync-cfg gives. The echo delay d
 is drawn from 1 to 30 samples (or the range that --delays gives), the echo
 phase, the CFO (+-15 kHz) and the
@@ -22,11 +22,16 @@ those whose first LTF window sample lies outside the span that the echo
 leaves free (from d - 32 samples before the second LTF symbol to its
 start), those of them that lie late, on the echo, the windows that start
 exactly ADVANCE + END_LAG - 2 samples early (nominal, 2 at reset), the earliest
-window, and the codewords that the receiver model does not deliver with
-every information bit right.
+window, the codewords that the receiver model does not deliver with
+every information bit right, those that it does not deliver when each LTF
+window is placed at its nominal place instead (the same samples, the
+synchronizer's timing replaced), and those lost with the design's window
+but decoded with the nominal one.
 
 Usage: echo_rates.py [--frames N] [--seed S] [--snr DB ...] [--model FILE]
        [--band LO HI ...] [--delays FIRST LAST] [--sync-cfg VALUE] [--fixed]
+       [--rate 1/2|3/4] [--nominal] [--workers N]
+--nominal also decodes every frame with its window at the nominal place.
 --model runs another copy of the synchronizer model (for instance that of
 an earlier release, written out with git show) in place of model/sync.py.
 """
@@ -67,8 +72,38 @@ def _fixed_cases():
     return module.FIXED_ECHOES
 
 
+def _nominal_receive(rx, sync, samples, setting, cfg_sync, windows):
+    """The receiver model with each channel's LTF window started at the
+    sample that windows gives (the channel's sample count after which the
+    window starts): the synchronizer's own path search is held off, and the
+    channel is moved to LTF after that sample."""
+    saved = sync.process_sample, sync.PATH_LEVEL, sync.EARLY_LEVEL, sync.SEARCH_LIMIT
+    counts = {}
+
+    def forced(channel, history, chan, i, q, cfg, frame_cfg):
+        counts[chan] = counts.get(chan, 0) + 1
+        result = saved[0](channel, history, chan, i, q, cfg, frame_cfg)
+        if channel.mode == sync.MODE_WAIT and counts[chan] == windows.get(chan):
+            channel.mode = sync.MODE_LTF
+            channel.count = 0
+        return result
+
+    sync.process_sample = forced
+    sync.PATH_LEVEL = sync.EARLY_LEVEL = sync.SEARCH_LIMIT = 1 << 30
+    try:
+        codewords, _ = rx.receive(samples, [setting] * len(windows), cfg_sync=cfg_sync)
+    finally:
+        sync.process_sample, sync.PATH_LEVEL, sync.EARLY_LEVEL, sync.SEARCH_LIMIT = saved
+    return codewords
+
+
+def _lost(codewords, chan, frame):
+    got = [c for c in codewords if c["chan"] == chan and not c["drop"]]
+    return not (len(got) == 1 and list(got[0]["bits"]) == frame.info[0].tolist())
+
+
 def _batch(job):
-    seed, low, high, snr, model, delay_range, cfg_sync, fixed = job
+    seed, low, high, snr, model, delay_range, cfg_sync, fixed, rate, nominal = job
     _load(model)
     sync = sys.modules["sync"]
     tx = sys.modules["transmitter"]
@@ -87,7 +122,7 @@ def _batch(job):
             gain = amplitude * np.exp(1j * phase)
             level = 200 / math.sqrt(1 + amplitude ** 2)
             channel_snr = snr - 10 * math.log10(1 + amplitude ** 2)
-        frame = tx.Frame(rng, tx.QAM16, "1/2", 1)
+        frame = tx.Frame(rng, tx.QAM16, rate, 1)
         channel = tx.Channel(rng, frame.length() + 500, level=level, snr_db=channel_snr,
                              cfo_hz=cfo, echo=(delay, gain))
         start = 150 + 37 * chan
@@ -98,7 +133,7 @@ def _batch(job):
         starts.append(start)
     events = tx.schedule(channels, tx.even_phases())
     samples = [(chan, i, q) for _, chan, i, q in events]
-    setting = tx.QAM16 | (tx.RATE_CODE["1/2"] << 2) | (1 << 3)
+    setting = tx.QAM16 | (tx.RATE_CODE[rate] << 2) | (1 << 3)
 
     trace = []
     sync.run_sync(samples, cfg_sync, [setting] * tx.CHANNELS, 0xFF, trace=trace)
@@ -107,14 +142,20 @@ def _batch(job):
         # Samples of a channel in arrival order: count those before this one
         placed.setdefault(chan, sum(1 for c, _, _ in samples[:number + 1] if c == chan))
     codewords, _ = rx.receive(samples, [setting] * tx.CHANNELS, cfg_sync=cfg_sync)
+    settings = sync.decode_cfg(cfg_sync)
+    nominal_place = 2 - settings["advance"] - settings["end_lag"]
+    if nominal:
+        windows = {chan: starts[chan] + tx.STF_SAMPLES + 192 + nominal_place
+                   for chan in range(tx.CHANNELS)}
+        nominal_words = _nominal_receive(rx, sync, samples, setting, cfg_sync, windows)
 
     results = []
     for chan in range(tx.CHANNELS):
         second_ltf = starts[chan] + tx.STF_SAMPLES + 192
         offset = placed[chan] - second_ltf if chan in placed else None
-        got = [c for c in codewords if c["chan"] == chan and not c["drop"]]
-        lost = not (len(got) == 1 and list(got[0]["bits"]) == frames[chan].info[0].tolist())
-        results.append((delays[chan], offset, lost))
+        lost = _lost(codewords, chan, frames[chan])
+        lost_nominal = _lost(nominal_words, chan, frames[chan]) if nominal else None
+        results.append((delays[chan], offset, lost, lost_nominal))
     return results
 
 
@@ -130,6 +171,10 @@ def main():
     parser.add_argument("--sync-cfg", type=lambda text: int(text, 0), default=None)
     parser.add_argument("--fixed", action="store_true",
                         help="the model's fixed two-path cases, one row each, in place of bands")
+    parser.add_argument("--rate", choices=["1/2", "3/4"], default="1/2")
+    parser.add_argument("--workers", type=int, default=WORKERS)
+    parser.add_argument("--nominal", action="store_true",
+                        help="also decode each frame with its window at the nominal place")
     args = parser.parse_args()
     bands = [tuple(band) for band in args.band] if args.band else BANDS
     model = os.path.abspath(args.model) if args.model else ""
@@ -140,24 +185,26 @@ def main():
     settings = sys.modules["sync"].decode_cfg(cfg_sync)
     start = 2 - settings["advance"] - settings["end_lag"]
     print(f"model {'model/sync.py' if not model else args.model}, {args.frames} frames a row, "
-          f"seed {args.seed}")
+          f"seed {args.seed}, 16-QAM rate {args.rate}")
     print(f"{'Echo amplitude':16s} {'SNR':>5s} {'Missed':>7s} {'Outside':>8s} {'Late':>5s} "
-          f"{'Nominal':>8s} {'Earliest':>9s} {'Lost':>5s}")
+          f"{'Nominal':>8s} {'Earliest':>9s} {'Lost':>5s}"
+          + (f" {'Lost nominal':>12s} {'Window only':>11s}" if args.nominal else ""))
     fixed_cases = _fixed_cases()
     rows = ([(index, None, None) for index in range(len(fixed_cases))]
             if args.fixed else [(None, low, high) for low, high in bands])
-    with Pool(WORKERS) as pool:
+    with Pool(args.workers) as pool:
         for row, (fixed, low, high) in enumerate(rows):
             for snr in ([fixed_cases[fixed][4]] if fixed is not None else args.snr):
                 jobs = [(args.seed * 1_000_000 + row * 10_000 + int(snr) * 100 + k, low, high, snr,
-                         model, args.delays, cfg_sync, fixed) for k in range(args.frames // 8)]
+                         model, args.delays, cfg_sync, fixed, args.rate, args.nominal)
+                        for k in range(args.frames // 8)]
                 results = [r for batch in pool.map(_batch, jobs) for r in batch]
-                missed = sum(1 for _, offset, _ in results if offset is None)
-                outside = [(d, o) for d, o, _ in results
+                missed = sum(1 for _, offset, _, _ in results if offset is None)
+                outside = [(d, o) for d, o, _, _ in results
                            if o is not None and not d - 32 <= o <= 0]
                 late = sum(1 for _, o in outside if o > 0)
-                lost = sum(1 for _, _, bad in results if bad)
-                offsets = [o for _, o, _ in results if o is not None]
+                lost = sum(1 for _, _, bad, _ in results if bad)
+                offsets = [o for _, o, _, _ in results if o is not None]
                 nominal = sum(1 for o in offsets if o == start)
                 earliest = min(offsets) if offsets else 0
                 if fixed is None:
@@ -165,8 +212,13 @@ def main():
                 else:
                     delay, amplitude = fixed_cases[fixed][:2]
                     label = f"d {delay:2d} at {amplitude:4.2f}"
-                print(f"{label:16s} {snr:5.0f} {missed:7d} {len(outside):8d} "
-                      f"{late:5d} {nominal:8d} {earliest:9d} {lost:5d}", flush=True)
+                line = (f"{label:16s} {snr:5.0f} {missed:7d} {len(outside):8d} "
+                        f"{late:5d} {nominal:8d} {earliest:9d} {lost:5d}")
+                if args.nominal:
+                    lost_nominal = sum(1 for _, _, _, bad in results if bad)
+                    window_only = sum(1 for _, _, bad, good in results if bad and not good)
+                    line += f" {lost_nominal:12d} {window_only:11d}"
+                print(line, flush=True)
 
 
 if __name__ == "__main__":
