@@ -77,7 +77,8 @@ def _nominal_receive(rx, sync, samples, setting, cfg_sync, windows):
     sample that windows gives (the channel's sample count after which the
     window starts): the synchronizer's own path search is held off, and the
     channel is moved to LTF after that sample."""
-    saved = sync.process_sample, sync.PATH_LEVEL, sync.EARLY_LEVEL, sync.SEARCH_LIMIT
+    saved = (sync.process_sample, sync.PATH_LEVEL, getattr(sync, "EARLY_LEVEL", None),
+             sync.SEARCH_LIMIT)
     counts = {}
 
     def forced(channel, history, chan, i, q, cfg, frame_cfg):
@@ -93,7 +94,11 @@ def _nominal_receive(rx, sync, samples, setting, cfg_sync, windows):
     try:
         codewords, _ = rx.receive(samples, [setting] * len(windows), cfg_sync=cfg_sync)
     finally:
-        sync.process_sample, sync.PATH_LEVEL, sync.EARLY_LEVEL, sync.SEARCH_LIMIT = saved
+        sync.process_sample, sync.PATH_LEVEL, early, sync.SEARCH_LIMIT = saved
+        if early is None:
+            del sync.EARLY_LEVEL
+        else:
+            sync.EARLY_LEVEL = early
     return codewords
 
 
