@@ -54,7 +54,10 @@ WORKERS = 8
 
 
 def _load(model):
-    if model:
+    # The model is loaded once a process: the receiver model holds the
+    # module it imported first, and --nominal patches that one
+    current = sys.modules.get("sync")
+    if model and (current is None or getattr(current, "__file__", None) != model):
         spec = importlib.util.spec_from_file_location("sync", model)
         module = importlib.util.module_from_spec(spec)
         spec.loader.exec_module(module)
