@@ -455,6 +455,42 @@ The 128-sample sign correlation of release 1.6 was measured against two paths wi
    * - L7
      - Weaknesses that remain: beyond about twice the first path's amplitude the first path can fall below the level (1 of 4,000 frames at 2.0 to 2.2 times at 20 dB was placed late). The bench's random runs and paths7 and paths6 pass on release 1.6 as well, so only strong, paths and paths2 show that defect there.
      - Low
-     - None
+     - The first part is answered in release 1.8 up to about three times the first path's amplitude (section 11, L8); what remains beyond that is L9.
      - Synchronizer section 8
+
+
+11. LTF timing against stronger later paths after release 1.7
+=============================================================
+
+The two-bit correlation of release 1.7 was measured against later paths of 2.5 to 5 times the first path's amplitude: seven fixed cases of delays 21 to 30 at 2.86 to 3.87 times, at 30 and 24 dB (the model's ``FIXED_ECHOES`` 12 to 18), random draws in the model's self-test and in the rates probe with 16-QAM rate 3/4 codewords decoded both with the design's windows and with every window at its nominal place (``tests/probes/echo_rates.py --rate 3/4 --nominal``), and a grid without noise of delays 1 to 30, 16 phases and three CFOs (``tests/probes/echo_grid.py``, 1,440 frames an amplitude). The findings and what release 1.8 does about them are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L8
+     - A later path of more than about 2.5 times the first: the first path's correlation, about 470 / sqrt(1 + a\ :sup:`2`) with the later path's side lobe added, stays below the path level of 125, and the window is placed on the later path, d - 2 samples late. At rate 3/4 frames that the nominal window decodes are lost. Without noise 15 of 1,440 windows of the grid lie outside the span at 2.5 times, 200 at 3, 702 at 3.5 and 1,051 at 4.
+     - High
+     - Release 1.8 takes the first path at 84 from age 124 on and keeps 125 at ages 116 to 123, while the register still holds samples from before the frame was found (synchronizer section 3.4, commit ``dd49210``). Without noise every window of the grid lies in the span up to 3 times the first path.
+     - Model self-test: fixed cases 12 to 18 over 16 draws each, random echoes of up to 3 times the first path at 30, 24, 20 and 16 dB, and 64 frames of 3 to 4 times at each SNR with at most 4 windows outside; all three fail on the path level of release 1.7. Synchronizer bench runs far, far2, far7, far6, strong4_30, strong4_16 and strong4_7, which fail on the RTL and model of release 1.7, and strong4_6, random4_30, random4_24, random4_20, random4_16, mixed4_7 and mixed4_6. The rates probe at rate 3/4 (synchronizer section 8). The fixed cases at the ports, ``tests/probes/port_far.py``.
+   * - L9
+     - What remains: from about 3.2 times the first path's amplitude the first path's correlation, lowered by the later path's side lobe at its place, can stay below 84, and the window is placed on the later path. Without noise 3 of 1,440 windows of the grid lie outside the span at 3.25 times, 17 at 3.5, 34 at 3.75, 65 at 4, 194 at 4.5 and 400 at 5, all late; the rates with noise are given in synchronizer section 8. A first path three or four samples ahead of a later path more than about three times as strong cannot be told apart from that path's own rising side lobes, and its window can start one or two samples late.
+     - Medium
+     - None. The two-bit correlation's side lobes three or more samples ahead of a path reach about a fifth of its peak (94 without noise), where such a first path lies; a lower level would place windows early on those side lobes instead.
+     - Synchronizer section 8; the self-test's bounded check and the bench's one late window a run in the random4, mixed4 and strong4 runs.
+   * - L10
+     - The lower level lets a side lobe three samples before a strong path's peak reach it, and the window then starts up to three samples before its nominal place, which the span allows unless a later path ends within one to three samples of the prefix's end.
+     - Low
+     - None
+     - Synchronizer sections 3.4 and 8; the echo and echo6 runs keep their check of at most ADVANCE + 2 samples and pass.
+   * - L11
+     - Weaknesses of the new tests: the random4 and mixed4 runs and strong4_6 pass on release 1.7 as well (one late window or none each), so only far, far2, far7, far6, strong4_30, strong4_16 and strong4_7 show that defect in the bench. In the random4, mixed4 and strong4 runs the bench admits one late window a run, whatever the echo, and the self-test 4 of 64 frames from 3 to 4 times, which L9 makes necessary.
+     - Low
+     - None
+     - Synchronizer section 9
 

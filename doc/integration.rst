@@ -142,7 +142,7 @@ SRAMs                           4.18 mW       4.18 mW       16.3 mW       16.3 m
 Mean supply current at 1.20 V   31.1 mA       31.9 mA       51.3 mA       52.7 mA
 ==============================  ============  ============  ============  ============
 
-Release 1.1 took 40.04 mW (A0) and 40.97 mW (B1) on the workload run (S21, S22) and 64.5 mW (A0) at full load on the same footing. Release 1.7 takes 41.05 mW (A0) and 41.16 mW (B1) on the workload run (S94, S95), of which the synchronizer's two-bit LTF correlation takes 7.59 mW; its full-load power was not measured. The clock tree of release 1.2 takes 10.18 mW of the workload figure against 12.93 mW. B1 takes about 0.9 mW more than A0 in the decoder's flops and logic, because posteriors that saturate at plus or minus 48 keep changing their low bits. The power of each unit and class is given in the release record (runs/release_1_2.rst) and the full-load record. With CTRL.ENABLE low the five unit gates stop the clock of the synchronizer, FFT, equalizer, deinterleaver and decoder; that state was not measured.
+Release 1.1 took 40.04 mW (A0) and 40.97 mW (B1) on the workload run (S21, S22) and 64.5 mW (A0) at full load on the same footing. Release 1.8 takes 41.02 mW (A0) and 41.14 mW (B1) on the workload run (S102, S104), of which the synchronizer, with the two-bit LTF correlation of release 1.7, takes 7.68 mW; its full-load power was not measured. The clock tree of release 1.2 takes 10.18 mW of the workload figure against 12.93 mW. B1 takes about 0.9 mW more than A0 in the decoder's flops and logic, because posteriors that saturate at plus or minus 48 keep changing their low bits. The power of each unit and class is given in the release record (runs/release_1_2.rst) and the full-load record. With CTRL.ENABLE low the five unit gates stop the clock of the synchronizer, FFT, equalizer, deinterleaver and decoder; that state was not measured.
 
 4. Clocks and resets
 ====================

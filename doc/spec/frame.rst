@@ -81,4 +81,4 @@ QPSK        b0 gives I, b1 gives Q (0: +1, 1: -1)               1 / sqrt(2)
 Channel conditions
 ------------------
 
-The block is specified for a carrier frequency offset of up to 15 kHz either way, a delay spread within the cyclic prefix less the FFT window advance, and a signal-to-noise ratio at which the LDPC code decodes. The window advance is ADVANCE + END_LAG - 2 samples (synchronizer section 3.4), ADVANCE at the reset values. The windows are placed on the first path: the first sample of each FFT window lies ADVANCE samples before the first path's symbol, or one or two samples later where a later path follows that closely, inside the span that a later path within the delay spread leaves free (from d - 32 samples before the symbol to its start, d the later path's delay). The synchronizer finds the first path for later paths weaker or stronger than the first, up to twice its amplitude at an SNR of 16 dB and above, in the model's self-test, the synchronizer bench and the model's rates (synchronizer sections 8 and 9). Beyond that the first path can fall below the synchronizer's path level, and its window is then placed on the later path. Frames on different channels are independent and may start at any time, and a channel may receive the next frame as soon as the previous one has ended.
+The block is specified for a carrier frequency offset of up to 15 kHz either way, a delay spread within the cyclic prefix less the FFT window advance, and a signal-to-noise ratio at which the LDPC code decodes. The window advance is ADVANCE + END_LAG - 2 samples (synchronizer section 3.4), ADVANCE at the reset values. The windows are placed on the first path: the first sample of each FFT window lies ADVANCE samples before the first path's symbol, or one or two samples later where a later path follows that closely, or up to three samples earlier where a side lobe of a strong path reaches the synchronizer's path level, inside the span that a later path within the delay spread leaves free (from d - 32 samples before the symbol to its start, d the later path's delay). The synchronizer finds the first path for later paths weaker or stronger than the first, up to three times its amplitude at an SNR of 16 dB and above, in the model's self-test, the synchronizer bench, the model's rates and a grid without noise (synchronizer sections 8 and 9); about one window in 10,000 starts early outside the span (four of 38,400 up to twice the amplitude in the model's rates), where a side lobe reaches the level ahead of the first path and a later path lies near the end of the prefix. From about three times the first path's amplitude its correlation can fall below the path level, and the window of such a frame is then placed on the later path: in 1.25% to 2.2% of the frames from 3 to 4 times and 14% to 16% from 4 to 5 times, in the model's rates at 16 to 30 dB. A 16-QAM rate 3/4 frame so placed is lost where the later path lies far behind the first, in 0.5% of the draws of the fixed case of 30 samples at 3.83 times and 24 dB, and in 0.8% of the frames from 4 to 5 times (synchronizer section 8, design review L9). Frames on different channels are independent and may start at any time, and a channel may receive the next frame as soon as the previous one has ended.

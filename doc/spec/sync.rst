@@ -280,12 +280,14 @@ n\ :sub:`0` + 160, where the register holds its LTF sample offsets 32 to
 159. These lie in the periodic part of the LTF for every path that arrives
 within 32 samples of the first, so a path shows with the circular
 correlation of the symbol. The two-bit parts keep the correlation close to
-a linear one, so two paths add as their amplitudes. Without noise, a first
-path followed three or more samples later by a path twice as strong gives
-155 or more at its peak, and the side lobes of one or two paths stay below
-110 (a grid of delays 1 to 30 and 16 phases). A correlation of signs alone
-would let the stronger path take most signs of the sum and hide a weaker
-first path.
+a linear one, so two paths add as their amplitudes. Without noise (the
+grid of section 8: delays 1 to 30, 16 phases, three CFOs), the first path
+gives at its peak 121 or more below a later path of twice its amplitude, 86
+or more at 2.5 times and 48 or more at 3 times, where the smallest values
+come from later paths a few samples behind whose side lobes cancel part of
+it. One or two paths raise the correlation three or more samples ahead of
+the first path's peak to at most 94. A correlation of signs alone would let
+the stronger path take most signs of the sum and hide a weaker first path.
 
 While the timed flag is 0 the counter is the age a of the frame in samples,
 and each sample in WAIT makes one of the steps in the table below. With the
@@ -294,7 +296,7 @@ flag at 1 the counter counts down to the window.
 =========================================  =====================================================
 Case                                       Step
 =========================================  =====================================================
-not timed, a >= 116 and m >= 125           Path found: peak = m, climb = 0, flag = 1, counter =
+not timed, a >= 116 and m >= L(a)          Path found: peak = m, climb = 0, flag = 1, counter =
                                            33 - END_LAG - ADVANCE
 not timed, otherwise, a >= 192             No path: climb = 2, flag = 1, counter =
                                            32 - END_LAG - ADVANCE
@@ -306,9 +308,10 @@ timed, counter = 1                         LTF with the counter (now the window 
 timed, otherwise                           counter = counter - 1
 =========================================  =====================================================
 
-The first path is thus the first sample from age 116 on whose correlation
-reaches 125, and its peak is the largest of that sample and the two after
-it, the earliest of equal values. The first window sample is the sample
+The path level L(a) is 125 at ages 116 to 123 and 84 from age 124 on. The
+first path is thus the first sample from age 116 on whose correlation
+reaches the path level, and its peak is the largest of that sample and the
+two after it, the earliest of equal values. The first window sample is the sample
 34 - END_LAG - ADVANCE after the peak. The peak of the first path is its
 LTF sample offset 160, and its second LTF symbol starts at offset 192, so at
 END_LAG = 2 the window starts ADVANCE samples before that symbol, inside the
@@ -318,15 +321,30 @@ the window from that sample.
 
 The two samples after the found one take the peak past a side lobe that
 reaches the level one or two samples before the first path's peak, and to
-a later path one or two samples after it, so the window never starts more
-than two samples after the nominal place, which is still inside the span.
+a later path one or two samples after it. A side lobe three samples before
+a strong path's peak (up to about a fifth of it, 94 at most in the grid of
+section 8) can also reach 84; the peak then stays one or two samples short, and the window
+starts up to three samples before its nominal place, which the span allows
+unless a later path lies within one to three samples of the prefix's end.
 The search starts at age 116 so that the register holds at most 12 samples
 shifted in while searching, and so that the first path's peak lies in the
 search for any n\ :sub:`e` up to its offset 44. A later path stronger than
 the first can end the plateau a few samples after offset 33, the latest for
-one path (section 3.3). The level of
-125 lies between the side lobes and the first path up to a later path of
-more than twice its amplitude, at 16 dB SNR and above (section 8).
+one path (section 3.3). Until age 124 the register still holds up to eight
+samples shifted in before the frame was found, without derotation or
+magnitude bits, and a path found there needs 125 as before.
+
+The level of 84 lies above the side lobes that one or two paths raise three
+or more samples ahead of the first path in all but a few draws, and below
+the first path up to a later path of about three times its amplitude. From
+about 3.2 times the first path's correlation, lowered by the later path's
+side lobe at its place, can stay below 84, and the window is then placed on
+the later path, late by up to its delay; without noise this happens for 1.2%
+of the grid at 3.5 times and 4.5% at 4 times, and with noise in 1.5% to 2%
+of the frames from 3 to 4 times (section 8). A first path three or four
+samples ahead of a later path more than about three times as strong cannot
+be told apart from that path's own rising side lobes, and its window can
+start one or two samples late.
 
 N\ :sub:`sym` is ceil(27 N\ :sub:`cw` / 2\ :sup:`s`), with s = 2 for BPSK,
 3 for QPSK and 4 for 16-QAM and for the unused modulation code 3, and
@@ -545,12 +563,19 @@ that level has peaks beyond full scale, which the 12-bit input clips.
 The self-test also runs 16-QAM frames through two paths and requires every
 LTF window to lie in the span that the echo leaves free: eight channels at
 30 dB with echoes of 4 to 28 samples at 0.5 to 1.0 of the first path; the
-eleven fixed cases of ``FIXED_ECHOES`` in the table below, each over 16
+eighteen fixed cases of ``FIXED_ECHOES`` in the table below, each over 16
 noise draws at its own SNR, the sum of the paths at level 200; and 256
-frames at each of 30, 20 and 16 dB with the delay drawn from 1 to 30
-samples, the amplitude from 0 to 2.2 times the first path and phase, CFO
+frames at each of 30, 24, 20 and 16 dB with the delay drawn from 1 to 30
+samples, the amplitude from 0 to 3 times the first path and phase, CFO
 and level at random, the sum of the paths at the channel's level. Every
-frame passes.
+frame passes. A further 64 frames at each of the four SNRs with amplitudes
+of 3 to 4 times the first path may have up to 4 windows outside the span,
+each late and no later than the later path's own place; three of the 256
+were (two at 30 dB and one at 24 dB, 1, 12 and 12 samples late, delays 3
+and 14 at 3.6 to 3.9 times).
+With the path level of release 1.7 (125 at every age) the fixed cases 12 to
+18, the random frames at every SNR (2 to 4 windows late, from 2.4 to 3.0
+times) and the frames of 3 to 4 times (27 to 38 of 64 outside) fail.
 
 ====  =====  =========  ===========  ========  ===
 Case  Delay  Amplitude  Phase (rad)  CFO (Hz)  SNR
@@ -566,58 +591,129 @@ Case  Delay  Amplitude  Phase (rad)  CFO (Hz)  SNR
 9     30     1.957      4.294        -7,300    30
 10    24     1.839      1.467        -11,100   30
 11    28     1.647      0.365        +10,900   30
+12    30     3.161      4.347        +7,000    30
+13    28     2.859      4.957        -6,200    30
+14    21     2.968      0.828        -4,200    30
+15    30     3.296      5.256        -700      30
+16    27     3.869      0.866        -13,800   30
+17    30     3.833      4.648        +7,700    24
+18    25     2.909      3.475        +6,400    24
 ====  =====  =========  ===========  ========  ===
 
 The rates below come from ``tests/probes/echo_rates.py``, which runs the
 synchronizer model and the receiver model behind it. Each frame carries one
-16-QAM rate 1/2 codeword on its own channel at the reset settings, with a
+16-QAM codeword on its own channel at the reset settings, rate 1/2 unless
+the table says otherwise, with a
 random CFO, a level from 64 to 400 and, for two paths, an echo delay d from
 1 to 30 samples with a random phase, the sum of the paths at the level. The
 span is that from d - 32 samples before the second LTF symbol to its start
 (-32 to 0 for a single path). The nominal window starts exactly 2 samples
 early. A codeword is lost when the receiver model does not deliver it with
 every information bit right. The table below gives the single path, 800
-frames per SNR (``--frames 800 --band 0 0 --snr 30 20 12 10 8``).
+frames per SNR (``--frames 800 --band 0 0 --snr 30 20 12 10 8``, probe of
+commit ``db92591`` on the model of ``dd49210``).
 
 ==========  ======  ============  =======  ========  ====
 SNR (dB)    Missed  Outside span  Nominal  Earliest  Lost
 ==========  ======  ============  =======  ========  ====
 30          0       0             800      -2        0
-20          0       0             800      -2        0
-12          0       0             800      -2        1
-10          0       78            718      -479      143
-8           204     439           133      -485      792
+20          0       0             799      -4        0
+12          0       0             787      -5        1
+10          0       79            714      -513      144
+8           204     443           129      -533      792
 ==========  ======  ============  =======  ========  ====
 
-The windows outside the span at 10 and 8 dB were placed in the STF,
+One window at 20 dB and 13 at 12 dB lie inside the span but not at the
+nominal place, the earliest three samples early, as where a side lobe three
+samples before the peak reaches the level (section 3.4). The windows outside the span at 10
+and 8 dB were placed in the STF,
 because the plateau ended early through noise and the search met the path
 level there or ended before the LTF. The losses below 12 dB follow from
 the STF having a quarter of the data field's power and from the code's own
 threshold.
 
-Two paths give the table below, 4,000 frames per band of echo amplitude
-and SNR (``--frames 4000 --snr 30 20 16`` with the four bands), with the
-late windows in brackets. No frame was missed.
+Two paths give the tables below, at rate 1/2 with 1,200 frames and at
+rate 3/4 with 2,000 frames per band of echo amplitude and SNR
+(``--nominal --snr 30 24 20 16`` with the eight bands, ``--frames 1200``
+and ``--frames 2000 --rate 3/4``; probe of commit ``db92591`` on the model
+of ``dd49210``), with the late windows in brackets. No frame was missed.
+The last column counts the codewords lost with the design's window and
+decoded when every window of the same samples is placed at its nominal
+place (``--nominal``), summed over the four SNRs.
 
-====================  ==============  ==============  ==============  ===========  ===========  ===========
-Echo amplitude        Outside, 30 dB  Outside, 20 dB  Outside, 16 dB  Lost, 30 dB  Lost, 20 dB  Lost, 16 dB
-====================  ==============  ==============  ==============  ===========  ===========  ===========
-0 to 0.5              0 (0)           0 (0)           0 (0)           0            0            0
-0.5 to 1.0            0 (0)           0 (0)           0 (0)           1            0            0
-1.0 to 2.0            0 (0)           0 (0)           0 (0)           0            0            1
-2.0 to 2.2            0 (0)           1 (1)           0 (0)           0            0            0
-====================  ==============  ==============  ==============  ===========  ===========  ===========
+Rate 1/2:
 
-Up to twice the first path's amplitude every window lies in the span, at
-its nominal place or, where a later path follows the first within two
-samples, up to two samples after it. Beyond twice, one window in 4,000 at
-20 dB was placed on the later path. The two codewords lost up to twice the
-amplitude had their windows in the span; whether the nominal window
-decodes them was not run.
+==============  ==============  ==============  ==============  ==============  ===========  ===========  ===========  ===========  =========
+Echo amplitude  Outside, 30 dB  Outside, 24 dB  Outside, 20 dB  Outside, 16 dB  Lost, 30 dB  Lost, 24 dB  Lost, 20 dB  Lost, 16 dB  By window
+==============  ==============  ==============  ==============  ==============  ===========  ===========  ===========  ===========  =========
+0.0 to 0.5      0 (0)           0 (0)           0 (0)           0 (0)           0            0            0            0            0
+0.5 to 1.0      1 (0)           0 (0)           0 (0)           0 (0)           0            0            0            0            0
+1.0 to 2.0      0 (0)           0 (0)           0 (0)           0 (0)           0            0            0            0            0
+2.0 to 2.5      0 (0)           0 (0)           0 (0)           0 (0)           0            0            0            0            0
+2.5 to 3.0      0 (0)           0 (0)           0 (0)           0 (0)           0            0            0            0            0
+3.0 to 4.0      15 (15)         26 (26)         19 (19)         23 (23)         0            0            0            0            0
+4.0 to 5.0      167 (167)       168 (168)       178 (178)       182 (182)       0            0            0            0            0
+5.0 to 6.0      516 (516)       541 (541)       531 (531)       546 (546)       0            1            0            0            1
+==============  ==============  ==============  ==============  ==============  ===========  ===========  ===========  ===========  =========
 
-The eleven fixed cases were run 400 times each at their own SNR with the
-sum of the paths at level 200 (``--fixed --frames 400``). Every window
-starts at its nominal place, and no codeword was lost.
+Rate 3/4:
+
+==============  ==============  ==============  ==============  ==============  ===========  ===========  ===========  ===========  =========
+Echo amplitude  Outside, 30 dB  Outside, 24 dB  Outside, 20 dB  Outside, 16 dB  Lost, 30 dB  Lost, 24 dB  Lost, 20 dB  Lost, 16 dB  By window
+==============  ==============  ==============  ==============  ==============  ===========  ===========  ===========  ===========  =========
+0.0 to 0.5      0 (0)           0 (0)           0 (0)           1 (0)           0            0            0            6            0
+0.5 to 1.0      1 (0)           0 (0)           0 (0)           0 (0)           839          829          938          1256         0
+1.0 to 2.0      0 (0)           0 (0)           0 (0)           1 (0)           568          570          585          738          3
+2.0 to 2.5      0 (0)           0 (0)           0 (0)           0 (0)           1            0            1            2            0
+2.5 to 3.0      0 (0)           1 (1)           0 (0)           0 (0)           0            1            1            0            0
+3.0 to 4.0      27 (27)         32 (32)         29 (29)         34 (34)         0            2            1            2            0
+4.0 to 5.0      287 (287)       277 (277)       291 (291)       313 (313)       52           39           50           46           67
+5.0 to 6.0      911 (911)       872 (872)       901 (901)       877 (877)       264          267          215          286          249
+==============  ==============  ==============  ==============  ==============  ===========  ===========  ===========  ===========  =========
+
+Up to three times the first path's amplitude every window but five of
+64,000 lies in the span, at its nominal place or, where a later path
+follows the first within two samples, up to two samples after it, or, where
+a side lobe three samples before a strong path's peak reaches the level,
+up to three samples before it. Four of the five lay early (up to nine
+samples before the nominal place, from 0 to 2 times the first path, two at
+30 dB and two at 16 dB), where such a side lobe or one further ahead reached
+the level and the later path lay near the end of the prefix; one lay late,
+on the later path (2.5 to 3 times, 24 dB, rate 3/4). None of the five lost
+a codeword. From 3 to 4 times 1.25% to 2.2% of the windows lay late, on the
+later path, from 4 to 5 times 14% to 16%, and from 5 to 6 times 43% to
+46%. At rate 1/2 one codeword in all these frames was lost by the window
+alone (5 to 6 times, 24 dB). At rate 3/4 paths of comparable strength (0.5
+to 2 times) lose 28% to 63% of the codewords with the nominal window as
+well, since the channel's notches take more than that code corrects; there
+the window alone lost 3 codewords, whose windows lay in the span one or two
+samples from the nominal place, and the design's windows decoded 2 that
+the nominal window lost. From 3 to 4 times no codeword was lost by the
+window alone, and from 4 to 6 times 316 of the 16,000 rate 3/4 codewords.
+
+The eighteen fixed cases were run 400 times each at their own SNR with the
+sum of the paths at level 200 (``--fixed --frames 400 --nominal``, at rate
+1/2 and at rate 3/4). Every window starts at its nominal place but those of
+case 17 (30 samples at 3.83 times, 24 dB), one of 400 at rate 1/2 and two
+of 400 at rate 3/4, which lay late on the later path. Both rate 3/4
+codewords were lost by the window alone, the rate 1/2 one was decoded. At
+rate 3/4 cases 1 to 8 (near-equal paths) lose 11 to 400 of their 400
+codewords with the nominal window as well; no other codeword was lost.
+
+The same probe on the model of release 1.7 (``--model`` with the model of
+``bd3f555``, rate 3/4, ``--nominal``) gives the table below, 1,200 frames a
+band; the last column counts the codewords lost by the window alone.
+
+==============  ==============  ==============  =========  =========  =========
+Echo amplitude  Outside, 30 dB  Outside, 24 dB  Lost, 30   Lost, 24   By window
+==============  ==============  ==============  =========  =========  =========
+2.0 to 3.0      45 (45)         42 (42)         3          8          11
+3.0 to 4.0      554 (554)       543 (543)       20         19         39
+==============  ==============  ==============  =========  =========  =========
+
+On that model the fixed cases 12 to 18 (80 draws each, rate 3/4) placed 8
+to 80 windows each on the later path and lost 8 to 23 codewords each by the
+window alone.
 
 9. Unit testbench
 -----------------
@@ -637,79 +733,99 @@ that no sample overflows under the port rule, and that 20 samples in 20
 cycles into an idle unit give exactly 10 overflow events (the FIFO fills
 while the first two slots start). The runs are listed in the table below.
 
-=========  ========  =======  =====================================================
-Case       Channels  Pattern  Content
-=========  ========  =======  =====================================================
-main       8         burst    Eight channels of their own level, CFO and settings,
-                              two frames back to back on channel 3, channel 5
-                              disabled
-main       8         even     As above, one sample every 11 cycles
-main       8         random   As above, random arrival within the port rule
-reset      8         even     As main, with ``rst_n`` asserted in mid-frame after
-                              1,000 samples per channel and a sample in the first
-                              cycle after its release
-enable     8         random   As main, with channel 2 disabled inside its first
-                              frame and enabled again before its second
-toggle     8         burst,   As enable, with the changes made in mid-traffic,
-                     random   and channel 6 disabled and enabled again inside
-                              its LTF window
-six        6         burst    ``CHANNELS`` = 6 with samples of channels 6 and 7,
-                              non-default advance, end lag and plateau
-cfg        8         burst,   As main, starting with THRESHOLD 40 and
-                     even,    END_THRESHOLD 33. The reset settings are written
-                     random   between cycles 1 and 2 of the slot of a channel 0
-                              sample whose run has been confirmed for 20 samples
-echo       8         burst,   Every channel through two paths at 30 dB, echoes of
-                     random   7 to 24 samples at 0.7 to 1.0 of the first path,
-                              channel 0 with 7 samples at 0.92, +7.7 kHz and
-                              level 200, channel 3 with an echo as strong as the
-                              first path
-echo6      6         burst    As echo with ``CHANNELS`` = 6 and other echo phases
-sidelobe   8         burst    Echoes of 4 to 15 samples at 0.89 to 0.98 of the
-                              first path, without the ADVANCE + 2 limit
-sidelobe4  8         random   As sidelobe with other echoes, ADVANCE 4 and
-                              END_LAG 3
-strong     8         burst    Echoes of 8 to 25 samples at 1.2 to 2.0 times the
-                              first path, channel 0 with 16 samples at 1.5,
-                              +12 kHz and level 200
-floor      8         random   Single paths at 30 dB with THRESHOLD 30 and
-                              END_THRESHOLD 4
-floor2     8         burst    As floor with THRESHOLD 4 and END_THRESHOLD 24
-fixed      8         burst    The model's five fixed two-path cases
-                              (``FIXED_ECHOES``, section 8) at level 200 on
-                              channels 0 to 4, the first three again on 5 to 7,
-                              the sum of the paths at the channel's level
-fixed2     8         random   As fixed with other noise, in the order 4, 5, 1,
-                              2, 3, 4, 5, 1 of the cases
-fixed6     6         even     As fixed with ``CHANNELS`` = 6, cases 3, 4, 5, 1,
-                              2, 2
-random     8         burst    Echoes with the delay drawn from 1 to 30 samples,
-                              the amplitude from 0 to 1.5 times the first path,
-                              phase, CFO (+-15 kHz) and level (64 to 400) at
-                              random, the sum of the paths at the level
-random2    8         random   As random with other draws
-random6    6         burst    As random with ``CHANNELS`` = 6 and other draws
-fixed7     7         random   As fixed with ``CHANNELS`` = 7, cases 5, 4, 3, 2,
-                              1, 5, 4
-random7    7         even     As random with ``CHANNELS`` = 7 and other draws
-paths      8         burst    Fixed cases 6 to 11 (near-equal paths at 30, 20
-                              and 16 dB, later paths of 1.65 to 1.96 times the
-                              first at 30 dB), each at its own SNR, on channels
-                              0 to 5, cases 6 and 7 again on 6 and 7
-paths2     8         even     As paths with other noise, cases 9, 10, 11, 6, 7,
-                              8, 9, 10
-paths7     7         random   As paths with ``CHANNELS`` = 7, cases 8, 9, 10,
-                              11, 6, 7, 8
-paths6     6         burst    As paths with ``CHANNELS`` = 6, cases 11, 10, 9,
-                              8, 7, 6
-random30   8         random   As random with amplitudes from 0 to 2.2 times the
-                              first path
-random20   8         burst    As random30 at 20 dB
-random16   8         even     As random30 at 16 dB
-mixed7     7         burst    As random30 with ``CHANNELS`` = 7, the channels at
-                              30, 20 and 16 dB in turn
-mixed6     6         random   As mixed7 with ``CHANNELS`` = 6
-=========  ========  =======  =====================================================
+===========  ========  =======  =====================================================
+Case         Channels  Pattern  Content
+===========  ========  =======  =====================================================
+main         8         burst    Eight channels of their own level, CFO and settings,
+                                two frames back to back on channel 3, channel 5
+                                disabled
+main         8         even     As above, one sample every 11 cycles
+main         8         random   As above, random arrival within the port rule
+reset        8         even     As main, with ``rst_n`` asserted in mid-frame after
+                                1,000 samples per channel and a sample in the first
+                                cycle after its release
+enable       8         random   As main, with channel 2 disabled inside its first
+                                frame and enabled again before its second
+toggle       8         burst,   As enable, with the changes made in mid-traffic,
+                       random   and channel 6 disabled and enabled again inside
+                                its LTF window
+six          6         burst    ``CHANNELS`` = 6 with samples of channels 6 and 7,
+                                non-default advance, end lag and plateau
+cfg          8         burst,   As main, starting with THRESHOLD 40 and
+                       even,    END_THRESHOLD 33. The reset settings are written
+                       random   between cycles 1 and 2 of the slot of a channel 0
+                                sample whose run has been confirmed for 20 samples
+echo         8         burst,   Every channel through two paths at 30 dB, echoes of
+                       random   7 to 24 samples at 0.7 to 1.0 of the first path,
+                                channel 0 with 7 samples at 0.92, +7.7 kHz and
+                                level 200, channel 3 with an echo as strong as the
+                                first path
+echo6        6         burst    As echo with ``CHANNELS`` = 6 and other echo phases
+sidelobe     8         burst    Echoes of 4 to 15 samples at 0.89 to 0.98 of the
+                                first path, without the ADVANCE + 2 limit
+sidelobe4    8         random   As sidelobe with other echoes, ADVANCE 4 and
+                                END_LAG 3
+strong       8         burst    Echoes of 8 to 25 samples at 1.2 to 2.0 times the
+                                first path, channel 0 with 16 samples at 1.5,
+                                +12 kHz and level 200
+floor        8         random   Single paths at 30 dB with THRESHOLD 30 and
+                                END_THRESHOLD 4
+floor2       8         burst    As floor with THRESHOLD 4 and END_THRESHOLD 24
+fixed        8         burst    The model's five fixed two-path cases
+                                (``FIXED_ECHOES``, section 8) at level 200 on
+                                channels 0 to 4, the first three again on 5 to 7,
+                                the sum of the paths at the channel's level
+fixed2       8         random   As fixed with other noise, in the order 4, 5, 1,
+                                2, 3, 4, 5, 1 of the cases
+fixed6       6         even     As fixed with ``CHANNELS`` = 6, cases 3, 4, 5, 1,
+                                2, 2
+random       8         burst    Echoes with the delay drawn from 1 to 30 samples,
+                                the amplitude from 0 to 1.5 times the first path,
+                                phase, CFO (+-15 kHz) and level (64 to 400) at
+                                random, the sum of the paths at the level
+random2      8         random   As random with other draws
+random6      6         burst    As random with ``CHANNELS`` = 6 and other draws
+fixed7       7         random   As fixed with ``CHANNELS`` = 7, cases 5, 4, 3, 2,
+                                1, 5, 4
+random7      7         even     As random with ``CHANNELS`` = 7 and other draws
+paths        8         burst    Fixed cases 6 to 11 (near-equal paths at 30, 20
+                                and 16 dB, later paths of 1.65 to 1.96 times the
+                                first at 30 dB), each at its own SNR, on channels
+                                0 to 5, cases 6 and 7 again on 6 and 7
+paths2       8         even     As paths with other noise, cases 9, 10, 11, 6, 7,
+                                8, 9, 10
+paths7       7         random   As paths with ``CHANNELS`` = 7, cases 8, 9, 10,
+                                11, 6, 7, 8
+paths6       6         burst    As paths with ``CHANNELS`` = 6, cases 11, 10, 9,
+                                8, 7, 6
+random30     8         random   As random with amplitudes from 0 to 2.2 times the
+                                first path
+random20     8         burst    As random30 at 20 dB
+random16     8         even     As random30 at 16 dB
+mixed7       7         burst    As random30 with ``CHANNELS`` = 7, the channels at
+                                30, 20 and 16 dB in turn
+mixed6       6         random   As mixed7 with ``CHANNELS`` = 6
+far          8         burst    Fixed cases 12 to 18 (later paths of 2.86 to 3.87
+                                times the first at 30 and 24 dB), each at its own
+                                SNR, on channels 0 to 6, case 12 again on 7
+far2         8         even     As far with other noise, cases 15 to 18, 12 to 15
+far7         7         random   As far with ``CHANNELS`` = 7, cases 18 down to 12
+far6         6         burst    As far with ``CHANNELS`` = 6, cases 13 to 18
+random4_30   8         random   As random with amplitudes from 0 to 4 times the
+                                first path; one window may lie late (see below)
+random4_24   8         burst    As random4_30 at 24 dB
+random4_20   8         even     As random4_30 at 20 dB
+random4_16   8         random   As random4_30 at 16 dB
+mixed4_7     7         burst    As random4_30 with ``CHANNELS`` = 7, the channels at
+                                30, 24, 20 and 16 dB in turn
+mixed4_6     6         even     As mixed4_7 with ``CHANNELS`` = 6
+strong4_30   8         burst    As random4_30 with amplitudes from 2.5 to 4 times
+                                the first path
+strong4_16   8         even     As strong4_30 at 16 dB
+strong4_7    7         random   As strong4_30 with ``CHANNELS`` = 7, the channels
+                                at 30, 24, 20 and 16 dB in turn
+strong4_6    6         burst    As strong4_7 with ``CHANNELS`` = 6
+===========  ========  =======  =====================================================
 
 In the runs with echoes and the floor runs the testbench also takes the
 first sample of each channel's first LTF window from the arrival order. It
@@ -717,10 +833,19 @@ must equal the model's and lie within the span that the echo leaves free,
 from d - 32 samples before the start of the second LTF symbol to that
 start (d = 0 for a single path). In the echo and echo6 runs it must also
 lie no more than ADVANCE + 2 samples before that start, which is the
-nominal placement.
+nominal placement. In the random4, mixed4 and strong4 runs one window of
+the run may instead lie late, no later than the later path's own place
+(the later path's delay less ADVANCE), as the model's self-test allows for
+later paths of 3 to 4 times the first (section 8); a second such window
+fails the run.
 
-Every window of every run starts in its span: 184 of the 186 at their
-nominal place and two one sample after it. No run is a listed miss.
+Every window of every run starts in its span, and no late window was taken
+up: 282 of the 289 at their nominal place, one a sample before it and six
+one or two samples after it. No run is a listed miss. On the RTL and model
+of release 1.7 the runs far, far2, far7, far6, strong4_30, strong4_16 and
+strong4_7 fail, with windows 19 to 28 samples late; strong4_6, the four
+random4 runs and the two mixed4 runs pass there too, with one late window
+or none each.
 
 10. Trial synthesis
 -------------------

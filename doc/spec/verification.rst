@@ -443,3 +443,11 @@ in both. Every survivor is one of the table above: ``u_dec.context_base``,
 the deinterleaver's LTF flight flag, the FFT input SRAM clock, the syndrome
 parity enable (B1 only) and, among the control mutants, block 62's link
 gate.
+
+The RTL of release 1.8 changes the path level of the LTF timing only. Its
+whole runs caught 26 of 30 in A0 (S102) and in B1 (S104), with two others
+proved equivalent and mutants 23 and 31 set aside by rule and redrawn in
+both, and control mutants at 95% in both. Every survivor is one of the
+table above: ``u_dec.context_base``, the deinterleaver's LTF flight flag,
+the FFT input SRAM clock, the syndrome parity enable (now drawn in A0 as
+well) and, among the control mutants, block 62's link gate.
