@@ -340,8 +340,8 @@ the first path up to a later path of about three times its amplitude. From
 about 3.2 times the first path's correlation, lowered by the later path's
 side lobe at its place, can stay below 84, and the window is then placed on
 the later path, late by up to its delay; without noise this happens for 1.2%
-of the grid at 3.5 times and 4.5% at 4 times, and with noise in 1.5% to 2%
-of the frames from 3 to 4 times (section 8). A first path three or four
+of the grid at 3.5 times and 4.5% at 4 times, and with noise in 1.25% to
+2.2% of the frames from 3 to 4 times (section 8). A first path three or four
 samples ahead of a later path more than about three times as strong cannot
 be told apart from that path's own rising side lobes, and its window can
 start one or two samples late.
