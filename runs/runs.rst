@@ -131,6 +131,13 @@ S98    381ba9b   extra DRC    not run         not run     not run      --       
 S99    381ba9b   stopped      not run         not run     not run      --        --    5.57 mm2, 58.02%
 S100   381ba9b   release      +0.697          0.00        +0.099       1         0     5.57 mm2, 58.02%
 S101   381ba9b   release      +0.646          0.00        +0.099       1         0     5.57 mm2, 58.02%
+R25    dd49210   GDS          +0.85 (flow)    0.00        met (flow)   1         0     5.57 mm2, 58.03%
+S102   dd49210   sign-off     +0.794          0.00        +0.077       1         0     5.57 mm2, 58.03%
+S103   dd49210   killed       not kept        not kept    not kept     1         --    5.57 mm2, 58.03%
+S104   dd49210   sign-off     +0.794          0.00        +0.077       1         0     5.57 mm2, 58.03%
+S105   dd49210   killed       not kept        not kept    not kept     1         --    5.57 mm2, 58.03%
+S106   dd49210   release      +0.794          0.00        +0.077       1         0     5.57 mm2, 58.03%
+S107   dd49210   release      +0.794          0.00        +0.077       1         0     5.57 mm2, 58.03%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -186,6 +193,10 @@ command, in which DRC is the kit's deck on the GDS. The records are:
 * ``release_1_7.rst``: release 1.7, the two-bit LTF timing, runs R19 to
   R24 and the sign-off runs from S94, with ``paths_a0_1_7.rst``,
   ``paths_b1_1_7.rst`` and the sign-off excerpt ``signoff_1_7.txt``.
+* ``release_1_8.rst``: release 1.8, the path level for much stronger
+  later paths, run R25 and the sign-off runs from S102, with
+  ``paths_a0_1_8.rst``, ``paths_b1_1_8.rst`` and the sign-off excerpt
+  ``signoff_1_8.txt``.
 
 Rows C1 to C4, S45 to S51 and S56 to S59 are of the compact level (core
 4.35 mm2): C1 to C4 and S45 on the layouts of commit 2aa33ad and its
@@ -674,4 +685,21 @@ runs, were killed when the machine ran out of memory beside the extra DRC
 runs; S99, the extra DRC rules on A0's GDS, was stopped to free memory, and
 S98 is the extra DRC rules on B1's GDS. S100 and S101 are the release runs
 made again.
+
+
+19. Release 1.8
+===============
+
+The RTL was changed a fifth time, for the path level of the LTF timing
+(``release_1_8.rst``, section 1). R25 is the layout of ``dd49210``, made
+with ``make gds`` in a clean clone with the flow inputs of release 1.7;
+its overflow is that which global route left after its iterations, and its
+timing the flow's. S102 and S104 are the whole runs of A0 and B1 on that
+layout from a checkout of ``93f9a05``, and recorded their figures. S103,
+B1's first whole run, and S105, A0's first release run, were killed when
+the machine ran out of memory, each beside another sign-off run. S106 and
+S107 are the release runs of B1 and A0; S106 ran beside S105 until that was
+killed, and S107 with no other sign-off run beside it. S108, the kit's
+extra DRC rules on A0's GDS, was started after S107 (``release_1_8.rst``,
+section 7); they were not run on B1's GDS.
 
