@@ -93,7 +93,8 @@ the continuous-integration run of a clean clone and finished in 1,878 s.
 The continuous-integration run (``.ci/run`` with an empty HOME) in a clean
 clone of commit ``c3caafa`` passed its 20 steps in 3,731 s, beside S104 to
 S106; the later commits change records and documents, which docutils read
-without a warning.
+without a warning, and the rates probe's loading of another model, which
+no step of it runs.
 
 The release runs were started at 08:45 (S105, A0) and 09:02 (S106, B1).
 With both runs' DRC and routing steps and the continuous-integration run's
@@ -103,6 +104,7 @@ processes were then stopped by hand. S106 finished in 2,200 s, and S107,
 A0's release run made again from 09:39, ran with no other sign-off run
 beside it and finished in 2,446 s. Both compared their figures with the
 rows of S102 and S104 (record: 16 of 16 items passed).
+
 The kit's extra DRC rules on A0's GDS (S108, ``make drc-extra
 DRC_EXTRA_JOBS=6``) were started at 10:24, after S107, with the machine to
 themselves; their result is recorded in section 7 once they end. They were
