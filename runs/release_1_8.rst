@@ -106,9 +106,9 @@ beside it and finished in 2,446 s. Both compared their figures with the
 rows of S102 and S104 (record: 16 of 16 items passed).
 
 The kit's extra DRC rules on A0's GDS (S108, ``make drc-extra
-DRC_EXTRA_JOBS=6``) were started at 10:24, after S107, with the machine to
-themselves; their result is recorded in section 7 once they end. They were
-not run on B1's GDS of this release.
+DRC_EXTRA_JOBS=6``) ran from 10:24, after S107, with the machine to
+themselves, and found no marker (section 7). They were not run on B1's GDS
+of this release.
 
 3. Verdicts
 ===========
@@ -227,8 +227,7 @@ codewords by the window alone.
 ========================
 
 * The rtl check of both revisions (pending row, ``rtl_check.rst``).
-* The kit's extra DRC rules on B1's GDS of this release, and on A0's until
-  S108 ends (section 7).
+* The kit's extra DRC rules on B1's GDS of this release.
 * Full-load power and its drop, and the gate force runs.
 * The compact outline, which stands at release 1.3.
 * The noise-free grid of release 1.7 (delays 1 to 30, amplitudes 0.5 to 2.0
@@ -238,5 +237,10 @@ codewords by the window alone.
 7. Extra DRC rules
 ==================
 
-S108 had not ended when this record was written.
+S108 ran the DRC group alone from a copy of the configuration with the
+kit's extra rules on A0's GDS, in 5,491 s at six jobs. It ran 862 rules and
+found no marker; every shape of the database is in the GDS and no cell
+differs (verdict SIGNOFF PARTIAL, the other groups not run). The SRAM
+macros are black boxes in it and density was not checked. The run is no
+sign-off run.
 

@@ -138,6 +138,7 @@ S104   dd49210   sign-off     +0.794          0.00        +0.077       1        
 S105   dd49210   killed       not kept        not kept    not kept     1         --    5.57 mm2, 58.03%
 S106   dd49210   release      +0.794          0.00        +0.077       1         0     5.57 mm2, 58.03%
 S107   dd49210   release      +0.794          0.00        +0.077       1         0     5.57 mm2, 58.03%
+S108   dd49210   extra DRC    not run         not run     not run      --        0     5.57 mm2, 58.03%
 =====  ========  ===========  ==============  ==========  ===========  ========  ====  ===============
 
 R05 is the equivalence record and has no layout of its own. R06 to R09 were
@@ -700,6 +701,6 @@ B1's first whole run, and S105, A0's first release run, were killed when
 the machine ran out of memory, each beside another sign-off run. S106 and
 S107 are the release runs of B1 and A0; S106 ran beside S105 until that was
 killed, and S107 with no other sign-off run beside it. S108, the kit's
-extra DRC rules on A0's GDS, was started after S107 (``release_1_8.rst``,
-section 7); they were not run on B1's GDS.
+extra DRC rules on A0's GDS after S107, found no marker (862 rules,
+``release_1_8.rst``, section 7); they were not run on B1's GDS.
 
